@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. datapath.rst
+.. Processing elements, reduction network and arithmetic
+.. ===========================================================================
+
+=========================================
+3. Datapath and arithmetic
+=========================================
+
+3.1 Processing elements
+=======================
+
+The solver computes on eight processing elements (PEs). Each tile holds
+``LANES`` = 2 of them, one for each multiply-add lane, so PE *g* is lane
+*l* = g / 4 of tile *t* = g mod 4. Every PE has its own register file of 64
+words of 32 bits and one fused multiply-add pipeline. All PEs execute the
+same command in the same cycle. A per-PE enable, driven by the sequencer for
+every command, decides which PEs take part.
+
+Rows of the stage matrices are spread over the PEs by their row index. State
+row *i* (0 to 7) lives in PE *i*, so tile *t* holds rows *t* and *t* + 4 as
+the plan sets out. Input row *j* (0 to 3) lives in PE *j*, which is lane 0 of
+tile *j*. A sum over the rows of a matrix is therefore a sum over PEs, which
+the reduction network forms.
+
+Each PE sees one broadcast word for its lane, ``bc[l]``, in every cycle. The
+two broadcast words are chosen by the sequencer from the reduction results,
+SRAM read data, the pivot result or a scalar source (section 4.4).
+
+3.2 Command fields
+==================
+
+The command word is the same for every tile. Only the enable bits differ.
+The fields are listed below.
+
+============  ======  ===========================================================
+Field         Bits    Meaning
+============  ======  ===========================================================
+``valid``     1       a command is issued this cycle; otherwise nothing changes
+``op``        2       0 FMA, 1 MIN, 2 CMIN, 3 reserved (executes as FMA)
+``neg``       1       FMA: negate the product
+``asel``      1       0: A = RF[a], 1: A = +1.0
+``bsel``      1       0: B = RF[b], 1: B = ``bc[l]`` (own lane)
+``csel``      2       0: C = RF[c], 1: C = -0.0, 2: C = ``bc[1-l]`` (other lane), 3: C = -0.0
+``a``         6       register-file address of A
+``b``         6       register-file address of B
+``c``         6       register-file address of C
+``d``         6       register-file address of the result
+``wr``        1       write the result to RF[d]
+``ps``        1       send the result to the partial-sum output of the lane
+``en``        LANES   per tile: lane enable (the sequencer's row mask)
+============  ======  ===========================================================
+
+The operations are:
+
+* FMA: D = (-1)^neg x A x B + C, rounded once (section 3.5).
+* MIN: D = min(B, C) in the order of section 3.6.
+* CMIN: D = min(B, C) if A < 0, else D = C. A is "below zero" when its sign is
+  set and it is not zero after flushing. This is the ratio-test step.
+
+A lane whose enable is low writes nothing and raises no error. If ``ps`` is
+set it still sends a partial sum, and that word is the identity of the
+reduction: -0.0 (0x80000000) for FMA and +inf (0x7F800000) for MIN and CMIN.
+This is how rows beyond the problem's size are kept out of every sum, and it
+applies even where stale data of an earlier problem stays in the register
+file.
+
+3.3 Pipeline timing
+===================
+
+All times below count in cycles of ``clk`` from the cycle *T* in which the
+sequencer's command launch register holds a command. The tile's own ports
+are registered on the tile side, and the top's on the top side.
+
+=======  ======================================  ==============================
+Cycle    Register                                Contents
+=======  ======================================  ==============================
+T        top, command launch                     command word and lane enables
+T+1      tile, command input                     register-file reads, ``bc_q``
+T+7      tile, partial-sum output                result of the command
+T+8      top, capture (next to the tile pins)    four tiles' partial sums
+T+9      top, reduction stage 1                  alignment
+T+10     top, reduction stage 2                  addition
+T+11     top, reduction stage 3                  normalized and rounded result
+T+12     top, broadcast launch                   chosen broadcast word per lane
+T+13     tile, broadcast input ``bc_q``          used by the command in T+13
+=======  ======================================  ==============================
+
+The FMA pipeline takes its operands from the register file and ``bc_q`` in
+cycle T+1 and writes its result into the register file at the rising edge
+that ends cycle T+6. A command launched in T+6 or later reads the new value;
+a command launched in T+5 reads the old one. The partial-sum output register
+is loaded at the same edge and holds the result in T+7.
+
+The round trip, from the tile's partial-sum output register to its broadcast
+input register, is 6 cycles (T+7 to T+13), so a command launched 12 cycles
+after its producer can use the reduced value. Every tile's partial-sum path
+and broadcast path carries exactly these registers. The spare repeater stages
+of the plan are not used.
+
+Note that the table counts the tile's command input register as the first
+pipeline register of the FMA path. ``ipm_fma`` itself therefore has five
+internal register stages, and its output is written at the end of T+6.
+
+3.4 Reduction network
+=====================
+
+For each lane the reduction network adds, or takes the minimum of, the four
+tiles' partial sums of that lane, and offers the result as a broadcast
+source, as SRAM write data, as a scalar register input and as the pivot
+operand. The mode (SUM or MIN) is set by the sequencer for every command and
+travels with the data. In SUM mode a NaN or infinite input, or an overflow,
+raises a reduction error. In MIN mode only a NaN raises it.
+
+3.5 FP32 arithmetic
+===================
+
+Numbers follow IEEE 754 binary32 with the rules below. Every unit and the
+reference model implement exactly these rules.
+
+* Flushing. An input whose exponent field is 0 is read as a zero of its own
+  sign. A result is first rounded to 24 significant bits with an unbounded
+  exponent. If its biased exponent is then below 1, it becomes a zero with
+  the result's sign. Underflow is not an error.
+* Exceptions. An input whose exponent field is 255 (infinity or NaN), or a
+  rounded result whose biased exponent exceeds 254, raises an error in the
+  unit's error output. The result word is then 0x7FC00000. MIN and the MIN
+  mode of the reduction accept infinities.
+* FMA. The exact value (-1)^neg x A x B + C is rounded once, to nearest with
+  ties to even. An exact zero result is +0.0, except when the product and C
+  are both zeros of negative sign, which gives -0.0. The product's sign is
+  sign(A) xor sign(B) xor neg, also for a zero product.
+* Four-input sum. Let E be the largest biased exponent among the nonzero
+  inputs. If every input is zero, the result is -0.0 when all four are
+  negative zeros and +0.0 otherwise. Otherwise each nonzero input with
+  significand m (24 bits, hidden bit included) and biased exponent e gives
+  the integer M = floor(m x 2^26 / 2^(E - e)), so shifted-out bits are
+  dropped (a shift of 50 or more gives 0). The signed sum S of the four M is
+  exact. If S = 0 the result is +0.0. Otherwise the result is
+  |S| x 2^(E - 176), rounded once to 24 bits with ties to even, with the sign
+  of S, then flushed or checked for overflow as above. For example, the
+  inputs 2^60, -2^60, 1.0 and 0 give +0.0, because 1.0 lies 60 places below
+  the largest exponent and is dropped. The solver keeps cancelling terms of
+  very different size out of one reduction.
+* Reciprocal. 1/x correctly rounded to nearest even. A zero input raises a
+  pivot error.
+* Square root. sqrt(x) correctly rounded to nearest even. An input that is
+  zero or negative raises a pivot error.
+
+3.6 Order for MIN
+=================
+
+MIN, CMIN and the MIN mode of the reduction compare words after flushing in
+the IEEE total order without NaN: -inf < negative numbers < -0.0 < +0.0 <
+positive numbers < +inf. Of two equal words the C operand (for MIN and CMIN)
+or the lower-numbered tile (for the reduction) is returned.
+
+3.7 Pivot unit
+==============
+
+``ipm_pivot`` holds a pipelined reciprocal and a pipelined square root, each
+accepting one operand per cycle. When the sequencer starts a pivot operation
+for the command launched in T, the pivot unit takes lane 0's reduction
+result of cycle T+11 and delivers the result in its result register in
+cycle T+11+P, with P = 16 for both operations. Errors are reported with the
+result.

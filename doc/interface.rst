@@ -1,0 +1,231 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers, streams and resets of ipm_top and ipm_tile
+.. ===========================================================================
+
+=========================================
+6. Interfaces
+=========================================
+
+6.1 Top-level ports
+===================
+
+Every signal port of ``ipm_top`` is on the north edge. The ports are listed
+below in the pin order of section 6.9.
+
+=====================  =====  ====  ======  =========================================
+Port                   Width  Dir   Clock   Function
+=====================  =====  ====  ======  =========================================
+``ld_valid``           1      in    clk     load beat valid
+``ld_ready``           1      out   clk     load beat accepted when high with valid
+``ld_data``            64     in    clk     load beat (section 6.4)
+``sol_valid``          1      out   clk     solution beat valid
+``sol_ready``          1      in    clk     solution beat accepted when high with valid
+``sol_data``           64     out   clk     solution beat (section 6.5)
+``clk``                1      in            solver clock, 83.33 MHz
+``rst_n``              1      in            clk-domain reset, active low
+``scan_en``            1      in            scan shift enable
+``test_mode``          1      in            scan test mode
+``scan_in``            14     in    clk     scan chain inputs
+``scan_out``           14     out   clk     scan chain outputs
+``pclk``               1      in            APB clock, 40 MHz, asynchronous to clk
+``presetn``            1      in            pclk-domain reset, active low
+``apb_psel``           1      in    pclk    APB3 select
+``apb_penable``        1      in    pclk    APB3 enable
+``apb_pwrite``         1      in    pclk    APB3 write
+``apb_paddr``          12     in    pclk    APB3 byte address
+``apb_pwdata``         32     in    pclk    APB3 write data
+``apb_prdata``         32     out   pclk    APB3 read data
+``apb_pready``         1      out   pclk    APB3 ready, always high
+``apb_pslverr``        1      out   pclk    APB3 slave error
+``irq_done``           1      out   pclk    done interrupt, registered level
+=====================  =====  ====  ======  =========================================
+
+Scan chains 0 to 11 are the tiles' chains (tile t drives chains 3t to 3t+2)
+and chains 12 and 13 are the top's own. In RTL ``scan_out`` is tied low and
+the scan inputs drive nothing; the chains are stitched after placement.
+
+6.2 Tile ports
+==============
+
+The tile's ports are all on its north edge and are registered inside the
+tile. ``rst_n`` is the top's synchronized clk-domain reset, used as a
+synchronous input.
+
+=================  =========  ====  =============================================
+Port               Width      Dir   Function
+=================  =========  ====  =============================================
+``clk``            1          in    clock
+``rst_n``          1          in    synchronous reset, active low
+``cmd_valid``      1          in    command fields of section 3.2
+``cmd_op``         2          in
+``cmd_neg``        1          in
+``cmd_asel``       1          in
+``cmd_bsel``       1          in
+``cmd_csel``       2          in
+``cmd_a``          6          in
+``cmd_b``          6          in
+``cmd_c``          6          in
+``cmd_d``          6          in
+``cmd_wr``         1          in
+``cmd_ps``         1          in
+``cmd_en``         LANES      in    lane enables of this tile
+``bc_data``        32xLANES   in    broadcast word of each lane, lane 0 lowest
+``ps_valid``       1          out   partial sums valid
+``ps_data``        32xLANES   out   partial sum of each lane, lane 0 lowest
+``ps_error``       LANES      out   FP exception of an enabled lane's command
+``scan_en``        1          in    scan shift enable
+``test_mode``      1          in    scan test mode
+``scan_in``        3          in    scan chain inputs
+``scan_out``       3          out   scan chain outputs
+=================  =========  ====  =============================================
+
+``ps_valid``, ``ps_data`` and ``ps_error`` belong to the command that was in
+the command input register six cycles earlier. ``ps_error`` is raised for an
+enabled lane whose operation raised an exception, whether or not ``ps`` is
+set. ``ps_valid`` is the command's ``valid`` and ``ps`` bits together.
+
+6.3 Registers
+=============
+
+The APB register file lies in the pclk domain. PREADY is always high, so
+every access takes two pclk cycles. Unmapped addresses read as zero, ignore
+writes and answer with PSLVERR.
+
+==========  ==============  ====  ==========  ==================================
+Offset      Name            Type  Reset       Function
+==========  ==============  ====  ==========  ==================================
+0x000       ID              RO    0x49504D31  identification
+0x004       CTRL            WO    0           bit 0 START, bit 1 ABORT
+0x008       STATUS          RO    0           state of the solver (below)
+0x00C       SIZE            RW    0x1E0A0408  [3:0] nx, [10:8] nu, [19:16] N,
+                                              [31:24] iteration limit
+0x010       TOL             RW    0x3727C5AC  convergence tolerance, FP32
+0x014       IRQ             RW1C  0           bit 0 done interrupt pending
+0x018       SOLVE_CYCLES    RO    0           clk cycles of the last solve
+0x01C       ITER_CYCLES     RO    0           clk cycles of its longest iteration
+==========  ==============  ====  ==========  ==================================
+
+The STATUS fields are listed below.
+
+======  ==========  ============================================================
+Bits    Name        Meaning
+======  ==========  ============================================================
+0       BUSY        a command is pending, or a solve or its solution stream runs
+1       DONE        the last solve has ended and its solution has been sent
+2       ERROR       the last solve stopped on an error
+3       CONVERGED   the last solve met the tolerance
+6:4     CODE        error code: 1 tile FP, 2 reduction FP, 3 square root,
+                    4 reciprocal, 5 aborted
+7       CLK_RESET   the clk-domain logic is in reset
+15:8    ITERATIONS  iterations run in the last solve
+31:16   reserved    read as zero
+======  ==========  ============================================================
+
+A CTRL write gets PSLVERR and has no effect when the clk-domain logic is in
+reset, when a command is still pending, when START is written while BUSY is
+set, or when START is written with a SIZE field out of range (nx 1 to 8, nu 1
+to 4, N 1 to 10, iteration limit 1 to 255). ABORT stops a running solve with
+code 5, and the solution stream then runs as after any other stop. ABORT
+while idle has no effect and no error. A write with both bits set gets
+PSLVERR and has no effect.
+
+``irq_done`` is the IRQ pending bit. It is set when the end-of-solve status
+word is captured in the pclk domain, and cleared by writing 1 to IRQ bit 0. A
+set in the same pclk cycle as a clear wins.
+
+6.4 Problem load stream
+=======================
+
+``ld_ready`` is high only while the solver is idle and the clk-domain logic
+is out of reset. An accepted beat writes one 32-bit word into one SRAM, in
+the layout of section 5. The beat format is listed below. A beat whose kind
+is not 1 is accepted and ignored.
+
+=========  ================================================
+Bits       Field
+=========  ================================================
+63:60      kind: 1 memory write
+59         zero
+58:56      SRAM: 0 dyn0, 1 dyn1, 2 ctg0, 3 ctg1, 4 itr0, 5 itr1
+55:41      zero
+40:32      word address
+31:0       data
+=========  ================================================
+
+6.5 Solution stream
+===================
+
+After a solve ends, for any reason, the solver sends the solution in the
+order below, then one status beat, and only then reports the end of the solve
+to the pclk domain.
+
+* u(k), k = 0 to N-1, elements 0 to nu-1, kind 2
+* x(k), k = 1 to N, elements 0 to nx-1, kind 3
+* the STATUS word as it will read after the solve, kind 15
+
+=========  ================================================
+Bits       Field
+=========  ================================================
+63:60      kind
+59:52      zero
+51:48      stage k
+47:43      zero
+42:40      element index
+39:32      zero
+31:0       value, or the STATUS word
+=========  ================================================
+
+6.6 Commands and status crossings
+=================================
+
+CTRL commands cross from pclk to clk by a four-phase request and
+acknowledge handshake through two-flop synchronizers. The command and the
+SIZE and TOL values are held stable while the request is pending. The clk
+side sends its status word (STATUS, SOLVE_CYCLES and ITER_CYCLES) to pclk by
+the same kind of handshake whenever it changes, and the end of a solve
+travels in that word as DONE, so the interrupt can never come before the
+status that goes with it. BUSY reads as set from the START write onward,
+because the pclk side counts its own pending command.
+
+6.7 Resets
+==========
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+reset synchronizer in their own domain. Each is also synchronized into the
+other domain. In ``test_mode`` the reset synchronizers are bypassed. The
+outcome of each reset alone is listed below. SRAM contents are not reset.
+
+==============================  ============================================
+Case                            Outcome
+==============================  ============================================
+``rst_n`` while idle            STATUS reads CLK_RESET and nothing else;
+                                CTRL writes get PSLVERR; ``ld_ready`` and
+                                ``sol_valid`` are low. After release the clk
+                                side sends its idle status again.
+``rst_n`` during a solve or     The solve and the stream stop without a
+the solution stream             status beat or interrupt; the pending
+                                command and status handshakes are cleared in
+                                both domains; STATUS is then as above.
+``rst_n`` during a command      The command is dropped and its CTRL write
+handshake                       has already completed; BUSY clears. The
+                                command never runs after the release.
+``presetn`` while idle          Registers take their reset values and the
+                                pclk halves of both handshakes clear; the
+                                clk halves clear through the synchronizer.
+``presetn`` during a solve      The solve goes on. After the release the clk
+                                side sends its status again, and the end of
+                                the solve is reported as usual.
+``presetn`` during a command    The command is dropped in both domains and
+handshake                       never runs.
+==============================  ============================================
+
+An access in the first pclk cycle after ``presetn`` is released is served
+normally. A CTRL write in the first pclk cycle after the clk-domain reset is
+seen released in pclk is served normally.
+
+6.8 Clocks
+==========
+
+``clk`` has a period of 12.0 ns and ``pclk`` of 25.0 ns. They are
+asynchronous. In scan shift both are driven at 50 ns.
