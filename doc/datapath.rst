@@ -124,8 +124,10 @@ reference model implement exactly these rules.
   the result's sign. Underflow is not an error.
 * Exceptions. An input whose exponent field is 255 (infinity or NaN), or a
   rounded result whose biased exponent exceeds 254, raises an error in the
-  unit's error output. The result word is then 0x7FC00000. MIN and the MIN
-  mode of the reduction accept infinities.
+  unit's error output. The result word is then 0x7FC00000. MIN, CMIN and
+  the MIN mode of the reduction accept infinities. MIN raises an error only
+  for a NaN in B or C, and CMIN for a NaN in A, B or C. MIN does not read A.
+  MIN and CMIN return the selected operand after flushing.
 * FMA. The exact value (-1)^neg x A x B + C is rounded once, to nearest with
   ties to even. An exact zero result is +0.0, except when the product and C
   are both zeros of negative sign, which gives -0.0. The product's sign is
@@ -163,4 +165,14 @@ accepting one operand per cycle. When the sequencer starts a pivot operation
 for the command launched in T, the pivot unit takes lane 0's reduction
 result of cycle T+11 and delivers the result in its result register in
 cycle T+11+P, with P = 16 for both operations. Errors are reported with the
-result.
+result, whose word is then 0x7FC00000. A reciprocal that underflows (an
+operand of magnitude 2^126 or more) flushes to a signed zero with no error.
+The result word is defined only in cycles in which the result is valid.
+
+3.8 Register file across reset
+==============================
+
+The register files are not reset. Their clock gates are held open while
+``rst_n`` is low, so their contents are undefined after a reset, and the
+program writes every word before it reads it. While ``ps_valid`` is low,
+``ps_data`` carries no result.

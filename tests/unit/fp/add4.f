@@ -1,0 +1,5 @@
+rtl/ipm_pkg.sv
+rtl/ipm_fp_lzc.sv
+rtl/ipm_fp_round.sv
+rtl/ipm_add4.sv
+tests/unit/fp/tb_ipm_add4.sv
