@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of every level, and the CI targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ---------------------------------------------------------------- project
+LEVELS          ?= ipm_tile ipm_top
+THREADS         ?= 4
+BUILD           ?= build
+FLOW_ROOT       ?= flow
+CONSTRAINT_ROOT ?= constraints
+DESIGN_ROOT     ?= designs
+IMAGE_DIR       ?= doc/images
+
+# ---------------------------------------------------------------- kit
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
+
+LIB_SLOW       := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST       := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL    := $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TECH_LEF       := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF       := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SDC_HELPER_DIR := /opt/signoff
+
+# Scan twins are swapped in after the floorplan, and enable flops would
+# become the slower sedfxtp, so synthesis uses neither.
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+
+export PDK_ROOT FLOW_HOME THREADS LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := ci
+
+# ---------------------------------------------------------------- helpers
+FORCE:
+
+# $(call content_sum,SUM_FILE,FILES,WORDS): the sum file is rewritten, and
+# so looks newer to make, only when the content of its inputs changes.
+define content_sum
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); printf '%s\n' '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# $(call design_field,JSON,KEY): a list from the level's design file
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d.get(sys.argv[2]) or []; print(" ".join(v if isinstance(v,list) else [v]))' $(1) $(2) 2>/dev/null)
+
+# ---------------------------------------------------------------- level rules
+# A level may add synthesis settings in $(FLOW_ROOT)/LEVEL/level.mk:
+# LEVEL_BLACKBOXES, LEVEL_MACRO_LIBS and LEVEL_MACRO_LEFS.
+define level_rules
+$(1)_DESIGN := $(DESIGN_ROOT)/$(1).json
+$(1)_FLOW   := $(FLOW_ROOT)/$(1)
+$(1)_SDC    := $(CONSTRAINT_ROOT)/$(1)
+$(1)_SYNTH  := $(BUILD)/synth/$(1)
+$(1)_BUILD  := $(BUILD)/$(1)
+-include $(FLOW_ROOT)/$(1)/level.mk
+
+$(1)_TOP      = $$(call design_field,$(DESIGN_ROOT)/$(1).json,top)
+$(1)_RTL      = $$(call design_field,$(DESIGN_ROOT)/$(1).json,files)
+$(1)_INCLUDES = $$(call design_field,$(DESIGN_ROOT)/$(1).json,inc)
+$(1)_PNR_ENV  = LEVEL=$(1) FLOW_DIR=$(FLOW_ROOT)/$(1) CONSTRAINTS_DIR=$(CONSTRAINT_ROOT)/$(1) \
+                BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/synth/$(1)/synth.v
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) image-$(1)
+synth-$(1):     $(BUILD)/synth/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
+place-$(1):     $(BUILD)/$(1)/placed.ok
+image-$(1):     $(IMAGE_DIR)/$(1)_placed.png
+
+$(BUILD)/synth/$(1)/inputs.sum: FORCE
+	$$(call content_sum,$$@,$$($(1)_DESIGN) $$($(1)_RTL) $(CONSTRAINT_ROOT)/$(1)/func.sdc tools/synth.tcl tools/tools.mk $$(wildcard $(FLOW_ROOT)/$(1)/level.mk),$(THREADS) $$(SYNTH_DONT_USE) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $$($(1)_BLACKBOXES) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS))
+
+$(BUILD)/synth/$(1)/synth.v: $(BUILD)/synth/$(1)/inputs.sum
+	rm -rf $(BUILD)/synth/$(1)/stages
+	TOP=$$($(1)_TOP) SYNTH_DIR=$(BUILD)/synth/$(1) RTL_FILES="$$($(1)_RTL)" \
+	RTL_INCLUDES="$$($(1)_INCLUDES)" SDC_FILE=$(CONSTRAINT_ROOT)/$(1)/func.sdc \
+	SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	BLACKBOXES="$$($(1)_BLACKBOXES)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  $$(call synthesize,$(BUILD)/synth/$(1))
+	grep -H '^cells\|^registers\|^area' $(BUILD)/synth/$(1)/results.rpt
+
+$(IMAGE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/placed.ok
+	mkdir -p $(IMAGE_DIR)
+	DEF_FILE=$(BUILD)/$(1)/4_scan_stitch.def IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit $(FLOW_ROOT)/stages/image.tcl \
+	  > $(BUILD)/$(1)/logs/image.log 2>&1
+endef
+
+# $(call stage_rules,LEVEL,NAME,SCRIPT,UPSTREAM,SUFFIX,LEVEL_FILES): one
+# layout stage, a session of its own that reads the upstream database and
+# saves its own. LEVEL_FILES are the level's scripts that the stage sources.
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: $(4) FORCE
+	$$(call content_sum,$$@,$(4) $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/$(3).tcl \
+	  $(addprefix $(FLOW_ROOT)/$(1)/,$(6)) $$(wildcard $(CONSTRAINT_ROOT)/$(1)/*.sdc) tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/$(2).$(5): $(BUILD)/$(1)/$(2).sum
+	mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $$(call place_and_route,$(FLOW_ROOT)/stages/$(3).tcl,$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+define layout_rules
+$(call stage_rules,$(1),1_floorplan,floorplan,$(BUILD)/synth/$(1)/synth.v,odb,setup.tcl floorplan.tcl pdn.tcl pins.tcl)
+$(call stage_rules,$(1),2_scan_swap,scan_swap,$(BUILD)/$(1)/1_floorplan.odb,odb,setup.tcl)
+$(call stage_rules,$(1),3_global_place,global_place,$(BUILD)/$(1)/2_scan_swap.odb,odb,setup.tcl)
+$(call stage_rules,$(1),4_scan_stitch,scan_stitch,$(BUILD)/$(1)/3_global_place.odb,odb,setup.tcl)
+$(call stage_rules,$(1),placed,check_placed,$(BUILD)/$(1)/4_scan_stitch.odb,ok,setup.tcl)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# ---------------------------------------------------------------- tile checks
+TILE_PLACED_DEF := $(ipm_tile_BUILD)/4_scan_stitch.def
+
+.PHONY: ci ci-tile eqcheck-tile early-tile
+ci: ci-tile eqcheck-tile early-tile
+
+ci-tile: place-ipm_tile
+
+eqcheck-tile: $(ipm_tile_BUILD)/equiv.ok
+
+$(ipm_tile_BUILD)/equiv.sum: $(ipm_tile_BUILD)/placed.ok FORCE
+	$(call content_sum,$@,$(ipm_tile_BUILD)/4_scan_stitch.v $(ipm_tile_RTL) tools/equiv.sh tools/tools.mk,$(THREADS))
+
+$(ipm_tile_BUILD)/equiv.ok: $(ipm_tile_BUILD)/equiv.sum
+	$(call prove_equal,$(ipm_tile_BUILD)/equiv,$(ipm_tile_TOP),$(ipm_tile_BUILD)/4_scan_stitch.v,$(ipm_tile_RTL),$(ipm_tile_BUILD)/logs/equiv.log)
+	touch $@
+
+early-tile: $(ipm_tile_BUILD)/placed.ok
+	signoff run signoff/ipm_tile.toml -j $(THREADS) --early $(TILE_PLACED_DEF) \
+	  --out $(ipm_tile_BUILD)/early

@@ -1,0 +1,80 @@
+# ============================================================================
+# setup.tcl
+# Layout settings of ipm_tile
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+set design_name   ipm_tile
+
+# ---------------------------------------------------------------- kit
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+
+# ---------------------------------------------------------------- floorplan
+# The core follows the synthesized cell area at 52% starting utilization,
+# taps included, with the planned outline's height to width of 640 to 600.
+set utilization_target    0.52
+set utilization_tolerance 0.01
+set core_aspect           1.0667
+set core_margin_x         5.52
+set core_margin_y         5.44
+set place_site            unithd
+set tap_master            sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance          14
+
+# ---------------------------------------------------------------- pins
+set pin_edges             {top}
+set pin_layer             met2
+set pin_min_distance      2
+set clock_pin             clk
+
+# ---------------------------------------------------------------- routing
+set min_signal_layer      met1
+set max_signal_layer      met4
+set min_clock_layer       met3
+
+# ---------------------------------------------------------------- power grid
+set power_net             VDD
+set ground_net            VSS
+set supply_pin_layer      met4
+set rail_width            0.48
+set strap_width           1.6
+set strap_pitch           27.6
+set strap_offset          13.8
+
+# ---------------------------------------------------------------- scan
+# One entry a chain: scan input, scan output and the clock that shifts it
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+}
+set scan_enable           scan_en
+set scan_max_length       2000
+set scan_strip_rows       2
+set scan_tail_exclude     {}
+set scan_twins {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+  sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+}
+set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
+
+# ---------------------------------------------------------------- placement
+set place_density         0.66
+set placed_setup_target   -0.6

@@ -1,0 +1,61 @@
+# ============================================================================
+# ipm_tile.toml
+# Sign-off configuration of ipm_tile
+# ============================================================================
+
+include = "signoff/ipm_tile.limits.toml"
+design = "designs/ipm_tile.json"
+
+[files]
+synth = "build/synth/ipm_tile/synth.v"
+def   = "build/ipm_tile/final.def"
+gds   = "build/ipm_tile/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ipm_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ipm_tile/shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The top registers every tile port on its side, so each side takes half of
+# the cycle, counted from the mean clock arrival at the tile's registers.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The tile holds no SRAM. The top's testbench, which tests the tile where it
+# stands, needs the SRAM's model.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
