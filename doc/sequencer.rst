@@ -83,9 +83,10 @@ Field              Bits  Meaning
 =================  ====  ===================================================
 
 The row mask and the tile mask are combined: a lane is enabled when both
-select it. Every element launches a command with ``valid`` set, also when no
-lane is enabled, so a partial sum requested by ``ps`` is then the identity
-word of section 3.2.
+select it. A tile mask of tile = i or tile = o selects no tile when the
+index is 4 or more. Every element launches a command with ``valid`` set,
+also when no lane is enabled, so a partial sum requested by ``ps`` is then
+the identity word of section 3.2.
 
 4.4 Broadcast sources
 =====================
@@ -139,10 +140,12 @@ scalar write (pivot)     loaded at the edge that ends T + 27
 A broadcast source of code 1 or 2 in the element launched in T therefore
 gives the reduction of the command launched in T - 12. Code 5 gives the pivot
 result of the command launched in T - 28. Codes 3 and 4 give the data of this
-element's own reads. The program generator must keep apart SRAM writes that
+element's own reads. The reduction result of a command without ``ps`` is
+undefined and must not be used. The program generator must keep apart SRAM writes that
 meet on one port in one cycle, and a read and a write on one port in one
-cycle. Port 1 of each macro serves read channel A, port 0 serves read
-channel B and every write. The reference model reports a collision as a
+cycle. A read and a write of the same word of one macro in one cycle, on
+different ports, is also a collision. Port 1 of each macro serves read
+channel A, port 0 serves read channel B and every write. The reference model reports a collision as a
 program error.
 
 4.7 Control instructions
@@ -166,9 +169,15 @@ HALT        end of solve: converged = flag
 ITSTART     restart the iteration cycle counter
 ==========  ================================================================
 
+CHECK compares the scalar values held in the cycle in which it executes.
+START clears k, the iteration count and the flag.
+
 An error from a tile, the reduction network or the pivot unit stops the
 program at once, with the error code of the first unit that reported it
-(section 6).
+(section 6). The solve ends in the cycle in which the error reaches the
+sequencer (T+8 for a tile, T+11 for the reduction, T+27 for the pivot
+unit). No element is expanded in that cycle, SOLVE_CYCLES includes it, and
+the elements already expanded complete all their actions.
 
 4.8 Cycle counters
 ==================

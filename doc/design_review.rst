@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings against the plan
+.. ===========================================================================
+
+=========================================
+Design review
+=========================================
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it. Each finding below gives the failing case, its severity,
+the change made, and the test or run that covers it. A test or run named
+here is listed in section 8 with its present result.
+
+Findings on the first plan
+==========================
+
+The first review's findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-1   high      The forward sweeps need P(k+1), which the    P(k) is stored in the factor pair and       Bench workload: full-size solves compared
+                 backward sweep overwrites in the tiles;      read back into the PEs in the forward       bit for bit, dual step included;
+                 holding all of P in the tiles costs 5,120    sweeps.                                     ``FIGURE iter_cycles`` at most 7,000.
+                 flops a tile, recomputing it 180 to 260
+                 cycles an iteration.
+DR-2   high      At full size the data need 3,424 words       Q, R, Q(N) and the bounds are fixed over    Memory map with spare words (section 5);
+                 against 3,072.                               the stages; A(0) is folded into c'(0).      full-size load of distinct values;
+                                                                                                          ``ipm_sram`` region assertion.
+DR-3   high      A reset of one domain in mid-handshake       Each reset is synchronized into the         Bench runs reset_clk and reset_apb: each
+                 runs a command twice or with reset data,     other domain and clears both halves of      reset alone at every handshake phase, then
+                 or leaves BUSY set; APB writes are           every handshake; CTRL writes get PSLVERR    an access in the first cycle after it.
+                 accepted while the clk logic is in reset.    in clk reset; status is resent.
+DR-4   medium    Registers behind a clock gate whose enable   ``ipm_clock_gate`` holds the gate open      Four-state simulation from X; netlist run
+                 the reset clears never see the reset.        while its domain's reset is asserted.       that shifts ones, leaves test mode and
+                                                                                                          resets.
+DR-5   medium    A problem below full size, padded with       Every loop is bounded by nx, nu or N,       Bench run sizes: (1,1,1), (1,4,1),
+                 zeros, hits a zero pivot and 1/0.            and PE masks keep unused rows out.          (8,1,10) and (8,4,10), no error status.
+DR-6   medium    ``irq_done`` in clk stays high after the     ``irq_done`` is a pclk register set by      Bench run irq: interrupt and STATUS in the
+                 clearing APB write; a set and a clear in     the end-of-solve status word; a set in      first pclk cycle after the clear; a clear
+                 one cycle were unspecified.                  the same cycle as a clear wins.             swept onto the end of a solve.
+DR-7   medium    One dynamics or factor macro faced the       Lower row of four macros mirrored so port   Floorplan check: macro sites, orientations
+                 host, 933 um from the datapath; the step     1 faces the datapath band; iterate          and pin sides.
+                 unit was cut off from the iterate macros.    macros above, port 0 on the access
+                                                              channel.
+DR-8   medium    The clock trunk ran into the middle SRAM     A 150 um centre channel with no macro       Clock report of the first clock tree: the
+                 of each row; the detour breaks the 3.0 ns    carries the trunk; the clock-port budget    four tile clock pins within the budget,
+                 tile clock-port budget.                      is set from a trial tree.                   insertion at most 6.0 ns.
+DR-9   medium    A repeater stage on the long wires only      Every tile's partial-sum and broadcast      Bench full-size cases with distinct partial
+                 skews the tiles by a cycle, and the adder    path has the same register count.           sums per tile; structural count of
+                 sums words of different cycles.                                                          registers on each tile's paths.
+DR-10  medium    Two chained FP32 adds do not fit four        One four-input adder with a single          Placed timing of ``ipm_rbn`` at ss with
+                 cycles of 9.9 ns.                            rounding in three stages.                   scan flops, 5% derate and 0.36 ns
+                                                                                                          uncertainty; round-trip count in the
+                                                                                                          reference model's schedule check.
+DR-11  medium    Ports listed in the requirements' order      The host's list runs streams, clocks and    Floorplan check of the ``clk`` pin
+                 put ``clk`` 1,200 um east of centre.         scan, then APB, west to east.               position; clock report insertion.
+=====  ========  ===========================================  ==========================================  ============================================
+
+Findings of the second review
+=============================
+
+The second review's cases are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-12  high      After a full-size solve, a 5-state,          Every PE command carries a lane enable      Bench run stale: a full-size solve, then
+                 3-input problem without reset sums stale     from the row mask; a disabled lane sends    (5,3,7) without reset, compared with the
+                 rows of the first problem into the           the identity word (-0.0 or +inf) into the   model's result from a clean state.
+                 reductions.                                  reduction and writes nothing.
+DR-13  medium    Four partial sums 2^60, -2^60, 1.0 and 0     The four-input sum is defined bit for bit   Adder unit vectors (the example and random
+                 give 1.0 with one exact rounding but 0 in    (26 extra bits, dropped shifted-out bits,   cancellation); model check of solver
+                 any practical adder.                         one rounding, zero sign); the model uses    accuracy with cancelling operands.
+                                                              the same definition.
+DR-14  medium    The done interrupt could overtake the        The end of the solve travels in the         Bench run irq: STATUS read directly after
+                 final status, since both crossed by          status word itself, and ``irq_done`` is     ``irq_done`` rises shows DONE and the final
+                 separate handshakes.                         set when that word is captured.             code.
+=====  ========  ===========================================  ==========================================  ============================================
