@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the sequencer ROM and the testbench cases
+# ============================================================================
+
+import argparse
+import glob
+import os
+import sys
+
+# pin numpy to one thread on the shared machine
+for variable in ('OPENBLAS_NUM_THREADS', 'OMP_NUM_THREADS', 'MKL_NUM_THREADS'):
+    os.environ.setdefault(variable, '1')
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import asm  # noqa: E402
+import iss  # noqa: E402
+
+ROOT = os.path.dirname(HERE)
+CASES = os.path.join(ROOT, 'tests', 'cases')
+ROM = os.path.join(ROOT, 'rtl', 'ipm_seq_rom.sv')
+GENERATOR = 'model/gen_cases.py'
+TOL_DEFAULT = 0x3727C5AC
+
+
+def size_word(nx, nu, stages, limit):
+    return nx | (nu << 8) | (stages << 16) | (limit << 24)
+
+
+def write_case(name, size, tol, beats, solution, result, compare):
+    config = [size, tol, len(beats), len(solution), result.status(),
+              result.solve_cycles, result.iter_cycles, 1 if compare else 0]
+    with open(os.path.join(CASES, name + '.cfg.hex'), 'w') as handle:
+        handle.write(''.join('%08x\n' % word for word in config))
+    with open(os.path.join(CASES, name + '.ld.hex'), 'w') as handle:
+        handle.write(''.join('%016x\n' % beat for beat in beats))
+    with open(os.path.join(CASES, name + '.sol.hex'), 'w') as handle:
+        handle.write(''.join('%016x\n' % beat for beat in solution))
+
+
+def run(machine, size, tol, beats):
+    machine.load_beats(beats)
+    result = machine.solve(size, tol)
+    nx, nu, stages = size & 0xF, (size >> 8) & 7, (size >> 16) & 0xF
+    return result, machine.solution_beats(nx, nu, stages, result)
+
+
+# ---------------------------------------------------------------- bring-up set
+
+def bringup_cases():
+    import bringup
+    program = bringup.build()
+    words, constants = program.rom_words()
+    asm.write_rom(program, ROM, GENERATOR + ' --bringup')
+
+    index = []
+    for name, (nx, nu, stages), seed in (('bringup_full', (8, 4, 10), 1),
+                                         ('bringup_small', (3, 2, 4), 2),
+                                         ('bringup_tiny', (1, 1, 1), 3)):
+        a, x0 = bringup.problem(seed, nx, nu, stages)
+        beats = bringup.load_beats(a, x0)
+        size = size_word(nx, nu, stages, 2)
+        machine = iss.Machine(words, constants, regions=bringup.REGIONS)
+        result, solution = run(machine, size, TOL_DEFAULT, beats)
+        write_case(name, size, TOL_DEFAULT, beats, solution, result, True)
+        index.append((name, 'reset', result))
+    return index
+
+
+# ---------------------------------------------------------------- solver set
+
+def solver_cases():
+    import numpy as np
+    import image
+    import program
+    import qp_ref
+    from layout import REGIONS
+
+    program_ = program.build()
+    words, constants = program_.rom_words()
+    asm.write_rom(program_, ROM, GENERATOR)
+
+    def fresh():
+        return iss.Machine(words, constants, regions=REGIONS)
+
+    def problem(seed, nx, nu, stages, **changes):
+        data = qp_ref.well_posed_problem(seed, nx, nu, stages)
+        for key, value in changes.items():
+            data[key] = value
+        return data
+
+    pivot_error = problem(41, 4, 2, 3)
+    pivot_error['R'] = -5.0 * np.eye(2)
+    tile_error = problem(42, 3, 2, 2)
+    tile_error['A'][1] = tile_error['A'][1].copy()
+    tile_error['A'][1][1, 2] = np.inf
+
+    # name, before, problem, iteration limit, compare values
+    plan = [
+        ('full_a', 'reset', problem(11, 8, 4, 10), 30, True),
+        ('full_b', 'none', problem(12, 8, 4, 10), 3, True),
+        ('full_c', 'none', problem(13, 8, 4, 10), 3, True),
+        ('size_1_1_1', 'reset', problem(21, 1, 1, 1), 30, True),
+        ('size_1_4_1', 'reset', problem(22, 1, 4, 1), 30, True),
+        ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 4, True),
+        ('size_5_3_7', 'reset', problem(24, 5, 3, 7), 4, True),
+        ('pair_full', 'reset', problem(31, 8, 4, 10), 3, True),
+        ('pair_small', 'none', problem(32, 5, 3, 4), 30, True),
+        ('error_pivot', 'reset', pivot_error, 30, False),
+        ('error_tile', 'reset', tile_error, 30, False),
+        ('after_error', 'none', problem(43, 2, 1, 2), 30, True),
+        ('iteration_limit', 'reset', problem(51, 3, 2, 3), 2, True),
+    ]
+
+    index = []
+    machine = None
+    for name, before, data, limit, compare in plan:
+        beats = image.beats(data)
+        size = size_word(data['nx'], data['nu'], data['N'], limit)
+        if before == 'reset' or machine is None:
+            machine = fresh()
+        result, solution = run(machine, size, TOL_DEFAULT, beats)
+        if before == 'none':
+            clean_result, clean_solution = run(fresh(), size, TOL_DEFAULT, beats)
+            assert clean_solution == solution, '%s differs from the same problem on a clean machine' % name
+            assert (clean_result.status(), clean_result.solve_cycles) == (result.status(), result.solve_cycles)
+        write_case(name, size, TOL_DEFAULT, beats, solution, result, compare)
+        index.append((name, before, result))
+    return index
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--bringup', action='store_true', help='write the bring-up program and cases')
+    args = parser.parse_args()
+
+    os.makedirs(CASES, exist_ok=True)
+    for stale in glob.glob(os.path.join(CASES, '*.hex')) + glob.glob(os.path.join(CASES, 'index.txt')):
+        os.remove(stale)
+
+    index = bringup_cases() if args.bringup else solver_cases()
+
+    with open(os.path.join(CASES, 'index.txt'), 'w') as handle:
+        handle.write('# case  before  status  solve_cycles  iter_cycles  (generated by %s)\n' % GENERATOR)
+        for name, before, result in index:
+            handle.write('%-24s %-8s %08x %8d %6d\n' % (name, before, result.status(),
+                                                         result.solve_cycles, result.iter_cycles))
+    for name, before, result in index:
+        print('%-24s %-8s status %08x  solve %7d  iteration %6d  %s'
+              % (name, before, result.status(), result.solve_cycles, result.iter_cycles,
+                 result.stop_reason))
+
+
+if __name__ == '__main__':
+    main()
