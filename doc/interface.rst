@@ -11,7 +11,7 @@
 ===================
 
 Every signal port of ``ipm_top`` is on the north edge. The ports are listed
-below in the pin order of section 6.9.
+below in the pin order of section 9.5.
 
 =====================  =====  ====  ======  =========================================
 Port                   Width  Dir   Clock   Function
@@ -26,8 +26,8 @@ Port                   Width  Dir   Clock   Function
 ``rst_n``              1      in            clk-domain reset, active low
 ``scan_en``            1      in            scan shift enable
 ``test_mode``          1      in            scan test mode
-``scan_in``            14     in    clk     scan chain inputs
-``scan_out``           14     out   clk     scan chain outputs
+``scan_in``            16     in    clk     scan chain inputs
+``scan_out``           16     out   clk     scan chain outputs
 ``pclk``               1      in            APB clock, 40 MHz, asynchronous to clk
 ``presetn``            1      in            pclk-domain reset, active low
 ``apb_psel``           1      in    pclk    APB3 select
@@ -41,8 +41,9 @@ Port                   Width  Dir   Clock   Function
 ``irq_done``           1      out   pclk    done interrupt, registered level
 =====================  =====  ====  ======  =========================================
 
-Scan chains 0 to 11 are the tiles' chains (tile t drives chains 3t to 3t+2)
-and chains 12 and 13 are the top's own. In RTL ``scan_out`` is tied low and
+Scan chains 0 to 11 are the tiles' chains (tile t drives chains 3t to 3t+2),
+chains 12 to 14 are the top's own ``clk`` chains and chain 15 its ``pclk``
+chain. Chain 15 is timed against ``pclk``. In RTL ``scan_out`` is tied low and
 the scan inputs drive nothing; the chains are stitched after placement.
 
 6.2 Tile ports

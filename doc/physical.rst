@@ -147,6 +147,7 @@ the tiles' pins and the SRAM macros.
 Every flop is a scan flop, and clock gates take ``scan_en`` as their test
 enable. Chains are stitched by location after the first global placement,
 one clock per chain and at most 2,000 flops each. Each tile has three
-chains, brought out to the top's scan ports 3t to 3t+2, and the top's own
-flops form chains 12 and 13, 14 in all. A scan-shift simulation through
+chains, brought out to the top's scan ports 3t to 3t+2. The top's own
+flops (5,536 on ``clk`` and 231 on ``pclk`` at the first synthesis) form
+chains 12 to 14 on ``clk`` and chain 15 on ``pclk``, 16 in all. A scan-shift simulation through
 every chain is part of the project's own tests.

@@ -18,7 +18,7 @@ package ipm_pkg;
 
   // ---------------------------------------------------------------- scan
   localparam int TILE_SCAN_CHAINS = 3;
-  localparam int TOP_OWN_CHAINS   = 2;
+  localparam int TOP_OWN_CHAINS   = 4;
   localparam int SCAN_CHAINS      = TILES * TILE_SCAN_CHAINS + TOP_OWN_CHAINS;
 
   // ---------------------------------------------------------------- latencies

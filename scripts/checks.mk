@@ -33,7 +33,7 @@ ipm_tile_SCAN_BENCH    := --clock clk --reset rst_n=0 --control ps_valid=0 --con
 # so only its value in reset is checked.
 ipm_top_SCAN_LAYOUTS  ?= $(BUILD)/ipm_top/$(SCAN_STAGE).odb $(BUILD)/ipm_tile/$(TILE_SCAN_STAGE).odb
 ipm_top_SCAN_NETLISTS ?= $(ipm_top_SCAN_LAYOUTS:.odb=.v)
-ipm_top_SCAN_CHAINS   := 14
+ipm_top_SCAN_CHAINS   := 16
 ipm_top_SCAN_LIBS     := $(LIB_TYPICAL) $(CHECKS_SRAM_LIB)
 ipm_top_SCAN_MODELS   := $(ipm_tile_SCAN_MODELS) $(CHECKS_SRAM_MODEL)
 ipm_top_SCAN_BENCH    := --clock clk --clock pclk --reset rst_n=0 --reset presetn=0 \

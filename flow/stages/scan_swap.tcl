@@ -28,7 +28,7 @@ set unmatched  {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $twins $master_name]} {
-    if {[[$inst getMaster] isSequential] && ![string match $clock_gate_pattern $master_name]} {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![string match $clock_gate_pattern $master_name]} {
       lappend unmatched "[$inst getName] ($master_name)"
     }
     continue

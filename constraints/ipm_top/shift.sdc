@@ -1,0 +1,111 @@
+# ============================================================================
+# shift.sdc
+# Scan-shift constraints of ipm_top
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name clk  -period 50.0 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ============================================================================
+# Test controls
+# ============================================================================
+# Every scan flop takes its scan input while shifting.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers and holds the SRAMs deselected.
+set_case_analysis 1 [get_ports test_mode]
+# The tester holds rst_n released while shifting, which the bypass passes to every flop.
+set_case_analysis 1 [get_ports rst_n]
+# The tester holds presetn released while shifting, as for rst_n.
+set_case_analysis 1 [get_ports presetn]
+
+# ============================================================================
+# Port electrical
+# ============================================================================
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X \
+  [get_ports {ld_valid ld_data[*] sol_ready apb_psel apb_penable apb_pwrite apb_paddr[*]
+              apb_pwdata[*] scan_in[*]}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk pclk}]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# clk interfaces
+# ============================================================================
+set clk_outside [at_mean_arrival clk]
+
+# ---------------------------------------------------------------- scan chains 0 to 14
+set clk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                             scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                             scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                             scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay  {*}$clk_outside -max 10.0 $clk_scan_in
+set_input_delay  {*}$clk_outside -min 0.0  $clk_scan_in
+set_output_delay {*}$clk_outside -max 10.0 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0  $clk_scan_out
+
+# ---------------------------------------------------------------- load and solution streams
+set_input_delay  {*}$clk_outside -max 4.8 [get_ports {ld_valid ld_data[*] sol_ready}]
+set_input_delay  {*}$clk_outside -min 0.0 [get_ports {ld_valid ld_data[*] sol_ready}]
+set_output_delay {*}$clk_outside -max 4.8 [get_ports {ld_ready sol_valid sol_data[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {ld_ready sol_valid sol_data[*]}]
+
+# ============================================================================
+# pclk interfaces
+# ============================================================================
+set pclk_outside [at_mean_arrival pclk]
+
+# ---------------------------------------------------------------- scan chain 15
+set_input_delay  {*}$pclk_outside -max 10.0 [get_ports {scan_in[15]}]
+set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {scan_in[15]}]
+set_output_delay {*}$pclk_outside -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[15]}]
+
+# ---------------------------------------------------------------- APB and interrupt
+set_input_delay  {*}$pclk_outside -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$pclk_outside -max 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_done}]
+set_output_delay {*}$pclk_outside -min 0.0  [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_done}]
+
+# ============================================================================
+# Crossings between clk and pclk
+# ============================================================================
+# The tester drives both clocks without a fixed phase, and the functional
+# crossings stay bounded by one functional clk period, as in functional mode.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The reverse direction, bounded as above.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The clocks have no phase relation, so hold is not checked across them.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The clocks have no phase relation, so hold is not checked across them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has only a typical Liberty view, which is used at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# ============================================================================
+# SRAM pin limits
+# ============================================================================
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no
+# cell of the library meets. The timer takes pin limits only from Liberty, so
+# the whole design is held to 0.5 ns, the SRAM library's default limit, and
+# the SRAM pins are judged against it. Their setup and hold values are the
+# same at every slew that the Liberty lists.
+set_max_transition 0.5 [current_design]

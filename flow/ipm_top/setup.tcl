@@ -1,0 +1,161 @@
+# ============================================================================
+# setup.tcl
+# Layout settings of ipm_top
+# ============================================================================
+
+set project_root  [file normalize [file dirname [info script]]/../..]
+
+# ---------------------------------------------------------------- design
+set design_name   ipm_top
+set tile_master   ipm_tile
+set sram_master   sky130_sram_2kbyte_1rw1r_32x512_8
+
+# ---------------------------------------------------------------- kit
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+
+# ---------------------------------------------------------------- macro views
+# The SRAM has a typical view only, which serves every corner. The tile's
+# views come from its own flow; until they exist a stand-in abstract under
+# build/ipm_top/abstract takes the LEF's place and the tile has no arcs.
+set sram_lef      $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set sram_lib      $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set tile_dir      $project_root/build/ipm_tile/views
+set tile_lef      $tile_dir/ipm_tile.lef
+if {![file exists $tile_lef]} {
+  set tile_lef    $project_root/build/ipm_top/abstract/ipm_tile.lef
+}
+set macro_lefs    [list $sram_lef $tile_lef]
+set macro_libs    {}
+foreach role {slow fast typical} {
+  set corner [regsub {^.*__(.*)\.lib$} [file tail [set ${role}_lib]] {\1}]
+  dict set macro_libs $role [concat $sram_lib [glob -nocomplain $tile_dir/ipm_tile_$corner.lib]]
+}
+
+# ---------------------------------------------------------------- floorplan
+set utilization_target    0.46
+set utilization_tolerance 0.01
+set aspect_ratio          1.5
+set core_margin           10.0
+set place_site            unithd
+set tap_master            sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance          14
+
+# ---------------------------------------------------------------- macros
+set tile_channel          40.0
+set sram_gap              100.0
+set centre_channel        150.0
+set band_shares           {0.40 0.25}
+set sram_track_period     6.9
+set sram_top_offset       0.8
+set macro_halo            2.0
+set channel_blockage_max  160.0
+
+# ---------------------------------------------------------------- pins
+set pin_edges             {top}
+set pin_order_file        $project_root/flow/ipm_top/pin_order.txt
+set pin_layer             met2
+set pin_pitch             11.96
+set pin_width             0.28
+set pin_depth             1.0
+set clock_pin             clk
+
+# ---------------------------------------------------------------- routing
+set min_signal_layer      met1
+set max_signal_layer      met4
+set min_clock_layer       met3
+
+# ---------------------------------------------------------------- power grid
+set power_net             VDD
+set ground_net            VSS
+set supply_pin_layer      met5
+set rail_width            0.48
+set strap_met4_width      1.6
+set strap_met4_pitch      109.48
+set strap_met4_offset     27.6
+set strap_met5_width      3.2
+set strap_met5_pitch      54.4
+set strap_met5_offset     13.6
+set feed_length           5.0
+
+# ---------------------------------------------------------------- scan
+# One entry a chain: scan input, scan output and the clock that shifts it.
+# Chains 0 to 11 run through the tiles and are wired in the RTL, so only the
+# top's own four chains are stitched here.
+set scan_chains {
+  {scan_in[12] scan_out[12] clk}
+  {scan_in[13] scan_out[13] clk}
+  {scan_in[14] scan_out[14] clk}
+  {scan_in[15] scan_out[15] pclk}
+}
+set scan_enable           scan_en
+set scan_max_length       2000
+set scan_strip_rows       2
+set scan_tail_exclude     {*u_req_sync.meta* *u_ack_sync.meta* *u_*reset*.stage*0*}
+set scan_twins {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+  sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+}
+set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
+
+# ---------------------------------------------------------------- placement
+set place_density         0.50
+set placed_setup_target   -0.6
+
+# conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
+set padded_masters        {sky130_fd_sc_hd__conb_1}
+set port_buffer           sky130_fd_sc_hd__buf_4
+set case_inputs           {scan_en test_mode}
+
+# ---------------------------------------------------------------- clock tree
+# The SRAM clock pins leave the tree while it is built and join the leaf
+# nets of their capture registers afterwards. Limits in ns at the slow
+# corner, routing reserve included.
+set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_list     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_sink_cluster    20
+set clock_cluster_span    60
+set clock_skew_limit      0.30
+set clock_slew_target     0.18
+
+# ---------------------------------------------------------------- repair
+set setup_margin          0.05
+set hold_margin           0.10
+set hold_area_limit       0.08
+set hold_cell_pattern     hold*
+
+# ---------------------------------------------------------------- global route
+# Share of each layer's tracks taken off for the router
+set route_adjustments {
+  met1 0.45
+  met2 0.35
+  met3 0.10
+  met4 0.10
+}
+set diode_cell            sky130_fd_sc_hd__diode_2
+set antenna_iterations    5
+set antenna_ratio_margin  30
+
+# ---------------------------------------------------------------- finish
+set fill_cells {
+  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+}
+set extraction_rules      $platform_dir/rcx_patterns.rules

@@ -1,0 +1,103 @@
+# ============================================================================
+# ipm_top.toml
+# Sign-off configuration of ipm_top
+# ============================================================================
+
+include = "signoff/ipm_top.limits.toml"
+design = "designs/ipm_top.json"
+patience = 3
+
+[files]
+synth = "build/synth/ipm_top/synth.v"
+def = "build/ipm_top/final.def"
+gds = "build/ipm_top/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc = ["constraints/ipm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipm_top/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "ipm_tile"
+lef = "build/ipm_tile/views/ipm_tile.lef"
+gds = "build/ipm_tile/final.gds"
+lib = { slow = "build/ipm_tile/views/ipm_tile_ss_100C_1v60.lib", typical = "build/ipm_tile/views/ipm_tile_tt_025C_1v80.lib", fast = "build/ipm_tile/views/ipm_tile_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the library meets; the SDC holds them to 0.5 ns, the library's default, over which their setup and hold tables are constant"
+
+# ============================================================================
+# Ports
+# ============================================================================
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["irq_done"]              # registered level, read by the host in pclk
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"] # idle in functional mode, on the streams' budget
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["*"]                     # scan shift at 20 MHz
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_cmd_src.req", "u_host.u_status_src.req", "u_host.u_cmd_dst.ack", "u_host.u_status_dst.ack"]
+reason = "request and acknowledge of the four-phase command and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_cmd_src.data", "u_host.u_status_src.data"]
+reason = "command and status words, held from the request until the acknowledge and taken only once the synchronized request is seen"
