@@ -36,7 +36,7 @@ Port                   Width  Dir   Clock   Function
 ``apb_paddr``          12     in    pclk    APB3 byte address
 ``apb_pwdata``         32     in    pclk    APB3 write data
 ``apb_prdata``         32     out   pclk    APB3 read data
-``apb_pready``         1      out   pclk    APB3 ready, always high
+``apb_pready``         1      out   pclk    APB3 ready (wait states, section 6.3)
 ``apb_pslverr``        1      out   pclk    APB3 slave error
 ``irq_done``           1      out   pclk    done interrupt, registered level
 =====================  =====  ====  ======  =========================================
@@ -89,9 +89,15 @@ set. ``ps_valid`` is the command's ``valid`` and ``ps`` bits together.
 6.3 Registers
 =============
 
-The APB register file lies in the pclk domain. PREADY is always high, so
-every access takes two pclk cycles. Unmapped addresses read as zero, ignore
-writes and answer with PSLVERR.
+The APB register file lies in the pclk domain. An access normally takes two
+pclk cycles with no wait state. PREADY is held low, adding wait states, in
+two cases: for an access whose setup cycle fell inside the pclk reset, which
+is then served in its first access cycle after the release, and for a CTRL
+write until the clk side has sent its status after a reset of either
+domain. Any address other than the eight offsets below is unmapped: it reads
+as zero, ignores writes and answers with PSLVERR. Writes to ID, STATUS,
+SOLVE_CYCLES and ITER_CYCLES are ignored without PSLVERR, and CTRL reads as
+zero.
 
 ==========  ==============  ====  ==========  ==================================
 Offset      Name            Type  Reset       Function
@@ -131,17 +137,26 @@ code 5, and the solution stream then runs as after any other stop. ABORT
 while idle has no effect and no error. A write with both bits set gets
 PSLVERR and has no effect.
 
-``irq_done`` is the IRQ pending bit. It is set when the end-of-solve status
-word is captured in the pclk domain, and cleared by writing 1 to IRQ bit 0. A
-set in the same pclk cycle as a clear wins.
+A CTRL write of zero has no effect. From a START write until that solve
+ends, DONE, ERROR, CONVERGED, CODE, ITERATIONS, SOLVE_CYCLES and ITER_CYCLES
+read as zero. ERROR is set whenever CODE is not zero, so an aborted solve
+reads ERROR with code 5. BUSY also reads as set after a reset of either
+domain until the clk side has sent its status.
+
+``irq_done`` is the IRQ pending bit. It is set one pclk cycle after the
+end-of-solve status word is captured in the pclk domain, and cleared by
+writing 1 to IRQ bit 0. A set in the same pclk cycle as a clear wins.
+``rst_n`` does not clear it.
 
 6.4 Problem load stream
 =======================
 
 ``ld_ready`` is high only while the solver is idle and the clk-domain logic
-is out of reset. An accepted beat writes one 32-bit word into one SRAM, in
-the layout of section 5. The beat format is listed below. A beat whose kind
-is not 1 is accepted and ignored.
+is out of reset. ``ld_ready`` is registered, so it rises one cycle after the
+solver becomes idle. An accepted beat writes one 32-bit word into one SRAM,
+in the layout of section 5. The beat format is listed below. A beat is
+written only when bits 63:60 hold 1 and bits 59:56 hold 0 to 5. Other beats
+are accepted and ignored.
 
 =========  ================================================
 Bits       Field
@@ -165,6 +180,8 @@ to the pclk domain.
 * x(k), k = 1 to N, elements 0 to nx-1, kind 3
 * the STATUS word as it will read after the solve, kind 15
 
+The stream sends at most one beat every three clk cycles.
+
 =========  ================================================
 Bits       Field
 =========  ================================================
@@ -187,7 +204,11 @@ side sends its status word (STATUS, SOLVE_CYCLES and ITER_CYCLES) to pclk by
 the same kind of handshake whenever it changes, and the end of a solve
 travels in that word as DONE, so the interrupt can never come before the
 status that goes with it. BUSY reads as set from the START write onward,
-because the pclk side counts its own pending command.
+because the pclk side counts its own pending command. The clk side
+acknowledges a command only after the status word that it caused has been
+captured in pclk. An ABORT that arrives during the solution stream has no
+effect. If ``presetn`` interrupts the handshake of the end-of-solve word after
+the word was captured, the word is sent again and ``irq_done`` is set again.
 
 6.7 Resets
 ==========
@@ -218,12 +239,19 @@ handshake                       has already completed; BUSY clears. The
                                 side sends its status again, and the end of
                                 the solve is reported as usual.
 ``presetn`` during a command    The command is dropped in both domains and
-handshake                       never runs.
+handshake                       never runs, if its request has not yet
+                                reached the clk side. Otherwise it acts as
+                                ``presetn`` during a solve.
 ==============================  ============================================
 
-An access in the first pclk cycle after ``presetn`` is released is served
-normally. A CTRL write in the first pclk cycle after the clk-domain reset is
-seen released in pclk is served normally.
+``presetn`` is released inside the block two pclk edges after the pin
+rises. An access that starts in the first pclk cycle after the pin rises is
+served, with wait states. A CTRL write in the first pclk cycle after the
+clk-domain reset is released is held with wait states until the clk side
+has sent its status, and is then served as usual. While a reset is asserted,
+and after its release with no access or solve pending, ``sol_valid``,
+``irq_done`` and ``apb_pslverr`` are low. ``ld_ready`` is low while
+``rst_n`` is asserted.
 
 6.8 Clocks
 ==========

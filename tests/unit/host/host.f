@@ -1,0 +1,10 @@
+rtl/ipm_sync.sv
+rtl/ipm_reset_sync.sv
+rtl/ipm_handshake_src.sv
+rtl/ipm_handshake_dst.sv
+rtl/ipm_apb_regs.sv
+rtl/ipm_host_ctrl.sv
+rtl/ipm_host_stream.sv
+rtl/ipm_host.sv
+tests/unit/host/host_solver_model.sv
+tests/unit/host/tb_host.sv
