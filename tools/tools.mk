@@ -16,8 +16,11 @@ synthesize = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl \
 
 # ---------------------------------------------------------------- layout
 # $(call place_and_route,SCRIPT,LOG): a Tcl error in the script ends the
-# session with status 1.
-place_and_route = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit $(1) \
+# session with status 1. The layout scripts add the options of
+# layout_options.tcl to the commands that it names.
+PNR_OPTIONS := tools/layout_options.tcl
+
+place_and_route = PNR_OPTIONS=$(PNR_OPTIONS) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit $(1) \
                   > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # ---------------------------------------------------------------- simulation
