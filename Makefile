@@ -28,6 +28,9 @@ LIB_FAST       := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYPICAL    := $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF       := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF       := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS       := $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds
+LAYER_TECH     := $(PLATFORM)/sky130hd.lyt
+PIN_LAYERS     := 68 69 70 71
 SDC_HELPER_DIR := /opt/signoff
 
 # Scan twins are swapped in after the floorplan, and enable flops would
@@ -98,13 +101,13 @@ $(IMAGE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/placed.ok
 	  > $(BUILD)/$(1)/logs/image.log 2>&1
 endef
 
-# $(call stage_rules,LEVEL,NAME,SCRIPT,UPSTREAM,SUFFIX,LEVEL_FILES): one
-# layout stage, a session of its own that reads the upstream database and
+# $(call stage_rules,LEVEL,NAME,SCRIPT,UPSTREAM,SUFFIX,LEVEL_FILES,OTHER_FILES):
+# one layout stage, a session of its own that reads the upstream database and
 # saves its own. LEVEL_FILES are the level's scripts that the stage sources.
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(4) FORCE
 	$$(call content_sum,$$@,$(4) $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/$(3).tcl \
-	  $(addprefix $(FLOW_ROOT)/$(1)/,$(6)) $$(wildcard $(CONSTRAINT_ROOT)/$(1)/*.sdc) tools/tools.mk,$(THREADS))
+	  $(addprefix $(FLOW_ROOT)/$(1)/,$(6)) $$(wildcard $(CONSTRAINT_ROOT)/$(1)/*.sdc) tools/tools.mk $(7),$(THREADS))
 
 $(BUILD)/$(1)/$(2).$(5): $(BUILD)/$(1)/$(2).sum
 	mkdir -p $(BUILD)/$(1)/logs
@@ -117,15 +120,69 @@ $(call stage_rules,$(1),2_scan_swap,scan_swap,$(BUILD)/$(1)/1_floorplan.odb,odb,
 $(call stage_rules,$(1),3_global_place,global_place,$(BUILD)/$(1)/2_scan_swap.odb,odb,setup.tcl)
 $(call stage_rules,$(1),4_scan_stitch,scan_stitch,$(BUILD)/$(1)/3_global_place.odb,odb,setup.tcl)
 $(call stage_rules,$(1),placed,check_placed,$(BUILD)/$(1)/4_scan_stitch.odb,ok,setup.tcl)
+$(call stage_rules,$(1),5_clock_tree,clock_tree,$(BUILD)/$(1)/placed.ok $(BUILD)/$(1)/4_scan_stitch.odb,odb,setup.tcl clock.tcl,$(PNR_OPTIONS))
+$(call stage_rules,$(1),6_global_route,global_route,$(BUILD)/$(1)/5_clock_tree.odb,odb,setup.tcl,$(PNR_OPTIONS))
+$(call stage_rules,$(1),7_detail_route,detail_route,$(BUILD)/$(1)/6_global_route.odb,odb,setup.tcl,$(PNR_OPTIONS))
+$(call stage_rules,$(1),final,finish,$(BUILD)/$(1)/7_detail_route.odb,odb,setup.tcl eco.tcl,$(PNR_OPTIONS))
+$(call stage_rules,$(1),routed,check_routed,$(BUILD)/$(1)/final.odb,ok,setup.tcl,$(PNR_OPTIONS))
+
+.PHONY: clock-$(1) global-route-$(1) route-$(1) finish-$(1) routed-$(1) gds-$(1) views-$(1)
+clock-$(1):        $(BUILD)/$(1)/5_clock_tree.odb
+global-route-$(1): $(BUILD)/$(1)/6_global_route.odb
+route-$(1):        $(BUILD)/$(1)/7_detail_route.odb
+finish-$(1):       $(BUILD)/$(1)/final.odb
+routed-$(1):       $(BUILD)/$(1)/routed.ok
+gds-$(1):          $(BUILD)/$(1)/final.gds
+views-$(1):        $(BUILD)/$(1)/views/$(1).lef \
+                   $(foreach role,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(role)).lib)
+
+# The GDS is streamed from the DEF, which holds all that the database does
+# but the timing data, so only the DEF's content decides a new stream.
+$(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$$@,$(BUILD)/$(1)/final.def $(FLOW_ROOT)/stages/gds.py,$(CELL_GDS) $(LAYER_TECH) $(PIN_LAYERS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	klayout -zz -r $(FLOW_ROOT)/stages/gds.py -rd def_path=$(BUILD)/$(1)/final.def \
+	  -rd lef_paths="$(TECH_LEF) $(CELL_LEF)" -rd lyt_path=$(LAYER_TECH) -rd gds_paths=$(CELL_GDS) \
+	  -rd out_path=$$@.partial -rd pin_layers="$(PIN_LAYERS)" > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	mv -f $$@.partial $$@
+	tail -1 $(BUILD)/$(1)/logs/gds.log
+
+# LEF abstract and netlist for the level above
+$(BUILD)/$(1)/views/$(1).sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/abstract.tcl \
+	  $(FLOW_ROOT)/$(1)/setup.tcl tools/tools.mk $(PNR_OPTIONS),$(THREADS))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).sum
+	mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $$(call place_and_route,$(FLOW_ROOT)/stages/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
+endef
+
+# $(call corner_name,ROLE): the corner of a role, as its Liberty file ends
+corner_name = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(LIB_$(call upper,$(1)))))
+upper = $(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(1))))
+
+# $(call view_rules,LEVEL,ROLE): the level's timing view at one corner, in a
+# session that loads that corner alone
+define view_rules
+$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/timing_view.tcl \
+	  $(FLOW_ROOT)/$(1)/setup.tcl $(CONSTRAINT_ROOT)/$(1)/func.sdc tools/tools.mk $(PNR_OPTIONS),$(THREADS) $(2))
+
+$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).lib: $(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum
+	mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) VIEW_ROLE=$(2) $$(call place_and_route,$(FLOW_ROOT)/stages/timing_view.tcl,$(BUILD)/$(1)/logs/view_$(2).log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach role,slow fast typical,$(eval $(call view_rules,$(level),$(role)))))
 
 # ---------------------------------------------------------------- tile checks
 TILE_PLACED_DEF := $(ipm_tile_BUILD)/4_scan_stitch.def
 
-.PHONY: ci ci-tile eqcheck-tile early-tile
+.PHONY: ci ci-tile eqcheck-tile early-tile signoff-tile
 ci: ci-tile eqcheck-tile early-tile
 
 ci-tile: place-ipm_tile
@@ -142,3 +199,8 @@ $(ipm_tile_BUILD)/equiv.ok: $(ipm_tile_BUILD)/equiv.sum
 early-tile: $(ipm_tile_BUILD)/placed.ok
 	signoff run signoff/ipm_tile.toml -j $(THREADS) --early $(TILE_PLACED_DEF) \
 	  --out $(ipm_tile_BUILD)/early
+
+# The whole sign-off takes half an hour or more, so it is not part of ci.
+signoff-tile: $(ipm_tile_BUILD)/routed.ok $(ipm_tile_BUILD)/final.gds views-ipm_tile
+	signoff run signoff/ipm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ipm_tile_full
+include scripts/checks.mk

@@ -76,7 +76,7 @@ Port               Width      Dir   Function
 ``ps_data``        32xLANES   out   partial sum of each lane, lane 0 lowest
 ``ps_error``       LANES      out   FP exception of an enabled lane's command
 ``scan_en``        1          in    scan shift enable
-``test_mode``      1          in    scan test mode
+``test_mode``      1          in    scan test mode, read nowhere in the tile
 ``scan_in``        3          in    scan chain inputs
 ``scan_out``       3          out   scan chain outputs
 =================  =========  ====  =============================================

@@ -95,11 +95,18 @@ planned latencies at ss are listed below.
 Point                                          Latency from the ``clk`` pin
 =============================================  ==============================
 each tile's clock pin (clock-port budget)      3.0 ns +-0.1 ns
-tile registers (tile tree of about 1.6 ns)     4.6 ns
-top registers and SRAM clock pins              4.6 ns +-0.3 ns
+tile registers (tile tree of about 2.3 ns)     5.3 ns
+top registers and SRAM clock pins              5.3 ns +-0.3 ns
 limit, any register or SRAM clock pin          6.0 ns
 limit, skew across the ``clk`` domain          0.7 ns
 =============================================  ==============================
+
+The first plan took a tile tree of 1.6 ns. The routed tile (run
+tile-route-1) measured 2.140 ns to 2.458 ns at ss, mean 2.267 ns, because
+each of the 128 register-file clock gates drives 32 flops spread over half
+the tile and needs three buffer levels below it. The top's registers and
+SRAM clock pins are therefore padded to about 5.3 ns, still within the
+6.0 ns limit.
 
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes

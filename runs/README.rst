@@ -16,6 +16,7 @@ ff_n40C_1v95, both in ns. Area is the standard-cell area in um2.
 Run             Commit    Level    Stage reached     WNS     TNS    Hold    Overflow  DRC    Area     Cells
 ==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
 tile-place-1    c00a011   tile     global placement  +1.080  0      -0.005  n/a       n/a    278866   19333
+tile-route-1    (next)    tile     whole sign-off    +0.775  0      +0.099  0         0      327540   20314
 ==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -23,3 +24,6 @@ Notes on the rows:
 * tile-place-1: placement timing uses the platform's wire parasitics for
   every corner. The hold figure is an input port before any repair. The
   cell count is after placement (17,917 at synthesis).
+* tile-route-1: whole sign-off run of the routed tile, verdict FAIL on the
+  checks that run the top testbench, which was not finished (record
+  ipm_tile_first_pass). Hold at ff, both modes.

@@ -52,6 +52,14 @@ load_ff   = 20
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer or other logic that test mode changes, and its clock gates open on scan_en. The port is kept so that the tile has every port of the interface."
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

@@ -78,3 +78,42 @@ set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
 # ---------------------------------------------------------------- placement
 set place_density         0.66
 set placed_setup_target   -0.6
+
+# conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
+set padded_masters        {sky130_fd_sc_hd__conb_1}
+set port_buffer           sky130_fd_sc_hd__buf_4
+set case_inputs           {scan_en test_mode}
+
+# ---------------------------------------------------------------- repair
+# Slack kept in hand in ns. The hold margin also covers the top's wires on
+# the port paths.
+set setup_margin          0.05
+set hold_margin           0.10
+set hold_area_limit       0.08
+
+# Hold repair adds cells named hold* and sizes port buffers into delay
+# cells, so both count as hold cells.
+set hold_cell_names       {hold*}
+set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
+
+# ---------------------------------------------------------------- global route
+# Share of each layer's tracks held back from the global router. Larger
+# shares (0.60, 0.45, 0.20 and 0.15) left about 2,000 gcell edges above
+# their adjusted capacity in the tile's middle, where the register-file
+# words meet the lanes.
+set route_adjustments {
+  met1 0.20
+  met2 0.20
+  met3 0.10
+  met4 0.10
+}
+set diode_cell            sky130_fd_sc_hd__diode_2
+set antenna_iterations    5
+set antenna_ratio_margin  30
+
+# ---------------------------------------------------------------- finish
+set fill_cells {
+  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+}
+set extraction_rules      $platform_dir/rcx_patterns.rules

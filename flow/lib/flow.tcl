@@ -19,17 +19,34 @@ set_thread_count $::env(THREADS)
 
 source $flow_dir/setup.tcl
 
+# ---------------------------------------------------------------- tool options
+# Options that only the installed layout tool takes are kept with its other
+# settings and added where a step asks for them. Without that file every
+# step runs with OpenROAD's own options alone.
+set tool_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+  source $::env(PNR_OPTIONS)
+}
+
+proc flow::options {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [subst [dict get $::tool_options $command]]
+  }
+  return {}
+}
+
 # ---------------------------------------------------------------- views
 # Corners are named after the cell library's process corner, slow first, so
 # that the slow corner is the default one of every report.
-proc flow::read_libraries {} {
+proc flow::read_libraries {{roles {slow fast typical}}} {
   variable corners
-  foreach role {slow fast typical} {
+  set corners {}
+  foreach role $roles {
     set lib [set ::${role}_lib]
     dict set corners $role [regsub {^.*__(.*)\.lib$} [file tail $lib] {\1}]
   }
   define_corners {*}[dict values $corners]
-  foreach role {slow fast typical} {
+  foreach role $roles {
     set corner [dict get $corners $role]
     read_liberty -corner $corner [set ::${role}_lib]
     if {[info exists ::macro_libs] && [dict exists $::macro_libs $role]} {
@@ -54,9 +71,9 @@ proc flow::read_layout_views {} {
 # An SDC name that matches nothing is only a warning in the timer, and the
 # constraint is then silently lost. The getters are wrapped while the file
 # is read so that such a name stops the stage.
-proc flow::read_constraints {{mode func}} {
+proc flow::read_constraints {{mode func} {file ""}} {
   variable unmatched
-  set file $::constraints_dir/$mode.sdc
+  if {$file eq ""} { set file $::constraints_dir/$mode.sdc }
   set unmatched {}
   set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach getter $getters {
@@ -122,6 +139,18 @@ proc flow::save_stage {name} {
   file rename -force $base.odb.partial $base.odb
 }
 
+# The router writes its congestion report only where some gcell edge ends
+# above its adjusted capacity, so a report with any entry is overflow.
+proc flow::check_congestion {path} {
+  if {![file exists $path]} return
+  set handle [open $path]
+  set entries [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  if {$entries > 0} {
+    error "global route ends with $entries congested gcell edges; see $path"
+  }
+}
+
 # ---------------------------------------------------------------- figures
 proc flow::utilization {} {
   set block [ord::get_db_block]
@@ -132,6 +161,28 @@ proc flow::utilization {} {
   }
   set core [$block getCoreArea]
   expr {$area / (double([$core dx]) * [$core dy])}
+}
+
+# Clock arrival at the register clock pins of a corner, counted from the
+# arrival at the clock port and midway between the early and the late edge,
+# as {min mean max count}.
+proc flow::arrival {pin clock corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 5 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin] in $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc flow::clock_insertion {clock corner} {
+  set port [flow::arrival [get_ports $clock] $clock $corner]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    lappend times [expr {[flow::arrival $pin $clock $corner] - $port}]
+  }
+  if {![llength $times]} { error "clock $clock reaches no register" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]
 }
 
 proc flow::microns {value} {
