@@ -16,7 +16,7 @@ ff_n40C_1v95, both in ns. Area is the standard-cell area in um2.
 Run             Commit    Level    Stage reached     WNS     TNS    Hold    Overflow  DRC    Area     Cells
 ==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
 tile-place-1    c00a011   tile     global placement  +1.080  0      -0.005  n/a       n/a    278866   19333
-tile-route-1    (next)    tile     whole sign-off    +0.775  0      +0.099  0         0      327540   20314
+tile-route-1    0a152f0  tile     whole sign-off    +0.775  0      +0.099  0         0      327540   20314
 ==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
