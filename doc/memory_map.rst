@@ -11,36 +11,40 @@
 ================
 
 The solver uses six 512-word macros in three pairs. The dynamics pair holds
-the stage matrices, the factor pair holds the cost-to-go rows, the gains
-and the linear costs, and the iterate pair holds the iterate, the Newton
-point, the duals and the barrier terms. Each matrix is split by rows or by
-halves so that one element can read two words of it, one through read
+the stage matrices and the bounds. The factor pair holds the cost-to-go
+matrices P(1) to P(10), Q(N), the gain rows and the linear costs. The
+iterate pair holds the iterate, the Newton point, c(k), the inverse input
+blocks, the duals and the reciprocal products. Each matrix is split by rows
+or by halves so that one element can read two words of it, one through read
 channel A (port 1) and one through read channel B (port 0). Every write
 uses port 0.
 
 In the tables below, "slot k" is the pair x(k+1), u(k) for k = 0 .. N-1, and
 "state part" and "input part" are its 8 and 4 elements. Unused rows and
 columns of a problem smaller than full size are held as zero words, so a
-problem of any size uses the same map.
+problem of any size uses the same map. Every region starts at a fixed word
+for every N, and a stage index k adds a fixed stride.
 
 The used words of each macro are listed below. Each ``ipm_sram`` must be
 instantiated with WORDS_USED set to the figure of its macro, and the
 reference model reports any access outside the regions of this section as a
-program error.
+program error. The figures are the highest used word plus one, because the
+regions of every macro are contiguous from word 0.
 
-=========  ==========  ================================================
-Macro      WORDS_USED  Contents
-=========  ==========  ================================================
-dyn0       504         rows 0 to 3 of [B(k) A(k)], bounds
-dyn1       480         rows 4 to 7 of [B(k) A(k)]
-ctg0       448         c(k), gain rows
-ctg1       496         cost-to-go rows, Q(N), linear costs, reciprocal
-                       products
-itr0       488         iterate, barrier terms, elimination scratch
-itr1       376         Newton point, duals, scalars
-=========  ==========  ================================================
+=========  ==========  =====  ===========================================
+Macro      WORDS_USED  Spare  Contents
+=========  ==========  =====  ===========================================
+dyn0       504         8      rows 0 to 3 of [B(k) A(k)], bounds
+dyn1       480         32     rows 4 to 7 of [B(k) A(k)]
+ctg0       512         0      P(k+1), Q(N) rows 0 to 3
+ctg1       512         0      gain rows, linear costs, Q(N) rows 4 to 7
+itr0       504         8      iterate, Newton point, c(k), inverse input
+                              blocks
+itr1       481         31     duals, reciprocal products, 1 / (2 N (nx + nu))
+=========  ==========  =====  ===========================================
 
-The six macros hold 2,792 used words of 3,072.
+The six macros hold 2,993 used words of 3,072. The factor pair is full, so
+a further per-stage quantity needs a new split of the map.
 
 5.2 Dynamics pair
 =================
@@ -60,61 +64,92 @@ dyn1   0..479     row r (4..7) of stage k at 48k + 12(r - 4)
 =====  =========  =======================================================
 
 The host loads A(0) into the stage 0 rows. The prologue forms c'(0) from it
-and then writes zeros over the A(0) words (section 2.1).
+and then writes zeros over the A(0) words (algorithm specification, section
+2.1).
 
 5.3 Factor pair
 ===============
 
-The gain rows of stage k are the four input rows of [-K(k) -kff(k)], 9
-words each. The cost-to-go rows [P(k+1) w(k)] are rewritten by every stage
-of the factor sweep after the stage has read them, so one copy serves the
-whole sweep. The regions are listed below.
+P(k+1) is symmetric, and it is stored as the PEs read it: rows 0 to 3 in
+full and the lower right 4 x 4 block. Rows 4 to 7 of the left half are read
+as columns of rows 0 to 3. The factor sweep writes P(k+1) in stage k and
+keeps it for the rest of the iteration, so the corrector sweeps read the
+same matrices. The gain rows of stage k are the four input rows of
+[-K(k) -kff(k)], 9 words each. The corrector backward sweep writes its own
+feed-forward term over word 8 of each row. The regions are listed below.
 
 =====  =========  =======================================================
 Macro  Words      Contents
 =====  =========  =======================================================
-ctg0   0..7       c(-1), zero
-ctg0   8..87      c(k) at 8 + 8k, k = 0..9, with c'(0) after the prologue
-ctg0   88..447    gain row j of stage k at 88 + 36k + 9j: -K(k)(j, 0..7),
-                  then -kff(k)(j)
-ctg1   0..71      cost-to-go row a at 9a: P(a, 0..7), then w(a)
-ctg1   72..135    Q(N), row-major, 8 words a row
-ctg1   136..255   slot k at 136 + 12k: q(k+1) (8), then r(k) (4)
-ctg1   256..495   slot k at 256 + 24k: 1/(sl lambda_l) of the state and
-                  input parts, then 1/(su lambda_u) of both parts
+ctg0   0..319     P(k+1)(a, b), a = 0..3, at 32k + 8a + b, k = 0..9
+ctg0   320..479   P(k+1)(4 + m, 4 + b) at 320 + 16k + 4m + b
+ctg0   480..511   Q(N) rows 0 to 3, 8 words a row
+ctg1   0..359     gain row j of stage k at 36k + 9j: -K(k)(j, 0..7), then
+                  -kff(k)(j)
+ctg1   360..479   slot k at 360 + 12k: q(k+1) (8), then r(k) (4)
+ctg1   480..511   Q(N) rows 4 to 7
 =====  =========  =======================================================
 
-At load, ctg0 words 88 to 287 hold the two start tables that the prologue
+At load, ctg1 words 0 to 199 hold the two start tables that the prologue
 reads once, before the first gain row is written. Row t of the lane 0 table
-(word 88 + 25t) holds the 25 persistent words of PE t, and row t of the
-lane 1 table (word 188 + 25t) those of PE t + 4: R row t (4 words, zero in
-lane 1), Q row g (8), identity row g (8), 1.0, xmin(g), umin(t), xmax(g) and
+(word 25t) holds the 25 persistent words of PE t, and row t of the lane 1
+table (word 100 + 25t) those of PE t + 4: R row t (4 words, zero in lane 1),
+Q row g (8), identity row g (8), 1.0, xmin(g), umin(t), xmax(g) and
 umax(t), where g is the PE and the input bounds are zero in lane 1.
 
 5.4 Iterate pair
 ================
 
-The iterate and the Newton point use the layout that the solution stream
-reads: x(k)(i) at word 12k + i for k = 0..10 and u(k)(j) at word
-12k + 8 + j for k = 0..9. The regions are listed below.
+The iterate uses the layout that the solution stream reads: x(k)(i) at word
+12k + i for k = 0..10 and u(k)(j) at word 12k + 8 + j for k = 0..9. The
+Newton point uses the same layout 120 words higher, so x+(0) falls on x(10).
+x+(0) is only ever multiplied by the zero gains and the cleared A(0) of
+stage 0, so it needs no words of its own. The regions are listed below.
 
 =====  =========  =======================================================
 Macro  Words      Contents
 =====  =========  =======================================================
-itr0   0..131     iterate, with the measured state as x(0)
-itr0   132..395   barrier terms: D of x(k) at 132 + 24k, g of x(k) at
-                  144 + 24k, D of u(k) at 140 + 24k, g of u(k) at
-                  152 + 24k
-itr0   396..415   pivot reciprocal of step j, row i, at 396 + 4j + i
-itr0   416..487   Schur products S(a, b) at 416 + 9a + b
-itr1   0..131     Newton point, same layout as the iterate
-itr1   132..371   slot k at 132 + 24k: lambda_l of the state and input
-                  parts, then lambda_u of both parts
-itr1   372        alpha of the last step
-itr1   373        mu of the iterate
-itr1   374        1 / (2 N (nx + nu))
-itr1   375        sigma_mu of the direction being solved
+itr0   0..127     iterate, with the measured state as x(0)
+itr0   128..247   Newton point: u+(k) at 128 + 12k, x+(k) at 120 + 12k;
+                  factor sweep scratch in between (below)
+itr0   248..327   c(k) at 248 + 8k, with c'(0) after the prologue
+itr0   328..503   stage slot k at 328 + 16k, k = 0..10 (below)
+itr1   0..239     slot k at 24k: lambda_l of the state and input parts,
+                  then lambda_u of both parts
+itr1   240..479   slot k at 240 + 24k: 1/(s lambda) of the current iterate
+                  in the same order, replaced by the dual step of the
+                  corrected direction in the corrector forward sweep
+itr1   480        1 / (2 N (nx + nu))
 =====  =========  =======================================================
+
+The Newton point holds the affine point from the predictor forward sweep
+until the corrector forward sweep replaces it, slot by slot, with the
+corrected point. While the factor sweep runs it holds no point, and its
+words serve as scratch. The scratch words are listed below.
+
+=====  =========  =======================================================
+Macro  Words      Contents
+=====  =========  =======================================================
+itr0   128..199   Schur products S(a, b) at 128 + 9a + b
+itr0   200..219   pivot reciprocal of step j, row i, at 200 + 4j + i
+itr0   220..227   w(k) of the stage in progress
+=====  =========  =======================================================
+
+A stage slot holds data of different phases in turn. The contents are
+listed below.
+
+===============  ========================================================
+Words of slot k  Contents
+===============  ========================================================
+0..15            H(k)^-1 rows, 4 words a row, from the factor sweep
+0..7             w'(k-1) from the corrector backward sweep, after H(k)^-1
+                 is spent
+8..15            (H^-1 M)'h' of stage k-1 as scratch, then the costate of
+                 x(k) from the corrector forward sweep
+===============  ========================================================
+
+Slot 10 holds no H^-1. It takes w'(9), the scratch of stage 9 and the
+costate of x(10).
 
 5.5 Load image
 ==============
@@ -130,21 +165,21 @@ Macro  Words                       Value at load
 dyn0   0..503                      [B(k) A(k)] rows 0 to 3, zero for k >= N,
                                    and the bounds
 dyn1   0..479                      [B(k) A(k)] rows 4 to 7, zero for k >= N
-ctg0   0..87                       c(-1) = 0, c(k), zero for k >= N
-ctg0   88..287                     start tables
-ctg1   72..255                     Q(N), linear costs, zero beyond N
-ctg1   256..255 + 24N              reciprocal products, zero
-itr0   0..7                        x(0)
-itr0   8..12N+7                    iterate: centre of the box for x(1..N)
-                                   and u(0..N-1), zero beyond the sizes
-itr0   132..139, 144..151          D and g of x(0), zero
-itr1   0..12N+7                    Newton point, zero
-itr1   132..131 + 24N              duals, 1.0 for every bounded element,
+ctg0   480..511                    Q(N) rows 0 to 3
+ctg1   0..199                      start tables
+ctg1   360..511                    linear costs, zero beyond N, and Q(N)
+                                   rows 4 to 7
+itr0   0..12N+7                    x(0), then the centre of the box for
+                                   x(1..N) and u(0..N-1), zero beyond the
+                                   sizes
+itr0   120..127                    zero when N < 10
+itr0   128..12N+127                Newton point, zero
+itr0   248..327                    c(k), zero for k >= N
+itr1   0..24N-1                    duals, 1.0 for every bounded element,
                                    zero beyond the sizes
-itr1   372..375                    0, mu of the initial point,
-                                   1 / (2 N (nx + nu)), 0
+itr1   240..240+24N-1              dual steps, zero
+itr1   480                         1 / (2 N (nx + nu))
 =====  ==========================  ============================================
 
-A full-size problem is 2,156 load beats and the smallest is 1,508. The mu of
-the initial point is sum(zmax - zmin) over the bounded elements of one slot,
-divided by 2 (nx + nu), rounded to FP32.
+The zero Newton point and dual steps make the first update an exact copy of
+the loaded iterate, because the step length starts at zero.

@@ -13,7 +13,7 @@
 ``ipm_seq`` runs one fixed program, held in a read-only table
 (``ipm_seq_rom``) that the program generator in ``model/`` writes together
 with the reference model. Every solve starts the program at address 0. The
-program is a list of instructions of up to 256 entries. A vector instruction
+program is a list of instructions of up to 512 entries. A vector instruction
 expands into a stream of elements, one element each cycle, and a control
 instruction takes one cycle (WAIT takes its count). Instructions follow one
 another with no idle cycle in between. There is no interlock. The program
@@ -176,8 +176,14 @@ An error from a tile, the reduction network or the pivot unit stops the
 program at once, with the error code of the first unit that reported it
 (section 6). The solve ends in the cycle in which the error reaches the
 sequencer (T+8 for a tile, T+11 for the reduction, T+27 for the pivot
-unit). No element is expanded in that cycle, SOLVE_CYCLES includes it, and
-the elements already expanded complete all their actions.
+unit). The element expanded in that cycle and every element before it
+complete all their actions, no element is expanded after it, and
+SOLVE_CYCLES includes that cycle. Of errors that reach the sequencer in one
+cycle, the oldest element's wins (pivot, then reduction, then tile), and an
+error wins over an ABORT of the same cycle. KSET m = 3 sets k = 0, opcodes
+9 to 15 are one-cycle no-operations, and a ``w_src`` or ``s_src`` of 3 acts
+as 2. Program address 0 executes two cycles after START reaches the
+sequencer.
 
 4.8 Cycle counters
 ==================
@@ -195,6 +201,6 @@ An instruction is 205 bits wide: a 4-bit opcode in bits 204 to 201 and a
 5 CHECK, 6 JUMP, 7 HALT and 8 ITSTART. A VEC payload holds the fields of
 section 4.3 in the order of the table, the first field in the highest bits,
 and each address generator in the order base, inner stride, outer stride,
-stage stride. A control payload holds, from bit 200 down, the target (8),
+stage stride. A control payload holds, from bit 200 down, the target (9),
 the WAIT count minus 1 (12), m (2), d (1, set for down), x (5) and y (5),
 and zeros below. ``ipm_pkg`` gives the same layout as packed structures.

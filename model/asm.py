@@ -11,7 +11,7 @@ OPCODE_NAMES = ['VEC', 'WAIT', 'KSET', 'KLOOP', 'ITER', 'CHECK', 'JUMP', 'HALT',
 
 INSTR_W = 205
 PAYLOAD_W = 201
-ROM_WORDS = 256
+ROM_WORDS = 512
 CONSTANTS = 16
 
 # ---------------------------------------------------------------- field codes
@@ -51,10 +51,10 @@ VEC_FIELDS = [
 SIGNED_FIELDS = {name for name, _ in VEC_FIELDS
                  if name.endswith('_inner') or name.endswith('_outer')}
 
-CTL_FIELDS = [('target', 8), ('count', 12), ('m', 2), ('down', 1), ('x', 5), ('y', 5)]
+CTL_FIELDS = [('target', 9), ('count', 12), ('m', 2), ('down', 1), ('x', 5), ('y', 5)]
 
 assert sum(width for _, width in VEC_FIELDS) == PAYLOAD_W
-assert sum(width for _, width in CTL_FIELDS) + 168 == PAYLOAD_W
+assert sum(width for _, width in CTL_FIELDS) + 167 == PAYLOAD_W
 
 
 def fbits(value):
@@ -299,7 +299,7 @@ def write_rom(program, path, generator):
     out.append('// Program: %s, %d instructions, %d constants.' % (program.name, len(words), len(program.constants)))
     out.append('')
     out.append('module ipm_seq_rom (')
-    out.append('  input  logic [7:0]   addr,')
+    out.append('  input  logic [8:0]   addr,')
     out.append('  output logic [204:0] instr,')
     out.append('  input  logic [3:0]   const_idx,')
     out.append('  output logic [31:0]  const_word')
@@ -310,7 +310,7 @@ def write_rom(program, path, generator):
     for address, word in enumerate(words):
         note = program.notes[address]
         comment = ('  // %s' % note) if note else ''
-        out.append("      8'd%-3d: instr = 205'h%052x;%s" % (address, word, comment))
+        out.append("      9'd%-3d: instr = 205'h%052x;%s" % (address, word, comment))
     out.append("      default: instr = 205'h%052x;" % HALT_WORD)
     out.append('    endcase')
     out.append('  end')

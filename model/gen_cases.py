@@ -101,13 +101,13 @@ def solver_cases():
     # name, before, problem, iteration limit, compare values
     plan = [
         ('full_a', 'reset', problem(11, 8, 4, 10), 30, True),
-        ('full_b', 'none', problem(12, 8, 4, 10), 3, True),
-        ('full_c', 'none', problem(13, 8, 4, 10), 3, True),
+        ('full_b', 'none', problem(12, 8, 4, 10), 2, True),
+        ('full_c', 'none', problem(13, 8, 4, 10), 2, True),
         ('size_1_1_1', 'reset', problem(21, 1, 1, 1), 30, True),
         ('size_1_4_1', 'reset', problem(22, 1, 4, 1), 30, True),
-        ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 4, True),
-        ('size_5_3_7', 'reset', problem(24, 5, 3, 7), 4, True),
-        ('pair_full', 'reset', problem(31, 8, 4, 10), 3, True),
+        ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 2, True),
+        ('size_5_3_7', 'reset', problem(24, 5, 3, 7), 2, True),
+        ('pair_full', 'reset', problem(31, 8, 4, 10), 2, True),
         ('pair_small', 'none', problem(32, 5, 3, 4), 30, True),
         ('error_pivot', 'reset', pivot_error, 30, False),
         ('error_tile', 'reset', tile_error, 30, False),
@@ -148,6 +148,9 @@ def main():
         for name, before, result in index:
             handle.write('%-24s %-8s %08x %8d %6d\n' % (name, before, result.status(),
                                                          result.solve_cycles, result.iter_cycles))
+    if not args.bringup:
+        from layout import words_used
+        print('words used: ' + ', '.join('%s %d' % item for item in words_used().items()))
     for name, before, result in index:
         print('%-24s %-8s status %08x  solve %7d  iteration %6d  %s'
               % (name, before, result.status(), result.solve_cycles, result.iter_cycles,

@@ -40,15 +40,17 @@ def words(problem):
             for col in range(8):
                 out.append((memory, base + 4 + col, a[row, col]))
 
-    for k in range(-1, 10):
-        c = vector(problem['c'][k], 8) if 0 <= k < stages else np.zeros(8)
+    for k in range(10):
+        c = vector(problem['c'][k], 8) if k < stages else np.zeros(8)
         for i in range(8):
-            out.append((CTG0, C0 + 8 * k + i, c[i]))
+            out.append((ITR0, C0 + 8 * k + i, c[i]))
 
+    # Q(N) rows 0-3 in ctg0, rows 4-7 in ctg1
     full = padded(problem['QN'], 8, 8)
     for row in range(8):
+        memory, base = (CTG0, QN0) if row < 4 else (CTG1, QN1)
         for col in range(8):
-            out.append((CTG1, QN + 8 * row + col, full[row, col]))
+            out.append((memory, base + 8 * (row % 4) + col, full[row, col]))
 
     # start tables: row t of lane 0 is PE t, row t of lane 1 is PE t + 4
     q = padded(problem['Q'], 8, 8)
@@ -61,7 +63,7 @@ def words(problem):
             row = list(r[t] if lane == 0 else np.zeros(4)) + list(q[g]) + list(np.eye(8)[g]) + [1.0]
             row += [low[g], low[8 + t] if lane == 0 else 0.0, high[g], high[8 + t] if lane == 0 else 0.0]
             for col, value in enumerate(row):
-                out.append((CTG0, base + 25 * t + col, value))
+                out.append((CTG1, base + 25 * t + col, value))
 
     for k in range(10):
         q = vector(problem['q'][k + 1], 8) if k < stages else np.zeros(8)
@@ -75,32 +77,29 @@ def words(problem):
         out.append((DYN0, ZMIN + i, low[i]))
         out.append((DYN0, ZMAX + i, high[i]))
 
-    # initial iterate: centre of the box, unit duals
+    # initial iterate: centre of the box, unit duals, no step
     middle = 0.5 * (low + high)
     valid = np.concatenate([np.arange(8) < nx, np.arange(4) < nu]).astype(float)
     x0 = vector(problem['x0'], 8)
     for k in range(stages + 1):
         for i in range(8):
-            value = x0[i] if k == 0 else middle[i]
-            out.append((ITR0, Z + 12 * k + i, value))
-            out.append((ITR1, ZP + 12 * k + i, 0.0))
-            if k == 0:
-                out.append((ITR0, BDG + i, 0.0))
-                out.append((ITR0, BDG + 12 + i, 0.0))
+            out.append((ITR0, Z + 12 * k + i, x0[i] if k == 0 else middle[i]))
+            if k > 0:
+                out.append((ITR0, ZP + 12 * k + i, 0.0))
         if k < stages:
             for j in range(4):
                 out.append((ITR0, Z + 12 * k + 8 + j, middle[8 + j]))
-                out.append((ITR1, ZP + 12 * k + 8 + j, 0.0))
+                out.append((ITR0, ZP + 12 * k + 8 + j, 0.0))
+    if stages < 10:
+        # x(10) stands in for x+(0), whose gains are zero
+        for i in range(8):
+            out.append((ITR0, Z + 120 + i, 0.0))
     for k in range(stages):
         for i in range(24):
             out.append((ITR1, LAM + 24 * k + i, valid[i % 12]))
-            out.append((CTG1, IC + 24 * k + i, 0.0))
+            out.append((ITR1, IC + 24 * k + i, 0.0))
 
-    # scalars: no step yet, complementarity of the initial point, 1 / bounds
-    bounds = 2 * stages * (nx + nu)
-    mu0 = float(np.float32(np.sum((high - low) * valid) / (2 * (nx + nu))))
-    for address, value in ((SC_ALPHA, 0.0), (SC_MU, mu0), (SC_INVNB, 1.0 / bounds), (SC_SIGMU, 0.0)):
-        out.append((ITR1, address, value))
+    out.append((ITR1, SC_INVNB, 1.0 / (2 * stages * (nx + nu))))
     return out
 
 

@@ -273,7 +273,9 @@ class Machine:
 
             # sequencer
             self.failing_pc = pc
-            if halted is None and stop is None:
+            # The element expanded in the cycle in which an error arrives
+            # still completes, as in the sequencer, and nothing after it.
+            if halted is None and (stop is None or stop == cycle):
                 if cycle >= max_cycles:
                     self.fail(cycle, 'no HALT within %d cycles' % max_cycles)
                 if wait_left:

@@ -12,44 +12,46 @@ MEMORY_NAMES = ['dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1']
 STAGE_ROWS = 48        # four rows of [B(k) A(k)], 12 words each
 
 REGIONS_LIST = [
-    (DYN0, 0, 480, 'rows 0-3 of [B(k) A(k)], k = 0..9', 'host'),
+    (DYN0, 0, 480, 'rows 0-3 of [B(k) A(k)], k = 0..9', 'host, A(0) by program'),
     (DYN0, 480, 24, 'bounds [xmin umin xmax umax]', 'host'),
-    (DYN1, 0, 480, 'rows 4-7 of [B(k) A(k)], k = 0..9', 'host'),
-    (CTG0, 0, 88, 'c(k), k = -1..9', 'host, c(0) by program'),
-    (CTG0, 88, 360, 'gain rows [-K(k) -kff(k)], k = 0..9', 'program'),
-    (CTG1, 0, 72, 'cost-to-go rows [P(k+1) w(k)]', 'program'),
-    (CTG1, 72, 64, 'Q(N)', 'host'),
-    (CTG1, 136, 120, 'linear costs [q(k+1) r(k)], k = 0..9', 'host'),
-    (CTG1, 256, 240, 'reciprocal products [lower upper], k = 0..9', 'host, program'),
-    (ITR0, 0, 132, 'iterate [x(k) u(k)], k = 0..10', 'host, program'),
-    (ITR0, 132, 264, 'barrier terms [Dx(k) Du(k) gx(k) gu(k)], k = 0..10', 'host, program'),
-    (ITR0, 396, 20, 'pivot reciprocals', 'program'),
-    (ITR0, 416, 72, 'Schur products', 'program'),
-    (ITR1, 0, 132, 'Newton point [x+(k) u+(k)], k = 0..10', 'host, program'),
-    (ITR1, 132, 240, 'duals [lower upper], k = 0..9', 'host, program'),
-    (ITR1, 372, 4, 'scalars', 'host, program'),
+    (DYN1, 0, 480, 'rows 4-7 of [B(k) A(k)], k = 0..9', 'host, A(0) by program'),
+    (CTG0, 0, 320, 'P(k+1) rows 0-3, k = 0..9', 'program'),
+    (CTG0, 320, 160, 'P(k+1) rows 4-7, columns 4-7, k = 0..9', 'program'),
+    (CTG0, 480, 32, 'Q(N) rows 0-3', 'host'),
+    (CTG1, 0, 360, 'gain rows [-K(k) -kff(k)], k = 0..9', 'host start tables, program'),
+    (CTG1, 360, 120, 'linear costs [q(k+1) r(k)], k = 0..9', 'host'),
+    (CTG1, 480, 32, 'Q(N) rows 4-7', 'host'),
+    (ITR0, 0, 128, 'iterate [x(k) u(k)], k = 0..10', 'host, program'),
+    (ITR0, 128, 120, 'Newton point [u+(k) x+(k+1)], k = 0..9, factor scratch', 'host, program'),
+    (ITR0, 248, 80, 'c(k), k = 0..9', 'host, c\'(0) by program'),
+    (ITR0, 328, 176, 'H(k)^-1 rows, then [w\'(k-1) costate(k)], k = 0..10', 'program'),
+    (ITR1, 0, 240, 'duals [lower upper], k = 0..9', 'host, program'),
+    (ITR1, 240, 240, 'reciprocal products, then dual steps, k = 0..9', 'host, program'),
+    (ITR1, 480, 1, '1 / (2 N (nx + nu))', 'host'),
 ]
 
 # named bases
 AB = 0
 ZMIN = 480
 ZMAX = 492
-C0 = 8                  # c(k) at C0 + 8k
-KS = 88                 # gain rows at KS + 36k + 9j
-PB = 0                  # [P | w] rows at PB + 9a
-QN = 72
-QR = 136                # slot k: [q(k+1) r(k)] at QR + 12k
-IC = 256                # slot k: lower at IC + 24k, upper at IC + 24k + 12
+PU = 0                  # P(k+1)(a, b), a < 4, at PU + 32k + 8a + b
+PL = 320                # P(k+1)(4 + m, 4 + b) at PL + 16k + 4m + b
+QN0 = 480
+KS = 0                  # gain row j of stage k at KS + 36k + 9j
+ST0 = 0                 # start tables of lanes 0 and 1, loaded into the gain rows
+ST1 = 100
+QR = 360                # slot k: [q(k+1) r(k)] at QR + 12k
+QN1 = 480
 Z = 0                   # x(k) at 12k, u(k) at 12k + 8
-BDG = 132               # x(k) diagonal at BDG + 24k, its gradient 12 words above
-ST0 = 88                # start tables of lanes 0 and 1, loaded into the gain rows
-ST1 = 188
-SCR_R = 396             # reciprocal of pivot i of step j at SCR_R + 4j + i
-SSCR = 416
-ZP = 0
-LAM = 132               # slot k: lower at LAM + 24k, upper at LAM + 24k + 12
-SCAL = 372
-SC_ALPHA, SC_MU, SC_INVNB, SC_SIGMU = 372, 373, 374, 375
+ZP = 120                # x+(k) at ZP + 12k, u+(k) at ZP + 12k + 8; x+(0) reads x(10)
+C0 = 248                # c(k) at C0 + 8k
+HI = 328                # stage slot k at HI + 16k
+SSCR = 128              # Schur products S(a, b), during the factor sweep
+SCR_R = 200             # reciprocal of pivot i of step j at SCR_R + 4j + i
+WH = 220                # w(k) of the factor sweep
+LAM = 0                 # slot k: lower at LAM + 24k, upper at LAM + 24k + 12
+IC = 240                # slot k: lower at IC + 24k, upper at IC + 24k + 12
+SC_INVNB = 480
 
 
 def regions_by_memory():
@@ -64,6 +66,12 @@ def regions_by_memory():
     return table
 
 
+def words_used():
+    """Highest used word + 1 of every macro, the WORDS_USED of its ipm_sram."""
+    return {MEMORY_NAMES[memory]: max(high for _, high, _ in spans)
+            for memory, spans in regions_by_memory().items()}
+
+
 REGIONS = regions_by_memory()
 
 # ---------------------------------------------------------------- register file
@@ -73,18 +81,3 @@ RF_Q = 4                # row g of Q
 RF_ID = 12              # row g of the identity
 RF_ONE = 20
 RF_ZLX, RF_ZLU, RF_ZHX, RF_ZHU = 21, 22, 23, 24
-
-# factor sweep
-RF_AT = 25              # column g of A(k)
-RF_E = 25               # row g of Q + D + A'PA, after RF_AT is spent
-RF_W9 = 33              # w term of the cost-to-go row
-RF_BT = 33              # column j of B(k)
-RF_FT = 41              # row g of [A'P A'w]
-RF_GT = 50              # row j of [B'P B'w]
-RF_AUG = 34             # input row j of [H M h]
-RF_T1 = 47
-RF_MC = 51              # row j of M
-RF_DX, RF_DU, RF_GX, RF_GU = 59, 60, 61, 62
-RF_NF = 59
-RF_T2 = 59
-RF_RV = 63

@@ -1,6 +1,6 @@
 # ============================================================================
 # program.py
-# Interior-point solver program for the stage sequencer
+# Mehrotra interior-point solver program for the stage sequencer
 # ============================================================================
 
 import asm
@@ -11,32 +11,64 @@ M_DYN0, M_DYN1, M_CTG0, M_CTG1, M_ITR0, M_ITR1 = asm.DYN0, asm.DYN1, asm.CTG0, a
 
 COPY = dict(asel=1, bsel=1, csel=asm.CSEL_ZERO, wr=1)
 ADD = dict(asel=1, wr=1)
+PASS = dict(asel=1, csel=asm.CSEL_ZERO)
 INNER = asm.TILES_INNER
 OUTER = asm.TILES_OUTER
 STATE = asm.ROWS_STATE
 INPUT = asm.ROWS_INPUT
 READ_A, READ_B = asm.BC_READ_A, asm.BC_READ_B
+ZERO = asm.BC_POS_ZERO
 
 RF_LATENCY = 6          # command to command through the register file
 SRAM_LATENCY = 15       # element writing through the reduction to element reading
 PIVOT_SRAM_LATENCY = 31
+SCALAR_LATENCY = 13     # reduction to scalar register, to a broadcast
+
+SIGMA_EXPONENT = 3
+ETA = 0.95
+SLACK_FLOOR = 2.0 ** -40
+
+# scalar registers
+S_MU, S_ALPHA, S_SIGMU = 0, 1, 2
 
 
 def both(code):
     return dict(bc0=code, bc1=code)
 
 
-# ---------------------------------------------------------------- persistent registers
+def scalar(index):
+    return dict(bc0=asm.BC_SCALAR, bc1=asm.BC_SCALAR, sx0=index, sx1=index)
+
+
+def settle(p):
+    p.after(p.here() - 1, RF_LATENCY)
+
+
+def interleave(p, *chains):
+    """Emit the steps of independent chains in turn. Every step waits only on
+    the previous step of its own chain. Returns the last index of each chain."""
+    chains = [list(chain) for chain in chains]
+    last = [None] * len(chains)
+    while any(chains):
+        for number, chain in enumerate(chains):
+            if not chain:
+                continue
+            if last[number] is not None:
+                p.after(last[number], RF_LATENCY)
+            chain.pop(0)()
+            last[number] = p.here() - 1
+    return last
+
+
+# ---------------------------------------------------------------- loads and stores
 
 def persistent(p):
-    """Words 0 to 24 of every PE from the two start tables of section 5."""
-    p.vec('start table, columns 0-15', no=16, ni=4, tiles=INNER, ra=(M_CTG0, ST0, 25, 1),
-          rb=(M_CTG0, ST1, 25, 1), bc0=READ_A, bc1=READ_B, d=(RF_R, 0, 1), **COPY)
-    p.vec('start table, columns 16-24', no=9, ni=4, tiles=INNER, ra=(M_CTG0, ST0 + 16, 25, 1),
-          rb=(M_CTG0, ST1 + 16, 25, 1), bc0=READ_A, bc1=READ_B, d=(RF_R + 16, 0, 1), **COPY)
+    """Words 0 to 24 of every PE from the two start tables."""
+    p.vec('start table, columns 0-15', no=16, ni=4, tiles=INNER, ra=(M_CTG1, ST0, 25, 1),
+          rb=(M_CTG1, ST1, 25, 1), bc0=READ_A, bc1=READ_B, d=(RF_R, 0, 1), **COPY)
+    p.vec('start table, columns 16-24', no=9, ni=4, tiles=INNER, ra=(M_CTG1, ST0 + 16, 25, 1),
+          rb=(M_CTG1, ST1 + 16, 25, 1), bc0=READ_A, bc1=READ_B, d=(RF_R + 16, 0, 1), **COPY)
 
-
-# ---------------------------------------------------------------- row-distributed loads
 
 def load_state_vector(p, word, memory, base, stage, note):
     """PE g gets element g of the 8-word vector at base + stage x k."""
@@ -47,172 +79,26 @@ def load_state_vector(p, word, memory, base, stage, note):
 def load_input_vector(p, word, memory, base, stage, note):
     """Input PE j gets element j of the 4-word vector at base + stage x k."""
     return p.vec(note, ni=4, tiles=INNER, ra=(memory, base, 1, 0, stage), bc0=READ_A,
-                 bc1=asm.BC_POS_ZERO, d=(word,), **COPY)
+                 bc1=ZERO, d=(word,), **COPY)
 
 
-# ---------------------------------------------------------------- factor sweep
-
-def tail(p):
-    """Cost-to-go rows [P(k) w(k-1)] from E, W9, M and the scaled input rows.
-
-    w(k-1) = P(k) c(k-1) + p(k) needs c(k-1), which stands 8 words below c(k).
-    """
-    first = p.vec('W c, columns 0-3', ni=4, a=(RF_E, 1), ra=(M_CTG0, C0 - 8, 1, 0, 8), bsel=1,
-                  **both(READ_A), csel=asm.CSEL_ZERO, d=(RF_T1, 1), wr=1)
-    p.vec('K c, columns 0-3', ni=4, a=(RF_AUG + 4, 1), ra=(M_CTG0, C0 - 8, 1, 0, 8), bsel=1,
-          **both(READ_A), csel=asm.CSEL_ZERO, d=(RF_T2, 1), wr=1)
-    p.vec('W c, columns 4-7', ni=4, a=(RF_E + 4, 1), ra=(M_CTG0, C0 - 4, 1, 0, 8), bsel=1,
-          **both(READ_A), c=(RF_T1, 1), d=(RF_T1, 1), wr=1)
-    last = p.vec('K c, columns 4-7', ni=4, a=(RF_AUG + 8, 1), ra=(M_CTG0, C0 - 4, 1, 0, 8), bsel=1,
-                 **both(READ_A), c=(RF_T2, 1), d=(RF_T2, 1), wr=1)
-    p.after(last, RF_LATENCY)
-    p.vec('W c, sum 4 to 2', ni=2, b=(RF_T1, 1), c=(RF_T1 + 2, 1), d=(RF_T1, 1), **ADD)
-    last = p.vec('K c, sum 4 to 2', ni=2, b=(RF_T2, 1), c=(RF_T2 + 2, 1), d=(RF_T2, 1), **ADD)
-    p.after(last, RF_LATENCY)
-    p.vec('W c, sum 2 to 1', b=(RF_T1,), c=(RF_T1 + 1,), d=(RF_T1,), **ADD)
-    last = p.vec('K c, sum 2 to 1', b=(RF_T2,), c=(RF_T2 + 1,), d=(RF_T2,), **ADD)
-    p.after(last, RF_LATENCY)
-    p.vec('w = W c + W9', b=(RF_T1,), c=(RF_W9,), d=(RF_W9,), **ADD)
-    last = p.vec('scaled h += K c', b=(RF_T2,), c=(RF_AUG + 12,), d=(RF_AUG + 12,), **ADD)
-    p.after(last, RF_LATENCY)
-
-    # Schur products M' H^-1 [M h] through SRAM, so the subtraction needs no exact alignment
-    schur = p.vec('M\' H^-1 [M h]', no=8, ni=9, a=(RF_MC, 0, 1), b=(RF_AUG + 4, 1), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
-                  w=(M_ITR0, SSCR, 1, 9), w_src=asm.SRC_RED0)
-    p.after(schur, SRAM_LATENCY, last=False)
-    p.vec('[P w] rows 0-3', no=4, ni=9, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-          ra=(M_ITR0, SSCR, 1, 9), c=(RF_E, 1), ps=1, w=(M_CTG1, PB, 1, 9), w_src=asm.SRC_RED0)
-    return p.vec('[P w] rows 4-7', no=4, ni=9, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-                 ra=(M_ITR0, SSCR + 36, 1, 9), c=(RF_E, 1), ps=1, w=(M_CTG1, PB + 36, 1, 9),
-                 w_src=asm.SRC_RED1)
+def broadcast_vector(p, word, memory, base, stage, note, count=8):
+    """Every PE gets the whole vector at word .. word + count - 1."""
+    return p.vec(note, ni=count, ra=(memory, base, 1, 0, stage), **both(READ_A), d=(word, 1), **COPY)
 
 
-def terminal_head(p):
-    """E = Q(N) + D(N), W9 = g(N), no input rows."""
-    p.vec('Q(N) rows', no=8, ni=4, tiles=INNER, ra=(M_CTG1, QN, 8, 1), rb=(M_CTG1, QN + 32, 8, 1),
-          bc0=READ_A, bc1=READ_B, d=(RF_E, 0, 1), **COPY)
-    p.vec('D(N) and g(N)', no=2, ni=4, tiles=INNER, ra=(M_ITR0, BDG, 1, 12, 24),
-          rb=(M_ITR0, BDG + 4, 1, 12, 24), bc0=READ_A, bc1=READ_B, d=(RF_DX, 0, 2), **COPY)
-    p.vec('no input rows', ni=13, d=(RF_AUG, 1), **both(asm.BC_POS_ZERO), **COPY)
-    last = p.vec('no M', ni=8, d=(RF_MC, 1), **both(asm.BC_POS_ZERO), **COPY)
-    p.after(last, RF_LATENCY)
-    p.vec('E diagonal += D', ni=8, a=(RF_ID, 1), b=(RF_DX,), c=(RF_E, 1), d=(RF_E, 1), wr=1)
-    p.vec('W9 = g', b=(RF_GX,), d=(RF_W9,), asel=1, csel=asm.CSEL_ZERO, wr=1)
+def load_slot(p, word, memory, x_base, u_base, stage, note):
+    """Pair (state part, input part) of slot k: x(k+1) and u(k)."""
+    load_state_vector(p, word, memory, x_base, stage, note + ', state')
+    return load_input_vector(p, word + 1, memory, u_base, stage, note + ', input')
 
 
-def stage_head(p):
-    # column-distributed A(k) and B(k)
-    for half, memory in ((0, M_DYN0), (4, M_DYN1)):
-        p.vec('A(k) columns, rows %d-%d' % (half, half + 3), no=4, ni=4, tiles=INNER,
-              ra=(memory, AB + 4, 1, 12, STAGE_ROWS), rb=(memory, AB + 8, 1, 12, STAGE_ROWS),
-              bc0=READ_A, bc1=READ_B, d=(RF_AT + half, 0, 1), **COPY)
-    for half, memory in ((0, M_DYN0), (4, M_DYN1)):
-        p.vec('B(k) columns, rows %d-%d' % (half, half + 3), no=4, ni=4, tiles=INNER,
-              ra=(memory, AB, 1, 12, STAGE_ROWS), bc0=READ_A, bc1=asm.BC_POS_ZERO,
-              d=(RF_BT + half, 0, 1), **COPY)
-    load_group(p, RF_DX, M_ITR0, BDG, 'D(k) and g(k)')
-    p.vec('pivot reciprocals, clear', ni=4, rows=asm.ROWS_NONE, ps=1, w=(M_ITR0, SCR_R, 5),
-          w_src=asm.SRC_RED0)
-
-    # [A'P A'w] and [B'P B'w] against the cost-to-go rows
-    for rows, product, name in ((RF_AT, RF_FT, 'A\''), (RF_BT, RF_GT, 'B\'')):
-        p.vec('%s[P w], row 0' % name, ni=9, a=(rows,), bsel=1, **both(READ_A), ra=(M_CTG1, PB, 1),
-              csel=asm.CSEL_ZERO, d=(product, 1), wr=1)
-        p.vec('%s[P w], rows 1-7' % name, no=7, ni=9, a=(rows + 1, 0, 1), bsel=1, **both(READ_A),
-              ra=(M_CTG1, PB + 9, 1, 9), c=(product, 1), d=(product, 1), wr=1)
-
-    # E = Q + A'PA + D
-    p.vec('E, row 0', ni=8, a=(RF_FT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
-          c=(RF_Q, 1), d=(RF_E, 1), wr=1)
-    p.vec('E, rows 1-3', no=3, ni=8, a=(RF_FT + 1, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN0, AB + 16, 1, 12, STAGE_ROWS), c=(RF_E, 1), d=(RF_E, 1), wr=1)
-    p.vec('E, rows 4-7', no=4, ni=8, a=(RF_FT + 4, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN1, AB + 4, 1, 12, STAGE_ROWS), c=(RF_E, 1), d=(RF_E, 1), wr=1)
-    p.vec('E diagonal += D', ni=8, a=(RF_ID, 1), b=(RF_DX,), c=(RF_E, 1), d=(RF_E, 1), wr=1)
-    p.vec('W9 = g + A\'w', b=(RF_GX,), c=(RF_FT + 8,), d=(RF_W9,), **ADD)
-
-    # [H M] = [R 0] + B'P[B A]
-    p.vec('H, row 0', ni=4, a=(RF_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB, 1, 0, STAGE_ROWS),
-          c=(RF_R, 1), d=(RF_AUG, 1), wr=1)
-    p.vec('M, row 0', ni=8, a=(RF_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
-          csel=asm.CSEL_ZERO, d=(RF_AUG + 4, 1), wr=1)
-    p.vec('[H M], rows 1-3', no=3, ni=12, a=(RF_GT + 1, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN0, AB + 12, 1, 12, STAGE_ROWS), c=(RF_AUG, 1), d=(RF_AUG, 1), wr=1)
-    hm = p.vec('[H M], rows 4-7', no=4, ni=12, a=(RF_GT + 4, 0, 1), bsel=1, **both(READ_A),
-               ra=(M_DYN1, AB, 1, 12, STAGE_ROWS), c=(RF_AUG, 1), d=(RF_AUG, 1), wr=1)
-    p.vec('h = g + B\'w', b=(RF_GU,), c=(RF_GT + 8,), d=(RF_AUG + 12,), **ADD)
-    p.after(hm, RF_LATENCY)
-    p.vec('H diagonal += D', ni=4, a=(RF_ID, 1), b=(RF_DU,), c=(RF_AUG, 1), d=(RF_AUG, 1), wr=1)
-    p.vec('copy of M', ni=8, b=(RF_AUG + 4, 1), csel=asm.CSEL_ZERO, d=(RF_MC, 1), **ADD)
-    p.after(p.here() - 2, RF_LATENCY)
-
-    # Gauss-Jordan elimination of [H M h], where a pivot beyond nu keeps its cleared reciprocal
-    for j in range(4):
-        recip = p.vec('pivot %d, reciprocals' % j, ni='nu', a=(RF_ID, 1), b=(RF_AUG, 1), rows=INPUT,
-                      csel=asm.CSEL_ZERO, ps=1, piv=asm.PIV_RECIP, w=(M_ITR0, SCR_R + 4 * j, 1), w_src=asm.SRC_PIVOT)
-        p.after(recip, PIVOT_SRAM_LATENCY + j, last=False)
-        p.vec('pivot %d, factors' % j, a=(RF_AUG + j,), bsel=1, **both(READ_A),
-              ra=(M_ITR0, SCR_R + 5 * j), c=(RF_ID + j,), neg=1, d=(RF_NF,), rows=INPUT, wr=1)
-        row = p.vec('pivot %d, row' % j, ni=12 - j, a=(RF_ID + j,), b=(RF_AUG + j + 1, 1), rows=INPUT,
-                    csel=asm.CSEL_ZERO, ps=1)
-        p.exactly(row, 12)
-        update = p.vec('pivot %d, eliminate' % j, ni=12 - j, a=(RF_NF,), bsel=1, **both(asm.BC_RED0),
-                       c=(RF_AUG + j + 1, 1), d=(RF_AUG + j + 1, 1), rows=INPUT, wr=1)
-        p.after(update, RF_LATENCY)
-
-    # the square roots of the final pivots stop the solve when H is not positive definite
-    p.vec('pivot square roots', ni='nu', a=(RF_ID, 1), b=(RF_AUG, 1), rows=INPUT,
-          csel=asm.CSEL_ZERO, ps=1, piv=asm.PIV_SQRT)
-
-    # scaled rows H^-1 [M h] = -[K kff]
-    p.vec('pivot reciprocals to rows', ni=4, tiles=INNER, rows=INPUT, ra=(M_ITR0, SCR_R, 5),
-          bc0=READ_A, bc1=asm.BC_POS_ZERO, d=(RF_RV,), **COPY)
-    p.after(p.here() - 1, RF_LATENCY)
-    scaled = p.vec('H^-1 [M h]', ni=9, a=(RF_RV,), b=(RF_AUG + 4, 1), csel=asm.CSEL_ZERO,
-                   d=(RF_AUG + 4, 1), rows=INPUT, wr=1)
-    p.after(scaled, RF_LATENCY)
-    p.vec('store [-K -kff]', no=9, ni=4, tiles=INNER, rows=INPUT, asel=1, b=(RF_AUG + 4, 0, 1),
-          csel=asm.CSEL_ZERO, ps=1, w=(M_CTG0, KS, 9, 1, 36), w_src=asm.SRC_RED0)
-
-
-def factor_sweep(p):
-    p.kset(2)
-    terminal_head(p)
-    p.jump('tail')
-    p.label('stage')
-    stage_head(p)
-    p.label('tail')
-    last = tail(p)
-    p.kloop(True, 'stage')
-    return last
-
-
-def build_factor_test():
-    p = Program('factor sweep test')
-    persistent(p)
-    last = factor_sweep(p)
-    p.after(last, SRAM_LATENCY)
-    p.halt()
-    return p
-
-
-# ---------------------------------------------------------------- prologue
-
-# scratch words outside the persistent block
-RF_ROWS = 25            # 12 words
-RF_PART = 47            # 13 partial products, the last one holds c
-RF_SUM = 60
-
-
-def sum_partials(p, count, target):
-    """target = sum of RF_PART[0 .. 7]."""
-    assert count == 8
-    p.vec('partials, half', ni=4, b=(RF_PART, 1), c=(RF_PART + 4, 1), d=(RF_PART, 1), **ADD)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('partials, quarter', ni=2, b=(RF_PART, 1), c=(RF_PART + 2, 1), d=(RF_PART, 1), **ADD)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('partials, sum', b=(RF_PART,), c=(RF_PART + 1,), d=(target,), **ADD)
-    p.after(p.here() - 1, RF_LATENCY)
+def load_group(p, word, memory, base, note, stage=24):
+    """Lower and upper halves of slot k into the four words from word."""
+    p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(memory, base, 1, 12, stage),
+          rb=(memory, base + 4, 1, 12, stage), bc0=READ_A, bc1=READ_B, d=(word, 0, 2), **COPY)
+    return p.vec(note + ', input', no=2, ni=4, tiles=INNER, ra=(memory, base + 8, 1, 12, stage),
+                 bc0=READ_A, bc1=ZERO, d=(word + 1, 0, 2), **COPY)
 
 
 def store_state_vector(p, word, memory, base, stage, note, rows=STATE):
@@ -227,7 +113,610 @@ def store_input_vector(p, word, memory, base, stage, note, rows=INPUT):
                  w=(memory, base, 1, 0, stage), w_src=asm.SRC_RED0, **PASS)
 
 
-PASS = dict(asel=1, csel=asm.CSEL_ZERO)
+def store_slot(p, word, memory, x_base, u_base, stage, note):
+    store_state_vector(p, word, memory, x_base, stage, note + ', state', rows=asm.ROWS_ALL)
+    return store_input_vector(p, word + 1, memory, u_base, stage, note + ', input', rows=asm.ROWS_ALL)
+
+
+def store_group(p, word, memory, base, note):
+    p.vec(note + ', rows 0-3', no=2, ni=4, tiles=INNER, b=(word, 0, 2), ps=1,
+          w=(memory, base, 1, 12, 24), w_src=asm.SRC_RED0, **PASS)
+    p.vec(note + ', rows 4-7', no=2, ni=4, tiles=INNER, b=(word, 0, 2), ps=1,
+          w=(memory, base + 4, 1, 12, 24), w_src=asm.SRC_RED1, **PASS)
+    return p.vec(note + ', input', no=2, ni=4, tiles=INNER, b=(word + 1, 0, 2), ps=1,
+                 w=(memory, base + 8, 1, 12, 24), w_src=asm.SRC_RED0, **PASS)
+
+
+def sum_eight(p, part, target, note):
+    """target = ((p0 + p4) + (p2 + p6)) + ((p1 + p5) + (p3 + p7))."""
+    p.vec(note + ', half', ni=4, b=(part, 1), c=(part + 4, 1), d=(part, 1), **ADD)
+    settle(p)
+    p.vec(note + ', quarter', ni=2, b=(part, 1), c=(part + 2, 1), d=(part, 1), **ADD)
+    settle(p)
+    p.vec(note + ', sum', b=(part,), c=(part + 1,), d=(target,), **ADD)
+    settle(p)
+
+
+def p_times_vector(p, vector, part, note):
+    """part + l = P(k+1)(g, l) vector(l) in PE g, P(k+1) read from its stored rows.
+
+    Lane 0 of tile t takes row t through read channel A and lane 1 takes row
+    t + 4 through read channel B. Rows 4-7 of the left half are read as
+    columns of rows 0-3.
+    """
+    p.vec(note + ', columns 0-3', no=4, ni=4, tiles=INNER, ra=(M_CTG0, PU, 8, 1, 32),
+          rb=(M_CTG0, PU + 4, 1, 8, 32), bc0=READ_A, bc1=READ_B, a=(vector, 0, 1), bsel=1,
+          csel=asm.CSEL_ZERO, d=(part, 0, 1), wr=1)
+    return p.vec(note + ', columns 4-7', no=4, ni=4, tiles=INNER, ra=(M_CTG0, PU + 4, 8, 1, 32),
+                 rb=(M_CTG0, PL, 4, 1, 16), bc0=READ_A, bc1=READ_B, a=(vector + 4, 0, 1), bsel=1,
+                 csel=asm.CSEL_ZERO, d=(part + 4, 0, 1), wr=1)
+
+
+# ---------------------------------------------------------------- barrier terms
+# Groups of four words hold [state lower, input lower, state upper, input upper]
+# of slot k (x(k+1) and u(k)), pairs hold [state, input]. With s the slack,
+# n = 1/s = lambda / (s lambda) and ds = [dz, -dz], both bounds follow the
+# same rules.
+
+def barrier_loads(p, rf, corrector=False):
+    load_group(p, rf['lam'], M_ITR1, LAM, 'duals')
+    load_group(p, rf['n'], M_ITR1, IC, 'reciprocal products')
+    load_slot(p, rf['z'], M_ITR0, Z + 12, Z + 8, 12, 'z')
+    last = load_slot(p, rf['q'], M_CTG1, QR, QR + 8, 12, 'q r')
+    if corrector:
+        last = load_slot(p, rf['za'], M_ITR0, ZP + 12, ZP + 8, 12, 'affine point')
+    return last
+
+
+def barrier_steps(p, rf, corrector=False):
+    """D and g of slot k into rf['d'] and rf['g'] (pairs); the corrector's g
+    adds -(e n)_lower + (e n)_upper with e = sigma mu - ds_aff lambda (t_aff - 1).
+    Each step depends on the one before."""
+    lam, n, z, q, ln = rf['lam'], rf['n'], rf['z'], rf['q'], rf['ln']
+    minus_one = p.const(-1.0)
+    ds, t = rf.get('ds'), rf.get('t')
+
+    def step_n():
+        p.vec('n = 1/s', ni=4, a=(lam, 1), b=(n, 1), csel=asm.CSEL_ZERO, d=(n, 1), wr=1)
+        if corrector:
+            p.vec('affine ds, lower', ni=2, asel=1, b=(z, 1), c=(rf['za'], 1), neg=1, d=(ds, 1), wr=1)
+            p.vec('affine ds, upper', ni=2, asel=1, b=(rf['za'], 1), c=(z, 1), neg=1, d=(ds + 2, 1), wr=1)
+
+    def step_ln():
+        p.vec('lambda n', ni=4, a=(lam, 1), b=(n, 1), csel=asm.CSEL_ZERO, d=(ln, 1), wr=1)
+        if corrector:
+            p.vec('affine t - 1', ni=4, a=(ds, 1), b=(n, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
+                  d=(t, 1), wr=1)
+
+    def step_d():
+        p.vec('D', ni=2, asel=1, b=(ln, 1), c=(ln + 2, 1), d=(rf['d'], 1), wr=1)
+        if corrector:
+            p.vec('affine dual step', ni=4, a=(lam, 1), b=(t, 1), csel=asm.CSEL_ZERO, d=(t, 1), wr=1)
+
+    def step_g():
+        p.vec('g = q - D z', ni=2, a=(rf['d'], 1), b=(z, 1), c=(q, 1), neg=1, d=(rf['g'], 1), wr=1)
+        if corrector:
+            p.vec('second-order term', ni=4, a=(ds, 1), b=(t, 1), csel=asm.CSEL_ZERO, d=(t, 1), wr=1)
+
+    steps = [step_n, step_ln, step_d, step_g]
+    if corrector:
+        steps += [
+            lambda: p.vec('e = sigma mu - term', ni=4, asel=1, b=(t, 1), csel=asm.CSEL_OTHER,
+                          **scalar(asm.SX_SCALAR + S_SIGMU), neg=1, d=(t, 1), wr=1),
+            lambda: p.vec('e n', ni=4, a=(t, 1), b=(n, 1), csel=asm.CSEL_ZERO, d=(t, 1), wr=1),
+            lambda: p.vec('centring and correction', ni=2, asel=1, b=(t, 1), c=(t + 2, 1), neg=1, d=(t, 1), wr=1),
+            lambda: p.vec('corrected g', ni=2, asel=1, b=(t, 1), c=(rf['g'], 1), d=(rf['g'], 1), wr=1),
+        ]
+    return steps
+
+
+def barrier(p, rf, corrector=False):
+    last = barrier_loads(p, rf, corrector)
+    p.after(last, RF_LATENCY)
+    return interleave(p, barrier_steps(p, rf, corrector))[0]
+
+
+# ---------------------------------------------------------------- factor sweep
+# head(k) forms the gains of stage k from P(k+1) and w(k). The KLOOP between
+# head and tail lowers k, so tail(k) finishes stage k + 1: it forms the state
+# barrier terms of x(k+1), P(k+1) and w(k) = P(k+1) c(k) + p(k+1), and the
+# input barrier terms of u(k) that the next head takes from the register file.
+
+F_AT, F_BT, F_FT, F_GT = 25, 33, 41, 50
+F_E = 25                # E rows, after the A columns are spent
+F_AUG = 33              # [H M h I], after the B columns and F' are spent
+F_X = F_AUG + 4         # scaled rows H^-1 [M h]
+F_HINV = F_AUG + 13
+F_MC = 50               # copy of M, after G' is spent
+F_AW = 58               # A'w, then g + A'w
+F_BW = 59
+F_DU, F_GU = 60, 62     # input barrier terms from the previous tail
+F_NF, F_RV = 61, 63
+F_W = 63                # w
+F_T1, F_T2 = 33, 46
+BARRIER_FACTOR = dict(lam=59, n=46, z=33, q=35, ln=59, d=59, g=61)
+
+
+def factor_tail(p):
+    barrier(p, BARRIER_FACTOR)
+    settle(p)
+    p.vec('E diagonal += D', ni=8, a=(RF_ID, 1), b=(59,), c=(F_E, 1), d=(F_E, 1), wr=1)
+    p.vec('W9 = g + A\'w', b=(61,), c=(F_AW,), d=(F_AW,), **ADD)
+
+    # w(k) = P(k+1) c(k) + p(k+1) = E c + W9 - M' H^-1 (M c + h)
+    p.vec('W c, columns 0-3', ni=4, a=(F_E, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1, **both(READ_A),
+          csel=asm.CSEL_ZERO, d=(F_T1, 1), wr=1)
+    p.vec('K c, columns 0-3', ni=4, a=(F_X, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1, **both(READ_A),
+          csel=asm.CSEL_ZERO, d=(F_T2, 1), wr=1)
+    p.vec('W c, columns 4-7', ni=4, a=(F_E + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1, **both(READ_A),
+          c=(F_T1, 1), d=(F_T1, 1), wr=1)
+    last = p.vec('K c, columns 4-7', ni=4, a=(F_X + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1,
+                 **both(READ_A), c=(F_T2, 1), d=(F_T2, 1), wr=1)
+    p.after(last, RF_LATENCY)
+    p.vec('W c, sum 4 to 2', ni=2, b=(F_T1, 1), c=(F_T1 + 2, 1), d=(F_T1, 1), **ADD)
+    last = p.vec('K c, sum 4 to 2', ni=2, b=(F_T2, 1), c=(F_T2 + 2, 1), d=(F_T2, 1), **ADD)
+    p.after(last, RF_LATENCY)
+    p.vec('W c, sum 2 to 1', b=(F_T1,), c=(F_T1 + 1,), d=(F_T1,), **ADD)
+    last = p.vec('K c, sum 2 to 1', b=(F_T2,), c=(F_T2 + 1,), d=(F_T2,), **ADD)
+    p.after(last, RF_LATENCY)
+    p.vec('w = W c + W9', b=(F_T1,), c=(F_AW,), d=(F_W,), **ADD)
+    last = p.vec('scaled h += K c', b=(F_T2,), c=(F_X + 8,), d=(F_X + 8,), **ADD)
+    p.after(last, RF_LATENCY)
+
+    # Schur products M' H^-1 [M h], only the blocks that the symmetric store keeps
+    p.vec('M\' H^-1 [M h], rows 0-3', no=4, ni=9, a=(F_MC, 0, 1), b=(F_X, 1), csel=asm.CSEL_ZERO,
+          rows=INPUT, ps=1, w=(M_ITR0, SSCR, 1, 9), w_src=asm.SRC_RED0)
+    schur = p.vec('M\' H^-1 [M h], rows 4-7', no=4, ni=5, a=(F_MC + 4, 0, 1), b=(F_X + 4, 1),
+                  csel=asm.CSEL_ZERO, rows=INPUT, ps=1, w=(M_ITR0, SSCR + 40, 1, 9), w_src=asm.SRC_RED0)
+    load_columns(p, 'B')
+    p.after(schur, SRAM_LATENCY)
+    p.vec('P rows 0-3', no=4, ni=8, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+          ra=(M_ITR0, SSCR, 1, 9), c=(F_E, 1), ps=1, w=(M_CTG0, PU, 1, 8, 32), w_src=asm.SRC_RED0)
+    p.vec('w rows 0-3', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+          ra=(M_ITR0, SSCR + 8, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH, 0, 1), w_src=asm.SRC_RED0)
+    p.vec('P rows 4-7, columns 4-7', no=4, ni=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+          ra=(M_ITR0, SSCR + 40, 1, 9), c=(F_E + 4, 1), ps=1, w=(M_CTG0, PL, 1, 4, 16), w_src=asm.SRC_RED1)
+    return p.vec('w rows 4-7', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+                 ra=(M_ITR0, SSCR + 44, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH + 4, 0, 1), w_src=asm.SRC_RED1)
+
+
+def terminal_head(p):
+    """E = Q(N), no A'w, no input rows."""
+    p.vec('Q(N) rows', no=8, ni=4, tiles=INNER, ra=(M_CTG0, QN0, 8, 1), rb=(M_CTG1, QN1, 8, 1),
+          bc0=READ_A, bc1=READ_B, d=(F_E, 0, 1), **COPY)
+    p.vec('no input rows', ni=13, d=(F_AUG, 1), **both(ZERO), **COPY)
+    p.vec('no M', ni=8, d=(F_MC, 1), **both(ZERO), **COPY)
+    p.vec('no A\'w', d=(F_AW,), **both(ZERO), **COPY)
+    settle(p)
+
+
+def load_columns(p, which='AB'):
+    last = None
+    for half, memory in ((0, M_DYN0), (4, M_DYN1)):
+        if 'A' not in which:
+            break
+        last = p.vec('A(k) columns, rows %d-%d' % (half, half + 3), no=4, ni=4, tiles=INNER,
+                     ra=(memory, AB + 4, 1, 12, STAGE_ROWS), rb=(memory, AB + 8, 1, 12, STAGE_ROWS),
+                     bc0=READ_A, bc1=READ_B, d=(F_AT + half, 0, 1), **COPY)
+    for half, memory in ((0, M_DYN0), (4, M_DYN1)):
+        if 'B' not in which:
+            break
+        last = p.vec('B(k) columns, rows %d-%d' % (half, half + 3), no=4, ni=4, tiles=INNER,
+                     ra=(memory, AB, 1, 12, STAGE_ROWS), bc0=READ_A, bc1=ZERO,
+                     d=(F_BT + half, 0, 1), **COPY)
+    return last
+
+
+def factor_head(p):
+    load_columns(p, 'A')
+    p.vec('pivot reciprocals, clear', ni=4, rows=asm.ROWS_NONE, ps=1, w=(M_ITR0, SCR_R, 5),
+          w_src=asm.SRC_RED0)
+    settle(p)
+
+    # A'w and B'w as partial products in the F' and G' rows, which are still free
+    p.vec('A\'w, partials', ni=8, a=(F_AT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, WH, 1),
+          csel=asm.CSEL_ZERO, d=(F_FT, 1), wr=1)
+    p.vec('B\'w, partials', ni=8, a=(F_BT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, WH, 1),
+          csel=asm.CSEL_ZERO, d=(F_GT, 1), wr=1)
+    settle(p)
+    p.vec('A\'w, half', ni=4, b=(F_FT, 1), c=(F_FT + 4, 1), d=(F_FT, 1), **ADD)
+    p.vec('B\'w, half', ni=4, b=(F_GT, 1), c=(F_GT + 4, 1), d=(F_GT, 1), **ADD)
+    settle(p)
+    p.vec('A\'w, quarter', ni=2, b=(F_FT, 1), c=(F_FT + 2, 1), d=(F_FT, 1), **ADD)
+    p.vec('B\'w, quarter', ni=2, b=(F_GT, 1), c=(F_GT + 2, 1), d=(F_GT, 1), **ADD)
+    settle(p)
+    p.vec('A\'w', b=(F_FT,), c=(F_FT + 1,), d=(F_AW,), **ADD)
+    p.vec('B\'w', b=(F_GT,), c=(F_GT + 1,), d=(F_BW,), **ADD)
+    settle(p)
+
+    # F' = A'P and G' = B'P; rows 4-7 of P come from the transposed rows 0-3 and the 4 x 4 block
+    for rows, product, name in ((F_AT, F_FT, 'A\''), (F_BT, F_GT, 'B\'')):
+        p.vec('%sP, row 0' % name, ni=8, a=(rows,), bsel=1, **both(READ_A), ra=(M_CTG0, PU, 1, 0, 32),
+              csel=asm.CSEL_ZERO, d=(product, 1), wr=1)
+        p.vec('%sP, rows 1-3' % name, no=3, ni=8, a=(rows + 1, 0, 1), bsel=1, **both(READ_A),
+              ra=(M_CTG0, PU + 8, 1, 8, 32), c=(product, 1), d=(product, 1), wr=1)
+        for m in range(4):
+            p.vec('%sP, row %d, columns 0-3' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1, **both(READ_A),
+                  ra=(M_CTG0, PU + 4 + m, 8, 0, 32), c=(product, 1), d=(product, 1), wr=1)
+            p.vec('%sP, row %d, columns 4-7' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1, **both(READ_A),
+                  ra=(M_CTG0, PL + 4 * m, 1, 0, 16), c=(product + 4, 1), d=(product + 4, 1), wr=1)
+
+    # E = Q + A'PA, the barrier diagonal is added in the tail
+    p.vec('E, row 0', ni=8, a=(F_FT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
+          c=(RF_Q, 1), d=(F_E, 1), wr=1)
+    p.vec('E, rows 1-3', no=3, ni=8, a=(F_FT + 1, 0, 1), bsel=1, **both(READ_A),
+          ra=(M_DYN0, AB + 16, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1)
+    p.vec('E, rows 4-7', no=4, ni=8, a=(F_FT + 4, 0, 1), bsel=1, **both(READ_A),
+          ra=(M_DYN1, AB + 4, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1)
+
+    # [H M] = [R 0] + B'P[B A]
+    p.vec('H, row 0', ni=4, a=(F_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB, 1, 0, STAGE_ROWS),
+          c=(RF_R, 1), d=(F_AUG, 1), wr=1)
+    p.vec('M, row 0', ni=8, a=(F_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
+          csel=asm.CSEL_ZERO, d=(F_AUG + 4, 1), wr=1)
+    p.vec('[H M], rows 1-3', no=3, ni=12, a=(F_GT + 1, 0, 1), bsel=1, **both(READ_A),
+          ra=(M_DYN0, AB + 12, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1)
+    hm = p.vec('[H M], rows 4-7', no=4, ni=12, a=(F_GT + 4, 0, 1), bsel=1, **both(READ_A),
+               ra=(M_DYN1, AB, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1)
+    p.vec('h = g + B\'w', b=(F_GU,), c=(F_BW,), d=(F_AUG + 12,), **ADD)
+    p.vec('identity columns', ni=4, b=(RF_ID, 1), d=(F_HINV, 1), **PASS, wr=1)
+    p.after(hm, RF_LATENCY)
+    p.vec('H diagonal += D', ni=4, a=(RF_ID, 1), b=(F_DU,), c=(F_AUG, 1), d=(F_AUG, 1), wr=1)
+    p.vec('copy of M', ni=8, b=(F_AUG + 4, 1), csel=asm.CSEL_ZERO, d=(F_MC, 1), **ADD)
+
+    # Gauss-Jordan elimination of [H M h I]; a pivot beyond nu keeps its cleared reciprocal
+    def reciprocals(j):
+        return p.vec('pivot %d, reciprocals' % j, ni='nu', a=(RF_ID, 1), b=(F_AUG, 1), rows=INPUT,
+                     csel=asm.CSEL_ZERO, ps=1, piv=asm.PIV_RECIP, w=(M_ITR0, SCR_R + 4 * j, 1),
+                     w_src=asm.SRC_PIVOT)
+
+    recip = reciprocals(0)
+    for j in range(4):
+        p.after(recip, PIVOT_SRAM_LATENCY + j, last=False)
+        p.vec('pivot %d, factors' % j, a=(F_AUG + j,), bsel=1, **both(READ_A),
+              ra=(M_ITR0, SCR_R + 5 * j), c=(RF_ID + j,), neg=1, d=(F_NF,), rows=INPUT, wr=1)
+
+        # The row travels through the reduction, so a row of more than 12
+        # columns goes in two parts. The next pivot needs only the first
+        # part, so its reciprocal is sent before the second.
+        first = j + 1
+        while first <= 16:
+            count = min(12, 17 - first)
+            row = p.vec('pivot %d, row' % j, ni=count, a=(RF_ID + j,), b=(F_AUG + first, 1), rows=INPUT,
+                        csel=asm.CSEL_ZERO, ps=1)
+            p.exactly(row, 12)
+            update = p.vec('pivot %d, eliminate' % j, ni=count, a=(F_NF,), bsel=1, **both(asm.BC_RED0),
+                           c=(F_AUG + first, 1), d=(F_AUG + first, 1), rows=INPUT, wr=1)
+            if first == j + 1 and j < 3:
+                p.after(update, RF_LATENCY, last=False)
+                recip = reciprocals(j + 1)
+            first += count
+    p.after(update, RF_LATENCY)
+
+    # the square roots of the final pivots stop the solve when H is not positive definite
+    p.vec('pivot square roots', ni='nu', a=(RF_ID, 1), b=(F_AUG, 1), rows=INPUT,
+          csel=asm.CSEL_ZERO, ps=1, piv=asm.PIV_SQRT)
+
+    # scaled rows H^-1 [M h I]
+    p.vec('pivot reciprocals to rows', ni=4, tiles=INNER, rows=INPUT, ra=(M_ITR0, SCR_R, 5),
+          bc0=READ_A, bc1=ZERO, d=(F_RV,), **COPY)
+    settle(p)
+    scaled = p.vec('H^-1 [M h I]', ni=13, a=(F_RV,), b=(F_X, 1), csel=asm.CSEL_ZERO,
+                   d=(F_X, 1), rows=INPUT, wr=1)
+    p.after(scaled, RF_LATENCY)
+    p.vec('store [-K -kff]', no=9, ni=4, tiles=INNER, rows=INPUT, asel=1, b=(F_X, 0, 1),
+          csel=asm.CSEL_ZERO, ps=1, w=(M_CTG1, KS, 9, 1, 36), w_src=asm.SRC_RED0)
+    return p.vec('store H^-1', no=4, ni=4, tiles=INNER, rows=INPUT, asel=1, b=(F_HINV, 0, 1),
+                 csel=asm.CSEL_ZERO, ps=1, w=(M_ITR0, HI, 4, 1, 16), w_src=asm.SRC_RED0)
+
+
+def factor_sweep(p):
+    p.kset(1)
+    terminal_head(p)
+    p.label('factor tail')
+    factor_tail(p)
+    last = factor_head(p)
+    p.kloop(True, 'factor tail')
+    p.after(last, SRAM_LATENCY)
+
+
+# ---------------------------------------------------------------- corrector backward sweep
+# The same recursion on the stored factors: h' = g' + B'w', kff' = H^-1 h',
+# p' = g' + A'w' - (H^-1 M)'h', w'(k-1) = P(k) c(k-1) + p'(k).
+
+C_AT, C_BT = 25, 33
+C_HR = 41               # row l of H^-1 in input PE l
+C_H = 45                # h'
+C_GM = 54               # gain row j, columns 0-7
+C_GH = 62               # (H^-1 M)'h'
+C_AW, C_BW = 25, 33
+C_GU = 51
+C_Y = 54                # c(k) in every PE, then P c in place
+C_P, C_WQ = 52, 53
+BARRIER_CORRECTOR = dict(lam=26, n=30, z=34, q=36, za=38, ds=40, t=44, ln=48, d=48, g=50)
+
+
+def corrector_tail(p):
+    last = barrier_loads(p, BARRIER_CORRECTOR, corrector=True)
+    p.after(last, RF_LATENCY)
+    product = [
+        lambda: broadcast_vector(p, C_Y, M_ITR0, C0, 8, 'c(k)'),
+        lambda: p_times_vector(p, C_Y, C_Y, 'P c'),
+        lambda: p.vec('P c, half', ni=4, b=(C_Y, 1), c=(C_Y + 4, 1), d=(C_Y, 1), **ADD),
+        lambda: p.vec('P c, quarter', ni=2, b=(C_Y, 1), c=(C_Y + 2, 1), d=(C_Y, 1), **ADD),
+        lambda: p.vec('P c, sum', b=(C_Y,), c=(C_Y + 1,), d=(C_Y,), **ADD),
+    ]
+    ends = interleave(p, barrier_steps(p, BARRIER_CORRECTOR, corrector=True), product)
+    p.after(ends[0], RF_LATENCY)
+    p.vec('g + A\'w', asel=1, b=(C_AW,), c=(50,), d=(C_P,), wr=1)
+    settle(p)
+    p.vec('p\'', asel=1, b=(C_GH,), c=(C_P,), neg=1, d=(C_P,), wr=1)
+    settle(p)
+    p.after(ends[1], RF_LATENCY)
+    p.vec('w\'', asel=1, b=(C_Y,), c=(C_P,), d=(C_WQ,), wr=1)
+    settle(p)
+    return store_state_vector(p, C_WQ, M_ITR0, HI + 16, 16, 'store w\'', rows=asm.ROWS_ALL)
+
+
+def corrector_head(p):
+    load_columns(p)
+    p.vec('H^-1 rows', no=4, ni=4, tiles=INNER, ra=(M_ITR0, HI, 4, 1, 16), bc0=READ_A, bc1=ZERO,
+          d=(C_HR, 0, 1), **COPY)
+    p.vec('gain rows', no=8, ni=4, tiles=INNER, ra=(M_CTG1, KS, 9, 1, 36), bc0=READ_A, bc1=ZERO,
+          d=(C_GM, 0, 1), **COPY)
+    settle(p)
+    p.vec('A\'w\', partials', ni=8, a=(C_AT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, HI + 16, 1, 0, 16),
+          csel=asm.CSEL_ZERO, d=(C_AT, 1), wr=1)
+    p.vec('B\'w\', partials', ni=8, a=(C_BT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, HI + 16, 1, 0, 16),
+          csel=asm.CSEL_ZERO, d=(C_BT, 1), wr=1)
+    settle(p)
+    p.vec('A\'w\', half', ni=4, b=(C_AT, 1), c=(C_AT + 4, 1), d=(C_AT, 1), **ADD)
+    p.vec('B\'w\', half', ni=4, b=(C_BT, 1), c=(C_BT + 4, 1), d=(C_BT, 1), **ADD)
+    settle(p)
+    p.vec('A\'w\', quarter', ni=2, b=(C_AT, 1), c=(C_AT + 2, 1), d=(C_AT, 1), **ADD)
+    p.vec('B\'w\', quarter', ni=2, b=(C_BT, 1), c=(C_BT + 2, 1), d=(C_BT, 1), **ADD)
+    settle(p)
+    p.vec('A\'w\'', b=(C_AT,), c=(C_AT + 1,), d=(C_AW,), **ADD)
+    p.vec('B\'w\'', b=(C_BT,), c=(C_BT + 1,), d=(C_BW,), **ADD)
+    settle(p)
+    p.vec('h\' = g\' + B\'w\'', b=(C_GU,), c=(C_BW,), d=(C_H,), **ADD)
+    settle(p)
+    p.vec('kff\' = H^-1 h\'', ni=4, a=(C_HR, 1), b=(C_H,), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
+          w=(M_CTG1, KS + 8, 9, 0, 36), w_src=asm.SRC_RED0)
+    products = p.vec('(H^-1 M)\'h\'', ni=8, a=(C_GM, 1), b=(C_H,), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
+                     w=(M_ITR0, HI + 24, 1, 0, 16), w_src=asm.SRC_RED0)
+    p.after(products, SRAM_LATENCY)
+    return load_state_vector(p, C_GH, M_ITR0, HI + 24, 16, '(H^-1 M)\'h\' to rows')
+
+
+def corrector_backward(p):
+    p.kset(1)
+    p.vec('no A\'w\'', d=(C_AW,), **both(ZERO), **COPY)
+    p.vec('no (H^-1 M)\'h\'', d=(C_GH,), **both(ZERO), **COPY)
+    p.label('corrector tail')
+    corrector_tail(p)
+    corrector_head(p)
+    p.kloop(True, 'corrector tail')
+
+
+# ---------------------------------------------------------------- forward sweeps
+
+RF_KF = 25              # input row j of [-K -kff]
+RF_AR = 34              # row g of [B A]
+RF_PART = 46            # 8 partial products, then c(k)
+RF_C = RF_PART + 8
+RF_SUM = 55
+RF_ZPP = 27             # pair [x+(k+1) u+(k)], written after the gain rows are spent
+RF_ZA = 56              # corrector: affine pair of the slot
+RF_ACC = 57             # predictor: sums of ds dlambda
+RF_MNW = 61             # running minimum, state and input parts
+R_Z, R_LAM, R_IC, R_N, R_DSA, R_T, R_DS, R_NT, R_X = 25, 29, 33, 37, 41, 45, 41, 49, 53
+F_Y, F_PP, F_WV, F_NU = 25, 33, 41, 42
+
+
+def solve_stage(p, corrector):
+    """u+(k) and x+(k+1) from the gains and the dynamics."""
+    p.vec('gain rows', no=9, ni=4, tiles=INNER, ra=(M_CTG1, KS, 9, 1, 36), bc0=READ_A,
+          bc1=ZERO, d=(RF_KF, 0, 1), **COPY)
+    p.vec('[B A] rows', no=12, ni=4, tiles=INNER, ra=(M_DYN0, AB, 12, 1, STAGE_ROWS),
+          rb=(M_DYN1, AB, 12, 1, STAGE_ROWS), bc0=READ_A, bc1=READ_B, d=(RF_AR, 0, 1), **COPY)
+    load_state_vector(p, RF_C, M_ITR0, C0, 8, 'c(k)')
+    if corrector:
+        load_slot(p, RF_ZA, M_ITR0, ZP + 12, ZP + 8, 12, 'affine point')
+
+    # u+(k) = -([-K -kff] [x+(k) 1])
+    p.vec('gain times x+, column 0', a=(RF_KF,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
+          c=(RF_KF + 8,), d=(RF_PART,), wr=1)
+    p.vec('gain times x+', ni=7, a=(RF_KF + 1, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
+          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
+    settle(p)
+    sum_eight(p, RF_PART, RF_SUM, 'partials')
+    p.vec('u+ in PE', b=(RF_SUM,), neg=1, d=(RF_ZPP + 1,), wr=1, **PASS)
+    store = p.vec('store u+', ni=4, tiles=INNER, rows=INPUT, b=(RF_SUM,), neg=1, ps=1,
+                  w=(M_ITR0, ZP + 8, 1, 0, 12), w_src=asm.SRC_RED0, **PASS)
+
+    # x+(k+1) = [B A] [u+(k) x+(k)] + c(k)
+    p.vec('A x+, column 0', a=(RF_AR + 4,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
+          c=(RF_C,), d=(RF_PART,), wr=1)
+    p.vec('A x+', ni=7, a=(RF_AR + 5, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
+          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
+    p.exactly(store, 12)
+    p.vec('B u+', ni=4, a=(RF_AR, 1), bsel=1, **both(asm.BC_RED0), c=(RF_PART, 1),
+          d=(RF_PART, 1), wr=1)
+    settle(p)
+    sum_eight(p, RF_PART, RF_ZPP, 'partials')
+    return store_state_vector(p, RF_ZPP, M_ITR0, ZP + 12, 12, 'store x+', rows=STATE)
+
+
+def ratio_loads(p):
+    load_group(p, R_IC, M_ITR1, IC, 'reciprocal products')
+    load_slot(p, R_Z, M_ITR0, Z + 12, Z + 8, 12, 'z')
+    last = load_group(p, R_LAM, M_ITR1, LAM, 'duals')
+    p.after(last, RF_LATENCY)
+    p.vec('n = 1/s', ni=4, a=(R_LAM, 1), b=(R_IC, 1), csel=asm.CSEL_ZERO, d=(R_N, 1), wr=1)
+
+
+def running_minimum(p, terms):
+    p.vec('slot minimum, 4', ni=4, op=asm.PE_MIN, b=(R_NT, 1), c=(terms, 1), d=(R_NT, 1), wr=1)
+    settle(p)
+    p.vec('slot minimum, 2', ni=2, op=asm.PE_MIN, b=(R_NT, 1), c=(R_NT + 2, 1), d=(R_NT, 1), wr=1)
+    settle(p)
+    p.vec('running minimum, state', op=asm.PE_MIN, rows=STATE, b=(R_NT,), c=(RF_MNW,), d=(RF_MNW,), wr=1)
+    return p.vec('running minimum, input', op=asm.PE_MIN, rows=INPUT, b=(R_NT + 1,), c=(RF_MNW + 1,),
+                 d=(RF_MNW + 1,), wr=1)
+
+
+def predictor_ratio(p):
+    """Affine ratio terms -t = ds n and dlambda/lambda = t - 1, and the sums
+    of ds dlambda for the predicted complementarity."""
+    minus_one = p.const(-1.0)
+    ratio_loads(p)
+    p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2), wr=1)
+    settle(p)
+    p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(R_NT, 1), wr=1)
+    p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
+          d=(R_X, 1), wr=1)
+    settle(p)
+    p.vec('dual step', ni=4, a=(R_LAM, 1), b=(R_X, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
+    settle(p)
+    p.vec('ds dlambda sums', ni=4, a=(R_DS, 1), b=(R_T, 1), c=(RF_ACC, 1), d=(RF_ACC, 1), wr=1)
+    return running_minimum(p, R_X)
+
+
+def corrector_ratio(p):
+    """Ratio terms of the corrected direction, and the dual step
+    dlambda = lambda (e/(s lambda) + t - 1), stored over the reciprocal products."""
+    minus_one = p.const(-1.0)
+    ratio_loads(p)
+    p.vec('affine ds, lower', ni=2, asel=1, b=(R_Z, 1), c=(RF_ZA, 1), neg=1, d=(R_DSA, 1), wr=1)
+    p.vec('affine ds, upper', ni=2, asel=1, b=(RF_ZA, 1), c=(R_Z, 1), neg=1, d=(R_DSA + 2, 1), wr=1)
+    settle(p)
+    p.vec('affine t - 1', ni=4, a=(R_DSA, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
+          d=(R_T, 1), wr=1)
+    settle(p)
+    p.vec('affine dual step', ni=4, a=(R_LAM, 1), b=(R_T, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
+    settle(p)
+    p.vec('second-order term', ni=4, a=(R_DSA, 1), b=(R_T, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
+    settle(p)
+    p.vec('e = sigma mu - term', ni=4, asel=1, b=(R_T, 1), csel=asm.CSEL_OTHER, **scalar(asm.SX_SCALAR + S_SIGMU),
+          neg=1, d=(R_T, 1), wr=1)
+    p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2), wr=1)
+    settle(p)
+    p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(R_NT, 1), wr=1)
+    p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
+          d=(R_X, 1), wr=1)
+    settle(p)
+    p.vec('dlambda / lambda', ni=4, a=(R_T, 1), b=(R_IC, 1), c=(R_X, 1), d=(R_X, 1), wr=1)
+    settle(p)
+    dual = p.vec('dual step', ni=4, a=(R_LAM, 1), b=(R_X, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
+    running_minimum(p, R_X)
+    p.after(dual, RF_LATENCY)
+    return store_group(p, R_T, M_ITR1, IC, 'store dual step')
+
+
+def costate(p):
+    """costate(k+1) = P(k+1) (x+(k+1) - c(k)) + w'(k), stored next to w'(k)."""
+    broadcast_vector(p, F_Y, M_ITR0, ZP + 12, 12, 'x+(k+1) to all rows')
+    settle(p)
+    p.vec('x+(k+1) - c(k)', ni=8, asel=1, bsel=1, **both(READ_A), ra=(M_ITR0, C0, 1, 0, 8), c=(F_Y, 1),
+          neg=1, d=(F_Y, 1), wr=1)
+    load_state_vector(p, F_WV, M_ITR0, HI + 16, 16, 'w\'(k)')
+    settle(p)
+    p_times_vector(p, F_Y, F_PP, 'P (x+ - c)')
+    settle(p)
+    sum_eight(p, F_PP, F_PP, 'costate')
+    p.vec('costate', asel=1, b=(F_PP,), c=(F_WV,), d=(F_NU,), wr=1)
+    settle(p)
+    return store_state_vector(p, F_NU, M_ITR0, HI + 24, 16, 'store costate', rows=asm.ROWS_ALL)
+
+
+def ratio_minimum(p, floor, note):
+    """m = MIN over the running minima and the floor, then the step from the pivot unit."""
+    p.vec('ratio, per PE', op=asm.PE_MIN, b=(RF_MNW,), c=(RF_MNW + 1,), d=(RF_MNW,), wr=1)
+    settle(p)
+    lanes = p.vec('ratio, lanes', op=asm.PE_MIN, b=(RF_MNW,), c=(RF_MNW,), ps=1, rmode=asm.RMODE_MIN)
+    p.vec('floor', **scalar(floor), d=(RF_MNW + 1,), **COPY)
+    p.exactly(lanes, 12)
+    ratio = p.vec('ratio', op=asm.PE_MIN, bsel=1, bc0=asm.BC_RED0, bc1=asm.BC_RED1, csel=asm.CSEL_OTHER,
+                  ps=1, rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP)
+    p.exactly(ratio, 28)
+    return p.vec(note, a=(RF_MNW + 1,), bsel=1, **both(asm.BC_PIVOT), csel=asm.CSEL_ZERO, d=(RF_MNW,), wr=1)
+
+
+def predictor_forward(p):
+    floor = p.const(-1.0)
+    p.vec('ratio floor', ni=2, **scalar(floor), d=(RF_MNW, 1), **COPY)
+    p.vec('clear sums', ni=4, **both(ZERO), d=(RF_ACC, 1), **COPY)
+    p.kset(0)
+    p.label('predictor')
+    solve_stage(p, corrector=False)
+    predictor_ratio(p)
+    p.kloop(False, 'predictor')
+    settle(p)
+    ratio_minimum(p, floor, 'affine alpha')
+
+
+def corrector_forward(p):
+    floor = p.const(-ETA)
+    p.vec('ratio floor', ni=2, **scalar(floor), d=(RF_MNW, 1), **COPY)
+    p.kset(0)
+    p.label('corrector')
+    last = solve_stage(p, corrector=True)
+    corrector_ratio(p)
+    p.after(last, SRAM_LATENCY)
+    costate(p)
+    p.kloop(False, 'corrector')
+    settle(p)
+    alpha = ratio_minimum(p, floor, 'alpha')
+    p.after(alpha, RF_LATENCY)
+    p.vec('store alpha', tiles=INNER, b=(RF_MNW,), ps=1, s_en=1, s_src=asm.SRC_RED0,
+          s_idx=S_ALPHA, **PASS)
+
+
+# ---------------------------------------------------------------- centring
+# mu_aff = (1 - alpha) mu + alpha^2 sum(ds dlambda) / (2 N (nx + nu)) and
+# sigma mu = mu_aff (mu_aff / mu)^2, formed alike in every PE.
+
+G_ALPHA, G_ACC, G_T, G_MU, G_R = 61, 57, 50, 52, 53
+
+
+def centring(p):
+    p.vec('sums, pairs', ni=2, asel=1, b=(G_ACC, 1), c=(G_ACC + 2, 1), d=(G_ACC, 1), wr=1)
+    p.vec('mu', **scalar(asm.SX_SCALAR + S_MU), d=(G_MU,), **COPY)
+    settle(p)
+    p.vec('sums, per PE', asel=1, b=(G_ACC,), c=(G_ACC + 1,), d=(G_ACC,), wr=1)
+    settle(p)
+    lanes = p.vec('sums, lanes', b=(G_ACC,), ps=1, **PASS)
+    reciprocal = p.vec('1/mu', tiles=INNER, b=(G_MU,), ps=1, piv=asm.PIV_RECIP, **PASS)
+    p.vec('(1 - alpha) mu', a=(G_ALPHA,), b=(G_MU,), c=(G_MU,), neg=1, d=(G_T,), wr=1)
+    p.exactly(lanes, 12)
+    p.vec('sum', asel=1, bsel=1, bc0=asm.BC_RED0, bc1=asm.BC_RED1, csel=asm.CSEL_OTHER, d=(G_ACC,), wr=1)
+    settle(p)
+    p.vec('alpha sum', a=(G_ALPHA,), b=(G_ACC,), csel=asm.CSEL_ZERO, d=(G_ACC,), wr=1)
+    settle(p)
+    p.vec('scaled', a=(G_ACC,), bsel=1, **both(READ_A), ra=(M_ITR1, SC_INVNB), csel=asm.CSEL_ZERO,
+          d=(G_ACC,), wr=1)
+    p.exactly(reciprocal, 28)
+    p.vec('1/mu to rows', **both(asm.BC_PIVOT), d=(G_R,), **COPY)
+    settle(p)
+    p.vec('mu_aff', a=(G_ALPHA,), b=(G_ACC,), c=(G_T,), d=(G_T,), wr=1)
+    settle(p)
+    p.vec('mu_aff / mu', a=(G_T,), b=(G_R,), csel=asm.CSEL_ZERO, d=(G_R,), wr=1)
+    settle(p)
+    p.vec('squared', a=(G_R,), b=(G_R,), csel=asm.CSEL_ZERO, d=(G_R,), wr=1)
+    settle(p)
+    p.vec('sigma mu', a=(G_T,), b=(G_R,), csel=asm.CSEL_ZERO, d=(G_R,), wr=1)
+    settle(p)
+    last = p.vec('store sigma mu', tiles=INNER, b=(G_R,), ps=1, s_en=1, s_src=asm.SRC_RED0, s_idx=S_SIGMU,
+                 **PASS)
+    p.after(last, SCALAR_LATENCY)
+
+
+# ---------------------------------------------------------------- prologue
+
+RF_ROWS = 25
+P_PART = 47
+P_SUM = 60
 
 
 def prologue(p):
@@ -236,66 +725,28 @@ def prologue(p):
     # c'(0) = A(0) x(0) + c(0), then A(0) is cleared
     p.vec('A(0) rows', no=8, ni=4, tiles=INNER, ra=(M_DYN0, AB + 4, 12, 1), rb=(M_DYN1, AB + 4, 12, 1),
           bc0=READ_A, bc1=READ_B, d=(RF_ROWS, 0, 1), **COPY)
-    load_state_vector(p, RF_SUM, M_CTG0, C0, 0, 'c(0)')
-    p.after(p.here() - 1, RF_LATENCY)
+    load_state_vector(p, P_SUM, M_ITR0, C0, 0, 'c(0)')
+    settle(p)
     p.vec('A(0) x(0), column 0', a=(RF_ROWS,), bsel=1, **both(READ_A), ra=(M_ITR0, Z),
-          c=(RF_SUM,), d=(RF_PART,), wr=1)
+          c=(P_SUM,), d=(P_PART,), wr=1)
     p.vec('A(0) x(0)', ni=7, a=(RF_ROWS + 1, 1), bsel=1, **both(READ_A), ra=(M_ITR0, Z + 1, 1),
-          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    sum_partials(p, 8, RF_SUM)
-    store_state_vector(p, RF_SUM, M_CTG0, C0, 0, 'store c\'(0)', rows=asm.ROWS_ALL)
+          csel=asm.CSEL_ZERO, d=(P_PART + 1, 1), wr=1)
+    settle(p)
+    sum_eight(p, P_PART, P_SUM, 'partials')
+    store_state_vector(p, P_SUM, M_ITR0, C0, 0, 'store c\'(0)', rows=asm.ROWS_ALL)
     for memory in (M_DYN0, M_DYN1):
         p.vec('clear A(0)', no=4, ni=8, rows=asm.ROWS_NONE, ps=1, w=(memory, AB + 4, 1, 12),
               w_src=asm.SRC_RED0)
+    last = p.vec('no step yet', rows=asm.ROWS_NONE, ps=1, s_en=1, s_src=asm.SRC_RED0, s_idx=S_ALPHA)
+    p.after(last, SCALAR_LATENCY)
 
 
-# ---------------------------------------------------------------- update and barrier terms
-# Groups of four words hold [state lower, input lower, state upper, input upper]
-# of one slot, the slot being x(k+1) and u(k). With s the slack of a bound,
-# n = 1/s, ds = [dz, -dz] and t = -ds n, both bounds follow the same rules:
-# lambda+ = lambda + alpha (lambda (t - 1) + sigma mu n).
+# ---------------------------------------------------------------- update
+# z <- z + alpha (z+ - z), lambda <- lambda + alpha dlambda, then the new
+# reciprocal products 1/(s lambda) and mu of the new iterate.
 
-SIGMA = 0.1
-ETA = 0.95
-SLACK_FLOOR = 2.0 ** -40
-
-RF_ZW, RF_ZPW, RF_LAM, RF_IC = 25, 27, 29, 37
-RF_N4, RF_DS, RF_T4, RF_S4, RF_MU4 = 33, 41, 45, 49, 53
-RF_ALPHA, RF_SIGMU, RF_SIGMUN = 57, 58, 59
-RF_QRW = 60
-RF_TS = 37
-RF_DD, RF_B12, RF_B3 = 41, 49, 43
-RF_ZL, RF_ZH = RF_ZLX, RF_ZHX
-
-
-def load_slot(p, word, memory, x_base, u_base, stage, note):
-    """Pair (state part, input part) of slot k: x(k+1) and u(k)."""
-    load_state_vector(p, word, memory, x_base, stage, note + ', state')
-    return load_input_vector(p, word + 1, memory, u_base, stage, note + ', input')
-
-
-def load_group(p, word, memory, base, note, stage=24):
-    """Lower and upper halves of slot k into the four words from word."""
-    p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(memory, base, 1, 12, stage),
-          rb=(memory, base + 4, 1, 12, stage), bc0=READ_A, bc1=READ_B, d=(word, 0, 2), **COPY)
-    return p.vec(note + ', input', no=2, ni=4, tiles=INNER, ra=(memory, base + 8, 1, 12, stage),
-                 bc0=READ_A, bc1=asm.BC_POS_ZERO, d=(word + 1, 0, 2), **COPY)
-
-
-def store_slot(p, word, memory, x_base, u_base, stage, note):
-    store_state_vector(p, word, memory, x_base, stage, note + ', state', rows=asm.ROWS_ALL)
-    return store_input_vector(p, word + 1, memory, u_base, stage, note + ', input', rows=asm.ROWS_ALL)
-
-
-def store_group(p, word, memory, base, note, u_base=None):
-    u_base = base + 8 if u_base is None else u_base
-    p.vec(note + ', rows 0-3', no=2, ni=4, tiles=INNER, b=(word, 0, 2), ps=1,
-          w=(memory, base, 1, 12, 24), w_src=asm.SRC_RED0, **PASS)
-    p.vec(note + ', rows 4-7', no=2, ni=4, tiles=INNER, b=(word, 0, 2), ps=1,
-          w=(memory, base + 4, 1, 12, 24), w_src=asm.SRC_RED1, **PASS)
-    return p.vec(note + ', input', no=2, ni=4, tiles=INNER, b=(word + 1, 0, 2), ps=1,
-                 w=(memory, u_base, 1, 12, 24), w_src=asm.SRC_RED0, **PASS)
+U_Z, U_ZP, U_LAM, U_DL, U_DS, U_S, U_MU = 25, 27, 29, 33, 37, 49, 53
+U_TS, U_TU = 37, 25
 
 
 def reciprocal_products(p):
@@ -303,216 +754,113 @@ def reciprocal_products(p):
 
     A step can leave z on a bound after rounding, so s is raised to SLACK_FLOOR
     before the product to keep the reciprocal finite. Lane 0 forms -s from
-    read channels A and B.
+    read channels A and B. The two sides use separate words, so that each
+    step runs without a wait.
     """
     floor = p.const(-SLACK_FLOOR)
     streams = (('nx', Z + 12, 0), ('nu', Z + 8, 8))
-    for side, bound in ((0, ZMIN), (12, ZMAX)):
+    sides = ((0, ZMIN, U_TS), (12, ZMAX, U_TU))
+    for side, bound, word in sides:
         for count, z_base, offset in streams:
             z_read = (M_ITR0, z_base, 1, 0, 12)
             bound_read = (M_DYN0, bound + offset, 1)
             p.vec('-slack', ni=count, ra=z_read if side == 0 else bound_read,
                   rb=bound_read if side == 0 else z_read, bc0=READ_A, bc1=READ_B, asel=1, bsel=1,
-                  csel=asm.CSEL_OTHER, neg=1, d=(RF_TS + offset, 1), wr=1)
-        p.after(p.here() - 1, RF_LATENCY)
+                  csel=asm.CSEL_OTHER, neg=1, d=(word + offset, 1), wr=1)
+    settle(p)
+    for side, bound, word in sides:
         for count, z_base, offset in streams:
-            p.vec('slack floor', ni=count, op=asm.PE_MIN, b=(RF_TS + offset, 1), csel=asm.CSEL_OTHER,
-                  **both(asm.BC_SCALAR), sx0=floor, sx1=floor, d=(RF_TS + offset, 1), wr=1)
-        p.after(p.here() - 1, RF_LATENCY)
+            p.vec('slack floor', ni=count, op=asm.PE_MIN, b=(word + offset, 1), csel=asm.CSEL_OTHER,
+                  **scalar(floor), d=(word + offset, 1), wr=1)
+    settle(p)
+    last = None
+    for side, bound, word in sides:
         for count, z_base, offset in streams:
-            last = p.vec('reciprocal', ni=count, a=(RF_TS + offset, 1), bsel=1, **both(READ_A),
+            last = p.vec('reciprocal', ni=count, a=(word + offset, 1), bsel=1, **both(READ_A),
                          ra=(M_ITR1, LAM + side + offset, 1, 0, 24), csel=asm.CSEL_ZERO, neg=1, ps=1,
-                         rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP, w=(M_CTG1, IC + side + offset, 1, 0, 24),
+                         rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP, w=(M_ITR1, IC + side + offset, 1, 0, 24),
                          w_src=asm.SRC_PIVOT)
     return last
 
 
 def update_pass(p):
-    sigma = p.const(SIGMA)
-    keep = p.const(1.0 - SIGMA)
-    minus_one = p.const(-1.0)
-
-    p.vec('alpha', ra=(M_ITR1, SC_ALPHA), **both(READ_A), d=(RF_ALPHA,), **COPY)
-    p.vec('sigma mu of the direction', ra=(M_ITR1, SC_SIGMU), **both(READ_A), d=(RF_SIGMU,), **COPY)
-    p.vec('clear mu sums', ni=4, **both(asm.BC_POS_ZERO), d=(RF_MU4, 1), **COPY)
-    p.after(p.here() - 3, RF_LATENCY)
-    p.vec('1 - alpha (1 - sigma)', a=(RF_ALPHA,), bsel=1, **both(asm.BC_SCALAR), sx0=keep, sx1=keep,
-          c=(RF_ONE,), neg=1, d=(RF_SIGMUN,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('times mu', a=(RF_SIGMUN,), bsel=1, **both(READ_A), ra=(M_ITR1, SC_MU), csel=asm.CSEL_ZERO,
-          d=(RF_SIGMUN,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('times sigma', a=(RF_SIGMUN,), bsel=1, **both(asm.BC_SCALAR), sx0=sigma, sx1=sigma,
-          csel=asm.CSEL_ZERO, d=(RF_SIGMUN,), wr=1)
+    p.vec('clear mu sums', ni=4, **both(ZERO), d=(U_MU, 1), **COPY)
     p.kset(0)
 
     p.label('update')
-    # the iterate is read last, after the previous slot's stores have landed
-    load_slot(p, RF_ZPW, M_ITR1, ZP + 12, ZP + 8, 12, 'z+')
-    load_group(p, RF_LAM, M_ITR1, LAM, 'duals')
-    load_group(p, RF_IC, M_CTG1, IC, 'reciprocal products')
-    load_slot(p, RF_ZW, M_ITR0, Z + 12, Z + 8, 12, 'z')
-    p.after(p.here() - 1, RF_LATENCY)
-
-    p.vec('n = 1/s', ni=4, a=(RF_LAM, 1), b=(RF_IC, 1), csel=asm.CSEL_ZERO, d=(RF_N4, 1), wr=1)
-    p.vec('ds', no=2, ni=2, asel=1, b=(RF_ZW, 1, 2), c=(RF_ZPW, 1, -2), neg=1, d=(RF_DS, 1, 2), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('t - 1', ni=4, a=(RF_DS, 1), b=(RF_N4, 1), csel=asm.CSEL_OTHER, **both(asm.BC_SCALAR),
-          sx0=minus_one, sx1=minus_one, neg=1, d=(RF_T4, 1), wr=1)
-    p.vec('z step', ni=2, a=(RF_ALPHA,), b=(RF_DS, 1), c=(RF_ZW, 1), d=(RF_ZW, 1), wr=1)
-    p.after(p.here() - 2, RF_LATENCY)
-    p.vec('lambda (t - 1)', ni=4, a=(RF_LAM, 1), b=(RF_T4, 1), csel=asm.CSEL_ZERO, d=(RF_T4, 1), wr=1)
-    p.vec('new slacks', no=2, ni=2, asel=1, b=(RF_ZL, 1, 4), c=(RF_ZW, 1, -2), neg=1, d=(RF_S4, 1, 2),
-          wr=1)
-    store_slot(p, RF_ZW, M_ITR0, Z + 12, Z + 8, 12, 'store z')
-    p.vec('dual step', ni=4, a=(RF_SIGMU,), b=(RF_N4, 1), c=(RF_T4, 1), d=(RF_T4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('new duals', ni=4, a=(RF_ALPHA,), b=(RF_T4, 1), c=(RF_LAM, 1), d=(RF_LAM, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('mu sums', ni=4, a=(RF_S4, 1), b=(RF_LAM, 1), c=(RF_MU4, 1), d=(RF_MU4, 1), wr=1)
-    last = store_group(p, RF_LAM, M_ITR1, LAM, 'store duals')
-    p.after(last, SRAM_LATENCY)
-
-    last = reciprocal_products(p)
-    p.after(last, PIVOT_SRAM_LATENCY)
-
-    # barrier terms D = sum of lambda n, g = q - D z - sigma mu (n_l - n_u)
-    load_group(p, RF_IC, M_CTG1, IC, 'new reciprocal products')
-    load_slot(p, RF_QRW, M_CTG1, QR, QR + 8, 12, 'q r')
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('n = 1/s', ni=4, a=(RF_LAM, 1), b=(RF_IC, 1), csel=asm.CSEL_ZERO, d=(RF_N4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('lambda n', ni=4, a=(RF_LAM, 1), b=(RF_N4, 1), csel=asm.CSEL_ZERO, d=(RF_T4, 1), wr=1)
-    p.vec('n lower minus upper', ni=2, asel=1, b=(RF_N4 + 2, 1), c=(RF_N4, 1), neg=1, d=(RF_B12, 1),
-          wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('D', ni=2, asel=1, b=(RF_T4, 1), c=(RF_T4 + 2, 1), d=(RF_DD, 1), wr=1)
-    p.vec('centring', ni=2, a=(RF_SIGMUN,), b=(RF_B12, 1), csel=asm.CSEL_ZERO, neg=1, d=(RF_B3, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('- D z', ni=2, a=(RF_DD, 1), b=(RF_ZW, 1), c=(RF_B3, 1), neg=1, d=(RF_B3, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('g', ni=2, asel=1, b=(RF_QRW, 1), c=(RF_B3, 1), d=(RF_B3, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    store_group(p, RF_DD, M_ITR0, BDG + 24, 'store D and g', u_base=BDG + 8)
+    # the reciprocals of the previous slot are still being written through
+    # port 0 of itr1, so the loads that use it come last
+    load_slot(p, U_ZP, M_ITR0, ZP + 12, ZP + 8, 12, 'z+')
+    load_slot(p, U_Z, M_ITR0, Z + 12, Z + 8, 12, 'z')
+    for word, base, note in ((U_LAM, LAM, 'duals'), (U_DL, IC, 'dual steps')):
+        p.vec(note + ', input', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base + 8, 1, 12, 24),
+              bc0=READ_A, bc1=ZERO, d=(word + 1, 0, 2), **COPY)
+    for word, base, note in ((U_LAM, LAM, 'duals'), (U_DL, IC, 'dual steps')):
+        p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base, 1, 12, 24),
+              rb=(M_ITR1, base + 4, 1, 12, 24), bc0=READ_A, bc1=READ_B, d=(word, 0, 2), **COPY)
+    settle(p)
+    p.vec('dz', ni=2, asel=1, b=(U_Z, 1), c=(U_ZP, 1), neg=1, d=(U_DS, 1), wr=1)
+    p.vec('new duals', ni=4, a=(U_DL, 1), bsel=1, **scalar(asm.SX_SCALAR + S_ALPHA), c=(U_LAM, 1),
+          d=(U_LAM, 1), wr=1)
+    settle(p)
+    p.vec('z step', ni=2, a=(U_DS, 1), bsel=1, **scalar(asm.SX_SCALAR + S_ALPHA), c=(U_Z, 1), d=(U_Z, 1), wr=1)
+    settle(p)
+    p.vec('new slacks', no=2, ni=2, asel=1, b=(RF_ZLX, 1, 4), c=(U_Z, 1, -2), neg=1, d=(U_S, 1, 2), wr=1)
+    store_slot(p, U_Z, M_ITR0, Z + 12, Z + 8, 12, 'store z')
+    p.after(p.here() - 4, RF_LATENCY)
+    p.vec('mu sums', ni=4, a=(U_S, 1), b=(U_LAM, 1), c=(U_MU, 1), d=(U_MU, 1), wr=1)
+    last = store_group(p, U_LAM, M_ITR1, LAM, 'store duals')
+    reciprocal_products(p)
     p.kloop(False, 'update')
+    p.wait(PIVOT_SRAM_LATENCY)
 
     # mu = sum of s lambda over the bounded elements / their count
-    p.vec('mu, pairs', ni=2, asel=1, b=(RF_MU4, 1), c=(RF_MU4 + 2, 1), d=(RF_MU4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('mu, per PE', asel=1, b=(RF_MU4,), c=(RF_MU4 + 1,), d=(RF_MU4,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    lanes = p.vec('mu, lanes', b=(RF_MU4,), ps=1, **PASS)
+    settle(p)
+    p.vec('mu, pairs', ni=2, asel=1, b=(U_MU, 1), c=(U_MU + 2, 1), d=(U_MU, 1), wr=1)
+    settle(p)
+    p.vec('mu, per PE', asel=1, b=(U_MU,), c=(U_MU + 1,), d=(U_MU,), wr=1)
+    settle(p)
+    lanes = p.vec('mu, lanes', b=(U_MU,), ps=1, **PASS)
     p.exactly(lanes, 12)
     p.vec('mu, sum', asel=1, bsel=1, bc0=asm.BC_RED0, bc1=asm.BC_RED1, csel=asm.CSEL_OTHER,
-          d=(RF_MU4,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('mu', a=(RF_MU4,), bsel=1, **both(READ_A), ra=(M_ITR1, SC_INVNB), csel=asm.CSEL_ZERO,
-          d=(RF_MU4,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('store mu', b=(RF_MU4,), ps=1, rmode=asm.RMODE_MIN, w=(M_ITR1, SC_MU), w_src=asm.SRC_RED0,
-          s_en=1, s_src=asm.SRC_RED0, s_idx=0, **PASS)
-    p.vec('store sigma mu', b=(RF_SIGMUN,), ps=1, rmode=asm.RMODE_MIN, w=(M_ITR1, SC_SIGMU),
-          w_src=asm.SRC_RED0, **PASS)
-
-
-# ---------------------------------------------------------------- forward sweep and ratio test
-
-RF_KF = 25              # input row j of [-K -kff]
-RF_AR = 34              # row g of [B A]
-RF_ZPP = 27             # pair [x+(k+1) u+(k)], written after the gain rows are spent
-RF_MNW = 61             # running minimum, state and input parts
-RF_SIGMUF = 63
-RF_R_Z, RF_R_LAM, RF_R_IC = 25, 29, 33
-RF_R_N4, RF_R_DS, RF_NT4, RF_X4, RF_NTD4 = 37, 41, 45, 49, 53
-
-
-def forward_sweep(p):
-    floor = p.const(-ETA)
-    minus_one = p.const(-1.0)
-    p.vec('sigma mu of the direction', ra=(M_ITR1, SC_SIGMU), **both(READ_A), d=(RF_SIGMUF,), **COPY)
-    p.vec('ratio floor', ni=2, **both(asm.BC_SCALAR), sx0=floor, sx1=floor, d=(RF_MNW, 1), **COPY)
-    p.kset(0)
-
-    p.label('forward')
-    p.vec('gain rows', no=9, ni=4, tiles=INNER, ra=(M_CTG0, KS, 9, 1, 36), bc0=READ_A,
-          bc1=asm.BC_POS_ZERO, d=(RF_KF, 0, 1), **COPY)
-    p.vec('[B A] rows', no=12, ni=4, tiles=INNER, ra=(M_DYN0, AB, 12, 1, STAGE_ROWS),
-          rb=(M_DYN1, AB, 12, 1, STAGE_ROWS), bc0=READ_A, bc1=READ_B, d=(RF_AR, 0, 1), **COPY)
-    load_state_vector(p, RF_PART + 12, M_CTG0, C0, 8, 'c(k)')
-
-    # u+(k) = -([-K -kff] [x+(k) 1])
-    p.vec('gain times x+, column 0', a=(RF_KF,), bsel=1, **both(READ_A), ra=(M_ITR1, ZP, 1, 0, 12),
-          c=(RF_KF + 8,), d=(RF_PART,), wr=1)
-    p.vec('gain times x+', ni=7, a=(RF_KF + 1, 1), bsel=1, **both(READ_A), ra=(M_ITR1, ZP + 1, 1, 0, 12),
-          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    sum_partials(p, 8, RF_SUM)
-    p.vec('u+ in PE', b=(RF_SUM,), neg=1, d=(RF_ZPP + 1,), wr=1, **PASS)
-    store = p.vec('store u+', ni=4, tiles=INNER, rows=INPUT, b=(RF_SUM,), neg=1, ps=1,
-                  w=(M_ITR1, ZP + 8, 1, 0, 12), w_src=asm.SRC_RED0, **PASS)
-
-    # x+(k+1) = [B A] [u+(k) x+(k)] + c(k)
-    p.vec('A x+, column 0', a=(RF_AR + 4,), bsel=1, **both(READ_A), ra=(M_ITR1, ZP, 1, 0, 12),
-          c=(RF_PART + 12,), d=(RF_PART,), wr=1)
-    p.vec('A x+', ni=7, a=(RF_AR + 5, 1), bsel=1, **both(READ_A), ra=(M_ITR1, ZP + 1, 1, 0, 12),
-          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
-    p.exactly(store, 12)
-    p.vec('B u+', ni=4, a=(RF_AR, 1), bsel=1, **both(asm.BC_RED0), c=(RF_PART, 1),
-          d=(RF_PART, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    sum_partials(p, 8, RF_ZPP)
-    last = store_state_vector(p, RF_ZPP, M_ITR1, ZP + 12, 12, 'store x+', rows=STATE)
-
-    # ratio test of slot k against the current iterate
-    # the duals are read last, after the x+ stores on the same port have landed
-    load_group(p, RF_R_IC, M_CTG1, IC, 'reciprocal products')
-    load_slot(p, RF_R_Z, M_ITR0, Z + 12, Z + 8, 12, 'z')
-    load_group(p, RF_R_LAM, M_ITR1, LAM, 'duals')
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('n = 1/s', ni=4, a=(RF_R_LAM, 1), b=(RF_R_IC, 1), csel=asm.CSEL_ZERO, d=(RF_R_N4, 1), wr=1)
-    p.vec('ds', no=2, ni=2, asel=1, b=(RF_R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(RF_R_DS, 1, 2), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('-t', ni=4, a=(RF_R_DS, 1), b=(RF_R_N4, 1), csel=asm.CSEL_ZERO, d=(RF_NT4, 1), wr=1)
-    p.vec('t - 1', ni=4, a=(RF_R_DS, 1), b=(RF_R_N4, 1), csel=asm.CSEL_OTHER, **both(asm.BC_SCALAR),
-          sx0=minus_one, sx1=minus_one, neg=1, d=(RF_X4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('-t of the duals', ni=4, a=(RF_SIGMUF,), b=(RF_R_IC, 1), c=(RF_X4, 1), d=(RF_NTD4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('slot minimum, 4', ni=4, op=asm.PE_MIN, b=(RF_NT4, 1), c=(RF_NTD4, 1), d=(RF_NT4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('slot minimum, 2', ni=2, op=asm.PE_MIN, b=(RF_NT4, 1), c=(RF_NT4 + 2, 1), d=(RF_NT4, 1), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    p.vec('running minimum, state', op=asm.PE_MIN, rows=STATE, b=(RF_NT4,), c=(RF_MNW,), d=(RF_MNW,), wr=1)
-    last = p.vec('running minimum, input', op=asm.PE_MIN, rows=INPUT, b=(RF_NT4 + 1,), c=(RF_MNW + 1,),
-                 d=(RF_MNW + 1,), wr=1)
-    p.kloop(False, 'forward')
-    p.after(last, RF_LATENCY)
-
-    # alpha = -eta / min(-eta, -t)
-    p.vec('ratio, per PE', op=asm.PE_MIN, b=(RF_MNW,), c=(RF_MNW + 1,), d=(RF_MNW,), wr=1)
-    p.after(p.here() - 1, RF_LATENCY)
-    lanes = p.vec('ratio, lanes', op=asm.PE_MIN, b=(RF_MNW,), c=(RF_MNW,), ps=1, rmode=asm.RMODE_MIN)
-    p.vec('-eta', **both(asm.BC_SCALAR), sx0=floor, sx1=floor, d=(RF_MNW + 1,), **COPY)
-    p.exactly(lanes, 12)
-    ratio = p.vec('ratio', op=asm.PE_MIN, bsel=1, bc0=asm.BC_RED0, bc1=asm.BC_RED1, csel=asm.CSEL_OTHER,
-                  ps=1, rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP)
-    p.exactly(ratio, 28)
-    last = p.vec('alpha', a=(RF_MNW + 1,), bsel=1, **both(asm.BC_PIVOT), csel=asm.CSEL_ZERO, ps=1,
-                 rmode=asm.RMODE_MIN, w=(M_ITR1, SC_ALPHA), w_src=asm.SRC_RED0)
-    p.after(last, SRAM_LATENCY)
+          d=(U_MU,), wr=1)
+    settle(p)
+    p.vec('mu', a=(U_MU,), bsel=1, **both(READ_A), ra=(M_ITR1, SC_INVNB), csel=asm.CSEL_ZERO,
+          d=(U_MU,), wr=1)
+    settle(p)
+    last = p.vec('store mu', tiles=INNER, b=(U_MU,), ps=1, s_en=1, s_src=asm.SRC_RED0, s_idx=S_MU, **PASS)
+    p.after(last, SCALAR_LATENCY)
 
 
 # ---------------------------------------------------------------- whole program
 
 def build():
-    p = Program('interior-point solver')
+    p = Program('Mehrotra interior-point solver')
     prologue(p)
     p.label('iteration')
     p.itstart()
     update_pass(p)
+    p.label('factor')
     factor_sweep(p)
-    forward_sweep(p)
-    p.check(asm.SX_SCALAR + 0, asm.SX_TOL)
+    p.label('predictor sweep')
+    predictor_forward(p)
+    p.label('centring')
+    centring(p)
+    p.label('corrector backward')
+    corrector_backward(p)
+    p.label('corrector sweep')
+    corrector_forward(p)
+    p.check(asm.SX_SCALAR + S_MU, asm.SX_TOL)
     p.iter('iteration')
+    p.halt()
+    return p
+
+
+def build_factor_test():
+    """Persistent words, the factor sweep, then HALT."""
+    p = Program('factor sweep test')
+    persistent(p)
+    factor_sweep(p)
+    p.wait(40)
     p.halt()
     return p

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # schedule.py
-# Prints the measured schedule tables of the program document
+# Prints the measured cycle tables of the program document
 # ============================================================================
 
+import argparse
 import os
 import sys
 
@@ -20,6 +21,18 @@ import program  # noqa: E402
 import qp_ref  # noqa: E402
 from layout import REGIONS  # noqa: E402
 
+PHASES = [('iteration', 'update, mu'),
+          ('factor', 'factor sweep and predictor backward sweep'),
+          ('predictor sweep', 'predictor forward sweep and affine step'),
+          ('centring', 'centring'),
+          ('corrector backward', 'corrector backward sweep'),
+          ('corrector sweep', 'corrector forward sweep, costate and step')]
+LOOPS = [('update', 'update, one slot'),
+         ('factor tail', 'factor sweep, one stage'),
+         ('predictor', 'predictor forward sweep, one stage'),
+         ('corrector tail', 'corrector backward sweep, one stage'),
+         ('corrector', 'corrector forward sweep, one stage')]
+
 
 def trace_run(nx=8, nu=4, stages=10, iterations=2):
     code = program.build()
@@ -31,59 +44,48 @@ def trace_run(nx=8, nu=4, stages=10, iterations=2):
     return code, machine.trace, result
 
 
-def rows_between(code, trace, first_pc, last_pc, start):
-    """Instructions from first_pc up to last_pc, as first visited from start."""
-    rows = []
-    begin = None
-    for cycle, pc, k in trace:
-        if cycle < start:
-            continue
-        if begin is None:
-            if pc != first_pc:
-                continue
-            begin = cycle
-        if pc < first_pc or pc > last_pc:
-            break
-        low, _ = code.duration(pc)
-        rows.append((cycle - begin, pc, code.notes[pc] or asm.OPCODE_NAMES[code.code[pc]['opcode']]))
-    return rows
-
-
-def table(title, rows, end):
-    lines = ['======  ======  ===========================================',
-             'Cycle   Length  Instruction',
-             '======  ======  ===========================================']
-    for index, (offset, pc, note) in enumerate(rows):
-        following = rows[index + 1][0] if index + 1 < len(rows) else end
-        lines.append('%6d  %6d  %s' % (offset, following - offset, note))
-    lines.append('======  ======  ===========================================')
-    return title + '\n\n' + '\n'.join(lines)
+def rule():
+    return '======  ======  ' + '=' * 44
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--instructions', action='store_true', help='also list every instruction of each loop')
+    args = parser.parse_args()
+
     code, trace, result = trace_run()
     labels = code.labels
-    starts = [cycle for cycle, pc, k in trace if pc == labels['iteration']]
-    second = starts[1]
+    second = [cycle for cycle, pc, k in trace if pc == labels['iteration']][1]
+    end = second + result.iter_cycles
 
-    stage_visits = [cycle for cycle, pc, k in trace if pc == labels['stage'] and cycle > second]
-    stage = rows_between(code, trace, labels['stage'], labels['tail'] + 100, stage_visits[0])
-    stage = [row for row in stage if row[0] < stage_visits[1] - stage_visits[0]]
-    print(table('Factor sweep, one stage', stage, stage_visits[1] - stage_visits[0]))
-    print()
+    starts = []
+    for label, _ in PHASES:
+        starts.append(min(cycle for cycle, pc, k in trace if pc == labels[label] and cycle >= second))
+    print('Phases of the second iteration, 8, 4, 10\n')
+    print('=' * 44 + '  ' + '=' * 8)
+    for (label, name), begin, finish in zip(PHASES, starts, starts[1:] + [end]):
+        print('%-44s  %8d' % (name, finish - begin))
+    print('%-44s  %8d' % ('iteration (ITER_CYCLES)', result.iter_cycles))
+    print('=' * 44 + '  ' + '=' * 8)
 
-    forward_visits = [cycle for cycle, pc, k in trace if pc == labels['forward'] and cycle > second]
-    forward = rows_between(code, trace, labels['forward'], len(code.code), forward_visits[0])
-    forward = [row for row in forward if row[0] < forward_visits[1] - forward_visits[0]]
-    print(table('Forward sweep and ratio test, one stage', forward, forward_visits[1] - forward_visits[0]))
-    print()
-
-    update_visits = [cycle for cycle, pc, k in trace if pc == labels['update'] and cycle > second]
-    update = rows_between(code, trace, labels['update'], len(code.code), update_visits[0])
-    update = [row for row in update if row[0] < update_visits[1] - update_visits[0]]
-    print(table('Update and barrier pass, one slot', update, update_visits[1] - update_visits[0]))
-    print()
-    print('longest iteration %d cycles' % result.iter_cycles)
+    for label, name in LOOPS:
+        visits = [cycle for cycle, pc, k in trace if pc == labels[label] and cycle > second]
+        length = visits[1] - visits[0]
+        rows = [(cycle - visits[0], pc) for cycle, pc, k in trace if visits[0] <= cycle < visits[1]]
+        waits = 0
+        lines = []
+        for (offset, pc), following in zip(rows, [row[0] for row in rows[1:]] + [length]):
+            note = code.notes[pc] or asm.OPCODE_NAMES[code.code[pc]['opcode']]
+            if note in ('wait', 'align'):
+                waits += following - offset
+            lines.append('%6d  %6d  %s' % (offset, following - offset, note))
+        print('\n%s: %d cycles, %d of them waits' % (name, length, waits))
+        if args.instructions:
+            print(rule())
+            print('Cycle   Length  Instruction')
+            print(rule())
+            print('\n'.join(lines))
+            print(rule())
 
 
 if __name__ == '__main__':

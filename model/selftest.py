@@ -85,7 +85,7 @@ def check_program_errors():
         p.vec('read on port 0', rows=asm.ROWS_NONE, rb=(asm.ITR0, 1))
 
     def outside(p):
-        p.vec('read', rows=asm.ROWS_NONE, ra=(asm.ITR0, 500))
+        p.vec('read', rows=asm.ROWS_NONE, ra=(asm.ITR0, 510))
 
     expect_program_error('RF read with a write in flight', hazard, 'write in flight')
     expect_program_error('SRAM port collision', collision, 'used twice')
@@ -94,7 +94,19 @@ def check_program_errors():
 
 # ---------------------------------------------------------------- factor sweep
 
-def check_factor_sweep(nx, nu, stages, seed):
+def stored_p(machine, k):
+    """P(k+1) from its stored rows 0-3 and lower right block."""
+    full = np.zeros((8, 8))
+    for a in range(4):
+        for b in range(8):
+            full[a, b] = full[b, a] = machine.sram_value(CTG0, PU + 32 * k + 8 * a + b)
+    for m in range(4):
+        for b in range(4):
+            full[4 + m, 4 + b] = machine.sram_value(CTG0, PL + 16 * k + 4 * m + b)
+    return full
+
+
+def check_factor_sweep(nx, nu, stages, seed, perturb=False):
     data = qp_ref.random_problem(seed, nx, nu, stages)
     data['A'][0] = np.zeros((nx, nx))
     rng = np.random.default_rng(seed)
@@ -102,24 +114,37 @@ def check_factor_sweep(nx, nu, stages, seed):
     words, constants = p.rom_words()
     machine = iss.Machine(words, constants, regions=REGIONS)
     machine.load_beats(image.beats(data))
-    diag = np.zeros((11, 12))
-    grad = np.zeros((11, 12))
-    for part in (slice(0, nx), slice(8, 8 + nu)):
-        width = part.stop - part.start
-        diag[:, part] = rng.uniform(0.1, 2.0, (11, width))
-        grad[:, part] = rng.normal(size=(11, width))
-    diag = diag.astype(np.float32).astype(float)
-    grad = grad.astype(np.float32).astype(float)
-    for k in range(11):
-        for i in range(12):
-            machine.host_write(ITR0, BDG + 24 * k + i, asm.fbits(diag[k, i]))
-            machine.host_write(ITR0, BDG + 24 * k + 12 + i, asm.fbits(grad[k, i]))
+
+    # a random interior state: duals, reciprocal products and iterate
+    valid = np.concatenate([np.arange(8) < nx, np.arange(4) < nu])
+    duals = np.where(valid, rng.uniform(0.2, 2.0, (10, 2, 12)), 0.0).astype(np.float32).astype(float)
+    products = np.where(valid, rng.uniform(0.2, 2.0, (10, 2, 12)), 0.0).astype(np.float32).astype(float)
+    iterate = np.where(valid, rng.normal(size=(10, 12)), 0.0).astype(np.float32).astype(float)
+    for k in range(10):
+        for side in range(2):
+            for i in range(12):
+                machine.host_write(ITR1, LAM + 24 * k + 12 * side + i, asm.fbits(duals[k, side, i]))
+                machine.host_write(ITR1, IC + 24 * k + 12 * side + i, asm.fbits(products[k, side, i]))
+        for i in range(8):
+            machine.host_write(ITR0, Z + 12 * (k + 1) + i, asm.fbits(iterate[k, i]))
+        for j in range(4):
+            machine.host_write(ITR0, Z + 12 * k + 8 + j, asm.fbits(iterate[k, 8 + j]))
     machine.solve(nx | (nu << 8) | (stages << 16) | (1 << 24), 0)
 
-    cost = data['QN'] + np.diag(diag[stages, :nx])
-    linear = grad[stages, :nx].copy()
-    worst = 0.0
+    # slot k holds x(k+1) and u(k)
+    diag = (duals ** 2 * products).sum(axis=1)
+    linear_costs = np.array([np.concatenate([data['q'][k + 1], np.zeros(8 - nx), data['r'][k], np.zeros(4 - nu)])
+                             for k in range(stages)])
+    grad = linear_costs - diag[:stages] * iterate[:stages]
+
+    cost = data['QN'] + np.diag(diag[stages - 1, :nx])
+    linear = grad[stages - 1, :nx].copy()
+    worst = {'gains': 0.0, 'H^-1': 0.0, 'P': 0.0}
     for k in range(stages - 1, -1, -1):
+        got_p = stored_p(machine, k)[:nx, :nx]
+        if perturb and k == 0:
+            got_p[0, 0] += 1e-3 * max(1.0, abs(got_p[0, 0]))
+        worst['P'] = max(worst['P'], np.abs(got_p - cost).max() / max(1.0, np.abs(cost).max()))
         a, b, c = data['A'][k], data['B'][k], data['c'][k]
         w = cost @ c + linear
         h_matrix = data['R'] + np.diag(diag[k, 8:8 + nu]) + b.T @ cost @ b
@@ -130,13 +155,101 @@ def check_factor_sweep(nx, nu, stages, seed):
         want = np.zeros((4, 9))
         want[:nu, :nx] = gain
         want[:nu, 8] = feed
-        got = np.array([[machine.sram_value(CTG0, KS + 36 * k + 9 * j + col) for col in range(9)]
+        got = np.array([[machine.sram_value(CTG1, KS + 36 * k + 9 * j + col) for col in range(9)]
                         for j in range(4)])
-        worst = max(worst, np.abs(got - want).max() / max(1.0, np.abs(want).max()))
-        cost = data['Q'] + np.diag(diag[k, :nx]) + a.T @ cost @ a - m_matrix.T @ gain
-        linear = grad[k, :nx] + a.T @ w - m_matrix.T @ feed
-    record('factor sweep %d,%d,%d' % (nx, nu, stages), worst < 1e-5,
-           'largest relative gain error %.1e (limit 1e-5)' % worst)
+        worst['gains'] = max(worst['gains'], np.abs(got - want).max() / max(1.0, np.abs(want).max()))
+        inverse = np.linalg.inv(h_matrix)
+        got = np.array([[machine.sram_value(ITR0, HI + 16 * k + 4 * j + col) for col in range(nu)]
+                        for j in range(nu)])
+        worst['H^-1'] = max(worst['H^-1'], np.abs(got - inverse).max() / max(1.0, np.abs(inverse).max()))
+        if k > 0:
+            cost = data['Q'] + np.diag(diag[k - 1, :nx]) + a.T @ cost @ a - m_matrix.T @ gain
+            linear = grad[k - 1, :nx] + a.T @ w - m_matrix.T @ feed
+    passed = max(worst.values()) < 1e-5
+    record('factor sweep %d,%d,%d' % (nx, nu, stages), passed,
+           'largest relative error of gains %.1e, H^-1 %.1e, stored P(k) %.1e (limit 1e-5)'
+           % (worst['gains'], worst['H^-1'], worst['P']))
+
+
+# ---------------------------------------------------------------- one direction against the dense solve
+
+def dense_direction(data, z, lam_l, lam_u):
+    """Predictor, centring and corrector of the program's method in double precision."""
+    hessian, gradient, equality, rhs, lower, upper, u_index, x_index = qp_ref.dense(data)
+    width = len(z)
+    s_l, s_u = z - lower, upper - z
+    n_l, n_u = 1.0 / s_l, 1.0 / s_u
+    diag = lam_l * n_l + lam_u * n_u
+    kkt = np.block([[hessian + np.diag(diag), equality.T],
+                    [equality, np.zeros((len(rhs), len(rhs)))]])
+
+    def solve(grad):
+        step = np.linalg.solve(kkt, np.concatenate([-grad, rhs]))
+        return step[:width], step[width:]
+
+    g_aff = gradient - diag * z
+    z_aff, _ = solve(g_aff)
+    ds = z_aff - z
+    dl_l, dl_u = -lam_l * (1 + ds * n_l), -lam_u * (1 - ds * n_u)
+    ratios = np.concatenate([ds * n_l, -ds * n_u, dl_l / lam_l, dl_u / lam_u, [-1.0]])
+    alpha = -1.0 / ratios.min()
+    bounds = 2 * width
+    mu = (s_l @ lam_l + s_u @ lam_u) / bounds
+    mu_aff = (1 - alpha) * mu + alpha ** 2 * (ds @ dl_l - ds @ dl_u) / bounds
+    sigma_mu = mu_aff ** 3 / mu ** 2
+    e_l, e_u = sigma_mu - ds * dl_l, sigma_mu + ds * dl_u
+    z_new, costate = solve(g_aff - e_l * n_l + e_u * n_u)
+    dz = z_new - z
+    step_l = lam_l * (e_l * n_l / lam_l - 1 - dz * n_l)
+    step_u = lam_u * (e_u * n_u / lam_u - 1 + dz * n_u)
+    return z_new, costate, step_l, step_u, u_index, x_index
+
+
+def check_direction(nx, nu, stages, seed, iterations, perturb=False):
+    """Corrector point, costate and dual step of the last iteration of a
+    solve cut short, against the dense solve from the same iterate."""
+    data = qp_ref.well_posed_problem(seed, nx, nu, stages)
+    p = program.build()
+    words, constants = p.rom_words()
+    machine = iss.Machine(words, constants, regions=REGIONS)
+    machine.load_beats(image.beats(data))
+    machine.solve(nx | (nu << 8) | (stages << 16) | (iterations << 24), 0)
+
+    def value(memory, address):
+        return machine.sram_value(memory, address)
+
+    x = [np.array([value(ITR0, Z + 12 * k + i) for i in range(nx)]) for k in range(stages + 1)]
+    u = [np.array([value(ITR0, Z + 12 * k + 8 + j) for j in range(nu)]) for k in range(stages)]
+    z = qp_ref.join(data, x, u)
+    lam = {}
+    for side in range(2):
+        xs = [None] + [np.array([value(ITR1, LAM + 24 * k + 12 * side + i) for i in range(nx)])
+                       for k in range(stages)]
+        us = [np.array([value(ITR1, LAM + 24 * k + 12 * side + 8 + j) for j in range(nu)]) for k in range(stages)]
+        lam[side] = qp_ref.join(data, xs, us)
+    z_new, costate, step_l, step_u, u_index, x_index = dense_direction(data, z, lam[0], lam[1])
+
+    xp = [None] + [np.array([value(ITR0, ZP + 12 * k + i) for i in range(nx)]) for k in range(1, stages + 1)]
+    up = [np.array([value(ITR0, ZP + 12 * k + 8 + j) for j in range(nu)]) for k in range(stages)]
+    got_z = qp_ref.join(data, xp, up)
+    got_costate = np.concatenate([[value(ITR0, HI + 16 * (k + 1) + 8 + i) for i in range(nx)]
+                                  for k in range(stages)])
+    steps = {}
+    for side in range(2):
+        xs = [None] + [np.array([value(ITR1, IC + 24 * k + 12 * side + i) for i in range(nx)])
+                       for k in range(stages)]
+        us = [np.array([value(ITR1, IC + 24 * k + 12 * side + 8 + j) for j in range(nu)]) for k in range(stages)]
+        steps[side] = qp_ref.join(data, xs, us)
+    if perturb:
+        got_costate[0] += 1e-3 * max(1.0, abs(got_costate[0]))
+
+    def relative(got, want):
+        return np.abs(got - want).max() / max(1.0, np.abs(want).max())
+
+    errors = (relative(got_z, z_new), relative(got_costate, costate),
+              max(relative(steps[0], step_l), relative(steps[1], step_u)))
+    record('direction %d,%d,%d iteration %d' % (nx, nu, stages, iterations), max(errors) < 1e-5,
+           'relative error of corrector point %.1e, costate %.1e, dual step %.1e (limit 1e-5)' % errors)
 
 
 # ---------------------------------------------------------------- whole solves
@@ -167,6 +280,32 @@ def check_solve(nx, nu, stages, seed, perturb=False):
            'status %08x, %d iterations, error %.1e (limit %.0e), stationarity %.1e, '
            'longest iteration %d cycles' % (result.status(), result.iterations, error, ACCURACY,
                                            kkt['stationarity'], result.iter_cycles))
+
+
+# ---------------------------------------------------------------- size sweep
+
+def check_sweep():
+    """Two iterations of every nx and nu with N = 1, 2 and 3, and N = 10 for a
+    third of the pairs, on clean machines."""
+    p = program.build()
+    words, constants = p.rom_words()
+    runs = 0
+    problems = []
+    plan = [(nx, nu, stages) for nx in range(1, 9) for nu in range(1, 5)
+            for stages in [1, 2, 3] + ([10] if (nx + nu) % 3 == 0 else [])]
+    for index, (nx, nu, stages) in enumerate(plan):
+        machine = iss.Machine(words, constants, regions=REGIONS)
+        machine.load_beats(image.beats(qp_ref.random_problem(100 + index, nx, nu, stages)))
+        try:
+            result = machine.solve(nx | (nu << 8) | (stages << 16) | (2 << 24), 0x3727C5AC)
+        except iss.ProgramError as error:
+            problems.append('%d,%d,%d: %s' % (nx, nu, stages, error))
+            continue
+        runs += 1
+        if result.code:
+            problems.append('%d,%d,%d: error stop %d' % (nx, nu, stages, result.code))
+    record('size sweep', not problems and runs == len(plan),
+           '%d of %d runs clean%s' % (len(plan) - len(problems), len(plan), ('; ' + problems[0]) if problems else ''))
 
 
 # ---------------------------------------------------------------- committed cases
@@ -210,17 +349,22 @@ def main():
     parser.add_argument('--perturb', action='store_true',
                         help='corrupt one expected value of each comparison, to see the checks fail')
     parser.add_argument('--quick', action='store_true', help='skip the full-size solve')
+    parser.add_argument('--sweep', action='store_true', help='also run the size sweep (about two minutes)')
     args = parser.parse_args()
 
     check_fast_fma()
     check_program_errors()
-    check_factor_sweep(8, 4, 3, 1)
+    check_factor_sweep(8, 4, 3, 1, args.perturb)
     check_factor_sweep(3, 2, 4, 2)
+    check_direction(4, 2, 3, 3, 1, args.perturb)
+    check_direction(8, 4, 4, 4, 3)
     check_solve(5, 3, 7, 2, args.perturb)
     check_solve(2, 1, 3, 7, args.perturb)
     if not args.quick:
         check_solve(8, 4, 10, 5, args.perturb)
     check_cases(args.perturb)
+    if args.sweep:
+        check_sweep()
 
     failed = [name for name, passed, _ in results if not passed]
     print('selftest: %d checks, %d failed%s' % (len(results), len(failed),

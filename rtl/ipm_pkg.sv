@@ -67,7 +67,7 @@ package ipm_pkg;
   // ---------------------------------------------------------------- instructions
   localparam int INSTR_W   = 205;
   localparam int PAYLOAD_W = 201;
-  localparam int ROM_AW    = 8;
+  localparam int ROM_AW    = 9;
 
   typedef enum logic [3:0] {
     OP_VEC     = 4'd0,
@@ -131,13 +131,13 @@ package ipm_pkg;
   } vec_t;
 
   typedef struct packed {
-    logic [7:0]   target;
+    logic [8:0]   target;
     logic [11:0]  count;
     logic [1:0]   m;
     logic         down;
     logic [4:0]   x;
     logic [4:0]   y;
-    logic [167:0] zero;
+    logic [166:0] zero;
   } ctl_t;
 
   // count selects
