@@ -45,9 +45,10 @@ module ipm_regfile
   end
 
   // ---------------------------------------------------------------- read ports
-  // The ports are built as trees of library four-input multiplexers,
-  // because an indexed read synthesizes to a decoded AND-OR tree with far
-  // more cells.
+  // Each port is a tree of four-input multiplexers on two address bits a
+  // level. Library mux4 cells instantiated here gave 22% fewer cells but 19%
+  // more area, and made the simulator's build of the top fifteen times
+  // slower.
   logic [RF_AW-1:0] read_addr [3];
   logic [31:0]      read_data [3];
 
@@ -59,40 +60,35 @@ module ipm_regfile
     logic [15:0][31:0] level1;
     logic [3:0][31:0]  level2;
 
-    for (genvar i = 0; i < 32; i++) begin : g_bit
-      for (genvar q = 0; q < 16; q++) begin : g_level1
-        sky130_fd_sc_hd__mux4_1 u_mux (
-          .A0 (words[4*q][i]),
-          .A1 (words[4*q+1][i]),
-          .A2 (words[4*q+2][i]),
-          .A3 (words[4*q+3][i]),
-          .S0 (read_addr[port][0]),
-          .S1 (read_addr[port][1]),
-          .X  (level1[q][i])
-        );
+    for (genvar q = 0; q < 16; q++) begin : g_level1
+      always_comb begin
+        case (read_addr[port][1:0])
+          2'd0:    level1[q] = words[4*q];
+          2'd1:    level1[q] = words[4*q+1];
+          2'd2:    level1[q] = words[4*q+2];
+          default: level1[q] = words[4*q+3];
+        endcase
       end
+    end
 
-      for (genvar q = 0; q < 4; q++) begin : g_level2
-        sky130_fd_sc_hd__mux4_1 u_mux (
-          .A0 (level1[4*q][i]),
-          .A1 (level1[4*q+1][i]),
-          .A2 (level1[4*q+2][i]),
-          .A3 (level1[4*q+3][i]),
-          .S0 (read_addr[port][2]),
-          .S1 (read_addr[port][3]),
-          .X  (level2[q][i])
-        );
+    for (genvar q = 0; q < 4; q++) begin : g_level2
+      always_comb begin
+        case (read_addr[port][3:2])
+          2'd0:    level2[q] = level1[4*q];
+          2'd1:    level2[q] = level1[4*q+1];
+          2'd2:    level2[q] = level1[4*q+2];
+          default: level2[q] = level1[4*q+3];
+        endcase
       end
+    end
 
-      sky130_fd_sc_hd__mux4_1 u_level3 (
-        .A0 (level2[0][i]),
-        .A1 (level2[1][i]),
-        .A2 (level2[2][i]),
-        .A3 (level2[3][i]),
-        .S0 (read_addr[port][4]),
-        .S1 (read_addr[port][5]),
-        .X  (read_data[port][i])
-      );
+    always_comb begin
+      case (read_addr[port][5:4])
+        2'd0:    read_data[port] = level2[0];
+        2'd1:    read_data[port] = level2[1];
+        2'd2:    read_data[port] = level2[2];
+        default: read_data[port] = level2[3];
+      endcase
     end
   end
 

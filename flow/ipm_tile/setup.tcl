@@ -77,6 +77,7 @@ set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
 
 # ---------------------------------------------------------------- placement
 set place_density         0.66
+set place_padding         0
 set placed_setup_target   -0.6
 
 # conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
@@ -102,10 +103,10 @@ set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* 
 # their adjusted capacity in the tile's middle, where the register-file
 # words meet the lanes.
 set route_adjustments {
-  met1 0.20
-  met2 0.20
-  met3 0.10
-  met4 0.10
+  met1 0.05
+  met2 0.05
+  met3 0.00
+  met4 0.00
 }
 set diode_cell            sky130_fd_sc_hd__diode_2
 set antenna_iterations    5

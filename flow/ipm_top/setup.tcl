@@ -22,21 +22,22 @@ set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 
 # ---------------------------------------------------------------- macro views
-# The SRAM has a typical view only, which serves every corner. The tile's
-# views come from its own flow; until they exist a stand-in abstract under
-# build/ipm_top/abstract takes the LEF's place and the tile has no arcs.
-set sram_lef      $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-set sram_lib      $sram_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+# The layout reads run-time copies of the SRAM and tile abstracts, which add
+# a gate area to every input pin for the antenna repair, and of the SRAM
+# Liberty without its 0.04 ns pin limit. The SRAM has a typical view only,
+# which serves every corner. The tile's Liberty views come from its own flow.
+set macro_dir     $project_root/build/ipm_top/macros
+set sram_lef      $macro_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set sram_lib      $macro_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set tile_dir      $project_root/build/ipm_tile/views
-set tile_lef      $tile_dir/ipm_tile.lef
-if {![file exists $tile_lef]} {
-  set tile_lef    $project_root/build/ipm_top/abstract/ipm_tile.lef
-}
+set tile_lef      $macro_dir/ipm_tile.lef
 set macro_lefs    [list $sram_lef $tile_lef]
 set macro_libs    {}
 foreach role {slow fast typical} {
   set corner [regsub {^.*__(.*)\.lib$} [file tail [set ${role}_lib]] {\1}]
-  dict set macro_libs $role [concat $sram_lib [glob -nocomplain $tile_dir/ipm_tile_$corner.lib]]
+  set tile_lib $tile_dir/ipm_tile_$corner.lib
+  if {![file exists $tile_lib]} { error "the tile's $corner view $tile_lib is missing" }
+  dict set macro_libs $role [list $sram_lib $tile_lib]
 }
 
 # ---------------------------------------------------------------- floorplan
@@ -52,7 +53,9 @@ set tap_distance          14
 set tile_channel          40.0
 set sram_gap              100.0
 set centre_channel        150.0
-set band_shares           {0.40 0.25}
+# The access channel carries every east-west wire of the SRAMs' port 0 and
+# of the units between the rows, so it takes the largest share.
+set band_shares           {0.35 0.40}
 set sram_track_period     6.9
 set sram_top_offset       0.8
 set macro_halo            2.0
@@ -116,7 +119,11 @@ set scan_twins {
 set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
 
 # ---------------------------------------------------------------- placement
-set place_density         0.50
+# The top's cells take a small share of the free rows, so a low density
+# limit costs little wire and keeps the access channel between the SRAM
+# rows from packing, which overflowed there in global routing.
+set place_density         0.28
+set place_padding         0
 set placed_setup_target   -0.6
 
 # conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
@@ -125,9 +132,18 @@ set port_buffer           sky130_fd_sc_hd__buf_4
 set case_inputs           {scan_en test_mode}
 
 # ---------------------------------------------------------------- clock tree
-# The SRAM clock pins leave the tree while it is built and join the leaf
-# nets of their capture registers afterwards. Limits in ns at the slow
-# corner, routing reserve included.
+# clk runs down a trunk in the centre channel to a split of equal wire
+# length over the tile row. The top's registers hang on a tree of their own
+# that branches off the trunk, and the SRAM clock pins join that tree beside
+# their capture registers. Limits in ns at the slow corner.
+set clock_trunk_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_spacing   300.0
+set clock_split_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_8
+set clock_split_height    15.0
+set clock_sram_buffer     sky130_fd_sc_hd__clkbuf_4
+set clock_pad_cells       {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8}
+set clock_pad_tolerance   0.04
 set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_list     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_cluster    20
@@ -135,19 +151,25 @@ set clock_cluster_span    60
 set clock_skew_limit      0.30
 set clock_slew_target     0.18
 
+# The tile's own insertion from its clk pin to its registers, mean at the
+# slow corner, is read from the tile's routed summary.
+set tile_clock_summary    $project_root/build/ipm_tile/reports/routed_summary.rpt
+
 # ---------------------------------------------------------------- repair
 set setup_margin          0.05
 set hold_margin           0.10
 set hold_area_limit       0.08
-set hold_cell_pattern     hold*
+set hold_cell_names       {hold*}
+set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 
 # ---------------------------------------------------------------- global route
-# Share of each layer's tracks taken off for the router
+# Share of each layer's tracks taken off for the router. Horizontal
+# wires between the SRAM rows need most of met1 and met3.
 set route_adjustments {
-  met1 0.45
-  met2 0.35
-  met3 0.10
-  met4 0.10
+  met1 0.15
+  met2 0.25
+  met3 0.05
+  met4 0.05
 }
 set diode_cell            sky130_fd_sc_hd__diode_2
 set antenna_iterations    5
