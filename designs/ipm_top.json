@@ -31,26 +31,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ipm_tb",
-    "files": ["tb/ipm_tb.sv"],
+    "files": [
+      "tb/ipm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=sizes", "+test=stale", "+test=errors", "+test=apb",
-                 "+test=irq", "+test=reset_clk", "+test=reset_apb", "+test=backpressure"],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=sizes +seed=2",
+      "+test=stale +seed=3",
+      "+test=errors +seed=4",
+      "+test=apb +seed=5",
+      "+test=irq +seed=6",
+      "+test=targets +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_clk +seed=9 +pclk_offset_ns=9.1",
+      "+test=reset_apb +seed=10",
+      "+test=reset_apb +seed=11 +pclk_offset_ns=9.1",
+      "+test=backpressure +seed=12"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/iss.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "ipm_tile"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "ipm_tile"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/ipm_top/setup.tcl", "sdc": ["constraints/ipm_top/func.sdc"]},
-  "goal": {"figure": "bench_iter_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ipm_top/setup.tcl",
+    "sdc": [
+      "constraints/ipm_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iter_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1464 @@
+// ============================================================================
+// ipm_tb.sv
+// Self-checking top-level testbench of ipm_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ipm_tb;
+
+  import ipm_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  LD_MAX          = 4096;
+  localparam int  SOL_MAX         = 128;
+  localparam int  ITER_CYCLES_MAX = 7000;
+  localparam int  MAX_ERRORS      = 20;
+  localparam int  APB_WAIT_MAX    = 64;
+  localparam real PCLK_HALF_NS    = 12.5;
+  localparam real DRIVE_NS        = 1.0;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_SIZE         = 12'h00C;
+  localparam logic [11:0] REG_TOL          = 12'h010;
+  localparam logic [11:0] REG_IRQ          = 12'h014;
+  localparam logic [11:0] REG_SOLVE_CYCLES = 12'h018;
+  localparam logic [11:0] REG_ITER_CYCLES  = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE   = 32'h4950_4D31;
+  localparam logic [31:0] SIZE_RESET = 32'h1E0A_0408;
+  localparam logic [31:0] TOL_RESET  = 32'h3727_C5AC;
+  localparam logic [31:0] SIZE_MASK  = 32'hFF0F_070F;
+  localparam logic [31:0] CTRL_START = 32'h0000_0001;
+  localparam logic [31:0] CTRL_ABORT = 32'h0000_0002;
+
+  localparam int ST_BUSY      = 0;
+  localparam int ST_DONE      = 1;
+  localparam int ST_ERROR     = 2;
+  localparam int ST_CONVERGED = 3;
+  localparam int ST_CLK_RESET = 7;
+
+  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0080;
+  localparam logic [2:0]  CODE_ABORTED    = 3'd5;
+
+  localparam logic [3:0] KIND_U      = 4'd2;
+  localparam logic [3:0] KIND_X      = 4'd3;
+  localparam logic [3:0] KIND_STATUS = 4'd15;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                   clk;
+  logic                   rst_n;
+  logic                   pclk;
+  logic                   presetn;
+
+  logic                   ld_valid;
+  logic                   ld_ready;
+  logic [63:0]            ld_data;
+  logic                   sol_valid;
+  logic                   sol_ready;
+  logic [63:0]            sol_data;
+
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic                   apb_psel;
+  logic                   apb_penable;
+  logic                   apb_pwrite;
+  logic [11:0]            apb_paddr;
+  logic [31:0]            apb_pwdata;
+  logic [31:0]            apb_prdata;
+  logic                   apb_pready;
+  logic                   apb_pslverr;
+  logic                   irq_done;
+
+  ipm_top dut (
+    .ld_valid    (ld_valid),
+    .ld_ready    (ld_ready),
+    .ld_data     (ld_data),
+    .sol_valid   (sol_valid),
+    .sol_ready   (sol_ready),
+    .sol_data    (sol_data),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq_done    (irq_done)
+  );
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string       test_name;
+  logic [31:0] status_at_start;
+  string       case_dir;
+  int          errors;
+  int unsigned rng_state;
+  bit          checks_on;
+  int          max_clk_cycles;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("test %s: no errors", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("BENCH FAIL %s", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s at %0.1f ns: %s", test_name, $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic check_word(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      fail($sformatf("%s is 0x%08h, expected 0x%08h", what, seen, expected));
+    end
+  endtask
+
+  // xorshift32, so that the stimulus is the same in every simulator
+  function automatic int unsigned random_below(input int unsigned bound);
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return (bound == 0) ? 0 : rng_state % bound;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    return random_below(32'hFFFF_FFFF) ^ (random_below(2) << 31);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real clk_period_ns;
+  real pclk_offset_ns;
+  real pclk_rise_time;
+  int  clk_count;
+  int  pclk_count;
+
+  initial begin
+    clk       = 1'b0;
+    clk_count = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 12.0;
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk_count = clk_count + 1;
+      clk       = 1'b1;
+      #(clk_period_ns / 2.0);
+      clk       = 1'b0;
+    end
+  end
+
+  // The count and the time are updated ahead of the edge, so a process woken
+  // by the edge already sees the new values.
+  initial begin
+    pclk           = 1'b0;
+    pclk_count     = 0;
+    pclk_rise_time = -1.0;
+    if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset_ns)) begin
+      pclk_offset_ns = 3.7;
+    end
+    #(pclk_offset_ns);
+    forever begin
+      pclk_count     = pclk_count + 1;
+      pclk_rise_time = $realtime;
+      pclk           = 1'b1;
+      #(PCLK_HALF_NS);
+      pclk           = 1'b0;
+      #(PCLK_HALF_NS);
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (clk_count > max_clk_cycles) begin
+      $display("BENCH FAIL %s: watchdog after %0d clk cycles", test_name, clk_count);
+      errors = errors + 1;
+      finish_run();
+    end
+  end
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  // ==========================================================================
+  // APB3 master
+  // ==========================================================================
+
+  int   apb_done_edge;
+  logic apb_irq_at_setup;
+
+  // Inputs change DRIVE_NS after an edge and outputs are sampled at the
+  // falling edge, so that no simulator orders the bench against the design.
+  // A call made right where the last one ended gives back-to-back transfers.
+  task automatic apb_access(input  bit          write,
+                            input  logic [11:0] addr,
+                            input  logic [31:0] wdata,
+                            output logic [31:0] rdata,
+                            output logic        slverr);
+    if ($realtime - pclk_rise_time > DRIVE_NS + 0.0005 || $realtime - pclk_rise_time < DRIVE_NS - 0.0005) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge pclk);
+    apb_irq_at_setup = irq_done;
+
+    @(posedge pclk);
+    #(DRIVE_NS);
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    for (int waits = 0; apb_pready !== 1'b1; waits++) begin
+      if (apb_pready !== 1'b0 || waits == APB_WAIT_MAX) begin
+        fail($sformatf("PREADY is %b after %0d wait states at 0x%03h", apb_pready, waits, addr));
+      end
+      @(negedge pclk);
+    end
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+      fail($sformatf("PSLVERR is %b at 0x%03h", apb_pslverr, addr));
+    end
+
+    @(posedge pclk);
+    apb_done_edge = pclk_count;
+    #(DRIVE_NS);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_pwdata  = random_word();
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    logic slverr;
+    apb_access(1'b0, addr, 32'h0, rdata, slverr);
+    if (slverr !== 1'b0) begin
+      fail($sformatf("read of 0x%03h got PSLVERR", addr));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b1, addr, wdata, rdata, slverr);
+    if (slverr !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to 0x%03h got PSLVERR", wdata, addr));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    apb_read(addr, rdata);
+    check_word(what, rdata, expected);
+  endtask
+
+  // A CTRL write whose PSLVERR is returned rather than judged.
+  task automatic ctrl_write(input logic [31:0] wdata, output logic slverr);
+    logic [31:0] rdata;
+    apb_access(1'b1, REG_CTRL, wdata, rdata, slverr);
+  endtask
+
+  task automatic ctrl_refused(input logic [31:0] wdata, input string why);
+    logic slverr;
+    ctrl_write(wdata, slverr);
+    if (slverr !== 1'b1) begin
+      fail($sformatf("CTRL write 0x%0h %s was not refused with PSLVERR", wdata, why));
+    end
+  endtask
+
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value,
+                             input int limit, input string what, output logic [31:0] status);
+    int reads;
+    reads = 0;
+    apb_read(REG_STATUS, status);
+    while ((status & mask) !== value) begin
+      reads = reads + 1;
+      if (reads > limit) begin
+        fail($sformatf("STATUS 0x%08h after %0d reads, waiting for %s", status, reads, what));
+        return;
+      end
+      apb_read(REG_STATUS, status);
+    end
+  endtask
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] case_cfg [0:7];
+  logic [63:0] case_ld  [0:LD_MAX-1];
+  logic [63:0] case_sol [0:SOL_MAX-1];
+  string       case_name;
+  int          case_ld_count;
+  int          case_sol_count;
+  int          case_nx;
+  int          case_nu;
+  int          case_stages;
+  int          case_limit;
+
+  function automatic logic [31:0] solution_header(input int beat, input int nx, input int nu,
+                                                   input int stages);
+    logic [3:0] kind;
+    int         stage;
+    int         element;
+    if (beat < stages * nu) begin
+      kind    = KIND_U;
+      stage   = beat / nu;
+      element = beat % nu;
+    end else if (beat < stages * (nu + nx)) begin
+      kind    = KIND_X;
+      stage   = 1 + (beat - stages * nu) / nx;
+      element = (beat - stages * nu) % nx;
+    end else begin
+      kind    = KIND_STATUS;
+      stage   = 0;
+      element = 0;
+    end
+    return {kind, 8'h00, 4'(stage), 5'h00, 3'(element), 8'h00};
+  endfunction
+
+  // Missing files and short files leave the fill value, which no legal word
+  // of any of the three files carries.
+  task automatic read_case(input string name);
+    string path;
+    case_name = name;
+    for (int i = 0; i < 8; i++) case_cfg[i] = '1;
+    for (int i = 0; i < LD_MAX; i++) case_ld[i] = '1;
+    for (int i = 0; i < SOL_MAX; i++) case_sol[i] = '1;
+
+    path = {case_dir, "/", name, ".cfg.hex"};
+    $readmemh(path, case_cfg);
+    path = {case_dir, "/", name, ".ld.hex"};
+    $readmemh(path, case_ld);
+    path = {case_dir, "/", name, ".sol.hex"};
+    $readmemh(path, case_sol);
+
+    if (case_cfg[7] === '1 || $isunknown(case_cfg[7])) begin
+      fail($sformatf("case %s: %s.cfg.hex is missing or short", name, name));
+      finish_run();
+    end
+
+    case_nx        = int'(case_cfg[0][3:0]);
+    case_nu        = int'(case_cfg[0][10:8]);
+    case_stages    = int'(case_cfg[0][19:16]);
+    case_limit     = int'(case_cfg[0][31:24]);
+    case_ld_count  = int'(case_cfg[2]);
+    case_sol_count = int'(case_cfg[3]);
+
+    if (case_ld_count < 1 || case_ld_count > LD_MAX) begin
+      fail($sformatf("case %s: %0d load beats", name, case_ld_count));
+      finish_run();
+    end
+    if (case_ld[case_ld_count - 1] === '1 || (case_ld_count < LD_MAX && case_ld[case_ld_count] !== '1)) begin
+      fail($sformatf("case %s: %s.ld.hex does not hold %0d beats", name, name, case_ld_count));
+      finish_run();
+    end
+    if (case_sol_count != case_stages * (case_nx + case_nu) + 1 || case_sol_count > SOL_MAX) begin
+      fail($sformatf("case %s: %0d solution beats do not fit SIZE 0x%08h", name, case_sol_count, case_cfg[0]));
+      finish_run();
+    end
+    if (case_sol[case_sol_count - 1] === '1 || (case_sol_count < SOL_MAX && case_sol[case_sol_count] !== '1)) begin
+      fail($sformatf("case %s: %s.sol.hex does not hold %0d beats", name, name, case_sol_count));
+      finish_run();
+    end
+    for (int b = 0; b < case_sol_count; b++) begin
+      if (case_sol[b][63:32] !== solution_header(b, case_nx, case_nu, case_stages)) begin
+        fail($sformatf("case %s: beat %0d of %s.sol.hex has header 0x%08h", name, b, name, case_sol[b][63:32]));
+        finish_run();
+      end
+    end
+    if (case_sol[case_sol_count - 1][31:0] !== case_cfg[4]) begin
+      fail($sformatf("case %s: status beat and STATUS of the cfg file differ", name));
+      finish_run();
+    end
+  endtask
+
+  // Every word of a full-size load must differ, so that a swapped or dropped
+  // address shows in the result.
+  task automatic check_distinct_load();
+    bit seen_word [logic [31:0]];
+    bit seen_addr [logic [11:0]];
+    int repeats;
+    int writes;
+    repeats = 0;
+    writes  = 0;
+    for (int i = 0; i < case_ld_count; i++) begin
+      if (case_ld[i][63:60] == 4'd1) begin
+        writes = writes + 1;
+        if (seen_word.exists(case_ld[i][31:0]) || seen_addr.exists({case_ld[i][58:56], case_ld[i][40:32]})) begin
+          repeats = repeats + 1;
+        end
+        seen_word[case_ld[i][31:0]] = 1'b1;
+        seen_addr[{case_ld[i][58:56], case_ld[i][40:32]}] = 1'b1;
+      end
+    end
+    $display("case %s: %0d memory writes, %0d repeated words or addresses", case_name, writes, repeats);
+    if (repeats != 0) begin
+      fail($sformatf("case %s: load repeats %0d words or addresses", case_name, repeats));
+    end
+  endtask
+
+  // ==========================================================================
+  // Load stream driver
+  // ==========================================================================
+
+  int ld_gap_pct;
+  int ld_gap_max;
+  int ld_index;
+  int ld_wait_limit;
+
+  task automatic load_problem();
+    int gap;
+    int waited;
+    ld_index = 0;
+    @(posedge clk);
+    #(DRIVE_NS);
+    while (ld_index < case_ld_count) begin
+      gap = (int'(random_below(100)) < ld_gap_pct) ? 1 + int'(random_below(ld_gap_max)) : 0;
+      if (gap > 0) begin
+        ld_valid = 1'b0;
+        ld_data  = {random_word(), random_word()};
+        repeat (gap) @(posedge clk);
+        #(DRIVE_NS);
+      end
+      ld_valid = 1'b1;
+      ld_data  = case_ld[ld_index];
+      waited = 0;
+      forever begin
+        @(negedge clk);
+        if (ld_ready === 1'b1) break;
+        waited = waited + 1;
+        if (waited > ld_wait_limit) begin
+          fail($sformatf("case %s: ld_ready low for %0d cycles at beat %0d", case_name, waited, ld_index));
+          ld_valid = 1'b0;
+          return;
+        end
+        @(posedge clk);
+        #(DRIVE_NS);
+      end
+      @(posedge clk);
+      #(DRIVE_NS);
+      ld_index = ld_index + 1;
+    end
+    ld_valid = 1'b0;
+    ld_data  = {random_word(), random_word()};
+  endtask
+
+  // ==========================================================================
+  // Solution stream monitor
+  // ==========================================================================
+
+  logic [63:0] sol_expect [0:SOL_MAX-1];
+  int          sol_total;
+  int          sol_received;
+  bit          sol_armed;
+  bit          sol_values;
+  bit          sol_headers_only;
+  bit          sol_hold_status;
+  int          sol_hold_after;
+  int          sol_ready_pct;
+  int          sol_stall_pct;
+  int          sol_stall_max;
+  int          sol_stall_left;
+  bit          sol_waiting;
+  logic [63:0] sol_waiting_data;
+  logic [31:0] sol_status_word;
+  int          ld_ready_busy_violations;
+
+  task automatic arm_stream(input bit compare_values);
+    for (int b = 0; b < SOL_MAX; b++) sol_expect[b] = case_sol[b];
+    sol_total        = case_sol_count;
+    sol_received     = 0;
+    sol_values       = compare_values;
+    sol_headers_only = 1'b0;
+    sol_status_word  = 'x;
+    sol_armed        = 1'b1;
+  endtask
+
+  task automatic disarm_stream();
+    sol_armed       = 1'b0;
+    sol_hold_status = 1'b0;
+    sol_hold_after  = -1;
+    sol_waiting     = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    #(DRIVE_NS);
+    if (sol_stall_left > 0) begin
+      sol_stall_left = sol_stall_left - 1;
+      sol_ready = 1'b0;
+    end else if (sol_armed && sol_hold_status && sol_received == sol_total - 1) begin
+      sol_ready = 1'b0;
+    end else if (sol_armed && sol_hold_after >= 0 && sol_received >= sol_hold_after) begin
+      sol_ready = 1'b0;
+    end else if (int'(random_below(1000)) < sol_stall_pct) begin
+      sol_stall_left = int'(random_below(sol_stall_max));
+      sol_ready = 1'b0;
+    end else begin
+      sol_ready = (int'(random_below(100)) < sol_ready_pct);
+    end
+  end
+
+  // Outputs are sampled at the falling edge, half a cycle from every change.
+  always @(negedge clk) begin
+    if (checks_on) begin
+      if ($isunknown(sol_valid) || $isunknown(ld_ready)) begin
+        fail($sformatf("sol_valid %b or ld_ready %b unknown", sol_valid, ld_ready));
+      end
+      if (rst_n === 1'b0 && (sol_valid !== 1'b0 || ld_ready !== 1'b0)) begin
+        fail($sformatf("sol_valid %b, ld_ready %b during the clk reset", sol_valid, ld_ready));
+      end
+      if (sol_waiting && rst_n === 1'b1 && (sol_valid !== 1'b1 || sol_data !== sol_waiting_data)) begin
+        fail("solution beat changed or withdrawn before it was accepted");
+      end
+      if (sol_armed && sol_received > 0 && sol_received < sol_total && ld_ready === 1'b1) begin
+        ld_ready_busy_violations = ld_ready_busy_violations + 1;
+        if (ld_ready_busy_violations == 1) fail("ld_ready high while the solution is sent");
+      end
+    end
+    sol_waiting = 1'b0;
+    if (sol_valid === 1'b1 && rst_n === 1'b1) begin
+      if (sol_ready !== 1'b1) begin
+        sol_waiting      = 1'b1;
+        sol_waiting_data = sol_data;
+      end else if (!sol_armed) begin
+        fail($sformatf("unexpected solution beat 0x%016h", sol_data));
+      end else if (sol_received >= sol_total) begin
+        fail($sformatf("case %s: solution beat 0x%016h after the status beat", case_name, sol_data));
+      end else begin
+        check_beat(sol_received, sol_data);
+        sol_received = sol_received + 1;
+      end
+    end
+  end
+
+  task automatic check_beat(input int beat, input logic [63:0] data);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    bit          last;
+    expected = sol_expect[beat];
+    last     = (beat == sol_total - 1);
+    if (last) begin
+      sol_status_word = data[31:0];
+    end
+    if (!sol_headers_only && (last || sol_values)) begin
+      mask = '1;
+    end else begin
+      mask = {32'hFFFF_FFFF, 32'h0};
+    end
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("case %s: beat %0d is 0x%016h, expected 0x%016h", case_name, beat, data, expected));
+    end
+  endtask
+
+  task automatic wait_stream_done(input int limit);
+    int waited;
+    waited = 0;
+    while (sol_received < sol_total) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("case %s: %0d of %0d solution beats after %0d cycles", case_name,
+                       sol_received, sol_total, waited));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Interrupt monitor
+  // ==========================================================================
+
+  logic irq_seen;
+  int   irq_rises;
+  int   irq_rise_edge;
+
+  always @(negedge pclk) begin
+    if (checks_on) begin
+      if ($isunknown(irq_done) || $isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
+        fail($sformatf("irq_done %b, PREADY %b or PSLVERR %b unknown", irq_done, apb_pready, apb_pslverr));
+      end
+      if (presetn === 1'b0 && irq_done !== 1'b0) begin
+        fail("irq_done high during the pclk reset");
+      end
+      if (irq_done === 1'b1 && irq_seen !== 1'b1) begin
+        irq_rises     = irq_rises + 1;
+        irq_rise_edge = pclk_count;
+        if (sol_armed && sol_received < sol_total) begin
+          fail($sformatf("case %s: irq_done rose after %0d of %0d solution beats", case_name,
+                         sol_received, sol_total));
+        end
+      end
+    end
+    irq_seen = irq_done;
+  end
+
+  task automatic wait_irq(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (irq_rises <= count) begin
+      @(negedge pclk);
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("case %s: no irq_done after %0d pclk cycles (%0d of %0d beats)", case_name,
+                       waited, sol_received, sol_total));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic power_up();
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #(1.0);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    wait_clk(8);
+    checks_on = 1'b1;
+    wait_clk(8);
+    #(0.41);
+    presetn = 1'b1;
+    @(negedge clk);
+    #(1.03);
+    rst_n = 1'b1;
+    wait_clk(4);
+  endtask
+
+  // The clk reset is asserted just after a rising edge, so that a load beat
+  // seen ready at the falling edge before is never lost.
+  task automatic clk_reset_on();
+    @(posedge clk);
+    #(1.41);
+    rst_n = 1'b0;
+  endtask
+
+  // Checks that apply while the clk domain is in reset.
+  task automatic clk_reset_checks();
+    logic [31:0] status;
+    poll_status(32'hFFFF_FFFF, STATUS_IN_RESET, 12, "CLK_RESET alone", status);
+    ctrl_refused(CTRL_START, "during the clk reset");
+    ctrl_refused(CTRL_ABORT, "during the clk reset");
+    apb_expect(REG_STATUS, STATUS_IN_RESET, "STATUS after refused writes in clk reset");
+  endtask
+
+  task automatic clk_reset_off();
+    @(negedge clk);
+    #(1.03);
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Solve steps
+  // ==========================================================================
+
+  int last_solve_cycles;
+  int last_iter_cycles;
+
+  task automatic program_size(input logic [31:0] size, input logic [31:0] tol);
+    apb_write(REG_SIZE, size);
+    apb_write(REG_TOL, tol);
+    apb_expect(REG_SIZE, size, "SIZE read back");
+    apb_expect(REG_TOL, tol, "TOL read back");
+  endtask
+
+  task automatic start_solve();
+    logic        slverr;
+    logic [31:0] status;
+    ctrl_write(CTRL_START, slverr);
+    if (slverr !== 1'b0) begin
+      fail($sformatf("case %s: START refused", case_name));
+    end
+    apb_read(REG_STATUS, status);
+    if (status[ST_BUSY] !== 1'b1 || status[ST_CLK_RESET] !== 1'b0) begin
+      fail($sformatf("case %s: STATUS 0x%08h right after START", case_name, status));
+    end
+  endtask
+
+  function automatic int solve_limit_pclk();
+    return (int'(case_cfg[5]) + 64 * case_sol_count + 20000) * 12 / 25 * 2;
+  endfunction
+
+  // The STATUS read is the first access after irq_done is seen, and the
+  // interrupt must never come ahead of the final status.
+  task automatic finish_solve(input int irq_before, input bit check_cycles);
+    logic [31:0] status;
+    logic [31:0] value;
+    wait_irq(irq_before, solve_limit_pclk());
+    apb_read(REG_STATUS, status);
+    check_word($sformatf("case %s: STATUS at the interrupt", case_name), status, case_cfg[4]);
+    if (sol_received != sol_total) begin
+      fail($sformatf("case %s: %0d of %0d beats at the interrupt", case_name, sol_received, sol_total));
+    end
+    apb_read(REG_SOLVE_CYCLES, value);
+    last_solve_cycles = int'(value);
+    if (check_cycles) check_word($sformatf("case %s: SOLVE_CYCLES", case_name), value, case_cfg[5]);
+    apb_read(REG_ITER_CYCLES, value);
+    last_iter_cycles = int'(value);
+    if (check_cycles) check_word($sformatf("case %s: ITER_CYCLES", case_name), value, case_cfg[6]);
+    apb_expect(REG_IRQ, 32'h1, "IRQ after the solve");
+    clear_irq(status);
+    disarm_stream();
+  endtask
+
+  // irq_done and STATUS in the first pclk cycle after the clear
+  task automatic clear_irq(input logic [31:0] status_expected);
+    logic [31:0] status;
+    apb_write(REG_IRQ, 32'h1);
+    apb_read(REG_STATUS, status);
+    if (apb_irq_at_setup !== 1'b0) begin
+      fail($sformatf("case %s: irq_done %b in the first pclk cycle after the clear", case_name, apb_irq_at_setup));
+    end
+    check_word($sformatf("case %s: STATUS right after the clear", case_name), status, status_expected);
+    apb_expect(REG_IRQ, 32'h0, "IRQ after the clear");
+  endtask
+
+  // Cases generated from a reset state get a clk reset first. SRAM contents
+  // survive it, and the other cases follow the one before them.
+  task automatic fresh_start();
+    logic [31:0] status;
+    clk_reset_on();
+    wait_clk(8);
+    clk_reset_off();
+    poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
+  endtask
+
+  task automatic run_case(input string name);
+    int irq_before;
+    read_case(name);
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    start_solve();
+    finish_solve(irq_before, 1'b1);
+    $display("case %s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", name, case_cfg[4],
+             last_solve_cycles, last_iter_cycles);
+  endtask
+
+  task automatic load_and_start(input string name);
+    fresh_start();
+    read_case(name);
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    start_solve();
+  endtask
+
+  // Nothing may run: no beat (the monitor is disarmed), no interrupt, idle STATUS.
+  task automatic expect_quiet(input int irq_before, input logic [31:0] status_expected, input string what);
+    logic [31:0] status;
+    wait_clk(400);
+    if (irq_rises != irq_before) fail($sformatf("%s: irq_done rose", what));
+    apb_read(REG_STATUS, status);
+    check_word($sformatf("%s: STATUS", what), status, status_expected);
+    if (ld_ready !== 1'b1) fail($sformatf("%s: ld_ready %b when idle", what, ld_ready));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // The workload checks every beat and gives the throughput figure and the
+  // activity for power. The limits on that figure and on the load data are
+  // held by the targets run.
+  task automatic test_workload();
+    int longest;
+    string names [3];
+    names   = '{"full_a", "full_b", "full_c"};
+    longest = 0;
+    fresh_start();
+    foreach (names[i]) begin
+      read_case(names[i]);
+      run_case(names[i]);
+      if (last_iter_cycles > longest) longest = last_iter_cycles;
+    end
+    $display("FIGURE iter_cycles %0d", longest);
+  endtask
+
+  task automatic test_targets();
+    string names [3];
+    names = '{"full_a", "full_b", "full_c"};
+    foreach (names[i]) begin
+      read_case(names[i]);
+      check_distinct_load();
+    end
+    fresh_start();
+    read_case("full_b");
+    run_case("full_b");
+    $display("full_b: longest iteration %0d cycles", last_iter_cycles);
+    if (last_iter_cycles > ITER_CYCLES_MAX) begin
+      fail($sformatf("longest full-size iteration takes %0d cycles, above %0d", last_iter_cycles, ITER_CYCLES_MAX));
+    end
+  endtask
+
+  task automatic test_sizes();
+    fresh_start();
+    fresh_start();
+    run_case("error_pivot");
+    fresh_start();
+    run_case("size_1_4_1");
+    fresh_start();
+    run_case("size_8_1_10");
+    fresh_start();
+    run_case("size_5_3_7");
+  endtask
+
+  task automatic test_stale();
+    fresh_start();
+    run_case("pair_full");
+    run_case("pair_small");
+  endtask
+
+  task automatic test_errors();
+    logic        slverr;
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int          start_clk;
+    int          abort_clk;
+    int          irq_before;
+
+    fresh_start();
+    run_case("error_pivot");
+    fresh_start();
+    run_case("error_tile");
+    run_case("after_error");
+    fresh_start();
+    run_case("iteration_limit");
+
+    // abort in mid-solve
+    fresh_start();
+    read_case("size_5_3_7");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(1'b0);
+    sol_headers_only = 1'b1;
+    irq_before = irq_rises;
+    ctrl_write(CTRL_START, slverr);
+    start_clk = clk_count;
+    if (slverr !== 1'b0) fail("START refused");
+    wait_clk(int'(case_cfg[5]) / 3);
+    ctrl_write(CTRL_ABORT, slverr);
+    abort_clk = clk_count;
+    if (slverr !== 1'b0) fail("ABORT during a solve refused");
+    wait_irq(irq_before, solve_limit_pclk());
+    apb_read(REG_STATUS, status);
+    check_word("STATUS after ABORT", status & 32'hFFFF_00FF, 32'h0000_0056);
+    if (int'(status[15:8]) > case_limit) fail($sformatf("ITERATIONS %0d after ABORT", status[15:8]));
+    if (sol_received != sol_total) fail("solution stream incomplete after ABORT");
+    check_word("status beat after ABORT", sol_status_word, status);
+    apb_read(REG_SOLVE_CYCLES, cycles);
+    if (int'(cycles) < abort_clk - start_clk - 16 || int'(cycles) > abort_clk - start_clk + 16) begin
+      fail($sformatf("SOLVE_CYCLES %0d after ABORT, %0d cycles seen between START and ABORT",
+                     cycles, abort_clk - start_clk));
+    end
+    apb_expect(REG_IRQ, 32'h1, "IRQ after ABORT");
+    clear_irq(status);
+    disarm_stream();
+
+    // ABORT while idle has no effect and no error
+    ctrl_write(CTRL_ABORT, slverr);
+    if (slverr !== 1'b0) fail("ABORT while idle refused");
+    expect_quiet(irq_rises, status, "ABORT while idle");
+
+    fresh_start();
+    run_case("error_pivot");
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [31:0] status;
+    logic [11:0] unmapped [6];
+    logic [31:0] bad_sizes [8];
+    int          irq_before;
+
+    // reset values
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_CTRL, 32'h0, "CTRL read");
+    apb_expect(REG_STATUS, 32'h0, "STATUS reset value");
+    apb_expect(REG_SIZE, SIZE_RESET, "SIZE reset value");
+    apb_expect(REG_TOL, TOL_RESET, "TOL reset value");
+    apb_expect(REG_IRQ, 32'h0, "IRQ reset value");
+    apb_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES reset value");
+    apb_expect(REG_ITER_CYCLES, 32'h0, "ITER_CYCLES reset value");
+
+    // read-only registers
+    apb_write(REG_ID, 32'hFFFF_FFFF);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_SOLVE_CYCLES, 32'hFFFF_FFFF);
+    apb_write(REG_ITER_CYCLES, 32'hFFFF_FFFF);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    apb_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after a write");
+    apb_expect(REG_ITER_CYCLES, 32'h0, "ITER_CYCLES after a write");
+
+    // read-write registers
+    program_size(32'h5505_0305, 32'hA5A5_5A5A);
+    program_size(32'hAA0A_040A, 32'h5A5A_A5A5);
+    apb_write(REG_SIZE, 32'hFFFF_FFFF);
+    apb_read(REG_SIZE, rdata);
+    check_word("SIZE fields after writing all ones", rdata & SIZE_MASK, SIZE_MASK);
+    apb_write(REG_TOL, 32'hFFFF_FFFF);
+    apb_expect(REG_TOL, 32'hFFFF_FFFF, "TOL all ones");
+    apb_write(REG_TOL, 32'h0);
+    apb_expect(REG_TOL, 32'h0, "TOL zero");
+
+    // IRQ is write-one-to-clear and never set by a write
+    apb_write(REG_IRQ, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ, 32'h0, "IRQ after writing ones");
+    if (irq_rises != 0) fail("irq_done rose on an IRQ write");
+
+    // unmapped addresses, including aliases of SIZE and an unaligned one
+    unmapped = '{12'h020, 12'h024, 12'h100, 12'h80C, 12'hFFC, 12'h00D};
+    program_size(32'h0101_0101, TOL_RESET);
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], 32'h0, rdata, slverr);
+      if (slverr !== 1'b1) fail($sformatf("read of unmapped 0x%03h without PSLVERR", unmapped[i]));
+      check_word($sformatf("read of unmapped 0x%03h", unmapped[i]), rdata, 32'h0);
+      apb_access(1'b1, unmapped[i], 32'h0203_0202, rdata, slverr);
+      if (slverr !== 1'b1) fail($sformatf("write to unmapped 0x%03h without PSLVERR", unmapped[i]));
+    end
+    apb_expect(REG_SIZE, 32'h0101_0101, "SIZE after writes to unmapped addresses");
+    apb_expect(REG_TOL, TOL_RESET, "TOL after writes to unmapped addresses");
+    apb_expect(REG_IRQ, 32'h0, "IRQ after writes to unmapped addresses");
+
+    // START with each SIZE field out of range
+    bad_sizes = '{32'h1E0A_0400, 32'h1E0A_0409, 32'h1E0A_0008, 32'h1E0A_0508,
+                  32'h1E00_0408, 32'h1E0B_0408, 32'h000A_0408, 32'h1E0F_070F};
+    foreach (bad_sizes[i]) begin
+      apb_write(REG_SIZE, bad_sizes[i]);
+      ctrl_refused(CTRL_START, $sformatf("with SIZE 0x%08h", bad_sizes[i]));
+    end
+    apb_write(REG_SIZE, 32'hFF01_0101);
+    ctrl_refused(CTRL_START | CTRL_ABORT, "with both bits");
+    apb_expect(REG_STATUS, 32'h0, "STATUS after refused commands");
+    expect_quiet(irq_rises, 32'h0, "refused START");
+
+    // ABORT while idle
+    ctrl_write(CTRL_ABORT, slverr);
+    if (slverr !== 1'b0) fail("ABORT while idle refused");
+    expect_quiet(irq_rises, 32'h0, "ABORT while idle");
+
+    // pending command, then START while BUSY; the solve runs once
+    fresh_start();
+    read_case("error_pivot");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    ctrl_write(CTRL_START, slverr);
+    if (slverr !== 1'b0) fail("START refused");
+    ctrl_refused(CTRL_ABORT, "while START is pending");
+    ctrl_refused(CTRL_START, "while START is pending");
+    wait_pclk(40);
+    apb_read(REG_STATUS, status);
+    if (status[ST_BUSY] !== 1'b1) fail($sformatf("STATUS 0x%08h during the solve", status));
+    ctrl_refused(CTRL_START, "while BUSY");
+    apb_write(REG_SIZE, SIZE_RESET);
+    apb_write(REG_TOL, 32'h3F80_0000);
+    finish_solve(irq_before, 1'b1);
+    apb_expect(REG_SIZE, SIZE_RESET, "SIZE written during the solve");
+
+    // CTRL writes during the clk reset
+    clk_reset_on();
+    clk_reset_checks();
+    clk_reset_off();
+    poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
+    apb_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after the clk reset");
+    apb_expect(REG_ITER_CYCLES, 32'h0, "ITER_CYCLES after the clk reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // irq_done against a clear at the end of a solve
+  // --------------------------------------------------------------------------
+
+  // The status beat is held back and released at a pclk edge (base). The
+  // interrupt's delay from there is measured on the first solve and updated
+  // on every later one, and the clear is placed to complete from two edges
+  // before to two edges after the expected set.
+  task automatic irq_sweep(input string name, input int points);
+    int          delay;
+    int          base;
+    int          target;
+    int          clear_edge;
+    int          irq_before;
+    int          same_cycle;
+    logic [31:0] status;
+    same_cycle = 0;
+    delay      = 0;
+
+    for (int j = -3; j <= points - 3; j++) begin
+      fresh_start();
+      read_case(name);
+      load_problem();
+      program_size(case_cfg[0], case_cfg[1]);
+      arm_stream(case_cfg[7][0]);
+      sol_hold_status = 1'b1;
+      irq_before = irq_rises;
+      start_solve();
+      wait_status_pending();
+
+      @(posedge pclk);
+      base = pclk_count;
+      sol_hold_status = 1'b0;
+
+      if (j == -3) begin
+        wait_irq(irq_before, 400);
+        delay = irq_rise_edge - base;
+        $display("case %s: irq_done %0d pclk edges after the status beat is released", name, delay);
+        finish_solve(irq_before, 1'b1);
+        continue;
+      end
+
+      target = base + delay + j;
+      while (pclk_count < target - 3) @(posedge pclk);
+      apb_write(REG_IRQ, 32'h1);
+      clear_edge = apb_done_edge;
+      wait_pclk(8);
+      poll_status(32'h0000_0002, 32'h0000_0002, 40, "DONE", status);
+      wait_pclk(8);
+      if (irq_rises == irq_before) begin
+        fail($sformatf("case %s: interrupt lost to a clear at edge %0d", name, clear_edge - base));
+      end else if (irq_rise_edge < clear_edge) begin
+        if (irq_done !== 1'b0) fail($sformatf("case %s: clear after the set did not clear", name));
+      end else begin
+        if (irq_rise_edge == clear_edge) same_cycle = same_cycle + 1;
+        if (irq_done !== 1'b1) fail($sformatf("case %s: set at or after the clear was lost", name));
+      end
+      $display("case %s: clear at edge %0d, set at edge %0d, irq_done %b", name, clear_edge - base,
+               irq_rise_edge - base, irq_done);
+      if (irq_rises > irq_before) delay = irq_rise_edge - base;
+      apb_read(REG_STATUS, status);
+      check_word($sformatf("case %s: STATUS", name), status, case_cfg[4]);
+      if (irq_done === 1'b1) clear_irq(status);
+      disarm_stream();
+    end
+    if (same_cycle == 0) begin
+      fail($sformatf("case %s: no clear met the set in the same pclk cycle", name));
+    end
+  endtask
+
+  task automatic wait_status_pending();
+    int waited;
+    waited = 0;
+    while (!(sol_received == sol_total - 1 && sol_valid === 1'b1)) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > int'(case_cfg[5]) + 64 * case_sol_count + 20000) begin
+        fail($sformatf("case %s: status beat never offered", case_name));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_irq();
+    sol_ready_pct = 100;
+    irq_sweep("error_pivot", 5);
+    irq_sweep("size_1_1_1", 3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clk-domain reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_clk();
+    logic        slverr;
+    logic [31:0] status;
+    int          irq_before;
+    real         phases [12];
+
+    // idle, then a CTRL write in the first cycle after the release is seen
+    fresh_start();
+    read_case("error_pivot");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    clk_reset_on();
+    clk_reset_checks();
+    clk_reset_off();
+    poll_status(32'h0000_0080, 32'h0, 40, "CLK_RESET clear", status);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    ctrl_write(CTRL_START, slverr);
+    if (slverr !== 1'b0) fail("START in the first cycle after the clk reset refused");
+    finish_solve(irq_before, 1'b1);
+
+    // mid-load, with the held beat taken in the first cycle after the
+    // release. The load is then repeated from the start, because the reset
+    // clears what the tiles formed from the earlier beats.
+    read_case("size_5_3_7");
+    fork
+      load_problem();
+      begin
+        while (ld_index < case_ld_count / 2) @(posedge clk);
+        clk_reset_on();
+        clk_reset_checks();
+        clk_reset_off();
+      end
+    join
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    start_solve();
+    finish_solve(irq_before, 1'b1);
+
+    // mid-solve
+    irq_before = irq_rises;
+    load_and_start("error_pivot");
+    wait_clk(int'(case_cfg[5]) / 2);
+    clk_reset_on();
+    disarm_stream();
+    clk_reset_checks();
+    clk_reset_off();
+    expect_quiet(irq_before, 32'h0, "clk reset in mid-solve");
+    fresh_start();
+    run_case("error_pivot");
+
+    // mid-stream, stalled after the first beat
+    irq_before = irq_rises;
+    load_and_start("error_pivot");
+    sol_hold_after = 1;
+    while (sol_received < 1) @(posedge clk);
+    wait_clk(6);
+    clk_reset_on();
+    disarm_stream();
+    clk_reset_checks();
+    clk_reset_off();
+    expect_quiet(irq_before, 32'h0, "clk reset in mid-stream");
+    fresh_start();
+    run_case("error_pivot");
+
+    // command handshake: the reset from 112 ns before to 150 ns after the
+    // START write; the command is refused or dropped and never runs
+    phases = '{-112.59, -62.59, -37.59, -12.59, 0.41, 4.41, 9.41, 16.41, 25.41, 37.41, 75.41, 150.41};
+    fresh_start();
+    read_case("error_pivot");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    foreach (phases[p]) begin
+      irq_before = irq_rises;
+      handshake_clk_reset(phases[p], slverr);
+      $display("clk reset %0.2f ns from the START write: PSLVERR %b", phases[p], slverr);
+      expect_quiet(irq_before, 32'h0, $sformatf("clk reset %0.2f ns from START", phases[p]));
+    end
+
+    // status handshake: the reset after the status beat is released
+    phases = '{0.41, 6.41, 13.41, 19.41, 25.41, 31.41, 37.41, 50.41, 62.41, 75.41, 100.41, 150.41};
+    for (int p = 0; p < 6; p++) begin
+      irq_before = irq_rises;
+      load_and_start("error_pivot");
+      sol_hold_status = 1'b1;
+      wait_status_pending();
+      @(posedge pclk);
+      sol_hold_status = 1'b0;
+      #(phases[2 * p]);
+      rst_n = 1'b0;
+      disarm_stream();
+      clk_reset_checks();
+      clk_reset_off();
+      poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
+      if (irq_rises > irq_before + 1) fail("interrupt raised twice");
+      $display("clk reset %0.2f ns after the status beat: interrupt %0d", phases[2 * p], irq_rises - irq_before);
+      if (irq_done === 1'b1) apb_write(REG_IRQ, 32'h1);
+      expect_quiet(irq_rises, 32'h0, "clk reset in the status handshake");
+    end
+
+    fresh_start();
+    run_case("error_pivot");
+  endtask
+
+  // Both branches start at one pclk edge. The write completes six edges
+  // later, and the reset falls at that moment plus the phase.
+  task automatic handshake_clk_reset(input real phase, output logic slverr);
+    @(posedge pclk);
+    fork
+      begin
+        wait_pclk(4);
+        ctrl_write(CTRL_START, slverr);
+      end
+      begin
+        #(6.0 * 2.0 * PCLK_HALF_NS + phase);
+        rst_n = 1'b0;
+      end
+    join
+    wait_clk(2);
+    clk_reset_checks();
+    clk_reset_off();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // pclk-domain reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic apb_reset_pulse(input int cycles);
+    #(3.29);
+    presetn = 1'b0;
+    wait_pclk(cycles);
+    @(negedge pclk);
+    #(5.17);
+    presetn = 1'b1;
+  endtask
+
+  // First access after the release: ID, then the registers' reset values.
+  // IRQ is left out where a solve may end during the reads.
+  task automatic apb_reset_first_access(input bit check_irq);
+    apb_expect(REG_ID, ID_VALUE, "ID in the first cycle after the pclk reset");
+    apb_expect(REG_SIZE, SIZE_RESET, "SIZE after the pclk reset");
+    apb_expect(REG_TOL, TOL_RESET, "TOL after the pclk reset");
+    if (check_irq) apb_expect(REG_IRQ, 32'h0, "IRQ after the pclk reset");
+  endtask
+
+  task automatic test_reset_apb();
+    logic        slverr;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    int          irq_before;
+    real         phases [10];
+
+    // idle, with an interrupt pending and SIZE and TOL changed
+    fresh_start();
+    read_case("error_pivot");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    start_solve();
+    wait_irq(irq_before, solve_limit_pclk());
+    disarm_stream();
+    apb_write(REG_SIZE, 32'h0102_0304);
+    apb_reset_pulse(6);
+    apb_reset_first_access(1'b1);
+    wait_pclk(20);
+    apb_read(REG_STATUS, status);
+    if (status !== 32'h0 && status !== case_cfg[4]) fail($sformatf("STATUS 0x%08h after the pclk reset", status));
+    if (irq_done !== 1'b0) fail("irq_done set again after the pclk reset");
+
+    // a write in the first cycle after the release
+    apb_reset_pulse(3);
+    apb_write(REG_TOL, 32'h3A83_126F);
+    apb_expect(REG_TOL, 32'h3A83_126F, "TOL written in the first cycle after the pclk reset");
+
+    // mid-load
+    fresh_start();
+    read_case("size_5_3_7");
+    fork
+      load_problem();
+      begin
+        while (ld_index < case_ld_count / 2) @(posedge clk);
+        apb_reset_pulse(4);
+        apb_reset_first_access(1'b1);
+      end
+    join
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    start_solve();
+    finish_solve(irq_before, 1'b1);
+
+    // mid-solve: the solve goes on and reports
+    irq_before = irq_rises;
+    load_and_start("error_pivot");
+    wait_clk(int'(case_cfg[5]) / 2);
+    apb_reset_pulse(5);
+    apb_reset_first_access(1'b1);
+    finish_solve(irq_before, 1'b1);
+
+    // mid-stream
+    irq_before = irq_rises;
+    load_and_start("error_pivot");
+    sol_hold_after = 1;
+    while (sol_received < 1) @(posedge clk);
+    apb_reset_pulse(5);
+    apb_reset_first_access(1'b1);
+    sol_hold_after = -1;
+    finish_solve(irq_before, 1'b1);
+
+    // command handshake: the reset from 0 to 150 ns after the START write;
+    // the command runs exactly once or never
+    phases = '{0.41, 6.41, 12.91, 19.41, 25.41, 37.91, 50.41, 75.41, 100.41, 150.41};
+    foreach (phases[p]) begin
+      fresh_start();
+      read_case("error_pivot");
+      load_problem();
+      program_size(case_cfg[0], case_cfg[1]);
+      arm_stream(case_cfg[7][0]);
+      irq_before = irq_rises;
+      ctrl_write(CTRL_START, slverr);
+      if (slverr !== 1'b0) fail("START refused");
+      #(phases[p]);
+      presetn = 1'b0;
+      wait_pclk(4);
+      @(negedge pclk);
+      #(5.17);
+      presetn = 1'b1;
+      apb_reset_first_access(1'b1);
+      wait_clk(int'(case_cfg[5]) + 64 * case_sol_count + 2000);
+      if (sol_received == 0) begin
+        $display("pclk reset %0.2f ns after START: command dropped", phases[p]);
+        apb_read(REG_STATUS, status);
+        if (status[ST_BUSY] !== 1'b0) fail($sformatf("STATUS 0x%08h after a dropped command", status));
+        if (irq_rises != irq_before) fail("interrupt without a solve");
+        disarm_stream();
+      end else begin
+        $display("pclk reset %0.2f ns after START: command ran", phases[p]);
+        finish_solve(irq_before, 1'b1);
+      end
+    end
+
+    // status handshake: the reset after the status beat is released; the
+    // final status must still arrive
+    for (int p = 0; p < 5; p++) begin
+      irq_before = irq_rises;
+      load_and_start("error_pivot");
+      sol_hold_status = 1'b1;
+      wait_status_pending();
+      @(posedge pclk);
+      sol_hold_status = 1'b0;
+      #(phases[2 * p]);
+      presetn = 1'b0;
+      wait_pclk(4);
+      @(negedge pclk);
+      #(5.17);
+      presetn = 1'b1;
+      apb_reset_first_access(1'b0);
+      poll_status(32'hFFFF_FFFF, case_cfg[4], 60, "the final status after the pclk reset", status);
+      apb_expect(REG_SOLVE_CYCLES, case_cfg[5], "SOLVE_CYCLES after the pclk reset");
+      apb_expect(REG_ITER_CYCLES, case_cfg[6], "ITER_CYCLES after the pclk reset");
+      $display("pclk reset %0.2f ns after the status beat: irq_done %b", phases[2 * p], irq_done);
+      apb_read(REG_IRQ, rdata);
+      if (rdata[0] === 1'b1) clear_irq(status);
+      disarm_stream();
+    end
+
+    fresh_start();
+    run_case("error_pivot");
+  endtask
+
+  task automatic test_backpressure();
+    ld_gap_pct    = 8;
+    ld_gap_max    = 200;
+    sol_ready_pct = 30;
+    sol_stall_pct = 60;
+    sol_stall_max = 400;
+    run_case("size_5_3_7");
+    run_case("size_8_1_10");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    errors                   = 0;
+    checks_on                = 1'b0;
+    irq_seen                 = 1'b0;
+    irq_rises                = 0;
+    irq_rise_edge            = 0;
+    apb_done_edge            = 0;
+    apb_irq_at_setup         = 1'b0;
+    ld_gap_pct               = 20;
+    ld_gap_max               = 4;
+    ld_wait_limit            = 4000;
+    ld_index                 = 0;
+    sol_ready_pct            = 75;
+    sol_stall_pct            = 0;
+    sol_stall_max            = 1;
+    sol_stall_left           = 0;
+    sol_total                = 0;
+    sol_received             = 0;
+    sol_armed                = 1'b0;
+    sol_values               = 1'b0;
+    sol_headers_only         = 1'b0;
+    sol_hold_status          = 1'b0;
+    sol_hold_after           = -1;
+    sol_waiting              = 1'b0;
+    ld_ready_busy_violations = 0;
+    max_clk_cycles           = 600000;
+
+    ld_valid    = 1'b0;
+    ld_data     = 64'h0;
+    sol_ready   = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = 12'h0;
+    apb_pwdata  = 32'h0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
+    rng_state = rng_state * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (rng_state == 0) rng_state = 1;
+    $display("test %s, clk %0.3f ns, pclk offset %0.3f ns", test_name, clk_period_ns, pclk_offset_ns);
+
+    power_up();
+    poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after power-up", status_at_start);
+
+    case (test_name)
+      "workload":     test_workload();
+      "targets":      test_targets();
+      "sizes":        test_sizes();
+      "stale":        test_stale();
+      "errors":       test_errors();
+      "apb":          test_apb();
+      "irq":          test_irq();
+      "reset_clk":    test_reset_clk();
+      "reset_apb":    test_reset_apb();
+      "backpressure": test_backpressure();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    finish_run();
+  end
+
+endmodule
