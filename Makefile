@@ -183,7 +183,7 @@ $(foreach level,$(LEVELS),$(foreach role,slow fast typical,$(eval $(call view_ru
 TILE_PLACED_DEF := $(ipm_tile_BUILD)/4_scan_stitch.def
 
 .PHONY: ci ci-tile eqcheck-tile early-tile signoff-tile
-ci: ci-tile eqcheck-tile early-tile
+ci: ci-function ci-tile eqcheck-tile early-tile ci-top ci-checks
 
 ci-tile: place-ipm_tile
 
@@ -203,4 +203,41 @@ early-tile: $(ipm_tile_BUILD)/placed.ok
 # The whole sign-off takes half an hour or more, so it is not part of ci.
 signoff-tile: $(ipm_tile_BUILD)/routed.ok $(ipm_tile_BUILD)/final.gds views-ipm_tile
 	signoff run signoff/ipm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ipm_tile_full
+
+# ---------------------------------------------------------------- ci: function
+SIGNOFF_THREADS ?= 8
+
+.PHONY: ci-function model-test
+ci-function: model-test
+	signoff run signoff/ipm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_ipm_top
+	signoff run signoff/ipm_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/ci_ipm_tile
+
+model-test:
+	python3 model/fp32.py
+	python3 model/selftest.py
+
+# ---------------------------------------------------------------- ci: top level
+TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def
+
+.PHONY: ci-top early-top
+ci-top: views-ipm_tile place-ipm_top check-floorplan-top early-top
+	python3 scripts/check_floorplan.py $(TOP_PLACED_DEF) $(TOP_CHECK_OPTIONS) --require-scan
+
+early-top: $(BUILD)/ipm_top/placed.ok
+	signoff run signoff/ipm_top.toml -j $(THREADS) --early $(TOP_PLACED_DEF) \
+	  --out $(BUILD)/ipm_top/early
+
+# ---------------------------------------------------------------- ci: own checks
+TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
+                      --settings $(FLOW_ROOT)/ipm_tile/setup.tcl
+
+.PHONY: ci-checks check-floorplan-tile
+ci-checks: check-floorplan-tile scan-shift-ipm_tile test-checks test-check-floorplan
+
+check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
+	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)
+	python3 scripts/check_floorplan.py $(TILE_PLACED_DEF) $(TILE_CHECK_OPTIONS) --require-scan
+
 include scripts/checks.mk

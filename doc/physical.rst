@@ -36,12 +36,10 @@ starting utilization (all placed instances, taps included, over the core
 area, measured after the floorplan and before any repair), with a height to
 width ratio of 640 to 600. Tap cells take 0.46 um2 in every 14 um of each
 row pair, 1.64% of the core, so the core area is the cell area over
-(0.52 - 0.0164). The first synthesis gave 278,866 um2 of cells, a core of
-720.36 um x 767.04 um and an outline of 731.56 um x 779.46 um (run
-tile-place-1 of the run table). The cell area is 47% above the planning
-figure of 190,000 um2, mainly because of the register-file read
-multiplexers (4,032 mux4 cells, about 106,000 um2) and the scan flops
-(about 114,000 um2). Every pin is on the north edge, with the ``clk`` pin at
+(0.52 - 0.0164). The present synthesis gives 235,008 um2 of cells and an
+outline of 672.48 um x 716.44 um (run tile-route-2 of the run table). The
+cell area is 24% above the planning figure of 190,000 um2, mainly because
+of the register-file read trees and the scan flops (about 114,000 um2). Every pin is on the north edge, with the ``clk`` pin at
 the same place in every copy. Signals are routed on met1 to met4. The
 tile's grid has met1 rails and met4 straps, and its supply pins ``VDD`` and
 ``VSS`` are the met4 straps, which the top's met5 straps join.
@@ -95,18 +93,19 @@ planned latencies at ss are listed below.
 Point                                          Latency from the ``clk`` pin
 =============================================  ==============================
 each tile's clock pin (clock-port budget)      3.0 ns +-0.1 ns
-tile registers (tile tree of about 2.3 ns)     5.3 ns
-top registers and SRAM clock pins              5.3 ns +-0.3 ns
+tile registers (tile tree of about 2.6 ns)     5.6 ns
+top registers and SRAM clock pins              5.6 ns +-0.3 ns
 limit, any register or SRAM clock pin          6.0 ns
 limit, skew across the ``clk`` domain          0.7 ns
 =============================================  ==============================
 
-The first plan took a tile tree of 1.6 ns. The routed tile (run
-tile-route-1) measured 2.140 ns to 2.458 ns at ss, mean 2.267 ns, because
+The first plan took a tile tree of 1.6 ns. The routed tile measured
+2.140 ns to 2.458 ns at ss, mean 2.267 ns, in run tile-route-1, and
+2.420 ns to 2.709 ns, mean 2.575 ns, in run tile-route-2, because
 each of the 128 register-file clock gates drives 32 flops spread over half
 the tile and needs three buffer levels below it. The top's registers and
-SRAM clock pins are therefore padded to about 5.3 ns, still within the
-6.0 ns limit.
+SRAM clock pins are therefore padded to about 5.3 ns to 5.6 ns, still
+within the 6.0 ns limit.
 
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes

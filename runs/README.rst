@@ -27,3 +27,6 @@ Notes on the rows:
 * tile-route-1: whole sign-off run of the routed tile, verdict FAIL on the
   checks that run the top testbench, which was not finished (record
   ipm_tile_first_pass). Hold at ff, both modes.
+* tile-route-2: register-file read trees as cases (record
+  ipm_tile_route_2). Figures from the flow's routed reports; DRC is the
+  router's count.
