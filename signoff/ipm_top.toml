@@ -10,7 +10,7 @@ patience = 3
 [files]
 synth = "build/synth/ipm_top/synth.v"
 def = "build/ipm_top/final.def"
-gds = "build/ipm_top/final.gds"
+gds = "build/ipm_top/merged.gds"
 
 # ============================================================================
 # Modes
@@ -26,12 +26,15 @@ sdc = ["constraints/ipm_top/shift.sdc"]
 # ============================================================================
 # Macros
 # ============================================================================
+# The layout was made with run-time copies of the abstracts that give every
+# input pin a gate area, so that the antenna rules see the wires into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "ipm_tile"
-lef = "build/ipm_tile/views/ipm_tile.lef"
+lef = "build/ipm_top/macros/ipm_tile.lef"
 gds = "build/ipm_tile/final.gds"
 lib = { slow = "build/ipm_tile/views/ipm_tile_ss_100C_1v60.lib", typical = "build/ipm_tile/views/ipm_tile_tt_025C_1v80.lib", fast = "build/ipm_tile/views/ipm_tile_ff_n40C_1v95.lib" }
 

@@ -106,6 +106,13 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The reset inputs have no clock, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# Each reset input also gets a zero outside delay in its own domain, so
+# that every input has one and the bound above still counts from the pin.
+set_input_delay {*}$clk_outside  -max 0.0 [get_ports rst_n]
+set_input_delay {*}$clk_outside  -min 0.0 [get_ports rst_n]
+set_input_delay {*}$pclk_outside -max 0.0 [get_ports presetn]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports presetn]
+
 # ============================================================================
 # Derates
 # ============================================================================

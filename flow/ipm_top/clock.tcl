@@ -1,38 +1,156 @@
 # ============================================================================
 # clock.tcl
-# Clock trees of clk and pclk
+# Planned clk trunk and split, register trees of clk and pclk
 # ============================================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set slow  [flow::corner slow]
 
-# ---------------------------------------------------------------- SRAM clock pins
-# The tree builder gives macro clock pins a tree of their own, which can clock
-# an SRAM well before the registers that capture its read data. The SRAM
-# clock pins are therefore taken off the net here and hung on the leaf net of
-# their own capture registers once the tree stands.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match $sram_master [[$inst getMaster] getName]]} continue
-  regexp {^(.*u_ram_[a-z]+[0-9])} [$inst getName] -> wrapper
-  foreach {pin port} {clk0 p0_rdata clk1 p1_rdata} {
-    set capture ""
-    foreach flop [$block getInsts] {
-      if {[string match "$wrapper.$port*" [$flop getName]] && [$flop findITerm CLK] ne "NULL"} {
-        set capture $flop
-        break
-      }
-    }
-    if {$capture eq ""} {
-      utl::error FLW 401 "no $port capture register found beside [$inst getName]"
-    }
-    set iterm [$inst findITerm $pin]
-    lappend sram_clocks [list $iterm $capture]
-    $iterm disconnect
-  }
+# ---------------------------------------------------------------- helpers
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
 
-# ---------------------------------------------------------------- trees
+# A buffer centred on (x, y) in microns. The stage legalizes it later.
+proc clock_buffer {name master_name x y input output} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 410 "clock cell $master_name is not in the library" }
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+                    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { utl::error FLW 411 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Register names hold brackets, which get_pins would read as a pattern, so
+# register clock pins are looked up by their full name instead.
+proc sink_arrivals {iterms} {
+  if {![info exists ::register_pins]} {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      dict set ::register_pins [get_full_name $pin] $pin
+    }
+  }
+  set times {}
+  foreach iterm $iterms {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::register_pins $name]} {
+      set pin [dict get $::register_pins $name]
+    } else {
+      set pin [get_pins $name]
+    }
+    lappend times [flow::arrival $pin $::clock_pin $::slow]
+  }
+  return $times
+}
+
+# ---------------------------------------------------------------- clk sinks
+set clock_bterm [$block findBTerm $clock_pin]
+set port_net    [$clock_bterm getNet]
+set tile_pins   {}
+set sram_pins   {}
+set flop_pins   {}
+foreach iterm [$port_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  set pin    [[$iterm getMTerm] getName]
+  if {[$master getName] eq $tile_master} {
+    lappend tile_pins $iterm
+  } elseif {[$master getName] eq $sram_master} {
+    lappend sram_pins $iterm
+  } elseif {[$master isSequential] && $pin eq "CLK"} {
+    lappend flop_pins $iterm
+  } else {
+    utl::error FLW 412 "clk reaches [[$iterm getInst] getName]/$pin, which is no register clock pin"
+  }
+}
+if {[llength $tile_pins] != 4 || [llength $sram_pins] != 12 || [llength $flop_pins] == 0} {
+  utl::error FLW 413 "clk reaches [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins and [llength $flop_pins] registers"
+}
+foreach iterm [concat $tile_pins $sram_pins $flop_pins] { $iterm disconnect }
+
+# ---------------------------------------------------------------- trunk
+# Repeaters run at an even spacing from just under the clk pin down the
+# centre channel to the split point over the middle of the tile row.
+set tile_xy [lsort -real -index 0 [lmap iterm $tile_pins { concat [pin_xy $iterm] $iterm }]]
+set tile_top 0.0
+foreach iterm $tile_pins {
+  set tile_top [expr {max($tile_top, double([[[$iterm getInst] getBBox] yMax]) / $dbu)}]
+}
+set split_x [mean [lmap entry $tile_xy { lindex $entry 0 }]]
+set split_y [expr {$tile_top + $clock_split_height}]
+
+set port_box  [$clock_bterm getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y    [expr {double([$port_box yMin]) / $dbu}]
+set first_y   [expr {$port_y - 20.0}]
+set segments  [expr {max(1, int(ceil(($first_y - $split_y) / $clock_trunk_spacing)))}]
+set step      [expr {($first_y - $split_y) / $segments}]
+
+set trunk {}
+set input $port_net
+for {set index 0} {$index < $segments} {incr index} {
+  set y      [expr {$first_y - $index * $step}]
+  set output [clock_net clk_trunk_$index]
+  lappend trunk [list [clock_buffer clk_trunk_buffer_$index $clock_trunk_buffer $port_x $y $input $output] $y]
+  set input $output
+}
+set split_input $input
+set split_net   [clock_net clk_split]
+set split       [clock_buffer clk_split_buffer $clock_split_buffer $split_x $split_y $split_input $split_net]
+
+# ---------------------------------------------------------------- four-way split
+# Two branches go out to the middle of each pair of tiles and two more from
+# there to the tiles' clock pins, so every tile sees the same wire length
+# and the same cells. The last buffer of each branch sits over its pin.
+foreach side {0 1} {
+  set pair   [lrange $tile_xy [expr {2 * $side}] [expr {2 * $side + 1}]]
+  set pair_x [mean [lmap entry $pair { lindex $entry 0 }]]
+  set net    [clock_net clk_split_$side]
+  clock_buffer clk_split_buffer_$side $clock_split_buffer $pair_x $split_y $split_net $net
+  foreach entry $pair {
+    lassign $entry pin_x pin_y iterm
+    set tile     [[$iterm getInst] getName]
+    set tile_net [clock_net clk_$tile]
+    clock_buffer clk_${tile}_buffer $clock_tile_buffer $pin_x $split_y $net $tile_net
+    $iterm connect $tile_net
+  }
+}
+utl::info FLW 414 [format "clk trunk of %d buffers from (%.1f, %.1f) to the split at (%.1f, %.1f)" \
+  $segments $port_x $port_y $split_x $split_y]
+
+# ---------------------------------------------------------------- register branch
+# The top's registers hang on a branch taken off the trunk buffer nearest
+# to their mean height, which keeps the tree's own wire short.
+set flop_y [mean [lmap iterm $flop_pins { lindex [pin_xy $iterm] 1 }]]
+set nearest [lindex [lsort -real -index 0 [lmap entry $trunk {
+  list [expr {abs([lindex $entry 1] - $flop_y)}] {*}$entry
+}]] 0]
+lassign $nearest distance tap_buffer tap_y
+set tap_net     [[$tap_buffer findITerm X] getNet]
+set branch_net  [clock_net clk_registers]
+set branch      [clock_buffer clk_branch_buffer $clock_root_buffer [expr {$port_x + 12.0}] $tap_y $tap_net $branch_net]
+foreach iterm $flop_pins { $iterm connect $branch_net }
+
+# ---------------------------------------------------------------- register trees
+set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis \
+  -clk_nets                     [list [$branch_net getName] [$pclk_net getName]] \
   -root_buf                     $clock_root_buffer \
   -buf_list                     $clock_buffer_list \
   -sink_clustering_enable \
@@ -41,11 +159,124 @@ clock_tree_synthesis \
   -balance_levels \
   {*}[flow::options clock_tree_synthesis]
 
-# ---------------------------------------------------------------- SRAM clock pins back
-foreach pair $sram_clocks {
-  lassign $pair iterm capture
-  $iterm connect [[$capture findITerm CLK] getNet]
+# ---------------------------------------------------------------- SRAM clock pins
+# Each SRAM clock pin gets a buffer of its own beside the macro, driven from
+# the same net as the leaf buffer of its read-data capture registers, so the
+# macro and its capture registers are clocked at nearly the same time.
+set sram_groups {}
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  if {![regexp {^(.*u_ram_[a-z]+[0-9])} [$inst getName] -> wrapper]} {
+    utl::error FLW 415 "cannot tell the wrapper of [$inst getName]"
+  }
+  set port [dict get {clk0 p0_rdata clk1 p1_rdata} $pin]
+  set leaves {}
+  set captures {}
+  foreach flop $flop_pins {
+    if {![string match "$wrapper.$port*" [[$flop getInst] getName]]} continue
+    lappend captures $flop
+    dict incr leaves [[$flop getNet] getName]
+  }
+  if {![llength $captures]} { utl::error FLW 416 "no $port capture register found beside [$inst getName]" }
+  set leaf_net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
+  set leaf_driver ""
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+
+  lassign [pin_xy $iterm] x y
+  set box [$inst getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin] / double($dbu)}] -12 0] \
+    [list [expr {[$box xMax] / double($dbu) - $x}] 12 0] \
+    [list [expr {$y - [$box yMin] / double($dbu)}] 0 -12] \
+    [list [expr {[$box yMax] / double($dbu) - $y}] 0 12]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
+  set name  [string map {. _} $wrapper]_$pin
+  set net   [clock_net clk_$name]
+  clock_buffer clk_${name}_buffer $clock_sram_buffer [expr {$x + $dx}] [expr {$y + $dy}] $parent_net $net
+  $iterm connect $net
+  lappend sram_groups [list $iterm $captures]
 }
-utl::info FLW 402 "[llength $sram_clocks] SRAM clock pins on their capture registers' leaf nets"
+utl::info FLW 417 "[llength $sram_groups] SRAM clock pins on buffers beside their capture registers' leaves"
+
+# ---------------------------------------------------------------- branch padding
+# The branch is padded with delay cells at its root until the top's
+# registers are clocked, on average, when the tiles' registers are: the
+# mean arrival at the tile pins plus the tile's own mean insertion. Where
+# the branch is already later, the split is padded instead.
+set handle [open $tile_clock_summary]
+set summary [read $handle]
+close $handle
+if {![regexp -line "^insertion $slow\\s+min (\\S+)\\s+mean (\\S+)\\s+max (\\S+)" $summary -> tile_first tile_mean tile_last]} {
+  utl::error FLW 418 "$tile_clock_summary has no insertion line for $slow"
+}
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_arrival [mean [sink_arrivals $tile_pins]]
+set flop_arrival [mean [sink_arrivals $flop_pins]]
+set target       [expr {$tile_arrival + $tile_mean}]
+set gap          [expr {$target - $flop_arrival}]
+utl::info FLW 419 [format "before padding: tile pins %.3f ns, tile registers %.3f ns, top registers %.3f ns" \
+  $tile_arrival $target $flop_arrival]
+
+if {$gap > 0} {
+  set padded $branch
+} else {
+  set padded $split
+}
+set padded_pin "[$padded getName]/X"
+set pads {}
+set remaining [expr {abs($gap)}]
+foreach cell $clock_pad_cells {
+  while {$remaining > $clock_pad_tolerance} {
+    set before [flow::arrival [get_pins $padded_pin] $clock_pin $slow]
+    set input  [[$padded findITerm A] getNet]
+    set net    [clock_net clk_pad_[llength $pads]]
+    lassign [pin_xy [$padded findITerm A]] x y
+    set pad [clock_buffer clk_pad_buffer_[llength $pads] $cell [expr {$x + 8.0 * ([llength $pads] + 1)}] $y $input $net]
+    [$padded findITerm A] disconnect
+    [$padded findITerm A] connect $net
+    estimate_parasitics -placement
+    set added [expr {[flow::arrival [get_pins $padded_pin] $clock_pin $slow] - $before}]
+    if {$added > $remaining + $clock_pad_tolerance} {
+      [$padded findITerm A] disconnect
+      [$padded findITerm A] connect $input
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    lappend pads [list [$pad getName] $cell $added]
+    set remaining [expr {$remaining - $added}]
+  }
+}
+
+# ---------------------------------------------------------------- plan report
+set tile_times [sink_arrivals $tile_pins]
+set flop_times [sink_arrivals $flop_pins]
+set report [open $report_dir/clock_plan.rpt w]
+puts $report [format "%-34s %s" corner $slow]
+puts $report [format "%-34s %.3f ns (min %.3f, max %.3f)" "tile insertion from its summary" $tile_mean $tile_first $tile_last]
+foreach iterm $tile_pins time $tile_times {
+  puts $report [format "%-34s %.3f ns" "[[$iterm getInst] getName]/clk" $time]
+}
+puts $report [format "%-34s %.3f ns" "tile registers, planned mean" [expr {[mean $tile_times] + $tile_mean}]]
+puts $report [format "%-34s %.3f ns (min %.3f, max %.3f, %d)" "top registers" \
+  [mean $flop_times] [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times] [llength $flop_times]]
+foreach group $sram_groups {
+  lassign $group iterm captures
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts $report [format "%-34s %.3f ns, capture registers %.3f ns" $name \
+    [lindex [sink_arrivals [list $iterm]] 0] [mean [sink_arrivals $captures]]]
+}
+puts $report [format "%-34s %s" "padded buffer" [$padded getName]]
+foreach pad $pads {
+  puts $report [format "  %-32s %s %.3f ns" {*}$pad]
+}
+close $report
+utl::info FLW 420 [format "after padding: %d pad cells at %s, top registers %.3f ns" \
+  [llength $pads] [$padded getName] [mean $flop_times]]

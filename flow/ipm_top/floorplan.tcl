@@ -171,6 +171,17 @@ foreach left $macros {
   }
 }
 
+# The centre channel is kept clear across the access channel as well, where
+# its wires turn east and west. Logic packed at that mouth overflowed the
+# horizontal layers beside the channel.
+set lower_box [[dict get $srams ctg0] getBBox]
+set east_box  [[dict get $srams ctg1] getBBox]
+set upper_box [[dict get $srams itr0] getBBox]
+set blockage  [odb::dbBlockage_create $block [$lower_box xMax] [$lower_box yMax] [$east_box xMin] [$upper_box yMin]]
+$blockage setSoft
+utl::info FLW 107 [format "soft blockage %6.1f um wide across the access channel" \
+  [expr {double([$east_box xMin] - [$lower_box xMax]) / $dbu}]]
+
 # ---------------------------------------------------------------- taps
 tapcell \
   -distance       $tap_distance \
