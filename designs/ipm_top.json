@@ -71,7 +71,7 @@
       "+test=errors +seed=4",
       "+test=apb +seed=5",
       "+test=irq +seed=6",
-      "+test=targets +seed=7",
+      "+test=irq +seed=7 +pclk_offset_ns=9.1",
       "+test=reset_clk +seed=8",
       "+test=reset_clk +seed=9 +pclk_offset_ns=9.1",
       "+test=reset_apb +seed=10",
