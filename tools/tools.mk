@@ -32,3 +32,7 @@ simulate = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) \
 # $(call prove_equal,WORK_DIR,TOP,NETLIST,SOURCES,LOG): the reference of
 # synthesis against the netlist, by tools/equiv.sh
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(LIB_SLOW) $(5) $(4)
+
+# ---------------------------------------------------------------- four-state
+# The four-state reset check's simulator command, without sources
+FOURSTATE_SIM = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
