@@ -101,3 +101,26 @@ hold-area-ipm_top: $(BUILD)/ipm_tile/views/ipm_tile.lef
 
 # ---------------------------------------------------------------- bad inputs
 include tests/checks/bad_inputs.mk
+
+# ---------------------------------------------------------------- four-state reset
+# ipm_top from an unknown start; no control output may be unknown after
+# both resets (tests/fourstate/run.sh). With +hold_reset_unknown, rst_n is
+# left undriven, and the check must fail.
+FOURSTATE_DIR := $(CHECKS_BUILD)/fourstate
+FOURSTATE_MODEL := $(FOURSTATE_DIR)/sram_model.v
+FOURSTATE_CELLS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CHECKS_MODELS)/primitives.v -v $(CHECKS_MODELS)/sky130_fd_sc_hd.v
+fourstate_run = FOURSTATE_SIM="$(FOURSTATE_SIM)" FOURSTATE_EXTRA_FILES="$(FOURSTATE_CELLS) $(abspath $(FOURSTATE_MODEL))" \
+  FOURSTATE_WORK=$(1) tests/fourstate/run.sh $(2)
+
+.PHONY: fourstate test-fourstate
+$(FOURSTATE_MODEL): $(CHECKS_SRAM_MODEL)
+	mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+fourstate: $(FOURSTATE_MODEL)
+	$(call fourstate_run,$(FOURSTATE_DIR)/run)
+
+test-fourstate: $(FOURSTATE_MODEL)
+	if $(call fourstate_run,$(FOURSTATE_DIR)/bad,+hold_reset_unknown); then \
+	  echo "the four-state check passed with rst_n undriven"; exit 1; fi
+	grep -q 'FOURSTATE FAIL' $(FOURSTATE_DIR)/bad/run.log

@@ -15,31 +15,29 @@ if [ -z "${FOURSTATE_SIM:-}" ]; then
   echo "FOURSTATE FAIL: FOURSTATE_SIM is not set"
   exit 1
 fi
-if [ ! -f design.json ]; then
-  echo "FOURSTATE FAIL: design.json not found"
+design=designs/ipm_top.json
+if [ ! -f "$design" ]; then
+  echo "FOURSTATE FAIL: $design not found"
   exit 1
 fi
 
-work=build/fourstate
+work=${FOURSTATE_WORK:-build/checks/fourstate}
 mkdir -p "$work"
 
-python3 - "$work/files.f" <<'PY' || { echo "FOURSTATE FAIL: no file list"; exit 1; }
+python3 - "$design" "$work/files.f" <<'PY' || { echo "FOURSTATE FAIL: no file list"; exit 1; }
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
 files = [os.path.expandvars(f) for f in design["files"]]
-for macro in design.get("macros") or []:
-    model = macro.get("verilog") if isinstance(macro, dict) else None
-    if model:
-        files.append(os.path.expandvars(model))
+files += os.environ.get("FOURSTATE_EXTRA_FILES", "").split()
 files.append("tests/fourstate/ipm_fourstate_tb.sv")
-missing = [f for f in files if not os.path.exists(f)]
+missing = [f for f in files if not f.startswith("-") and not os.path.exists(f)]
 if missing:
     print("missing:", " ".join(missing))
     sys.exit(1)
-open(sys.argv[1], "w").write("\n".join(files) + "\n")
+open(sys.argv[2], "w").write("\n".join(files) + "\n")
 PY
 
-$FOURSTATE_SIM -f "$work/files.f" ${FOURSTATE_EXTRA_FILES:-} --top ipm_fourstate_tb "$@" > "$work/run.log" 2>&1
+$FOURSTATE_SIM -f "$work/files.f" --top ipm_fourstate_tb "$@" > "$work/run.log" 2>&1
 status=$?
 cat "$work/run.log" | grep "FOURSTATE"
 
