@@ -34,9 +34,12 @@ PIN_LAYERS     := 68 69 70 71
 SDC_HELPER_DIR := /opt/signoff
 
 # Scan twins are swapped in after the floorplan, and enable flops would
-# become the slower sedfxtp, so synthesis uses neither.
+# become the slower sedfxtp, so synthesis uses neither. The drive-0 cells
+# carry their nitride poly cut off the band that most cells share, and two
+# of them abutting other cells broke rule npc.2 in run tile-route-2.
 SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
-                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+                  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
+                  sky130_fd_sc_hd__*_0
 
 export PDK_ROOT FLOW_HOME THREADS LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF
 
@@ -204,6 +207,29 @@ early-tile: $(ipm_tile_BUILD)/placed.ok
 signoff-tile: $(ipm_tile_BUILD)/routed.ok $(ipm_tile_BUILD)/final.gds views-ipm_tile
 	signoff run signoff/ipm_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ipm_tile_full
 
+# ---------------------------------------------------------------- whole sign-off
+# From a clean checkout: both levels to GDS, the whole sign-off run at each
+# level, the tile's first since the top's run reads its verdict, then the
+# project's own checks on the results. Every step runs, one at a time, and
+# the target fails if any step did.
+TOP_SIGNOFF_DIR := $(BUILD)/signoff/ipm_top_full
+
+.PHONY: signoff signoff-top
+signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_tile
+	signoff run signoff/ipm_top.toml -j $(THREADS) --out $(TOP_SIGNOFF_DIR)
+
+SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
+                 hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step FAILED"; status=1; }; \
+	done; \
+	echo "make signoff: $$([ $$status -eq 0 ] && echo 'every step passed' || echo 'some steps failed')"; \
+	exit $$status
+
 # ---------------------------------------------------------------- ci: function
 SIGNOFF_THREADS ?= 8
 
@@ -237,7 +263,7 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
                       --settings $(FLOW_ROOT)/ipm_tile/setup.tcl
 
 .PHONY: ci-checks check-floorplan-tile
-ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run
+ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)

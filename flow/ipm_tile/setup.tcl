@@ -14,7 +14,8 @@ set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+# Drive-0 cells are kept out, as in synthesis (rule npc.2).
+set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_0}
 
 # ---------------------------------------------------------------- floorplan
 # The core follows the synthesized cell area at 52% starting utilization,
