@@ -90,12 +90,6 @@ modes = ["func"]
 reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_host.u_cmd_src.req", "u_host.u_status_src.req", "u_host.u_cmd_dst.ack", "u_host.u_status_dst.ack"]
 reason = "request and acknowledge of the four-phase command and status handshakes, each through a two-flop synchronizer"

@@ -1,6 +1,91 @@
 # ============================================================================
 # eco.tcl
-# Engineering changes of ipm_top
+# Engineering changes of ipm_top, on the routed database
 # ============================================================================
 
-# The top has no engineering change yet.
+# ---------------------------------------------------------------- slew repair
+# Repair before routing works on the layer estimates of the platform, which
+# are lighter than the kit's calibrated maximum RC that the slow corner is
+# judged with. The first whole sign-off run found 253 pins over the 0.5 ns
+# slew limit (worst 0.691 ns), all on long wires between the units. Here the
+# routed wires are extracted with the maximum rules, the slow corner reads
+# them, and repair_design buffers against them with a margin. Only nets
+# whose pins were added, moved or resized lose their wires and are routed
+# again.
+namespace eval eco {}
+
+proc eco::snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc eco::changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+set eco_slow   [flow::corner slow]
+set eco_spef   $build_dir/eco/max_rc.spef
+file mkdir [file dirname $eco_spef]
+
+extract_parasitics -ext_model_file $eco_rules_max
+write_spef $eco_spef
+read_spef -corner $eco_slow $eco_spef
+
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits_before.rpt
+
+set eco_before [eco::snapshot]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_placement_padding -masters $padded_masters -left 1 -right 1
+detailed_placement
+check_placement
+set eco_nets [eco::changed_nets $eco_before]
+puts "eco: [llength $eco_nets] nets lose their wires"
+foreach net $eco_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+flow::check_congestion $report_dir/congestion_eco.rpt
+
+detailed_route \
+  -output_drc           $report_dir/eco_route_drc.rpt \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer    $max_signal_layer \
+  -verbose              1
+
+# ---------------------------------------------------------------- check
+# The routed result is extracted again with the same rules and held to the
+# limits.
+extract_parasitics -ext_model_file $eco_rules_max
+write_spef $eco_spef
+read_spef -corner $eco_slow $eco_spef
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits_after.rpt
+set eco_antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+puts "eco: antenna violations after the change: $eco_antennas"
+
+set eco_drc 0
+if {[file exists $report_dir/eco_route_drc.rpt]} {
+  set handle [open $report_dir/eco_route_drc.rpt]
+  set eco_drc [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+if {$eco_drc > 0} {
+  error "eco: detailed route leaves $eco_drc violations; see $report_dir/eco_route_drc.rpt"
+}

@@ -150,6 +150,19 @@ place_fixed [dict get $srams dyn1] [site_x [expr {$east_x + $sram_width + $sram_
 place_fixed [dict get $srams itr0] $west_x $upper_y R0
 place_fixed [dict get $srams itr1] $east_x $upper_y R0
 
+# ---------------------------------------------------------------- SRAM keep-outs
+# Logic placed against the SRAMs' corners left gcell edges there over their
+# capacity in global routing, where the wires into the macro's pins meet
+# those that pass it. A ring of the halo's width around each SRAM is kept
+# free of cells.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach sram [dict values $srams] {
+  set box [$sram getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
 # ---------------------------------------------------------------- channel blockages
 # Soft blockages keep the placer's logic out of the narrow channels between
 # side-by-side macros, whose mouths otherwise overflow in global routing.

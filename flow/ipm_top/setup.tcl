@@ -19,7 +19,8 @@ set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+# Drive-0 cells are kept out, as in synthesis (rule npc.2).
+set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_0}
 
 # ---------------------------------------------------------------- macro views
 # The layout reads run-time copies of the SRAM and tile abstracts, which add
@@ -58,7 +59,7 @@ set centre_channel        150.0
 set band_shares           {0.35 0.40}
 set sram_track_period     6.9
 set sram_top_offset       0.8
-set macro_halo            2.0
+set macro_halo            7.0
 set channel_blockage_max  160.0
 
 # ---------------------------------------------------------------- pins
@@ -164,10 +165,13 @@ set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 
 # ---------------------------------------------------------------- global route
 # Share of each layer's tracks taken off for the router. Horizontal
-# wires between the SRAM rows need most of met1 and met3.
+# wires between the SRAM rows need most of met1 and met3. With the tile
+# views of run tile-route-2, 0.15 on met1 and 0.25 on met2 left one to three
+# gcell edges one track over their adjusted capacity at SRAM corners, each
+# with free tracks.
 set route_adjustments {
-  met1 0.15
-  met2 0.25
+  met1 0.12
+  met2 0.10
   met3 0.05
   met4 0.05
 }
@@ -181,3 +185,10 @@ set fill_cells {
   sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 }
 set extraction_rules      $platform_dir/rcx_patterns.rules
+
+# ---------------------------------------------------------------- eco
+# The routed wires are extracted with the kit's maximum RC, as the slow
+# corner is judged, and repaired with a margin under the 0.5 ns slew limit.
+set eco_rules_max         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set eco_slew_margin       20
+set eco_cap_margin        20
