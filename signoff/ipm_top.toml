@@ -81,6 +81,27 @@ stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what = "constant_output"
+names = ["sol_data[59]", "sol_data[58]", "sol_data[57]", "sol_data[56]", "sol_data[55]", "sol_data[54]", "sol_data[53]", "sol_data[52]",
+         "sol_data[47]", "sol_data[46]", "sol_data[45]", "sol_data[44]", "sol_data[43]",
+         "sol_data[39]", "sol_data[38]", "sol_data[37]", "sol_data[36]", "sol_data[35]", "sol_data[34]", "sol_data[33]", "sol_data[32]"]
+reason = "the solution beat's fields 59:52, 47:43 and 39:32 are zero by the stream format"
+
+[[allow]]
+what = "constant_output"
+names = ["sol_data[61]"]
+reason = "bit 1 of the solution beat's kind field is set in all three kinds that the stream sends (2, 3 and 15)"
+
+[[allow]]
+what = "unread_input"
+names = ["ld_data[55]", "ld_data[54]", "ld_data[53]", "ld_data[52]", "ld_data[51]", "ld_data[50]", "ld_data[49]", "ld_data[48]",
+         "ld_data[47]", "ld_data[46]", "ld_data[45]", "ld_data[44]", "ld_data[43]", "ld_data[42]", "ld_data[41]"]
+reason = "the load beat's field 55:41 is zero by the stream format and is not decoded"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]
