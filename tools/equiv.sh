@@ -21,24 +21,43 @@ mkdir -p "$work/in"
 
 # ---------------------------------------------------------------- reference
 # The scan outputs are added by the layout, so they leave both designs.
+# In the netlist they stay as inner wires, which nothing then reads.
 gatesyn ref --top "$top" --lib "$liberty" -o "$work/in/ref.v" \
   --remove-port scan_out --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1
 
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r'(\(|,)\s*scan_out\s*(?=,|\))', lambda m: m.group(1), text, count=1)
-text = re.sub(r',\s*\)', ')', text, count=1)
-text = re.sub(r'^\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;\n', '', text, flags=re.M)
-text = re.sub(r'^\s*assign\s+scan_out\[\d+\]\s*=.*;\n', '', text, flags=re.M)
-if re.search(r'\bscan_out\b', text):
-    sys.exit('scan_out is still in the netlist copy')
+header, count = re.subn(r',\s*scan_out\s*(?=[,)])', '', text[:text.index(';')], count=1)
+if count == 0:
+    header, count = re.subn(r'\(\s*scan_out\s*,\s*', '(', header, count=1)
+if count == 0:
+    sys.exit('scan_out is not in the port list of the netlist')
+text = header + text[text.index(';'):]
+text = re.sub(r'^(\s*)output(\s+(\[[^]]*\]\s*)?scan_out\s*;)', r'\1wire\2', text, flags=re.M)
+if re.search(r'^\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;', text, flags=re.M):
+    sys.exit('scan_out is still an output of the netlist copy')
 open(sys.argv[2], 'w').write(text)
 PY
 
 cp -r "$stages" "$work/in/stages"
 
 # ---------------------------------------------------------------- job
+# EQUIV_CLOCKS and EQUIV_CONSTANTS name a level's clocks and held inputs.
+# With more than one clock the control rule is off, so crossings and
+# glitches are left to the crossings check.
+clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-clk}); clocks=${clocks%, }
+constants=$(printf '%s: 0, ' ${EQUIV_CONSTANTS:-scan_en}); constants=${constants%, }
+# EQUIV_RESETS names active-low resets, held for four ticks at the start.
+resets=""
+if [ -n "${EQUIV_RESETS:-}" ]; then
+  resets=$(printf '%s: 0, ' $EQUIV_RESETS); resets=$'\n'"reset: {${resets%, }}"$'\n'"reset_cycles: 4"
+fi
+control_rule=""
+if [ $(wc -w <<< "${EQUIV_CLOCKS:-clk}") -gt 1 ]; then
+  control_rule=$'\ncontrol_rule: off'
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -49,8 +68,8 @@ liberty_files: ['$liberty']
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [$clocks]
+constants: {$constants}${control_rule}${resets}
 hints: ['in/stages']
 report_json: 'report.json'
 budget_wall_s: 1500
