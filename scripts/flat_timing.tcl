@@ -49,8 +49,9 @@ proc flat::load {} {
     }
   }
 
-  # A driver whose net has no load, such as an unused carry output or an
-  # antenna repeater's open output, has no wire to annotate.
+  # A driver whose net has no load, such as an unused carry output, an
+  # antenna repeater's open output or an input port that nothing reads, has
+  # no wire to annotate.
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially} $text -> count listed partial]} {
     flat::fail "the parasitic annotation report lacks its counts"
@@ -61,10 +62,14 @@ proc flat::load {} {
   }
   set loaded {}
   foreach name $names {
-    set pin [get_pins -quiet $name]
+    set pin  [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
     set loads 1
     if {[llength $pin] == 1} {
       set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+    } elseif {[llength $port] == 1} {
+      set net [get_nets -quiet -of_objects $port]
+      set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
     }
     if {$loads > 0} { lappend loaded $name }
   }
