@@ -67,3 +67,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+# The top's bench reaches the tile only through the solver's program. The
+# tile's own bench drives its command port directly with vectors from the
+# reference model: every register-file address through every read port,
+# cancellation depths, alignment gaps, the smallest normal operands, MIN,
+# enables and resets with operations in flight.
+[[extra_bench]]
+top = "tb"
+files = ["tests/unit/tile/tb_tile.sv"]
+plusargs = ["+test=directed +seed=1", "+test=regfile +seed=2", "+test=arith +seed=3", "+test=stream +seed=4"]

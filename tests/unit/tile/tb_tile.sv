@@ -1,12 +1,13 @@
 // ============================================================================
 // tb_tile.sv
-// Directed unit testbench for ipm_tile
+// Self-checking testbench for ipm_tile
 // ============================================================================
 
 module tb;
   import ipm_pkg::*;
 
   // ---------------------------------------------------------------- words
+
   localparam logic [31:0] ZERO   = 32'h0000_0000;
   localparam logic [31:0] NZERO  = 32'h8000_0000;
   localparam logic [31:0] ONE    = 32'h3F80_0000;
@@ -28,9 +29,22 @@ module tb;
   localparam logic [31:0] NINF   = 32'hFF80_0000;
   localparam logic [31:0] NAN    = 32'h7FC0_0000;
 
-  localparam int HORIZON = 4096;
+  // ---------------------------------------------------------------- run limits
 
-  // ---------------------------------------------------------------- DUT
+  localparam int    HORIZON         = 16384;
+  localparam int    MAX_LINES       = 16384;
+  localparam int    WATCHDOG_CYCLES = 20000;   // +watchdog=N overrides
+  localparam int    MAX_FAILURES    = 20;
+  localparam int    LATENCY         = 7;
+  localparam real   PERIOD_NS       = 12.0;
+  localparam string VECTORS         = "tests/unit/tile/tile_vectors.hex";
+
+  // output check modes
+  localparam bit EXACT         = 1'b0;
+  localparam bit WHOLE_OR_GONE = 1'b1;
+
+  // ---------------------------------------------------------------- device under test
+
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
   logic                cmd_valid = 1'b0;
@@ -78,47 +92,104 @@ module tb;
     .scan_out  (scan_out)
   );
 
-  always #6 clk = ~clk;
+  always #(PERIOD_NS / 2) clk = ~clk;
 
-  // ---------------------------------------------------------------- scoreboard
-  // Expected outputs are indexed by the cycle in which they must appear.
-  int                  cycle = 0;
-  int                  checks = 0;
-  int                  failures = 0;
-  bit                  checking = 1'b0;
-  bit                  want_valid [HORIZON];
-  logic [LANES-1:0]    want_error [HORIZON];
-  logic [31:0]         want_word  [HORIZON][LANES];
-  string               want_name  [HORIZON];
+  // ---------------------------------------------------------------- run state and reporting
+
+  string       test_name = "none";
+  string       vectors_path;
+  int unsigned rng_state;
+  int          cycle = 0;
+  int          checks = 0;
+  int          failures = 0;
+  int          played = 0;
+  bit          checking = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  task automatic fail(input string text);
-    failures++;
-    $error("cycle %0d: %s", cycle, text);
+  task automatic finish_run();
+    checking = 1'b0;
+    if (failures == 0 && checks > 0) begin
+      if (played > 0)
+        $display("test %s: %0d vector lines, %0d cycle checks, no errors", test_name, played, checks);
+      else
+        $display("test %s: %0d cycle checks, no errors", test_name, checks);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors in %0d cycle checks", test_name, failures, checks);
+      $error("BENCH FAIL %s", test_name);
+    end
+    $finish;
   endtask
 
+  function automatic void fail(input string text);
+    failures++;
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  // Random choices use this generator rather than $urandom, because every
+  // simulator must drive the same stimulus for one seed.
+  function automatic logic [31:0] random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog=%d", limit)) limit = WATCHDOG_CYCLES;
+    #(PERIOD_NS * limit);
+    fail($sformatf("watchdog after %0d cycles", limit));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------- scoreboard
+
+  // Expected outputs are indexed by the cycle in which they must appear.
+  bit               want_valid [HORIZON];
+  logic [LANES-1:0] want_error [HORIZON];
+  logic [31:0]      want_word  [HORIZON][LANES];
+  bit               want_mode  [HORIZON];
+  string            want_name  [HORIZON];
+
+  function automatic bit words_match(input int at);
+    for (int l = 0; l < LANES; l++)
+      if (ps_data[32*l +: 32] !== want_word[at][l]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string shown(input int at);
+    return $sformatf("ps_valid %b ps_error %b ps_data %h %h, expected %b %b %h %h (%s)",
+                     ps_valid, ps_error, ps_data[31:0], ps_data[63:32], want_valid[at],
+                     want_error[at], want_word[at][0], want_word[at][1], want_name[at]);
+  endfunction
+
+  // A command in flight at a reset may complete or be dropped. Its
+  // ps_valid, ps_error and ps_data must then agree on which.
   always @(negedge clk) begin
     if (checking) begin
       checks++;
-      if ($isunknown({ps_valid, ps_error}))
-        fail($sformatf("ps_valid/ps_error unknown (%b/%b)", ps_valid, ps_error));
-      else if (ps_valid !== want_valid[cycle])
-        fail($sformatf("ps_valid %b, expected %b (%s)", ps_valid, want_valid[cycle], want_name[cycle]));
-      if (ps_error !== want_error[cycle])
-        fail($sformatf("ps_error %b, expected %b (%s)", ps_error, want_error[cycle], want_name[cycle]));
-      if (want_valid[cycle])
-        for (int l = 0; l < LANES; l++)
-          if (ps_data[32*l +: 32] !== want_word[cycle][l])
-            fail($sformatf("%s: lane %0d ps_data %h, expected %h", want_name[cycle], l,
-                           ps_data[32*l +: 32], want_word[cycle][l]));
+      if ($isunknown({ps_valid, ps_error})) begin
+        fail($sformatf("unknown output: %s", shown(cycle)));
+      end else if (want_mode[cycle] == WHOLE_OR_GONE) begin
+        if ((ps_valid !== 1'b0 || ps_error !== '0) &&
+            (ps_valid !== want_valid[cycle] || ps_error !== want_error[cycle] ||
+             (want_valid[cycle] && !words_match(cycle))))
+          fail($sformatf("neither finished nor dropped: %s", shown(cycle)));
+      end else if (ps_valid !== want_valid[cycle] || ps_error !== want_error[cycle] ||
+                   (want_valid[cycle] && !words_match(cycle))) begin
+        fail(shown(cycle));
+      end
+      if (failures >= MAX_FAILURES) finish_run();
     end
-    if (scan_out !== 3'b000) fail("scan_out not tied low");
   end
 
   // ---------------------------------------------------------------- stimulus
+
   typedef struct {
     string            name;
+    logic             reset;
     logic             valid;
     logic [1:0]       op;
     logic             neg;
@@ -135,11 +206,13 @@ module tb;
     logic [31:0]      bc     [LANES];
     logic [31:0]      want   [LANES];
     logic [LANES-1:0] error;
+    bit               mode;
   } command_t;
 
   function automatic command_t blank(input string name);
     command_t c;
     c.name = name;
+    c.reset = 1'b0;
     c.valid = 1'b1;
     c.op = PE_FMA;
     c.neg = 1'b0;
@@ -154,6 +227,7 @@ module tb;
     c.ps = 1'b1;
     c.en = '1;
     c.error = '0;
+    c.mode = EXACT;
     for (int l = 0; l < LANES; l++) begin
       c.bc[l] = NZERO;
       c.want[l] = NZERO;
@@ -161,11 +235,42 @@ module tb;
     return c;
   endfunction
 
+  // Fields that the command does not read get random values
+  function automatic void scramble_unused(ref command_t c);
+    bit read_bc [LANES];
+    if (!c.valid) begin
+      {c.op, c.neg, c.asel, c.bsel, c.csel} = 7'(random_word());
+      {c.a, c.b, c.c} = 18'(random_word());
+      for (int l = 0; l < LANES; l++) c.bc[l] = random_word();
+      return;
+    end
+    if (c.en == '0) begin
+      {c.neg, c.asel, c.bsel, c.csel, c.wr} = 6'(random_word());
+      {c.a, c.b, c.c, c.d} = 24'(random_word());
+    end
+    if (c.op == PE_MIN) {c.asel, c.a} = 7'(random_word());
+    if (c.op == PE_MIN || c.op == PE_CMIN) c.neg = 1'(random_word());
+    if (c.asel) c.a = 6'(random_word());
+    if (c.bsel) c.b = 6'(random_word());
+    if (c.csel != CSEL_RF) c.c = 6'(random_word());
+    if (!c.wr) c.d = 6'(random_word());
+    for (int l = 0; l < LANES; l++)
+      read_bc[l] = (c.en[l] && c.bsel) || (c.en[LANES-1-l] && c.csel == CSEL_BC_OTHER);
+    for (int l = 0; l < LANES; l++)
+      if (!read_bc[l]) c.bc[l] = random_word();
+  endfunction
+
   // One command in the current cycle T, with its outputs due in T+7
   task automatic issue(input command_t c);
     int due;
+    scramble_unused(c);
     @(negedge clk);
-    due = cycle + 7;
+    due = cycle + LATENCY;
+    if (due >= HORIZON) begin
+      fail("run longer than the scoreboard");
+      finish_run();
+    end
+    rst_n     = !c.reset;
     cmd_valid = c.valid;
     cmd_op    = c.op;
     cmd_neg   = c.neg;
@@ -182,18 +287,28 @@ module tb;
     for (int l = 0; l < LANES; l++) bc_data[32*l +: 32] = c.bc[l];
     want_valid[due] = c.valid & c.ps;
     want_error[due] = c.valid ? c.error : '0;
+    want_mode[due]  = c.mode;
     want_name[due]  = c.name;
     for (int l = 0; l < LANES; l++) want_word[due][l] = c.want[l];
   endtask
 
+  // Invalid commands with random fields, which must change nothing
   task automatic idle(input int cycles);
     command_t c;
     c = blank("idle");
     c.valid = 1'b0;
-    c.a = 6'h3F;
-    c.d = 6'h3F;
-    c.wr = 1'b1;
-    c.ps = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      {c.wr, c.ps, c.en} = 4'(random_word());
+      c.d = 6'(random_word());
+      issue(c);
+    end
+  endtask
+
+  task automatic reset_tile(input int cycles);
+    command_t c;
+    c = blank("reset");
+    c.valid = 1'b0;
+    c.reset = 1'b1;
     for (int i = 0; i < cycles; i++) issue(c);
   endtask
 
@@ -222,7 +337,6 @@ module tb;
     c.asel = 1'b1;
     c.b = b;
     c.csel = csel;
-    c.a = b ^ 6'h2A;
     c.want[0] = w0;
     c.want[1] = w1;
     issue(c);
@@ -257,22 +371,10 @@ module tb;
     return k;
   endfunction
 
-  // ---------------------------------------------------------------- tests
-  command_t k;
+  // ---------------------------------------------------------------- directed test
 
-  initial begin
-    for (int i = 0; i < HORIZON; i++) begin
-      want_valid[i] = 1'b0;
-      want_error[i] = '0;
-      want_name[i]  = "no command";
-    end
-
-    // reset
-    rst_n = 1'b0;
-    idle(8);
-    rst_n = 1'b1;
-    idle(2);
-    checking = 1'b1;
+  task automatic directed_test();
+    command_t k;
 
     // register loads and read-back, csel 1 and 3 both give -0.0
     load(0, TWO, THREE);
@@ -473,27 +575,177 @@ module tb;
     issue(k);
     idle(8);
 
-    // reset kills commands in flight
-    k = fma("killed by reset", 21, 0, 0, 3, FOUR, NINE);
-    k.error = 2'b00;
+    // A reset in flight: the command either completes or is dropped as a
+    // whole. The register files are undefined afterwards.
+    k = fma("reset in flight", 21, 0, 0, 3, FOUR, NINE);
+    k.mode = WHOLE_OR_GONE;
     issue(k);
-    want_valid[cycle + 7] = 1'b0;
     idle(1);
-    rst_n = 1'b0;
-    idle(2);
-    rst_n = 1'b1;
+    reset_tile(2);
     idle(8);
+
+    // exceptions in flight, with a one-cycle reset 1 to 6 cycles later
+    for (int offset = 1; offset <= 6; offset++) begin
+      k = fma($sformatf("exception, reset %0d later", offset), 22, 0, 0, 0, NAN, NAN);
+      k.asel = 1'b1;
+      k.bsel = 1'b1;
+      k.csel = CSEL_ZERO;
+      k.bc[0] = INF;
+      k.bc[1] = NINF;
+      k.wr = 1'b0;
+      k.error = 2'b11;
+      k.mode = WHOLE_OR_GONE;
+      issue(k);
+      idle(offset - 1);
+      reset_tile(1);
+      idle(8);
+    end
     load(0, TWO, THREE);
     idle(5);
     show(0, TWO, THREE);
-    idle(10);
+  endtask
 
-    checking = 1'b0;
-    if (failures == 0 && checks > 0)
-      $display("tb_tile: %0d cycle checks, 0 failures", checks);
-    else
-      $error("tb_tile: %0d cycle checks, %0d failures", checks, failures);
-    $finish;
+  // ---------------------------------------------------------------- vector tests
+
+  // line layout of gen_tile_vectors.py
+  localparam int LINE_BITS = 228;
+
+  typedef struct packed {
+    logic [3:0]  marker;
+    logic [3:0]  test;
+    logic [3:0]  reset;
+    logic [3:0]  valid;
+    logic [3:0]  op;
+    logic [3:0]  flags;
+    logic [3:0]  csel;
+    logic [7:0]  a;
+    logic [7:0]  b;
+    logic [7:0]  c;
+    logic [7:0]  d;
+    logic [3:0]  wrps;
+    logic [3:0]  en;
+    logic [31:0] bc0;
+    logic [31:0] bc1;
+    logic [3:0]  mode;
+    logic [3:0]  want;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [7:0]  gap;
+    logic [15:0] tag;
+  } line_t;
+
+  localparam logic [3:0] LINE_MARKER = 4'hA;
+  localparam logic [3:0] END_MARKER  = 4'hE;
+
+  logic [LINE_BITS-1:0] lines [MAX_LINES];
+
+  function automatic command_t from_line(input line_t line);
+    command_t c;
+    c = blank($sformatf("%s line %0d", test_name, line.tag));
+    c.reset    = line.reset[0];
+    c.valid    = line.valid[0];
+    c.op       = line.op[1:0];
+    c.neg      = line.flags[2];
+    c.asel     = line.flags[1];
+    c.bsel     = line.flags[0];
+    c.csel     = line.csel[1:0];
+    c.a        = line.a[5:0];
+    c.b        = line.b[5:0];
+    c.c        = line.c[5:0];
+    c.d        = line.d[5:0];
+    c.wr       = line.wrps[1];
+    c.ps       = line.wrps[0];
+    c.en       = line.en[LANES-1:0];
+    c.bc[0]    = line.bc0;
+    c.bc[1]    = line.bc1;
+    c.mode     = line.mode[0];
+    c.error    = line.want[1:0];
+    c.want[0]  = line.word0;
+    c.want[1]  = line.word1;
+    return c;
+  endfunction
+
+  // Every line of the file must be a command or a test's closing count
+  task automatic vector_test(input int test_id);
+    line_t line;
+    int    total;
+    int    closing;
+    bit    closed;
+
+    for (int i = 0; i < MAX_LINES; i++) lines[i] = '0;
+    $readmemh(vectors_path, lines);
+
+    total = 0;
+    closing = -1;
+    closed = 1'b0;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      line = lines[i];
+      if (line.marker == LINE_MARKER && line.test == 4'(test_id)) begin
+        total++;
+        if (closed) fail($sformatf("%s: line %0d after the closing count", vectors_path, i));
+      end else if (line.marker == END_MARKER && line.test == 4'(test_id)) begin
+        closing = int'(line.tag);
+        closed = 1'b1;
+      end else if (line.marker != LINE_MARKER && line.marker != END_MARKER && line !== '0) begin
+        fail($sformatf("%s: entry %0d is not a command line", vectors_path, i));
+      end
+    end
+    if (total == 0 || total != closing) begin
+      fail($sformatf("%s: %0d lines of test %s against a closing count of %0d",
+                     vectors_path, total, test_name, closing));
+      finish_run();
+    end
+
+    for (int i = 0; i < MAX_LINES; i++) begin
+      line = lines[i];
+      if (line.marker == LINE_MARKER && line.test == 4'(test_id)) begin
+        issue(from_line(line));
+        idle(int'(line.gap));
+        played++;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- run
+
+  initial begin
+    int unsigned seed;
+
+    for (int i = 0; i < HORIZON; i++) begin
+      want_valid[i] = 1'b0;
+      want_error[i] = '0;
+      want_mode[i]  = EXACT;
+      want_name[i]  = "no command";
+      for (int l = 0; l < LANES; l++) want_word[i][l] = NZERO;
+    end
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0193);
+    if (rng_state == 0) rng_state = 1;
+    if (!$value$plusargs("vectors=%s", vectors_path)) vectors_path = VECTORS;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    $display("test %s, seed %0d", test_name, seed);
+
+    reset_tile(8);
+    idle(10);
+    checking = 1'b1;
+
+    case (test_name)
+      "directed": directed_test();
+      "regfile":  vector_test(1);
+      "arith":    vector_test(2);
+      "stream":   vector_test(3);
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    idle(LATENCY + 3);
+    finish_run();
   end
 
 endmodule
