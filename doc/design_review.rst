@@ -78,3 +78,30 @@ DR-14  medium    The done interrupt could overtake the        The end of the sol
                  final status, since both crossed by          status word itself, and ``irq_done`` is     ``irq_done`` rises shows DONE and the final
                  separate handshakes.                         set when that word is captured.             code.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings of the sign-off runs
+=============================
+
+The whole sign-off runs and the equivalence runs raised the cases below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-15  low       The drive-0 cells place their nitride poly   Synthesis and layout leave the drive-0      Whole sign-off drc of run tile-route-3:
+                 cut off the common band; an and2_0 beside    cells out at both levels.                   no npc.2 marker.
+                 an o21ai_0 broke rule npc.2 in the tile.
+DR-16  medium    The scan enable is under case analysis in    The top's finish stage lifts the case on    Whole sign-off electrical of run
+                 both modes, so repair never buffered it;     the scan and test inputs and repairs slew   top-route-2.
+                 258 SCE pins reached 0.675 ns of slew at     on the routed wires, extracted with the
+                 sign-off against 0.5 ns.                     kit's maximum RC.
+DR-17  medium    The rtl check finds 352 registers behind     None yet. The pivot alone, synthesized on   Open: listed in the pending list; the
+                 the pivot's valid pipelines that differ      its own, is proved equal to its RTL from    whole-top equivalence run ended without a
+                 from the RTL, and the din0 pins of every     reset.                                      proof and without a counterexample.
+                 SRAM fed from them.
+DR-18  low       The host's ``link_clk_rst_n`` is the AND     None yet; the pulse can only arise where    Open: the reset runs of the bench pass,
+                 of two synchronized resets, so a release     one reset is released as the other is       and no run forces the two edges together.
+                 of one and an assertion of the other in      asserted, so the reset ends asserted.
+                 the same clk cycle can pulse the
+                 asynchronous reset of ``dirty`` and the
+                 handshakes.
+=====  ========  ===========================================  ==========================================  ============================================

@@ -36,10 +36,13 @@ starting utilization (all placed instances, taps included, over the core
 area, measured after the floorplan and before any repair), with a height to
 width ratio of 640 to 600. Tap cells take 0.46 um2 in every 14 um of each
 row pair, 1.64% of the core, so the core area is the cell area over
-(0.52 - 0.0164). The present synthesis gives 235,008 um2 of cells and an
-outline of 672.48 um x 716.44 um (run tile-route-2 of the run table). The
-cell area is 24% above the planning figure of 190,000 um2, mainly because
-of the register-file read trees and the scan flops (about 114,000 um2). Every pin is on the north edge, with the ``clk`` pin at
+(0.52 - 0.0164). The present synthesis gives 234,624 um2 of cells and an
+outline of 671.94 um x 715.86 um (run tile-route-3 of the run table). The
+cell area is 23% above the planning figure of 190,000 um2, mainly because
+of the register-file read trees and the scan flops (about 114,000 um2).
+The kit's drive-0 cells are not used, because their nitride poly cut lies
+off the band that the other cells share and two abutments broke rule npc.2.
+Every pin is on the north edge, with the ``clk`` pin at
 the same place in every copy. Signals are routed on met1 to met4. The
 tile's grid has met1 rails and met4 straps, and its supply pins ``VDD`` and
 ``VSS`` are the met4 straps, which the top's met5 straps join.
@@ -101,11 +104,28 @@ limit, skew across the ``clk`` domain          0.7 ns
 
 The first plan took a tile tree of 1.6 ns. The routed tile measured
 2.140 ns to 2.458 ns at ss, mean 2.267 ns, in run tile-route-1, and
-2.420 ns to 2.709 ns, mean 2.575 ns, in run tile-route-2, because
+2.413 ns to 2.647 ns, mean 2.518 ns, in run tile-route-3, because
 each of the 128 register-file clock gates drives 32 flops spread over half
 the tile and needs three buffer levels below it. The top's registers and
 SRAM clock pins are therefore padded to about 5.3 ns to 5.6 ns, still
 within the 6.0 ns limit.
+
+The clock report of run top-route-2, flat at ss with both levels' sign-off
+parasitics, measured the figures below. The tile clock pins lie 0.15 ns
+beyond the 3.0 ns +-0.1 ns plan. The tile's timing views count port delays
+from the mean arrival at the tile's registers, so the offset moves only the
+reported insertion, and the tile's budget value was left at 3.0 ns.
+
+========================================  ===================
+Point                                     Measured at ss
+========================================  ===================
+tile clock pins                           3.248 ns to 3.254 ns
+tile registers, mean of each tile         5.678 ns to 5.684 ns
+top register groups and SRAM pins         5.455 ns to 5.798 ns
+SRAM clock pin against its capture flops  -0.069 ns to +0.094 ns
+insertion, whole ``clk`` domain           5.455 ns to 5.798 ns
+skew, whole ``clk`` domain                0.343 ns
+========================================  ===================
 
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes
@@ -157,3 +177,24 @@ chains, brought out to the top's scan ports 3t to 3t+2. The top's own
 flops (5,536 on ``clk`` and 231 on ``pclk`` at the first synthesis) form
 chains 12 to 14 on ``clk`` and chain 15 on ``pclk``, 16 in all. A scan-shift simulation through
 every chain is part of the project's own tests.
+
+9.10 RTL freeze and outline
+===========================
+
+The RTL is frozen at commit 294de09, the last change to ``rtl/``. From then
+on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The north-edge pin order of section 9.5
+(``flow/ipm_top/pin_order.txt``) is frozen with it.
+
+The outlines below follow from the synthesized areas at the planned
+starting utilization, measured after the floorplan of runs tile-route-3 and
+top-route-2. The top's area is its own cells (326,227 um2 after synthesis),
+the six SRAMs and the four tile footprints, with a width 1.5 times the
+height.
+
+=========  ======================  ======================  ====================
+Level      Outline (die)           Core                    Start utilization
+=========  ======================  ======================  ====================
+ipm_tile   671.94 x 715.86 um      660.56 x 704.48 um      52.07% (target 52%)
+ipm_top    3,651.24 x 2,440.80 um  3,630.78 x 2,418.08 um  46.02% (target 46%)
+=========  ======================  ======================  ====================

@@ -99,14 +99,14 @@ Run                                        Coverage
                                            command handshake and six of a status handshake,
                                            then a CTRL write or load beat in the first
                                            cycle allowed (DR-3)
-``+test=reset_clk +seed=9                  as above with another clock phase
-+pclk_offset_ns=9.1``
+``+test=reset_clk +seed=9``                as above with another clock phase
+``+pclk_offset_ns=9.1``
 ``+test=reset_apb +seed=10``               ``presetn`` alone at the same points; a running
                                            solve goes on and reports, a command runs
                                            exactly once or never, and the first access
                                            after the release is served (DR-3)
-``+test=reset_apb +seed=11                 as above with another clock phase
-+pclk_offset_ns=9.1``
+``+test=reset_apb +seed=11``               as above with another clock phase
+``+pclk_offset_ns=9.1``
 ``+test=backpressure +seed=12``            long ``sol_ready`` stalls and ``ld_valid`` gaps
                                            on (5,3,7) and (8,1,10)
 =========================================  ==================================================
@@ -124,9 +124,41 @@ cycles that ``ld_ready``, ``sol_valid``, ``apb_pready``, ``apb_pslverr``,
 ``irq_done`` and ``scan_out`` are never unknown (DR-4). The simulator command
 is taken from ``FOURSTATE_SIM``, which the tool set-up in ``tools/`` defines.
 With ``+hold_reset_unknown`` the check leaves ``rst_n`` undriven and must
-fail.
+fail. ``make fourstate`` runs the check on the RTL with the kit's cell and
+SRAM models, ``make test-fourstate`` runs the failing case, and CI runs
+both.
 
-8.6 Rules read from the Interfaces section
+8.6 Coverage and mutants
+========================
+
+Sign-off measures line and branch coverage of the twelve bench runs and
+draws mutants at each level. The figures below come from the runs named.
+
+==================  ====================  ====================  =======================
+Level               Lines                 Branches              Mutants caught
+==================  ====================  ====================  =======================
+``ipm_top``         98.31%                97.63%                24 of 30, control passes
+``ipm_tile``        97.28%                96.10%                30 of 30, 18 of 20
+==================  ====================  ====================  =======================
+
+The top's coverage is from ``signoff run --only coverage`` and its mutants
+from ``--only mutants`` at commit 2392254. The tile's coverage is from its
+whole run tile-route-3, and its mutants from ``--only
+bench,coverage,mutants`` at commit 970b47d, with the tile's own bench
+(``tests/unit/tile/tb_tile.sv``) as an extra bench. That bench drives the
+command port directly in four runs (directed, regfile, arith and stream),
+with every expected word from the reference model, and took the tile's
+draw from 23 to 30 of 30. The two control survivors are register-file clock
+gates that stay shut during reset, which the ports cannot show, because the
+register contents are undefined after a reset. The top's draw is below the
+85% bar and stands in the pending list. The top's survivors are an add4 overflow at a rounded
+exponent of 255 in lane 1, the command acknowledge and its first
+synchronizer stage after a reset, and a large product exponent in PE 7. Two
+more (a square-root sticky bit held at 1, and a bit of the step unit's
+constant table that is 1 in every word the program reads) change nothing
+that the fixed program can observe, because a square root never ties.
+
+8.7 Rules read from the Interfaces section
 ==========================================
 
 The bench applies the readings below where the Interfaces section is silent.
@@ -145,8 +177,19 @@ The bench applies the readings below where the Interfaces section is silent.
 
 Bits of SIZE outside its fields are not checked.
 
-8.7 Not covered
+8.8 Not covered
 ===============
+
+The Datapath section leaves three points of the tile open, and the tile's
+bench takes them as follows. Whether an operation in flight completes across
+a tile reset is not stated, so the bench accepts either outcome as long as
+``ps_valid``, ``ps_error`` and ``ps_data`` agree. The time from the release
+of the reset to the first accepted command is not stated, so the bench
+waits eight idle cycles, and commands issued while the reset is asserted are
+not tested. The rule that MIN returns C for words that are equal in its
+order cannot be seen at the ports, because such words are bit-identical
+after flushing. A subnormal A operand cannot reach the tile, and
+``scan_out`` is not checked by the tile's bench.
 
 DR-7, DR-8, DR-10 and DR-11 are floorplan, clock and timing checks and are
 not visible at the ports. The SRAM region assertion of DR-2 and the netlist

@@ -12,12 +12,16 @@ design or the flow, a short record beside this file. Slack is the worst
 setup slack at ss_100C_1v60 in mode func, and hold the worst hold slack at
 ff_n40C_1v95, both in ns. Area is the standard-cell area in um2.
 
-==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
-Run             Commit    Level    Stage reached     WNS     TNS    Hold    Overflow  DRC    Area     Cells
-==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
-tile-place-1    c00a011   tile     global placement  +1.080  0      -0.005  n/a       n/a    278866   19333
-tile-route-1    0a152f0  tile     whole sign-off    +0.775  0      +0.099  0         0      327540   20314
-==============  ========  =======  ================  ======  =====  ======  ========  =====  =======  ======
+==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
+Run             Commit    Level  Stage reached     WNS     TNS    Hold    Overflow  DRC    Area     Cells
+==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
+tile-place-1    c00a011   tile   global placement  +1.080  0      -0.005  n/a       n/a    278866   19333
+tile-route-1    0a152f0   tile   whole sign-off    +0.775  0      +0.099  0         0      327540   20314
+tile-route-2    294de09   tile   whole sign-off    +0.674  0      +0.093  0         2      297407   25387
+top-first-pass  0a1f373   top    whole sign-off    +0.629  0      +0.103  0         7      524001   63879
+tile-route-3    39d1806   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
+top-route-2     bafa73a   top    whole sign-off    +0.854  0      +0.105  0         0      522352   63431
+==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
 
@@ -28,5 +32,12 @@ Notes on the rows:
   checks that run the top testbench, which was not finished (record
   ipm_tile_first_pass). Hold at ff, both modes.
 * tile-route-2: register-file read trees as cases (record
-  ipm_tile_route_2). Figures from the flow's routed reports; DRC is the
-  router's count.
+  ipm_tile_route_2). Slack from the flow's routed reports; the DRC count is
+  that of its whole sign-off run, which found two npc.2 markers.
+* top-first-pass: the planned clock trunk and the first whole run of the
+  top (record ipm_top_first_pass).
+* tile-route-3: drive-0 cells kept out (record ipm_tile_route_3). Figures
+  from its whole sign-off run. The commit is the one that holds the
+  layout's inputs; the layout was rebuilt unchanged at later commits.
+* top-route-2: SRAM keep-outs and slew repair on the routed wires (record
+  ipm_top_route_2). Figures from its whole sign-off run, verdict OPEN.

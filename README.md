@@ -9,55 +9,75 @@ holds four copies of one hardened tile `ipm_tile`, with `clk` at 83.33 MHz and
 an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 `doc/overview.rst`).
 
-![ipm_top after global placement](doc/images/ipm_top_floorplan.png)
+![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Both levels have reached a routed GDS and a
-whole sign-off run, and every miss stands in `signoff/pending`.
+**The design is not signed off.** Both levels are routed to GDS and have run
+the whole sign-off; every miss stands in `signoff/pending` and below. The
+RTL is frozen at commit 294de09 (section 9.10 of the specification).
 
 ## Targets and results
 
-Figures are from the runs of `runs/README.rst`; the commit of each run is
-given there.
+Figures are from the runs of `runs/README.rst`, which gives each run's
+commit and record. The layouts of runs tile-route-3 and top-route-2 are
+built from commit 39d1806 (tile) and bafa73a (top); later commits changed
+checks, benches and documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Longest full-size iteration | 7,000 cycles | 23,896 cycles (miss) | bench workload, commit 892a6a6 |
-| Solution against the reference model | bit for bit | 12 of 12 sign-off bench runs pass | bench, commit 892a6a6 |
-| Tile setup slack, ss_100C_1v60 | >= 0 | +0.674 ns | tile-route-2 |
-| Tile hold slack, ff_n40C_1v95 | >= 0 | +0.093 ns | tile-route-2 |
-| Tile starting utilization | 52% | 52.11% | tile-route-2 |
-| Top starting utilization | 46% | 45.99% | top first pass |
-| Channels between tiles | <= 40 um | 39.86 um | top first pass |
-| Tile clock tree insertion (planned) | 1.6 ns | 2.575 ns mean (miss of the plan, within the 6.0 ns limit with the 3.0 ns port) | tile-route-2 |
-| Hold buffers | < 8% of cell area | 0.23% (tile) | tile-route-2 |
-| Tile DRC, LVS, antennas | clean | clean | tile-route-1 |
-| Top sign-off | SIGNOFF PASS | FAIL, 15 checks passed | top first pass |
-| Cells as placed | about 86,000 | about 135,000 (4 x 25,387 + 32,878) | tile-route-2, top first pass |
+| Longest full-size iteration | 7,000 cycles | 23,896 cycles (miss) | bench workload, top-route-2 |
+| Solution against the reference model | bit for bit | 12 of 12 bench runs pass | top-route-2 |
+| Top setup slack, ss_100C_1v60 | >= 0 | +0.854 ns | top-route-2 |
+| Top hold slack, ff_n40C_1v95 | >= 0 | +0.105 ns | top-route-2 |
+| Flat setup and hold, both levels | >= 0 | +0.378 ns setup (ss), +0.102 ns hold (ff) | top-route-2, flat timing |
+| Tile setup slack, ss_100C_1v60 | >= 0 | +0.381 ns | tile-route-3 |
+| Tile hold slack, ff_n40C_1v95 | >= 0 | +0.116 ns | tile-route-3 |
+| Clock insertion, whole `clk` domain | <= 6.0 ns | 5.455 to 5.798 ns | top-route-2, clock report |
+| Clock skew, whole `clk` domain | <= 0.7 ns | 0.343 ns | top-route-2, clock report |
+| Starting utilization, tile and top | 52%, 46% | 52.07%, 46.02% | tile-route-3, top-route-2, floorplan check |
+| Channels between tiles | <= 40 um | 39.69 um | top-route-2, floorplan check |
+| Hold buffers | < 8% of cell area | 0.26% (tile), 0.14% (top) | tile-route-3, top-route-2 |
+| DRC, LVS, antennas | clean | clean at both levels | tile-route-3, top-route-2 |
+| Line and branch coverage | 90% | 98.31% and 97.63% (top), 97.28% and 96.10% (tile) | signoff --only coverage, tile-route-3 |
+| Mutants caught, all and control | 85%, 70% | 80% and 80% (top, miss), 100% and 90% (tile) | top-route-2, tile signoff --only mutants |
+| rtl check of the top | proved | 352 registers differ (miss) | top-route-2 |
+| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | tile-route-3, top-route-2 |
+| Power on the workload | - | 15.09 mW (tile), 191.3 mW (top, 136.1 mW in the SRAMs) | tile-route-3, top-route-2 |
+| Cells as placed | about 86,000 | 164,429 (4 x 25,247 + 63,441) (miss) | tile-route-3, top-route-2 |
 
 ## Closed and open
 
-Closed: specification, review table (`doc/design_review.rst`), bit-exact
-reference model and instruction-set simulator, full RTL, a self-checking
-testbench written from the specification, both levels placed and routed,
-GDS of both levels, the tile's hand-off views.
+Closed: specification and review table (`doc/design_review.rst`, DR-1 to
+DR-18), bit-exact reference model and instruction-set simulator, full RTL,
+the top-level testbench and the tile's own bench, both levels placed,
+clock-tree built, routed and merged to GDS, the tile's hand-off views, the
+whole sign-off at both levels, flat timing and the clock report, the
+four-state reset check and the scan-shift simulation, RTL freeze.
 
-Open (each in `signoff/pending`): the 7,000-cycle iteration limit; repeated
-words in the full-size loads; the top's whole sign-off misses (slew,
-antenna, npc.2 DRC, structure allowances, rtl proof, levels); coverage,
-mutants, gate simulation, power and IR drop, which have not been rerun since
-the bench passed; the tile's whole sign-off on its present layout; RTL
-freeze and the outline at freeze.
+Open, each in `signoff/pending`:
+
+- the 7,000-cycle iteration limit (23,896 cycles), because every phase of
+  the program reloads the register files; and repeated words in the
+  full-size loads;
+- the top's mutants (24 of 30 caught);
+- the rtl check of the top: 352 registers behind the pivot's valid
+  pipelines differ from the RTL as sign-off reads it, while the pivot
+  synthesized alone is proved equal to its RTL from reset, and the
+  whole-top equivalence run ends without an answer within its budget;
+- the top's levels check, until the tile's recorded whole run;
+- cells as placed are about twice the plan, and the tile clock pins sit at
+  3.25 ns against the planned 3.0 ns +-0.1 ns.
 
 ## Use
 
-The project needs the installed `signoff` command, the synthesis, layout,
-simulation and equivalence tools listed in `tools/README.rst`, Verilator,
-OpenROAD, KLayout and Python 3 with NumPy.
+The project needs the installed `signoff` command (the sign-off), the
+synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, Verilator, OpenROAD, KLayout and Python 3 with NumPy.
 
     make ci          # the test command that CI runs (.ci/run)
+    make signoff     # both levels to GDS, the whole sign-off of each, and the own checks
     make routed-ipm_tile gds-ipm_tile views-ipm_tile
     make bench-targets
-    make signoff-tile
 
 `build/` may be a link to a folder outside the checkout; every result is
-rebuilt from committed files.
+rebuilt from committed files. Keep the default thread count (`THREADS=4`):
+it is part of every stage's inputs, so another value rebuilds every stage.
