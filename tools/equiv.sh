@@ -22,9 +22,16 @@ mkdir -p "$work/in"
 # ---------------------------------------------------------------- reference
 # The scan outputs are added by the layout, so they leave both designs.
 # In the netlist they stay as inner wires, which nothing then reads.
+# EQUIV_SCAN=0 is for a unit without scan ports, which is compared as it is.
+scan=${EQUIV_SCAN:-1}
+remove_scan=()
+if [ "$scan" = 1 ]; then remove_scan=(--remove-port scan_out); fi
 gatesyn ref --top "$top" --lib "$liberty" -o "$work/in/ref.v" \
-  --remove-port scan_out --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1
+  "${remove_scan[@]}" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1
 
+if [ "$scan" != 1 ]; then
+  cp "$netlist" "$work/in/net.v"
+else
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -39,6 +46,7 @@ if re.search(r'^\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;', text, flags=re.M):
     sys.exit('scan_out is still an output of the netlist copy')
 open(sys.argv[2], 'w').write(text)
 PY
+fi
 
 cp -r "$stages" "$work/in/stages"
 
@@ -47,7 +55,8 @@ cp -r "$stages" "$work/in/stages"
 # With more than one clock the control rule is off, so crossings and
 # glitches are left to the crossings check.
 clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-clk}); clocks=${clocks%, }
-constants=$(printf '%s: 0, ' ${EQUIV_CONSTANTS:-scan_en}); constants=${constants%, }
+constants=""
+for name in ${EQUIV_CONSTANTS-scan_en}; do constants="$constants${constants:+, }$name: 0"; done
 # EQUIV_RESETS names active-low resets, held for four ticks at the start.
 resets=""
 if [ -n "${EQUIV_RESETS:-}" ]; then
