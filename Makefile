@@ -218,6 +218,34 @@ eqcheck-top: $(BUILD)/ipm_top/routed.ok
 	EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS="scan_en test_mode" EQUIV_RESETS="rst_n presetn" \
 	  $(call prove_equal,$(BUILD)/ipm_top/equiv,ipm_top,$(BUILD)/ipm_top/final.v,$(ipm_top_RTL) $(TOP_EQUIV_BOXES),$(BUILD)/ipm_top/logs/equiv.log)
 
+# The pivot unit synthesized on its own and proved equal to its RTL from
+# reset. It stands in for the top's rtl check on the pivot's valid
+# pipelines, whose unpacked arrays that check pairs in reverse order.
+PIVOT_RTL   := rtl/ipm_pkg.sv rtl/ipm_fp_round.sv rtl/ipm_recip.sv rtl/ipm_sqrt.sv rtl/ipm_pivot.sv
+PIVOT_SYNTH := $(BUILD)/synth/ipm_pivot
+pivot_proof = EQUIV_SCAN=0 EQUIV_CONSTANTS="" EQUIV_RESETS=rst_n \
+  $(call prove_equal,$(1),ipm_pivot,$(2),$(PIVOT_RTL),$(3))
+
+.PHONY: eqcheck-pivot test-eqcheck-pivot
+$(PIVOT_SYNTH)/synth.v: $(PIVOT_RTL) tests/checks/pivot.sdc tools/synth.tcl
+	rm -rf $(PIVOT_SYNTH)/stages
+	mkdir -p $(PIVOT_SYNTH)
+	TOP=ipm_pivot SYNTH_DIR=$(PIVOT_SYNTH) RTL_FILES="$(PIVOT_RTL)" RTL_INCLUDES="" \
+	SDC_FILE=tests/checks/pivot.sdc SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	BLACKBOXES="" MACRO_LIBS="" MACRO_LEFS="" \
+	  $(call synthesize,$(PIVOT_SYNTH))
+
+eqcheck-pivot: $(PIVOT_SYNTH)/synth.v
+	$(call pivot_proof,$(BUILD)/checks/pivot_equiv,$(PIVOT_SYNTH)/synth.v,$(BUILD)/checks/pivot_equiv.log)
+
+# The proof must fail on a netlist whose reciprocal valid pipeline is cut.
+test-eqcheck-pivot: $(PIVOT_SYNTH)/synth.v
+	python3 tests/checks/break_netlist.py --netlist $(PIVOT_SYNTH)/synth.v \
+	  --output $(BUILD)/checks/pivot_bad/in/net.v --instance 'u_recip.valid[5]$$_DFF_PN0_' --pin D --tie 0
+	if $(call pivot_proof,$(BUILD)/checks/pivot_bad/work,$(BUILD)/checks/pivot_bad/in/net.v,$(BUILD)/checks/pivot_bad.log); then \
+	  echo "the pivot proof passed a cut valid pipeline"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/checks/pivot_bad.log
+
 early-tile: $(ipm_tile_BUILD)/placed.ok
 	signoff run signoff/ipm_tile.toml -j $(THREADS) --early $(TILE_PLACED_DEF) \
 	  --out $(ipm_tile_BUILD)/early
@@ -241,7 +269,7 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
-                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count eqcheck-pivot
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -285,7 +313,8 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
                       --settings $(FLOW_ROOT)/ipm_tile/setup.tcl
 
 .PHONY: ci-checks check-floorplan-tile
-ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate
+ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
+           eqcheck-pivot test-eqcheck-pivot
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)
