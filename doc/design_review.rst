@@ -94,10 +94,14 @@ DR-16  medium    The scan enable is under case analysis in    The top's finish s
                  both modes, so repair never buffered it;     the scan and test inputs and repairs slew   top-route-2.
                  258 SCE pins reached 0.675 ns of slew at     on the routed wires, extracted with the
                  sign-off against 0.5 ns.                     kit's maximum RC.
-DR-17  medium    The rtl check finds 352 registers behind     None yet. The pivot alone, synthesized on   Open: listed in the pending list; the
-                 the pivot's valid pipelines that differ      its own, is proved equal to its RTL from    whole-top equivalence run ended without a
-                 from the RTL, and the din0 pins of every     reset.                                      proof and without a counterexample.
-                 SRAM fed from them.
+DR-17  medium    The rtl check finds 352 registers behind     None in the RTL yet. The valid pipelines    ``make eqcheck-pivot``: the pivot alone is
+                 the pivot's valid pipelines that differ      of the reciprocal and square root are       proved equal to its RTL from reset, and
+                 from the RTL, and the din0 pins of every     unpacked arrays, whose elements the check   seen to fail with one valid register cut.
+                 SRAM fed from them.                          numbers in reverse. A packed vector was
+                                                              tried, but the new synthesis left the
+                                                              clk reset's repeater chain to the
+                                                              sequencer's synchronous resets 0.51 ns
+                                                              short, so the RTL stays at 294de09.
 DR-18  low       The host's ``link_clk_rst_n`` is the AND     None yet; the pulse can only arise where    Open: the reset runs of the bench pass,
                  of two synchronized resets, so a release     one reset is released as the other is       and no run forces the two edges together.
                  of one and an assertion of the other in      asserted, so the reset ends asserted.

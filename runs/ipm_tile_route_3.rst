@@ -63,3 +63,27 @@ passing rows, and because 23 of 30 mutants were caught (76.7%, at least
 85%). The control draw passed with 17 of 20. The survivors are floating-point
 corner cases and read arms of the register file that the top-level bench
 does not reach inside the tile. The record check had no row to compare.
+
+4. Recorded whole run
+=====================
+
+The tile's own bench then joined the sign-off as an extra bench (commit
+970b47d), and the answered rows left the pending list. ``make signoff-tile
+SIGNOFF_FLAGS=--record`` ran the whole check set again on the same layout
+in 21 minutes and ended ``SIGNOFF PASS ipm_tile: 27 passed``. Its figures
+are in runs/signoff.csv.
+
+==============================  ====================
+Figure                          Recorded run
+==============================  ====================
+Setup slack, func, ss           +0.381 ns
+Hold slack, ff                  +0.116 ns
+Clock latency, skew (ss)        5.663 ns, 0.178 ns
+Lines and branches covered      100%, 100%
+Mutants caught, all, control    30 of 30, 18 of 20
+Power on the workload           15.09 mW
+Static IR drop                  0.007%
+==============================  ====================
+
+Coverage counts both benches here; the top-level bench alone reaches
+97.28% of the tile's lines and 96.10% of its branches.

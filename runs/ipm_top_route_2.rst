@@ -80,9 +80,27 @@ over 28,282 sinks and 0.343 ns of skew, with the tile clock pins at
 * mutants: 24 of 30 caught (80%, at least 85%).
 * rtl: 352 registers differ from the RTL, all behind the valid pipelines
   of ``u_pivot.u_recip`` and ``u_pivot.u_sqrt``, and the din0 pins of every
-  SRAM. The pivot synthesized alone is proved equal to its RTL from reset;
-  the whole-top equivalence run ended without an answer in its 1,500 s
-  budget (DR-17).
-* levels: the tile's last whole run ended FAIL.
+  SRAM. Those pipelines are unpacked arrays. Read the way the check reads
+  RTL, a four-element shift register of that form puts element 0 at bit 3,
+  while synthesis names element i as [i], so the check pairs each valid
+  register with its mirror. The pivot synthesized alone is proved equal to
+  its RTL from reset (``make eqcheck-pivot``); the whole-top equivalence run
+  ended without an answer in its 1,500 s budget (DR-17).
+* levels: the tile's whole run had ended FAIL; its recorded rerun passed
+  afterwards (record ipm_tile_route_3).
 * goals: 23,896 cycles against 7,000.
 * record: no row in runs/signoff.csv.
+
+5. Packed-vector trial
+======================
+
+The valid pipelines were rewritten as packed vectors, which every reader
+numbers alike. The bench passed 12 of 12, but the new synthesis placed the
+clk-domain reset differently: the path from the reset synchronizer through
+a chain of about 45 repeaters to the sequencer's synchronously reset delay
+lines ended 0.509 ns short at ss after routing (flow report, trial
+top-route-3). A second setup repair on the routed wires reached -0.594 ns,
+and swapping the weak buffers on the failing paths for drive-8 buffers
+-0.803 ns. The trial was dropped and the RTL left at 294de09. The reset
+distribution needs a buffer tree, not a repeater chain, before the fix can
+be taken.

@@ -29,6 +29,7 @@ checks, benches and documents only.
 | Top setup slack, ss_100C_1v60 | >= 0 | +0.854 ns | top-route-2 |
 | Top hold slack, ff_n40C_1v95 | >= 0 | +0.105 ns | top-route-2 |
 | Flat setup and hold, both levels | >= 0 | +0.378 ns setup (ss), +0.102 ns hold (ff) | top-route-2, flat timing |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-3 recorded run |
 | Tile setup slack, ss_100C_1v60 | >= 0 | +0.381 ns | tile-route-3 |
 | Tile hold slack, ff_n40C_1v95 | >= 0 | +0.116 ns | tile-route-3 |
 | Clock insertion, whole `clk` domain | <= 6.0 ns | 5.455 to 5.798 ns | top-route-2, clock report |
@@ -37,8 +38,8 @@ checks, benches and documents only.
 | Channels between tiles | <= 40 um | 39.69 um | top-route-2, floorplan check |
 | Hold buffers | < 8% of cell area | 0.26% (tile), 0.14% (top) | tile-route-3, top-route-2 |
 | DRC, LVS, antennas | clean | clean at both levels | tile-route-3, top-route-2 |
-| Line and branch coverage | 90% | 98.31% and 97.63% (top), 97.28% and 96.10% (tile) | signoff --only coverage, tile-route-3 |
-| Mutants caught, all and control | 85%, 70% | 80% and 80% (top, miss), 100% and 90% (tile) | top-route-2, tile signoff --only mutants |
+| Line and branch coverage | 90% | 98.31% and 97.63% (top), 100% and 100% (tile, both benches) | top-route-2, tile-route-3 recorded run |
+| Mutants caught, all and control | 85%, 70% | 80% and 80% (top, miss), 100% and 90% (tile) | top-route-2, tile-route-3 recorded run |
 | rtl check of the top | proved | 352 registers differ (miss) | top-route-2 |
 | Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | tile-route-3, top-route-2 |
 | Power on the workload | - | 15.09 mW (tile), 191.3 mW (top, 136.1 mW in the SRAMs) | tile-route-3, top-route-2 |
@@ -63,7 +64,6 @@ Open, each in `signoff/pending`:
   pipelines differ from the RTL as sign-off reads it, while the pivot
   synthesized alone is proved equal to its RTL from reset, and the
   whole-top equivalence run ends without an answer within its budget;
-- the top's levels check, until the tile's recorded whole run;
 - cells as placed are about twice the plan, and the tile clock pins sit at
   3.25 ns against the planned 3.0 ns +-0.1 ns.
 
