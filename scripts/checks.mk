@@ -30,7 +30,8 @@ ipm_tile_SCAN_MODELS   := $(CHECKS_MODELS)/primitives.v $(CHECKS_MODELS)/sky130_
 ipm_tile_SCAN_BENCH    := --clock clk --reset rst_n=0 --control ps_valid=0 --control ps_error=0
 
 # In reset ld_ready is low; after it, it rises once the idle state is seen,
-# so only its value in reset is checked.
+# so only its value in reset is checked. apb_pready follows the judgement
+# of an access and is low while no access is open, so it is not checked.
 ipm_top_SCAN_LAYOUTS  ?= $(BUILD)/ipm_top/$(SCAN_STAGE).odb $(BUILD)/ipm_tile/$(TILE_SCAN_STAGE).odb
 ipm_top_SCAN_NETLISTS ?= $(ipm_top_SCAN_LAYOUTS:.odb=.v)
 ipm_top_SCAN_CHAINS   := 16
@@ -38,7 +39,7 @@ ipm_top_SCAN_LIBS     := $(LIB_TYPICAL) $(CHECKS_SRAM_LIB)
 ipm_top_SCAN_MODELS   := $(ipm_tile_SCAN_MODELS) $(CHECKS_SRAM_MODEL)
 ipm_top_SCAN_BENCH    := --clock clk --clock pclk --reset rst_n=0 --reset presetn=0 \
                          --control sol_valid=0 --control irq_done=0 --control apb_pslverr=0 \
-                         --control apb_pready=1 --control-in-reset ld_ready=0
+                         --control-in-reset ld_ready=0
 
 # $(call scan_shift,LEVEL,OUT_DIR,NETLISTS): chains traced from the
 # netlist, a testbench written for them and run; true only on a pass
