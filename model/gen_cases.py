@@ -98,6 +98,44 @@ def solver_cases():
     tile_error['A'][1] = tile_error['A'][1].copy()
     tile_error['A'][1][1, 2] = np.inf
 
+    # Loose bounds on states 4 and 5 overflow the lane 1 reduction of the
+    # first iteration (a sum in [2^128, 2^129)), and a bound of 2^123 on
+    # state 4 alone leaves a sum in [2^124, 2^125) there.
+    def loose_bounds(seed, rows, bound):
+        data = problem(seed, 8, 1, 1)
+        data['xmin'] = data['xmin'].copy()
+        data['xmax'] = data['xmax'].copy()
+        for row in rows:
+            data['xmin'][row] = -bound
+            data['xmax'][row] = bound
+        return data
+
+    reduction_overflow = loose_bounds(71, (4, 5), 2.0 ** 126)
+    reduction_large = loose_bounds(71, (4,), 2.0 ** 123)
+
+    # State 7 is decoupled from the others and starts at 2^-100, so PE 7
+    # computes products and sums far below 2^-80.
+    tiny_state = problem(61, 8, 1, 1)
+    for key in ('A', 'B'):
+        tiny_state[key] = [matrix.copy() for matrix in tiny_state[key]]
+    for a, b in zip(tiny_state['A'], tiny_state['B']):
+        a[7, :] = 0.0
+        a[:, 7] = 0.0
+        a[7, 7] = 1.0
+        b[7, :] = 0.0
+    for key in ('Q', 'QN'):
+        tiny_state[key] = tiny_state[key].copy()
+        tiny_state[key][7, :] = 0.0
+        tiny_state[key][:, 7] = 0.0
+        tiny_state[key][7, 7] = 1.0
+    tiny_state['c'] = [vector.copy() for vector in tiny_state['c']]
+    tiny_state['q'] = [None] + [vector.copy() for vector in tiny_state['q'][1:]]
+    for vector in tiny_state['c'] + tiny_state['q'][1:]:
+        vector[7] = 0.0
+    for key, value in (('x0', 2.0 ** -100), ('xmin', -1.0), ('xmax', 1.0)):
+        tiny_state[key] = tiny_state[key].copy()
+        tiny_state[key][7] = value
+
     # name, before, problem, iteration limit, compare values
     plan = [
         ('full_a', 'reset', problem(11, 8, 4, 10), 30, True),
@@ -113,6 +151,9 @@ def solver_cases():
         ('error_tile', 'reset', tile_error, 30, False),
         ('after_error', 'none', problem(43, 2, 1, 2), 30, True),
         ('iteration_limit', 'reset', problem(51, 3, 2, 3), 2, True),
+        ('reduction_overflow', 'reset', reduction_overflow, 2, False),
+        ('reduction_large', 'reset', reduction_large, 2, True),
+        ('tiny_state', 'reset', tiny_state, 2, True),
     ]
 
     index = []

@@ -44,6 +44,7 @@ module ipm_tb;
   localparam int ST_CLK_RESET = 7;
 
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0080;
+  localparam logic [31:0] STATUS_RUNNING  = 32'h0000_0001;
   localparam logic [2:0]  CODE_ABORTED    = 3'd5;
 
   localparam logic [3:0] KIND_U      = 4'd2;
@@ -116,6 +117,7 @@ module ipm_tb;
   string       case_dir;
   int          errors;
   int unsigned rng_state;
+  int unsigned sol_rng_state;
   bit          checks_on;
   int          max_clk_cycles;
 
@@ -144,12 +146,22 @@ module ipm_tb;
     end
   endtask
 
-  // xorshift32, so that the stimulus is the same in every simulator
+  // xorshift32, so that the stimulus is the same in every simulator. The
+  // sol_ready driver draws from its own state, because it wakes at the same
+  // time as the load driver and simulators order the two differently.
+  function automatic int unsigned xorshift_below(ref int unsigned state, input int unsigned bound);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return (bound == 0) ? 0 : state % bound;
+  endfunction
+
   function automatic int unsigned random_below(input int unsigned bound);
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 17);
-    rng_state = rng_state ^ (rng_state << 5);
-    return (bound == 0) ? 0 : rng_state % bound;
+    return xorshift_below(rng_state, bound);
+  endfunction
+
+  function automatic int unsigned sol_random_below(input int unsigned bound);
+    return xorshift_below(sol_rng_state, bound);
   endfunction
 
   function automatic logic [31:0] random_word();
@@ -161,21 +173,24 @@ module ipm_tb;
   // ==========================================================================
 
   real clk_period_ns;
+  real clk_rise_time;
   real pclk_offset_ns;
   real pclk_rise_time;
   int  clk_count;
   int  pclk_count;
 
   initial begin
-    clk       = 1'b0;
-    clk_count = 0;
+    clk           = 1'b0;
+    clk_count     = 0;
+    clk_rise_time = 0.0;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 12.0;
     end
     forever begin
       #(clk_period_ns / 2.0);
-      clk_count = clk_count + 1;
-      clk       = 1'b1;
+      clk_count     = clk_count + 1;
+      clk_rise_time = $realtime;
+      clk           = 1'b1;
       #(clk_period_ns / 2.0);
       clk       = 1'b0;
     end
@@ -218,11 +233,24 @@ module ipm_tb;
     repeat (cycles) @(posedge pclk);
   endtask
 
+  // The clocks meet in a pattern of 300 ns, in which each pclk edge follows
+  // the last clk rise by a different whole number of ns plus a fixed
+  // fraction. This waits for the pclk edge of the given alignment.
+  task automatic align_pclk(input int alignment);
+    for (int edges = 0; edges < 40; edges++) begin
+      @(posedge pclk);
+      if ($rtoi($realtime - clk_rise_time) == alignment) return;
+    end
+    fail($sformatf("no pclk edge %0d ns after a clk rise", alignment));
+    finish_run();
+  endtask
+
   // ==========================================================================
   // APB3 master
   // ==========================================================================
 
   int   apb_done_edge;
+  int   apb_waits;
   logic apb_irq_at_setup;
 
   // Inputs change DRIVE_NS after an edge and outputs are sampled at the
@@ -250,10 +278,12 @@ module ipm_tb;
     #(DRIVE_NS);
     apb_penable = 1'b1;
     @(negedge pclk);
-    for (int waits = 0; apb_pready !== 1'b1; waits++) begin
-      if (apb_pready !== 1'b0 || waits == APB_WAIT_MAX) begin
-        fail($sformatf("PREADY is %b after %0d wait states at 0x%03h", apb_pready, waits, addr));
+    apb_waits = 0;
+    while (apb_pready !== 1'b1) begin
+      if (apb_pready !== 1'b0 || apb_waits == APB_WAIT_MAX) begin
+        fail($sformatf("PREADY is %b after %0d wait states at 0x%03h", apb_pready, apb_waits, addr));
       end
+      apb_waits = apb_waits + 1;
       @(negedge pclk);
     end
     rdata  = apb_prdata;
@@ -533,11 +563,11 @@ module ipm_tb;
       sol_ready = 1'b0;
     end else if (sol_armed && sol_hold_after >= 0 && sol_received >= sol_hold_after) begin
       sol_ready = 1'b0;
-    end else if (int'(random_below(1000)) < sol_stall_pct) begin
-      sol_stall_left = int'(random_below(sol_stall_max));
+    end else if (int'(sol_random_below(1000)) < sol_stall_pct) begin
+      sol_stall_left = int'(sol_random_below(sol_stall_max));
       sol_ready = 1'b0;
     end else begin
-      sol_ready = (int'(random_below(100)) < sol_ready_pct);
+      sol_ready = (int'(sol_random_below(100)) < sol_ready_pct);
     end
   end
 
@@ -697,8 +727,9 @@ module ipm_tb;
   // Solve steps
   // ==========================================================================
 
-  int last_solve_cycles;
-  int last_iter_cycles;
+  logic [31:0] last_status;
+  int          last_solve_cycles;
+  int          last_iter_cycles;
 
   task automatic program_size(input logic [31:0] size, input logic [31:0] tol);
     apb_write(REG_SIZE, size);
@@ -715,9 +746,7 @@ module ipm_tb;
       fail($sformatf("case %s: START refused", case_name));
     end
     apb_read(REG_STATUS, status);
-    if (status[ST_BUSY] !== 1'b1 || status[ST_CLK_RESET] !== 1'b0) begin
-      fail($sformatf("case %s: STATUS 0x%08h right after START", case_name, status));
-    end
+    check_word($sformatf("case %s: STATUS right after START", case_name), status, STATUS_RUNNING);
   endtask
 
   function automatic int solve_limit_pclk();
@@ -731,6 +760,7 @@ module ipm_tb;
     logic [31:0] value;
     wait_irq(irq_before, solve_limit_pclk());
     apb_read(REG_STATUS, status);
+    last_status = status;
     check_word($sformatf("case %s: STATUS at the interrupt", case_name), status, case_cfg[4]);
     if (sol_received != sol_total) begin
       fail($sformatf("case %s: %0d of %0d beats at the interrupt", case_name, sol_received, sol_total));
@@ -777,7 +807,7 @@ module ipm_tb;
     irq_before = irq_rises;
     start_solve();
     finish_solve(irq_before, 1'b1);
-    $display("case %s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", name, case_cfg[4],
+    $display("case %s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", name, last_status,
              last_solve_cycles, last_iter_cycles);
   endtask
 
@@ -871,6 +901,14 @@ module ipm_tb;
     fresh_start();
     run_case("iteration_limit");
 
+    // lane 1 reduction at the edge of the FP32 range, and PE 7 far below 1.0
+    fresh_start();
+    run_case("reduction_overflow");
+    fresh_start();
+    run_case("reduction_large");
+    fresh_start();
+    run_case("tiny_state");
+
     // abort in mid-solve
     fresh_start();
     read_case("size_5_3_7");
@@ -917,6 +955,9 @@ module ipm_tb;
     logic [11:0] unmapped [6];
     logic [31:0] bad_sizes [8];
     int          irq_before;
+    real         phases [2];
+    int          held;
+    int          waits;
 
     // reset values
     apb_expect(REG_ID, ID_VALUE, "ID");
@@ -1012,6 +1053,115 @@ module ipm_tb;
     poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
     apb_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after the clk reset");
     apb_expect(REG_ITER_CYCLES, 32'h0, "ITER_CYCLES after the clk reset");
+
+    // START held at the release of the clk reset, at both parities of the
+    // write train and two phases of the release. Loads run without gaps to
+    // keep the run short.
+    phases = '{3.29, 9.71};
+    ld_gap_pct = 0;
+    read_case("error_tile");
+    program_size(case_cfg[0], case_cfg[1]);
+    foreach (phases[p]) begin
+      held = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        start_at_clk_release(6 + parity, phases[p], waits);
+        if (waits > 0) held = held + 1;
+      end
+      if (held == 0) begin
+        fail($sformatf("no START was held with wait states at the clk reset release, phase %0.2f ns", phases[p]));
+      end
+    end
+
+    // START right behind the first access after the pclk reset, at every
+    // alignment of the clocks
+    for (int alignment = 0; alignment < 12; alignment++) begin
+      start_at_apb_release(alignment);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // START at the release of a reset
+  // --------------------------------------------------------------------------
+
+  // SIZE is written in the first pclk cycle after presetn rises and START
+  // follows at once. TOL keeps its reset value, so the case must use it.
+  task automatic start_at_apb_release(input int alignment);
+    logic  slverr;
+    int    irq_before;
+    string what;
+    what = $sformatf("START after the pclk reset, alignment %0d ns", alignment);
+    if (case_cfg[1] !== TOL_RESET) fail($sformatf("case %s: TOL is not the reset value", case_name));
+    load_problem();
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    align_pclk(alignment);
+    apb_reset_pulse(4);
+    apb_write(REG_SIZE, case_cfg[0]);
+    if (apb_waits == 0) fail($sformatf("%s: SIZE write in the first cycle after the release had no wait state", what));
+    ctrl_write(CTRL_START, slverr);
+    $display("%s: %0d wait states", what, apb_waits);
+    if (slverr !== 1'b0) fail($sformatf("%s: refused", what));
+    watch_running(what);
+    finish_solve(irq_before, 1'b1);
+  endtask
+
+  // STATUS is read back to back until the final word of the case arrives,
+  // and every read before it must show BUSY alone.
+  task automatic watch_running(input string what);
+    logic [31:0] status;
+    int          reads;
+    reads = 0;
+    apb_read(REG_STATUS, status);
+    while (status !== case_cfg[4]) begin
+      reads = reads + 1;
+      if (status !== STATUS_RUNNING || reads > solve_limit_pclk() / 2) begin
+        fail($sformatf("%s: STATUS 0x%08h in read %0d after START", what, status, reads));
+        return;
+      end
+      apb_read(REG_STATUS, status);
+    end
+  endtask
+
+  // START writes run back to back from inside the clk reset until one is
+  // not refused. rst_n rises the given number of pclk edges plus the phase
+  // after the train starts, so one parity of the train puts a setup cycle
+  // in the first pclk cycle after the release.
+  task automatic start_at_clk_release(input int edges, input real phase, output int waits);
+    logic  slverr;
+    int    refused;
+    int    irq_before;
+    string what;
+    what = $sformatf("START %0d pclk edges and %0.2f ns after the clk reset", edges, phase);
+    load_problem();
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    clk_reset_on();
+    clk_reset_checks();
+    @(posedge pclk);
+    #(DRIVE_NS);
+    refused = 0;
+    fork
+      begin
+        wait_pclk(edges);
+        #(phase);
+        rst_n = 1'b1;
+      end
+      begin
+        ctrl_write(CTRL_START, slverr);
+        while (slverr === 1'b1 && refused < 2 * edges) begin
+          refused = refused + 1;
+          ctrl_write(CTRL_START, slverr);
+        end
+      end
+    join
+    waits = apb_waits;
+    $display("%s: %0d refused, %0d wait states", what, refused, waits);
+    if (slverr !== 1'b0) begin
+      fail($sformatf("%s: still refused", what));
+      finish_run();
+    end
+    watch_running(what);
+    finish_solve(irq_before, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1401,6 +1551,7 @@ module ipm_tb;
     irq_rises                = 0;
     irq_rise_edge            = 0;
     apb_done_edge            = 0;
+    apb_waits                = 0;
     apb_irq_at_setup         = 1'b0;
     ld_gap_pct               = 20;
     ld_gap_max               = 4;
@@ -1438,6 +1589,8 @@ module ipm_tb;
     if (!$value$plusargs("seed=%d", rng_state)) rng_state = 1;
     rng_state = rng_state * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (rng_state == 0) rng_state = 1;
+    sol_rng_state = rng_state ^ 32'h5851_F42D;
+    if (sol_rng_state == 0) sol_rng_state = 1;
     $display("test %s, clk %0.3f ns, pclk offset %0.3f ns", test_name, clk_period_ns, pclk_offset_ns);
 
     power_up();
