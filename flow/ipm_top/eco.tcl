@@ -4,14 +4,12 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- slew repair
-# Repair before routing works on the layer estimates of the platform, which
-# are lighter than the kit's calibrated maximum RC that the slow corner is
-# judged with. The first whole sign-off run found 253 pins over the 0.5 ns
-# slew limit (worst 0.691 ns), all on long wires between the units. Here the
-# routed wires are extracted with the maximum rules, the slow corner reads
-# them, and repair_design buffers against them with a margin. Only nets
-# whose pins were added, moved or resized lose their wires and are routed
-# again.
+# Repair before routing works on the platform's layer estimates, which are
+# lighter than the kit's maximum RC that the slow corner is judged with.
+# Here the routed wires are extracted with the maximum rules, the slow
+# corner reads them, and repair_design buffers against them with a margin.
+# Only nets whose pins were added, moved or resized lose their wires and are
+# routed again.
 namespace eval eco {}
 
 proc eco::snapshot {} {
@@ -46,6 +44,14 @@ file mkdir [file dirname $eco_spef]
 extract_parasitics -ext_model_file $eco_rules_max
 write_spef $eco_spef
 read_spef -corner $eco_slow $eco_spef
+
+# Sign-off holds nets under case analysis to the slew limit too, while the
+# timer and the repair skip them as long as the case is set. The scan enable
+# reached 0.675 ns at its flops' SCE pins in the first sign-off of this
+# layout, so the case inputs are repaired with their case lifted.
+foreach port $case_inputs {
+  unset_case_analysis [get_ports $port]
+}
 
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits_before.rpt
 
