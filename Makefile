@@ -282,11 +282,13 @@ signoff:
 # ---------------------------------------------------------------- ci: function
 SIGNOFF_THREADS ?= 8
 
+# The mutant draws repeat every bench run many times, which takes most of
+# the CI's time.
 .PHONY: ci-function model-test
 ci-function: model-test
-	signoff run signoff/ipm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+	signoff run signoff/ipm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
 	  --out $(BUILD)/signoff/ci_ipm_top
-	signoff run signoff/ipm_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench \
+	signoff run signoff/ipm_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants \
 	  --out $(BUILD)/signoff/ci_ipm_tile
 
 model-test:
