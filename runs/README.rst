@@ -20,7 +20,7 @@ tile-route-1    0a152f0   tile   whole sign-off    +0.775  0      +0.099  0     
 tile-route-2    294de09   tile   whole sign-off    +0.674  0      +0.093  0         2      297407   25387
 top-first-pass  0a1f373   top    whole sign-off    +0.629  0      +0.103  0         7      524001   63879
 tile-route-3    39d1806   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
-top-route-2     bafa73a   top    whole sign-off    +0.854  0      +0.105  0         0      522352   63431
+top-route-2     43e879a   top    whole sign-off    +0.854  0      +0.105  0         0      522352   63431
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -40,4 +40,6 @@ Notes on the rows:
   from its whole sign-off run. The commit is the one that holds the
   layout's inputs; the layout was rebuilt unchanged at later commits.
 * top-route-2: SRAM keep-outs and slew repair on the routed wires (record
-  ipm_top_route_2). Figures from its whole sign-off run, verdict OPEN.
+  ipm_top_route_2). Figures from its whole sign-off runs; the recorded one
+  ended OPEN with 28 checks passed (rtl, marked tool:, and the iteration
+  goal open).

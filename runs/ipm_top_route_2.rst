@@ -40,7 +40,8 @@ repair never saw its slew, while sign-off does.
   lifts the case analysis on ``scan_en`` and ``test_mode``, repairs slew
   and capacitance with a 20% margin and reroutes the nets whose pins
   changed: 346 violations before, none after, 24 buffers inserted, 40
-  cells resized and 108 nets rerouted, with no router violation.
+  cells resized and 108 nets rerouted, with no router violation (commit
+  43e879a, which holds all of the layout's inputs).
 * The drive-0 cells are kept out at both levels (DR-15).
 * The solution beat's constant fields and the load beat's unread field are
   listed under ``[[allow]]``, and the unmatched shift-mode reset crossing
@@ -101,6 +102,35 @@ a chain of about 45 repeaters to the sequencer's synchronously reset delay
 lines ended 0.509 ns short at ss after routing (flow report, trial
 top-route-3). A second setup repair on the routed wires reached -0.594 ns,
 and swapping the weak buffers on the failing paths for drive-8 buffers
--0.803 ns. The trial was dropped and the RTL left at 294de09. The reset
-distribution needs a buffer tree, not a repeater chain, before the fix can
-be taken.
+-0.803 ns. A second trial added a fresh buffer plan of every net after
+placement (``repair_design -pre_placement``). It routed with +0.203 ns of
+setup in the flow, and a partial sign-off passed rtl (7 of 7) and slack
+(+0.012 ns at ss), but found 369 pins of the scan enable's tree over the
+slew limit (worst 0.694 ns), which the routed-wire repair did not see. Both
+trials were dropped, and the RTL left at 294de09. The reset distribution
+needs a buffer tree rather than a repeater chain, and the scan enable's
+tree its own repair, before the fix can be taken.
+
+6. Recorded whole run
+=====================
+
+With the bench's new checks (commit 77f788e) and the finish stage as it
+produced this layout (commit 43e879a), ``make signoff-top
+SIGNOFF_FLAGS=--record`` ran the whole check set again on the same layout
+in 52 minutes. It ended ``SIGNOFF OPEN ipm_top: 28 passed; open: rtl,
+goals``, and its figures are in runs/signoff.csv.
+
+==============================  ====================
+Figure                          Recorded run
+==============================  ====================
+Setup slack, func, ss           +0.854 ns
+Hold slack, ff                  +0.105 ns
+Clock latency, skew (ss)        5.584 ns, 0.343 ns
+Lines and branches covered      98.46%, 97.75%
+Mutants caught, all, control    27 of 30, 17 of 20
+Power on the workload           191.3 mW
+Static IR drop                  0.685%
+==============================  ====================
+
+The levels check passed on the tile's recorded run. The rtl row is marked
+``tool:`` in the pending list, with ``make eqcheck-pivot`` standing in.

@@ -12,3 +12,17 @@ ipm_tile,setup_slack_ns,0.381265
 ipm_tile,synth_cells,22196
 ipm_tile,timed_endpoints,23104
 ipm_tile,wire_length_um,1.42373e+06
+ipm_top,bench_iter_cycles,23896
+ipm_top,cell_area_um2,522352
+ipm_top,core_area_um2,8.77952e+06
+ipm_top,die_area_um2,8.91195e+06
+ipm_top,excepted_endpoints,580
+ipm_top,exceptions,16
+ipm_top,hold_slack_ns,0.104679
+ipm_top,max_delays_ns,12
+ipm_top,period_ns,12
+ipm_top,power_mw,191.286
+ipm_top,setup_slack_ns,0.853504
+ipm_top,synth_cells,38476
+ipm_top,timed_endpoints,24928
+ipm_top,wire_length_um,3.82046e+06
