@@ -195,12 +195,12 @@ $(foreach level,$(LEVELS),$(foreach role,slow fast typical,$(eval $(call view_ru
 # ---------------------------------------------------------------- tile checks
 TILE_PLACED_DEF := $(ipm_tile_BUILD)/4_scan_stitch.def
 
-.PHONY: ci ci-tile eqcheck-tile early-tile signoff-tile
-ci: ci-function ci-tile eqcheck-tile early-tile ci-top ci-checks
+.PHONY: ci ci-tile equiv-tile early-tile signoff-tile
+ci: ci-function ci-tile equiv-tile early-tile ci-top ci-checks
 
 ci-tile: place-ipm_tile
 
-eqcheck-tile: $(ipm_tile_BUILD)/equiv.ok
+equiv-tile: $(ipm_tile_BUILD)/equiv.ok
 
 $(ipm_tile_BUILD)/equiv.sum: $(ipm_tile_BUILD)/placed.ok FORCE
 	$(call content_sum,$@,$(ipm_tile_BUILD)/4_scan_stitch.v $(ipm_tile_RTL) tools/equiv.sh tools/tools.mk,$(THREADS))
@@ -213,8 +213,8 @@ $(ipm_tile_BUILD)/equiv.ok: $(ipm_tile_BUILD)/equiv.sum
 # boxes compared at their pins and both clocks listed.
 TOP_EQUIV_BOXES = $(SRAM_MODEL) --blackbox ipm_tile --blackbox sky130_sram_2kbyte_1rw1r_32x512_8
 
-.PHONY: eqcheck-top
-eqcheck-top: $(BUILD)/ipm_top/routed.ok
+.PHONY: equiv-top
+equiv-top: $(BUILD)/ipm_top/routed.ok
 	EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS="scan_en test_mode" EQUIV_RESETS="rst_n presetn" \
 	  $(call prove_equal,$(BUILD)/ipm_top/equiv,ipm_top,$(BUILD)/ipm_top/final.v,$(ipm_top_RTL) $(TOP_EQUIV_BOXES),$(BUILD)/ipm_top/logs/equiv.log)
 
@@ -226,7 +226,7 @@ PIVOT_SYNTH := $(BUILD)/synth/ipm_pivot
 pivot_proof = EQUIV_SCAN=0 EQUIV_CONSTANTS="" EQUIV_RESETS=rst_n \
   $(call prove_equal,$(1),ipm_pivot,$(2),$(PIVOT_RTL),$(3))
 
-.PHONY: eqcheck-pivot test-eqcheck-pivot
+.PHONY: equiv-pivot test-equiv-pivot
 $(PIVOT_SYNTH)/synth.v: $(PIVOT_RTL) tests/checks/pivot.sdc tools/synth.tcl
 	rm -rf $(PIVOT_SYNTH)/stages
 	mkdir -p $(PIVOT_SYNTH)
@@ -235,11 +235,11 @@ $(PIVOT_SYNTH)/synth.v: $(PIVOT_RTL) tests/checks/pivot.sdc tools/synth.tcl
 	BLACKBOXES="" MACRO_LIBS="" MACRO_LEFS="" \
 	  $(call synthesize,$(PIVOT_SYNTH))
 
-eqcheck-pivot: $(PIVOT_SYNTH)/synth.v
+equiv-pivot: $(PIVOT_SYNTH)/synth.v
 	$(call pivot_proof,$(BUILD)/checks/pivot_equiv,$(PIVOT_SYNTH)/synth.v,$(BUILD)/checks/pivot_equiv.log)
 
 # The proof must fail on a netlist whose reciprocal valid pipeline is cut.
-test-eqcheck-pivot: $(PIVOT_SYNTH)/synth.v
+test-equiv-pivot: $(PIVOT_SYNTH)/synth.v
 	python3 tests/checks/break_netlist.py --netlist $(PIVOT_SYNTH)/synth.v \
 	  --output $(BUILD)/checks/pivot_bad/in/net.v --instance 'u_recip.valid[5]$$_DFF_PN0_' --pin D --tie 0
 	if $(call pivot_proof,$(BUILD)/checks/pivot_bad/work,$(BUILD)/checks/pivot_bad/in/net.v,$(BUILD)/checks/pivot_bad.log); then \
@@ -269,7 +269,7 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
-                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count eqcheck-pivot
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count equiv-pivot
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -316,7 +316,7 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
 
 .PHONY: ci-checks check-floorplan-tile
 ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
-           eqcheck-pivot test-eqcheck-pivot
+           equiv-pivot test-equiv-pivot
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)

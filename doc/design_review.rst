@@ -94,7 +94,7 @@ DR-16  medium    The scan enable is under case analysis in    The top's finish s
                  both modes, so repair never buffered it;     the scan and test inputs and repairs slew   top-route-2.
                  258 SCE pins reached 0.675 ns of slew at     on the routed wires, extracted with the
                  sign-off against 0.5 ns.                     kit's maximum RC.
-DR-17  medium    The rtl check finds 352 registers behind     None in the RTL yet. The valid pipelines    ``make eqcheck-pivot``: the pivot alone is
+DR-17  medium    The rtl check finds 352 registers behind     None in the RTL yet. The valid pipelines    ``make equiv-pivot``: the pivot alone is
                  the pivot's valid pipelines that differ      of the reciprocal and square root are       proved equal to its RTL from reset, and
                  from the RTL, and the din0 pins of every     unpacked arrays, whose elements the check   seen to fail with one valid register cut.
                  SRAM fed from them.                          numbers in reverse. A packed vector was

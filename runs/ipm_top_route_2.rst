@@ -85,7 +85,7 @@ over 28,282 sinks and 0.343 ns of skew, with the tile clock pins at
   RTL, a four-element shift register of that form puts element 0 at bit 3,
   while synthesis names element i as [i], so the check pairs each valid
   register with its mirror. The pivot synthesized alone is proved equal to
-  its RTL from reset (``make eqcheck-pivot``); the whole-top equivalence run
+  its RTL from reset (``make equiv-pivot``); the whole-top equivalence run
   ended without an answer in its 1,500 s budget (DR-17).
 * levels: the tile's whole run had ended FAIL; its recorded rerun passed
   afterwards (record ipm_tile_route_3).
@@ -133,4 +133,4 @@ Static IR drop                  0.685%
 ==============================  ====================
 
 The levels check passed on the tile's recorded run. The rtl row is marked
-``tool:`` in the pending list, with ``make eqcheck-pivot`` standing in.
+``tool:`` in the pending list, with ``make equiv-pivot`` standing in.

@@ -44,7 +44,7 @@ checks, benches and documents only.
 | DRC, LVS, antennas | clean | clean at both levels | tile-route-3, top-route-2 |
 | Line and branch coverage | 90% | 98.46% and 97.75% (top), 100% and 100% (tile, both benches) | top-route-2 and tile-route-3 recorded runs |
 | Mutants caught, all and control | 85%, 70% | 90% and 85% (top), 100% and 90% (tile) | top-route-2 and tile-route-3 recorded runs |
-| rtl check of the top | proved | 352 registers differ (open, marked tool:; the pivot alone is proved by eqcheck) | top-route-2 |
+| rtl check of the top | proved | 352 registers differ (open, marked tool:; the pivot alone is proved by the equivalence checker) | top-route-2 |
 | Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | tile-route-3, top-route-2 |
 | Power on the workload | - | 15.09 mW (tile), 191.3 mW (top, 136.1 mW in the SRAMs) | tile-route-3, top-route-2 |
 | Cells as placed | about 86,000 | 164,429 (4 x 25,247 + 63,441) (miss) | tile-route-3, top-route-2 |
@@ -66,7 +66,7 @@ Open, each in `signoff/pending` but the last two:
 - the rtl check of the top: 352 registers behind the pivot's valid
   pipelines differ from the RTL as the check reads it, because it numbers
   the elements of those unpacked arrays in reverse. The row is marked
-  `tool:`, and `make eqcheck-pivot` stands in: the pivot synthesized alone
+  `tool:`, and `make equiv-pivot` stands in: the pivot synthesized alone
   is proved equal to its RTL from reset. Packed vectors pass the check, but
   two trials left the clk reset's repeater chain or the scan enable's tree
   short, so the RTL stays frozen at 294de09 (runs/ipm_top_route_2.rst);
