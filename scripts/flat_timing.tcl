@@ -116,6 +116,38 @@ foreach check $checks {
     -fields {slew capacitance fanout} > [file rootname $report]_$check.paths
 }
 
+# ---------------------------------------------------------------- each tile
+# Each tile's figure is the worst path that ends on one of its registers or
+# crosses its pins, so a budget that holds in one placement and not in
+# another shows here.
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  lappend data_pins [get_full_name $pin] $pin
+}
+foreach tile $tiles {
+  set inside {}
+  foreach {name pin} $data_pins {
+    if {[string match "$tile/*" $name]} { lappend inside $pin }
+  }
+  if {[llength $inside] == 0} { flat::fail "no register of $tile is timed" }
+  set boundary [get_pins $tile/*]
+  foreach check $checks {
+    set side [dict get {setup max hold min} $check]
+    set figures {}
+    foreach {where option objects} [list registers -to $inside pins -through $boundary] {
+      set path [find_timing_paths -path_delay $side $option $objects]
+      if {[llength $path] == 0} { flat::fail "no $check path $option the $where of $tile" }
+      set slack [get_property [lindex $path 0] slack]
+      if {$slack < 0} { set failed 1 }
+      lappend figures $slack
+    }
+    lassign $figures at_registers at_pins
+    set verdict [expr {min($at_registers, $at_pins) < 0 ? "FAIL" : "pass"}]
+    lappend lines [format "%-4s %-6s %-6s %-14s %-8s registers %8.3f ns  pins %8.3f ns" \
+      $verdict $check $mode $corner $tile $at_registers $at_pins]
+  }
+}
+
 set handle [open $report w]
 puts $handle "# flat timing of [flat::setting FLAT_TOP] with tiles [join $tiles {, }]"
 puts $handle "# top netlist  [flat::setting FLAT_TOP_NETLIST]"
