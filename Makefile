@@ -139,15 +139,13 @@ $(call stage_rules,$(1),7_detail_route,detail_route,$(BUILD)/$(1)/6_global_route
 $(call stage_rules,$(1),final,finish,$(BUILD)/$(1)/7_detail_route.odb,odb,setup.tcl eco.tcl,$(PNR_OPTIONS))
 $(call stage_rules,$(1),routed,check_routed,$(BUILD)/$(1)/final.odb,ok,setup.tcl,$(PNR_OPTIONS))
 
-.PHONY: clock-$(1) global-route-$(1) route-$(1) finish-$(1) routed-$(1) gds-$(1) views-$(1)
+.PHONY: clock-$(1) global-route-$(1) route-$(1) finish-$(1) routed-$(1) gds-$(1)
 clock-$(1):        $(BUILD)/$(1)/5_clock_tree.odb
 global-route-$(1): $(BUILD)/$(1)/6_global_route.odb
 route-$(1):        $(BUILD)/$(1)/7_detail_route.odb
 finish-$(1):       $(BUILD)/$(1)/final.odb
 routed-$(1):       $(BUILD)/$(1)/routed.ok
 gds-$(1):          $(BUILD)/$(1)/final.gds
-views-$(1):        $(BUILD)/$(1)/views/$(1).lef \
-                   $(foreach role,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(role)).lib)
 
 # The GDS is streamed from the DEF, which holds all that the database does
 # but the timing data, so only the DEF's content decides a new stream.
@@ -162,35 +160,89 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	mv -f $$@.partial $$@
 	tail -1 $(BUILD)/$(1)/logs/gds.log
 
-# LEF abstract and netlist for the level above
-$(BUILD)/$(1)/views/$(1).sum: $(BUILD)/$(1)/final.odb FORCE
-	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/abstract.tcl \
-	  $(FLOW_ROOT)/$(1)/setup.tcl tools/tools.mk $(PNR_OPTIONS),$(THREADS))
-
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).sum
-	mkdir -p $(BUILD)/$(1)/logs
-	$$($(1)_PNR_ENV) $$(call place_and_route,$(FLOW_ROOT)/stages/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
 endef
 
+# ---------------------------------------------------------------- hand-off views
 # $(call corner_name,ROLE): the corner of a role, as its Liberty file ends
 corner_name = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(LIB_$(call upper,$(1)))))
 upper = $(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(1))))
 
-# $(call view_rules,LEVEL,ROLE): the level's timing view at one corner, in a
-# session that loads that corner alone
-define view_rules
-$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum: $(BUILD)/$(1)/final.odb FORCE
-	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/timing_view.tcl \
-	  $(FLOW_ROOT)/$(1)/setup.tcl $(CONSTRAINT_ROOT)/$(1)/func.sdc tools/tools.mk $(PNR_OPTIONS),$(THREADS) $(2))
+# Each corner's parasitics come from the kit's rules for its RC corner, as
+# at sign-off.
+KIT_RCX            := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_RULES_slow    := $(KIT_RCX).max.calibre
+VIEW_RULES_typical := $(KIT_RCX).nom.calibre
+VIEW_RULES_fast    := $(KIT_RCX).min.calibre
 
-$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).lib: $(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum
+# The lines of func.sdc that a level's timing views leave out, each of
+# which must be found there. The top has no clock source latency.
+ipm_tile_VIEW_LEAVE_OUT := driver latency
+ipm_top_VIEW_LEAVE_OUT  := driver
+
+# The top's timing views take the tile's view of the same corner.
+ipm_top_VIEW_MACRO := ipm_tile
+
+# The top's GDS holds the tile's and the SRAMs' layouts as well.
+ipm_tile_VIEW_GDS := $(BUILD)/ipm_tile/final.gds
+ipm_top_VIEW_GDS  := $(BUILD)/ipm_top/merged.gds
+
+VIEW_MODES := func shift
+VIEW_ROLES := slow typical fast
+
+# $(call view_files,LEVEL): every view of a level
+view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v .pg.v $(VIEW_MODES:%=_%.sdc) \
+  $(foreach role,$(VIEW_ROLES),_$(call corner_name,$(role)).lib _$(call corner_name,$(role)).spef))
+
+# $(call macro_timing_view,LEVEL,ROLE): the Liberty view of the level's macro at
+# that corner, if it has one
+macro_timing_view = $(foreach macro,$($(1)_VIEW_MACRO),$(BUILD)/$(macro)/views/$(macro)_$(call corner_name,$(2)).lib)
+
+# $(call view_rules,LEVEL,ROLE): the level's Liberty view and parasitics at
+# one corner, in a session that loads that corner alone
+define view_rules
+$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum: $(BUILD)/$(1)/final.odb $(call macro_timing_view,$(1),$(2)) FORCE
+	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(call macro_timing_view,$(1),$(2)) $(FLOW_ROOT)/lib/flow.tcl \
+	  $(FLOW_ROOT)/stages/timing_view.tcl $(FLOW_ROOT)/$(1)/setup.tcl $(CONSTRAINT_ROOT)/$(1)/func.sdc $(VIEW_RULES_$(2)) \
+	  tools/tools.mk $(PNR_OPTIONS),$(THREADS) $(2) $($(1)_VIEW_LEAVE_OUT))
+
+$(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).lib $(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).spef &: \
+  $(BUILD)/$(1)/views/$(1)_$(call corner_name,$(2)).sum
 	mkdir -p $(BUILD)/$(1)/logs
-	$$($(1)_PNR_ENV) VIEW_ROLE=$(2) $$(call place_and_route,$(FLOW_ROOT)/stages/timing_view.tcl,$(BUILD)/$(1)/logs/view_$(2).log)
+	$$($(1)_PNR_ENV) VIEW_ROLE=$(2) VIEW_RULES=$(VIEW_RULES_$(2)) VIEW_LEAVE_OUT="$($(1)_VIEW_LEAVE_OUT)" \
+	  $$(call place_and_route,$(FLOW_ROOT)/stages/timing_view.tcl,$(BUILD)/$(1)/logs/view_$(2).log)
+endef
+
+# $(call handoff_rules,LEVEL): the abstract, both netlists, the GDS and the
+# constraints of a level. The abstract and the netlists share one session.
+define handoff_rules
+.PHONY: views-$(1)
+views-$(1): $(call view_files,$(1))
+
+$(BUILD)/$(1)/views/$(1).sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$$@,$(BUILD)/$(1)/final.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/abstract.tcl \
+	  $(FLOW_ROOT)/$(1)/setup.tcl tools/tools.mk $(PNR_OPTIONS),$(THREADS))
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).pg.v &: $(BUILD)/$(1)/views/$(1).sum
+	mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_PNR_ENV) $$(call place_and_route,$(FLOW_ROOT)/stages/abstract.tcl,$(BUILD)/$(1)/logs/abstract.log)
+
+$(BUILD)/$(1)/views/$(1).gds: $($(1)_VIEW_GDS)
+	mkdir -p $(BUILD)/$(1)/views
+	cp -f $$< $$@.partial
+	mv -f $$@.partial $$@
+
+$(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc): $(BUILD)/$(1)/views/$(1)_%.sdc: $(CONSTRAINT_ROOT)/$(1)/%.sdc
+	mkdir -p $(BUILD)/$(1)/views
+	cp -f $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach role,slow fast typical,$(eval $(call view_rules,$(level),$(role)))))
+$(foreach level,$(LEVELS),$(foreach role,$(VIEW_ROLES),$(eval $(call view_rules,$(level),$(role)))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: views
+views: $(addprefix views-,$(LEVELS))
 
 # ---------------------------------------------------------------- tile checks
 TILE_PLACED_DEF := $(ipm_tile_BUILD)/4_scan_stitch.def
@@ -269,7 +321,8 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
-                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count equiv-pivot
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count equiv-pivot \
+                 check-pins-routed
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -316,11 +369,103 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
 
 .PHONY: ci-checks check-floorplan-tile
 ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
-           equiv-pivot test-equiv-pivot
+           equiv-pivot test-equiv-pivot check-pin-table test-check-pin-table check-pins-top test-check-pins-top
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)
 	python3 scripts/check_floorplan.py $(TILE_PLACED_DEF) $(TILE_CHECK_OPTIONS) --require-scan
+
+# ---------------------------------------------------------------- north-edge pins
+# CI routes no tile, so there the top's floorplan is run against views of
+# the placed tile, whose outline, pins and supply straps are fixed at its
+# floorplan. The top's settings find the tile's views, the macro copies and
+# the pin order beside the level's scripts, so the floorplan runs from
+# copies of them under EARLY_TOP.
+EARLY_TOP       := $(BUILD)/early_top
+EARLY_TOP_FLOW  := $(EARLY_TOP)/flow/ipm_top
+EARLY_TILE      := $(EARLY_TOP)/build/ipm_tile
+EARLY_MACROS    := $(EARLY_TOP)/build/ipm_top/macros
+EARLY_TOP_DEF   := $(EARLY_TOP)/build/ipm_top/1_floorplan.def
+EARLY_TOP_FILES := setup.tcl floorplan.tcl pdn.tcl pins.tcl pin_order.txt
+EARLY_TILE_ENV  := $(ipm_tile_PNR_ENV) VIEW_STAGE=4_scan_stitch VIEW_DIR=$(EARLY_TILE)/views
+
+.PHONY: early-floorplan-ipm_top
+early-floorplan-ipm_top: $(EARLY_TOP_DEF)
+
+$(EARLY_TILE)/views.sum: $(BUILD)/ipm_tile/placed.ok FORCE
+	$(call content_sum,$@,$(BUILD)/ipm_tile/4_scan_stitch.odb $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/abstract.tcl \
+	  $(FLOW_ROOT)/stages/timing_view.tcl $(FLOW_ROOT)/ipm_tile/setup.tcl $(CONSTRAINT_ROOT)/ipm_tile/func.sdc \
+	  tools/tools.mk $(PNR_OPTIONS),$(THREADS) $(ipm_tile_VIEW_LEAVE_OUT))
+
+$(EARLY_TILE)/views.ok: $(EARLY_TILE)/views.sum
+	mkdir -p $(EARLY_TILE)/logs
+	$(EARLY_TILE_ENV) $(call place_and_route,$(FLOW_ROOT)/stages/abstract.tcl,$(EARLY_TILE)/logs/abstract.log)
+	$(foreach role,$(VIEW_ROLES),$(EARLY_TILE_ENV) VIEW_ROLE=$(role) VIEW_LEAVE_OUT="$(ipm_tile_VIEW_LEAVE_OUT)" \
+	  $(call place_and_route,$(FLOW_ROOT)/stages/timing_view.tcl,$(EARLY_TILE)/logs/view_$(role).log);)
+	touch $@
+
+$(EARLY_TOP)/floorplan.sum: $(BUILD)/synth/ipm_top/synth.v $(EARLY_TILE)/views.ok FORCE
+	$(call content_sum,$@,$(BUILD)/synth/ipm_top/synth.v $(EARLY_TILE)/views/ipm_tile.lef \
+	  $(addprefix $(FLOW_ROOT)/ipm_top/,$(EARLY_TOP_FILES) macro_views.py) $(FLOW_ROOT)/lib/flow.tcl \
+	  $(FLOW_ROOT)/stages/floorplan.tcl $(wildcard $(CONSTRAINT_ROOT)/ipm_top/*.sdc) tools/tools.mk,$(THREADS))
+
+$(EARLY_TOP_DEF): $(EARLY_TOP)/floorplan.sum
+	rm -rf $(EARLY_TOP_FLOW) $(EARLY_MACROS)
+	mkdir -p $(EARLY_TOP_FLOW) $(EARLY_MACROS) $(EARLY_TOP)/build/ipm_top/logs
+	cp $(addprefix $(FLOW_ROOT)/ipm_top/,$(EARLY_TOP_FILES)) $(EARLY_TOP_FLOW)/
+	python3 $(FLOW_ROOT)/ipm_top/macro_views.py lef $(SRAM_VIEWS)/lef/$(TOP_SRAM).lef $(EARLY_MACROS)/$(TOP_SRAM).lef
+	python3 $(FLOW_ROOT)/ipm_top/macro_views.py liberty $(SRAM_VIEWS)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
+	  $(EARLY_MACROS)/$(TOP_SRAM)_TT_1p8V_25C.lib
+	python3 $(FLOW_ROOT)/ipm_top/macro_views.py lef $(EARLY_TILE)/views/ipm_tile.lef $(EARLY_MACROS)/ipm_tile.lef
+	LEVEL=ipm_top FLOW_DIR=$(EARLY_TOP_FLOW) CONSTRAINTS_DIR=$(CONSTRAINT_ROOT)/ipm_top \
+	  BUILD_DIR=$(EARLY_TOP)/build/ipm_top NETLIST=$(BUILD)/synth/ipm_top/synth.v \
+	  $(call place_and_route,$(FLOW_ROOT)/stages/floorplan.tcl,$(EARLY_TOP)/build/ipm_top/logs/1_floorplan.log)
+
+# The table in the specification is generated from the pin order, the pin
+# settings and the die width, and CI fails when the committed copy differs.
+PIN_OPTIONS := --order $(FLOW_ROOT)/ipm_top/pin_order.txt --settings $(FLOW_ROOT)/ipm_top/setup.tcl \
+               --pin-script $(FLOW_ROOT)/ipm_top/pins.tcl
+PIN_TABLE   := doc/pin_order.rst
+PIN_CHECKS  := $(BUILD)/checks/pins
+
+.PHONY: pin-table check-pin-table test-check-pin-table check-pins-top test-check-pins-top check-pins-routed
+pin-table: $(EARLY_TOP_DEF)
+	python3 scripts/pin_table.py $(PIN_OPTIONS) --def $< --output $(PIN_TABLE)
+
+check-pin-table: $(EARLY_TOP_DEF)
+	mkdir -p $(PIN_CHECKS)
+	python3 scripts/pin_table.py $(PIN_OPTIONS) --def $< --output $(PIN_CHECKS)/pin_order.rst
+	diff -u $(PIN_TABLE) $(PIN_CHECKS)/pin_order.rst || { echo "$(PIN_TABLE) differs from its generator's output"; exit 1; }
+
+# The table check must fail on a table written from a pin order in which
+# two lines trade places.
+test-check-pin-table: $(EARLY_TOP_DEF)
+	mkdir -p $(PIN_CHECKS)/bad_table
+	awk '$$0 == "sol_valid" { held = $$0; next } { print } held != "" && $$0 == "sol_ready" { print held; held = "" }' \
+	  $(FLOW_ROOT)/ipm_top/pin_order.txt > $(PIN_CHECKS)/bad_table/pin_order.txt
+	! cmp -s $(FLOW_ROOT)/ipm_top/pin_order.txt $(PIN_CHECKS)/bad_table/pin_order.txt
+	python3 scripts/pin_table.py $(subst $(FLOW_ROOT)/ipm_top/pin_order.txt,$(PIN_CHECKS)/bad_table/pin_order.txt,$(PIN_OPTIONS)) \
+	  --def $< --output $(PIN_CHECKS)/bad_table/pin_order.rst
+	if $(MAKE) --no-print-directory check-pin-table PIN_TABLE=$(PIN_CHECKS)/bad_table/pin_order.rst \
+	  PIN_CHECKS=$(PIN_CHECKS)/bad_table/check > $(PIN_CHECKS)/bad_table/check.log 2>&1; then \
+	  echo "the table check passed a table with two pins swapped"; exit 1; fi
+	grep -q 'differs from its generator' $(PIN_CHECKS)/bad_table/check.log
+	grep '^[-+] *6[67] ' $(PIN_CHECKS)/bad_table/check.log
+
+check-pins-top: $(EARLY_TOP_DEF)
+	python3 scripts/check_pins.py $< $(PIN_OPTIONS)
+
+# The pin check must fail on a copy of the DEF in which two pins trade places.
+test-check-pins-top: $(EARLY_TOP_DEF)
+	mkdir -p $(PIN_CHECKS)
+	python3 scripts/swap_pins.py $< --pins sol_valid sol_ready --output $(PIN_CHECKS)/swapped.def
+	if python3 scripts/check_pins.py $(PIN_CHECKS)/swapped.def $(PIN_OPTIONS) > $(PIN_CHECKS)/swapped.log; then \
+	  cat $(PIN_CHECKS)/swapped.log; echo "the pin check passed two swapped pins"; exit 1; fi
+	grep -E '^(order|position) +FAIL' $(PIN_CHECKS)/swapped.log
+
+# The routed top of the full flow
+check-pins-routed: $(BUILD)/ipm_top/routed.ok
+	python3 scripts/check_pins.py $(BUILD)/ipm_top/final.def $(PIN_OPTIONS)
 
 include scripts/checks.mk
 include tests/checks/listed_run.mk

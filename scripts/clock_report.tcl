@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Insertion and skew of clk across ipm_top and its tiles
+# Clock insertion and skew of ipm_top and its tiles
 # ============================================================================
 
 set flat_library_only 1
@@ -10,25 +10,34 @@ set tiles [flat::load]
 flat::constraints
 
 set clock           [flat::setting CLOCK_NAME]
+set other_clock     [flat::setting CLOCK_OTHER]
+set units           [flat::setting CLOCK_UNITS]
 set insertion_limit [flat::setting CLOCK_INSERTION_LIMIT]
 set skew_limit      [flat::setting CLOCK_SKEW_LIMIT]
 set sram_cell       [flat::setting CLOCK_SRAM]
+set sram_count      [flat::setting CLOCK_SRAM_COUNT]
 set report          [flat::setting CLOCK_REPORT]
 set corner          [flat::setting FLAT_CORNER]
 
 # ---------------------------------------------------------------- arrivals
 # An arrival is midway between the early and the late rising edge, as in
-# the port budgets, and counted from the arrival at the clock port.
-proc arrival {pin} {
+# the port budgets, and counted from the arrival at the clock's own port.
+proc arrival {pin clock} {
   with_output_to_variable text [list report_arrival -digits 5 $pin]
-  if {![regexp "\\($::clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    flat::fail "no rising arrival of $::clock at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    flat::fail "no rising arrival of $clock at [get_full_name $pin]"
   }
   expr {($early + $late) / 2.0}
 }
 
-set origin [arrival [get_ports $clock]]
-proc insertion {pin} { expr {[arrival $pin] - $::origin} }
+set origins {}
+foreach name [list $clock $other_clock] {
+  dict set origins $name [arrival [get_ports $name] $name]
+}
+proc insertion {pin {clock ""}} {
+  if {$clock eq ""} { set clock $::clock }
+  expr {[arrival $pin $clock] - [dict get $::origins $clock]}
+}
 
 proc summary {times} {
   set count [llength $times]
@@ -40,6 +49,7 @@ proc summary {times} {
 # A tile's registers form one group. The top's registers are grouped by the
 # first part of their name, which is the unit that holds them.
 set groups {}
+set names {}
 set all_times {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -61,6 +71,18 @@ if {![dict size $groups]} { flat::fail "$clock reaches no register" }
 foreach tile $tiles {
   if {![dict exists $groups "$tile registers"]} { flat::fail "no register of $tile is on $clock" }
 }
+foreach unit $units {
+  if {![dict exists $groups $unit]} { flat::fail "no register of $unit is on $clock" }
+}
+
+# The second clock's registers are reported as one group, against its own
+# port, and the limits of clk do not apply to them.
+set other_times {}
+foreach pin [all_registers -rise_clock $other_clock -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  lappend other_times [insertion $pin $other_clock]
+}
+if {![llength $other_times]} { flat::fail "$other_clock reaches no register" }
 
 # ---------------------------------------------------------------- tile clock ports
 # The tile pin is a hierarchical pin, so its arrival is taken at the tile's
@@ -77,12 +99,16 @@ foreach tile $tiles {
 # ---------------------------------------------------------------- SRAM clock pins
 set sram_rows {}
 set srams [get_cells -filter "ref_name == $sram_cell" *]
-if {[llength $srams] == 0} { flat::fail "no $sram_cell instance found" }
+if {[llength $srams] != $sram_count} {
+  flat::fail "[llength $srams] instances of $sram_cell, not $sram_count"
+}
 foreach sram $srams {
   set name [get_full_name $sram]
-  regexp {^(.*)\.u_macro$} $name -> wrapper
+  if {![regexp {^(.*)\.u_macro$} $name -> wrapper]} { flat::fail "cannot tell the wrapper of $name" }
   foreach {pin port} {clk0 p0_rdata clk1 p1_rdata} {
-    set time [insertion [get_pins $name/$pin]]
+    set clock_pin [get_pins -quiet $name/$pin]
+    if {![llength $clock_pin]} { flat::fail "$name has no pin $pin" }
+    set time [insertion $clock_pin]
     lappend all_times $time
     set captures {}
     dict for {group members} $names {
@@ -95,7 +121,7 @@ foreach sram $srams {
   }
 }
 
-# ---------------------------------------------------------------- report
+# ---------------------------------------------------------------- limits
 lassign [summary $all_times] count first mean last
 set skew [expr {$last - $first}]
 set misses {}
@@ -106,21 +132,27 @@ if {$skew > $skew_limit} {
   lappend misses [format "skew %.3f ns is over %.1f ns" $skew $skew_limit]
 }
 
+# ---------------------------------------------------------------- report
 set lines {}
 lappend lines "# clock $clock at $corner, insertion from the $clock pin in ns"
+lappend lines "# a tile's tree is counted from its own clock pin to its registers"
 lappend lines "# top netlist [flat::setting FLAT_TOP_NETLIST]"
 lappend lines "# top SPEF    [flat::setting FLAT_TOP_SPEF]"
 lappend lines "# tile SPEF   [flat::setting FLAT_TILE_SPEF]"
 lappend lines ""
-lappend lines [format "%-36s %8s" "tile clock port" insertion]
+lappend lines [format "%-36s %8s %9s %9s %9s" "tile clock port" pin "tree min" "tree mean" "tree max"]
 dict for {tile time} $port_times {
-  lappend lines [format "%-36s %8.3f" $tile/$clock $time]
+  lassign [summary [dict get $groups "$tile registers"]] -> low middle high
+  lappend lines [format "%-36s %8.3f %9.3f %9.3f %9.3f" $tile/$clock $time \
+    [expr {$low - $time}] [expr {$middle - $time}] [expr {$high - $time}]]
 }
 lappend lines ""
 lappend lines [format "%-36s %6s %8s %8s %8s" "register group" count min mean max]
 foreach group [lsort [dict keys $groups]] {
   lappend lines [format "%-36s %6d %8.3f %8.3f %8.3f" $group {*}[summary [dict get $groups $group]]]
 }
+lappend lines [format "%-36s %6d %8.3f %8.3f %8.3f" "$other_clock registers (from $other_clock)" \
+  {*}[summary $other_times]]
 lappend lines ""
 lappend lines [format "%-36s %8s %8s %8s" "SRAM clock pin" pin capture "pin-cap"]
 foreach row $sram_rows {
@@ -128,7 +160,7 @@ foreach row $sram_rows {
   lappend lines [format "%-36s %8.3f %8.3f %8.3f" $name $time $capture [expr {$time - $capture}]]
 }
 lappend lines ""
-lappend lines [format "%-36s %d" "sinks" $count]
+lappend lines [format "%-36s %d" "sinks on $clock" $count]
 lappend lines [format "%-36s %8.3f (limit %.1f)" "insertion, max" $last $insertion_limit]
 lappend lines [format "%-36s %8.3f" "insertion, mean" $mean]
 lappend lines [format "%-36s %8.3f" "insertion, min" $first]

@@ -149,26 +149,36 @@ flat_session = ( $(call flat_env,$(1),$(LIB_$(if $(filter $(1),$(CORNER_SLOW)),S
   $(call place_and_route,scripts/flat_timing.tcl,$(CHECKS_TOP)/flat/$(2)_$(1).log) ) || status=1;
 
 # ---------------------------------------------------------------- clock report
-# Limits of the clk domain at the slow corner, tile registers included
+# Limits of the clk domain, tile registers included. They are stated at the
+# slow corner and held at the fast one too.
 CLOCK_INSERTION_LIMIT := 6.0
 CLOCK_SKEW_LIMIT      := 0.7
+CLOCK_UNITS           := u_seq u_step u_rbn u_pivot u_host
+CLOCK_REPORTS         := $(BUILD)/checks/clock_report
 
-# $(call clock_report,TOP_SPEF,REPORT,LOG)
-clock_report = $(call flat_env,$(CORNER_SLOW),$(LIB_SLOW),func,$(1),$(call tile_spef,$(CORNER_SLOW))) \
-  CLOCK_NAME=clk CLOCK_SRAM=$(TOP_SRAM) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_REPORT=$(2) \
-  $(call place_and_route,scripts/clock_report.tcl,$(3))
+# $(call clock_report,CORNER,TOP_SPEF,TILE_SPEF,REPORT,LOG,OVERRIDES)
+clock_report = $(call flat_env,$(1),$(LIB_$(if $(filter $(1),$(CORNER_SLOW)),SLOW,FAST)),func,$(2),$(3)) \
+  CLOCK_NAME=clk CLOCK_OTHER=pclk CLOCK_UNITS="$(CLOCK_UNITS)" CLOCK_SRAM=$(TOP_SRAM) CLOCK_SRAM_COUNT=6 \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_REPORT=$(4) $(6) \
+  $(call place_and_route,scripts/clock_report.tcl,$(5))
 
+clock_corner = ( $(call clock_report,$(1),$(call top_spef,$(1)),$(call tile_spef,$(1)),$(CLOCK_REPORTS)/$(1).rpt,$(CLOCK_REPORTS)/$(1).log) ) || status=1;
+
+# Each corner runs in a session of its own. Both run, and the target fails
+# if either does.
 .PHONY: clock-report-ipm_top
 clock-report-ipm_top:
-	mkdir -p $(CHECKS_TOP)
-	$(call clock_report,$(call top_spef,$(CORNER_SLOW)),$(CHECKS_TOP)/clock_report.rpt,$(CHECKS_TOP)/clock_report.log)
-	cat $(CHECKS_TOP)/clock_report.rpt
+	rm -rf $(CLOCK_REPORTS)
+	mkdir -p $(CLOCK_REPORTS)
+	status=0; \
+	$(call clock_corner,$(CORNER_SLOW)) $(call clock_corner,$(CORNER_FAST)) \
+	cat $(CLOCK_REPORTS)/*.rpt; \
+	exit $$status
 
 # ---------------------------------------------------------------- report checks on bad inputs
 # Each check must fail, for the stated reason, on an input made bad on
-# purpose: the clock wire to one tile made 20,000 times as resistive, and
-# a tile SPEF cut in half.
+# purpose: the clock wire to one tile made 20,000 times as resistive, a
+# unit that the design does not hold, and a tile SPEF cut in half.
 BAD_TOP        := $(CHECKS_TOP)/bad
 BAD_CLOCK_NET  := clk_u_tile3
 
@@ -181,9 +191,12 @@ test-top-reports:
 	awk -v net="$$id" '$$1 == "*D_NET" { inside = ($$2 == net) } /^\*[A-Z]/ { section = $$1 } \
 	  inside && section == "*RES" && NF == 4 && $$1 !~ /^\*/ { $$4 = $$4 * 20000; changed++ } { print } \
 	  END { if (!changed) exit 1 }' $(call top_spef,$(CORNER_SLOW)) > $(BAD_TOP)/resistive_tile_clock.spef
-	! $(call clock_report,$(BAD_TOP)/resistive_tile_clock.spef,$(BAD_TOP)/clock_report.rpt,$(BAD_TOP)/clock_report.log)
+	! $(call clock_report,$(CORNER_SLOW),$(BAD_TOP)/resistive_tile_clock.spef,$(call tile_spef,$(CORNER_SLOW)),$(BAD_TOP)/clock_report.rpt,$(BAD_TOP)/clock_report.log)
 	grep '^result' $(BAD_TOP)/clock_report.rpt
 	grep -q '^result *FAIL: .*skew' $(BAD_TOP)/clock_report.rpt
+	! $(call clock_report,$(CORNER_SLOW),$(call top_spef,$(CORNER_SLOW)),$(call tile_spef,$(CORNER_SLOW)),$(BAD_TOP)/absent_unit.rpt,$(BAD_TOP)/absent_unit.log,CLOCK_UNITS="$(CLOCK_UNITS) u_absent")
+	grep '^flat timing:' $(BAD_TOP)/absent_unit.log
+	grep -q '^flat timing: no register of u_absent' $(BAD_TOP)/absent_unit.log
 	head -c $$(( $$(stat -c %s $(call tile_spef,$(CORNER_FAST))) / 2 )) $(call tile_spef,$(CORNER_FAST)) \
 	  > $(BAD_TOP)/half_tile.spef
 	! ( $(call flat_env,$(CORNER_FAST),$(LIB_FAST),func,$(call top_spef,$(CORNER_FAST)),$(BAD_TOP)/half_tile.spef) \
@@ -191,4 +204,4 @@ test-top-reports:
 	  $(call place_and_route,scripts/flat_timing.tcl,$(BAD_TOP)/flat_timing.log) )
 	grep '^flat timing:' $(BAD_TOP)/flat_timing.log
 	grep -q '^flat timing: .*half_tile.spef\|^flat timing: .*have no parasitics' $(BAD_TOP)/flat_timing.log
-	@echo "both report checks failed on their bad inputs, as they must"
+	@echo "every report check failed on its bad input, as it must"
