@@ -40,7 +40,7 @@ checks, benches and documents only.
 | Clock skew, whole `clk` domain | <= 0.7 ns | 0.343 ns | top-route-2, clock report |
 | Starting utilization, tile and top | 52%, 46% | 52.07%, 46.02% | tile-route-3, top-route-2, floorplan check |
 | Channels between tiles | <= 40 um | 39.69 um | top-route-2, floorplan check |
-| Hold buffers | < 8% of cell area | 0.26% (tile), 0.14% (top) | tile-route-3, top-route-2 |
+| Hold buffers | < 8% of cell area | 0.26% (tile), 1.13% (top) | tile-route-3, top-route-2, hold-buffer check |
 | DRC, LVS, antennas | clean | clean at both levels | tile-route-3, top-route-2 |
 | Line and branch coverage | 90% | 98.46% and 97.75% (top), 100% and 100% (tile, both benches) | top-route-2 and tile-route-3 recorded runs |
 | Mutants caught, all and control | 85%, 70% | 90% and 85% (top), 100% and 90% (tile) | top-route-2 and tile-route-3 recorded runs |
