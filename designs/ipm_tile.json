@@ -18,6 +18,7 @@
     "files": [
       "rtl/ipm_sync.sv",
       "rtl/ipm_reset_sync.sv",
+      "rtl/ipm_reset_stage.sv",
       "rtl/ipm_add4.sv",
       "rtl/ipm_rbn.sv",
       "rtl/ipm_recip.sv",

@@ -94,18 +94,21 @@ DR-16  medium    The scan enable is under case analysis in    The top's finish s
                  both modes, so repair never buffered it;     the scan and test inputs and repairs slew   top-route-2.
                  258 SCE pins reached 0.675 ns of slew at     on the routed wires, extracted with the
                  sign-off against 0.5 ns.                     kit's maximum RC.
-DR-17  medium    The rtl check finds 352 registers behind     None in the RTL yet. The valid pipelines    ``make equiv-pivot``: the pivot alone is
-                 the pivot's valid pipelines that differ      of the reciprocal and square root are       proved equal to its RTL from reset, and
-                 from the RTL, and the din0 pins of every     unpacked arrays, whose elements the check   seen to fail with one valid register cut.
-                 SRAM fed from them.                          numbers in reverse. A packed vector was
-                                                              tried, but the new synthesis left the
-                                                              clk reset's repeater chain to the
-                                                              sequencer's synchronous resets 0.51 ns
-                                                              short, so the RTL stays at 294de09.
-DR-18  low       The host's ``link_clk_rst_n`` is the AND     None yet; the pulse can only arise where    Open: the reset runs of the bench pass,
-                 of two synchronized resets, so a release     one reset is released as the other is       and no run forces the two edges together.
-                 of one and an assertion of the other in      asserted, so the reset ends asserted.
-                 the same clk cycle can pulse the
-                 asynchronous reset of ``dirty`` and the
-                 handshakes.
+DR-17  medium    The rtl check finds 352 registers behind     The valid pipelines of the reciprocal and   ``make equiv-pivot``: the pivot alone is
+                 the pivot's valid pipelines that differ      square root were unpacked arrays, whose     proved equal to its RTL from reset, and seen
+                 from the RTL, and the din0 pins of every     elements the check numbers in reverse.      to fail with one valid register cut. The
+                 SRAM fed from them.                          They are now packed vectors with the same   bench runs of the top and the four-state
+                                                              register names. In the packed-vector trial  reset check. Open: the rtl check of the
+                                                              the clk reset reached the sequencer's       whole sign-off and the routed timing of the
+                                                              synchronous resets through a repeater       region resets.
+                                                              chain 0.51 ns short. It now passes a
+                                                              re-timing flop in each floorplan region
+                                                              after its synchronizer, and every region
+                                                              is released in the same cycle.
+DR-18  low       The host's ``link_clk_rst_n`` is the AND of  Each half of the crossings has a reset of   The bench runs reset_clk and reset_apb.
+                 two synchronized resets, so a release of     its own, the output of a two-flop           Open: no run forces the two edges together.
+                 one and an assertion of the other in the     synchronizer in its domain that the AND of
+                 same clk cycle can pulse the asynchronous    the raw ``rst_n`` and ``presetn`` clears.
+                 reset of ``dirty`` and the handshakes.       It is released only at a clock edge and
+                                                              has no gate after it, so it cannot pulse.
 =====  ========  ===========================================  ==========================================  ============================================

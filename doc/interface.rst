@@ -214,9 +214,66 @@ the word was captured, the word is sent again and ``irq_done`` is set again.
 ==========
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-reset synchronizer in their own domain. Each is also synchronized into the
-other domain. In ``test_mode`` the reset synchronizers are bypassed. The
-outcome of each reset alone is listed below. SRAM contents are not reset.
+two-flop reset synchronizer in their own domain. ``rst_n`` is also
+synchronized into the pclk domain, and the two halves of the command and
+status crossings have resets of their own. The synchronized resets of the
+host interface are listed below.
+
+=====================  =====  ================  ==============================  ======================================
+Reset                  Clock  Asserted by       Released at                     Clears
+=====================  =====  ================  ==============================  ======================================
+``clk_rst_n``          clk    ``rst_n``         2nd clk edge after ``rst_n``    the re-timing flops of the regions
+                                                rises
+``apb_rst_n``          pclk   ``presetn``       2nd pclk edge after             APB registers
+                                                ``presetn`` rises
+``clk_rst_pclk_n``     pclk   ``rst_n``         2nd pclk edge after ``rst_n``   STATUS bit CLK_RESET, the CTRL refusal
+                                                rises
+``link_clk_rst_n``     clk    either pin        2nd clk edge after both pins    clk halves of both crossings
+                                                are high
+``link_pclk_rst_n``    pclk   either pin        2nd pclk edge after both pins   pclk halves of both crossings
+                                                are high
+=====================  =====  ================  ==============================  ======================================
+
+Each link reset is the output of its own synchronizer, which the AND of
+``rst_n`` and ``presetn`` clears. Either reset therefore clears both halves of
+both crossings, and a link reset is released only at an edge of its own
+clock, with no gate after it, so it cannot pulse when one pin is released
+as the other is asserted.
+
+``clk_rst_n`` reaches the clk-domain logic through one re-timing flop in
+each region of the floorplan. Every re-timing flop takes ``clk_rst_n``, is
+cleared asynchronously by ``rst_n`` and lies in its region, so each region's
+reset net starts close to its registers. All regions leave reset together at
+the 3rd clk edge after ``rst_n`` rises, one clk edge after the link resets
+when ``rst_n`` acts alone. A status word that the clk side sends in that
+cycle holds the reset status. Synthesis must keep the re-timing flops apart,
+although they hold equal values. The regions are listed below.
+
+=========================  ==============================  ==============================================
+Region                     Re-timing flop                  Reset of
+=========================  ==============================  ==============================================
+tiles 0 to 3               ``u_tile0_reset`` to            ``rst_n`` port of each tile, registered again
+                           ``u_tile3_reset``               inside the tile
+sequencer                  ``u_seq_reset``                 ``u_seq``, its control delay lines included
+step unit                  ``u_step_reset``                ``u_step``
+reduction and broadcast    ``u_rbn_reset``                 ``u_rbn``
+pivot unit                 ``u_pivot_reset``               ``u_pivot``, with the valid pipelines of the
+                                                           reciprocal and square root
+host clk logic             ``u_host.u_host_reset``         solver control and solution stream
+=========================  ==============================  ==============================================
+
+The SRAM wrappers have no reset. Of the sequencer's delay lines, only the
+control lines take the synchronous reset: the read data selects, the command
+valid and lane enables, the late controls (pivot operation, reduction write
+memory and scalar enable, pivot write memory and scalar enable) and the
+pivot-end controls (write memory, scalar enable, pending). The command fields,
+addresses, indexes, broadcast and scalar selects and the reduction mode
+carry no reset, as data that those control lines qualify.
+
+In ``test_mode`` the synchronizers and the re-timing flops are bypassed, and
+every reset follows its pin (a link reset follows the AND of both pins).
+The outcome of each reset alone is listed below. SRAM contents are not
+reset.
 
 ==============================  ============================================
 Case                            Outcome

@@ -61,7 +61,8 @@ module ipm_host (
 
   logic        apb_rst_n;
   logic        clk_rst_pclk_n;
-  logic        apb_rst_clk_n;
+  logic        host_rst_n;
+  logic        link_raw_n;
   logic        link_pclk_rst_n;
   logic        link_clk_rst_n;
 
@@ -112,16 +113,34 @@ module ipm_host (
     .rst_n_sync (clk_rst_pclk_n)
   );
 
-  ipm_reset_sync u_apb_reset_in_clk (
-    .clk        (clk),
-    .rst_n      (presetn),
-    .test_mode  (test_mode),
-    .rst_n_sync (apb_rst_clk_n)
+  // The clk logic of the host is one region of the reset distribution.
+  ipm_reset_stage u_host_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (host_rst_n)
   );
 
-  // Either reset clears both halves of both crossings.
-  assign link_pclk_rst_n = apb_rst_n & clk_rst_pclk_n;
-  assign link_clk_rst_n  = clk_rst_n & apb_rst_clk_n;
+  // Either reset clears both halves of both crossings. Each half is cleared
+  // by the AND of the raw resets and released through a synchronizer of its
+  // own domain, because an AND of two synchronized resets can pulse when one
+  // is released in the cycle that the other is asserted.
+  assign link_raw_n = rst_n & presetn;
+
+  ipm_reset_sync u_link_reset_clk (
+    .clk        (clk),
+    .rst_n      (link_raw_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (link_clk_rst_n)
+  );
+
+  ipm_reset_sync u_link_reset_pclk (
+    .clk        (pclk),
+    .rst_n      (link_raw_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (link_pclk_rst_n)
+  );
 
   // ---------------------------------------------------------------- pclk side
   ipm_apb_regs u_regs (
@@ -199,7 +218,7 @@ module ipm_host (
 
   ipm_host_ctrl u_ctrl (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (host_rst_n),
     .link_rst_n         (link_clk_rst_n),
     .cmd_take           (cmd_take),
     .cmd_code           (cmd_code),
@@ -238,7 +257,7 @@ module ipm_host (
 
   ipm_host_stream u_stream (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (host_rst_n),
     .go          (stream_go),
     .cfg_nx      (cfg_nx),
     .cfg_nu      (cfg_nu),

@@ -37,7 +37,7 @@ module ipm_recip
   logic signed [11:0] exponent_out [STEPS+1];
   logic               sign         [STEPS+1];
   logic               fault        [STEPS+1];
-  logic               valid        [STEPS+3];
+  logic [STEPS+2:0]   valid;
 
   // the partial remainder starts at 0.5, below every divisor
   always_ff @(posedge clk) begin
@@ -123,16 +123,10 @@ module ipm_recip
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i <= STEPS + 2; i++) begin
-        valid[i] <= 1'b0;
-      end
-    end else begin
-      valid[0] <= valid_in;
-      for (int i = 1; i <= STEPS + 2; i++) begin
-        valid[i] <= valid[i-1];
-      end
-    end
+    if (!rst_n)
+      valid <= '0;
+    else
+      valid <= {valid[STEPS+1:0], valid_in};
   end
 
   assign valid_out = valid[STEPS+2];

@@ -116,6 +116,79 @@ module ipm_top
     .host_rdata         (host_rdata)
   );
 
+  // ---------------------------------------------------------------- reset distribution
+  // One re-timing flop a region, all fed by the clk synchronizer in u_host,
+  // so every region leaves reset in the same cycle.
+  logic [TILES-1:0] tile_rst_n;
+  logic             seq_rst_n;
+  logic             step_rst_n;
+  logic             rbn_rst_n;
+  logic             pivot_rst_n;
+
+  ipm_reset_stage u_tile0_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (tile_rst_n[0])
+  );
+
+  ipm_reset_stage u_tile1_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (tile_rst_n[1])
+  );
+
+  ipm_reset_stage u_tile2_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (tile_rst_n[2])
+  );
+
+  ipm_reset_stage u_tile3_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (tile_rst_n[3])
+  );
+
+  ipm_reset_stage u_seq_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (seq_rst_n)
+  );
+
+  ipm_reset_stage u_step_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (step_rst_n)
+  );
+
+  ipm_reset_stage u_rbn_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (rbn_rst_n)
+  );
+
+  ipm_reset_stage u_pivot_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_sync   (clk_rst_n),
+    .rst_n_region (pivot_rst_n)
+  );
+
   // ---------------------------------------------------------------- sequencer
   pe_cmd_t                     cmd;
   logic [TILES-1:0][LANES-1:0] cmd_en;
@@ -152,7 +225,7 @@ module ipm_top
 
   ipm_seq u_seq (
     .clk                (clk),
-    .rst_n              (clk_rst_n),
+    .rst_n              (seq_rst_n),
     .start              (start),
     .abort              (abort),
     .cfg_nx             (cfg_nx),
@@ -207,7 +280,7 @@ module ipm_top
 
   ipm_step u_step (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (step_rst_n),
     .size_nx      (size_nx),
     .size_nu      (size_nu),
     .size_n       (size_n),
@@ -234,7 +307,7 @@ module ipm_top
 
   ipm_tile u_tile0 (
     .clk       (clk),
-    .rst_n     (clk_rst_n),
+    .rst_n     (tile_rst_n[0]),
     .cmd_valid (cmd.valid),
     .cmd_op    (cmd.op),
     .cmd_neg   (cmd.neg),
@@ -260,7 +333,7 @@ module ipm_top
 
   ipm_tile u_tile1 (
     .clk       (clk),
-    .rst_n     (clk_rst_n),
+    .rst_n     (tile_rst_n[1]),
     .cmd_valid (cmd.valid),
     .cmd_op    (cmd.op),
     .cmd_neg   (cmd.neg),
@@ -286,7 +359,7 @@ module ipm_top
 
   ipm_tile u_tile2 (
     .clk       (clk),
-    .rst_n     (clk_rst_n),
+    .rst_n     (tile_rst_n[2]),
     .cmd_valid (cmd.valid),
     .cmd_op    (cmd.op),
     .cmd_neg   (cmd.neg),
@@ -312,7 +385,7 @@ module ipm_top
 
   ipm_tile u_tile3 (
     .clk       (clk),
-    .rst_n     (clk_rst_n),
+    .rst_n     (tile_rst_n[3]),
     .cmd_valid (cmd.valid),
     .cmd_op    (cmd.op),
     .cmd_neg   (cmd.neg),
@@ -345,7 +418,7 @@ module ipm_top
 
   ipm_rbn u_rbn (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (rbn_rst_n),
     .ps_valid     (ps_valid),
     .ps_data      (ps_data),
     .ps_error     (ps_error),
@@ -363,7 +436,7 @@ module ipm_top
 
   ipm_pivot u_pivot (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (pivot_rst_n),
     .op           (piv_op),
     .operand      (red_result[0]),
     .result       (pivot_result),
@@ -514,7 +587,7 @@ module ipm_top
   // ---------------------------------------------------------------- checks
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (clk_rst_n && solver_busy && (host_we || host_re)) begin
+    if (seq_rst_n && solver_busy && (host_we || host_re)) begin
       $error("%m: host memory access while the solver is busy");
     end
   end

@@ -1,5 +1,6 @@
 rtl/ipm_sync.sv
 rtl/ipm_reset_sync.sv
+rtl/ipm_reset_stage.sv
 rtl/ipm_handshake_src.sv
 rtl/ipm_handshake_dst.sv
 rtl/ipm_apb_regs.sv
