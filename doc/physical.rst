@@ -88,16 +88,17 @@ and the floorplan check both read, and it is frozen with the RTL.
 
 The top's tree is a planned structure: a trunk from the ``clk`` pin down the
 centre channel to the centre of the tile row, then a four-way split of equal
-wire length to the tiles' clock pins. The top's own registers and the twelve
-SRAM clock pins hang on branches padded to the tiles' register arrival. The
-planned latencies at ss are listed below.
+wire length to the tiles' clock pins. The trunk has a drive-16 clock buffer
+about every 340 um, five in all. The top's own registers and the twelve
+SRAM clock pins hang on a branch taken off the trunk, padded at its root to
+the tiles' register arrival. The planned latencies at ss are listed below.
 
 =============================================  ==============================
 Point                                          Latency from the ``clk`` pin
 =============================================  ==============================
 each tile's clock pin (clock-port budget)      3.0 ns +-0.1 ns
-tile registers (tile tree of about 2.6 ns)     5.6 ns
-top registers and SRAM clock pins              5.6 ns +-0.3 ns
+tile registers (tile tree of about 2.5 ns)     5.5 ns
+top registers and SRAM clock pins              5.5 ns +-0.3 ns
 limit, any register or SRAM clock pin          6.0 ns
 limit, skew across the ``clk`` domain          0.7 ns
 =============================================  ==============================
@@ -110,22 +111,51 @@ the tile and needs three buffer levels below it. The top's registers and
 SRAM clock pins are therefore padded to about 5.3 ns to 5.6 ns, still
 within the 6.0 ns limit.
 
-The clock report of run top-route-2, flat at ss with both levels' sign-off
-parasitics, measured the figures below. The tile clock pins lie 0.15 ns
-beyond the 3.0 ns +-0.1 ns plan. The tile's timing views count port delays
-from the mean arrival at the tile's registers, so the offset moves only the
-reported insertion, and the tile's budget value was left at 3.0 ns.
+The clock report reads a tile pin's arrival at the first cell inside the
+tile, behind the tile's own ``clk`` wire of about 40 fF, while the clock
+stage works on its placement estimate with the tile's Liberty pin load.
+The clock stage therefore loads each tile net with 0.040 pF. On the clock
+stage database of run top-route-2, so loaded, the estimate put the tile
+pins at 3.121 ns to 3.122 ns, 0.13 ns short of the clock report's figure,
+of which about 0.03 ns is the tile's wire up to its first cell and the
+rest sign-off's heavier extraction of the trunk. The tile pins are
+therefore planned at 3.0 ns less 0.13 ns, 2.87 ns on the stage's own
+estimate. A trunk that comes in earlier is padded ahead of the split, and
+one that comes in later is reported. The register branch is then padded
+until the top's registers meet the tile pins' arrival plus the tile's mean
+insertion.
 
-========================================  ===================
-Point                                     Measured at ss
-========================================  ===================
-tile clock pins                           3.248 ns to 3.254 ns
-tile registers, mean of each tile         5.678 ns to 5.684 ns
-top register groups and SRAM pins         5.455 ns to 5.798 ns
-SRAM clock pin against its capture flops  -0.069 ns to +0.094 ns
-insertion, whole ``clk`` domain           5.455 ns to 5.798 ns
-skew, whole ``clk`` domain                0.343 ns
-========================================  ===================
+With repeaters every 300 um (six), the tile clock pins of run top-route-2
+lay 0.15 ns beyond the plan. The tile's timing views count port delays from
+the mean arrival at the tile's registers, so the offset moved only the
+reported insertion. Trial top-trunk-1 has the five-repeater trunk. Its
+clock stage put the tile pins at 2.909 ns against the 2.87 ns plan, with no
+pad at the split. It was routed but not signed off, so the table below
+gives the clock report with the flow's own parasitics (the top extracted
+at the kit's maximum RC, the tile's flow extraction) for both layouts,
+beside the sign-off figures of run top-route-2.
+
+========================================  ==================  ==================  ==================
+Point at ss                               top-route-2,        top-route-2,        trial top-trunk-1,
+                                          sign-off            flow parasitics     flow parasitics
+========================================  ==================  ==================  ==================
+tile clock pins                           3.248 to 3.254 ns   3.072 to 3.073 ns   2.843 to 2.845 ns
+tile registers, mean of each tile         5.678 to 5.684 ns   5.395 to 5.397 ns   5.166 to 5.168 ns
+top register groups, mean of each         5.556 to 5.694 ns   5.464 to 5.590 ns   5.324 to 5.456 ns
+SRAM clock pin against its capture flops  -0.069 to 0.094 ns  -0.093 to 0.068 ns  -0.080 to 0.057 ns
+insertion, whole ``clk`` domain           5.455 to 5.798 ns   5.290 to 5.677 ns   5.061 to 5.538 ns
+skew, whole ``clk`` domain                0.343 ns            0.387 ns            0.477 ns
+tile clock pins at ff                     not run             1.151 ns            1.066 ns
+========================================  ==================  ==================  ==================
+
+Sign-off's parasitics put the tile pins of run top-route-2 0.176 ns later
+than the flow's, the tile registers 0.283 ns later and the top's registers
+about 0.09 ns later. Carried over to trial top-trunk-1, those offsets give
+tile pins of about 3.02 ns and a skew of about 0.31 ns. These are
+estimates and no sign-off figure. The skew with the flow's parasitics
+rises because the tile's flow extraction gives a shorter tile tree
+(2.32 ns) than its routed summary (2.518 ns), which the branch padding
+follows.
 
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes
@@ -178,6 +208,41 @@ flops (5,536 on ``clk`` and 231 on ``pclk`` at the first synthesis) form
 chains 12 to 14 on ``clk`` and chain 15 on ``pclk``, 16 in all. A scan-shift simulation through
 every chain is part of the project's own tests.
 
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+the timer sees no transition on their trees and the ordinary repair leaves
+them alone, while sign-off holds every net to the 0.5 ns slew limit. The
+layout therefore repairs their trees for slew and capacitance with the
+case lifted, at three points:
+
+* in the clock stage, after the port buffers, on the placement estimate
+  with 30% of the slew limit in hand
+* at global route, on the routed estimates, with 10% in hand
+* in the finish stage, on the routed wires extracted at the kit's maximum
+  RC, with 20% in hand
+
+The case is restored before each timing repair. The placement estimate
+reads these trees far lighter than the routed wires, so the first margin
+is the widest.
+
+The table below gives the worst slew at the SCE pins of the top's 5,743
+scan flops, with the case lifted, at each step of run top-route-2 and of
+trial top-trunk-1, which has the two repairs before routing.
+
+========================================  ===================  ===================
+Step, slow corner                         top-route-2          trial top-trunk-1
+========================================  ===================  ===================
+clock stage, placement estimate           0.414 ns             0.404 ns
+global route, routed estimate             0.685 ns, 286 over   0.421 ns, none over
+routed, maximum RC, before its repair     0.69 ns, 297 over    0.448 ns, none over
+finish, maximum RC, after repair          none over            0.400 ns
+========================================  ===================  ===================
+
+The clk reset tree of the present RTL (974 loads, 291 of them asynchronous
+resets) is not under case analysis in the functional mode, in which the
+design-rule repairs run, so it is buffered as an ordinary net. Its worst slew on the
+routed estimates was 0.367 ns in run top-route-2 and 0.300 ns in trial
+top-trunk-1.
+
 9.10 RTL freeze and outline
 ===========================
 
@@ -198,3 +263,109 @@ Level      Outline (die)           Core                    Start utilization
 ipm_tile   671.94 x 715.86 um      660.56 x 704.48 um      52.07% (target 52%)
 ipm_top    3,651.24 x 2,440.80 um  3,630.78 x 2,418.08 um  46.02% (target 46%)
 =========  ======================  ======================  ====================
+
+9.11 Cells and area by unit
+===========================
+
+The plan took about 17,500 cells (190,000 um2) for the tile and about
+16,000 cells (190,000 um2) for the top's own logic. Those figures were
+estimates made before the RTL. The synthesized sizes below replace them as
+the planned sizes of both levels, and the cells as placed are those of the
+layouts of runs tile-route-3 and top-route-2.
+
+==========  ===================  ============================  =========================
+Level       Plan                 Synthesis (RTL of 294de09)    As placed
+==========  ===================  ============================  =========================
+ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells (tile-route-3)
+ipm_top     16,000 cells         38,476 cells, 326,207 um2     63,431 cells (top-route-2)
+whole       about 86,000 placed  127,260 cells                 164,419 cells
+==========  ===================  ============================  =========================
+
+Synthesis flattens each level and names only its registers, so the
+breakdown script gives every other cell to the unit of the register nearest
+to it in logic levels, looking both ways. A cell equally near on both sides
+goes to the register that it feeds. The boundary column counts the cells
+whose two sides lie in different units, or that are equally near to two
+units on one side, and so bounds how far a unit's figure can move between
+its neighbours. Areas
+are the kit's typical Liberty areas. Synthesis maps every register to a
+plain flop, which the layout replaces with a scan flop, so the placed area
+is higher. The tables between the two comments below are written by
+``scripts/cell_breakdown.py``, and ``python3 scripts/cell_breakdown.py
+--update doc/physical.rst`` writes them again from the present netlists.
+The script stops when a netlist was synthesized from RTL that differs from
+the checked-in RTL, so every table names the commit that it came from.
+
+.. begin cell breakdown, written by scripts/cell_breakdown.py
+
+The standard cells of ``ipm_top``, synthesized from the RTL of commit
+294de09, are listed below by unit.
+
+==============  ======  =====  ===========  ==========  =====  ========
+Unit            Cells   Flops  Clock gates  Area (um2)  Share  Boundary
+==============  ======  =====  ===========  ==========  =====  ========
+``u_pivot``     12,476  2,134  0            105,253     32.3%  140
+``u_seq``       9,834   1,286  0            79,938      24.5%  670
+``u_rbn``       10,364  1,092  0            79,465      24.4%  442
+``u_host``      2,148   579    0            25,956      8.0%   752
+``u_step``      1,795   256    0            15,869      4.9%   1,034
+``u_ram_ctg0``  345     66     0            3,572       1.1%   207
+``u_ram_dyn0``  323     66     0            3,443       1.1%   185
+``u_ram_ctg1``  327     66     0            3,423       1.0%   188
+``u_ram_itr0``  315     66     0            3,323       1.0%   177
+``u_ram_dyn1``  277     66     0            3,004       0.9%   139
+``u_ram_itr1``  246     66     0            2,861       0.9%   108
+unassigned      26      0      0            98          0.0%   0
+total           38,476  5,743  0            326,207     100%   4,042
+==============  ======  =====  ===========  ==========  =====  ========
+
+Outside the standard cells the netlist holds 4 x ``ipm_tile``, 6 x
+``sky130_sram_2kbyte_1rw1r_32x512_8``.
+
+The standard cells of ``ipm_tile``, synthesized from the RTL of commit
+294de09, are listed below by unit.
+
+==========================  ======  =====  ===========  ==========  =====  ========
+Unit                        Cells   Flops  Clock gates  Area (um2)  Share  Boundary
+==========================  ======  =====  ===========  ==========  =====  ========
+``g_lane[0].u_lane.u_rf``   6,116   2,048  64           71,771      30.6%  4,004
+``g_lane[1].u_lane.u_rf``   6,047   2,048  64           71,475      30.5%  3,935
+``g_lane[1].u_lane.u_fma``  4,624   683    0            41,741      17.8%  460
+``g_lane[0].u_lane.u_fma``  4,623   683    0            41,380      17.6%  476
+``ipm_tile`` itself         648     162    0            6,534       2.8%   476
+``g_lane[1].u_lane``        68      33     0            861         0.4%   35
+``g_lane[0].u_lane``        67      33     0            851         0.4%   34
+unassigned                  3       0      0            11          0.0%   0
+total                       22,196  5,690  128          234,624     100%   9,420
+==========================  ======  =====  ===========  ==========  =====  ========
+
+.. end cell breakdown
+
+In the tile, the two register files take 61% of the area. Each holds 2,048
+word flops behind 64 clock gates and three 64-to-1 read multiplexers of 32
+bits, about 4,000 AND-OR cells. The read multiplexers run from the word
+flops to the FMA's operand registers, so nearly every logic cell of the
+register file is a boundary cell, and the split between the two rows is
+the least certain figure of the table. The two FMA lanes take 35%, and
+the tile's own command, broadcast and write-back registers, together with
+the decode of the read addresses that sits next to them, take 3%.
+
+In the top, the pivot unit is the largest unit, because the reciprocal and
+the square root are each a 16-stage pipeline with over 1,000 flops. The
+sequencer's program table (469 words of 205 bits) is synthesized to logic,
+not to a memory, and is counted with the sequencer registers that capture
+it. The reduction network holds one four-input adder per lane and the
+capture and broadcast registers of all four tiles. The six SRAM wrappers
+hold the read-data capture registers (66 flops each). The 26 unassigned
+cells drive output bits that are constant (the zero fields of the solution
+beat and the top's scan outputs before stitching).
+
+The placed count grows mostly at two steps. Timing-driven global placement
+adds 1,912 buffers in the tile and 19,372 at the top. The clock-tree step
+adds the clock tree (858 cells in the tile, about 1,160 at the top), the
+port buffers and the first setup and hold repair. These figures are counted
+by instance name in the stage databases of runs tile-route-3 and
+top-route-2.
+The RTL is being changed (reset distribution), so both levels will be
+synthesized again, and the tables must then be written again from the new
+netlists.

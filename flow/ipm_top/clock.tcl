@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# Planned clk trunk and split, register trees of clk and pclk
+# Planned clk trunk and split, register trees, case input trees
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -39,9 +39,44 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Delay cells go in ahead of a buffer, largest first, until the arrival at
+# its output has grown by the gap. A cell that overshoots by more than the
+# tolerance is taken out again and the next one is tried.
+proc pad_ahead {buffer gap tag} {
+  set output "[$buffer getName]/X"
+  set pads {}
+  set remaining $gap
+  foreach cell $::clock_pad_cells {
+    while {$remaining > $::clock_pad_tolerance} {
+      set before [flow::arrival [get_pins $output] $::clock_pin $::slow]
+      set input  [[$buffer findITerm A] getNet]
+      set index  [llength $pads]
+      set net    [clock_net clk_${tag}_pad_$index]
+      lassign [pin_xy [$buffer findITerm A]] x y
+      set pad [clock_buffer clk_${tag}_pad_buffer_$index $cell [expr {$x + 8.0 * ($index + 1)}] $y $input $net]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set added [expr {[flow::arrival [get_pins $output] $::clock_pin $::slow] - $before}]
+      if {$added > $remaining + $::clock_pad_tolerance} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $input
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+      }
+      lappend pads [list [$pad getName] $cell $added]
+      set remaining [expr {$remaining - $added}]
+    }
+  }
+  return $pads
+}
+
 # Register names hold brackets, which get_pins would read as a pattern, so
 # register clock pins are looked up by their full name instead.
-proc sink_arrivals {iterms} {
+proc sink_arrivals {iterms {corner ""}} {
+  if {$corner eq ""} { set corner $::slow }
   if {![info exists ::register_pins]} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
       dict set ::register_pins [get_full_name $pin] $pin
@@ -55,7 +90,7 @@ proc sink_arrivals {iterms} {
     } else {
       set pin [get_pins $name]
     }
-    lappend times [flow::arrival $pin $::clock_pin $::slow]
+    lappend times [flow::arrival $pin $::clock_pin $corner]
   }
   return $times
 }
@@ -202,11 +237,10 @@ foreach iterm $sram_pins {
 }
 utl::info FLW 417 "[llength $sram_groups] SRAM clock pins on buffers beside their capture registers' leaves"
 
-# ---------------------------------------------------------------- branch padding
-# The branch is padded with delay cells at its root until the top's
-# registers are clocked, on average, when the tiles' registers are: the
-# mean arrival at the tile pins plus the tile's own mean insertion. Where
-# the branch is already later, the split is padded instead.
+# ---------------------------------------------------------------- tile clock pins
+# The tile pins are planned at the tile's clock budget less the allowance
+# for sign-off's extraction. A trunk that comes in early is padded ahead of
+# the split.
 set handle [open $tile_clock_summary]
 set summary [read $handle]
 close $handle
@@ -215,54 +249,49 @@ if {![regexp -line "^insertion $slow\\s+min (\\S+)\\s+mean (\\S+)\\s+max (\\S+)"
 }
 
 set_propagated_clock [all_clocks]
+foreach iterm $tile_pins {
+  set_load $clock_tile_pin_load [get_nets [[$iterm getNet] getName]]
+}
 estimate_parasitics -placement
+set tile_target  [expr {$clock_tile_latency - $clock_tile_allowance}]
 set tile_arrival [mean [sink_arrivals $tile_pins]]
+utl::info FLW 421 [format "tile pins %.3f ns before padding, %.3f ns planned" $tile_arrival $tile_target]
+set split_pads {}
+if {$tile_target - $tile_arrival > $clock_pad_tolerance} {
+  set split_pads [pad_ahead $split [expr {$tile_target - $tile_arrival}] split]
+}
+set tile_arrival [mean [sink_arrivals $tile_pins]]
+if {abs($tile_arrival - $tile_target) > 2 * $clock_pad_tolerance} {
+  utl::warn FLW 422 [format "tile pins at %.3f ns, %.3f ns off the plan" $tile_arrival [expr {$tile_arrival - $tile_target}]]
+}
+
+# ---------------------------------------------------------------- branch padding
+# The branch is padded at its root until the top's registers are clocked,
+# on average, when the tiles' registers are: the mean arrival at the tile
+# pins plus the tile's own mean insertion.
 set flop_arrival [mean [sink_arrivals $flop_pins]]
 set target       [expr {$tile_arrival + $tile_mean}]
 set gap          [expr {$target - $flop_arrival}]
 utl::info FLW 419 [format "before padding: tile pins %.3f ns, tile registers %.3f ns, top registers %.3f ns" \
   $tile_arrival $target $flop_arrival]
-
+set branch_pads {}
 if {$gap > 0} {
-  set padded $branch
+  set branch_pads [pad_ahead $branch $gap branch]
 } else {
-  set padded $split
-}
-set padded_pin "[$padded getName]/X"
-set pads {}
-set remaining [expr {abs($gap)}]
-foreach cell $clock_pad_cells {
-  while {$remaining > $clock_pad_tolerance} {
-    set before [flow::arrival [get_pins $padded_pin] $clock_pin $slow]
-    set input  [[$padded findITerm A] getNet]
-    set net    [clock_net clk_pad_[llength $pads]]
-    lassign [pin_xy [$padded findITerm A]] x y
-    set pad [clock_buffer clk_pad_buffer_[llength $pads] $cell [expr {$x + 8.0 * ([llength $pads] + 1)}] $y $input $net]
-    [$padded findITerm A] disconnect
-    [$padded findITerm A] connect $net
-    estimate_parasitics -placement
-    set added [expr {[flow::arrival [get_pins $padded_pin] $clock_pin $slow] - $before}]
-    if {$added > $remaining + $clock_pad_tolerance} {
-      [$padded findITerm A] disconnect
-      [$padded findITerm A] connect $input
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $net
-      estimate_parasitics -placement
-      break
-    }
-    lappend pads [list [$pad getName] $cell $added]
-    set remaining [expr {$remaining - $added}]
-  }
+  utl::warn FLW 423 [format "top registers %.3f ns later than the tile registers" [expr {-$gap}]]
 }
 
 # ---------------------------------------------------------------- plan report
+set fast       [flow::corner fast]
 set tile_times [sink_arrivals $tile_pins]
+set tile_fast  [sink_arrivals $tile_pins $fast]
 set flop_times [sink_arrivals $flop_pins]
 set report [open $report_dir/clock_plan.rpt w]
-puts $report [format "%-34s %s" corner $slow]
+puts $report [format "%-34s %s, %s" corner $slow $fast]
 puts $report [format "%-34s %.3f ns (min %.3f, max %.3f)" "tile insertion from its summary" $tile_mean $tile_first $tile_last]
-foreach iterm $tile_pins time $tile_times {
-  puts $report [format "%-34s %.3f ns" "[[$iterm getInst] getName]/clk" $time]
+puts $report [format "%-34s %.3f ns, %.3f pF on each tile net" "tile pins, planned" $tile_target $clock_tile_pin_load]
+foreach iterm $tile_pins time $tile_times time_fast $tile_fast {
+  puts $report [format "%-34s %.3f ns, %.3f ns" "[[$iterm getInst] getName]/clk" $time $time_fast]
 }
 puts $report [format "%-34s %.3f ns" "tile registers, planned mean" [expr {[mean $tile_times] + $tile_mean}]]
 puts $report [format "%-34s %.3f ns (min %.3f, max %.3f, %d)" "top registers" \
@@ -273,10 +302,22 @@ foreach group $sram_groups {
   puts $report [format "%-34s %.3f ns, capture registers %.3f ns" $name \
     [lindex [sink_arrivals [list $iterm]] 0] [mean [sink_arrivals $captures]]]
 }
-puts $report [format "%-34s %s" "padded buffer" [$padded getName]]
-foreach pad $pads {
-  puts $report [format "  %-32s %s %.3f ns" {*}$pad]
+foreach pad [concat $split_pads $branch_pads] {
+  puts $report [format "%-34s %s %.3f ns" {*}$pad]
 }
 close $report
-utl::info FLW 420 [format "after padding: %d pad cells at %s, top registers %.3f ns" \
-  [llength $pads] [$padded getName] [mean $flop_times]]
+utl::info FLW 420 [format "after padding: %d pad cells at the split and %d at the branch, top registers %.3f ns" \
+  [llength $split_pads] [llength $branch_pads] [mean $flop_times]]
+
+# ---------------------------------------------------------------- case input trees
+# Case analysis holds the scan enable and test mode constant in both modes,
+# so repair leaves their trees alone, while sign-off holds them to the slew
+# limit. They are repaired here with the case lifted and a margin for the
+# kit's maximum RC. The stage reads the constraints again next, which
+# restores the case for the timing repair.
+foreach port $case_inputs {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $case_slew_margin -cap_margin $case_cap_margin
+report_check_types -max_slew -max_capacitance -violators > $report_dir/clock_tree_case_limits.rpt

@@ -131,6 +131,14 @@ set placed_setup_target   -0.6
 set padded_masters        {sky130_fd_sc_hd__conb_1}
 set port_buffer           sky130_fd_sc_hd__buf_4
 set case_inputs           {scan_en test_mode}
+# The case inputs' trees are repaired with their case lifted, in the clock
+# stage and again on the global routes. In run top-route-2 their worst slew
+# was 0.41 ns on the placement estimate, 0.68 ns on the global routes and
+# 0.69 ns on the routed wires at the kit's maximum RC, so the first repair
+# keeps a wide margin and the second a narrow one.
+set case_slew_margin      30
+set case_route_margin     10
+set case_cap_margin       20
 
 # ---------------------------------------------------------------- clock tree
 # clk runs down a trunk in the centre channel to a split of equal wire
@@ -138,7 +146,7 @@ set case_inputs           {scan_en test_mode}
 # that branches off the trunk, and the SRAM clock pins join that tree beside
 # their capture registers. Limits in ns at the slow corner.
 set clock_trunk_buffer    sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_spacing   300.0
+set clock_trunk_spacing   340.0
 set clock_split_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_8
 set clock_split_height    15.0
@@ -155,6 +163,16 @@ set clock_slew_target     0.18
 # The tile's own insertion from its clk pin to its registers, mean at the
 # slow corner, is read from the tile's routed summary.
 set tile_clock_summary    $project_root/build/ipm_tile/reports/routed_summary.rpt
+
+# The tile's constraints place its clk port at 3.0 ns. Sign-off reads that
+# arrival at the first cell inside the tile, behind the tile's own clk wire
+# (39 fF in run tile-route-3), and its extraction adds more to the trunk than
+# the placement estimate: 0.13 ns in all in run top-route-2. The clock
+# stage loads each tile net with that wire and plans the tile pins at the
+# budget less the allowance.
+set clock_tile_latency    3.0
+set clock_tile_pin_load   0.040
+set clock_tile_allowance  0.13
 
 # ---------------------------------------------------------------- repair
 set setup_margin          0.05

@@ -26,6 +26,19 @@ flow::check_congestion $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# A level that gives its case inputs a margin has their trees repaired again
+# on the routed estimates, with the case lifted, and the case restored for
+# the timing repair.
+if {[info exists case_route_margin]} {
+  foreach port $case_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $case_route_margin -cap_margin $case_cap_margin
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/global_route_case_limits.rpt
+  flow::read_constraints func
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 flow::read_constraints shift
