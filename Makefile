@@ -116,11 +116,13 @@ endef
 
 # $(call stage_rules,LEVEL,NAME,SCRIPT,UPSTREAM,SUFFIX,LEVEL_FILES,OTHER_FILES):
 # one layout stage, a session of its own that reads the upstream database and
-# saves its own. LEVEL_FILES are the level's scripts that the stage sources.
+# saves its own. LEVEL_FILES are the level's scripts that the stage sources,
+# and LEVEL_STAGE_INPUTS the views of other levels that every stage reads.
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(4) FORCE
 	$$(call content_sum,$$@,$(4) $(FLOW_ROOT)/lib/flow.tcl $(FLOW_ROOT)/stages/$(3).tcl \
-	  $(addprefix $(FLOW_ROOT)/$(1)/,$(6)) $$(wildcard $(CONSTRAINT_ROOT)/$(1)/*.sdc) tools/tools.mk $(7),$(THREADS))
+	  $(addprefix $(FLOW_ROOT)/$(1)/,$(6)) $$(wildcard $(CONSTRAINT_ROOT)/$(1)/*.sdc) tools/tools.mk $(7) \
+	  $$($(1)_STAGE_INPUTS),$(THREADS))
 
 $(BUILD)/$(1)/$(2).$(5): $(BUILD)/$(1)/$(2).sum
 	mkdir -p $(BUILD)/$(1)/logs

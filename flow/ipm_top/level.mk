@@ -61,13 +61,18 @@ $(TOP_SRAM_LEF): FORCE
 $(TOP_SRAM_LIB): FORCE
 	$(call macro_view,liberty,$(SRAM_VIEWS)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib,$@)
 
-# The tile's own abstract is read as it stands. It is not made from here,
-# so that a top run never starts the tile's flow.
-$(TOP_TILE_LEF): FORCE
+# Every stage reads the tile's abstract and its timing views, so their
+# content is part of each stage's inputs, and a changed tile view redoes
+# the top from its floorplan.
+TOP_TILE_VIEWS := $(BUILD)/ipm_tile/views/ipm_tile.lef \
+                  $(foreach role,slow typical fast,$(BUILD)/ipm_tile/views/ipm_tile_$(call corner_name,$(role)).lib)
+ipm_top_STAGE_INPUTS := $(TOP_MACRO_VIEWS) $(TOP_TILE_VIEWS)
+
+$(TOP_TILE_LEF): $(BUILD)/ipm_tile/views/ipm_tile.lef FORCE
 	$(call macro_view,lef,$(BUILD)/ipm_tile/views/ipm_tile.lef,$@)
 
 $(foreach stage,1_floorplan 2_scan_swap 3_global_place 4_scan_stitch placed 5_clock_tree \
-  6_global_route 7_detail_route final routed,$(eval $(BUILD)/ipm_top/$(stage).sum: $(TOP_MACRO_VIEWS)))
+  6_global_route 7_detail_route final routed,$(eval $(BUILD)/ipm_top/$(stage).sum: $(ipm_top_STAGE_INPUTS)))
 
 # ---------------------------------------------------------------- GDS
 # The top's GDS holds the layouts of the tile and the SRAMs besides the
