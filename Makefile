@@ -273,8 +273,10 @@ equiv-top: $(BUILD)/ipm_top/routed.ok
 	  $(call prove_equal,$(BUILD)/ipm_top/equiv,ipm_top,$(BUILD)/ipm_top/final.v,$(ipm_top_RTL) $(TOP_EQUIV_BOXES),$(BUILD)/ipm_top/logs/equiv.log)
 
 # The pivot unit synthesized on its own and proved equal to its RTL from
-# reset. It stands in for the top's rtl check on the pivot's valid
-# pipelines, whose unpacked arrays that check pairs in reverse order.
+# reset. It stood in for the top's rtl check while the pivot's valid
+# pipelines were unpacked arrays, which that check paired in reverse order.
+# With packed vectors the rtl check passes, so this proof is no longer part
+# of ci or make signoff, and is kept for work on the pivot alone.
 PIVOT_RTL   := rtl/ipm_pkg.sv rtl/ipm_fp_round.sv rtl/ipm_recip.sv rtl/ipm_sqrt.sv rtl/ipm_pivot.sv
 PIVOT_SYNTH := $(BUILD)/synth/ipm_pivot
 pivot_proof = EQUIV_SCAN=0 EQUIV_CONSTANTS="" EQUIV_RESETS=rst_n \
@@ -323,8 +325,7 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
-                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count equiv-pivot \
-                 check-pins-routed
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count check-pins-routed
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -371,7 +372,7 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
 
 .PHONY: ci-checks check-floorplan-tile
 ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
-           equiv-pivot test-equiv-pivot check-pin-table test-check-pin-table check-pins-top test-check-pins-top
+           check-pin-table test-check-pin-table check-pins-top test-check-pins-top
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)

@@ -97,10 +97,10 @@ DR-16  medium    The scan enable is under case analysis in    The top's finish s
 DR-17  medium    The rtl check finds 352 registers behind     The valid pipelines of the reciprocal and   ``make equiv-pivot``: the pivot alone is
                  the pivot's valid pipelines that differ      square root were unpacked arrays, whose     proved equal to its RTL from reset, and seen
                  from the RTL, and the din0 pins of every     elements the check numbers in reverse.      to fail with one valid register cut. The
-                 SRAM fed from them.                          They are now packed vectors with the same   bench runs of the top and the four-state
-                                                              register names. In the packed-vector trial  reset check. Open: the rtl check of the
-                                                              the clk reset reached the sequencer's       whole sign-off and the routed timing of the
-                                                              synchronous resets through a repeater       region resets.
+                 SRAM fed from them.                          They are now packed vectors with the same   partial sign-off of trial top-route-3
+                                                              register names. In the packed-vector trial  (commit 3fde331): rtl 7 of 7, crossings,
+                                                              the clk reset reached the sequencer's       electrical and slack pass (setup +0.621 ns
+                                                              synchronous resets through a repeater       ss, hold +0.037 ns ff).
                                                               chain 0.51 ns short. It now passes a
                                                               re-timing flop in each floorplan region
                                                               after its synchronizer, and every region
