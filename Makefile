@@ -308,11 +308,14 @@ early-tile: $(ipm_tile_BUILD)/placed.ok
 
 # The whole sign-off takes half an hour or more, so it is not part of ci.
 signoff-tile: $(ipm_tile_BUILD)/routed.ok $(ipm_tile_BUILD)/final.gds views-ipm_tile
-	signoff run signoff/ipm_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipm_tile_full
+	signoff run signoff/ipm_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipm_tile_full
 
 # ---------------------------------------------------------------- whole sign-off
 # SIGNOFF_FLAGS=--record writes a passing run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Checks that sign-off runs side by side. They judge and build nothing, so
+# the count moves no result.
+SIGNOFF_THREADS ?= 8
 # From a clean checkout: both levels to GDS, the whole sign-off run at each
 # level, the tile's first since the top's run reads its verdict, then the
 # project's own checks on the results. Every step runs, one at a time, and
@@ -321,7 +324,7 @@ TOP_SIGNOFF_DIR := $(BUILD)/signoff/ipm_top_full
 
 .PHONY: signoff signoff-top
 signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_tile
-	signoff run signoff/ipm_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
+	signoff run signoff/ipm_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
@@ -336,7 +339,6 @@ signoff:
 	exit $$status
 
 # ---------------------------------------------------------------- ci: function
-SIGNOFF_THREADS ?= 8
 
 # The mutant draws repeat every bench run many times, which takes most of
 # the CI's time.
