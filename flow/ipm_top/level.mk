@@ -98,7 +98,8 @@ $(TOP_MERGED_GDS): $(BUILD)/ipm_top/merged.sum
 # ---------------------------------------------------------------- flat inputs
 # Flat timing and the clock report read each level's final netlist and
 # parasitics from its whole sign-off run where that exists, and otherwise
-# the top's own extraction at each corner and the tile's flow extraction.
+# the top's own extraction at each corner and the tile's view extraction
+# at the same corner.
 CHECKS_TOP      := $(BUILD)/checks_top
 TOP_SIGNOFF     := $(BUILD)/signoff/ipm_top_full
 TILE_SIGNOFF    := $(BUILD)/signoff/ipm_tile_full
@@ -109,7 +110,7 @@ signoff_or = $(if $(wildcard $(1)),$(1),$(2))
 top_netlist  = $(call signoff_or,$(TOP_SIGNOFF)/layout/final.v,$(BUILD)/ipm_top/final.v)
 top_spef     = $(call signoff_or,$(TOP_SIGNOFF)/parasitics/$(1).spef,$(BUILD)/ipm_top/parasitics/$(1).spef)
 tile_netlist = $(call signoff_or,$(TILE_SIGNOFF)/layout/final.v,$(BUILD)/ipm_tile/final.v)
-tile_spef    = $(call signoff_or,$(TILE_SIGNOFF)/parasitics/$(1).spef,$(BUILD)/ipm_tile/final.spef)
+tile_spef    = $(call signoff_or,$(TILE_SIGNOFF)/parasitics/$(1).spef,$(BUILD)/ipm_tile/views/ipm_tile_$(1).spef)
 
 .PHONY: extract-ipm_top
 extract-ipm_top: $(BUILD)/ipm_top/parasitics/$(CORNER_SLOW).spef $(BUILD)/ipm_top/parasitics/$(CORNER_FAST).spef
@@ -139,7 +140,7 @@ FLAT_RUNS := $(CORNER_SLOW):func:setup+hold $(CORNER_SLOW):shift:setup+hold \
              $(CORNER_FAST):func:hold $(CORNER_FAST):shift:hold
 
 .PHONY: flat-timing-ipm_top
-flat-timing-ipm_top:
+flat-timing-ipm_top: $(foreach corner,$(CORNER_SLOW) $(CORNER_FAST),$(call top_spef,$(corner)) $(call tile_spef,$(corner)))
 	rm -rf $(CHECKS_TOP)/flat
 	mkdir -p $(CHECKS_TOP)/flat
 	status=0; \
@@ -172,7 +173,7 @@ clock_corner = ( $(call clock_report,$(1),$(call top_spef,$(1)),$(call tile_spef
 # Each corner runs in a session of its own. Both run, and the target fails
 # if either does.
 .PHONY: clock-report-ipm_top
-clock-report-ipm_top:
+clock-report-ipm_top: $(foreach corner,$(CORNER_SLOW) $(CORNER_FAST),$(call top_spef,$(corner)) $(call tile_spef,$(corner)))
 	rm -rf $(CLOCK_REPORTS)
 	mkdir -p $(CLOCK_REPORTS)
 	status=0; \
