@@ -13,6 +13,14 @@ import sys
 # gets this area, as for a small gate.
 GATE_AREA = 0.06
 
+# The tile's abstract gives each pin's gate area on the layer where the
+# tile's own wire reaches the gate (met4), and the repair then judges the
+# top's met2 and met3 on that pin without it. Sign-off counts the gate on
+# every layer: a met3 route to u_tile2/scan_in[1] passed the flow and read
+# a side-area ratio of 618 against 400 there (trial top-trunk-4). The copy
+# gives the gate area for every layer.
+LAYER_GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;")
+
 # The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
 # which stops design repair. The constraints hold those pins to 0.5 ns.
 SRAM_PIN_SLEW = "0.04"
@@ -55,6 +63,9 @@ def lef_with_gate_area(text):
             pin["input"] = words[1] == "INPUT"
             inputs += pin["input"]
         elif pin and words[:1] == ["ANTENNAGATEAREA"]:
+            if pin["area"]:
+                fail(f"pin {pin['name']} has more than one gate area")
+            line = LAYER_GATE_AREA.sub(r"\1 ;", line)
             pin["area"] = True
         elif pin and words[:1] == ["PORT"] and pin["input"] and not pin["area"]:
             indent = line[: len(line) - len(line.lstrip())]
