@@ -10,7 +10,7 @@
 7.1 Structure
 =============
 
-The solver program implements the method of section 2 in 469 of the 512
+The solver program implements the method of section 2 in 451 of the 512
 instructions of ``ipm_seq_rom`` and uses three program constants. It is
 written by the program generator in ``model/`` and checked cycle by cycle by
 the reference model, which also writes the ROM and the test cases. The
@@ -29,14 +29,17 @@ program runs as follows:
 5. Centring: mu_aff and sigma mu into S2.
 6. The corrector backward sweep, with the same loop structure as the factor
    sweep.
-7. The corrector forward sweep with the costate and the dual steps, then
-   the step length into S1.
+7. The corrector forward sweep with the dual steps, then the step length
+   into S1.
 8. CHECK S0 < TOL and ITER, which returns to step 2 until the solve has
-   converged or the iteration limit is reached, then HALT.
+   converged or the iteration limit is reached.
+9. The costate pass over stages 0 to N-1, then HALT.
 
 The iterate left in the iterate macro at HALT is the one whose mu was
 checked, so the direction computed by the last iteration is not applied.
-ITERATIONS counts the factorizations.
+ITERATIONS counts the factorizations. The method never reads the costate,
+so it is formed once, after the last iteration, from the corrected point,
+w'(k) and P(k+1) that the last iteration leaves in place.
 
 The program constants are listed below.
 
@@ -113,10 +116,16 @@ nx and nu, so no unused row or column reaches them.
 
 A row of the elimination passes through the reduction network and comes
 back exactly 12 cycles later, so a row of more than 12 columns is sent in
-two parts. Where two chains of dependent steps use separate words, the
-generator issues their steps in turn, and each step waits only on the step
-before it in its own chain. The corrected barrier terms and the product
-P(k+1) c(k) of the corrector backward sweep run this way.
+two parts.
+
+Inside a loop the generator issues independent chains of dependent steps
+with a list scheduler. A step is placed after the previous step of its own
+chain and after every step of another chain whose words it reuses, and at
+each point the step that can start first is issued, a tie going to the
+chain listed first. The scheduler only reorders instructions, so every
+value is formed by the operations and in the order of section 2.6 of the
+algorithm specification, and the results are bit for bit those of the
+program issued in sequence.
 
 Every run of the reference model checks the schedule: a register-file read
 of a word whose write is in flight, two accesses to one macro port in one
@@ -134,75 +143,108 @@ The factor sweep runs KSET to N-1, the terminal stage and then a loop of
 tail and head. The KLOOP at the end of the head lowers k, so the tail that
 follows finishes stage k+1. It forms the barrier terms of slot k, P(k+1)
 and w(k), and the head of stage k takes the input barrier terms of u(k)
-from the register file. The corrector backward sweep uses the same order.
+from the register file. The corrector backward sweep uses the same order,
+with its tail and head in one schedule.
 
 The table below gives one pass of the factor sweep loop at full size
-(nx = 8, nu = 4, N = 10), as measured by the reference model in the second
-iteration of the first full-size problem of the self-test (random problem
-5). Waits are counted in the group that they follow.
+(nx = 8, nu = 4, N = 10), as measured by ``model/schedule.py`` in the
+second iteration of random problem 5. Waits are counted in the group that
+they follow.
 
-======  ======  ===========================================
+======  ======  ===========================================================
 Cycle   Length  Group
-======  ======  ===========================================
-     0      85  barrier terms of slot k
-    85      53  E + D, W9 and w(k)
-   138      56  Schur products
-   194      32  B(k) columns, in the SRAM wait
-   226      56  P(k+1) and w(k) stores
-   282      41  A(k) columns
-   323      50  A'w and B'w
-   373     128  A'P and B'P
-   501      64  E
-   565     113  [H M h I]
-   678     260  Gauss-Jordan elimination
-   938      31  square roots and scaled rows
-   969      53  stores of the gains and H(k)^-1, KLOOP
-======  ======  ===========================================
+======  ======  ===========================================================
+     0      40  loads of the duals, reciprocal products and z of slot k
+    40      67  barrier terms, E + D, W9, K c and the W c products
+   107      58  Schur products M' H^-1 [M h], with the W c sums and w(k)
+   165      32  B(k) columns, in the SRAM wait
+   197      56  P(k+1) and w(k) stores
+   253      37  A(k) columns, pivot reciprocals cleared
+   290     222  A'P, B'P and E, with A'w and B'w in place of the columns
+   512     113  [H M h I]
+   625     255  Gauss-Jordan elimination
+   880      21  square roots and scaled rows
+   901      53  stores of the gains and H(k)^-1, KLOOP
+======  ======  ===========================================================
 
-The elimination waits 81 cycles on the pivot unit and 38 cycles on the
+The elimination waits 81 cycles on the pivot unit and 34 cycles on the
 alignment of the second parts of its rows. The reciprocal of the next pivot
 is sent after the first part of a row, so the second part runs in the wait
-for that pivot. The loop lengths of all phases
-are listed below, with the cycles spent in WAIT instructions. ``model/
-schedule.py --instructions`` lists every instruction of each loop.
+for that pivot, and the final pivots' reciprocals are loaded in the
+alignment of the last row. The loop lengths of all phases, measured by
+``model/schedule.py``, are listed below with the cycles spent in WAIT
+instructions. ``model/schedule.py --instructions`` lists every instruction
+of each loop.
 
 =======================================  ======  =====
 Loop                                     Cycles  Waits
 =======================================  ======  =====
-update pass, one slot                    198     25
-factor sweep, one stage                  1,022   204
-predictor forward sweep, one stage       278     70
-corrector backward sweep, one stage      401     87
-corrector forward sweep, one stage       453     125
+update pass, one slot                    185     12
+factor sweep, one stage                  954     136
+predictor forward sweep, one stage       237     29
+corrector backward sweep, one stage      358     44
+corrector forward sweep, one stage       305     45
 =======================================  ======  =====
 
 7.5 Iteration cycle table
 =========================
 
-The cycle counts of a full-size iteration are listed below, measured by the
-reference model from ITSTART to ITER on the problem of section 7.4 with
-``model/schedule.py``. The plan's budgets are given for comparison.
+The cycle counts of a full-size iteration are listed below with the floors
+that the program's own work sets in each phase. The measured cycles run
+from ITSTART to ITER on the problem of section 7.4, as ``model/schedule.py``
+gives them. The other columns are counted from the elements that the
+program issues in the same iteration, and the table is generated by
+``model/floors.py``:
 
-=========================================  =========  ========
-Phase                                      Measured   Planned
-=========================================  =========  ========
-update, reciprocal products and mu         2,072      500
-factor sweep with the predictor backward   10,293     3,800
-sweep (terminal + 10 stages)
-predictor forward sweep and step           2,839      800
-centring, corrector sweeps and step        8,692      1,500
-iteration (ITER_CYCLES)                    23,896     6,600
-=========================================  =========  ========
+* Issued: elements, one a cycle, which is the floor of the program as it
+  stands.
+* PE ops: multiply-adds and MIN operations of the enabled lanes over the 8
+  PEs, register-file loads and pass-throughs not counted.
+* Reduction: elements with a partial sum, one a cycle.
+* Broadcast: cycles in which the busier lane carries a data word, that is a
+  reduction result, SRAM read data or a pivot result.
+* SRAM port: accesses of the busiest port of the six macros.
+* Chain: the longest dependency path through the phase with the distances
+  of section 7.3 and unlimited issue.
+
+The budgets sum to 6,500 cycles, which leaves 500 cycles of the 7,000-cycle
+requirement as margin.
+
+.. table generated by model/floors.py, second iteration of random problem 5 at 8, 4, 10
+
+==============================================  ========  ======  ======  =========  =========  =========  =====  ======
+Phase                                           Measured  Issued  PE ops  Reduction  Broadcast  SRAM port  Chain  Budget
+==============================================  ========  ======  ======  =========  =========  =========  =====  ======
+update, reciprocal products and mu                 1,942   1,731     885        602        962        640    121     500
+factor sweep with the predictor backward sweep     9,613   8,224   4,865      2,460      5,572      1,312  3,116   3,700
+predictor forward sweep and step                   2,429   2,081     659        122      1,482        480    818     800
+centring, corrector sweeps and step                6,782   5,746   1,820        566      3,845        880  1,683   1,500
+iteration                                         20,766  17,782                                                   6,500
+==============================================  ========  ======  ======  =========  =========  =========  =====  ======
 
 The requirement of at most 7,000 cycles a full-size iteration is not met.
+Every phase issues more elements than its budget, so no schedule of this
+program can meet the budgets. The waits left between the issued elements
+and the measured cycles come to 2,984 cycles, 1,150 of them in the
+elimination. The broadcast floor of every phase is also above its budget,
+because every operand that differs between PEs reaches the register files
+as one word a lane a cycle and every stage reloads its matrices. Each phase
+therefore needs fewer elements: operands kept in the register files across
+phases, more than one word a lane on the broadcast path, or input-row work
+on both lanes. The PE operations alone come to 8,229 cycles an iteration,
+above the requirement, although part of them run in lane 1 on zero columns
+(B'P and [H M]). The factor sweep's dependency chain alone takes 3,116
+cycles of its 3,700-cycle budget.
+
 The first program of this solver took 16,097 cycles, with one solve an
-iteration and no stored P(k). Most of the factor stage is spent on elements
-that each carry one word: the products against P(k+1) (128 cycles), E and
-[H M h I] (177), the elimination (260, of which 119 are waits), the Schur
-products, the stores of P(k+1) and the stored gains, all through the
-reduction network (165), and the column loads (64). The corrector sweeps
-add 8,692 cycles, mostly loads of stored rows and register-file latency.
-The steps taken so far to shorten the iteration are listed below.
+iteration and no stored P(k). The program with stored P(k) and Mehrotra
+correction took 23,896 cycles. The list scheduler of section 7.3 brought
+it to 22,326 cycles, forming the costate once after the last iteration to
+21,296 cycles, and a finer schedule to 20,766 cycles (run records iteration
+attempt 1, 2 and 5). Two datapath changes were measured in the model only,
+on the 21,296-cycle program: a pivot latency of 4 cycles instead of 16
+saved 510 cycles, and register files of 128 words 460 (run records
+iteration attempt 3 and 4). The other steps taken so far are listed below.
 
 * The symmetric store of P(k+1) forms 56 Schur products and writes 56 words
   a stage, against 72 for full rows.
@@ -210,13 +252,11 @@ The steps taken so far to shorten the iteration are listed below.
   its loads that share the write port come last.
 * The B(k) columns of the next head are loaded in the SRAM wait after the
   Schur products.
-* The corrector backward sweep forms P(k+1) c(k) in place and in turn with
-  the corrected barrier terms.
 * The elimination sends the next pivot's reciprocal after the first part of
   each row, and needs no wait after the pivot factors.
 
-A full-size solve of the first test case converged in 10 iterations at the
-reset TOL (239,222 solve cycles).
+A full-size solve of the first test case converged in 9 iterations at the
+reset TOL (188,210 solve cycles).
 
 7.6 Test cases
 ==============
@@ -242,31 +282,60 @@ cycle, both included. After an error stop it counts to the cycle in which
 the error reaches the sequencer (T + 8 for a tile, T + 11 for the
 reduction, T + 27 for the pivot unit), in which no element is expanded. A
 full-size problem is 2,177 load beats and the smallest is 1,537. The cases
-are listed below.
+are listed below, with the cycles written by ``model/gen_cases.py``.
 
 ================  ===========  =====  ========  ============  ===========
 Case              Size         Limit  STATUS    SOLVE_CYCLES  ITER_CYCLES
 ================  ===========  =====  ========  ============  ===========
-full_a            8, 4, 10     30     00000a0a  239,222       23,896
-full_b            8, 4, 10     2      00000202  48,054        23,896
-full_c            8, 4, 10     2      00000202  48,054        23,896
-size_1_1_1        1, 1, 1      30     0000060a  16,180        2,653
-size_1_4_1        1, 4, 1      30     0000060a  16,378        2,686
-size_8_1_10       8, 1, 10     2      00000202  47,394        23,566
-size_5_3_7        5, 3, 7      2      00000202  33,536        16,637
-pair_full         8, 4, 10     2      00000202  48,054        23,896
-pair_small        5, 3, 4      30     0000060a  58,270        9,668
-error_pivot       4, 2, 3      30     00000036  2,873         0
-error_tile        3, 2, 2      30     00000016  1,025         0
-after_error       2, 1, 2      30     0000060a  29,914        4,942
-iteration_limit   3, 2, 3      2      00000202  14,814        7,276
+full_a            8, 4, 10     30     0000090a  188,210       20,766
+full_b            8, 4, 10     2      00000202  42,848        20,766
+full_c            8, 4, 10     2      00000202  42,848        20,766
+size_1_1_1        1, 1, 1      30     0000060a  14,420        2,340
+size_1_4_1        1, 4, 1      30     0000060a  14,618        2,373
+size_8_1_10       8, 1, 10     2      00000202  42,188        20,436
+size_5_3_7        5, 3, 7      2      00000202  29,896        14,446
+pair_full         8, 4, 10     2      00000202  42,848        20,766
+pair_small        5, 3, 4      30     0000060a  51,188        8,416
+error_pivot       4, 2, 3      30     00000036  2,708         0
+error_tile        3, 2, 2      30     00000016  970           0
+after_error       2, 1, 2      30     0000060a  26,380        4,316
+iteration_limit   3, 2, 3      2      00000202  13,262        6,337
 ================  ===========  =====  ========  ============  ===========
 
-full_a to full_c are distinct problems and run back to back. error_pivot
-has R = -5 I, so the input block is not positive definite and the solve
-stops with code 3. error_tile has an infinity in A(1) and stops with code 1.
-In both, only the status beat is compared. after_error runs without a reset
-after error_tile, so it starts from the state that an error stop leaves. The
-cases total 603,768 solve cycles. The solution stream carries x and u only,
-so the cases do not compare the costate. The self-test compares it with
-the dense reference (section 2.7 of the algorithm specification).
+full_a to full_c are distinct problems and run back to back. Their loads
+carry distinct words wherever the load format allows, so that a word
+written to the wrong address changes the result: the upper triangles of Q,
+Q(N) and R are raised by 2^-16 of their value, and the start point and the
+start duals differ from slot to slot inside the bounds. The words that
+still repeat in each of the three loads are fixed by the format of
+section 5 and are listed below, as counted by ``model/load_words.py``.
+
+==========================================  =====  ==========================
+Words                                       Count  Reason
+==========================================  =====  ==========================
+identity rows of the start tables           62     used as exact 0 and 1
+1.0 of the start tables                     8      constant
+lane 1 zeros of the start tables            24     zero by the format
+bounds, held again in dyn0                  24     one value, two copies
+Newton point, zero                          120    multiplied by the cleared
+                                                   step length
+dual steps, zero                            240    multiplied by the cleared
+                                                   step length
+==========================================  =====  ==========================
+
+The Newton point and the dual steps reach the result only through the
+first update, which multiplies them by S1 = -0.0, so no word map can make a
+mis-addressed word among them visible. ``model/load_words.py --probe 60``
+sent 60 words of ``full_b``, drawn at random, one at a time to another
+address of their macro, on a machine whose words all start at zero. The
+solution stream changed for 49 of them. The 11 that left it unchanged were
+zeros of the dual steps (8), the Newton point (2) and an identity row (1).
+
+error_pivot has R = -5 I, so the input block is not positive definite and
+the solve stops with code 3. error_tile has an infinity in A(1) and stops
+with code 1. In both, only the status beat is compared. after_error runs
+without a reset after error_tile, so it starts from the state that an error
+stop leaves. The cases of the table total 512,384 solve cycles. The
+solution stream carries x and u only, so the cases do not compare the
+costate. The self-test compares it with the dense reference (section 2.7
+of the algorithm specification).

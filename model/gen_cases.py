@@ -48,6 +48,32 @@ def run(machine, size, tol, beats):
     return result, machine.solution_beats(nx, nu, stages, result)
 
 
+# ---------------------------------------------------------------- full-size loads
+
+# The full-size loads carry distinct words wherever the load format
+# allows, so that a word written to the wrong address changes the result:
+# the upper triangles of Q, Q(N) and R are raised by 2^-16 of their value,
+# and the start point and the start duals differ from slot to slot.
+def distinct(data, seed):
+    import numpy as np
+    import qp_ref
+    rng = np.random.default_rng(seed)
+    data = dict(data)
+    for key in ('Q', 'QN', 'R'):
+        matrix = data[key].copy()
+        upper = np.triu_indices(len(matrix), 1)
+        matrix[upper] *= 1.0 + 2.0 ** -16
+        data[key] = matrix
+    low = np.concatenate([data['xmin'], data['umin']])
+    high = np.concatenate([data['xmax'], data['umax']])
+    nx, nu, stages = data['nx'], data['nu'], data['N']
+    start = 0.5 * (low + high) + 0.25 * (high - low) * rng.uniform(-1.0, 1.0, (stages + 1, nx + nu))
+    data['x_start'] = [None] + [start[k, :nx] for k in range(1, stages + 1)]
+    data['u_start'] = [start[k, nx:] for k in range(stages)]
+    data['duals'] = rng.uniform(0.5, 2.0, (stages, 24))
+    return qp_ref.rounded(data)
+
+
 # ---------------------------------------------------------------- bring-up set
 
 def bringup_cases():
@@ -138,9 +164,9 @@ def solver_cases():
 
     # name, before, problem, iteration limit, compare values
     plan = [
-        ('full_a', 'reset', problem(11, 8, 4, 10), 30, True),
-        ('full_b', 'none', problem(12, 8, 4, 10), 2, True),
-        ('full_c', 'none', problem(13, 8, 4, 10), 2, True),
+        ('full_a', 'reset', distinct(problem(11, 8, 4, 10), 11), 30, True),
+        ('full_b', 'none', distinct(problem(12, 8, 4, 10), 12), 2, True),
+        ('full_c', 'none', distinct(problem(13, 8, 4, 10), 13), 2, True),
         ('size_1_1_1', 'reset', problem(21, 1, 1, 1), 30, True),
         ('size_1_4_1', 'reset', problem(22, 1, 4, 1), 30, True),
         ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 2, True),

@@ -77,18 +77,24 @@ def words(problem):
         out.append((DYN0, ZMIN + i, low[i]))
         out.append((DYN0, ZMAX + i, high[i]))
 
-    # initial iterate: centre of the box, unit duals, no step
+    # initial iterate: centre of the box, unit duals, no step, unless the
+    # problem gives its own interior start (x_start, u_start, duals)
     middle = 0.5 * (low + high)
     valid = np.concatenate([np.arange(8) < nx, np.arange(4) < nu]).astype(float)
     x0 = vector(problem['x0'], 8)
+    x_start = problem.get('x_start')
+    u_start = problem.get('u_start')
+    duals = problem.get('duals')
     for k in range(stages + 1):
+        state = middle[:8] if x_start is None or k == 0 else vector(x_start[k], 8)
         for i in range(8):
-            out.append((ITR0, Z + 12 * k + i, x0[i] if k == 0 else middle[i]))
+            out.append((ITR0, Z + 12 * k + i, x0[i] if k == 0 else state[i]))
             if k > 0:
                 out.append((ITR0, ZP + 12 * k + i, 0.0))
         if k < stages:
+            inputs = middle[8:] if u_start is None else vector(u_start[k], 4)
             for j in range(4):
-                out.append((ITR0, Z + 12 * k + 8 + j, middle[8 + j]))
+                out.append((ITR0, Z + 12 * k + 8 + j, inputs[j]))
                 out.append((ITR0, ZP + 12 * k + 8 + j, 0.0))
     if stages < 10:
         # x(10) stands in for x+(0), whose gains are zero
@@ -96,7 +102,7 @@ def words(problem):
             out.append((ITR0, Z + 120 + i, 0.0))
     for k in range(stages):
         for i in range(24):
-            out.append((ITR1, LAM + 24 * k + i, valid[i % 12]))
+            out.append((ITR1, LAM + 24 * k + i, valid[i % 12] if duals is None else duals[k][i] * valid[i % 12]))
             out.append((ITR1, IC + 24 * k + i, 0.0))
 
     out.append((ITR1, SC_INVNB, 1.0 / (2 * stages * (nx + nu))))

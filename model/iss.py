@@ -140,6 +140,7 @@ class Machine:
         self.rf = [[None] * RF_WORDS for _ in range(PES)]
         self.scalar = [None] * 8
         self.trace = None
+        self.observer = None
 
     # ---------------------------------------------------------------- host side
     def host_write(self, memory, address, word):
@@ -405,6 +406,7 @@ class Machine:
 
         # SRAM reads, sampled at the edge ending this cycle
         reads = {}
+        read_at = {}
         for channel, port in (('ra', 1), ('rb', 0)):
             memory = instr[channel + '_mem']
             if memory == asm.MEM_NONE:
@@ -423,6 +425,7 @@ class Machine:
                 self.fail(cycle, 'read of %s word %d with a write in flight (lands in %d)'
                           % (asm.MEM_NAMES[memory + 1], address, pending))
             reads[channel] = self.sram[memory][address]
+            read_at[channel] = (memory, address)
 
         write = None
         if instr['w_mem'] != asm.MEM_NONE:
@@ -431,7 +434,7 @@ class Machine:
         commands[cycle + LAUNCH] = {
             'instr': instr, 'enable': enable, 'reads': reads, 'write': write, 'k': k,
             'a': rf_address('a'), 'b': rf_address('b'), 'c': rf_address('c'), 'd': rf_address('d'),
-            'expanded': cycle, 'pc': self.current_pc,
+            'expanded': cycle, 'pc': self.current_pc, 'read_at': read_at,
         }
 
         i += 1
@@ -589,6 +592,9 @@ class Machine:
             if word is None:
                 self.fail(cycle, 'scalar write of an undefined word')
             add(scalar_writes, when + 1, (instr['s_idx'], word))
+
+        if self.observer is not None:
+            self.observer(launch, command, bc)
 
         if instr['piv']:
             return launch + PIVOT_RESULT + 1

@@ -44,19 +44,55 @@ def settle(p):
     p.after(p.here() - 1, RF_LATENCY)
 
 
-def interleave(p, *chains):
-    """Emit the steps of independent chains in turn. Every step waits only on
-    the previous step of its own chain. Returns the last index of each chain."""
-    chains = [list(chain) for chain in chains]
+class Step:
+    """One or more instructions of a chain. The first comes at least
+    `distance` cycles after the last element of the chain's previous step, and
+    `distance` after the last element of every named step in `needs`, or of
+    an instruction given there by its index."""
+
+    def __init__(self, emit, distance=RF_LATENCY, name=None, needs=(), patience=0):
+        self.emit = emit
+        self.distance = distance
+        self.name = name
+        self.needs = tuple(needs)
+        self.patience = patience
+
+
+def schedule(p, *chains):
+    """List scheduler over chains given in order of priority. At every point
+    the step that can start first is issued, so each chain fills the waits of
+    the others. A step with `patience` is waited for that many cycles before
+    a later chain may go first. Chains that share a word order it with
+    `needs`. Returns the last index of each chain."""
+    chains = [[step if isinstance(step, Step) else Step(step) for step in chain] for chain in chains]
     last = [None] * len(chains)
+    done = {}
     while any(chains):
+        here = p.offset(p.here())[0]
+        candidates = []
         for number, chain in enumerate(chains):
-            if not chain:
+            if not chain or any(name not in done for name, _ in chain[0].needs if not isinstance(name, int)):
                 continue
+            anchors = [(done.get(name, name), distance) for name, distance in chain[0].needs]
             if last[number] is not None:
-                p.after(last[number], RF_LATENCY)
-            chain.pop(0)()
-            last[number] = p.here() - 1
+                anchors.append((last[number], chain[0].distance))
+            ready = here
+            for index, distance in anchors:
+                start, _ = p.offset(index)
+                ready = max(ready, start + p.duration(index)[0] - 1 + distance)
+            candidates.append((ready, number, anchors))
+        if not candidates:
+            raise ValueError('no chain can go on')
+        first = min(ready for ready, _, _ in candidates)
+        _, number, anchors = next(candidate for candidate in candidates
+                                  if candidate[0] <= first + chains[candidate[1]][0].patience)
+        for index, distance in anchors:
+            p.after(index, distance)
+        step = chains[number].pop(0)
+        step.emit()
+        last[number] = p.here() - 1
+        if step.name:
+            done[step.name] = last[number]
     return last
 
 
@@ -158,16 +194,6 @@ def p_times_vector(p, vector, part, note):
 # n = 1/s = lambda / (s lambda) and ds = [dz, -dz], both bounds follow the
 # same rules.
 
-def barrier_loads(p, rf, corrector=False):
-    load_group(p, rf['lam'], M_ITR1, LAM, 'duals')
-    load_group(p, rf['n'], M_ITR1, IC, 'reciprocal products')
-    load_slot(p, rf['z'], M_ITR0, Z + 12, Z + 8, 12, 'z')
-    last = load_slot(p, rf['q'], M_CTG1, QR, QR + 8, 12, 'q r')
-    if corrector:
-        last = load_slot(p, rf['za'], M_ITR0, ZP + 12, ZP + 8, 12, 'affine point')
-    return last
-
-
 def barrier_steps(p, rf, corrector=False):
     """D and g of slot k into rf['d'] and rf['g'] (pairs); the corrector's g
     adds -(e n)_lower + (e n)_upper with e = sigma mu - ds_aff lambda (t_aff - 1).
@@ -210,12 +236,6 @@ def barrier_steps(p, rf, corrector=False):
     return steps
 
 
-def barrier(p, rf, corrector=False):
-    last = barrier_loads(p, rf, corrector)
-    p.after(last, RF_LATENCY)
-    return interleave(p, barrier_steps(p, rf, corrector))[0]
-
-
 # ---------------------------------------------------------------- factor sweep
 # head(k) forms the gains of stage k from P(k+1) and w(k). The KLOOP between
 # head and tail lowers k, so tail(k) finishes stage k + 1: it forms the state
@@ -233,51 +253,82 @@ F_BW = 59
 F_DU, F_GU = 60, 62     # input barrier terms from the previous tail
 F_NF, F_RV = 61, 63
 F_W = 63                # w
-F_T1, F_T2 = 33, 46
+F_T1, F_T2 = 33, 46     # W c after z and q are spent, K c after n
 BARRIER_FACTOR = dict(lam=59, n=46, z=33, q=35, ln=59, d=59, g=61)
 
 
 def factor_tail(p):
-    barrier(p, BARRIER_FACTOR)
-    settle(p)
-    p.vec('E diagonal += D', ni=8, a=(RF_ID, 1), b=(59,), c=(F_E, 1), d=(F_E, 1), wr=1)
-    p.vec('W9 = g + A\'w', b=(61,), c=(F_AW,), d=(F_AW,), **ADD)
+    rf = BARRIER_FACTOR
+    steps = barrier_steps(p, rf)
+    loads = [
+        Step(lambda: load_group(p, rf['lam'], M_ITR1, LAM, 'duals'), 0),
+        Step(lambda: load_group(p, rf['n'], M_ITR1, IC, 'reciprocal products'), 0, name='products'),
+        Step(lambda: load_slot(p, rf['z'], M_ITR0, Z + 12, Z + 8, 12, 'z'), 0),
+        Step(lambda: load_slot(p, rf['q'], M_CTG1, QR, QR + 8, 12, 'q r'), 0, name='loads'),
+    ]
+    barrier_chain = [
+        Step(steps[0], needs=[('products', RF_LATENCY)]),
+        Step(steps[1], name='n spent'),
+        Step(steps[2], needs=[('loads', RF_LATENCY)]),
+        Step(steps[3], name='g'),
+    ]
 
     # w(k) = P(k+1) c(k) + p(k+1) = E c + W9 - M' H^-1 (M c + h)
-    p.vec('W c, columns 0-3', ni=4, a=(F_E, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1, **both(READ_A),
-          csel=asm.CSEL_ZERO, d=(F_T1, 1), wr=1)
-    p.vec('K c, columns 0-3', ni=4, a=(F_X, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1, **both(READ_A),
-          csel=asm.CSEL_ZERO, d=(F_T2, 1), wr=1)
-    p.vec('W c, columns 4-7', ni=4, a=(F_E + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1, **both(READ_A),
-          c=(F_T1, 1), d=(F_T1, 1), wr=1)
-    last = p.vec('K c, columns 4-7', ni=4, a=(F_X + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1,
-                 **both(READ_A), c=(F_T2, 1), d=(F_T2, 1), wr=1)
-    p.after(last, RF_LATENCY)
-    p.vec('W c, sum 4 to 2', ni=2, b=(F_T1, 1), c=(F_T1 + 2, 1), d=(F_T1, 1), **ADD)
-    last = p.vec('K c, sum 4 to 2', ni=2, b=(F_T2, 1), c=(F_T2 + 2, 1), d=(F_T2, 1), **ADD)
-    p.after(last, RF_LATENCY)
-    p.vec('W c, sum 2 to 1', b=(F_T1,), c=(F_T1 + 1,), d=(F_T1,), **ADD)
-    last = p.vec('K c, sum 2 to 1', b=(F_T2,), c=(F_T2 + 1,), d=(F_T2,), **ADD)
-    p.after(last, RF_LATENCY)
-    p.vec('w = W c + W9', b=(F_T1,), c=(F_AW,), d=(F_W,), **ADD)
-    last = p.vec('scaled h += K c', b=(F_T2,), c=(F_X + 8,), d=(F_X + 8,), **ADD)
-    p.after(last, RF_LATENCY)
+    def terms():
+        p.vec('E diagonal += D', ni=8, a=(RF_ID, 1), b=(59,), c=(F_E, 1), d=(F_E, 1), wr=1)
+        p.vec('W9 = g + A\'w', b=(61,), c=(F_AW,), d=(F_AW,), **ADD)
 
-    # Schur products M' H^-1 [M h], only the blocks that the symmetric store keeps
-    p.vec('M\' H^-1 [M h], rows 0-3', no=4, ni=9, a=(F_MC, 0, 1), b=(F_X, 1), csel=asm.CSEL_ZERO,
-          rows=INPUT, ps=1, w=(M_ITR0, SSCR, 1, 9), w_src=asm.SRC_RED0)
-    schur = p.vec('M\' H^-1 [M h], rows 4-7', no=4, ni=5, a=(F_MC + 4, 0, 1), b=(F_X + 4, 1),
-                  csel=asm.CSEL_ZERO, rows=INPUT, ps=1, w=(M_ITR0, SSCR + 40, 1, 9), w_src=asm.SRC_RED0)
-    load_columns(p, 'B')
-    p.after(schur, SRAM_LATENCY)
-    p.vec('P rows 0-3', no=4, ni=8, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-          ra=(M_ITR0, SSCR, 1, 9), c=(F_E, 1), ps=1, w=(M_CTG0, PU, 1, 8, 32), w_src=asm.SRC_RED0)
-    p.vec('w rows 0-3', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-          ra=(M_ITR0, SSCR + 8, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH, 0, 1), w_src=asm.SRC_RED0)
-    p.vec('P rows 4-7, columns 4-7', no=4, ni=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-          ra=(M_ITR0, SSCR + 40, 1, 9), c=(F_E + 4, 1), ps=1, w=(M_CTG0, PL, 1, 4, 16), w_src=asm.SRC_RED1)
-    return p.vec('w rows 4-7', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
-                 ra=(M_ITR0, SSCR + 44, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH + 4, 0, 1), w_src=asm.SRC_RED1)
+    def w_columns():
+        p.vec('W c, columns 0-3', ni=4, a=(F_E, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1, **both(READ_A),
+              csel=asm.CSEL_ZERO, d=(F_T1, 1), wr=1)
+        p.after(p.here() - 1, RF_LATENCY, last=False)
+        p.vec('W c, columns 4-7', ni=4, a=(F_E + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1, **both(READ_A),
+              c=(F_T1, 1), d=(F_T1, 1), wr=1)
+
+    def stores():
+        p.vec('P rows 0-3', no=4, ni=8, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+              ra=(M_ITR0, SSCR, 1, 9), c=(F_E, 1), ps=1, w=(M_CTG0, PU, 1, 8, 32), w_src=asm.SRC_RED0)
+        p.vec('w rows 0-3', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+              ra=(M_ITR0, SSCR + 8, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH, 0, 1), w_src=asm.SRC_RED0)
+        p.vec('P rows 4-7, columns 4-7', no=4, ni=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+              ra=(M_ITR0, SSCR + 40, 1, 9), c=(F_E + 4, 1), ps=1, w=(M_CTG0, PL, 1, 4, 16), w_src=asm.SRC_RED1)
+        p.vec('w rows 4-7', no=4, tiles=OUTER, asel=1, bsel=1, neg=1, **both(READ_A),
+              ra=(M_ITR0, SSCR + 44, 0, 9), c=(F_W,), ps=1, w=(M_ITR0, WH + 4, 0, 1), w_src=asm.SRC_RED1)
+
+    w_chain = [
+        terms,
+        w_columns,
+        lambda: p.vec('W c, sum 4 to 2', ni=2, b=(F_T1, 1), c=(F_T1 + 2, 1), d=(F_T1, 1), **ADD),
+        lambda: p.vec('W c, sum 2 to 1', b=(F_T1,), c=(F_T1 + 1,), d=(F_T1,), **ADD),
+        lambda: p.vec('w = W c + W9', b=(F_T1,), c=(F_AW,), d=(F_W,), **ADD),
+        Step(stores, needs=[('schur', SRAM_LATENCY)]),
+    ]
+
+    # K c in the words of n once lambda n is formed
+    k_chain = [
+        Step(lambda: p.vec('K c, columns 0-3', ni=4, a=(F_X, 1), ra=(M_ITR0, C0, 1, 0, 8), bsel=1,
+                           **both(READ_A), csel=asm.CSEL_ZERO, d=(F_T2, 1), wr=1), 0, needs=[('n spent', 0)]),
+        lambda: p.vec('K c, columns 4-7', ni=4, a=(F_X + 4, 1), ra=(M_ITR0, C0 + 4, 1, 0, 8), bsel=1,
+                      **both(READ_A), c=(F_T2, 1), d=(F_T2, 1), wr=1),
+        lambda: p.vec('K c, sum 4 to 2', ni=2, b=(F_T2, 1), c=(F_T2 + 2, 1), d=(F_T2, 1), **ADD),
+        lambda: p.vec('K c, sum 2 to 1', b=(F_T2,), c=(F_T2 + 1,), d=(F_T2,), **ADD),
+        lambda: p.vec('scaled h += K c', b=(F_T2,), c=(F_X + 8,), d=(F_X + 8,), **ADD),
+    ]
+
+    # M' H^-1 [M h] a row at a time, only the blocks that the symmetric store keeps
+    def schur(row):
+        if row < 4:
+            return lambda: p.vec('M\' H^-1 [M h], row %d' % row, ni=9, a=(F_MC + row,), b=(F_X, 1),
+                                 csel=asm.CSEL_ZERO, rows=INPUT, ps=1, w=(M_ITR0, SSCR + 9 * row, 1),
+                                 w_src=asm.SRC_RED0)
+        return lambda: p.vec('M\' H^-1 [M h], row %d' % row, ni=5, a=(F_MC + row,), b=(F_X + 4, 1),
+                             csel=asm.CSEL_ZERO, rows=INPUT, ps=1, w=(M_ITR0, SSCR + 40 + 9 * (row - 4), 1),
+                             w_src=asm.SRC_RED0)
+
+    k_chain += [Step(schur(0))] + [Step(schur(row), 0) for row in range(1, 7)]
+    k_chain += [Step(schur(7), 0, name='schur')]
+    columns = [Step(lambda: load_columns(p, 'B'), 0, needs=[('g', 0), ('schur', 0)])]
+    return schedule(p, barrier_chain + w_chain, k_chain, loads, columns)[0]
 
 
 def terminal_head(p):
@@ -307,57 +358,75 @@ def load_columns(p, which='AB'):
     return last
 
 
-def factor_head(p):
-    load_columns(p, 'A')
+def factor_head(p, stored):
+    """`stored` is the tail's last store of P(k+1) and w(k)."""
+    columns = load_columns(p, 'A')
     p.vec('pivot reciprocals, clear', ni=4, rows=asm.ROWS_NONE, ps=1, w=(M_ITR0, SCR_R, 5),
           w_src=asm.SRC_RED0)
-    settle(p)
 
-    # A'w and B'w as partial products in the F' and G' rows, which are still free
-    p.vec('A\'w, partials', ni=8, a=(F_AT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, WH, 1),
-          csel=asm.CSEL_ZERO, d=(F_FT, 1), wr=1)
-    p.vec('B\'w, partials', ni=8, a=(F_BT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, WH, 1),
-          csel=asm.CSEL_ZERO, d=(F_GT, 1), wr=1)
-    settle(p)
-    p.vec('A\'w, half', ni=4, b=(F_FT, 1), c=(F_FT + 4, 1), d=(F_FT, 1), **ADD)
-    p.vec('B\'w, half', ni=4, b=(F_GT, 1), c=(F_GT + 4, 1), d=(F_GT, 1), **ADD)
-    settle(p)
-    p.vec('A\'w, quarter', ni=2, b=(F_FT, 1), c=(F_FT + 2, 1), d=(F_FT, 1), **ADD)
-    p.vec('B\'w, quarter', ni=2, b=(F_GT, 1), c=(F_GT + 2, 1), d=(F_GT, 1), **ADD)
-    settle(p)
-    p.vec('A\'w', b=(F_FT,), c=(F_FT + 1,), d=(F_AW,), **ADD)
-    p.vec('B\'w', b=(F_GT,), c=(F_GT + 1,), d=(F_BW,), **ADD)
-    settle(p)
+    # A'w and B'w in place of the A and B columns once A'P and B'P are formed,
+    # in the waits of the products that follow
+    def transposed(rows, target, name):
+        return [
+            Step(lambda: p.vec('%sw, partials' % name, ni=8, a=(rows, 1), bsel=1, **both(READ_A),
+                               ra=(M_ITR0, WH, 1), csel=asm.CSEL_ZERO, d=(rows, 1), wr=1), 0,
+                 needs=[(name + 'P', 0)]),
+            lambda: p.vec('%sw, half' % name, ni=4, b=(rows, 1), c=(rows + 4, 1), d=(rows, 1), **ADD),
+            lambda: p.vec('%sw, quarter' % name, ni=2, b=(rows, 1), c=(rows + 2, 1), d=(rows, 1), **ADD),
+            Step(lambda: p.vec('%sw' % name, b=(rows,), c=(rows + 1,), d=(target,), **ADD), name=name + 'w'),
+        ]
+
+    first = [(columns, RF_LATENCY), (stored, SRAM_LATENCY)]
+    bulk = []
 
     # F' = A'P and G' = B'P; rows 4-7 of P come from the transposed rows 0-3 and the 4 x 4 block
     for rows, product, name in ((F_AT, F_FT, 'A\''), (F_BT, F_GT, 'B\'')):
-        p.vec('%sP, row 0' % name, ni=8, a=(rows,), bsel=1, **both(READ_A), ra=(M_CTG0, PU, 1, 0, 32),
-              csel=asm.CSEL_ZERO, d=(product, 1), wr=1)
-        p.vec('%sP, rows 1-3' % name, no=3, ni=8, a=(rows + 1, 0, 1), bsel=1, **both(READ_A),
-              ra=(M_CTG0, PU + 8, 1, 8, 32), c=(product, 1), d=(product, 1), wr=1)
+        def row_0(rows=rows, product=product, name=name):
+            p.vec('%sP, row 0' % name, ni=8, a=(rows,), bsel=1, **both(READ_A), ra=(M_CTG0, PU, 1, 0, 32),
+                  csel=asm.CSEL_ZERO, d=(product, 1), wr=1)
+
+        def rows_1_3(rows=rows, product=product, name=name):
+            p.vec('%sP, rows 1-3' % name, no=3, ni=8, a=(rows + 1, 0, 1), bsel=1, **both(READ_A),
+                  ra=(M_CTG0, PU + 8, 1, 8, 32), c=(product, 1), d=(product, 1), wr=1)
+
+        bulk += [Step(row_0, 0, needs=first), Step(rows_1_3, 0)]
         for m in range(4):
-            p.vec('%sP, row %d, columns 0-3' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1, **both(READ_A),
-                  ra=(M_CTG0, PU + 4 + m, 8, 0, 32), c=(product, 1), d=(product, 1), wr=1)
-            p.vec('%sP, row %d, columns 4-7' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1, **both(READ_A),
-                  ra=(M_CTG0, PL + 4 * m, 1, 0, 16), c=(product + 4, 1), d=(product + 4, 1), wr=1)
+            def left(rows=rows, product=product, name=name, m=m):
+                p.vec('%sP, row %d, columns 0-3' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1,
+                      **both(READ_A), ra=(M_CTG0, PU + 4 + m, 8, 0, 32), c=(product, 1), d=(product, 1), wr=1)
+
+            def right(rows=rows, product=product, name=name, m=m):
+                p.vec('%sP, row %d, columns 4-7' % (name, 4 + m), ni=4, a=(rows + 4 + m,), bsel=1,
+                      **both(READ_A), ra=(M_CTG0, PL + 4 * m, 1, 0, 16), c=(product + 4, 1),
+                      d=(product + 4, 1), wr=1)
+
+            bulk += [Step(left, 0), Step(right, 0, name=name + 'P' if m == 3 else None)]
 
     # E = Q + A'PA, the barrier diagonal is added in the tail
-    p.vec('E, row 0', ni=8, a=(F_FT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
-          c=(RF_Q, 1), d=(F_E, 1), wr=1)
-    p.vec('E, rows 1-3', no=3, ni=8, a=(F_FT + 1, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN0, AB + 16, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1)
-    p.vec('E, rows 4-7', no=4, ni=8, a=(F_FT + 4, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN1, AB + 4, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1)
+    bulk += [
+        Step(lambda: p.vec('E, row 0', ni=8, a=(F_FT,), bsel=1, **both(READ_A),
+                           ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS), c=(RF_Q, 1), d=(F_E, 1), wr=1),
+             0, needs=[('A\'w', 0)]),
+        Step(lambda: p.vec('E, rows 1-3', no=3, ni=8, a=(F_FT + 1, 0, 1), bsel=1, **both(READ_A),
+                           ra=(M_DYN0, AB + 16, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1), 0),
+        Step(lambda: p.vec('E, rows 4-7', no=4, ni=8, a=(F_FT + 4, 0, 1), bsel=1, **both(READ_A),
+                           ra=(M_DYN1, AB + 4, 1, 12, STAGE_ROWS), c=(F_E, 1), d=(F_E, 1), wr=1), 0),
+    ]
 
     # [H M] = [R 0] + B'P[B A]
-    p.vec('H, row 0', ni=4, a=(F_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB, 1, 0, STAGE_ROWS),
-          c=(RF_R, 1), d=(F_AUG, 1), wr=1)
-    p.vec('M, row 0', ni=8, a=(F_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS),
-          csel=asm.CSEL_ZERO, d=(F_AUG + 4, 1), wr=1)
-    p.vec('[H M], rows 1-3', no=3, ni=12, a=(F_GT + 1, 0, 1), bsel=1, **both(READ_A),
-          ra=(M_DYN0, AB + 12, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1)
-    hm = p.vec('[H M], rows 4-7', no=4, ni=12, a=(F_GT + 4, 0, 1), bsel=1, **both(READ_A),
-               ra=(M_DYN1, AB, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1)
+    bulk += [
+        Step(lambda: p.vec('H, row 0', ni=4, a=(F_GT,), bsel=1, **both(READ_A), ra=(M_DYN0, AB, 1, 0, STAGE_ROWS),
+                           c=(RF_R, 1), d=(F_AUG, 1), wr=1), 0, needs=[('B\'w', 0)]),
+        Step(lambda: p.vec('M, row 0', ni=8, a=(F_GT,), bsel=1, **both(READ_A),
+                           ra=(M_DYN0, AB + 4, 1, 0, STAGE_ROWS), csel=asm.CSEL_ZERO, d=(F_AUG + 4, 1), wr=1), 0),
+        Step(lambda: p.vec('[H M], rows 1-3', no=3, ni=12, a=(F_GT + 1, 0, 1), bsel=1, **both(READ_A),
+                           ra=(M_DYN0, AB + 12, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1), 0),
+        Step(lambda: p.vec('[H M], rows 4-7', no=4, ni=12, a=(F_GT + 4, 0, 1), bsel=1, **both(READ_A),
+                           ra=(M_DYN1, AB, 1, 12, STAGE_ROWS), c=(F_AUG, 1), d=(F_AUG, 1), wr=1), 0),
+    ]
+    ends = schedule(p, transposed(F_AT, F_AW, 'A\''), transposed(F_BT, F_BW, 'B\''), bulk)
+    hm = ends[2]
+    p.after(ends[1], RF_LATENCY)
     p.vec('h = g + B\'w', b=(F_GU,), c=(F_BW,), d=(F_AUG + 12,), **ADD)
     p.vec('identity columns', ni=4, b=(RF_ID, 1), d=(F_HINV, 1), **PASS, wr=1)
     p.after(hm, RF_LATENCY)
@@ -384,6 +453,9 @@ def factor_head(p):
             count = min(12, 17 - first)
             row = p.vec('pivot %d, row' % j, ni=count, a=(RF_ID + j,), b=(F_AUG + first, 1), rows=INPUT,
                         csel=asm.CSEL_ZERO, ps=1)
+            if j == 3 and first > j + 1:
+                reciprocals_in = p.vec('pivot reciprocals to rows', ni=4, tiles=INNER, rows=INPUT,
+                                       ra=(M_ITR0, SCR_R, 5), bc0=READ_A, bc1=ZERO, d=(F_RV,), **COPY)
             p.exactly(row, 12)
             update = p.vec('pivot %d, eliminate' % j, ni=count, a=(F_NF,), bsel=1, **both(asm.BC_RED0),
                            c=(F_AUG + first, 1), d=(F_AUG + first, 1), rows=INPUT, wr=1)
@@ -391,19 +463,20 @@ def factor_head(p):
                 p.after(update, RF_LATENCY, last=False)
                 recip = reciprocals(j + 1)
             first += count
-    p.after(update, RF_LATENCY)
 
     # the square roots of the final pivots stop the solve when H is not positive definite
     p.vec('pivot square roots', ni='nu', a=(RF_ID, 1), b=(F_AUG, 1), rows=INPUT,
           csel=asm.CSEL_ZERO, ps=1, piv=asm.PIV_SQRT)
 
-    # scaled rows H^-1 [M h I]
-    p.vec('pivot reciprocals to rows', ni=4, tiles=INNER, rows=INPUT, ra=(M_ITR0, SCR_R, 5),
-          bc0=READ_A, bc1=ZERO, d=(F_RV,), **COPY)
-    settle(p)
+    # scaled rows H^-1 [M h I], with the final pivots' reciprocals loaded in
+    # the last row's alignment
+    p.after(update, RF_LATENCY)
+    p.after(reciprocals_in, RF_LATENCY)
     scaled = p.vec('H^-1 [M h I]', ni=13, a=(F_RV,), b=(F_X, 1), csel=asm.CSEL_ZERO,
                    d=(F_X, 1), rows=INPUT, wr=1)
-    p.after(scaled, RF_LATENCY)
+
+    # column c of the stores reads element c of the scaled rows
+    p.after(scaled, RF_LATENCY, last=False)
     p.vec('store [-K -kff]', no=9, ni=4, tiles=INNER, rows=INPUT, asel=1, b=(F_X, 0, 1),
           csel=asm.CSEL_ZERO, ps=1, w=(M_CTG1, KS, 9, 1, 36), w_src=asm.SRC_RED0)
     return p.vec('store H^-1', no=4, ni=4, tiles=INNER, rows=INPUT, asel=1, b=(F_HINV, 0, 1),
@@ -414,8 +487,8 @@ def factor_sweep(p):
     p.kset(1)
     terminal_head(p)
     p.label('factor tail')
-    factor_tail(p)
-    last = factor_head(p)
+    stored = factor_tail(p)
+    last = factor_head(p, stored)
     p.kloop(True, 'factor tail')
     p.after(last, SRAM_LATENCY)
 
@@ -436,56 +509,84 @@ C_P, C_WQ = 52, 53
 BARRIER_CORRECTOR = dict(lam=26, n=30, z=34, q=36, za=38, ds=40, t=44, ln=48, d=48, g=50)
 
 
-def corrector_tail(p):
-    last = barrier_loads(p, BARRIER_CORRECTOR, corrector=True)
-    p.after(last, RF_LATENCY)
+def corrector_stage(p):
+    """Tail and head in one schedule. The head's loads go over the barrier
+    terms as the words come free."""
+    rf = BARRIER_CORRECTOR
+    loads = [
+        Step(lambda: load_group(p, rf['lam'], M_ITR1, LAM, 'duals'), 0),
+        Step(lambda: load_group(p, rf['n'], M_ITR1, IC, 'reciprocal products'), 0),
+        Step(lambda: load_slot(p, rf['z'], M_ITR0, Z + 12, Z + 8, 12, 'z'), 0),
+        Step(lambda: load_slot(p, rf['q'], M_CTG1, QR, QR + 8, 12, 'q r'), 0),
+        Step(lambda: load_slot(p, rf['za'], M_ITR0, ZP + 12, ZP + 8, 12, 'affine point'), 0),
+    ]
+    steps = barrier_steps(p, rf, corrector=True)
+    steps[5] = Step(steps[5], name='e n')
+    steps[7] = Step(steps[7], name='corrected g')
     product = [
-        lambda: broadcast_vector(p, C_Y, M_ITR0, C0, 8, 'c(k)'),
+        Step(lambda: broadcast_vector(p, C_Y, M_ITR0, C0, 8, 'c(k)'), 0),
         lambda: p_times_vector(p, C_Y, C_Y, 'P c'),
         lambda: p.vec('P c, half', ni=4, b=(C_Y, 1), c=(C_Y + 4, 1), d=(C_Y, 1), **ADD),
         lambda: p.vec('P c, quarter', ni=2, b=(C_Y, 1), c=(C_Y + 2, 1), d=(C_Y, 1), **ADD),
-        lambda: p.vec('P c, sum', b=(C_Y,), c=(C_Y + 1,), d=(C_Y,), **ADD),
+        Step(lambda: p.vec('P c, sum', b=(C_Y,), c=(C_Y + 1,), d=(C_Y,), **ADD), name='P c'),
     ]
-    ends = interleave(p, barrier_steps(p, BARRIER_CORRECTOR, corrector=True), product)
-    p.after(ends[0], RF_LATENCY)
-    p.vec('g + A\'w', asel=1, b=(C_AW,), c=(50,), d=(C_P,), wr=1)
-    settle(p)
-    p.vec('p\'', asel=1, b=(C_GH,), c=(C_P,), neg=1, d=(C_P,), wr=1)
-    settle(p)
-    p.after(ends[1], RF_LATENCY)
-    p.vec('w\'', asel=1, b=(C_Y,), c=(C_P,), d=(C_WQ,), wr=1)
-    settle(p)
-    return store_state_vector(p, C_WQ, M_ITR0, HI + 16, 16, 'store w\'', rows=asm.ROWS_ALL)
 
+    # B'w' leads to h', so its partials take w' from the reduction as it is
+    # stored, and A'w' reads it back from the SRAM
+    def store_w():
+        rows = store_state_vector(p, C_WQ, M_ITR0, HI + 16, 16, 'store w\'', rows=asm.ROWS_ALL) - 1
+        p.exactly(rows, 12)
+        for half, code in ((0, asm.BC_RED0), (4, asm.BC_RED1)):
+            p.vec('B\'w\', partials %d-%d' % (half, half + 3), ni=4, a=(C_BT + half, 1), bsel=1, **both(code),
+                  csel=asm.CSEL_ZERO, d=(C_BT + half, 1), wr=1)
 
-def corrector_head(p):
-    load_columns(p)
-    p.vec('H^-1 rows', no=4, ni=4, tiles=INNER, ra=(M_ITR0, HI, 4, 1, 16), bc0=READ_A, bc1=ZERO,
-          d=(C_HR, 0, 1), **COPY)
-    p.vec('gain rows', no=8, ni=4, tiles=INNER, ra=(M_CTG1, KS, 9, 1, 36), bc0=READ_A, bc1=ZERO,
-          d=(C_GM, 0, 1), **COPY)
-    settle(p)
-    p.vec('A\'w\', partials', ni=8, a=(C_AT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, HI + 16, 1, 0, 16),
-          csel=asm.CSEL_ZERO, d=(C_AT, 1), wr=1)
-    p.vec('B\'w\', partials', ni=8, a=(C_BT, 1), bsel=1, **both(READ_A), ra=(M_ITR0, HI + 16, 1, 0, 16),
-          csel=asm.CSEL_ZERO, d=(C_BT, 1), wr=1)
-    settle(p)
-    p.vec('A\'w\', half', ni=4, b=(C_AT, 1), c=(C_AT + 4, 1), d=(C_AT, 1), **ADD)
-    p.vec('B\'w\', half', ni=4, b=(C_BT, 1), c=(C_BT + 4, 1), d=(C_BT, 1), **ADD)
-    settle(p)
-    p.vec('A\'w\', quarter', ni=2, b=(C_AT, 1), c=(C_AT + 2, 1), d=(C_AT, 1), **ADD)
-    p.vec('B\'w\', quarter', ni=2, b=(C_BT, 1), c=(C_BT + 2, 1), d=(C_BT, 1), **ADD)
-    settle(p)
-    p.vec('A\'w\'', b=(C_AT,), c=(C_AT + 1,), d=(C_AW,), **ADD)
-    p.vec('B\'w\'', b=(C_BT,), c=(C_BT + 1,), d=(C_BW,), **ADD)
-    settle(p)
-    p.vec('h\' = g\' + B\'w\'', b=(C_GU,), c=(C_BW,), d=(C_H,), **ADD)
-    settle(p)
-    p.vec('kff\' = H^-1 h\'', ni=4, a=(C_HR, 1), b=(C_H,), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
-          w=(M_CTG1, KS + 8, 9, 0, 36), w_src=asm.SRC_RED0)
-    products = p.vec('(H^-1 M)\'h\'', ni=8, a=(C_GM, 1), b=(C_H,), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
-                     w=(M_ITR0, HI + 24, 1, 0, 16), w_src=asm.SRC_RED0)
-    p.after(products, SRAM_LATENCY)
+    direction = [
+        Step(lambda: p.vec('g + A\'w', asel=1, b=(C_AW,), c=(50,), d=(C_P,), wr=1), name='g + A\'w'),
+        lambda: p.vec('p\'', asel=1, b=(C_GH,), c=(C_P,), neg=1, d=(C_P,), wr=1),
+        Step(lambda: p.vec('w\'', asel=1, b=(C_Y,), c=(C_P,), d=(C_WQ,), wr=1), name='w\'',
+             needs=[('P c', RF_LATENCY)]),
+        Step(store_w, name='stored', needs=[('B', RF_LATENCY)], patience=8),
+    ]
+
+    def gain_columns(column):
+        return lambda: p.vec('gain rows, columns %d-%d' % (column, column + 1), no=2, ni=4, tiles=INNER,
+                             ra=(M_CTG1, KS + column, 9, 1, 36), bc0=READ_A, bc1=ZERO, d=(C_GM + column, 0, 1),
+                             **COPY)
+
+    head_loads = [
+        Step(lambda: load_columns(p, 'B'), 0, name='B', needs=[('e n', 0)]),
+        Step(lambda: p.vec('H^-1 rows', no=4, ni=4, tiles=INNER, ra=(M_ITR0, HI, 4, 1, 16), bc0=READ_A,
+                           bc1=ZERO, d=(C_HR, 0, 1), **COPY), 0, name='inverse', needs=[('corrected g', 0)]),
+        Step(lambda: load_columns(p, 'A'), 0, name='A', needs=[('g + A\'w', 0)]),
+        *[Step(gain_columns(column), 0, name='gains' if column == 6 else None,
+               needs=[('w\'', 0)] if column == 0 else ()) for column in range(0, 8, 2)],
+    ]
+
+    def sums(rows, target, name):
+        return [
+            lambda: p.vec('%sw\', half' % name, ni=4, b=(rows, 1), c=(rows + 4, 1), d=(rows, 1), **ADD),
+            lambda: p.vec('%sw\', quarter' % name, ni=2, b=(rows, 1), c=(rows + 2, 1), d=(rows, 1), **ADD),
+            lambda: p.vec('%sw\'' % name, b=(rows,), c=(rows + 1,), d=(target,), **ADD),
+        ]
+
+    transposes = [
+        [Step(lambda: p.vec('A\'w\', partials', ni=8, a=(C_AT, 1), bsel=1, **both(READ_A),
+                            ra=(M_ITR0, HI + 16, 1, 0, 16), csel=asm.CSEL_ZERO, d=(C_AT, 1), wr=1),
+              needs=[('A', RF_LATENCY), ('stored', SRAM_LATENCY)])] + sums(C_AT, C_AW, 'A\''),
+        [Step(step, needs=[('stored', RF_LATENCY)]) if number == 0 else step
+         for number, step in enumerate(sums(C_BT, C_BW, 'B\''))],
+    ]
+    products = []
+    transposes[1] += [
+        lambda: p.vec('h\' = g\' + B\'w\'', b=(C_GU,), c=(C_BW,), d=(C_H,), **ADD),
+        Step(lambda: products.append(p.vec('(H^-1 M)\'h\'', ni=8, a=(C_GM, 1), b=(C_H,), csel=asm.CSEL_ZERO,
+                                           rows=INPUT, ps=1, w=(M_ITR0, HI + 24, 1, 0, 16), w_src=asm.SRC_RED0)),
+             needs=[('gains', RF_LATENCY)]),
+        Step(lambda: p.vec('kff\' = H^-1 h\'', ni=4, a=(C_HR, 1), b=(C_H,), csel=asm.CSEL_ZERO, rows=INPUT, ps=1,
+                           w=(M_CTG1, KS + 8, 9, 0, 36), w_src=asm.SRC_RED0), 0, needs=[('inverse', RF_LATENCY)]),
+    ]
+    schedule(p, loads + steps + direction, product, transposes[1], transposes[0], head_loads)
+    p.after(products[0], SRAM_LATENCY)
     return load_state_vector(p, C_GH, M_ITR0, HI + 24, 16, '(H^-1 M)\'h\' to rows')
 
 
@@ -494,8 +595,7 @@ def corrector_backward(p):
     p.vec('no A\'w\'', d=(C_AW,), **both(ZERO), **COPY)
     p.vec('no (H^-1 M)\'h\'', d=(C_GH,), **both(ZERO), **COPY)
     p.label('corrector tail')
-    corrector_tail(p)
-    corrector_head(p)
+    corrector_stage(p)
     p.kloop(True, 'corrector tail')
 
 
@@ -510,12 +610,17 @@ RF_ZPP = 27             # pair [x+(k+1) u+(k)], written after the gain rows are 
 RF_ZA = 56              # corrector: affine pair of the slot
 RF_ACC = 57             # predictor: sums of ds dlambda
 RF_MNW = 61             # running minimum, state and input parts
-R_Z, R_LAM, R_IC, R_N, R_DSA, R_T, R_DS, R_NT, R_X = 25, 29, 33, 37, 41, 45, 41, 49, 53
 F_Y, F_PP, F_WV, F_NU = 25, 33, 41, 42
 
+# Ratio words. z and the duals take the gain rows once the gains are spent,
+# the reciprocal products and the affine terms the [B A] rows once x+ is
+# formed from them, and the rest the partial products of x+.
+R_Z, R_LAM, R_IC, R_N, R_DSA, R_DS = 25, 29, 33, 37, 41, 41
+R_T, R_NT, R_X = 45, 49, 53
+C_T, C_NT, C_X = 54, 46, 50     # corrector: c(k), the sum and the affine pair are spent first
 
-def solve_stage(p, corrector):
-    """u+(k) and x+(k+1) from the gains and the dynamics."""
+
+def forward_loads(p, corrector):
     p.vec('gain rows', no=9, ni=4, tiles=INNER, ra=(M_CTG1, KS, 9, 1, 36), bc0=READ_A,
           bc1=ZERO, d=(RF_KF, 0, 1), **COPY)
     p.vec('[B A] rows', no=12, ni=4, tiles=INNER, ra=(M_DYN0, AB, 12, 1, STAGE_ROWS),
@@ -524,94 +629,123 @@ def solve_stage(p, corrector):
     if corrector:
         load_slot(p, RF_ZA, M_ITR0, ZP + 12, ZP + 8, 12, 'affine point')
 
-    # u+(k) = -([-K -kff] [x+(k) 1])
-    p.vec('gain times x+, column 0', a=(RF_KF,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
-          c=(RF_KF + 8,), d=(RF_PART,), wr=1)
-    p.vec('gain times x+', ni=7, a=(RF_KF + 1, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
-          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
-    settle(p)
-    sum_eight(p, RF_PART, RF_SUM, 'partials')
-    p.vec('u+ in PE', b=(RF_SUM,), neg=1, d=(RF_ZPP + 1,), wr=1, **PASS)
-    store = p.vec('store u+', ni=4, tiles=INNER, rows=INPUT, b=(RF_SUM,), neg=1, ps=1,
-                  w=(M_ITR0, ZP + 8, 1, 0, 12), w_src=asm.SRC_RED0, **PASS)
 
-    # x+(k+1) = [B A] [u+(k) x+(k)] + c(k)
-    p.vec('A x+, column 0', a=(RF_AR + 4,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
-          c=(RF_C,), d=(RF_PART,), wr=1)
-    p.vec('A x+', ni=7, a=(RF_AR + 5, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
-          csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
-    p.exactly(store, 12)
-    p.vec('B u+', ni=4, a=(RF_AR, 1), bsel=1, **both(asm.BC_RED0), c=(RF_PART, 1),
-          d=(RF_PART, 1), wr=1)
-    settle(p)
-    sum_eight(p, RF_PART, RF_ZPP, 'partials')
-    return store_state_vector(p, RF_ZPP, M_ITR0, ZP + 12, 12, 'store x+', rows=STATE)
+def partial_sums(p, target):
+    return [
+        lambda: p.vec('partials, half', ni=4, b=(RF_PART, 1), c=(RF_PART + 4, 1), d=(RF_PART, 1), **ADD),
+        lambda: p.vec('partials, quarter', ni=2, b=(RF_PART, 1), c=(RF_PART + 2, 1), d=(RF_PART, 1), **ADD),
+        lambda: p.vec('partials, sum', b=(RF_PART,), c=(RF_PART + 1,), d=(target,), **ADD),
+    ]
 
 
-def ratio_loads(p):
-    load_group(p, R_IC, M_ITR1, IC, 'reciprocal products')
-    load_slot(p, R_Z, M_ITR0, Z + 12, Z + 8, 12, 'z')
-    last = load_group(p, R_LAM, M_ITR1, LAM, 'duals')
-    p.after(last, RF_LATENCY)
-    p.vec('n = 1/s', ni=4, a=(R_LAM, 1), b=(R_IC, 1), csel=asm.CSEL_ZERO, d=(R_N, 1), wr=1)
+def solve_steps(p):
+    """u+(k) and x+(k+1) from the gains and the dynamics."""
+    def gains():
+        # u+(k) = -([-K -kff] [x+(k) 1])
+        p.vec('gain times x+, column 0', a=(RF_KF,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
+              c=(RF_KF + 8,), d=(RF_PART,), wr=1)
+        p.vec('gain times x+', ni=7, a=(RF_KF + 1, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
+              csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
+
+    def dynamics():
+        p.vec('u+ in PE', b=(RF_SUM,), neg=1, d=(RF_ZPP + 1,), wr=1, **PASS)
+        store = p.vec('store u+', ni=4, tiles=INNER, rows=INPUT, b=(RF_SUM,), neg=1, ps=1,
+                      w=(M_ITR0, ZP + 8, 1, 0, 12), w_src=asm.SRC_RED0, **PASS)
+
+        # x+(k+1) = [B A] [u+(k) x+(k)] + c(k)
+        p.vec('A x+, column 0', a=(RF_AR + 4,), bsel=1, **both(READ_A), ra=(M_ITR0, ZP, 1, 0, 12),
+              c=(RF_C,), d=(RF_PART,), wr=1)
+        p.vec('A x+', ni=7, a=(RF_AR + 5, 1), bsel=1, **both(READ_A), ra=(M_ITR0, ZP + 1, 1, 0, 12),
+              csel=asm.CSEL_ZERO, d=(RF_PART + 1, 1), wr=1)
+        p.exactly(store, 12)
+        p.vec('B u+', ni=4, a=(RF_AR, 1), bsel=1, **both(asm.BC_RED0), c=(RF_PART, 1),
+              d=(RF_PART, 1), wr=1)
+
+    u_sums = partial_sums(p, RF_SUM)
+    x_sums = partial_sums(p, RF_ZPP)
+    return [Step(gains, 0, 'gains'), *u_sums, Step(dynamics, name='dynamics'), *x_sums[:2],
+            Step(x_sums[2], name='x+'),
+            Step(lambda: store_state_vector(p, RF_ZPP, M_ITR0, ZP + 12, 12, 'store x+', rows=STATE),
+                 name='store x+')]
 
 
-def running_minimum(p, terms):
-    p.vec('slot minimum, 4', ni=4, op=asm.PE_MIN, b=(R_NT, 1), c=(terms, 1), d=(R_NT, 1), wr=1)
-    settle(p)
-    p.vec('slot minimum, 2', ni=2, op=asm.PE_MIN, b=(R_NT, 1), c=(R_NT + 2, 1), d=(R_NT, 1), wr=1)
-    settle(p)
-    p.vec('running minimum, state', op=asm.PE_MIN, rows=STATE, b=(R_NT,), c=(RF_MNW,), d=(RF_MNW,), wr=1)
-    return p.vec('running minimum, input', op=asm.PE_MIN, rows=INPUT, b=(R_NT + 1,), c=(RF_MNW + 1,),
-                 d=(RF_MNW + 1,), wr=1)
+def ratio_load_steps(p):
+    """z and the duals after the gains, the reciprocal products after [B A]."""
+    def group(word, base, note, part):
+        if part == 'state':
+            return lambda: p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base, 1, 12, 24),
+                                 rb=(M_ITR1, base + 4, 1, 12, 24), bc0=READ_A, bc1=READ_B, d=(word, 0, 2),
+                                 **COPY)
+        return lambda: p.vec(note + ', input', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base + 8, 1, 12, 24),
+                             bc0=READ_A, bc1=ZERO, d=(word + 1, 0, 2), **COPY)
+
+    after_gains = [('gains', 0)]
+    after_dynamics = [('dynamics', 0)]
+    return [
+        Step(lambda: load_state_vector(p, R_Z, M_ITR0, Z + 12, 12, 'z, state'), 0, needs=after_gains),
+        Step(lambda: load_input_vector(p, R_Z + 1, M_ITR0, Z + 8, 12, 'z, input'), 0),
+        Step(group(R_LAM, LAM, 'duals', 'state'), 0),
+        Step(group(R_LAM, LAM, 'duals', 'input'), 0),
+        Step(group(R_IC, IC, 'reciprocal products', 'state'), 0, needs=after_dynamics),
+        Step(group(R_IC, IC, 'reciprocal products', 'input'), 0),
+        lambda: p.vec('n = 1/s', ni=4, a=(R_LAM, 1), b=(R_IC, 1), csel=asm.CSEL_ZERO, d=(R_N, 1), wr=1),
+    ]
 
 
-def predictor_ratio(p):
+def running_minimum_steps(p, terms, slot, after):
+    """The ratio terms' running minimum, a chain of its own once `after` has formed them."""
+    return [
+        Step(lambda: p.vec('slot minimum, 4', ni=4, op=asm.PE_MIN, b=(slot, 1), c=(terms, 1), d=(slot, 1),
+                           wr=1), needs=[(after, RF_LATENCY)]),
+        lambda: p.vec('slot minimum, 2', ni=2, op=asm.PE_MIN, b=(slot, 1), c=(slot + 2, 1), d=(slot, 1), wr=1),
+        lambda: (p.vec('running minimum, state', op=asm.PE_MIN, rows=STATE, b=(slot,), c=(RF_MNW,),
+                       d=(RF_MNW,), wr=1),
+                 p.vec('running minimum, input', op=asm.PE_MIN, rows=INPUT, b=(slot + 1,), c=(RF_MNW + 1,),
+                       d=(RF_MNW + 1,), wr=1)),
+    ]
+
+
+def predictor_ratio_steps(p):
     """Affine ratio terms -t = ds n and dlambda/lambda = t - 1, and the sums
     of ds dlambda for the predicted complementarity."""
     minus_one = p.const(-1.0)
-    ratio_loads(p)
-    p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2), wr=1)
-    settle(p)
-    p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(R_NT, 1), wr=1)
-    p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
-          d=(R_X, 1), wr=1)
-    settle(p)
-    p.vec('dual step', ni=4, a=(R_LAM, 1), b=(R_X, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
-    settle(p)
-    p.vec('ds dlambda sums', ni=4, a=(R_DS, 1), b=(R_T, 1), c=(RF_ACC, 1), d=(RF_ACC, 1), wr=1)
-    return running_minimum(p, R_X)
+    return ratio_load_steps(p) + [
+        Step(lambda: p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2),
+                           wr=1), 0, needs=[('x+', RF_LATENCY)]),
+        Step(lambda: (p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(R_NT, 1), wr=1),
+                      p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one),
+                            neg=1, d=(R_X, 1), wr=1)), name='terms'),
+        lambda: p.vec('dual step', ni=4, a=(R_LAM, 1), b=(R_X, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1),
+        lambda: p.vec('ds dlambda sums', ni=4, a=(R_DS, 1), b=(R_T, 1), c=(RF_ACC, 1), d=(RF_ACC, 1), wr=1),
+    ]
 
 
-def corrector_ratio(p):
+def corrector_ratio_steps(p):
     """Ratio terms of the corrected direction, and the dual step
     dlambda = lambda (e/(s lambda) + t - 1), stored over the reciprocal products."""
     minus_one = p.const(-1.0)
-    ratio_loads(p)
-    p.vec('affine ds, lower', ni=2, asel=1, b=(R_Z, 1), c=(RF_ZA, 1), neg=1, d=(R_DSA, 1), wr=1)
-    p.vec('affine ds, upper', ni=2, asel=1, b=(RF_ZA, 1), c=(R_Z, 1), neg=1, d=(R_DSA + 2, 1), wr=1)
-    settle(p)
-    p.vec('affine t - 1', ni=4, a=(R_DSA, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
-          d=(R_T, 1), wr=1)
-    settle(p)
-    p.vec('affine dual step', ni=4, a=(R_LAM, 1), b=(R_T, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
-    settle(p)
-    p.vec('second-order term', ni=4, a=(R_DSA, 1), b=(R_T, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
-    settle(p)
-    p.vec('e = sigma mu - term', ni=4, asel=1, b=(R_T, 1), csel=asm.CSEL_OTHER, **scalar(asm.SX_SCALAR + S_SIGMU),
-          neg=1, d=(R_T, 1), wr=1)
-    p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2), wr=1)
-    settle(p)
-    p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(R_NT, 1), wr=1)
-    p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
-          d=(R_X, 1), wr=1)
-    settle(p)
-    p.vec('dlambda / lambda', ni=4, a=(R_T, 1), b=(R_IC, 1), c=(R_X, 1), d=(R_X, 1), wr=1)
-    settle(p)
-    dual = p.vec('dual step', ni=4, a=(R_LAM, 1), b=(R_X, 1), csel=asm.CSEL_ZERO, d=(R_T, 1), wr=1)
-    running_minimum(p, R_X)
-    p.after(dual, RF_LATENCY)
-    return store_group(p, R_T, M_ITR1, IC, 'store dual step')
+    sigma_mu = scalar(asm.SX_SCALAR + S_SIGMU)
+    return ratio_load_steps(p) + [
+        Step(lambda: (p.vec('affine ds, lower', ni=2, asel=1, b=(R_Z, 1), c=(RF_ZA, 1), neg=1, d=(R_DSA, 1),
+                            wr=1),
+                      p.vec('affine ds, upper', ni=2, asel=1, b=(RF_ZA, 1), c=(R_Z, 1), neg=1, d=(R_DSA + 2, 1),
+                            wr=1)), 0),
+        lambda: p.vec('affine t - 1', ni=4, a=(R_DSA, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one),
+                      neg=1, d=(C_T, 1), wr=1),
+        lambda: p.vec('affine dual step', ni=4, a=(R_LAM, 1), b=(C_T, 1), csel=asm.CSEL_ZERO, d=(C_T, 1), wr=1),
+        lambda: p.vec('second-order term', ni=4, a=(R_DSA, 1), b=(C_T, 1), csel=asm.CSEL_ZERO, d=(C_T, 1), wr=1),
+        lambda: p.vec('e = sigma mu - term', ni=4, asel=1, b=(C_T, 1), csel=asm.CSEL_OTHER, **sigma_mu, neg=1,
+                      d=(C_T, 1), wr=1),
+        Step(lambda: p.vec('ds', no=2, ni=2, asel=1, b=(R_Z, 1, 2), c=(RF_ZPP, 1, -2), neg=1, d=(R_DS, 1, 2),
+                           wr=1), 0, needs=[('x+', RF_LATENCY)]),
+        lambda: (p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(C_NT, 1), wr=1),
+                 p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
+                       d=(C_X, 1), wr=1)),
+        Step(lambda: p.vec('dlambda / lambda', ni=4, a=(C_T, 1), b=(R_IC, 1), c=(C_X, 1), d=(C_X, 1), wr=1),
+             name='terms'),
+        lambda: p.vec('dual step', ni=4, a=(R_LAM, 1), b=(C_X, 1), csel=asm.CSEL_ZERO, d=(C_T, 1), wr=1),
+        lambda: store_group(p, C_T, M_ITR1, IC, 'store dual step'),
+    ]
 
 
 def costate(p):
@@ -628,6 +762,17 @@ def costate(p):
     p.vec('costate', asel=1, b=(F_PP,), c=(F_WV,), d=(F_NU,), wr=1)
     settle(p)
     return store_state_vector(p, F_NU, M_ITR0, HI + 24, 16, 'store costate', rows=asm.ROWS_ALL)
+
+
+def costate_pass(p):
+    """The costate of the last direction, once after the last iteration. The
+    method never reads it, and the points, w' and P(k+1) that it is formed
+    from stay in place after ITER."""
+    p.kset(0)
+    p.label('costate')
+    last = costate(p)
+    p.kloop(False, 'costate')
+    p.after(last, SRAM_LATENCY)
 
 
 def ratio_minimum(p, floor, note):
@@ -649,8 +794,8 @@ def predictor_forward(p):
     p.vec('clear sums', ni=4, **both(ZERO), d=(RF_ACC, 1), **COPY)
     p.kset(0)
     p.label('predictor')
-    solve_stage(p, corrector=False)
-    predictor_ratio(p)
+    forward_loads(p, corrector=False)
+    schedule(p, solve_steps(p), predictor_ratio_steps(p), running_minimum_steps(p, R_X, R_NT, 'terms'))
     p.kloop(False, 'predictor')
     settle(p)
     ratio_minimum(p, floor, 'affine alpha')
@@ -661,10 +806,8 @@ def corrector_forward(p):
     p.vec('ratio floor', ni=2, **scalar(floor), d=(RF_MNW, 1), **COPY)
     p.kset(0)
     p.label('corrector')
-    last = solve_stage(p, corrector=True)
-    corrector_ratio(p)
-    p.after(last, SRAM_LATENCY)
-    costate(p)
+    forward_loads(p, corrector=True)
+    schedule(p, solve_steps(p), corrector_ratio_steps(p), running_minimum_steps(p, C_X, C_NT, 'terms'))
     p.kloop(False, 'corrector')
     settle(p)
     alpha = ratio_minimum(p, floor, 'alpha')
@@ -749,38 +892,42 @@ U_Z, U_ZP, U_LAM, U_DL, U_DS, U_S, U_MU = 25, 27, 29, 33, 37, 49, 53
 U_TS, U_TU = 37, 25
 
 
-def reciprocal_products(p):
-    """1 / (s lambda) of every bounded element of slot k, bounded by the sizes.
+def reciprocal_chains(p, needs):
+    """1 / (s lambda) of every bounded element of slot k, bounded by the sizes,
+    as four chains of -s, its floor and the reciprocal.
 
     A step can leave z on a bound after rounding, so s is raised to SLACK_FLOOR
     before the product to keep the reciprocal finite. Lane 0 forms -s from
-    read channels A and B. The two sides use separate words, so that each
-    step runs without a wait.
+    read channels A and B. The sides and parts use separate words, so that
+    each chain waits only on itself.
     """
     floor = p.const(-SLACK_FLOOR)
     streams = (('nx', Z + 12, 0), ('nu', Z + 8, 8))
     sides = ((0, ZMIN, U_TS), (12, ZMAX, U_TU))
+    chains = []
     for side, bound, word in sides:
         for count, z_base, offset in streams:
             z_read = (M_ITR0, z_base, 1, 0, 12)
             bound_read = (M_DYN0, bound + offset, 1)
-            p.vec('-slack', ni=count, ra=z_read if side == 0 else bound_read,
-                  rb=bound_read if side == 0 else z_read, bc0=READ_A, bc1=READ_B, asel=1, bsel=1,
-                  csel=asm.CSEL_OTHER, neg=1, d=(word + offset, 1), wr=1)
-    settle(p)
-    for side, bound, word in sides:
-        for count, z_base, offset in streams:
-            p.vec('slack floor', ni=count, op=asm.PE_MIN, b=(word + offset, 1), csel=asm.CSEL_OTHER,
-                  **scalar(floor), d=(word + offset, 1), wr=1)
-    settle(p)
-    last = None
-    for side, bound, word in sides:
-        for count, z_base, offset in streams:
-            last = p.vec('reciprocal', ni=count, a=(word + offset, 1), bsel=1, **both(READ_A),
-                         ra=(M_ITR1, LAM + side + offset, 1, 0, 24), csel=asm.CSEL_ZERO, neg=1, ps=1,
-                         rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP, w=(M_ITR1, IC + side + offset, 1, 0, 24),
-                         w_src=asm.SRC_PIVOT)
-    return last
+
+            def slack(count=count, z_read=z_read, bound_read=bound_read, side=side, word=word, offset=offset):
+                p.vec('-slack', ni=count, ra=z_read if side == 0 else bound_read,
+                      rb=bound_read if side == 0 else z_read, bc0=READ_A, bc1=READ_B, asel=1, bsel=1,
+                      csel=asm.CSEL_OTHER, neg=1, d=(word + offset, 1), wr=1)
+
+            def clamp(count=count, word=word, offset=offset):
+                p.vec('slack floor', ni=count, op=asm.PE_MIN, b=(word + offset, 1), csel=asm.CSEL_OTHER,
+                      **scalar(floor), d=(word + offset, 1), wr=1)
+
+            def reciprocal(count=count, side=side, word=word, offset=offset):
+                p.vec('reciprocal', ni=count, a=(word + offset, 1), bsel=1, **both(READ_A),
+                      ra=(M_ITR1, LAM + side + offset, 1, 0, 24), csel=asm.CSEL_ZERO, neg=1, ps=1,
+                      rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP, w=(M_ITR1, IC + side + offset, 1, 0, 24),
+                      w_src=asm.SRC_PIVOT)
+
+            chains.append([Step(slack, 0, needs=needs[side]), clamp,
+                           Step(reciprocal, needs=[('store duals', SRAM_LATENCY)])])
+    return chains
 
 
 def update_pass(p):
@@ -796,21 +943,31 @@ def update_pass(p):
         p.vec(note + ', input', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base + 8, 1, 12, 24),
               bc0=READ_A, bc1=ZERO, d=(word + 1, 0, 2), **COPY)
     for word, base, note in ((U_LAM, LAM, 'duals'), (U_DL, IC, 'dual steps')):
-        p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base, 1, 12, 24),
-              rb=(M_ITR1, base + 4, 1, 12, 24), bc0=READ_A, bc1=READ_B, d=(word, 0, 2), **COPY)
-    settle(p)
-    p.vec('dz', ni=2, asel=1, b=(U_Z, 1), c=(U_ZP, 1), neg=1, d=(U_DS, 1), wr=1)
-    p.vec('new duals', ni=4, a=(U_DL, 1), bsel=1, **scalar(asm.SX_SCALAR + S_ALPHA), c=(U_LAM, 1),
-          d=(U_LAM, 1), wr=1)
-    settle(p)
-    p.vec('z step', ni=2, a=(U_DS, 1), bsel=1, **scalar(asm.SX_SCALAR + S_ALPHA), c=(U_Z, 1), d=(U_Z, 1), wr=1)
-    settle(p)
-    p.vec('new slacks', no=2, ni=2, asel=1, b=(RF_ZLX, 1, 4), c=(U_Z, 1, -2), neg=1, d=(U_S, 1, 2), wr=1)
-    store_slot(p, U_Z, M_ITR0, Z + 12, Z + 8, 12, 'store z')
-    p.after(p.here() - 4, RF_LATENCY)
-    p.vec('mu sums', ni=4, a=(U_S, 1), b=(U_LAM, 1), c=(U_MU, 1), d=(U_MU, 1), wr=1)
-    last = store_group(p, U_LAM, M_ITR1, LAM, 'store duals')
-    reciprocal_products(p)
+        loaded = p.vec(note + ', state', no=2, ni=4, tiles=INNER, ra=(M_ITR1, base, 1, 12, 24),
+                       rb=(M_ITR1, base + 4, 1, 12, 24), bc0=READ_A, bc1=READ_B, d=(word, 0, 2), **COPY)
+
+    alpha = scalar(asm.SX_SCALAR + S_ALPHA)
+    iterate = [
+        Step(lambda: p.vec('dz', ni=2, asel=1, b=(U_Z, 1), c=(U_ZP, 1), neg=1, d=(U_DS, 1), wr=1), 0,
+             needs=[(loaded - 4, RF_LATENCY)]),
+        lambda: p.vec('z step', ni=2, a=(U_DS, 1), bsel=1, **alpha, c=(U_Z, 1), d=(U_Z, 1), wr=1),
+        Step(lambda: p.vec('new slacks', no=2, ni=2, asel=1, b=(RF_ZLX, 1, 4), c=(U_Z, 1, -2), neg=1,
+                           d=(U_S, 1, 2), wr=1), name='slacks', patience=4),
+        Step(lambda: store_slot(p, U_Z, M_ITR0, Z + 12, Z + 8, 12, 'store z'), 0, name='store z'),
+    ]
+    duals = [
+        Step(lambda: p.vec('new duals', ni=4, a=(U_DL, 1), bsel=1, **alpha, c=(U_LAM, 1), d=(U_LAM, 1), wr=1),
+             name='duals', needs=[(loaded, RF_LATENCY)]),
+        Step(lambda: store_group(p, U_LAM, M_ITR1, LAM, 'store duals'), name='store duals'),
+    ]
+    mu = [Step(lambda: p.vec('mu sums', ni=4, a=(U_S, 1), b=(U_LAM, 1), c=(U_MU, 1), d=(U_MU, 1), wr=1),
+               0, name='mu', needs=[('slacks', RF_LATENCY), ('duals', RF_LATENCY)])]
+
+    # -s of the lower side goes over the z step, of the upper side over the
+    # loaded and stepped words, so each waits for their last reader
+    lower = [('store z', SRAM_LATENCY)]
+    upper = [('store z', SRAM_LATENCY), ('store duals', 0), ('mu', 0)]
+    schedule(p, iterate, duals, mu, *reciprocal_chains(p, {0: lower, 12: upper}))
     p.kloop(False, 'update')
     p.wait(PIVOT_SRAM_LATENCY)
 
@@ -852,6 +1009,7 @@ def build():
     corrector_forward(p)
     p.check(asm.SX_SCALAR + S_MU, asm.SX_TOL)
     p.iter('iteration')
+    costate_pass(p)
     p.halt()
     return p
 
