@@ -50,7 +50,7 @@ Q(N) + D, a gradient g and the dynamics of section 2.1. Solving for z+
 rather than for a step keeps c(k) in the recursion and removes the
 dynamics residual, because the dynamics are linear. The costate of x(k+1)
 is the multiplier of the dynamics of stage k at the Newton point. It is
-formed in the corrector forward sweep and stored, but the method does not
+formed once, after the last iteration, and stored, but the method does not
 read it back.
 
 An iteration factors the Newton system once and solves it twice.
@@ -144,7 +144,8 @@ K(0) is zero and x+(0) has no effect, so no value is kept for it (section
 and the ratio terms of section 2.2 for x+(k+1) and u+(k) are formed in the
 same stage, so the step length is known when the sweep ends. The predictor
 sweep also sums ds dlambda_aff. The corrector sweep writes the dual step of
-each slot and the costate
+each slot. After the last iteration, a pass over the stages forms the
+costate from the corrected point, w'(k) and P(k+1), which stay in place,
 
     costate(k+1) = P(k+1) (x+(k+1) - c(k)) + w'(k),
 

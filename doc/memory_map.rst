@@ -145,7 +145,7 @@ Words of slot k  Contents
 0..7             w'(k-1) from the corrector backward sweep, after H(k)^-1
                  is spent
 8..15            (H^-1 M)'h' of stage k-1 as scratch, then the costate of
-                 x(k) from the corrector forward sweep
+                 x(k) from the pass after the last iteration
 ===============  ========================================================
 
 Slot 10 holds no H^-1. It takes w'(9), the scratch of stage 9 and the
@@ -169,13 +169,14 @@ ctg0   480..511                    Q(N) rows 0 to 3
 ctg1   0..199                      start tables
 ctg1   360..511                    linear costs, zero beyond N, and Q(N)
                                    rows 4 to 7
-itr0   0..12N+7                    x(0), then the centre of the box for
-                                   x(1..N) and u(0..N-1), zero beyond the
-                                   sizes
+itr0   0..12N+7                    x(0), then a start point inside the box
+                                   for x(1..N) and u(0..N-1) (its centre
+                                   by default), zero beyond the sizes
 itr0   120..127                    zero when N < 10
 itr0   128..12N+127                Newton point, zero
 itr0   248..327                    c(k), zero for k >= N
-itr1   0..24N-1                    duals, 1.0 for every bounded element,
+itr1   0..24N-1                    duals, positive (1.0 by default) for
+                                   every bounded element,
                                    zero beyond the sizes
 itr1   240..240+24N-1              dual steps, zero
 itr1   480                         1 / (2 N (nx + nu))

@@ -352,7 +352,7 @@ the decode of the read addresses that sits next to them, take 3%.
 
 In the top, the pivot unit is the largest unit, because the reciprocal and
 the square root are each a 16-stage pipeline with over 1,000 flops. The
-sequencer's program table (469 words of 205 bits) is synthesized to logic,
+sequencer's program table (451 words of 205 bits) is synthesized to logic,
 not to a memory, and is counted with the sequencer registers that capture
 it. The reduction network holds one four-input adder per lane and the
 capture and broadcast registers of all four tiles. The six SRAM wrappers
