@@ -112,3 +112,87 @@ DR-18  low       The host's ``link_clk_rst_n`` is the AND of  Each half of the c
                  reset of ``dirty`` and the handshakes.       It is released only at a clock edge and
                                                               has no gate after it, so it cannot pulse.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings of the third review
+============================
+
+The third review worked the list-scheduled program of section 7, its floor
+table and the reset distribution of section 6.7 through the reference model
+and the RTL. The cases that failed are listed below, and none of their fixes
+has landed.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-19  high      A full-size iteration takes 20,766 cycles    Proposed: the program issues fewer          Open: bench run targets (``FIGURE
+                 against the required 7,000 (section 7.5,     elements an iteration, with operands kept   iter_cycles`` at most 7,000), which fails
+                 reproduced by the floor table's generator).  in the register files across phases, more   today and is listed as a miss, and the floor
+                 The floors of the same table summed over     than one word a lane a cycle on the         table of section 7.5 after each program
+                 the phases give 11,861 broadcast cycles,     broadcast path and input-row work on both   change.
+                 8,229 PE-operation cycles and 5,738          lanes. Each change is counted against the
+                 dependency-chain cycles, so the broadcast    phase budgets before it is built.
+                 and PE floors each exceed 7,000 and no
+                 schedule of this program meets the
+                 requirement.
+DR-20  medium    A solve alters the loaded words (the         Proposed: the interface specification       Open: bench run that repeats START without a
+                 prologue clears A(0), and every iteration    states that every START must follow a full  load after HALT and after ``rst_n`` in
+                 rewrites the iterate, duals and directions   load of section 5, and that a solve, an     mid-solve, checked against the stated
+                 in place), but sections 6.3 to 6.7 never     error stop, an ABORT or ``rst_n`` during a  outcome.
+                 say that START needs a new load. In the      solve leave the loaded problem unusable.
+                 model at (5, 3, 7), START again after HALT   The reset table of section 6.7 says so for
+                 stops with code 3 (status 00000036), and so  ``rst_n``.
+                 does a load of only the 5 beats of a new
+                 x(0). A solve cut off at cycle 6,000 (as by
+                 ``rst_n`` or ABORT) and started again
+                 reports convergence (0000070a) with a
+                 relative error of 2.7e-2 against the dense
+                 reference of the algorithm specification,
+                 section 2.7 (2.3e-5 after a full load).
+DR-21  medium    The B(k) column load of the factor tail      Proposed: the B(k) load needs ``w = W c +   Open: self-test run that builds the program
+                 overwrites register-file words 33 to 36,     W9`` at the register-file distance. The     with the chains of every scheduled loop
+                 which hold the W c sums until ``w = W c +    scheduler derives the needs of every step   reversed and shuffled and compares all six
+                 W9`` reads them, and it names only g and     from the words that it reads and writes,    memories bit for bit at (8, 4, 10) and (3,
+                 the last Schur row as needs. The shipped     instead of from names written by hand. The  2, 3).
+                 program is correct only because the w chain  claim of section 7.3 that the results
+                 is listed first. With the tail's chains in   equal the program issued in sequence is
+                 reverse order, or the K c chain first, the   removed or tested.
+                 model reports no program error, and at (8,
+                 4, 10) 1,296 or 560 SRAM words of ctg0,
+                 ctg1, itr0 and itr1 differ after one
+                 iteration. The checks of section 7.3 do not
+                 cover a write that lands before an intended
+                 read.
+DR-22  low       A reciprocal of -0.0 launched in T and a     Proposed: the model orders errors of one    Open: self-test check of the two errors in
+                 tile overflow launched in T + 19 reach the   cycle as the sequencer does (square root,   one cycle, expecting code 4.
+                 sequencer in the same cycle, T + 27. The     reciprocal, reduction, tile).
+                 model reports code 1 (status 00000016),
+                 since it takes the lowest code, but the
+                 sequencer specification (section 4.7) and
+                 ``ipm_seq`` give the oldest element's code,
+                 4.
+DR-23  low       A reciprocal that writes S0 launched in T    Proposed: two writes of one scalar          Open: self-test program-error check of the
+                 and a reduction that writes S0 launched in   register in one cycle are a collision that  scalar write collision.
+                 T + 16 both load S0 at the edge that ends T  the generator must avoid, and the model
+                 + 27. The model reports no program error     reports them as a program error.
+                 and keeps the reduction's value (12.0),
+                 while ``ipm_step`` keeps the pivot result
+                 (0.125) and only a simulation message of
+                 ``ipm_seq`` flags it. Neither section 7.3
+                 nor the collision rules of the sequencer
+                 specification name this case. The shipped
+                 program has none at the 5 sizes scanned.
+DR-24  low       Each tile registers its ``rst_n`` port       Proposed: section 6.7 gives the tiles'      Open: four-state run that records the cycle
+                 again (``rst_q``, no reset, not bypassed in  release and assertion one clk edge later    in which each region's reset ends after
+                 ``test_mode``), so after ``rst_n`` rises     than the other regions, and the test-mode   ``rst_n`` rises, against section 6.7.
+                 the tiles leave reset one clk edge after     exception for the tiles.
+                 the sequencer, step unit, reduction, pivot
+                 and host logic, and enter it one edge
+                 later. In ``test_mode`` the tiles' reset
+                 follows the pin one edge late. Section 6.7
+                 and DR-17 say that every region leaves
+                 reset in the same cycle and that every
+                 reset follows its pin in ``test_mode``. No
+                 functional failure follows, because the
+                 first START reaches the sequencer many
+                 cycles later.
+=====  ========  ===========================================  ==========================================  ============================================
