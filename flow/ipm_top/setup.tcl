@@ -191,11 +191,14 @@ set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 # wires between the SRAM rows need most of met1 and met3. With the tile
 # views of run tile-route-2, 0.15 on met1 and 0.25 on met2 left one to three
 # gcell edges one track over their adjusted capacity at SRAM corners, each
-# with free tracks.
+# with free tracks. The 451-word program's netlist left three to five such
+# edges in the channel between the west SRAM rows with 0.12 on met1 and
+# 0.05 on met3 (trials top-route-4a and 4b), so those two layers keep
+# fewer tracks back.
 set route_adjustments {
-  met1 0.12
+  met1 0.08
   met2 0.10
-  met3 0.05
+  met3 0.00
   met4 0.05
 }
 set diode_cell            sky130_fd_sc_hd__diode_2
