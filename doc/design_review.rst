@@ -103,8 +103,9 @@ DR-17  medium    The rtl check finds 352 registers behind     The valid pipeline
                                                               synchronous resets through a repeater       ss, hold +0.037 ns ff).
                                                               chain 0.51 ns short. It now passes a
                                                               re-timing flop in each floorplan region
-                                                              after its synchronizer, and every region
-                                                              is released in the same cycle.
+                                                              after its synchronizer. Every region but
+                                                              the tiles is released in the same cycle,
+                                                              and the tiles one clk edge later (DR-24).
 DR-18  low       The host's ``link_clk_rst_n`` is the AND of  Each half of the crossings has a reset of   The bench runs reset_clk and reset_apb.
                  two synchronized resets, so a release of     its own, the output of a two-flop           Open: no run forces the two edges together.
                  one and an assertion of the other in the     synchronizer in its domain that the AND of
@@ -118,8 +119,9 @@ Findings of the third review
 
 The third review worked the list-scheduled program of section 7, its floor
 table and the reset distribution of section 6.7 through the reference model
-and the RTL. The cases that failed are listed below, and none of their fixes
-has landed.
+and the RTL. The cases that failed are listed below. The fixes of DR-20 to
+DR-24 have landed in the specification and the reference model, and DR-19
+is open.
 
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
@@ -134,60 +136,59 @@ DR-19  high      A full-size iteration takes 20,766 cycles    Proposed: the prog
                  and PE floors each exceed 7,000 and no
                  schedule of this program meets the
                  requirement.
-DR-20  medium    A solve alters the loaded words (the         Proposed: the interface specification       Open: bench run that repeats START without a
+DR-20  medium    A solve alters the loaded words (the         Section 6.4 of the interface specification  Open: bench run that repeats START without a
                  prologue clears A(0), and every iteration    states that every START must follow a full  load after HALT and after ``rst_n`` in
-                 rewrites the iterate, duals and directions   load of section 5, and that a solve, an     mid-solve, checked against the stated
-                 in place), but sections 6.3 to 6.7 never     error stop, an ABORT or ``rst_n`` during a  outcome.
-                 say that START needs a new load. In the      solve leave the loaded problem unusable.
-                 model at (5, 3, 7), START again after HALT   The reset table of section 6.7 says so for
-                 stops with code 3 (status 00000036), and so  ``rst_n``.
-                 does a load of only the 5 beats of a new
-                 x(0). A solve cut off at cycle 6,000 (as by
+                 rewrites the iterate, duals and directions   load of the load image of section 5.5, and  mid-solve, checked against the stated
+                 in place), but sections 6.3 to 6.7 never     that a solve, an error stop, an ABORT or    outcome. The specification now states the
+                 say that START needs a new load. In the      ``rst_n`` during a solve leave the loaded   rule, and the run has not been written.
+                 model at (5, 3, 7), START again after HALT   problem unusable. The reset table of
+                 stops with code 3 (status 00000036), and so  section 6.7 and the host sequence of the
+                 does a load of only the 5 beats of a new     integration notes (section 10.9) say the
+                 x(0). A solve cut off at cycle 6,000 (as by  same.
                  ``rst_n`` or ABORT) and started again
                  reports convergence (0000070a) with a
                  relative error of 2.7e-2 against the dense
                  reference of the algorithm specification,
                  section 2.7 (2.3e-5 after a full load).
-DR-21  medium    The B(k) column load of the factor tail      Proposed: the B(k) load needs ``w = W c +   Open: self-test run that builds the program
-                 overwrites register-file words 33 to 36,     W9`` at the register-file distance. The     with the chains of every scheduled loop
-                 which hold the W c sums until ``w = W c +    scheduler derives the needs of every step   reversed and shuffled and compares all six
-                 W9`` reads them, and it names only g and     from the words that it reads and writes,    memories bit for bit at (8, 4, 10) and (3,
-                 the last Schur row as needs. The shipped     instead of from names written by hand. The  2, 3).
-                 program is correct only because the w chain  claim of section 7.3 that the results
-                 is listed first. With the tail's chains in   equal the program issued in sequence is
-                 reverse order, or the K c chain first, the   removed or tested.
-                 model reports no program error, and at (8,
-                 4, 10) 1,296 or 560 SRAM words of ctg0,
+DR-21  medium    The B(k) column load of the factor tail      The B(k) load needs ``w = W c + W9``. The   Self-test checks chain order 8,4,10 and
+                 overwrites register-file words 33 to 36,     scheduler derives the register-file, SRAM   3,2,3 pass: with the chains of every
+                 which hold the W c sums until ``w = W c +    and scalar words that each step reads and   scheduled loop reversed and twice shuffled
+                 W9`` reads them, and it names only g and     writes, and does not build a program in     (373 to 410 instructions moved), all six
+                 the last Schur row as needs. The shipped     which two chains share a word that the      memories equal those of the shipped program
+                 program is correct only because the w chain  needs leave unordered. The needs are still  XX With the tail's chains in   named by hand. Section 7.3 states the       needs: with the shared-word check off, 1,296
+                 reverse order, or the K c chain first, the   rule, and the shipped program is            words differ at (8, 4, 10) and 116 at (3, 2,
+                 model reports no program error, and at (8,   unchanged.                                  3), and with it on the program is not built
+                 4, 10) 1,296 or 560 SRAM words of ctg0,                                                  (W c and B(k) share register-file word 33).
                  ctg1, itr0 and itr1 differ after one
                  iteration. The checks of section 7.3 do not
                  cover a write that lands before an intended
                  read.
-DR-22  low       A reciprocal of -0.0 launched in T and a     Proposed: the model orders errors of one    Open: self-test check of the two errors in
-                 tile overflow launched in T + 19 reach the   cycle as the sequencer does (square root,   one cycle, expecting code 4.
-                 sequencer in the same cycle, T + 27. The     reciprocal, reduction, tile).
-                 model reports code 1 (status 00000016),
-                 since it takes the lowest code, but the
+DR-22  low       A reciprocal of -0.0 launched in T and a     The model keeps the code of the oldest      Self-test check errors in one cycle passes
+                 tile overflow launched in T + 19 reach the   element among the errors that reach the     (status 00000046, code 4, after 31 cycles).
+                 sequencer in the same cycle, T + 27. The     sequencer in one cycle (square root,        Seen to fail on the old model (status
+                 model reports code 1 (status 00000016),      reciprocal, reduction, tile), as section    00000016).
+                 since it takes the lowest code, but the      4.7 and ``ipm_seq`` do.
                  sequencer specification (section 4.7) and
                  ``ipm_seq`` give the oldest element's code,
                  4.
-DR-23  low       A reciprocal that writes S0 launched in T    Proposed: two writes of one scalar          Open: self-test program-error check of the
-                 and a reduction that writes S0 launched in   register in one cycle are a collision that  scalar write collision.
-                 T + 16 both load S0 at the edge that ends T  the generator must avoid, and the model
-                 + 27. The model reports no program error     reports them as a program error.
-                 and keeps the reduction's value (12.0),
+DR-23  low       A reciprocal that writes S0 launched in T    Two writes of one scalar register at one    Self-test check scalar write collision
+                 and a reduction that writes S0 launched in   edge are a program error in the model.      passes, seen to fail on the old model (no
+                 T + 16 both load S0 at the edge that ends T  Section 7.3 and the collision rules of the  program error). The size sweep (107 runs)
+                 + 27. The model reports no program error     sequencer specification (section 4.6)       and the 16 cases report no collision in the
+                 and keeps the reduction's value (12.0),      state the rule.                             shipped program.
                  while ``ipm_step`` keeps the pivot result
                  (0.125) and only a simulation message of
                  ``ipm_seq`` flags it. Neither section 7.3
                  nor the collision rules of the sequencer
                  specification name this case. The shipped
                  program has none at the 5 sizes scanned.
-DR-24  low       Each tile registers its ``rst_n`` port       Proposed: section 6.7 gives the tiles'      Open: four-state run that records the cycle
-                 again (``rst_q``, no reset, not bypassed in  release and assertion one clk edge later    in which each region's reset ends after
-                 ``test_mode``), so after ``rst_n`` rises     than the other regions, and the test-mode   ``rst_n`` rises, against section 6.7.
-                 the tiles leave reset one clk edge after     exception for the tiles.
-                 the sequencer, step unit, reduction, pivot
-                 and host logic, and enter it one edge
-                 later. In ``test_mode`` the tiles' reset
+DR-24  low       Each tile registers its ``rst_n`` port       Section 6.7 gives the tiles' release at     Open: four-state run that records the cycle
+                 again (``rst_q``, no reset, not bypassed in  the 4th clk edge after ``rst_n`` rises and  in which each region's reset ends after
+                 ``test_mode``), so after ``rst_n`` rises     their assertion one clk edge after the      ``rst_n`` rises, against section 6.7. The
+                 the tiles leave reset one clk edge after     other regions, through ``rst_q``, which     specification now states the order read from
+                 the sequencer, step unit, reduction, pivot   has no reset and no test-mode bypass, and   the RTL, and the run has not been written.
+                 and host logic, and enter it one edge        the tiles' exception in ``test_mode``.
+                 later. In ``test_mode`` the tiles' reset     DR-17 is corrected to match.
                  follows the pin one edge late. Section 6.7
                  and DR-17 say that every region leaves
                  reset in the same cycle and that every

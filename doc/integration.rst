@@ -309,9 +309,11 @@ the load image is that of section 5.5.
 
 1. After both resets are released, poll STATUS until BUSY and CLK_RESET
    read 0. The ``clk`` side has then sent its status.
-2. While ``ld_ready`` is high, send the load image on the load stream, one
-   32-bit word per beat of kind 1 (section 6.4). ``ld_ready`` is high only
-   while the solver is idle and out of reset.
+2. While ``ld_ready`` is high, send the whole load image on the load
+   stream, one 32-bit word per beat of kind 1 (section 6.4). ``ld_ready`` is
+   high only while the solver is idle and out of reset. The full load is
+   needed before every START, because a solve rewrites loaded words in
+   place (section 6.4).
 3. Write SIZE and TOL, then write CTRL with START (bit 0) set. A write that
    gets PSLVERR had no effect (section 6.3). The values of SIZE and TOL are
    held until the command has crossed to ``clk``.
@@ -327,3 +329,8 @@ To stop a solve, write CTRL with ABORT (bit 1) set. The solve ends with
 code 5, and the solution stream and interrupt follow as in steps 4 and 5.
 A new problem can be loaded only after the status beat of the last solve
 has been taken, because ``ld_ready`` stays low until the solver is idle.
+
+After any solve, whether it ends in HALT, an error stop or an ABORT, and
+after ``rst_n`` during a solve, the loaded problem is unusable. Running the
+same problem again, or after a reset, starts from step 2 with the whole
+load image.

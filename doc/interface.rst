@@ -169,6 +169,16 @@ Bits       Field
 31:0       data
 =========  ================================================
 
+Every START must follow a full load of the load image of section 5.5, in
+which the host writes every listed word before each solve. A solve alters
+the loaded words, because the prologue clears A(0) and every iteration
+rewrites the iterate, the duals and the directions in place. The loaded
+problem is therefore unusable after a solve, whether it ends in HALT, an
+error stop or an ABORT, and after ``rst_n`` during a solve. A START without
+a new full load is not refused, and it can stop with an error or report
+convergence to a wrong solution. A partial load, such as a new x(0) alone,
+is not enough.
+
 6.5 Solution stream
 ===================
 
@@ -243,10 +253,11 @@ as the other is asserted.
 ``clk_rst_n`` reaches the clk-domain logic through one re-timing flop in
 each region of the floorplan. Every re-timing flop takes ``clk_rst_n``, is
 cleared asynchronously by ``rst_n`` and lies in its region, so each region's
-reset net starts close to its registers. All regions leave reset together at
-the 3rd clk edge after ``rst_n`` rises, one clk edge after the link resets
-when ``rst_n`` acts alone. A status word that the clk side sends in that
-cycle holds the reset status. Synthesis must keep the re-timing flops apart,
+reset net starts close to its registers. The sequencer, step unit,
+reduction, pivot unit and host clk logic leave reset together at the 3rd clk
+edge after ``rst_n`` rises, one clk edge after the link resets when
+``rst_n`` acts alone. A status word that the clk side sends in that cycle
+holds the reset status. Synthesis must keep the re-timing flops apart,
 although they hold equal values. The regions are listed below.
 
 =========================  ==============================  ==============================================
@@ -262,6 +273,16 @@ pivot unit                 ``u_pivot_reset``               ``u_pivot``, with the
 host clk logic             ``u_host.u_host_reset``         solver control and solution stream
 =========================  ==============================  ==============================================
 
+Each tile registers its ``rst_n`` port once more (``rst_q``) and uses that
+register as a synchronous reset. ``rst_q`` has no reset and no test-mode
+bypass. The tiles therefore leave reset one clk edge after the other
+regions, at the 4th clk edge after ``rst_n`` rises, and enter it one clk
+edge after the other regions when ``rst_n`` falls. ``clk`` must therefore
+run while ``rst_n`` is asserted, or the tiles are not reset. No command
+reaches a tile in the cycle between the two releases, because a START is
+served only after the clk side has sent its status following the release
+(section 6.3).
+
 The SRAM wrappers have no reset. Of the sequencer's delay lines, only the
 control lines take the synchronous reset: the read data selects, the command
 valid and lane enables, the late controls (pivot operation, reduction write
@@ -271,7 +292,9 @@ addresses, indexes, broadcast and scalar selects and the reduction mode
 carry no reset, as data that those control lines qualify.
 
 In ``test_mode`` the synchronizers and the re-timing flops are bypassed, and
-every reset follows its pin (a link reset follows the AND of both pins).
+every reset follows its pin (a link reset follows the AND of both pins),
+except the tiles' reset, which follows ``rst_n`` one clk edge late through
+``rst_q``.
 The outcome of each reset alone is listed below. SRAM contents are not
 reset.
 
@@ -285,7 +308,9 @@ Case                            Outcome
 ``rst_n`` during a solve or     The solve and the stream stop without a
 the solution stream             status beat or interrupt; the pending
                                 command and status handshakes are cleared in
-                                both domains; STATUS is then as above.
+                                both domains; STATUS is then as above. The
+                                loaded problem is unusable and must be
+                                loaded again in full (section 6.4).
 ``rst_n`` during a command      The command is dropped and its CTRL write
 handshake                       has already completed; BUSY clears. The
                                 command never runs after the release.

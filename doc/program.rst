@@ -118,20 +118,32 @@ A row of the elimination passes through the reduction network and comes
 back exactly 12 cycles later, so a row of more than 12 columns is sent in
 two parts.
 
+Two results must never be written to one scalar register at the same edge.
+A pivot result reaches its register 16 cycles after a reduction result of
+the same launch cycle, so elements 16 cycles apart must not both write one
+scalar register from the pivot unit and the reduction.
+
 Inside a loop the generator issues independent chains of dependent steps
 with a list scheduler. A step is placed after the previous step of its own
-chain and after every step of another chain whose words it reuses, and at
-each point the step that can start first is issued, a tie going to the
-chain listed first. The scheduler only reorders instructions, so every
-value is formed by the operations and in the order of section 2.6 of the
-algorithm specification, and the results are bit for bit those of the
-program issued in sequence.
+chain and after the steps of other chains that it names as its needs, and
+at each point the step that can start first is issued, a tie going to the
+chain listed first. The scheduler derives the register-file, SRAM and
+scalar words that every step reads and writes. When two chains share a word
+(read after write, write after read or write after write) and the needs do
+not order the two steps, directly or through other steps, the program is
+not built. Any order of the chains that passes the checks below therefore
+gives the same results bit for bit, and every value is formed by the operations and in the order of
+section 2.6 of the algorithm specification. The self-test builds the
+program with the chains of every scheduled loop reversed and in two
+shuffled orders, and compares all six memories after one iteration with
+those of the shipped program, at (8, 4, 10) and at (3, 2, 3).
 
 Every run of the reference model checks the schedule: a register-file read
 of a word whose write is in flight, two accesses to one macro port in one
-cycle, an SRAM read of a word whose write is in flight, an access outside
-section 5 and, on a machine started clean, any use of a word that was never
-written are reported as program errors. A sweep of the program over every
+cycle, two writes of one scalar register at one edge, an SRAM read of a
+word whose write is in flight, an access outside section 5 and, on a
+machine started clean, any use of a word that was never written are
+reported as program errors. A sweep of the program over every
 nx and nu with N = 1, 2 and 3 (and N = 10 for a third of the pairs), two
 iterations each, 107 runs in all (``model/selftest.py --sweep``), gave no
 program error and no error stop.

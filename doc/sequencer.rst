@@ -123,30 +123,33 @@ SRAM reads are presented 3 cycles ahead of the command that uses their data
 as in section 3.3. The other actions of the element happen at the cycles
 below.
 
-=======================  ===================================================
-Action                   Cycle
-=======================  ===================================================
-SRAM read address        E (sampled at the rising edge that ends E)
-broadcast launch         T (loaded at the edge that ends T - 1)
-command launch           T = E + 3
-reduction mode           applied to the partial sums captured in T + 8
-SRAM write (reduction)   address and data at the macro in T + 11
-scalar write (reduction) loaded at the edge that ends T + 11
-pivot operand            taken in T + 11
-SRAM write (pivot)       T + 27
-scalar write (pivot)     loaded at the edge that ends T + 27
-=======================  ===================================================
+========================  ===================================================
+Action                    Cycle
+========================  ===================================================
+SRAM read address         E (sampled at the rising edge that ends E)
+broadcast launch          T (loaded at the edge that ends T - 1)
+command launch            T = E + 3
+reduction mode            applied to the partial sums captured in T + 8
+SRAM write (reduction)    address and data at the macro in T + 11
+scalar write (reduction)  loaded at the edge that ends T + 11
+pivot operand             taken in T + 11
+SRAM write (pivot)        T + 27
+scalar write (pivot)      loaded at the edge that ends T + 27
+========================  ===================================================
 
 A broadcast source of code 1 or 2 in the element launched in T therefore
 gives the reduction of the command launched in T - 12. Code 5 gives the pivot
 result of the command launched in T - 28. Codes 3 and 4 give the data of this
 element's own reads. The reduction result of a command without ``ps`` is
-undefined and must not be used. The program generator must keep apart SRAM writes that
-meet on one port in one cycle, and a read and a write on one port in one
-cycle. A read and a write of the same word of one macro in one cycle, on
-different ports, is also a collision. Port 1 of each macro serves read
-channel A, port 0 serves read channel B and every write. The reference model reports a collision as a
-program error.
+undefined and must not be used. The program generator must keep apart SRAM
+writes that meet on one port in one cycle, and a read and a write on one
+port in one cycle. A read and a write of the same word of one macro in one
+cycle, on different ports, is also a collision. Port 1 of each macro serves
+read channel A, port 0 serves read channel B and every write. Two writes of
+one scalar register at one edge, such as a pivot result of the element
+launched in T and a reduction result of the element launched in T + 16, are
+a collision too, and the value that the register then holds is undefined.
+The reference model reports a collision as a program error.
 
 4.7 Control instructions
 ========================

@@ -210,7 +210,7 @@ class Machine:
         sram_writes = {}        # write cycle -> [(memory, address, word)]
         sram_written = {}       # (cycle, memory, address) of a write on port 0
         scalar_writes = {}      # visible cycle -> [(index, word)]
-        errors = {}             # visible cycle -> [codes]
+        errors = {}             # visible cycle -> [(launch cycle, code)]
         reductions = {}         # launch cycle -> (lane 0, lane 1) or None
         pivots = {}             # launch cycle -> word
 
@@ -255,12 +255,15 @@ class Machine:
                 self.scalar_history[index].append((cycle, word))
 
             # error stop
+            # Errors of one cycle come from different elements, and the
+            # sequencer keeps the code of the oldest (pivot, reduction, tile).
             if cycle in errors:
+                _, code = min(errors[cycle])
                 if halted is not None and self.strict:
-                    self.fail(cycle, 'error %d after HALT' % min(errors[cycle]))
+                    self.fail(cycle, 'error %d after HALT' % code)
                 if stop is None and halted is None:
                     stop = cycle
-                    result.code = min(errors[cycle])
+                    result.code = code
                     result.stop_reason = 'error %d' % result.code
             errors.pop(cycle, None)
 
@@ -527,7 +530,7 @@ class Machine:
                 partial[lane][tile] = word
 
         if tile_error:
-            add(errors, launch + TILE_ERROR, ERR_TILE)
+            add(errors, launch + TILE_ERROR, (launch, ERR_TILE))
 
         # reduction network
         red = None
@@ -542,7 +545,7 @@ class Machine:
                 red_error |= bool(err)
                 red.append(word)
             if red_error:
-                add(errors, launch + RED_RESULT, ERR_RED)
+                add(errors, launch + RED_RESULT, (launch, ERR_RED))
         reductions[launch] = red
         reductions.pop(launch - 40, None)
 
@@ -559,7 +562,7 @@ class Machine:
             else:
                 self.fail(cycle, 'pivot operation 3')
             if err:
-                add(errors, launch + PIVOT_RESULT, code)
+                add(errors, launch + PIVOT_RESULT, (launch, code))
             pivots[launch] = word
         else:
             pivots[launch] = None
@@ -591,6 +594,9 @@ class Machine:
             word, when = source(instr['s_src'])
             if word is None:
                 self.fail(cycle, 'scalar write of an undefined word')
+            if any(index == instr['s_idx'] for index, _ in scalar_writes.get(when + 1, ())):
+                self.fail(cycle, 'two writes of scalar register S%d at the edge that ends cycle %d'
+                          % (instr['s_idx'], when))
             add(scalar_writes, when + 1, (instr['s_idx'], word))
 
         if self.observer is not None:

@@ -58,15 +58,66 @@ class Step:
         self.patience = patience
 
 
+def accesses(p, first, end):
+    """Words read and written by instructions first .. end - 1, at the largest
+    sizes: (PE, register-file word), (memory, SRAM word, k) and scalar index."""
+    reads, writes = set(), set()
+    for instr in p.code[first:end]:
+        if instr['opcode'] != asm.OP_VEC:
+            continue
+        instr = asm.decode(asm.encode(instr))
+        counts = []
+        for sel, const in (('no_sel', 'no'), ('ni_sel', 'ni')):
+            counts.append({asm.CNT_NX: 8, asm.CNT_NU: 4}.get(instr[sel], instr[const] + 1))
+        operands = [name for name, used in (('a', not instr['asel']), ('b', not instr['bsel']),
+                                              ('c', instr['csel'] == asm.CSEL_RF)) if used]
+        for o in range(counts[0]):
+            for i in range(counts[1]):
+                def address(prefix):
+                    return instr[prefix + '_base'] + i * instr[prefix + '_inner'] + o * instr[prefix + '_outer']
+
+                for pe in range(8):
+                    tile, lane = pe % 4, pe // 4
+                    if instr['tiles'] == asm.TILES_INNER and tile != i:
+                        continue
+                    if instr['tiles'] == asm.TILES_OUTER and tile != o:
+                        continue
+                    if instr['rows'] == asm.ROWS_NONE or (instr['rows'] == asm.ROWS_INPUT and lane):
+                        continue
+                    reads.update(('rf', pe, address(name) % 64) for name in operands)
+                    if instr['wr']:
+                        writes.add(('rf', pe, address('d') % 64))
+                for k in range(10):
+                    for channel in ('ra', 'rb', 'w'):
+                        memory = instr[channel + '_mem']
+                        if memory != asm.MEM_NONE:
+                            word = ('sram', memory, (address(channel) + k * instr[channel + '_stage']) % 512, k)
+                            (writes if channel == 'w' else reads).add(word)
+        for lane in (0, 1):
+            if instr['bc%d' % lane] == asm.BC_SCALAR and 16 <= instr['sx%d' % lane] < 24:
+                reads.add(('scalar', instr['sx%d' % lane] - 16))
+        if instr['s_en']:
+            writes.add(('scalar', instr['s_idx']))
+    return reads, writes
+
+
 def schedule(p, *chains):
     """List scheduler over chains given in order of priority. At every point
     the step that can start first is issued, so each chain fills the waits of
     the others. A step with `patience` is waited for that many cycles before
-    a later chain may go first. Chains that share a word order it with
-    `needs`. Returns the last index of each chain."""
+    a later chain may go first. Returns the last index of each chain.
+
+    Chains that share a register-file, SRAM or scalar word must order it with
+    `needs`, directly or through other steps, or the results would depend on
+    the order of the chains. The words that each step reads and writes are
+    derived from its instructions, and a shared word left unordered is an
+    error."""
     chains = [[step if isinstance(step, Step) else Step(step) for step in chain] for chain in chains]
     last = [None] * len(chains)
     done = {}
+    named = {}
+    previous = [None] * len(chains)
+    issued = []
     while any(chains):
         here = p.offset(p.here())[0]
         candidates = []
@@ -89,10 +140,28 @@ def schedule(p, *chains):
         for index, distance in anchors:
             p.after(index, distance)
         step = chains[number].pop(0)
+        begin = p.here()
         step.emit()
         last[number] = p.here() - 1
         if step.name:
             done[step.name] = last[number]
+            named[step.name] = len(issued)
+
+        # steps that this one follows, directly or through others
+        before = set()
+        for parent in [previous[number]] + [named[name] for name, _ in step.needs if not isinstance(name, int)]:
+            if parent is not None:
+                before |= issued[parent][3] | {parent}
+        reads, writes = accesses(p, begin, p.here())
+        for earlier, (other, earlier_reads, earlier_writes, _, start) in enumerate(issued):
+            if other == number or earlier in before:
+                continue
+            shared = (earlier_writes & (reads | writes)) | (earlier_reads & writes)
+            if shared:
+                raise ValueError('"%s" (instruction %d) and "%s" (instruction %d) share %s without a need'
+                                 % (p.notes[start], start, p.notes[begin], begin, min(shared)))
+        previous[number] = len(issued)
+        issued.append((number, reads, writes, before, begin))
     return last
 
 
@@ -300,7 +369,7 @@ def factor_tail(p):
         w_columns,
         lambda: p.vec('W c, sum 4 to 2', ni=2, b=(F_T1, 1), c=(F_T1 + 2, 1), d=(F_T1, 1), **ADD),
         lambda: p.vec('W c, sum 2 to 1', b=(F_T1,), c=(F_T1 + 1,), d=(F_T1,), **ADD),
-        lambda: p.vec('w = W c + W9', b=(F_T1,), c=(F_AW,), d=(F_W,), **ADD),
+        Step(lambda: p.vec('w = W c + W9', b=(F_T1,), c=(F_AW,), d=(F_W,), **ADD), name='w'),
         Step(stores, needs=[('schur', SRAM_LATENCY)]),
     ]
 
@@ -327,7 +396,7 @@ def factor_tail(p):
 
     k_chain += [Step(schur(0))] + [Step(schur(row), 0) for row in range(1, 7)]
     k_chain += [Step(schur(7), 0, name='schur')]
-    columns = [Step(lambda: load_columns(p, 'B'), 0, needs=[('g', 0), ('schur', 0)])]
+    columns = [Step(lambda: load_columns(p, 'B'), 0, needs=[('g', 0), ('schur', 0), ('w', 0)])]
     return schedule(p, barrier_chain + w_chain, k_chain, loads, columns)[0]
 
 

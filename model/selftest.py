@@ -87,9 +87,94 @@ def check_program_errors():
     def outside(p):
         p.vec('read', rows=asm.ROWS_NONE, ra=(asm.ITR0, 510))
 
+    def scalar_collision(p):
+        two, three = p.const(2.0), p.const(3.0)
+        p.vec('1/8 to S0', asel=1, bsel=1, **program.scalar(two), csel=asm.CSEL_ZERO, ps=1,
+              piv=asm.PIV_RECIP, s_en=1, s_src=asm.SRC_PIVOT, s_idx=0)
+        p.wait(15)
+        p.vec('24 to S0', asel=1, bsel=1, **program.scalar(three), csel=asm.CSEL_ZERO, ps=1, s_en=1,
+              s_src=asm.SRC_RED0, s_idx=0)
+        p.wait(40)
+
     expect_program_error('RF read with a write in flight', hazard, 'write in flight')
     expect_program_error('SRAM port collision', collision, 'used twice')
     expect_program_error('access outside the region table', outside, 'outside the region table')
+    expect_program_error('scalar write collision', scalar_collision, 'two writes of scalar register S0')
+
+
+def check_error_order():
+    """A reciprocal of -0.0 launched in T and a tile overflow launched in
+    T + 19 reach the sequencer together in T + 27."""
+    p = asm.Program('error order')
+    big = p.const(3.0e38)
+    p.vec('1/(-0.0)', rows=asm.ROWS_NONE, ps=1, piv=asm.PIV_RECIP)
+    p.wait(18)
+    p.vec('overflow in every PE', asel=1, bsel=1, **program.scalar(big), c=(0,), d=(1,), wr=1)
+    p.wait(60)
+    p.halt()
+    words, constants = p.rom_words()
+    machine = iss.Machine(words, constants, regions=REGIONS)
+    for pe in range(8):
+        machine.rf[pe] = [asm.fbits(1.7e38)] * 64
+    result = machine.solve(0x01010101, 0)
+    record('errors in one cycle', result.code == 4 and result.solve_cycles == 31,
+           'status %08x after %d cycles (code 4, the reciprocal, after 31 cycles expected)'
+           % (result.status(), result.solve_cycles))
+
+
+# ---------------------------------------------------------------- chain order
+
+def memories_after(build, nx, nu, stages, seed, iterations):
+    p = build()
+    words, constants = p.rom_words()
+    machine = iss.Machine(words, constants, regions=REGIONS)
+    machine.load_beats(image.beats(qp_ref.well_posed_problem(seed, nx, nu, stages)))
+    result = machine.solve(nx | (nu << 8) | (stages << 16) | (iterations << 24), asm.fbits(1e-6))
+    return result, [list(memory) for memory in machine.sram], words
+
+
+def check_chain_order(nx, nu, stages, seed):
+    """The program built with the chains of every schedule reversed, and
+    twice shuffled, leaves all six memories bit for bit as the shipped one
+    after one iteration."""
+    try:
+        normal_result, normal, shipped = memories_after(program.build, nx, nu, stages, seed, 1)
+    except ValueError as error:
+        record('chain order %d,%d,%d' % (nx, nu, stages), False, str(error))
+        return
+    original = program.schedule
+    details = []
+    for trial in ('reversed', 1, 2):
+        rng = random.Random(trial)
+
+        def reordered(p, *chains):
+            order = list(range(len(chains)))[::-1]
+            if trial != 'reversed':
+                rng.shuffle(order)
+            ends = original(p, *[chains[number] for number in order])
+            back = [None] * len(chains)
+            for position, number in enumerate(order):
+                back[number] = ends[position]
+            return back
+
+        program.schedule = reordered
+        try:
+            result, memories, words = memories_after(program.build, nx, nu, stages, seed, 1)
+            differ = sum(a != b for got, want in zip(memories, normal) for a, b in zip(got, want))
+            moved = sum(a != b for a, b in zip(words, shipped)) + abs(len(words) - len(shipped))
+            if result.status() != normal_result.status():
+                differ = 'status %08x' % result.status()
+            details.append((trial, differ, moved))
+        except (ValueError, iss.ProgramError) as error:
+            details.append((trial, str(error), None))
+        finally:
+            program.schedule = original
+    passed = all(outcome == 0 and moved for _, outcome, moved in details)
+    record('chain order %d,%d,%d' % (nx, nu, stages), passed,
+           ', '.join('%s: %s' % (trial if trial == 'reversed' else 'shuffle %d' % trial,
+                                 '%d instructions moved, %d words differ' % (moved, outcome)
+                                 if isinstance(outcome, int) else outcome)
+                     for trial, outcome, moved in details))
 
 
 # ---------------------------------------------------------------- factor sweep
@@ -354,6 +439,9 @@ def main():
 
     check_fast_fma()
     check_program_errors()
+    check_error_order()
+    check_chain_order(8, 4, 10, 5)
+    check_chain_order(3, 2, 3, 6)
     check_factor_sweep(8, 4, 3, 1, args.perturb)
     check_factor_sweep(3, 2, 4, 2)
     check_direction(4, 2, 3, 3, 1, args.perturb)
