@@ -57,6 +57,37 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limit
 
 set eco_before [eco::snapshot]
 global_route -start_incremental
+
+# repair_design leaves clock nets alone. A tree buffer whose net breaks the
+# slew limit at the maximum RC is given the largest clock buffer instead: in
+# trial top-route-4c two clkbuf_8 drivers of 16 leaf buffers and an SRAM's
+# clock buffers reached 0.64 ns.
+set eco_clock_drivers {}
+set handle [open $report_dir/eco_limits_before.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      dict set eco_clock_drivers [[$candidate getInst] getName] [$candidate getInst]
+    }
+  }
+}
+close $handle
+set eco_clock_upsized 0
+dict for {name inst} $eco_clock_drivers {
+  if {[[$inst getMaster] getName] in $eco_clock_weak_buffers} {
+    replace_cell $inst $eco_clock_strong_buffer
+    incr eco_clock_upsized
+  }
+}
+puts "eco: $eco_clock_upsized clock tree buffers upsized"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -83,6 +114,12 @@ extract_parasitics -ext_model_file $eco_rules_max
 write_spef $eco_spef
 read_spef -corner $eco_slow $eco_spef
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits_after.rpt
+set handle [open $report_dir/eco_limits_after.rpt]
+set eco_limits [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+close $handle
+if {$eco_limits > 0} {
+  error "eco: $eco_limits pins over the slew or capacitance limit at the maximum RC; see $report_dir/eco_limits_after.rpt"
+}
 set eco_antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 puts "eco: antenna violations after the change: $eco_antennas"
 

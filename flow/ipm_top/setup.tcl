@@ -218,3 +218,5 @@ set extraction_rules      $platform_dir/rcx_patterns.rules
 set eco_rules_max         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set eco_slew_margin       20
 set eco_cap_margin        20
+set eco_clock_weak_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set eco_clock_strong_buffer sky130_fd_sc_hd__clkbuf_16
