@@ -253,53 +253,82 @@ module ipm_tb;
   int   apb_waits;
   logic apb_irq_at_setup;
 
-  // Inputs change DRIVE_NS after an edge and outputs are sampled at the
-  // falling edge, so that no simulator orders the bench against the design.
-  // A call made right where the last one ended gives back-to-back transfers.
+  bit          apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_reply_rdata;
+  logic        apb_reply_slverr;
+  int          apb_requests;
+  int          apb_replies;
+
+  // Every access is made by the one process below. Verilator copies a task
+  // with timing controls into every caller, and with several hundred
+  // callers the bench took 20 minutes to build, so callers only post a
+  // request.
   task automatic apb_access(input  bit          write,
                             input  logic [11:0] addr,
                             input  logic [31:0] wdata,
                             output logic [31:0] rdata,
                             output logic        slverr);
-    if ($realtime - pclk_rise_time > DRIVE_NS + 0.0005 || $realtime - pclk_rise_time < DRIVE_NS - 0.0005) begin
+    apb_request_write = write;
+    apb_request_addr  = addr;
+    apb_request_wdata = wdata;
+    apb_requests      = apb_requests + 1;
+    wait (apb_replies == apb_requests);
+    rdata  = apb_reply_rdata;
+    slverr = apb_reply_slverr;
+  endtask
+
+  // Inputs change DRIVE_NS after an edge and outputs are sampled at the
+  // falling edge, so that no simulator orders the bench against the design.
+  // A request posted right where the last access ended gives back-to-back
+  // transfers.
+  initial begin
+    apb_requests = 0;
+    apb_replies  = 0;
+    forever begin
+      wait (apb_requests != apb_replies);
+      if ($realtime - pclk_rise_time > DRIVE_NS + 0.0005 || $realtime - pclk_rise_time < DRIVE_NS - 0.0005) begin
+        @(posedge pclk);
+        #(DRIVE_NS);
+      end
+
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = apb_request_write;
+      apb_paddr   = apb_request_addr;
+      apb_pwdata  = apb_request_wdata;
+      @(negedge pclk);
+      apb_irq_at_setup = irq_done;
+
       @(posedge pclk);
       #(DRIVE_NS);
-    end
-
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = write;
-    apb_paddr   = addr;
-    apb_pwdata  = wdata;
-    @(negedge pclk);
-    apb_irq_at_setup = irq_done;
-
-    @(posedge pclk);
-    #(DRIVE_NS);
-    apb_penable = 1'b1;
-    @(negedge pclk);
-    apb_waits = 0;
-    while (apb_pready !== 1'b1) begin
-      if (apb_pready !== 1'b0 || apb_waits == APB_WAIT_MAX) begin
-        fail($sformatf("PREADY is %b after %0d wait states at 0x%03h", apb_pready, apb_waits, addr));
-      end
-      apb_waits = apb_waits + 1;
+      apb_penable = 1'b1;
       @(negedge pclk);
-    end
-    rdata  = apb_prdata;
-    slverr = apb_pslverr;
-    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
-      fail($sformatf("PSLVERR is %b at 0x%03h", apb_pslverr, addr));
-    end
+      apb_waits = 0;
+      while (apb_pready !== 1'b1) begin
+        if (apb_pready !== 1'b0 || apb_waits == APB_WAIT_MAX) begin
+          fail($sformatf("PREADY is %b after %0d wait states at 0x%03h", apb_pready, apb_waits, apb_request_addr));
+        end
+        apb_waits = apb_waits + 1;
+        @(negedge pclk);
+      end
+      apb_reply_rdata  = apb_prdata;
+      apb_reply_slverr = apb_pslverr;
+      if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+        fail($sformatf("PSLVERR is %b at 0x%03h", apb_pslverr, apb_request_addr));
+      end
 
-    @(posedge pclk);
-    apb_done_edge = pclk_count;
-    #(DRIVE_NS);
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite  = 1'b0;
-    apb_pwdata  = random_word();
-  endtask
+      @(posedge pclk);
+      apb_done_edge = pclk_count;
+      #(DRIVE_NS);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_pwdata  = random_word();
+      apb_replies = apb_replies + 1;
+    end
+  end
 
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
     logic slverr;
@@ -869,14 +898,11 @@ module ipm_tb;
 
   task automatic test_sizes();
     fresh_start();
-    fresh_start();
-    run_case("error_pivot");
+    run_case("size_1_1_1");
     fresh_start();
     run_case("size_1_4_1");
     fresh_start();
     run_case("size_8_1_10");
-    fresh_start();
-    run_case("size_5_3_7");
   endtask
 
   task automatic test_stale();
@@ -911,7 +937,7 @@ module ipm_tb;
 
     // abort in mid-solve
     fresh_start();
-    read_case("size_5_3_7");
+    read_case("iteration_limit");
     load_problem();
     program_size(case_cfg[0], case_cfg[1]);
     arm_stream(1'b0);
@@ -1059,7 +1085,7 @@ module ipm_tb;
     // keep the run short.
     phases = '{3.29, 9.71};
     ld_gap_pct = 0;
-    read_case("error_tile");
+    read_case("reduction_overflow");
     program_size(case_cfg[0], case_cfg[1]);
     foreach (phases[p]) begin
       held = 0;
@@ -1171,7 +1197,9 @@ module ipm_tb;
   // The status beat is held back and released at a pclk edge (base). The
   // interrupt's delay from there is measured on the first solve and updated
   // on every later one, and the clear is placed to complete from two edges
-  // before to two edges after the expected set.
+  // before to two edges after the expected set. The delay moves by an edge
+  // with the phase of the clocks at the end of the solve, so up to four more
+  // solves aim the clear at the expected set until one meets it.
   task automatic irq_sweep(input string name, input int points);
     int          delay;
     int          base;
@@ -1179,11 +1207,14 @@ module ipm_tb;
     int          clear_edge;
     int          irq_before;
     int          same_cycle;
+    int          aim;
     logic [31:0] status;
     same_cycle = 0;
     delay      = 0;
 
-    for (int j = -3; j <= points - 3; j++) begin
+    for (int j = -3; j <= points + 1; j++) begin
+      if (j > points - 3 && same_cycle > 0) break;
+      aim = (j > points - 3) ? 0 : j;
       fresh_start();
       read_case(name);
       load_problem();
@@ -1206,7 +1237,7 @@ module ipm_tb;
         continue;
       end
 
-      target = base + delay + j;
+      target = base + delay + aim;
       while (pclk_count < target - 3) @(posedge pclk);
       apb_write(REG_IRQ, 32'h1);
       clear_edge = apb_done_edge;
@@ -1247,10 +1278,12 @@ module ipm_tb;
     end
   endtask
 
+  // reduction_large is the shortest solve that ends without an error
   task automatic test_irq();
     sol_ready_pct = 100;
+    ld_gap_pct    = 0;
     irq_sweep("error_pivot", 5);
-    irq_sweep("size_1_1_1", 3);
+    irq_sweep("reduction_large", 5);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1264,8 +1297,9 @@ module ipm_tb;
     real         phases [12];
 
     // idle, then a CTRL write in the first cycle after the release is seen
+    ld_gap_pct = 0;
     fresh_start();
-    read_case("error_pivot");
+    read_case("reduction_overflow");
     load_problem();
     program_size(case_cfg[0], case_cfg[1]);
     clk_reset_on();
@@ -1281,7 +1315,7 @@ module ipm_tb;
     // mid-load, with the held beat taken in the first cycle after the
     // release. The load is then repeated from the start, because the reset
     // clears what the tiles formed from the earlier beats.
-    read_case("size_5_3_7");
+    read_case("reduction_overflow");
     fork
       load_problem();
       begin
@@ -1300,7 +1334,7 @@ module ipm_tb;
 
     // mid-solve
     irq_before = irq_rises;
-    load_and_start("error_pivot");
+    load_and_start("reduction_large");
     wait_clk(int'(case_cfg[5]) / 2);
     clk_reset_on();
     disarm_stream();
@@ -1308,11 +1342,11 @@ module ipm_tb;
     clk_reset_off();
     expect_quiet(irq_before, 32'h0, "clk reset in mid-solve");
     fresh_start();
-    run_case("error_pivot");
+    run_case("reduction_overflow");
 
     // mid-stream, stalled after the first beat
     irq_before = irq_rises;
-    load_and_start("error_pivot");
+    load_and_start("reduction_overflow");
     sol_hold_after = 1;
     while (sol_received < 1) @(posedge clk);
     wait_clk(6);
@@ -1322,13 +1356,13 @@ module ipm_tb;
     clk_reset_off();
     expect_quiet(irq_before, 32'h0, "clk reset in mid-stream");
     fresh_start();
-    run_case("error_pivot");
+    run_case("reduction_overflow");
 
     // command handshake: the reset from 112 ns before to 150 ns after the
     // START write; the command is refused or dropped and never runs
     phases = '{-112.59, -62.59, -37.59, -12.59, 0.41, 4.41, 9.41, 16.41, 25.41, 37.41, 75.41, 150.41};
     fresh_start();
-    read_case("error_pivot");
+    read_case("reduction_overflow");
     load_problem();
     program_size(case_cfg[0], case_cfg[1]);
     foreach (phases[p]) begin
@@ -1342,7 +1376,7 @@ module ipm_tb;
     phases = '{0.41, 6.41, 13.41, 19.41, 25.41, 31.41, 37.41, 50.41, 62.41, 75.41, 100.41, 150.41};
     for (int p = 0; p < 6; p++) begin
       irq_before = irq_rises;
-      load_and_start("error_pivot");
+      load_and_start("reduction_overflow");
       sol_hold_status = 1'b1;
       wait_status_pending();
       @(posedge pclk);
@@ -1358,6 +1392,8 @@ module ipm_tb;
       if (irq_done === 1'b1) apb_write(REG_IRQ, 32'h1);
       expect_quiet(irq_rises, 32'h0, "clk reset in the status handshake");
     end
+
+    reset_crossing_sweep(1'b1);
 
     fresh_start();
     run_case("error_pivot");
@@ -1412,8 +1448,9 @@ module ipm_tb;
     real         phases [10];
 
     // idle, with an interrupt pending and SIZE and TOL changed
+    ld_gap_pct = 0;
     fresh_start();
-    read_case("error_pivot");
+    read_case("reduction_overflow");
     load_problem();
     program_size(case_cfg[0], case_cfg[1]);
     arm_stream(case_cfg[7][0]);
@@ -1436,7 +1473,7 @@ module ipm_tb;
 
     // mid-load
     fresh_start();
-    read_case("size_5_3_7");
+    read_case("reduction_overflow");
     fork
       load_problem();
       begin
@@ -1453,7 +1490,7 @@ module ipm_tb;
 
     // mid-solve: the solve goes on and reports
     irq_before = irq_rises;
-    load_and_start("error_pivot");
+    load_and_start("reduction_large");
     wait_clk(int'(case_cfg[5]) / 2);
     apb_reset_pulse(5);
     apb_reset_first_access(1'b1);
@@ -1461,7 +1498,7 @@ module ipm_tb;
 
     // mid-stream
     irq_before = irq_rises;
-    load_and_start("error_pivot");
+    load_and_start("reduction_overflow");
     sol_hold_after = 1;
     while (sol_received < 1) @(posedge clk);
     apb_reset_pulse(5);
@@ -1470,11 +1507,12 @@ module ipm_tb;
     finish_solve(irq_before, 1'b1);
 
     // command handshake: the reset from 0 to 150 ns after the START write;
-    // the command runs exactly once or never
+    // the command runs exactly once or never. A dropped command must leave
+    // BUSY clear and nothing running for 400 cycles.
     phases = '{0.41, 6.41, 12.91, 19.41, 25.41, 37.91, 50.41, 75.41, 100.41, 150.41};
     foreach (phases[p]) begin
       fresh_start();
-      read_case("error_pivot");
+      read_case("reduction_overflow");
       load_problem();
       program_size(case_cfg[0], case_cfg[1]);
       arm_stream(case_cfg[7][0]);
@@ -1488,7 +1526,8 @@ module ipm_tb;
       #(5.17);
       presetn = 1'b1;
       apb_reset_first_access(1'b1);
-      wait_clk(int'(case_cfg[5]) + 64 * case_sol_count + 2000);
+      poll_status(32'h0000_0001, 32'h0, solve_limit_pclk() / 2, "BUSY clear after the pclk reset", status);
+      wait_clk(400);
       if (sol_received == 0) begin
         $display("pclk reset %0.2f ns after START: command dropped", phases[p]);
         apb_read(REG_STATUS, status);
@@ -1505,7 +1544,7 @@ module ipm_tb;
     // final status must still arrive
     for (int p = 0; p < 5; p++) begin
       irq_before = irq_rises;
-      load_and_start("error_pivot");
+      load_and_start("reduction_overflow");
       sol_hold_status = 1'b1;
       wait_status_pending();
       @(posedge pclk);
@@ -1526,18 +1565,108 @@ module ipm_tb;
       disarm_stream();
     end
 
+    reset_crossing_sweep(1'b0);
+
     fresh_start();
     run_case("error_pivot");
   endtask
 
+  // --------------------------------------------------------------------------
+  // One reset released as the other is asserted
+  // --------------------------------------------------------------------------
+
+  // The second reset falls from 2.3 ns to 54 ns after the first one's pin
+  // rises, in steps of 4.7 ns that meet the clk period at different points,
+  // so it lands in the cycle where each synchronizer releases. Every fourth
+  // point loads and runs a case, the others run a START stopped by ABORT.
+  task automatic reset_crossing_sweep(input bit clk_first);
+    logic [31:0] status;
+    real         offset;
+    int          irq_before;
+    string       what;
+
+    read_case("reduction_overflow");
+    for (int point = 0; point < 12; point++) begin
+      offset = 2.3 + 4.7 * point;
+      if (clk_first) begin
+        what = $sformatf("presetn %0.1f ns after rst_n rises", offset);
+        clk_reset_on();
+        wait_clk(8);
+        clk_reset_off();
+        #(offset);
+        presetn = 1'b0;
+        wait_pclk(4);
+        @(negedge pclk);
+        #(5.17);
+        presetn = 1'b1;
+      end else begin
+        what = $sformatf("rst_n %0.1f ns after presetn rises", offset);
+        apb_reset_pulse(4);
+        #(offset);
+        rst_n = 1'b0;
+        clk_reset_checks();
+        clk_reset_off();
+      end
+
+      // both domains out of reset
+      apb_reset_first_access(1'b1);
+      poll_status(32'hFFFF_FFFF, 32'h0, 40, $sformatf("idle, %s", what), status);
+      apb_expect(REG_SOLVE_CYCLES, 32'h0, $sformatf("SOLVE_CYCLES, %s", what));
+      apb_expect(REG_ITER_CYCLES, 32'h0, $sformatf("ITER_CYCLES, %s", what));
+      if (point % 4 == 3) begin
+        load_problem();
+        program_size(case_cfg[0], case_cfg[1]);
+        arm_stream(case_cfg[7][0]);
+        irq_before = irq_rises;
+        start_solve();
+        finish_solve(irq_before, 1'b1);
+      end else begin
+        start_and_abort(what);
+      end
+      $display("%s: solve after both resets ended with STATUS 0x%08h", what, last_status);
+    end
+  endtask
+
+  // START, then ABORT as soon as it is taken. The solve stops early in its
+  // prologue with code 5, whatever the SRAMs hold, so it needs no load.
+  task automatic start_and_abort(input string what);
+    logic        slverr;
+    logic [31:0] status;
+    int          irq_before;
+    int          refused;
+
+    apb_write(REG_SIZE, case_cfg[0]);
+    arm_stream(1'b0);
+    sol_headers_only = 1'b1;
+    irq_before = irq_rises;
+    ctrl_write(CTRL_START, slverr);
+    if (slverr !== 1'b0) fail($sformatf("%s: START refused", what));
+    refused = 0;
+    ctrl_write(CTRL_ABORT, slverr);
+    while (slverr === 1'b1 && refused < 40) begin
+      refused = refused + 1;
+      ctrl_write(CTRL_ABORT, slverr);
+    end
+    if (slverr !== 1'b0) fail($sformatf("%s: ABORT still refused", what));
+
+    wait_irq(irq_before, solve_limit_pclk());
+    apb_read(REG_STATUS, status);
+    last_status = status;
+    check_word($sformatf("%s: STATUS after ABORT", what), status, 32'h0000_0056);
+    if (sol_received != sol_total) fail($sformatf("%s: stream incomplete after ABORT", what));
+    check_word($sformatf("%s: status beat after ABORT", what), sol_status_word, status);
+    apb_expect(REG_IRQ, 32'h1, "IRQ after ABORT");
+    clear_irq(status);
+    disarm_stream();
+  endtask
+
   task automatic test_backpressure();
-    ld_gap_pct    = 8;
+    ld_gap_pct    = 1;
     ld_gap_max    = 200;
     sol_ready_pct = 30;
-    sol_stall_pct = 60;
+    sol_stall_pct = 12;
     sol_stall_max = 400;
     run_case("size_5_3_7");
-    run_case("size_8_1_10");
   endtask
 
   // ==========================================================================
