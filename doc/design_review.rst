@@ -106,12 +106,13 @@ DR-17  medium    The rtl check finds 352 registers behind     The valid pipeline
                                                               after its synchronizer. Every region but
                                                               the tiles is released in the same cycle,
                                                               and the tiles one clk edge later (DR-24).
-DR-18  low       The host's ``link_clk_rst_n`` is the AND of  Each half of the crossings has a reset of   The bench runs reset_clk and reset_apb.
-                 two synchronized resets, so a release of     its own, the output of a two-flop           Open: no run forces the two edges together.
-                 one and an assertion of the other in the     synchronizer in its domain that the AND of
-                 same clk cycle can pulse the asynchronous    the raw ``rst_n`` and ``presetn`` clears.
-                 reset of ``dirty`` and the handshakes.       It is released only at a clock edge and
-                                                              has no gate after it, so it cannot pulse.
+DR-18  low       The host's ``link_clk_rst_n`` is the AND of  Each half of the crossings has a reset of   Bench runs reset_clk and reset_apb release
+                 two synchronized resets, so a release of     its own, the output of a two-flop           one reset and assert the other 2.3 to 54 ns
+                 one and an assertion of the other in the     synchronizer in its domain that the AND of  apart at 12 points each and check the
+                 same clk cycle can pulse the asynchronous    the raw ``rst_n`` and ``presetn`` clears.   registers, status and a solve after; they
+                 reset of ``dirty`` and the handshakes.       It is released only at a clock edge and     pass. A zero-delay simulation cannot show
+                                                              has no gate after it, so it cannot pulse.   the pulse itself, so the same runs also pass
+                                                                                                          on the RTL before the fix.
 =====  ========  ===========================================  ==========================================  ============================================
 
 Findings of the third review
