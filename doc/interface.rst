@@ -257,7 +257,8 @@ reset net starts close to its registers. The sequencer, step unit,
 reduction, pivot unit and host clk logic leave reset together at the 3rd clk
 edge after ``rst_n`` rises, one clk edge after the link resets when
 ``rst_n`` acts alone. A status word that the clk side sends in that cycle
-holds the reset status. Synthesis must keep the re-timing flops apart,
+holds the reset status. ``ld_ready`` is first asserted at the 4th clk edge
+after ``rst_n`` rises, one edge after the host clk logic leaves reset. Synthesis must keep the re-timing flops apart,
 although they hold equal values. The regions are listed below.
 
 =========================  ==============================  ==============================================

@@ -18,6 +18,7 @@ module ipm_tb;
   localparam int  ITER_CYCLES_MAX = 7000;
   localparam int  MAX_ERRORS      = 20;
   localparam int  APB_WAIT_MAX    = 64;
+  localparam int  LD_READY_EDGE   = 4;
   localparam real PCLK_HALF_NS    = 12.5;
   localparam real DRIVE_NS        = 1.0;
 
@@ -712,6 +713,23 @@ module ipm_tb;
   // Resets
   // ==========================================================================
 
+  // ld_ready is first asserted at the 4th clk edge after rst_n rises, one
+  // edge after the host's clk logic leaves reset. Watched beside the run, so
+  // that the run's own timing does not move.
+  task automatic check_release_edge();
+    int first_high;
+    first_high = 0;
+    for (int edge_count = 1; edge_count <= LD_READY_EDGE + 2 && first_high == 0; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (ld_ready === 1'b1) first_high = edge_count;
+    end
+    if (first_high != LD_READY_EDGE) begin
+      fail($sformatf("ld_ready first high after clk edge %0d following the rst_n release, expected %0d",
+                     first_high, LD_READY_EDGE));
+    end
+  endtask
+
   task automatic power_up();
     rst_n   = 1'b1;
     presetn = 1'b1;
@@ -726,6 +744,9 @@ module ipm_tb;
     @(negedge clk);
     #(1.03);
     rst_n = 1'b1;
+    fork
+      check_release_edge();
+    join_none
     wait_clk(4);
   endtask
 
