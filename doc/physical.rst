@@ -81,7 +81,11 @@ port list, which runs from the load and solution streams in the west,
 through the clocks, resets and scan in the middle, to APB and the interrupt
 in the east. ``clk`` enters within 200 um of the die's vertical centre line.
 The list is kept in ``flow/ipm_top/pin_order.txt``, which the pin placement
-and the floorplan check both read, and it is frozen with the RTL.
+and the floorplan check both read, and it is frozen with the RTL. The table
+of section 9.5.1 is generated from the same list and the pin settings, and
+CI holds the placed pins to it.
+
+.. include:: pin_order.rst
 
 9.6 Clock distribution
 ======================
@@ -246,10 +250,17 @@ top-trunk-1.
 9.10 RTL freeze and outline
 ===========================
 
-The RTL is frozen at commit 294de09, the last change to ``rtl/``. From then
-on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The north-edge pin order of section 9.5
-(``flow/ipm_top/pin_order.txt``) is frozen with it.
+A first freeze at commit 294de09 was lifted, because the sign-off goal on
+the iteration failed (23,896 cycles against 7,000) and the top's rtl check
+failed on the pivot's unpacked valid pipelines. The RTL then gained the
+list-scheduled program of section 7 (20,766 cycles), packed valid
+pipelines, a re-timing flop for the clk reset in each region and one reset
+synchronizer for each half of the host's crossings. It is frozen again at
+commit 765b698, the last change to ``rtl/``. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit. The north-edge pin order of section 9.5
+(``flow/ipm_top/pin_order.txt``, tabled in section 9.5.1) is frozen with
+it. The iteration goal is still missed (section 7.5).
 
 The outlines below follow from the synthesized areas at the planned
 starting utilization, measured after the floorplan of runs tile-route-3 and
@@ -299,25 +310,33 @@ the checked-in RTL, so every table names the commit that it came from.
 .. begin cell breakdown, written by scripts/cell_breakdown.py
 
 The standard cells of ``ipm_top``, synthesized from the RTL of commit
-294de09, are listed below by unit.
+765b698, are listed below by unit.
 
-==============  ======  =====  ===========  ==========  =====  ========
-Unit            Cells   Flops  Clock gates  Area (um2)  Share  Boundary
-==============  ======  =====  ===========  ==========  =====  ========
-``u_pivot``     12,476  2,134  0            105,253     32.3%  140
-``u_seq``       9,834   1,286  0            79,938      24.5%  670
-``u_rbn``       10,364  1,092  0            79,465      24.4%  442
-``u_host``      2,148   579    0            25,956      8.0%   752
-``u_step``      1,795   256    0            15,869      4.9%   1,034
-``u_ram_ctg0``  345     66     0            3,572       1.1%   207
-``u_ram_dyn0``  323     66     0            3,443       1.1%   185
-``u_ram_ctg1``  327     66     0            3,423       1.0%   188
-``u_ram_itr0``  315     66     0            3,323       1.0%   177
-``u_ram_dyn1``  277     66     0            3,004       0.9%   139
-``u_ram_itr1``  246     66     0            2,861       0.9%   108
-unassigned      26      0      0            98          0.0%   0
-total           38,476  5,743  0            326,207     100%   4,042
-==============  ======  =====  ===========  ==========  =====  ========
+=================  ======  =====  ===========  ==========  =====  ========
+Unit               Cells   Flops  Clock gates  Area (um2)  Share  Boundary
+=================  ======  =====  ===========  ==========  =====  ========
+``u_pivot``        12,301  2,134  0            106,353     32.8%  155
+``u_rbn``          10,357  1,092  0            79,870      24.6%  491
+``u_seq``          8,754   1,286  0            74,572      23.0%  606
+``u_host``         2,150   582    0            26,474      8.2%   759
+``u_step``         1,740   256    0            17,111      5.3%   1,211
+``u_ram_ctg0``     333     66     0            3,483       1.1%   194
+``u_ram_ctg1``     334     66     0            3,441       1.1%   195
+``u_ram_itr0``     328     66     0            3,438       1.1%   190
+``u_ram_dyn0``     325     66     0            3,391       1.0%   187
+``u_ram_dyn1``     275     66     0            2,984       0.9%   137
+``u_ram_itr1``     248     66     0            2,840       0.9%   110
+unassigned         26      0      0            98          0.0%   0
+``u_step_reset``   3       1      0            41          0.0%   2
+``u_seq_reset``    2       1      0            36          0.0%   1
+``u_tile0_reset``  2       1      0            36          0.0%   0
+``u_tile1_reset``  2       1      0            36          0.0%   0
+``u_tile2_reset``  2       1      0            36          0.0%   0
+``u_tile3_reset``  2       1      0            36          0.0%   0
+``u_pivot_reset``  1       1      0            25          0.0%   0
+``u_rbn_reset``    1       1      0            25          0.0%   0
+total              37,186  5,754  0            324,329     100%   4,238
+=================  ======  =====  ===========  ==========  =====  ========
 
 Outside the standard cells the netlist holds 4 x ``ipm_tile``, 6 x
 ``sky130_sram_2kbyte_1rw1r_32x512_8``.

@@ -21,6 +21,9 @@ tile-route-2    294de09   tile   whole sign-off    +0.674  0      +0.093  0     
 top-first-pass  0a1f373   top    whole sign-off    +0.629  0      +0.103  0         7      524001   63879
 tile-route-3    39d1806   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
 top-route-2     43e879a   top    whole sign-off    +0.854  0      +0.105  0         0      522352   63431
+top-route-3     3fde331   top    partial sign-off  +0.621  0      +0.037  0         n/a    n/a      n/a
+top-trunk-4     36bd41f   top    partial sign-off  +0.521  0      +0.098  0         0      512550   n/a
+top-route-4d    a7fbdc9   top    partial sign-off  +0.617  0      +0.093  0         n/a    n/a      n/a
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -43,3 +46,8 @@ Notes on the rows:
   ipm_top_route_2). Figures from its whole sign-off runs; the recorded one
   ended OPEN with 28 checks passed (rtl, marked tool:, and the iteration
   goal open).
+* top-route-3, top-trunk-4 and top-route-4d: trials of the re-timed resets,
+  the scan enable repaired before routing, the tile clock pins at their
+  plan and the 451-word program (record ipm_top_route_4). Figures from
+  partial sign-off runs; top-trunk-4's DRC and area are from its partial
+  run of the layout checks.
