@@ -105,8 +105,10 @@ include tests/checks/bad_inputs.mk
 
 # ---------------------------------------------------------------- four-state reset
 # ipm_top from an unknown start; no control output may be unknown after
-# both resets (tests/fourstate/run.sh). With +hold_reset_unknown, rst_n is
-# left undriven, and the check must fail.
+# both resets, and every region leaves reset at its stated clk edge
+# (tests/fourstate/run.sh). With +hold_reset_unknown, rst_n is left
+# undriven, and with +late_tile_reset one tile is held in reset two edges
+# longer; the check must fail on each.
 FOURSTATE_DIR := $(CHECKS_BUILD)/fourstate
 FOURSTATE_MODEL := $(FOURSTATE_DIR)/sram_model.v
 FOURSTATE_CELLS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CHECKS_MODELS)/primitives.v -v $(CHECKS_MODELS)/sky130_fd_sc_hd.v
@@ -125,3 +127,6 @@ test-fourstate: $(FOURSTATE_MODEL)
 	if $(call fourstate_run,$(FOURSTATE_DIR)/bad,+hold_reset_unknown); then \
 	  echo "the four-state check passed with rst_n undriven"; exit 1; fi
 	grep -q 'FOURSTATE FAIL' $(FOURSTATE_DIR)/bad/run.log
+	if $(call fourstate_run,$(FOURSTATE_DIR)/late,+late_tile_reset); then \
+	  echo "the four-state check passed with a late tile reset"; exit 1; fi
+	grep -q 'FOURSTATE order after both resets: u_tile2 released at clk edge 6' $(FOURSTATE_DIR)/late/run.log

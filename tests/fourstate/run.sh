@@ -6,7 +6,8 @@
 #
 # FOURSTATE_SIM is the four-state simulator's command line, without sources.
 # Extra arguments are passed on as plusargs (+hold_reset_unknown leaves rst_n
-# undriven, which must fail).
+# undriven, +late_tile_reset holds one tile in reset too long; both must
+# fail).
 
 set -u
 cd "$(dirname "$0")/../.."
