@@ -139,7 +139,7 @@ reference model implement exactly these rules.
   the integer M = floor(m x 2^26 / 2^(E - e)), so shifted-out bits are
   dropped (a shift of 50 or more gives 0). The signed sum S of the four M is
   exact. If S = 0 the result is +0.0. Otherwise the result is
-  |S| x 2^(E - 176), rounded once to 24 bits with ties to even, with the sign
+  abs(S) x 2^(E - 176), rounded once to 24 bits with ties to even, with the sign
   of S, then flushed or checked for overflow as above. For example, the
   inputs 2^60, -2^60, 1.0 and 0 give +0.0, because 1.0 lies 60 places below
   the largest exponent and is dropped. The solver keeps cancelling terms of

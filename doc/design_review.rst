@@ -101,8 +101,8 @@ DR-17  medium    The rtl check finds 352 registers behind     The valid pipeline
                                                               register names. In the packed-vector trial  (commit 3fde331): rtl 7 of 7, crossings,
                                                               the clk reset reached the sequencer's       electrical and slack pass (setup +0.621 ns
                                                               synchronous resets through a repeater       ss, hold +0.037 ns ff).
-                                                              chain 0.51 ns short. It now passes a
-                                                              re-timing flop in each floorplan region
+                                                              chain 0.51 ns short. It now passes a        The whole sign-off of run release-1.0
+                                                              re-timing flop in each floorplan region     passes rtl 7 of 7 and electrical.
                                                               after its synchronizer. Every region but
                                                               the tiles is released in the same cycle,
                                                               and the tiles one clk edge later (DR-24).
@@ -121,8 +121,8 @@ Findings of the third review
 The third review worked the list-scheduled program of section 7, its floor
 table and the reset distribution of section 6.7 through the reference model
 and the RTL. The cases that failed are listed below. The fixes of DR-20 to
-DR-24 have landed in the specification and the reference model, and DR-19
-is open.
+DR-24 have landed in the specification and the reference model. DR-19 is
+open, and the bench run of DR-20 has not been written.
 
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
@@ -155,8 +155,9 @@ DR-21  medium    The B(k) column load of the factor tail      The B(k) load need
                  overwrites register-file words 33 to 36,     scheduler derives the register-file, SRAM   3,2,3 pass: with the chains of every
                  which hold the W c sums until ``w = W c +    and scalar words that each step reads and   scheduled loop reversed and twice shuffled
                  W9`` reads them, and it names only g and     writes, and does not build a program in     (373 to 410 instructions moved), all six
-                 the last Schur row as needs. The shipped     which two chains share a word that the      memories equal those of the shipped program
-                 program is correct only because the w chain  needs leave unordered. The needs are still  XX With the tail's chains in   named by hand. Section 7.3 states the       needs: with the shared-word check off, 1,296
+                 the last Schur row as needs. The shipped     which two chains share a word that the      memories equal those of the shipped program.
+                 program is correct only because the w chain  needs leave unordered. The needs are still  Seen to fail without the derived needs:
+                 is listed first. With the tail's chains in   named by hand. Section 7.3 states the       with the shared-word check off, 1,296
                  reverse order, or the K c chain first, the   rule, and the shipped program is            words differ at (8, 4, 10) and 116 at (3, 2,
                  model reports no program error, and at (8,   unchanged.                                  3), and with it on the program is not built
                  4, 10) 1,296 or 560 SRAM words of ctg0,                                                  (W c and B(k) share register-file word 33).
@@ -183,13 +184,13 @@ DR-23  low       A reciprocal that writes S0 launched in T    Two writes of one 
                  nor the collision rules of the sequencer
                  specification name this case. The shipped
                  program has none at the 5 sizes scanned.
-DR-24  low       Each tile registers its ``rst_n`` port       Section 6.7 gives the tiles' release at     Open: four-state run that records the cycle
-                 again (``rst_q``, no reset, not bypassed in  the 4th clk edge after ``rst_n`` rises and  in which each region's reset ends after
-                 ``test_mode``), so after ``rst_n`` rises     their assertion one clk edge after the      ``rst_n`` rises, against section 6.7. The
-                 the tiles leave reset one clk edge after     other regions, through ``rst_q``, which     specification now states the order read from
-                 the sequencer, step unit, reduction, pivot   has no reset and no test-mode bypass, and   the RTL, and the run has not been written.
-                 and host logic, and enter it one edge        the tiles' exception in ``test_mode``.
-                 later. In ``test_mode`` the tiles' reset     DR-17 is corrected to match.
+DR-24  low       Each tile registers its ``rst_n`` port       Section 6.7 gives the tiles' release at     ``make fourstate`` counts the clk edges
+                 again (``rst_q``, no reset, not bypassed in  the 4th clk edge after ``rst_n`` rises and  from each release of ``rst_n`` to each
+                 ``test_mode``), so after ``rst_n`` rises     their assertion one clk edge after the      region's release (3rd, tiles 4th) and
+                 the tiles leave reset one clk edge after     other regions, through ``rst_q``, which     checks the tiles' late assertion. It
+                 the sequencer, step unit, reduction, pivot   has no reset and no test-mode bypass, and   passes, and fails with one tile's reset
+                 and host logic, and enter it one edge        the tiles' exception in ``test_mode``.      held two edges longer (``make
+                 later. In ``test_mode`` the tiles' reset     DR-17 is corrected to match.                test-fourstate``).
                  follows the pin one edge late. Section 6.7
                  and DR-17 say that every region leaves
                  reset in the same cycle and that every

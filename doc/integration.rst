@@ -11,9 +11,10 @@
 hardened tile ``ipm_tile`` and six sky130_sram_2kbyte_1rw1r_32x512_8
 macros, has one supply pair, and takes two asynchronous clocks. Every signal
 pin lies on the north edge, which abuts the host subsystem. Every figure
-below names the run of the run table that measured it. The design is not
-signed off yet, and the figures of runs tile-route-3 and top-route-2 will
-be replaced by those of the release run.
+below comes from run release-1.0 of the run table, made from a clean
+checkout of commit dfe29ac, unless another run is named. The block is not
+signed off, because its iteration takes 20,766 cycles against the 7,000
+that the requirements set.
 
 10.1 Instantiation
 ==================
@@ -38,7 +39,7 @@ Hard macros inside          ``u_tile0`` to ``u_tile3`` (``ipm_tile``),
 
 The ports are grouped below by interface, west to east. The x range is the
 pin centres' distance from the block's west edge in the layout of run
-top-route-2. Section 6.1 defines each port, and the pin order is kept in
+release-1.0. Section 6.1 defines each port, and the pin order is kept in
 ``flow/ipm_top/pin_order.txt``, frozen with the RTL.
 
 ==================  ===================================================  ======  ====================
@@ -74,22 +75,22 @@ host interface only. Both clock inputs are timed as driven by a
 sky130_fd_sc_hd__clkbuf_8.
 
 The insertion delays from the clock pins are listed below. The figures at
-ss are those of the clock report of run top-route-2, which times both
-levels flat with their sign-off parasitics. The means over the port
-registers at all three corners are those of the clocks check of the
-recorded whole sign-off of top-route-2.
+ss and ff are those of the clock report of run release-1.0, which times
+both levels flat with their sign-off parasitics. The means over the port
+registers at all three corners are those of the clocks check of its whole
+sign-off of the top.
 
 =========================================  ============  ============  ============
 Point                                      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========================================  ============  ============  ============
-``clk`` to each tile's clock pin           3.248 to      not measured  not measured
-                                           3.254 ns
-``clk`` to any register or SRAM clock pin  5.455 to      not measured  not measured
-                                           5.798 ns
-``clk`` to the registers, mean             5.663 ns      not measured  not measured
-``clk`` to the port registers, mean        5.584 ns      3.154 ns      2.110 ns
-``pclk`` to the port registers, mean       1.077 ns      0.613 ns      0.413 ns
-skew across the ``clk`` domain             0.343 ns      not measured  not measured
+``clk`` to each tile's clock pin           3.077 to      not measured  1.158 to
+                                           3.095 ns                    1.164 ns
+``clk`` to any register or SRAM clock pin  5.371 to      not measured  1.985 to
+                                           5.782 ns                    2.154 ns
+``clk`` to the registers, mean             5.517 ns      not measured  2.039 ns
+``clk`` to the port registers, mean        5.519 ns      3.096 ns      2.058 ns
+``pclk`` to the port registers, mean       1.292 ns      0.732 ns      0.496 ns
+skew across the ``clk`` domain             0.411 ns      not measured  0.169 ns
 =========================================  ============  ============  ============
 
 The limits for ``clk`` are 6.0 ns of insertion and 0.7 ns of skew, stated
@@ -97,7 +98,7 @@ at ss. The block's input and output delays are counted from the mean clock
 arrival at its own port registers, not from its clock pin. The chip's tree
 must therefore clock the host's registers on the streams and on APB at the
 block's clock pin arrival plus the mean in the table, at each corner
-(about 5.6 ns later for ``clk`` and 1.1 ns later for ``pclk`` at ss). The
+(about 5.5 ns later for ``clk`` and 1.3 ns later for ``pclk`` at ss). The
 Liberty views of section 10.8 are written from the routed layout with the
 clock tree propagated, so their arcs include these insertions. Clock
 uncertainty of 0.36 ns for setup and 50 ps for hold is assumed at the
@@ -124,44 +125,40 @@ no clock relation.
 ===========
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Both are active low. This section describes the reset logic of the RTL at
-commit 294de09, and section 6.7 gives the outcome of each reset at the
-ports.
+Both are active low. Section 6.7 gives the release cycle of every reset and
+the outcome of each reset at the ports.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain inside ``u_host``. The synchronized
-``clk``-domain reset therefore rises on the second rising ``clk`` edge
-after ``rst_n`` rises, and each tile, which registers it once more, sees
-the release one cycle later. The ``pclk`` registers leave reset two
-``pclk`` edges after ``presetn`` rises. Each reset is also synchronized into the other domain,
-and the command and status handshakes between the domains are cleared by
-either. The sequencer, the step unit and the tiles use the synchronized
-reset as a synchronous reset, so ``clk`` must run while ``rst_n`` is
-asserted. The top-level testbench asserts both resets together for 16
+synchronizer in its own domain inside ``u_host``. The ``clk``-domain reset
+then passes one re-timing flop in each region of the floorplan, so the
+sequencer, step unit, reduction, pivot unit and host ``clk`` logic leave
+reset at the 3rd rising ``clk`` edge after ``rst_n`` rises, and the tiles,
+which register their reset once more, at the 4th. ``ld_ready`` is first
+asserted at the 4th edge. The ``pclk`` registers leave reset two ``pclk``
+edges after ``presetn`` rises. The sequencer, the step unit and the tiles
+use their reset as a synchronous reset, so ``clk`` must run while ``rst_n``
+is asserted. The top-level testbench asserts both resets together for 16
 ``clk`` cycles with both clocks running and releases ``presetn`` first. No
 shorter assertion has been simulated.
 
-The resets may be released in either order. While ``rst_n`` alone is
-asserted, STATUS reads CLK_RESET, every CTRL write gets PSLVERR, and
+The resets may be released in either order, and either may be asserted at
+any time relative to the other. Each half of the command and status
+crossings has a reset of its own, released by a synchronizer in its own
+domain that either pin clears, so neither can pulse. While ``rst_n`` alone
+is asserted, STATUS reads CLK_RESET, every CTRL write gets PSLVERR, and
 ``ld_ready`` and ``sol_valid`` are low. A CTRL write in the first ``pclk``
 cycle after the ``clk`` domain leaves reset is held with wait states until
 the ``clk`` side has sent its status. While ``presetn`` alone is asserted, a
 running solve goes on and reports its end after the release. ``rst_n``
-does not clear ``irq_done``.
-
-One case must be avoided at chip level: the release of one reset meeting
-the assertion of the other in the same cycle. The resets of the handshakes
-are the AND of two synchronized resets, which can then pulse (review
-finding DR-18, open). To avoid it, the chip must not assert either reset
-within three ``pclk`` cycles (75 ns) after releasing the other. Asserting
-both together is safe.
+does not clear ``irq_done``. A reset during a solve leaves the loaded
+problem unusable, so the next START must follow a full load (section 10.9).
 
 10.4 Scan and test mode
 =======================
 
 Every flop of the block is a scan flop. The block has 16 chains, listed
 below with the lengths found by the scan-shift simulation of run
-top-route-2, which shifted every chain end to end.
+release-1.0, which shifted every chain end to end.
 
 ==========  ===================  ==========  ============  ==============
 Chains      Scan ports           Clock       Flops         Contents
@@ -169,13 +166,13 @@ Chains      Scan ports           Clock       Flops         Contents
 0 to 11     ``scan_in[11:0]``,   ``clk``     1,896 to      tile t holds
             ``scan_out[11:0]``               1,897 each    chains 3t to
                                                            3t+2
-12 to 14    ``scan_in[14:12]``,  ``clk``     1,836 to      the top's
-            ``scan_out[14:12]``              1,837 each    ``clk`` flops
-15          ``scan_in[15]``,     ``pclk``    233           the top's
+12 to 14    ``scan_in[14:12]``,  ``clk``     1,839 to      the top's
+            ``scan_out[14:12]``              1,840 each    ``clk`` flops
+15          ``scan_in[15]``,     ``pclk``    235           the top's
             ``scan_out[15]``                               ``pclk`` flops
 ==========  ===================  ==========  ============  ==============
 
-In all there are 28,503 scan flops. A full load of the longest chain takes
+In all there are 28,514 scan flops. A full load of the longest chain takes
 1,897 shift cycles. Both clocks run at 20 MHz (50 ns) during shift.
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate, so every gated register shifts. ``test_mode`` bypasses the
@@ -194,7 +191,7 @@ met1 rails, met4 straps (1.6 um wide, 109.48 um pitch) and met5 straps
 whole die, over the tiles and the SRAMs, and drop onto their met4 supply
 pins. The block is fed only at the two ends of its met5 straps, on the west
 and east edges. There are 44 ``VDD`` and 45 ``VSS`` straps, each with a pin
-at both ends (floorplan of run top-route-2), and the chip's ring must join
+at both ends (floorplan of run release-1.0), and the chip's ring must join
 every one of them on met5. No supply pin lies on the north or south edge.
 
 The static IR-drop limit of 3% of each rail is shared between the levels,
@@ -204,13 +201,13 @@ and the measured drops are listed below.
 ==============================  =========  ==============  =================
 Level                           Share      Measured        Run
 ==============================  =========  ==============  =================
-``ipm_tile``, inside the tile   1.0%       0.007%          tile-route-3
-``ipm_top``, top grid           2.0%       0.685%          top-route-2
+``ipm_tile``, inside the tile   1.0%       0.007%          release-1.0
+``ipm_top``, top grid           2.0%       0.686%          release-1.0
 ==============================  =========  ==============  =================
 
 The chip's own grid up to the met5 strap ends is outside this budget. On
-the workload of the top-level testbench, run top-route-2 estimates
-191.3 mW, of which 136.1 mW is in the SRAMs. The SRAM figure rests on the
+the workload of the top-level testbench, run release-1.0 estimates
+195.5 mW, of which 138.2 mW is in the SRAMs. The SRAM figure rests on the
 macro's typical-only Liberty view and is an estimate.
 
 10.6 Keep-outs and routing layers
@@ -246,7 +243,7 @@ are on met2 at its north edge, with ``clk`` at the same place in every copy,
 and its ``VDD`` and ``VSS`` pins are its met4 straps. One set of port
 budgets (section 9.7) holds in all four placements, and the top must meet
 it at each. The table below compares the budgets with each placement in
-run top-route-2. Clock figures are from its clock report, slack figures
+run release-1.0. Clock figures are from its clock report, slack figures
 from its flat timing, which times both levels with their sign-off
 parasitics, per tile: paths that end on one of the tile's registers, and
 paths that pass its pins. Setup is at ss_100C_1v60 and hold at
@@ -255,20 +252,18 @@ ff_n40C_1v95, in func.
 ===============================  ==============  ========  ========  ========  ========
 Item                             Plan or limit   u_tile0   u_tile1   u_tile2   u_tile3
 ===============================  ==============  ========  ========  ========  ========
-clock pin latency, ss            3.0 ns +-0.1    3.248     3.249     3.254     3.253
-mean register arrival, ss        5.6 ns          5.678     5.679     5.684     5.684
+clock pin latency, ss            3.0 ns +-0.1    3.077     3.077     3.095     3.092
+mean register arrival, ss        5.5 ns          5.507     5.508     5.526     5.522
 setup slack, to registers        >= 0            +0.378    +0.378    +0.378    +0.378
-setup slack, through pins        >= 0            +1.325    +1.578    +2.042    +1.945
+setup slack, through pins        >= 0            +1.902    +2.206    +2.209    +2.183
 hold slack, to registers         >= 0            +0.127    +0.127    +0.127    +0.127
-hold slack, through pins         >= 0            +0.352    +0.405    +0.415    +0.373
+hold slack, through pins         >= 0            +0.385    +0.379    +0.380    +0.377
 ===============================  ==============  ========  ========  ========  ========
 
-The clock pins lie about 0.15 ns beyond the planned band in all four
-placements. The tile's port delays count from the mean arrival at its own
-registers, so the offset moves only the reported insertion, and every slack
-above is positive. The flat run as a whole gave +0.378 ns of setup and
-+0.102 ns of hold in func, and no negative slack in shift. The release run
-will fill this table again.
+The clock pins lie within the planned band in all four placements. The
+flat run as a whole gave +0.378 ns of setup and +0.093 ns of hold in func,
+and +9.394 ns and +0.098 ns in shift. The tiles' figures in shift are the
+same as in func for hold, and at least +34.70 ns for setup through pins.
 
 10.8 Hand-off views
 ===================

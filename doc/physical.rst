@@ -161,6 +161,24 @@ rises because the tile's flow extraction gives a shorter tile tree
 (2.32 ns) than its routed summary (2.518 ns), which the branch padding
 follows.
 
+The released layout (run release-1.0) keeps the five-repeater trunk, aims
+it at the tile pins' 3.0 ns, and pads the branches with clock buffers. Its
+clock report, on sign-off's parasitics of both levels, is listed below.
+
+========================================  ==================  ==================
+Point                                     ss_100C_1v60        ff_n40C_1v95
+========================================  ==================  ==================
+tile clock pins                           3.077 to 3.095 ns   1.158 to 1.164 ns
+tile registers, mean of each tile         5.507 to 5.526 ns   2.031 to 2.037 ns
+top register groups, mean of each         5.449 to 5.688 ns   2.020 to 2.108 ns
+SRAM clock pin against its capture flops  -0.056 to 0.056 ns  -0.026 to 0.020 ns
+insertion, whole ``clk`` domain           5.371 to 5.782 ns   1.985 to 2.154 ns
+skew, whole ``clk`` domain                0.411 ns            0.169 ns
+========================================  ==================  ==================
+
+The tile pins lie within the 3.0 ns +-0.1 ns of the clock-port budget in
+all four placements.
+
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes
 setup and hold together. The tile's clock-port budget is set from a trial
@@ -263,8 +281,8 @@ its commit. The north-edge pin order of section 9.5
 it. The iteration goal is still missed (section 7.5).
 
 The outlines below follow from the synthesized areas at the planned
-starting utilization, measured after the floorplan of runs tile-route-3 and
-top-route-2. The top's area is its own cells (326,227 um2 after synthesis),
+starting utilization, measured after the floorplan of run release-1.0. The
+top's area is its own cells (324,329 um2 after synthesis),
 the six SRAMs and the four tile footprints, with a width 1.5 times the
 height.
 
@@ -272,7 +290,7 @@ height.
 Level      Outline (die)           Core                    Start utilization
 =========  ======================  ======================  ====================
 ipm_tile   671.94 x 715.86 um      660.56 x 704.48 um      52.07% (target 52%)
-ipm_top    3,651.24 x 2,440.80 um  3,630.78 x 2,418.08 um  46.02% (target 46%)
+ipm_top    3,651.24 x 2,440.80 um  3,630.78 x 2,418.08 um  46.00% (target 46%)
 =========  ======================  ======================  ====================
 
 9.11 Cells and area by unit
@@ -282,14 +300,14 @@ The plan took about 17,500 cells (190,000 um2) for the tile and about
 16,000 cells (190,000 um2) for the top's own logic. Those figures were
 estimates made before the RTL. The synthesized sizes below replace them as
 the planned sizes of both levels, and the cells as placed are those of the
-layouts of runs tile-route-3 and top-route-2.
+layouts of run release-1.0.
 
 ==========  ===================  ============================  =========================
-Level       Plan                 Synthesis (RTL of 294de09)    As placed
+Level       Plan                 Synthesis (RTL of 765b698)    As placed (release-1.0)
 ==========  ===================  ============================  =========================
-ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells (tile-route-3)
-ipm_top     16,000 cells         38,476 cells, 326,207 um2     63,431 cells (top-route-2)
-whole       about 86,000 placed  127,260 cells                 164,419 cells
+ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells
+ipm_top     16,000 cells         37,186 cells, 324,329 um2     61,022 cells
+whole       about 86,000 placed  125,970 cells                 162,010 cells
 ==========  ===================  ============================  =========================
 
 Synthesis flattens each level and names only its registers, so the
@@ -379,12 +397,18 @@ hold the read-data capture registers (66 flops each). The 26 unassigned
 cells drive output bits that are constant (the zero fields of the solution
 beat and the top's scan outputs before stitching).
 
-The placed count grows mostly at two steps. Timing-driven global placement
-adds 1,912 buffers in the tile and 19,372 at the top. The clock-tree step
-adds the clock tree (858 cells in the tile, about 1,160 at the top), the
-port buffers and the first setup and hold repair. These figures are counted
-by instance name in the stage databases of runs tile-route-3 and
-top-route-2.
-The RTL is being changed (reset distribution), so both levels will be
-synthesized again, and the tables must then be written again from the new
-netlists.
+The placed count grows mostly at two steps, timing-driven global placement
+and the clock stage (the tree, the port buffers and the first setup and hold
+repair). The table below gives the standard cells after each stage of run
+release-1.0, without tap and filler cells, counted in its stage databases.
+
+=================================  ==========  ==========
+Stage                              ipm_tile    ipm_top
+=================================  ==========  ==========
+synthesis and scan flop swap       22,196      37,186
+global placement                   24,045      54,871
+scan stitching                     24,042      54,867
+clock tree and repair              25,138      60,136
+global route and repair            25,198      60,984
+detailed route and ECO             25,247      61,022
+=================================  ==========  ==========

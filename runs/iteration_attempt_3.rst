@@ -3,9 +3,9 @@
 .. Shorter pivot pipeline, measured in the model only
 .. ===========================================================================
 
-==================================================
+===================================================
 Iteration attempt 3: shorter pivot pipeline (model)
-==================================================
+===================================================
 
 1. Change
 =========

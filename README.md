@@ -7,84 +7,102 @@ factorization, for box-bounded, time-varying problems of up to 8 states,
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) as the top level `ipm_top`, which
 holds four copies of one hardened tile `ipm_tile`, with `clk` at 83.33 MHz and
 an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
-`doc/overview.rst`).
+`doc/overview.rst`), the integration datasheet in `doc/integration.rst`.
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Both levels are routed to GDS. The tile's
-whole sign-off ends SIGNOFF PASS; the top's ends SIGNOFF OPEN with two
-misses, the iteration-cycle goal and the rtl check, both in
-`signoff/pending`. The RTL is frozen at commit 294de09 (section 9.10 of the
-specification).
+**The design is not signed off.** Release 1.0 is commit dfe29ac (tag
+`v1.0`). Built from a clean checkout with `make signoff`, the tile ends
+SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the longest
+iteration takes 20,766 cycles against the 7,000 that the requirements set.
+Five attempts are recorded in `runs/iteration_attempt_1.rst` to `_5.rst`,
+and the floor table of the specification (program chapter, section 7.5)
+shows that the PE operations alone take 8,229 cycles on 8 PEs. The miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs of `runs/README.rst`, which gives each run's
-commit and record. The layouts of runs tile-route-3 and top-route-2 are
-built from commit 39d1806 (tile) and 43e879a (top); later commits changed
-checks, benches and documents only.
+Every figure below is from run release-1.0 (commit dfe29ac, record
+`runs/release_1_0.rst`), made from a clean checkout with an empty build
+folder: the whole sign-off of each level, then the project's own checks.
+Later commits change documents and checks only.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source in release-1.0 |
 |---|---|---|---|
-| Longest full-size iteration | 7,000 cycles | 23,896 cycles (miss) | bench workload, top-route-2 |
-| Solution against the reference model | bit for bit | 12 of 12 bench runs pass | top-route-2 |
-| Top setup slack, ss_100C_1v60 | >= 0 | +0.854 ns | top-route-2 |
-| Top hold slack, ff_n40C_1v95 | >= 0 | +0.105 ns | top-route-2 |
-| Flat setup and hold, both levels | >= 0 | +0.378 ns setup (ss), +0.102 ns hold (ff) | top-route-2, flat timing |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-3 recorded run |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: rtl, goals | top-route-2 recorded run |
-| Bench runs together | under 40 s | about 97 s (miss) | top-route-2 mutation logs |
-| Tile setup slack, ss_100C_1v60 | >= 0 | +0.381 ns | tile-route-3 |
-| Tile hold slack, ff_n40C_1v95 | >= 0 | +0.116 ns | tile-route-3 |
-| Clock insertion, whole `clk` domain | <= 6.0 ns | 5.455 to 5.798 ns | top-route-2, clock report |
-| Clock skew, whole `clk` domain | <= 0.7 ns | 0.343 ns | top-route-2, clock report |
-| Starting utilization, tile and top | 52%, 46% | 52.07%, 46.02% | tile-route-3, top-route-2, floorplan check |
-| Channels between tiles | <= 40 um | 39.69 um | top-route-2, floorplan check |
-| Hold buffers | < 8% of cell area | 0.26% (tile), 1.13% (top) | tile-route-3, top-route-2, hold-buffer check |
-| DRC, LVS, antennas | clean | clean at both levels | tile-route-3, top-route-2 |
-| Line and branch coverage | 90% | 98.46% and 97.75% (top), 100% and 100% (tile, both benches) | top-route-2 and tile-route-3 recorded runs |
-| Mutants caught, all and control | 85%, 70% | 90% and 85% (top), 100% and 90% (tile) | top-route-2 and tile-route-3 recorded runs |
-| rtl check of the top | proved | 352 registers differ (open, marked tool:; the pivot alone is proved by the equivalence checker) | top-route-2 |
-| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | tile-route-3, top-route-2 |
-| Power on the workload | - | 15.09 mW (tile), 191.3 mW (top, 136.1 mW in the SRAMs) | tile-route-3, top-route-2 |
-| Cells as placed | about 86,000 | 164,429 (4 x 25,247 + 63,441) (miss) | tile-route-3, top-route-2 |
+| Longest full-size iteration | 7,000 cycles | 20,766 cycles (miss, listed) | bench workload, both levels |
+| Solution against the reference model | bit for bit | 12 of 12 bench runs pass | bench, top |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile sign-off |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, goals open | top sign-off |
+| Top setup slack, ss_100C_1v60 | >= 0 | +0.617 ns | top sign-off |
+| Top hold slack, ff_n40C_1v95 | >= 0 | +0.093 ns | top sign-off |
+| Tile setup and hold slack | >= 0 | +0.381 ns (ss), +0.116 ns (ff) | tile sign-off |
+| Flat setup and hold, both levels, func and shift | >= 0 | +0.378 ns setup, +0.093 ns hold; each of u_tile0 to u_tile3 +0.378 ns and +0.127 ns at its registers | flat timing |
+| Clock insertion, whole `clk` domain | <= 6.0 ns | 5.371 to 5.782 ns (ss) | clock report |
+| Clock skew, whole `clk` domain | <= 0.7 ns | 0.411 ns (ss), 0.169 ns (ff) | clock report |
+| Tile clock pins | 3.0 ns +-0.1 ns | 3.077 to 3.095 ns (ss) | clock report |
+| Starting utilization, tile and top | 52%, 46% | 52.07%, 46.00% | floorplan checks |
+| Channels between tiles | <= 40 um | 39.69 um | floorplan check, top |
+| Hold buffers | < 8% of cell area | 0.26% (tile), 0.57% (top) | hold-buffer checks |
+| DRC, LVS, antennas | clean | clean at both levels | both sign-offs |
+| rtl check | proved | 6 of 6 (tile), 7 of 7 (top) | both sign-offs |
+| Line and branch coverage | 90% | 98.43% and 97.59% (top), 100% and 100% (tile) | both sign-offs |
+| Mutants caught, all and control | 85%, 70% | 86.7% and 90% (top), 100% and 90% (tile) | both sign-offs |
+| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.686% (top) | both sign-offs |
+| Power on the workload | - | 15.61 mW (tile), 195.5 mW (top, 138.2 mW in the SRAMs) | both sign-offs |
+| Bench runs together | under 40 s | 46 s (miss) | top sign-off, bench |
+| Cells as placed | about 86,000 | 162,010 (4 x 25,247 + 61,022) (miss) | both sign-offs |
 
 ## Closed and open
 
-Closed: specification and review table (`doc/design_review.rst`, DR-1 to
-DR-18), bit-exact reference model and instruction-set simulator, full RTL,
-the top-level testbench and the tile's own bench, both levels placed,
-clock-tree built, routed and merged to GDS, the tile's hand-off views, the
-whole sign-off at both levels, flat timing and the clock report, the
-four-state reset check and the scan-shift simulation, RTL freeze.
+Closed: the specification with its review table (`doc/design_review.rst`,
+DR-1 to DR-24), a bit-exact reference model and instruction-set simulator,
+the full RTL, the top-level testbench and the tile's own bench, both levels
+placed, clock-tree built, routed and merged to GDS, the whole sign-off of
+both levels, flat timing per tile, the clock report, the hand-off views,
+the four-state reset and reset-order check, the scan-shift simulation, and
+the RTL freeze at commit 765b698 (physical chapter, section 9.10).
 
-Open, each in `signoff/pending` but the last two:
+Open:
 
-- the 7,000-cycle iteration limit (23,896 cycles), because every phase of
-  the program reloads the register files, and repeated words in the
-  full-size loads;
-- the rtl check of the top: 352 registers behind the pivot's valid
-  pipelines differ from the RTL as the check reads it, because it numbers
-  the elements of those unpacked arrays in reverse. The row is marked
-  `tool:`, and `make equiv-pivot` stands in: the pivot synthesized alone
-  is proved equal to its RTL from reset. Packed vectors pass the check, but
-  two trials left the clk reset's repeater chain or the scan enable's tree
-  short, so the RTL stays frozen at 294de09 (runs/ipm_top_route_2.rst);
-- the twelve bench runs take about 97 s together against 40 s;
-- cells as placed are about twice the plan, and the tile clock pins sit at
-  3.25 ns against the planned 3.0 ns +-0.1 ns.
+- The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
+  with the bench run `targets`, which also lists the 478 load words that
+  the load format repeats.
+- The twelve bench runs take 46 s together against 40 s.
+- Cells as placed are about twice the planned 86,000. The specification's
+  planned sizes are corrected with a breakdown by unit (physical chapter,
+  section 9.11).
+- The bench run of DR-20 (START again without a new load) has not been
+  written.
+- A run with the release bars would count the top-level bench alone for the
+  tile's mutants, which catches 73.3% of them against 85%. The eight that
+  only the tile's own bench catches are arithmetic corner cases that the
+  program does not reach (verification chapter, section 8.6).
+- Every path through an SRAM is timed on the macro's typical view with a
+  derate, and DRC density is not checked, so those figures are estimates.
+
+## Hand-off views
+
+`make views` builds, for `ipm_tile` and `ipm_top`, the GDS (the top's
+merged with the tiles and SRAMs), the LEF abstract, Liberty at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, netlists with and without
+supply pins, SPEF at the three corners and the SDC of modes `func` and
+`shift`, in `build/LEVEL/views/`. None of them is committed. Section 10.8
+of the integration datasheet lists them.
 
 ## Use
 
-The project needs the installed `signoff` command (the sign-off), the
-synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, Verilator, OpenROAD, KLayout and Python 3 with NumPy.
+The project needs the installed `signoff` command, which is the project's
+sign-off, and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` lists with their versions, as well as Verilator,
+OpenROAD, KLayout and Python 3 with NumPy.
 
     make ci          # the test command that CI runs (.ci/run)
     make signoff     # both levels to GDS, the whole sign-off of each, and the own checks
-    make routed-ipm_tile gds-ipm_tile views-ipm_tile
+    make views       # the hand-off views of both levels
     make bench-targets
 
-`build/` may be a link to a folder outside the checkout; every result is
-rebuilt from committed files. Keep the default thread count (`THREADS=4`):
-it is part of every stage's inputs, so another value rebuilds every stage.
+`build/` may be a link to a folder outside the checkout. Every result is
+rebuilt from committed files. Keep the default thread count (`THREADS=4`),
+because it is part of every stage's inputs, so another value rebuilds every
+stage. `SIGNOFF_THREADS` sets only how many checks sign-off runs side by
+side.
