@@ -111,6 +111,9 @@ SRAM clock pin against its capture  -0.056 to 0.056  -0.026 to 0.020
 ==================================  ===============  ===============
 
 Insertion stays within 6.0 ns and skew within 0.7 ns at both corners. The
+whole report of both corners is kept in ``release_1_0_clock_report.txt``
+beside this record, and the check lines and verdicts of both sign-off runs
+with the flat timing in ``release_1_0_signoff.txt``. The
 tile clock pins lie within the plan's 3.0 ns +-0.1 ns at ss in all four
 placements.
 
