@@ -122,7 +122,7 @@ The third review worked the list-scheduled program of section 7, its floor
 table and the reset distribution of section 6.7 through the reference model
 and the RTL. The cases that failed are listed below. The fixes of DR-20 to
 DR-24 have landed in the specification and the reference model. DR-19 is
-open, and the bench run of DR-20 has not been written.
+open, and so is the ``rst_n`` part of DR-20's run.
 
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
@@ -137,15 +137,15 @@ DR-19  high      A full-size iteration takes 20,766 cycles    Proposed: the prog
                  and PE floors each exceed 7,000 and no
                  schedule of this program meets the
                  requirement.
-DR-20  medium    A solve alters the loaded words (the         Section 6.4 of the interface specification  Open: bench run that repeats START without a
-                 prologue clears A(0), and every iteration    states that every START must follow a full  load after HALT and after ``rst_n`` in
-                 rewrites the iterate, duals and directions   load of the load image of section 5.5, and  mid-solve, checked against the stated
-                 in place), but sections 6.3 to 6.7 never     that a solve, an error stop, an ABORT or    outcome. The specification now states the
-                 say that START needs a new load. In the      ``rst_n`` during a solve leave the loaded   rule, and the run has not been written.
-                 model at (5, 3, 7), START again after HALT   problem unusable. The reset table of
-                 stops with code 3 (status 00000036), and so  section 6.7 and the host sequence of the
-                 does a load of only the 5 beats of a new     integration notes (section 10.9) say the
-                 x(0). A solve cut off at cycle 6,000 (as by  same.
+DR-20  medium    A solve alters the loaded words (the         Section 6.4 of the interface specification  Bench run errors, case restart_unloaded:
+                 prologue clears A(0), and every iteration    states that every START must follow a full  START again without a load right after the
+                 rewrites the iterate, duals and directions   load of the load image of section 5.5, and  HALT of iteration_limit gives STATUS
+                 in place), but sections 6.3 to 6.7 never     that a solve, an error stop, an ABORT or    00000036 after 1,745 cycles and 16 beats,
+                 say that START needs a new load. In the      ``rst_n`` during a solve leave the loaded   as the model gives, and passes. No run
+                 model at (5, 3, 7), START again after HALT   problem unusable. The reset table of        restarts without a load after ``rst_n`` in
+                 stops with code 3 (status 00000036), and so  section 6.7 and the host sequence of the    mid-solve, because the model cannot place
+                 does a load of only the 5 beats of a new     integration notes (section 10.9) say the    the reset at the RTL's cycle; that part
+                 x(0). A solve cut off at cycle 6,000 (as by  same.                                       stays open.
                  ``rst_n`` or ABORT) and started again
                  reports convergence (0000070a) with a
                  relative error of 2.7e-2 against the dense

@@ -312,7 +312,14 @@ error_pivot       4, 2, 3      30     00000036  2,708         0
 error_tile        3, 2, 2      30     00000016  970           0
 after_error       2, 1, 2      30     0000060a  26,380        4,316
 iteration_limit   3, 2, 3      2      00000202  13,262        6,337
+restart_unloaded  3, 2, 3      2      00000036  1,745         0
 ================  ===========  =====  ========  ============  ===========
+
+restart_unloaded sends no load and starts the size of iteration_limit once
+more, right after it, on the words that its solve left behind (section 6.4
+of the interface specification). The solve stops with error code 3 (the
+square root), and its STATUS, SOLVE_CYCLES and beat count are compared. Its
+values are not, since the specification leaves them open.
 
 full_a to full_c are distinct problems and run back to back. Their loads
 carry distinct words wherever the load format allows, so that a word

@@ -177,16 +177,24 @@ def solver_cases():
         ('error_tile', 'reset', tile_error, 30, False),
         ('after_error', 'none', problem(43, 2, 1, 2), 30, True),
         ('iteration_limit', 'reset', problem(51, 3, 2, 3), 2, True),
+        ('restart_unloaded', 'again', None, 2, False),
         ('reduction_overflow', 'reset', reduction_overflow, 2, False),
         ('reduction_large', 'reset', reduction_large, 2, True),
         ('tiny_state', 'reset', tiny_state, 2, True),
     ]
 
+    # A case marked "again" sends no load and starts the previous case's size
+    # once more, on the words that the previous solve left behind. The
+    # interface specification leaves the values open, so only the status,
+    # the cycle counts and the beat count are compared.
     index = []
     machine = None
     for name, before, data, limit, compare in plan:
-        beats = image.beats(data)
-        size = size_word(data['nx'], data['nu'], data['N'], limit)
+        if before == 'again':
+            beats = []
+        else:
+            beats = image.beats(data)
+            size = size_word(data['nx'], data['nu'], data['N'], limit)
         if before == 'reset' or machine is None:
             machine = fresh()
         result, solution = run(machine, size, TOL_DEFAULT, beats)

@@ -109,6 +109,13 @@ module ipm_tb;
     .irq_done    (irq_done)
   );
 
+  // Scan and test mode are tied off rather than set by the main process,
+  // whose every wake-up would otherwise make the simulator evaluate all the
+  // register-file clock gates again, several times in each clk cycle.
+  assign scan_en   = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in   = '0;
+
   // ==========================================================================
   // Run state and reporting
   // ==========================================================================
@@ -447,11 +454,13 @@ module ipm_tb;
     case_ld_count  = int'(case_cfg[2]);
     case_sol_count = int'(case_cfg[3]);
 
-    if (case_ld_count < 1 || case_ld_count > LD_MAX) begin
+    // A case with no load beats starts again on the words left behind.
+    if (case_ld_count < 0 || case_ld_count > LD_MAX) begin
       fail($sformatf("case %s: %0d load beats", name, case_ld_count));
       finish_run();
     end
-    if (case_ld[case_ld_count - 1] === '1 || (case_ld_count < LD_MAX && case_ld[case_ld_count] !== '1)) begin
+    if ((case_ld_count > 0 && case_ld[case_ld_count - 1] === '1)
+        || (case_ld_count < LD_MAX && case_ld[case_ld_count] !== '1)) begin
       fail($sformatf("case %s: %s.ld.hex does not hold %0d beats", name, name, case_ld_count));
       finish_run();
     end
@@ -947,6 +956,7 @@ module ipm_tb;
     run_case("after_error");
     fresh_start();
     run_case("iteration_limit");
+    run_case("restart_unloaded");
 
     // lane 1 reduction at the edge of the FP32 range, and PE 7 far below 1.0
     fresh_start();
@@ -1467,6 +1477,7 @@ module ipm_tb;
     logic [31:0] rdata;
     int          irq_before;
     real         phases [10];
+    bit          loaded;
 
     // idle, with an interrupt pending and SIZE and TOL changed
     ld_gap_pct = 0;
@@ -1529,12 +1540,16 @@ module ipm_tb;
 
     // command handshake: the reset from 0 to 150 ns after the START write;
     // the command runs exactly once or never. A dropped command must leave
-    // BUSY clear and nothing running for 400 cycles.
+    // BUSY clear and nothing running for 400 cycles. A dropped command never
+    // reaches the clk side, so its load is still whole and is used again.
     phases = '{0.41, 6.41, 12.91, 19.41, 25.41, 37.91, 50.41, 75.41, 100.41, 150.41};
+    loaded = 1'b0;
     foreach (phases[p]) begin
-      fresh_start();
-      read_case("reduction_overflow");
-      load_problem();
+      if (!loaded) begin
+        fresh_start();
+        read_case("reduction_overflow");
+        load_problem();
+      end
       program_size(case_cfg[0], case_cfg[1]);
       arm_stream(case_cfg[7][0]);
       irq_before = irq_rises;
@@ -1555,9 +1570,11 @@ module ipm_tb;
         if (status[ST_BUSY] !== 1'b0) fail($sformatf("STATUS 0x%08h after a dropped command", status));
         if (irq_rises != irq_before) fail("interrupt without a solve");
         disarm_stream();
+        loaded = 1'b1;
       end else begin
         $display("pclk reset %0.2f ns after START: command ran", phases[p]);
         finish_solve(irq_before, 1'b1);
+        loaded = 1'b0;
       end
     end
 
@@ -1725,9 +1742,6 @@ module ipm_tb;
     ld_valid    = 1'b0;
     ld_data     = 64'h0;
     sol_ready   = 1'b0;
-    scan_en     = 1'b0;
-    test_mode   = 1'b0;
-    scan_in     = '0;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;
