@@ -12,7 +12,7 @@ hardened tile ``ipm_tile`` and six sky130_sram_2kbyte_1rw1r_32x512_8
 macros, has one supply pair, and takes two asynchronous clocks. Every signal
 pin lies on the north edge, which abuts the host subsystem. Every figure
 below comes from run release-1.0 of the run table, made from a clean
-checkout of commit dfe29ac, unless another run is named. The block is not
+checkout of commit 84963ca, unless another run is named. The block is not
 signed off, because its iteration takes 20,766 cycles against the 7,000
 that the requirements set.
 

@@ -24,8 +24,10 @@ top-route-2     43e879a   top    whole sign-off    +0.854  0      +0.105  0     
 top-route-3     3fde331   top    partial sign-off  +0.621  0      +0.037  0         n/a    n/a      n/a
 top-trunk-4     36bd41f   top    partial sign-off  +0.521  0      +0.098  0         0      512550   n/a
 top-route-4d    a7fbdc9   top    partial sign-off  +0.617  0      +0.093  0         n/a    n/a      n/a
-release-1.0     dfe29ac   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
-release-1.0     dfe29ac   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
+release-rc1     dfe29ac   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
+release-rc1     dfe29ac   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
+release-1.0     84963ca   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
+release-1.0     84963ca   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -53,7 +55,9 @@ Notes on the rows:
   plan and the 451-word program (record ipm_top_route_4). Figures from
   partial sign-off runs; top-trunk-4's DRC and area are from its partial
   run of the layout checks.
-* release-1.0: both levels from a clean checkout by ``make signoff`` and
-  ``make views`` (record release_1_0). The tile ended SIGNOFF PASS, the top
-  SIGNOFF OPEN with 28 checks passed and the iteration goal open. Its
-  figures are the recorded ones in ``signoff.csv``.
+* release-rc1 and release-1.0: both levels from a clean checkout by
+  ``make signoff`` and ``make views`` (record release_1_0), the second after
+  bench and check changes only, with equal figures. The tile ended SIGNOFF
+  PASS, the top SIGNOFF OPEN with 28 checks passed and the iteration goal
+  open. The figures of release-1.0 are the recorded ones in
+  ``signoff.csv``.

@@ -10,7 +10,7 @@ Release 1.0: both levels from scratch
 1. Run
 ======
 
-Run release-1.0 built both levels of commit dfe29ac from a clean clone with
+Run release-1.0 built both levels of commit 84963ca from a clean clone with
 an empty build folder and the default thread count, with
 
 .. code-block:: text
@@ -20,11 +20,17 @@ an empty build folder and the default thread count, with
 
 ``make signoff`` synthesized both levels, ran both layouts to GDS with
 their ECO stages, ran the whole sign-off of the tile and then of the top,
-and then the project's own checks. It took 42 minutes, the views 20 seconds
+and then the project's own checks. It took 37 minutes, the views 18 seconds
 more. Every step passed, and the recorded figures are those now in
 ``runs/signoff.csv``. Its slacks equal those of run tile-route-3 and trial
 top-route-4d, since no input of a layout stage changed after commit
 a7fbdc9.
+
+The same commands had run once before on commit dfe29ac (run release-rc1).
+The bench then gained the restart case of DR-20 and a faster tie-off of the
+scan inputs, and the four-state check the reset-order check of DR-24, so
+the release was run again. Every figure of the two runs is equal but the
+bench time (46 s in release-rc1) and the check durations.
 
 .. code-block:: text
 
@@ -69,7 +75,7 @@ mutant figures count its own command-port testbench with the top-level
 testbench. The top-level testbench alone gives the tile 97.3% of lines,
 96.1% of branches and 73.3% (all) and 85% (control) of mutants, which is
 what a run with the release bars would count. The top's bench runs took
-46 s in all, against the 40 s that the sign-off asks for.
+41 s in all, against the 40 s that the sign-off asks for.
 
 3. Flat timing per tile
 =======================
@@ -144,13 +150,16 @@ routed pins                pass
 the GDS (47.5 MB and 176.6 MB), LEF, Liberty at ss_100C_1v60, tt_025C_1v80
 and ff_n40C_1v95 (each corner in a session of its own), the netlists with
 and without supply pins, SPEF at the three corners and the SDC of both
-modes. The images in ``doc/images`` were drawn from this run's layouts.
+modes. The images in ``doc/images`` were drawn from the layouts of
+release-rc1, whose figures equal this run's.
 
 7. Open and unchecked
 =====================
 
 * The iteration takes 20,766 cycles against 7,000 (goal open, listed).
-* The top's bench runs take 46 s together against 40 s (a miss).
+* The top's bench runs take 41 s together against 40 s (a miss).
+* A START again without a new load is checked after a HALT, but not after
+  ``rst_n`` in mid-solve (DR-20).
 * With the release bars, the tile's mutant figure would come from the
   top-level testbench alone (73.3% against 85%). No run with those bars was
   made, since the top's goal is open.

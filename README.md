@@ -11,7 +11,7 @@ an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Release 1.0 is commit dfe29ac (tag
+**The design is not signed off.** Release 1.0 is commit 84963ca (tag
 `v1.0`). Built from a clean checkout with `make signoff`, the tile ends
 SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the longest
 iteration takes 20,766 cycles against the 7,000 that the requirements set.
@@ -22,7 +22,7 @@ listed in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below is from run release-1.0 (commit dfe29ac, record
+Every figure below is from run release-1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), made from a clean checkout with an empty build
 folder: the whole sign-off of each level, then the project's own checks.
 Later commits change documents and checks only.
@@ -49,7 +49,7 @@ Later commits change documents and checks only.
 | Mutants caught, all and control | 85%, 70% | 86.7% and 90% (top), 100% and 90% (tile) | both sign-offs |
 | Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.686% (top) | both sign-offs |
 | Power on the workload | - | 15.61 mW (tile), 195.5 mW (top, 138.2 mW in the SRAMs) | both sign-offs |
-| Bench runs together | under 40 s | 46 s (miss) | top sign-off, bench |
+| Bench runs together | under 40 s | 41 s (miss) | top sign-off, bench |
 | Cells as placed | about 86,000 | 162,010 (4 x 25,247 + 61,022) (miss) | both sign-offs |
 
 ## Closed and open
@@ -67,12 +67,12 @@ Open:
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
   with the bench run `targets`, which also lists the 478 load words that
   the load format repeats.
-- The twelve bench runs take 46 s together against 40 s.
+- The twelve bench runs take 41 s together against 40 s.
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
   section 9.11).
-- The bench run of DR-20 (START again without a new load) has not been
-  written.
+- DR-20: a START again without a new load is checked after a HALT (bench
+  run errors), but not after `rst_n` in mid-solve.
 - A run with the release bars would count the top-level bench alone for the
   tile's mutants, which catches 73.3% of them against 85%. The eight that
   only the tile's own bench catches are arithmetic corner cases that the
