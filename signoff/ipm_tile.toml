@@ -11,6 +11,10 @@ synth = "build/synth/ipm_tile/synth.v"
 def   = "build/ipm_tile/final.def"
 gds   = "build/ipm_tile/final.gds"
 
+# kit's metal density deck
+[decks]
+density = true
+
 # ============================================================================
 # Modes
 # ============================================================================

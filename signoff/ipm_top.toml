@@ -12,6 +12,10 @@ synth = "build/synth/ipm_top/synth.v"
 def = "build/ipm_top/final.def"
 gds = "build/ipm_top/merged.gds"
 
+# kit's metal density deck
+[decks]
+density = true
+
 # ============================================================================
 # Modes
 # ============================================================================
