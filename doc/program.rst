@@ -256,7 +256,20 @@ it to 22,326 cycles, forming the costate once after the last iteration to
 attempt 1, 2 and 5). Two datapath changes were measured in the model only,
 on the 21,296-cycle program: a pivot latency of 4 cycles instead of 16
 saved 510 cycles, and register files of 128 words 460 (run records
-iteration attempt 3 and 4). The other steps taken so far are listed below.
+iteration attempt 3 and 4). The third datapath change gave each tile four
+lanes (16 PEs), with lanes 2 and 3 sharing the register files of lanes 0
+and 1 and running the next element of the same instruction, so that one
+cycle carries two elements. Measured in the model on the present program,
+it took the iteration from 20,766 to 15,052 cycles with every result
+unchanged bit for bit (run record iteration attempt 6). Only 6,104 of those
+cycles carry two elements. SRAM writes, one a cycle, take 3,160, loads that
+read both channels of one macro 1,640, and the waits of the dependency
+chains and the pivot unit 3,374. The tile would grow from 22,196 to about
+44,900 synthesized cells, by estimate. Meeting the requirement would also
+need stores to two macros a cycle, a factorization that forms P(k) in the
+register files, and the deeper register files and shorter pivot path of
+attempts 3 and 4, that is another formulation of the sweeps. The other
+steps taken so far are listed below.
 
 * The symmetric store of P(k+1) forms 56 Schur products and writes 56 words
   a stage, against 72 for full rows.

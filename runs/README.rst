@@ -61,3 +61,9 @@ Notes on the rows:
   PASS, the top SIGNOFF OPEN with 28 checks passed and the iteration goal
   open. The figures of release-1.0 are the recorded ones in
   ``signoff.csv``.
+
+The records iteration_attempt_1 to iteration_attempt_6 hold the attempts on
+the cycle count of a full-size iteration. They are measured by the
+reference model and the instruction-set simulator, not by layout runs.
+Attempt 6 keeps its change to the model as a patch, with a script that
+reproduces its figures.
