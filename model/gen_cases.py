@@ -162,6 +162,28 @@ def solver_cases():
         tiny_state[key] = tiny_state[key].copy()
         tiny_state[key][7] = value
 
+    # Rows 0, 1, 4 and 5 of c'(0) = A(0) x(0) + c(0) hit FMA corner cases in
+    # the prologue: c(0) 2^-110 below the product, so the alignment shift
+    # exceeds 127 places; an A(0) word with the smallest normal exponent
+    # times x(0) = 2^100; a sum that cancels 19 bits; and a product minus
+    # its own rounded value, which leaves a sum of 8 in the lowest bits of
+    # the window. Rows 1, 4 and 5 take no input and have a box centred on
+    # zero, so the small values reach x(1) and the solution unchanged.
+    fma_corners = problem(81, 6, 1, 1)
+    a, b, c = (fma_corners[key][0].copy() for key in ('A', 'B', 'c'))
+    x0, xmin, xmax = (fma_corners[key].copy() for key in ('x0', 'xmin', 'xmax'))
+    a[:, 1] = 0.0
+    for row in (1, 4, 5):
+        a[row, :] = 0.0
+        b[row, :] = 0.0
+        xmin[row], xmax[row] = -1.0, 1.0
+    x0[0], x0[1] = 1.0 + 2.0 ** -21, 2.0 ** 100
+    c[0] = 2.0 ** -110
+    a[1, 1] = 1.5 * 2.0 ** -126
+    a[4, 0], c[4] = 1.0, -(1.0 - 2.0 ** -19)
+    a[5, 0], c[5] = 1.0 + 2.0 ** -23, -(1.0 + 5 * 2.0 ** -23)
+    fma_corners.update(A=[a], B=[b], c=[c], x0=x0, xmin=xmin, xmax=xmax)
+
     # name, before, problem, iteration limit, compare values
     plan = [
         ('full_a', 'reset', distinct(problem(11, 8, 4, 10), 11), 30, True),
@@ -181,6 +203,7 @@ def solver_cases():
         ('reduction_overflow', 'reset', reduction_overflow, 2, False),
         ('reduction_large', 'reset', reduction_large, 2, True),
         ('tiny_state', 'reset', tiny_state, 2, True),
+        ('fma_corners', 'reset', fma_corners, 2, True),
     ]
 
     # A case marked "again" sends no load and starts the previous case's size
