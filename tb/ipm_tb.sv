@@ -933,6 +933,8 @@ module ipm_tb;
     run_case("size_1_4_1");
     fresh_start();
     run_case("size_8_1_10");
+    fresh_start();
+    run_case("fma_corners");
   endtask
 
   task automatic test_stale();
