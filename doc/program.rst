@@ -326,6 +326,7 @@ error_tile        3, 2, 2      30     00000016  970           0
 after_error       2, 1, 2      30     0000060a  26,380        4,316
 iteration_limit   3, 2, 3      2      00000202  13,262        6,337
 restart_unloaded  3, 2, 3      2      00000036  1,745         0
+fma_corners       6, 1, 1      2      00000202  5,120         2,370
 ================  ===========  =====  ========  ============  ===========
 
 restart_unloaded sends no load and starts the size of iteration_limit once
@@ -333,6 +334,26 @@ more, right after it, on the words that its solve left behind (section 6.4
 of the interface specification). The solve stops with error code 3 (the
 square root), and its STATUS, SOLVE_CYCLES and beat count are compared. Its
 values are not, since the specification leaves them open.
+
+fma_corners brings FMA operands that the random problems never produce into
+the prologue, where c'(0) = A(0) x(0) + c(0) is formed. x(0) holds
+1 + 2^-21 in element 0 and 2^100 in element 1, and column 1 of A(0) is zero
+except in row 1. Rows 1, 4 and 5 hold one A(0) word each, take no input and
+have a box of -1 to 1, so their results reach x(1) and the solution stream
+unchanged. The rows that carry the corner cases are listed below.
+
+===  ===================  ================  ====================================
+Row  A(0)                 c(0)              FMA operands
+===  ===================  ================  ====================================
+0    random (0.44)        2^-110            addend 2^-110 against a product
+                                            near 0.44, an alignment shift of
+                                            135 places
+1    1.5 x 2^-126 in      random            operand A with exponent field 1,
+     column 1                               product 1.5 x 2^-26
+4    1.0 in column 0      -(1 - 2^-19)      19 leading bits cancel
+5    1 + 2^-23 in         -(1 + 5 x 2^-23)  the product minus its own rounded
+     column 0                               value, which leaves 2^-44
+===  ===================  ================  ====================================
 
 full_a to full_c are distinct problems and run back to back. Their loads
 carry distinct words wherever the load format allows, so that a word
@@ -367,7 +388,7 @@ error_pivot has R = -5 I, so the input block is not positive definite and
 the solve stops with code 3. error_tile has an infinity in A(1) and stops
 with code 1. In both, only the status beat is compared. after_error runs
 without a reset after error_tile, so it starts from the state that an error
-stop leaves. The cases of the table total 512,384 solve cycles. The
+stop leaves. The cases of the table total 519,249 solve cycles. The
 solution stream carries x and u only, so the cases do not compare the
 costate. The self-test compares it with the dense reference (section 2.7
 of the algorithm specification).
