@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=sizes +seed=2"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
