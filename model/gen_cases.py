@@ -163,12 +163,13 @@ def solver_cases():
         tiny_state[key][7] = value
 
     # Rows 0, 1, 4 and 5 of c'(0) = A(0) x(0) + c(0) hit FMA corner cases in
-    # the prologue: c(0) 2^-110 below the product, so the alignment shift
-    # exceeds 127 places; an A(0) word with the smallest normal exponent
-    # times x(0) = 2^100; a sum that cancels 19 bits; and a product minus
-    # its own rounded value, which leaves a sum of 8 in the lowest bits of
-    # the window. Rows 1, 4 and 5 take no input and have a box centred on
-    # zero, so the small values reach x(1) and the solution unchanged.
+    # the prologue: an addend of 2^-110 against a product near 0.44, so the
+    # alignment shift exceeds 127 places; an A(0) word with the smallest
+    # normal exponent times x(0) = 2^100; a sum that cancels 19 bits; and a
+    # product minus its own rounded value, which leaves a sum of 8 in the
+    # lowest bits of the window. Rows 1, 4 and 5 take no input and have a box
+    # centred on zero, so the small values reach x(1) and the solution
+    # unchanged.
     fma_corners = problem(81, 6, 1, 1)
     a, b, c = (fma_corners[key][0].copy() for key in ('A', 'B', 'c'))
     x0, xmin, xmax = (fma_corners[key].copy() for key in ('x0', 'xmin', 'xmax'))
