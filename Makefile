@@ -476,9 +476,10 @@ include scripts/checks.mk
 include tests/checks/listed_run.mk
 
 # ---------------------------------------------------------------- bench outside sign-off
-# The targets run holds the full-size loads to distinct words and the
-# longest full-size iteration to 7,000 cycles. It fails today and stands in
-# signoff/pending, and it runs here rather than among the sign-off runs,
+# The targets run holds each full-size load to the load image and the
+# longest full-size iteration to 7,000 cycles. It fails today on the
+# iteration alone, which stands in signoff/pending, and any other failure
+# fails the target. It runs here rather than among the sign-off runs,
 # because sign-off's mutant, coverage and gate checks need every run of
 # the bench to pass first.
 BENCH_DIR  := $(BUILD)/bench_own
@@ -500,3 +501,5 @@ bench-targets: $(BENCH_DIR)/bench
 	  bash -c '$(BENCH_DIR)/bench +test=targets +seed=7 +period_ns=12.0 > $(BENCH_DIR)/targets.log 2>&1; \
 	           status=$$?; tail -4 $(BENCH_DIR)/targets.log; \
 	           [ $$status -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/targets.log)" = "BENCH PASS" ]'
+	[ "$$(grep -c '^case full_[abc]: 2177 load words, .*, 0 faults$$' $(BENCH_DIR)/targets.log)" -eq 3 ]
+	! grep 'BENCH FAIL targets at' $(BENCH_DIR)/targets.log | grep -v 'longest full-size iteration takes'

@@ -484,29 +484,195 @@ module ipm_tb;
     end
   endtask
 
-  // Every word of a full-size load must differ, so that a swapped or dropped
-  // address shows in the result.
-  task automatic check_distinct_load();
-    bit seen_word [logic [31:0]];
-    bit seen_addr [logic [11:0]];
-    int repeats;
-    int writes;
-    repeats = 0;
-    writes  = 0;
+  // --------------------------------------------------------------------------
+  // Load words of a full-size problem
+  // --------------------------------------------------------------------------
+
+  // What the load image of the memory map holds at each word of a full-size
+  // problem. Words that the format fixes are held to their value. Every other
+  // word must be distinct, so that a word written to the wrong address
+  // changes the result.
+  typedef enum {LOAD_FREE, LOAD_ZERO, LOAD_ONE, LOAD_COPY, LOAD_RECIPROCAL, LOAD_OUTSIDE} load_rule_t;
+
+  localparam int FULL_NX     = 8;
+  localparam int FULL_NU     = 4;
+  localparam int FULL_STAGES = 10;
+  localparam int FULL_WORDS  = 2177;
+
+  localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+
+  // start tables: row t of lane l at 100l + 25t, PE g = 4l + t
+  localparam int TABLE_ROW      = 25;
+  localparam int TABLE_LANE     = 100;
+  localparam int TABLE_IDENTITY = 12;
+  localparam int TABLE_ONE      = 20;
+  localparam int TABLE_XMIN     = 21;
+  localparam int TABLE_UMIN     = 22;
+  localparam int TABLE_XMAX     = 23;
+  localparam int TABLE_UMAX     = 24;
+
+  // bounds in dyn0
+  localparam int BOUND_XMIN = 480;
+  localparam int BOUND_UMIN = 488;
+  localparam int BOUND_XMAX = 492;
+  localparam int BOUND_UMAX = 500;
+
+  function automatic load_rule_t load_rule(input int memory, input int address, output int source);
+    int lane;
+    int row;
+    int column;
+    int pe;
+    source = 0;
+    case (memory)
+      0: return (address < 504) ? LOAD_FREE : LOAD_OUTSIDE;
+      1: return (address < 480) ? LOAD_FREE : LOAD_OUTSIDE;
+      2: return (address >= 480) ? LOAD_FREE : LOAD_OUTSIDE;
+      3: begin
+        if (address >= 360) return LOAD_FREE;
+        if (address >= 2 * TABLE_LANE) return LOAD_OUTSIDE;
+        lane   = address / TABLE_LANE;
+        row    = (address % TABLE_LANE) / TABLE_ROW;
+        column = address % TABLE_ROW;
+        pe     = 4 * lane + row;
+        if (column < TABLE_IDENTITY) return (lane == 1 && column < 4) ? LOAD_ZERO : LOAD_FREE;
+        if (column < TABLE_ONE) return (column - TABLE_IDENTITY == pe) ? LOAD_ONE : LOAD_ZERO;
+        if (column == TABLE_ONE) return LOAD_ONE;
+        if (lane == 1 && (column == TABLE_UMIN || column == TABLE_UMAX)) return LOAD_ZERO;
+        case (column)
+          TABLE_XMIN: source = BOUND_XMIN + pe;
+          TABLE_UMIN: source = BOUND_UMIN + row;
+          TABLE_XMAX: source = BOUND_XMAX + pe;
+          default:    source = BOUND_UMAX + row;
+        endcase
+        return LOAD_COPY;
+      end
+      4: begin
+        if (address < 12 * FULL_STAGES + 8) return LOAD_FREE;
+        if (address < 12 * FULL_STAGES + 128) return LOAD_ZERO;
+        return (address >= 248 && address < 328) ? LOAD_FREE : LOAD_OUTSIDE;
+      end
+      5: begin
+        if (address < 24 * FULL_STAGES) return LOAD_FREE;
+        if (address >= 240 && address < 240 + 24 * FULL_STAGES) return LOAD_ZERO;
+        return (address == 480) ? LOAD_RECIPROCAL : LOAD_OUTSIDE;
+      end
+      default: return LOAD_OUTSIDE;
+    endcase
+  endfunction
+
+  function automatic string memory_name(input int memory);
+    string names [6];
+    names = '{"dyn0", "dyn1", "ctg0", "ctg1", "itr0", "itr1"};
+    return (memory >= 0 && memory < 6) ? names[memory] : $sformatf("memory %0d", memory);
+  endfunction
+
+  // 1/n in FP32, rounded to nearest even, for n from 2 to 2^23
+  function automatic logic [31:0] fp32_reciprocal(input int n);
+    longint scaled;
+    longint mantissa;
+    longint remainder;
+    int     shift;
+    shift = 0;
+    while ((64'd1 << shift) < n) shift++;
+    if ((64'd1 << shift) == n) return {1'b0, 8'(127 - shift), 23'h0};
+    scaled    = 64'd1 << (23 + shift);
+    mantissa  = scaled / n;
+    remainder = scaled % n;
+    if (2 * remainder > n || (2 * remainder == n && mantissa[0])) mantissa++;
+    if (mantissa == (64'd1 << 24)) begin
+      mantissa = 64'd1 << 23;
+      shift    = shift - 1;
+    end
+    return {1'b0, 8'(127 - shift), mantissa[22:0]};
+  endfunction
+
+  // Every beat of a full-size load is checked against the load image: one
+  // write to every word of the image and none outside it, each fixed word at
+  // its value, and each free word unlike every other word and every fixed
+  // value.
+  task automatic check_load_words();
+    logic [31:0] written  [int];
+    bit          seen     [logic [31:0]];
+    logic [31:0] expected;
+    load_rule_t  rule;
+    int          key;
+    int          memory;
+    int          address;
+    int          source;
+    int          fixed;
+    int          free;
+    int          faults;
+    fixed  = 0;
+    free   = 0;
+    faults = 0;
+
+    if (case_cfg[0][23:0] !== 24'(FULL_NX | (FULL_NU << 8) | (FULL_STAGES << 16))) begin
+      fail($sformatf("case %s: SIZE 0x%08h is not full size, so its load words cannot be checked", case_name, case_cfg[0]));
+      return;
+    end
+
     for (int i = 0; i < case_ld_count; i++) begin
-      if (case_ld[i][63:60] == 4'd1) begin
-        writes = writes + 1;
-        if (seen_word.exists(case_ld[i][31:0]) || seen_addr.exists({case_ld[i][58:56], case_ld[i][40:32]})) begin
-          repeats = repeats + 1;
-        end
-        seen_word[case_ld[i][31:0]] = 1'b1;
-        seen_addr[{case_ld[i][58:56], case_ld[i][40:32]}] = 1'b1;
+      if (case_ld[i][63:60] !== 4'd1 || case_ld[i][59] !== 1'b0 || case_ld[i][55:41] !== '0
+          || case_ld[i][58:56] > 3'd5) begin
+        faults++;
+        fail($sformatf("case %s: load beat %0d (0x%016h) writes no word", case_name, i, case_ld[i]));
+        continue;
+      end
+      memory  = int'(case_ld[i][58:56]);
+      address = int'(case_ld[i][40:32]);
+      key     = 512 * memory + address;
+      if (load_rule(memory, address, source) == LOAD_OUTSIDE) begin
+        faults++;
+        fail($sformatf("case %s: load beat %0d writes %s word %0d, outside the load image",
+                       case_name, i, memory_name(memory), address));
+      end else if (written.exists(key)) begin
+        faults++;
+        fail($sformatf("case %s: load beat %0d writes %s word %0d again", case_name, i, memory_name(memory), address));
+      end else begin
+        written[key] = case_ld[i][31:0];
       end
     end
-    $display("case %s: %0d memory writes, %0d repeated words or addresses", case_name, writes, repeats);
-    if (repeats != 0) begin
-      fail($sformatf("case %s: load repeats %0d words or addresses", case_name, repeats));
+    if (written.num() != FULL_WORDS) begin
+      faults++;
+      fail($sformatf("case %s: the load writes %0d words of the %0d of the load image", case_name,
+                     written.num(), FULL_WORDS));
     end
+
+    // the values that the format gives
+    seen[32'h0]  = 1'b1;
+    seen[FP_ONE] = 1'b1;
+    seen[fp32_reciprocal(2 * FULL_STAGES * (FULL_NX + FULL_NU))] = 1'b1;
+
+    foreach (written[word]) begin
+      memory  = word / 512;
+      address = word % 512;
+      rule    = load_rule(memory, address, source);
+      case (rule)
+        LOAD_ZERO:       expected = 32'h0;
+        LOAD_ONE:        expected = FP_ONE;
+        LOAD_RECIPROCAL: expected = fp32_reciprocal(2 * FULL_STAGES * (FULL_NX + FULL_NU));
+        LOAD_COPY:       expected = written.exists(source) ? written[source] : 32'hFFFF_FFFF;
+        default:         expected = 32'h0;
+      endcase
+      if (rule == LOAD_FREE) begin
+        free++;
+        if (seen.exists(written[word])) begin
+          faults++;
+          fail($sformatf("case %s: free word %s %0d repeats the value 0x%08h", case_name,
+                         memory_name(memory), address, written[word]));
+        end
+        seen[written[word]] = 1'b1;
+      end else begin
+        fixed++;
+        if (written[word] !== expected) begin
+          faults++;
+          fail($sformatf("case %s: fixed word %s %0d is 0x%08h, the load format gives 0x%08h",
+                         case_name, memory_name(memory), address, written[word], expected));
+        end
+      end
+    end
+    $display("case %s: %0d load words, %0d fixed by the load format, %0d free, %0d faults", case_name,
+             written.num(), fixed, free, faults);
   endtask
 
   // ==========================================================================
@@ -915,7 +1081,7 @@ module ipm_tb;
     names = '{"full_a", "full_b", "full_c"};
     foreach (names[i]) begin
       read_case(names[i]);
-      check_distinct_load();
+      check_load_words();
     end
     fresh_start();
     read_case("full_b");
