@@ -503,3 +503,5 @@ bench-targets: $(BENCH_DIR)/bench
 	           [ $$status -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/targets.log)" = "BENCH PASS" ]'
 	[ "$$(grep -c '^case full_[abc]: 2177 load words, .*, 0 faults$$' $(BENCH_DIR)/targets.log)" -eq 3 ]
 	! grep 'BENCH FAIL targets at' $(BENCH_DIR)/targets.log | grep -v 'longest full-size iteration takes'
+
+include tests/checks/load_words.mk
