@@ -378,7 +378,19 @@ dual steps, zero                            240    multiplied by the cleared
 
 The Newton point and the dual steps reach the result only through the
 first update, which multiplies them by S1 = -0.0, so no word map can make a
-mis-addressed word among them visible. ``model/load_words.py --probe 60``
+mis-addressed word among them visible.
+
+The targets run of the testbench (verification chapter, section 8.4) holds
+each full-size load to the load image of section 5.5. It takes from the
+memory map the 481 words whose value the format fixes. These are the 478
+words of the table above, the first zero and the first 1.0 of the start
+tables, which the table does not count as repeats, and the word
+1 / (2 N (nx + nu)). Each must hold its value, which is 0 or 1.0 in the
+identity rows, 1.0, zero in lane 1, the dyn0 bound that a start-table bound
+copies, zero in the Newton point and dual steps, and 1/240 rounded to FP32.
+The other 1,696 words must differ from one another and from 0, 1.0 and
+1/240, and every word of the image must be written exactly once. The three
+loads pass. ``model/load_words.py --probe 60``
 sent 60 words of ``full_b``, drawn at random, one at a time to another
 address of their macro, on a machine whose words all start at zero. The
 solution stream changed for 49 of them. The 11 that left it unchanged were

@@ -54,8 +54,8 @@ def kind(memory, address):
 
 
 def repeats(beats):
-    """Words that the testbench counts as repeated, by kind: a value or an
-    address seen before in the same load."""
+    """Words whose value or address was seen before in the same load, by
+    kind."""
     values, addresses = set(), set()
     counts = collections.Counter()
     writes = 0

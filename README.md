@@ -65,8 +65,7 @@ the RTL freeze at commit 765b698 (physical chapter, section 9.10).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`, which also lists the 478 load words that
-  the load format repeats.
+  with the bench run `targets`.
 - The twelve bench runs take 41 s together against 40 s.
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
