@@ -122,7 +122,7 @@ The third review worked the list-scheduled program of section 7, its floor
 table and the reset distribution of section 6.7 through the reference model
 and the RTL. The cases that failed are listed below. The fixes of DR-20 to
 DR-24 have landed in the specification and the reference model. DR-19 is
-open, and so is the ``rst_n`` part of DR-20's run.
+open.
 
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
@@ -140,17 +140,20 @@ DR-19  high      A full-size iteration takes 20,766 cycles    Proposed: the prog
 DR-20  medium    A solve alters the loaded words (the         Section 6.4 of the interface specification  Bench run errors, case restart_unloaded:
                  prologue clears A(0), and every iteration    states that every START must follow a full  START again without a load right after the
                  rewrites the iterate, duals and directions   load of the load image of section 5.5, and  HALT of iteration_limit gives STATUS
-                 in place), but sections 6.3 to 6.7 never     that a solve, an error stop, an ABORT or    00000036 after 1,745 cycles and 16 beats,
-                 say that START needs a new load. In the      ``rst_n`` during a solve leave the loaded   as the model gives, and passes. No run
-                 model at (5, 3, 7), START again after HALT   problem unusable. The reset table of        restarts without a load after ``rst_n`` in
-                 stops with code 3 (status 00000036), and so  section 6.7 and the host sequence of the    mid-solve, because the model cannot place
-                 does a load of only the 5 beats of a new     integration notes (section 10.9) say the    the reset at the RTL's cycle; that part
-                 x(0). A solve cut off at cycle 6,000 (as by  same.                                       stays open.
-                 ``rst_n`` or ABORT) and started again
-                 reports convergence (0000070a) with a
-                 relative error of 2.7e-2 against the dense
-                 reference of the algorithm specification,
-                 section 2.7 (2.3e-5 after a full load).
+                 in place), but sections 6.3 to 6.7 never     that a solve, an error stop, an ABORT or    00000036 after 1,745 cycles and 16 beats, as
+                 say that START needs a new load. In the      ``rst_n`` during a solve leave the loaded   the model gives, and passes. Bench runs
+                 model at (5, 3, 7), START again after HALT   problem unusable. The reset table of        reset_clk: ``rst_n`` in the prologue, in the
+                 stops with code 3 (status 00000036), and so  section 6.7 and the host sequence of the    first factor sweep and in mid-stream, each
+                 does a load of only the 5 beats of a new     integration notes (section 10.9) say the    followed by START without a new load. Each
+                 x(0). A solve cut off at cycle 6,000 (as by  same.                                       such solve must stop with DONE and a code of
+                 ``rst_n`` or ABORT) and started again                                                    0 to 4, send every beat of its size with the
+                 reports convergence (0000070a) with a                                                    STATUS word last and raise the interrupt.
+                 relative error of 2.7e-2 against the dense                                               Its values are not compared, since section
+                 reference of the algorithm specification,                                                6.4 leaves them open. A full load then
+                 section 2.7 (2.3e-5 after a full load).                                                  solves reduction_large as the model does.
+                                                                                                          Both runs pass, with STATUS 00000026,
+                                                                                                          00000102 and 00000026 for the three
+                                                                                                          restarts.
 DR-21  medium    The B(k) column load of the factor tail      The B(k) load needs ``w = W c + W9``. The   Self-test checks chain order 8,4,10 and
                  overwrites register-file words 33 to 36,     scheduler derives the register-file, SRAM   3,2,3 pass: with the chains of every
                  which hold the W c sums until ``w = W c +    and scalar words that each step reads and   scheduled loop reversed and twice shuffled

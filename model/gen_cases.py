@@ -205,6 +205,7 @@ def solver_cases():
         ('reduction_large', 'reset', reduction_large, 2, True),
         ('tiny_state', 'reset', tiny_state, 2, True),
         ('fma_corners', 'reset', fma_corners, 2, True),
+        ('short_solve', 'reset', problem(81, 1, 1, 1), 1, True),
     ]
 
     # A case marked "again" sends no load and starts the previous case's size

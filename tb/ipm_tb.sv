@@ -782,6 +782,9 @@ module ipm_tb;
       if ($isunknown(sol_valid) || $isunknown(ld_ready)) begin
         fail($sformatf("sol_valid %b or ld_ready %b unknown", sol_valid, ld_ready));
       end
+      if (sol_valid === 1'b1 && $isunknown(sol_data)) begin
+        fail($sformatf("sol_data 0x%016h unknown in a valid beat", sol_data));
+      end
       if (rst_n === 1'b0 && (sol_valid !== 1'b0 || ld_ready !== 1'b0)) begin
         fail($sformatf("sol_valid %b, ld_ready %b during the clk reset", sol_valid, ld_ready));
       end
@@ -1531,31 +1534,13 @@ module ipm_tb;
     start_solve();
     finish_solve(irq_before, 1'b1);
 
-    // mid-solve
-    irq_before = irq_rises;
-    load_and_start("reduction_large");
-    wait_clk(int'(case_cfg[5]) / 2);
-    clk_reset_on();
-    disarm_stream();
-    clk_reset_checks();
-    clk_reset_off();
-    expect_quiet(irq_before, 32'h0, "clk reset in mid-solve");
-    fresh_start();
-    run_case("reduction_overflow");
-
-    // mid-stream, stalled after the first beat
-    irq_before = irq_rises;
-    load_and_start("reduction_overflow");
-    sol_hold_after = 1;
-    while (sol_received < 1) @(posedge clk);
-    wait_clk(6);
-    clk_reset_on();
-    disarm_stream();
-    clk_reset_checks();
-    clk_reset_off();
-    expect_quiet(irq_before, 32'h0, "clk reset in mid-stream");
-    fresh_start();
-    run_case("reduction_overflow");
+    // mid-solve in the prologue and in the first factor sweep, and
+    // mid-stream after the first beat, each followed by START without a new
+    // load (DR-20); then a full load must solve as the model does
+    clk_reset_and_restart("reduction_overflow", 100, 0, "in the prologue");
+    clk_reset_and_restart("short_solve", 900, 0, "in the factor sweep");
+    clk_reset_and_restart("reduction_overflow", 6, 1, "in mid-stream");
+    run_case("reduction_large");
 
     // command handshake: the reset from 112 ns before to 150 ns after the
     // START write; the command is refused or dropped and never runs
@@ -1596,6 +1581,61 @@ module ipm_tb;
 
     fresh_start();
     run_case("error_pivot");
+  endtask
+
+  // rst_n falls the given number of clk cycles after START, or after the
+  // first beats of the stream, which is stalled behind them. START is then
+  // written again on the words that the cut solve left.
+  task automatic clk_reset_and_restart(input string name, input int delay, input int beats, input string what);
+    int irq_before;
+    irq_before = irq_rises;
+    load_and_start(name);
+    if (beats > 0) begin
+      sol_hold_after = beats;
+      while (sol_received < beats) @(posedge clk);
+    end
+    wait_clk(delay);
+    clk_reset_on();
+    disarm_stream();
+    clk_reset_checks();
+    clk_reset_off();
+    expect_quiet(irq_before, 32'h0, $sformatf("clk reset %s", what));
+    start_unloaded($sformatf("START after a clk reset %s", what));
+  endtask
+
+  // The Interfaces section leaves the result of a solve on an unusable load
+  // open. The solve must still stop within the case's bound with DONE and a
+  // valid code, and send every beat of its size with the STATUS word last.
+  task automatic start_unloaded(input string what);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] longest;
+    int          irq_before;
+    arm_stream(1'b0);
+    sol_headers_only = 1'b1;
+    irq_before = irq_rises;
+    start_solve();
+    wait_irq(irq_before, solve_limit_pclk());
+    apb_read(REG_STATUS, status);
+    last_status = status;
+    if ($isunknown(status) || status[ST_BUSY] !== 1'b0 || status[ST_DONE] !== 1'b1 || status[31:16] !== 16'h0
+        || status[ST_ERROR] !== (status[6:4] != 3'd0) || status[6:4] > 3'd4
+        || (status[ST_ERROR] === 1'b1 && status[ST_CONVERGED] === 1'b1) || int'(status[15:8]) > case_limit) begin
+      fail($sformatf("%s: STATUS 0x%08h is no stop of a solve with limit %0d", what, status, case_limit));
+    end
+    if (sol_received != sol_total) begin
+      fail($sformatf("%s: %0d of %0d solution beats", what, sol_received, sol_total));
+    end
+    check_word($sformatf("%s: status beat", what), sol_status_word, status);
+    apb_read(REG_SOLVE_CYCLES, cycles);
+    apb_read(REG_ITER_CYCLES, longest);
+    if ($isunknown(cycles) || $isunknown(longest) || cycles == 0 || longest > cycles) begin
+      fail($sformatf("%s: SOLVE_CYCLES %0d, ITER_CYCLES %0d", what, cycles, longest));
+    end
+    $display("%s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", what, status, cycles, longest);
+    apb_expect(REG_IRQ, 32'h1, "IRQ after a solve without a load");
+    clear_irq(status);
+    disarm_stream();
   endtask
 
   // Both branches start at one pclk edge. The write completes six edges

@@ -70,8 +70,6 @@ Open:
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
   section 9.11).
-- DR-20: a START again without a new load is checked after a HALT (bench
-  run errors), but not after `rst_n` in mid-solve.
 - A run with the release bars would count the top-level bench alone for the
   tile's mutants, which catches 73.3% of them against 85%. The eight that
   only the tile's own bench catches are arithmetic corner cases that the
