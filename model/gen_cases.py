@@ -24,6 +24,7 @@ CASES = os.path.join(ROOT, 'tests', 'cases')
 ROM = os.path.join(ROOT, 'rtl', 'ipm_seq_rom.sv')
 GENERATOR = 'model/gen_cases.py'
 TOL_DEFAULT = 0x3727C5AC
+TOL_LOOSE = 0x3F000000      # 0.5
 
 
 def size_word(nx, nu, stages, limit):
@@ -185,27 +186,29 @@ def solver_cases():
     a[5, 0], c[5] = 1.0 + 2.0 ** -23, -(1.0 + 5 * 2.0 ** -23)
     fma_corners.update(A=[a], B=[b], c=[c], x0=x0, xmin=xmin, xmax=xmax)
 
-    # name, before, problem, iteration limit, compare values
+    # name, before, problem, iteration limit, TOL, compare values. The
+    # converging cases that run at full size or after another case use the
+    # loose TOL, under which they converge in two or three iterations.
     plan = [
-        ('full_a', 'reset', distinct(problem(11, 8, 4, 10), 11), 30, True),
-        ('full_b', 'none', distinct(problem(12, 8, 4, 10), 12), 2, True),
-        ('full_c', 'none', distinct(problem(13, 8, 4, 10), 13), 2, True),
-        ('size_1_1_1', 'reset', problem(21, 1, 1, 1), 30, True),
-        ('size_1_4_1', 'reset', problem(22, 1, 4, 1), 30, True),
-        ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 2, True),
-        ('size_5_3_7', 'reset', problem(24, 5, 3, 7), 2, True),
-        ('pair_full', 'reset', problem(31, 8, 4, 10), 2, True),
-        ('pair_small', 'none', problem(32, 5, 3, 4), 30, True),
-        ('error_pivot', 'reset', pivot_error, 30, False),
-        ('error_tile', 'reset', tile_error, 30, False),
-        ('after_error', 'none', problem(43, 2, 1, 2), 30, True),
-        ('iteration_limit', 'reset', problem(51, 3, 2, 3), 2, True),
-        ('restart_unloaded', 'again', None, 2, False),
-        ('reduction_overflow', 'reset', reduction_overflow, 2, False),
-        ('reduction_large', 'reset', reduction_large, 2, True),
-        ('tiny_state', 'reset', tiny_state, 2, True),
-        ('fma_corners', 'reset', fma_corners, 2, True),
-        ('short_solve', 'reset', problem(81, 1, 1, 1), 1, True),
+        ('full_a', 'reset', distinct(problem(11, 8, 4, 10), 11), 30, TOL_LOOSE, True),
+        ('full_b', 'none', distinct(problem(12, 8, 4, 10), 12), 2, TOL_DEFAULT, True),
+        ('full_c', 'none', distinct(problem(13, 8, 4, 10), 13), 2, TOL_DEFAULT, True),
+        ('size_1_1_1', 'reset', problem(21, 1, 1, 1), 30, TOL_DEFAULT, True),
+        ('size_1_4_1', 'reset', problem(22, 1, 4, 1), 30, TOL_DEFAULT, True),
+        ('size_8_1_10', 'reset', problem(23, 8, 1, 10), 2, TOL_DEFAULT, True),
+        ('size_5_3_7', 'reset', problem(24, 5, 3, 7), 2, TOL_DEFAULT, True),
+        ('pair_full', 'reset', problem(31, 8, 4, 10), 1, TOL_DEFAULT, True),
+        ('pair_small', 'none', problem(32, 5, 3, 4), 30, TOL_LOOSE, True),
+        ('error_pivot', 'reset', pivot_error, 30, TOL_DEFAULT, False),
+        ('error_tile', 'reset', tile_error, 30, TOL_DEFAULT, False),
+        ('after_error', 'none', problem(43, 2, 1, 2), 30, TOL_LOOSE, True),
+        ('iteration_limit', 'reset', problem(51, 3, 2, 3), 2, TOL_DEFAULT, True),
+        ('restart_unloaded', 'again', None, 2, TOL_DEFAULT, False),
+        ('reduction_overflow', 'reset', reduction_overflow, 2, TOL_DEFAULT, False),
+        ('reduction_large', 'reset', reduction_large, 2, TOL_DEFAULT, True),
+        ('tiny_state', 'reset', tiny_state, 2, TOL_DEFAULT, True),
+        ('fma_corners', 'reset', fma_corners, 2, TOL_DEFAULT, True),
+        ('short_solve', 'reset', problem(81, 1, 1, 1), 1, TOL_DEFAULT, True),
     ]
 
     # A case marked "again" sends no load and starts the previous case's size
@@ -214,7 +217,7 @@ def solver_cases():
     # the cycle counts and the beat count are compared.
     index = []
     machine = None
-    for name, before, data, limit, compare in plan:
+    for name, before, data, limit, tol, compare in plan:
         if before == 'again':
             beats = []
         else:
@@ -222,12 +225,12 @@ def solver_cases():
             size = size_word(data['nx'], data['nu'], data['N'], limit)
         if before == 'reset' or machine is None:
             machine = fresh()
-        result, solution = run(machine, size, TOL_DEFAULT, beats)
+        result, solution = run(machine, size, tol, beats)
         if before == 'none':
-            clean_result, clean_solution = run(fresh(), size, TOL_DEFAULT, beats)
+            clean_result, clean_solution = run(fresh(), size, tol, beats)
             assert clean_solution == solution, '%s differs from the same problem on a clean machine' % name
             assert (clean_result.status(), clean_result.solve_cycles) == (result.status(), result.solve_cycles)
-        write_case(name, size, TOL_DEFAULT, beats, solution, result, compare)
+        write_case(name, size, tol, beats, solution, result, compare)
         index.append((name, before, result))
     return index
 
