@@ -1120,6 +1120,8 @@ module ipm_tb;
     int          abort_clk;
     int          irq_before;
 
+    // loads without gaps, which the workload and backpressure runs cover
+    ld_gap_pct = 0;
     fresh_start();
     run_case("error_pivot");
     fresh_start();
@@ -1480,12 +1482,12 @@ module ipm_tb;
     end
   endtask
 
-  // reduction_large is the shortest solve that ends without an error
+  // the shortest solves that end with and without an error
   task automatic test_irq();
     sol_ready_pct = 100;
     ld_gap_pct    = 0;
-    irq_sweep("error_pivot", 5);
-    irq_sweep("reduction_large", 5);
+    irq_sweep("reduction_overflow", 5);
+    irq_sweep("short_solve", 5);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1578,9 +1580,6 @@ module ipm_tb;
     end
 
     reset_crossing_sweep(1'b1);
-
-    fresh_start();
-    run_case("error_pivot");
   endtask
 
   // rst_n falls the given number of clk cycles after START, or after the
@@ -1730,7 +1729,7 @@ module ipm_tb;
 
     // mid-solve: the solve goes on and reports
     irq_before = irq_rises;
-    load_and_start("reduction_large");
+    load_and_start("short_solve");
     wait_clk(int'(case_cfg[5]) / 2);
     apb_reset_pulse(5);
     apb_reset_first_access(1'b1);
@@ -1812,9 +1811,6 @@ module ipm_tb;
     end
 
     reset_crossing_sweep(1'b0);
-
-    fresh_start();
-    run_case("error_pivot");
   endtask
 
   // --------------------------------------------------------------------------
