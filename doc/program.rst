@@ -280,8 +280,9 @@ steps taken so far are listed below.
 * The elimination sends the next pivot's reciprocal after the first part of
   each row, and needs no wait after the pivot factors.
 
-A full-size solve of the first test case converged in 9 iterations at the
-reset TOL (188,210 solve cycles).
+The problem of the first test case converges in 9 iterations at the reset
+TOL (188,210 solve cycles in the model). Its test case uses a TOL of 0.5
+and converges in 3 (section 7.6).
 
 7.6 Test cases
 ==============
@@ -307,27 +308,34 @@ cycle, both included. After an error stop it counts to the cycle in which
 the error reaches the sequencer (T + 8 for a tile, T + 11 for the
 reduction, T + 27 for the pivot unit), in which no element is expanded. A
 full-size problem is 2,177 load beats and the smallest is 1,537. The cases
-are listed below, with the cycles written by ``model/gen_cases.py``.
+are listed below, with the cycles written by ``model/gen_cases.py``. TOL
+is the reset value (0x3727C5AC) or 0.5 (0x3F000000), under which
+``full_a``, ``pair_small`` and ``after_error`` converge in three, two and
+two iterations, against nine, six and six at the reset value.
 
-================  ===========  =====  ========  ============  ===========
-Case              Size         Limit  STATUS    SOLVE_CYCLES  ITER_CYCLES
-================  ===========  =====  ========  ============  ===========
-full_a            8, 4, 10     30     0000090a  188,210       20,766
-full_b            8, 4, 10     2      00000202  42,848        20,766
-full_c            8, 4, 10     2      00000202  42,848        20,766
-size_1_1_1        1, 1, 1      30     0000060a  14,420        2,340
-size_1_4_1        1, 4, 1      30     0000060a  14,618        2,373
-size_8_1_10       8, 1, 10     2      00000202  42,188        20,436
-size_5_3_7        5, 3, 7      2      00000202  29,896        14,446
-pair_full         8, 4, 10     2      00000202  42,848        20,766
-pair_small        5, 3, 4      30     0000060a  51,188        8,416
-error_pivot       4, 2, 3      30     00000036  2,708         0
-error_tile        3, 2, 2      30     00000016  970           0
-after_error       2, 1, 2      30     0000060a  26,380        4,316
-iteration_limit   3, 2, 3      2      00000202  13,262        6,337
-restart_unloaded  3, 2, 3      2      00000036  1,745         0
-fma_corners       6, 1, 1      2      00000202  5,120         2,370
-================  ===========  =====  ========  ============  ===========
+==================  ===========  =====  =====  ========  ============  ===========
+Case                Size         Limit  TOL    STATUS    SOLVE_CYCLES  ITER_CYCLES
+==================  ===========  =====  =====  ========  ============  ===========
+full_a              8, 4, 10     30     0.5    0000030a  63,614        20,766
+full_b              8, 4, 10     2      reset  00000202  42,848        20,766
+full_c              8, 4, 10     2      reset  00000202  42,848        20,766
+size_1_1_1          1, 1, 1      30     reset  0000060a  14,420        2,340
+size_1_4_1          1, 4, 1      30     reset  0000060a  14,618        2,373
+size_8_1_10         8, 1, 10     2      reset  00000202  42,188        20,436
+size_5_3_7          5, 3, 7      2      reset  00000202  29,896        14,446
+pair_full           8, 4, 10     1      reset  00000102  22,082        20,766
+pair_small          5, 3, 4      30     0.5    0000020a  17,524        8,416
+error_pivot         4, 2, 3      30     reset  00000036  2,708         0
+error_tile          3, 2, 2      30     reset  00000016  970           0
+after_error         2, 1, 2      30     0.5    0000020a  9,116         4,316
+iteration_limit     3, 2, 3      2      reset  00000202  13,262        6,337
+restart_unloaded    3, 2, 3      2      reset  00000036  1,745         0
+reduction_overflow  8, 1, 1      2      reset  00000026  498           0
+reduction_large     8, 1, 1      2      reset  00000202  5,144         2,382
+tiny_state          8, 1, 1      2      reset  00000202  5,144         2,382
+fma_corners         6, 1, 1      2      reset  00000202  5,120         2,370
+short_solve         1, 1, 1      1      reset  00000102  2,720         2,340
+==================  ===========  =====  =====  ========  ============  ===========
 
 restart_unloaded sends no load and starts the size of iteration_limit once
 more, right after it, on the words that its solve left behind (section 6.4
@@ -400,7 +408,10 @@ error_pivot has R = -5 I, so the input block is not positive definite and
 the solve stops with code 3. error_tile has an infinity in A(1) and stops
 with code 1. In both, only the status beat is compared. after_error runs
 without a reset after error_tile, so it starts from the state that an error
-stop leaves. The cases of the table total 519,249 solve cycles. The
+stop leaves. short_solve runs one iteration, so its stream carries the
+start point that the first update copies, and it serves the runs that need
+the shortest solve that ends without an error. The cases of the table
+total 336,465 solve cycles. The
 solution stream carries x and u only, so the cases do not compare the
 costate. The self-test compares it with the dense reference (section 2.7
 of the algorithm specification).

@@ -60,13 +60,15 @@ the full RTL, the top-level testbench and the tile's own bench, both levels
 placed, clock-tree built, routed and merged to GDS, the whole sign-off of
 both levels, flat timing per tile, the clock report, the hand-off views,
 the four-state reset and reset-order check, the scan-shift simulation, and
-the RTL freeze at commit 765b698 (physical chapter, section 9.10).
+the RTL freeze at commit 765b698 (physical chapter, section 9.10). After
+release 1.0, shorter cases and runs brought the twelve bench runs to 29.0 s
+together in the sign-off bench check of commit 62f0057, against 40 s
+(verification chapter, section 8.4).
 
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
   with the bench run `targets`.
-- The twelve bench runs take 41 s together against 40 s.
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
   section 9.11).
