@@ -566,7 +566,7 @@ module ipm_tb;
     return (memory >= 0 && memory < 6) ? names[memory] : $sformatf("memory %0d", memory);
   endfunction
 
-  // 1/n in FP32, rounded to nearest even, for n from 2 to 2^23
+  // 1/n in FP32, rounded to nearest even, for n from 1 to 2^23
   function automatic logic [31:0] fp32_reciprocal(input int n);
     longint scaled;
     longint mantissa;
@@ -1538,7 +1538,7 @@ module ipm_tb;
 
     // mid-solve in the prologue and in the first factor sweep, and
     // mid-stream after the first beat, each followed by START without a new
-    // load (DR-20); then a full load must solve as the model does
+    // load (DR-20). A full load must then solve as the model does.
     clk_reset_and_restart("reduction_overflow", 100, 0, "in the prologue");
     clk_reset_and_restart("short_solve", 900, 0, "in the factor sweep");
     clk_reset_and_restart("reduction_overflow", 6, 1, "in mid-stream");
