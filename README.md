@@ -62,7 +62,7 @@ both levels, flat timing per tile, the clock report, the hand-off views,
 the four-state reset and reset-order check, the scan-shift simulation, and
 the RTL freeze at commit 765b698 (physical chapter, section 9.10). After
 release 1.0, shorter cases and runs brought the twelve bench runs to 29.0 s
-together in the sign-off bench check of commit 62f0057, against 40 s
+together in the sign-off bench check of commit 97f5d32, against 40 s
 (verification chapter, section 8.4).
 
 Open:
