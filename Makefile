@@ -328,7 +328,8 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
-                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count check-pins-routed
+                 scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count check-pins-routed \
+                 bench-targets
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -479,9 +480,9 @@ include tests/checks/listed_run.mk
 # The targets run holds each full-size load to the load image and the
 # longest full-size iteration to 7,000 cycles. It fails today on the
 # iteration alone, which stands in signoff/pending, and any other failure
-# fails the target. It runs here rather than among the sign-off runs,
-# because sign-off's mutant, coverage and gate checks need every run of
-# the bench to pass first.
+# fails the target. It runs as a step of make signoff rather than among
+# the sign-off's bench runs, because sign-off's mutant, coverage and gate
+# checks need every run of the bench to pass first.
 BENCH_DIR  := $(BUILD)/bench_own
 KIT_VERILOG := $(KIT_CELLS)/verilog
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
