@@ -131,9 +131,9 @@ DR-19  high      A full-size iteration takes 20,766 cycles    Proposed: the prog
                  against the required 7,000 (section 7.5,     elements an iteration, with operands kept   iter_cycles`` at most 7,000), which fails
                  reproduced by the floor table's generator).  in the register files across phases, more   today and is listed as a miss, the floor
                  The floors of the same table summed over     than one word a lane a cycle on the         table of section 7.5 after each program
-                 the phases give 11,861 broadcast cycles,     broadcast path and input-row work on both   change, and the model runs of three datapath
-                 8,229 PE-operation cycles and 5,738          lanes. Each change is counted against the   changes (run records iteration attempt 3, 4
-                 dependency-chain cycles, so the broadcast    phase budgets before it is built.           and 6), the best at 15,052 cycles.
+                 the phases give 11,861 broadcast cycles,     broadcast path and input-row work on both   change, and the model runs of the datapath
+                 8,229 PE-operation cycles and 5,738          lanes. Each change is counted against the   changes (run records iteration attempt 3, 4,
+                 dependency-chain cycles, so the broadcast    phase budgets before it is built.           6 and 7), the best at 11,952 cycles.
                  and PE floors each exceed 7,000 and no
                  schedule of this program meets the
                  requirement.

@@ -265,10 +265,20 @@ unchanged bit for bit (run record iteration attempt 6). Only 6,104 of those
 cycles carry two elements. SRAM writes, one a cycle, take 3,160, loads that
 read both channels of one macro 1,640, and the waits of the dependency
 chains and the pivot unit 3,374. The tile would grow from 22,196 to about
-44,900 synthesized cells, by estimate. Meeting the requirement would also
-need stores to two macros a cycle, a factorization that forms P(k) in the
-register files, and the deeper register files and shorter pivot path of
-attempts 3 and 4, that is another formulation of the sweeps. The other
+44,900 synthesized cells, by estimate. Its record names what it would
+also need: stores to two macros a cycle, a factorization that forms P(k) in
+the register files, and the deeper register files and shorter pivot path of
+attempts 3 and 4. All but the factorization were added to it one at a
+time in the model (run record iteration attempt 7): stores to two macros a
+cycle, with reads free to take either port of their macro, took the
+iteration to 13,608 cycles, a pivot latency of 4 cycles to 13,097 and
+register files of 128 words to 11,952, for a tile of about 69,900 cells by
+estimate, above its ceiling. The program then expands its elements in
+9,794 cycles, so even with every element paired and no wait it would take
+at least 9,031 cycles. This family of datapaths, in which every operand
+that differs between PEs reaches a register file as one broadcast word a
+lane a cycle, therefore does not reach 7,000 cycles, and the requirement
+needs another formulation of the sweeps with fewer elements. The other
 steps taken so far are listed below.
 
 * The symmetric store of P(k+1) forms 56 Schur products and writes 56 words

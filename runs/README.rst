@@ -62,8 +62,8 @@ Notes on the rows:
   open. The figures of release-1.0 are the recorded ones in
   ``signoff.csv``.
 
-The records iteration_attempt_1 to iteration_attempt_6 hold the attempts on
+The records iteration_attempt_1 to iteration_attempt_7 hold the attempts on
 the cycle count of a full-size iteration. They are measured by the
 reference model and the instruction-set simulator, not by layout runs.
-Attempt 6 keeps its change to the model as a patch, with a script that
-reproduces its figures.
+Attempts 6 and 7 keep their changes to the model as patches, each with a
+script that reproduces its figures.
