@@ -9,12 +9,13 @@
 
 ``ipm_top`` is delivered as one hard block. It holds four placements of the
 hardened tile ``ipm_tile`` and six sky130_sram_2kbyte_1rw1r_32x512_8
-macros, has one supply pair, and takes two asynchronous clocks. Every signal
-pin lies on the north edge, which abuts the host subsystem. Every figure
-below comes from run release-1.0 of the run table, made from a clean
-checkout of commit 84963ca, unless another run is named. The block is not
-signed off, because its iteration takes 20,766 cycles against the 7,000
-that the requirements set.
+macros, has one supply pair, and takes two asynchronous clocks. Every
+signal pin lies on the north edge, which abuts the host subsystem. Every
+figure below comes from run release-1.1 of the run table, made from a clean
+checkout of commit 0db75f3, unless another run is named. Its layout is that
+of release-1.0 (commit 84963ca), with the same layout, timing and clock
+figures. The block is not signed off, because its iteration takes 20,766
+cycles against the 7,000 that the requirements set.
 
 10.1 Instantiation
 ==================
@@ -39,7 +40,7 @@ Hard macros inside          ``u_tile0`` to ``u_tile3`` (``ipm_tile``),
 
 The ports are grouped below by interface, west to east. The x range is the
 pin centres' distance from the block's west edge in the layout of run
-release-1.0. Section 6.1 defines each port, and the pin order is kept in
+release-1.1. Section 6.1 defines each port, and the pin order is kept in
 ``flow/ipm_top/pin_order.txt``, frozen with the RTL.
 
 ==================  ===================================================  ======  ====================
@@ -75,7 +76,7 @@ host interface only. Both clock inputs are timed as driven by a
 sky130_fd_sc_hd__clkbuf_8.
 
 The insertion delays from the clock pins are listed below. The figures at
-ss and ff are those of the clock report of run release-1.0, which times
+ss and ff are those of the clock report of run release-1.1, which times
 both levels flat with their sign-off parasitics. The means over the port
 registers at all three corners are those of the clocks check of its whole
 sign-off of the top.
@@ -158,7 +159,7 @@ problem unusable, so the next START must follow a full load (section 10.9).
 
 Every flop of the block is a scan flop. The block has 16 chains, listed
 below with the lengths found by the scan-shift simulation of run
-release-1.0, which shifted every chain end to end.
+release-1.1, which shifted every chain end to end.
 
 ==========  ===================  ==========  ============  ==============
 Chains      Scan ports           Clock       Flops         Contents
@@ -191,7 +192,7 @@ met1 rails, met4 straps (1.6 um wide, 109.48 um pitch) and met5 straps
 whole die, over the tiles and the SRAMs, and drop onto their met4 supply
 pins. The block is fed only at the two ends of its met5 straps, on the west
 and east edges. There are 44 ``VDD`` and 45 ``VSS`` straps, each with a pin
-at both ends (floorplan of run release-1.0), and the chip's ring must join
+at both ends (floorplan of run release-1.1), and the chip's ring must join
 every one of them on met5. No supply pin lies on the north or south edge.
 
 The static IR-drop limit of 3% of each rail is shared between the levels,
@@ -201,13 +202,13 @@ and the measured drops are listed below.
 ==============================  =========  ==============  =================
 Level                           Share      Measured        Run
 ==============================  =========  ==============  =================
-``ipm_tile``, inside the tile   1.0%       0.007%          release-1.0
-``ipm_top``, top grid           2.0%       0.686%          release-1.0
+``ipm_tile``, inside the tile   1.0%       0.007%          release-1.1
+``ipm_top``, top grid           2.0%       0.685%          release-1.1
 ==============================  =========  ==============  =================
 
 The chip's own grid up to the met5 strap ends is outside this budget. On
-the workload of the top-level testbench, run release-1.0 estimates
-195.5 mW, of which 138.2 mW is in the SRAMs. The SRAM figure rests on the
+the workload of the top-level testbench, run release-1.1 estimates
+194.1 mW, of which 137.4 mW is in the SRAMs. The SRAM figure rests on the
 macro's typical-only Liberty view and is an estimate.
 
 10.6 Keep-outs and routing layers
@@ -243,7 +244,7 @@ are on met2 at its north edge, with ``clk`` at the same place in every copy,
 and its ``VDD`` and ``VSS`` pins are its met4 straps. One set of port
 budgets (section 9.7) holds in all four placements, and the top must meet
 it at each. The table below compares the budgets with each placement in
-run release-1.0. Clock figures are from its clock report, slack figures
+run release-1.1. Clock figures are from its clock report, slack figures
 from its flat timing, which times both levels with their sign-off
 parasitics, per tile: paths that end on one of the tile's registers, and
 paths that pass its pins. Setup is at ss_100C_1v60 and hold at

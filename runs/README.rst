@@ -28,6 +28,10 @@ release-rc1     dfe29ac   tile   whole sign-off    +0.381  0      +0.116  0     
 release-rc1     dfe29ac   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
 release-1.0     84963ca   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
 release-1.0     84963ca   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
+release-rc2     b3497b9   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
+release-rc2     b3497b9   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
+release-1.1     0db75f3   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
+release-1.1     0db75f3   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -59,8 +63,12 @@ Notes on the rows:
   ``make signoff`` and ``make views`` (record release_1_0), the second after
   bench and check changes only, with equal figures. The tile ended SIGNOFF
   PASS, the top SIGNOFF OPEN with 28 checks passed and the iteration goal
-  open. The figures of release-1.0 are the recorded ones in
-  ``signoff.csv``.
+  open.
+* release-rc2 and release-1.1: the same commands on the layout of
+  release-1.0 with the density deck in both sign-offs, the first before
+  and the second after the bench changes of record release_1_1, whose
+  figures are the recorded ones in ``signoff.csv``. Both ended with every
+  step of ``make signoff`` passed.
 
 The records iteration_attempt_1 to iteration_attempt_7 hold the attempts on
 the cycle count of a full-size iteration. They are measured by the

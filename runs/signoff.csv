@@ -7,7 +7,7 @@ ipm_tile,excepted_endpoints,0
 ipm_tile,exceptions,4
 ipm_tile,hold_slack_ns,0.115628
 ipm_tile,period_ns,12
-ipm_tile,power_mw,15.6139
+ipm_tile,power_mw,15.4225
 ipm_tile,setup_slack_ns,0.381265
 ipm_tile,synth_cells,22196
 ipm_tile,timed_endpoints,23104
@@ -21,7 +21,7 @@ ipm_top,exceptions,16
 ipm_top,hold_slack_ns,0.092565
 ipm_top,max_delays_ns,12
 ipm_top,period_ns,12
-ipm_top,power_mw,195.544
+ipm_top,power_mw,194.116
 ipm_top,setup_slack_ns,0.616579
 ipm_top,synth_cells,37186
 ipm_top,timed_endpoints,24982

@@ -11,23 +11,29 @@ an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Release 1.0 is commit 84963ca (tag
-`v1.0`). Built from a clean checkout with `make signoff`, the tile ends
+**The design is not signed off.** Release 1.1 is commit 0db75f3 (tag
+`v1.1`). Built from a clean checkout with `make signoff`, the tile ends
 SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the longest
 iteration takes 20,766 cycles against the 7,000 that the requirements set.
-Five attempts are recorded in `runs/iteration_attempt_1.rst` to `_5.rst`,
-and the floor table of the specification (program chapter, section 7.5)
-shows that the PE operations alone take 8,229 cycles on 8 PEs. The miss is
-listed in `signoff/pending`.
+Seven attempts are recorded in `runs/iteration_attempt_1.rst` to `_7.rst`.
+The floor table of the specification (program chapter, section 7.5) shows
+that the PE operations alone take 8,229 cycles on 8 PEs. Four datapath
+changes measured in the model (attempts 3, 4, 6 and 7) reach 11,952 cycles
+at best, with four lanes a tile, two elements a cycle, two stores a cycle,
+a 4-cycle pivot and 128-word register files, and that program cannot go
+below 9,031 cycles. The requirement needs another formulation of the
+sweeps, so the miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below is from run release-1.0 (commit 84963ca, record
-`runs/release_1_0.rst`), made from a clean checkout with an empty build
+Every figure below is from run release-1.1 (commit 0db75f3, record
+`runs/release_1_1.rst`), made from a clean checkout with an empty build
 folder: the whole sign-off of each level, then the project's own checks.
-Later commits change documents and checks only.
+Its layout is that of release 1.0 (commit 84963ca, record
+`runs/release_1_0.rst`), and every layout, timing and clock figure of the
+two runs is equal. Later commits change documents and run records only.
 
-| Target | Limit | Measured | Source in release-1.0 |
+| Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
 | Longest full-size iteration | 7,000 cycles | 20,766 cycles (miss, listed) | bench workload, both levels |
 | Solution against the reference model | bit for bit | 12 of 12 bench runs pass | bench, top |
@@ -43,13 +49,14 @@ Later commits change documents and checks only.
 | Starting utilization, tile and top | 52%, 46% | 52.07%, 46.00% | floorplan checks |
 | Channels between tiles | <= 40 um | 39.69 um | floorplan check, top |
 | Hold buffers | < 8% of cell area | 0.26% (tile), 0.57% (top) | hold-buffer checks |
-| DRC, LVS, antennas | clean | clean at both levels | both sign-offs |
-| rtl check | proved | 6 of 6 (tile), 7 of 7 (top) | both sign-offs |
+| DRC with the density deck, LVS, antennas | clean | clean at both levels | both sign-offs |
+| rtl check | proved | 6 of 6 (tile), 7 of 7 (top), a few compare points by random cycles | both sign-offs |
 | Line and branch coverage | 90% | 98.43% and 97.59% (top), 100% and 100% (tile) | both sign-offs |
-| Mutants caught, all and control | 85%, 70% | 86.7% and 90% (top), 100% and 90% (tile) | both sign-offs |
-| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.686% (top) | both sign-offs |
-| Power on the workload | - | 15.61 mW (tile), 195.5 mW (top, 138.2 mW in the SRAMs) | both sign-offs |
-| Bench runs together | under 40 s | 41 s (miss) | top sign-off, bench |
+| Mutants caught, all and control | 85%, 70% | 86.7% and 90% (top), 100% and 90% (tile; 86.7% and 85% by the top-level bench alone) | both sign-offs |
+| Full-size load words | distinct where the format allows | 1,696 free words distinct, 481 fixed words at their values, in each full-size load | targets run |
+| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | both sign-offs |
+| Power on the workload | - | 15.42 mW (tile), 194.1 mW (top, 137.4 mW in the SRAMs) | both sign-offs |
+| Bench runs together | under 40 s | 42 s inside the whole sign-off (miss), 34.0 s alone on the same clone | top sign-off, bench |
 | Cells as placed | about 86,000 | 162,010 (4 x 25,247 + 61,022) (miss) | both sign-offs |
 
 ## Closed and open
@@ -59,25 +66,30 @@ DR-1 to DR-24), a bit-exact reference model and instruction-set simulator,
 the full RTL, the top-level testbench and the tile's own bench, both levels
 placed, clock-tree built, routed and merged to GDS, the whole sign-off of
 both levels, flat timing per tile, the clock report, the hand-off views,
-the four-state reset and reset-order check, the scan-shift simulation, and
-the RTL freeze at commit 765b698 (physical chapter, section 9.10). After
-release 1.0, shorter cases and runs brought the twelve bench runs to 29.0 s
-together in the sign-off bench check of commit 97f5d32, against 40 s
-(verification chapter, section 8.4).
+the four-state reset and reset-order check, the scan-shift simulation, the
+load-image check of the full-size loads, and the RTL freeze at commit
+765b698 (physical chapter, section 9.10). DR-20 is closed: the reset_clk
+runs start a solve again without a load after `rst_n` in mid-solve.
 
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
   with the bench run `targets`.
+- The bench runs took 42 s together inside the whole sign-off of
+  release-1.1, where other checks run beside them, against 40 s. Alone on
+  the same clone they took 34.0 s (verification chapter, section 8.4).
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
   section 9.11).
-- A run with the release bars would count the top-level bench alone for the
-  tile's mutants, which catches 73.3% of them against 85%. The eight that
-  only the tile's own bench catches are arithmetic corner cases that the
-  program does not reach (verification chapter, section 8.6).
+- Five of the tile's mutants that only its own bench catches change
+  nothing that the program can show at the ports (verification chapter,
+  section 8.6).
 - Every path through an SRAM is timed on the macro's typical view with a
-  derate, and DRC density is not checked, so those figures are estimates.
+  derate, so those figures are estimates. The kit's density deck bounds
+  each metal from above over the whole die, and has no minimum and no
+  windows.
+- Power leaves out glitches, since the activity comes from a run without
+  cell delays.
 
 ## Hand-off views
 
