@@ -74,7 +74,12 @@ The bench note of 42 s was measured inside the whole sign-off, with other
 checks running beside the bench. The same bench, run alone on the clean
 clone afterwards (``signoff run signoff/ipm_top.toml -j 4 --only
 lock,design,bench``), passed 16 of 16 items, printed no note, and its
-twelve runs took 34.0 s together (workload 7.7 s).
+twelve runs took 34.0 s together (workload 7.7 s). A second whole sign-off
+of the top on the same clone (``-j 8``, the same command as in ``make
+signoff``), started on a quiet machine and stopped once its bench check had
+passed, printed no note either, and its runs took 30.1 s together. The
+release run's bench had shared the machine with two single-thread model
+runs besides the sign-off's own checks.
 
 3. Release bars at the tile
 ===========================
@@ -108,8 +113,9 @@ windows.
 * The iteration takes 20,766 cycles against 7,000 (goal open, listed).
   The datapath attempts in the model reached 11,952 cycles at best (run
   record iteration attempt 7).
-* The bench runs take 34 s together on a quiet machine, and 42 s inside
-  the whole sign-off, against 40 s.
+* The bench runs took 42 s inside the release run's whole sign-off,
+  against 40 s, and 30.1 s inside a second one on a quiet machine, so the
+  figure depends on the machine's load.
 * Every path through an SRAM is timed on the macro's typical view with a
   derate, so those slacks are estimates.
 * Power leaves out glitches, since the activity comes from a run without

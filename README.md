@@ -56,7 +56,7 @@ two runs is equal. Later commits change documents and run records only.
 | Full-size load words | distinct where the format allows | 1,696 free words distinct, 481 fixed words at their values, in each full-size load | targets run |
 | Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | both sign-offs |
 | Power on the workload | - | 15.42 mW (tile), 194.1 mW (top, 137.4 mW in the SRAMs) | both sign-offs |
-| Bench runs together | under 40 s | 42 s inside the whole sign-off (miss), 34.0 s alone on the same clone | top sign-off, bench |
+| Bench runs together | under 40 s | 42 s inside the whole sign-off with other jobs on the machine (miss); 30.1 s inside a second whole sign-off of the same clone on a quiet machine, 34.0 s alone | top sign-off, bench |
 | Cells as placed | about 86,000 | 162,010 (4 x 25,247 + 61,022) (miss) | both sign-offs |
 
 ## Closed and open
@@ -76,8 +76,10 @@ Open:
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
   with the bench run `targets`.
 - The bench runs took 42 s together inside the whole sign-off of
-  release-1.1, where other checks run beside them, against 40 s. Alone on
-  the same clone they took 34.0 s (verification chapter, section 8.4).
+  release-1.1, against 40 s, while other jobs ran on the machine. A second
+  whole sign-off of the top on the same clone, on a quiet machine and
+  stopped after its bench check, gave 30.1 s and no note, so the figure
+  depends on the machine's load (verification chapter, section 8.4).
 - Cells as placed are about twice the planned 86,000. The specification's
   planned sizes are corrected with a breakdown by unit (physical chapter,
   section 9.11).
