@@ -425,3 +425,13 @@ total 336,465 solve cycles. The
 solution stream carries x and u only, so the cases do not compare the
 costate. The self-test compares it with the dense reference (section 2.7
 of the algorithm specification).
+
+The reset_clk run of the testbench asserts ``rst_n`` a fixed number of clk
+cycles after START in reduction_overflow and in short_solve (verification
+chapter, section 8.4), to land in the prologue and in the factor sweep.
+Each time it writes the cases, the case generator runs both on the model
+and stops with an error unless every model cycle within 4 of the bench's
+cycle less one executes an address of that phase, a cycle inside a WAIT
+counting for the WAIT. The prologue runs from address 0 to the first
+ITSTART and the factor sweep from its KSET to the first instruction of the
+predictor forward sweep, as the generator's labels mark them.

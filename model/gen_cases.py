@@ -99,19 +99,9 @@ def bringup_cases():
 
 # ---------------------------------------------------------------- solver set
 
-def solver_cases():
+def solver_plan():
     import numpy as np
-    import image
-    import program
     import qp_ref
-    from layout import REGIONS
-
-    program_ = program.build()
-    words, constants = program_.rom_words()
-    asm.write_rom(program_, ROM, GENERATOR)
-
-    def fresh():
-        return iss.Machine(words, constants, regions=REGIONS)
 
     def problem(seed, nx, nu, stages, **changes):
         data = qp_ref.well_posed_problem(seed, nx, nu, stages)
@@ -210,6 +200,18 @@ def solver_cases():
         ('fma_corners', 'reset', fma_corners, 2, TOL_DEFAULT, True),
         ('short_solve', 'reset', problem(81, 1, 1, 1), 1, TOL_DEFAULT, True),
     ]
+    return plan
+
+
+def solver_cases(program_, plan):
+    import image
+    from layout import REGIONS
+
+    words, constants = program_.rom_words()
+    asm.write_rom(program_, ROM, GENERATOR)
+
+    def fresh():
+        return iss.Machine(words, constants, regions=REGIONS)
 
     # A case marked "again" sends no load and starts the previous case's size
     # once more, on the words that the previous solve left behind. The
@@ -235,16 +237,128 @@ def solver_cases():
     return index
 
 
+# ---------------------------------------------------------------- reset points
+
+# The testbench's reset_clk run asserts rst_n a fixed number of clk cycles
+# after START in two cases, each inside the phase named here.
+RESET_POINTS = [('reduction_overflow', 100, 'prologue'),
+                ('short_solve',        900, 'factor sweep')]
+
+# The bench's wait starts 51 ns after the pclk edge that takes the START
+# write, between the 4th and 5th clk edges after it (5th and 6th when the
+# first comes within 3 ns), and rst_n falls just after the wait's
+# (delay + 1)th edge. START reaches the sequencer after the 4th edge and
+# address 0 executes after the 6th, so the reset lands in model cycle
+# delay - 1, or delay in 3 of the 12 clock phases.
+RESET_OFFSET = -1
+
+# Every cycle within 4 of that one is checked as well. The clock phase
+# moves the point by one cycle, and the other 3 allow for a longer or
+# shorter START path.
+RESET_MARGIN = 4
+
+# program steps and the label at the first address of each
+STEPS = [('prologue',                 'prologue'),
+         ('update pass',              'iteration'),
+         ('factor sweep',             'factor'),
+         ('predictor forward sweep',  'predictor sweep'),
+         ('centring',                 'centring'),
+         ('corrector backward sweep', 'corrector backward'),
+         ('corrector forward sweep',  'corrector sweep'),
+         ('convergence check',        'check'),
+         ('costate pass',             'costate pass')]
+
+
+def step_bounds(program_):
+    labels = program_.labels
+    missing = [label for _, label in STEPS if label not in labels]
+    if missing:
+        sys.exit('gen_cases.py: the program has no label %s' % ', '.join(repr(label) for label in missing))
+    starts = [labels[label] for _, label in STEPS]
+    if starts[0] != 0 or starts != sorted(starts):
+        sys.exit('gen_cases.py: the step labels are out of order (addresses %s)' % starts)
+    for label, opcode in (('iteration', asm.OP_ITSTART), ('factor', asm.OP_KSET)):
+        if program_.code[labels[label]]['opcode'] != opcode:
+            sys.exit('gen_cases.py: label %r is not at a %s' % (label, asm.OPCODE_NAMES[opcode]))
+    ends = starts[1:] + [len(program_.code)]
+    return {name: (start, end) for (name, _), start, end in zip(STEPS, starts, ends)}
+
+
+# A cycle inside a WAIT or among a vector instruction's elements counts for
+# that instruction's address.
+def address_trace(trace, cycles):
+    addresses = []
+    for (fetch, address, _), (following, _, _) in zip(trace, trace[1:] + [(cycles, None, None)]):
+        addresses += [address] * (following - fetch)
+    return addresses
+
+
+def check_reset_points(program_, plan, points):
+    import image
+    from layout import REGIONS
+
+    bounds = step_bounds(program_)
+    words, constants = program_.rom_words()
+    cases = {entry[0]: entry for entry in plan if entry[2] is not None}
+    for name, cycle, phase in points:
+        if name not in cases:
+            sys.exit('gen_cases.py: no case %r with a load' % name)
+        if phase not in bounds:
+            sys.exit('gen_cases.py: no phase %r' % phase)
+        _, _, data, limit, tol, _ = cases[name]
+        machine = iss.Machine(words, constants, regions=REGIONS)
+        machine.trace = []
+        result, _ = run(machine, size_word(data['nx'], data['nu'], data['N'], limit), tol, image.beats(data))
+        addresses = address_trace(machine.trace, result.solve_cycles)
+
+        low, high = bounds[phase]
+        centre = cycle + RESET_OFFSET
+        window = range(centre - RESET_MARGIN, centre + RESET_MARGIN + 1)
+        for at in window:
+            if not 0 <= at < len(addresses):
+                found = 'outside the solve of %d cycles' % len(addresses)
+            elif not low <= addresses[at] < high:
+                found = 'at address %d in the %s' % (addresses[at], next(
+                    step for step, (start, end) in bounds.items() if start <= addresses[at] < end))
+            else:
+                continue
+            sys.exit('gen_cases.py: %s reset at clk cycle %d: model cycle %d is %s, not in the %s'
+                     % (name, cycle, at, found, phase))
+        print('%s reset at clk cycle %d: model cycles %d to %d at addresses %d to %d, in the %s (%d to %d)'
+              % (name, cycle, window[0], window[-1], min(addresses[at] for at in window),
+                 max(addresses[at] for at in window), phase, low, high - 1))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--bringup', action='store_true', help='write the bring-up program and cases')
+    parser.add_argument('--check-reset-points', action='store_true',
+                        help='check the testbench reset points against the program and write nothing')
+    parser.add_argument('--reset-point', nargs=3, action='append', metavar=('CASE', 'CYCLE', 'PHASE'),
+                        help='with --check-reset-points, check this point instead')
     args = parser.parse_args()
+    if args.bringup and args.check_reset_points:
+        parser.error('the bring-up set has no reset points')
+    if args.reset_point and not args.check_reset_points:
+        parser.error('--reset-point needs --check-reset-points')
+
+    # The reset points are checked before any file is removed or written.
+    if not args.bringup:
+        import program
+        program_ = program.build()
+        plan = solver_plan()
+        points = RESET_POINTS
+        if args.reset_point:
+            points = [(name, int(cycle), phase) for name, cycle, phase in args.reset_point]
+        check_reset_points(program_, plan, points)
+        if args.check_reset_points:
+            return
 
     os.makedirs(CASES, exist_ok=True)
     for stale in glob.glob(os.path.join(CASES, '*.hex')) + glob.glob(os.path.join(CASES, 'index.txt')):
         os.remove(stale)
 
-    index = bringup_cases() if args.bringup else solver_cases()
+    index = bringup_cases() if args.bringup else solver_cases(program_, plan)
 
     with open(os.path.join(CASES, 'index.txt'), 'w') as handle:
         handle.write('# case  before  status  solve_cycles  iter_cycles  (generated by %s)\n' % GENERATOR)

@@ -1062,6 +1062,7 @@ def update_pass(p):
 
 def build():
     p = Program('Mehrotra interior-point solver')
+    p.label('prologue')
     prologue(p)
     p.label('iteration')
     p.itstart()
@@ -1076,8 +1077,10 @@ def build():
     corrector_backward(p)
     p.label('corrector sweep')
     corrector_forward(p)
+    p.label('check')
     p.check(asm.SX_SCALAR + S_MU, asm.SX_TOL)
     p.iter('iteration')
+    p.label('costate pass')
     costate_pass(p)
     p.halt()
     return p
