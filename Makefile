@@ -506,3 +506,4 @@ bench-targets: $(BENCH_DIR)/bench
 	! grep 'BENCH FAIL targets at' $(BENCH_DIR)/targets.log | grep -v 'longest full-size iteration takes'
 
 include tests/checks/load_words.mk
+include tests/checks/reset_phases.mk

@@ -7,7 +7,8 @@
 SCAN_FAULTS := $(CHECKS_FAULTS)/scan_shift
 
 .PHONY: test-checks test-scan-shift test-register-count test-register-count-netlist test-hold-area
-test-checks: test-scan-shift test-register-count test-register-count-netlist test-hold-area test-load-words
+test-checks: test-scan-shift test-register-count test-register-count-netlist test-hold-area test-load-words \
+             test-reset-phases
 
 test-scan-shift: $(ipm_tile_SCAN_LAYOUTS)
 	python3 tests/checks/break_netlist.py --netlist $(ipm_tile_SCAN_NETLISTS) --output $(SCAN_FAULTS)/cut_link/ipm_tile.v \
