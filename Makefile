@@ -375,7 +375,7 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
 
 .PHONY: ci-checks check-floorplan-tile
 ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
-           check-pin-table test-check-pin-table check-pins-top test-check-pins-top
+           check-pin-table test-check-pin-table check-pins-top test-check-pins-top test-reset-phases
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)
