@@ -354,6 +354,7 @@ model-test:
 	python3 model/fp32.py
 	python3 model/selftest.py
 	python3 tests/unit/tile/gen_tile_vectors.py --check
+	python3 model/formulation.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def
