@@ -361,6 +361,9 @@ def element_pe(element):
 
 
 ELEMENT_ROUNDS = 2
+# The load image holds the Newton point and the dual steps in the iterate pair,
+# and the stored gains fill the factor pair, so they stay there.
+NEWTON_PAIR = 'itr'
 
 
 class Vectors(Sweep):
@@ -419,11 +422,10 @@ class Vectors(Sweep):
         accumulators = []
         for k in range(stages):
             self.k = k
-            # z and the duals from the iterate pair, the Newton point and the dual steps
-            # from the factor pair, where the corrector forward sweep leaves them
+            # z and the duals, then the Newton point and the dual steps
             data = self.loads('it', [element_pe(e) for e in range(NX + NU) for _ in range(3)], 'itr',
                               self.window())
-            data += self.loads('nt', [element_pe(e) for e in range(NX + NU) for _ in range(3)], 'ctg',
+            data += self.loads('nt', [element_pe(e) for e in range(NX + NU) for _ in range(3)], NEWTON_PAIR,
                                self.window())
             # z, both slacks, both duals, the floored slacks and s lambda, a chain a slack
             # one reciprocal of s_l s_u an element needs two more steps for 1/s_l and 1/s_u
