@@ -202,3 +202,55 @@ DR-24  low       Each tile registers its ``rst_n`` port       Section 6.7 gives 
                  first START reaches the sequencer many
                  cycles later.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings on the reformulation plan
+==================================
+
+The plan for a new formulation of the sweeps, which the 7,000-cycle
+requirement needs (DR-19), was reviewed against the requirements, the
+specification and the testbench before any model of it existed. The
+findings are listed below. DR-19 closes only on the bench's figure.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-25  high      Counting multiply-adds (about 25,000 an      Issued elements and the chain of each       Open. Floor table of program section 7.7
+                 iteration, 3,150 cycles on 8 PEs) as cycles  phase are floors of their own. Stores and   from model/formulation.py: 3,447 issued
+                 misses that an element carries one           f words leave the PEs as partial sums from  elements in the factor sweep, 6,381 cycles
+                 operation a PE and one destination, that     the idle B port, addends ride in the        an iteration in the element schedule (run
+                 the input block runs on few PEs and that     reductions, and the vector phases take a    record iteration attempt 8). The bench's
+                 stores and second copies take elements. A    word a tile and lane. The target stays at   FIGURE iter_cycles on a program of it is
+                 factor stage of the reformulation issues     7,000.                                      still to come.
+                 about 370 elements, and with the vector
+                 chains of release 1.1 and the update pass's
+                 port time the iteration comes to about
+                 6,700 cycles with perfect overlap.
+DR-26  high      Release 1.1 stores about 100 words a stage.  A solve may overwrite a loaded word after   Open. Memory map section 5.6 fits 640 stored
+                 A store set for a factored input block is    its last read (interface section 6.4). The  words in the factor pair with 200 spare. The
+                 as large, and the load image leaves 895      store set per stage is part of the          model's check that no access leaves its
+                 words free, 640 of them in the factor pair.  formulation: K', kff, H^-1 and P(k) c(k -   region, and the full-size bench runs, follow
+                 Keeping every loaded word intact leaves the  1), 60 words. The work-space map of all     with the program.
+                 factor pair about 200 words short.           six macros is tabulated before RTL (memory
+                                                              map section 5.6).
+DR-27  medium    While the input block is factored during     Live register-file words in the busiest PE  Open. Floor table of program section 7.7: 87
+                 A'PA, the busiest PE holds about 75 live     are a floor of the table. The register      words in the factor sweep and 127 in the
+                 words (bounds and costs, its rows of         files grow to 128 words, about 12,200       corrector forward sweep, from the placed
+                 P(k+1), [A B] and P[A B], the input block,   cells a tile, inside the ceiling.           schedule with no allocator. The model's
+                 its row of E, barrier and vector terms)                                                  allocation check at full size follows with
+                 against 64.                                                                              the program.
+DR-28  medium    The twelve macro ports give two to four      SRAM accesses are counted at the busiest    Open. Port column of the floor table of
+                 words a cycle for any one quantity. The [A   macro of each phase, with writes on port 0  program section 7.7: 600 accesses of the
+                 B] rows sit in the dynamics pair and the     only and at most one a macro a cycle, in    busiest macro in the update pass, which
+                 duals and reciprocal products in the         the schedule itself.                        takes 606 cycles against its budget of 500.
+                 iterate pair, so the update pass alone
+                 needs about 480 cycles of one macro's
+                 ports.
+DR-29  medium    The bench resets reduction_overflow 100 clk  Each time it writes the cases, the case     Closed for the present program: make
+                 cycles after START, in the prologue, and     generator runs both cases on the model and  test-reset-phases, which make ci runs,
+                 short_solve 900 cycles after START, in the   stops unless every model cycle within 4 of  passes with addresses 1 and 2 (prologue) and
+                 factor sweep. A program with about 370       each reset cycle lies in its named phase    137 and 138 (factor sweep), and fails on
+                 cycles a factor stage ends short_solve's     (program section 7.6). A faster program     both wrong phases. The reset_clk runs passed
+                 factor sweep before cycle 750, so the reset  must size the two cases so that both        in release-1.1.
+                 lands in a forward sweep and the run passes  points stay in place.
+                 without testing the case that it names.
+=====  ========  ===========================================  ==========================================  ============================================

@@ -435,3 +435,81 @@ cycle less one executes an address of that phase, a cycle inside a WAIT
 counting for the WAIT. The prologue runs from address 0 to the first
 ITSTART and the factor sweep from its KSET to the first instruction of the
 predictor forward sweep, as the generator's labels mark them.
+
+7.7 Reformulated iteration
+==========================
+
+The program of sections 7.1 to 7.5 cannot meet the 7,000-cycle requirement
+(section 7.5). This section gives the formulation that replaces it. It is
+a plan: it has an element schedule in ``model/formulation.py`` and no
+program yet, so the requirement stays unmet until a program of it runs in
+the reference model and the RTL.
+
+The factor sweep keeps row i of P(k+1) in PE i. Each stage broadcasts the
+rows of [B(k) A(k)] and c(k) once, so every PE forms its own rows of
+P(k+1) [B A] and P(k+1) c(k), and PE j keeps row j of [B A] as it passes.
+The distinct entries of [B A]' P(k+1) [B A] and [B A]' w(k) return as
+eight-input sums, H first, each complete with its addend and kept by the
+PEs that use it. The input block is factored as H = U' diag(r) U in every
+PE at once, with each reciprocal from the pivot unit and d > 0 tested for
+the error code 3. The state rows are eliminated in place, which leaves
+P(k) in the PEs, so P(k) is not stored. K(k)', kff(k) and H(k)^-1 come
+from back substitution and are stored with P(k) c(k - 1) for the solves.
+In the vector phases each bounded element stays in one PE (state g in PE
+g, input j in PE 4 + j), and the forward and backward products are
+eight-input sums of the products held by the PE of each column. The update
+pass takes one reciprocal an element, 1/(s_l s_u).
+
+The formulation needs the datapath changes below. The cell figures are
+estimates from section 9.11 of the physical specification.
+
+========================================================  ===========  ==========
+Change                                                    Level        Cells
+========================================================  ===========  ==========
+eight-input sum over both lanes, round trip of 7 cycles   top          +5,000
+second register-file write of the own lane's broadcast    tile         +8,200
+register files of 128 words                               tile         +12,200
+partial sum of the B-port word when B is the broadcast    tile         +200
+addend select and xor addressing of the register files    tile         +300
+a broadcast word for each tile and lane, four reads       top          +2,500
+two SRAM writes an element                                top          +600
+pivot test in place of the square root                    top          -5,000
+wider instructions for the masks and modes                top          +3,000
+========================================================  ===========  ==========
+
+The tile then comes to about 43,000 cells against its ceiling of 52,500,
+and the top's own logic to about 43,000 against 48,000.
+
+The floors of the formulation are listed below, as scheduled by
+``model/formulation.py`` at commit fe75ae6 at full size. Cycles run from
+the first to the last element of the phase, issued elements are the
+cycles that carry one, PE operations count the enabled PEs of every
+element, reductions the partial sums sent, the port column the accesses of
+the busiest macro, the chain the longest path with unlimited issue, and RF
+the largest count of live register-file words in one PE.
+
+.. table written from python3 model/formulation.py at commit fe75ae6
+
+==============================================  ======  ======  ======  =========  =====  =====  ===  ======
+Phase                                           Cycles  Issued  PE ops  Reduction  Port   Chain  RF   Budget
+==============================================  ======  ======  ======  =========  =====  =====  ===  ======
+factor sweep with the predictor backward sweep   3,568   3,447  22,768      1,512    544  2,741   87   3,700
+update, reciprocal products and mu                 606     590   2,264        241    600    398   45     500
+predictor forward sweep and step                   664     598   3,545        122    520    483   82     800
+corrector backward sweep                           798     767   3,288        160    480    521   49
+corrector forward sweep and step                   745     745   4,425        242    520    495  127
+iteration                                        6,381                                                 6,500
+==============================================  ======  ======  ======  =========  =====  =====  ===  ======
+
+The iteration fits the sum of the budgets. The update pass is 106 cycles
+over its own budget and the two corrector sweeps 43 over their joint 1,500,
+against 132 spare in the factor sweep and 136 in the predictor sweep. With
+two distinct words a cycle, as the broadcast path carries today, the same
+formulation takes 8,045 cycles, so the word for each tile and lane is
+needed. The schedule places single elements, while the sequencer issues
+VEC instructions from 512 words with no interlock. The waits of the present
+program add 17% to its issued elements, and the same share would take the
+iteration to about 7,450 cycles. Loop control, centring and the
+arrangement of the schedule into instructions are therefore still to be
+shown by the program. Run record iteration attempt 8 gives the variants
+measured and what the model leaves out.
