@@ -7,6 +7,25 @@
 Runs
 ==========
 
+Releases
+========
+
+Each release is named by the commit that it was built from. The releases
+are listed below with the record of their run.
+
+=======  ========  ===================  ======================================
+Release  Commit    Record               Verdicts
+=======  ========  ===================  ======================================
+1.0      84963ca   release_1_0          tile SIGNOFF PASS, top SIGNOFF OPEN
+1.1      0db75f3   release_1_1          tile SIGNOFF PASS, top SIGNOFF OPEN
+=======  ========  ===================  ======================================
+
+Release 1.1 is the released design. Its record says how to build it again
+at its commit.
+
+Run table
+=========
+
 Each run that decided something has a row below and, where it changed the
 design or the flow, a short record beside this file. Slack is the worst
 setup slack at ss_100C_1v60 in mode func, and hold the worst hold slack at
@@ -70,8 +89,10 @@ Notes on the rows:
   figures are the recorded ones in ``signoff.csv``. Both ended with every
   step of ``make signoff`` passed.
 
-The records iteration_attempt_1 to iteration_attempt_7 hold the attempts on
-the cycle count of a full-size iteration. They are measured by the
-reference model and the instruction-set simulator, not by layout runs.
+The records iteration_attempt_1 to iteration_attempt_8 hold the attempts on
+the cycle count of a full-size iteration. Attempts 1 to 7 are measured by
+the reference model and the instruction-set simulator, not by layout runs.
 Attempts 6 and 7 keep their changes to the model as patches, each with a
-script that reproduces its figures.
+script that reproduces its figures. Attempt 8 is a new formulation,
+measured as an element schedule by ``model/formulation.py``, with no
+program yet.

@@ -122,3 +122,18 @@ windows.
   cell delays.
 * No run with the release bars was made at the top, since its goal is
   open. The tile passes them (section 3).
+
+6. Rebuilding
+=============
+
+Release 1.1 is commit 0db75f3. It is rebuilt from a clean clone with an
+empty build folder and the default thread count by the commands below. Any
+later commit gives a design that differs from release 1.1 in its documents
+and checks at least, so a figure of this record holds only at that commit.
+
+.. code-block:: text
+
+   git clone REPOSITORY ermenek && cd ermenek
+   git checkout 0db75f3
+   make signoff SIGNOFF_FLAGS=--record
+   make views

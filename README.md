@@ -11,18 +11,20 @@ an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Release 1.1 is commit 0db75f3 (tag
-`v1.1`). Built from a clean checkout with `make signoff`, the tile ends
-SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the longest
-iteration takes 20,766 cycles against the 7,000 that the requirements set.
-Seven attempts are recorded in `runs/iteration_attempt_1.rst` to `_7.rst`.
-The floor table of the specification (program chapter, section 7.5) shows
-that the PE operations alone take 8,229 cycles on 8 PEs. Four datapath
-changes measured in the model (attempts 3, 4, 6 and 7) reach 11,952 cycles
-at best, with four lanes a tile, two elements a cycle, two stores a cycle,
-a 4-cycle pivot and 128-word register files, and that program cannot go
-below 9,031 cycles. The requirement needs another formulation of the
-sweeps, so the miss is listed in `signoff/pending`.
+**The design is not signed off.** Release 1.1 is commit 0db75f3; the
+releases and their commits are listed in `runs/README.rst`. Built from a
+clean checkout with `make signoff`, the tile ends SIGNOFF PASS and the top
+SIGNOFF OPEN with one open check: the longest iteration takes 20,766 cycles
+against the 7,000 that the requirements set. Attempts 1 to 7
+(`runs/iteration_attempt_1.rst` to `_7.rst`) changed the schedule and the
+datapath of one formulation and reached 11,952 cycles at best, and that
+formulation cannot go below 9,031. Attempt 8 (`runs/iteration_attempt_8.rst`,
+program chapter, section 7.7) is a new formulation that keeps P(k) in the
+PEs by row. Its element schedule in `model/formulation.py` takes 6,381
+cycles an iteration with the datapath changes listed there, among them
+eight-input sums and a broadcast word for each tile and lane, and 8,045
+cycles without that word. No program of it exists yet, so no figure of
+the bench has changed, and the miss stays listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +33,9 @@ Every figure below is from run release-1.1 (commit 0db75f3, record
 folder: the whole sign-off of each level, then the project's own checks.
 Its layout is that of release 1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), and every layout, timing and clock figure of the
-two runs is equal. Later commits change documents and run records only.
+two runs is equal. Later commits change no RTL, constraint, layout script,
+program or test case. They add documents, run records, the element schedule
+model and the reset-point check of the case generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
@@ -62,19 +66,28 @@ two runs is equal. Later commits change documents and run records only.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-24), a bit-exact reference model and instruction-set simulator,
+DR-1 to DR-29), a bit-exact reference model and instruction-set simulator,
 the full RTL, the top-level testbench and the tile's own bench, both levels
 placed, clock-tree built, routed and merged to GDS, the whole sign-off of
 both levels, flat timing per tile, the clock report, the hand-off views,
 the four-state reset and reset-order check, the scan-shift simulation, the
 load-image check of the full-size loads, and the RTL freeze at commit
 765b698 (physical chapter, section 9.10). DR-20 is closed: the reset_clk
-runs start a solve again without a load after `rst_n` in mid-solve.
+runs start a solve again without a load after `rst_n` in mid-solve. DR-29
+is closed: the case generator checks that the testbench's two fixed clk
+reset points fall in the prologue and the factor sweep (`make
+test-reset-phases`, run in CI).
 
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`.
+  with the bench run `targets`. The reformulation of attempt 8 is a plan
+  with an element schedule. Its program in the reference model, the RTL of
+  its datapath changes, the layouts and their sign-off are still to come,
+  and DR-25 to DR-28 stay open until then. Its update pass and corrector
+  sweeps are over their phase budgets, and packing its schedule into VEC
+  instructions may add the 17% of waits that the present program has,
+  which would take it to about 7,450 cycles.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
