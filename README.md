@@ -66,17 +66,17 @@ model and the reset-point check of the case generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-29), a bit-exact reference model and instruction-set simulator,
-the full RTL, the top-level testbench and the tile's own bench, both levels
-placed, clock-tree built, routed and merged to GDS, the whole sign-off of
-both levels, flat timing per tile, the clock report, the hand-off views,
-the four-state reset and reset-order check, the scan-shift simulation, the
-load-image check of the full-size loads, and the RTL freeze at commit
-765b698 (physical chapter, section 9.10). DR-20 is closed: the reset_clk
-runs start a solve again without a load after `rst_n` in mid-solve. DR-29
-is closed: the case generator checks that the testbench's two fixed clk
-reset points fall in the prologue and the factor sweep (`make
-test-reset-phases`, run in CI).
+DR-1 to DR-29, with DR-19 and DR-25 to DR-28 open), a bit-exact reference
+model and instruction-set simulator, the full RTL, the top-level testbench
+and the tile's own bench, both levels placed, clock-tree built, routed and
+merged to GDS, the whole sign-off of both levels, flat timing per tile, the
+clock report, the hand-off views, the four-state reset and reset-order
+check, the scan-shift simulation, the load-image check of the full-size
+loads, and the RTL freeze at commit 765b698 (physical chapter, section
+9.10). DR-20 is closed: the reset_clk runs start a solve again without a
+load after `rst_n` in mid-solve. DR-29 is closed: the case generator checks
+that the testbench's two fixed clk reset points fall in the prologue and
+the factor sweep (`make test-reset-phases`, run in CI).
 
 Open:
 
