@@ -211,6 +211,14 @@ requirement needs (DR-19), was reviewed against the requirements, the
 specification and the testbench before any model of it existed. The
 findings are listed below. DR-19 closes only on the bench's figure.
 
+DR-30 to DR-43 came from working cases through the formulation of program
+section 7.7, the work-space map of memory map section 5.6 and the element
+schedule of model/formulation.py at commit fe75ae6. No program of the
+formulation exists, so a test or run named in these rows has not run unless
+the row gives its result. A probe is the model's own scheduler at (8, 4, 10)
+with one rule changed, run from a script outside the project that was not
+kept.
+
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================
@@ -253,4 +261,152 @@ DR-29  medium    The bench resets reduction_overflow 100 clk  Each time it write
                  factor sweep before cycle 750, so the reset  must size the two cases so that both        in release-1.1.
                  lands in a forward sweep and the run passes  points stay in place.
                  without testing the case that it names.
+DR-30  medium    The element schedule lets up to four         The model books every capture on the        Probe with that booking: 6,397 cycles an
+                 captures land in one PE in one cycle, such   broadcast word and second write port of     iteration against 6,381. The model's own
+                 as the four K(1)' words of PE 0 in cycle 41  its target PE, at most one a PE a cycle.    check of the rule is not written yet.
+                 of the predictor forward sweep. At
+                 (8, 4, 10) every phase has 224 to 609 such
+                 pairs of cycle and PE. A PE receives one
+                 broadcast word a cycle and has one second
+                 register-file write port, so the schedule
+                 cannot run as placed.
+DR-31  medium    The schedule books an SRAM write in the      The model books a read in the cycle of its  Probe with that booking: no collision, 6,383
+                 cycle of the element or capture that         address and a write in the cycle in which   cycles an iteration. Neither the model's
+                 carries it. A reduction's write reaches its  it reaches the macro, with one write and    check nor the reference model's collision
+                 macro at T + 11, or T + 12 through the       two accesses a macro a cycle.               check of a program (program section 7.3) has
+                 eight-input sum, and a pivot result at                                                   run on it.
+                 T + 28 (sequencer section 4.6). At the
+                 macros the update pass then has 26 cycles
+                 with two writes to one macro (itr0 in cycle
+                 106 takes the reciprocal captured in cycle
+                 104 and the store placed in cycle 92) and
+                 63 with more than two accesses. The forward
+                 sweeps have 5 and 23.
+DR-32  high      The model spreads the words of each phase    The model takes the macro of every word     Probe with the map's macros: 6,742 cycles an
+                 over the macros in turn, not as memory map   from the map. The work-space map places     iteration (factor sweep 3,673, update pass
+                 section 5.6 places them. By the map z, the   the words that the program writes so that   733, corrector forward sweep 862). With the
+                 Newton point and c(k) are in itr0, the       no phase's busiest macro sets its length.   fixes of DR-30, DR-31, DR-34 and DR-40 as
+                 duals, dual steps and reciprocals in itr1,                                               well, 6,982 cycles before waits, loop
+                 q(k) in ctg1, and 40 of the 60 words stored                                              control and centring.
+                 a stage (K' and P c) in ctg0. The update
+                 pass then makes 840 accesses to itr1
+                 against the 600 of the floor table, the
+                 corrector forward sweep writes all 24 dual
+                 steps of a slot to itr1, and a factor stage
+                 needs 40 store elements, not 30.
+DR-33  medium    Program section 7.7 keeps A'PA(s, b) in PEs  The element's offset is s xor b. PE s then  The model self-test's accuracy check against
+                 s and b at the base plus b xor the PE's own  writes the base plus b and PE b the base    the dense reference (algorithm section 2.7)
+                 row. In PE b that address is the base        plus s, which leaves every PE's row of      at (8, 4, 10), with the first program of the
+                 itself for every s, so at (8, 4, 10) the     A'PA in column order.                       formulation. Not run, as no program exists.
+                 entries A'PA(0, 5) to A'PA(5, 5) all land
+                 in one word of PE 5 and its row of P(k) is
+                 wrong.
+DR-34  high      At (8, 4, 10) the schedule keeps words of    Register-file addresses take a stage term   Probe with every load of stage k after the
+                 up to nine stages of one chain live in one   (k modulo 2 at least), or each loop body    elements of stage k - 2: the vector phases
+                 PE. In the corrector forward sweep, ratio    is unrolled by two, and the schedule keeps  take 3,172 cycles against 2,813 (iteration
+                 chain 0 of stages 1 to 9 is live in PE 0 at  at most two stages in flight. The model     6,740), with at most 66 live words. The
+                 cycle 586, held for dual-step stores placed  allocates addresses by loop body and        model's allocation check is not written.
+                 after the last stage. The predictor sweep    counts allocated words.
+                 keeps five stages and the factor sweep two.
+                 A VEC instruction adds the stage term to
+                 SRAM addresses only (sequencer section
+                 4.3), so one loop body gives every stage
+                 the same register-file words, and the
+                 figure of 127 live words counts values, not
+                 addresses.
+DR-35  medium    At (3, 2, 3), after a full-size solve or     The pivot operations are bounded by nu,     Bench runs sizes ((1,1,1) and (8,1,10) from
+                 from reset, input rows 2 and 3 are zero, so  and r(j) for nu <= j < 4 is written as      reset), stale (pair_small after pair_full)
+                 H(2, 2) and H(3, 3) are +0.0 and the pivots  +0.0 in every PE before a stage reads it,   and backpressure (5,3,7), and the reference
+                 d(2) and d(3) fail d > 0 with code 3. If     as the present elimination clears its       model's check of a word never written on a
+                 the pivots are bounded by nu instead, r(2)   unused reciprocals.                         clean machine, with the first program. Not
+                 and r(3) are never written, and the steps                                                run.
+                 that run over all four pivots read stale
+                 words of the earlier problem, or undefined
+                 ones after rst_n (datapath section 3.8).
+                 Row 3 of (5, 3, 7) fails the same way.
+DR-36  medium    In the vector phases input j sits in PE      A row-mask code for lane 1 with t < nu, so  Model self-test at (5, 3, 7) with the step
+                 4 + j, but the row masks enable all PEs,     that every step of the input round, the     length compared with the dense method from
+                 the states g < nx, the inputs of lane 0 or   ratio test and the reciprocals included,    the same iterate, and the size sweep of
+                 none (sequencer section 4.3), and a tile     is bounded by nu as today.                  model/selftest.py, with the first program.
+                 mask selects both lanes of a tile. At                                                    Not run.
+                 (5, 3, 7) the input round of the
+                 corrector's ratio test must enable PEs 4 to
+                 6 alone. With all PEs enabled, PE 7's
+                 unused input brings a dual term of -1,
+                 below the floor of -0.95, and caps the step
+                 at 0.95.
+DR-37  medium    Stage 0 stores only kff and H^-1, yet the    Stage 0 of each sweep leaves out the K(0)   The reference model's check of a word never
+                 schedule reads K(0)' (ctg0 words 0 to 31)    and P(0) c products, which are zero         written, on a clean machine, and bench run
+                 at stage 0 of both forward sweeps and of     because A(0) is cleared, or the factor      sizes from reset, with the first program.
+                 the corrector backward sweep, 32 words       sweep stores K(0)' as zeros, 32 more        Not run.
+                 each, and P(0) c(-1) (ctg0 320 to 327) in    writes to ctg0.
+                 the corrector backward sweep. Neither the
+                 load nor any phase writes them, so every
+                 solve reads the macro's power-up contents.
+                 A NaN pattern stops it with code 1, and a
+                 finite one adds K(0) x(0) to u+(0).
+DR-38  low       P(k) c(k - 1) is mapped at ctg0 320 + 8k,    The terminal stage forms P(N) c(N - 1)      The reference model's region check and its
+                 words 320 to 399, which fits k = 0 to 9.     from Q(N) + D(N) and stores it, and the     check of a word never written, at N = 10
+                 The factor stages form k = 1 to 9, and the   region becomes ctg0 320 + 8(k - 1) for      (full_a) and N = 1 (size_1_1_1), with the
+                 corrector backward sweep starts from         k = 1 to N.                                 first program. Not run.
+                 w'(N - 1) = P(N) c(N - 1) + g(N). At
+                 N = 10, P(10) c(9) has no word (400 to 407
+                 are spare), no phase forms it, the PEs no
+                 longer hold P(N), and the model's first
+                 corrector step loads nothing.
+DR-39  low       A zero pivot at (1, 1, 1): B(0) = 0, a box   Every d <= 0, zeros and flushed subnormals  Bench run errors with error_pivot and a
+                 of -1 to 1 and R = -2 give D = 2 at the      included, gives code 3 from the pivot       zero-pivot case of the size above, with the
+                 start point and H = +0.0. The present        test, and the reciprocal's zero error is    first program, not run. The two present
+                 program stops on the reciprocal with code 4  not raised with it. The name of code 3 in   results were run on the present program.
+                 (status 00000046 after 1,194 cycles in the   the STATUS table and algorithm section 2.3
+                 reference model), though algorithm section   follow.
+                 2.3 names code 3, and R = -5 gives code 3
+                 at the square root (00000036 after 1,437).
+                 The new pivot operation raises the
+                 reciprocal's zero error and fails d > 0 at
+                 once, and section 7.7 does not say which
+                 code wins. A subnormal d is read as zero
+                 too. The solution stream is the same,
+                 because the factor sweep writes no iterate
+                 word.
+DR-40  medium    1/(s_l s_u) overflows on a wide box.         Two reciprocals an element, 1/(s_l          python3 model/formulation.py --reciprocals 2
+                 reduction_large (8, 1, 1) bounds state 4 by  lambda_l) and 1/(s_u lambda_u) as in the    gives 6,483 cycles an iteration, with the
+                 2^123, so s_l s_u = 2^246 at the start       present program. They also give the         update pass at 708 against its 500. Bench
+                 point and the update pass stops with a tile  reciprocal products of DR-41.               run errors (both cases) with the first
+                 overflow (code 1) where the present program                                              program, not run.
+                 reaches its iteration limit (00000202).
+                 reduction_overflow stops with code 1, not
+                 2. Any half-width from 2^64 overflows, and
+                 from 2^63 the reciprocal flushes to zero
+                 without an error, which drops the bound
+                 from D and the ratio test. The 2^-40 floor
+                 keeps the product at 2^-80 or more, so it
+                 cannot underflow.
+DR-41  high      The corrector's dual term, dlambda /         Two reciprocals an element, as in DR-40.    python3 model/formulation.py --reciprocals 2
+                 lambda = e / (s lambda) + t - 1 (algorithm                                               (DR-40). The model self-test's dual-step
+                 sections 2.2 and 2.6), and its step need                                                 check against the dense method (algorithm
+                 1/(s lambda) for all 24 slacks of a slot.                                                section 2.7), with the first program, not
+                 The update pass of the formulation forms                                                 run.
+                 only 1/(s_l s_u), 12 words a slot, from
+                 which 1/s follows, but 1/(s lambda) needs a
+                 division by lambda that no phase forms. The
+                 model's corrector forward sweep has no
+                 reciprocal an element.
+DR-42  medium    The slack steps of input j run in PE 4 + j,  The prologue loads umin(j) and umax(j)      The model self-test's accuracy check against
+                 but the start tables give PEs 4 to 7 zero    into PE 4 + j from their copies in dyn0     the dense reference (algorithm section 2.7)
+                 input bounds (memory map section 5.3), and   (words 488 to 491 and 500 to 503).          at (8, 4, 10), with the first program. Not
+                 the load image stays word for word. At                                                   run.
+                 (8, 4, 10) the update pass then forms
+                 s_l = u(j) and s_u = -u(j) for every input,
+                 so one of them is zero or negative, the
+                 2^-40 floor applies and the barrier term
+                 reaches about 2^40.
+DR-43  medium    The costate pass after the last iteration    The costate is formed backwards as          The model self-test's costate check against
+                 forms costate(k + 1) = P(k + 1)              (Q + D(k)) x+(k) + g(k) + A(k)'             the dense method (algorithm section 2.7),
+                 (x+(k + 1) - c(k)) + w'(k) (algorithm        costate(k + 1), from (Q(N) + D(N))          with the first program. Not run.
+                 section 2.4). The formulation stores no      x+(N) + g(N), with the state parts of g
+                 P(k), ctg0 words 0 to 319 now hold K(k)',    and D kept by the last corrector backward
+                 and no PE keeps P(k) past its stage, so at   sweep (16 words a stage, in the spare
+                 (8, 4, 10) the pass has no P(k + 1) for any  words of the factor pair).
+                 stage.
 =====  ========  ===========================================  ==========================================  ============================================
