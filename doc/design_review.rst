@@ -215,9 +215,13 @@ DR-30 to DR-43 came from working cases through the formulation of program
 section 7.7, the work-space map of memory map section 5.6 and the element
 schedule of model/formulation.py at commit fe75ae6. No program of the
 formulation exists, so a test or run named in these rows has not run unless
-the row gives its result. A probe is the model's own scheduler at (8, 4, 10)
-with one rule changed, run from a script outside the project that was not
-kept.
+the row gives its result. A probe is the model's own scheduler at (8, 4,
+10) with one rule changed, as ``python3 model/formulation_probe.py``
+applies it: ``--captures`` for DR-30, ``--physical`` for DR-31, ``--map``
+for DR-32, ``--two-stages`` for DR-34, and all four with ``--reciprocals2``
+for the combined figure of DR-32 (6,982 cycles). The vector-phase total of
+DR-34 is the ``--two-stages`` iteration less the factor sweep's 3,568
+cycles.
 
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
@@ -357,9 +361,9 @@ DR-38  low       P(k) c(k - 1) is mapped at ctg0 320 + 8k,    The terminal stage
 DR-39  low       A zero pivot at (1, 1, 1): B(0) = 0, a box   Every d <= 0, zeros and flushed subnormals  Bench run errors with error_pivot and a
                  of -1 to 1 and R = -2 give D = 2 at the      included, gives code 3 from the pivot       zero-pivot case of the size above, with the
                  start point and H = +0.0. The present        test, and the reciprocal's zero error is    first program, not run. The two present
-                 program stops on the reciprocal with code 4  not raised with it. The name of code 3 in   results were run on the present program.
-                 (status 00000046 after 1,194 cycles in the   the STATUS table and algorithm section 2.3
-                 reference model), though algorithm section   follow.
+                 program stops on the reciprocal with code 4  not raised with it. The name of code 3 in   results were run on the present program's
+                 (status 00000046 after 1,194 cycles in the   the STATUS table and algorithm section 2.3  reference model by a script that was not
+                 reference model), though algorithm section   follow.                                     kept.
                  2.3 names code 3, and R = -5 gives code 3
                  at the square root (00000036 after 1,437).
                  The new pivot operation raises the

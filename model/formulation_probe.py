@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# ============================================================================
+# formulation_probe.py
+# Element schedule with the review's stricter rules
+# ============================================================================
+
+# Options, any combination:
+#   --map            every word in the macro of memory map section 5.6
+#   --physical       SRAM writes booked where they reach the macro (sequencer section 4.6)
+#   --captures       at most one broadcast capture a PE a cycle
+#   --two-stages     the loads of stage k wait for every element of stage k - 2
+#   --reciprocals2   two reciprocals an element in the update pass
+#   --recips-ctg1    reciprocals in ctg1 in place of itr1
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import formulation as f  # noqa: E402
+
+MAP, PHYS, CAPS = '--map' in sys.argv, '--physical' in sys.argv, '--captures' in sys.argv
+RECIPROCALS = 2 if '--reciprocals2' in sys.argv else 1
+RMACRO = 'ctg1' if '--recips-ctg1' in sys.argv else 'itr1'
+f.set_delivery(4)
+Base = f.Table
+
+def wcycle(op, cycle):
+    if not PHYS:
+        return cycle
+    return cycle + 2 if op.kind == 'ride' else cycle + (14 if op.ps == 'sum4' else 15)
+
+class Probe(Base):
+    def __init__(self):
+        Base.__init__(self)
+        self.captures = set()
+
+    @staticmethod
+    def targets(op):
+        return op.rf if CAPS and op.kind == 'ride' and op.rf and op.lanes == 1 else ()
+
+    def free(self, op, cycle):
+        reads, writes = op.reads, op.writes
+        op.reads, op.writes = (), ()
+        try:
+            if not Base.free(self, op, cycle):
+                return False
+        finally:
+            op.reads, op.writes = reads, writes
+        if reads and self.ports[(cycle, 'reads')] + len(reads) > f.DELIVERY['reads']:
+            return False
+        for m in set(reads):
+            if self.ports[(cycle, m)] + reads.count(m) > 2:
+                return False
+        if writes:
+            w = wcycle(op, cycle)
+            if self.ports[(w, 'writes')] + len(writes) > 2:
+                return False
+            for m in writes:
+                if self.ports[(w, m, 'write')] or self.ports[(w, m)] + 1 > 2:
+                    return False
+        return not any((cycle, pe) in self.captures for pe in self.targets(op))
+
+    def take(self, op, cycle):
+        reads, writes = op.reads, op.writes
+        op.reads, op.writes = (), ()
+        Base.take(self, op, cycle)
+        op.reads, op.writes = reads, writes
+        for m in reads:
+            self.ports[(cycle, m)] += 1
+        self.ports[(cycle, 'reads')] += len(reads)
+        w = wcycle(op, cycle)
+        for m in writes:
+            self.ports[(w, m)] += 1
+            self.ports[(w, m, 'write')] += 1
+        self.ports[(w, 'writes')] += len(writes)
+        for pe in self.targets(op):
+            self.captures.add((cycle, pe))
+
+f.Table = Probe
+
+def faults(ops):
+    use, wr, cap = collections.Counter(), collections.Counter(), collections.Counter()
+    for op in ops:
+        for m in op.reads:
+            use[(op.cycle, m)] += 1
+        for m in op.writes:
+            w = wcycle(op, op.cycle) if PHYS else (op.cycle + 2 if op.kind == 'ride' else op.cycle + (14 if op.ps == 'sum4' else 15))
+            use[(w, m)] += 1
+            wr[(w, m)] += 1
+        if op.kind == 'ride' and op.rf and op.lanes == 1:
+            for pe in op.rf:
+                cap[(op.cycle, pe)] += 1
+    return (sum(1 for n in wr.values() if n > 1), sum(1 for n in use.values() if n > 2),
+            sum(1 for n in cap.values() if n > 1))
+
+def run(name, ops):
+    for i, op in enumerate(ops):
+        f.ops_index[id(op)] = i
+    f.schedule(ops)
+    ports = collections.Counter()
+    for op in ops:
+        for m in op.reads + op.writes:
+            ports[m] += 1
+    cycles = max(o.cycle for o in ops) - min(o.cycle for o in ops) + 1
+    two, over, caps = faults(ops)
+    print('  %-20s %5d cycles  busiest macro %4d  at the macro: %3d double writes, %3d over two accesses;'
+          ' %3d double captures' % (name, cycles, max(ports.values()), two, over, caps))
+    return cycles
+
+# factor sweep
+class MapSweep(f.Sweep):
+    def add(self, name, deps=(), **fields):
+        if MAP and name.startswith('load_'):
+            word = name.split('_', 3)[3]
+            fields['reads'] = {'z': ('itr0',), 'q': ('ctg1',), 'recip_l': (RMACRO,), 'recip_u': (RMACRO,)}.get(word, ('itr1',))
+        return f.Sweep.add(self, name, deps, **fields)
+
+sw = MapSweep(16, 'sum8', True, True, False, True, True).build(10, 40 if MAP else 30)
+if MAP:
+    for op in list(sw.ops):
+        if op.name.startswith('store_'):
+            k, word = map(int, op.name.split('_')[1:])
+            if k > 0:
+                op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg0',)
+            else:
+                op.writes = ('ctg1',)
+                sw.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4',
+                       writes=('ctg1',), stage=0, group='stores')
+total = run('factor', sw.ops)
+
+TWO = '--two-stages' in sys.argv
+
+class TwoStage(f.Vectors):
+    def load(self, name, pe, memory, deps=(), group='loads'):
+        if TWO:
+            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == self.k - 2]
+        return f.Vectors.load(self, name, pe, memory, deps, group)
+
+def vec():
+    v = TwoStage(16, 'sum8')
+    v.reciprocals = RECIPROCALS
+    return v
+
+v = vec(); ops = v.update(10).ops
+if MAP:
+    for op in ops:
+        parts = op.name.split('_')
+        if parts[0] in ('it', 'nt'):
+            op.reads = ('itr0',) if int(parts[-1]) % 3 == 0 else ('itr1',)
+        elif op.name.startswith('keep_rp_'):
+            op.writes = (RMACRO,)
+        elif op.name.startswith('rp_'):
+            slack = int(parts[-1])
+            op.writes = ('itr1',) if RECIPROCALS == 1 or slack >= 12 else ('itr0',)
+    if MAP and RECIPROCALS == 2:
+        for op in list(ops):
+            if op.name.startswith('st_'):
+                op.writes = ('itr1',)
+                v.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4', pivot=False,
+                      writes=('itr1',), group='stores', stage=op.stage)
+        ops = v.ops
+total += run('update', ops)
+
+RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0'}
+for corrector in (False, True):
+    v = vec(); ops = v.forward(10, corrector).ops
+    if MAP:
+        for op in list(ops):
+            parts = op.name.split('_')
+            if parts[0] in ('x0', 'c'):
+                op.reads = ('itr0',)
+            elif parts[0] == 'K':
+                op.reads = ('ctg0',) if int(parts[-1]) < 32 else ('ctg1',)
+            elif parts[0] == 'r':
+                op.reads = (RATIO[int(parts[-1]) % 5],)
+            elif op.name.startswith('keep_x_'):
+                op.writes = ('itr0',)
+            elif parts[0] == 'dl':
+                op.writes = ('itr1',)
+                v.add(op.name + '_b', list(op.deps), pe_ops=2, ps='sum4', writes=('itr1',),
+                      group='stores', stage=op.stage)
+        ops = v.ops
+    total += run('corrector forward' if corrector else 'predictor forward', ops)
+    if not corrector:
+        GRAD = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'ctg1'}
+        v = vec(); ops = v.backward(10).ops
+        if MAP:
+            for op in ops:
+                parts = op.name.split('_')
+                if parts[0] in ('K', 'Pc'):
+                    op.reads = ('ctg0',)
+                elif parts[0] == 'Hi':
+                    op.reads = ('ctg1',)
+                elif parts[0] == 'g':
+                    op.reads = (GRAD.get(int(parts[-1]) % 7, op.reads[0]),)
+                elif op.name.startswith('keep_kff_'):
+                    op.writes = ('ctg1',)
+        total += run('corrector backward', ops)
+print('  iteration %d cycles' % total)
