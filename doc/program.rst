@@ -513,3 +513,14 @@ iteration to about 7,450 cycles. Loop control, centring and the
 arrangement of the schedule into instructions are therefore still to be
 shown by the program. Run record iteration attempt 8 gives the variants
 measured and what the model leaves out.
+
+The review of this plan (design review, DR-30 to DR-43) tightened the
+schedule's rules to what the datapath can take: captures and SRAM writes
+booked where they land, every word in its macro of section 5.6 of the
+memory map, at most two stages of a vector phase in flight, and two
+reciprocals an element. Under those rules the same formulation takes 6,982
+cycles (``model/formulation_probe.py`` with all its options), with the
+update pass at 818 cycles and the corrector sweeps at 1,720. The plan
+therefore misses its budgets, bound by the iterate pair's ports in the
+update pass and by the loads of the vector phases, and run record iteration
+attempt 8 records it as a miss.

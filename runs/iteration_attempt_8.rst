@@ -163,9 +163,10 @@ bound by issue, not by its chain.
 
 The gate of the reformulation is a program in the reference model that is
 cycle-exact with the RTL and takes at most 7,000 cycles on the longest
-full-size iteration. This attempt does not reach it. It shows a formulation
-whose element schedule fits under 7,000 cycles with the changes above, and
-that with two distinct words a cycle no formulation of this kind does.
+full-size iteration. This attempt does not reach it. Its element schedule
+fits under 7,000 cycles with the changes above, and with two distinct words
+a cycle it does not. Under the stricter rules of the review (section 6) it
+misses the budgets, so it is recorded as a miss.
 
 5. Reproduction
 ===============
@@ -174,3 +175,40 @@ that with two distinct words a cycle no formulation of this kind does.
     python3 model/formulation.py --delivery 2         # today's delivery
     python3 model/formulation.py --self-test          # the schedule checker fails on a moved element
     python3 model/formulation.py --help               # the other variants
+
+6. Review
+=========
+
+The review of the formulation (design review, DR-30 to DR-43) found that
+the element schedule books more than the datapath can take: up to four
+captures into one PE in a cycle, SRAM writes in the cycle of their element
+rather than where they reach the macro, words spread over the macros in
+turn rather than by the work-space map, and vector phases with up to nine
+stages live at once. It also found that one reciprocal an element,
+1/(s_l s_u), overflows for a box half-width of 2^64 or more and leaves the
+corrector without 1/(s lambda), so two reciprocals an element are needed.
+``python3 model/formulation_probe.py --map --physical --captures
+--two-stages --reciprocals2`` applies all of these and gives the table
+below.
+
+==============================================  ======  ==================  ======
+Phase                                           Cycles  Busiest macro       Budget
+==============================================  ======  ==================  ======
+factor sweep with the predictor backward sweep   3,673  488 accesses         3,700
+update, reciprocal products and mu                 818  960 accesses           500
+predictor forward sweep and step                   771  480 accesses           800
+corrector backward sweep                           807  480 accesses
+corrector forward sweep and step                   913  600 accesses
+iteration                                        6,982                       6,500
+==============================================  ======  ==================  ======
+
+Under these rules attempt 8 misses its budgets: the iteration is 482 cycles
+over the 6,500 that the budgets sum to, the update pass 318 over its own
+and the corrector sweeps 220 over theirs. The floors that bind are the
+iterate pair's ports in the update pass (960 accesses of itr1 for 818
+cycles) and the loads of the vector phases. With the 17% of waits of the
+present program it would come to about 8,150 cycles. The review's other
+findings (stale and unused pivots at small sizes, words read before they
+are written at stage 0, inputs without a row mask in PEs 4 to 7, the
+costate pass without a stored P(k + 1)) change no figure above but must be
+settled by any program of this formulation.

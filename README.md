@@ -20,11 +20,15 @@ against the 7,000 that the requirements set. Attempts 1 to 7
 datapath of one formulation and reached 11,952 cycles at best, and that
 formulation cannot go below 9,031. Attempt 8 (`runs/iteration_attempt_8.rst`,
 program chapter, section 7.7) is a new formulation that keeps P(k) in the
-PEs by row. Its element schedule in `model/formulation.py` takes 6,381
-cycles an iteration with the datapath changes listed there, among them
-eight-input sums and a broadcast word for each tile and lane, and 8,045
-cycles without that word. No program of it exists yet, so no figure of
-the bench has changed, and the miss stays listed in `signoff/pending`.
+PEs by row, measured as an element schedule (`model/formulation.py`) with
+eight-input sums and a broadcast word for each tile and lane, among other
+datapath changes. It took 6,381 cycles an iteration, and 6,982 once its
+review (DR-30 to DR-43) booked captures, SRAM writes and live stages as
+the datapath can take them (`model/formulation_probe.py`). That misses the
+6,500 cycles that the phase budgets sum to, and the waits of a real program
+would add more, so attempt 8 is recorded as a miss. No program of it exists,
+no figure of the bench has changed, and the iteration stays listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ Its layout is that of release 1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), and every layout, timing and clock figure of the
 two runs is equal. Later commits change no RTL, constraint, layout script,
 program or test case. They add documents, run records, the element schedule
-model and the reset-point check of the case generator.
+model with its probe and the reset-point check of the case generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
@@ -66,28 +70,27 @@ model and the reset-point check of the case generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-29, with DR-19 and DR-25 to DR-28 open), a bit-exact reference
-model and instruction-set simulator, the full RTL, the top-level testbench
-and the tile's own bench, both levels placed, clock-tree built, routed and
-merged to GDS, the whole sign-off of both levels, flat timing per tile, the
-clock report, the hand-off views, the four-state reset and reset-order
-check, the scan-shift simulation, the load-image check of the full-size
-loads, and the RTL freeze at commit 765b698 (physical chapter, section
-9.10). DR-20 is closed: the reset_clk runs start a solve again without a
-load after `rst_n` in mid-solve. DR-29 is closed: the case generator checks
-that the testbench's two fixed clk reset points fall in the prologue and
-the factor sweep (`make test-reset-phases`, run in CI).
+DR-1 to DR-43, with DR-19, DR-25 to DR-28 and DR-30 to DR-43 open), a
+bit-exact reference model and instruction-set simulator, the full RTL, the
+top-level testbench and the tile's own bench, both levels placed,
+clock-tree built, routed and merged to GDS, the whole sign-off of both
+levels, flat timing per tile, the clock report, the hand-off views, the
+four-state reset and reset-order check, the scan-shift simulation, the
+load-image check of the full-size loads, and the RTL freeze at commit
+765b698 (physical chapter, section 9.10). DR-20 is closed: the reset_clk
+runs start a solve again without a load after `rst_n` in mid-solve. DR-29
+is closed: the case generator checks that the testbench's two fixed clk
+reset points fall in the prologue and the factor sweep (`make
+test-reset-phases`, run in CI).
 
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. The reformulation of attempt 8 is a plan
-  with an element schedule. Its program in the reference model, the RTL of
-  its datapath changes, the layouts and their sign-off are still to come,
-  and DR-25 to DR-28 stay open until then. Its update pass and corrector
-  sweeps are over their phase budgets, and packing its schedule into VEC
-  instructions may add the 17% of waits that the present program has,
-  which would take it to about 7,450 cycles.
+  with the bench run `targets`. The reformulation of attempt 8 misses its
+  phase budgets as an element schedule (6,982 cycles against 6,500, with
+  the update pass bound by the iterate pair's ports and the vector phases
+  by their loads), and no program of it exists. DR-25 to DR-28 and DR-30
+  to DR-43 stay open.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
