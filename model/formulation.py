@@ -113,8 +113,13 @@ class Sweep:
         # barrier terms of the slot from z, the duals, the reciprocals and q, each word
         # kept by the PE of its element on a free broadcast lane
         loads = []
+        updated = []
+        if self.fused:
+            # the update of u(k) and x(k) runs here, so z, the duals and the
+            # reciprocals are already in the PEs
+            updated = self.update_elements(k, range(0 if states else NX, NX + NU), window)
         for element in range(0 if states else NX, NX + NU):
-            for word in ('z', 'lambda_l', 'lambda_u', 'recip_l', 'recip_u', 'q'):
+            for word in ('q',) if self.fused else ('z', 'lambda_l', 'lambda_u', 'recip_l', 'recip_u', 'q'):
                 memory = 'dyn%d' % (element % 2) if word == 'q' else 'itr%d' % (element % 2)
                 load = self.add('load_%d_%d_%s' % (k, element, word), [(op, 0) for op in window],
                                 kind='ride', lanes=1, reads=(memory,), **grp('barrier loads'))
@@ -122,7 +127,8 @@ class Sweep:
                 loads.append(load)
         barrier = []
         for step in range(BARRIER_ELEMENTS if states else BARRIER_ELEMENTS // 2):
-            deps = [(op, RF_DISTANCE) for op in loads] + [(op, RF_DISTANCE) for op in barrier[-1:]]
+            deps = [(op, RF_DISTANCE) for op in loads + updated] + \
+                [(op, RF_DISTANCE) for op in barrier[-1:]]
             barrier.append(self.add('barrier_%d_%d' % (k, step), deps, **grp('barrier terms')))
         # input terms reach every PE through the eight-input sum
         spread = []
@@ -337,18 +343,72 @@ class Sweep:
         first_reductions = [op.exact[0] for op in svalue.values()][:1]
         return {'pcol': ecol, 'p': e, 'window': first_reductions, 'spent': stores}
 
+    def update_elements(self, k, elements, window):
+        """Step, reciprocals, stores and mu of the given elements, inside the factor sweep."""
+        grp = dict(stage=k, group='update')
+        loads = []
+        for element in elements:
+            for word in ('z', 'z_plus', 'lambda_l', 'lambda_u', 'step_l', 'step_u'):
+                memory = 'itr0' if word.startswith('z') else 'itr1'
+                load = self.add('fuse_%d_%d_%s' % (k, element, word), [(op, 0) for op in window],
+                                kind='ride', lanes=1, reads=(memory,), **grp)
+                load.rf = (element if element < NX else element - NX + NU,)
+                loads.append(load)
+        rounds = 2 if max(elements) >= NX else 1
+        ends = []
+        for chain in range(2 * rounds):
+            last = None
+            for step in range(5):
+                deps = [(op, RF_DISTANCE) for op in loads] + ([(last, RF_DISTANCE)] if last else [])
+                last = self.add('fupd_%d_%d_%d' % (k, chain, step), deps, lanes=2 if step < 2 else 0,
+                                **grp)
+                last.carrier = step < 2
+            ends.append(last)
+        kept = []
+        for index, element in enumerate(elements):
+            pe = element if element < NX else element - NX + NU
+            for side in range(2):
+                piv = self.add('frp_%d_%d_%d' % (k, element, side), [(op, RF_DISTANCE) for op in ends],
+                               kind=self.pass_kind, pe_ops=0, ps='sum4', pivot=True, **grp)
+                keep = self.add('keep_frp_%d_%d_%d' % (k, element, side), kind='ride', lanes=1,
+                                writes=('itr1',), **grp)
+                keep.rf = (pe,)
+                self.exact(keep, piv, self.pivot_distance())
+                kept.append(keep)
+            # z and lambda_l, then lambda_u
+            self.add('fst_%d_%d_a' % (k, element), [(op, RF_DISTANCE) for op in ends],
+                     kind=self.pass_kind, pe_ops=0, ps='sum4', writes=('itr0', 'itr1'), **grp)
+            self.add('fst_%d_%d_b' % (k, element), [(op, RF_DISTANCE) for op in ends],
+                     kind=self.pass_kind, pe_ops=0, ps='sum4', writes=('itr1',), **grp)
+        self.mu = [self.add('fmu_%d_%d' % (k, chain), [(ends[chain], RF_DISTANCE)] +
+                            ([(self.mu[chain], RF_DISTANCE)] if chain < len(self.mu) else []), **grp)
+                   for chain in range(len(ends))]
+        return ends + kept
+
     def terminal(self):
         pcol = {}
+        updated = self.update_elements(STAGES, range(NX), []) if self.fused else []
         for b in range(NX):
-            pcol[b] = self.add('PN_%d' % b, stage=STAGES, group='terminal')
-        p = self.add('pN', stage=STAGES, group='terminal')
+            pcol[b] = self.add('PN_%d' % b, [(op, RF_DISTANCE) for op in updated], stage=STAGES,
+                               group='terminal')
+        p = self.add('pN', [(op, RF_DISTANCE) for op in updated], stage=STAGES, group='terminal')
         return {'pcol': pcol, 'p': p}
+
+    fused = False
 
     def build(self, stages, store_words):
         self.store_words = store_words
+        self.mu = []
         state = self.terminal()
         for k in reversed(range(stages)):
             state = self.stage(k, state)
+        if self.fused:
+            total = self.add('mu_sum', [(op, RF_DISTANCE) for op in self.mu], ps=self.reduction,
+                             stage=-1, group='update')
+            keep = self.add('keep_mu_sum', kind='ride', lanes=2, stage=-1, group='update')
+            keep.rf = ALL
+            self.exact(keep, total, self.red_distance)
+            self.add('mu_scale', [(keep, RF_DISTANCE)], stage=-1, group='update')
         return self
 
 
@@ -809,6 +869,8 @@ def main(argv=None):
     parser.add_argument('--reduction', choices=('sum4', 'sum8'), default='sum8')
     parser.add_argument('--stages', type=int, default=STAGES)
     parser.add_argument('--self-test', action='store_true')
+    parser.add_argument('--fused', action='store_true',
+                        help='the update pass inside the factor sweep, two reciprocals an element')
     parser.add_argument('--delivery', type=int, choices=(2, 4), default=4,
                         help='words a cycle that differ between PEs, 2 today, 4 with a word a tile')
     parser.add_argument('--paired-passes', action='store_true',
@@ -827,7 +889,9 @@ def main(argv=None):
     set_delivery(args.delivery)
     sweep = Sweep(args.pivot, args.reduction, not args.separate_check,
                   not args.addend_elements, args.paired_passes,
-                  not args.no_inverse, not args.pass_elements).build(args.stages, args.stores)
+                  not args.no_inverse, not args.pass_elements)
+    sweep.fused = args.fused
+    sweep.build(args.stages, args.stores)
     for index, op in enumerate(sweep.ops):
         ops_index[id(op)] = index
     table = schedule(sweep.ops)
@@ -856,10 +920,11 @@ def main(argv=None):
     total = result['cycles']
     words, pe, cycle = live_words(sweep.ops)
     rows = [('factor sweep with the predictor backward sweep', result, words, 3700)]
-    builds = [('update, reciprocal products and mu', lambda v: v.update(args.stages), 500),
-              ('predictor forward sweep and step', lambda v: v.forward(args.stages, False), 800),
-              ('corrector backward sweep', lambda v: v.backward(args.stages), None),
-              ('corrector forward sweep and step', lambda v: v.forward(args.stages, True), None)]
+    builds = [] if args.fused else [('update, reciprocal products and mu',
+                                     lambda v: v.update(args.stages), 500)]
+    builds += [('predictor forward sweep and step', lambda v: v.forward(args.stages, False), 800),
+               ('corrector backward sweep', lambda v: v.backward(args.stages), None),
+               ('corrector forward sweep and step', lambda v: v.forward(args.stages, True), None)]
     for name, build, budget in builds:
         vectors = Vectors(args.pivot, args.reduction, side_pass=not args.pass_elements)
         vectors.reciprocals = args.reciprocals

@@ -11,6 +11,7 @@
 #   --two-stages     the loads of stage k wait for every element of stage k - 2
 #   --reciprocals2   two reciprocals an element in the update pass
 #   --recips-ctg1    reciprocals in ctg1 in place of itr1
+#   --fused          the update pass inside the factor sweep
 import collections
 import os
 import sys
@@ -115,7 +116,10 @@ class MapSweep(f.Sweep):
             fields['reads'] = {'z': ('itr0',), 'q': ('ctg1',), 'recip_l': (RMACRO,), 'recip_u': (RMACRO,)}.get(word, ('itr1',))
         return f.Sweep.add(self, name, deps, **fields)
 
-sw = MapSweep(16, 'sum8', True, True, False, True, True).build(10, 40 if MAP else 30)
+FUSED = '--fused' in sys.argv
+sw = MapSweep(16, 'sum8', True, True, False, True, True)
+sw.fused = FUSED
+sw.build(10, 40 if MAP else 30)
 if MAP:
     for op in list(sw.ops):
         if op.name.startswith('store_'):
@@ -141,7 +145,7 @@ def vec():
     v.reciprocals = RECIPROCALS
     return v
 
-v = vec(); ops = v.update(10).ops
+v = vec(); ops = [] if FUSED else v.update(10).ops
 if MAP:
     for op in ops:
         parts = op.name.split('_')
@@ -159,7 +163,8 @@ if MAP:
                 v.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4', pivot=False,
                       writes=('itr1',), group='stores', stage=op.stage)
         ops = v.ops
-total += run('update', ops)
+if not FUSED:
+    total += run('update', ops)
 
 RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0'}
 for corrector in (False, True):
