@@ -524,3 +524,10 @@ update pass at 818 cycles and the corrector sweeps at 1,720. The plan
 therefore misses its budgets, bound by the iterate pair's ports in the
 update pass and by the loads of the vector phases, and run record iteration
 attempt 8 records it as a miss.
+
+Folding the update pass into the factor sweep, so that stage k updates
+u(k) and x(k) where its barrier terms need them, takes the iteration to
+6,824 cycles under the same rules (run record iteration attempt 9). That
+still misses the budgets, now bound by the factor sweep's issue and by the
+loads of the corrector sweeps, which take 1,720 cycles against 1,500 in
+both attempts.

@@ -1,0 +1,62 @@
+.. ===========================================================================
+.. iteration_attempt_9.rst
+.. Update pass folded into the factor sweep, element schedule
+.. ===========================================================================
+
+=====================================================================
+Iteration attempt 9: the update pass inside the factor sweep
+=====================================================================
+
+1. Change
+=========
+
+Under the review's rules, attempt 8 spent 818 cycles in a separate update
+pass, bound by the iterate pair's ports (960 accesses of itr1), and its
+factor sweep then loaded again the iterate words that the update pass had
+just stored (run record iteration attempt 8, section 6). This attempt
+changes the structure of the iteration: factor stage k updates u(k) and
+x(k) itself, the only slot words that its barrier terms need, and the
+terminal stage updates x(N). The step, both reciprocals an element, the
+stores of z and the duals and the sum for mu run there, and z, the duals
+and the reciprocals stay in the PEs for the barrier terms. The iterate
+pair's accesses spread over the whole factor sweep, and the pivot unit,
+which the factor sweep uses four times a stage, takes the 24 reciprocals
+of a slot in its idle cycles. The convergence check moves after the
+factor sweep, where mu is known. As in attempt 8, there is no program,
+no value is computed and nothing else changed.
+
+2. Results
+==========
+
+``python3 model/formulation_probe.py --map --physical --captures
+--two-stages --reciprocals2 --fused`` at commit b6ee119 gave the figures
+below, beside those of attempt 8 under the same rules.
+
+==============================================  =========  =========  ======
+Phase                                           Attempt 8  Attempt 9  Budget
+==============================================  =========  =========  ======
+update, reciprocal products and mu                    818          -     500
+factor sweep with the predictor backward sweep      3,673      4,333   3,700
+predictor forward sweep and step                      771        771     800
+corrector backward sweep                              807        807
+corrector forward sweep and step                      913        913
+iteration                                           6,982      6,824   6,500
+==============================================  =========  =========  ======
+
+The update and factor phases together take 4,333 cycles against the 4,200
+of their two budgets, and the corrector sweeps 1,720 against 1,500. The
+iteration is 324 cycles over the sum of the budgets, and before the waits
+that a program of VEC instructions adds. ``python3 model/formulation.py
+--fused``, with the model's own rules, gives 6,440.
+
+3. Conclusion
+=============
+
+Attempt 9 misses the budgets. The floor that binds now is the issue of the
+factor sweep together with the loads of the corrector sweeps. With the
+model's own rules the factor sweep issues 4,111 elements, 664 more than
+attempt 8. Of the update's 480 passes (reciprocal operands and stores),
+267 found no element with an idle B port at their cycle and took an element
+of their own, as did all 280 stores of the gains. A formulation that meets
+the requirement needs fewer elements in the corrector sweeps as well,
+which neither attempt changes.

@@ -26,7 +26,9 @@ datapath changes. It took 6,381 cycles an iteration, and 6,982 once its
 review (DR-30 to DR-43) booked captures, SRAM writes and live stages as
 the datapath can take them (`model/formulation_probe.py`). That misses the
 6,500 cycles that the phase budgets sum to, and the waits of a real program
-would add more, so attempt 8 is recorded as a miss. No program of it exists,
+would add more, so attempt 8 is recorded as a miss. Attempt 9
+(`runs/iteration_attempt_9.rst`) folds the update pass into the factor
+sweep and takes 6,824 cycles under the same rules, still a miss. No program of it exists,
 no figure of the bench has changed, and the iteration stays listed in
 `signoff/pending`.
 
@@ -86,10 +88,10 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. The reformulation of attempt 8 misses its
-  phase budgets as an element schedule (6,982 cycles against 6,500, with
-  the update pass bound by the iterate pair's ports and the vector phases
-  by their loads), and no program of it exists. DR-25 to DR-28 and DR-30
+  with the bench run `targets`. The reformulation of attempts 8 and 9
+  misses its phase budgets as an element schedule (6,982 and 6,824 cycles
+  against 6,500, the corrector sweeps bound by their loads in both), and
+  no program of it exists. DR-25 to DR-28 and DR-30
   to DR-43 stay open.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
