@@ -440,10 +440,10 @@ predictor forward sweep, as the generator's labels mark them.
 ==========================
 
 The program of sections 7.1 to 7.5 cannot meet the 7,000-cycle requirement
-(section 7.5). This section gives the formulation that replaces it. It is
-a plan: it has an element schedule in ``model/formulation.py`` and no
-program yet, so the requirement stays unmet until a program of it runs in
-the reference model and the RTL.
+(section 7.5). This section gives a new formulation, planned to replace
+it, with its floors. It has an element schedule in ``model/formulation.py``
+and no program, and under the rules of its review it misses the budgets
+(end of this section), so the requirement stays unmet.
 
 The factor sweep keeps row i of P(k+1) in PE i. Each stage broadcasts the
 rows of [B(k) A(k)] and c(k) once, so every PE forms its own rows of
@@ -458,7 +458,8 @@ from back substitution and are stored with P(k) c(k - 1) for the solves.
 In the vector phases each bounded element stays in one PE (state g in PE
 g, input j in PE 4 + j), and the forward and backward products are
 eight-input sums of the products held by the PE of each column. The update
-pass takes one reciprocal an element, 1/(s_l s_u).
+pass takes one reciprocal an element, 1/(s_l s_u), which the review found
+too narrow (DR-40 and DR-41), so the figures under its rules take two.
 
 The formulation needs the datapath changes below. The cell figures are
 estimates from section 9.11 of the physical specification.
