@@ -355,6 +355,8 @@ model-test:
 	python3 model/selftest.py
 	python3 tests/unit/tile/gen_tile_vectors.py --check
 	python3 model/formulation.py --self-test
+	python3 model/correction_check.py
+	python3 model/correction_check.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def

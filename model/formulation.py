@@ -335,8 +335,10 @@ class Sweep:
                                                  **grp('inverse rows'))
         kdone = list(gains.values())
         stores = []
-        # gains, kff, H^-1 and P c at two words an element; stage 0 only kff and H^-1
-        for word in range(self.store_words if states else (NU + NU * NU) // 2):
+        # gains, kff, H^-1 (or U and 1/d) and P c at two words an element; stage 0
+        # only kff and H^-1
+        inverse_words = NU * NU if self.inverse else NU * (NU + 1) // 2
+        for word in range(self.store_words if states else (NU + inverse_words) // 2):
             stores.append(self.add('store_%d_%d' % (k, word), [(op, RF_DISTANCE) for op in kdone],
                                    kind=self.pass_kind, pe_ops=0, ps='sum4', writes=('ctg0', 'ctg1'), **grp('stores')))
 
@@ -515,12 +517,19 @@ class Vectors(Sweep):
         return self
 
     # ------------------------------------------------------------ forward sweep
+    # The corrector solves for its correction to the affine point, so the
+    # predictor leaves two words an element for its gradient.
+    correction = False
+    # z_aff for e = sigma mu - ds_aff dlambda_aff in the corrector's ratio terms
+    affine_word = False
+
     def forward(self, stages, corrector):
         self.k = 0
         self.previous = []
         x = self.loads('x0', range(NX), 'itr')
         accumulators = []
         finished = []
+        terms = not corrector and self.correction
         ratio_steps = 7 if corrector else 5
         for k in range(stages):
             self.k = k
@@ -530,7 +539,8 @@ class Vectors(Sweep):
             columns += self.loads('B', [j for j in range(NU) for _ in range(NX)], 'dyn', self.window())
             columns += self.loads('c', range(NX), 'dyn', self.window())
             # ratio words of a stage wait until the ratio terms of two stages before are done
-            ratio = self.loads('r', [element_pe(e) for e in range(NX + NU) for _ in range(5)], 'itr',
+            words = 6 if corrector and self.affine_word else 5
+            ratio = self.loads('r', [element_pe(e) for e in range(NX + NU) for _ in range(words)], 'itr',
                                self.window() + [(op, 0) for op in finished[-2:-1]])
             u = [self.reduce('u_%d_%d' % (k, j), self.rf(x) + self.rf(gains), None,
                              writes=('itr0',)) for j in range(NU)]
@@ -550,6 +560,21 @@ class Vectors(Sweep):
                 for word in range(NX + NU):
                     self.add('dl_%d_%d' % (k, word), self.rf(steps), pe_ops=2, ps='sum4',
                              writes=('itr0', 'itr1'), group='stores', stage=k)
+            if terms:
+                # a = p_l n_l - p_u n_u after both slacks' chains, and v = n_u - n_l
+                # once n_l is formed, then one store a lane
+                terms = []
+                for chain in range(ELEMENT_ROUNDS):
+                    lower, upper = steps[2 * chain], steps[2 * chain + 1]
+                    product = self.add('pn_%d_%d' % (k, chain), self.rf([upper]), group='ratio terms',
+                                       stage=k)
+                    terms.append(self.add('a_%d_%d' % (k, chain), self.rf([lower, product]),
+                                          group='ratio terms', stage=k))
+                    terms.append(self.add('v_%d_%d' % (k, chain), [(op, 2 * RF_DISTANCE) for op in ratio],
+                                          group='ratio terms', stage=k))
+                for word in range(NX + NU):
+                    self.add('cs_%d_%d' % (k, word), self.rf(terms), kind=self.pass_kind, pe_ops=0,
+                             ps='sum4', writes=('ctg0', 'itr0'), group='stores', stage=k)
         self.k = stages
         low = self.reduce('step_min', self.rf(accumulators), None, group='tail')
         piv = self.add('step_recip', self.rf([low]), pe_ops=1, ps='sum4', pivot=True, group='tail',
@@ -569,21 +594,68 @@ class Vectors(Sweep):
             self.k = k
             rows = self.loads('G', [s for s in range(NX) for _ in range(COLUMNS)], 'dyn', self.window())
             gains = self.loads('K', [s for s in range(NX) for _ in range(NU)], 'ctg', self.window())
-            inverse = self.loads('Hi', [j for j in range(NU) for _ in range(NU)], 'ctg', self.window())
-            pc = self.loads('Pc', range(NX), 'ctg', self.window())
-            data = self.loads('g', [element_pe(e) for e in range(NX + NU) for _ in range(7)], 'itr',
-                              self.window())
-            gradient = self.chains('grad', 2 * ELEMENT_ROUNDS, 5, self.rf(data), 'gradient')
+            if self.factors:
+                # U and 1/d of the input block, for every PE
+                inverse = self.loads('Ur', [None] * (NU * (NU - 1) // 2 + NU), 'ctg', self.window())
+            else:
+                inverse = self.loads('Hi', [j for j in range(NU) for _ in range(NU)], 'ctg', self.window())
+            if self.correction:
+                # the correction's gradient is sigma mu v + a, and c(k) has no part in it
+                pc = []
+                affine = self.loads('kf', [None if self.factors else j for j in range(NU)], 'ctg',
+                                    self.window())
+                data = self.loads('cv', [element_pe(e) for e in range(NX + NU) for _ in range(2)], 'ctg',
+                                  self.window())
+                gradient = self.chains('grad', ELEMENT_ROUNDS, 1, self.rf(data), 'gradient')
+            else:
+                affine = []
+                pc = self.loads('Pc', range(NX), 'ctg', self.window())
+                data = self.loads('g', [element_pe(e) for e in range(NX + NU) for _ in range(7)], 'itr',
+                                  self.window())
+                gradient = self.chains('grad', 2 * ELEMENT_ROUNDS, 5, self.rf(data), 'gradient')
             h = [self.reduce('h_%d_%d' % (k, j), self.rf(w) + self.rf(rows) + self.rf(gradient), None)
                  for j in range(NU)]
             self.previous = h
             aw = [self.reduce('aw_%d_%d' % (k, g), self.rf(w) + self.rf(rows) + self.rf(gradient), (g,))
                   for g in range(NX)]
-            for j in range(NU):
-                self.reduce('kff_%d_%d' % (k, j), self.rf(h) + self.rf(inverse), (), writes=('ctg0',))
+            if self.factors:
+                self.solve(k, h, inverse, affine)
+            else:
+                for j in range(NU):
+                    self.reduce('kff_%d_%d' % (k, j), self.rf(h) + self.rf(inverse) + self.rf(affine), (),
+                                writes=('ctg0',))
             chain = self.steps('pw', NU, self.rf(h) + self.rf(aw) + self.rf(gains), 'products')
-            w = self.steps('w', 1, self.rf(chain) + self.rf(pc), 'products')
+            if self.correction:
+                w = chain[-1:]
+            else:
+                w = self.steps('w', 1, self.rf(chain) + self.rf(pc), 'products')
         return self
+
+    factors = False
+
+    def solve(self, k, h, factors, affine):
+        """kff' = kff + U^-1 diag(1/d) U'^-1 h in every PE, off the sweep's chain."""
+        grp = dict(group='input solve', stage=k)
+        base = self.rf(factors) + self.rf(affine)
+        y = {}
+        for j in range(NU):
+            last = None
+            for i in range(j):
+                deps = base + self.rf(h) + self.rf([y[i]]) + ([(last, RF_DISTANCE)] if last else [])
+                last = self.add('fs_%d_%d_%d' % (k, j, i), deps, **grp)
+            y[j] = last if last else h[j]
+        z = {j: self.add('sc_%d_%d' % (k, j), base + self.rf([y[j]]), **grp) for j in range(NU)}
+        x = {}
+        for j in reversed(range(NU)):
+            last = None
+            for i in reversed(range(j + 1, NU)):
+                deps = base + self.rf([z[j], x[i]]) + ([(last, RF_DISTANCE)] if last else [])
+                last = self.add('bs_%d_%d_%d' % (k, j, i), deps, **grp)
+            x[j] = last if last else z[j]
+        total = [self.add('kp_%d_%d' % (k, j), base + self.rf([x[j]]), **grp) for j in range(NU)]
+        for word in range(NU // 2):
+            self.add('skp_%d_%d' % (k, word), self.rf(total), kind=self.pass_kind, pe_ops=0, ps='sum4',
+                     writes=('ctg1',), group='stores', stage=k)
 
 
 # ---------------------------------------------------------------- scheduler
@@ -868,24 +940,30 @@ def main(argv=None):
     parser.add_argument('--pivot', type=int, default=16, help='pivot latency P')
     parser.add_argument('--reduction', choices=('sum4', 'sum8'), default='sum8')
     parser.add_argument('--stages', type=int, default=STAGES)
-    parser.add_argument('--self-test', action='store_true')
-    parser.add_argument('--fused', action='store_true',
-                        help='the update pass inside the factor sweep, two reciprocals an element')
+    switches = [
+        ('--self-test', None),
+        ('--fused', 'the update pass inside the factor sweep, two reciprocals an element'),
+        ('--paired-passes', 'two f words a pass, one a lane, with the other lane kept'),
+        ('--no-inverse', 'H^-1 not formed'),
+        ('--pass-elements', 'every pass in an element of its own'),
+        ('--separate-check', 'square-root check in an element of its own'),
+        ('--addend-elements', 'addends in elements of their own'),
+        ('--correction', 'the corrector solves for its correction to the affine point'),
+        ('--factors', 'U and 1/d stored in place of H^-1 and solved for in the corrector'),
+        ('--affine-word', 'z_aff loaded for the corrector\'s ratio terms'),
+    ]
+    for flag, text in switches:
+        parser.add_argument(flag, action='store_true', help=text)
     parser.add_argument('--delivery', type=int, choices=(2, 4), default=4,
                         help='words a cycle that differ between PEs, 2 today, 4 with a word a tile')
-    parser.add_argument('--paired-passes', action='store_true',
-                        help='two f words a pass, one a lane, with the other lane kept')
-    parser.add_argument('--no-inverse', action='store_true', help='H^-1 not formed')
     parser.add_argument('--reciprocals', type=int, choices=(1, 2), default=1,
                         help='reciprocals an element in the update pass')
-    parser.add_argument('--pass-elements', action='store_true',
-                        help='every pass in an element of its own')
-    parser.add_argument('--separate-check', action='store_true',
-                        help='square-root check in an element of its own')
-    parser.add_argument('--addend-elements', action='store_true',
-                        help='addends in elements of their own')
-    parser.add_argument('--stores', type=int, default=30, help='store elements a stage')
+    parser.add_argument('--stores', type=int, help='store elements a stage (30, or 26 with --correction)')
     args = parser.parse_args(argv)
+    if args.factors:
+        args.no_inverse = True
+    if args.stores is None:
+        args.stores = (23 if args.factors else 26) if args.correction else 30
     set_delivery(args.delivery)
     sweep = Sweep(args.pivot, args.reduction, not args.separate_check,
                   not args.addend_elements, args.paired_passes,
@@ -928,6 +1006,9 @@ def main(argv=None):
     for name, build, budget in builds:
         vectors = Vectors(args.pivot, args.reduction, side_pass=not args.pass_elements)
         vectors.reciprocals = args.reciprocals
+        vectors.correction = args.correction
+        vectors.factors = args.factors
+        vectors.affine_word = args.affine_word
         phase = build(vectors)
         for index, op in enumerate(phase.ops):
             ops_index[id(op)] = index

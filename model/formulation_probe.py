@@ -12,6 +12,11 @@
 #   --reciprocals2   two reciprocals an element in the update pass
 #   --recips-ctg1    reciprocals in ctg1 in place of itr1
 #   --fused          the update pass inside the factor sweep
+#   --correction     the corrector solves for its correction, with the factor
+#                    pair's stores split over both macros
+#   --affine-word    z_aff loaded for the corrector's ratio terms (a sixth word)
+#   --factors        U and 1/d stored in place of H^-1, and solved for in the
+#                    corrector backward sweep
 import collections
 import os
 import sys
@@ -104,8 +109,9 @@ def run(name, ops):
             ports[m] += 1
     cycles = max(o.cycle for o in ops) - min(o.cycle for o in ops) + 1
     two, over, caps = faults(ops)
-    print('  %-20s %5d cycles  busiest macro %4d  at the macro: %3d double writes, %3d over two accesses;'
-          ' %3d double captures' % (name, cycles, max(ports.values()), two, over, caps))
+    words = f.live_words(ops)[0]
+    print('  %-20s %5d cycles  busiest macro %4d  RF %3d  at the macro: %3d double writes, %3d over two'
+          ' accesses; %3d double captures' % (name, cycles, max(ports.values()), words, two, over, caps))
     return cycles
 
 # factor sweep
@@ -117,14 +123,23 @@ class MapSweep(f.Sweep):
         return f.Sweep.add(self, name, deps, **fields)
 
 FUSED = '--fused' in sys.argv
-sw = MapSweep(16, 'sum8', True, True, False, True, True)
+CORRECTION = '--correction' in sys.argv
+# K' rows 0 to 5 in ctg0, rows 6 and 7, kff and H^-1 in ctg1
+K_CTG0 = 24 if CORRECTION else 32
+FACTORS = '--factors' in sys.argv
+# H^-1 takes 16 words, U and 1/d 10
+CTG1_WORDS = 8 + f.NU + (10 if FACTORS else 16)
+sw = MapSweep(16, 'sum8', True, True, False, not FACTORS, True)
 sw.fused = FUSED
-sw.build(10, 40 if MAP else 30)
+sw.build(10, (max(24, CTG1_WORDS) if CORRECTION else 40) if MAP else (26 if CORRECTION else 30))
 if MAP:
     for op in list(sw.ops):
         if op.name.startswith('store_'):
             k, word = map(int, op.name.split('_')[1:])
-            if k > 0:
+            if k > 0 and CORRECTION:
+                op.writes = ('ctg0', 'ctg1') if word < min(24, CTG1_WORDS) else \
+                    ('ctg1',) if CTG1_WORDS > 24 else ('ctg0',)
+            elif k > 0:
                 op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg0',)
             else:
                 op.writes = ('ctg1',)
@@ -143,6 +158,9 @@ class TwoStage(f.Vectors):
 def vec():
     v = TwoStage(16, 'sum8')
     v.reciprocals = RECIPROCALS
+    v.correction = CORRECTION
+    v.affine_word = '--affine-word' in sys.argv
+    v.factors = FACTORS
     return v
 
 v = vec(); ops = [] if FUSED else v.update(10).ops
@@ -166,7 +184,7 @@ if MAP:
 if not FUSED:
     total += run('update', ops)
 
-RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0'}
+RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'itr0'}
 for corrector in (False, True):
     v = vec(); ops = v.forward(10, corrector).ops
     if MAP:
@@ -175,9 +193,9 @@ for corrector in (False, True):
             if parts[0] in ('x0', 'c'):
                 op.reads = ('itr0',)
             elif parts[0] == 'K':
-                op.reads = ('ctg0',) if int(parts[-1]) < 32 else ('ctg1',)
+                op.reads = ('ctg0',) if int(parts[-1]) < K_CTG0 else ('ctg1',)
             elif parts[0] == 'r':
-                op.reads = (RATIO[int(parts[-1]) % 5],)
+                op.reads = (RATIO[int(parts[-1]) % (6 if v.affine_word and corrector else 5)],)
             elif op.name.startswith('keep_x_'):
                 op.writes = ('itr0',)
             elif parts[0] == 'dl':
@@ -192,10 +210,14 @@ for corrector in (False, True):
         if MAP:
             for op in ops:
                 parts = op.name.split('_')
-                if parts[0] in ('K', 'Pc'):
+                if parts[0] == 'K':
+                    op.reads = ('ctg0',) if int(parts[-1]) < K_CTG0 else ('ctg1',)
+                elif parts[0] == 'Pc':
                     op.reads = ('ctg0',)
-                elif parts[0] == 'Hi':
+                elif parts[0] in ('Hi', 'kf', 'Ur'):
                     op.reads = ('ctg1',)
+                elif parts[0] == 'cv':
+                    op.reads = ('ctg0',) if int(parts[-1]) % 2 == 0 else ('itr0',)
                 elif parts[0] == 'g':
                     op.reads = (GRAD.get(int(parts[-1]) % 7, op.reads[0]),)
                 elif op.name.startswith('keep_kff_'):
