@@ -682,8 +682,12 @@ class Table:
         self.pivot = set()
         self.carried = set()
 
+    # With absorb set, a pass alone in its cycle gives the cycle to a carrier
+    # element placed later and rides on it.
+    absorb = False
+
     def free(self, op, cycle):
-        if op.kind == 'pe' and cycle in self.slot:
+        if op.kind == 'pe' and cycle in self.slot and not self.absorbs(op, cycle):
             return False
         if op.kind == 'pass' and cycle in self.slot and (not self.slot[cycle].carrier or
                                                          cycle in self.carried):
@@ -704,9 +708,16 @@ class Table:
                 return False
         return True
 
+    def absorbs(self, op, cycle):
+        return (self.absorb and op.carrier and self.slot[cycle].kind == 'pass' and
+                cycle not in self.carried)
+
     def take(self, op, cycle):
         if op.kind == 'pass' and cycle in self.slot:
             self.carried.add(cycle)
+        elif op.kind == 'pe' and cycle in self.slot:
+            self.carried.add(cycle)
+            self.slot[cycle] = op
         elif op.kind in ('pe', 'pass'):
             self.slot[cycle] = op
         self.lanes[cycle] += DELIVERY['slots'][op.lanes] if op.lanes else 0
@@ -951,6 +962,7 @@ def main(argv=None):
         ('--correction', 'the corrector solves for its correction to the affine point'),
         ('--factors', 'U and 1/d stored in place of H^-1 and solved for in the corrector'),
         ('--affine-word', 'z_aff loaded for the corrector\'s ratio terms'),
+        ('--absorb', 'a pass alone in its cycle rides on a carrier element placed later'),
     ]
     for flag, text in switches:
         parser.add_argument(flag, action='store_true', help=text)
@@ -965,6 +977,7 @@ def main(argv=None):
     if args.stores is None:
         args.stores = (23 if args.factors else 26) if args.correction else 30
     set_delivery(args.delivery)
+    Table.absorb = args.absorb
     sweep = Sweep(args.pivot, args.reduction, not args.separate_check,
                   not args.addend_elements, args.paired_passes,
                   not args.no_inverse, not args.pass_elements)

@@ -9,6 +9,8 @@
 #   --physical       SRAM writes booked where they reach the macro (sequencer section 4.6)
 #   --captures       at most one broadcast capture a PE a cycle
 #   --two-stages     the loads of stage k wait for every element of stage k - 2
+#   --three-stages   the same with stage k - 3, for a stage term of three values
+#   --absorb         a pass alone in its cycle rides on a carrier element placed later
 #   --reciprocals2   two reciprocals an element in the update pass
 #   --recips-ctg1    reciprocals in ctg1 in place of itr1
 #   --fused          the update pass inside the factor sweep
@@ -29,6 +31,7 @@ RECIPROCALS = 2 if '--reciprocals2' in sys.argv else 1
 RMACRO = 'ctg1' if '--recips-ctg1' in sys.argv else 'itr1'
 f.set_delivery(4)
 Base = f.Table
+Base.absorb = '--absorb' in sys.argv
 
 def wcycle(op, cycle):
     if not PHYS:
@@ -109,6 +112,10 @@ def run(name, ops):
             ports[m] += 1
     cycles = max(o.cycle for o in ops) - min(o.cycle for o in ops) + 1
     two, over, caps = faults(ops)
+    # the model's own checks, with port use left to faults() above
+    broken = [fault for fault in f.verify(ops) if ' accesses ' not in fault]
+    if broken:
+        sys.exit('%s: schedule faults: %s' % (name, '; '.join(broken[:5])))
     words = f.live_words(ops)[0]
     print('  %-20s %5d cycles  busiest macro %4d  RF %3d  at the macro: %3d double writes, %3d over two'
           ' accesses; %3d double captures' % (name, cycles, max(ports.values()), words, two, over, caps))
@@ -148,11 +155,13 @@ if MAP:
 total = run('factor', sw.ops)
 
 TWO = '--two-stages' in sys.argv
+IN_FLIGHT = 3 if '--three-stages' in sys.argv else 2
+TWO = TWO or IN_FLIGHT == 3
 
 class TwoStage(f.Vectors):
     def load(self, name, pe, memory, deps=(), group='loads'):
         if TWO:
-            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == self.k - 2]
+            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == self.k - IN_FLIGHT]
         return f.Vectors.load(self, name, pe, memory, deps, group)
 
 def vec():
