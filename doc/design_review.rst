@@ -237,13 +237,14 @@ DR-25  high      Counting multiply-adds (about 25,000 an      Issued elements an
                  chains of release 1.1 and the update pass's
                  port time the iteration comes to about
                  6,700 cycles with perfect overlap.
-DR-26  high      Release 1.1 stores about 100 words a stage.  A solve may overwrite a loaded word after   Open. Memory map section 5.6 fits 640 stored
-                 A store set for a factored input block is    its last read (interface section 6.4). The  words in the factor pair with 200 spare. The
+DR-26  high      Release 1.1 stores about 100 words a stage.  A solve may overwrite a loaded word after   Open. Memory map section 5.6 fits 680 stored
+                 A store set for a factored input block is    its last read (interface section 6.4). The  words in the factor pair with 160 spare. The
                  as large, and the load image leaves 895      store set per stage is part of the          model's check that no access leaves its
-                 words free, 640 of them in the factor pair.  formulation: K', kff, H^-1 and P(k) c(k -   region, and the full-size bench runs, follow
-                 Keeping every loaded word intact leaves the  1), 60 words. The work-space map of all     with the program.
-                 factor pair about 200 words short.           six macros is tabulated before RTL (memory
-                                                              map section 5.6).
+                 words free, 640 of them in the factor pair.  formulation: K', kff and H^-1, 52 words,    region, and the full-size bench runs, follow
+                 Keeping every loaded word intact leaves the  and the corrector's term a of every         with the program.
+                 factor pair about 200 words short.           element (program section 7.8). The work-
+                                                              space map of all six macros is tabulated
+                                                              before RTL (memory map section 5.6).
 DR-27  medium    While the input block is factored during     Live register-file words in the busiest PE  Open. Floor table of program section 7.7: 87
                  A'PA, the busiest PE holds about 75 live     are a floor of the table. The register      words in the factor sweep and 127 in the
                  words (bounds and costs, its rows of         files grow to 128 words, about 12,200       corrector forward sweep, from the placed

@@ -188,47 +188,54 @@ the loaded iterate, because the step length starts at zero.
 5.6 Work space of the reformulated iteration
 ============================================
 
-The formulation of section 7.7 of the program specification keeps P(k) in
-the PEs and stores instead, for every stage, K(k)', kff(k), H(k)^-1 and
-P(k) c(k - 1), 60 words a stage. The load image of section 5.5 stays as it
-is, word for word, because the host's software writes it. A solve may
-overwrite a loaded word after its last read (interface specification,
-section 6.4), so the start tables become work space once the prologue has
-read them. The planned use of every macro is listed below. No program uses
-it yet.
+The formulation of section 7.8 of the program specification keeps P(k) in
+the PEs and stores instead, for every stage, K(k)', kff(k) and H(k)^-1, 52
+words a stage, and for every bounded element the corrector's gradient
+terms a and v. The load image of section 5.5 stays as it is, word for
+word, because the host's software writes it. A solve may overwrite a
+loaded word after its last read (interface specification, section 6.4), so
+the start tables become work space once the prologue has read them. The
+planned use of every macro is listed below. No program uses it yet.
 
 =====  =========  ============================================  ===============
 Macro  Words      Contents                                      Source
 =====  =========  ============================================  ===============
 dyn0   0..503     [B(k) A(k)] rows 0 to 3, bounds               load image
 dyn1   0..479     [B(k) A(k)] rows 4 to 7                       load image
-ctg0   0..319     K(k)' at 32k, 4 words a state row             factor sweep
-ctg0   320..399   P(k) c(k - 1) at 320 + 8k                     factor sweep
-ctg0   400..479   spare
+ctg0   0..239     K(k)' rows 0 to 5 at 24k, 4 words a row       factor sweep
+ctg0   240..359   a of slot k at 240 + 12k                      predictor
+ctg0   360..479   spare
 ctg0   480..511   Q(N) rows 0 to 3                              load image
 ctg1   0..39      kff(k) at 4k, over the start tables           factor sweep
 ctg1   40..199    H(k)^-1 at 40 + 16k, by columns               factor sweep
 ctg1   200..239   kff'(k) at 200 + 4k                           corrector
-ctg1   240..359   spare
+ctg1   240..319   K(k)' rows 6 and 7 at 240 + 8k                factor sweep
+ctg1   320..359   spare
 ctg1   360..511   linear costs, Q(N) rows 4 to 7                load image
 itr0   0..127     iterate                                       load image
 itr0   128..247   Newton point                                  load image
 itr0   248..327   c(k)                                          load image
-itr0   328..503   w'(k) and the costate, scratch                program
+itr0   328..447   v of slot k at 328 + 12k                      predictor
+itr0   448..503   scratch                                       program
 itr1   0..239     duals                                         load image
-itr1   240..479   dual steps, and 1/(s_l s_u) of slot k at      load image
-                  240 + 24k between the update pass and the
+itr1   240..479   dual steps, and the reciprocals of slot k at  load image
+                  240 + 24k between the factor sweep and the
                   corrector forward sweep
 itr1   480        1 / (2 N (nx + nu))                           load image
 =====  =========  ============================================  ===============
 
-The factor pair holds 640 stored words and 200 spare, and the stored set
-no longer overlaps any word of the image other than the start tables. The
-reciprocals of slot k share words with its dual steps. The corrector
-forward sweep reads them before it writes the dual steps of the same slot,
-and the next update pass reads the dual steps before it writes the
-reciprocals. The Newton point and the dual steps stay in the iterate pair,
-where the image puts their zeros, so that the first update reads loaded
-words. The update pass therefore reads all six words of an element from
-that pair, and its busiest macro takes 600 accesses an iteration (program
-specification, section 7.7).
+The factor pair holds 680 stored words and 160 spare. K(k)' is split so
+that 24 of the 28 store elements of a factor stage write both macros of the
+pair. The correction term a goes to the factor pair, where the image keeps
+the linear costs that it corrects, and v, a barrier term, to the iterate
+pair. The reciprocals of slot k share words with its dual steps. The
+corrector forward sweep reads them before it writes the dual steps of the
+same slot, and the next factor sweep reads the dual steps before it writes
+the reciprocals. The Newton point and the dual steps stay in the iterate
+pair, where the image puts their zeros, so that the first update reads
+loaded words.
+
+The formulation of section 7.7, which section 7.8 replaces, stored
+P(k) c(k - 1) at ctg0 320 + 8k and all of K(k)' in ctg0, and kept its
+reciprocals in itr1 between a separate update pass and the corrector
+forward sweep.

@@ -440,10 +440,11 @@ predictor forward sweep, as the generator's labels mark them.
 ==========================
 
 The program of sections 7.1 to 7.5 cannot meet the 7,000-cycle requirement
-(section 7.5). This section gives a new formulation, planned to replace
-it, with its floors. It has an element schedule in ``model/formulation.py``
-and no program, and under the rules of its review it misses the budgets
-(end of this section), so the requirement stays unmet.
+(section 7.5). This section gives a new formulation of the factor sweep
+with its floors. It has an element schedule in ``model/formulation.py``
+and no program. Under the rules of its review it misses the budgets (end
+of this section), and section 7.8 changes its solves so that every phase
+meets its budget.
 
 The factor sweep keeps row i of P(k+1) in PE i. Each stage broadcasts the
 rows of [B(k) A(k)] and c(k) once, so every PE forms its own rows of
@@ -532,3 +533,65 @@ u(k) and x(k) where its barrier terms need them, takes the iteration to
 still misses the budgets, now bound by the factor sweep's issue and by the
 loads of the corrector sweeps, which take 1,720 cycles against 1,500 in
 both attempts.
+
+7.8 Correction solve
+====================
+
+The formulation that the next program will carry keeps the factor sweep of
+section 7.7, with the update of u(k) and x(k) inside it, and solves the
+corrector as a correction to the affine point. Because the Newton system is
+linear and the corrected gradient differs from the affine one only at the
+bounded elements, the corrected point is the affine point plus the solution
+of the same system with the gradient difference and no dynamics offset:
+
+    dg = sigma mu v + a,   v = n_u - n_l,   a = p_l n_l - p_u n_u
+
+with p = ds_aff dlambda_aff of each slack. The corrector backward sweep
+then runs from dw(N - 1) = dg_x(N):
+
+    dh         = dg_u(k) + B(k)' dw(k)
+    kff'(k)    = kff(k) + H(k)^-1 dh
+    dw(k - 1)  = dg_x(k) + A(k)' dw(k) - K(k)' dh
+
+The corrector forward sweep is that of section 2.4 with kff'(k). The
+predictor forward sweep forms a and v of every element, where p and n are
+already in its PE, and stores them. The corrector backward sweep reads
+these two words an element in place of seven, and P(k) c(k - 1) is no
+longer stored. The factor pair's stores of a stage are split over both
+macros (memory map, section 5.6).
+
+The vector phases keep three stages in flight, so that the register-file
+addresses of a vector phase take a stage term of k modulo 3 (DR-34 asks
+for modulo 2 at least). This needs a modulo-3 stage counter in the
+sequencer beside the datapath changes of section 7.7, and it keeps every
+PE within 97 live words in the vector phases.
+
+The floors of the formulation are listed below, from
+``model/formulation_probe.py`` at commit 747010b with the review's rules,
+three stages in flight and a pass allowed to ride on a carrier element that
+is placed after it (run record iteration attempt 10). The columns are
+those of section 7.7, with issue slots counting cycles that hold an element
+or a pass of its own.
+
+.. table written from python3 model/formulation_probe.py --map --physical --captures --reciprocals2 --affine-word --three-stages --absorb --fused --correction --floors
+
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+Phase                                       Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
+                                                    slots          sums      words
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+factor sweep with the update pass            3,984  3,671  24,800     1,985     2,829    960  2,806  102   4,200
+predictor forward sweep and step               739    624   4,025       242     1,086    568    483   72     800
+corrector backward sweep                       570    221   1,768       160       960    480    437   41
+corrector forward sweep and step               868    764   4,665       362     1,146    600    495   97
+iteration                                    6,161                                                        6,500
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+
+Every phase meets its budget, and the iteration's element schedule takes
+6,161 cycles. The 839 cycles up to the requirement must hold loop control,
+centring and the waits of packing the schedule into VEC instructions,
+which added 17% to the issued elements of the present program. The
+requirement is met only when the program of this formulation, cycle-exact
+with the RTL, reaches 7,000 cycles or fewer, and no such program exists
+yet. ``model/correction_check.py`` shows the algebra of the correction in
+double precision, and no FP32 value of the formulation has been computed.
+

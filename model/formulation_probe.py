@@ -11,6 +11,8 @@
 #   --two-stages     the loads of stage k wait for every element of stage k - 2
 #   --three-stages   the same with stage k - 3, for a stage term of three values
 #   --absorb         a pass alone in its cycle rides on a carrier element placed later
+#   --floors         also print each phase's issue slots, PE operations, partial
+#                    sums, delivery words and chain
 #   --reciprocals2   two reciprocals an element in the update pass
 #   --recips-ctg1    reciprocals in ctg1 in place of itr1
 #   --fused          the update pass inside the factor sweep
@@ -119,6 +121,13 @@ def run(name, ops):
     words = f.live_words(ops)[0]
     print('  %-20s %5d cycles  busiest macro %4d  RF %3d  at the macro: %3d double writes, %3d over two'
           ' accesses; %3d double captures' % (name, cycles, max(ports.values()), words, two, over, caps))
+    if '--floors' in sys.argv:
+        issued = len({op.cycle for op in ops if op.kind in ('pe', 'pass')})
+        pe_ops = sum(op.pe_ops for op in ops if op.kind == 'pe')
+        sums = sum(1 for op in ops if op.ps)
+        words_delivered = sum(op.lanes for op in ops) / 2
+        print('  %-20s issued %5d  PE ops %6d  partial sums %5d  delivery words %5d  chain %5d'
+              % ('', issued, pe_ops, sums, words_delivered, f.critical_path(ops)))
     return cycles
 
 # factor sweep

@@ -89,11 +89,12 @@ Notes on the rows:
   figures are the recorded ones in ``signoff.csv``. Both ended with every
   step of ``make signoff`` passed.
 
-The records iteration_attempt_1 to iteration_attempt_9 hold the attempts on
+The records iteration_attempt_1 to iteration_attempt_10 hold the attempts on
 the cycle count of a full-size iteration. Attempts 1 to 7 are measured by
 the reference model and the instruction-set simulator, not by layout runs.
 Attempts 6 and 7 keep their changes to the model as patches, each with a
-script that reproduces its figures. Attempts 8 and 9 are a new
-formulation, measured as an element schedule by ``model/formulation.py``
-and, under the rules of its review, by ``model/formulation_probe.py``, with
-no program.
+script that reproduces its figures. Attempts 8 to 10 are new
+formulations, measured as element schedules by ``model/formulation.py``
+and, under the rules of their review, by ``model/formulation_probe.py``,
+with no program. Attempt 10 is the first whose element schedule meets
+every phase budget.

@@ -1,0 +1,165 @@
+.. ===========================================================================
+.. iteration_attempt_10.rst
+.. Corrector solved as a correction, element schedule
+.. ===========================================================================
+
+=====================================================================
+Iteration attempt 10: the corrector solved as a correction
+=====================================================================
+
+1. Change
+=========
+
+Attempts 8 and 9 left the corrector sweeps 220 cycles over their joint
+budget of 1,500 under the review's rules, bound by their loads. The
+corrector backward sweep read seven words an element from the iterate pair
+to form the corrected gradient again, and P(k) c(k - 1) from the factor
+pair, at every stage. This attempt changes the formulation of the
+corrector's solve and keeps the factor sweep of attempt 9, with the update
+pass inside it. As before, no program exists, no value of the iteration is
+computed and nothing else changed.
+
+The Newton system is linear, and the corrected gradient differs from the
+affine one only at the bounded elements, so the corrector point is the
+affine point plus the solution of the same system with the gradient
+difference and no dynamics offset:
+
+    dg = g - g_aff = sigma mu v + a,   v = n_u - n_l,   a = p_l n_l - p_u n_u
+
+where p = ds_aff dlambda_aff of each slack (algorithm specification,
+section 2.2). The backward recursion of the correction is that of section
+2.5 without P(k) c(k - 1):
+
+    dh         = dg_u(k) + B(k)' dw(k)
+    kff'(k)    = kff(k) + H(k)^-1 dh
+    dw(k - 1)  = dg_x(k) + A(k)' dw(k) - K(k)' dh
+
+from dw(N - 1) = dg_x(N). The forward sweep is unchanged and uses kff'(k).
+The changes that follow from it are listed below.
+
+* The predictor forward sweep forms a and v of every element, where p and
+  n are already in the PE, and stores them as partial sums, one a lane:
+  a is a correction of the linear cost and goes to the factor pair with
+  the linear costs (ctg0), and v, a barrier term, goes to the iterate pair
+  (itr0).
+* The corrector backward sweep reads two words an element in place of
+  seven, forms dg in one step and reads kff(k) as the addend of kff'(k).
+  P(k) c(k - 1) is neither stored by the factor sweep nor read.
+* The factor sweep stores K(k)' rows 0 to 5 in ctg0 and rows 6 and 7,
+  kff(k) and H(k)^-1 in ctg1, so that 24 of its 28 store elements a stage
+  write both macros of the pair.
+
+``model/correction_check.py`` solves 20 random problems at (8, 4, 10) in
+double precision both ways and finds the affine point plus the correction
+equal to the corrected solve within 2.4e-15 of the largest value. Its
+self-test keeps the P(k) c(k - 1) terms in the correction and must fail
+(deviation 0.6). Both run in ``make model-test``. No FP32 value of the
+formulation has been computed.
+
+Two further changes were measured with it.
+
+* Three stages in flight. DR-34 fixed the vector phases at two stages in
+  flight, with a register-file stage term of k modulo 2 at least. With the
+  stage term modulo 3 the loads of stage k wait for stage k - 3, and the
+  busiest PE of any vector phase then holds 97 live words of 128. The
+  sequencer needs a modulo-3 counter for the term, which is not designed.
+* A pass alone in its cycle gives the cycle to a carrier element placed
+  there later, and rides on it (``--absorb``). This is a rule of the
+  scheduler, not of the datapath. Without it the 28 gain stores of a factor
+  stage took 28 cycles of their own just before the next stage's P [B A]
+  elements, which could have carried them.
+
+2. Results
+==========
+
+``python3 model/formulation_probe.py --map --physical --captures
+--reciprocals2 --affine-word --three-stages --absorb --fused --correction
+--floors`` at commit 747010b gave the floor table below. Issue slots are
+cycles with an element or a pass of its own, PE operations count the
+enabled PEs of every element, partial sums count every element that sends
+one, delivery words are broadcast lane words over two, the macro column
+counts the accesses of the busiest macro with writes on port 0, the chain
+is the longest path with unlimited issue, and RF is the largest count of
+live register-file words in one PE, 17 persistent words included, without
+an allocator.
+
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+Phase                                       Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
+                                                    slots          sums      words
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+factor sweep with the update pass            3,984  3,671  24,800     1,985     2,829    960  2,806  102   4,200
+predictor forward sweep and step               739    624   4,025       242     1,086    568    483   72     800
+corrector backward sweep                       570    221   1,768       160       960    480    437   41
+corrector forward sweep and step               868    764   4,665       362     1,146    600    495   97
+iteration                                    6,161                                                        6,500
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+
+Every phase is inside its budget: the factor sweep with the update pass
+by 216 cycles (its two budgets, 3,700 and 500), the predictor sweep by 61
+and the two corrector sweeps together, at 1,438, by 62. The iteration's
+element schedule takes 6,161 cycles against the 6,500 of the budgets and
+the 7,000 of the requirement. The factor sweep is bound by issue (3,671
+issue slots in 3,984 cycles) and the corrector backward sweep by its
+loads and chain.
+
+The same rules applied to attempts 8 and 9, and to variants of this
+attempt, gave the iterations below. ``--affine-word`` loads z_aff for the
+corrector's ratio terms, a sixth word an element that the figures of
+attempts 8 and 9 left out. It adds 2 cycles.
+
+=======================================  ============  ==================  ============  ======================
+Attempt                                  Two stages    Two stages, absorb  Three stages  Three stages, absorb
+=======================================  ============  ==================  ============  ======================
+8, row-resident factor sweep                    6,984               6,719         6,779                   6,496
+9, update pass in the factor sweep              6,826               6,486         6,672                   6,332
+10, corrector as a correction                   6,550               6,309         6,402                   6,161
+10 with U and 1/d in place of H^-1              6,539               6,295         6,391                   6,147
+=======================================  ============  ==================  ============  ======================
+
+Attempts 8 and 9 stay over a phase budget under every rule set. With three
+stages and the absorbing rule, attempt 8's update pass takes 749 cycles
+against 500, and the corrector sweeps of both take 1,675 against 1,500.
+The variant with U and 1/d stored in place of H^-1 saves 111 cycles in the
+factor sweep, but its corrector backward sweep solves for kff' in every PE
+(16 elements and 123 live words) and the corrector sweeps then take 1,535.
+It is not the plan.
+
+3. What this does not show
+==========================
+
+* There is no program. The schedule places single elements, and the
+  sequencer issues VEC instructions from 512 words with no interlock. Loop
+  control, centring, the phase changes and the packing of the schedule
+  into instructions must fit in the 839 cycles between 6,161 and 7,000.
+  The waits of the present program add 17% to its issued elements.
+* The live-word figures come from the placed schedule without an
+  allocator. Without the three-stage rule, the model's own scheduler
+  keeps 136 words live in the corrector forward sweep, so the rule is what
+  keeps the register files within 128 words.
+* The modulo-3 stage term and the addressing that it needs are not
+  designed, and neither are the instruction fields of the earlier
+  datapath changes (run record iteration attempt 8, section 2).
+* Only the algebra of the correction has been checked, in double
+  precision. No FP32 value of the formulation exists, so its accuracy
+  against the dense reference (algorithm specification, section 2.7) is
+  not shown.
+* The costate pass after the last iteration needs P(k + 1) and w'(k), and
+  neither is stored (DR-43). It lies outside the iteration's count.
+
+The gate of the reformulation is a program in the reference model that is
+cycle-exact with the RTL and takes at most 7,000 cycles on the longest
+full-size iteration. This attempt does not reach it, because no program
+exists. Unlike attempts 8 and 9, its element schedule meets every phase
+budget under the review's rules, so it is the formulation that the
+program will carry (program specification, section 7.8), and it is not
+recorded as a miss.
+
+4. Reproduction
+===============
+
+    R="--map --physical --captures --reciprocals2 --affine-word"
+    python3 model/formulation_probe.py $R --three-stages --absorb --fused --correction --floors
+    python3 model/formulation_probe.py $R --two-stages --fused          # attempt 9, first column
+    python3 model/formulation.py --fused --correction --affine-word --absorb   # the model's own rules
+    python3 model/correction_check.py                                   # algebra of the correction
+    python3 model/correction_check.py --self-test                       # must catch the c(k) terms

@@ -28,9 +28,13 @@ the datapath can take them (`model/formulation_probe.py`). That misses the
 6,500 cycles that the phase budgets sum to, and the waits of a real program
 would add more, so attempt 8 is recorded as a miss. Attempt 9
 (`runs/iteration_attempt_9.rst`) folds the update pass into the factor
-sweep and takes 6,824 cycles under the same rules, still a miss. No program of it exists,
-no figure of the bench has changed, and the iteration stays listed in
-`signoff/pending`.
+sweep and takes 6,824 cycles under the same rules, still a miss. Attempt 10
+(`runs/iteration_attempt_10.rst`, program chapter, section 7.8) solves the
+corrector as a correction to the affine point and keeps three stages of a
+vector phase in flight. Its element schedule meets every phase budget under
+the review's rules, at 6,161 cycles an iteration, and it is the formulation
+that a new program will carry. No program of it exists, no figure of the
+bench has changed, and the iteration stays listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +45,8 @@ Its layout is that of release 1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), and every layout, timing and clock figure of the
 two runs is equal. Later commits change no RTL, constraint, layout script,
 program or test case. They add documents, run records, the element schedule
-model with its probe and the reset-point check of the case generator.
+model with its probe, the double-precision check of the correction solve
+and the reset-point check of the case generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
@@ -88,11 +93,12 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. The reformulation of attempts 8 and 9
-  misses its phase budgets as an element schedule (6,982 and 6,824 cycles
-  against 6,500, the corrector sweeps bound by their loads in both), and
-  no program of it exists. DR-25 to DR-28 and DR-30
-  to DR-43 stay open.
+  with the bench run `targets`. Attempts 8 and 9 miss their phase budgets
+  as element schedules (6,982 and 6,824 cycles against 6,500, the
+  corrector sweeps bound by their loads in both). Attempt 10 meets them
+  (6,161 cycles), but its program, the instruction set it needs, its RTL
+  and its layout are still to come, and no FP32 value of it has been
+  computed. DR-25 to DR-28 and DR-30 to DR-43 stay open.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
