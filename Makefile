@@ -357,6 +357,8 @@ model-test:
 	python3 model/formulation.py --self-test
 	python3 model/correction_check.py
 	python3 model/correction_check.py --self-test
+	python3 model/formulation_values.py
+	python3 model/formulation_values.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def
