@@ -592,6 +592,34 @@ centring and the waits of packing the schedule into VEC instructions,
 which added 17% to the issued elements of the present program. The
 requirement is met only when the program of this formulation, cycle-exact
 with the RTL, reaches 7,000 cycles or fewer, and no such program exists
-yet. ``model/correction_check.py`` shows the algebra of the correction in
-double precision, and no FP32 value of the formulation has been computed.
+yet.
+
+``model/correction_check.py`` shows the algebra of the correction in double
+precision: on 20 random problems at (8, 4, 10) the affine point plus the
+correction equals the corrected solve within 2.4e-15 of the largest value.
+``model/formulation_values.py`` computes the formulation in FP32 with the
+arithmetic units of the datapath specification (section 3.5) and an
+operation order of its own, which the program must either follow or
+replace. Its corrected point and dual steps at (8, 4, 10), in iterations 2
+and 3, lie within 1.7e-7 of the same direction solved densely in double
+precision from the same iterate, and with v of the wrong sign the
+deviation is 9.2e-4. The survey of section 2.7 (same problems, an
+iteration limit of 30) gave the results below at commit 563486d, and the run records keep its
+output.
+
+=========  ==========  ==========  ===============================================
+TOL        Converged   Iterations  Largest error
+=========  ==========  ==========  ===============================================
+1e-5       10 of 10    6 to 7      3.3e-6 to 3.6e-3
+1e-6       10 of 10    7 to 8      2.5e-7 to 3.3e-3
+1e-7       10 of 10    7 to 18     1.4e-7 to 3.1e-5, and 1.2e-2 on 8,3,10
+=========  ==========  ==========  ===============================================
+
+The errors match those of the present program at the two looser
+tolerances. At TOL = 1e-7 the present program stops 8,3,10 with a pivot
+error. The correction solve converges on it, but 1.2e-2 from the
+reference, which is above the 1e-3 that the self-test of section 2.7
+requires of its three problems, and 7,4,9 needs 18 iterations. Neither
+case has been analysed. The three self-test problems converge in 8
+iterations each, within 1.3e-5.
 

@@ -53,8 +53,19 @@ The changes that follow from it are listed below.
 double precision both ways and finds the affine point plus the correction
 equal to the corrected solve within 2.4e-15 of the largest value. Its
 self-test keeps the P(k) c(k - 1) terms in the correction and must fail
-(deviation 0.6). Both run in ``make model-test``. No FP32 value of the
-formulation has been computed.
+(deviation 0.6). Both run in ``make model-test``.
+
+``model/formulation_values.py`` (commit 563486d) computes the iteration in
+FP32 with the datapath's arithmetic units and a provisional operation
+order. From the same iterate at (8, 4, 10), its corrected point and dual
+steps lie within 1.7e-7 of a dense double-precision solve in iterations 2
+and 3, and with v of the wrong sign the deviation is 9.2e-4, which its
+self-test requires. On the ten problems of the accuracy survey of the
+algorithm specification (section 2.7) every solve converges, with errors
+like those of the present program, except that 8,3,10 at TOL = 1e-7
+converges 1.2e-2 from the reference (the present program stops it with a
+pivot error) and 7,4,9 at TOL = 1e-7 takes 18 iterations (program
+specification, section 7.8).
 
 Two further changes were measured with it.
 
@@ -139,10 +150,9 @@ It is not the plan.
 * The modulo-3 stage term and the addressing that it needs are not
   designed, and neither are the instruction fields of the earlier
   datapath changes (run record iteration attempt 8, section 2).
-* Only the algebra of the correction has been checked, in double
-  precision. No FP32 value of the formulation exists, so its accuracy
-  against the dense reference (algorithm specification, section 2.7) is
-  not shown.
+* The FP32 values follow an operation order that no program fixes yet,
+  so they are not the values of a program. The 1.2e-2 error of 8,3,10 at
+  TOL = 1e-7 and the 18 iterations of 7,4,9 have not been analysed.
 * The costate pass after the last iteration needs P(k + 1) and w'(k), and
   neither is stored (DR-43). It lies outside the iteration's count.
 
@@ -163,3 +173,6 @@ recorded as a miss.
     python3 model/formulation.py --fused --correction --affine-word --absorb   # the model's own rules
     python3 model/correction_check.py                                   # algebra of the correction
     python3 model/correction_check.py --self-test                       # must catch the c(k) terms
+    python3 model/formulation_values.py                                 # FP32 direction and solves
+    python3 model/formulation_values.py --self-test                     # must catch v of the wrong sign
+    python3 model/formulation_values.py --survey                        # accuracy survey

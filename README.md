@@ -96,9 +96,12 @@ Open:
   with the bench run `targets`. Attempts 8 and 9 miss their phase budgets
   as element schedules (6,982 and 6,824 cycles against 6,500, the
   corrector sweeps bound by their loads in both). Attempt 10 meets them
-  (6,161 cycles), but its program, the instruction set it needs, its RTL
-  and its layout are still to come, and no FP32 value of it has been
-  computed. DR-25 to DR-28 and DR-30 to DR-43 stay open.
+  (6,161 cycles), and its FP32 values match a dense double-precision
+  direction within 1.7e-7 (`model/formulation_values.py`), but its
+  program, the instruction set it needs, its RTL and its layout are still
+  to come. In FP32 it converges 1.2e-2 from the reference on one survey
+  problem (8,3,10 at TOL 1e-7, program chapter 7.8). DR-25 to DR-28 and
+  DR-30 to DR-43 stay open.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
