@@ -152,7 +152,9 @@ It is not the plan.
   datapath changes (run record iteration attempt 8, section 2).
 * The FP32 values follow an operation order that no program fixes yet,
   so they are not the values of a program. The 1.2e-2 error of 8,3,10 at
-  TOL = 1e-7 and the 18 iterations of 7,4,9 have not been analysed.
+  TOL = 1e-7 grows with the barrier terms (the direction is 0.37 from the
+  dense one at mu = 6.1e-7), and the 18 iterations of 7,4,9 have not been
+  analysed.
 * The costate pass after the last iteration needs P(k + 1) and w'(k), and
   neither is stored (DR-43). It lies outside the iteration's count.
 
