@@ -622,9 +622,9 @@ reference, which is above the 1e-3 that the self-test of section 2.7
 requires of its three problems, and 7,4,9 needs 18 iterations. On
 8,3,10 the FP32 direction leaves the dense one as mu falls: 1.5e-6 in
 iteration 1, 5.1e-4 in iteration 4 (mu 4.1e-3) and 0.37 in iteration 7
-(mu 6.1e-7). The error therefore comes from solving the Newton system in
-FP32 when the barrier terms of the active bounds are large, where the
-present program fails its pivot test. The 18 iterations of 7,4,9 have not
+(mu 6.1e-7), as ``--trace 8,3,10,9`` prints. The error therefore comes
+from solving the Newton system in FP32 when the barrier terms of the
+active bounds are large, where the present program fails its pivot test. The 18 iterations of 7,4,9 have not
 been analysed. The three self-test problems converge in 8 iterations
 each, within 1.3e-5.
 

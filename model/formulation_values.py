@@ -473,8 +473,19 @@ def main(argv=None):
     parser.add_argument('--limit', type=int, default=30)
     parser.add_argument('--self-test', action='store_true',
                         help='the direction check must fail with v of the wrong sign')
+    parser.add_argument('--trace', metavar='NX,NU,N,SEED',
+                        help='direction against the dense solve in every iteration of one problem')
     args = parser.parse_args(argv)
     broken = args.self_test
+    if args.trace:
+        nx, nu, stages, seed = map(int, args.trace.split(','))
+        for iteration in range(1, args.limit + 1):
+            deviation = direction_error((nx, nu, stages), seed, iteration)
+            problem = qp_ref.well_posed_problem(seed, nx, nu, stages)
+            solver = Solver(problem)
+            status, _ = solver.solve(1e-30, iteration + 1, snapshot_at=iteration)
+            print('iteration %2d  mu %.2e  deviation %.2e' % (iteration, value(solver.mu), deviation))
+        return 0
 
     # directions against the dense solve from the same iterate, within 1e-5
     worst = max(direction_error((8, 4, 10), 10, iteration, broken) for iteration in (2, 3))
