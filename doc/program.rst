@@ -566,6 +566,42 @@ for modulo 2 at least). This needs a modulo-3 stage counter in the
 sequencer beside the datapath changes of section 7.7, and it keeps every
 PE within 97 live words in the vector phases.
 
+The expected slack of each change is listed below against run
+release-1.1, whose tile has 0.423 ns of setup slack at ss in its routed
+flow report and 0.381 ns at sign-off. Its worst path runs from the command
+register (0.77 ns clock to output) through the register-file address
+decode (1.7 ns), the rebuffered word selects (2.5 ns) and the 64-word read
+multiplexer into the first stage of the FMA, so the register-file changes
+bear on it directly. The top's worst paths in
+its sign-off are the pivot reciprocal (0.617 ns) and the sequencer's SRAM
+address (0.700 ns). Cells are estimates as in section 7.7, and a slack
+marked open was not estimated.
+
+========================================================  ==========  ========================================
+Change                                                    Cells       Expected setup slack
+========================================================  ==========  ========================================
+register files of 128 words                               +12,200     tile about -0.4 ns (one more
+                                                                      multiplexer level, twice the select
+                                                                      fanout, about 0.8 ns)
+predecode register after the command register             +600        tile about +1.3 ns with the change
+                                                                      above, one cycle more of command
+                                                                      latency that delays every element alike
+addend select and xor addressing                          +300        in the decode, before the predecode
+                                                                      register
+second register-file write, partial sum from the B port   +8,400      write side and partial-sum
+                                                                      multiplexer, open
+eight-input sum, round trip of 7 cycles                   +5,000      a registered stage of its own, open
+a broadcast word for each tile and lane, four reads       +2,500      after the SRAM capture register, open
+two SRAM writes an element                                +600        open
+pivot test in place of the square root                    -5,000      the reciprocal stays, +0.617 ns
+wider instructions, modulo-3 stage term                   +3,100      sequencer address path, +0.700 ns
+                                                                      today, open
+========================================================  ==========  ========================================
+
+By these estimates the tile needs the predecode register, about 150
+flops, to keep its slack, and comes to about 43,700 cells against its
+ceiling of 52,500.
+
 The floors of the formulation are listed below, from
 ``model/formulation_probe.py`` at commit 747010b with the review's rules,
 three stages in flight and a pass allowed to ride on a carrier element that
