@@ -168,9 +168,17 @@ IN_FLIGHT = 3 if '--three-stages' in sys.argv else 2
 TWO = TWO or IN_FLIGHT == 3
 
 class TwoStage(f.Vectors):
+    # the stage that is IN_FLIGHT stages earlier in the sweep's own order
+    order = 1
+
+    def backward(self, stages):
+        self.order = -1
+        return f.Vectors.backward(self, stages)
+
     def load(self, name, pe, memory, deps=(), group='loads'):
         if TWO:
-            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == self.k - IN_FLIGHT]
+            earlier = self.k - self.order * IN_FLIGHT
+            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == earlier]
         return f.Vectors.load(self, name, pe, memory, deps, group)
 
 def vec():

@@ -124,7 +124,7 @@ Attempt                                  Two stages    Two stages, absorb  Three
 8, row-resident factor sweep                    6,984               6,719         6,779                   6,496
 9, update pass in the factor sweep              6,826               6,486         6,672                   6,332
 10, corrector as a correction                   6,550               6,309         6,402                   6,161
-10 with U and 1/d in place of H^-1              6,539               6,295         6,391                   6,147
+10 with U and 1/d in place of H^-1              6,596               6,352         6,427                   6,183
 =======================================  ============  ==================  ============  ======================
 
 Attempts 8 and 9 stay over a phase budget under every rule set. With three
@@ -132,8 +132,15 @@ stages and the absorbing rule, attempt 8's update pass takes 749 cycles
 against 500, and the corrector sweeps of both take 1,675 against 1,500.
 The variant with U and 1/d stored in place of H^-1 saves 111 cycles in the
 factor sweep, but its corrector backward sweep solves for kff' in every PE
-(16 elements and 123 live words) and the corrector sweeps then take 1,535.
-It is not the plan.
+(16 elements a stage) and the corrector sweeps then take 1,571. It is not
+the plan.
+
+The probe at commit 747010b applied the stage rule to forward sweeps only,
+because it looked for stage k - 3 where a backward sweep has not yet built
+it. The commit that follows it applies the rule in each sweep's own order.
+That leaves every figure of attempts 8, 9 and 10 as it was, because the
+chain of the corrector backward sweep already keeps its stages apart, and
+changes only the variant with U and 1/d (table above, after the fix).
 
 3. What this does not show
 ==========================
