@@ -223,6 +223,15 @@ for the combined figure of DR-32 (6,982 cycles). The vector-phase total of
 DR-34 is the ``--two-stages`` iteration less the factor sweep's 3,568
 cycles.
 
+DR-44 to DR-54 came from working cases through program section 7.8, the
+work-space map of memory map section 5.6 and the models model/formulation.py,
+model/formulation_probe.py and model/correction_check.py at commit a605302.
+Still no program of the formulation exists. A copy of the probe named in a
+row changes only what the row states and was not kept. With the model
+changes of DR-45 to DR-49 together, such a copy gives 6,559 cycles an
+iteration, with the predictor sweep at 894 cycles against 800 and the
+corrector sweeps at 1,694 against 1,500.
+
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================
@@ -414,4 +423,135 @@ DR-43  medium    The costate pass after the last iteration    The costate is for
                  and no PE keeps P(k) past its stage, so at   sweep (16 words a stage, in the spare
                  (8, 4, 10) the pass has no P(k + 1) for any  words of the factor pair).
                  stage.
+DR-44  high      A pass that rides on a carrier takes the     Each lane's partial sum of a pass comes     python3 model/formulation.py --fused
+                 carrier's command, and a command has one     from a tile named in a field of its own, 2  --correction --affine-word --absorb
+                 row mask, one tile mask and one ps bit for   bits a lane, and the other tiles send       --pass-elements gives the cost with no merge
+                 every PE (sequencer section 4.3). The pass   -0.0. The field joins the wider             at all, 6,507 cycles against 6,027. The
+                 needs its word from one tile a lane, but     instructions of program section 7.7. The    count of 654 merges comes from a script on
+                 every carrier of the schedule is enabled in  model gives every pass its source tiles,    the probe's schedule that was not kept. The
+                 all eight PEs. At (8, 4, 10) 654 passes of   and verify rejects a merge that the field   reference model's check of a program follows
+                 the factor sweep ride a carrier, such as     cannot express.                             with the first program. Not run.
+                 fst_10_7_a (z of state 7, in PE 7) on
+                 T_9_0_0 in cycle 161. The lane 1 sum then
+                 stores the B-port words of PEs 4 to 7 added
+                 together, and the f words, gain stores and
+                 reciprocal operands on carriers are wrong
+                 the same way. verify in
+                 model/formulation.py gives a pass no source
+                 PEs, so it cannot see this.
+DR-45  high      The corrector's dual term needs e = sigma    The model counts the five elements a slack  A copy of the probe with the five elements a
+                 mu - ds_aff dlambda_aff of every slack       after the load of z_aff, and section 7.8    slack, not kept, gives 1,025 cycles, 964
+                 (algorithm sections 2.2 and 2.6). No phase   compares the corrector sweeps with their    issue slots and 131 live words in the
+                 of program section 7.8 stores e or ds_aff    budget on that count. Storing ds_aff        corrector forward sweep. The corrector
+                 dlambda_aff, so the corrector forward sweep  dlambda_aff from the predictor would save   sweeps then take 1,595 cycles against 1,500,
+                 must form them again from z_aff in five      four of the five elements, but it needs 24  and the register file overflows. With the
+                 elements a slack (ds_aff, t_aff - 1,         words a slot that memory map section 5.6    fix of DR-46 as well, the sweep takes 1,103
+                 dlambda_aff, their product and e).           does not place.                             cycles and 83 words. The dual-step check of
+                 --affine-word adds the load of z_aff, but                                                the model self-test follows with the first
+                 the model keeps the ratio chain of seven                                                 program. Not run.
+                 elements, which takes e as ready. At (8, 4,
+                 10), 20 elements a stage and 200 a sweep
+                 are missing from the schedule.
+DR-46  high      The probe holds the loads of stage k until   The loads of stage k wait for every         A copy of the probe with that hold, not
+                 the elements of stage k - 3 are placed, but  element of stage k - 3, the stores added    kept, gives 970 cycles and 74 live words in
+                 only the elements built inside the stage.    by the map included, and the probe builds   the corrector forward sweep, so the
+                 --map adds the second store of every         those stores inside their stage.            corrector sweeps take 1,540 cycles against
+                 dual-step pair (the _b stores) after the                                                 1,500. The model's allocation check is not
+                 last stage, so no load waits for them. At                                                written.
+                 (8, 4, 10) the corrector forward sweep
+                 places 12 such stores of stage 0 as late as
+                 cycle 474, while stage 3 loads from cycle
+                 187 and stage 6 from cycle 382. With a
+                 stage term of k modulo 3 all three stages
+                 use register-file bank 0, so the dual steps
+                 of stage 0 are overwritten before they are
+                 stored.
+DR-47  medium    A store element sends one word a lane, each  The predictor stores a and v with 16        A copy of the probe with these counts, not
+                 from the PE that holds it. The inputs sit    elements a stage (8 writing both macros, 4  kept, gives 3,971 cycles for the factor
+                 in PEs 4 to 7 of lane 1, so a slot's a and   ctg0 only and 4 itr0 only). A factor stage  sweep and 745 for the predictor sweep. When
+                 v words are 16 in lane 1 and 8 in lane 0,    takes 32 store elements (20 writing both    the loads of stage k also wait for the added
+                 and they need 16 store elements, not the 12  macros of the pair, 8 ctg1 only and 4 ctg0  stores of stage k - 3, as DR-46 requires,
+                 of the model. In a factor stage lane 0       only). The model counts stores by lane.     the predictor sweep takes 889 cycles against
+                 holds K(k)' rows 0 to 3 and H(k)^-1, whose                                               its 800.
+                 rows are formed in PEs 0 to 3 (run record
+                 iteration attempt 8, section 1). At (8, 4,
+                 10) that is 32 words a stage for the 28
+                 store elements of memory map section 5.6.
+DR-48  low       Memory map section 5.6 keeps both            The probe maps both reciprocal words to     A copy of the probe with that map, not kept,
+                 reciprocals of slot k in itr1 at 240 + 24k,  itr1, or to ctg1 with --recips-ctg1.        gives 762 cycles for the predictor sweep and
+                 but --map of the probe reads the fifth                                                   873 for the corrector forward sweep, whose
+                 ratio word of an element, 1/(s_u lambda_u),                                              busiest macro has 720 accesses. The
+                 from itr0 in both forward sweeps. At (8, 4,                                              iteration takes 6,189 cycles against 6,161.
+                 10) itr1 then has 720 accesses in the
+                 corrector forward sweep, not 600, and 480
+                 in the predictor sweep, not 360.
+DR-49  low       The model's corrector backward sweep loads   dw(N - 1) takes 16 loads and a gradient     A copy of the probe with both changes, not
+                 a and v of twelve elements at every stage    element of its own before stage N - 1, and  kept, gives 574 cycles for the corrector
+                 and nothing for its first step, dw(N - 1) =  stage 0 loads only the input part of slot   backward sweep against 570. The reference
+                 dg_x(N). At (8, 4, 10) the words of x(10)    0.                                          model's check of a word never written, at N
+                 (ctg0 348 to 355, itr0 436 to 443) are                                                   = 1 (size_1_1_1) from reset, follows with
+                 never loaded. Stage 0 loads eight elements                                               the first program. Not run.
+                 of x(0), which has no slot. At the stride
+                 of slot k - 1 they fall on ctg0 228 to 235
+                 (K(9)' rows 3 and 4) and itr0 316 to 323
+                 (c(8) and c(9)), and when N < 10 the ctg0
+                 words are never written.
+DR-50  medium    a and v lie outside the load image, and the  The a and v stores run over all twelve      size_1_1_1 and size_5_3_7 from reset,
+                 ratio test that forms them is bounded by nx  elements of a slot at every size, with the  pair_small after pair_full, and the
+                 and nu (program section 7.3, DR-36).         row mask of the ratio test, so that the     reference model's check of a word never
+                 Section 7.8 does not say that their stores   words of an unused element take the -0.0    written on a clean machine, with the first
+                 cover unused elements, while the corrector   that a disabled lane sends (datapath        program. Not run.
+                 backward sweep reads all 24 words of a       section 3.2).
+                 slot. At (3, 2, 3) on a clean machine, ctg0
+                 243 to 247, 250 and 251 and itr0 331 to
+                 335, 338 and 339 of slot 0 are read but
+                 never written. A NaN word there stops the
+                 solve with code 1 in the gradient element.
+                 After pair_full the words hold that
+                 problem's finite values, which meet only
+                 zero rows of A(k), B(k) and H(k)^-1.
+DR-51  low       Program section 7.8 writes kff'(k) = kff(k)  Section 7.8 and memory map section 5.6 use  A double-precision script on the 20 problems
+                 + H^-1 dh and - K(k)' dh, which hold for     the signs of algorithm section 2.3, that    of correction_check.py, not kept, gives a
+                 the stored words H^-1 h and H^-1 M.          is -kff'(k) = -kff(k) + H^-1 dh and dw(k -  deviation of 9.0e-16 with the stored words
+                 Algorithm section 2.3 and memory map         1) = dg_x(k) + A(k)' dw(k) + K(k)' dh.      and 92 with the signs of algorithm section
+                 section 5.3 name those words -kff and -K.    correction_check.py runs the forward sweep  2.3. correction_check.py with the update of
+                 Read with their signs, the recursion forms   from kff' formed that way.                  kff' is not written.
+                 kff' = kff - H^-1 dh and + K' dh, and at
+                 (8, 4, 10) the corrected point is then off
+                 by 92 relative to its largest value.
+                 correction_check.py solves the correction
+                 from zero and adds the points, so it tests
+                 neither the update of kff' nor its sign.
+DR-52  medium    DR-43's costate recursion takes the state    CHECK runs after the corrector forward      The model self-test's costate check against
+                 parts of g and D from the last corrector     sweep on the mu of the fused update, as in  the dense method (algorithm section 2.7),
+                 backward sweep, and under section 7.8 that   program section 7.1, so that the iterate,   with the first program. Not run.
+                 sweep reads only a and v and forms neither.  its factors and its corrected point belong
+                 With the convergence check after the factor  together at HALT. The factor sweep stores
+                 sweep (run record iteration attempt 9), a    D and g_aff of the state part, 16 words a
+                 converged solve also ends after a factor     stage, in the 160 spare words of the
+                 sweep that has stepped z and the duals and   factor pair, and the costate pass adds
+                 rewritten K', kff and H^-1, while the        sigma mu v + a.
+                 Newton point still holds the corrected
+                 point of the previous iterate. At (8, 4,
+                 10) the words left at HALT then belong to
+                 no single point.
+DR-53  low       DR-39 keeps the solution stream unchanged    Interface section 6.5 states that after a   A pivot-error case that stops in the factor
+                 by a pivot stop because the factor sweep     stop in the factor sweep the stream         sweep of the second iteration, beside
+                 writes no iterate word. With the update      carries the stepped slots from the failing  error_pivot, which stops in the first
+                 inside the factor sweep, stage k steps u(k)  stage to N and the earlier slots            iteration where the step length is zero. Not
+                 and x(k) before its pivot test. A pivot      unchanged, and the reference model follows  written and not run.
+                 stop at stage k in the second iteration or   it.
+                 later therefore sends u and x of stages k
+                 to N from the new point and those below k
+                 from the previous one, so at (8, 4, 10)
+                 u(0) is one step behind u(9). Interface
+                 section 6.5 does not describe that point.
+DR-54  low       formulation_probe.py drops the port faults   The probe exits with an error and prints    python3 model/formulation_probe.py --map
+                 of verify and counts double writes and       no figure when any of its three counts is   --captures --reciprocals2 --affine-word
+                 overfull ports at the macro itself, but it   not zero.                                   --three-stages --absorb --fused --correction
+                 prints the counts and exits with status 0                                                gives those counts with exit status 0. With
+                 and its figure whatever they are. Without                                                --physical as well, every count is 0 for the
+                 --physical it reports 6,157 cycles at (8,                                                figure of program section 7.8.
+                 4, 10) with 16 double writes and 80 cycles
+                 of more than two accesses to one macro.
 =====  ========  ===========================================  ==========================================  ============================================
