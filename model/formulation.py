@@ -522,6 +522,12 @@ class Vectors(Sweep):
     correction = False
     # z_aff for e = sigma mu - ds_aff dlambda_aff in the corrector's ratio terms
     affine_word = False
+    # elements a slack that form e again from z_aff in the corrector's ratio terms
+    reform_e = 0
+    # a store sends one word a lane, from the PE that holds it
+    lane_stores = False
+    # dw(N - 1) loads a and v of x(N), and stage 0 loads its inputs' words only
+    terminal_loads = False
 
     def forward(self, stages, corrector):
         self.k = 0
@@ -530,7 +536,7 @@ class Vectors(Sweep):
         accumulators = []
         finished = []
         terms = not corrector and self.correction
-        ratio_steps = 7 if corrector else 5
+        ratio_steps = 7 + self.reform_e if corrector else 5
         for k in range(stages):
             self.k = k
             gains = self.loads('K', [s for s in range(NX) for _ in range(NU)] + list(range(NU)), 'ctg',
@@ -572,9 +578,12 @@ class Vectors(Sweep):
                                           group='ratio terms', stage=k))
                     terms.append(self.add('v_%d_%d' % (k, chain), [(op, 2 * RF_DISTANCE) for op in ratio],
                                           group='ratio terms', stage=k))
-                for word in range(NX + NU):
+                # lane 1 holds 16 of the 24 words: 8 stores write both macros, 4 each one
+                targets = [('ctg0', 'itr0')] * 8 + [('ctg0',)] * 4 + [('itr0',)] * 4 \
+                    if self.lane_stores else [('ctg0', 'itr0')] * (NX + NU)
+                for word, writes in enumerate(targets):
                     self.add('cs_%d_%d' % (k, word), self.rf(terms), kind=self.pass_kind, pe_ops=0,
-                             ps='sum4', writes=('ctg0', 'itr0'), group='stores', stage=k)
+                             ps='sum4', writes=writes, group='stores', stage=k)
         self.k = stages
         low = self.reduce('step_min', self.rf(accumulators), None, group='tail')
         piv = self.add('step_recip', self.rf([low]), pe_ops=1, ps='sum4', pivot=True, group='tail',
@@ -589,7 +598,10 @@ class Vectors(Sweep):
     def backward(self, stages):
         self.k = stages
         self.previous = []
-        w = self.steps('w_start', 1, [], 'products')
+        start = []
+        if self.correction and self.terminal_loads:
+            start = self.rf(self.loads('cv', [element_pe(e) for e in range(NX) for _ in range(2)], 'ctg'))
+        w = self.steps('w_start', 1, start, 'products')
         for k in reversed(range(stages)):
             self.k = k
             rows = self.loads('G', [s for s in range(NX) for _ in range(COLUMNS)], 'dyn', self.window())
@@ -604,8 +616,9 @@ class Vectors(Sweep):
                 pc = []
                 affine = self.loads('kf', [None if self.factors else j for j in range(NU)], 'ctg',
                                     self.window())
-                data = self.loads('cv', [element_pe(e) for e in range(NX + NU) for _ in range(2)], 'ctg',
-                                  self.window())
+                first = NX if k == 0 and self.terminal_loads else 0
+                data = self.loads('cv', [element_pe(e) for e in range(first, NX + NU) for _ in range(2)],
+                                  'ctg', self.window())
                 gradient = self.chains('grad', ELEMENT_ROUNDS, 1, self.rf(data), 'gradient')
             else:
                 affine = []
@@ -660,6 +673,29 @@ class Vectors(Sweep):
 
 # ---------------------------------------------------------------- scheduler
 
+def producers(op):
+    return [dep for dep, _ in op.deps] + ([op.exact[0]] if op.exact else [])
+
+
+def topological(ops):
+    """The ops with every producer ahead of its users, whatever order they were built in."""
+    users = collections.defaultdict(list)
+    waiting = {}
+    for op in ops:
+        waiting[id(op)] = len(producers(op))
+        for dep in producers(op):
+            users[id(dep)].append(op)
+    order = [op for op in ops if not waiting[id(op)]]
+    for op in order:
+        for user in users[id(op)]:
+            waiting[id(user)] -= 1
+            if not waiting[id(user)]:
+                order.append(user)
+    if len(order) != len(ops):
+        raise RuntimeError('the element graph has a cycle')
+    return order
+
+
 def longest_paths(ops):
     users = collections.defaultdict(list)
     for op in ops:
@@ -667,7 +703,7 @@ def longest_paths(ops):
             users[id(dep)].append((op, distance))
         if op.exact:
             users[id(op.exact[0])].append((op, op.exact[1]))
-    for op in reversed(ops):
+    for op in reversed(topological(ops)):
         tail = 0
         for user, distance in users[id(op)]:
             tail = max(tail, user.priority + distance)
@@ -928,7 +964,7 @@ def critical_path(ops):
     """Longest path with unlimited issue. A late input of an exact consumer does not
     hold back its producer here, so the figure is a lower bound."""
     finish = {}
-    for op in ops:
+    for op in topological(ops):
         start = 0
         for dep, distance in op.deps:
             start = max(start, finish[id(dep)] + distance)

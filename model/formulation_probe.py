@@ -13,6 +13,13 @@
 #   --absorb         a pass alone in its cycle rides on a carrier element placed later
 #   --floors         also print each phase's issue slots, PE operations, partial
 #                    sums, delivery words and chain
+#   --reform-e       the corrector forward sweep forms e again from z_aff, five
+#                    elements a slack (ds_aff, t_aff - 1, dlambda_aff, p, e)
+#   --reform-e-short the same as e r = sigma mu r + m (m + 1), m = n ds_aff, three
+#   --lane-stores    stores counted by lane, one word a lane a store
+#   --terminal-loads the correction's first step loads x(N)'s words, stage 0 its inputs'
+# The stage hold covers every element of the earlier stage, the stores that the
+# map adds included, and the probe fails when it counts a port fault.
 #   --reciprocals2   two reciprocals an element in the update pass
 #   --recips-ctg1    reciprocals in ctg1 in place of itr1
 #   --fused          the update pass inside the factor sweep
@@ -121,6 +128,8 @@ def run(name, ops):
     words = f.live_words(ops)[0]
     print('  %-20s %5d cycles  busiest macro %4d  RF %3d  at the macro: %3d double writes, %3d over two'
           ' accesses; %3d double captures' % (name, cycles, max(ports.values()), words, two, over, caps))
+    if two or over or caps:
+        sys.exit('%s: port or capture faults, no figure' % name)
     if '--floors' in sys.argv:
         issued = len({op.cycle for op in ops if op.kind in ('pe', 'pass')})
         pe_ops = sum(op.pe_ops for op in ops if op.kind == 'pe')
@@ -147,12 +156,17 @@ FACTORS = '--factors' in sys.argv
 CTG1_WORDS = 8 + f.NU + (10 if FACTORS else 16)
 sw = MapSweep(16, 'sum8', True, True, False, not FACTORS, True)
 sw.fused = FUSED
-sw.build(10, (max(24, CTG1_WORDS) if CORRECTION else 40) if MAP else (26 if CORRECTION else 30))
+LANES = '--lane-stores' in sys.argv
+# by lane: 20 stores write both macros, 8 ctg1 only and 4 ctg0 only
+STORES = 32 if LANES and CORRECTION else max(24, CTG1_WORDS) if CORRECTION else 40
+sw.build(10, STORES if MAP else (26 if CORRECTION else 30))
 if MAP:
     for op in list(sw.ops):
         if op.name.startswith('store_'):
             k, word = map(int, op.name.split('_')[1:])
-            if k > 0 and CORRECTION:
+            if k > 0 and CORRECTION and LANES:
+                op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg1',) if word < 28 else ('ctg0',)
+            elif k > 0 and CORRECTION:
                 op.writes = ('ctg0', 'ctg1') if word < min(24, CTG1_WORDS) else \
                     ('ctg1',) if CTG1_WORDS > 24 else ('ctg0',)
             elif k > 0:
@@ -175,11 +189,17 @@ class TwoStage(f.Vectors):
         self.order = -1
         return f.Vectors.backward(self, stages)
 
-    def load(self, name, pe, memory, deps=(), group='loads'):
-        if TWO:
-            earlier = self.k - self.order * IN_FLIGHT
-            deps = list(deps) + [(op, 0) for op in self.ops if op.stage == earlier]
-        return f.Vectors.load(self, name, pe, memory, deps, group)
+    def hold(self):
+        """Loads of stage k wait for every element of the stage IN_FLIGHT earlier."""
+        if not TWO:
+            return self.ops
+        by_stage = collections.defaultdict(list)
+        for op in self.ops:
+            by_stage[op.stage].append(op)
+        for op in self.ops:
+            if op.group == 'loads' and op.stage is not None:
+                op.deps += [(earlier, 0) for earlier in by_stage.get(op.stage - self.order * IN_FLIGHT, [])]
+        return self.ops
 
 def vec():
     v = TwoStage(16, 'sum8')
@@ -187,6 +207,9 @@ def vec():
     v.correction = CORRECTION
     v.affine_word = '--affine-word' in sys.argv
     v.factors = FACTORS
+    v.reform_e = 5 if '--reform-e' in sys.argv else 3 if '--reform-e-short' in sys.argv else 0
+    v.lane_stores = LANES
+    v.terminal_loads = '--terminal-loads' in sys.argv
     return v
 
 v = vec(); ops = [] if FUSED else v.update(10).ops
@@ -208,9 +231,10 @@ if MAP:
                       writes=('itr1',), group='stores', stage=op.stage)
         ops = v.ops
 if not FUSED:
-    total += run('update', ops)
+    total += run('update', v.hold() if ops else ops)
 
-RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'itr0'}
+# z, both duals, both reciprocals (the second one z_aff with one reciprocal), z_aff
+RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: RMACRO if RECIPROCALS == 2 else 'itr0', 5: 'itr0'}
 for corrector in (False, True):
     v = vec(); ops = v.forward(10, corrector).ops
     if MAP:
@@ -229,7 +253,7 @@ for corrector in (False, True):
                 v.add(op.name + '_b', list(op.deps), pe_ops=2, ps='sum4', writes=('itr1',),
                       group='stores', stage=op.stage)
         ops = v.ops
-    total += run('corrector forward' if corrector else 'predictor forward', ops)
+    total += run('corrector forward' if corrector else 'predictor forward', v.hold())
     if not corrector:
         GRAD = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'ctg1'}
         v = vec(); ops = v.backward(10).ops
@@ -248,5 +272,5 @@ for corrector in (False, True):
                     op.reads = (GRAD.get(int(parts[-1]) % 7, op.reads[0]),)
                 elif op.name.startswith('keep_kff_'):
                     op.writes = ('ctg1',)
-        total += run('corrector backward', ops)
+        total += run('corrector backward', v.hold())
 print('  iteration %d cycles' % total)
