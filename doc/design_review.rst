@@ -232,6 +232,16 @@ changes of DR-45 to DR-49 together, such a copy gives 6,559 cycles an
 iteration, with the predictor sweep at 894 cycles against 800 and the
 corrector sweeps at 1,694 against 1,500.
 
+The probe at commit d8d95cf applies the fixes of DR-46, DR-48 and DR-54
+always and those of DR-45, DR-47 and DR-49 as options (``--reform-e``,
+``--lane-stores``, ``--terminal-loads``). With all of them it gives 6,369
+cycles an iteration, with the predictor sweep at 784 and the corrector
+sweeps at 1,614 against 1,500 (run record iteration attempt 10, section 5).
+The difference from the copy's figures was not traced. Program section 7.8
+now gives the recursion with the gain words of algorithm section 2.3, and
+``model/correction_check.py`` also runs the forward sweep from kff', with a
+self-test that subtracts H^-1 dh and must fail (DR-51).
+
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================

@@ -443,8 +443,7 @@ The program of sections 7.1 to 7.5 cannot meet the 7,000-cycle requirement
 (section 7.5). This section gives a new formulation of the factor sweep
 with its floors. It has an element schedule in ``model/formulation.py``
 and no program. Under the rules of its review it misses the budgets (end
-of this section), and section 7.8 changes its solves so that every phase
-meets its budget.
+of this section), and so does the change of its solves in section 7.8.
 
 The factor sweep keeps row i of P(k+1) in PE i. Each stage broadcasts the
 rows of [B(k) A(k)] and c(k) once, so every PE forms its own rows of
@@ -537,21 +536,22 @@ both attempts.
 7.8 Correction solve
 ====================
 
-The formulation that the next program will carry keeps the factor sweep of
-section 7.7, with the update of u(k) and x(k) inside it, and solves the
-corrector as a correction to the affine point. Because the Newton system is
+The third new formulation keeps the factor sweep of section 7.7, with the
+update of u(k) and x(k) inside it, and solves the corrector as a correction
+to the affine point. Because the Newton system is
 linear and the corrected gradient differs from the affine one only at the
 bounded elements, the corrected point is the affine point plus the solution
 of the same system with the gradient difference and no dynamics offset:
 
     dg = sigma mu v + a,   v = n_u - n_l,   a = p_l n_l - p_u n_u
 
-with p = ds_aff dlambda_aff of each slack. The corrector backward sweep
-then runs from dw(N - 1) = dg_x(N):
+with p = ds_aff dlambda_aff of each slack. With the gain words of section
+2.3, -K(k) = H(k)^-1 M and -kff(k) = H(k)^-1 h, the corrector backward
+sweep then runs from dw(N - 1) = dg_x(N):
 
-    dh         = dg_u(k) + B(k)' dw(k)
-    kff'(k)    = kff(k) + H(k)^-1 dh
-    dw(k - 1)  = dg_x(k) + A(k)' dw(k) - K(k)' dh
+    dh          = dg_u(k) + B(k)' dw(k)
+    -kff'(k)    = -kff(k) + H(k)^-1 dh
+    dw(k - 1)   = dg_x(k) + A(k)' dw(k) + K(k)' dh
 
 The corrector forward sweep is that of section 2.4 with kff'(k). The
 predictor forward sweep forms a and v of every element, where p and n are
@@ -602,33 +602,41 @@ By these estimates the tile needs the predecode register, about 150
 flops, to keep its slack, and comes to about 43,700 cells against its
 ceiling of 52,500.
 
-The floors of the formulation are listed below, from
-``model/formulation_probe.py`` at commit 747010b with the review's rules,
-three stages in flight and a pass allowed to ride on a carrier element that
-is placed after it (run record iteration attempt 10). The columns are
-those of section 7.7, with issue slots counting cycles that hold an element
-or a pass of its own.
+Before its review, ``model/formulation_probe.py`` at commit 747010b gave
+every phase inside its budget, at 6,161 cycles an iteration, with the
+review's earlier rules, three stages in flight and a pass allowed to ride
+on a carrier element that is placed after it. The review of the correction
+solve (design review, DR-44 to DR-54) found that the schedule left out the
+elements that form e again in the corrector forward sweep, the stage hold
+of the stores that the map adds, stores counted by lane and the loads of
+the correction's first step. The floors with all of them are listed below,
+from the probe at commit d8d95cf (run record iteration attempt 10, section
+5). The columns are those of section 7.7, with issue slots counting cycles
+that hold an element or a pass of its own.
 
-.. table written from python3 model/formulation_probe.py --map --physical --captures --reciprocals2 --affine-word --three-stages --absorb --fused --correction --floors
+.. table written from python3 model/formulation_probe.py --map --physical --captures --reciprocals2 --affine-word --three-stages --absorb --fused --correction --reform-e --lane-stores --terminal-loads --floors
 
 ==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
 Phase                                       Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
                                                     slots          sums      words
 ==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
-factor sweep with the update pass            3,984  3,671  24,800     1,985     2,829    960  2,806  102   4,200
-predictor forward sweep and step               739    624   4,025       242     1,086    568    483   72     800
-corrector backward sweep                       570    221   1,768       160       960    480    437   41
-corrector forward sweep and step               868    764   4,665       362     1,146    600    495   97
-iteration                                    6,161                                                        6,500
+factor sweep with the update pass            3,971  3,663  24,800     2,021     2,829    960  2,806  102   4,200
+predictor forward sweep and step               784    664   4,025       282     1,086    480    483   71     800
+corrector backward sweep                       574    221   1,768       160       960    480    437   43
+corrector forward sweep and step             1,040    964   6,265       362     1,146    720    531   87
+iteration                                    6,369                                                        6,500
 ==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
 
-Every phase meets its budget, and the iteration's element schedule takes
-6,161 cycles. The 839 cycles up to the requirement must hold loop control,
-centring and the waits of packing the schedule into VEC instructions,
-which added 17% to the issued elements of the present program. The
-requirement is met only when the program of this formulation, cycle-exact
-with the RTL, reaches 7,000 cycles or fewer, and no such program exists
-yet.
+The corrector sweeps take 1,614 cycles against their budget of 1,500, with
+the corrector forward sweep bound by issue. Forming e as e r = sigma mu r +
+m (m + 1) with m = n ds_aff, three elements a slack in place of five,
+brings them to 1,538 and the iteration to 6,293, still over the corrector
+sweeps' budget. The formulation therefore misses its phase budgets, as do
+those of sections 7.7 and run record iteration attempt 9, and the
+requirement stays unmet. Even at 6,293 cycles, loop control, centring and
+the waits of packing the schedule into VEC instructions would have 707
+cycles up to the requirement, against the 17% of waits of the present
+program. No program of any of the three formulations exists.
 
 ``model/correction_check.py`` shows the algebra of the correction in double
 precision: on 20 random problems at (8, 4, 10) the affine point plus the

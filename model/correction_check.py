@@ -51,9 +51,10 @@ def ldl_solve(factors, h):
 
 # ---------------------------------------------------------------- solves
 
-def solve(problem, gains, gx, gu, offsets=True, use_factors=False):
-    """Vector sweeps for gradients gx(k), gu(k). With offsets False, c(k) and x(0)
-    take no part, which is the system that a correction solves."""
+def backward(problem, gains, gx, gu, offsets=True, use_factors=False):
+    """Vector recursion for gradients gx(k), gu(k), giving H^-1 h of every stage.
+    With offsets False, c(k) takes no part, which is the system that a
+    correction solves."""
     stages = problem['N']
     w = gx[stages].copy()
     if offsets:
@@ -67,13 +68,21 @@ def solve(problem, gains, gx, gu, offsets=True, use_factors=False):
             break
         p = gx[k] + a.T @ w - gains[k]['K'].T @ h
         w = p + (gains[k - 1]['P_next'] @ problem['c'][k - 1] if offsets else 0)
+    return kff
+
+
+def forward(problem, gains, kff, offsets=True):
     x = [problem['x0'] if offsets else np.zeros_like(problem['x0'])]
     u = []
-    for k in range(stages):
+    for k in range(problem['N']):
         u.append(-gains[k]['K'] @ x[k] - kff[k])
         x.append(problem['A'][k] @ x[k] + problem['B'][k] @ u[k] +
                  (problem['c'][k] if offsets else 0))
     return x, u
+
+
+def solve(problem, gains, gx, gu, offsets=True, use_factors=False):
+    return forward(problem, gains, backward(problem, gains, gx, gu, offsets, use_factors), offsets)
 
 
 # ---------------------------------------------------------------- gradients
@@ -117,7 +126,11 @@ def deviation(first, second):
     return max(np.max(np.abs(p - q)) for p, q in zip(first, second)) / scale
 
 
-def check(seed, broken=False):
+def check(seed, broken=None):
+    """Largest deviation from the corrected solve of the affine point plus the
+    correction, and of the forward sweep from kff'(k) = kff(k) + H^-1 dh, the
+    sweep of program section 7.8. broken: 'offsets' keeps the c(k) terms in the
+    correction, 'sign' subtracts H^-1 dh."""
     problem = qp_ref.random_problem(seed, 8, 4, 10)
     rng = np.random.default_rng(seed + 77)
     dx = [rng.uniform(0.01, 5.0, 8) for _ in range(11)]
@@ -126,28 +139,36 @@ def check(seed, broken=False):
     affine, corrected, correction = gradients(rng, problem)
     x_aff, u_aff = solve(problem, gains, affine[0], affine[1])
     x_abs, u_abs = solve(problem, gains, corrected[0], corrected[1])
-    dx_c, du_c = solve(problem, gains, correction[0], correction[1], offsets=broken, use_factors=True)
+    offsets = broken == 'offsets'
+    dx_c, du_c = solve(problem, gains, correction[0], correction[1], offsets=offsets, use_factors=True)
     x_sum = [p + q for p, q in zip(x_aff, dx_c)]
     u_sum = [p + q for p, q in zip(u_aff, du_c)]
-    return max(deviation(x_abs, x_sum), deviation(u_abs, u_sum))
+    sign = -1.0 if broken == 'sign' else 1.0
+    kff = [p + sign * q for p, q in zip(backward(problem, gains, affine[0], affine[1]),
+                                        backward(problem, gains, correction[0], correction[1], offsets))]
+    x_new, u_new = forward(problem, gains, kff)
+    return max(deviation(x_abs, x_sum), deviation(u_abs, u_sum),
+               deviation(x_abs, x_new), deviation(u_abs, u_new))
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--seeds', type=int, default=20)
     parser.add_argument('--self-test', action='store_true',
-                        help='the check must fail with P(k) c(k - 1) kept in the correction')
+                        help="the check must fail with the c(k) terms kept and with kff' of the wrong sign")
     args = parser.parse_args(argv)
     if args.self_test:
-        worst = min(check(seed, broken=True) for seed in range(args.seeds))
-        if worst <= TOLERANCE:
-            print('self-test: a correction with the c(k) terms passed (%.3g)' % worst)
-            return 1
-        print('self-test: correction with the c(k) terms caught (smallest deviation %.3g)' % worst)
-        return 0
+        status = 0
+        for broken, text in (('offsets', 'a correction with the c(k) terms'),
+                             ('sign', "kff' with H^-1 dh subtracted")):
+            worst = min(check(seed, broken) for seed in range(args.seeds))
+            caught = worst > TOLERANCE
+            status |= not caught
+            print('self-test: %s %s (smallest deviation %.3g)' % (text, 'caught' if caught else 'passed', worst))
+        return status
     worst = max(check(seed) for seed in range(args.seeds))
-    print('affine point plus correction against the corrected solve, %d problems at (8, 4, 10): '
-          'largest deviation %.3g (limit %.0e)' % (args.seeds, worst, TOLERANCE))
+    print("affine point plus correction, and the forward sweep from kff', against the corrected solve, "
+          '%d problems at (8, 4, 10): largest deviation %.3g (limit %.0e)' % (args.seeds, worst, TOLERANCE))
     return 0 if worst <= TOLERANCE else 1
 
 

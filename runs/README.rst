@@ -96,5 +96,6 @@ Attempts 6 and 7 keep their changes to the model as patches, each with a
 script that reproduces its figures. Attempts 8 to 10 are new
 formulations, measured as element schedules by ``model/formulation.py``
 and, under the rules of their review, by ``model/formulation_probe.py``,
-with no program. Attempt 10 is the first whose element schedule meets
-every phase budget.
+with no program. All three miss their phase budgets under the rules of
+their reviews, which ends the work on the iteration with release 1.1 as
+the released design.

@@ -28,11 +28,12 @@ difference and no dynamics offset:
 
 where p = ds_aff dlambda_aff of each slack (algorithm specification,
 section 2.2). The backward recursion of the correction is that of section
-2.5 without P(k) c(k - 1):
+2.5 without P(k) c(k - 1), here with the gain words of section 2.3
+(-K = H^-1 M, -kff = H^-1 h):
 
-    dh         = dg_u(k) + B(k)' dw(k)
-    kff'(k)    = kff(k) + H(k)^-1 dh
-    dw(k - 1)  = dg_x(k) + A(k)' dw(k) - K(k)' dh
+    dh          = dg_u(k) + B(k)' dw(k)
+    -kff'(k)    = -kff(k) + H(k)^-1 dh
+    dw(k - 1)   = dg_x(k) + A(k)' dw(k) + K(k)' dh
 
 from dw(N - 1) = dg_x(N). The forward sweep is unchanged and uses kff'(k).
 The changes that follow from it are listed below.
@@ -83,9 +84,10 @@ Two further changes were measured with it.
 2. Results
 ==========
 
-``python3 model/formulation_probe.py --map --physical --captures
---reciprocals2 --affine-word --three-stages --absorb --fused --correction
---floors`` at commit 747010b gave the floor table below. Issue slots are
+Before the review of section 5, ``python3 model/formulation_probe.py --map
+--physical --captures --reciprocals2 --affine-word --three-stages --absorb
+--fused --correction --floors`` at commit 747010b gave the floor table
+below. Issue slots are
 cycles with an element or a pass of its own, PE operations count the
 enabled PEs of every element, partial sums count every element that sends
 one, delivery words are broadcast lane words over two, the macro column
@@ -168,10 +170,8 @@ changes only the variant with U and 1/d (table above, after the fix).
 The gate of the reformulation is a program in the reference model that is
 cycle-exact with the RTL and takes at most 7,000 cycles on the longest
 full-size iteration. This attempt does not reach it, because no program
-exists. Unlike attempts 8 and 9, its element schedule meets every phase
-budget under the review's rules, so it is the formulation that the
-program will carry (program specification, section 7.8), and it is not
-recorded as a miss.
+exists, and under the rules of its review (section 5) its corrector sweeps
+exceed their budget, so it is recorded as a miss.
 
 4. Reproduction
 ===============
@@ -185,3 +185,75 @@ recorded as a miss.
     python3 model/formulation_values.py                                 # FP32 direction and solves
     python3 model/formulation_values.py --self-test                     # must catch v of the wrong sign
     python3 model/formulation_values.py --survey                        # accuracy survey
+
+5. Review
+=========
+
+The review of the correction solve (design review, DR-44 to DR-54) worked
+cases through program section 7.8, the map and the models at commit
+a605302. It found that the schedule counted too little in four places: the
+corrector forward sweep forms e again from z_aff, five elements a slack
+that the model left out (DR-45); the stage hold missed the dual-step stores
+that the map adds after the last stage (DR-46); a store sends one word a
+lane, so a slot's a and v take 16 store elements and a factor stage 32
+(DR-47); and the first step of the correction loads nothing for x(N)
+(DR-49). The probe also read the second reciprocal from the wrong macro
+(DR-48) and gave a figure in spite of port faults (DR-54). A pass that
+rides on a carrier needs a source tile of its own for each lane (DR-44),
+an instruction field of 2 bits a lane that joins the wider instructions
+and leaves the schedule as it is, but the model does not yet check it.
+
+The probe at commit d8d95cf applies DR-46, DR-48 and DR-54 always and the
+others as options. ``python3 model/formulation_probe.py --map --physical
+--captures --reciprocals2 --affine-word --three-stages --absorb --fused
+--correction --reform-e --lane-stores --terminal-loads --floors`` gave the
+floor table below.
+
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+Phase                                       Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
+                                                    slots          sums      words
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+factor sweep with the update pass            3,971  3,663  24,800     2,021     2,829    960  2,806  102   4,200
+predictor forward sweep and step               784    664   4,025       282     1,086    480    483   71     800
+corrector backward sweep                       574    221   1,768       160       960    480    437   43
+corrector forward sweep and step             1,040    964   6,265       362     1,146    720    531   87
+iteration                                    6,369                                                        6,500
+==========================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+
+The corrector sweeps take 1,614 cycles against their budget of 1,500, and
+the corrector forward sweep is bound by issue (964 issue slots in 1,040
+cycles). Forming e as e r = sigma mu r + m (m + 1) with m = n ds_aff, which
+needs three elements a slack in place of five (``--reform-e-short``),
+takes the corrector forward sweep to 964 cycles and the corrector sweeps to
+1,538, still 38 over their budget, with the iteration at 6,293. The
+factor sweep has 229 cycles to spare and the predictor sweep 16, and the
+iteration's sum stays inside the 6,500 of the budgets, but the corrector
+sweeps miss theirs under both counts.
+
+With the same rules (``--reform-e``) the three attempts compare as below.
+
+=======================================  ============  ======================  ==========================
+Attempt                                  Two stages    Three stages, absorb    Three stages, absorb,
+                                                                               short form of e
+=======================================  ============  ======================  ==========================
+8, row-resident factor sweep                    7,239                   6,701                       6,625
+9, update pass in the factor sweep              7,103                   6,554                       6,478
+10, corrector as a correction                   6,891                   6,369                       6,293
+=======================================  ============  ======================  ==========================
+
+In every column attempts 8 and 9 miss the corrector sweeps' budget by 272
+cycles or more (1,772 at best, 807 and 965), and attempt 8 also its update
+pass's (732 against 500).
+
+Attempt 10 therefore misses its phase budgets, and with attempts 8 and 9
+it is the third formulation-level attempt that misses: attempt 8 changed
+the factor sweep, attempt 9 the structure of the iteration and attempt 10
+the solves. All three keep the row-resident factor sweep of attempt 8, so
+no attempt has reduced that sweep's issue, which is the largest single
+floor (3,663 issue slots). Even the element schedule's 6,293 cycles would
+leave 707 cycles to the requirement for loop control, centring and the
+waits of packing the schedule into VEC instructions, against the 17% of
+waits of the present program. The rules of the plan end this work with
+these figures, and release 1.1 stays the released design. DR-44 and DR-50
+to DR-53 stay open with the formulation.
+

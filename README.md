@@ -31,10 +31,14 @@ would add more, so attempt 8 is recorded as a miss. Attempt 9
 sweep and takes 6,824 cycles under the same rules, still a miss. Attempt 10
 (`runs/iteration_attempt_10.rst`, program chapter, section 7.8) solves the
 corrector as a correction to the affine point and keeps three stages of a
-vector phase in flight. Its element schedule meets every phase budget under
-the review's rules, at 6,161 cycles an iteration, and it is the formulation
-that a new program will carry. No program of it exists, no figure of the
-bench has changed, and the iteration stays listed in `signoff/pending`.
+vector phase in flight. Under the rules of its own review (DR-44 to DR-54)
+it takes 6,369 cycles, or 6,293 with a shorter form of one term, but its
+corrector sweeps take 1,614 (1,538) cycles against their budget of 1,500,
+so it misses too. These are the three formulation-level attempts that the
+plan allows, so the 7,000-cycle iteration stays unmet, with 20,766 cycles
+in the released design, and release 1.1 stays the released design. No
+program of any of them exists, no figure of the bench has changed, and the
+iteration stays listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -93,15 +97,16 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. Attempts 8 and 9 miss their phase budgets
-  as element schedules (6,982 and 6,824 cycles against 6,500, the
-  corrector sweeps bound by their loads in both). Attempt 10 meets them
-  (6,161 cycles), and its FP32 values match a dense double-precision
-  direction within 1.7e-7 (`model/formulation_values.py`), but its
-  program, the instruction set it needs, its RTL and its layout are still
-  to come. In FP32 it converges 1.2e-2 from the reference on one survey
-  problem (8,3,10 at TOL 1e-7, program chapter 7.8). DR-25 to DR-28 and
-  DR-30 to DR-43 stay open.
+  with the bench run `targets`. Three formulations miss their phase
+  budgets as element schedules under the rules of their reviews: attempt
+  8 at 6,982 cycles, attempt 9 at 6,824 and attempt 10 at 6,369, whose
+  corrector sweeps take 1,614 cycles against 1,500. Attempt 10's FP32
+  values match a dense double-precision direction within 1.7e-7
+  (`model/formulation_values.py`), and it converges 1.2e-2 from the
+  reference on one survey problem (8,3,10 at TOL 1e-7, program chapter
+  7.8). No program, instruction set, RTL or layout of any of them exists.
+  DR-25 to DR-28 and DR-30 to DR-54 stay open with the formulation, the
+  model fixes of DR-45 to DR-49 and DR-54 applied in the probe.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
