@@ -212,3 +212,29 @@ findings (stale and unused pivots at small sizes, words read before they
 are written at stage 0, inputs without a row mask in PEs 4 to 7, the
 costate pass without a stored P(k + 1)) change no figure above but must be
 settled by any program of this formulation.
+
+7. Floors under the later review
+=================================
+
+The review of the correction solve (design review, DR-44 to DR-54) found
+faults of the probe that apply to this attempt too: the stage hold missed
+the stores that the map adds (DR-46), the second reciprocal was read from
+the wrong macro (DR-48), and the corrector forward sweep forms e again from
+z_aff in five elements a slack that the model left out (DR-45). With them,
+``python3 model/formulation_probe.py --map --physical --captures
+--reciprocals2 --affine-word --two-stages --reform-e --floors`` at
+commit e0b0040 gives the floor table below, in the columns of program
+section 7.8. The corrector sweeps, at 1,999 cycles against 1,500, miss by
+more than before, and so does the update pass, at 796 against 500.
+
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+Phase                                           Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
+                                                        slots          sums      words
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+factor sweep with the predictor backward sweep   3,673  3,514  22,768     1,612     2,544    488  2,741   87   3,700
+update, reciprocal products and mu                 796    573   1,944       361       561    960    358   41     500
+predictor forward sweep and step                   771    444   3,545       122     1,086    480    483   64     800
+corrector backward sweep                           807    411   3,288       160     1,280    480    521   45
+corrector forward sweep and step                 1,192    964   6,265       362     1,146    720    685   66
+iteration                                        7,239                                                            6,500
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======

@@ -60,3 +60,28 @@ attempt 8. Of the update's 480 passes (reciprocal operands and stores),
 of their own, as did all 280 stores of the gains. A formulation that meets
 the requirement needs fewer elements in the corrector sweeps as well,
 which neither attempt changes.
+
+4. Floors under the later review
+=================================
+
+The review of the correction solve (design review, DR-44 to DR-54) found
+faults of the probe that apply to this attempt too: the stage hold missed
+the stores that the map adds (DR-46), the second reciprocal was read from
+the wrong macro (DR-48), and the corrector forward sweep forms e again from
+z_aff in five elements a slack that the model left out (DR-45). With them,
+``python3 model/formulation_probe.py --map --physical --captures
+--reciprocals2 --affine-word --two-stages --reform-e --floors --fused`` at
+commit e0b0040 gives the floor table below, in the columns of program
+section 7.8. The corrector sweeps, at 1,999 cycles against 1,500, miss by
+more than before, and so does the factor sweep with the update pass, at 4,333 against 4,200.
+
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+Phase                                           Cycles  Issue  PE ops  Partial   Delivery  Macro  Chain  RF   Budget
+                                                        slots          sums      words
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======
+factor sweep with the update pass                4,333  4,052  24,800     2,093     2,829    960  2,806  100   4,200
+predictor forward sweep and step                   771    444   3,545       122     1,086    480    483   64     800
+corrector backward sweep                           807    411   3,288       160     1,280    480    521   45
+corrector forward sweep and step                 1,192    964   6,265       362     1,146    720    685   66
+iteration                                        7,103                                                            6,500
+==============================================  ======  =====  ======  ========  ========  =====  =====  ===  ======

@@ -49,8 +49,8 @@ Its layout is that of release 1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), and every layout, timing and clock figure of the
 two runs is equal. Later commits change no RTL, constraint, layout script,
 program or test case. They add documents, run records, the element schedule
-model with its probe, the double-precision check of the correction solve
-and the reset-point check of the case generator.
+model with its probe, the double-precision check and the FP32 model of the
+correction solve, and the reset-point check of the case generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
@@ -81,7 +81,7 @@ and the reset-point check of the case generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-43, with DR-19, DR-25 to DR-28 and DR-30 to DR-43 open), a
+DR-1 to DR-54, with DR-19, DR-25 to DR-28 and DR-30 to DR-54 open), a
 bit-exact reference model and instruction-set simulator, the full RTL, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built, routed and merged to GDS, the whole sign-off of both
