@@ -538,10 +538,10 @@ both attempts.
 
 The third new formulation keeps the factor sweep of section 7.7, with the
 update of u(k) and x(k) inside it, and solves the corrector as a correction
-to the affine point. Because the Newton system is
-linear and the corrected gradient differs from the affine one only at the
-bounded elements, the corrected point is the affine point plus the solution
-of the same system with the gradient difference and no dynamics offset:
+to the affine point. Because the Newton system is linear and the corrected
+gradient differs from the affine one only at the bounded elements, the
+corrected point is the affine point plus the solution of the same system
+with the gradient difference and no dynamics offset:
 
     dg = sigma mu v + a,   v = n_u - n_l,   a = p_l n_l - p_u n_u
 
@@ -561,21 +561,20 @@ longer stored. The factor pair's stores of a stage are split over both
 macros (memory map, section 5.6).
 
 The vector phases keep three stages in flight, so that the register-file
-addresses of a vector phase take a stage term of k modulo 3 (DR-34 asks
-for modulo 2 at least). This needs a modulo-3 stage counter in the
-sequencer beside the datapath changes of section 7.7, and it keeps every
-PE within 97 live words in the vector phases.
+addresses of a vector phase take a stage term of k modulo 3 (DR-34 asks for
+modulo 2 at least). This needs a modulo-3 stage counter in the sequencer
+beside the datapath changes of section 7.7, and it keeps every PE within 97
+live words in the vector phases.
 
-The expected slack of each change is listed below against run
-release-1.1, whose tile has 0.423 ns of setup slack at ss in its routed
-flow report and 0.381 ns at sign-off. Its worst path runs from the command
-register (0.77 ns clock to output) through the register-file address
-decode (1.7 ns), the rebuffered word selects (2.5 ns) and the 64-word read
-multiplexer into the first stage of the FMA, so the register-file changes
-bear on it directly. The top's worst paths in
-its sign-off are the pivot reciprocal (0.617 ns) and the sequencer's SRAM
-address (0.700 ns). Cells are estimates as in section 7.7, and a slack
-marked open was not estimated.
+The expected slack of each change is listed below against run release-1.1,
+whose tile has 0.423 ns of setup slack at ss in its routed flow report and
+0.381 ns at sign-off. Its worst path runs from the command register (0.77
+ns clock to output) through the register-file address decode (1.7 ns), the
+rebuffered word selects (2.5 ns) and the 64-word read multiplexer into the
+first stage of the FMA, so the register-file changes bear on it directly.
+The top's worst paths in its sign-off are the pivot reciprocal (0.617 ns)
+and the sequencer's SRAM address (0.700 ns). Cells are estimates as in
+section 7.7, and a slack marked open was not estimated.
 
 ========================================================  ==========  ========================================
 Change                                                    Cells       Expected setup slack
@@ -594,13 +593,13 @@ eight-input sum, round trip of 7 cycles                   +5,000      a register
 a broadcast word for each tile and lane, four reads       +2,500      after the SRAM capture register, open
 two SRAM writes an element                                +600        open
 pivot test in place of the square root                    -5,000      the reciprocal stays, +0.617 ns
-wider instructions, modulo-3 stage term                   +3,100      sequencer address path, +0.700 ns
+wider instructions, pass source tiles, modulo-3 term      +3,100      sequencer address path, +0.700 ns
                                                                       today, open
 ========================================================  ==========  ========================================
 
-By these estimates the tile needs the predecode register, about 150
-flops, to keep its slack, and comes to about 43,700 cells against its
-ceiling of 52,500.
+By these estimates the tile needs the predecode register, about 150 flops,
+to keep its slack, and comes to about 43,700 cells against its ceiling of
+52,500.
 
 Before its review, ``model/formulation_probe.py`` at commit 747010b gave
 every phase inside its budget, at 6,161 cycles an iteration, with the
@@ -632,11 +631,12 @@ the corrector forward sweep bound by issue. Forming e as e r = sigma mu r +
 m (m + 1) with m = n ds_aff, three elements a slack in place of five,
 brings them to 1,538 and the iteration to 6,293, still over the corrector
 sweeps' budget. The formulation therefore misses its phase budgets, as do
-those of sections 7.7 and run record iteration attempt 9, and the
-requirement stays unmet. Even at 6,293 cycles, loop control, centring and
-the waits of packing the schedule into VEC instructions would have 707
-cycles up to the requirement, against the 17% of waits of the present
-program. No program of any of the three formulations exists.
+the formulation of section 7.7 and its variant with the update pass in the
+factor sweep (run records iteration attempt 8 and 9), and the requirement
+stays unmet. Even at 6,293 cycles, loop control, centring and the waits of
+packing the schedule into VEC instructions would have 707 cycles up to the
+requirement, against the 17% of waits of the present program. No program of
+any of the three formulations exists.
 
 ``model/correction_check.py`` shows the algebra of the correction in double
 precision: on 20 random problems at (8, 4, 10) the affine point plus the
@@ -646,9 +646,9 @@ arithmetic units of the datapath specification (section 3.5) and an
 operation order of its own, which the program must either follow or
 replace. Its corrected point and dual steps at (8, 4, 10), in iterations 2
 and 3, lie within 1.7e-7 of the same direction solved densely in double
-precision from the same iterate, and with v of the wrong sign the
-deviation is 9.2e-4. The survey of section 2.7 (same problems, an
-iteration limit of 30) gave the results below at commit 563486d, and the run records keep its
+precision from the same iterate, and with v of the wrong sign the deviation
+is 9.2e-4. The survey of section 2.7 (same problems, an iteration limit of
+30) gave the results below at commit 563486d, and the run records keep its
 output.
 
 =========  ==========  ==========  ===============================================
@@ -659,16 +659,16 @@ TOL        Converged   Iterations  Largest error
 1e-7       10 of 10    7 to 18     1.4e-7 to 3.1e-5, and 1.2e-2 on 8,3,10
 =========  ==========  ==========  ===============================================
 
-The errors match those of the present program at the two looser
-tolerances. At TOL = 1e-7 the present program stops 8,3,10 with a pivot
-error. The correction solve converges on it, but 1.2e-2 from the
-reference, which is above the 1e-3 that the self-test of section 2.7
-requires of its three problems, and 7,4,9 needs 18 iterations. On
-8,3,10 the FP32 direction leaves the dense one as mu falls: 1.5e-6 in
-iteration 1, 5.1e-4 in iteration 4 (mu 4.1e-3) and 0.37 in iteration 7
-(mu 6.1e-7), as ``--trace 8,3,10,9`` prints. The error therefore comes
-from solving the Newton system in FP32 when the barrier terms of the
-active bounds are large, where the present program fails its pivot test. The 18 iterations of 7,4,9 have not
-been analysed. The three self-test problems converge in 8 iterations
-each, within 1.3e-5.
+The errors match those of the present program at the two looser tolerances.
+At TOL = 1e-7 the present program stops 8,3,10 with a pivot error. The
+correction solve converges on it, but 1.2e-2 from the reference, which is
+above the 1e-3 that the self-test of section 2.7 requires of its three
+problems, and 7,4,9 needs 18 iterations. On 8,3,10 the FP32 direction
+leaves the dense one as mu falls: 1.5e-6 in iteration 1, 5.1e-4 in
+iteration 4 (mu 4.1e-3) and 0.37 in iteration 7 (mu 6.1e-7), as ``--trace
+8,3,10,9`` prints. The error therefore comes from solving the Newton system
+in FP32 when the barrier terms of the active bounds are large, where the
+present program fails its pivot test. The 18 iterations of 7,4,9 have not
+been analysed. The three self-test problems converge in 8 iterations each,
+within 1.3e-5.
 
