@@ -176,3 +176,161 @@ The register files are not reset. Their clock gates are held open while
 ``rst_n`` is low, so their contents are undefined after a reset, and the
 program writes every word before it reads it. While ``ps_valid`` is low,
 ``ps_data`` carries no result.
+
+3.9 Datapath of the correction solve
+====================================
+
+The correction solve of program section 7.8 runs on a datapath that extends
+sections 3.1 to 3.8. The RTL at this commit implements sections 3.1 to 3.8
+only. The instruction set that drives the extended datapath is specified in
+program section 7.9. The changes are listed below.
+
+=================  ===========================================================
+Unit               Change
+=================  ===========================================================
+register file      128 words a PE, with three read ports (A, B, C) and two
+                   write ports: W takes the FMA result and K takes the own
+                   lane's broadcast word (a capture)
+command path       a predecode register after the tile's command input
+                   register holds the decoded word selects, so every
+                   operand is read one cycle later than in section 3.3
+operand C          besides the codes of section 3.2, C = RF[c] in one named
+                   PE and -0.0 in every other (addend select)
+partial sum        each PE sends its FMA result, or the word read on its B
+                   port when B is the broadcast (a pass), or the identity
+reduction          the four-input sum of each lane as before, and an
+                   eight-input sum that adds the two lane sums in one more
+                   stage
+broadcast          one word for each tile and lane, each with its own source
+SRAM reads         four read channels, each on one port of any macro
+SRAM writes        two write channels, each on port 0 of its own macro
+pivot unit         operand from either lane's four-input sum or from the
+                   eight-input sum, and reciprocal, square root or both of
+                   one operand
+=================  ===========================================================
+
+3.9.1 Register file
+-------------------
+
+Words 0 to 31 of a register file hold values that live across stages, and
+words 32 to 127 form three stage banks of 32 words. An address field of an
+instruction may be marked as staged. A staged address *a* in stage *k*
+selects word 32 + 32 (k mod 3) + (a mod 32), so one loop body gives three
+consecutive stages their own words. Port W writes at the rising edge that
+ends T+7, and port K at the edge that ends the cycle in which ``bc_q``
+holds the captured word. Both may write in one cycle, but not the same
+word. A capture with the xor mode set writes word a + (x xor g) in PE *g*,
+where *x* is the instruction's three-bit index, so that one capture gives
+PE *s* the entry (s, b) at a + b and PE *b* the same entry at a + s, with
+x = s xor b.
+
+3.9.2 Partial sums and passes
+-----------------------------
+
+A PE sends one partial sum a command. With ``ps`` set, every enabled PE
+sends its FMA result. A pass is a partial sum of its own: the PE named by
+the lane's pass tile sends the word read on its B port, and every other PE
+of the lane sends the identity. A pass can only ride on a command whose B
+operand is the broadcast, since that command leaves the B port idle, and a
+lane with a pass takes no FMA result into its sum. The pass word is delayed
+on a path of its own by the FMA's latency, so it reaches the partial-sum
+register in T+8 as a result would.
+
+3.9.3 Timing
+------------
+
+All times count from the cycle *T* in which the top's command launch
+register holds the command, as in section 3.3. The table below replaces the
+one of section 3.3 for this datapath.
+
+=======  ==========================================  ============================
+Cycle    Register                                    Contents
+=======  ==========================================  ============================
+T        top, command launch                         command word, lane enables
+T+1      tile, command input                         command word
+T+1      top, broadcast launch                       the command's own broadcast
+T+2      tile, predecode                             word selects, read ports
+T+2      tile, broadcast input ``bc_q``              operands of the command
+T+8      tile, partial-sum output                    result or pass
+T+9      top, capture                                eight partial sums
+T+12     top, four-input sums                        one a lane
+T+13     top, eight-input sum                        the two lane sums added
+T+28     top, pivot result (operand in T+12)         reciprocal, square root
+=======  ==========================================  ============================
+
+A result that is captured reaches ``bc_q`` two cycles after its register:
+a four-input sum in T+14, the eight-input sum in T+15 and a pivot result of
+a four-input operand in T+30, or of an eight-input operand in T+31. The
+distances below count from the launch of the producing command to the
+earliest launch of a command that reads the value. The round trip from the
+partial-sum register to ``bc_q`` is 6 cycles for a lane sum and 7 for the
+eight-input sum, within the 9 that the requirements allow.
+
+=========================================  ========
+Value                                      Distance
+=========================================  ========
+FMA result in the register file            6
+four-input sum as the broadcast operand    12
+eight-input sum as the broadcast operand   13
+pivot result as the broadcast operand      28 (29)
+word captured from the broadcast           2 after its ``bc_q`` cycle
+=========================================  ========
+
+A word captured through port K can be read by the command launched one
+cycle after the one whose ``bc_q`` cycle captured it. In a cycle in which a
+capture targets a PE, that PE's ``bc_q`` holds the captured word, and the
+command whose operands are read in that cycle may use that word but no
+other broadcast word in that PE.
+
+3.9.4 Pivot unit
+----------------
+
+The pivot unit takes its operand from lane 0's sum, lane 1's sum (both in
+T+12) or the eight-input sum (T+13), as the instruction selects. It
+computes the reciprocal, the square root, or both, each correctly rounded as
+in section 3.5, with a latency of 16 cycles. With both, the square root is
+in the result register in T+28 and the reciprocal one cycle later, so that
+each PE can capture both through port K. A zero or negative operand stops
+the solve with code 3 when the square root is among the operations, also
+when the reciprocal fails at the same time, and a zero operand of the
+reciprocal alone stops it with code 4.
+
+3.9.5 Cells and slack
+---------------------
+
+The table below gives each change's cell count and expected setup slack,
+as estimates against run release-1.1. Its tile has 0.423 ns of setup slack
+at ss in the routed flow report, on the path from the command register
+through the register-file decode and read multiplexer into the FMA, and
+its top 0.617 ns on the pivot reciprocal and 0.700 ns on the sequencer's
+SRAM address.
+
+=========================================  ==========  ==================================
+Change                                     Cells       Expected setup slack
+=========================================  ==========  ==================================
+register files of 128 words                +12,200     tile about -0.4 ns without the
+                                                       predecode register
+predecode register                         +600        tile about +1.3 ns with the 128
+                                                       words
+port K with its capture decode             +8,400      write side, about +1 ns (one
+                                                       AND-OR level more in the word
+                                                       load path)
+addend select and xor capture address      +300        in the decode, before the
+                                                       predecode register
+pass path, six stages of 32 bits a PE      +900        register to register, no logic
+eight-input sum, one adder stage           +5,000      a stage of its own, as the
+                                                       four-input sum (+0.7 ns today)
+a broadcast word for each tile and lane    +2,500      one 16-input multiplexer level
+                                                       after the launch select, about
+                                                       +0.5 ns
+four read and two write channels           +1,400      sequencer address path, +0.7 ns
+                                                       today, open
+pivot operand select, both operations      +400        one multiplexer level before the
+                                                       pivot's first stage, +0.5 ns
+=========================================  ==========  ==================================
+
+By these estimates the tile comes to about 44,600 cells against its
+ceiling of 52,500. The top's own logic comes to about 49,600 cells against
+its ceiling of 48,000 with a program table of 450 instructions in the
+indexed form of program section 7.9.5, and to about 46,400 with 300
+instructions, so the size of the program decides whether the top fits.

@@ -672,3 +672,221 @@ present program fails its pivot test. The 18 iterations of 7,4,9 have not
 been analysed. The three self-test problems converge in 8 iterations each,
 within 1.3e-5.
 
+
+7.9 Instruction set of the correction solve
+===========================================
+
+The correction solve of section 7.8 runs on the datapath of datapath
+section 3.9 and the instruction set below. An instruction expands into
+elements, one each cycle, as a VEC instruction of sequencer section 4.3
+does, and every element can carry a command for the PEs, passes, four
+SRAM reads with their captures, the routing of its results, a pivot
+operation and a control action. There are no separate control
+instructions, so loop control, stage and phase changes and the iteration
+check take no cycle of their own. No program, instruction-set simulator or
+RTL of this instruction set exists at this commit.
+
+7.9.1 Stages in flight
+----------------------
+
+A sweep runs as one loop body that every stage executes with the same
+timetable, with up to three stages in flight. The loop counter *i* takes N
++ S - 1 values for S stages in flight, from 0 upwards in a forward sweep
+and from N - 1 downwards in a backward sweep. The fields of an element form
+three groups, each with a stage offset *s* from 0 to 2 and a range code:
+the command group (the PE command and the routing of its results), the pass
+group (the passes and the routing of their sums) and the load group (the
+reads and their captures). A group works on stage k = i - s in a forward
+sweep and k = i + s in a backward sweep. Its range code decides whether it
+acts for that k, as listed below. A group that does not act issues nothing:
+no lane is enabled, no partial sum is sent other than the identity, and no
+read, write, capture, pivot operation or scalar write takes place. The
+element still takes its cycle.
+
+====  ==========================================
+Code  The group acts when
+====  ==========================================
+0     always (code outside a loop)
+1     0 <= k <= N - 1
+2     1 <= k <= N - 1 (stages with state columns)
+3     k = 0
+====  ==========================================
+
+A staged register-file address uses k mod 3 of its group (datapath section
+3.9.1). An SRAM address adds k times its stage stride. The sequencer keeps
+i mod 3 beside i and forms k mod 3 of each group from it.
+
+7.9.2 Fields
+------------
+
+The fields of an instruction are listed below in the order of the
+encoding, the first field in the highest bits. An address generator of the
+register file (RF address) has a base of 7 bits, a staged bit and an inner
+and an outer stride of 4 bits each. An address generator of an SRAM has a
+base of 9 bits, an inner and an outer stride of 6 bits each and a stage
+stride of 7 bits. Strides are signed, in two's complement.
+
+==================  =====  ====================================================
+Field               Bits   Meaning
+==================  =====  ====================================================
+``ni_sel``, ``ni``  2, 4   inner count, as sequencer section 4.3
+``no_sel``, ``no``  2, 4   outer count, as sequencer section 4.3
+``ctl``             4      control action (section 7.9.3)
+``target``          10     jump target
+``arg``             10     control argument
+``cs``, ``cr``      2, 2   command group: stage offset, range code
+``ps_s``, ``pr``    2, 2   pass group: stage offset, range code
+``ls``, ``lr``      2, 2   load group: stage offset, range code
+``op``              2      PE operation, as datapath section 3.2
+``neg``, ``asel``,  1, 1,  as datapath section 3.2
+``bsel``            1
+``csel``            2      0 RF[c], 1 -0.0, 2 other lane's ``bc``, 3 addend
+                           select: RF[c] in PE ``add_pe``, -0.0 in the others
+``add_pe``          3      PE of the addend
+``a``, ``b``,       4x16   RF address generators of the operands and the
+``c``, ``d``               result
+``wr``, ``ps``      1, 1   write RF[d], send the result as the partial sum
+``mask``            8      PE enables, bit g for PE g
+``size``            2      size bound: 0 none, 1 g < nx, 2 PE 4 + j with
+                           j < nu, 3 PE j with j < nu
+``pass_en``         2      a pass in lane 0, lane 1
+``pass_tile``       2x2    tile of the passing PE of lane 0, lane 1
+``rmode``           1      reduction mode: 0 SUM, 1 MIN
+``pop``             2      pivot operation: 0 none, 1 reciprocal, 2 square
+                           root, 3 both
+``psrc``            2      pivot operand: 0 lane 0 sum, 1 lane 1 sum,
+                           2 eight-input sum
+``bc``              8x4    broadcast source of each tile and lane, tile 0
+                           lane 0 first (section 7.9.4)
+``sx``              5      scalar source, as sequencer section 4.5
+``r0`` .. ``r3``    4x31   read channels: SRAM (3 bits, 0 none, then dyn0,
+                           dyn1, ctg0, ctg1, itr0, itr1) and SRAM address
+``lmask``           8      PEs that capture their own broadcast word
+``laddr``           16     RF address generator of that capture
+``ksrc``            3      result capture: 0 none, 1 lane 0 sum, 2 lane 1
+                           sum, 3 own lane's sum, 4 eight-input sum,
+                           5 reciprocal, 6 square root, 7 both pivot
+                           results, the square root at ``kaddr`` and the
+                           reciprocal one cycle later at ``kaddr`` + 1
+``kmask``           8      PEs that capture the result
+``kaddr``           16     RF address generator of the result capture
+``kxor``, ``kx``    1, 3   xor mode of the result capture, and its index
+``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
+                           sum, lane 1 sum, eight-input sum, reciprocal,
+                           square root) and SRAM address (28)
+``sen``, ``ssrc``,  1, 3,  scalar write: enable, source as ``wsrc``,
+``sidx``            3      register
+==================  =====  ====================================================
+
+An instruction is 436 bits wide. Read channels 0 and 1 use port 1 of their
+macro, and channels 2 and 3 and both write channels use port 0. Two
+accesses to one port in one cycle, and a read and a write of one word of a
+macro in one cycle, are program errors, as in sequencer section 4.6. The
+two write channels of one element must name different macros. The routing
+fields (result capture, writes, scalar write and the pivot operation) act
+on the sums of the element's passes when ``pass_en`` is set and on the sums
+of its command otherwise, in the stage of that group, and at the cycles of
+datapath section 3.9.3: a result capture in the ``bc_q`` cycle of its
+source, a write of a sum in the cycle of its sum register and a write of a
+pivot result in the cycle of the result register. A result may go to the
+register files and to both write channels in one element, which gives it
+up to three destinations.
+
+7.9.3 Control actions and issue
+-------------------------------
+
+The sequencer reads the next instruction from the program table while the
+present one expands, and it reads the loop's first instruction in its
+place when a loop continues, so that instructions follow one another
+without an idle cycle, one-element instructions included. The condition of
+a loop is known one cycle ahead, because i changes only at the end of the
+loop body. The control actions are listed below. An action marked first
+takes effect with the instruction's first element, and the others with its
+last element.
+
+====  ========  ===============================================================
+Code  Action    Effect
+====  ========  ===============================================================
+0     none
+1     KSET      first: opens a loop at this instruction. ``arg`` holds the
+                direction (1 bit, set for down), S (2 bits, 1 to 3) and the
+                start (2 bits: 0 the sweep's first stage, 1 i = N, 2 i = 0
+                with no loop)
+2     KLOOP     last: if i has not reached its last value, i steps and the
+                program continues at the instruction that opened the loop
+3     ITSTART   first: restarts the iteration cycle counter
+4     ITER      last: iteration count + 1, and if the flag is clear and the
+                count is below the iteration limit, jump to ``target``
+5     CHECK     last: flag = (scalar x < scalar y), x and y in ``arg``
+6     JUMP      last: jump to ``target``
+7     HALT      last: end of solve, converged = flag
+====  ========  ===============================================================
+
+An instruction that enables nothing and has an inner count of n waits n
+cycles, so WAIT needs no code of its own. Errors stop the program as in
+sequencer section 4.7, with the cycles of datapath section 3.9.3.
+
+7.9.4 Broadcast sources
+-----------------------
+
+Each tile and lane takes the broadcast word of the element's command from
+the source below. A result source gives the value that its register holds in
+cycle T, when the element's broadcast launch register is loaded. That is
+the result of the command launched 12 cycles earlier for a lane sum, 13 for
+the eight-input sum and 28 for a pivot result of a lane sum, as in the
+distance table of datapath section 3.9.3. A result capture of an earlier
+element takes precedence in the PEs that it targets.
+
+====  ==============================
+Code  Source
+====  ==============================
+0     -0.0
+1     +0.0
+2-5   read channel 0 to 3
+6     scalar source ``sx``
+7     lane 0 sum
+8     lane 1 sum
+9     own lane's sum
+10    eight-input sum
+11    reciprocal result
+12    square root result
+13-15 +0.0
+====  ==============================
+
+7.9.5 Program table
+-------------------
+
+The program table of release 1.1 holds 451 instructions of 205 bits and is
+synthesized to logic, about 6,500 cells by the breakdown of physical
+section 9.11. At the same density a table of 450 instructions of 436 bits
+would take about 13,700 cells. With the address generators of the read and
+write channels held in two tables of 64 entries, so that an instruction
+names each by a 6-bit index, the instruction is 304 bits wide and 450
+instructions take about 9,600 cells. The top's own logic would then still
+be over its ceiling of 48,000 by about 1,600 cells (datapath section
+3.9.5). The program of this instruction set therefore has a size budget of
+300 instructions, with which the indexed table takes about 6,400 cells, no
+more than release 1.1's table.
+
+7.9.6 Cycle budget
+------------------
+
+The element schedule of section 7.8 takes 6,369 cycles an iteration, and
+the requirement is 7,000, so a program may add at most 631 cycles. The
+budget below shares them out by cause before the program is written. The
+measured iteration is compared with the budget line by line, and a cause
+that exceeds its share is reported as such.
+
+=========================================================  ======
+Cause                                                      Cycles
+=========================================================  ======
+one timetable a stage, with fill and drain of each loop    200
+packing of the schedule into instructions                  150
+phase changes, the last results of a phase before the      80
+first reads of the next
+centring: mu_aff, the reciprocal of mu and sigma mu        60
+square root in the pivot chain (datapath section 3.9.4)    80
+round trips and port conflicts the model does not book     41
+the iteration check and ITER                               20
+total                                                      631
+=========================================================  ======

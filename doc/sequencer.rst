@@ -10,6 +10,10 @@
 4.1 Program
 ===========
 
+This chapter specifies the sequencer and instruction set of the present
+RTL. The instruction set of the correction solve, which replaces it, is
+specified in section 7.9 of the program specification.
+
 ``ipm_seq`` runs one fixed program, held in a read-only table
 (``ipm_seq_rom``) that the program generator in ``model/`` writes together
 with the reference model. Every solve starts the program at address 0. The
