@@ -4,10 +4,12 @@
 # FP32 values of the correction-solve iteration
 # ============================================================================
 
-# The operation order here is provisional: a program of this formulation
-# does not exist yet, so no instruction-set simulator fixes it. Sums over
-# the PEs put state row i in PE i (lane 0 holds PEs 0 to 3) and take the
-# addend of an entry as C of PE 0's product.
+# The input block is factored as H = L L' with the square root, as the
+# program of the correction solve will do it, or with --ldl in the earlier
+# provisional form H = U' diag(d) U. The rest of the operation order is
+# provisional until a program fixes it. Sums over the PEs put state row i
+# in PE i (lane 0 holds PEs 0 to 3) and take the addend of an entry as C of
+# PE 0's product.
 
 import argparse
 import os
@@ -85,6 +87,10 @@ def recip(a):
     return checked(fp32.recip(a))
 
 
+def root(a):
+    return checked(fp32.sqrt(a))
+
+
 def minimum(values):
     best = values[0]
     for item in values[1:]:
@@ -105,6 +111,8 @@ def dot8(left, right, addend=None):
 # ---------------------------------------------------------------- problem
 
 class Solver:
+    order = 'cholesky'
+
     def __init__(self, problem, broken=False):
         self.nx, self.nu, self.stages = problem['nx'], problem['nu'], problem['N']
         self.broken = broken
@@ -231,7 +239,16 @@ class Solver:
                     E[s][b] = E[b][s] = dot8(column(nu + s), tcol(nu + b), addend)
             e = [dot8(column(nu + s), w, barrier[('x', k, s)][1]) for s in range(nx)]
 
-        # H = U' diag(d) U in every PE, with h and the state columns alongside
+        factor = self.factor_ldl if self.order == 'ldl' else self.factor_cholesky
+        P, p, gains, kff, inverse = factor(k, H, h, M if states else None,
+                                           E if states else None, e if states else None, states)
+        self.stored[k] = {'K': gains, 'kff': kff, 'Hinv': inverse}
+        return P, p
+
+    def factor_ldl(self, k, H, h, M, E, e, states):
+        """H = U' diag(d) U with one reciprocal a pivot, the provisional order."""
+        nx, nu = self.nx, self.nu
+        P = p = None
         U = [[None] * nu for _ in range(nu)]
         work = [row[:] for row in H]
         hv = h[:]
@@ -281,8 +298,64 @@ class Solver:
                 for a in range(j + 1, nu):
                     y[a] = fma(neg(U[j][a]), y[j], y[a])
             inverse.append(back([mul(y[j], r[j]) for j in range(nu)]))
-        self.stored[k] = {'K': gains, 'kff': kff, 'Hinv': inverse}
-        return P, p
+        return P, p, gains, kff, inverse
+
+    def factor_cholesky(self, k, H, h, M, E, e, states):
+        """H = L L' with l(j) = sqrt(d(j)) and 1/l(j) = sqrt(d(j)) x (1/d(j))."""
+        nx, nu = self.nx, self.nu
+        P = p = None
+        U = [[None] * nu for _ in range(nu)]
+        work = [row[:] for row in H]
+        y = h[:]
+        inverse_root = []
+        F = [[M[j][s] for j in range(nu)] for s in range(nx)] if states else []
+        for j in range(nu):
+            if not value(work[j][j]) > 0:
+                raise Stop(3, 'stage %d pivot %d' % (k, j))
+            inverse_root.append(mul(root(work[j][j]), recip(work[j][j])))
+            for jj in range(j + 1, nu):
+                U[j][jj] = mul(work[j][jj], inverse_root[j])
+            y[j] = mul(y[j], inverse_root[j])
+            for a in range(j + 1, nu):
+                for b in range(a, nu):
+                    work[a][b] = fma(neg(U[j][a]), U[j][b], work[a][b])
+                y[a] = fma(neg(U[j][a]), y[j], y[a])
+            for s in range(len(F)):
+                F[s][j] = mul(F[s][j], inverse_root[j])
+                for jj in range(j + 1, nu):
+                    F[s][jj] = fma(neg(U[j][jj]), F[s][j], F[s][jj])
+
+        # P(k) = E - F' F and p(k) = e - F' y, with F = L^-1 M, in place
+        if states:
+            P = [row[:] for row in E]
+            p = e[:]
+            for j in range(nu):
+                for i in range(nx):
+                    for s in range(nx):
+                        P[i][s] = fma(neg(F[i][j]), F[s][j], P[i][s])
+                    p[i] = fma(neg(F[i][j]), y[j], p[i])
+
+        # gains, feed-forward and H^-1 by back substitution with L'
+        def back(vector):
+            out = [None] * nu
+            for j in reversed(range(nu)):
+                total = vector[j]
+                for i in range(j + 1, nu):
+                    total = fma(neg(U[j][i]), out[i], total)
+                out[j] = mul(total, inverse_root[j])
+            return out
+
+        gains = [back([F[s][j] for j in range(nu)]) for s in range(nx)] if states else []
+        kff = back(y)
+        inverse = []
+        for unit in range(nu):
+            column = [ONE if a == unit else fp32.POS_ZERO for a in range(nu)]
+            for j in range(nu):
+                column[j] = mul(column[j], inverse_root[j])
+                for a in range(j + 1, nu):
+                    column[a] = fma(neg(U[j][a]), column[j], column[a])
+            inverse.append(back(column))
+        return P, p, gains, kff, inverse
 
     # ------------------------------------------------------------ forward sweeps
     def forward(self, corrector, sigma_mu=None):
@@ -475,8 +548,12 @@ def main(argv=None):
                         help='the direction check must fail with v of the wrong sign')
     parser.add_argument('--trace', metavar='NX,NU,N,SEED',
                         help='direction against the dense solve in every iteration of one problem')
+    parser.add_argument('--ldl', action='store_true',
+                        help="factor H as U' diag(d) U with one reciprocal a pivot")
     args = parser.parse_args(argv)
     broken = args.self_test
+    if args.ldl:
+        Solver.order = 'ldl'
     if args.trace:
         nx, nu, stages, seed = map(int, args.trace.split(','))
         for iteration in range(1, args.limit + 1):
