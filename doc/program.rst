@@ -890,3 +890,42 @@ round trips and port conflicts the model does not book     41
 the iteration check and ITER                               20
 total                                                      631
 =========================================================  ======
+
+7.9.7 Factor form in FP32
+-------------------------
+
+The requirements name the square root and the reciprocal of the pivot unit
+for each stage's 4x4 Cholesky factor, so the program factors H = L L' with
+l(j) = sqrt(d(j)), and forms 1/l(j) = sqrt(d(j)) x (1/d(j)) from the two
+results of one pivot operation (datapath section 3.9.4). The element
+schedule of section 7.8 takes the reciprocal alone in its pivot chain.
+``model/formulation_values.py`` now computes the correction solve in the
+Cholesky form, and in the earlier form H = U' diag(d) U with ``--ldl``,
+which reproduces its survey of commit 563486d line for line. The survey of
+algorithm section 2.7 in the Cholesky form, at commit dfbaea1, gave the
+results below. The run records keep its output.
+
+=========  ==========  ==========  ===============================================
+TOL        Converged   Iterations  Largest error
+=========  ==========  ==========  ===============================================
+1e-5       10 of 10    6 to 7      3.3e-6 to 3.6e-3
+1e-6       10 of 10    7 to 8      2.5e-7 to 1.9e-3
+1e-7       9 of 10     7 to 18     1.3e-7 to 2.9e-5, and a pivot error (code 3)
+                                   on 8,3,10
+=========  ==========  ==========  ===============================================
+
+At TOL = 1e-7, 8,3,10 now stops with code 3, a square root of a pivot that
+is not positive, as the program of release 1.1 does (algorithm section
+2.7), where the U' diag(d) U form converged 1.2e-2 from the reference.
+7,4,9 converges in 18 iterations in both forms, 2.3e-5 from the
+reference (3.1e-5 in the earlier form). ``--slacks 7,4,9,7`` shows the cause: the lower slack of u(0)_3
+falls to 3.6e-7 after the seventh update, about six units in the last
+place of z = -0.774, and the eighth update rounds z onto the bound, so the
+slack is exactly zero. The slack floor of 2^-40 then gives that bound a
+barrier term near 10^12, the next direction moves z 3.1e-3 off the bound
+with its dual at 4.5e4, mu rises from 1.1e-7 to 0.71, and the solve
+converges again ten iterations later. A slack kept as a variable of its
+own, rather than formed as z minus the bound, would avoid the rounding, but
+it is not part of this formulation. The rest of the operation order stays
+that of the model until the program fixes it, so these figures are not yet
+the program's own.

@@ -540,6 +540,19 @@ def run(size, seed, tolerance, limit):
     return status, iterations, np.abs(solver.result(problem) - reference).max() / scale
 
 
+def print_slacks(solver):
+    smallest = None
+    for element in solver.elements:
+        low, high = solver.bound(element)
+        z = value(solver.z[element])
+        for side, slack in enumerate((z - value(low), value(high) - z)):
+            if smallest is None or slack < smallest[0]:
+                smallest = (slack, element, side, value(solver.lam[(element, side)]), z)
+    slack, element, side, lam, z = smallest
+    print('mu %.2e  smallest slack %.3e  %s(%d)_%d %s  lambda %.3e  z %.7e'
+          % (value(solver.mu), slack, element[0], element[1], element[2], ('lower', 'upper')[side], lam, z))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--survey', action='store_true', help='every size and tolerance')
@@ -548,12 +561,21 @@ def main(argv=None):
                         help='the direction check must fail with v of the wrong sign')
     parser.add_argument('--trace', metavar='NX,NU,N,SEED',
                         help='direction against the dense solve in every iteration of one problem')
+    parser.add_argument('--slacks', metavar='NX,NU,N,SEED',
+                        help='mu and the smallest slack after each update of one solve at TOL 1e-7')
     parser.add_argument('--ldl', action='store_true',
                         help="factor H as U' diag(d) U with one reciprocal a pivot")
     args = parser.parse_args(argv)
     broken = args.self_test
     if args.ldl:
         Solver.order = 'ldl'
+    if args.slacks:
+        nx, nu, stages, seed = map(int, args.slacks.split(','))
+        solver = Solver(qp_ref.well_posed_problem(seed, nx, nu, stages))
+        factor_sweep = solver.factor_sweep
+        solver.factor_sweep = lambda: (factor_sweep(), print_slacks(solver))
+        print(solver.solve(1e-7, args.limit))
+        return 0
     if args.trace:
         nx, nu, stages, seed = map(int, args.trace.split(','))
         for iteration in range(1, args.limit + 1):
