@@ -212,13 +212,17 @@ pivot unit         operand from either lane's four-input sum or from the
 3.9.1 Register file
 -------------------
 
-Words 0 to 31 of a register file hold values that live across stages, and
-words 32 to 127 form three stage banks of 32 words. An address field of an
-instruction may be marked as staged. A staged address *a* in stage *k*
-selects word 32 + 32 (k mod 3) + (a mod 32), so one loop body gives three
-consecutive stages their own words. Port W writes at the rising edge that
-ends T+7, and port K at the edge that ends the cycle in which ``bc_q``
-holds the captured word. Both may write in one cycle, but not the same
+A loop body addresses the register file through stage banks, so that the
+stages in flight keep their words apart. The loop's KSET sets the number
+of banks M (2 or 3) and the bank stride B (a multiple of 4 words, up to
+60), and every register-file address field of an instruction names a
+stage: none, its own group's stage k, the stage before k in the sweep's
+order or the stage after it. An address *a* that names stage *j* selects
+word a + B (j mod M), and an address that names none selects word *a*. The
+factor sweep, with its recursion from stage to stage, can keep two banks of
+48 words beside 32 words that live across stages, and a vector phase three
+banks of 32. Port W writes at the rising edge that ends T+7, and port K at
+the edge that ends the cycle in which ``bc_q`` holds the captured word. Both may write in one cycle, but not the same
 word. A capture with the xor mode set writes word a + (x xor g) in PE *g*,
 where *x* is the instruction's three-bit index, so that one capture gives
 PE *s* the entry (s, b) at a + b and PE *b* the same entry at a + s, with
@@ -330,7 +334,7 @@ pivot operand select, both operations      +400        one multiplexer level bef
 =========================================  ==========  ==================================
 
 By these estimates the tile comes to about 44,600 cells against its
-ceiling of 52,500. The top's own logic comes to about 49,600 cells against
+ceiling of 52,500. The top's own logic comes to about 49,800 cells against
 its ceiling of 48,000 with a program table of 450 instructions in the
-indexed form of program section 7.9.5, and to about 46,400 with 300
+indexed form of program section 7.9.5, and to about 46,500 with 300
 instructions, so the size of the program decides whether the top fits.

@@ -712,17 +712,19 @@ Code  The group acts when
 3     k = 0
 ====  ==========================================
 
-A staged register-file address uses k mod 3 of its group (datapath section
-3.9.1). An SRAM address adds k times its stage stride. The sequencer keeps
-i mod 3 beside i and forms k mod 3 of each group from it.
+A register-file address takes the bank of the stage that it names
+(datapath section 3.9.1). An SRAM address adds k times its stage stride.
+The sequencer keeps i mod M beside i and forms the bank of each group and
+field from it.
 
 7.9.2 Fields
 ------------
 
 The fields of an instruction are listed below in the order of the
 encoding, the first field in the highest bits. An address generator of the
-register file (RF address) has a base of 7 bits, a staged bit and an inner
-and an outer stride of 4 bits each. An address generator of an SRAM has a
+register file (RF address) has a base of 7 bits, a stage code of 2 bits
+(0 none, 1 the group's stage, 2 the stage before it in the sweep's order,
+3 the stage after it) and an inner and an outer stride of 4 bits each. An address generator of an SRAM has a
 base of 9 bits, an inner and an outer stride of 6 bits each and a stage
 stride of 7 bits. Strides are signed, in two's complement.
 
@@ -743,7 +745,7 @@ Field               Bits   Meaning
 ``csel``            2      0 RF[c], 1 -0.0, 2 other lane's ``bc``, 3 addend
                            select: RF[c] in PE ``add_pe``, -0.0 in the others
 ``add_pe``          3      PE of the addend
-``a``, ``b``,       4x16   RF address generators of the operands and the
+``a``, ``b``,       4x17   RF address generators of the operands and the
 ``c``, ``d``               result
 ``wr``, ``ps``      1, 1   write RF[d], send the result as the partial sum
 ``mask``            8      PE enables, bit g for PE g
@@ -762,14 +764,14 @@ Field               Bits   Meaning
 ``r0`` .. ``r3``    4x31   read channels: SRAM (3 bits, 0 none, then dyn0,
                            dyn1, ctg0, ctg1, itr0, itr1) and SRAM address
 ``lmask``           8      PEs that capture their own broadcast word
-``laddr``           16     RF address generator of that capture
+``laddr``           17     RF address generator of that capture
 ``ksrc``            3      result capture: 0 none, 1 lane 0 sum, 2 lane 1
                            sum, 3 own lane's sum, 4 eight-input sum,
                            5 reciprocal, 6 square root, 7 both pivot
                            results, the square root at ``kaddr`` and the
                            reciprocal one cycle later at ``kaddr`` + 1
 ``kmask``           8      PEs that capture the result
-``kaddr``           16     RF address generator of the result capture
+``kaddr``           17     RF address generator of the result capture
 ``kxor``, ``kx``    1, 3   xor mode of the result capture, and its index
 ``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
                            sum, lane 1 sum, eight-input sum, reciprocal,
@@ -778,7 +780,7 @@ Field               Bits   Meaning
 ``sidx``            3      register
 ==================  =====  ====================================================
 
-An instruction is 436 bits wide. Read channels 0 and 1 use port 1 of their
+An instruction is 442 bits wide. Read channels 0 and 1 use port 1 of their
 macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. The
@@ -809,9 +811,10 @@ Code  Action    Effect
 ====  ========  ===============================================================
 0     none
 1     KSET      first: opens a loop at this instruction. ``arg`` holds the
-                direction (1 bit, set for down), S (2 bits, 1 to 3) and the
+                direction (1 bit, set for down), S (2 bits, 1 to 3), the
                 start (2 bits: 0 the sweep's first stage, 1 i = N, 2 i = 0
-                with no loop)
+                with no loop), M (1 bit, set for 3 banks) and B / 4 (4
+                bits)
 2     KLOOP     last: if i has not reached its last value, i steps and the
                 program continues at the instruction that opened the loop
 3     ITSTART   first: restarts the iteration cycle counter
@@ -858,15 +861,15 @@ Code  Source
 
 The program table of release 1.1 holds 451 instructions of 205 bits and is
 synthesized to logic, about 6,500 cells by the breakdown of physical
-section 9.11. At the same density a table of 450 instructions of 436 bits
-would take about 13,700 cells. With the address generators of the read and
+section 9.11. At the same density a table of 450 instructions of 442 bits
+would take about 13,900 cells. With the address generators of the read and
 write channels held in two tables of 64 entries, so that an instruction
-names each by a 6-bit index, the instruction is 304 bits wide and 450
-instructions take about 9,600 cells. The top's own logic would then still
-be over its ceiling of 48,000 by about 1,600 cells (datapath section
+names each by a 6-bit index, the instruction is 310 bits wide and 450
+instructions take about 9,800 cells. The top's own logic would then still
+be over its ceiling of 48,000 by about 1,800 cells (datapath section
 3.9.5). The program of this instruction set therefore has a size budget of
-300 instructions, with which the indexed table takes about 6,400 cells, no
-more than release 1.1's table.
+300 instructions, with which the indexed table takes about 6,500 cells, as
+many as release 1.1's table.
 
 7.9.6 Cycle budget
 ------------------
