@@ -334,7 +334,7 @@ pivot operand select, both operations      +400        one multiplexer level bef
 =========================================  ==========  ==================================
 
 By these estimates the tile comes to about 44,600 cells against its
-ceiling of 52,500. The top's own logic comes to about 49,800 cells against
+ceiling of 52,500. The top's own logic comes to about 50,000 cells against
 its ceiling of 48,000 with a program table of 450 instructions in the
-indexed form of program section 7.9.5, and to about 46,500 with 300
+indexed form of program section 7.9.5, and to about 46,700 with 300
 instructions, so the size of the program decides whether the top fits.

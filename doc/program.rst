@@ -745,10 +745,13 @@ Field               Bits   Meaning
 ``csel``            2      0 RF[c], 1 -0.0, 2 other lane's ``bc``, 3 addend
                            select: RF[c] in PE ``add_pe``, -0.0 in the others
 ``add_pe``          3      PE of the addend
+``add_step``        1      the addend's PE is ``add_pe`` plus the inner
+                           index, modulo 8
 ``a``, ``b``,       4x17   RF address generators of the operands and the
 ``c``, ``d``               result
 ``wr``, ``ps``      1, 1   write RF[d], send the result as the partial sum
-``mask``            8      PE enables, bit g for PE g
+``mask``,           8, 2   PE enables, bit g for PE g, and the mask mode
+``mmode``
 ``size``            2      size bound: 0 none, 1 g < nx, 2 PE 4 + j with
                            j < nu, 3 PE j with j < nu
 ``pass_en``         2      a pass in lane 0, lane 1
@@ -763,16 +766,19 @@ Field               Bits   Meaning
 ``sx``              5      scalar source, as sequencer section 4.5
 ``r0`` .. ``r3``    4x31   read channels: SRAM (3 bits, 0 none, then dyn0,
                            dyn1, ctg0, ctg1, itr0, itr1) and SRAM address
-``lmask``           8      PEs that capture their own broadcast word
+``lmask``,          8, 2   PEs that capture their own broadcast word,
+``lmode``                  and the mask mode
 ``laddr``           17     RF address generator of that capture
 ``ksrc``            3      result capture: 0 none, 1 lane 0 sum, 2 lane 1
                            sum, 3 own lane's sum, 4 eight-input sum,
                            5 reciprocal, 6 square root, 7 both pivot
                            results, the square root at ``kaddr`` and the
                            reciprocal one cycle later at ``kaddr`` + 1
-``kmask``           8      PEs that capture the result
+``kmask``,          8, 2   PEs that capture the result, and the mask mode
+``kmode``
 ``kaddr``           17     RF address generator of the result capture
-``kxor``, ``kx``    1, 3   xor mode of the result capture, and its index
+``kxor``, ``kx``,   1, 3,  xor mode of the result capture, its index, and
+``kx_step``         1      whether the index is ``kx`` xor the inner index
 ``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
                            sum, lane 1 sum, eight-input sum, reciprocal,
                            square root) and SRAM address (28)
@@ -780,8 +786,11 @@ Field               Bits   Meaning
 ``sidx``            3      register
 ==================  =====  ====================================================
 
-An instruction is 442 bits wide. Read channels 0 and 1 use port 1 of their
-macro, and channels 2 and 3 and both write channels use port 0. Two
+A mask mode adds PEs to its mask by the element's indices: 0 none, 1 PE
+i, 2 PE o, 3 PEs i and o, where i and o are the inner and outer index and
+an index of 8 or more adds no PE. A mask therefore follows a row or column
+of a matrix within one instruction. An instruction is 450 bits wide. Read
+channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. The
 two write channels of one element must name different macros. The routing
@@ -840,36 +849,36 @@ the eight-input sum and 28 for a pivot result of a lane sum, as in the
 distance table of datapath section 3.9.3. A result capture of an earlier
 element takes precedence in the PEs that it targets.
 
-====  ==============================
-Code  Source
-====  ==============================
-0     -0.0
-1     +0.0
-2-5   read channel 0 to 3
-6     scalar source ``sx``
-7     lane 0 sum
-8     lane 1 sum
-9     own lane's sum
-10    eight-input sum
-11    reciprocal result
-12    square root result
-13-15 +0.0
-====  ==============================
+=====  ==============================
+Code   Source
+=====  ==============================
+0      -0.0
+1      +0.0
+2-5    read channel 0 to 3
+6      scalar source ``sx``
+7      lane 0 sum
+8      lane 1 sum
+9      own lane's sum
+10     eight-input sum
+11     reciprocal result
+12     square root result
+13-15  +0.0
+=====  ==============================
 
 7.9.5 Program table
 -------------------
 
 The program table of release 1.1 holds 451 instructions of 205 bits and is
 synthesized to logic, about 6,500 cells by the breakdown of physical
-section 9.11. At the same density a table of 450 instructions of 442 bits
-would take about 13,900 cells. With the address generators of the read and
+section 9.11. At the same density a table of 450 instructions of 450 bits
+would take about 14,200 cells. With the address generators of the read and
 write channels held in two tables of 64 entries, so that an instruction
-names each by a 6-bit index, the instruction is 310 bits wide and 450
-instructions take about 9,800 cells. The top's own logic would then still
-be over its ceiling of 48,000 by about 1,800 cells (datapath section
+names each by a 6-bit index, the instruction is 318 bits wide and 450
+instructions take about 10,000 cells. The top's own logic would then still
+be over its ceiling of 48,000 by about 2,000 cells (datapath section
 3.9.5). The program of this instruction set therefore has a size budget of
-300 instructions, with which the indexed table takes about 6,500 cells, as
-many as release 1.1's table.
+300 instructions, with which the indexed table takes about 6,700 cells,
+about as many as release 1.1's table.
 
 7.9.6 Cycle budget
 ------------------
@@ -932,3 +941,57 @@ own, rather than formed as z minus the bound, would avoid the rounding, but
 it is not part of this formulation. The rest of the operation order stays
 that of the model until the program fixes it, so these figures are not yet
 the program's own.
+
+7.9.8 Program structure
+-----------------------
+
+The program keeps the order of section 7.1, with the update pass inside the
+factor sweep and the corrector solved as a correction. Every loop runs over
+the stages with one body, and the parts listed below make up a solve.
+
+=====================================  ==========  =====  ==========  ============
+Part                                   Loop        S      Banks       Instructions
+=====================================  ==========  =====  ==========  ============
+prologue: persistent words, c'(0)      none                           20
+ITSTART, terminal stage: update of     none                           50
+x(N), P(N) = Q(N) + D(N), p(N)
+factor sweep with the update           down        2      2 x 48      150
+mu into S0, CHECK S0 < TOL             none                           5
+predictor forward sweep                up          3      3 x 32      30
+affine step length, centring           none                           13
+corrector backward sweep               down        3      3 x 32      20
+corrector forward sweep                up          3      3 x 32      40
+step length into S1, ITER              none                           5
+costate pass, HALT                     down        2      3 x 32      25
+total                                                                 358
+=====================================  ==========  =====  ==========  ============
+
+The instruction counts are estimates from the factor stage worked through
+below, and the vector phases from the element groups of section 7.8. They
+exceed the size budget of section 7.9.5 by about 60 instructions, which
+take about 1,300 cells more than the budget allows. The top then comes to
+about 48,000 cells, at its ceiling.
+
+A factor stage issues, in the order of its chain: the update of its twelve
+elements (loads, the steps of two rounds, two reciprocals an element,
+stores and the spread of the input terms, about 45 instructions); the rows
+of T = P(k+1) [B A] and P(k+1) c(k), two instructions of 4 x 14 elements,
+since rows 0 to 3 of [B A] come from dyn0 and rows 4 to 7 from dyn1, with
+PE l capturing its own row of [B A] by the outer index; the eight-input
+sums of H, h, B'PA, A'PA and e, 21 instructions, one a row of the
+symmetric blocks, with the addends of row s in PE s (PE 4 + a for row a of
+H) and A'PA(s, b) captured by PEs s and b with the xor index; the factor
+H = L L' in every PE, about 34 instructions, one pivot operation with both
+results captured by every PE, 1/l formed by one element, and rows of U,
+the updates of the trailing block, y and the state columns F; P(k) and
+p(k), about 16 instructions, the F words leaving their PEs as passes
+riding on the updates; back substitution for K(k)', kff(k) and H(k)^-1,
+about 26 instructions; and the stores, 26 pass elements with two writes
+each, about 6 instructions. Stage 0 runs the same body with the state
+parts switched off by range code 2.
+
+The element schedule of section 7.8 counts 3,663 issue slots in the factor
+sweep, about 366 a stage, against a chain of about 280 cycles a stage. How
+many waits the body needs between its instructions, and how much the
+overlap of two stages saves, is what the program will measure against the
+packing and loop items of the cycle budget (section 7.9.6).
