@@ -200,7 +200,9 @@ partial sum        each PE sends its FMA result, or the word read on its B
                    port when B is the broadcast (a pass), or the identity
 reduction          the four-input sum of each lane as before, and an
                    eight-input sum that adds the two lane sums in one more
-                   stage
+                   stage, by the four-input rule of section 3.5 with two
+                   negative zeros (two +inf in MIN mode) as the other
+                   inputs
 broadcast          one word for each tile and lane, each with its own source
 SRAM reads         four read channels, each on one port of any macro
 SRAM writes        two write channels, each on port 0 of its own macro

@@ -761,8 +761,8 @@ Field               Bits   Meaning
                            root, 3 both
 ``psrc``            2      pivot operand: 0 lane 0 sum, 1 lane 1 sum,
                            2 eight-input sum
-``bc``              8x4    broadcast source of each tile and lane, tile 0
-                           lane 0 first (section 7.9.4)
+``bc``              8x4    broadcast source of each PE, PE 0 first
+                           (section 7.9.4)
 ``sx``              5      scalar source, as sequencer section 4.5
 ``r0`` .. ``r3``    4x31   read channels: SRAM (3 bits, 0 none, then dyn0,
                            dyn1, ctg0, ctg1, itr0, itr1) and SRAM address
@@ -787,12 +787,16 @@ Field               Bits   Meaning
 ==================  =====  ====================================================
 
 A mask mode adds PEs to its mask by the element's indices: 0 none, 1 PE
-i, 2 PE o, 3 PEs i and o, where i and o are the inner and outer index and
-an index of 8 or more adds no PE. A mask therefore follows a row or column
-of a matrix within one instruction. An instruction is 450 bits wide. Read
+i, 2 PE o, 3 both PEs of tile i (PEs i and i + 4), where i and o are the
+inner and outer index and an index out of range adds no PE. A mask
+therefore follows a row or column of a matrix, or a tile, within one
+instruction. Register-file addresses wrap modulo 128 and SRAM addresses
+modulo 512, as in sequencer section 4.3. An instruction is 450 bits wide. Read
 channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
-macro in one cycle, are program errors, as in sequencer section 4.6. The
+macro in one cycle, are program errors, as in sequencer section 4.6, and
+so are a register-file read of a word whose port W write is in flight and
+an SRAM read of a word whose write is in flight. The
 two write channels of one element must name different macros. The routing
 fields (result capture, writes, scalar write and the pivot operation) act
 on the sums of the element's passes when ``pass_en`` is set and on the sums

@@ -80,7 +80,7 @@ def sum4(parts):
 def sum8(parts):
     """parts: PE index to word. An idle PE sends -0.0."""
     lanes = [[parts.get(tile + 4 * lane, NEG_ZERO) for tile in range(4)] for lane in range(2)]
-    return add(sum4(lanes[0]), sum4(lanes[1]))
+    return sum4([sum4(lanes[0]), sum4(lanes[1]), NEG_ZERO, NEG_ZERO])
 
 
 def recip(a):
