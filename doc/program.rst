@@ -918,7 +918,7 @@ schedule of section 7.8 takes the reciprocal alone in its pivot chain.
 ``model/formulation_values.py`` now computes the correction solve in the
 Cholesky form, and in the earlier form H = U' diag(d) U with ``--ldl``,
 which reproduces its survey of commit 563486d line for line. The survey of
-algorithm section 2.7 in the Cholesky form, at commit dfbaea1, gave the
+algorithm section 2.7 in the Cholesky form, at commit e416a52, gave the
 results below. The run records keep its output.
 
 =========  ==========  ==========  ===============================================
