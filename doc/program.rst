@@ -756,6 +756,8 @@ Field               Bits   Meaning
                            j < nu, 3 PE j with j < nu
 ``pass_en``         2      a pass in lane 0, lane 1
 ``pass_tile``       2x2    tile of the passing PE of lane 0, lane 1
+``pass_step``       1      the pass tiles step with the inner index,
+                           modulo 4
 ``rmode``           1      reduction mode: 0 SUM, 1 MIN
 ``pop``             2      pivot operation: 0 none, 1 reciprocal, 2 square
                            root, 3 both
@@ -786,12 +788,13 @@ Field               Bits   Meaning
 ``sidx``            3      register
 ==================  =====  ====================================================
 
-A mask mode adds PEs to its mask by the element's indices: 0 none, 1 PE
-i, 2 PE o, 3 both PEs of tile i (PEs i and i + 4), where i and o are the
-inner and outer index and an index out of range adds no PE. A mask
-therefore follows a row or column of a matrix, or a tile, within one
+A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
+the mask and PE i, 2 the mask and PE o, 3 the PEs of tile i that the mask
+selects (PE i, PE i + 4 or both), where i and o are the inner and outer
+index and an index out of range adds no PE. A mask therefore follows a row
+or column of a matrix, or a tile of one or both lanes, within one
 instruction. Register-file addresses wrap modulo 128 and SRAM addresses
-modulo 512, as in sequencer section 4.3. An instruction is 450 bits wide. Read
+modulo 512, as in sequencer section 4.3. An instruction is 451 bits wide. Read
 channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6, and
@@ -874,10 +877,10 @@ Code   Source
 
 The program table of release 1.1 holds 451 instructions of 205 bits and is
 synthesized to logic, about 6,500 cells by the breakdown of physical
-section 9.11. At the same density a table of 450 instructions of 450 bits
+section 9.11. At the same density a table of 450 instructions of 451 bits
 would take about 14,200 cells. With the address generators of the read and
 write channels held in two tables of 64 entries, so that an instruction
-names each by a 6-bit index, the instruction is 318 bits wide and 450
+names each by a 6-bit index, the instruction is 319 bits wide and 450
 instructions take about 10,000 cells. The top's own logic would then still
 be over its ceiling of 48,000 by about 2,000 cells (datapath section
 3.9.5). The program of this instruction set therefore has a size budget of
