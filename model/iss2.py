@@ -1,0 +1,790 @@
+# ============================================================================
+# iss2.py
+# Cycle-exact simulator of the correction-solve instruction set
+# ============================================================================
+
+import asm
+import asm2
+import fp32
+import iss
+from layout import MEMORY_NAMES, words_used
+
+PES, TILES, LANES = 8, 4, 2
+RF_WORDS, SRAM_WORDS, MEMORIES = 128, 512, 6
+PERSISTENT = 32
+BANK = 32
+SCALARS = 8
+
+ONE = 0x3F800000
+NEG_ZERO = fp32.NEG_ZERO
+POS_ZERO = fp32.POS_ZERO
+POS_INF = fp32.POS_INF
+
+# ---------------------------------------------------------------- timing
+# Cycles after the launch T of a command. An element expanded in E is
+# launched in T = E + 3.
+LAUNCH = 3
+OPERANDS = 2
+RF_WRITE = 7
+TILE_ERROR = 9
+LANE_SUM = 12
+EIGHT_SUM = 13
+PIVOT_LATENCY = 16
+TO_BCQ = 2
+
+ERR_TILE, ERR_REDUCTION, ERR_SQRT, ERR_RECIP = 1, 2, 3, 4
+
+# ---------------------------------------------------------------- program-error rules
+RULE_PORT = 'two accesses to one SRAM port in one cycle'
+RULE_READ_WRITE = 'read and write of one SRAM word in one cycle'
+RULE_WRITE_MACRO = 'two write channels on one macro'
+RULE_RF_WRITE = 'two writes of one register-file word in one cycle'
+RULE_CAPTURE = 'two captures into one PE in one cycle'
+RULE_BROADCAST = 'result capture into a bc_q in use with another source'
+RULE_SCALAR = 'two writes of one scalar register at one edge'
+RULE_OUTSIDE = 'access outside a macro'
+RULE_UNWRITTEN = 'read of a word never written'
+RULE_UNDEFINED = 'use of an undefined result'
+RULE_PASS = 'pass on a command that reads its B port'
+RULE_PIVOT = 'pivot unit taken twice in one cycle'
+RULE_LOOP = 'loop control'
+RULE_CODE = 'reserved code'
+RULE_END = 'program end'
+RULE_AFTER_HALT = 'error after HALT'
+
+
+class ProgramError(iss.ProgramError):
+    def __init__(self, cycle, rule, detail):
+        super().__init__('cycle %d: %s: %s' % (cycle, rule, detail))
+        self.cycle = cycle
+        self.rule = rule
+        self.detail = detail
+
+
+class Undefined:
+    """A register word that no result fills in its cycle."""
+
+    def __init__(self, rule, text):
+        self.rule = rule
+        self.text = text
+
+
+def lane_of(pe):
+    return pe // TILES
+
+
+def partner(pe):
+    return pe ^ TILES
+
+
+def held(register, cycle, text):
+    word = register.get(cycle)
+    return Undefined(RULE_UNDEFINED, text) if word is None else word
+
+
+def in_range(code, k, stages):
+    if code == asm2.RANGE_ALWAYS:
+        return True
+    if code == asm2.RANGE_STAGES:
+        return 0 <= k <= stages - 1
+    if code == asm2.RANGE_STATE_STAGES:
+        return 1 <= k <= stages - 1
+    return k == 0
+
+
+def staged_word(address, staged, bank):
+    if staged:
+        return PERSISTENT + BANK * bank + address % BANK
+    return address % RF_WORDS
+
+
+class Stage:
+    def __init__(self, k, bank, acts):
+        self.k = k
+        self.bank = bank
+        self.acts = acts
+
+
+class Capture:
+    def __init__(self, cycle, pe, word_address, tag, source):
+        self.cycle = cycle
+        self.pe = pe
+        self.word_address = word_address
+        self.tag = tag
+        self.source = source
+        self.word = None
+
+
+class Element:
+    def __init__(self, cycle, pc, instr):
+        self.cycle = cycle
+        self.launch = cycle + LAUNCH
+        self.pc = pc
+        self.instr = instr
+        self.reads = [Undefined(RULE_UNDEFINED, 'read channel %d is idle' % n) for n in range(4)]
+        self.own_bc = [None] * PES
+        self.enable = [False] * PES
+        self.writes = []
+        self.scalar_write = None
+        self.pivot = None
+        self.pivot_words = {}
+        self.captures = []
+        self.load_captures = []
+
+    def name(self):
+        return 'element of address %d expanded in %d' % (self.pc, self.cycle)
+
+
+class Machine:
+    """Sequencer, PEs, reduction, pivot unit and SRAMs of the correction solve.
+
+    SRAM, register-file and scalar words hold 32-bit patterns, or None while
+    never written, so a clean machine reports any read of stale state.
+    """
+
+    def __init__(self, program, constants=(), macro_words=None):
+        self.program = [asm2.decode(entry if isinstance(entry, int) else asm2.encode(entry))
+                        for entry in program]
+        if len(constants) > 16:
+            raise ValueError('more than 16 program constants')
+        self.constants = list(constants) + [0] * (16 - len(constants))
+        used = words_used()
+        self.macro_words = list(macro_words or [used[name] for name in MEMORY_NAMES])
+        self.sram = [[None] * SRAM_WORDS for _ in range(MEMORIES)]
+        self.rf = [[None] * RF_WORDS for _ in range(PES)]
+        self.scalar = [None] * SCALARS
+        self.trace = []
+
+    # ---------------------------------------------------------------- host side
+    def host_write(self, memory, address, word):
+        self.sram[memory][address] = word & 0xFFFFFFFF
+
+    def rf_write(self, pe, address, word):
+        self.rf[pe][address] = word & 0xFFFFFFFF
+
+    def snapshot(self):
+        return {
+            'rf': [list(words) for words in self.rf],
+            'sram': [list(words) for words in self.sram],
+            'scalar': list(self.scalar),
+            'i': self.i, 'i_mod3': self.i_mod3, 'down': self.down, 'stages_in_flight': self.in_flight,
+            'flag': self.flag, 'iterations': self.iterations,
+            'sizes': (self.nx, self.nu, self.stages, self.tol, self.limit),
+        }
+
+    # ---------------------------------------------------------------- solve
+    def solve(self, size_word, tol_word, max_cycles=200000):
+        nx = size_word & 0xF
+        nu = (size_word >> 8) & 0x7
+        stages = (size_word >> 16) & 0xF
+        limit = (size_word >> 24) & 0xFF
+        if not (1 <= nx <= 8 and 1 <= nu <= 4 and 1 <= stages <= 10 and 1 <= limit):
+            raise ValueError('SIZE %08x out of range' % size_word)
+        self.nx, self.nu, self.stages, self.limit = nx, nu, stages, limit
+        self.tol = tol_word & 0xFFFFFFFF
+        self.fixed = {asm2.SX_TOL: self.tol, asm2.SX_NX: asm.fbits(nx),
+                      asm2.SX_NU: asm.fbits(nu), asm2.SX_N: asm.fbits(stages)}
+
+        # sequencer
+        self.pc = 0
+        self.current = None
+        self.i = 0
+        self.i_mod3 = 0
+        self.down = False
+        self.in_flight = 1
+        self.loop = None
+        self.reentry = False
+        self.iterations = 0
+        self.flag = False
+        self.iter_start = None
+        self.longest = 0
+
+        # pipeline
+        self.events = {}
+        self.rf_updates = {}
+        self.sram_updates = {}
+        self.scalar_updates = {}
+        self.errors = {}
+        self.lane_sum = [{}, {}]
+        self.eight_sum = {}
+        self.recip_reg = {}
+        self.sqrt_reg = {}
+        self.result_captures = {}
+        self.horizon = 0
+
+        # bookings
+        self.ports = {}
+        self.sram_reads = {}
+        self.sram_writes = {}
+        self.rf_writes = {}
+        self.captures = {}
+        self.scalar_edges = {}
+        self.pivot_operands = {}
+        self.pivot_results = {}
+
+        self.trace = []
+        self.halted = None
+        self.stopped = None
+        self.code = 0
+        self.converged = False
+        elements = 0
+
+        cycle = 0
+        while True:
+            self.apply_updates(cycle)
+            for event in self.events.pop(cycle, ()):
+                event(cycle)
+            self.take_errors(cycle)
+
+            if self.halted is None and (self.stopped is None or self.stopped == cycle):
+                if cycle >= max_cycles:
+                    raise ProgramError(cycle, RULE_END, 'no HALT within %d cycles' % max_cycles)
+                self.step(cycle)
+                elements += 1
+
+            ended = self.halted if self.halted is not None else self.stopped
+            if ended is not None and cycle >= self.horizon:
+                break
+            cycle += 1
+
+        result = iss.Result()
+        result.code = self.code
+        result.converged = self.converged
+        result.iterations = self.iterations
+        result.iter_cycles = self.longest
+        result.solve_cycles = (self.halted if self.halted is not None else self.stopped) + 1
+        result.stop_reason = 'error %d' % self.code if self.code else 'halt'
+        result.elements = elements
+        result.state = self.snapshot()
+        return result
+
+    def later(self, table, cycle, item):
+        table.setdefault(cycle, []).append(item)
+        self.horizon = max(self.horizon, cycle)
+
+    def apply_updates(self, cycle):
+        for pe, address, word in self.rf_updates.pop(cycle, ()):
+            self.rf[pe][address] = word
+        for memory, address, word in self.sram_updates.pop(cycle, ()):
+            self.sram[memory][address] = word
+        for index, word in self.scalar_updates.pop(cycle, ()):
+            self.scalar[index] = word
+
+    # Errors that reach the sequencer in one cycle come from different
+    # elements, and the oldest element's code is kept.
+    def take_errors(self, cycle):
+        arrived = self.errors.pop(cycle, None)
+        if not arrived:
+            return
+        launch, code = min(arrived)
+        if self.halted is not None:
+            raise ProgramError(cycle, RULE_AFTER_HALT, 'code %d of the command launched in %d' % (code, launch))
+        if self.stopped is None:
+            self.stopped = cycle
+            self.code = code
+
+    def arrive(self, cycle, launch, code):
+        self.later(self.errors, cycle, (launch, code))
+
+    # ---------------------------------------------------------------- sequencer
+    def count(self, select, constant):
+        if select == asm2.CNT_NX:
+            return self.nx
+        if select == asm2.CNT_NU:
+            return self.nu
+        return constant + 1
+
+    def step(self, cycle):
+        if self.current is None:
+            if self.pc >= len(self.program):
+                raise ProgramError(cycle, RULE_END, 'no instruction at address %d' % self.pc)
+            instr = self.program[self.pc]
+            self.current = instr
+            self.outer_count = self.count(instr['no_sel'], instr['no'])
+            self.inner_count = self.count(instr['ni_sel'], instr['ni'])
+            self.outer = self.inner = 0
+        instr = self.current
+        first = self.outer == 0 and self.inner == 0
+        last = self.outer == self.outer_count - 1 and self.inner == self.inner_count - 1
+        ctl = instr['ctl']
+        if ctl > asm2.CTL_HALT:
+            raise ProgramError(cycle, RULE_CODE, 'control action %d at address %d' % (ctl, self.pc))
+
+        # actions of the first element
+        # A KLOOP that continues re-enters the instruction that opened the
+        # loop, and its KSET must then leave i alone.
+        if first:
+            if ctl == asm2.CTL_KSET and not (self.reentry and self.loop and self.loop['start'] == self.pc):
+                self.open_loop(cycle, instr['arg'])
+            elif ctl == asm2.CTL_ITSTART:
+                self.iter_start = cycle
+            self.reentry = False
+
+        self.expand(cycle, instr, self.outer, self.inner)
+
+        self.inner += 1
+        if self.inner == self.inner_count:
+            self.inner = 0
+            self.outer += 1
+        if not last:
+            return
+
+        # actions of the last element
+        self.current = None
+        next_pc = self.pc + 1
+        if ctl == asm2.CTL_KLOOP:
+            if self.loop is None:
+                raise ProgramError(cycle, RULE_LOOP, 'KLOOP at address %d without an open loop' % self.pc)
+            if (self.i > self.loop['last']) if self.down else (self.i < self.loop['last']):
+                step = -1 if self.down else 1
+                self.i += step
+                self.i_mod3 = (self.i_mod3 + step) % 3
+                next_pc = self.loop['start']
+                self.reentry = True
+        elif ctl == asm2.CTL_ITER:
+            self.iterations += 1
+            if self.iter_start is not None:
+                self.longest = max(self.longest, cycle - self.iter_start + 1)
+            if not self.flag and self.iterations < self.limit:
+                next_pc = instr['target']
+        elif ctl == asm2.CTL_CHECK:
+            x = self.scalar_source(cycle, instr['arg'] >> 5, 'CHECK x')
+            y = self.scalar_source(cycle, instr['arg'] & 31, 'CHECK y')
+            self.flag = fp32.order_key(fp32.flush(x)) < fp32.order_key(fp32.flush(y))
+        elif ctl == asm2.CTL_JUMP:
+            next_pc = instr['target']
+        elif ctl == asm2.CTL_HALT:
+            if self.stopped is None:
+                self.halted = cycle
+                self.converged = self.flag
+        self.pc = next_pc
+
+    def open_loop(self, cycle, arg):
+        down = (arg >> 9) & 1
+        in_flight = (arg >> 7) & 3
+        start = (arg >> 5) & 3
+        if not 1 <= in_flight <= 3 or start > asm2.START_ZERO:
+            raise ProgramError(cycle, RULE_LOOP, 'KSET with S = %d and start %d' % (in_flight, start))
+        self.down = bool(down)
+        self.in_flight = in_flight
+        if start == asm2.START_FIRST:
+            self.i = self.stages - 1 if down else 0
+        elif start == asm2.START_N:
+            self.i = self.stages
+        else:
+            self.i = 0
+        if start == asm2.START_ZERO:
+            last = 0
+        elif down:
+            last = 1 - in_flight
+        else:
+            last = self.stages + in_flight - 2
+        self.i_mod3 = self.i % 3
+        self.loop = {'start': self.pc, 'last': last}
+
+    def scalar_source(self, cycle, index, what):
+        if index < 16:
+            return self.constants[index]
+        if index < asm2.SX_TOL:
+            word = self.scalar[index - asm2.SX_SCALAR]
+            if word is None:
+                raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads S%d' % (what, index - asm2.SX_SCALAR))
+            return word
+        if index < asm2.SX_ZERO:
+            return self.fixed[index]
+        return POS_ZERO
+
+    # ---------------------------------------------------------------- element expansion
+    def stage(self, offset, code):
+        k = self.i + offset if self.down else self.i - offset
+        bank = (self.i_mod3 + offset) % 3 if self.down else (self.i_mod3 - offset) % 3
+        return Stage(k, bank, in_range(code, k, self.stages))
+
+    def size_allows(self, code, pe):
+        if code == asm2.SIZE_STATE:
+            return pe < self.nx
+        if code == asm2.SIZE_INPUT_LANE1:
+            return pe >= TILES and pe - TILES < self.nu
+        if code == asm2.SIZE_INPUT_LANE0:
+            return pe < TILES and pe < self.nu
+        return True
+
+    def sram_address(self, cycle, instr, channel, outer, inner, k, what):
+        memory = instr[channel + '_mem'] - 1
+        address = (instr[channel + '_base'] + inner * instr[channel + '_inner']
+                   + outer * instr[channel + '_outer'] + k * instr[channel + '_stage'])
+        if not 0 <= address < self.macro_words[memory]:
+            raise ProgramError(cycle, RULE_OUTSIDE, '%s of %s word %d, which holds %d words'
+                               % (what, MEMORY_NAMES[memory], address, self.macro_words[memory]))
+        return memory, address
+
+    @staticmethod
+    def rf_address(instr, prefix, outer, inner):
+        return instr[prefix + '_base'] + inner * instr[prefix + '_inner'] + outer * instr[prefix + '_outer']
+
+    def book(self, table, key, cycle, rule, text):
+        if key in table:
+            raise ProgramError(cycle, rule, '%s, and %s' % (text, table[key]))
+        table[key] = text
+
+    def book_port(self, cycle, memory, port, text):
+        self.book(self.ports, (cycle, memory, port), cycle, RULE_PORT,
+                  'port %d of %s: %s' % (port, MEMORY_NAMES[memory], text))
+
+    def book_rf_write(self, edge, pe, address, text):
+        self.book(self.rf_writes, (edge, pe, address), edge, RULE_RF_WRITE,
+                  'PE %d word %d: %s' % (pe, address, text))
+
+    def book_capture(self, cycle, pe, address, text):
+        self.book(self.captures, (cycle, pe), cycle, RULE_CAPTURE, 'PE %d: %s' % (pe, text))
+        self.book_rf_write(cycle, pe, address, text)
+
+    def source_cycle(self, el, source, cycle):
+        """Cycle of the register that holds a routing source of the element."""
+        if source in (asm2.SRC_LANE0, asm2.SRC_LANE1):
+            return el.launch + LANE_SUM
+        if source == asm2.SRC_EIGHT:
+            return el.launch + EIGHT_SUM
+        kind = 'recip' if source == asm2.SRC_RECIP else 'sqrt'
+        if el.pivot is None or kind not in el.pivot['results']:
+            raise ProgramError(cycle, RULE_UNDEFINED, '%s names a %s result that it does not compute'
+                               % (el.name(), 'reciprocal' if kind == 'recip' else 'square root'))
+        return el.pivot['results'][kind]
+
+    def check_codes(self, cycle, instr):
+        for field in ('cs', 'ps_s', 'ls'):
+            if instr[field] > 2:
+                raise ProgramError(cycle, RULE_CODE, 'stage offset %s = %d' % (field, instr[field]))
+        for channel in asm2.READ_CHANNELS + asm2.WRITE_CHANNELS:
+            if instr[channel + '_mem'] > 6:
+                raise ProgramError(cycle, RULE_CODE, '%s names SRAM %d' % (channel, instr[channel + '_mem']))
+        for channel in asm2.WRITE_CHANNELS:
+            if instr[channel + '_mem'] and instr[channel + '_src'] > asm2.SRC_SQRT:
+                raise ProgramError(cycle, RULE_CODE, '%s data source %d' % (channel, instr[channel + '_src']))
+        if instr['sen'] and instr['ssrc'] > asm2.SRC_SQRT:
+            raise ProgramError(cycle, RULE_CODE, 'scalar source %d' % instr['ssrc'])
+        if instr['pop'] and instr['psrc'] > asm2.PSRC_EIGHT:
+            raise ProgramError(cycle, RULE_CODE, 'pivot operand %d' % instr['psrc'])
+
+    def expand(self, cycle, instr, outer, inner):
+        self.check_codes(cycle, instr)
+        el = Element(cycle, self.pc, instr)
+        command = self.stage(instr['cs'], instr['cr'])
+        passes = self.stage(instr['ps_s'], instr['pr'])
+        load = self.stage(instr['ls'], instr['lr'])
+        route = passes if instr['pass_en'] else command
+        el.command, el.passes, el.load, el.route = command, passes, load, route
+        T = el.launch
+        self.trace.append({
+            'cycle': cycle, 'pc': self.pc, 'i': self.i,
+            'command': (command.k, command.bank) if command.acts else None,
+            'pass': (passes.k, passes.bank) if passes.acts else None,
+            'load': (load.k, load.bank) if load.acts else None,
+        })
+
+        if instr['pass_en'] and not instr['bsel']:
+            raise ProgramError(cycle, RULE_PASS, '%s sends a pass while B = RF[b]' % el.name())
+        if instr['w0_mem'] and instr['w0_mem'] == instr['w1_mem']:
+            raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s on both channels'
+                               % (el.name(), MEMORY_NAMES[instr['w0_mem'] - 1]))
+
+        # register-file addresses
+        el.a = staged_word(self.rf_address(instr, 'a', outer, inner), instr['a_staged'], command.bank)
+        el.c = staged_word(self.rf_address(instr, 'c', outer, inner), instr['c_staged'], command.bank)
+        el.d = staged_word(self.rf_address(instr, 'd', outer, inner), instr['d_staged'], command.bank)
+        b = self.rf_address(instr, 'b', outer, inner)
+        el.b_command = staged_word(b, instr['b_staged'], command.bank)
+        el.b_pass = staged_word(b, instr['b_staged'], passes.bank)
+
+        # PE command
+        if command.acts:
+            for pe in range(PES):
+                el.enable[pe] = bool(instr['mask'] >> pe & 1) and self.size_allows(instr['size'], pe)
+                if el.enable[pe] and instr['wr']:
+                    self.book_rf_write(T + RF_WRITE, pe, el.d, 'port W of the %s' % el.name())
+
+        # reads and their captures
+        if load.acts:
+            for n, channel in enumerate(asm2.READ_CHANNELS):
+                if not instr[channel + '_mem']:
+                    continue
+                memory, address = self.sram_address(cycle, instr, channel, outer, inner, load.k,
+                                                    'read channel %d' % n)
+                text = 'read channel %d of the %s' % (n, el.name())
+                self.book_port(cycle, memory, 1 if n < 2 else 0, text)
+                if (cycle, memory, address) in self.sram_writes:
+                    raise ProgramError(cycle, RULE_READ_WRITE, '%s word %d: %s, and %s'
+                                       % (MEMORY_NAMES[memory], address, text,
+                                          self.sram_writes[(cycle, memory, address)]))
+                self.sram_reads[(cycle, memory, address)] = text
+                word = self.sram[memory][address]
+                if word is None:
+                    raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads %s word %d'
+                                       % (text, MEMORY_NAMES[memory], address))
+                el.reads[n] = word
+            if instr['lmask']:
+                address = self.rf_address(instr, 'laddr', outer, inner)
+                for pe in range(PES):
+                    if instr['lmask'] >> pe & 1:
+                        word_address = staged_word(address, instr['laddr_staged'], load.bank)
+                        self.book_capture(T + OPERANDS, pe, word_address, 'load capture of the %s' % el.name())
+                        el.load_captures.append((pe, word_address))
+
+        # routing of the results
+        if route.acts:
+            self.expand_routing(cycle, el, outer, inner)
+
+        self.later(self.events, T, lambda now, el=el: self.launch_broadcast(now, el))
+        self.later(self.events, T + OPERANDS, lambda now, el=el: self.execute(now, el))
+
+    def expand_routing(self, cycle, el, outer, inner):
+        instr = el.instr
+        route = el.route
+        T = el.launch
+
+        if instr['pop']:
+            operand = T + (EIGHT_SUM if instr['psrc'] == asm2.PSRC_EIGHT else LANE_SUM)
+            self.book(self.pivot_operands, operand, operand, RULE_PIVOT,
+                      'pivot operand of the %s' % el.name())
+            ready = operand + PIVOT_LATENCY
+            if instr['pop'] == asm2.POP_RECIP:
+                results = {'recip': ready}
+            elif instr['pop'] == asm2.POP_SQRT:
+                results = {'sqrt': ready}
+            else:
+                results = {'sqrt': ready, 'recip': ready + 1}
+            for kind, when in results.items():
+                self.book(self.pivot_results, (when, kind), when, RULE_PIVOT,
+                          '%s result of the %s' % (kind, el.name()))
+            el.pivot = {'operand': operand, 'results': results}
+
+        for channel in asm2.WRITE_CHANNELS:
+            if not instr[channel + '_mem']:
+                continue
+            source = instr[channel + '_src']
+            when = self.source_cycle(el, source, cycle)
+            memory, address = self.sram_address(when, instr, channel, outer, inner, route.k,
+                                                 'write channel %s' % channel[1])
+            text = 'write channel %s of the %s' % (channel[1], el.name())
+            self.book_port(when, memory, 0, text)
+            if (when, memory, address) in self.sram_reads:
+                raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
+                                   % (MEMORY_NAMES[memory], address, text,
+                                      self.sram_reads[(when, memory, address)]))
+            self.sram_writes[(when, memory, address)] = text
+            el.writes.append((when, memory, address, source))
+
+        if instr['sen']:
+            when = self.source_cycle(el, instr['ssrc'], cycle)
+            self.book(self.scalar_edges, (when, instr['sidx']), when, RULE_SCALAR,
+                      'S%d from the %s' % (instr['sidx'], el.name()))
+            el.scalar_write = (when, instr['sidx'], instr['ssrc'])
+
+        ksrc = instr['ksrc']
+        if ksrc and instr['kmask']:
+            if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
+                parts = [(T + LANE_SUM, 'lane', 0)]
+            elif ksrc == asm2.KSRC_EIGHT:
+                parts = [(T + EIGHT_SUM, 'eight', 0)]
+            elif ksrc == asm2.KSRC_RECIP:
+                parts = [(self.source_cycle(el, asm2.SRC_RECIP, cycle), 'recip', 0)]
+            elif ksrc == asm2.KSRC_SQRT:
+                parts = [(self.source_cycle(el, asm2.SRC_SQRT, cycle), 'sqrt', 0)]
+            else:
+                if instr['pop'] != asm2.POP_BOTH:
+                    raise ProgramError(cycle, RULE_UNDEFINED, '%s captures both pivot results of pivot '
+                                       'operation %d' % (el.name(), instr['pop']))
+                parts = [(el.pivot['results']['sqrt'], 'sqrt', 0), (el.pivot['results']['recip'], 'recip', 1)]
+            address = self.rf_address(instr, 'kaddr', outer, inner)
+            for register_cycle, kind, offset in parts:
+                when = register_cycle + TO_BCQ
+                for pe in range(PES):
+                    if not instr['kmask'] >> pe & 1:
+                        continue
+                    lane = {asm2.KSRC_LANE0: 0, asm2.KSRC_LANE1: 1}.get(ksrc, lane_of(pe))
+                    tag = ('lane', lane) if kind == 'lane' else (kind,)
+                    raw = address + offset + ((instr['kx'] ^ pe) if instr['kxor'] else 0)
+                    word_address = staged_word(raw, instr['kaddr_staged'], route.bank)
+                    self.book_capture(when, pe, word_address, 'result capture of the %s' % el.name())
+                    capture = Capture(when, pe, word_address, tag, el)
+                    self.result_captures.setdefault(when, {})[pe] = capture
+                    el.captures.append(capture)
+
+    # ---------------------------------------------------------------- broadcast launch, in T
+    def launch_broadcast(self, cycle, el):
+        instr = el.instr
+        for pe in range(PES):
+            code = instr['bc%d' % pe]
+            if code == asm2.BC_NEG_ZERO:
+                word = NEG_ZERO
+            elif asm2.BC_READ <= code < asm2.BC_SCALAR:
+                word = el.reads[code - asm2.BC_READ]
+            elif code == asm2.BC_SCALAR:
+                index = instr['sx']
+                if asm2.SX_SCALAR <= index < asm2.SX_TOL and self.scalar[index - asm2.SX_SCALAR] is None:
+                    word = Undefined(RULE_UNWRITTEN, 'S%d never written' % (index - asm2.SX_SCALAR))
+                else:
+                    word = self.scalar_source(cycle, index, 'broadcast')
+            elif code in (asm2.BC_LANE0, asm2.BC_LANE1, asm2.BC_OWN_LANE):
+                lane = lane_of(pe) if code == asm2.BC_OWN_LANE else code - asm2.BC_LANE0
+                word = held(self.lane_sum[lane], cycle, 'lane %d sum register in cycle %d' % (lane, cycle))
+            elif code == asm2.BC_EIGHT:
+                word = held(self.eight_sum, cycle, 'eight-input sum register in cycle %d' % cycle)
+            elif code == asm2.BC_RECIP:
+                word = held(self.recip_reg, cycle, 'no reciprocal result in cycle %d' % cycle)
+            elif code == asm2.BC_SQRT:
+                word = held(self.sqrt_reg, cycle, 'no square root result in cycle %d' % cycle)
+            else:
+                word = POS_ZERO
+            el.own_bc[pe] = word
+
+    # ---------------------------------------------------------------- operands and results, in T+2
+    def use(self, cycle, word, what):
+        if isinstance(word, Undefined):
+            raise ProgramError(cycle, word.rule, '%s: %s' % (what, word.text))
+        return word
+
+    def rf_read(self, cycle, pe, address, what):
+        word = self.rf[pe][address]
+        if word is None:
+            raise ProgramError(cycle, RULE_UNWRITTEN, 'PE %d reads word %d (%s)' % (pe, address, what))
+        return word
+
+    def own_tag(self, el, pe):
+        code = el.instr['bc%d' % pe]
+        if code in (asm2.BC_LANE0, asm2.BC_LANE1):
+            return ('lane', code - asm2.BC_LANE0)
+        return {asm2.BC_OWN_LANE: ('lane', lane_of(pe)), asm2.BC_EIGHT: ('eight',),
+                asm2.BC_RECIP: ('recip',), asm2.BC_SQRT: ('sqrt',)}.get(code)
+
+    def execute(self, cycle, el):
+        instr = el.instr
+        T = el.launch
+
+        # A PE that a result capture targets holds the captured word in bc_q,
+        # which equals its own word wherever the command may use it.
+        bcq = el.own_bc
+        for pe, capture in self.result_captures.pop(cycle, {}).items():
+            used = el.command.acts and (
+                (el.enable[pe] and instr['bsel']) or
+                (el.enable[partner(pe)] and instr['csel'] == asm2.CSEL_OTHER))
+            if used and self.own_tag(el, pe) != capture.tag:
+                raise ProgramError(cycle, RULE_BROADCAST, 'PE %d holds the capture of the %s, and the %s '
+                                   'uses broadcast code %d' % (pe, capture.source.name(), el.name(),
+                                                                instr['bc%d' % pe]))
+
+        # PE command
+        op = instr['op']
+        identity = POS_INF if op in (asm2.PE_MIN, asm2.PE_CMIN) else NEG_ZERO
+        results = [None] * PES
+        tile_error = False
+        for pe in range(PES):
+            if not el.enable[pe]:
+                continue
+            a = b = c = None
+            if op != asm2.PE_MIN:
+                a = ONE if instr['asel'] else self.rf_read(cycle, pe, el.a, 'A')
+            if instr['bsel']:
+                b = self.use(cycle, bcq[pe], 'B of PE %d' % pe)
+            else:
+                b = self.rf_read(cycle, pe, el.b_command, 'B')
+            csel = instr['csel']
+            if csel == asm2.CSEL_RF or (csel == asm2.CSEL_ADDEND and pe == instr['add_pe']):
+                c = self.rf_read(cycle, pe, el.c, 'C')
+            elif csel == asm2.CSEL_OTHER:
+                c = self.use(cycle, bcq[partner(pe)], 'C of PE %d' % pe)
+            else:
+                c = NEG_ZERO
+            if op == asm2.PE_MIN:
+                word, error = fp32.fmin(b, c)
+            elif op == asm2.PE_CMIN:
+                word, error = fp32.cmin(a, b, c)
+            else:
+                word, error = fp32.fma(a, b, c, instr['neg'])
+            tile_error |= bool(error)
+            results[pe] = word
+            if instr['wr']:
+                self.later(self.rf_updates, T + RF_WRITE + 1, (pe, el.d, word))
+        if tile_error:
+            self.arrive(T + TILE_ERROR, T, ERR_TILE)
+
+        # partial sums and passes
+        reduce = fp32.min4 if instr['rmode'] == asm2.RMODE_MIN else fp32.add4
+        sums = []
+        for lane in range(LANES):
+            if instr['pass_en'] >> lane & 1:
+                partial = [identity] * TILES
+                if el.passes.acts:
+                    tile = instr['pass_tile%d' % lane]
+                    partial[tile] = self.rf_read(cycle, lane * TILES + tile, el.b_pass, 'pass')
+            elif instr['ps']:
+                partial = [identity if results[lane * TILES + tile] is None else results[lane * TILES + tile]
+                           for tile in range(TILES)]
+            else:
+                sums.append(Undefined(RULE_UNDEFINED, 'lane %d sends no partial sum in the %s'
+                                      % (lane, el.name())))
+                continue
+            word, error = reduce(partial)
+            if error:
+                self.arrive(T + LANE_SUM, T, ERR_REDUCTION)
+            self.lane_sum[lane][T + LANE_SUM] = word
+            sums.append(word)
+
+        if isinstance(sums[0], Undefined) or isinstance(sums[1], Undefined):
+            eight = Undefined(RULE_UNDEFINED, 'eight-input sum of the %s' % el.name())
+        else:
+            pad = POS_INF if instr['rmode'] == asm2.RMODE_MIN else NEG_ZERO
+            eight, error = reduce([sums[0], sums[1], pad, pad])
+            if error:
+                self.arrive(T + EIGHT_SUM, T, ERR_REDUCTION)
+            self.eight_sum[T + EIGHT_SUM] = eight
+
+        # pivot unit
+        if el.pivot is not None:
+            operand = eight if instr['psrc'] == asm2.PSRC_EIGHT else sums[instr['psrc']]
+            operand = self.use(el.pivot['operand'], operand, 'pivot operand')
+            ready = el.pivot['results']
+            # The square root fails on every operand on which the reciprocal
+            # fails, so both operations stop with code 3 in the square root's cycle.
+            if 'recip' in ready:
+                word, error = fp32.recip(operand)
+                self.recip_reg[ready['recip']] = word
+                el.pivot_words[asm2.SRC_RECIP] = word
+                if error and 'sqrt' not in ready:
+                    self.arrive(ready['recip'], T, ERR_RECIP)
+            if 'sqrt' in ready:
+                word, error = fp32.sqrt(operand)
+                self.sqrt_reg[ready['sqrt']] = word
+                el.pivot_words[asm2.SRC_SQRT] = word
+                if error:
+                    self.arrive(ready['sqrt'], T, ERR_SQRT)
+
+        # routing
+        def source(code, when, what):
+            if code in (asm2.SRC_LANE0, asm2.SRC_LANE1):
+                word = sums[code]
+            elif code == asm2.SRC_EIGHT:
+                word = eight
+            else:
+                word = el.pivot_words[code]
+            return self.use(when, word, what)
+
+        for when, memory, address, code in el.writes:
+            word = source(code, when, 'write of %s word %d' % (MEMORY_NAMES[memory], address))
+            self.later(self.sram_updates, when + 1, (memory, address, word))
+        if el.scalar_write is not None:
+            when, index, code = el.scalar_write
+            self.later(self.scalar_updates, when + 1, (index, source(code, when, 'write of S%d' % index)))
+        for capture in el.captures:
+            kind = capture.tag[0]
+            if kind == 'lane':
+                code = capture.tag[1]
+            else:
+                code = {'eight': asm2.SRC_EIGHT, 'recip': asm2.SRC_RECIP, 'sqrt': asm2.SRC_SQRT}[kind]
+            capture.word = source(code, capture.cycle, 'capture into PE %d' % capture.pe)
+            self.later(self.rf_updates, capture.cycle + 1, (capture.pe, capture.word_address, capture.word))
+        for pe, address in el.load_captures:
+            word = self.use(cycle, bcq[pe], 'load capture into PE %d' % pe)
+            self.later(self.rf_updates, cycle + 1, (pe, address, word))
+
+        self.horizon = max(self.horizon, cycle + 1)
