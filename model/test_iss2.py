@@ -1,0 +1,901 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_iss2.py
+# Feature tests of the correction-solve simulator and assembler
+# ============================================================================
+
+import os
+import random
+import sys
+import time
+import traceback
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import asm2  # noqa: E402
+import fp32  # noqa: E402
+import iss2  # noqa: E402
+from asm2 import instruction, rf, read, write, wait  # noqa: E402
+
+F = fp32.to_bits
+NZ = fp32.NEG_ZERO
+ONE = F(1.0)
+DYN0, DYN1, CTG0, CTG1, ITR0, ITR1 = range(6)
+HALT = instruction(ctl='HALT')
+
+TESTS = []
+
+
+class Miss(Exception):
+    pass
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def expect(condition, text):
+    if not condition:
+        raise Miss(text)
+
+
+def show(word):
+    if word is None:
+        return 'never written'
+    return '%08x' % word
+
+
+def same(got, want, what):
+    expect(got == want, '%s: got %s, want %s' % (what, show(got), show(want)))
+
+
+def size(nx=8, nu=4, stages=10, limit=1):
+    return nx | (nu << 8) | (stages << 16) | (limit << 24)
+
+
+def run(program, constants=(), setup=None, tol=0, max_cycles=20000, **sizes):
+    machine = iss2.Machine(program, constants)
+    if setup is not None:
+        setup(machine)
+    result = machine.solve(size(**sizes), tol, max_cycles=max_cycles)
+    return machine, result
+
+
+def expect_error(rule, cycle, program, **options):
+    try:
+        run(program, **options)
+    except iss2.ProgramError as error:
+        expect(error.rule == rule, 'raised "%s", not "%s"' % (error, rule))
+        expect(error.cycle == cycle, 'raised in cycle %d, not %d: %s' % (error.cycle, cycle, error))
+        return str(error)
+    raise Miss('no program error, "%s" expected in cycle %d' % (rule, cycle))
+
+
+# ---------------------------------------------------------------- reference arithmetic
+
+def exact(result):
+    word, error = result
+    expect(not error, 'reference arithmetic raised an error')
+    return word
+
+
+def product(a, b, c=NZ):
+    return exact(fp32.fma(a, b, c, 0))
+
+
+def lane_sum(words):
+    return exact(fp32.add4(list(words)))
+
+
+def eight_sum(lane0, lane1):
+    return exact(fp32.add4([lane0, lane1, NZ, NZ]))
+
+
+def copied(word):
+    """What a reader D = 1.0 x B + -0.0 writes."""
+    return product(ONE, word)
+
+
+def reader(d, **fields):
+    """One PE 0 command that copies B into RF[d]."""
+    options = {'mask': 1, 'asel': 1, 'csel': asm2.CSEL_ZERO, 'd': rf(d), 'wr': 1}
+    options.update(fields)
+    return instruction(**options)
+
+
+def broadcast_reader(d, code, mask=1):
+    return reader(d, mask=mask, bsel=1, bc=code)
+
+
+def fill(machine, address, values):
+    for pe, value in enumerate(values):
+        machine.rf_write(pe, address, value)
+
+
+A_WORDS = [F(1.0 + 0.37 * pe) for pe in range(8)]
+B_WORDS = [F(0.5 - 0.11 * pe) for pe in range(8)]
+C_WORDS = [F(3.0 + pe) for pe in range(8)]
+
+
+def products(a_words, b_words):
+    return [product(a, b) for a, b in zip(a_words, b_words)]
+
+
+def sums_of(words):
+    return lane_sum(words[:4]), lane_sum(words[4:])
+
+
+# ---------------------------------------------------------------- encoding
+
+@test
+def test_field_widths():
+    expect(asm2.check_width(asm2.FIELDS, 436) == 436, 'instruction width')
+    expect(asm2.check_width(asm2.INDEXED_FIELDS, 304) == 304, 'indexed width')
+    try:
+        asm2.check_width(asm2.FIELDS[:-1], 436)
+    except ValueError as error:
+        return '436 and 304 bits; a table without sidx: %s' % error
+    raise Miss('a short field table passed the width check')
+
+
+@test
+def test_field_positions():
+    positions = {'ni_sel': 434, 'a_staged': 370, 'r0_mem': 251, 'r0_base': 242, 'r0_stage': 223,
+                 'kxor': 78, 'w0_mem': 72, 'sidx': 0}
+    for name, position in positions.items():
+        word = asm2.encode(instruction(**{name: 1}))
+        same(word, 1 << position, 'field %s' % name)
+    word = asm2.encode(instruction(r0_stage=-1))
+    same(word, 0x7F << 223, 'stage stride -1')
+    return 'first field in the highest bits, generators as base, staged or strides'
+
+
+def random_record(generator):
+    record = {}
+    for name, width, signed in asm2.FIELDS:
+        if signed:
+            record[name] = generator.randint(-(1 << (width - 1)), (1 << (width - 1)) - 1)
+        else:
+            record[name] = generator.randint(0, (1 << width) - 1)
+    return record
+
+
+@test
+def test_round_trip():
+    generator = random.Random(11)
+    for _ in range(500):
+        record = random_record(generator)
+        word = asm2.encode(record)
+        expect(word < 1 << 436, 'word wider than 436 bits')
+        expect(asm2.decode(word) == record, 'decode(encode(r)) differs from r')
+
+    # a program whose generators come from a pool of 60 of each kind
+    reads = [random_record(generator) for _ in range(60)]
+    writes = [random_record(generator) for _ in range(60)]
+    program = []
+    for _ in range(300):
+        record = random_record(generator)
+        for channel in asm2.READ_CHANNELS:
+            source = generator.choice(reads)
+            for part in asm2.GENERATOR_PARTS:
+                record['%s_%s' % (channel, part)] = source['r0_' + part]
+        for channel in asm2.WRITE_CHANNELS:
+            source = generator.choice(writes)
+            for part in asm2.GENERATOR_PARTS:
+                record['%s_%s' % (channel, part)] = source['w0_' + part]
+        program.append(record)
+    words, read_table, write_table = asm2.encode_indexed(program)
+    expect(len(read_table) <= 64 and len(write_table) <= 64, 'descriptor tables over 64 entries')
+    for word, record in zip(words, program):
+        expect(word < 1 << 304, 'indexed word wider than 304 bits')
+        expect(asm2.decode_indexed(word, read_table, write_table) == record, 'indexed round trip differs')
+    return '500 random records, and 300 in the indexed form with %d read and %d write descriptors' % (
+        len(read_table), len(write_table))
+
+
+@test
+def test_field_overflow():
+    bad = [('unsigned field', {'mask': 256}), ('negative unsigned field', {'ctl': -1}),
+           ('signed stride above range', {'a_inner': 8}), ('signed stride below range', {'r1_outer': -33}),
+           ('stage stride', {'w1_stage': 64}), ('target', {'target': 1024})]
+    for what, fields in bad:
+        try:
+            asm2.encode(instruction(**fields))
+        except ValueError:
+            continue
+        raise Miss('%s %r encoded without an error' % (what, fields))
+    try:
+        instruction(no_such_field=1)
+        raise Miss('unknown field accepted')
+    except KeyError:
+        pass
+    record = instruction()
+    del record['sx']
+    try:
+        asm2.encode(record)
+        raise Miss('record without sx encoded')
+    except KeyError:
+        pass
+    program = [instruction(r0=read('itr0', address)) for address in range(65)]
+    try:
+        asm2.encode_indexed(program)
+        raise Miss('65 read generators fitted a 64-entry table')
+    except ValueError:
+        pass
+    words, reads, writes = asm2.encode_indexed(program[:2])
+    try:
+        asm2.decode_indexed(words[1], reads[:1], writes)
+        raise Miss('an index past the descriptor table decoded')
+    except ValueError:
+        pass
+    return '%d bad fields raise, as do 65 generators and an index past the table' % len(bad)
+
+
+# ---------------------------------------------------------------- distances
+
+@test
+def test_rf_result_distance():
+    program = ([instruction(mask=1, a=rf(1), b=rf(2), c=rf(3), d=rf(10), wr=1)] + wait(4)
+               + [reader(11, b=rf(10)), reader(12, b=rf(10)), HALT])
+
+    def setup(machine):
+        for address, value in ((1, 1.5), (2, 2.25), (3, 0.1), (10, 7.0)):
+            machine.rf_write(0, address, F(value))
+
+    machine, _ = run(program, setup=setup)
+    want = product(F(1.5), F(2.25), F(0.1))
+    same(machine.rf[0][11], F(7.0), 'reader at distance 5')
+    same(machine.rf[0][12], want, 'reader at distance 6')
+
+    def clean(machine):
+        for address, value in ((1, 1.5), (2, 2.25), (3, 0.1)):
+            machine.rf_write(0, address, F(value))
+
+    expect_error(iss2.RULE_UNWRITTEN, 10, program, setup=clean)
+    return 'old word at distance 5, FMA result %08x at 6' % want
+
+
+@test
+def test_lane_sum_distance():
+    program = ([instruction(mask=0xFF, a=rf(4), b=rf(2), csel=asm2.CSEL_ZERO, ps=1),
+                instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)] + wait(10)
+               + [broadcast_reader(20, [asm2.BC_LANE0] * 4 + [asm2.BC_OWN_LANE] * 4, mask=0x11),
+                  broadcast_reader(21, [asm2.BC_LANE0] * 4 + [asm2.BC_OWN_LANE] * 4, mask=0x11), HALT])
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        fill(machine, 4, C_WORDS)
+
+    machine, _ = run(program, setup=setup)
+    earlier = sums_of(products(C_WORDS, B_WORDS))
+    sums = sums_of(products(A_WORDS, B_WORDS))
+    same(machine.rf[0][20], copied(earlier[0]), 'lane 0 sum at distance 11')
+    same(machine.rf[0][21], copied(sums[0]), 'lane 0 sum at distance 12')
+    same(machine.rf[4][20], copied(earlier[1]), 'own lane sum of PE 4 at distance 11')
+    same(machine.rf[4][21], copied(sums[1]), 'own lane sum of PE 4 at distance 12')
+    return 'lane sums %08x %08x usable at distance 12' % sums
+
+
+@test
+def test_eight_sum_distance():
+    program = ([instruction(mask=0xFF, a=rf(4), b=rf(2), csel=asm2.CSEL_ZERO, ps=1),
+                instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)] + wait(11)
+               + [broadcast_reader(20, asm2.BC_EIGHT), broadcast_reader(21, asm2.BC_EIGHT), HALT])
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        fill(machine, 4, C_WORDS)
+
+    machine, _ = run(program, setup=setup)
+    earlier = eight_sum(*sums_of(products(C_WORDS, B_WORDS)))
+    want = eight_sum(*sums_of(products(A_WORDS, B_WORDS)))
+    same(machine.rf[0][20], copied(earlier), 'eight-input sum at distance 12')
+    same(machine.rf[0][21], copied(want), 'eight-input sum at distance 13')
+    return 'eight-input sum %08x usable at distance 13' % want
+
+
+@test
+def test_pivot_distance():
+    def pivot(address, operation, source):
+        return instruction(mask=0xFF, a=rf(address), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
+                           pop=operation, psrc=source)
+
+    program = ([pivot(4, asm2.POP_RECIP, asm2.PSRC_LANE0), pivot(1, asm2.POP_RECIP, asm2.PSRC_LANE0),
+                pivot(4, asm2.POP_SQRT, asm2.PSRC_EIGHT), pivot(1, asm2.POP_SQRT, asm2.PSRC_EIGHT)]
+               + wait(24)
+               + [broadcast_reader(20, asm2.BC_RECIP), broadcast_reader(21, asm2.BC_RECIP)] + wait(1)
+               + [broadcast_reader(22, asm2.BC_SQRT), broadcast_reader(23, asm2.BC_SQRT), HALT])
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, [F(0.5 + 0.01 * pe) for pe in range(8)])
+        fill(machine, 4, C_WORDS)
+
+    machine, _ = run(program, setup=setup)
+    b_words = [F(0.5 + 0.01 * pe) for pe in range(8)]
+    early, late = sums_of(products(C_WORDS, b_words)), sums_of(products(A_WORDS, b_words))
+    same(machine.rf[0][20], copied(exact(fp32.recip(early[0]))), 'reciprocal at distance 27')
+    same(machine.rf[0][21], copied(exact(fp32.recip(late[0]))), 'reciprocal at distance 28')
+    same(machine.rf[0][22], copied(exact(fp32.sqrt(eight_sum(*early)))), 'square root at distance 28')
+    same(machine.rf[0][23], copied(exact(fp32.sqrt(eight_sum(*late)))), 'square root at distance 29')
+
+    lone = [pivot(1, asm2.POP_RECIP, asm2.PSRC_LANE0)] + wait(26) + [broadcast_reader(20, asm2.BC_RECIP), HALT]
+    expect_error(iss2.RULE_UNDEFINED, 27 + 5, lone, setup=setup)
+    return 'lane operand at 28, eight-input operand at 29, nothing valid at 27'
+
+
+@test
+def test_capture_distance():
+    program = ([instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
+                            ksrc=asm2.KSRC_LANE0, kmask=0x01, kaddr=rf(20))] + wait(11)
+               + [reader(21, b=rf(20)), reader(22, b=rf(20)), HALT])
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        machine.rf_write(0, 20, F(-9.0))
+
+    machine, _ = run(program, setup=setup)
+    want = sums_of(products(A_WORDS, B_WORDS))[0]
+    same(machine.rf[0][20], want, 'captured word')
+    same(machine.rf[0][21], F(-9.0), 'reader at distance 12')
+    same(machine.rf[0][22], copied(want), 'reader at distance 13')
+    return 'lane sum captured in T+14, read from distance 13'
+
+
+@test
+def test_pivot_capture_distance():
+    def program(readers):
+        return ([instruction(mask=1, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, pop=asm2.POP_BOTH,
+                             ksrc=asm2.KSRC_BOTH, kmask=0x01, kaddr=rf(30),
+                             w0=write('itr0', asm2.SRC_RECIP, 5), w1=write('itr1', asm2.SRC_SQRT, 5))]
+                + wait(27) + readers + [HALT])
+
+    def setup(machine):
+        machine.rf_write(0, 1, F(4.0))
+        machine.rf_write(0, 2, F(1.0))
+        machine.rf_write(0, 30, F(-1.0))
+        machine.rf_write(0, 31, F(-2.0))
+
+    machine, _ = run(program([reader(40, b=rf(30)), reader(41, b=rf(30)), reader(42, b=rf(31))]), setup=setup)
+    same(machine.rf[0][30], F(2.0), 'square root at kaddr')
+    same(machine.rf[0][31], F(0.25), 'reciprocal at kaddr + 1')
+    same(machine.rf[0][40], F(-1.0), 'square root read at distance 28')
+    same(machine.rf[0][41], F(2.0), 'square root read at distance 29')
+    same(machine.rf[0][42], F(0.25), 'reciprocal read at distance 30')
+    same(machine.sram[ITR0][5], F(0.25), 'reciprocal written to itr0')
+    same(machine.sram[ITR1][5], F(2.0), 'square root written to itr1')
+
+    machine, _ = run(program([reader(40, b=rf(30)), reader(41, b=rf(31))]), setup=setup)
+    same(machine.rf[0][41], F(-2.0), 'reciprocal read at distance 29')
+
+    # the readers of the result registers use the word that PE 0 captures
+    machine, _ = run(program([broadcast_reader(43, asm2.BC_SQRT), broadcast_reader(44, asm2.BC_RECIP)]),
+                     setup=setup)
+    same(machine.rf[0][43], F(2.0), 'square root broadcast at distance 28')
+    same(machine.rf[0][44], F(0.25), 'reciprocal broadcast at distance 29')
+    return 'both: square root in T+28, reciprocal in T+29, captured and written'
+
+
+@test
+def test_load_capture_distance():
+    program = [instruction(r0=read('itr0', 40), bc=asm2.BC_READ, lmask=0x03, laddr=rf(25),
+                           mask=1, asel=1, b=rf(25), csel=asm2.CSEL_ZERO, d=rf(26), wr=1),
+               reader(27, b=rf(25)), HALT]
+
+    def setup(machine):
+        machine.host_write(ITR0, 40, F(6.5))
+        machine.rf_write(0, 25, F(-3.0))
+
+    machine, _ = run(program, setup=setup)
+    same(machine.rf[0][26], F(-3.0), 'same element reads the old word')
+    same(machine.rf[0][27], F(6.5), 'next element reads the capture')
+    same(machine.rf[1][25], F(6.5), 'PE 1 captures its own word')
+    same(machine.rf[2][25], None, 'PE 2 is not in lmask')
+    return 'read in E, captured at the end of T+2, read from distance 1'
+
+
+@test
+def test_sram_write_timing():
+    program = ([instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
+                            w0=write('itr0', asm2.SRC_LANE0, 7))] + wait(13)
+               + [instruction(r0=read('itr0', 7), bc=asm2.BC_READ, lmask=1, laddr=rf(10))] + wait(1)
+               + [instruction(r1=read('itr0', 7), bc=asm2.BC_READ + 1, lmask=1, laddr=rf(11)), HALT])
+
+    def setup(machine):
+        machine.host_write(ITR0, 7, F(1.25))
+
+    machine, _ = run(program, constants=[F(-8.0)], setup=setup)
+    same(machine.rf[0][10], F(1.25), 'read in T+11 of the writer')
+    same(machine.rf[0][11], F(-8.0), 'read in T+13 of the writer')
+    return 'lane sum written in T+12'
+
+
+@test
+def test_scalar_timing():
+    program = ([instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
+                            sen=1, ssrc=asm2.SRC_LANE0, sidx=2)] + wait(15)
+               + [instruction(ctl='CHECK', compare=(asm2.SX_SCALAR + 2, asm2.SX_TOL)), HALT])
+    machine, result = run(program, constants=[F(1e-8)], tol=F(1e-6))
+    expect(result.converged, 'S2 = 1e-8 is below TOL')
+    same(machine.scalar[2], F(1e-8), 'S2')
+    early = ([program[0]] + wait(14) + program[-2:])
+    expect_error(iss2.RULE_UNWRITTEN, 15, early)
+    return 'S2 loaded at the edge that ends T+12, CHECK from distance 16'
+
+
+# ---------------------------------------------------------------- loops and stages
+
+def sweep_program(down):
+    load = instruction(ctl='KSET', loop=(down, 3, asm2.START_FIRST), ls=2, lr=asm2.RANGE_STAGES,
+                       r0=read('dyn0', 100, stage=1), bc=asm2.BC_READ, lmask=0x01, laddr=rf(5, staged=True))
+    command = instruction(cs=0, cr=asm2.RANGE_STAGES, mask=0x02, asel=1, bsel=1, bc=asm2.BC_SCALAR,
+                          sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1, d=rf(6, staged=True), wr=1,
+                          w0=write('itr0', asm2.SRC_LANE0, 200, stage=1))
+    passes = instruction(ctl='KLOOP', ps_s=1, pr=asm2.RANGE_STAGES, pass_en=0b10, pass_tile=(0, 0), bsel=1,
+                         b=rf(9, staged=True), w0=write('itr0', asm2.SRC_LANE1, 300, stage=1))
+    return [load, command, passes, HALT]
+
+
+@test
+def test_stage_loops():
+    checked = []
+    for down in (False, True):
+        for stages in (1, 2, 10):
+            def setup(machine):
+                for k in range(10):
+                    machine.host_write(DYN0, 100 + k, F(1.0 + k))
+                for bank in range(3):
+                    machine.rf_write(4, 32 + 32 * bank + 9, F(10.0 + bank))
+
+            machine, result = run(sweep_program(down), setup=setup, stages=stages)
+            where = '%s N=%d' % ('backward' if down else 'forward', stages)
+            order = list(range(stages - 1, -1, -1)) if down else list(range(stages))
+
+            # which stages each group acts for, and its bank
+            for pc, group in ((0, 'load'), (1, 'command'), (2, 'pass')):
+                acted = [entry[group] for entry in machine.trace if entry['pc'] == pc and entry[group]]
+                expect([k for k, _ in acted] == order, '%s: %s group acts for %s' % (where, group, acted))
+                expect(all(bank == k % 3 for k, bank in acted), '%s: %s group banks %s' % (where, group, acted))
+                ends = (acted[0], acted[-1])
+                expect(ends == ((order[0], order[0] % 3), (order[-1], order[-1] % 3)),
+                       '%s: %s group ends %s' % (where, group, ends))
+            count = len([entry for entry in machine.trace if entry['pc'] == 0])
+            expect(count == stages + 2, '%s: %d loop passes, not N + 2' % (where, count))
+            expect(result.solve_cycles == 3 * (stages + 2) + 1,
+                   '%s: %d cycles, not 3 (N + 2) + 1' % (where, result.solve_cycles))
+            expect(machine.i == (-2 if down else stages + 1), '%s: final i = %d' % (where, machine.i))
+
+            # the words each group wrote
+            for bank in range(3):
+                ks = [k for k in order if k % 3 == bank]
+                same(machine.rf[0][32 + 32 * bank + 5], F(1.0 + ks[-1]) if ks else None,
+                     '%s: load capture into bank %d' % (where, bank))
+                same(machine.rf[1][32 + 32 * bank + 6], F(float(stages)) if ks else None,
+                     '%s: command result in bank %d' % (where, bank))
+            for k in range(11):
+                same(machine.sram[ITR0][200 + k], F(float(stages)) if k < stages else None,
+                     '%s: command write of stage %d' % (where, k))
+                same(machine.sram[ITR0][300 + k], F(10.0 + k % 3) if k < stages else None,
+                     '%s: pass write of stage %d' % (where, k))
+            checked.append(where)
+    return 'S = 3: ' + ', '.join(checked)
+
+
+@test
+def test_range_codes():
+    def program():
+        common = {'mask': 1, 'asel': 1, 'bsel': 1, 'bc': asm2.BC_SCALAR, 'sx': asm2.SX_N,
+                  'csel': asm2.CSEL_ZERO, 'ps': 1}
+        return [instruction(ctl='KSET', loop=(0, 1, asm2.START_FIRST), cr=asm2.RANGE_STATE_STAGES,
+                            w0=write('itr0', asm2.SRC_LANE0, 200, stage=1), **common),
+                instruction(ctl='KLOOP', cr=asm2.RANGE_FIRST, w0=write('itr0', asm2.SRC_LANE0, 220, stage=1),
+                            **common),
+                instruction(cr=asm2.RANGE_ALWAYS, w0=write('itr0', asm2.SRC_LANE0, 240, stage=1), **common),
+                instruction(ctl='KSET', loop=(0, 3, asm2.START_FIRST), cs=2, cr=asm2.RANGE_FIRST,
+                            w0=write('itr0', asm2.SRC_LANE0, 262, stage=1), **common),
+                instruction(ctl='KLOOP'),
+                HALT]
+
+    for stages, code2, code3, code0 in ((3, [1, 2], [0], 242), (1, [], [0], 240)):
+        machine, _ = run(program(), stages=stages)
+        value = F(float(stages))
+        for k in range(4):
+            same(machine.sram[ITR0][200 + k], value if k in code2 else None, 'N=%d code 2, stage %d' % (stages, k))
+            same(machine.sram[ITR0][220 + k], value if k in code3 else None, 'N=%d code 3, stage %d' % (stages, k))
+        same(machine.sram[ITR0][code0], value, 'N=%d code 0 after the loop' % stages)
+        for k in (-2, -1, 0, 1):
+            same(machine.sram[ITR0][262 + k], value if k == 0 else None, 'N=%d code 3 at offset 2, k = %d' % (stages, k))
+    return 'code 2 acts for 1..N-1, code 3 for 0 only, also where k < 0, code 0 with the last i'
+
+
+# ---------------------------------------------------------------- partial sums and routing
+
+@test
+def test_pass_on_carrier():
+    program = ([instruction(mask=0xFF, a=rf(1), bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
+                            pass_en=0b01, pass_tile=(2, 0), b=rf(7),
+                            w0=write('itr0', asm2.SRC_LANE0, 10), w1=write('itr1', asm2.SRC_LANE1, 10),
+                            sen=1, ssrc=asm2.SRC_EIGHT, sidx=0)]
+               + wait(11) + [broadcast_reader(30, asm2.BC_LANE0),
+                             instruction(mask=0xFF, a=rf(1), bsel=1, csel=asm2.CSEL_ZERO, ps=1, pass_en=0b11,
+                                         pass_tile=(1, 3), b=rf(7), w0=write('ctg0', asm2.SRC_LANE0, 10),
+                                         w1=write('ctg1', asm2.SRC_LANE1, 10)), HALT])
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 7, [F(-20.0 - pe) for pe in range(8)])
+
+    machine, _ = run(program, constants=[F(2.0)], setup=setup)
+    carried = [product(a, F(2.0)) for a in A_WORDS]
+    lane1 = lane_sum(carried[4:])
+    same(machine.sram[ITR0][10], F(-22.0), 'lane 0 sum, the pass of PE 2')
+    same(machine.sram[ITR1][10], lane1, 'lane 1 sum of the carrier')
+    same(machine.scalar[0], eight_sum(F(-22.0), lane1), 'eight-input sum')
+    same(machine.rf[0][30], copied(F(-22.0)), 'pass as the broadcast at distance 12')
+    same(machine.rf[2][7], F(-22.0), 'passing word left in place')
+    same(machine.sram[CTG0][10], F(-21.0), 'pass of tile 1 in lane 0')
+    same(machine.sram[CTG1][10], F(-27.0), 'pass of tile 3 in lane 1')
+    return 'pass of PE 2 in lane 0 with an FMA sum in lane 1, then passes of PE 1 and PE 7'
+
+
+@test
+def test_xor_capture():
+    program = [instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_EIGHT,
+                           kmask=0xFF, kaddr=rf(40), kxor=1, kx=7),
+               instruction(),
+               instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_OWN_LANE,
+                           kmask=0xFF, kaddr=rf(60, staged=True), kxor=1, kx=3),
+               HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+
+    machine, _ = run(program, setup=setup)
+    sums = sums_of(products(A_WORDS, B_WORDS))
+    want = eight_sum(*sums)
+    for pe in range(8):
+        for offset in range(8):
+            same(machine.rf[pe][40 + offset], want if offset == 7 ^ pe else None, 'PE %d word %d' % (pe, 40 + offset))
+        same(machine.rf[pe][32 + (60 + (3 ^ pe)) % 32], sums[pe // 4], 'PE %d staged xor word' % pe)
+    same(machine.rf[2][45], want, 'entry (2, 5) in PE 2 at a + 5')
+    same(machine.rf[5][42], want, 'entry (2, 5) in PE 5 at a + 2')
+    return 'x = 7 and x = 3 in a stage bank, which wraps inside the bank'
+
+
+@test
+def test_addend_select():
+    program = [instruction(mask=0xFF, a=rf(1), b=rf(2), c=rf(3), csel=asm2.CSEL_ADDEND, add_pe=5, ps=1,
+                           w0=write('itr0', asm2.SRC_EIGHT, 12)), HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        machine.rf_write(5, 3, F(100.0))
+
+    machine, _ = run(program, setup=setup)
+    parts = products(A_WORDS, B_WORDS)
+    parts[5] = product(A_WORDS[5], B_WORDS[5], F(100.0))
+    want = eight_sum(*sums_of(parts))
+    same(machine.sram[ITR0][12], want, 'eight-input sum with the addend in PE 5')
+    return 'RF[c] read in PE 5 only, %08x' % want
+
+
+@test
+def test_identity_sums():
+    stale = F(3.0e38)
+    program = ([instruction(mask=0xFF, size=asm2.SIZE_STATE, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
+                            w0=write('itr0', asm2.SRC_EIGHT, 20), w1=write('itr1', asm2.SRC_LANE1, 20)),
+                instruction(mask=0xFF, size=asm2.SIZE_STATE, op=asm2.PE_MIN, rmode=asm2.RMODE_MIN, b=rf(2),
+                            c=rf(1), ps=1, w0=write('ctg0', asm2.SRC_LANE1, 0), w1=write('ctg1', asm2.SRC_EIGHT, 0)),
+                instruction(mask=0xFF, size=asm2.SIZE_INPUT_LANE1, asel=1, bsel=1, bc=asm2.BC_POS_ZERO,
+                            csel=asm2.CSEL_ZERO, d=rf(50), wr=1),
+                instruction(mask=0xFF, size=asm2.SIZE_INPUT_LANE0, asel=1, bsel=1, bc=asm2.BC_POS_ZERO,
+                            csel=asm2.CSEL_ZERO, d=rf(51), wr=1),
+                instruction(mask=0x7E, size=asm2.SIZE_STATE, asel=1, bsel=1, bc=asm2.BC_POS_ZERO,
+                            csel=asm2.CSEL_ZERO, d=rf(52), wr=1),
+                instruction(mask=0xFF, cr=asm2.RANGE_STATE_STAGES, a=rf(1), b=rf(2), ps=1)]
+               + wait(12) + [broadcast_reader(53, asm2.BC_EIGHT), HALT])
+
+    def setup(machine):
+        for pe in range(3):
+            machine.rf_write(pe, 1, A_WORDS[pe])
+            machine.rf_write(pe, 2, B_WORDS[pe])
+        for pe in range(3, 8):
+            machine.rf_write(pe, 1, stale)
+            machine.rf_write(pe, 2, stale)
+
+    machine, _ = run(program, setup=setup, nx=3, nu=2)
+    lane0 = lane_sum(products(A_WORDS[:3], B_WORDS[:3]) + [NZ])
+    same(machine.sram[ITR1][20], NZ, 'SUM of a lane with every PE off')
+    same(machine.sram[ITR0][20], eight_sum(lane0, NZ), 'eight-input sum of three PEs')
+    minimum = exact(fp32.min4([exact(fp32.fmin(b, a)) for a, b in zip(A_WORDS[:3], B_WORDS[:3])]
+                              + [fp32.POS_INF]))
+    same(machine.sram[CTG0][0], fp32.POS_INF, 'MIN of a lane with every PE off')
+    same(machine.sram[CTG1][0], minimum, 'eight-input MIN')
+    for address, enabled in ((50, {4, 5}), (51, {0, 1}), (52, {1, 2})):
+        for pe in range(8):
+            same(machine.rf[pe][address], fp32.POS_ZERO if pe in enabled else None,
+                 'size bound, word %d of PE %d' % (address, pe))
+    same(machine.rf[0][53], copied(NZ), 'sum of a command group that does not act')
+    return 'identity -0.0 and +inf, size bounds 1 to 3 with nx = 3, nu = 2'
+
+
+@test
+def test_counts_and_strides():
+    program = [instruction(inner='nx', outer='nu', mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_NX,
+                           csel=asm2.CSEL_ZERO, d=rf(64, inner=1, outer=7), wr=1), HALT]
+    machine, result = run(program, nx=3, nu=2)
+    written = [address for address in range(128) if machine.rf[0][address] is not None]
+    expect(written == [64, 65, 66, 71, 72, 73], 'words written %s' % written)
+    expect(result.solve_cycles == 7, '%d cycles for nx nu = 6 elements and HALT' % result.solve_cycles)
+    return 'inner count nx, outer count nu, strides 1 and 7'
+
+
+# ---------------------------------------------------------------- pivot and error stops
+
+def pivot_stop(operand, operation, source=asm2.PSRC_LANE0, until=31):
+    program = ([instruction(mask=1, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, pop=operation, psrc=source)]
+               + wait(until - 1) + [reader(60, b=rf(2)), reader(61, b=rf(2)), HALT])
+
+    def setup(machine):
+        machine.rf_write(0, 1, operand)
+        machine.rf_write(0, 2, ONE)
+
+    return run(program, setup=setup)
+
+
+@test
+def test_pivot_both_errors():
+    cases = [('zero, both', F(0.0), asm2.POP_BOTH, asm2.PSRC_LANE0, 3, 31),
+             ('negative, both', F(-4.0), asm2.POP_BOTH, asm2.PSRC_LANE0, 3, 31),
+             ('zero, reciprocal', F(0.0), asm2.POP_RECIP, asm2.PSRC_LANE0, 4, 31),
+             ('negative, square root', F(-4.0), asm2.POP_SQRT, asm2.PSRC_LANE0, 3, 31),
+             ('zero, both, eight-input operand', F(0.0), asm2.POP_BOTH, asm2.PSRC_EIGHT, 3, 32)]
+    for what, operand, operation, source, code, stop in cases:
+        machine, result = pivot_stop(operand, operation, source, until=stop)
+        expect(result.code == code, '%s: code %d, not %d' % (what, result.code, code))
+        expect(result.solve_cycles == stop + 1, '%s: %d cycles, not %d' % (what, result.solve_cycles, stop + 1))
+        same(result.status(), 0x06 | (code << 4), '%s: status' % what)
+        same(machine.rf[0][60], ONE, '%s: element expanded in the stop cycle' % what)
+        same(machine.rf[0][61], None, '%s: element after the stop cycle' % what)
+
+    machine, result = pivot_stop(F(-4.0), asm2.POP_RECIP)
+    expect(result.code == 0, 'reciprocal of -4.0 stopped with code %d' % result.code)
+    return 'codes 3 and 4 in T+28, T+29 with the eight-input operand'
+
+
+@test
+def test_error_order():
+    def program(with_pivot):
+        first = (instruction(mask=1, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, pop=asm2.POP_RECIP)
+                 if with_pivot else instruction())
+        return ([first] + wait(15)
+                + [instruction(mask=0x0F, a=rf(3), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)] + wait(2)
+                + [instruction(mask=1, a=rf(3), b=rf(3), csel=asm2.CSEL_ZERO)] + wait(20) + [HALT])
+
+    def setup(machine):
+        fill(machine, 1, [F(0.0)] * 8)
+        fill(machine, 2, [ONE] * 8)
+        fill(machine, 3, [F(3.0e38)] * 8)
+
+    outcomes = []
+    for with_pivot, code in ((True, 4), (False, 2)):
+        _, result = run(program(with_pivot), setup=setup)
+        expect(result.code == code and result.solve_cycles == 32,
+               'code %d after %d cycles, code %d after 32 expected' % (result.code, result.solve_cycles, code))
+        outcomes.append('code %d' % code)
+    return 'pivot, reduction and tile errors in cycle 31: %s' % ', then '.join(outcomes)
+
+
+# ---------------------------------------------------------------- control
+
+@test
+def test_iteration_control():
+    def program(x, y):
+        return [instruction(ctl='ITSTART'), instruction(inner=2), instruction(ctl='CHECK', compare=(x, y)),
+                instruction(ctl='ITER', target=0), HALT]
+
+    _, result = run(program(1, 0), constants=[F(1.0), F(2.0)], limit=3)
+    expect((result.iterations, result.converged, result.iter_cycles, result.solve_cycles) == (3, False, 5, 16),
+           'limit run: %d iterations, converged %s, %d iteration cycles, %d solve cycles'
+           % (result.iterations, result.converged, result.iter_cycles, result.solve_cycles))
+    same(result.status(), 0x0302, 'status after the limit')
+
+    _, result = run(program(0, 1), constants=[F(1.0), F(2.0)], limit=3)
+    expect((result.iterations, result.converged, result.solve_cycles) == (1, True, 6),
+           'converged run: %d iterations, converged %s, %d solve cycles'
+           % (result.iterations, result.converged, result.solve_cycles))
+    same(result.status(), 0x010A, 'status when converged')
+
+    machine, result = run([instruction(ctl='JUMP', target=2), reader(10, bsel=1), HALT])
+    same(machine.rf[0][10], None, 'instruction jumped over')
+    expect(result.solve_cycles == 2, 'JUMP takes no cycle of its own')
+    return 'ITSTART, CHECK, ITER to the limit and to convergence, JUMP'
+
+
+# ---------------------------------------------------------------- program errors
+
+def preload_itr0(machine):
+    for address in range(16):
+        machine.host_write(ITR0, address, F(float(address)))
+
+
+@test
+def test_error_port():
+    good = [instruction(r0=read('itr0', 1), r2=read('itr0', 2)), HALT]
+    run(good, setup=preload_itr0)
+    bad = [instruction(r0=read('itr0', 1), r1=read('itr0', 2)), HALT]
+    return expect_error(iss2.RULE_PORT, 0, bad, setup=preload_itr0)
+
+
+@test
+def test_error_read_write():
+    writer = instruction(ps=1, w0=write('itr0', asm2.SRC_LANE0, 7))
+    run([writer] + wait(14) + [instruction(r0=read('itr0', 8)), HALT], setup=preload_itr0)
+    bad = [writer] + wait(14) + [instruction(r0=read('itr0', 7)), HALT]
+    return expect_error(iss2.RULE_READ_WRITE, 15, bad, setup=preload_itr0)
+
+
+@test
+def test_error_write_macro():
+    run([instruction(ps=1, w0=write('itr0', asm2.SRC_LANE0, 7), w1=write('itr1', asm2.SRC_LANE1, 7)), HALT])
+    bad = [instruction(ps=1, w0=write('itr0', asm2.SRC_LANE0, 7), w1=write('itr0', asm2.SRC_EIGHT, 8)), HALT]
+    return expect_error(iss2.RULE_WRITE_MACRO, 0, bad)
+
+
+@test
+def test_error_rf_write():
+    def program(address):
+        return ([instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_POS_ZERO, csel=asm2.CSEL_ZERO, d=rf(30), wr=1)]
+                + wait(4) + [instruction(bc=asm2.BC_POS_ZERO, lmask=1, laddr=rf(address)), HALT])
+
+    run(program(31))
+    return expect_error(iss2.RULE_RF_WRITE, 10, program(30))
+
+
+@test
+def test_error_two_captures():
+    def program(mask):
+        return ([instruction(ps=1, ksrc=asm2.KSRC_LANE0, kmask=1, kaddr=rf(40))] + wait(11)
+                + [instruction(bc=asm2.BC_LANE0, lmask=mask, laddr=rf(41)), HALT])
+
+    run(program(2))
+    return expect_error(iss2.RULE_CAPTURE, 17, program(1))
+
+
+@test
+def test_error_broadcast_in_use():
+    def program(user):
+        return [instruction(ps=1, ksrc=asm2.KSRC_LANE0, kmask=1, kaddr=rf(40))] + wait(11) + [user, HALT]
+
+    machine, _ = run(program(broadcast_reader(41, asm2.BC_LANE0)))
+    same(machine.rf[0][41], copied(NZ), 'same source through the capture')
+    expect_error(iss2.RULE_BROADCAST, 17, program(broadcast_reader(41, asm2.BC_POS_ZERO)))
+    other_lane = instruction(mask=0x10, asel=1, bsel=1, bc=asm2.BC_POS_ZERO, csel=asm2.CSEL_OTHER, d=rf(41), wr=1)
+    return expect_error(iss2.RULE_BROADCAST, 17, program(other_lane))
+
+
+@test
+def test_error_scalar():
+    def program(index):
+        return ([instruction(mask=1, a=rf(1), b=rf(1), csel=asm2.CSEL_ZERO, ps=1, pop=asm2.POP_RECIP,
+                             sen=1, ssrc=asm2.SRC_RECIP, sidx=3)] + wait(15)
+                + [instruction(ps=1, sen=1, ssrc=asm2.SRC_LANE0, sidx=index)] + wait(20) + [HALT])
+
+    def setup(machine):
+        machine.rf_write(0, 1, F(2.0))
+
+    run(program(4), setup=setup)
+    return expect_error(iss2.RULE_SCALAR, 31, program(3), setup=setup)
+
+
+@test
+def test_error_outside():
+    def setup(machine):
+        machine.host_write(ITR1, 480, ONE)
+
+    run([instruction(r0=read('itr1', 480)), HALT], setup=setup)
+    expect_error(iss2.RULE_OUTSIDE, 0, [instruction(r0=read('itr1', 481)), HALT], setup=setup)
+    return expect_error(iss2.RULE_OUTSIDE, 15, [instruction(ps=1, w0=write('dyn1', asm2.SRC_LANE0, 480)), HALT])
+
+
+@test
+def test_error_unwritten():
+    expect_error(iss2.RULE_UNWRITTEN, 0, [instruction(r0=read('itr0', 3)), HALT])
+    expect_error(iss2.RULE_UNWRITTEN, 5, [reader(10, b=rf(50)), HALT])
+    return expect_error(iss2.RULE_UNWRITTEN, 0,
+                        [instruction(ctl='CHECK', compare=(asm2.SX_SCALAR, asm2.SX_TOL)), HALT])
+
+
+@test
+def test_error_undefined():
+    expect_error(iss2.RULE_UNDEFINED, 17, [instruction()] + wait(11) + [broadcast_reader(10, asm2.BC_LANE0), HALT])
+    return expect_error(iss2.RULE_UNDEFINED, 0,
+                        [instruction(ps=1, pop=asm2.POP_SQRT, w0=write('itr0', asm2.SRC_RECIP, 1)), HALT])
+
+
+@test
+def test_error_pass():
+    return expect_error(iss2.RULE_PASS, 0, [instruction(pass_en=1, b=rf(3)), HALT])
+
+
+@test
+def test_error_pivot():
+    def setup(machine):
+        fill(machine, 1, [F(2.0)] * 8)
+
+    pivot = {'mask': 1, 'a': rf(1), 'b': rf(1), 'csel': asm2.CSEL_ZERO, 'ps': 1}
+    expect_error(iss2.RULE_PIVOT, 16,
+                 [instruction(pop=asm2.POP_RECIP, psrc=asm2.PSRC_EIGHT, **pivot),
+                  instruction(pop=asm2.POP_RECIP, psrc=asm2.PSRC_LANE0, **pivot), HALT], setup=setup)
+    return expect_error(iss2.RULE_PIVOT, 32,
+                        [instruction(pop=asm2.POP_BOTH, **pivot), instruction(pop=asm2.POP_RECIP, **pivot), HALT],
+                        setup=setup)
+
+
+@test
+def test_error_loop():
+    expect_error(iss2.RULE_LOOP, 0, [instruction(ctl='KLOOP'), HALT])
+    return expect_error(iss2.RULE_LOOP, 0, [instruction(ctl='KSET', arg=0), HALT])
+
+
+@test
+def test_error_codes():
+    expect_error(iss2.RULE_CODE, 0, [instruction(r0_mem=7), HALT])
+    expect_error(iss2.RULE_CODE, 0, [instruction(ctl=8), HALT])
+    expect_error(iss2.RULE_CODE, 0, [instruction(ls=3), HALT])
+    return expect_error(iss2.RULE_CODE, 0, [instruction(ps=1, w0=write('itr0', 5, 0)), HALT])
+
+
+@test
+def test_error_program_end():
+    expect_error(iss2.RULE_END, 2, [instruction(), instruction()])
+    return expect_error(iss2.RULE_END, 100, [instruction(ctl='JUMP', target=0)], max_cycles=100)
+
+
+@test
+def test_error_after_halt():
+    def setup(machine):
+        machine.rf_write(0, 1, F(3.0e38))
+
+    return expect_error(iss2.RULE_AFTER_HALT, 12, [instruction(mask=1, a=rf(1), b=rf(1), csel=asm2.CSEL_ZERO),
+                                                   HALT], setup=setup)
+
+
+@test
+def test_size_range():
+    try:
+        run([HALT], stages=11)
+    except ValueError as error:
+        return str(error)
+    raise Miss('N = 11 accepted')
+
+
+# ---------------------------------------------------------------- runner
+
+def main():
+    start = time.time()
+    failures = 0
+    for function in TESTS:
+        name = function.__name__[len('test_'):].replace('_', ' ')
+        try:
+            detail = function() or ''
+            passed = True
+        except Miss as miss:
+            detail, passed = str(miss), False
+        except Exception:
+            detail, passed = 'crash: ' + traceback.format_exc().strip().splitlines()[-1], False
+        failures += 0 if passed else 1
+        print('%-28s %s  %s' % (name, 'pass' if passed else 'FAIL', detail))
+    print('%d tests, %d failed, %.1f s' % (len(TESTS), failures, time.time() - start))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    raise SystemExit(main())
