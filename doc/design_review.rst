@@ -565,3 +565,217 @@ DR-54  low       formulation_probe.py drops the port faults   The probe exits wi
                  4, 10) with 16 double writes and 80 cycles
                  of more than two accesses to one macro.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings on the instruction set of the correction solve
+=======================================================
+
+DR-55 to DR-68 came from working cases through the chapters that commit
+1b01b72 changed, datapath section 3.9, program sections 7.8 and 7.9 and
+memory map section 5.6, against the requirements and the rest of the
+specification. No program, instruction-set simulator or RTL of the
+instruction set exists, so a test or run named in these rows has not run
+unless the row gives its result, and every fix is proposed, not made.
+Figures of the element schedule come from ``python3
+model/formulation_probe.py`` with the options of program section 7.8
+(6,369 cycles an iteration). A copy of the probe, or a script on its
+schedule, named in a row changes or counts only what the row states and
+was not kept. The findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-55  medium    KSET acts with the first element of the      KLOOP returns to the loop's first           The instruction-set simulator's run of the
+                 instruction at which it opens the loop, and  instruction without repeating its first     first program at N = 1, 2 and 10 in both
+                 KLOOP continues the program at that          action, so that KSET acts once a sweep.     directions, with the loop counter traced.
+                 instruction (program section 7.9.3). Every   Section 7.9.3 states it.                    Not written, not run.
+                 return therefore runs KSET again and sets i
+                 back to its start. The factor sweep at
+                 N = 2 goes back to stage 1 at each KLOOP
+                 and never ends, and so does every loop
+                 whose counter takes more than one value,
+                 three stages at N = 1 included.
+DR-56  high      The addend select adds RF[c] of PE add_pe    With csel = 3 the size bound never          Bench run sizes (size_1_1_1, size_1_4_1,
+                 only while that PE is enabled, because a     disables PE add_pe. Where its own row is    size_5_3_7) and iteration_limit on the first
+                 disabled lane sends the identity (datapath   out of range it sends RF[c] alone as its    program, compared with the model, and the
+                 section 3.2). Sums over the state rows take  partial sum. Datapath section 3.9 states    model self-test's accuracy check at the same
+                 the size bound g < nx against stale rows     it and the model applies it.                sizes against the dense reference (algorithm
+                 (DR-12), but the addends of input rows lie                                               section 2.7). Not run.
+                 in PE j (datapath section 3.1) or PE 4 + j
+                 (program section 7.7), where
+                 model/formulation.py keeps them. At
+                 (1, 1, 1) the corrector's
+                 dh(0) = dg_u(0) + B(0)'dw(0) loses dg_u(0),
+                 held by PE 4, and at (3, 2, 3) both inputs
+                 lose theirs, so every problem with
+                 nx < nu + 4 gets a wrong correction. At
+                 (1, 4, 1) the factor sweep's H(j, j) also
+                 loses R(j, j) of PEs 1 to 3, and the
+                 forward sweeps' u+(j) lose -kff(j) of PE j.
+DR-57  medium    DR-50 gives the a and v words of an unused   A pass obeys the element's mask and size    The reference model's check of a word never
+                 element the -0.0 that a disabled lane        bound, and a disabled pass sends the        written, at (3, 2, 3) and (1, 1, 1) from
+                 sends. The predictor stores them as passes,  identity as a disabled lane does. Program   reset, and pair_small after pair_full, with
+                 one word a lane from the PE that holds it    section 7.9.2 states it.                    the first program. Not run.
+                 (DR-47), and a pass has no lane enable and
+                 no size bound (datapath section 3.9.2,
+                 program section 7.9.2). At (3, 2, 3) from
+                 reset the ratio steps of states 3 to 7 and
+                 inputs 2 and 3 are disabled, so the passes
+                 send register words that were never written
+                 (datapath section 3.8) to ctg0 243 to 247,
+                 250 and 251 and itr0 331 to 335, 338 and
+                 339 of slot 0. A NaN pattern there stops
+                 the solve with code 1 in the corrector's
+                 gradient element. After pair_full the words
+                 hold that problem's values.
+DR-58  medium    Datapath section 3.9 adds an eight-input     Section 3.9 defines the eight-input sum     Adder unit vectors of the eight-input sum,
+                 sum without defining it, while section 3.5   bit for bit, as section 3.5 defines the     with this example and random cancellation,
+                 requires every unit and the model to follow  four-input sum, with its errors and its     on the RTL and the model. Not run. The
+                 its rules exactly. With 1.0 and 2^-24 in     MIN order, and the model and the adder      values above come from the model's own
+                 PEs 0 and 1 and 2^-24 in PE 4, the model's   vectors follow it.                          functions.
+                 sum (two four-input sums added by an FMA,
+                 model/formulation_values.py) and the order
+                 of algorithm section 2.6 give 1.0
+                 (0x3F800000), because each step rounds a
+                 tie to even. One rounding of the exact sum
+                 gives 0x3F800001. The zero sign, an
+                 overflow of two finite lane sums and the
+                 lane that wins a tie in MIN mode are not
+                 given either.
+DR-59  medium    The eight-input sum adds two FP32 lane       Section 3.9 gives the eight-input sum the   Placed timing of the eight-input stage at ss
+                 sums, with alignment, addition,              stages that a synthesized and placed trial  with scan flops, 5% derate and 0.36 ns
+                 normalization and rounding, in one stage     of it needs, and the distances and the      uncertainty. Not run. Copies of the probe
+                 (datapath section 3.9.3). The stage budget   model follow. With two stages more its      with the eight-input distance one and two
+                 of physical section 9.2 gives the            round trip is 9 cycles, still within the    cycles longer, not kept, give 6,438 and
+                 four-input adder three stages of about       requirement.                                6,427 cycles an iteration against 6,369.
+                 9.9 ns, and DR-10 found that two chained
+                 FP32 adds do not fit four. The slack of
+                 section 3.9.5 (+0.7 ns) is that of one
+                 stage of the four-input adder, which does a
+                 third of an add. With one or two stages
+                 more, the eight-input distance is 14 or 15
+                 and that of its pivot result 30 or 31.
+DR-60  medium    The pivot unit takes one operand a cycle     The program keeps one operand a cycle at    The reference model's pivot check, seen to
+                 (datapath section 3.7). An element launched  the unit's input and one result a cycle in  fail on both cases. Not written, not run.
+                 in T with an eight-input operand (T + 13)    each result register, with both booking     The schedule of program section 7.8 has no
+                 and one launched in T + 1 with a lane sum    the reciprocal's cycle too, and the         pivot operation one cycle after a pivot test
+                 (T + 13) give it two in one cycle. With      reference model reports a clash as a        (a script on the probe's schedule, not
+                 both operations the reciprocal is in the     program error. Section 3.9.4 names the      kept).
+                 result register in T + 29 (section 3.9.4),   result registers, and the distance table
+                 where the reciprocal of an element launched  gives 29 and 30.
+                 in T + 1 lands too. Neither is a program
+                 error in program section 7.9.2. Broadcast
+                 codes 11 and 12 name two result registers
+                 where section 3.9.4 has one, and the
+                 distance table has no row for the
+                 reciprocal of both (29, or 30 from the
+                 eight-input sum).
+DR-61  medium    Port K takes one capture a PE a cycle. An    Each case is a program error, as in         The reference model's collision checks, each
+                 element launched in T that captures its      program section 7.3, and the reference      seen to fail on its case above. Not written,
+                 lane 0 sum in every PE (bc_q in T + 14) and  model reports it. The precedence rule of    not run. The probe's capture booking (DR-30)
+                 one launched in T + 12 that loads into PEs   section 7.9.4 is removed.                   finds no double capture in the schedule of
+                 0 to 3 capture in one cycle, and so do an                                                program section 7.8.
+                 eight-input capture of T and a lane-sum
+                 capture of T + 1 (T + 15). Program section
+                 7.9.4 lets the earlier capture win, so the
+                 later element's word is dropped and its
+                 command in those PEs silently takes the
+                 earlier result as its broadcast operand.
+                 Port W writing RF[40] for the element of T
+                 and a load captured at 40 by the element of
+                 T + 5 meet at one edge, which section 3.9.1
+                 forbids with no outcome. One scalar
+                 register written from the pivot result of T
+                 and from a sum of T + 15 (eight-input) or
+                 T + 16 (lane) meets at one edge too.
+                 Program section 7.9.2 lists none of these
+                 as program errors.
+DR-62  medium    Program section 7.9.3 takes the cycles of    Section 3.9.3 gives the expansion offset    Bench run errors (error_tile, error_pivot,
+                 an error stop from datapath section 3.9.3,   and the read cycle, the arrival cycle of    reduction_overflow) on the first program,
+                 but that table gives no cycle in which an    each error (tile, lane sum, eight-input     with STATUS and SOLVE_CYCLES compared with
+                 error reaches the sequencer, no offset from  sum, pivot result of each operand) and the  the model. Not run.
+                 an element's expansion to its launch and no  drain of a stop to the last action, with
+                 SRAM read cycle. With T = E + 3 as today,    the rules of sequencer section 4.7
+                 read data is registered a cycle before the   restated in those cycles.
+                 broadcast launch of T + 1 takes it, so
+                 either the offset is 2 or the data waits in
+                 a register that section 3.9 does not list.
+                 An element's last action, a pivot capture,
+                 comes in T + 32, and no drain before the
+                 solution stream is given. SOLVE_CYCLES of
+                 error_tile (3, 2, 2), which ends in the
+                 cycle in which the tile error arrives, and
+                 the check of a read against a write on port
+                 0 cannot be derived.
+DR-63  low       The distance table gives a word captured     The table gives 1 cycle from the launch of  The reference model's distance check on the
+                 from the broadcast as readable 2 cycles      the element whose bc_q cycle captures the   first program. Not run.
+                 after its bc_q cycle. The text below it and  word, and the model takes the same
+                 the pipeline give a reader launched one      distance.
+                 cycle after the element whose bc_q cycle
+                 captured it, since that reader's predecode
+                 cycle follows the capture edge.
+                 model/formulation.py takes 6 cycles after
+                 the capture. For a load of the element
+                 launched in T the first reader is launched
+                 in T + 4, T + 1 or T + 6.
+DR-64  low       The routing fields act on the sums of the    Each lane's sum is routed in the stage and  The instruction-set simulator's test of an
+                 passes when pass_en is set, in the stage of  range of the group that formed it, or an    element with a pass in one lane and a
+                 the pass group (program section 7.9.2),      element with a pass sends no command sum,   command sum in the other. Not written, not
+                 while a lane without a pass carries its      as the model's carriers do. Section 7.9.2   run.
+                 command's sum. An element with a pass in     states which, and the stage of a pass
+                 lane 0 for stage i and a command of stage    address.
+                 i - 1 sending x+ partials in lane 1
+                 therefore writes or captures the lane 1 sum
+                 at the stage term of stage i, and at i = N,
+                 where the pass group does not act, not at
+                 all. Nor is the group whose stage term the
+                 B-port address of a pass takes given.
+DR-65  low       DR-52 stores D and g_aff of the state part,  Section 5.6 maps them, 12 words a stage in  A copy of the probe with 40 store elements a
+                 16 words a stage, in the factor pair's 160   ctg0 and 4 in ctg1, and the probe stores    factor stage (28 to both macros, 8 to ctg0,
+                 spare words, but memory map section 5.6      them.                                       4 to ctg1), not kept, gives 3,993 cycles for
+                 still lists ctg0 360 to 479 and ctg1 320 to                                              the factor sweep and 6,391 an iteration
+                 359 as spare, and the schedule of program                                                against 6,369.
+                 section 7.8 has no such stores. State g
+                 lies in PE g, so lane 0 then holds 40 words
+                 a stage and needs 40 store elements, not 32
+                 (DR-47). Program section 7.9.6 has no line
+                 for them.
+DR-66  low       The indexed form of program section 7.9.5    The table sizes follow from the count of    The count of distinct generators in the
+                 holds the read and write address generators  the first program, and the tables' cells    first program. Not run.
+                 in two tables of 64 entries. The present     join the top's estimate before the size
+                 program of the same method uses 79 distinct  budget is fixed.
+                 read generators and 43 write generators
+                 (base, strides and stage stride, counted
+                 from model/program.py), and the correction
+                 solve reads more regions (a, v, kff' and K'
+                 in two macros). The six table lookups an
+                 element are not counted in the cells of
+                 datapath section 3.9.5.
+DR-67  low       Program section 7.9 leaves undefined the     Each code is defined or made a program      The four-state run and the instruction-set
+                 control codes 8 to 15, KSET's start code 3   error, START clears i and the loop, and     simulator's test of every code. Not written,
+                 and S = 0, a stage offset of 3, psrc 3,      section 7.9 states them.                    not run.
+                 write sources 5 to 7, SRAM code 7, a
+                 capture that kaddr + 1 or the xor offset
+                 takes past the end of a stage bank, and
+                 what START does to i and the loop. The
+                 scalar write names its source after a field
+                 wsrc that does not exist. Start code 1
+                 (i = N) does not say whether a loop opens
+                 or how many values i takes, and a group
+                 offset of S or more silently never reaches
+                 stage N - 1. Sequencer section 4.7 defines
+                 every such case of the present instruction
+                 set.
+DR-68  low       Interface section 6.7 lists the sequencer    Section 3.9 lists the new control lines     Bench run reset_clk with a short rst_n
+                 delay lines that take the reset for the      that take the synchronous reset (every      during the factor sweep's pivot writes, then
+                 present instruction set. Section 3.9 adds    enable, macro select and capture mask) and  a full load and a solve compared with the
+                 lines that act up to T + 32 (two write       the data lines that do not, as section 6.7  model. Not run.
+                 channels with their macro and source, the    does for the present ones.
+                 result and load captures, the passes, the
+                 pivot operation and the scalar write) and
+                 gives none of them a reset. A reciprocal
+                 written to ctg1 for the element of T, with
+                 rst_n low for three cycles from T + 5,
+                 reaches the macro in T + 28, after ld_ready
+                 has risen, where it can overwrite a loaded
+                 word or meet a load beat on port 0.
+=====  ========  ===========================================  ==========================================  ============================================
