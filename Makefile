@@ -359,6 +359,7 @@ model-test:
 	python3 model/correction_check.py --self-test
 	python3 model/formulation_values.py
 	python3 model/formulation_values.py --self-test
+	python3 model/test_iss2.py
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def

@@ -5,8 +5,8 @@
 
 import asm
 
-WIDTH = 436
-INDEXED_WIDTH = 304
+WIDTH = 451
+INDEXED_WIDTH = 319
 TABLE_ENTRIES = 64
 DESCRIPTOR_WIDTH = 28
 
@@ -46,7 +46,7 @@ SX_SCALAR = asm.SX_SCALAR
 # (name, width, signed), first field in the highest bits
 
 def rf_generator(prefix):
-    return [(prefix + '_base', 7, False), (prefix + '_staged', 1, False),
+    return [(prefix + '_base', 7, False), (prefix + '_stage', 2, False),
             (prefix + '_inner', 4, True), (prefix + '_outer', 4, True)]
 
 
@@ -64,19 +64,20 @@ def fields(indexed=False):
              ('cs', 2, False), ('cr', 2, False), ('ps_s', 2, False), ('pr', 2, False),
              ('ls', 2, False), ('lr', 2, False),
              ('op', 2, False), ('neg', 1, False), ('asel', 1, False), ('bsel', 1, False),
-             ('csel', 2, False), ('add_pe', 3, False)]
+             ('csel', 2, False), ('add_pe', 3, False), ('add_step', 1, False)]
     for prefix in 'abcd':
         table += rf_generator(prefix)
-    table += [('wr', 1, False), ('ps', 1, False), ('mask', 8, False), ('size', 2, False),
+    table += [('wr', 1, False), ('ps', 1, False), ('mask', 8, False), ('mmode', 2, False), ('size', 2, False),
               ('pass_en', 2, False), ('pass_tile0', 2, False), ('pass_tile1', 2, False),
+              ('pass_step', 1, False),
               ('rmode', 1, False), ('pop', 2, False), ('psrc', 2, False)]
     table += [('bc%d' % pe, 4, False) for pe in range(8)]
     table += [('sx', 5, False)]
     for channel in range(4):
         table += [('r%d_mem' % channel, 3, False)] + address('r%d' % channel)
-    table += [('lmask', 8, False)] + rf_generator('laddr')
-    table += [('ksrc', 3, False), ('kmask', 8, False)] + rf_generator('kaddr')
-    table += [('kxor', 1, False), ('kx', 3, False)]
+    table += [('lmask', 8, False), ('lmode', 2, False)] + rf_generator('laddr')
+    table += [('ksrc', 3, False), ('kmask', 8, False), ('kmode', 2, False)] + rf_generator('kaddr')
+    table += [('kxor', 1, False), ('kx', 3, False), ('kx_step', 1, False)]
     for channel in range(2):
         table += [('w%d_mem' % channel, 3, False), ('w%d_src' % channel, 3, False)] + address('w%d' % channel)
     table += [('sen', 1, False), ('ssrc', 3, False), ('sidx', 3, False)]
@@ -217,8 +218,13 @@ def decode_indexed(word, reads, writes):
 
 # ---------------------------------------------------------------- record builder
 
-def rf(base, inner=0, outer=0, staged=False):
-    return {'base': base, 'staged': 1 if staged else 0, 'inner': inner, 'outer': outer}
+# register-file stage codes of an address: none, the group's stage, the
+# stage before it and the stage after it in the sweep's order
+STAGE_NONE, STAGE_OWN, STAGE_BEFORE, STAGE_AFTER = range(4)
+
+
+def rf(base, inner=0, outer=0, stage=STAGE_NONE):
+    return {'base': base, 'stage': stage, 'inner': inner, 'outer': outer}
 
 
 def read(memory, base, inner=0, outer=0, stage=0):
@@ -241,11 +247,13 @@ def count_fields(prefix, count):
     return {prefix + '_sel': CNT_CONST, prefix: count - 1}
 
 
-def loop_arg(down, stages, start=START_FIRST):
-    """KSET argument: direction in bit 9, S in bits 8 and 7, start in 6 and 5."""
-    if not 1 <= stages <= 3 or not 0 <= start <= 2:
-        raise ValueError('KSET with S = %r and start %r' % (stages, start))
-    return ((1 if down else 0) << 9) | (stages << 7) | (start << 5)
+def loop_arg(down, stages, start=START_FIRST, banks=3, stride=32):
+    """KSET argument: direction in bit 9, S in bits 8 and 7, start in 6 and
+    5, three banks in bit 4 and the bank stride / 4 in bits 3 to 0."""
+    if not 1 <= stages <= 3 or not 0 <= start <= 2 or banks not in (2, 3) or stride % 4 or \
+            not 0 <= stride <= 60:
+        raise ValueError('KSET with S = %r, start %r, %r banks of stride %r' % (stages, start, banks, stride))
+    return ((1 if down else 0) << 9) | (stages << 7) | (start << 5) | ((banks - 2) << 4) | (stride // 4)
 
 
 def compare_arg(x, y):

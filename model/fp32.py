@@ -161,6 +161,17 @@ def cmin(a, b, c):
 
 def add4(xs):
     assert len(xs) == 4
+    return exact_sum(xs)
+
+
+def add8(xs):
+    assert len(xs) == 8
+    return exact_sum(xs)
+
+
+def exact_sum(xs):
+    """The multi-input sum of datapath section 3.5: alignment to the largest
+    exponent with shifted-out bits dropped, an exact sum, one rounding."""
     if any(is_special(x) for x in xs):
         return ERROR
     xs = [flush(x) for x in xs]
@@ -181,6 +192,15 @@ def add4(xs):
 
 def min4(xs):
     assert len(xs) == 4
+    return least(xs)
+
+
+def min8(xs):
+    assert len(xs) == 8
+    return least(xs)
+
+
+def least(xs):
     if any(is_nan(x) for x in xs):
         return ERROR
     xs = [flush(x) for x in xs]

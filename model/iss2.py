@@ -11,8 +11,6 @@ from layout import MEMORY_NAMES, words_used
 
 PES, TILES, LANES = 8, 4, 2
 RF_WORDS, SRAM_WORDS, MEMORIES = 128, 512, 6
-PERSISTENT = 32
-BANK = 32
 SCALARS = 8
 
 ONE = 0x3F800000
@@ -24,6 +22,7 @@ POS_INF = fp32.POS_INF
 # Cycles after the launch T of a command. An element expanded in E is
 # launched in T = E + 3.
 LAUNCH = 3
+READ = 1                # SRAM read addresses at the macro in E + 1
 OPERANDS = 2
 RF_WRITE = 7
 TILE_ERROR = 9
@@ -51,6 +50,9 @@ RULE_LOOP = 'loop control'
 RULE_CODE = 'reserved code'
 RULE_END = 'program end'
 RULE_AFTER_HALT = 'error after HALT'
+RULE_IN_FLIGHT = 'read of a word whose write is in flight'
+RULE_PASS_SUM = 'pass on an element that sends a command sum'
+RULE_OFFSET = 'stage offset of S or more in an open loop'
 
 
 class ProgramError(iss.ProgramError):
@@ -92,17 +94,33 @@ def in_range(code, k, stages):
     return k == 0
 
 
-def staged_word(address, staged, bank):
-    if staged:
-        return PERSISTENT + BANK * bank + address % BANK
-    return address % RF_WORDS
+def index_mask(mask, mode, outer, inner):
+    """PEs of a mask field with its mask mode."""
+    if mode == 1:
+        return mask | (1 << inner if inner < PES else 0)
+    if mode == 2:
+        return mask | (1 << outer if outer < PES else 0)
+    if mode == 3:
+        return mask & ((1 << inner) | (1 << (inner + TILES))) if inner < TILES else 0
+    return mask
 
 
 class Stage:
-    def __init__(self, k, bank, acts):
+    def __init__(self, k, acts, down, banks, stride):
         self.k = k
-        self.bank = bank
         self.acts = acts
+        self.down = down
+        self.banks = banks
+        self.stride = stride
+        self.bank = k % banks
+
+    def word(self, address, code):
+        """Register-file word of an address with its stage code."""
+        if code == asm2.STAGE_NONE:
+            return address % RF_WORDS
+        step = 1 if self.down else -1
+        stage = {asm2.STAGE_OWN: self.k, asm2.STAGE_BEFORE: self.k + step, asm2.STAGE_AFTER: self.k - step}[code]
+        return (address + self.stride * (stage % self.banks)) % RF_WORDS
 
 
 class Capture:
@@ -167,7 +185,8 @@ class Machine:
             'rf': [list(words) for words in self.rf],
             'sram': [list(words) for words in self.sram],
             'scalar': list(self.scalar),
-            'i': self.i, 'i_mod3': self.i_mod3, 'down': self.down, 'stages_in_flight': self.in_flight,
+            'i': self.i, 'down': self.down, 'stages_in_flight': self.in_flight,
+            'banks': self.banks, 'stride': self.stride,
             'flag': self.flag, 'iterations': self.iterations,
             'sizes': (self.nx, self.nu, self.stages, self.tol, self.limit),
         }
@@ -189,9 +208,10 @@ class Machine:
         self.pc = 0
         self.current = None
         self.i = 0
-        self.i_mod3 = 0
         self.down = False
         self.in_flight = 1
+        self.banks = 3
+        self.stride = 32
         self.loop = None
         self.reentry = False
         self.iterations = 0
@@ -221,6 +241,8 @@ class Machine:
         self.scalar_edges = {}
         self.pivot_operands = {}
         self.pivot_results = {}
+        self.rf_pending = {}
+        self.sram_pending = {}
 
         self.trace = []
         self.halted = None
@@ -338,9 +360,10 @@ class Machine:
             if (self.i > self.loop['last']) if self.down else (self.i < self.loop['last']):
                 step = -1 if self.down else 1
                 self.i += step
-                self.i_mod3 = (self.i_mod3 + step) % 3
                 next_pc = self.loop['start']
                 self.reentry = True
+            else:
+                self.loop = None
         elif ctl == asm2.CTL_ITER:
             self.iterations += 1
             if self.iter_start is not None:
@@ -363,6 +386,8 @@ class Machine:
         down = (arg >> 9) & 1
         in_flight = (arg >> 7) & 3
         start = (arg >> 5) & 3
+        self.banks = 3 if (arg >> 4) & 1 else 2
+        self.stride = 4 * (arg & 15)
         if not 1 <= in_flight <= 3 or start > asm2.START_ZERO:
             raise ProgramError(cycle, RULE_LOOP, 'KSET with S = %d and start %d' % (in_flight, start))
         self.down = bool(down)
@@ -373,13 +398,10 @@ class Machine:
             self.i = self.stages
         else:
             self.i = 0
-        if start == asm2.START_ZERO:
-            last = 0
-        elif down:
-            last = 1 - in_flight
-        else:
-            last = self.stages + in_flight - 2
-        self.i_mod3 = self.i % 3
+        if start != asm2.START_FIRST:
+            self.loop = None
+            return
+        last = 1 - in_flight if down else self.stages + in_flight - 2
         self.loop = {'start': self.pc, 'last': last}
 
     def scalar_source(self, cycle, index, what):
@@ -395,10 +417,11 @@ class Machine:
         return POS_ZERO
 
     # ---------------------------------------------------------------- element expansion
-    def stage(self, offset, code):
+    def stage(self, cycle, offset, code):
+        if self.loop is not None and offset >= self.in_flight:
+            raise ProgramError(cycle, RULE_OFFSET, 'offset %d with S = %d' % (offset, self.in_flight))
         k = self.i + offset if self.down else self.i - offset
-        bank = (self.i_mod3 + offset) % 3 if self.down else (self.i_mod3 - offset) % 3
-        return Stage(k, bank, in_range(code, k, self.stages))
+        return Stage(k, in_range(code, k, self.stages), self.down, self.banks, self.stride)
 
     def size_allows(self, code, pe):
         if code == asm2.SIZE_STATE:
@@ -412,7 +435,7 @@ class Machine:
     def sram_address(self, cycle, instr, channel, outer, inner, k, what):
         memory = instr[channel + '_mem'] - 1
         address = (instr[channel + '_base'] + inner * instr[channel + '_inner']
-                   + outer * instr[channel + '_outer'] + k * instr[channel + '_stage'])
+                   + outer * instr[channel + '_outer'] + k * instr[channel + '_stage']) % SRAM_WORDS
         if not 0 <= address < self.macro_words[memory]:
             raise ProgramError(cycle, RULE_OUTSIDE, '%s of %s word %d, which holds %d words'
                                % (what, MEMORY_NAMES[memory], address, self.macro_words[memory]))
@@ -469,9 +492,9 @@ class Machine:
     def expand(self, cycle, instr, outer, inner):
         self.check_codes(cycle, instr)
         el = Element(cycle, self.pc, instr)
-        command = self.stage(instr['cs'], instr['cr'])
-        passes = self.stage(instr['ps_s'], instr['pr'])
-        load = self.stage(instr['ls'], instr['lr'])
+        command = self.stage(cycle, instr['cs'], instr['cr'])
+        passes = self.stage(cycle, instr['ps_s'], instr['pr'])
+        load = self.stage(cycle, instr['ls'], instr['lr'])
         route = passes if instr['pass_en'] else command
         el.command, el.passes, el.load, el.route = command, passes, load, route
         T = el.launch
@@ -484,49 +507,54 @@ class Machine:
 
         if instr['pass_en'] and not instr['bsel']:
             raise ProgramError(cycle, RULE_PASS, '%s sends a pass while B = RF[b]' % el.name())
+        if instr['pass_en'] and instr['ps']:
+            raise ProgramError(cycle, RULE_PASS_SUM, '%s sends a pass and a command sum' % el.name())
         if instr['w0_mem'] and instr['w0_mem'] == instr['w1_mem']:
             raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s on both channels'
                                % (el.name(), MEMORY_NAMES[instr['w0_mem'] - 1]))
 
         # register-file addresses
-        el.a = staged_word(self.rf_address(instr, 'a', outer, inner), instr['a_staged'], command.bank)
-        el.c = staged_word(self.rf_address(instr, 'c', outer, inner), instr['c_staged'], command.bank)
-        el.d = staged_word(self.rf_address(instr, 'd', outer, inner), instr['d_staged'], command.bank)
+        el.a = command.word(self.rf_address(instr, 'a', outer, inner), instr['a_stage'])
+        el.c = command.word(self.rf_address(instr, 'c', outer, inner), instr['c_stage'])
+        el.d = command.word(self.rf_address(instr, 'd', outer, inner), instr['d_stage'])
         b = self.rf_address(instr, 'b', outer, inner)
-        el.b_command = staged_word(b, instr['b_staged'], command.bank)
-        el.b_pass = staged_word(b, instr['b_staged'], passes.bank)
+        el.b_command = command.word(b, instr['b_stage'])
+        el.b_pass = passes.word(b, instr['b_stage'])
+        el.addend_pe = (instr['add_pe'] + (inner if instr['add_step'] else 0)) % PES
+        el.pass_tiles = [(instr['pass_tile%d' % lane] + (inner if instr['pass_step'] else 0)) % TILES
+                         for lane in range(LANES)]
 
         # PE command
         if command.acts:
+            mask = index_mask(instr['mask'], instr['mmode'], outer, inner)
             for pe in range(PES):
-                el.enable[pe] = bool(instr['mask'] >> pe & 1) and self.size_allows(instr['size'], pe)
+                el.enable[pe] = bool(mask >> pe & 1) and self.size_allows(instr['size'], pe)
                 if el.enable[pe] and instr['wr']:
                     self.book_rf_write(T + RF_WRITE, pe, el.d, 'port W of the %s' % el.name())
 
-        # reads and their captures
+        # reads, at the macro in E + 1, and their captures
         if load.acts:
+            when = cycle + READ
             for n, channel in enumerate(asm2.READ_CHANNELS):
                 if not instr[channel + '_mem']:
                     continue
                 memory, address = self.sram_address(cycle, instr, channel, outer, inner, load.k,
                                                     'read channel %d' % n)
                 text = 'read channel %d of the %s' % (n, el.name())
-                self.book_port(cycle, memory, 1 if n < 2 else 0, text)
-                if (cycle, memory, address) in self.sram_writes:
-                    raise ProgramError(cycle, RULE_READ_WRITE, '%s word %d: %s, and %s'
+                self.book_port(when, memory, 1 if n < 2 else 0, text)
+                if (when, memory, address) in self.sram_writes:
+                    raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
                                        % (MEMORY_NAMES[memory], address, text,
-                                          self.sram_writes[(cycle, memory, address)]))
-                self.sram_reads[(cycle, memory, address)] = text
-                word = self.sram[memory][address]
-                if word is None:
-                    raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads %s word %d'
-                                       % (text, MEMORY_NAMES[memory], address))
-                el.reads[n] = word
-            if instr['lmask']:
+                                          self.sram_writes[(when, memory, address)]))
+                self.sram_reads[(when, memory, address)] = text
+                self.later(self.events, when, lambda now, el=el, n=n, memory=memory, address=address, text=text:
+                           self.sram_read(now, el, n, memory, address, text))
+            lmask = index_mask(instr['lmask'], instr['lmode'], outer, inner)
+            if lmask:
                 address = self.rf_address(instr, 'laddr', outer, inner)
                 for pe in range(PES):
-                    if instr['lmask'] >> pe & 1:
-                        word_address = staged_word(address, instr['laddr_staged'], load.bank)
+                    if lmask >> pe & 1:
+                        word_address = load.word(address, instr['laddr_stage'])
                         self.book_capture(T + OPERANDS, pe, word_address, 'load capture of the %s' % el.name())
                         el.load_captures.append((pe, word_address))
 
@@ -536,6 +564,16 @@ class Machine:
 
         self.later(self.events, T, lambda now, el=el: self.launch_broadcast(now, el))
         self.later(self.events, T + OPERANDS, lambda now, el=el: self.execute(now, el))
+
+    def sram_read(self, cycle, el, n, memory, address, text):
+        pending = self.sram_pending.get((memory, address))
+        if pending and pending[0] < cycle < pending[1]:
+            raise ProgramError(cycle, RULE_IN_FLIGHT, '%s reads %s word %d, written by %s'
+                               % (text, MEMORY_NAMES[memory], address, pending[2]))
+        word = self.sram[memory][address]
+        if word is None:
+            raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads %s word %d' % (text, MEMORY_NAMES[memory], address))
+        el.reads[n] = word
 
     def expand_routing(self, cycle, el, outer, inner):
         instr = el.instr
@@ -572,6 +610,7 @@ class Machine:
                                    % (MEMORY_NAMES[memory], address, text,
                                       self.sram_reads[(when, memory, address)]))
             self.sram_writes[(when, memory, address)] = text
+            self.sram_pending[(memory, address)] = (cycle, when + 1, text)
             el.writes.append((when, memory, address, source))
 
         if instr['sen']:
@@ -581,7 +620,9 @@ class Machine:
             el.scalar_write = (when, instr['sidx'], instr['ssrc'])
 
         ksrc = instr['ksrc']
-        if ksrc and instr['kmask']:
+        kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner)
+        kx = instr['kx'] ^ (inner if instr['kx_step'] else 0)
+        if ksrc and kmask:
             if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
                 parts = [(T + LANE_SUM, 'lane', 0)]
             elif ksrc == asm2.KSRC_EIGHT:
@@ -599,12 +640,12 @@ class Machine:
             for register_cycle, kind, offset in parts:
                 when = register_cycle + TO_BCQ
                 for pe in range(PES):
-                    if not instr['kmask'] >> pe & 1:
+                    if not kmask >> pe & 1:
                         continue
                     lane = {asm2.KSRC_LANE0: 0, asm2.KSRC_LANE1: 1}.get(ksrc, lane_of(pe))
                     tag = ('lane', lane) if kind == 'lane' else (kind,)
-                    raw = address + offset + ((instr['kx'] ^ pe) if instr['kxor'] else 0)
-                    word_address = staged_word(raw, instr['kaddr_staged'], route.bank)
+                    raw = address + offset + (((kx ^ pe) & 7) if instr['kxor'] else 0)
+                    word_address = route.word(raw, instr['kaddr_stage'])
                     self.book_capture(when, pe, word_address, 'result capture of the %s' % el.name())
                     capture = Capture(when, pe, word_address, tag, el)
                     self.result_captures.setdefault(when, {})[pe] = capture
@@ -645,6 +686,10 @@ class Machine:
         return word
 
     def rf_read(self, cycle, pe, address, what):
+        pending = self.rf_pending.get((pe, address))
+        if pending and pending[0] < cycle < pending[1]:
+            raise ProgramError(cycle, RULE_IN_FLIGHT, 'PE %d reads word %d (%s), written by %s'
+                               % (pe, address, what, pending[2]))
         word = self.rf[pe][address]
         if word is None:
             raise ProgramError(cycle, RULE_UNWRITTEN, 'PE %d reads word %d (%s)' % (pe, address, what))
@@ -689,7 +734,7 @@ class Machine:
             else:
                 b = self.rf_read(cycle, pe, el.b_command, 'B')
             csel = instr['csel']
-            if csel == asm2.CSEL_RF or (csel == asm2.CSEL_ADDEND and pe == instr['add_pe']):
+            if csel == asm2.CSEL_RF or (csel == asm2.CSEL_ADDEND and pe == el.addend_pe):
                 c = self.rf_read(cycle, pe, el.c, 'C')
             elif csel == asm2.CSEL_OTHER:
                 c = self.use(cycle, bcq[partner(pe)], 'C of PE %d' % pe)
@@ -705,17 +750,24 @@ class Machine:
             results[pe] = word
             if instr['wr']:
                 self.later(self.rf_updates, T + RF_WRITE + 1, (pe, el.d, word))
+                self.rf_pending[(pe, el.d)] = (cycle, T + RF_WRITE + 1, el.name())
         if tile_error:
             self.arrive(T + TILE_ERROR, T, ERR_TILE)
+
+        # The addend's PE sends its addend alone where it is disabled.
+        if el.command.acts and instr['ps'] and instr['csel'] == asm2.CSEL_ADDEND and \
+                not el.enable[el.addend_pe]:
+            results[el.addend_pe] = self.rf_read(cycle, el.addend_pe, el.c, 'addend')
 
         # partial sums and passes
         reduce = fp32.min4 if instr['rmode'] == asm2.RMODE_MIN else fp32.add4
         sums = []
+        partials = []
         for lane in range(LANES):
             if instr['pass_en'] >> lane & 1:
                 partial = [identity] * TILES
-                if el.passes.acts:
-                    tile = instr['pass_tile%d' % lane]
+                tile = el.pass_tiles[lane]
+                if el.passes.acts and self.size_allows(instr['size'], lane * TILES + tile):
                     partial[tile] = self.rf_read(cycle, lane * TILES + tile, el.b_pass, 'pass')
             elif instr['ps']:
                 partial = [identity if results[lane * TILES + tile] is None else results[lane * TILES + tile]
@@ -729,12 +781,12 @@ class Machine:
                 self.arrive(T + LANE_SUM, T, ERR_REDUCTION)
             self.lane_sum[lane][T + LANE_SUM] = word
             sums.append(word)
+            partials += partial
 
         if isinstance(sums[0], Undefined) or isinstance(sums[1], Undefined):
             eight = Undefined(RULE_UNDEFINED, 'eight-input sum of the %s' % el.name())
         else:
-            pad = POS_INF if instr['rmode'] == asm2.RMODE_MIN else NEG_ZERO
-            eight, error = reduce([sums[0], sums[1], pad, pad])
+            eight, error = (fp32.min8 if instr['rmode'] == asm2.RMODE_MIN else fp32.add8)(partials)
             if error:
                 self.arrive(T + EIGHT_SUM, T, ERR_REDUCTION)
             self.eight_sum[T + EIGHT_SUM] = eight

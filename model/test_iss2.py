@@ -89,8 +89,8 @@ def lane_sum(words):
     return exact(fp32.add4(list(words)))
 
 
-def eight_sum(lane0, lane1):
-    return exact(fp32.add4([lane0, lane1, NZ, NZ]))
+def eight_sum(parts):
+    return exact(fp32.add8(list(parts)))
 
 
 def copied(word):
@@ -131,25 +131,25 @@ def sums_of(words):
 
 @test
 def test_field_widths():
-    expect(asm2.check_width(asm2.FIELDS, 436) == 436, 'instruction width')
-    expect(asm2.check_width(asm2.INDEXED_FIELDS, 304) == 304, 'indexed width')
+    expect(asm2.check_width(asm2.FIELDS, 451) == 451, 'instruction width')
+    expect(asm2.check_width(asm2.INDEXED_FIELDS, 319) == 319, 'indexed width')
     try:
-        asm2.check_width(asm2.FIELDS[:-1], 436)
+        asm2.check_width(asm2.FIELDS[:-1], 451)
     except ValueError as error:
-        return '436 and 304 bits; a table without sidx: %s' % error
+        return '451 and 319 bits; a table without sidx: %s' % error
     raise Miss('a short field table passed the width check')
 
 
 @test
 def test_field_positions():
-    positions = {'ni_sel': 434, 'a_staged': 370, 'r0_mem': 251, 'r0_base': 242, 'r0_stage': 223,
-                 'kxor': 78, 'w0_mem': 72, 'sidx': 0}
+    positions = {'ni_sel': 449, 'a_stage': 383, 'r0_mem': 258, 'r0_base': 249, 'r0_stage': 230,
+                 'kxor': 79, 'w0_mem': 72, 'sidx': 0}
     for name, position in positions.items():
         word = asm2.encode(instruction(**{name: 1}))
         same(word, 1 << position, 'field %s' % name)
     word = asm2.encode(instruction(r0_stage=-1))
-    same(word, 0x7F << 223, 'stage stride -1')
-    return 'first field in the highest bits, generators as base, staged or strides'
+    same(word, 0x7F << 230, 'stage stride -1')
+    return 'first field in the highest bits, generators as base, stage code or strides'
 
 
 def random_record(generator):
@@ -168,7 +168,7 @@ def test_round_trip():
     for _ in range(500):
         record = random_record(generator)
         word = asm2.encode(record)
-        expect(word < 1 << 436, 'word wider than 436 bits')
+        expect(word < 1 << 451, 'word wider than 451 bits')
         expect(asm2.decode(word) == record, 'decode(encode(r)) differs from r')
 
     # a program whose generators come from a pool of 60 of each kind
@@ -189,7 +189,7 @@ def test_round_trip():
     words, read_table, write_table = asm2.encode_indexed(program)
     expect(len(read_table) <= 64 and len(write_table) <= 64, 'descriptor tables over 64 entries')
     for word, record in zip(words, program):
-        expect(word < 1 << 304, 'indexed word wider than 304 bits')
+        expect(word < 1 << 319, 'indexed word wider than 319 bits')
         expect(asm2.decode_indexed(word, read_table, write_table) == record, 'indexed round trip differs')
     return '500 random records, and 300 in the indexed form with %d read and %d write descriptors' % (
         len(read_table), len(write_table))
@@ -244,17 +244,12 @@ def test_rf_result_distance():
         for address, value in ((1, 1.5), (2, 2.25), (3, 0.1), (10, 7.0)):
             machine.rf_write(0, address, F(value))
 
-    machine, _ = run(program, setup=setup)
+    late = program[:1] + wait(5) + program[-2:]
+    machine, _ = run(late, setup=setup)
     want = product(F(1.5), F(2.25), F(0.1))
-    same(machine.rf[0][11], F(7.0), 'reader at distance 5')
     same(machine.rf[0][12], want, 'reader at distance 6')
-
-    def clean(machine):
-        for address, value in ((1, 1.5), (2, 2.25), (3, 0.1)):
-            machine.rf_write(0, address, F(value))
-
-    expect_error(iss2.RULE_UNWRITTEN, 10, program, setup=clean)
-    return 'old word at distance 5, FMA result %08x at 6' % want
+    expect_error(iss2.RULE_IN_FLIGHT, 10, program, setup=setup)
+    return 'a read at distance 5 is in flight, FMA result %08x at 6' % want
 
 
 @test
@@ -291,8 +286,8 @@ def test_eight_sum_distance():
         fill(machine, 4, C_WORDS)
 
     machine, _ = run(program, setup=setup)
-    earlier = eight_sum(*sums_of(products(C_WORDS, B_WORDS)))
-    want = eight_sum(*sums_of(products(A_WORDS, B_WORDS)))
+    earlier = eight_sum(products(C_WORDS, B_WORDS))
+    want = eight_sum(products(A_WORDS, B_WORDS))
     same(machine.rf[0][20], copied(earlier), 'eight-input sum at distance 12')
     same(machine.rf[0][21], copied(want), 'eight-input sum at distance 13')
     return 'eight-input sum %08x usable at distance 13' % want
@@ -320,8 +315,10 @@ def test_pivot_distance():
     early, late = sums_of(products(C_WORDS, b_words)), sums_of(products(A_WORDS, b_words))
     same(machine.rf[0][20], copied(exact(fp32.recip(early[0]))), 'reciprocal at distance 27')
     same(machine.rf[0][21], copied(exact(fp32.recip(late[0]))), 'reciprocal at distance 28')
-    same(machine.rf[0][22], copied(exact(fp32.sqrt(eight_sum(*early)))), 'square root at distance 28')
-    same(machine.rf[0][23], copied(exact(fp32.sqrt(eight_sum(*late)))), 'square root at distance 29')
+    same(machine.rf[0][22], copied(exact(fp32.sqrt(eight_sum(products(C_WORDS, b_words))))),
+         'square root at distance 28')
+    same(machine.rf[0][23], copied(exact(fp32.sqrt(eight_sum(products(A_WORDS, b_words))))),
+         'square root at distance 29')
 
     lone = [pivot(1, asm2.POP_RECIP, asm2.PSRC_LANE0)] + wait(26) + [broadcast_reader(20, asm2.BC_RECIP), HALT]
     expect_error(iss2.RULE_UNDEFINED, 27 + 5, lone, setup=setup)
@@ -396,23 +393,25 @@ def test_load_capture_distance():
     same(machine.rf[0][27], F(6.5), 'next element reads the capture')
     same(machine.rf[1][25], F(6.5), 'PE 1 captures its own word')
     same(machine.rf[2][25], None, 'PE 2 is not in lmask')
-    return 'read in E, captured at the end of T+2, read from distance 1'
+    return 'read at the macro in E + 1, captured at the end of T+2, read from distance 1'
 
 
 @test
 def test_sram_write_timing():
-    program = ([instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
-                            w0=write('itr0', asm2.SRC_LANE0, 7))] + wait(13)
-               + [instruction(r0=read('itr0', 7), bc=asm2.BC_READ, lmask=1, laddr=rf(10))] + wait(1)
-               + [instruction(r1=read('itr0', 7), bc=asm2.BC_READ + 1, lmask=1, laddr=rf(11)), HALT])
+    writer = instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
+                         w0=write('itr0', asm2.SRC_LANE0, 7))
+    reader_of = instruction(r1=read('itr0', 7), bc=asm2.BC_READ + 1, lmask=1, laddr=rf(11))
 
     def setup(machine):
         machine.host_write(ITR0, 7, F(1.25))
 
-    machine, _ = run(program, constants=[F(-8.0)], setup=setup)
-    same(machine.rf[0][10], F(1.25), 'read in T+11 of the writer')
-    same(machine.rf[0][11], F(-8.0), 'read in T+13 of the writer')
-    return 'lane sum written in T+12'
+    machine, _ = run([writer] + wait(14) + [reader_of, HALT], constants=[F(-8.0)], setup=setup)
+    same(machine.rf[0][11], F(-8.0), 'read at the macro in T+13 of the writer')
+    expect_error(iss2.RULE_READ_WRITE, 15, [writer] + wait(13) + [reader_of, HALT], constants=[F(-8.0)],
+                 setup=setup)
+    expect_error(iss2.RULE_IN_FLIGHT, 14, [writer] + wait(12) + [reader_of, HALT], constants=[F(-8.0)],
+                 setup=setup)
+    return 'lane sum written in T+12, read from T+13, in flight before'
 
 
 @test
@@ -432,12 +431,12 @@ def test_scalar_timing():
 
 def sweep_program(down):
     load = instruction(ctl='KSET', loop=(down, 3, asm2.START_FIRST), ls=2, lr=asm2.RANGE_STAGES,
-                       r0=read('dyn0', 100, stage=1), bc=asm2.BC_READ, lmask=0x01, laddr=rf(5, staged=True))
+                       r0=read('dyn0', 100, stage=1), bc=asm2.BC_READ, lmask=0x01, laddr=rf(37, stage=asm2.STAGE_OWN))
     command = instruction(cs=0, cr=asm2.RANGE_STAGES, mask=0x02, asel=1, bsel=1, bc=asm2.BC_SCALAR,
-                          sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1, d=rf(6, staged=True), wr=1,
+                          sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1, d=rf(38, stage=asm2.STAGE_OWN), wr=1,
                           w0=write('itr0', asm2.SRC_LANE0, 200, stage=1))
     passes = instruction(ctl='KLOOP', ps_s=1, pr=asm2.RANGE_STAGES, pass_en=0b10, pass_tile=(0, 0), bsel=1,
-                         b=rf(9, staged=True), w0=write('itr0', asm2.SRC_LANE1, 300, stage=1))
+                         b=rf(41, stage=asm2.STAGE_OWN), w0=write('itr0', asm2.SRC_LANE1, 300, stage=1))
     return [load, command, passes, HALT]
 
 
@@ -517,30 +516,30 @@ def test_range_codes():
 
 @test
 def test_pass_on_carrier():
-    program = ([instruction(mask=0xFF, a=rf(1), bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO, ps=1,
-                            pass_en=0b01, pass_tile=(2, 0), b=rf(7),
-                            w0=write('itr0', asm2.SRC_LANE0, 10), w1=write('itr1', asm2.SRC_LANE1, 10),
-                            sen=1, ssrc=asm2.SRC_EIGHT, sidx=0)]
+    program = ([instruction(mask=0xFF, a=rf(1), bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO,
+                            d=rf(8), wr=1, pass_en=0b01, pass_tile=(2, 0), b=rf(7),
+                            w0=write('itr0', asm2.SRC_LANE0, 10))]
                + wait(11) + [broadcast_reader(30, asm2.BC_LANE0),
-                             instruction(mask=0xFF, a=rf(1), bsel=1, csel=asm2.CSEL_ZERO, ps=1, pass_en=0b11,
-                                         pass_tile=(1, 3), b=rf(7), w0=write('ctg0', asm2.SRC_LANE0, 10),
-                                         w1=write('ctg1', asm2.SRC_LANE1, 10)), HALT])
+                             instruction(bsel=1, pass_en=0b11, pass_tile=(1, 3), b=rf(7),
+                                         w0=write('ctg0', asm2.SRC_LANE0, 10),
+                                         w1=write('ctg1', asm2.SRC_LANE1, 10),
+                                         sen=1, ssrc=asm2.SRC_EIGHT, sidx=0), HALT])
 
     def setup(machine):
         fill(machine, 1, A_WORDS)
         fill(machine, 7, [F(-20.0 - pe) for pe in range(8)])
 
     machine, _ = run(program, constants=[F(2.0)], setup=setup)
-    carried = [product(a, F(2.0)) for a in A_WORDS]
-    lane1 = lane_sum(carried[4:])
     same(machine.sram[ITR0][10], F(-22.0), 'lane 0 sum, the pass of PE 2')
-    same(machine.sram[ITR1][10], lane1, 'lane 1 sum of the carrier')
-    same(machine.scalar[0], eight_sum(F(-22.0), lane1), 'eight-input sum')
+    same(machine.rf[3][8], product(A_WORDS[3], F(2.0)), 'carrier result')
     same(machine.rf[0][30], copied(F(-22.0)), 'pass as the broadcast at distance 12')
     same(machine.rf[2][7], F(-22.0), 'passing word left in place')
     same(machine.sram[CTG0][10], F(-21.0), 'pass of tile 1 in lane 0')
     same(machine.sram[CTG1][10], F(-27.0), 'pass of tile 3 in lane 1')
-    return 'pass of PE 2 in lane 0 with an FMA sum in lane 1, then passes of PE 1 and PE 7'
+    same(machine.scalar[0], eight_sum([NZ, F(-21.0), NZ, NZ, NZ, NZ, NZ, F(-27.0)]), 'eight-input sum of passes')
+    expect_error(iss2.RULE_PASS_SUM, 0, [instruction(mask=0xFF, a=rf(1), bsel=1, csel=asm2.CSEL_ZERO, ps=1,
+                                                      pass_en=0b01, b=rf(7)), HALT])
+    return 'pass of PE 2 on a carrier, then passes of PE 1 and PE 7; a pass with a command sum fails'
 
 
 @test
@@ -549,7 +548,7 @@ def test_xor_capture():
                            kmask=0xFF, kaddr=rf(40), kxor=1, kx=7),
                instruction(),
                instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_OWN_LANE,
-                           kmask=0xFF, kaddr=rf(60, staged=True), kxor=1, kx=3),
+                           kmask=0xFF, kaddr=rf(60, stage=asm2.STAGE_OWN), kxor=1, kx=3),
                HALT]
 
     def setup(machine):
@@ -558,14 +557,14 @@ def test_xor_capture():
 
     machine, _ = run(program, setup=setup)
     sums = sums_of(products(A_WORDS, B_WORDS))
-    want = eight_sum(*sums)
+    want = eight_sum(products(A_WORDS, B_WORDS))
     for pe in range(8):
         for offset in range(8):
             same(machine.rf[pe][40 + offset], want if offset == 7 ^ pe else None, 'PE %d word %d' % (pe, 40 + offset))
-        same(machine.rf[pe][32 + (60 + (3 ^ pe)) % 32], sums[pe // 4], 'PE %d staged xor word' % pe)
+        same(machine.rf[pe][60 + (3 ^ pe)], sums[pe // 4], 'PE %d staged xor word' % pe)
     same(machine.rf[2][45], want, 'entry (2, 5) in PE 2 at a + 5')
     same(machine.rf[5][42], want, 'entry (2, 5) in PE 5 at a + 2')
-    return 'x = 7 and x = 3 in a stage bank, which wraps inside the bank'
+    return 'x = 7, and x = 3 at a staged address in bank 0'
 
 
 @test
@@ -581,7 +580,7 @@ def test_addend_select():
     machine, _ = run(program, setup=setup)
     parts = products(A_WORDS, B_WORDS)
     parts[5] = product(A_WORDS[5], B_WORDS[5], F(100.0))
-    want = eight_sum(*sums_of(parts))
+    want = eight_sum(parts)
     same(machine.sram[ITR0][12], want, 'eight-input sum with the addend in PE 5')
     return 'RF[c] read in PE 5 only, %08x' % want
 
@@ -613,7 +612,8 @@ def test_identity_sums():
     machine, _ = run(program, setup=setup, nx=3, nu=2)
     lane0 = lane_sum(products(A_WORDS[:3], B_WORDS[:3]) + [NZ])
     same(machine.sram[ITR1][20], NZ, 'SUM of a lane with every PE off')
-    same(machine.sram[ITR0][20], eight_sum(lane0, NZ), 'eight-input sum of three PEs')
+    same(machine.sram[ITR0][20], eight_sum(products(A_WORDS[:3], B_WORDS[:3]) + [NZ] * 5),
+         'eight-input sum of three PEs')
     minimum = exact(fp32.min4([exact(fp32.fmin(b, a)) for a, b in zip(A_WORDS[:3], B_WORDS[:3])]
                               + [fp32.POS_INF]))
     same(machine.sram[CTG0][0], fp32.POS_INF, 'MIN of a lane with every PE off')
@@ -731,14 +731,14 @@ def test_error_port():
     good = [instruction(r0=read('itr0', 1), r2=read('itr0', 2)), HALT]
     run(good, setup=preload_itr0)
     bad = [instruction(r0=read('itr0', 1), r1=read('itr0', 2)), HALT]
-    return expect_error(iss2.RULE_PORT, 0, bad, setup=preload_itr0)
+    return expect_error(iss2.RULE_PORT, 1, bad, setup=preload_itr0)
 
 
 @test
 def test_error_read_write():
     writer = instruction(ps=1, w0=write('itr0', asm2.SRC_LANE0, 7))
-    run([writer] + wait(14) + [instruction(r0=read('itr0', 8)), HALT], setup=preload_itr0)
-    bad = [writer] + wait(14) + [instruction(r0=read('itr0', 7)), HALT]
+    run([writer] + wait(13) + [instruction(r0=read('itr0', 8)), HALT], setup=preload_itr0)
+    bad = [writer] + wait(13) + [instruction(r0=read('itr0', 7)), HALT]
     return expect_error(iss2.RULE_READ_WRITE, 15, bad, setup=preload_itr0)
 
 
@@ -807,7 +807,7 @@ def test_error_outside():
 
 @test
 def test_error_unwritten():
-    expect_error(iss2.RULE_UNWRITTEN, 0, [instruction(r0=read('itr0', 3)), HALT])
+    expect_error(iss2.RULE_UNWRITTEN, 1, [instruction(r0=read('itr0', 3)), HALT])
     expect_error(iss2.RULE_UNWRITTEN, 5, [reader(10, b=rf(50)), HALT])
     return expect_error(iss2.RULE_UNWRITTEN, 0,
                         [instruction(ctl='CHECK', compare=(asm2.SX_SCALAR, asm2.SX_TOL)), HALT])
@@ -875,6 +875,157 @@ def test_size_range():
     except ValueError as error:
         return str(error)
     raise Miss('N = 11 accepted')
+
+
+# ---------------------------------------------------------------- index modes and banks
+
+@test
+def test_mask_modes():
+    program = [instruction(inner=8, mask=0, mmode=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0,
+                           csel=asm2.CSEL_ZERO, d=rf(20, inner=1), wr=1),
+               instruction(inner=4, outer=2, mask=0x01, mmode=2, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0,
+                           csel=asm2.CSEL_ZERO, d=rf(30, inner=1, outer=4), wr=1),
+               instruction(inner=4, mask=0xF0, mmode=3, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0,
+                           csel=asm2.CSEL_ZERO, d=rf(40, inner=1), wr=1),
+               HALT]
+    machine, _ = run(program, constants=[F(5.0)])
+    five = copied(F(5.0))
+    for pe in range(8):
+        for index in range(8):
+            same(machine.rf[pe][20 + index], five if index == pe else None, 'mode 1, PE %d word %d' % (pe, 20 + index))
+            outer, inner = index // 4, index % 4
+            same(machine.rf[pe][30 + index], five if pe in (0, outer) else None,
+                 'mode 2, PE %d element (%d, %d)' % (pe, outer, inner))
+        for tile in range(4):
+            same(machine.rf[pe][40 + tile], five if pe == tile + 4 else None, 'mode 3, PE %d tile %d' % (pe, tile))
+    return 'PE i, the mask and PE o, and lane 1 of tile i'
+
+
+@test
+def test_index_steps():
+    program = [instruction(inner=4, bsel=1, pass_en=0b10, pass_tile=(0, 1), pass_step=1, b=rf(7),
+                           w0=write('itr0', asm2.SRC_LANE1, 40, inner=1)),
+               instruction(inner=3, mask=0xFF, a=rf(1), b=rf(2), c=rf(3), csel=asm2.CSEL_ADDEND, add_pe=6,
+                           add_step=1, ps=1, w0=write('itr1', asm2.SRC_EIGHT, 40, inner=1)),
+               instruction(inner=2, mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_EIGHT,
+                           kmask=0xFF, kaddr=rf(64), kxor=1, kx=5, kx_step=1),
+               HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        fill(machine, 3, C_WORDS)
+        fill(machine, 7, [F(-20.0 - pe) for pe in range(8)])
+
+    machine, _ = run(program, setup=setup)
+    for element in range(4):
+        same(machine.sram[ITR0][40 + element], F(-20.0 - (4 + (1 + element) % 4)), 'pass tile of element %d' % element)
+    for element in range(3):
+        parts = products(A_WORDS, B_WORDS)
+        addend = (6 + element) % 8
+        parts[addend] = product(A_WORDS[addend], B_WORDS[addend], C_WORDS[addend])
+        same(machine.sram[ITR1][40 + element], eight_sum(parts), 'addend in PE %d' % addend)
+    want = eight_sum(products(A_WORDS, B_WORDS))
+    for element in range(2):
+        x = 5 ^ element
+        for pe in range(8):
+            same(machine.rf[pe][64 + (x ^ pe)], want, 'xor index %d in PE %d' % (x, pe))
+    return 'pass tiles 1, 2, 3, 0 of lane 1, addends in PEs 6, 7, 0, xor index 5 then 4'
+
+
+@test
+def test_stage_codes():
+    """A backward sweep of N = 3 with two banks of 48: each stage reads the
+    word that the stage before it wrote, through stage code 2."""
+    program = [instruction(ctl='KSET', loop=(True, 1, asm2.START_FIRST, 2, 48), cr=asm2.RANGE_STAGES, mask=1,
+                           asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_N, c=rf(50, stage=asm2.STAGE_BEFORE),
+                           d=rf(50, stage=asm2.STAGE_OWN), wr=1)] + wait(5) + [
+               instruction(ctl='KLOOP', cr=asm2.RANGE_STAGES, mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR,
+                           sx=asm2.SX_N, csel=asm2.CSEL_ZERO, d=rf(60, stage=asm2.STAGE_AFTER), wr=1),
+               HALT]
+
+    def setup(machine):
+        machine.rf_write(0, 50 + 48 * (3 % 2), F(100.0))
+
+    machine, _ = run(program, setup=setup, stages=3)
+    three = F(3.0)
+    total = F(100.0)
+    for k in (2, 1, 0):
+        total = exact(fp32.fma(ONE, three, total, 0))
+        if k < 2:
+            same(machine.rf[0][50 + 48 * (k % 2)], total, 'stage %d, bank %d' % (k, k % 2))
+    same(machine.rf[0][60 + 48 * ((0 - 1) % 2)], copied(three), 'stage after 0 in a backward sweep')
+    return 'stage k adds N to the word of stage k + 1, banks of 48 words'
+
+
+@test
+def test_address_wrap():
+    program = [instruction(ctl='KSET', loop=(False, 1, asm2.START_N)),
+               instruction(r0=read('itr1', 488, inner=1, stage=24), bc=asm2.BC_READ, lmask=1,
+                           laddr=rf(100, stage=asm2.STAGE_OWN)),
+               HALT]
+
+    def setup(machine):
+        machine.host_write(ITR1, 216, F(9.0))
+
+    machine, _ = run(program, setup=setup, stages=10)
+    same(machine.rf[0][4], F(9.0), 'itr1 word 488 + 24 x 10 - 512 into register word 100 + 32 - 128')
+    return 'SRAM modulo 512 and register file modulo 128'
+
+
+@test
+def test_error_offset():
+    program = [instruction(ctl='KSET', loop=(False, 2, asm2.START_FIRST)),
+               instruction(ctl='KLOOP', cs=2, cr=asm2.RANGE_STAGES), HALT]
+    return expect_error(iss2.RULE_OFFSET, 1, program)
+
+
+@test
+def test_addend_disabled():
+    program = [instruction(mask=0xFF, size=asm2.SIZE_STATE, a=rf(1), b=rf(2), c=rf(3), csel=asm2.CSEL_ADDEND,
+                           add_pe=5, ps=1, w0=write('itr0', asm2.SRC_EIGHT, 30)), HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+        fill(machine, 3, C_WORDS)
+
+    machine, _ = run(program, setup=setup, nx=3)
+    same(machine.sram[ITR0][30], eight_sum(products(A_WORDS[:3], B_WORDS[:3]) + [NZ, NZ, C_WORDS[5], NZ, NZ]),
+         'rows 0 to 2 and the addend of PE 5, beyond nx')
+    return 'the addend of a PE that the size bound disables still reaches the sum'
+
+
+@test
+def test_pass_size_bound():
+    program = [instruction(inner=4, bsel=1, pass_en=0b01, pass_tile=(0, 0), pass_step=1, size=asm2.SIZE_STATE,
+                           b=rf(7), w0=write('itr0', asm2.SRC_LANE0, 50, inner=1)), HALT]
+
+    def setup(machine):
+        for pe in range(2):
+            machine.rf_write(pe, 7, F(1.0 + pe))
+
+    machine, _ = run(program, setup=setup, nx=2)
+    for tile in range(4):
+        same(machine.sram[ITR0][50 + tile], F(1.0 + tile) if tile < 2 else NZ, 'pass of PE %d with nx = 2' % tile)
+    return 'passes of PEs 2 and 3 beyond nx send -0.0 and read no stale word'
+
+
+@test
+def test_eight_sum_rounding():
+    tiny = F(2.0 ** -24)
+    program = [instruction(mask=0x13, asel=1, b=rf(1), csel=asm2.CSEL_ZERO, ps=1,
+                           w0=write('itr0', asm2.SRC_EIGHT, 60), w1=write('itr1', asm2.SRC_LANE0, 60)), HALT]
+
+    def setup(machine):
+        machine.rf_write(0, 1, ONE)
+        machine.rf_write(1, 1, tiny)
+        machine.rf_write(4, 1, tiny)
+
+    machine, _ = run(program, setup=setup)
+    same(machine.sram[ITR0][60], 0x3F800001, 'one rounding of 1 + 2^-24 + 2^-24')
+    same(machine.sram[ITR1][60], ONE, 'lane 0 alone rounds 1 + 2^-24 to 1.0')
+    return '0x3F800001 from eight inputs, where two lane sums would give 0x3F800000'
 
 
 # ---------------------------------------------------------------- runner
