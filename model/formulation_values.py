@@ -79,8 +79,7 @@ def sum4(parts):
 
 def sum8(parts):
     """parts: PE index to word. An idle PE sends -0.0."""
-    lanes = [[parts.get(tile + 4 * lane, NEG_ZERO) for tile in range(4)] for lane in range(2)]
-    return sum4([sum4(lanes[0]), sum4(lanes[1]), NEG_ZERO, NEG_ZERO])
+    return checked(fp32.add8([parts.get(pe, NEG_ZERO) for pe in range(PES)]))
 
 
 def recip(a):
@@ -167,16 +166,17 @@ class Solver:
         z = fma(fma(MINUS_ONE, self.z[element], self.newton[element]), self.alpha, self.z[element])
         self.z[element] = z
         low, high = self.bound(element)
-        slacks = (fma(MINUS_ONE, low, z), fma(MINUS_ONE, z, high))
+        # negated slacks, so that one MIN applies the floor
+        negated = (fma(MINUS_ONE, z, low), fma(MINUS_ONE, high, z))
         n = []
         pe = self.pe(element)
         for side in range(2):
             key = (element, side)
             lam = fma(self.step[key], self.alpha, self.lam[key])
             self.lam[key] = lam
-            floored = slacks[side] if value(slacks[side]) > SLACK_FLOOR else word(SLACK_FLOOR)
-            self.recip[key] = recip(mul(floored, lam))
-            mu_parts[pe] = fma(slacks[side], lam, mu_parts.get(pe, NEG_ZERO))
+            floored = minimum([word(-SLACK_FLOOR), negated[side]])
+            self.recip[key] = recip(checked(fp32.fma(floored, lam, NEG_ZERO, 1)))
+            mu_parts[pe] = checked(fp32.fma(negated[side], lam, mu_parts.get(pe, NEG_ZERO), 1))
             n.append(mul(lam, self.recip[key]))
         diagonal = fma(ONE, mul(self.lam[(element, 0)], n[0]), mul(self.lam[(element, 1)], n[1]))
         kind, k, index = element
