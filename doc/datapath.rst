@@ -195,20 +195,20 @@ command path       a predecode register after the tile's command input
                    register holds the decoded word selects, so every
                    operand is read one cycle later than in section 3.3
 operand C          besides the codes of section 3.2, C = RF[c] in one named
-                   PE and -0.0 in every other (addend select)
+                   PE and -0.0 in every other (addend select), and the named
+                   PE sends its addend also where it is disabled
 partial sum        each PE sends its FMA result, or the word read on its B
                    port when B is the broadcast (a pass), or the identity
 reduction          the four-input sum of each lane as before, and an
-                   eight-input sum that adds the two lane sums in one more
-                   stage, by the four-input rule of section 3.5 with two
-                   negative zeros (two +inf in MIN mode) as the other
-                   inputs
+                   eight-input sum of all eight partial sums, rounded once,
+                   in a unit of its own with four stages
 broadcast          one word for each tile and lane, each with its own source
-SRAM reads         four read channels, each on one port of any macro
+SRAM reads         four read channels: channels 0 and 1 on port 1 and
+                   channels 2 and 3 on port 0 of any macro
 SRAM writes        two write channels, each on port 0 of its own macro
 pivot unit         operand from either lane's four-input sum or from the
                    eight-input sum, and reciprocal, square root or both of
-                   one operand
+                   one operand, with a result register for each
 =================  ===========================================================
 
 3.9.1 Register file
@@ -224,8 +224,9 @@ word a + B (j mod M), and an address that names none selects word *a*. The
 factor sweep, with its recursion from stage to stage, can keep two banks of
 48 words beside 32 words that live across stages, and a vector phase three
 banks of 32. Port W writes at the rising edge that ends T+7, and port K at
-the edge that ends the cycle in which ``bc_q`` holds the captured word. Both may write in one cycle, but not the same
-word. A capture with the xor mode set writes word a + (x xor g) in PE *g*,
+the edge that ends the cycle in which ``bc_q`` holds the captured word.
+Both ports may write in one cycle, but not the same word, and port K takes
+one capture a PE a cycle. Addresses wrap modulo 128. A capture with the xor mode set writes word a + (x xor g) in PE *g*,
 where *x* is the instruction's three-bit index, so that one capture gives
 PE *s* the entry (s, b) at a + b and PE *b* the same entry at a + s, with
 x = s xor b.
@@ -234,20 +235,36 @@ x = s xor b.
 -----------------------------
 
 A PE sends one partial sum a command. With ``ps`` set, every enabled PE
-sends its FMA result. A pass is a partial sum of its own: the PE named by
-the lane's pass tile sends the word read on its B port, and every other PE
-of the lane sends the identity. A pass can only ride on a command whose B
-operand is the broadcast, since that command leaves the B port idle, and a
-lane with a pass takes no FMA result into its sum. The pass word is delayed
-on a path of its own by the FMA's latency, so it reaches the partial-sum
+sends its FMA result. With the addend select, the named PE sends its
+addend RF[c] alone where the mask or the size bound disables it, so that
+an addend held by a PE beyond the problem's size still reaches the sum. A
+pass is a partial sum of its own: the PE named by the lane's pass tile
+sends the word read on its B port, and every other PE of the lane sends
+the identity. The passing PE obeys the size bound, and where the bound
+disables it the lane's sum is the identity. A pass can only ride on a
+command whose B operand is the broadcast and that sends no partial sum,
+since that command leaves the B port idle. The pass word is delayed on a
+path of its own by the FMA's latency, so it reaches the partial-sum
 register in T+8 as a result would.
+
+The eight-input sum follows the rule of the four-input sum in section 3.5
+with eight inputs: E is the largest biased exponent among the eight, each
+input is truncated to M as there, the signed sum of the eight M is exact
+and is rounded once. The result is -0.0 when all eight inputs are negative
+zeros and +0.0 when all are zeros otherwise. In MIN mode it is the least
+of the eight in the order of section 3.6, the lowest PE winning a tie, and
+its errors are those of the four-input sum. It has four stages, one more
+than the four-input adder, for the wider alignment and addition.
 
 3.9.3 Timing
 ------------
 
 All times count from the cycle *T* in which the top's command launch
-register holds the command, as in section 3.3. The table below replaces the
-one of section 3.3 for this datapath.
+register holds the command, as in section 3.3. An element expanded by the
+sequencer in cycle E is launched in T = E + 3, and its SRAM read addresses
+are at the macro in E + 1, so that the read data is in the SRAM capture
+register in T and in the broadcast launch register in T+1. The table below
+replaces the one of section 3.3 for this datapath.
 
 =======  ==========================================  ============================
 Cycle    Register                                    Contents
@@ -260,8 +277,9 @@ T+2      tile, broadcast input ``bc_q``              operands of the command
 T+8      tile, partial-sum output                    result or pass
 T+9      top, capture                                eight partial sums
 T+12     top, four-input sums                        one a lane
-T+13     top, eight-input sum                        the two lane sums added
+T+13     top, eight-input sum                        all eight partial sums
 T+28     top, pivot result (operand in T+12)         reciprocal, square root
+T+29     top, pivot result (operand in T+13)         reciprocal, square root
 =======  ==========================================  ============================
 
 A result that is captured reaches ``bc_q`` two cycles after its register:
@@ -279,27 +297,40 @@ FMA result in the register file            6
 four-input sum as the broadcast operand    12
 eight-input sum as the broadcast operand   13
 pivot result as the broadcast operand      28 (29)
-word captured from the broadcast           2 after its ``bc_q`` cycle
+reciprocal of both as the operand          29 (30)
+a captured result in the register file     its distance above + 1
+a loaded word in the register file         1
 =========================================  ========
 
-A word captured through port K can be read by the command launched one
-cycle after the one whose ``bc_q`` cycle captured it. In a cycle in which a
-capture targets a PE, that PE's ``bc_q`` holds the captured word, and the
-command whose operands are read in that cycle may use that word but no
-other broadcast word in that PE.
+In a cycle in which a result capture targets a PE, that PE's ``bc_q``
+holds the captured word, and the command whose operands are read in that
+cycle may use that word but no other broadcast word in that PE. Errors
+reach the sequencer in T+9 from a tile, in T+12 from a lane sum, in T+13
+from the eight-input sum and with the result register from the pivot unit.
+The rules of sequencer section 4.7 apply in these cycles, and the solution
+stream starts after the last action of the last element, at most in T+32.
+
+Every enable of a delayed action (write channels with their macro select,
+result and load captures, passes, the pivot operation and the scalar
+write) takes the synchronous reset, as the present delay lines do
+(interface section 6.7), and the data lines do not. A reset therefore
+drops every action in flight.
 
 3.9.4 Pivot unit
 ----------------
 
 The pivot unit takes its operand from lane 0's sum, lane 1's sum (both in
-T+12) or the eight-input sum (T+13), as the instruction selects. It
-computes the reciprocal, the square root, or both, each correctly rounded as
-in section 3.5, with a latency of 16 cycles. With both, the square root is
-in the result register in T+28 and the reciprocal one cycle later, so that
-each PE can capture both through port K. A zero or negative operand stops
-the solve with code 3 when the square root is among the operations, also
-when the reciprocal fails at the same time, and a zero operand of the
-reciprocal alone stops it with code 4.
+T+12) or the eight-input sum (T+13), as the instruction selects, one
+operand a cycle. It computes the reciprocal, the square root, or both, each
+correctly rounded as in section 3.5, with a latency of 16 cycles, into a
+reciprocal result register and a square-root result register. With both,
+the square root is in its register 16 cycles after the operand and the
+reciprocal one cycle later, so that each PE can capture both through port
+K. Each register takes one result a cycle, so the late reciprocal of both
+books its cycle too. A zero or negative operand stops the solve with code 3
+when the square root is among the operations, also when the reciprocal
+fails at the same time, and a zero operand of the reciprocal alone stops it
+with code 4.
 
 3.9.5 Cells and slack
 ---------------------
@@ -324,8 +355,9 @@ port K with its capture decode             +8,400      write side, about +1 ns (
 addend select and xor capture address      +300        in the decode, before the
                                                        predecode register
 pass path, six stages of 32 bits a PE      +900        register to register, no logic
-eight-input sum, one adder stage           +5,000      a stage of its own, as the
-                                                       four-input sum (+0.7 ns today)
+eight-input sum, a unit of four stages     +6,000      the four-input adder's three
+                                                       stages with one more, open until
+                                                       a synthesized trial
 a broadcast word for each tile and lane    +2,500      one 16-input multiplexer level
                                                        after the launch select, about
                                                        +0.5 ns
@@ -336,7 +368,7 @@ pivot operand select, both operations      +400        one multiplexer level bef
 =========================================  ==========  ==================================
 
 By these estimates the tile comes to about 44,600 cells against its
-ceiling of 52,500. The top's own logic comes to about 50,000 cells against
+ceiling of 52,500. The top's own logic comes to about 51,000 cells against
 its ceiling of 48,000 with a program table of 450 instructions in the
-indexed form of program section 7.9.5, and to about 46,700 with 300
+indexed form of program section 7.9.5, and to about 47,700 with 300
 instructions, so the size of the program decides whether the top fits.

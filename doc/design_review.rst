@@ -779,3 +779,49 @@ DR-68  low       Interface section 6.7 lists the sequencer    Section 3.9 lists 
                  has risen, where it can overwrite a loaded
                  word or meet a load beat on port 0.
 =====  ========  ===========================================  ==========================================  ============================================
+
+The fixes made to the specification and to the instruction-set simulator
+(``model/iss2.py``), and the tests of ``model/test_iss2.py`` that cover
+them, are listed below. No program of the instruction set exists yet, so
+every bench run named in the table above is still to come.
+
+=====  ===========  ==================================================================
+Id     Status       Fix made, and the test that ran
+=====  ===========  ==================================================================
+DR-55  fixed        KLOOP returns without repeating KSET (program section 7.9.3).
+                    Tests stage loops (N = 1, 2, 10, both directions) and stage codes.
+DR-56  fixed        The addend's PE sends RF[c] alone where it is disabled (datapath
+                    section 3.9.2). Test addend disabled, at nx = 3 with the addend in
+                    PE 5.
+DR-57  fixed        The passing PE obeys the size bound. Test pass size bound.
+DR-58  fixed        The eight-input sum is one rounding of eight inputs, and the FP32
+                    model forms it so. Test eight sum rounding (0x3F800001). Adder
+                    vectors for the RTL are still to come with the RTL.
+DR-59  fixed in     A unit of its own with four stages, result in T+13. No RTL, so
+       the text     the placed trial of the review has not run.
+DR-60  fixed        One operand a cycle and one result a cycle in each of two result
+                    registers are program errors, and the distance table gives 29 and
+                    30. Tests pivot distance, pivot capture distance, error pivot.
+DR-61  fixed        Double captures, ports W and K on one word and double scalar
+                    writes are program errors, and the precedence rule is gone. Tests
+                    error two captures, error rf write, error scalar, error broadcast
+                    in use.
+DR-62  fixed        T = E + 3, reads at the macro in E + 1, the arrival cycle of each
+                    error and the drain are in datapath section 3.9.3. Tests sram
+                    write timing, load capture distance, error order. Bench error runs
+                    not run.
+DR-63  fixed        The distance table gives a captured result its distance + 1 and a
+                    load 1. Tests capture distance, load capture distance.
+DR-64  fixed        A pass with a command sum is a program error. Test pass on
+                    carrier.
+DR-65  open         The D and g_aff stores of the costate pass are not yet mapped.
+                    They come with the program.
+DR-66  open         The descriptor tables' size follows from the first program's
+                    count of address generators.
+DR-67  fixed        Reserved codes, START's state, start codes and a stage offset of S
+                    or more are defined (program section 7.9.3), and the scalar
+                    source names the write channels' code. Tests error codes, error
+                    loop, error offset.
+DR-68  fixed in     Every enable of a delayed action takes the synchronous reset
+       the text     (datapath section 3.9.3). The bench reset run needs the RTL.
+=====  ===========  ==================================================================

@@ -784,7 +784,8 @@ Field               Bits   Meaning
 ``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
                            sum, lane 1 sum, eight-input sum, reciprocal,
                            square root) and SRAM address (28)
-``sen``, ``ssrc``,  1, 3,  scalar write: enable, source as ``wsrc``,
+``sen``, ``ssrc``,  1, 3,  scalar write: enable, source as the write
+                           channels' data source,
 ``sidx``            3      register
 ==================  =====  ====================================================
 
@@ -797,13 +798,18 @@ instruction. Register-file addresses wrap modulo 128 and SRAM addresses
 modulo 512, as in sequencer section 4.3. An instruction is 451 bits wide. Read
 channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
-macro in one cycle, are program errors, as in sequencer section 4.6, and
-so are a register-file read of a word whose port W write is in flight and
-an SRAM read of a word whose write is in flight. The
+macro in one cycle, are program errors, as in sequencer section 4.6. So
+are a register-file read of a word whose port W write is in flight, an
+SRAM read of a word whose write is in flight, two captures into one PE in
+one cycle, ports W and K writing one word at one edge, two writes of one
+scalar register at one edge, two pivot operands in one cycle or two results
+in one result register, a pass on an element that sends a command sum, a
+reserved code, and a group stage offset of S or more in an open loop. The
 two write channels of one element must name different macros. The routing
 fields (result capture, writes, scalar write and the pivot operation) act
 on the sums of the element's passes when ``pass_en`` is set and on the sums
-of its command otherwise, in the stage of that group, and at the cycles of
+of its command otherwise, in the stage of that group (a pass reads its B
+word in the stage of the pass group), and at the cycles of
 datapath section 3.9.3: a result capture in the ``bc_q`` cycle of its
 source, a write of a sum in the cycle of its sum register and a write of a
 pivot result in the cycle of the result register. A result may go to the
@@ -826,23 +832,27 @@ last element.
 Code  Action    Effect
 ====  ========  ===============================================================
 0     none
-1     KSET      first: opens a loop at this instruction. ``arg`` holds the
-                direction (1 bit, set for down), S (2 bits, 1 to 3), the
-                start (2 bits: 0 the sweep's first stage, 1 i = N, 2 i = 0
-                with no loop), M (1 bit, set for 3 banks) and B / 4 (4
-                bits)
+1     KSET      first: opens a loop at this instruction. ``arg`` holds,
+                from bit 9 down, the direction (1 bit, set for down), S (2
+                bits, 1 to 3), the start (2 bits: 0 the sweep's first
+                stage, 1 i = N with no loop, 2 i = 0 with no loop), M (1
+                bit, set for 3 banks) and B / 4 (4 bits)
 2     KLOOP     last: if i has not reached its last value, i steps and the
-                program continues at the instruction that opened the loop
+                program continues at the instruction that opened the loop,
+                without repeating its KSET
 3     ITSTART   first: restarts the iteration cycle counter
 4     ITER      last: iteration count + 1, and if the flag is clear and the
                 count is below the iteration limit, jump to ``target``
-5     CHECK     last: flag = (scalar x < scalar y), x and y in ``arg``
+5     CHECK     last: flag = (scalar x < scalar y), x in bits 9 to 5 and
+                y in bits 4 to 0 of ``arg``
 6     JUMP      last: jump to ``target``
 7     HALT      last: end of solve, converged = flag
 ====  ========  ===============================================================
 
 An instruction that enables nothing and has an inner count of n waits n
-cycles, so WAIT needs no code of its own. Errors stop the program as in
+cycles, so WAIT needs no code of its own. START sets i = 0, the forward
+direction, S = 1, three banks of 32 words and no open loop. Control codes
+8 to 15, start code 3 and S = 0 are reserved. Errors stop the program as in
 sequencer section 4.7, with the cycles of datapath section 3.9.3.
 
 7.9.4 Broadcast sources
@@ -853,8 +863,8 @@ the source below. A result source gives the value that its register holds in
 cycle T, when the element's broadcast launch register is loaded. That is
 the result of the command launched 12 cycles earlier for a lane sum, 13 for
 the eight-input sum and 28 for a pivot result of a lane sum, as in the
-distance table of datapath section 3.9.3. A result capture of an earlier
-element takes precedence in the PEs that it targets.
+distance table of datapath section 3.9.3. In a PE that a result capture
+fills in that cycle, the command may take only the captured word.
 
 =====  ==============================
 Code   Source
@@ -882,10 +892,13 @@ would take about 14,200 cells. With the address generators of the read and
 write channels held in two tables of 64 entries, so that an instruction
 names each by a 6-bit index, the instruction is 319 bits wide and 450
 instructions take about 10,000 cells. The top's own logic would then still
-be over its ceiling of 48,000 by about 2,000 cells (datapath section
+be over its ceiling of 48,000 by about 3,000 cells (datapath section
 3.9.5). The program of this instruction set therefore has a size budget of
 300 instructions, with which the indexed table takes about 6,700 cells,
-about as many as release 1.1's table.
+about as many as release 1.1's table. The program of release 1.1 uses 79
+distinct read and 43 distinct write address generators, so tables of 64
+entries may be too few. The count of the first program decides their
+size, and their cells join the estimate before the budget is fixed.
 
 7.9.6 Cycle budget
 ------------------
@@ -919,35 +932,37 @@ l(j) = sqrt(d(j)), and forms 1/l(j) = sqrt(d(j)) x (1/d(j)) from the two
 results of one pivot operation (datapath section 3.9.4). The element
 schedule of section 7.8 takes the reciprocal alone in its pivot chain.
 ``model/formulation_values.py`` now computes the correction solve in the
-Cholesky form, and in the earlier form H = U' diag(d) U with ``--ldl``,
-which reproduces its survey of commit 563486d line for line. The survey of
-algorithm section 2.7 in the Cholesky form, at commit e416a52, gave the
-results below. The run records keep its output.
+Cholesky form, with the eight-input sum of datapath section 3.9.2 and the
+negated slacks of the update that the program forms, and in the earlier
+form H = U' diag(d) U with ``--ldl``. The survey of algorithm section 2.7
+in the Cholesky form gave the results below at commit 928ec78. The run
+records keep its output.
 
 =========  ==========  ==========  ===============================================
 TOL        Converged   Iterations  Largest error
 =========  ==========  ==========  ===============================================
 1e-5       10 of 10    6 to 7      3.3e-6 to 3.6e-3
-1e-6       10 of 10    7 to 8      2.5e-7 to 1.9e-3
-1e-7       9 of 10     7 to 18     1.3e-7 to 2.9e-5, and a pivot error (code 3)
+1e-6       10 of 10    7 to 8      1.5e-7 to 2.0e-3
+1e-7       9 of 10     7 to 11     1.2e-7 to 2.9e-5, and a pivot error (code 3)
                                    on 8,3,10
 =========  ==========  ==========  ===============================================
 
 At TOL = 1e-7, 8,3,10 now stops with code 3, a square root of a pivot that
 is not positive, as the program of release 1.1 does (algorithm section
-2.7), where the U' diag(d) U form converged 1.2e-2 from the reference.
-7,4,9 converges in 18 iterations in both forms, 2.3e-5 from the
-reference (3.1e-5 in the earlier form). ``--slacks 7,4,9,7`` shows the cause: the lower slack of u(0)_3
-falls to 3.6e-7 after the seventh update, about six units in the last
-place of z = -0.774, and the eighth update rounds z onto the bound, so the
-slack is exactly zero. The slack floor of 2^-40 then gives that bound a
-barrier term near 10^12, the next direction moves z 3.1e-3 off the bound
-with its dual at 4.5e4, mu rises from 1.1e-7 to 0.71, and the solve
-converges again ten iterations later. A slack kept as a variable of its
-own, rather than formed as z minus the bound, would avoid the rounding, but
-it is not part of this formulation. The rest of the operation order stays
-that of the model until the program fixes it, so these figures are not yet
-the program's own.
+2.7), where the U' diag(d) U form with two rounded lane sums converged
+1.2e-2 from the reference. 7,4,9 converges in 11 iterations, 1.7e-6 from
+the reference. ``--slacks 7,4,9,7`` shows why it takes more than eight:
+the lower slack of u(0)_3 falls to 3.6e-7 after the seventh update, about
+six units in the last place of z = -0.774, and the eighth update rounds z
+onto the bound, so the slack is exactly zero. The slack floor of 2^-40 then
+gives that bound a barrier term near 10^12, and the solve needs three more
+iterations. With the eight-input sum formed from two rounded lane sums the
+same slack reached zero and the solve took 18 iterations, so the count
+depends on rounding. A slack kept as a variable of its own, rather than
+formed as z minus the bound, would avoid the rounding, but it is not part
+of this formulation. The rest of the operation order stays that of the
+model until the program fixes it, so these figures are not yet the
+program's own.
 
 7.9.8 Program structure
 -----------------------
@@ -977,7 +992,7 @@ The instruction counts are estimates from the factor stage worked through
 below, and the vector phases from the element groups of section 7.8. They
 exceed the size budget of section 7.9.5 by about 60 instructions, which
 take about 1,300 cells more than the budget allows. The top then comes to
-about 48,000 cells, at its ceiling.
+about 49,000 cells, over its ceiling by about 1,000.
 
 A factor stage issues, in the order of its chain: the update of its twelve
 elements (loads, the steps of two rounds, two reciprocals an element,
