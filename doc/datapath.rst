@@ -241,7 +241,10 @@ an addend held by a PE beyond the problem's size still reaches the sum. A
 pass is a partial sum of its own: the PE named by the lane's pass tile
 sends the word read on its B port, and every other PE of the lane sends
 the identity. The passing PE obeys the size bound, and where the bound
-disables it the lane's sum is the identity. A pass can only ride on a
+disables it the lane's sum is the identity. Where the bound disables every
+passing PE of an element, its pivot operation and the routing of pivot
+results do not act, so that no reciprocal of an unused element is taken. A
+pass can only ride on a
 command whose B operand is the broadcast and that sends no partial sum,
 since that command leaves the B port idle. The pass word is delayed on a
 path of its own by the FMA's latency, so it reaches the partial-sum

@@ -580,7 +580,17 @@ class Machine:
         route = el.route
         T = el.launch
 
-        if instr['pop']:
+        # Passes that the size bound all disables take no pivot operation,
+        # and nothing is routed from a pivot result.
+        if instr['pass_en']:
+            lanes = [lane for lane in range(LANES) if instr['pass_en'] >> lane & 1]
+            pivot_acts = any(self.size_allows(instr['size'], lane * TILES + el.pass_tiles[lane]) for lane in lanes)
+        else:
+            pivot_acts = True
+        pivot_sources = (asm2.SRC_RECIP, asm2.SRC_SQRT)
+        pivot_captures = (asm2.KSRC_RECIP, asm2.KSRC_SQRT, asm2.KSRC_BOTH)
+
+        if instr['pop'] and pivot_acts:
             operand = T + (EIGHT_SUM if instr['psrc'] == asm2.PSRC_EIGHT else LANE_SUM)
             self.book(self.pivot_operands, operand, operand, RULE_PIVOT,
                       'pivot operand of the %s' % el.name())
@@ -600,6 +610,8 @@ class Machine:
             if not instr[channel + '_mem']:
                 continue
             source = instr[channel + '_src']
+            if source in pivot_sources and not pivot_acts:
+                continue
             when = self.source_cycle(el, source, cycle)
             memory, address = self.sram_address(when, instr, channel, outer, inner, route.k,
                                                  'write channel %s' % channel[1])
@@ -613,7 +625,7 @@ class Machine:
             self.sram_pending[(memory, address)] = (cycle, when + 1, text)
             el.writes.append((when, memory, address, source))
 
-        if instr['sen']:
+        if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources):
             when = self.source_cycle(el, instr['ssrc'], cycle)
             self.book(self.scalar_edges, (when, instr['sidx']), when, RULE_SCALAR,
                       'S%d from the %s' % (instr['sidx'], el.name()))
@@ -622,7 +634,7 @@ class Machine:
         ksrc = instr['ksrc']
         kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner)
         kx = instr['kx'] ^ (inner if instr['kx_step'] else 0)
-        if ksrc and kmask:
+        if ksrc and kmask and (pivot_acts or ksrc not in pivot_captures):
             if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
                 parts = [(T + LANE_SUM, 'lane', 0)]
             elif ksrc == asm2.KSRC_EIGHT:

@@ -1012,6 +1012,25 @@ def test_pass_size_bound():
 
 
 @test
+def test_pivot_pass_bound():
+    program = [instruction(inner=4, bsel=1, pass_en=0b10, pass_tile=(0, 0), pass_step=1, size=asm2.SIZE_STATE,
+                           b=rf(7), pop=asm2.POP_RECIP, psrc=1, ksrc=asm2.KSRC_RECIP, kmask=0xF0, kmode=3,
+                           kaddr=rf(9), w0=write('itr1', asm2.SRC_RECIP, 70, inner=1)), HALT]
+
+    def setup(machine):
+        for pe in range(4, 6):
+            machine.rf_write(pe, 7, F(2.0 + pe))
+
+    machine, result = run(program, setup=setup, nx=6)
+    expect(result.code == 0, 'stopped with code %d' % result.code)
+    for tile in range(4):
+        want = exact(fp32.recip(F(6.0 + tile))) if tile < 2 else None
+        same(machine.sram[ITR1][70 + tile], want, 'reciprocal of PE %d with nx = 6' % (4 + tile))
+        same(machine.rf[4 + tile][9], want, 'captured reciprocal in PE %d' % (4 + tile))
+    return 'PEs 6 and 7 beyond nx take no reciprocal of -0.0 and write nothing'
+
+
+@test
 def test_eight_sum_rounding():
     tiny = F(2.0 ** -24)
     program = [instruction(mask=0x13, asel=1, b=rf(1), csel=asm2.CSEL_ZERO, ps=1,
