@@ -226,10 +226,12 @@ factor sweep, with its recursion from stage to stage, can keep two banks of
 banks of 32. Port W writes at the rising edge that ends T+7, and port K at
 the edge that ends the cycle in which ``bc_q`` holds the captured word.
 Both ports may write in one cycle, but not the same word, and port K takes
-one capture a PE a cycle. Addresses wrap modulo 128. A capture with the xor mode set writes word a + (x xor g) in PE *g*,
-where *x* is the instruction's three-bit index, so that one capture gives
-PE *s* the entry (s, b) at a + b and PE *b* the same entry at a + s, with
-x = s xor b.
+one capture a PE a cycle. Addresses wrap modulo 128. A capture in the
+mirror mode writes word a + x - g in PE *g*, where *x* is the instruction's
+sum index, which may step with the inner index. One capture of entry
+(s, b) of a symmetric block with x = s + b therefore gives PE *s* the entry
+at a + b and PE *b* the same entry at a + s, and a row of the block's upper
+triangle is one instruction, with the capture mask following b.
 
 3.9.2 Partial sums and passes
 -----------------------------
@@ -355,7 +357,7 @@ predecode register                         +600        tile about +1.3 ns with t
 port K with its capture decode             +8,400      write side, about +1 ns (one
                                                        AND-OR level more in the word
                                                        load path)
-addend select and xor capture address      +300        in the decode, before the
+addend select and mirror capture address   +300        in the decode, before the
                                                        predecode register
 pass path, six stages of 32 bits a PE      +900        register to register, no logic
 eight-input sum, a unit of four stages     +6,000      the four-input adder's three

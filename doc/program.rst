@@ -776,11 +776,12 @@ Field               Bits   Meaning
                            5 reciprocal, 6 square root, 7 both pivot
                            results, the square root at ``kaddr`` and the
                            reciprocal one cycle later at ``kaddr`` + 1
-``kmask``,          8, 2   PEs that capture the result, and the mask mode
-``kmode``
+``kmask``,          8, 2,  PEs that capture the result, the mask mode, and
+``kmode``,          3      the offset that modes 1 and 2 add to the index
+``koff``
 ``kaddr``           17     RF address generator of the result capture
-``kxor``, ``kx``,   1, 3,  xor mode of the result capture, its index, and
-``kx_step``         1      whether the index is ``kx`` xor the inner index
+``kmirror``,        1, 4,  mirror mode of the result capture, its sum
+``kx``, ``kx_step`` 1      index, and whether the inner index is added to it
 ``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
                            sum, lane 1 sum, eight-input sum, reciprocal,
                            square root) and SRAM address (28)
@@ -792,10 +793,11 @@ Field               Bits   Meaning
 A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
 the mask and PE i, 2 the mask and PE o, 3 the PEs of tile i that the mask
 selects (PE i, PE i + 4 or both), where i and o are the inner and outer
-index and an index out of range adds no PE. A mask therefore follows a row
+index, the result capture adds ``koff`` to them, and an index out of range
+adds no PE. A mask therefore follows a row
 or column of a matrix, or a tile of one or both lanes, within one
 instruction. Register-file addresses wrap modulo 128 and SRAM addresses
-modulo 512, as in sequencer section 4.3. An instruction is 451 bits wide. Read
+modulo 512, as in sequencer section 4.3. An instruction is 455 bits wide. Read
 channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. So
@@ -887,10 +889,10 @@ Code   Source
 
 The program table of release 1.1 holds 451 instructions of 205 bits and is
 synthesized to logic, about 6,500 cells by the breakdown of physical
-section 9.11. At the same density a table of 450 instructions of 451 bits
+section 9.11. At the same density a table of 450 instructions of 455 bits
 would take about 14,200 cells. With the address generators of the read and
 write channels held in two tables of 64 entries, so that an instruction
-names each by a 6-bit index, the instruction is 319 bits wide and 450
+names each by a 6-bit index, the instruction is 323 bits wide and 450
 instructions take about 10,000 cells. The top's own logic would then still
 be over its ceiling of 48,000 by about 3,000 cells (datapath section
 3.9.5). The program of this instruction set therefore has a size budget of
@@ -1002,7 +1004,7 @@ since rows 0 to 3 of [B A] come from dyn0 and rows 4 to 7 from dyn1, with
 PE l capturing its own row of [B A] by the outer index; the eight-input
 sums of H, h, B'PA, A'PA and e, 21 instructions, one a row of the
 symmetric blocks, with the addends of row s in PE s (PE 4 + a for row a of
-H) and A'PA(s, b) captured by PEs s and b with the xor index; the factor
+H) and A'PA(s, b) captured by PEs s and b in the mirror mode; the factor
 H = L L' in every PE, about 34 instructions, one pivot operation with both
 results captured by every PE, 1/l formed by one element, and rows of U,
 the updates of the trailing block, y and the state columns F; P(k) and

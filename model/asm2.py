@@ -5,8 +5,8 @@
 
 import asm
 
-WIDTH = 451
-INDEXED_WIDTH = 319
+WIDTH = 455
+INDEXED_WIDTH = 323
 TABLE_ENTRIES = 64
 DESCRIPTOR_WIDTH = 28
 
@@ -76,8 +76,9 @@ def fields(indexed=False):
     for channel in range(4):
         table += [('r%d_mem' % channel, 3, False)] + address('r%d' % channel)
     table += [('lmask', 8, False), ('lmode', 2, False)] + rf_generator('laddr')
-    table += [('ksrc', 3, False), ('kmask', 8, False), ('kmode', 2, False)] + rf_generator('kaddr')
-    table += [('kxor', 1, False), ('kx', 3, False), ('kx_step', 1, False)]
+    table += [('ksrc', 3, False), ('kmask', 8, False), ('kmode', 2, False), ('koff', 3, False)]
+    table += rf_generator('kaddr')
+    table += [('kmirror', 1, False), ('kx', 4, False), ('kx_step', 1, False)]
     for channel in range(2):
         table += [('w%d_mem' % channel, 3, False), ('w%d_src' % channel, 3, False)] + address('w%d' % channel)
     table += [('sen', 1, False), ('ssrc', 3, False), ('sidx', 3, False)]

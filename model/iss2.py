@@ -94,12 +94,12 @@ def in_range(code, k, stages):
     return k == 0
 
 
-def index_mask(mask, mode, outer, inner):
+def index_mask(mask, mode, outer, inner, offset=0):
     """PEs of a mask field with its mask mode."""
     if mode == 1:
-        return mask | (1 << inner if inner < PES else 0)
+        return mask | (1 << (inner + offset) if inner + offset < PES else 0)
     if mode == 2:
-        return mask | (1 << outer if outer < PES else 0)
+        return mask | (1 << (outer + offset) if outer + offset < PES else 0)
     if mode == 3:
         return mask & ((1 << inner) | (1 << (inner + TILES))) if inner < TILES else 0
     return mask
@@ -632,8 +632,8 @@ class Machine:
             el.scalar_write = (when, instr['sidx'], instr['ssrc'])
 
         ksrc = instr['ksrc']
-        kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner)
-        kx = instr['kx'] ^ (inner if instr['kx_step'] else 0)
+        kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner, instr['koff'])
+        kx = instr['kx'] + (inner if instr['kx_step'] else 0)
         if ksrc and kmask and (pivot_acts or ksrc not in pivot_captures):
             if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
                 parts = [(T + LANE_SUM, 'lane', 0)]
@@ -656,7 +656,7 @@ class Machine:
                         continue
                     lane = {asm2.KSRC_LANE0: 0, asm2.KSRC_LANE1: 1}.get(ksrc, lane_of(pe))
                     tag = ('lane', lane) if kind == 'lane' else (kind,)
-                    raw = address + offset + (((kx ^ pe) & 7) if instr['kxor'] else 0)
+                    raw = address + offset + ((kx - pe) if instr['kmirror'] else 0)
                     word_address = route.word(raw, instr['kaddr_stage'])
                     self.book_capture(when, pe, word_address, 'result capture of the %s' % el.name())
                     capture = Capture(when, pe, word_address, tag, el)

@@ -131,24 +131,24 @@ def sums_of(words):
 
 @test
 def test_field_widths():
-    expect(asm2.check_width(asm2.FIELDS, 451) == 451, 'instruction width')
-    expect(asm2.check_width(asm2.INDEXED_FIELDS, 319) == 319, 'indexed width')
+    expect(asm2.check_width(asm2.FIELDS, 455) == 455, 'instruction width')
+    expect(asm2.check_width(asm2.INDEXED_FIELDS, 323) == 323, 'indexed width')
     try:
-        asm2.check_width(asm2.FIELDS[:-1], 451)
+        asm2.check_width(asm2.FIELDS[:-1], 455)
     except ValueError as error:
-        return '451 and 319 bits; a table without sidx: %s' % error
+        return '455 and 323 bits; a table without sidx: %s' % error
     raise Miss('a short field table passed the width check')
 
 
 @test
 def test_field_positions():
-    positions = {'ni_sel': 449, 'a_stage': 383, 'r0_mem': 258, 'r0_base': 249, 'r0_stage': 230,
-                 'kxor': 79, 'w0_mem': 72, 'sidx': 0}
+    positions = {'ni_sel': 453, 'a_stage': 387, 'r0_mem': 262, 'r0_base': 253, 'r0_stage': 234,
+                 'kmirror': 80, 'w0_mem': 72, 'sidx': 0}
     for name, position in positions.items():
         word = asm2.encode(instruction(**{name: 1}))
         same(word, 1 << position, 'field %s' % name)
     word = asm2.encode(instruction(r0_stage=-1))
-    same(word, 0x7F << 230, 'stage stride -1')
+    same(word, 0x7F << 234, 'stage stride -1')
     return 'first field in the highest bits, generators as base, stage code or strides'
 
 
@@ -168,7 +168,7 @@ def test_round_trip():
     for _ in range(500):
         record = random_record(generator)
         word = asm2.encode(record)
-        expect(word < 1 << 451, 'word wider than 451 bits')
+        expect(word < 1 << 455, 'word wider than 455 bits')
         expect(asm2.decode(word) == record, 'decode(encode(r)) differs from r')
 
     # a program whose generators come from a pool of 60 of each kind
@@ -189,7 +189,7 @@ def test_round_trip():
     words, read_table, write_table = asm2.encode_indexed(program)
     expect(len(read_table) <= 64 and len(write_table) <= 64, 'descriptor tables over 64 entries')
     for word, record in zip(words, program):
-        expect(word < 1 << 319, 'indexed word wider than 319 bits')
+        expect(word < 1 << 323, 'indexed word wider than 323 bits')
         expect(asm2.decode_indexed(word, read_table, write_table) == record, 'indexed round trip differs')
     return '500 random records, and 300 in the indexed form with %d read and %d write descriptors' % (
         len(read_table), len(write_table))
@@ -543,12 +543,12 @@ def test_pass_on_carrier():
 
 
 @test
-def test_xor_capture():
-    program = [instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_EIGHT,
-                           kmask=0xFF, kaddr=rf(40), kxor=1, kx=7),
-               instruction(),
-               instruction(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_OWN_LANE,
-                           kmask=0xFF, kaddr=rf(60, stage=asm2.STAGE_OWN), kxor=1, kx=3),
+def test_mirror_capture():
+    """Row s = 2 of a symmetric block: entry (2, 2 + i) goes to PE 2 at
+    a + 2 + i and to PE 2 + i at a + 2."""
+    program = [instruction(inner=6, mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
+                           ksrc=asm2.KSRC_EIGHT, kmask=1 << 2, kmode=1, koff=2, kaddr=rf(40),
+                           kmirror=1, kx=4, kx_step=1),
                HALT]
 
     def setup(machine):
@@ -556,15 +556,15 @@ def test_xor_capture():
         fill(machine, 2, B_WORDS)
 
     machine, _ = run(program, setup=setup)
-    sums = sums_of(products(A_WORDS, B_WORDS))
     want = eight_sum(products(A_WORDS, B_WORDS))
     for pe in range(8):
-        for offset in range(8):
-            same(machine.rf[pe][40 + offset], want if offset == 7 ^ pe else None, 'PE %d word %d' % (pe, 40 + offset))
-        same(machine.rf[pe][60 + (3 ^ pe)], sums[pe // 4], 'PE %d staged xor word' % pe)
-    same(machine.rf[2][45], want, 'entry (2, 5) in PE 2 at a + 5')
-    same(machine.rf[5][42], want, 'entry (2, 5) in PE 5 at a + 2')
-    return 'x = 7, and x = 3 at a staged address in bank 0'
+        for word in range(40, 48):
+            if pe == 2:
+                expected = want if word >= 42 else None
+            else:
+                expected = want if pe > 2 and word == 42 else None
+            same(machine.rf[pe][word], expected, 'PE %d word %d' % (pe, word))
+    return 'PE 2 holds words 42 to 47, PEs 3 to 7 word 42'
 
 
 @test
@@ -907,8 +907,6 @@ def test_index_steps():
                            w0=write('itr0', asm2.SRC_LANE1, 40, inner=1)),
                instruction(inner=3, mask=0xFF, a=rf(1), b=rf(2), c=rf(3), csel=asm2.CSEL_ADDEND, add_pe=6,
                            add_step=1, ps=1, w0=write('itr1', asm2.SRC_EIGHT, 40, inner=1)),
-               instruction(inner=2, mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_EIGHT,
-                           kmask=0xFF, kaddr=rf(64), kxor=1, kx=5, kx_step=1),
                HALT]
 
     def setup(machine):
@@ -925,12 +923,7 @@ def test_index_steps():
         addend = (6 + element) % 8
         parts[addend] = product(A_WORDS[addend], B_WORDS[addend], C_WORDS[addend])
         same(machine.sram[ITR1][40 + element], eight_sum(parts), 'addend in PE %d' % addend)
-    want = eight_sum(products(A_WORDS, B_WORDS))
-    for element in range(2):
-        x = 5 ^ element
-        for pe in range(8):
-            same(machine.rf[pe][64 + (x ^ pe)], want, 'xor index %d in PE %d' % (x, pe))
-    return 'pass tiles 1, 2, 3, 0 of lane 1, addends in PEs 6, 7, 0, xor index 5 then 4'
+    return 'pass tiles 1, 2, 3, 0 of lane 1, addends in PEs 6, 7, 0'
 
 
 @test
