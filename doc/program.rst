@@ -781,7 +781,8 @@ Field               Bits   Meaning
 ``koff``
 ``kaddr``           17     RF address generator of the result capture
 ``kmirror``,        1, 4,  mirror mode of the result capture, its sum
-``kx``, ``kx_step`` 1      index, and whether the inner index is added to it
+``kx``,             1      index, and whether the inner index is added to it
+``kx_step``
 ``w0``, ``w1``      2x34   write channels: SRAM (3), data source (3: lane 0
                            sum, lane 1 sum, eight-input sum, reciprocal,
                            square root) and SRAM address (28)
@@ -794,10 +795,10 @@ A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
 the mask and PE i, 2 the mask and PE o, 3 the PEs of tile i that the mask
 selects (PE i, PE i + 4 or both), where i and o are the inner and outer
 index, the result capture adds ``koff`` to them, and an index out of range
-adds no PE. A mask therefore follows a row
-or column of a matrix, or a tile of one or both lanes, within one
-instruction. Register-file addresses wrap modulo 128 and SRAM addresses
-modulo 512, as in sequencer section 4.3. An instruction is 455 bits wide. Read
+adds no PE. A mask therefore follows a row or column of a matrix, or a
+tile of one or both lanes, within one instruction. Register-file addresses
+wrap modulo 128 and SRAM addresses modulo 512, as in sequencer section
+4.3. An instruction is 455 bits wide. Read
 channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. So
