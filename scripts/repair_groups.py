@@ -638,6 +638,67 @@ def tree_listing(per_tree, tree_group, tree_span, reference, most):
     return lines
 
 
+# ---------------------------------------------------------------- other trees by unit
+# A tree of the other group belongs to the unit of its driver where that is
+# a register or a macro, and otherwise to the unit of the start points of
+# its fan-in cone, or to several units where those differ.
+def unit_of(name):
+    first = name.split(".")[0]
+    return first if first.startswith("u_") else "top"
+
+
+def other_by_unit(reference, per_tree, tree_group):
+    starts = source_labels(reference, lambda end: unit_of(end[0]) if end[0] else "ports")
+    units = Counter()
+    for net, counts in per_tree.items():
+        if tree_group[net] != "other":
+            continue
+        end = reference.driver.get(net)
+        if end and end[0] and not combinational(reference, end[0]):
+            unit = unit_of(end[0])
+        else:
+            found = starts.get(net, set()) - {"top"}
+            unit = found.pop() if len(found) == 1 else "several units"
+        units[unit] += counts["buffers"] + counts["inverters"]
+    return units
+
+
+# Two inverters in a row with nothing else on the net between them act as
+# one buffer, so such links are counted apart.
+def inverter_links(reference, placed):
+    links = 0
+    for name in placed.instances:
+        if name in reference.instances or placed.polarity(name) != 1:
+            continue
+        loads = placed.loads.get(placed.output_nets(name)[0], [])
+        if len(loads) == 1 and loads[0][0] and loads[0][0] not in reference.instances \
+                and placed.polarity(loads[0][0]) == 1:
+            links += 1
+    return links
+
+
+# ---------------------------------------------------------------- register drivers
+def register_drivers(reference, tree_group, components, group):
+    """Where the registers that drive a group's trees sit, by register name, from their origins in um."""
+    stems = defaultdict(list)
+    for net, found in tree_group.items():
+        end = reference.driver.get(net)
+        if found != group or not end or not end[0] or not reference.cell(end[0]).sequential:
+            continue
+        if end[0] not in components:
+            raise NetlistError(f"register {end[0]} is not in the placed DEF")
+        stem = re.sub(r"\[\d+\]", "", end[0]).split("$")[0]
+        stems[stem].append(components[end[0]][1:3])
+    lines = []
+    for stem in sorted(stems, key=lambda stem: (-len(stems[stem]), stem)):
+        xs = sorted(point[0] for point in stems[stem])
+        ys = sorted(point[1] for point in stems[stem])
+        lines.append(f"{stem:<40} {len(xs):>5}"
+                     f"  x {xs[0]:>7,.0f} to {xs[-1]:>7,.0f} (median {statistics.median(xs):>7,.0f})"
+                     f"  y {ys[0]:>7,.0f} to {ys[-1]:>7,.0f} (median {statistics.median(ys):>7,.0f})")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Buffers, inverters and resized cells of a placed netlist "
                                                  "that its synthesized netlist lacks, by net group.")
@@ -649,6 +710,8 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty files, repeatable")
     parser.add_argument("--lef", action="append", help="LEF files with the cell and macro sizes, repeatable")
     parser.add_argument("--trees", type=int, default=40, help="trees listed, most added cells first")
+    parser.add_argument("--locate", action="append", default=[], choices=GROUPS,
+                        help="list where the registers that drive the group's trees sit, repeatable")
     parser.add_argument("--json", help="file for the table and the tree listing")
     args = parser.parse_args()
 
@@ -667,10 +730,24 @@ def main():
         counts = (len(modules["reference"].instances), len(modules["placed"].instances))
         text = report(rows, added, counts, args.reference, args.placed)
         trees = tree_listing(per_tree, tree_group, tree_span, modules["reference"], args.trees)
+        units = other_by_unit(modules["reference"], per_tree, tree_group)
+        links = inverter_links(modules["reference"], modules["placed"])
+        located = {group: register_drivers(modules["reference"], tree_group, components, group)
+                   for group in args.locate}
     except NetlistError as error:
         print(f"repair_groups: {error}", file=sys.stderr)
         return 1
     print(text, end="")
+    print(f"added inverters driving one added inverter alone: {links:,}")
+    print()
+    print("added cells of the other group by unit:")
+    for unit, count in units.most_common():
+        print(f"  {unit:<16} {count:>6,}")
+    for group, lines in located.items():
+        print()
+        print(f"registers that drive the trees of group {group}, in um:")
+        for line in lines:
+            print(f"  {line}")
     if trees:
         print()
         print(f"{'net':<44} {'group':<18} {'loads':>6} {'added':>6} {'resized':>7} {'span um':>8}  driver")
@@ -680,7 +757,8 @@ def main():
               f"{tree['resized']:>7} {span_text:>8}  {tree['driver']}")
     if args.json:
         table = {group: {key: value for key, value in rows[group].items()} for group in GROUPS}
-        Path(args.json).write_text(json.dumps({"groups": table, "added": added, "trees": trees}, indent=1) + "\n")
+        Path(args.json).write_text(json.dumps({"groups": table, "added": added, "inverter_links": links,
+                                               "other_by_unit": dict(units), "trees": trees}, indent=1) + "\n")
     return 0
 
 
