@@ -677,6 +677,21 @@ def inverter_links(reference, placed):
     return links
 
 
+# ---------------------------------------------------------------- placed cells
+def standard_cells(components, macros):
+    """Count and area of the placed standard cells, taps left out."""
+    count, area = 0, 0.0
+    for master, *_ in components.values():
+        if master in (TILE, SRAM) or "tapvpwrvgnd" in master:
+            continue
+        if master not in macros or macros[master]["size"] is None:
+            raise NetlistError(f"no LEF size for {master}")
+        width, height = macros[master]["size"]
+        count += 1
+        area += width * height
+    return count, area
+
+
 # ---------------------------------------------------------------- register drivers
 def register_drivers(reference, tree_group, components, group):
     """Where the registers that drive a group's trees sit, by register name, from their origins in um."""
@@ -725,7 +740,9 @@ def main():
                 raise NetlistError(f"{path} holds no module {args.top}")
             modules[label] = Design(found[args.top], cells, label)
         components, ports = read_def(def_path)
-        locator = Locator(components, ports, read_lef(args.lef or default_lef()))
+        macros = read_lef(args.lef or default_lef())
+        locator = Locator(components, ports, macros)
+        placed_cells, placed_area = standard_cells(components, macros)
         rows, per_tree, tree_group, tree_span, added = breakdown(modules["reference"], modules["placed"], locator)
         counts = (len(modules["reference"].instances), len(modules["placed"].instances))
         text = report(rows, added, counts, args.reference, args.placed)
@@ -738,6 +755,7 @@ def main():
         print(f"repair_groups: {error}", file=sys.stderr)
         return 1
     print(text, end="")
+    print(f"standard cells placed, taps left out: {placed_cells:,}, {placed_area:,.0f} um2")
     print(f"added inverters driving one added inverter alone: {links:,}")
     print()
     print("added cells of the other group by unit:")
