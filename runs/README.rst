@@ -51,6 +51,8 @@ release-rc2     b3497b9   tile   whole sign-off    +0.381  0      +0.116  0     
 release-rc2     b3497b9   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
 release-1.1     0db75f3   tile   whole sign-off    +0.381  0      +0.116  0         0      298452   25247
 release-1.1     0db75f3   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
+top-place-1     1c51d12   top    global placement  +7.140  0      +0.064  n/a       n/a    471441   54867
+top-fence-1     (local)   top    global placement  +8.135  0      +0.101  n/a       n/a    470793   55223
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -78,6 +80,12 @@ Notes on the rows:
   plan and the 451-word program (record ipm_top_route_4). Figures from
   partial sign-off runs; top-trunk-4's DRC and area are from its partial
   run of the layout checks.
+* top-place-1 and top-fence-1: the cells that placement adds, by net
+  group, and a trial with the broadcast and command launch registers fenced
+  over the middle of the tile row, which was not kept (record
+  ipm_top_place_groups, patch ipm_top_place_fence). Slack from the placed
+  database's reports on placement parasitics; cells and area are standard
+  cells after scan stitching.
 * release-rc1 and release-1.0: both levels from a clean checkout by
   ``make signoff`` and ``make views`` (record release_1_0), the second after
   bench and check changes only, with equal figures. The tile ended SIGNOFF
