@@ -164,8 +164,8 @@ as ``runs/ipm_top_place_fence.patch``, which was applied at commit 1c51d12
 in a second checkout and built there with ``make place-ipm_top``. The scan
 swap makes each twin as a new instance, which drops the flop's region, so
 the patch also has the swap give the twin the region of its flop. Without
-that, the region is left empty. The counts are listed below, before the fence (run
-top-place-1) and after it (run top-fence-1), with spans in um.
+that, the region is left empty. The counts are listed below, before the
+fence (run top-place-1) and after it (run top-fence-1), with spans in um.
 
 =============================  ============  ===========  ===========  ==========
 Group                          Added before  Added after  Span before  Span after
@@ -189,19 +189,18 @@ span, but the cells moved rather than went away. The 64 ``u_rbn.bc_q``
 trees took 800 cells before and 795 after, because each must still reach
 both ends of the tile row. The other broadcast trees, the select logic in
 front of them and its registers, now pulled south, took 1,297 against
-1,116. The command trees took 431
-against 361, and the sequencer's wires into the command launch registers
-took 65 against 3. The groups that the fence does not touch moved by up
-to 77 cells (reduction), which is the scale of the change that any
-perturbation of the placement brings, so only the broadcast figure is
-clearly above it. The fence is not kept.
+1,116. The command trees took 431 against 361, and the sequencer's wires
+into the command launch registers took 65 against 3. The groups that the
+fence does not touch moved by up to 77 cells (reduction), so a change of
+that size can come from the disturbed placement alone, and only the
+broadcast figure is clearly above it. The fence is not kept.
 
 5. Not checked
 ==============
 
-Both runs stopped at placement: no clock tree, routing or sign-off was
-run, and the slack figures are placement estimates. Each setting was
-placed once. The groups follow from net structure and register names, so
+Both runs stopped at placement, and the flow's checks of the placed
+database passed in each. No clock tree, routing or sign-off was run, so
+the slack figures are placement estimates. Each setting was placed once. The groups follow from net structure and register names, so
 a combinational tree is counted by where its cone leads, and the other
 group is not split further than by unit. The tile's own placement was
 not broken down.
