@@ -752,6 +752,8 @@ Field               Bits   Meaning
 ``wr``, ``ps``      1, 1   write RF[d], send the result as the partial sum
 ``mask``,           8, 2   PE enables, bit g for PE g, and the mask mode
 ``mmode``
+``moff``            3      the offset that mask modes 1 and 2 add to the
+                           index, for all three masks
 ``size``            2      size bound: 0 none, 1 g < nx, 2 PE 4 + j with
                            j < nu, 3 PE j with j < nu
 ``pass_en``         2      a pass in lane 0, lane 1
@@ -776,9 +778,8 @@ Field               Bits   Meaning
                            5 reciprocal, 6 square root, 7 both pivot
                            results, the square root at ``kaddr`` and the
                            reciprocal one cycle later at ``kaddr`` + 1
-``kmask``,          8, 2,  PEs that capture the result, the mask mode, and
-``kmode``,          3      the offset that modes 1 and 2 add to the index
-``koff``
+``kmask``,          8, 2   PEs that capture the result, and the mask mode
+``kmode``
 ``kaddr``           17     RF address generator of the result capture
 ``kmirror``,        1, 4,  mirror mode of the result capture, its sum
 ``kx``,             1      index, and whether the inner index is added to it
@@ -794,8 +795,7 @@ Field               Bits   Meaning
 A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
 the mask and PE i, 2 the mask and PE o, 3 the PEs of tile i that the mask
 selects (PE i, PE i + 4 or both), where i and o are the inner and outer
-index, the result capture adds ``koff`` to them, and an index out of range
-adds no PE. A mask therefore follows a row or column of a matrix, or a
+index plus ``moff``, and an index out of range adds no PE. A mask therefore follows a row or column of a matrix, or a
 tile of one or both lanes, within one instruction. Register-file addresses
 wrap modulo 128 and SRAM addresses modulo 512, as in sequencer section
 4.3. An instruction is 455 bits wide. Read

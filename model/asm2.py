@@ -67,7 +67,8 @@ def fields(indexed=False):
              ('csel', 2, False), ('add_pe', 3, False), ('add_step', 1, False)]
     for prefix in 'abcd':
         table += rf_generator(prefix)
-    table += [('wr', 1, False), ('ps', 1, False), ('mask', 8, False), ('mmode', 2, False), ('size', 2, False),
+    table += [('wr', 1, False), ('ps', 1, False), ('mask', 8, False), ('mmode', 2, False), ('moff', 3, False),
+              ('size', 2, False),
               ('pass_en', 2, False), ('pass_tile0', 2, False), ('pass_tile1', 2, False),
               ('pass_step', 1, False),
               ('rmode', 1, False), ('pop', 2, False), ('psrc', 2, False)]
@@ -76,7 +77,7 @@ def fields(indexed=False):
     for channel in range(4):
         table += [('r%d_mem' % channel, 3, False)] + address('r%d' % channel)
     table += [('lmask', 8, False), ('lmode', 2, False)] + rf_generator('laddr')
-    table += [('ksrc', 3, False), ('kmask', 8, False), ('kmode', 2, False), ('koff', 3, False)]
+    table += [('ksrc', 3, False), ('kmask', 8, False), ('kmode', 2, False)]
     table += rf_generator('kaddr')
     table += [('kmirror', 1, False), ('kx', 4, False), ('kx_step', 1, False)]
     for channel in range(2):

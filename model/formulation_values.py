@@ -97,13 +97,14 @@ def minimum(values):
     return best
 
 
-def dot8(left, right, addend=None):
-    """Sum over PEs i of left[i] x right[i], with the addend in PE 0's product."""
+def dot8(left, right, addend=None, addend_pe=0):
+    """Sum over PEs i of left[i] x right[i], with the addend in the product of
+    its PE, or alone where that PE lies beyond the rows."""
     parts = {}
     for i in range(len(left)):
-        parts[i] = fma(left[i], right[i], addend if i == 0 and addend is not None else NEG_ZERO)
-    if not left and addend is not None:
-        parts[0] = addend
+        parts[i] = fma(left[i], right[i], addend if i == addend_pe and addend is not None else NEG_ZERO)
+    if addend is not None and addend_pe >= len(left):
+        parts[addend_pe] = addend
     return sum8(parts)
 
 
@@ -224,20 +225,21 @@ class Solver:
         tcol = lambda col: [T[i][col] for i in range(nx)]  # noqa: E731
 
         # eight-input sums with their addends
+        # the addends of input row a lie in PE 4 + a, of state row s in PE s
         H = [[None] * nu for _ in range(nu)]
         for a in range(nu):
             for b in range(a, nu):
                 addend = fma(ONE, barrier[('u', k, a)][0], self.R[a][a]) if a == b else self.R[a][b]
-                H[a][b] = H[b][a] = dot8(column(a), tcol(b), addend)
-        h = [dot8(column(a), w, barrier[('u', k, a)][1]) for a in range(nu)]
+                H[a][b] = H[b][a] = dot8(column(a), tcol(b), addend, 4 + a)
+        h = [dot8(column(a), w, barrier[('u', k, a)][1], 4 + a) for a in range(nu)]
         if states:
             M = [[dot8(column(a), tcol(nu + s)) for s in range(nx)] for a in range(nu)]
             E = [[None] * nx for _ in range(nx)]
             for s in range(nx):
                 for b in range(s, nx):
                     addend = fma(ONE, barrier[('x', k, s)][0], self.Q[s][s]) if s == b else self.Q[s][b]
-                    E[s][b] = E[b][s] = dot8(column(nu + s), tcol(nu + b), addend)
-            e = [dot8(column(nu + s), w, barrier[('x', k, s)][1]) for s in range(nx)]
+                    E[s][b] = E[b][s] = dot8(column(nu + s), tcol(nu + b), addend, s)
+            e = [dot8(column(nu + s), w, barrier[('x', k, s)][1], s) for s in range(nx)]
 
         factor = self.factor_ldl if self.order == 'ldl' else self.factor_cholesky
         P, p, gains, kff, inverse = factor(k, H, h, M if states else None,

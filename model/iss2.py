@@ -526,7 +526,7 @@ class Machine:
 
         # PE command
         if command.acts:
-            mask = index_mask(instr['mask'], instr['mmode'], outer, inner)
+            mask = index_mask(instr['mask'], instr['mmode'], outer, inner, instr['moff'])
             for pe in range(PES):
                 el.enable[pe] = bool(mask >> pe & 1) and self.size_allows(instr['size'], pe)
                 if el.enable[pe] and instr['wr']:
@@ -549,7 +549,7 @@ class Machine:
                 self.sram_reads[(when, memory, address)] = text
                 self.later(self.events, when, lambda now, el=el, n=n, memory=memory, address=address, text=text:
                            self.sram_read(now, el, n, memory, address, text))
-            lmask = index_mask(instr['lmask'], instr['lmode'], outer, inner)
+            lmask = index_mask(instr['lmask'], instr['lmode'], outer, inner, instr['moff'])
             if lmask:
                 address = self.rf_address(instr, 'laddr', outer, inner)
                 for pe in range(PES):
@@ -632,7 +632,7 @@ class Machine:
             el.scalar_write = (when, instr['sidx'], instr['ssrc'])
 
         ksrc = instr['ksrc']
-        kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner, instr['koff'])
+        kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner, instr['moff'])
         kx = instr['kx'] + (inner if instr['kx_step'] else 0)
         if ksrc and kmask and (pivot_acts or ksrc not in pivot_captures):
             if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):

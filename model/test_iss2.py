@@ -142,13 +142,13 @@ def test_field_widths():
 
 @test
 def test_field_positions():
-    positions = {'ni_sel': 453, 'a_stage': 387, 'r0_mem': 262, 'r0_base': 253, 'r0_stage': 234,
+    positions = {'ni_sel': 453, 'a_stage': 387, 'r0_mem': 259, 'r0_base': 250, 'r0_stage': 231,
                  'kmirror': 80, 'w0_mem': 72, 'sidx': 0}
     for name, position in positions.items():
         word = asm2.encode(instruction(**{name: 1}))
         same(word, 1 << position, 'field %s' % name)
     word = asm2.encode(instruction(r0_stage=-1))
-    same(word, 0x7F << 234, 'stage stride -1')
+    same(word, 0x7F << 231, 'stage stride -1')
     return 'first field in the highest bits, generators as base, stage code or strides'
 
 
@@ -547,7 +547,7 @@ def test_mirror_capture():
     """Row s = 2 of a symmetric block: entry (2, 2 + i) goes to PE 2 at
     a + 2 + i and to PE 2 + i at a + 2."""
     program = [instruction(inner=6, mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
-                           ksrc=asm2.KSRC_EIGHT, kmask=1 << 2, kmode=1, koff=2, kaddr=rf(40),
+                           ksrc=asm2.KSRC_EIGHT, kmask=1 << 2, kmode=1, moff=2, kaddr=rf(40),
                            kmirror=1, kx=4, kx_step=1),
                HALT]
 

@@ -83,13 +83,45 @@ def load(machine, solver):
             machine.host_write(CTG1, 360 + 12 * (k - 1) + index, solver.q[k][index])
         else:
             machine.host_write(CTG1, 360 + 12 * k + 8 + index, solver.r[k][index])
+    for k in range(stages):
+        for r in range(8):
+            memory, base = (DYN0, 48 * k + 12 * r) if r < 4 else (DYN1, 48 * k + 12 * (r - 4))
+            for col in range(12):
+                word = ZERO
+                if r < nx and col < 4 and col < nu:
+                    word = solver.B[k][r][col]
+                elif r < nx and col >= 4 and col - 4 < nx:
+                    word = solver.A[k][r][col - 4]
+                machine.host_write(memory, base + col, word)
+        for l in range(8):
+            machine.host_write(ITR0, 248 + 8 * k + l, solver.c[k][l] if l < nx else ZERO)
+    for address in range(480, 504):
+        machine.host_write(DYN0, address, ZERO)
+    machine.host_write(ITR1, 480, solver.count)
+
+    # persistent register-file words, as the prologue leaves them
     low, high = solver.bounds['x']
+    ulow, uhigh = solver.bounds['u']
     for pe in range(8):
         machine.rf_write(pe, program2.XMIN, low[pe] if pe < nx else ZERO)
         machine.rf_write(pe, program2.XMAX, high[pe] if pe < nx else ZERO)
+        j = pe - 4
+        machine.rf_write(pe, program2.UMIN, ulow[j] if 0 <= j < nu else ZERO)
+        machine.rf_write(pe, program2.UMAX, uhigh[j] if 0 <= j < nu else ZERO)
         for s in range(8):
             word = solver.QN[pe][s] if pe < nx and s < nx else ZERO
             machine.rf_write(pe, program2.QN_ROW + s, word)
+            b = pe + s
+            word = solver.Q[pe][b] if pe < nx and b < nx else ZERO
+            machine.rf_write(pe, program2.Q_ROW + s, word)
+        for m in range(4):
+            b = j + m
+            word = solver.R[j][b] if 0 <= j < nu and b < nu else ZERO
+            machine.rf_write(pe, program2.R_ROW + m, word)
+        if pe < 4:
+            for a in range(4):
+                machine.rf_write(pe, program2.IDENTITY + a, model.ONE if a == pe else ZERO)
+    machine.rf_write(0, program2.COUNT, solver.count)
     machine.scalar[1] = solver.alpha
 
 
@@ -152,6 +184,45 @@ def check_terminal(size, seed, iteration, broken=False):
     return result, code, misses
 
 
+def check_factor(size, seed, iteration):
+    problem, solver = iterate_state(size, seed, iteration)
+    code = program2.Code()
+    program2.factor_sweep(code)
+    machine, result = run(code, solver)
+    solver.factor_sweep()
+
+    stages, nx, nu = solver.stages, solver.nx, solver.nu
+    misses = []
+    for element in solver.elements:
+        kind, k, index = element
+        same(machine.sram[ITR0][element_word(kind, k, index)], solver.z[element], 'z of %s(%d)_%d' % element,
+             misses)
+        for side in range(2):
+            offset = slot_word(kind, k, index, side)
+            same(machine.sram[ITR1][offset], solver.lam[(element, side)],
+                 'lambda %d of %s(%d)_%d' % ((side,) + element), misses)
+            same(machine.sram[ITR1][240 + offset], solver.recip[(element, side)],
+                 'reciprocal %d of %s(%d)_%d' % ((side,) + element), misses)
+    for k in range(stages):
+        stored = solver.stored[k]
+        for j in range(nu):
+            same(machine.sram[CTG1][4 * k + j], stored['kff'][j], 'kff(%d)(%d)' % (k, j), misses)
+            for unit in range(nu):
+                same(machine.sram[CTG1][40 + 16 * k + 4 * unit + j], stored['Hinv'][unit][j],
+                     'H(%d)^-1 column %d word %d' % (k, unit, j), misses)
+            for row in range(nx if k > 0 else 0):
+                memory, address = (CTG0, 24 * k + 4 * row + j) if row < 6 else (CTG1, 240 + 8 * k + 4 * (row - 6) + j)
+                same(machine.sram[memory][address], stored['K'][row][j], "K(%d)' row %d word %d" % (k, row, j),
+                     misses)
+    same(machine.scalar[0], solver.mu, 'mu', misses)
+    return result, code, misses
+
+
+# size, seed of the problem, factor sweep at which the run starts
+TERMINAL_SIZES = [((8, 4, 10), 10, 2), ((5, 3, 7), 5, 3), ((1, 1, 1), 1, 2)]
+FACTOR_SIZES = TERMINAL_SIZES + [((3, 2, 3), 3, 2)]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--self-test', action='store_true',
@@ -163,10 +234,12 @@ def main(argv=None):
         print('self-test: mu formed with the old lambda_l %s, %d words wrong'
               % ('caught' if misses else 'passed', len(misses)))
         return 0 if misses else 1
+    cases = [('terminal stage', check_terminal, size) for size in TERMINAL_SIZES]
+    cases += [('factor sweep', check_factor, size) for size in FACTOR_SIZES]
     failures = 0
-    for size, seed, iteration in (((8, 4, 10), 10, 2), ((5, 3, 7), 5, 3), ((1, 1, 1), 1, 2)):
+    for name, check, (size, seed, iteration) in cases:
         try:
-            result, code, misses = check_terminal(size, seed, iteration)
+            result, code, misses = check(size, seed, iteration)
             detail = ('%d instructions, %d cycles, %d words checked wrong' %
                       (len(code.records), result.solve_cycles, len(misses)))
             if misses:
@@ -174,7 +247,7 @@ def main(argv=None):
         except iss2.ProgramError as error:
             misses, detail = ['program error'], 'program error: %s' % error
         failures += 1 if misses else 0
-        print('terminal stage %-9s %s  %s' % ('%d,%d,%d' % size, 'FAIL' if misses else 'pass', detail))
+        print('%-14s %-9s %s  %s' % (name, '%d,%d,%d' % size, 'FAIL' if misses else 'pass', detail))
     print('%d failed, %.1f s' % (failures, time.time() - start))
     return 1 if failures else 0
 
