@@ -28,6 +28,8 @@
 #   --affine-word    z_aff loaded for the corrector's ratio terms (a sixth word)
 #   --factors        U and 1/d stored in place of H^-1, and solved for in the
 #                    corrector backward sweep
+#   --cholesky       each pivot of the input block gives sqrt(d) and 1/d, both
+#                    captured, and 1/l = sqrt(d) (1/d) formed in every PE
 import collections
 import os
 import sys
@@ -154,28 +156,46 @@ K_CTG0 = 24 if CORRECTION else 32
 FACTORS = '--factors' in sys.argv
 # H^-1 takes 16 words, U and 1/d 10
 CTG1_WORDS = 8 + f.NU + (10 if FACTORS else 16)
-sw = MapSweep(16, 'sum8', True, True, False, not FACTORS, True)
-sw.fused = FUSED
 LANES = '--lane-stores' in sys.argv
 # by lane: 20 stores write both macros, 8 ctg1 only and 4 ctg0 only
 STORES = 32 if LANES and CORRECTION else max(24, CTG1_WORDS) if CORRECTION else 40
-sw.build(10, STORES if MAP else (26 if CORRECTION else 30))
-if MAP:
-    for op in list(sw.ops):
-        if op.name.startswith('store_'):
-            k, word = map(int, op.name.split('_')[1:])
-            if k > 0 and CORRECTION and LANES:
-                op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg1',) if word < 28 else ('ctg0',)
-            elif k > 0 and CORRECTION:
-                op.writes = ('ctg0', 'ctg1') if word < min(24, CTG1_WORDS) else \
-                    ('ctg1',) if CTG1_WORDS > 24 else ('ctg0',)
-            elif k > 0:
-                op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg0',)
-            else:
-                op.writes = ('ctg1',)
-                sw.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4',
-                       writes=('ctg1',), stage=0, group='stores')
-total = run('factor', sw.ops)
+CHOLESKY = '--cholesky' in sys.argv
+
+
+def cholesky(sweep):
+    """Pivot elements give sqrt(d) and 1/d together, and every PE forms 1/l = sqrt(d) (1/d)."""
+    for pivot in [op for op in sweep.ops if op.name.startswith('piv_')]:
+        capture = pivot.exact_users[0]
+        capture.rf_words = 2
+        scale = f.Op('li' + pivot.name[3:], stage=pivot.stage, group=pivot.group)
+        for op in sweep.ops:
+            op.deps = [(scale if dep is capture else dep, distance) for dep, distance in op.deps]
+        scale.deps.append((capture, f.RF_DISTANCE))
+        sweep.ops.insert(sweep.ops.index(capture) + 1, scale)
+
+
+def factor_sweep():
+    sw = MapSweep(16, 'sum8', True, True, False, not FACTORS, True)
+    sw.fused = FUSED
+    sw.build(10, STORES if MAP else (26 if CORRECTION else 30))
+    if CHOLESKY:
+        cholesky(sw)
+    if MAP:
+        for op in list(sw.ops):
+            if op.name.startswith('store_'):
+                k, word = map(int, op.name.split('_')[1:])
+                if k > 0 and CORRECTION and LANES:
+                    op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg1',) if word < 28 else ('ctg0',)
+                elif k > 0 and CORRECTION:
+                    op.writes = ('ctg0', 'ctg1') if word < min(24, CTG1_WORDS) else \
+                        ('ctg1',) if CTG1_WORDS > 24 else ('ctg0',)
+                elif k > 0:
+                    op.writes = ('ctg0', 'ctg1') if word < 20 else ('ctg0',)
+                else:
+                    op.writes = ('ctg1',)
+                    sw.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4',
+                           writes=('ctg1',), stage=0, group='stores')
+    return sw.ops
 
 TWO = '--two-stages' in sys.argv
 IN_FLIGHT = 3 if '--three-stages' in sys.argv else 2
@@ -212,30 +232,32 @@ def vec():
     v.terminal_loads = '--terminal-loads' in sys.argv
     return v
 
-v = vec(); ops = [] if FUSED else v.update(10).ops
-if MAP:
-    for op in ops:
-        parts = op.name.split('_')
-        if parts[0] in ('it', 'nt'):
-            op.reads = ('itr0',) if int(parts[-1]) % 3 == 0 else ('itr1',)
-        elif op.name.startswith('keep_rp_'):
-            op.writes = (RMACRO,)
-        elif op.name.startswith('rp_'):
-            slack = int(parts[-1])
-            op.writes = ('itr1',) if RECIPROCALS == 1 or slack >= 12 else ('itr0',)
-    if MAP and RECIPROCALS == 2:
-        for op in list(ops):
-            if op.name.startswith('st_'):
-                op.writes = ('itr1',)
-                v.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4', pivot=False,
-                      writes=('itr1',), group='stores', stage=op.stage)
-        ops = v.ops
-if not FUSED:
-    total += run('update', v.hold() if ops else ops)
+
+def update_pass():
+    v = vec(); ops = v.update(10).ops
+    if MAP:
+        for op in ops:
+            parts = op.name.split('_')
+            if parts[0] in ('it', 'nt'):
+                op.reads = ('itr0',) if int(parts[-1]) % 3 == 0 else ('itr1',)
+            elif op.name.startswith('keep_rp_'):
+                op.writes = (RMACRO,)
+            elif op.name.startswith('rp_'):
+                slack = int(parts[-1])
+                op.writes = ('itr1',) if RECIPROCALS == 1 or slack >= 12 else ('itr0',)
+        if MAP and RECIPROCALS == 2:
+            for op in list(ops):
+                if op.name.startswith('st_'):
+                    op.writes = ('itr1',)
+                    v.add(op.name + '_b', list(op.deps), kind=op.kind, pe_ops=0, ps='sum4', pivot=False,
+                          writes=('itr1',), group='stores', stage=op.stage)
+    return v.hold()
 
 # z, both duals, both reciprocals (the second one z_aff with one reciprocal), z_aff
 RATIO = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: RMACRO if RECIPROCALS == 2 else 'itr0', 5: 'itr0'}
-for corrector in (False, True):
+
+
+def forward_sweep(corrector):
     v = vec(); ops = v.forward(10, corrector).ops
     if MAP:
         for op in list(ops):
@@ -252,25 +274,44 @@ for corrector in (False, True):
                 op.writes = ('itr1',)
                 v.add(op.name + '_b', list(op.deps), pe_ops=2, ps='sum4', writes=('itr1',),
                       group='stores', stage=op.stage)
-        ops = v.ops
-    total += run('corrector forward' if corrector else 'predictor forward', v.hold())
-    if not corrector:
-        GRAD = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'ctg1'}
-        v = vec(); ops = v.backward(10).ops
-        if MAP:
-            for op in ops:
-                parts = op.name.split('_')
-                if parts[0] == 'K':
-                    op.reads = ('ctg0',) if int(parts[-1]) < K_CTG0 else ('ctg1',)
-                elif parts[0] == 'Pc':
-                    op.reads = ('ctg0',)
-                elif parts[0] in ('Hi', 'kf', 'Ur'):
-                    op.reads = ('ctg1',)
-                elif parts[0] == 'cv':
-                    op.reads = ('ctg0',) if int(parts[-1]) % 2 == 0 else ('itr0',)
-                elif parts[0] == 'g':
-                    op.reads = (GRAD.get(int(parts[-1]) % 7, op.reads[0]),)
-                elif op.name.startswith('keep_kff_'):
-                    op.writes = ('ctg1',)
-        total += run('corrector backward', v.hold())
-print('  iteration %d cycles' % total)
+    return v.hold()
+
+GRAD = {0: 'itr0', 1: 'itr1', 2: 'itr1', 3: RMACRO, 4: 'itr0', 5: 'ctg1'}
+
+
+def backward_sweep():
+    v = vec(); ops = v.backward(10).ops
+    if MAP:
+        for op in ops:
+            parts = op.name.split('_')
+            if parts[0] == 'K':
+                op.reads = ('ctg0',) if int(parts[-1]) < K_CTG0 else ('ctg1',)
+            elif parts[0] == 'Pc':
+                op.reads = ('ctg0',)
+            elif parts[0] in ('Hi', 'kf', 'Ur'):
+                op.reads = ('ctg1',)
+            elif parts[0] == 'cv':
+                op.reads = ('ctg0',) if int(parts[-1]) % 2 == 0 else ('itr0',)
+            elif parts[0] == 'g':
+                op.reads = (GRAD.get(int(parts[-1]) % 7, op.reads[0]),)
+            elif op.name.startswith('keep_kff_'):
+                op.writes = ('ctg1',)
+    return v.hold()
+
+
+# the phases in their order in the iteration, and the order of their stages
+PHASES = [('factor', factor_sweep, -1)] + ([] if FUSED else [('update', update_pass, 1)]) + [
+    ('predictor forward', lambda: forward_sweep(False), 1),
+    ('corrector backward', backward_sweep, -1),
+    ('corrector forward', lambda: forward_sweep(True), 1)]
+
+
+def main():
+    total = 0
+    for name, build, _ in PHASES:
+        total += run(name, build())
+    print('  iteration %d cycles' % total)
+
+
+if __name__ == '__main__':
+    main()
