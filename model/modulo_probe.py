@@ -309,6 +309,9 @@ class Phase:
             f.ops_index[id(op)] = index
         f.schedule(self.ops)
         self.listed = max(op.cycle for op in self.ops) - min(op.cycle for op in self.ops) + 1
+        starts = [min(op.cycle for op in self.by_stage[stage])
+                  for stage in sorted(range(STAGES), key=self.position)]
+        self.intervals = [later - earlier for earlier, later in zip(starts, starts[1:])]
         first = min(op.cycle for op in self.body)
         times = {id(op): op.cycle - first for op in self.body}
         for period in range(low, max(times.values()) + 2):
@@ -558,6 +561,7 @@ def run(name, build, order):
     if broken:
         sys.exit('%s: schedule faults: %s' % (name, '; '.join(broken[:5])))
     figures.update(figures['bodies'][body], body=body, cycles=placed['cycles'], listed=phase.listed,
+                   intervals=phase.intervals,
                    words=f.live_words(phase.ops)[0],
                    loop=(placed['stages'] - 1) * period + figures['bodies'][body]['span'])
     return phase, placed, figures
@@ -607,8 +611,9 @@ def main():
         print('  %-20s %s body, stage 0 %s: %d cycles, %d before the loop and %d after it, RF %d'
               % (name, figures['body'], 'apart' if placed['separate'] else 'in the loop', figures['cycles'],
                  placed['before'], placed['after'], figures['words']))
-        print('  %-20s resource bound set by %s; list schedule of this graph %d cycles'
-              % ('', figures['bound by'], figures['listed']))
+        print('  %-20s resource bound set by %s; list schedule of this graph %d cycles, stages'
+              ' started %s apart' % ('', figures['bound by'], figures['listed'],
+                                     ' '.join(str(interval) for interval in figures['intervals'])))
     print('  iteration %d cycles as stage loops, %d as list schedules' % (totals['loop'], totals['list']))
     return 0
 
