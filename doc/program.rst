@@ -1020,3 +1020,56 @@ sweep, about 366 a stage, against a chain of about 280 cycles a stage. How
 many waits the body needs between its instructions, and how much the
 overlap of two stages saves, is what the program will measure against the
 packing and loop items of the cycle budget (section 7.9.6).
+
+7.9.9 First program and stage loops
+-----------------------------------
+
+``model/modulo_probe.py`` schedules the element graph of section 7.8 as
+stage loops, one timetable a stage with up to three stages in flight and
+every resource rule of the probe applied modulo II (run record iteration
+attempt 10 as stage loops). The iteration then takes 6,826 cycles, 457
+more than the list schedule, and 6,868 with the square root in the pivot
+chain, against 6,424 as a list schedule. The loop item of the cycle budget
+(200 cycles) is therefore exceeded by 257 before any instruction is
+packed, while the square root costs 42 cycles in the loops and 55 in the
+list schedule, within its 80. Only 132 cycles of the requirement are left
+for packing, phase changes, centring, the iteration check and port
+conflicts. The probe's modulo scheduler is weaker than the list schedule
+on the factor sweep (II 417 where the list schedule's own timetable
+repeats at 391), so these loop figures are not floors.
+
+``model/program2.py`` holds the first part of the program: the terminal
+stage and the factor sweep with the update of every element, the
+Cholesky factor with both pivot results, P(k), the back substitution for
+K', kff and H^-1, their stores and mu. ``model/test_program2.py`` sets the
+simulator up from the FP32 model at the start of a factor sweep and
+compares every word that the sweep writes. The figures at commit 7273487
+are listed below.
+
+==========  ============  ======  ===============================
+Size        Instructions  Cycles  Words against the FP32 model
+==========  ============  ======  ===============================
+8, 4, 10    348           10,876  all equal
+5, 3, 7     348           7,669   all equal
+3, 2, 3     348           3,393   all equal
+1, 1, 1     348           1,255   all equal
+==========  ============  ======  ===============================
+
+This version runs one stage at a time, emits its instructions in the order
+of the operations, and inserts waits for every distance, so a factor stage
+takes 1,069 cycles, of which 490 are waits. The element schedule's stage
+takes 391. The gap comes from the two update rounds running apart from the
+products of T, the P(k+1) c(k) chain and the back substitution running as
+single chains, and the pivot latency left idle. A list scheduler over the
+body's chains that books ports, captures and the pivot unit, and a body
+with two stages in flight, are the next steps, and the iteration figure
+of section 7.9.6 waits for them and for the vector phases. The factor
+stage body has 294 instructions, so the size budget of section 7.9.5
+also needs instructions with more elements.
+
+The program's chains run over the full size where the model's run over
+nx or nu (the products of T over eight rows, the back substitution over
+four pivots), with zero words beyond the size. The extra terms add signed
+zeros, which change a result only where the exact sum is itself zero, so
+a problem with a zero column of B or A can give a zero of the other sign.
+No such problem has been run.
