@@ -16,6 +16,7 @@ LANE_CAPTURE = 13
 EIGHT_CAPTURE = 14
 PIVOT_CAPTURE = 29
 BOTH_CAPTURE = 30
+TAIL = 16                       # a store's write lands 15 after its element
 
 OWN, BEFORE, AFTER = asm2.STAGE_OWN, asm2.STAGE_BEFORE, asm2.STAGE_AFTER
 FACTOR_BANKS = (2, 48)
@@ -35,6 +36,7 @@ QN_ROW = 16                     # Q(N)(g, s) at 16 + s in PE g
 MU = 24                         # running sum of s lambda of the PE's elements
 IDENTITY = 25                   # row p of the 4 x 4 identity in PE p < 4
 COUNT = 29                      # 1 / (2 N (nx + nu)) in PE 0
+MU_TOTAL = 30                   # sum of the mu parts, in PE 0
 
 # a factor stage's own bank (stage code OWN)
 P_ROW = 32                      # row g of A'PA + Q + D, then of P(k), 8 words
@@ -44,6 +46,7 @@ PC = 53
 W = 54
 G_ROW = 55                      # row g of [B(k) A(k)], 12 words
 F_ROW = 67                      # B'PA(j, g), then F(g, j), then the gains
+F_ALL = 41                      # F(s, j) of every s, over T once the sums are done
 D_X, G_X, D_U, G_U = 71, 72, 73, 74
 H_ADDEND, E_ADDEND = 75, 76     # D + R(a, a) in PE 4 + a, D + Q(s, s) in PE s
 
@@ -112,8 +115,153 @@ class Code:
 
     def op(self, note, needs=(), **fields):
         for index, distance in needs:
-            self.after(index, distance)
+            if index is not None:
+                self.after(index, distance)
         return self.emit(instruction(**fields), note)
+
+
+class Body:
+    """Steps of a loop body, each one instruction with its needs, placed by
+    a list scheduler: at each point the most critical ready step goes,
+    unless another fits wholly into the wait before it. Ports, captures,
+    broadcast words and the pivot unit are booked element by element."""
+
+    def __init__(self):
+        self.records = []
+        self.notes = []
+        self.needs = []
+
+    def op(self, note, needs=(), **fields):
+        self.records.append(instruction(**fields))
+        self.notes.append(note)
+        self.needs.append([(index, distance) for index, distance in needs if index is not None])
+        return len(self.records) - 1
+
+    def priorities(self):
+        users = [[] for _ in self.records]
+        for index, needs in enumerate(self.needs):
+            for producer, distance in needs:
+                users[producer].append((index, distance))
+        height = [0] * len(self.records)
+        for index in reversed(range(len(self.records))):
+            tail = 0
+            for user, distance in users[index]:
+                tail = max(tail, distance + height[user])
+            height[index] = Code.length(self.records[index]) + tail
+        return height
+
+    def place(self, code, book=None):
+        """Emit the body into `code` and return the index of its first and
+        last instruction there."""
+        book = {} if book is None else book
+        height = self.priorities()
+        placed = {}
+        waiting = set(range(len(self.records)))
+        now = 0
+        first = len(code.records)
+        while waiting:
+            ready = [index for index in waiting if all(p in placed for p, _ in self.needs[index])]
+            options = []
+            for index in ready:
+                earliest = now
+                for producer, distance in self.needs[index]:
+                    start, length = placed[producer]
+                    earliest = max(earliest, start + length - 1 + distance)
+                start = earliest
+                while not fits(book, self.records[index], start):
+                    start += 1
+                options.append((start, -height[index], index))
+            start, _, index = min(options, key=lambda option: (-height[option[2]], option[0]))
+            length = Code.length(self.records[index])
+            fillers = [option for option in options if option[0] == now and
+                       now + Code.length(self.records[option[2]]) <= start]
+            if start > now and fillers:
+                start, _, index = min(fillers, key=lambda option: option[1])
+                length = Code.length(self.records[index])
+            if start > now:
+                for record in asm2.wait(start - now):
+                    code.emit(record, 'wait')
+                now = start
+            take(book, self.records[index], now)
+            code.emit(self.records[index], self.notes[index])
+            placed[index] = (now, length)
+            waiting.discard(index)
+            now += length
+        return first, len(code.records) - 1
+
+
+def footprint(record):
+    """Resources of each element of an instruction, as (cycle after the
+    element's expansion, key), at full size with every group acting."""
+    out = []
+    count = Code.length(record)
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(record['ni_sel'], record['ni'] + 1)
+    for element in range(count):
+        outer, inner = divmod(element, inner_count)
+        keys = []
+        for n in range(4):
+            if record['r%d_mem' % n]:
+                keys.append((1, ('port', record['r%d_mem' % n], 1 if n < 2 else 0)))
+        pivot = {}
+        if record['pop']:
+            operand = 3 + (13 if record['psrc'] == asm2.PSRC_EIGHT else 12)
+            keys.append((operand, ('pivot operand',)))
+            if record['pop'] in (asm2.POP_RECIP, asm2.POP_BOTH):
+                pivot[asm2.SRC_RECIP] = operand + 16 + (1 if record['pop'] == asm2.POP_BOTH else 0)
+            if record['pop'] in (asm2.POP_SQRT, asm2.POP_BOTH):
+                pivot[asm2.SRC_SQRT] = operand + 16
+            for source, cycle in pivot.items():
+                keys.append((cycle, ('pivot result', source)))
+        sources = {asm2.SRC_LANE0: 15, asm2.SRC_LANE1: 15, asm2.SRC_EIGHT: 16}
+        sources.update(pivot)
+        for n in range(2):
+            if record['w%d_mem' % n]:
+                keys.append((sources[record['w%d_src' % n]], ('port', record['w%d_mem' % n], 0)))
+        if record['sen']:
+            keys.append((sources[record['ssrc']], ('scalar', record['sidx'])))
+        lmask = index_mask(record['lmask'], record['lmode'], outer, inner, record['moff'])
+        mask = index_mask(record['mask'], record['mmode'], outer, inner, record['moff'])
+        for pe in range(8):
+            if lmask >> pe & 1:
+                keys.append((5, ('capture', pe)))
+            if (lmask >> pe & 1) or (mask >> pe & 1 and record['bsel']):
+                keys.append((5, ('broadcast', pe)))
+        if record['ksrc']:
+            kmask = index_mask(record['kmask'], record['kmode'], outer, inner, record['moff'])
+            kinds = {asm2.KSRC_EIGHT: [16], asm2.KSRC_RECIP: [pivot.get(asm2.SRC_RECIP)],
+                     asm2.KSRC_SQRT: [pivot.get(asm2.SRC_SQRT)],
+                     asm2.KSRC_BOTH: [pivot.get(asm2.SRC_SQRT), pivot.get(asm2.SRC_RECIP)]}
+            for cycle in kinds.get(record['ksrc'], [15]):
+                for pe in range(8):
+                    if kmask >> pe & 1:
+                        keys.append((cycle + 2, ('capture', pe)))
+                        keys.append((cycle + 2, ('broadcast', pe)))
+        out.append(keys)
+    return out
+
+
+def fits(book, record, start):
+    for element, keys in enumerate(footprint(record)):
+        for offset, key in keys:
+            if book.get((start + element + offset, key), 0) >= (1 if key[0] != 'broadcast' else 1):
+                return False
+    return True
+
+
+def take(book, record, start):
+    for element, keys in enumerate(footprint(record)):
+        for offset, key in set(keys):
+            book[(start + element + offset, key)] = book.get((start + element + offset, key), 0) + 1
+
+
+def index_mask(mask, mode, outer, inner, offset=0):
+    if mode == 1:
+        return mask | (1 << (inner + offset) if inner + offset < 8 else 0)
+    if mode == 2:
+        return mask | (1 << (outer + offset) if outer + offset < 8 else 0)
+    if mode == 3:
+        return mask & ((1 << inner) | (1 << (inner + 4))) if inner < 4 else 0
+    return mask
 
 
 def state_round(**fields):
@@ -146,7 +294,7 @@ class Round:
         return base
 
 
-def tile_loads(code, note, memory, base, stage, target, lanes=(0, 1), load_range=0, needs=()):
+def tile_loads(code, note, memory, base, stage, target, lanes=(0, 1), load_range=0, needs=(), bank=None):
     """One word a PE, read by tiles: lane 0 on channel 0 (port 1), lane 1 on
     channel 2 (port 0), PEs t and t + 4 capturing in element t."""
     # A lane-1 load alone takes port 1, which no write uses.
@@ -158,23 +306,23 @@ def tile_loads(code, note, memory, base, stage, target, lanes=(0, 1), load_range
     if 1 in lanes:
         channels['r%d' % lane1_channel] = read(memory, base + 4, inner=1, stage=stage)
     mask = (LANE0 if 0 in lanes else 0) | (LANE1 if 1 in lanes else 0)
-    return code.op(note, needs, inner=4, bc=bc, lmask=mask, lmode=3, laddr=own(target), lr=load_range,
-                   **channels)
+    return code.op(note, needs, inner=4, bc=bc, lmask=mask, lmode=3, laddr=(bank or own)(target),
+                   lr=load_range, **channels)
 
 
 def pass_stores(code, note, word, memory, base, stage, lanes=(0, 1), size=asm2.SIZE_STATE, pass_range=0,
-                needs=()):
+                needs=(), bank=None):
     """A word of every PE of the lanes to SRAM, one lane at a time, tile by
     tile, through the lane sum."""
     out = []
     for lane in lanes:
         out.append(code.op('%s, lane %d' % (note, lane), needs, inner=4, bsel=1, size=size, pr=pass_range,
-                           pass_en=1 << lane, pass_tile=(0, 0), pass_step=1, b=own(word),
+                           pass_en=1 << lane, pass_tile=(0, 0), pass_step=1, b=(bank or own)(word),
                            w0=write(memory, asm2.SRC_LANE0 + lane, base + 4 * lane, inner=1, stage=stage)))
     return out
 
 
-def update_round(code, kind, diagonal_word, linear_word, terminal=False):
+def update_round(code, kind, diagonal_word, linear_word, terminal=False, scratch=None, entry=(), mu_after=None):
     """Step, slacks, duals, reciprocals, mu and barrier terms of one round of
     the stage i: D goes to `diagonal_word` and g to `linear_word` of the own
     bank."""
@@ -183,10 +331,12 @@ def update_round(code, kind, diagonal_word, linear_word, terminal=False):
         r.range = asm2.RANGE_ALWAYS
     slot_base = (SLOT * r.slot) % 512
     element = r.offset
+    own = scratch or globals()['own']
+    entry = list(entry)
 
     # loads
     def load(note, memory, base, stride, target):
-        return tile_loads(code, note, memory, base % 512, stride, target, r.lanes, r.range)
+        return tile_loads(code, note, memory, base % 512, stride, target, r.lanes, r.range, entry, own)
 
     z = load('load z', ITR0, element, 12, U_Z)
     newton = load('load the Newton point', ITR0, 120 + element, 12, U_NEWTON)
@@ -208,7 +358,7 @@ def update_round(code, kind, diagonal_word, linear_word, terminal=False):
                        **r.command(a=own(U_STEP_U), c=own(U_LAMBDA_U), d=own(U_LAMBDA_U_NEW), wr=1, **alpha))
     negated_l = code.op('low - z', [(z_new, RF_DISTANCE)],
                         **r.command(neg=1, asel=1, b=own(U_Z_NEW), c=rf(r.low), d=own(U_NEG_L), wr=1))
-    negated_u = code.op('z - high',
+    negated_u = code.op('z - high', [(z_new, RF_DISTANCE)],
                         **r.command(neg=1, asel=1, b=rf(r.high), c=own(U_Z_NEW), d=own(U_NEG_U), wr=1))
 
     # floored slacks, then floor x lambda
@@ -217,15 +367,15 @@ def update_round(code, kind, diagonal_word, linear_word, terminal=False):
                       **r.command(op=asm2.PE_MIN, b=own(U_NEG_L), d=own(U_FLOOR_L), wr=1, **floor))
     floor_u = code.op('min(z - high, -floor)', [(negated_u, RF_DISTANCE)],
                       **r.command(op=asm2.PE_MIN, b=own(U_NEG_U), d=own(U_FLOOR_U), wr=1, **floor))
-    product_l = code.op('floored lower slack x lambda_l', [(floor_l, RF_DISTANCE)],
+    product_l = code.op('floored lower slack x lambda_l', [(floor_l, RF_DISTANCE), (lambda_l, RF_DISTANCE)],
                         **r.command(neg=1, a=own(U_FLOOR_L), b=own(U_LAMBDA_L_NEW), csel=asm2.CSEL_ZERO,
                                     d=own(U_PRODUCT_L), wr=1))
-    product_u = code.op('floored upper slack x lambda_u', [(floor_u, RF_DISTANCE)],
+    product_u = code.op('floored upper slack x lambda_u', [(floor_u, RF_DISTANCE), (lambda_u, RF_DISTANCE)],
                         **r.command(neg=1, a=own(U_FLOOR_U), b=own(U_LAMBDA_U_NEW), csel=asm2.CSEL_ZERO,
                                     d=own(U_PRODUCT_U), wr=1))
-    mu_l = code.op('mu + s_l lambda_l',
+    mu_l = code.op('mu + s_l lambda_l', [(negated_l, RF_DISTANCE), (lambda_l, RF_DISTANCE), (mu_after, RF_DISTANCE)],
                    **r.command(neg=1, a=own(U_NEG_L), b=own(U_LAMBDA_L_NEW), c=rf(MU), d=rf(MU), wr=1))
-    mu_u = code.op('mu + s_u lambda_u', [(mu_l, RF_DISTANCE)],
+    mu_u = code.op('mu + s_u lambda_u', [(mu_l, RF_DISTANCE), (negated_u, RF_DISTANCE), (lambda_u, RF_DISTANCE)],
                    **r.command(neg=1, a=own(U_NEG_U), b=own(U_LAMBDA_U_NEW), c=rf(MU), d=rf(MU), wr=1))
 
     # reciprocals, a PE at a time: the pivot result goes back to its PE and to itr1
@@ -242,29 +392,33 @@ def update_round(code, kind, diagonal_word, linear_word, terminal=False):
                                            inner=1, stage=SLOT)))
 
     # n, D and g
-    n_l = code.op('n_l = lambda_l / (s_l lambda_l)', [(recips[len(r.lanes) - 1], PIVOT_CAPTURE)],
+    sides = len(r.lanes)
+    n_l = code.op('n_l = lambda_l / (s_l lambda_l)', [(step, PIVOT_CAPTURE) for step in recips[:sides]] +
+                  [(lambda_l, RF_DISTANCE)],
                   **r.command(a=own(U_LAMBDA_L_NEW), b=own(U_RECIP_L), csel=asm2.CSEL_ZERO, d=own(U_N_L), wr=1))
-    n_u = code.op('n_u', [(recips[-1], PIVOT_CAPTURE)],
+    n_u = code.op('n_u', [(step, PIVOT_CAPTURE) for step in recips[sides:]] + [(lambda_u, RF_DISTANCE)],
                   **r.command(a=own(U_LAMBDA_U_NEW), b=own(U_RECIP_U), csel=asm2.CSEL_ZERO, d=own(U_N_U), wr=1))
     term_l = code.op('lambda_l n_l', [(n_l, RF_DISTANCE)],
                      **r.command(a=own(U_LAMBDA_L_NEW), b=own(U_N_L), csel=asm2.CSEL_ZERO, d=own(U_TERM_L), wr=1))
     term_u = code.op('lambda_u n_u', [(n_u, RF_DISTANCE)],
                      **r.command(a=own(U_LAMBDA_U_NEW), b=own(U_N_U), csel=asm2.CSEL_ZERO, d=own(U_TERM_U), wr=1))
-    diagonal = code.op('D', [(term_u, RF_DISTANCE)],
-                       **r.command(asel=1, b=own(U_TERM_L), c=own(U_TERM_U), d=own(diagonal_word), wr=1))
-    linear_term = code.op('g = linear - D z', [(diagonal, RF_DISTANCE)],
-                          **r.command(neg=1, a=own(diagonal_word), b=own(U_Z_NEW), c=own(U_LINEAR),
-                                      d=own(linear_word), wr=1))
+    out = globals()['own']
+    diagonal = code.op('D', [(term_u, RF_DISTANCE), (term_l, RF_DISTANCE)],
+                       **r.command(asel=1, b=own(U_TERM_L), c=own(U_TERM_U), d=out(diagonal_word), wr=1))
+    linear_term = code.op('g = linear - D z', [(diagonal, RF_DISTANCE), (z_new, RF_DISTANCE), (linear, LOAD_DISTANCE)],
+                          **r.command(neg=1, a=out(diagonal_word), b=own(U_Z_NEW), c=own(U_LINEAR),
+                                      d=out(linear_word), wr=1))
 
     # stores of the new iterate and duals
-    def store(note, word, memory, base, stride):
+    def store(note, word, memory, base, stride, producer):
         return pass_stores(code, note, word, memory, base % 512, stride, r.lanes, r.size, r.range,
-                           [(z_new, RF_DISTANCE)])
+                           [(producer, RF_DISTANCE)], own)
 
-    stores = store('store z', U_Z_NEW, ITR0, element, 12)
-    stores += store('store lambda_l', U_LAMBDA_L_NEW, ITR1, slot_base + element, SLOT)
-    stores += store('store lambda_u', U_LAMBDA_U_NEW, ITR1, slot_base + 12 + element, SLOT)
-    return {'diagonal': diagonal, 'linear': linear_term, 'mu': mu_u, 'stores': stores}
+    stores = store('store z', U_Z_NEW, ITR0, element, 12, z_new)
+    stores += store('store lambda_l', U_LAMBDA_L_NEW, ITR1, slot_base + element, SLOT, lambda_l)
+    stores += store('store lambda_u', U_LAMBDA_U_NEW, ITR1, slot_base + 12 + element, SLOT, lambda_u)
+    steps = stores + recips + [diagonal, linear_term, mu_u, n_l, n_u]
+    return {'diagonal': diagonal, 'linear': linear_term, 'mu': mu_u, 'stores': stores, 'steps': steps}
 
 
 def terminal_stage(code):
@@ -290,34 +444,36 @@ def sum_row(code, note, needs=(), **fields):
 
 
 def factor_stage(code):
-    """One stage k of the factor sweep, with the update of x(k) and u(k), for
-    a loop that runs down from N - 1 to 0 with one stage in flight."""
+    """One stage k of the factor sweep, with the update of x(k) and u(k), as
+    a loop body that runs down from N - 1 to 0 with one stage in flight."""
+    body = Body()
     states = asm2.RANGE_STATE_STAGES
     inputs = asm2.RANGE_STAGES
     every = dict(mask=ALL, size=asm2.SIZE_NONE, cr=inputs)
+    rows = dict(mask=ALL, size=asm2.SIZE_STATE, cr=states)
     zero = dict(asel=1, bsel=1, bc=asm2.BC_POS_ZERO, csel=asm2.CSEL_ZERO, wr=1)
-    first = code.op('D, g and addends = +0 in every PE', ctl='KSET', loop=(True, 1, asm2.START_FIRST) + FACTOR_BANKS,
-                    inner=6, d=own(D_X, inner=1), **dict(every, **zero))
-    roots_clear = code.op('square roots and reciprocals = +0', inner=8, d=before(ROOTS, inner=1),
-                          **dict(every, **zero))
+    clear_terms = body.op('D, g and addends = +0 in every PE', inner=6, d=own(D_X, inner=1), **dict(every, **zero))
 
-    # update of the stage's elements
-    x_round = update_round(code, 'x', D_X, G_X)
-    u_round = update_round(code, 'u', D_U, G_U)
-    h_addend = code.op('D + R(a, a) in PE 4 + a', [(u_round['diagonal'], RF_DISTANCE)],
+    # update of the stage's elements, with scratch in the bank of the stage
+    # before, which holds nothing but P(k+1) until the sums
+    x_round = update_round(body, 'x', D_X, G_X, scratch=before, entry=[(clear_terms, RF_DISTANCE)])
+    u_round = update_round(body, 'u', D_U, G_U, scratch=before, mu_after=x_round['mu'],
+                           entry=[(step, 0) for step in x_round['steps']] + [(clear_terms, RF_DISTANCE)])
+    updates_done = [(step, 0) for step in x_round['steps'] + u_round['steps']]
+    h_addend = body.op('D + R(a, a) in PE 4 + a', [(u_round['diagonal'], RF_DISTANCE)],
                        mask=LANE1, size=asm2.SIZE_INPUT_LANE1, cr=inputs, asel=1, b=own(D_U), c=rf(R_ROW),
                        d=own(H_ADDEND), wr=1)
-    e_addend = code.op('D + Q(s, s) in PE s', [(x_round['diagonal'], RF_DISTANCE)],
+    e_addend = body.op('D + Q(s, s) in PE s', [(x_round['diagonal'], RF_DISTANCE)],
                        **state_round(cr=states, asel=1, b=own(D_X), c=rf(Q_ROW), d=own(E_ADDEND), wr=1))
 
     # T = P(k+1) [B A] by rows, each PE keeping its own row of [B A]
-    clear = code.op('T = -0', inner=12, **state_round(cr=inputs, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO,
+    clear = body.op('T = -0', inner=12, **state_round(cr=inputs, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO,
                                                       csel=asm2.CSEL_ZERO, d=own(T_ROW, inner=1), wr=1))
     products = []
     for half, memory in ((0, DYN0), (1, DYN1)):
-        products.append(code.op(
-            'T += P(k+1)(g, l) [B A](l, col), rows %d to %d' % (4 * half, 4 * half + 3),
-            [(clear, RF_DISTANCE)], outer=4, inner=12,
+        needs = [(clear, RF_DISTANCE)] + [(step, RF_DISTANCE) for step in products]
+        products.append(body.op(
+            'T += P(k+1)(g, l) [B A](l, col), rows %d to %d' % (4 * half, 4 * half + 3), needs, outer=4, inner=12,
             **state_round(cr=inputs, a=before(P_ROW + 4 * half, outer=1), bsel=1, bc=asm2.BC_READ,
                           c=own(T_ROW, inner=1), d=own(T_ROW, inner=1), wr=1, lr=inputs,
                           r0=read(memory, 0, inner=1, outer=12, stage=48),
@@ -326,158 +482,184 @@ def factor_stage(code):
     # P(k+1) c(k), then w, in a chain of its own
     chain = None
     for l in range(8):
-        needs = [(chain, RF_DISTANCE)] if chain is not None else [(clear, 0)]
-        chain = code.op('P(k+1)(g, %d) c(k)(%d)' % (l, l), needs,
+        needs = [(chain, RF_DISTANCE)] if chain is not None else []
+        chain = body.op('P(k+1)(g, %d) c(k)(%d)' % (l, l), needs,
                         **state_round(cr=inputs, a=before(P_ROW + l), bsel=1, bc=asm2.BC_READ,
                                       csel=asm2.CSEL_RF if l else asm2.CSEL_ZERO, c=own(PC), d=own(PC), wr=1,
                                       lr=inputs, r0=read(ITR0, 248 + l, stage=8)))
-    w = code.op('w = P(k+1) c(k) + p(k+1)', [(chain, RF_DISTANCE)],
+    w = body.op('w = P(k+1) c(k) + p(k+1)', [(chain, RF_DISTANCE)],
                 **state_round(cr=inputs, asel=1, b=own(PC), c=before(P_VECTOR), d=own(W), wr=1))
-    t_done = [(products[1], RF_DISTANCE), (products[0], RF_DISTANCE)]
+    t_done = [(step, RF_DISTANCE) for step in products] + updates_done
 
     # eight-input sums, each entry captured by the PEs that use it
     eight = dict(ksrc=asm2.KSRC_EIGHT)
     sums = []
     for a in range(4):
-        sums.append(sum_row(code, 'H(%d, %d)' % (a, a), t_done + [(h_addend, RF_DISTANCE)], cr=inputs,
+        sums.append(sum_row(body, 'H(%d, %d)' % (a, a), t_done + [(h_addend, RF_DISTANCE)], cr=inputs,
                             a=own(G_ROW + a), b=own(T_ROW + a), csel=asm2.CSEL_ADDEND, add_pe=4 + a,
                             c=own(H_ADDEND), kmask=ALL, kaddr=before(H_WORK + 5 * a), **eight))
         if a < 3:
-            sums.append(sum_row(code, 'H(%d, b), b > %d' % (a, a), inner=3 - a, cr=inputs,
+            sums.append(sum_row(body, 'H(%d, b), b > %d' % (a, a), t_done, inner=3 - a, cr=inputs,
                                 a=own(G_ROW + a), b=own(T_ROW + a + 1, inner=1), csel=asm2.CSEL_ADDEND,
                                 add_pe=4 + a, c=rf(R_ROW + 1, inner=1), kmask=ALL,
                                 kaddr=before(H_WORK + 5 * a + 1, inner=1), **eight))
-    sums.append(sum_row(code, 'h', [(w, RF_DISTANCE), (u_round['linear'], RF_DISTANCE)], inner=4, cr=inputs,
-                        a=own(G_ROW, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1,
+    sums.append(sum_row(body, 'h', t_done + [(w, RF_DISTANCE), (u_round['linear'], RF_DISTANCE)], inner=4,
+                        cr=inputs, a=own(G_ROW, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1,
                         c=own(G_U), kmask=ALL, kaddr=before(Y, inner=1), **eight))
-    sums.append(sum_row(code, "B'PA", outer=4, inner=8, cr=states, a=own(G_ROW, outer=1),
+    sums.append(sum_row(body, "B'PA", t_done, outer=4, inner=8, cr=states, a=own(G_ROW, outer=1),
                         b=own(T_ROW + 4, inner=1), csel=asm2.CSEL_ZERO, kmask=0, kmode=1,
                         kaddr=own(F_ROW, outer=1), **eight))
     for s in range(8):
-        sums.append(sum_row(code, "A'PA(%d, %d)" % (s, s), [(e_addend, RF_DISTANCE)], cr=states,
+        sums.append(sum_row(body, "A'PA(%d, %d)" % (s, s), t_done + [(e_addend, RF_DISTANCE)], cr=states,
                             a=own(G_ROW + 4 + s), b=own(T_ROW + 4 + s), csel=asm2.CSEL_ADDEND, add_pe=s,
                             c=own(E_ADDEND), kmask=1 << s, kaddr=own(P_ROW + s), **eight))
         if s < 7:
-            sums.append(sum_row(code, "A'PA(%d, b), b > %d" % (s, s), inner=7 - s, cr=states,
+            sums.append(sum_row(body, "A'PA(%d, b), b > %d" % (s, s), t_done, inner=7 - s, cr=states,
                                 a=own(G_ROW + 4 + s), b=own(T_ROW + 5 + s, inner=1), csel=asm2.CSEL_ADDEND,
                                 add_pe=s, c=rf(Q_ROW + 1, inner=1), kmask=1 << s, kmode=1, moff=s + 1,
                                 kmirror=1, kx=2 * s + 1, kx_step=1, kaddr=own(P_ROW), **eight))
-    sums.append(sum_row(code, 'e', [(x_round['linear'], RF_DISTANCE)], inner=8, cr=states,
-                        a=own(G_ROW + 4, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=0, add_step=1,
-                        c=own(G_X), kmask=0, kmode=1, kaddr=own(P_VECTOR), **eight))
-    sums_done = [(sums[-1], EIGHT_CAPTURE)]
+    sums.append(sum_row(body, 'e', t_done + [(w, RF_DISTANCE), (x_round['linear'], RF_DISTANCE)], inner=8,
+                        cr=states, a=own(G_ROW + 4, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=0,
+                        add_step=1, c=own(G_X), kmask=0, kmode=1, kaddr=own(P_VECTOR), **eight))
+    captured = [(step, EIGHT_CAPTURE) for step in sums]
+    sums_read = [(step, 0) for step in sums]
 
     # H = L L' in every PE, with y = L^-1 h and the state rows F = (L^-1 M)'
-    rows = dict(mask=ALL, size=asm2.SIZE_STATE, cr=states)
-    last_trailing = None
+    roots_clear = body.op('square roots and reciprocals = +0', updates_done, inner=8, d=before(ROOTS, inner=1),
+                          **dict(every, **zero))
+    trailing = {}
     scaled = []
+    rows_of_f = []
     for j in range(4):
-        needs = sums_done + [(roots_clear, RF_DISTANCE)]
-        if last_trailing is not None:
-            needs.append((last_trailing, RF_DISTANCE))
-        pivot = code.op('pivot %d: square root and reciprocal' % j, needs, bsel=1, size=asm2.SIZE_INPUT_LANE0,
+        needs = [(roots_clear, RF_DISTANCE)] + (captured if j == 0 else [(trailing[(j, j)], RF_DISTANCE)])
+        pivot = body.op('pivot %d: square root and reciprocal' % j, needs, bsel=1, size=asm2.SIZE_INPUT_LANE0,
                         pr=inputs, pass_en=1, pass_tile=(j, 0), b=before(H_WORK + 5 * j), pop=asm2.POP_BOTH,
                         psrc=asm2.PSRC_LANE0, ksrc=asm2.KSRC_BOTH, kmask=ALL, kaddr=before(ROOTS + 2 * j))
-        inverse_root = code.op('1/l(%d) = sqrt(d) / d' % j, [(pivot, BOTH_CAPTURE)],
+        inverse_root = body.op('1/l(%d) = sqrt(d) / d' % j, [(pivot, BOTH_CAPTURE)],
                                a=before(ROOTS + 2 * j), b=before(ROOTS + 2 * j + 1), csel=asm2.CSEL_ZERO,
                                d=before(INVERSE_ROOT + j), wr=1, **every)
         scale = [(inverse_root, RF_DISTANCE)]
+        row = [(trailing[(j, b)], RF_DISTANCE) for b in range(j + 1, 4) if (j, b) in trailing] + captured
         u_row = None
         if j < 3:
-            u_row = code.op("row %d of L'" % j, scale, inner=3 - j, a=before(H_WORK + 5 * j + 1, inner=1),
+            u_row = body.op("row %d of L'" % j, scale + row, inner=3 - j, a=before(H_WORK + 5 * j + 1, inner=1),
                             b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO,
                             d=before(H_WORK + 5 * j + 1, inner=1), wr=1, **every)
-        y_scale = code.op('y(%d) / l(%d)' % (j, j), scale, a=before(Y + j), b=before(INVERSE_ROOT + j),
+        y_needs = scale + captured + [(step, RF_DISTANCE) for step in scaled[-1:]]
+        y_scale = body.op('y(%d) / l(%d)' % (j, j), y_needs, a=before(Y + j), b=before(INVERSE_ROOT + j),
                           csel=asm2.CSEL_ZERO, d=before(Y + j), wr=1, **every)
-        f_scale = code.op('F(g, %d) / l(%d)' % (j, j), scale, a=own(F_ROW + j), b=before(INVERSE_ROOT + j),
+        f_needs = scale + captured + [(step, RF_DISTANCE) for step in rows_of_f[-1:]]
+        f_scale = body.op('F(g, %d) / l(%d)' % (j, j), f_needs, a=own(F_ROW + j), b=before(INVERSE_ROOT + j),
                           csel=asm2.CSEL_ZERO, d=own(F_ROW + j), wr=1, **rows)
-        scaled.append((y_scale, f_scale))
+        scaled.append(y_scale)
+        rows_of_f.append(f_scale)
         if j < 3:
             for a in range(j + 1, 4):
-                last_trailing = code.op('trailing row %d after pivot %d' % (a, j), [(u_row, RF_DISTANCE)],
-                                        inner=4 - a, neg=1, a=before(H_WORK + 4 * j + a),
-                                        b=before(H_WORK + 4 * j + a, inner=1), c=before(H_WORK + 5 * a, inner=1),
-                                        d=before(H_WORK + 5 * a, inner=1), wr=1, **every)
-            code.op('y(a) after pivot %d' % j, [(u_row, RF_DISTANCE), (y_scale, RF_DISTANCE)], inner=3 - j,
-                    neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(Y + j), c=before(Y + j + 1, inner=1),
-                    d=before(Y + j + 1, inner=1), wr=1, **every)
-            code.op('F(g, jj) after pivot %d' % j, [(u_row, RF_DISTANCE), (f_scale, RF_DISTANCE)],
-                    inner=3 - j, neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=own(F_ROW + j),
-                    c=own(F_ROW + j + 1, inner=1), d=own(F_ROW + j + 1, inner=1), wr=1, **rows)
+                earlier = [(trailing[(a, a)], RF_DISTANCE)] if (a, a) in trailing else []
+                trailing[(a, a)] = trailing[(a, j)] = body.op(
+                    'trailing row %d after pivot %d' % (a, j), [(u_row, RF_DISTANCE)] + captured + earlier,
+                    inner=4 - a,
+                    neg=1, a=before(H_WORK + 4 * j + a), b=before(H_WORK + 4 * j + a, inner=1),
+                    c=before(H_WORK + 5 * a, inner=1), d=before(H_WORK + 5 * a, inner=1), wr=1, **every)
+                for b in range(a, 4):
+                    trailing[(a, b)] = trailing[(a, a)]
+            scaled.append(body.op('y(a) after pivot %d' % j, [(u_row, RF_DISTANCE), (y_scale, RF_DISTANCE)],
+                                  inner=3 - j, neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(Y + j),
+                                  c=before(Y + j + 1, inner=1), d=before(Y + j + 1, inner=1), wr=1, **every))
+            rows_of_f.append(body.op('F(g, jj) after pivot %d' % j, [(u_row, RF_DISTANCE), (f_scale, RF_DISTANCE)],
+                                     inner=3 - j, neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=own(F_ROW + j),
+                                     c=own(F_ROW + j + 1, inner=1), d=own(F_ROW + j + 1, inner=1), wr=1, **rows))
+    f_final = {j: [(rows_of_f[2 * j], RF_DISTANCE)] for j in range(4)}
+    y_final = {j: [(scaled[2 * j], RF_DISTANCE)] for j in range(4)}
 
-    # P(k) = A'PA + Q + D - F F' and p(k) = e - F y, by passes of F(s, j)
-    last_update = None
+    # P(k) = A'PA + Q + D - F F' and p(k) = e - F y: F(s, j) reaches every PE
+    # as a pass captured from its lane sum
+    last_updates = []
+    updates = []
+    p_updates = []
     for j in range(4):
-        needs = [(scaled[j][1], RF_DISTANCE), (scaled[j][0], RF_DISTANCE)]
-        if last_update is not None:
-            needs.append((last_update, RF_DISTANCE))
-        lane0 = code.op('pass F(s, %d), s = 0 to 3' % j, needs, inner=4, bsel=1, size=asm2.SIZE_STATE, pr=states,
-                        pass_en=1, pass_tile=(0, 0), pass_step=1, b=own(F_ROW + j))
-        code.op('pass F(s, %d), s = 4 to 7' % j, inner=4, bsel=1, size=asm2.SIZE_STATE, pr=states,
-                pass_en=2, pass_tile=(0, 0), pass_step=1, b=own(F_ROW + j))
-        for record in asm2.wait(code.starts[lane0] + LANE_CAPTURE - 1 - code.cycle):
-            code.emit(record, 'wait')
+        passes = []
         for lane in range(2):
-            last_update = code.op('P(g, s) -= F(g, %d) F(s, %d), lane %d' % (j, j, lane), inner=4, neg=1,
-                                  a=own(F_ROW + j), bsel=1, bc=asm2.BC_LANE0 + lane,
-                                  c=own(P_ROW + 4 * lane, inner=1), d=own(P_ROW + 4 * lane, inner=1), wr=1,
-                                  **rows)
-        code.op('p(g) -= F(g, %d) y(%d)' % (j, j), neg=1, a=own(F_ROW + j), b=before(Y + j),
-                c=own(P_VECTOR), d=own(P_VECTOR), wr=1, **rows)
+            passes.append(body.op('pass F(s, %d), s = %d to %d' % (j, 4 * lane, 4 * lane + 3),
+                                  f_final[j] + sums_read + [(step, 0) for step in last_updates],
+                                  inner=4, bsel=1, size=asm2.SIZE_STATE, pr=states, pass_en=1 << lane,
+                                  pass_tile=(0, 0), pass_step=1, b=own(F_ROW + j),
+                                  ksrc=asm2.KSRC_LANE0 + lane, kmask=ALL, kaddr=own(F_ALL + 4 * lane, inner=1)))
+        last_updates = [body.op('P(g, s) -= F(g, %d) F(s, %d)' % (j, j),
+                                [(step, LANE_CAPTURE) for step in passes] + captured +
+                                [(step, RF_DISTANCE) for step in last_updates], inner=8, neg=1,
+                                a=own(F_ROW + j), b=own(F_ALL, inner=1), c=own(P_ROW, inner=1),
+                                d=own(P_ROW, inner=1), wr=1, **rows)]
+        updates += last_updates
+        p_updates.append(body.op('p(g) -= F(g, %d) y(%d)' % (j, j),
+                               f_final[j] + y_final[j] + captured + [(step, RF_DISTANCE) for step in p_updates[-1:]],
+                               neg=1, a=own(F_ROW + j), b=before(Y + j), c=own(P_VECTOR), d=own(P_VECTOR), wr=1,
+                               **rows))
+    updates += p_updates
 
     # back substitution with L': gains in place of F, kff in place of y, and
     # the columns of H^-1 in PEs 0 to 3
     lane0_rows = dict(mask=LANE0, size=asm2.SIZE_NONE, cr=inputs)
-    previous = [(last_update, RF_DISTANCE)]
+    pivots_done = [(rows_of_f[-1], RF_DISTANCE), (scaled[-1], RF_DISTANCE)]
+    column = []
     for j in range(4):
         source = rf(IDENTITY + j) if j == 0 else before(INVERSE + j)
-        previous = [(code.op('H^-1 column: x(%d) / l(%d)' % (j, j), previous, a=source,
-                             b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=before(INVERSE + j), wr=1,
-                             **lane0_rows), RF_DISTANCE)]
+        column.append(body.op('H^-1 column: x(%d) / l(%d)' % (j, j),
+                              pivots_done + [(step, RF_DISTANCE) for step in column[-1:]], a=source,
+                              b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=before(INVERSE + j), wr=1,
+                              **lane0_rows))
         if j < 3:
-            previous = [(code.op('H^-1 column: x(a) after %d' % j, previous, inner=3 - j, neg=1,
-                                 a=before(H_WORK + 5 * j + 1, inner=1), b=before(INVERSE + j),
-                                 c=rf(IDENTITY + j + 1, inner=1) if j == 0 else before(INVERSE + j + 1, inner=1),
-                                 d=before(INVERSE + j + 1, inner=1), wr=1, **lane0_rows), RF_DISTANCE)]
+            column.append(body.op('H^-1 column: x(a) after %d' % j, [(column[-1], RF_DISTANCE)], inner=3 - j,
+                                  neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(INVERSE + j),
+                                  c=rf(IDENTITY + j + 1, inner=1) if j == 0 else before(INVERSE + j + 1, inner=1),
+                                  d=before(INVERSE + j + 1, inner=1), wr=1, **lane0_rows))
+    chains = {'gains': [(step, RF_DISTANCE) for step in updates] + pivots_done,
+              'kff': [(step, RF_DISTANCE) for step in updates] + pivots_done,
+              'H^-1': [(column[-1], RF_DISTANCE)]}
     targets = (('gains', own, F_ROW, rows), ('kff', before, Y, every), ('H^-1', before, INVERSE, lane0_rows))
     for j in reversed(range(4)):
-        for i in range(j + 1, 4):
-            for name, bank, base, group in targets:
-                previous = [(code.op('%s: out(%d) -= L(%d, %d) out(%d)' % (name, j, i, j, i), previous, neg=1,
-                                     a=before(H_WORK + 4 * j + i), b=bank(base + i), c=bank(base + j),
-                                     d=bank(base + j), wr=1, **group), RF_DISTANCE - 2)]
         for name, bank, base, group in targets:
-            previous = [(code.op('%s: out(%d) / l(%d)' % (name, j, j), previous, a=bank(base + j),
-                                 b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=bank(base + j), wr=1,
-                                 **group), RF_DISTANCE - 2)]
+            for i in range(j + 1, 4):
+                chains[name] = [(body.op('%s: out(%d) -= L(%d, %d) out(%d)' % (name, j, i, j, i), chains[name],
+                                         neg=1, a=before(H_WORK + 4 * j + i), b=bank(base + i), c=bank(base + j),
+                                         d=bank(base + j), wr=1, **group), RF_DISTANCE)]
+            chains[name] = [(body.op('%s: out(%d) / l(%d)' % (name, j, j), chains[name], a=bank(base + j),
+                                     b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=bank(base + j), wr=1,
+                                     **group), RF_DISTANCE)]
 
     # stores: K(k)' rows 0 to 5 in ctg0 and 6, 7 in ctg1, kff(k), H(k)^-1 by columns
     stores = dict(bsel=1, pass_step=1)
-    after_back = [(code.records.__len__() - 1, RF_DISTANCE)]
-    code.op("store K' rows 0 to 3", after_back, outer=4, inner=4, size=asm2.SIZE_STATE, pr=states, pass_en=1,
+    gains, kff, inverse = chains['gains'], chains['kff'], chains['H^-1']
+    body.op("store K' rows 0 to 3", gains, outer=4, inner=4, size=asm2.SIZE_STATE, pr=states, pass_en=1,
             pass_tile=(0, 0), b=own(F_ROW, outer=1), w0=write(CTG0, asm2.SRC_LANE0, 0, inner=4, outer=1, stage=24),
             **stores)
-    code.op("store K' rows 4 and 5", outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
+    body.op("store K' rows 4 and 5", gains, outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
             pass_tile=(0, 0), b=own(F_ROW, outer=1), w0=write(CTG0, asm2.SRC_LANE1, 16, inner=4, outer=1, stage=24),
             **stores)
-    code.op("store K' rows 6 and 7", outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
+    body.op("store K' rows 6 and 7", gains, outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
             pass_tile=(0, 2), b=own(F_ROW, outer=1), w0=write(CTG1, asm2.SRC_LANE1, 240, inner=4, outer=1, stage=8),
             **stores)
-    code.op('store kff', inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=before(Y, inner=1),
+    body.op('store kff', kff, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=before(Y, inner=1),
             w0=write(CTG1, asm2.SRC_LANE0, 0, inner=1, stage=4))
-    last = code.op('store H^-1 by columns', outer=4, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0),
-                   b=before(INVERSE, outer=1), w0=write(CTG1, asm2.SRC_LANE0, 40, inner=4, outer=1, stage=16),
-                   **stores)
-    code.records[last]['ctl'] = asm2.CTL_KLOOP
+    body.op('store H^-1 by columns', inverse, outer=4, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0),
+            b=before(INVERSE, outer=1), w0=write(CTG1, asm2.SRC_LANE0, 40, inner=4, outer=1, stage=16), **stores)
+
+    first, last = body.place(code)
+    code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
+                               arg=asm2.loop_arg(True, 1, asm2.START_FIRST, *FACTOR_BANKS))
+    # the stores' writes land after the body's last element, so the next
+    # stage's reads of the same macros must not meet them
+    for record in asm2.wait(TAIL):
+        code.emit(record, 'wait for the stores')
+    code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
     return last
 
 
 def mu_sum(code):
     """mu = (sum of s lambda) / (2 N (nx + nu)) into S0."""
-    total = code.op('sum of the mu parts', mask=ALL, asel=1, b=rf(MU), csel=asm2.CSEL_ZERO, ps=1)
-    for record in asm2.wait(EIGHT_CAPTURE - 2):
-        code.emit(record, 'wait')
-    return code.op('mu = sum x count into S0', mask=1, a=rf(COUNT), bsel=1, bc=asm2.BC_EIGHT,
+    total = code.op('sum of the mu parts', mask=ALL, asel=1, b=rf(MU), csel=asm2.CSEL_ZERO, ps=1,
+                    ksrc=asm2.KSRC_EIGHT, kmask=1, kaddr=rf(MU_TOTAL))
+    return code.op('mu = sum x count into S0', [(total, EIGHT_CAPTURE)], mask=1, a=rf(COUNT), b=rf(MU_TOTAL),
                    csel=asm2.CSEL_ZERO, ps=1, sen=1, ssrc=asm2.SRC_LANE0, sidx=0)
 
 
