@@ -152,7 +152,9 @@ class Body:
 
     def place(self, code, book=None):
         """Emit the body into `code` and return the index of its first and
-        last instruction there."""
+        last instruction there. A step without a command (loads, or passes
+        with their routing) rides on the instruction issued in its cycle
+        when their fields and counts allow."""
         book = {} if book is None else book
         height = self.priorities()
         placed = {}
@@ -163,31 +165,118 @@ class Body:
             ready = [index for index in waiting if all(p in placed for p, _ in self.needs[index])]
             options = []
             for index in ready:
-                earliest = now
-                for producer, distance in self.needs[index]:
-                    start, length = placed[producer]
-                    earliest = max(earliest, start + length - 1 + distance)
-                start = earliest
+                start = self.earliest(index, placed, now)
                 while not fits(book, self.records[index], start):
                     start += 1
                 options.append((start, -height[index], index))
             start, _, index = min(options, key=lambda option: (-height[option[2]], option[0]))
-            length = Code.length(self.records[index])
             fillers = [option for option in options if option[0] == now and
                        now + Code.length(self.records[option[2]]) <= start]
             if start > now and fillers:
                 start, _, index = min(fillers, key=lambda option: option[1])
-                length = Code.length(self.records[index])
             if start > now:
                 for record in asm2.wait(start - now):
                     code.emit(record, 'wait')
                 now = start
+            record = dict(self.records[index])
+            note = self.notes[index]
+            length = Code.length(record)
+            riders = [index]
+            for other in sorted(ready, key=lambda other: -height[other]):
+                if other in riders or not rider(self.records[other]) or self.earliest(other, placed, now) > now:
+                    continue
+                merged = merge(record, self.records[other])
+                if merged is None or not fits(book, self.records[other], now):
+                    continue
+                record = merged
+                note += '; ' + self.notes[other]
+                riders.append(other)
+                take(book, self.records[other], now)
             take(book, self.records[index], now)
-            code.emit(self.records[index], self.notes[index])
-            placed[index] = (now, length)
-            waiting.discard(index)
+            code.emit(record, note)
+            for step in riders:
+                placed[step] = (now, length)
+                waiting.discard(step)
             now += length
         return first, len(code.records) - 1
+
+    def earliest(self, index, placed, now):
+        earliest = now
+        for producer, distance in self.needs[index]:
+            if producer not in placed:
+                return float('inf')
+            start, length = placed[producer]
+            earliest = max(earliest, start + length - 1 + distance)
+        return earliest
+
+
+COUNT_FIELDS = ('ni_sel', 'ni', 'no_sel', 'no')
+LOAD_FIELDS = ('ls', 'lr', 'lmask', 'lmode') + tuple(
+    name for name in asm2.DEFAULTS if name.startswith(('r0_', 'r1_', 'r2_', 'r3_', 'laddr_')))
+PASS_FIELDS = ('ps_s', 'pr', 'pass_en', 'pass_tile0', 'pass_tile1', 'pass_step', 'rmode', 'pop', 'psrc',
+               'ksrc', 'kmask', 'kmode', 'kmirror', 'kx', 'kx_step', 'sen', 'ssrc', 'sidx') + tuple(
+    name for name in asm2.DEFAULTS if name.startswith(('b_', 'kaddr_', 'w0_', 'w1_')))
+
+
+def rider(record):
+    """A step with no command of its own: loads, or passes with their routing."""
+    return not record['mask'] and not record['mmode'] and not record['wr'] and not record['ps'] and \
+        not record['ctl'] and (record['lmask'] or record['pass_en'])
+
+
+def merge(host, other):
+    """The host with the rider's loads or passes added, or None when a field
+    or a broadcast word would clash."""
+    if any(host[name] != other[name] for name in COUNT_FIELDS):
+        return None
+    merged = dict(host)
+    if other['lmask']:
+        if host['lmask'] or any(host[name] for name in LOAD_FIELDS if name.endswith('_mem')):
+            return None
+        if host['moff'] != other['moff'] and (other['lmode'] in (1, 2)):
+            return None
+        for name in LOAD_FIELDS:
+            merged[name] = other[name]
+    if other['pass_en']:
+        if host['pass_en'] or host['ps'] or not host['bsel'] and host['mask'] or \
+                any(host[name] for name in PASS_FIELDS if not name.startswith('b_')):
+            return None
+        if host['moff'] != other['moff'] and other['kmode'] in (1, 2):
+            return None
+        for name in PASS_FIELDS:
+            merged[name] = other[name]
+        merged['bsel'] = 1
+        merged['size'] = other['size'] if not host['mask'] else host['size']
+        if host['mask'] and host['size'] != other['size']:
+            return None
+    # broadcast words: the rider's PEs take its codes where the host uses none
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(host['ni_sel'], host['ni'] + 1)
+    used = set()
+    for element in range(Code.length(host)):
+        outer, inner = divmod(element, inner_count)
+        mask = index_mask(host['mask'], host['mmode'], outer, inner, host['moff'])
+        for pe in range(8):
+            if mask >> pe & 1 and (host['bsel'] or host['csel'] == asm2.CSEL_OTHER):
+                used.add(pe)
+                if host['csel'] == asm2.CSEL_OTHER:
+                    used.add(pe ^ 4)
+        lmask = index_mask(host['lmask'], host['lmode'], outer, inner, host['moff'])
+        used |= {pe for pe in range(8) if lmask >> pe & 1}
+    wanted = set()
+    for element in range(Code.length(other)):
+        outer, inner = divmod(element, inner_count)
+        lmask = index_mask(other['lmask'], other['lmode'], outer, inner, other['moff'])
+        wanted |= {pe for pe in range(8) if lmask >> pe & 1}
+    for pe in wanted:
+        if pe in used and host['bc%d' % pe] != other['bc%d' % pe]:
+            return None
+        merged['bc%d' % pe] = other['bc%d' % pe]
+    if other['pass_en'] and host['mask'] and host['moff'] != other['moff']:
+        return None
+    if other['lmask'] and host['mmode'] in (1, 2) and host['moff'] != other['moff']:
+        return None
+    merged['moff'] = other['moff'] if other['lmode'] in (1, 2) or other['kmode'] in (1, 2) else host['moff']
+    return merged
 
 
 def footprint(record):
