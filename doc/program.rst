@@ -1043,29 +1043,35 @@ stage and the factor sweep with the update of every element, the
 Cholesky factor with both pivot results, P(k), the back substitution for
 K', kff and H^-1, their stores and mu. ``model/test_program2.py`` sets the
 simulator up from the FP32 model at the start of a factor sweep and
-compares every word that the sweep writes. The figures at commit 7273487
-are listed below.
+compares every word that the sweep writes. The factor stage's steps are
+placed by a list scheduler that books SRAM ports, captures, broadcast
+words and the pivot unit, and a step without a command rides on a host
+instruction of its shape. The figures at commit 6ce9184 are listed below.
 
 ==========  ============  ======  ===============================
 Size        Instructions  Cycles  Words against the FP32 model
 ==========  ============  ======  ===============================
-8, 4, 10    348           10,876  all equal
-5, 3, 7     348           7,669   all equal
-3, 2, 3     348           3,393   all equal
-1, 1, 1     348           1,255   all equal
+8, 4, 10    290           8,217   all equal
+5, 3, 7     290           5,808   all equal
+3, 2, 3     290           2,596   all equal
+1, 1, 1     290           990     all equal
 ==========  ============  ======  ===============================
 
-This version runs one stage at a time, emits its instructions in the order
-of the operations, and inserts waits for every distance, so a factor stage
-takes 1,069 cycles, of which 490 are waits. The element schedule's stage
-takes 391. The gap comes from the two update rounds running apart from the
-products of T, the P(k+1) c(k) chain and the back substitution running as
-single chains, and the pivot latency left idle. A list scheduler over the
-body's chains that books ports, captures and the pivot unit, and a body
-with two stages in flight, are the next steps, and the iteration figure
-of section 7.9.6 waits for them and for the vector phases. The factor
-stage body has 294 instructions, so the size budget of section 7.9.5
-also needs instructions with more elements.
+A factor stage runs alone, one at a time, and takes 803 cycles against
+the 391 of the element schedule's stage. Its 195 steps issue 579
+elements, where the element schedule counts about 366 issue slots a
+stage, and the longest path through them is 593 cycles. Two changes are
+therefore needed, and neither is made yet. First, a body with two stages
+in flight, so that the update and the products of T for stage k - 1 run
+during the pivots and the back substitution of stage k. With the fixed
+word map of this version a stage holds about 110 words a PE, so that
+needs words allocated by lifetime, as the model's count of 102 live words
+at the peak assumes. Second, loads and passes that ride on other
+elements: only one merge happens today, because most hosts are single
+elements and a load of four tiles is an instruction of four. The
+iteration figure of section 7.9.6 waits for both and for the vector
+phases, and the size budget of section 7.9.5 for instructions with more
+elements, since the body alone has 235 of the 290.
 
 The program's chains run over the full size where the model's run over
 nx or nu (the products of T over eight rows, the back substitution over
