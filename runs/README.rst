@@ -105,5 +105,11 @@ script that reproduces its figures. Attempts 8 to 10 are new
 formulations, measured as element schedules by ``model/formulation.py``
 and, under the rules of their review, by ``model/formulation_probe.py``,
 with no program. All three miss their phase budgets under the rules of
-their reviews, which ends the work on the iteration with release 1.1 as
-the released design.
+their reviews. Record iteration_attempt_10_loops schedules attempt 10's
+element graph as stage loops (``model/modulo_probe.py``): 6,826 cycles an
+iteration, 6,868 with the square root in the pivot chain. Record
+correction_program_1 holds the first part of the program of that
+formulation for its new instruction set (program section 7.9), the factor
+sweep, run in the instruction-set simulator against the FP32 model. The
+iteration of a program of it, attempt 11, is not measured yet, and release
+1.1 stays the released design.

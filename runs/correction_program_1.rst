@@ -1,0 +1,81 @@
+.. ===========================================================================
+.. correction_program_1.rst
+.. First part of the correction-solve program
+.. ===========================================================================
+
+=====================================================================
+Correction-solve program, first part: the factor sweep
+=====================================================================
+
+1. What was built
+=================
+
+The correction solve of program section 7.8 has an instruction set of its
+own (program section 7.9, datapath section 3.9), a cycle-exact
+instruction-set simulator (``model/iss2.py``, 49 feature tests in
+``model/test_iss2.py``) and the first part of its program
+(``model/program2.py``): the terminal stage and the factor sweep with the
+update of every bounded element, the Cholesky factor of each H(k) with the
+square root and the reciprocal, P(k), the back substitution for K(k)',
+kff(k) and H(k)^-1, their stores and mu into S0. The FP32 model
+(``model/formulation_values.py``) follows the program's operation order:
+the Cholesky form, negated slacks in the update, the eight-input sum as one
+rounding, and each addend in the PE that holds it.
+
+``model/test_program2.py`` stops the FP32 model where a factor sweep
+begins, loads the simulator with the words that the sweep reads, runs the
+program's part to HALT and compares every word it writes. Its self-test
+changes one operand and must see words wrong (8 of them). Both run in
+``make model-test``.
+
+2. Figures
+==========
+
+Each row is ``python3 model/test_program2.py`` at the commit named.
+
+=========================================  =======  ============  =========  ==========
+Version                                    Commit   Instructions  Cycles at  Against
+                                                                  8, 4, 10   the model
+=========================================  =======  ============  =========  ==========
+in the order of the operations             7273487  348           10,876     all equal
+list scheduler with bookings               2fe9be1  291           8,217      all equal
+and riders                                 6ce9184  290           8,217      all equal
+loads split by tile to ride, not kept      local    322           8,087      all equal
+=========================================  =======  ============  =========  ==========
+
+Every version gave all words equal at (8, 4, 10), (5, 3, 7), (3, 2, 3)
+and (1, 1, 1). At commit 6ce9184 a factor stage takes 803 cycles: its 195
+steps issue 579 elements and the longest path through them is 593 cycles.
+The element schedule of attempt 10 takes 391 cycles a stage, with about
+366 issue slots, and its stage loops 4,222 cycles for the sweep (record
+iteration_attempt_10_loops).
+
+Splitting the update's loads into one element a tile let 11 of them ride
+on single commands and saved 130 cycles, at 32 instructions more. The
+loads come ahead of the update's chain, where few single commands run, so
+the change was not kept.
+
+3. Cause and next step
+======================
+
+A stage runs alone, so the update and the products of T cannot use the
+idle cycles of the previous stage's pivots and back substitution, and the
+fixed word map holds about 110 words a PE for a stage, which leaves no room
+for a second stage in flight. A body with two or three stages in flight,
+with register-file words allocated by lifetime, comes next, then the
+vector phases, the prologue, the costate pass and the solution stream, and
+only then the iteration figure of attempt 11.
+
+4. Not checked
+==============
+
+* Only random problems were run. The program's chains run over the full
+  size where the model's run over nx or nu, which can change the sign of
+  an exact zero (program section 7.9.9). No problem with a zero column was
+  run.
+* The part runs from a loaded state, not from the load image. The
+  prologue that forms the persistent words is not part of it.
+* Error stops, resets and a second problem without reset were not run on
+  the program.
+* No RTL of the instruction set exists, so nothing was compared with
+  hardware.
