@@ -362,6 +362,8 @@ model-test:
 	python3 model/test_iss2.py
 	python3 model/test_program2.py
 	python3 model/test_program2.py --self-test
+	python3 model/test_program2_prologue.py
+	python3 model/test_program2_prologue.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def

@@ -793,17 +793,19 @@ Field               Bits   Meaning
 ==================  =====  ====================================================
 
 A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
-the mask and PE i, 2 the mask and PE o, 3 the PEs of tile i that the mask
-selects (PE i, PE i + 4 or both), where i and o are the inner and outer
-index plus ``moff``, and an index out of range adds no PE. A mask therefore follows a row or column of a matrix, or a
-tile of one or both lanes, within one instruction. Register-file addresses
-wrap modulo 128 and SRAM addresses modulo 512, as in sequencer section
-4.3. An instruction is 455 bits wide. Read
-channels 0 and 1 use port 1 of their macro, and channels 2 and 3 and both write channels use port 0. Two
+the mask and PE i + ``moff``, 2 the mask and PE o + ``moff``, 3 the PEs of
+tile i that the mask selects (PE i, PE i + 4 or both), where i and o are
+the inner and outer index and an index out of range adds no PE. A mask
+therefore follows a row or column of a matrix, or a tile of one or both
+lanes, within one instruction. Register-file addresses wrap modulo 128 and
+SRAM addresses modulo 512, as in sequencer section 4.3. An instruction is
+455 bits wide. Read channels 0 and 1 use port 1 of their macro, and
+channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. So
 are a register-file read of a word whose port W write is in flight, an
-SRAM read of a word whose write is in flight, two captures into one PE in
+SRAM read of a word whose write is in flight (from the cycle after the
+writing element's own reads until the write lands), two captures into one PE in
 one cycle, ports W and K writing one word at one edge, two writes of one
 scalar register at one edge, two pivot operands in one cycle or two results
 in one result register, a pass on an element that sends a command sum, a

@@ -622,7 +622,7 @@ class Machine:
                                    % (MEMORY_NAMES[memory], address, text,
                                       self.sram_reads[(when, memory, address)]))
             self.sram_writes[(when, memory, address)] = text
-            self.sram_pending[(memory, address)] = (cycle, when + 1, text)
+            self.sram_pending[(memory, address)] = (cycle + READ, when + 1, text)
             el.writes.append((when, memory, address, source))
 
         if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources):

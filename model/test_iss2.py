@@ -411,7 +411,11 @@ def test_sram_write_timing():
                  setup=setup)
     expect_error(iss2.RULE_IN_FLIGHT, 14, [writer] + wait(12) + [reader_of, HALT], constants=[F(-8.0)],
                  setup=setup)
-    return 'lane sum written in T+12, read from T+13, in flight before'
+    own = instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_READ, csel=asm2.CSEL_ZERO, ps=1,
+                      r0=read('itr0', 7), w0=write('itr0', asm2.SRC_LANE0, 7))
+    machine, _ = run([own, HALT], setup=setup)
+    same(machine.sram[ITR0][7], copied(F(1.25)), 'an element that reads the word it writes')
+    return 'lane sum written in T+12, read from T+13, in flight before, and its own read allowed'
 
 
 @test
