@@ -218,9 +218,30 @@ def check_factor(size, seed, iteration):
     return result, code, misses
 
 
+def check_pivot_error(size, seed, iteration, input_row):
+    """R(j, j) made negative enough that H(j, j) <= 0 in the first stage
+    factored: the model stops with code 3, and so must the program."""
+    problem, solver = iterate_state(size, seed, iteration)
+    solver.R[input_row][input_row] = model.word(-1.0e6)
+    code = program2.Code()
+    program2.factor_sweep(code)
+    machine, result = run(code, solver)
+    misses = []
+    try:
+        solver.factor_sweep()
+        misses.append('the model did not stop')
+    except model.Stop as stop:
+        if stop.code != 3:
+            misses.append('the model stopped with code %d' % stop.code)
+    if result.code != 3:
+        misses.append('the program stopped with code %d' % result.code)
+    return result, code, misses
+
+
 # size, seed of the problem, factor sweep at which the run starts
 TERMINAL_SIZES = [((8, 4, 10), 10, 2), ((5, 3, 7), 5, 3), ((1, 1, 1), 1, 2)]
 FACTOR_SIZES = TERMINAL_SIZES + [((3, 2, 3), 3, 2)]
+PIVOT_ERRORS = [(((8, 4, 10), 10, 2), 0), (((5, 3, 7), 5, 3), 2), (((1, 1, 1), 1, 2), 0)]
 
 
 def main(argv=None):
@@ -236,6 +257,8 @@ def main(argv=None):
         return 0 if misses else 1
     cases = [('terminal stage', check_terminal, size) for size in TERMINAL_SIZES]
     cases += [('factor sweep', check_factor, size) for size in FACTOR_SIZES]
+    cases += [('pivot error', lambda size, seed, iteration, row=row: check_pivot_error(size, seed, iteration, row),
+               case) for case, row in PIVOT_ERRORS]
     failures = 0
     for name, check, (size, seed, iteration) in cases:
         try:
