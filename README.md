@@ -11,34 +11,32 @@ an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off.** Release 1.1 is commit 0db75f3; the
-releases and their commits are listed in `runs/README.rst`. Built from a
-clean checkout with `make signoff`, the tile ends SIGNOFF PASS and the top
-SIGNOFF OPEN with one open check: the longest iteration takes 20,766 cycles
-against the 7,000 that the requirements set. Attempts 1 to 7
-(`runs/iteration_attempt_1.rst` to `_7.rst`) changed the schedule and the
-datapath of one formulation and reached 11,952 cycles at best, and that
-formulation cannot go below 9,031. Attempt 8 (`runs/iteration_attempt_8.rst`,
-program chapter, section 7.7) is a new formulation that keeps P(k) in the
-PEs by row, measured as an element schedule (`model/formulation.py`) with
-eight-input sums and a broadcast word for each tile and lane, among other
-datapath changes. It took 6,381 cycles an iteration, and 6,982 once its
-review (DR-30 to DR-43) booked captures, SRAM writes and live stages as
-the datapath can take them (`model/formulation_probe.py`). That misses the
-6,500 cycles that the phase budgets sum to, and the waits of a real program
-would add more, so attempt 8 is recorded as a miss. Attempt 9
-(`runs/iteration_attempt_9.rst`) folds the update pass into the factor
-sweep and takes 6,824 cycles under the same rules, still a miss. Attempt 10
-(`runs/iteration_attempt_10.rst`, program chapter, section 7.8) solves the
-corrector as a correction to the affine point and keeps three stages of a
-vector phase in flight. Under the rules of its own review (DR-44 to DR-54)
-it takes 6,369 cycles, or 6,293 with a shorter form of one term, but its
-corrector sweeps take 1,614 (1,538) cycles against their budget of 1,500,
-so it misses too. These are the three formulation-level attempts that the
-plan allows, so the 7,000-cycle iteration stays unmet, with 20,766 cycles
-in the released design, and release 1.1 stays the released design. No
-program of any of them exists, no figure of the bench has changed, and the
-iteration stays listed in `signoff/pending`.
+**The design is not signed off, and release 1.1 is still the released
+design.** Release 1.1 is commit 0db75f3; the releases and their commits are
+listed in `runs/README.rst`. Built from a clean checkout with `make signoff`,
+the tile ends SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the
+longest iteration takes 20,766 cycles against the 7,000 that the
+requirements set.
+
+The work toward the iteration now follows attempt 10, the correction solve
+(program chapter, section 7.8), whose element schedule takes 6,369 cycles
+an iteration. It has an instruction set of its own (program chapter,
+section 7.9, on the datapath of section 3.9 of the datapath chapter),
+reviewed as DR-55 to DR-68 with their fixes in the specification, a
+cycle-exact instruction-set simulator with 49 feature tests
+(`model/iss2.py`, `model/test_iss2.py`) and the first part of its program
+(`model/program2.py`, `model/program2_prologue.py`): the prologue and the
+whole factor sweep, with the Cholesky factor of each stage taken with the
+square root, run in the simulator and equal to the FP32 model word for word
+at four sizes (`model/test_program2.py`, record
+`runs/correction_program_1.rst`). That sweep takes 8,217 cycles at full size
+as the program stands, one stage at a time, against 3,971 in the element
+schedule. Scheduled as stage loops, the element schedule takes 6,826 cycles
+an iteration, 6,868 with the square root (`model/modulo_probe.py`, record
+`runs/iteration_attempt_10_loops.rst`). The vector phases, the costate
+pass, the iteration figure (attempt 11), the new RTL and its trial layout
+are still to come, so no figure of the bench has changed and the iteration
+stays listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,9 +46,12 @@ folder: the whole sign-off of each level, then the project's own checks.
 Its layout is that of release 1.0 (commit 84963ca, record
 `runs/release_1_0.rst`), and every layout, timing and clock figure of the
 two runs is equal. Later commits change no RTL, constraint, layout script,
-program or test case. They add documents, run records, the element schedule
-model with its probe, the double-precision check and the FP32 model of the
-correction solve, and the reset-point check of the case generator.
+program ROM or test case of the released design. They add documents, run
+records, the element schedule model with its probes, the double-precision
+check and the FP32 model of the correction solve, its instruction set,
+simulator and first program parts, a breakdown of the cells that
+placement adds at the top, and the reset-point check of the case
+generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
 |---|---|---|---|
@@ -81,7 +82,8 @@ correction solve, and the reset-point check of the case generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-54, with DR-19, DR-25 to DR-28 and DR-30 to DR-54 open), a
+DR-1 to DR-68, with DR-19, DR-25 to DR-28, DR-30 to DR-54, DR-65 and DR-66
+open), a
 bit-exact reference model and instruction-set simulator, the full RTL, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built, routed and merged to GDS, the whole sign-off of both
@@ -97,16 +99,18 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. Three formulations miss their phase
-  budgets as element schedules under the rules of their reviews: attempt
-  8 at 6,982 cycles, attempt 9 at 6,824 and attempt 10 at 6,369, whose
-  corrector sweeps take 1,614 cycles against 1,500. Attempt 10's FP32
-  values match a dense double-precision direction within 1.7e-7
-  (`model/formulation_values.py`), and it converges 1.2e-2 from the
-  reference on one survey problem (8,3,10 at TOL 1e-7, program chapter
-  7.8). No program, instruction set, RTL or layout of any of them exists.
-  DR-25 to DR-28 and DR-30 to DR-54 stay open with the formulation, the
-  model fixes of DR-45 to DR-49 and DR-54 applied in the probe.
+  with the bench run `targets`. Attempts 8 to 10 are element schedules.
+  Attempt 10 as stage loops takes 6,826 cycles (6,868 with the square
+  root), which leaves 132 cycles for packing, phase changes and centring
+  against the budget of program section 7.9.6. Its program exists for the
+  prologue and the factor sweep, not yet for the vector phases, and takes
+  8,217 cycles in the factor sweep alone. DR-25 to DR-28 and DR-30 to
+  DR-54 stay open with the formulation, and DR-65 and DR-66 with the
+  program.
+- The top's own logic with the new datapath and a program table of 450
+  instructions would exceed the size check's ceiling of 48,000 cells by
+  about 3,000 (datapath chapter, section 3.9.5), so the program has a size
+  budget of 300 instructions. The factor sweep alone takes 290 today.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
