@@ -58,12 +58,10 @@ ROOTS = 61                      # sqrt(d(j)) at 61 + 2j, 1/d(j) at 62 + 2j
 INVERSE_ROOT = 69               # 1/l(j)
 INVERSE = 36                    # column p of H^-1 in PE p < 4
 
-# update scratch in the own bank, before T
+# update scratch, ten words a round: in the own bank in the terminal stage,
+# in the bank of the stage before in a factor stage
 UPDATE = 41
-U_Z, U_NEWTON, U_LAMBDA_L, U_LAMBDA_U, U_STEP_L, U_STEP_U, U_LINEAR = range(UPDATE, UPDATE + 7)
-(U_MOVE, U_Z_NEW, U_NEG_L, U_NEG_U, U_LAMBDA_L_NEW, U_LAMBDA_U_NEW, U_FLOOR_L, U_FLOOR_U,
- U_PRODUCT_L, U_PRODUCT_U, U_RECIP_L, U_RECIP_U, U_N_L, U_N_U, U_TERM_L, U_TERM_U,
- U_DIAGONAL) = range(UPDATE + 7, UPDATE + 24)
+UPDATE_INPUTS = 51
 
 # ---------------------------------------------------------------- SRAM map (memory map 5.4 and 5.6)
 DYN0, DYN1, CTG0, CTG1, ITR0, ITR1 = 'dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1'
@@ -411,101 +409,116 @@ def pass_stores(code, note, word, memory, base, stage, lanes=(0, 1), size=asm2.S
     return out
 
 
-def update_round(code, kind, diagonal_word, linear_word, terminal=False, scratch=None, entry=(), mu_after=None):
+def update_round(code, kind, diagonal_word, linear_word, terminal=False, scratch=None, base=UPDATE, entry=(),
+                 mu_after=None):
     """Step, slacks, duals, reciprocals, mu and barrier terms of one round of
     the stage i: D goes to `diagonal_word` and g to `linear_word` of the own
-    bank."""
+    bank. The round's ten scratch words start at `base`, and a word is
+    written again only after the last read of its earlier value."""
     r = Round(kind)
     if terminal:
         r.range = asm2.RANGE_ALWAYS
     slot_base = (SLOT * r.slot) % 512
     element = r.offset
-    own = scratch or globals()['own']
+    bank = scratch or own
+    out = own
     entry = list(entry)
+    z_word, newton_word, lambda_l_word, lambda_u_word, step_l_word, step_u_word, linear_word_in = \
+        range(base, base + 7)
+    floor_u_word, recip_l_word, recip_u_word = base + 7, base + 8, base + 9
+
+    def word(address):
+        return bank(address)
 
     # loads
-    def load(note, memory, base, stride, target):
-        return tile_loads(code, note, memory, base % 512, stride, target, r.lanes, r.range, entry, own)
+    def load(note, memory, address, stride, target):
+        return tile_loads(code, note, memory, address % 512, stride, target, r.lanes, r.range, entry, bank)
 
-    z = load('load z', ITR0, element, 12, U_Z)
-    newton = load('load the Newton point', ITR0, 120 + element, 12, U_NEWTON)
-    lam_l = load('load lambda_l', ITR1, slot_base + element, SLOT, U_LAMBDA_L)
-    lam_u = load('load lambda_u', ITR1, slot_base + 12 + element, SLOT, U_LAMBDA_U)
-    step_l = load('load the dual step of the lower bound', ITR1, 240 + slot_base + element, SLOT, U_STEP_L)
-    step_u = load('load the dual step of the upper bound', ITR1, 252 + slot_base + element, SLOT, U_STEP_U)
-    linear = load('load q' if kind == 'x' else 'load r', CTG1, 360 + 12 * r.slot + element, 12, U_LINEAR)
+    z = load('load z', ITR0, element, 12, z_word)
+    newton = load('load the Newton point', ITR0, 120 + element, 12, newton_word)
+    lam_l = load('load lambda_l', ITR1, slot_base + element, SLOT, lambda_l_word)
+    lam_u = load('load lambda_u', ITR1, slot_base + 12 + element, SLOT, lambda_u_word)
+    step_l = load('load the dual step of the lower bound', ITR1, 240 + slot_base + element, SLOT, step_l_word)
+    step_u = load('load the dual step of the upper bound', ITR1, 252 + slot_base + element, SLOT, step_u_word)
+    linear = load('load q' if kind == 'x' else 'load r', CTG1, 360 + 12 * r.slot + element, 12, linear_word_in)
 
-    # step and slacks
+    # step and slacks; the move takes the Newton point's word and z' takes z's
     alpha = dict(bsel=1, bc=asm2.BC_SCALAR, sx=SX_ALPHA)
     move = code.op('Newton point - z', [(z, LOAD_DISTANCE), (newton, LOAD_DISTANCE)],
-                   **r.command(neg=1, asel=1, b=own(U_Z), c=own(U_NEWTON), d=own(U_MOVE), wr=1))
+                   **r.command(neg=1, asel=1, b=word(z_word), c=word(newton_word), d=word(newton_word), wr=1))
     z_new = code.op('z + alpha (Newton point - z)', [(move, RF_DISTANCE)],
-                    **r.command(a=own(U_MOVE), c=own(U_Z), d=own(U_Z_NEW), wr=1, **alpha))
+                    **r.command(a=word(newton_word), c=word(z_word), d=word(z_word), wr=1, **alpha))
     lambda_l = code.op('lambda_l + alpha step_l', [(lam_l, LOAD_DISTANCE), (step_l, LOAD_DISTANCE)],
-                       **r.command(a=own(U_STEP_L), c=own(U_LAMBDA_L), d=own(U_LAMBDA_L_NEW), wr=1, **alpha))
+                       **r.command(a=word(step_l_word), c=word(lambda_l_word), d=word(lambda_l_word), wr=1,
+                                   **alpha))
     lambda_u = code.op('lambda_u + alpha step_u', [(lam_u, LOAD_DISTANCE), (step_u, LOAD_DISTANCE)],
-                       **r.command(a=own(U_STEP_U), c=own(U_LAMBDA_U), d=own(U_LAMBDA_U_NEW), wr=1, **alpha))
-    negated_l = code.op('low - z', [(z_new, RF_DISTANCE)],
-                        **r.command(neg=1, asel=1, b=own(U_Z_NEW), c=rf(r.low), d=own(U_NEG_L), wr=1))
-    negated_u = code.op('z - high', [(z_new, RF_DISTANCE)],
-                        **r.command(neg=1, asel=1, b=rf(r.high), c=own(U_Z_NEW), d=own(U_NEG_U), wr=1))
+                       **r.command(a=word(step_u_word), c=word(lambda_u_word), d=word(lambda_u_word), wr=1,
+                                   **alpha))
+    negated_l = code.op('low - z', [(z_new, RF_DISTANCE), (lambda_l, 0)],
+                        **r.command(neg=1, asel=1, b=word(z_word), c=rf(r.low), d=word(step_l_word), wr=1))
+    negated_u = code.op('z - high', [(z_new, RF_DISTANCE), (lambda_u, 0)],
+                        **r.command(neg=1, asel=1, b=rf(r.high), c=word(z_word), d=word(step_u_word), wr=1))
 
     # floored slacks, then floor x lambda
     floor = dict(bsel=0, csel=asm2.CSEL_OTHER, bc=asm2.BC_SCALAR, sx=SX_FLOOR)
-    floor_l = code.op('min(low - z, -floor)', [(negated_l, RF_DISTANCE)],
-                      **r.command(op=asm2.PE_MIN, b=own(U_NEG_L), d=own(U_FLOOR_L), wr=1, **floor))
+    floor_l = code.op('min(low - z, -floor)', [(negated_l, RF_DISTANCE), (z_new, 0)],
+                      **r.command(op=asm2.PE_MIN, b=word(step_l_word), d=word(newton_word), wr=1, **floor))
     floor_u = code.op('min(z - high, -floor)', [(negated_u, RF_DISTANCE)],
-                      **r.command(op=asm2.PE_MIN, b=own(U_NEG_U), d=own(U_FLOOR_U), wr=1, **floor))
+                      **r.command(op=asm2.PE_MIN, b=word(step_u_word), d=word(floor_u_word), wr=1, **floor))
     product_l = code.op('floored lower slack x lambda_l', [(floor_l, RF_DISTANCE), (lambda_l, RF_DISTANCE)],
-                        **r.command(neg=1, a=own(U_FLOOR_L), b=own(U_LAMBDA_L_NEW), csel=asm2.CSEL_ZERO,
-                                    d=own(U_PRODUCT_L), wr=1))
+                        **r.command(neg=1, a=word(newton_word), b=word(lambda_l_word), csel=asm2.CSEL_ZERO,
+                                    d=word(newton_word), wr=1))
     product_u = code.op('floored upper slack x lambda_u', [(floor_u, RF_DISTANCE), (lambda_u, RF_DISTANCE)],
-                        **r.command(neg=1, a=own(U_FLOOR_U), b=own(U_LAMBDA_U_NEW), csel=asm2.CSEL_ZERO,
-                                    d=own(U_PRODUCT_U), wr=1))
+                        **r.command(neg=1, a=word(floor_u_word), b=word(lambda_u_word), csel=asm2.CSEL_ZERO,
+                                    d=word(floor_u_word), wr=1))
     mu_l = code.op('mu + s_l lambda_l', [(negated_l, RF_DISTANCE), (lambda_l, RF_DISTANCE), (mu_after, RF_DISTANCE)],
-                   **r.command(neg=1, a=own(U_NEG_L), b=own(U_LAMBDA_L_NEW), c=rf(MU), d=rf(MU), wr=1))
+                   **r.command(neg=1, a=word(step_l_word), b=word(lambda_l_word), c=rf(MU), d=rf(MU), wr=1))
     mu_u = code.op('mu + s_u lambda_u', [(mu_l, RF_DISTANCE), (negated_u, RF_DISTANCE), (lambda_u, RF_DISTANCE)],
-                   **r.command(neg=1, a=own(U_NEG_U), b=own(U_LAMBDA_U_NEW), c=rf(MU), d=rf(MU), wr=1))
+                   **r.command(neg=1, a=word(step_u_word), b=word(lambda_u_word), c=rf(MU), d=rf(MU), wr=1))
 
     # reciprocals, a PE at a time: the pivot result goes back to its PE and to itr1
     recips = []
-    for side, (product, target, word) in enumerate(((product_l, U_RECIP_L, 240), (product_u, U_RECIP_U, 252))):
+    for side, (product, source, target, address) in enumerate(((product_l, newton_word, recip_l_word, 240),
+                                                                (product_u, floor_u_word, recip_u_word, 252))):
         for lane in r.lanes:
             recips.append(code.op('1 / (s lambda), side %d, lane %d' % (side, lane),
                                   [(product, RF_DISTANCE)], inner=4, bsel=1, size=r.size, pr=r.range,
                                   pass_en=1 << lane, pass_tile=(0, 0), pass_step=1,
-                                  b=own(U_PRODUCT_L + side), pop=asm2.POP_RECIP, psrc=lane,
+                                  b=word(source), pop=asm2.POP_RECIP, psrc=lane,
                                   ksrc=asm2.KSRC_RECIP, kmask=LANE0 if lane == 0 else LANE1, kmode=3,
-                                  kaddr=own(target),
-                                  w0=write(ITR1, asm2.SRC_RECIP, (word + slot_base + element + 4 * lane) % 512,
+                                  kaddr=word(target),
+                                  w0=write(ITR1, asm2.SRC_RECIP, (address + slot_base + element + 4 * lane) % 512,
                                            inner=1, stage=SLOT)))
 
-    # n, D and g
+    # n, D and g, each in place of the reciprocal
     sides = len(r.lanes)
     n_l = code.op('n_l = lambda_l / (s_l lambda_l)', [(step, PIVOT_CAPTURE) for step in recips[:sides]] +
                   [(lambda_l, RF_DISTANCE)],
-                  **r.command(a=own(U_LAMBDA_L_NEW), b=own(U_RECIP_L), csel=asm2.CSEL_ZERO, d=own(U_N_L), wr=1))
+                  **r.command(a=word(lambda_l_word), b=word(recip_l_word), csel=asm2.CSEL_ZERO,
+                              d=word(recip_l_word), wr=1))
     n_u = code.op('n_u', [(step, PIVOT_CAPTURE) for step in recips[sides:]] + [(lambda_u, RF_DISTANCE)],
-                  **r.command(a=own(U_LAMBDA_U_NEW), b=own(U_RECIP_U), csel=asm2.CSEL_ZERO, d=own(U_N_U), wr=1))
+                  **r.command(a=word(lambda_u_word), b=word(recip_u_word), csel=asm2.CSEL_ZERO,
+                              d=word(recip_u_word), wr=1))
     term_l = code.op('lambda_l n_l', [(n_l, RF_DISTANCE)],
-                     **r.command(a=own(U_LAMBDA_L_NEW), b=own(U_N_L), csel=asm2.CSEL_ZERO, d=own(U_TERM_L), wr=1))
+                     **r.command(a=word(lambda_l_word), b=word(recip_l_word), csel=asm2.CSEL_ZERO,
+                                 d=word(recip_l_word), wr=1))
     term_u = code.op('lambda_u n_u', [(n_u, RF_DISTANCE)],
-                     **r.command(a=own(U_LAMBDA_U_NEW), b=own(U_N_U), csel=asm2.CSEL_ZERO, d=own(U_TERM_U), wr=1))
-    out = globals()['own']
+                     **r.command(a=word(lambda_u_word), b=word(recip_u_word), csel=asm2.CSEL_ZERO,
+                                 d=word(recip_u_word), wr=1))
     diagonal = code.op('D', [(term_u, RF_DISTANCE), (term_l, RF_DISTANCE)],
-                       **r.command(asel=1, b=own(U_TERM_L), c=own(U_TERM_U), d=out(diagonal_word), wr=1))
+                       **r.command(asel=1, b=word(recip_l_word), c=word(recip_u_word), d=out(diagonal_word), wr=1))
     linear_term = code.op('g = linear - D z', [(diagonal, RF_DISTANCE), (z_new, RF_DISTANCE), (linear, LOAD_DISTANCE)],
-                          **r.command(neg=1, a=out(diagonal_word), b=own(U_Z_NEW), c=own(U_LINEAR),
+                          **r.command(neg=1, a=out(diagonal_word), b=word(z_word), c=word(linear_word_in),
                                       d=out(linear_word), wr=1))
 
     # stores of the new iterate and duals
-    def store(note, word, memory, base, stride, producer):
-        return pass_stores(code, note, word, memory, base % 512, stride, r.lanes, r.size, r.range,
-                           [(producer, RF_DISTANCE)], own)
+    def store(note, source, memory, address, stride, producer):
+        return pass_stores(code, note, source, memory, address % 512, stride, r.lanes, r.size, r.range,
+                           [(producer, RF_DISTANCE)], bank)
 
-    stores = store('store z', U_Z_NEW, ITR0, element, 12, z_new)
-    stores += store('store lambda_l', U_LAMBDA_L_NEW, ITR1, slot_base + element, SLOT, lambda_l)
-    stores += store('store lambda_u', U_LAMBDA_U_NEW, ITR1, slot_base + 12 + element, SLOT, lambda_u)
+    stores = store('store z', z_word, ITR0, element, 12, z_new)
+    stores += store('store lambda_l', lambda_l_word, ITR1, slot_base + element, SLOT, lambda_l)
+    stores += store('store lambda_u', lambda_u_word, ITR1, slot_base + 12 + element, SLOT, lambda_u)
     steps = stores + recips + [diagonal, linear_term, mu_u, n_l, n_u]
     return {'diagonal': diagonal, 'linear': linear_term, 'mu': mu_u, 'stores': stores, 'steps': steps}
 
@@ -546,8 +559,8 @@ def factor_stage(code):
     # update of the stage's elements, with scratch in the bank of the stage
     # before, which holds nothing but P(k+1) until the sums
     x_round = update_round(body, 'x', D_X, G_X, scratch=before, entry=[(clear_terms, RF_DISTANCE)])
-    u_round = update_round(body, 'u', D_U, G_U, scratch=before, mu_after=x_round['mu'],
-                           entry=[(step, 0) for step in x_round['steps']] + [(clear_terms, RF_DISTANCE)])
+    u_round = update_round(body, 'u', D_U, G_U, scratch=before, base=UPDATE_INPUTS, mu_after=x_round['mu'],
+                           entry=[(clear_terms, RF_DISTANCE)])
     updates_done = [(step, 0) for step in x_round['steps'] + u_round['steps']]
     h_addend = body.op('D + R(a, a) in PE 4 + a', [(u_round['diagonal'], RF_DISTANCE)],
                        mask=LANE1, size=asm2.SIZE_INPUT_LANE1, cr=inputs, asel=1, b=own(D_U), c=rf(R_ROW),
@@ -555,18 +568,26 @@ def factor_stage(code):
     e_addend = body.op('D + Q(s, s) in PE s', [(x_round['diagonal'], RF_DISTANCE)],
                        **state_round(cr=states, asel=1, b=own(D_X), c=rf(Q_ROW), d=own(E_ADDEND), wr=1))
 
-    # T = P(k+1) [B A] by rows, each PE keeping its own row of [B A]
-    clear = body.op('T = -0', inner=12, **state_round(cr=inputs, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO,
-                                                      csel=asm2.CSEL_ZERO, d=own(T_ROW, inner=1), wr=1))
+    # T = P(k+1) [B A] by rows, each PE keeping its own row of [B A], the
+    # columns of B first so that H and its pivots can start
     products = []
-    for half, memory in ((0, DYN0), (1, DYN1)):
-        needs = [(clear, RF_DISTANCE)] + [(step, RF_DISTANCE) for step in products]
-        products.append(body.op(
-            'T += P(k+1)(g, l) [B A](l, col), rows %d to %d' % (4 * half, 4 * half + 3), needs, outer=4, inner=12,
-            **state_round(cr=inputs, a=before(P_ROW + 4 * half, outer=1), bsel=1, bc=asm2.BC_READ,
-                          c=own(T_ROW, inner=1), d=own(T_ROW, inner=1), wr=1, lr=inputs,
-                          r0=read(memory, 0, inner=1, outer=12, stage=48),
-                          lmask=0, lmode=2, moff=4 * half, laddr=own(G_ROW, inner=1))))
+    column_groups = []
+    for first_column in (0, 6):
+        clear = body.op('T = -0, columns %d to %d' % (first_column, first_column + 5), inner=6,
+                        **state_round(cr=inputs, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO,
+                                      d=own(T_ROW + first_column, inner=1), wr=1))
+        group = []
+        for half, memory in ((0, DYN0), (1, DYN1)):
+            needs = [(clear, RF_DISTANCE)] + [(step, RF_DISTANCE) for step in group]
+            group.append(body.op(
+                'T += P(k+1)(g, l) [B A](l, col), rows %d to %d, columns %d to %d'
+                % (4 * half, 4 * half + 3, first_column, first_column + 5), needs, outer=4, inner=6,
+                **state_round(cr=inputs, a=before(P_ROW + 4 * half, outer=1), bsel=1, bc=asm2.BC_READ,
+                              c=own(T_ROW + first_column, inner=1), d=own(T_ROW + first_column, inner=1), wr=1,
+                              lr=inputs, r0=read(memory, first_column, inner=1, outer=12, stage=48),
+                              lmask=0, lmode=2, moff=4 * half, laddr=own(G_ROW + first_column, inner=1))))
+        column_groups.append([(step, RF_DISTANCE) for step in group])
+        products += group
 
     # P(k+1) c(k), then w, in a chain of its own
     chain = None
@@ -579,25 +600,31 @@ def factor_stage(code):
     w = body.op('w = P(k+1) c(k) + p(k+1)', [(chain, RF_DISTANCE)],
                 **state_round(cr=inputs, asel=1, b=own(PC), c=before(P_VECTOR), d=own(W), wr=1))
     t_done = [(step, RF_DISTANCE) for step in products] + updates_done
+    # H and h need only the columns of B, and G's own rows 0 to 3
+    b_done = column_groups[0] + updates_done
 
     # eight-input sums, each entry captured by the PEs that use it
     eight = dict(ksrc=asm2.KSRC_EIGHT)
     sums = []
+    groups = {}
     for a in range(4):
-        sums.append(sum_row(body, 'H(%d, %d)' % (a, a), t_done + [(h_addend, RF_DISTANCE)], cr=inputs,
+        sums.append(sum_row(body, 'H(%d, %d)' % (a, a), b_done + [(h_addend, RF_DISTANCE)], cr=inputs,
                             a=own(G_ROW + a), b=own(T_ROW + a), csel=asm2.CSEL_ADDEND, add_pe=4 + a,
                             c=own(H_ADDEND), kmask=ALL, kaddr=before(H_WORK + 5 * a), **eight))
         if a < 3:
-            sums.append(sum_row(body, 'H(%d, b), b > %d' % (a, a), t_done, inner=3 - a, cr=inputs,
+            sums.append(sum_row(body, 'H(%d, b), b > %d' % (a, a), b_done, inner=3 - a, cr=inputs,
                                 a=own(G_ROW + a), b=own(T_ROW + a + 1, inner=1), csel=asm2.CSEL_ADDEND,
                                 add_pe=4 + a, c=rf(R_ROW + 1, inner=1), kmask=ALL,
                                 kaddr=before(H_WORK + 5 * a + 1, inner=1), **eight))
-    sums.append(sum_row(body, 'h', t_done + [(w, RF_DISTANCE), (u_round['linear'], RF_DISTANCE)], inner=4,
+    groups['H'] = list(sums)
+    sums.append(sum_row(body, 'h', b_done + [(w, RF_DISTANCE), (u_round['linear'], RF_DISTANCE)], inner=4,
                         cr=inputs, a=own(G_ROW, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1,
                         c=own(G_U), kmask=ALL, kaddr=before(Y, inner=1), **eight))
+    groups['h'] = sums[-1:]
     sums.append(sum_row(body, "B'PA", t_done, outer=4, inner=8, cr=states, a=own(G_ROW, outer=1),
                         b=own(T_ROW + 4, inner=1), csel=asm2.CSEL_ZERO, kmask=0, kmode=1,
                         kaddr=own(F_ROW, outer=1), **eight))
+    groups['M'] = sums[-1:]
     for s in range(8):
         sums.append(sum_row(body, "A'PA(%d, %d)" % (s, s), t_done + [(e_addend, RF_DISTANCE)], cr=states,
                             a=own(G_ROW + 4 + s), b=own(T_ROW + 4 + s), csel=asm2.CSEL_ADDEND, add_pe=s,
@@ -610,7 +637,8 @@ def factor_stage(code):
     sums.append(sum_row(body, 'e', t_done + [(w, RF_DISTANCE), (x_round['linear'], RF_DISTANCE)], inner=8,
                         cr=states, a=own(G_ROW + 4, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=0,
                         add_step=1, c=own(G_X), kmask=0, kmode=1, kaddr=own(P_VECTOR), **eight))
-    captured = [(step, EIGHT_CAPTURE) for step in sums]
+    groups['E'] = sums[len(groups['H']) + 2:]
+    captured = {name: [(step, EIGHT_CAPTURE) for step in group] for name, group in groups.items()}
     sums_read = [(step, 0) for step in sums]
 
     # H = L L' in every PE, with y = L^-1 h and the state rows F = (L^-1 M)'
@@ -619,8 +647,10 @@ def factor_stage(code):
     trailing = {}
     scaled = []
     rows_of_f = []
+    inverse_roots = []
+    l_rows = []
     for j in range(4):
-        needs = [(roots_clear, RF_DISTANCE)] + (captured if j == 0 else [(trailing[(j, j)], RF_DISTANCE)])
+        needs = [(roots_clear, RF_DISTANCE)] + (captured['H'] if j == 0 else [(trailing[(j, j)], RF_DISTANCE)])
         pivot = body.op('pivot %d: square root and reciprocal' % j, needs, bsel=1, size=asm2.SIZE_INPUT_LANE0,
                         pr=inputs, pass_en=1, pass_tile=(j, 0), b=before(H_WORK + 5 * j), pop=asm2.POP_BOTH,
                         psrc=asm2.PSRC_LANE0, ksrc=asm2.KSRC_BOTH, kmask=ALL, kaddr=before(ROOTS + 2 * j))
@@ -628,25 +658,27 @@ def factor_stage(code):
                                a=before(ROOTS + 2 * j), b=before(ROOTS + 2 * j + 1), csel=asm2.CSEL_ZERO,
                                d=before(INVERSE_ROOT + j), wr=1, **every)
         scale = [(inverse_root, RF_DISTANCE)]
-        row = [(trailing[(j, b)], RF_DISTANCE) for b in range(j + 1, 4) if (j, b) in trailing] + captured
+        row = [(trailing[(j, b)], RF_DISTANCE) for b in range(j + 1, 4) if (j, b) in trailing] + captured['H']
         u_row = None
         if j < 3:
             u_row = body.op("row %d of L'" % j, scale + row, inner=3 - j, a=before(H_WORK + 5 * j + 1, inner=1),
                             b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO,
                             d=before(H_WORK + 5 * j + 1, inner=1), wr=1, **every)
-        y_needs = scale + captured + [(step, RF_DISTANCE) for step in scaled[-1:]]
+        y_needs = scale + captured['h'] + [(step, RF_DISTANCE) for step in scaled[-1:]]
         y_scale = body.op('y(%d) / l(%d)' % (j, j), y_needs, a=before(Y + j), b=before(INVERSE_ROOT + j),
                           csel=asm2.CSEL_ZERO, d=before(Y + j), wr=1, **every)
-        f_needs = scale + captured + [(step, RF_DISTANCE) for step in rows_of_f[-1:]]
+        f_needs = scale + captured['M'] + [(step, RF_DISTANCE) for step in rows_of_f[-1:]]
         f_scale = body.op('F(g, %d) / l(%d)' % (j, j), f_needs, a=own(F_ROW + j), b=before(INVERSE_ROOT + j),
                           csel=asm2.CSEL_ZERO, d=own(F_ROW + j), wr=1, **rows)
         scaled.append(y_scale)
         rows_of_f.append(f_scale)
+        inverse_roots.append(inverse_root)
+        l_rows.append(u_row)
         if j < 3:
             for a in range(j + 1, 4):
                 earlier = [(trailing[(a, a)], RF_DISTANCE)] if (a, a) in trailing else []
                 trailing[(a, a)] = trailing[(a, j)] = body.op(
-                    'trailing row %d after pivot %d' % (a, j), [(u_row, RF_DISTANCE)] + captured + earlier,
+                    'trailing row %d after pivot %d' % (a, j), [(u_row, RF_DISTANCE)] + captured['H'] + earlier,
                     inner=4 - a,
                     neg=1, a=before(H_WORK + 4 * j + a), b=before(H_WORK + 4 * j + a, inner=1),
                     c=before(H_WORK + 5 * a, inner=1), d=before(H_WORK + 5 * a, inner=1), wr=1, **every)
@@ -675,13 +707,14 @@ def factor_stage(code):
                                   pass_tile=(0, 0), pass_step=1, b=own(F_ROW + j),
                                   ksrc=asm2.KSRC_LANE0 + lane, kmask=ALL, kaddr=own(F_ALL + 4 * lane, inner=1)))
         last_updates = [body.op('P(g, s) -= F(g, %d) F(s, %d)' % (j, j),
-                                [(step, LANE_CAPTURE) for step in passes] + captured +
+                                [(step, LANE_CAPTURE) for step in passes] + captured['E'] +
                                 [(step, RF_DISTANCE) for step in last_updates], inner=8, neg=1,
                                 a=own(F_ROW + j), b=own(F_ALL, inner=1), c=own(P_ROW, inner=1),
                                 d=own(P_ROW, inner=1), wr=1, **rows)]
         updates += last_updates
         p_updates.append(body.op('p(g) -= F(g, %d) y(%d)' % (j, j),
-                               f_final[j] + y_final[j] + captured + [(step, RF_DISTANCE) for step in p_updates[-1:]],
+                               f_final[j] + y_final[j] + captured['E'] +
+                               [(step, RF_DISTANCE) for step in p_updates[-1:]],
                                neg=1, a=own(F_ROW + j), b=before(Y + j), c=own(P_VECTOR), d=own(P_VECTOR), wr=1,
                                **rows))
     updates += p_updates
@@ -693,12 +726,16 @@ def factor_stage(code):
     column = []
     for j in range(4):
         source = rf(IDENTITY + j) if j == 0 else before(INVERSE + j)
+        # the columns take the words of P(k+1) rows 4 to 7 once T and w have read them
+        readers = [(step, 0) for step in products] + [(w, 0)]
         column.append(body.op('H^-1 column: x(%d) / l(%d)' % (j, j),
-                              pivots_done + [(step, RF_DISTANCE) for step in column[-1:]], a=source,
-                              b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=before(INVERSE + j), wr=1,
-                              **lane0_rows))
+                              [(inverse_roots[j], RF_DISTANCE)] + [(step, RF_DISTANCE) for step in column[-1:]] +
+                              readers,
+                              a=source, b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=before(INVERSE + j),
+                              wr=1, **lane0_rows))
         if j < 3:
-            column.append(body.op('H^-1 column: x(a) after %d' % j, [(column[-1], RF_DISTANCE)], inner=3 - j,
+            column.append(body.op('H^-1 column: x(a) after %d' % j, [(column[-1], RF_DISTANCE),
+                                                                    (l_rows[j], RF_DISTANCE)], inner=3 - j,
                                   neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(INVERSE + j),
                                   c=rf(IDENTITY + j + 1, inner=1) if j == 0 else before(INVERSE + j + 1, inner=1),
                                   d=before(INVERSE + j + 1, inner=1), wr=1, **lane0_rows))

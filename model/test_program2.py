@@ -155,7 +155,8 @@ def check_terminal(size, seed, iteration, broken=False):
     code = program2.Code()
     program2.terminal_stage(code)
     if broken:
-        break_instruction(code, 'mu + s_l lambda_l', 'b_base', program2.U_LAMBDA_L)
+        # B of the mu step reads the slack's word in place of lambda_l's
+        break_instruction(code, 'mu + s_l lambda_l', 'b_base', program2.UPDATE + 4)
     machine, result = run(code, solver)
 
     # the model's terminal stage
@@ -247,12 +248,12 @@ PIVOT_ERRORS = [(((8, 4, 10), 10, 2), 0), (((5, 3, 7), 5, 3), 2), (((1, 1, 1), 1
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--self-test', action='store_true',
-                        help='mu formed with the old lambda must be caught')
+                        help='mu formed with a wrong operand must be caught')
     args = parser.parse_args(argv)
     start = time.time()
     if args.self_test:
         _, _, misses = check_terminal((8, 4, 10), 10, 2, broken=True)
-        print('self-test: mu formed with the old lambda_l %s, %d words wrong'
+        print('self-test: mu formed with the slack in place of lambda_l %s, %d words wrong'
               % ('caught' if misses else 'passed', len(misses)))
         return 0 if misses else 1
     cases = [('terminal stage', check_terminal, size) for size in TERMINAL_SIZES]
