@@ -47,6 +47,7 @@ W = 54
 G_ROW = 55                      # row g of [B(k) A(k)], 12 words
 F_ROW = 67                      # B'PA(j, g), then F(g, j), then the gains
 F_ALL = 41                      # F(s, j) of every s, over T once the sums are done
+GAINS = 49                      # row g of K(k)', over T once the sums are done
 D_X, G_X, D_U, G_U = 71, 72, 73, 74
 H_ADDEND, E_ADDEND = 75, 76     # D + R(a, a) in PE 4 + a, D + Q(s, s) in PE s
 
@@ -57,6 +58,7 @@ Y = 57                          # h, then L^-1 h, then kff
 ROOTS = 61                      # sqrt(d(j)) at 61 + 2j, 1/d(j) at 62 + 2j
 INVERSE_ROOT = 69               # 1/l(j)
 INVERSE = 36                    # column p of H^-1 in PE p < 4
+KFF = 73                        # kff(k)
 
 # update scratch, ten words a round: in the own bank in the terminal stage,
 # in the bank of the stage before in a factor stage
@@ -576,16 +578,20 @@ def factor_stage(code):
         clear = body.op('T = -0, columns %d to %d' % (first_column, first_column + 5), inner=6,
                         **state_round(cr=inputs, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO,
                                       d=own(T_ROW + first_column, inner=1), wr=1))
+        # two rows an instruction, which fits between the captures in flight
         group = []
-        for half, memory in ((0, DYN0), (1, DYN1)):
-            needs = [(clear, RF_DISTANCE)] + [(step, RF_DISTANCE) for step in group]
+        for pair in range(4):
+            half, memory = (0, DYN0) if pair < 2 else (1, DYN1)
+            row = 2 * pair
+            needs = [(clear, RF_DISTANCE)] + [(step, RF_DISTANCE) for step in group[-1:]]
             group.append(body.op(
-                'T += P(k+1)(g, l) [B A](l, col), rows %d to %d, columns %d to %d'
-                % (4 * half, 4 * half + 3, first_column, first_column + 5), needs, outer=4, inner=6,
-                **state_round(cr=inputs, a=before(P_ROW + 4 * half, outer=1), bsel=1, bc=asm2.BC_READ,
+                'T += P(k+1)(g, l) [B A](l, col), rows %d and %d, columns %d to %d'
+                % (row, row + 1, first_column, first_column + 5), needs, outer=2, inner=6,
+                **state_round(cr=inputs, a=before(P_ROW + row, outer=1), bsel=1, bc=asm2.BC_READ,
                               c=own(T_ROW + first_column, inner=1), d=own(T_ROW + first_column, inner=1), wr=1,
-                              lr=inputs, r0=read(memory, first_column, inner=1, outer=12, stage=48),
-                              lmask=0, lmode=2, moff=4 * half, laddr=own(G_ROW + first_column, inner=1))))
+                              lr=inputs, r0=read(memory, 12 * (row - 4 * half) + first_column, inner=1, outer=12,
+                                                 stage=48),
+                              lmask=0, lmode=2, moff=row, laddr=own(G_ROW + first_column, inner=1))))
         column_groups.append([(step, RF_DISTANCE) for step in group])
         products += group
 
@@ -739,33 +745,36 @@ def factor_stage(code):
                                   neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(INVERSE + j),
                                   c=rf(IDENTITY + j + 1, inner=1) if j == 0 else before(INVERSE + j + 1, inner=1),
                                   d=before(INVERSE + j + 1, inner=1), wr=1, **lane0_rows))
-    chains = {'gains': [(step, RF_DISTANCE) for step in updates] + pivots_done,
-              'kff': [(step, RF_DISTANCE) for step in updates] + pivots_done,
-              'H^-1': [(column[-1], RF_DISTANCE)]}
-    targets = (('gains', own, F_ROW, rows), ('kff', before, Y, every), ('H^-1', before, INVERSE, lane0_rows))
+    # gains and kff go to words of their own, so that they need not wait for
+    # the updates that read F and y; H^-1 stays in place
+    chains = {'gains': pivots_done + sums_read, 'kff': pivots_done, 'H^-1': [(column[-1], RF_DISTANCE)]}
+    targets = (('gains', own, F_ROW, GAINS, rows), ('kff', before, Y, KFF, every),
+               ('H^-1', before, INVERSE, INVERSE, lane0_rows))
     for j in reversed(range(4)):
-        for name, bank, base, group in targets:
+        for name, bank, source, base, group in targets:
             for i in range(j + 1, 4):
+                first = i == j + 1
                 chains[name] = [(body.op('%s: out(%d) -= L(%d, %d) out(%d)' % (name, j, i, j, i), chains[name],
-                                         neg=1, a=before(H_WORK + 4 * j + i), b=bank(base + i), c=bank(base + j),
-                                         d=bank(base + j), wr=1, **group), RF_DISTANCE)]
-            chains[name] = [(body.op('%s: out(%d) / l(%d)' % (name, j, j), chains[name], a=bank(base + j),
-                                     b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=bank(base + j), wr=1,
-                                     **group), RF_DISTANCE)]
+                                         neg=1, a=before(H_WORK + 4 * j + i), b=bank(base + i),
+                                         c=bank((source if first else base) + j), d=bank(base + j), wr=1,
+                                         **group), RF_DISTANCE)]
+            chains[name] = [(body.op('%s: out(%d) / l(%d)' % (name, j, j), chains[name],
+                                     a=bank((source if j == 3 else base) + j), b=before(INVERSE_ROOT + j),
+                                     csel=asm2.CSEL_ZERO, d=bank(base + j), wr=1, **group), RF_DISTANCE)]
 
     # stores: K(k)' rows 0 to 5 in ctg0 and 6, 7 in ctg1, kff(k), H(k)^-1 by columns
     stores = dict(bsel=1, pass_step=1)
     gains, kff, inverse = chains['gains'], chains['kff'], chains['H^-1']
     body.op("store K' rows 0 to 3", gains, outer=4, inner=4, size=asm2.SIZE_STATE, pr=states, pass_en=1,
-            pass_tile=(0, 0), b=own(F_ROW, outer=1), w0=write(CTG0, asm2.SRC_LANE0, 0, inner=4, outer=1, stage=24),
+            pass_tile=(0, 0), b=own(GAINS, outer=1), w0=write(CTG0, asm2.SRC_LANE0, 0, inner=4, outer=1, stage=24),
             **stores)
     body.op("store K' rows 4 and 5", gains, outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
-            pass_tile=(0, 0), b=own(F_ROW, outer=1), w0=write(CTG0, asm2.SRC_LANE1, 16, inner=4, outer=1, stage=24),
+            pass_tile=(0, 0), b=own(GAINS, outer=1), w0=write(CTG0, asm2.SRC_LANE1, 16, inner=4, outer=1, stage=24),
             **stores)
     body.op("store K' rows 6 and 7", gains, outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
-            pass_tile=(0, 2), b=own(F_ROW, outer=1), w0=write(CTG1, asm2.SRC_LANE1, 240, inner=4, outer=1, stage=8),
+            pass_tile=(0, 2), b=own(GAINS, outer=1), w0=write(CTG1, asm2.SRC_LANE1, 240, inner=4, outer=1, stage=8),
             **stores)
-    body.op('store kff', kff, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=before(Y, inner=1),
+    body.op('store kff', kff, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=before(KFF, inner=1),
             w0=write(CTG1, asm2.SRC_LANE0, 0, inner=1, stage=4))
     body.op('store H^-1 by columns', inverse, outer=4, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0),
             b=before(INVERSE, outer=1), w0=write(CTG1, asm2.SRC_LANE0, 40, inner=4, outer=1, stage=16), **stores)
