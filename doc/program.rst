@@ -1048,32 +1048,33 @@ simulator up from the FP32 model at the start of a factor sweep and
 compares every word that the sweep writes. The factor stage's steps are
 placed by a list scheduler that books SRAM ports, captures, broadcast
 words and the pivot unit, and a step without a command rides on a host
-instruction of its shape. The figures at commit 6ce9184 are listed below.
+instruction of its shape. The figures at commit 4603f15 are listed below.
 
 ==========  ============  ======  ===============================
 Size        Instructions  Cycles  Words against the FP32 model
 ==========  ============  ======  ===============================
-8, 4, 10    290           8,217   all equal
-5, 3, 7     290           5,808   all equal
-3, 2, 3     290           2,596   all equal
-1, 1, 1     290           990     all equal
+8, 4, 10    270           6,967   all equal
+5, 3, 7     270           4,933   all equal
+3, 2, 3     270           2,221   all equal
+1, 1, 1     270           865     all equal
 ==========  ============  ======  ===============================
 
-A factor stage runs alone, one at a time, and takes 803 cycles against
-the 391 of the element schedule's stage. Its 195 steps issue 579
+A factor stage runs alone, one at a time, and takes about 680 cycles
+against the 391 of the element schedule's stage. Its steps issue 579
 elements, where the element schedule counts about 366 issue slots a
-stage, and the longest path through them is 593 cycles. Two changes are
-therefore needed, and neither is made yet. First, a body with two stages
-in flight, so that the update and the products of T for stage k - 1 run
-during the pivots and the back substitution of stage k. With the fixed
-word map of this version a stage holds about 110 words a PE, so that
-needs words allocated by lifetime, as the model's count of 102 live words
-at the peak assumes. Second, loads and passes that ride on other
-elements: only one merge happens today, because most hosts are single
-elements and a load of four tiles is an instruction of four. The
-iteration figure of section 7.9.6 waits for both and for the vector
-phases, and the size budget of section 7.9.5 for instructions with more
-elements, since the body alone has 235 of the 290.
+stage, the longest path through them is 421 cycles, and 119 cycles are
+waits. Two changes are therefore needed, and neither is made yet. First,
+a body with two stages in flight, so that the update of stage k - 1 runs
+during the pivots and the back substitution of stage k. The word map of
+this version leaves no room for it: a stage holds its own bank of 48 words
+and most of the bank before it, so the second stage's words must come
+from words allocated by lifetime, as the model's count of 102 live words
+at the peak assumes. Second, loads and stores that ride on other elements:
+the update's loads, the stores of z and the duals and the stores of the
+gains issue 124 elements of their own a stage. The iteration figure
+of section 7.9.6 waits for both and for the vector phases, and the size
+budget of section 7.9.5 for instructions with more elements, since the
+stage body alone has 215 of the 270.
 
 The program's chains run over the full size where the model's run over
 nx or nu (the products of T over eight rows, the back substitution over

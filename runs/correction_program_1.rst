@@ -41,11 +41,21 @@ in the order of the operations             7273487  348           10,876     all
 list scheduler with bookings               2fe9be1  291           8,217      all equal
 and riders                                 6ce9184  290           8,217      all equal
 loads split by tile to ride, not kept      local    322           8,087      all equal
+ten scratch words a round, B's columns     49b2e6f  278           7,487      all equal
+first
+own words for kff and gains, T by row      4603f15  270           6,967      all equal
+pairs
 =========================================  =======  ============  =========  ==========
 
 Every version gave all words equal at (8, 4, 10), (5, 3, 7), (3, 2, 3)
-and (1, 1, 1). At commit 6ce9184 a factor stage takes 803 cycles: its 195
-steps issue 579 elements and the longest path through them is 593 cycles.
+and (1, 1, 1). At commit 6ce9184 a factor stage took 803 cycles: its 195
+steps issue 579 elements and the longest path through them was 593
+cycles. At commit 4603f15 the longest path is 421 cycles and a stage
+takes 678, with 119 cycles of waits. The rounds of the update no longer
+share words, the pivots start from the columns of B while the columns of
+A are formed, the back substitution writes words of its own, and the
+products of T go two rows an instruction, so that they fit between the
+captures in flight.
 The element schedule of attempt 10 takes 391 cycles a stage, with about
 366 issue slots, and its stage loops 4,222 cycles for the sweep (record
 iteration_attempt_10_loops).
@@ -58,10 +68,12 @@ the change was not kept.
 3. Cause and next step
 ======================
 
-A stage runs alone, so the update and the products of T cannot use the
-idle cycles of the previous stage's pivots and back substitution, and the
-fixed word map holds about 110 words a PE for a stage, which leaves no room
-for a second stage in flight. A body with two or three stages in flight,
+A stage runs alone, so the update cannot use the idle cycles of the
+previous stage's pivots and back substitution, and the word map gives a
+stage its own bank of 48 words and most of the bank before it, which
+leaves no room for a second stage in flight. The update's loads and
+stores and the stores of the gains issue 124 elements of their own a
+stage. A body with two or three stages in flight,
 with register-file words allocated by lifetime, comes next, then the
 vector phases, the prologue, the costate pass and the solution stream, and
 only then the iteration figure of attempt 11.

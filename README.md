@@ -29,7 +29,7 @@ cycle-exact instruction-set simulator with 49 feature tests
 whole factor sweep, with the Cholesky factor of each stage taken with the
 square root, run in the simulator and equal to the FP32 model word for word
 at four sizes (`model/test_program2.py`, record
-`runs/correction_program_1.rst`). That sweep takes 8,217 cycles at full size
+`runs/correction_program_1.rst`). That sweep takes 6,967 cycles at full size
 as the program stands, one stage at a time, against 3,971 in the element
 schedule. Scheduled as stage loops, the element schedule takes 6,826 cycles
 an iteration, 6,868 with the square root (`model/modulo_probe.py`, record
@@ -104,13 +104,13 @@ Open:
   root), which leaves 132 cycles for packing, phase changes and centring
   against the budget of program section 7.9.6. Its program exists for the
   prologue and the factor sweep, not yet for the vector phases, and takes
-  8,217 cycles in the factor sweep alone. DR-25 to DR-28 and DR-30 to
+  6,967 cycles in the factor sweep alone. DR-25 to DR-28 and DR-30 to
   DR-54 stay open with the formulation, and DR-65 and DR-66 with the
   program.
 - The top's own logic with the new datapath and a program table of 450
   instructions would exceed the size check's ceiling of 48,000 cells by
   about 3,000 (datapath chapter, section 3.9.5), so the program has a size
-  budget of 300 instructions. The factor sweep alone takes 290 today.
+  budget of 300 instructions. The factor sweep alone takes 270 today.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
