@@ -21,7 +21,9 @@ Release  Commit    Record               Verdicts
 =======  ========  ===================  ======================================
 
 Release 1.1 is the released design. Its record says how to build it again
-at its commit.
+at its commit. Record clock_gating_1 keeps a trial that gates every held
+register group, with its patch; it is not applied, because the top's
+mutant check falls below its bar with it.
 
 Run table
 =========
