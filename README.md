@@ -111,6 +111,11 @@ Open:
   instructions would exceed the size check's ceiling of 48,000 cells by
   about 3,000 (datapath chapter, section 3.9.5), so the program has a size
   budget of 300 instructions. The factor sweep alone takes 270 today.
+- Clock gating throughout: the released RTL gates only the register-file
+  words. A trial that gates every held register group (record
+  `runs/clock_gating_1.rst`, with its patch) keeps the function and passes
+  the tile's checks, but the top's mutant check falls to 76.7% against
+  85%, so it is not applied.
 - The bench runs took 42 s together inside the whole sign-off of
   release-1.1, against 40 s, while other jobs ran on the machine. A second
   whole sign-off of the top on the same clone, on a quiet machine and
