@@ -5,11 +5,15 @@
 # ============================================================================
 
 # The input block is factored as H = L L' with the square root, as the
-# program of the correction solve will do it, or with --ldl in the earlier
-# provisional form H = U' diag(d) U. The rest of the operation order is
-# provisional until a program fixes it. Sums over the PEs put state row i
-# in PE i (lane 0 holds PEs 0 to 3) and take the addend of an entry as C of
-# PE 0's product.
+# program of the correction solve does it, or with --ldl in the earlier
+# provisional form H = U' diag(d) U. The operation order of the factor sweep
+# and the vector phases is that of the program in model/program2.py and
+# model/program2_vectors.py, and c'(0) of the prologue is formed as the
+# dynamics rows of the forward sweeps. Sums over the PEs put state row i in
+# PE i (lane 0 holds PEs 0 to 3). An addend that belongs to an element (a
+# barrier term or a gradient) is C of the product in that element's PE,
+# state g in PE g and input j in PE 4 + j, and the other addends (c, kff)
+# are C of PE 0's product.
 
 import argparse
 import os
@@ -424,7 +428,7 @@ class Solver:
         dw = [dg[('x', self.stages, g)] for g in range(nx)]
         for k in reversed(range(self.stages)):
             stored = self.stored[k]
-            dh = [dot8([self.B[k][i][j] for i in range(nx)], dw, dg[('u', k, j)]) for j in range(nu)]
+            dh = [dot8([self.B[k][i][j] for i in range(nx)], dw, dg[('u', k, j)], 4 + j) for j in range(nu)]
             corrected = []
             for j in range(nu):
                 parts = [fma(stored['Hinv'][j][l], dh[l], stored['kff'][j]) if l == 0 else
@@ -435,13 +439,20 @@ class Solver:
                 break
             new = []
             for s in range(nx):
-                total = dot8([self.A[k][i][s] for i in range(nx)], dw, dg[('x', k, s)])
+                total = dot8([self.A[k][i][s] for i in range(nx)], dw, dg[('x', k, s)], s)
                 for j in range(nu):
                     total = fma(neg(stored['K'][s][j]), dh[j], total)
                 new.append(total)
             dw = new
 
     # ------------------------------------------------------------ iteration
+    def centring(self, total):
+        """sigma mu from the affine step length and the sum of ds dlambda_aff."""
+        mu, alpha = self.mu, self.alpha_next
+        self.mu_aff = fma(alpha, mul(mul(alpha, total), self.count), fma(neg(alpha), mu, mu))
+        ratio = mul(self.mu_aff, recip(mu))
+        return mul(self.mu_aff, mul(ratio, ratio))
+
     def solve(self, tolerance, limit, snapshot_at=None):
         self.a, self.v = {}, {}
         tol = word(tolerance)
@@ -454,12 +465,7 @@ class Solver:
                 return 'converged', iteration
             if iteration == limit:
                 return 'limit', iteration
-            mu = self.mu
-            total = self.forward(False)
-            alpha = self.alpha_next
-            mu_aff = fma(alpha, mul(mul(alpha, total), self.count), fma(neg(alpha), mu, mu))
-            ratio = mul(mu_aff, recip(mu))
-            sigma_mu = mul(mu_aff, mul(ratio, ratio))
+            sigma_mu = self.centring(self.forward(False))
             self.corrector_backward(sigma_mu)
             self.forward(True, sigma_mu)
             if iteration == snapshot_at:
