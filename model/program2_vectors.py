@@ -1,0 +1,415 @@
+# ============================================================================
+# program2_vectors.py
+# Vector phases of the correction-solve program
+# ============================================================================
+
+import asm2
+from asm2 import rf, read, write
+from program2 import (ALL, LANE0, LANE1, RF_DISTANCE, LOAD_DISTANCE, LANE_CAPTURE, EIGHT_CAPTURE,
+                      PIVOT_CAPTURE, COUNT,
+                      DYN0, DYN1, CTG0, CTG1, ITR0, ITR1, own, before, pass_stores)
+import program2
+
+VECTOR_BANKS = (3, 32)
+
+# a read of an element after the last write of a lane sum on the same port
+PORT_FREE = LANE_CAPTURE + 2
+STAGES, STATE_STAGES, FIRST = asm2.RANGE_STAGES, asm2.RANGE_STATE_STAGES, asm2.RANGE_FIRST
+
+# scalar sources
+SX_ONE_DOWN = 1                 # -1.0
+SX_ETA = 2                      # -0.95
+SX_MU = asm2.SX_SCALAR + 0
+SX_SIGMA_MU = asm2.SX_SCALAR + 2
+
+CONSTANTS = program2.CONSTANTS + [0xBF800000, 0xBF733333]
+
+# ---------------------------------------------------------------- register-file map
+# persistent words of the vector phases
+SUM = 30                        # sum of ds dlambda_aff of the PE's elements
+LEAST = 31                      # least ratio term of the PE's elements
+
+# forward stage k in its own bank: x(k) is X of the bank before
+K_ROW = 32                      # K(k)(l, j) at 32 + j in PE l
+A_COLUMN = 36                   # A(k)(g, l) at 36 + g in PE l
+PART = 44                       # A(k)(g, l) x(l), then + B u, at 44 + g
+B_COLUMN = 52                   # B(k)(g, j) at 52 + g in PE j < 4
+X = 60                          # x(k+1)(g) in PE g
+U = 61                          # u(k)(j) in PE 4 + j
+S = 63                          # K x + kff in PE j, at S - 4 in PE 4 + j
+
+# ratio terms of one round, over the dynamics words once the sums are taken
+Z, LAMBDA_L, LAMBDA_U, RECIP_L, RECIP_U, AFFINE = range(32, 38)
+SIDE, SIDE_WORDS = 38, 11       # words of side 0 (lower), then of side 1 (upper)
+MOVE, N, T_LESS, TERM = range(4)
+DUAL, PRODUCT = 4, 5            # predictor
+AFFINE_MOVE, AFFINE_T, AFFINE_DUAL, AFFINE_PRODUCT, E, RATIO, STEP = range(4, 11)
+NEG_PN_U, A_TERM, V_TERM = SIDE + 6, SIDE + 7, SIDE + 8      # predictor, in side 0's spare words
+
+# corrector backward stage k in its own bank: dw(k) is DW of the bank before
+ROW = 32                        # [B(k) A(k)](i, col) at 32 + col in PE i
+GAIN = 44                       # K(k)(s, j) at 44 + j in PE s
+H_INVERSE = 48                  # H(k)^-1(l, j) at 48 + j in PE l < 4
+V_X, A_X, V_U, A_U = 52, 53, 54, 55       # dg in place of a
+DH = 56                         # dh(j) at 56 + j in every PE
+DH_OWN = 60                     # dh(l) in PE l < 4
+DW = 61                         # dw(k - 1)(s) in PE s
+
+# centring, in PE 0 after the loop
+(C_RECIP, C_ALPHA, C_TOTAL, C_SCALED, C_COUNTED, C_KEEP, C_MU_AFF, C_RECIP_MU, C_RATIO,
+ C_SQUARE) = range(32, 42)
+
+
+def side_word(side, name):
+    return SIDE + SIDE_WORDS * side + name
+
+
+class Slot:
+    """The bounded elements of slot k in a forward stage: x(k+1), state g in
+    PE g, or u(k), input j in PE 4 + j."""
+
+    def __init__(self, kind):
+        states = kind == 'x'
+        self.kind = kind
+        self.lanes = (0, 1) if states else (1,)
+        self.mask = ALL if states else LANE1
+        self.size = asm2.SIZE_STATE if states else asm2.SIZE_INPUT_LANE1
+        # element t of lane l is word 4 l + t of the slot part, inputs from 8
+        self.offset = 0 if states else 4
+        # iterate words: x(k+1) at 12 k + 12, u(k) at 12 k + 8
+        self.point = 12 + self.offset if states else self.offset
+        self.new = X if states else U
+
+    def command(self, **fields):
+        base = dict(mask=self.mask, size=self.size, cr=STAGES)
+        base.update(fields)
+        return base
+
+
+def loads(code, note, target, lane0=None, lane1=None, inner=4, outer=1, target_outer=0, load_range=STAGES,
+          lmode=3, lmask=None, moff=0, needs=(), **fields):
+    """Words into the register files by captures of their own broadcast word,
+    a lane's read given as (memory, base, inner, outer, stage stride). Lane 0
+    reads on channel 0, and lane 1 on channel 2 where both lanes read one
+    macro, else on channel 1, so that only a read of two words of one macro
+    takes port 0, which the writes use."""
+    channels = {}
+    codes = [asm2.BC_NEG_ZERO] * 8
+    mask = 0
+    if lane0 is not None:
+        memory, base, step, outer_step, stride = lane0
+        channels['r0'] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
+        codes[:4] = [asm2.BC_READ + 0] * 4
+        mask |= LANE0
+    if lane1 is not None:
+        memory, base, step, outer_step, stride = lane1
+        channel = 2 if lane0 is not None and lane0[0] == memory else 1
+        channels['r%d' % channel] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
+        codes[4:] = [asm2.BC_READ + channel] * 4
+        mask |= LANE1
+    return code.op(note, needs, inner=inner, outer=outer, bc=codes, lmask=mask if lmask is None else lmask,
+                   lmode=lmode, moff=moff, laddr=own(target, outer=target_outer) if not isinstance(target, dict)
+                   else target, lr=load_range, **dict(channels, **fields))
+
+
+def gain_loads(code, target):
+    """K(k)' rows: 0 to 5 from ctg0, 6 and 7 from ctg1, a row in PE s."""
+    rows = [loads(code, "K' rows 0 to 3", target, (CTG0, 0, 4, 1, 24), outer=4, target_outer=1,
+                  load_range=STATE_STAGES)]
+    for row, memory, base, stride in ((4, CTG0, 16, 24), (6, CTG1, 240, 8)):
+        rows.append(loads(code, "K' rows %d and %d" % (row, row + 1), target, None, (memory, base, 4, 1, stride),
+                          inner=2, outer=4, target_outer=1, lmode=1, lmask=0, moff=row, load_range=STATE_STAGES))
+    return [(index, LOAD_DISTANCE) for index in rows]
+
+
+# ---------------------------------------------------------------- forward sweeps
+
+def forward_dynamics(code, feed_forward):
+    """u(k) = -(K(k) x(k) + kff(k)) and x(k+1) = A x + B u + c of stage k,
+    with the feed-forward term at ctg1 `feed_forward` + 4k."""
+    first = code.op('PART = -0', ctl='KSET', loop=(False, 1, asm2.START_FIRST) + VECTOR_BANKS, inner=8,
+                    mask=ALL, cr=STAGES, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO,
+                    d=own(PART, inner=1), wr=1)
+
+    # x(0), then the gains and the columns of [B A]
+    start = loads(code, 'x(0) at stage 0', before(X), (ITR0, 0, 1, 0, 0), (ITR0, 4, 1, 0, 0), load_range=FIRST)
+    gains = gain_loads(code, K_ROW)
+    columns = [loads(code, 'A columns, rows %d to %d' % (4 * half, 4 * half + 3), A_COLUMN + 4 * half,
+                     (memory, 4, 1, 12, 48), (memory, 8, 1, 12, 48), outer=4, target_outer=1)
+               for half, memory in ((0, DYN0), (1, DYN1))]
+    b_columns = [loads(code, 'B columns, rows %d to %d' % (4 * half, 4 * half + 3), B_COLUMN + 4 * half,
+                       (memory, 0, 1, 12, 48), outer=4, target_outer=1)
+                 for half, memory in ((0, DYN0), (1, DYN1))]
+
+    # K x + kff by eight-input sums, kff as C of PE 0 from PE 4's broadcast
+    capture = dict(ps=1, ksrc=asm2.KSRC_EIGHT, kmask=ALL, kmode=3, kmirror=1, kx=0, kx_step=1, kaddr=own(S))
+    kff_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
+    kff_read = read(CTG1, feed_forward, inner=1, stage=4)
+    sums = code.op('K x + kff', [(start, LOAD_DISTANCE)] + gains,
+                   inner=4, mask=ALL, size=asm2.SIZE_STATE, cr=STATE_STAGES, lr=STATE_STAGES,
+                   a=own(K_ROW, inner=1), b=before(X), csel=asm2.CSEL_OTHER, bc=kff_word, r0=kff_read, **capture)
+    alone = code.op('kff alone at stage 0', inner=4, mask=1, cr=FIRST, lr=FIRST, asel=1, bsel=1,
+                    csel=asm2.CSEL_OTHER, bc=kff_word, r0=kff_read, **capture)
+    negate = code.op('u = -(K x + kff)', [(alone, EIGHT_CAPTURE)], mask=LANE1, size=asm2.SIZE_INPUT_LANE1,
+                     cr=STAGES, neg=1, asel=1, b=own(S - 4), csel=asm2.CSEL_ZERO, d=own(U), wr=1)
+
+    # x(k+1) = A x + c, then + B u in PE j, then the sum
+    c_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
+    products = code.op('A x + c', [(first, RF_DISTANCE)] + [(index, LOAD_DISTANCE) for index in columns],
+                       inner=8, mask=ALL, size=asm2.SIZE_STATE, cr=STAGES, lr=STAGES,
+                       a=own(A_COLUMN, inner=1), b=before(X), csel=asm2.CSEL_OTHER, bc=c_word,
+                       r0=read(ITR0, 248, inner=1, stage=8), d=own(PART, inner=1), wr=1)
+    inputs = code.op('+ B u', [(products, RF_DISTANCE), (alone, EIGHT_CAPTURE)] +
+                     [(index, LOAD_DISTANCE) for index in b_columns],
+                     inner=8, mask=LANE0, size=asm2.SIZE_INPUT_LANE0, cr=STAGES, neg=1,
+                     a=own(B_COLUMN, inner=1), b=own(S), c=own(PART, inner=1), d=own(PART, inner=1), wr=1)
+    states = code.op('x(k+1)', [(inputs, RF_DISTANCE)], inner=8, mask=ALL, cr=STAGES, asel=1,
+                     b=own(PART, inner=1), csel=asm2.CSEL_ZERO, ps=1, ksrc=asm2.KSRC_EIGHT, kmask=0, kmode=1,
+                     kaddr=own(X))
+    return {'u': negate, 'x': states}
+
+
+def ratio_round(code, kind, corrector, ready, chains):
+    """Ratio terms of one round of slot k: in the predictor also ds dlambda
+    into SUM, a and v, in the corrector the dual steps. `chains` gives the
+    last updates of LEAST and SUM before the round."""
+    r = Slot(kind)
+
+    def load(note, memory, base, stride, target, needs=()):
+        return loads(code, note, target, (memory, base, 1, 0, stride) if 0 in r.lanes else None,
+                     (memory, base + 4, 1, 0, stride), needs=needs)
+
+    words = [load('load z', ITR0, r.point, 12, Z, ready),
+             load('load lambda_l', ITR1, r.offset, 24, LAMBDA_L),
+             load('load lambda_u', ITR1, 12 + r.offset, 24, LAMBDA_U),
+             load('load 1 / (s_l lambda_l)', ITR1, 240 + r.offset, 24, RECIP_L),
+             load('load 1 / (s_u lambda_u)', ITR1, 252 + r.offset, 24, RECIP_U)]
+    if corrector:
+        words.append(load('load the affine point', ITR0, 120 + r.point, 12, AFFINE))
+    loaded = [(index, LOAD_DISTANCE) for index in words] + ready
+
+    one_down = dict(csel=asm2.CSEL_OTHER, bc=asm2.BC_SCALAR, sx=SX_ONE_DOWN)
+    lambdas, recips = (LAMBDA_L, LAMBDA_U), (RECIP_L, RECIP_U)
+
+    def word(side, name):
+        return own(side_word(side, name))
+
+    def fma(note, needs=(), **fields):
+        return code.op(note, needs, **r.command(wr=1, **fields))
+
+    # moves from z: new - z for the lower slack, z - new for the upper
+    moves, n = [], []
+    for side in range(2):
+        b, c = (Z, r.new) if side == 0 else (r.new, Z)
+        moves.append(fma('ds_%d' % side, loaded, neg=1, asel=1, b=own(b), c=own(c), d=word(side, MOVE)))
+        n.append(fma('n_%d = lambda / (s lambda)' % side, loaded, a=own(lambdas[side]), b=own(recips[side]),
+                     csel=asm2.CSEL_ZERO, d=word(side, N)))
+    affine = []
+    if corrector:
+        for side in range(2):
+            b, c = (Z, AFFINE) if side == 0 else (AFFINE, Z)
+            affine.append(fma('ds_aff_%d' % side, loaded, neg=1, asel=1, b=own(b), c=own(c),
+                              d=word(side, AFFINE_MOVE)))
+
+    # t - 1 = -ds n - 1 and the term ds n of the ratio minimum
+    t_less, terms = [], []
+    for side in range(2):
+        needs = [(moves[side], RF_DISTANCE), (n[side], RF_DISTANCE)]
+        t_less.append(fma('t_%d - 1' % side, needs, neg=1, a=word(side, MOVE), b=word(side, N),
+                          d=word(side, T_LESS), **one_down))
+        terms.append(fma('ds_%d n_%d' % (side, side), needs, a=word(side, MOVE), b=word(side, N),
+                         csel=asm2.CSEL_ZERO, d=word(side, TERM)))
+
+    ratio = t_less
+    if corrector:
+        # e = sigma mu - ds_aff dlambda_aff, then (t - 1) + e / (s lambda) and the dual step
+        sigma_mu = dict(csel=asm2.CSEL_OTHER, bc=asm2.BC_SCALAR, sx=SX_SIGMA_MU)
+        ratio = []
+        for side in range(2):
+            t_aff = fma('t_aff_%d - 1' % side, [(affine[side], RF_DISTANCE), (n[side], RF_DISTANCE)], neg=1,
+                        a=word(side, AFFINE_MOVE), b=word(side, N), d=word(side, AFFINE_T), **one_down)
+            dual = fma('dlambda_aff_%d' % side, [(t_aff, RF_DISTANCE)], a=own(lambdas[side]),
+                       b=word(side, AFFINE_T), csel=asm2.CSEL_ZERO, d=word(side, AFFINE_DUAL))
+            product = fma('ds_aff_%d dlambda_aff_%d' % (side, side), [(dual, RF_DISTANCE)],
+                          a=word(side, AFFINE_MOVE), b=word(side, AFFINE_DUAL), csel=asm2.CSEL_ZERO,
+                          d=word(side, AFFINE_PRODUCT))
+            e = fma('e_%d' % side, [(product, RF_DISTANCE)], neg=1, asel=1, b=word(side, AFFINE_PRODUCT),
+                    d=word(side, E), **sigma_mu)
+            ratio.append(fma('ratio_%d' % side, [(e, RF_DISTANCE), (t_less[side], RF_DISTANCE)],
+                             a=word(side, E), b=own(recips[side]), c=word(side, T_LESS), d=word(side, RATIO)))
+        steps = [fma('dlambda_%d' % side, [(ratio[side], RF_DISTANCE)], a=own(lambdas[side]),
+                     b=word(side, RATIO), csel=asm2.CSEL_ZERO, d=word(side, STEP)) for side in range(2)]
+
+    # least ratio term
+    least = chains['least']
+    for side in range(2):
+        for name, index in ((TERM, terms[side]), (RATIO if corrector else T_LESS, ratio[side])):
+            needs = [(index, RF_DISTANCE), (least, RF_DISTANCE)]
+            least = code.op('least ratio term', needs, **r.command(op=asm2.PE_MIN, b=word(side, name),
+                                                                   c=rf(LEAST), d=rf(LEAST), wr=1))
+
+    stores = []
+    if corrector:
+        last = [(index, RF_DISTANCE) for index in steps]
+        for side in range(2):
+            stores += pass_stores(code, 'store dlambda_%d' % side, side_word(side, STEP), ITR1,
+                                  240 + 12 * side + r.offset, 24, r.lanes, r.size, STAGES, last)
+    else:
+        # dlambda_aff, ds dlambda_aff into SUM, then a = p_l n_l - p_u n_u and v = n_u - n_l
+        duals = [fma('dlambda_aff_%d' % side, [(t_less[side], RF_DISTANCE)], a=own(lambdas[side]),
+                     b=word(side, T_LESS), csel=asm2.CSEL_ZERO, d=word(side, DUAL)) for side in range(2)]
+        total = chains['sum']
+        products = []
+        for side in range(2):
+            needs = [(duals[side], RF_DISTANCE), (total, RF_DISTANCE)]
+            total = fma('sum += ds_%d dlambda_aff_%d' % (side, side), needs, a=word(side, MOVE),
+                        b=word(side, DUAL), c=rf(SUM), d=rf(SUM))
+            products.append(fma('p_%d' % side, [(duals[side], RF_DISTANCE)], a=word(side, MOVE),
+                                b=word(side, DUAL), csel=asm2.CSEL_ZERO, d=word(side, PRODUCT)))
+        upper = fma('-p_1 n_1', [(products[1], RF_DISTANCE)], neg=1, a=word(1, PRODUCT), b=word(1, N),
+                    csel=asm2.CSEL_ZERO, d=own(NEG_PN_U))
+        a_term = fma('a', [(upper, RF_DISTANCE), (products[0], RF_DISTANCE)], a=word(0, PRODUCT), b=word(0, N),
+                     c=own(NEG_PN_U), d=own(A_TERM))
+        v_term = fma('v', [(n[1], RF_DISTANCE)], neg=1, asel=1, b=word(0, N), c=word(1, N), d=own(V_TERM))
+        last = [(a_term, RF_DISTANCE), (v_term, RF_DISTANCE)]
+        stores += pass_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last)
+        stores += pass_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last)
+    stores += pass_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES)
+    return {'least': least, 'stores': stores, 'sum': chains['sum'] if corrector else total}
+
+
+def forward_start(code, floor):
+    """SUM = -0 and LEAST = the floor of the ratio minimum in every PE."""
+    code.op('SUM = -0', mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM), wr=1)
+    return code.op('LEAST = floor', mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO,
+                   d=rf(LEAST), wr=1)
+
+
+def forward_stage(code, corrector, start):
+    """Stage k of a forward sweep, for a loop up from 0 to N - 1, after the
+    accumulators are set by instruction `start`."""
+    dynamics = forward_dynamics(code, 200 if corrector else 0)
+    ready = [(dynamics['u'], RF_DISTANCE), (dynamics['x'], EIGHT_CAPTURE)]
+    inputs = ratio_round(code, 'u', corrector, ready, {'least': start, 'sum': start})
+    # The state round's loads take port 0 of the macros that the input round's stores write.
+    states = ratio_round(code, 'x', corrector, ready + [(inputs['stores'][-1], PORT_FREE)], inputs)
+    last = len(code.records) - 1
+    code.records[last]['ctl'] = asm2.CTL_KLOOP
+    return {'u': inputs, 'x': states}
+
+
+def step_length(code, floor, needs, **scalar):
+    """alpha = floor / min(floor, ratio terms) into C_ALPHA of PE 0."""
+    least = code.op('least of the PEs', needs, mask=ALL, op=asm2.PE_MIN, b=rf(LEAST), c=rf(LEAST), ps=1,
+                    rmode=asm2.RMODE_MIN, pop=asm2.POP_RECIP, psrc=asm2.PSRC_EIGHT, ksrc=asm2.KSRC_RECIP,
+                    kmask=1, kaddr=rf(C_RECIP))
+    return code.op('alpha = floor / least', [(least, PIVOT_CAPTURE + 1)], mask=1, a=rf(C_RECIP), bsel=1,
+                   bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO, d=rf(C_ALPHA), wr=1, ps=1, **scalar)
+
+
+def centring(code, needs):
+    """Affine step length, mu_aff and sigma mu into S2."""
+    pe0 = dict(mask=1, wr=1)
+    alpha = step_length(code, SX_ONE_DOWN, needs)
+    total = code.op('sum of ds dlambda_aff', needs, mask=ALL, asel=1, b=rf(SUM), csel=asm2.CSEL_ZERO, ps=1,
+                    ksrc=asm2.KSRC_EIGHT, kmask=1, kaddr=rf(C_TOTAL))
+    mu = dict(bsel=1, bc=asm2.BC_SCALAR, sx=SX_MU)
+    recip_mu = code.op('1 / mu', mask=1, asel=1, csel=asm2.CSEL_ZERO, ps=1, pop=asm2.POP_RECIP,
+                       psrc=asm2.PSRC_LANE0, ksrc=asm2.KSRC_RECIP, kmask=1, kaddr=rf(C_RECIP_MU), **mu)
+    scaled = code.op('alpha x sum', [(alpha, RF_DISTANCE), (total, EIGHT_CAPTURE)], a=rf(C_ALPHA),
+                     b=rf(C_TOTAL), csel=asm2.CSEL_ZERO, d=rf(C_SCALED), **pe0)
+    counted = code.op('x count', [(scaled, RF_DISTANCE)], a=rf(C_SCALED), b=rf(COUNT), csel=asm2.CSEL_ZERO,
+                      d=rf(C_COUNTED), **pe0)
+    kept = code.op('(1 - alpha) mu', [(alpha, RF_DISTANCE)], neg=1, a=rf(C_ALPHA), csel=asm2.CSEL_OTHER,
+                   d=rf(C_KEEP), **dict(pe0, **mu))
+    mu_aff = code.op('mu_aff', [(counted, RF_DISTANCE), (kept, RF_DISTANCE)], a=rf(C_ALPHA), b=rf(C_COUNTED),
+                     c=rf(C_KEEP), d=rf(C_MU_AFF), **pe0)
+    ratio = code.op('mu_aff / mu', [(mu_aff, RF_DISTANCE), (recip_mu, PIVOT_CAPTURE)], a=rf(C_MU_AFF),
+                    b=rf(C_RECIP_MU), csel=asm2.CSEL_ZERO, d=rf(C_RATIO), **pe0)
+    square = code.op('(mu_aff / mu)^2', [(ratio, RF_DISTANCE)], a=rf(C_RATIO), b=rf(C_RATIO),
+                     csel=asm2.CSEL_ZERO, d=rf(C_SQUARE), **pe0)
+    return code.op('sigma mu into S2', [(square, RF_DISTANCE)], mask=1, a=rf(C_MU_AFF), b=rf(C_SQUARE),
+                   csel=asm2.CSEL_ZERO, ps=1, sen=1, ssrc=asm2.SRC_LANE0, sidx=2)
+
+
+def predictor(code):
+    """Predictor forward sweep, affine step length and centring."""
+    stage = forward_stage(code, False, forward_start(code, SX_ONE_DOWN))
+    return centring(code, [(stage['x']['least'], RF_DISTANCE), (stage['x']['sum'], RF_DISTANCE)])
+
+
+def corrector_forward(code):
+    """Corrector forward sweep with the dual steps, then the step length into S1."""
+    stage = forward_stage(code, True, forward_start(code, SX_ETA))
+    return step_length(code, SX_ETA, [(stage['x']['least'], RF_DISTANCE)], sen=1, ssrc=asm2.SRC_LANE0, sidx=1)
+
+
+# ---------------------------------------------------------------- corrector backward sweep
+
+def gradient_round(code, kind, slot, load_range, note, target=None):
+    """dg = sigma mu v + a of the state elements of x(k) (slot k - 1) or the
+    inputs of u(k) (slot k), over every PE of the round."""
+    states = kind == 'x'
+    lanes = (0, 1) if states else (1,)
+    offset = 0 if states else 4
+    v_word, a_word = (V_X, A_X) if states else (V_U, A_U)
+
+    def load(memory, base, target):
+        return loads(code, 'load %s of %s' % ('v' if memory == ITR0 else 'a', note), target,
+                     (memory, base + offset, 1, 0, 12) if 0 in lanes else None,
+                     (memory, base + offset + 4, 1, 0, 12), load_range=load_range)
+
+    words = [load(ITR0, 328 + 12 * slot, v_word), load(CTG0, 240 + 12 * slot, a_word)]
+    return code.op('dg of %s' % note, [(index, LOAD_DISTANCE) for index in words],
+                   mask=ALL if states else LANE1, cr=load_range, a=own(v_word), bsel=1, bc=asm2.BC_SCALAR,
+                   sx=SX_SIGMA_MU, c=own(a_word), d=own(a_word if target is None else target), wr=1)
+
+
+def backward_start(code):
+    """dw(N - 1) = dg of x(N) in the bank of stage N."""
+    code.op('i = N', ctl='KSET', loop=(True, 1, asm2.START_N) + VECTOR_BANKS, inner=1)
+    return gradient_round(code, 'x', -1, asm2.RANGE_ALWAYS, 'x(N)', DW)
+
+
+def backward_stage(code):
+    """Stage k of the corrector backward sweep, for a loop down from N - 1 to 0."""
+    first = loads(code, '[B A] rows', ROW, (DYN0, 0, 12, 1, 48), (DYN1, 0, 12, 1, 48), outer=12, target_outer=1,
+                  ctl='KSET', loop=(True, 1, asm2.START_FIRST) + VECTOR_BANKS)
+    gains = gain_loads(code, GAIN)
+    inverse = loads(code, 'H^-1 by columns', H_INVERSE, (CTG1, 40, 1, 4, 16), outer=4, target_outer=1, lmode=1,
+                    lmask=0)
+    dg_x = gradient_round(code, 'x', -1, STATE_STAGES, 'x(k)')
+    dg_u = gradient_round(code, 'u', 0, STAGES, 'u(k)')
+
+    # dh = dg_u + B' dw, once into PE j for H^-1 dh and once into every PE
+    dh = dict(inner=4, mask=ALL, size=asm2.SIZE_STATE, cr=STAGES, a=own(ROW, inner=1), b=before(DW),
+              csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1, c=own(A_U), ps=1, ksrc=asm2.KSRC_EIGHT)
+    needs = [(first, LOAD_DISTANCE), (dg_u, RF_DISTANCE)]
+    own_dh = code.op('dh into PE j', needs, kmask=0, kmode=1, kaddr=own(DH_OWN), **dh)
+    all_dh = code.op('dh into every PE', kmask=ALL, kaddr=own(DH, inner=1), **dh)
+
+    # kff' = kff + H^-1 dh, one lane sum a word, kff as C of PE 0
+    # It waits for every dh capture, because PE 4's broadcast word carries kff.
+    kff_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
+    code.op("kff'", [(all_dh, EIGHT_CAPTURE), (inverse, LOAD_DISTANCE)], inner=4, mask=LANE0,
+            size=asm2.SIZE_INPUT_LANE0, cr=STAGES, lr=STAGES, a=own(H_INVERSE, inner=1), b=own(DH_OWN),
+            csel=asm2.CSEL_OTHER, bc=kff_word, r0=read(CTG1, 0, inner=1, stage=4), ps=1,
+            w0=write(CTG1, asm2.SRC_LANE0, 200, inner=1, stage=4))
+
+    # dw(k - 1) = dg_x + A' dw, then - K dh a step at a time
+    total = code.op("dg_x + A' dw", [(dg_x, RF_DISTANCE)], inner=8, mask=ALL, size=asm2.SIZE_STATE,
+                    cr=STATE_STAGES, a=own(ROW + 4, inner=1), b=before(DW), csel=asm2.CSEL_ADDEND, add_pe=0,
+                    add_step=1, c=own(A_X), ps=1, ksrc=asm2.KSRC_EIGHT, kmask=0, kmode=1, kaddr=own(DW))
+    previous = [(total, EIGHT_CAPTURE), (all_dh, EIGHT_CAPTURE)] + gains
+    for j in range(4):
+        step = code.op('dw -= K(s, %d) dh(%d)' % (j, j), previous, mask=ALL, size=asm2.SIZE_STATE,
+                       cr=STATE_STAGES, neg=1, a=own(GAIN + j), b=own(DH + j), c=own(DW), d=own(DW), wr=1)
+        previous = [(step, RF_DISTANCE)]
+    code.records[step]['ctl'] = asm2.CTL_KLOOP
+    return step
+
+
+def corrector_backward(code):
+    start = backward_start(code)
+    code.after(start, RF_DISTANCE)
+    return backward_stage(code)
