@@ -14,6 +14,9 @@ VECTOR_BANKS = (3, 32)
 
 # a read of an element after the last write of a lane sum on the same port
 PORT_FREE = LANE_CAPTURE + 2
+# a phase's first element after the last element of the phase before, whose
+# stores and scalar write are then done
+PHASE_CHANGE = PORT_FREE
 STAGES, STATE_STAGES, FIRST = asm2.RANGE_STAGES, asm2.RANGE_STATE_STAGES, asm2.RANGE_FIRST
 
 # scalar sources
@@ -278,9 +281,9 @@ def ratio_round(code, kind, corrector, ready, chains):
     return {'least': least, 'stores': stores, 'sum': chains['sum'] if corrector else total}
 
 
-def forward_start(code, floor):
+def forward_start(code, floor, needs):
     """SUM = -0 and LEAST = the floor of the ratio minimum in every PE."""
-    code.op('SUM = -0', mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM), wr=1)
+    code.op('SUM = -0', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM), wr=1)
     return code.op('LEAST = floor', mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO,
                    d=rf(LEAST), wr=1)
 
@@ -332,15 +335,16 @@ def centring(code, needs):
                    csel=asm2.CSEL_ZERO, ps=1, sen=1, ssrc=asm2.SRC_LANE0, sidx=2)
 
 
-def predictor(code):
-    """Predictor forward sweep, affine step length and centring."""
-    stage = forward_stage(code, False, forward_start(code, SX_ONE_DOWN))
+def predictor(code, needs=()):
+    """Predictor forward sweep, affine step length and centring, after the
+    instructions that `needs` names."""
+    stage = forward_stage(code, False, forward_start(code, SX_ONE_DOWN, needs))
     return centring(code, [(stage['x']['least'], RF_DISTANCE), (stage['x']['sum'], RF_DISTANCE)])
 
 
-def corrector_forward(code):
+def corrector_forward(code, needs=()):
     """Corrector forward sweep with the dual steps, then the step length into S1."""
-    stage = forward_stage(code, True, forward_start(code, SX_ETA))
+    stage = forward_stage(code, True, forward_start(code, SX_ETA, needs))
     return step_length(code, SX_ETA, [(stage['x']['least'], RF_DISTANCE)], sen=1, ssrc=asm2.SRC_LANE0, sidx=1)
 
 
@@ -365,9 +369,9 @@ def gradient_round(code, kind, slot, load_range, note, target=None):
                    sx=SX_SIGMA_MU, c=own(a_word), d=own(a_word if target is None else target), wr=1)
 
 
-def backward_start(code):
+def backward_start(code, needs):
     """dw(N - 1) = dg of x(N) in the bank of stage N."""
-    code.op('i = N', ctl='KSET', loop=(True, 1, asm2.START_N) + VECTOR_BANKS, inner=1)
+    code.op('i = N', needs, ctl='KSET', loop=(True, 1, asm2.START_N) + VECTOR_BANKS, inner=1)
     return gradient_round(code, 'x', -1, asm2.RANGE_ALWAYS, 'x(N)', DW)
 
 
@@ -409,7 +413,7 @@ def backward_stage(code):
     return step
 
 
-def corrector_backward(code):
-    start = backward_start(code)
+def corrector_backward(code, needs=()):
+    start = backward_start(code, needs)
     code.after(start, RF_DISTANCE)
     return backward_stage(code)

@@ -110,10 +110,11 @@ def compare(machine, before, expected, written, misses):
     return beyond
 
 
-def check_predictor(solver, code, misses):
-    machine, result, before = run(code, solver, 'predictor')
+def predictor_words(solver):
+    """The model's predictor and centring: its words, the region that its
+    stores write, and its scalar and register-file results."""
     total = solver.forward(False)
-    sigma_mu = solver.centring(total)
+    solver.sigma_mu = solver.centring(total)
     expected = {}
     for element in solver.elements:
         name = '%s(%d)_%d' % element
@@ -121,28 +122,22 @@ def check_predictor(solver, code, misses):
         expected[(CTG0, 240 + slot_offset(*element))] = (solver.a[element], 'a of ' + name)
         expected[(ITR0, 328 + slot_offset(*element))] = (solver.v[element], 'v of ' + name)
     written = region(solver.stages, (ITR0, 128, 12, 12), (CTG0, 240, 12, 12), (ITR0, 328, 12, 12))
-    beyond = compare(machine, before, expected, written, misses)
-    same(machine.rf[0][vectors.C_ALPHA], solver.alpha_next, 'alpha_aff', misses)
-    same(machine.rf[0][vectors.C_TOTAL], total, 'sum of ds dlambda_aff', misses)
-    same(machine.rf[0][vectors.C_MU_AFF], solver.mu_aff, 'mu_aff', misses)
-    same(machine.scalar[2], sigma_mu, 'sigma mu in S2', misses)
-    solver.sigma_mu = sigma_mu
-    return result, len(expected) + 4, beyond
+    scalars = {2: (solver.sigma_mu, 'sigma mu in S2')}
+    words = {vectors.C_ALPHA: (solver.alpha_next, 'alpha_aff'), vectors.C_TOTAL: (total, 'sum of ds dlambda_aff'),
+             vectors.C_MU_AFF: (solver.mu_aff, 'mu_aff')}
+    return expected, written, scalars, words
 
 
-def check_backward(solver, code, misses):
-    machine, result, before = run(code, solver, 'backward')
+def backward_words(solver):
     solver.corrector_backward(solver.sigma_mu)
     expected = {}
     for k in range(solver.stages):
         for j in range(solver.nu):
             expected[(CTG1, 200 + 4 * k + j)] = (solver.stored[k]['kff_corr'][j], "kff'(%d)(%d)" % (k, j))
-    written = region(solver.stages, (CTG1, 200, 4, 4))
-    return result, len(expected), compare(machine, before, expected, written, misses)
+    return expected, region(solver.stages, (CTG1, 200, 4, 4)), {}, {}
 
 
-def check_corrector(solver, code, misses):
-    machine, result, before = run(code, solver, 'corrector')
+def corrector_words(solver):
     solver.forward(True, solver.sigma_mu)
     expected = {}
     for element in solver.elements:
@@ -152,47 +147,106 @@ def check_corrector(solver, code, misses):
             expected[(ITR1, 240 + slot_word(*element, side))] = (solver.step[(element, side)],
                                                                   'dual step %d of %s' % (side, name))
     written = region(solver.stages, (ITR0, 128, 12, 12), (ITR1, 240, 24, 24))
-    beyond = compare(machine, before, expected, written, misses)
-    same(machine.scalar[1], solver.alpha_next, 'alpha in S1', misses)
-    return result, len(expected) + 1, beyond
+    return expected, written, {1: (solver.alpha_next, 'alpha in S1')}, {}
 
 
-PHASES = [('predictor', vectors.predictor, check_predictor),
-          ('backward', vectors.corrector_backward, check_backward),
-          ('corrector', vectors.corrector_forward, check_corrector)]
+def check_results(machine, scalars, words, misses):
+    for index, (want, what) in scalars.items():
+        same(machine.scalar[index], want, what, misses)
+    for address, (want, what) in words.items():
+        same(machine.rf[0][address], want, what, misses)
+    return len(scalars) + len(words)
+
+
+PHASES = [('predictor', vectors.predictor, predictor_words),
+          ('backward', vectors.corrector_backward, backward_words),
+          ('corrector', vectors.corrector_forward, corrector_words)]
 
 # size, seed of the problem, factor sweep after which the phases run
 SIZES = [((8, 4, 10), 10, 2), ((5, 3, 7), 5, 3), ((1, 1, 1), 1, 2), ((3, 2, 3), 3, 2)]
+
+
+def loop_body(code):
+    """Instructions and cycles a stage of the last loop, from its KSET to its KLOOP."""
+    end = max(index for index, record in enumerate(code.records) if record['ctl'] == asm2.CTL_KLOOP)
+    start = max(index for index, record in enumerate(code.records[:end + 1])
+                if record['ctl'] == asm2.CTL_KSET and (record['arg'] >> 5) & 3 == asm2.START_FIRST)
+    return end - start + 1, code.last(end) - code.starts[start] + 1
+
+
+def outcome(name, code, run_and_check):
+    """A row of the report: the phase, its misses and the detail line."""
+    misses = []
+    waits = code.notes.count('wait')
+    try:
+        result, count, beyond = run_and_check(misses)
+        detail = '%d instructions (%d waits), %d cycles' % (len(code.records), waits, result.solve_cycles)
+        if name != 'iteration':
+            detail += ' (a stage: %d instructions, %d cycles)' % loop_body(code)
+        detail += ', %d words checked, %d wrong' % (count, len(misses))
+        if beyond is not None:
+            detail += ', %d zeros beyond the size' % beyond
+        if misses:
+            detail += ': ' + '; '.join(misses[:4])
+    except iss2.ProgramError as error:
+        misses, detail = ['program error'], 'program error: %s' % error
+    return name, misses, detail
 
 
 def check_size(size, seed, iteration, broken=None):
     """Every phase of one problem, each from the model's state at its start."""
     solver = factored(size, seed, iteration)
     rows = []
-    for name, build, check in PHASES:
+    for name, build, model_words in PHASES:
         code = program2.Code()
         build(code)
         if broken and broken[0] == name:
             break_instruction(code, *broken[1:])
-        misses = []
-        try:
-            result, count, beyond = check(solver, code, misses)
-            detail = ('%d instructions, %d cycles, %d words checked, %d wrong, %d zeros beyond the size'
-                      % (len(code.records), result.solve_cycles, count, len(misses), beyond))
-            if misses:
-                detail += ': ' + '; '.join(misses[:4])
-        except iss2.ProgramError as error:
-            misses, detail = ['program error'], 'program error: %s' % error
-        rows.append((name, misses, detail))
-        if misses:
+
+        def run_and_check(misses):
+            machine, result, before = run(code, solver, name)
+            expected, written, scalars, words = model_words(solver)
+            beyond = compare(machine, before, expected, written, misses)
+            return result, len(expected) + check_results(machine, scalars, words, misses), beyond
+
+        rows.append(outcome(name, code, run_and_check))
+        if rows[-1][1]:
             break
     return rows
+
+
+def check_iteration(size, seed, iteration):
+    """The factor sweep and the three phases as one program, from the
+    model's state before factor sweep `iteration`."""
+    _, solver = iterate_state(size, seed, iteration)
+    code = program2.Code()
+    last = program2.factor_sweep(code)
+    for _, build, _ in PHASES:
+        last = build(code, [(last, vectors.PHASE_CHANGE)])
+
+    def run_and_check(misses):
+        machine = iss2.Machine(code.records + [asm2.instruction(ctl='HALT')], vectors.CONSTANTS)
+        load(machine, solver)
+        size_word = solver.nx | (solver.nu << 8) | (solver.stages << 16) | (5 << 24)
+        result = machine.solve(size_word, 0x3727C5AC)
+        solver.factor_sweep()
+        # the corrector writes the corrected point over the affine point
+        final, scalars = {}, {0: (solver.mu, 'mu in S0')}
+        for _, _, model_words in PHASES:
+            expected, _, results, _ = model_words(solver)
+            final.update(expected)
+            scalars.update(results)
+        for (memory, address), (want, what) in final.items():
+            same(machine.sram[memory][address], want, what, misses)
+        return result, len(final) + check_results(machine, scalars, {}, misses), None
+
+    return outcome('iteration', code, run_and_check)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--self-test', action='store_true',
-                        help='v formed as n_l - n_u must be caught')
+                        help='v formed from n_l alone must be caught')
     args = parser.parse_args(argv)
     start = time.time()
     if args.self_test:
@@ -203,7 +257,7 @@ def main(argv=None):
         return 0 if misses else 1
     failures = 0
     for size, seed, iteration in SIZES:
-        for name, misses, detail in check_size(size, seed, iteration):
+        for name, misses, detail in check_size(size, seed, iteration) + [check_iteration(size, seed, iteration)]:
             failures += 1 if misses else 0
             print('%-10s %-9s %s  %s' % (name, '%d,%d,%d' % size, 'FAIL' if misses else 'pass', detail))
     print('%d failed, %.1f s' % (failures, time.time() - start))
