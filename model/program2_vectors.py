@@ -282,9 +282,13 @@ def ratio_round(code, kind, corrector, ready, chains):
 
 
 def forward_start(code, floor, needs):
-    """SUM = -0 and LEAST = the floor of the ratio minimum in every PE."""
-    code.op('SUM = -0', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM), wr=1)
-    return code.op('LEAST = floor', mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO,
+    """LEAST = the floor of the ratio minimum in every PE, and in the
+    predictor SUM = -0."""
+    if floor == SX_ONE_DOWN:
+        code.op('SUM = -0', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM),
+                wr=1)
+        needs = ()
+    return code.op('LEAST = floor', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO,
                    d=rf(LEAST), wr=1)
 
 
@@ -302,12 +306,14 @@ def forward_stage(code, corrector, start):
 
 
 def step_length(code, floor, needs, **scalar):
-    """alpha = floor / min(floor, ratio terms) into C_ALPHA of PE 0."""
+    """alpha = floor / min(floor, ratio terms), into C_ALPHA of PE 0 or into
+    the scalar register that `scalar` names."""
     least = code.op('least of the PEs', needs, mask=ALL, op=asm2.PE_MIN, b=rf(LEAST), c=rf(LEAST), ps=1,
                     rmode=asm2.RMODE_MIN, pop=asm2.POP_RECIP, psrc=asm2.PSRC_EIGHT, ksrc=asm2.KSRC_RECIP,
                     kmask=1, kaddr=rf(C_RECIP))
+    result = scalar or dict(d=rf(C_ALPHA), wr=1)
     return code.op('alpha = floor / least', [(least, PIVOT_CAPTURE + 1)], mask=1, a=rf(C_RECIP), bsel=1,
-                   bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO, d=rf(C_ALPHA), wr=1, ps=1, **scalar)
+                   bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO, ps=1, **result)
 
 
 def centring(code, needs):

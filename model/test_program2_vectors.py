@@ -13,6 +13,7 @@ for variable in ('OPENBLAS_NUM_THREADS', 'OMP_NUM_THREADS', 'MKL_NUM_THREADS'):
     os.environ.setdefault(variable, '1')
 
 import asm2  # noqa: E402
+import formulation_values as model  # noqa: E402
 import fp32  # noqa: E402
 import iss2  # noqa: E402
 import program2  # noqa: E402
@@ -110,10 +111,37 @@ def compare(machine, before, expected, written, misses):
     return beyond
 
 
+def forward(solver, corrector):
+    """The model's forward sweep, with the least ratio term and the sum of ds
+    dlambda_aff of each PE's elements, where the program keeps them in words
+    LEAST and SUM."""
+    terms, sums = {}, {}
+    ratio_terms = solver.ratio_terms
+
+    def recording(element, new, corrector, sigma_mu, parts):
+        out = ratio_terms(element, new, corrector, sigma_mu, parts)
+        terms.setdefault(solver.pe(element), []).extend(out)
+        sums.update(parts)
+        return out
+
+    solver.ratio_terms = recording
+    try:
+        total = solver.forward(corrector, solver.sigma_mu if corrector else None)
+    finally:
+        del solver.ratio_terms
+    floor = model.word(-model.ETA) if corrector else model.MINUS_ONE
+    words = {}
+    for pe in range(8):
+        words[(pe, vectors.LEAST)] = (fp32.least(terms.get(pe, []) + [floor])[0], 'least ratio term of PE %d' % pe)
+        if not corrector:
+            words[(pe, vectors.SUM)] = (sums.get(pe, fp32.NEG_ZERO), 'sum of ds dlambda_aff of PE %d' % pe)
+    return total, words
+
+
 def predictor_words(solver):
     """The model's predictor and centring: its words, the region that its
     stores write, and its scalar and register-file results."""
-    total = solver.forward(False)
+    total, words = forward(solver, False)
     solver.sigma_mu = solver.centring(total)
     expected = {}
     for element in solver.elements:
@@ -123,8 +151,9 @@ def predictor_words(solver):
         expected[(ITR0, 328 + slot_offset(*element))] = (solver.v[element], 'v of ' + name)
     written = region(solver.stages, (ITR0, 128, 12, 12), (CTG0, 240, 12, 12), (ITR0, 328, 12, 12))
     scalars = {2: (solver.sigma_mu, 'sigma mu in S2')}
-    words = {vectors.C_ALPHA: (solver.alpha_next, 'alpha_aff'), vectors.C_TOTAL: (total, 'sum of ds dlambda_aff'),
-             vectors.C_MU_AFF: (solver.mu_aff, 'mu_aff')}
+    words.update({(0, vectors.C_ALPHA): (solver.alpha_next, 'alpha_aff'),
+                  (0, vectors.C_TOTAL): (total, 'sum of ds dlambda_aff'),
+                  (0, vectors.C_MU_AFF): (solver.mu_aff, 'mu_aff')})
     return expected, written, scalars, words
 
 
@@ -138,7 +167,7 @@ def backward_words(solver):
 
 
 def corrector_words(solver):
-    solver.forward(True, solver.sigma_mu)
+    _, words = forward(solver, True)
     expected = {}
     for element in solver.elements:
         name = '%s(%d)_%d' % element
@@ -147,14 +176,14 @@ def corrector_words(solver):
             expected[(ITR1, 240 + slot_word(*element, side))] = (solver.step[(element, side)],
                                                                   'dual step %d of %s' % (side, name))
     written = region(solver.stages, (ITR0, 128, 12, 12), (ITR1, 240, 24, 24))
-    return expected, written, {1: (solver.alpha_next, 'alpha in S1')}, {}
+    return expected, written, {1: (solver.alpha_next, 'alpha in S1')}, words
 
 
 def check_results(machine, scalars, words, misses):
     for index, (want, what) in scalars.items():
         same(machine.scalar[index], want, what, misses)
-    for address, (want, what) in words.items():
-        same(machine.rf[0][address], want, what, misses)
+    for (pe, address), (want, what) in words.items():
+        same(machine.rf[pe][address], want, what, misses)
     return len(scalars) + len(words)
 
 
@@ -164,6 +193,11 @@ PHASES = [('predictor', vectors.predictor, predictor_words),
 
 # size, seed of the problem, factor sweep after which the phases run
 SIZES = [((8, 4, 10), 10, 2), ((5, 3, 7), 5, 3), ((1, 1, 1), 1, 2), ((3, 2, 3), 3, 2)]
+# Problems where the least ratio term of some PE is ds n of a lower or an
+# upper slack, of a state or an input, in the predictor and in the corrector
+# (the term of a step that crosses the bound), which the problems above
+# never give.
+PRIMAL_LIMITED = [((5, 3, 7), 17, 2), ((5, 3, 7), 17, 3), ((8, 4, 10), 27, 2)]
 
 
 def loop_body(code):
@@ -256,10 +290,11 @@ def main(argv=None):
               % ('caught' if misses else 'passed', len(misses)))
         return 0 if misses else 1
     failures = 0
-    for size, seed, iteration in SIZES:
+    for size, seed, iteration in SIZES + PRIMAL_LIMITED:
         for name, misses, detail in check_size(size, seed, iteration) + [check_iteration(size, seed, iteration)]:
             failures += 1 if misses else 0
-            print('%-10s %-9s %s  %s' % (name, '%d,%d,%d' % size, 'FAIL' if misses else 'pass', detail))
+            case = '%d,%d,%d seed %d sweep %d' % (size + (seed, iteration))
+            print('%-10s %-25s %s  %s' % (name, case, 'FAIL' if misses else 'pass', detail))
     print('%d failed, %.1f s' % (failures, time.time() - start))
     return 1 if failures else 0
 
