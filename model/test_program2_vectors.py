@@ -79,7 +79,7 @@ def run(code, solver, phase):
     records = code.records + [asm2.instruction(ctl='HALT')]
     machine = iss2.Machine(records, vectors.CONSTANTS)
     load_phase(machine, solver, phase)
-    before = [list(words) for words in machine.sram]
+    before = [list(words) for words in machine.sram] + [list(machine.scalar)]
     size_word = solver.nx | (solver.nu << 8) | (solver.stages << 16) | (5 << 24)
     return machine, machine.solve(size_word, 0x3727C5AC), before
 
@@ -241,6 +241,9 @@ def check_size(size, seed, iteration, broken=None):
             machine, result, before = run(code, solver, name)
             expected, written, scalars, words = model_words(solver)
             beyond = compare(machine, before, expected, written, misses)
+            for index, word in enumerate(before[-1]):
+                if index not in scalars and machine.scalar[index] != word:
+                    misses.append('S%d: changed, not written by the model' % index)
             return result, len(expected) + check_results(machine, scalars, words, misses), beyond
 
         rows.append(outcome(name, code, run_and_check))
