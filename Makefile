@@ -364,6 +364,10 @@ model-test:
 	python3 model/test_program2.py --self-test
 	python3 model/test_program2_prologue.py
 	python3 model/test_program2_prologue.py --self-test
+	python3 model/test_program2_vectors.py
+	python3 model/test_program2_vectors.py --self-test
+	python3 model/test_program2_solve.py
+	python3 model/test_program2_solve.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def

@@ -1,0 +1,31 @@
+# ============================================================================
+# program2_solve.py
+# Whole correction-solve program, prologue to HALT
+# ============================================================================
+
+import asm2
+import program2
+import program2_prologue
+import program2_vectors as vectors
+
+SCALAR_DISTANCE = 16            # a lane sum in S0 or S1, to CHECK or the next use
+
+CONSTANTS = vectors.CONSTANTS
+
+
+def build():
+    """The program of section 7.9.8: prologue, then iterations of the factor
+    sweep, CHECK, the predictor, the corrector sweeps and ITER, then HALT.
+    The costate pass is not part of it yet."""
+    code = program2.Code()
+    program2_prologue.prologue(code)
+    start = code.op('iteration start', ctl='ITSTART')
+    mu = program2.factor_sweep(code)
+    code.op('flag = mu < TOL', [(mu, SCALAR_DISTANCE)], ctl='CHECK',
+            compare=(asm2.SX_SCALAR, asm2.SX_TOL))
+    last = mu
+    for phase in (vectors.predictor, vectors.corrector_backward, vectors.corrector_forward):
+        last = phase(code, [(last, vectors.PHASE_CHANGE)])
+    code.op('next iteration', [(last, SCALAR_DISTANCE)], ctl='ITER', target=start)
+    code.op('end of solve', ctl='HALT')
+    return code

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_program2_solve.py
+# Whole solves of the correction-solve program against the FP32 model
+# ============================================================================
+
+import argparse
+import os
+import sys
+import time
+
+for variable in ('OPENBLAS_NUM_THREADS', 'OMP_NUM_THREADS', 'MKL_NUM_THREADS'):
+    os.environ.setdefault(variable, '1')
+
+import formulation_values as model  # noqa: E402
+import fp32  # noqa: E402
+import iss2  # noqa: E402
+import program2_solve  # noqa: E402
+import qp_ref  # noqa: E402
+import test_program2  # noqa: E402
+import test_program2_prologue  # noqa: E402
+
+ITR0 = 4
+LIMIT = 30
+
+# size, seed, TOL; the first three are the self-test problems of algorithm
+# section 2.7, which must also end within 1e-3 of the reference solve
+CASES = [((8, 4, 10), 10, 1e-7), ((5, 3, 7), 5, 1e-7), ((2, 1, 3), 2, 1e-7), ((3, 2, 3), 3, 1e-7),
+         ((1, 1, 1), 1, 1e-7), ((8, 3, 10), 9, 1e-7)]
+ACCURACY = 1e-3
+BOUNDED = 3
+
+
+def solve(code, size, seed, tolerance):
+    problem = qp_ref.well_posed_problem(seed, *size)
+    machine = iss2.Machine(code.records, program2_solve.CONSTANTS)
+    for (memory, address), word in test_program2_prologue.image_words(problem).items():
+        machine.host_write(memory, address, word)
+    size_word = problem['nx'] | (problem['nu'] << 8) | (problem['N'] << 16) | (LIMIT << 24)
+    tol = model.word(tolerance)
+    result = machine.solve(size_word, tol, max_cycles=2000000)
+
+    solver = model.Solver(problem)
+    try:
+        status, iterations = solver.solve(tolerance, LIMIT)
+        code_word = 0
+    except model.Stop as stop:
+        status, iterations, code_word = 'error', None, stop.code
+
+    misses = []
+    if code_word or result.code:
+        if code_word != result.code:
+            misses.append('stop code %d, the model %d' % (result.code, code_word))
+        return result, misses, status, None
+    if result.converged != (status == 'converged'):
+        misses.append('converged %s, the model %s' % (result.converged, status))
+    if result.iterations != iterations:
+        misses.append('%d iterations, the model %d' % (result.iterations, iterations))
+    for element in solver.elements:
+        kind, k, index = element
+        test_program2.same(machine.sram[ITR0][test_program2.element_word(kind, k, index)], solver.z[element],
+                           '%s(%d)_%d' % element, misses)
+    reference = qp_ref.solve(problem)
+    error = abs(solver.result(problem) - reference).max() / max(1.0, abs(reference).max())
+    return result, misses, '%s, %.1e from the reference' % (status, error), error
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--self-test', action='store_true',
+                        help='a solve whose CHECK compares mu with itself must be caught')
+    args = parser.parse_args(argv)
+    start = time.time()
+    code = program2_solve.build()
+    if args.self_test:
+        test_program2.break_instruction(code, 'flag = mu < TOL', 'arg', (16 << 5) | 16)
+        _, misses, _, _ = solve(code, *CASES[3])
+        print('self-test: CHECK of mu against itself %s, %s'
+              % ('caught' if misses else 'passed', '; '.join(misses[:2]) or 'no miss'))
+        return 0 if misses else 1
+    failures = 0
+    for number, (size, seed, tolerance) in enumerate(CASES):
+        try:
+            result, misses, status, error = solve(code, size, seed, tolerance)
+            if number < BOUNDED and (error is None or error > ACCURACY):
+                misses.append('not within %.0e of the reference' % ACCURACY)
+            detail = ('%s, %d iterations, STATUS code %d, longest iteration %d cycles, solve %d cycles'
+                      % (status, result.iterations, result.code, result.iter_cycles, result.solve_cycles))
+            if misses:
+                detail += ': ' + '; '.join(misses[:4])
+        except iss2.ProgramError as error:
+            misses, detail = ['program error'], 'program error: %s' % error
+        failures += 1 if misses else 0
+        print('solve %-9s TOL %.0e  %s  %s' % ('%d,%d,%d' % size, tolerance, 'FAIL' if misses else 'pass', detail))
+    print('%d instructions, %d failed, %.1f s' % (len(code.records), failures, time.time() - start))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
