@@ -825,3 +825,36 @@ DR-67  fixed        Reserved codes, START's state, start codes and a stage offse
 DR-68  fixed in     Every enable of a delayed action takes the synchronous reset
        the text     (datapath section 3.9.3). The bench reset run needs the RTL.
 =====  ===========  ==================================================================
+
+Findings on the first program of the correction solve
+======================================================
+
+DR-69 to DR-71 came from running the first program of the correction
+solve (program specification, section 7.9.9) and its FP32 model at
+commit 080da96, and from reading its loops. They are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-69  high      8,3,10 (seed 9) at TOL 1e-7 ends CONVERGED   A test of the pivots' loss of precision     python3 model/test_program2_solve.py prints
+                 in 8 iterations, 3.3e-2 from the reference   that stops the solve with an error, or a    the solve and its distance from the
+                 solve, in the program and the model alike.   better-conditioned Newton system near the   reference (3.3e-2); python3
+                 The FP32 direction leaves the dense one as   bounds. Not made; the solve keeps its       model/formulation_values.py --trace 8,3,10,9
+                 mu falls (4.1e-2 at mu 1.2e-5, 0.74 at mu    status until a fix is chosen.               prints the direction's deviation. Open.
+                 8.8e-7), while mu still drops below TOL.
+                 Release 1.1 stops the same solve with a
+                 pivot error.
+DR-70  low       The program's chains run over the full size  The model follows the program over the      Not run: no problem with a zero column of
+                 where the model's run over nx or nu (T over  full size, or the program bounds the        B or A has been solved.
+                 eight rows, the back substitution over four  chains by nx and nu.
+                 pivots, the corrector's dw over four
+                 inputs). The extra terms add signed zeros,
+                 so a result whose exact sum is zero can
+                 differ in sign.
+DR-71  medium    The first program takes 572 instructions     Loads, passes and stores that ride on       The instruction count of
+                 against the size budget of 300 (program      other elements without a host of their      model/program2_solve.py, printed by
+                 section 7.9.5), with which the top's logic   shape (load and store streams), and loop    model/test_program2_solve.py (572). Open.
+                 fits its ceiling of 48,000 cells. Most of    bodies with more elements an instruction.
+                 its instructions carry one to eight
+                 elements.
+=====  ========  ===========================================  ==========================================  ============================================

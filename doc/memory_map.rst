@@ -195,7 +195,9 @@ terms a and v. The load image of section 5.5 stays as it is, word for
 word, because the host's software writes it. A solve may overwrite a
 loaded word after its last read (interface specification, section 6.4), so
 the start tables become work space once the prologue has read them. The
-planned use of every macro is listed below. No program uses it yet.
+planned use of every macro is listed below. The first program of the
+correction solve (program specification, section 7.9.9) uses it, except
+the costate pass's words, which are not mapped yet.
 
 =====  =========  ============================================  ===============
 Macro  Words      Contents                                      Source

@@ -635,8 +635,9 @@ the formulation of section 7.7 and its variant with the update pass in the
 factor sweep (run records iteration attempt 8 and 9), and the requirement
 stays unmet. Even at 6,293 cycles, loop control, centring and the waits of
 packing the schedule into VEC instructions would have 707 cycles up to the
-requirement, against the 17% of waits of the present program. No program of
-any of the three formulations exists.
+requirement, against the 17% of waits of the present program. A first
+program of this formulation, for the instruction set of section 7.9, is
+described in section 7.9.9.
 
 ``model/correction_check.py`` shows the algebra of the correction in double
 precision: on 20 random problems at (8, 4, 10) the affine point plus the
@@ -683,8 +684,9 @@ does, and every element can carry a command for the PEs, passes, four
 SRAM reads with their captures, the routing of its results, a pivot
 operation and a control action. There are no separate control
 instructions, so loop control, stage and phase changes and the iteration
-check take no cycle of their own. No program, instruction-set simulator or
-RTL of this instruction set exists at this commit.
+check take no cycle of their own. The instruction-set simulator of
+``model/iss2.py`` and the first program of section 7.9.9 use this
+instruction set. No RTL of it exists at this commit.
 
 7.9.1 Stages in flight
 ----------------------
@@ -937,37 +939,41 @@ l(j) = sqrt(d(j)), and forms 1/l(j) = sqrt(d(j)) x (1/d(j)) from the two
 results of one pivot operation (datapath section 3.9.4). The element
 schedule of section 7.8 takes the reciprocal alone in its pivot chain.
 ``model/formulation_values.py`` now computes the correction solve in the
-Cholesky form, with the eight-input sum of datapath section 3.9.2 and the
-negated slacks of the update that the program forms, and in the earlier
-form H = U' diag(d) U with ``--ldl``. The survey of algorithm section 2.7
-in the Cholesky form gave the results below at commit 928ec78. The run
-records keep its output.
+Cholesky form and in the program's operation order, with the eight-input
+sum of datapath section 3.9.2, the negated slacks of the update and each
+addend in the PE that holds it, and in the earlier form H = U' diag(d) U
+with ``--ldl``. The program of section 7.9.9 gives the same words as the
+model in every solve that ``model/test_program2_solve.py`` runs. The
+survey of algorithm section 2.7 in this order gave the results below at
+commit 080da96. The run records keep its output.
 
 =========  ==========  ==========  ===============================================
 TOL        Converged   Iterations  Largest error
 =========  ==========  ==========  ===============================================
 1e-5       10 of 10    6 to 7      3.3e-6 to 3.6e-3
-1e-6       10 of 10    7 to 8      1.5e-7 to 2.0e-3
-1e-7       9 of 10     7 to 11     1.2e-7 to 2.9e-5, and a pivot error (code 3)
-                                   on 8,3,10
+1e-6       10 of 10    7 to 8      2.2e-7 to 9.2e-4
+1e-7       10 of 10    7 to 9      1.4e-7 to 4.9e-5, and 3.3e-2 on 8,3,10
 =========  ==========  ==========  ===============================================
 
-At TOL = 1e-7, 8,3,10 now stops with code 3, a square root of a pivot that
-is not positive, as the program of release 1.1 does (algorithm section
-2.7), where the U' diag(d) U form with two rounded lane sums converged
-1.2e-2 from the reference. 7,4,9 converges in 11 iterations, 1.7e-6 from
-the reference. ``--slacks 7,4,9,7`` shows why it takes more than eight:
-the lower slack of u(0)_3 falls to 3.6e-7 after the seventh update, about
-six units in the last place of z = -0.774, and the eighth update rounds z
-onto the bound, so the slack is exactly zero. The slack floor of 2^-40 then
-gives that bound a barrier term near 10^12, and the solve needs three more
-iterations. With the eight-input sum formed from two rounded lane sums the
-same slack reached zero and the solve took 18 iterations, so the count
-depends on rounding. A slack kept as a variable of its own, rather than
-formed as z minus the bound, would avoid the rounding, but it is not part
-of this formulation. The rest of the operation order stays that of the
-model until the program fixes it, so these figures are not yet the
-program's own.
+At TOL = 1e-7 the program of release 1.1 stops 8,3,10 with a pivot error
+(algorithm section 2.7). The correction solve in the program's order
+converges on it in 8 iterations but 3.3e-2 from the reference, which is a
+finding (design review, DR-69). ``--trace 8,3,10,9`` shows the cause: the
+FP32 direction leaves the dense double-precision one as mu falls, 1.8e-3
+in iteration 5 (mu 2.3e-4), 4.1e-2 in iteration 6 and 0.74 in iteration 7
+(mu 8.8e-7), when the barrier terms of the active bounds are large and the
+Newton system is ill-conditioned in FP32. mu still falls below TOL, so the
+solve reports convergence. In the earlier orders of this section the same
+problem ended 1.2e-2 from the reference or stopped with code 3, so which
+of the three it does depends on rounding. 7,4,9 at TOL 1e-7 converges in 9
+iterations, 4.9e-5 from the reference, because mu is 1.3e-7 after eight.
+Its lower slack of u(0)_3 comes down to 6.0e-8, one unit in the last place
+of z = -0.774 (``--slacks 7,4,9,7``). In the earlier orders the same slack
+was rounded to exactly zero, and the slack floor of 2^-40 then set mu back,
+for 11 and 18 iterations. A slack kept as a variable of its own,
+rather than formed as z minus the bound, would avoid that rounding, and a
+test of the pivots' loss of precision could turn the converged status of
+8,3,10 into an error stop; neither is part of the formulation yet.
 
 7.9.8 Program structure
 -----------------------
@@ -1023,8 +1029,8 @@ many waits the body needs between its instructions, and how much the
 overlap of two stages saves, is what the program will measure against the
 packing and loop items of the cycle budget (section 7.9.6).
 
-7.9.9 First program and stage loops
------------------------------------
+7.9.9 Stage loops and the first program
+---------------------------------------
 
 ``model/modulo_probe.py`` schedules the element graph of section 7.8 as
 stage loops, one timetable a stage with up to three stages in flight and
@@ -1040,41 +1046,56 @@ conflicts. The probe's modulo scheduler is weaker than the list schedule
 on the factor sweep (II 417 where the list schedule's own timetable
 repeats at 391), so these loop figures are not floors.
 
-``model/program2.py`` holds the first part of the program: the terminal
-stage and the factor sweep with the update of every element, the
-Cholesky factor with both pivot results, P(k), the back substitution for
-K', kff and H^-1, their stores and mu. ``model/test_program2.py`` sets the
-simulator up from the FP32 model at the start of a factor sweep and
-compares every word that the sweep writes. The factor stage's steps are
-placed by a list scheduler that books SRAM ports, captures, broadcast
-words and the pivot unit, and a step without a command rides on a host
-instruction of its shape. The figures at commit 4603f15 are listed below.
+The first program of the correction solve runs whole solves in the
+simulator: the prologue (``model/program2_prologue.py``), the factor sweep
+with the update of every element (``model/program2.py``), the predictor
+with centring and the corrector sweeps with the step length
+(``model/program2_vectors.py``), put together with ITSTART, CHECK, ITER and
+HALT in ``model/program2_solve.py``, 572 instructions. The costate pass is
+not written yet. ``model/test_program2.py``,
+``model/test_program2_prologue.py`` and ``model/test_program2_vectors.py``
+set the simulator up from the FP32 model at the start of each part and
+compare every word that it writes, and ``model/test_program2_solve.py``
+loads the image of six problems and compares the status, the iteration
+count and the final iterate of each solve. Every word is equal to the
+model, at (8, 4, 10), (5, 3, 7), (2, 1, 3), (3, 2, 3), (1, 1, 1) and
+(8, 3, 10).
 
-==========  ============  ======  ===============================
-Size        Instructions  Cycles  Words against the FP32 model
-==========  ============  ======  ===============================
-8, 4, 10    270           6,967   all equal
-5, 3, 7     270           4,933   all equal
-3, 2, 3     270           2,221   all equal
-1, 1, 1     270           865     all equal
-==========  ============  ======  ===============================
+Each loop of this program runs one stage at a time, with its steps placed
+by a list scheduler that books SRAM ports, captures, broadcast words and
+the pivot unit, and with a step that has no command riding on a host
+instruction of its shape. Its phases at full size are listed below beside
+the element schedule of section 7.8 and its stage loops (section 7.9.9's
+first paragraph), at commit 080da96.
 
-A factor stage runs alone, one at a time, and takes about 680 cycles
-against the 391 of the element schedule's stage. Its steps issue 579
-elements, where the element schedule counts about 366 issue slots a
-stage, the longest path through them is 421 cycles, and 119 cycles are
-waits. Two changes are therefore needed, and neither is made yet. First,
-a body with two stages in flight, so that the update of stage k - 1 runs
-during the pivots and the back substitution of stage k. The word map of
-this version leaves no room for it: a stage holds its own bank of 48 words
-and most of the bank before it, so the second stage's words must come
-from words allocated by lifetime, as the model's count of 102 live words
-at the peak assumes. Second, loads and stores that ride on other elements:
-the update's loads, the stores of z and the duals and the stores of the
-gains issue 124 elements of their own a stage. The iteration figure
-of section 7.9.6 waits for both and for the vector phases, and the size
-budget of section 7.9.5 for instructions with more elements, since the
-stage body alone has 215 of the 270.
+==========================================  ==========  ======  =======  ============
+Phase                                       Element     Stage   Program  Instructions
+                                            schedule    loops
+==========================================  ==========  ======  =======  ============
+factor sweep with the update and mu              3,971   4,264    6,967           270
+predictor forward sweep, step, centring            784     827    4,050           128
+corrector backward sweep                           574     574    1,856            30
+corrector forward sweep and step length          1,040   1,203    4,503           124
+longest iteration                                6,369   6,868   17,433           555
+==========================================  ==========  ======  =======  ============
+
+The formulation of section 7.8 keeps two or three stages in flight and
+lets loads, passes and stores ride on other elements, and this program
+does neither yet, so it is not the program whose iteration section 7.9.6
+budgets: that figure, iteration attempt 11, is measured once the loops
+have their stages in flight. A factor stage takes about 680 cycles against
+the 391 of the element schedule's stage. Its steps issue 579 elements,
+where the element schedule counts about 366 issue slots a stage, the
+longest path through them is 421 cycles, and 119 cycles are waits. The
+update's loads and stores and the stores of the gains issue 124 elements
+of their own a stage, because a load or store rides only on a host of the
+same counts and the loads come ahead of the update's chain, where few
+such hosts run. A body with two stages in flight also needs words: the
+word map gives a factor stage its own bank of 48 words and most of the
+bank before it, so the second stage's words must come from words
+allocated by lifetime, as the model's count of 102 live words at the peak
+assumes. The size budget of section 7.9.5 is exceeded as well, by 272
+instructions, since most instructions carry few elements.
 
 The program's chains run over the full size where the model's run over
 nx or nu (the products of T over eight rows, the back substitution over

@@ -13,20 +13,25 @@ Correction-solve program, first part: the factor sweep
 The correction solve of program section 7.8 has an instruction set of its
 own (program section 7.9, datapath section 3.9), a cycle-exact
 instruction-set simulator (``model/iss2.py``, 49 feature tests in
-``model/test_iss2.py``) and the first part of its program
-(``model/program2.py``): the terminal stage and the factor sweep with the
-update of every bounded element, the Cholesky factor of each H(k) with the
-square root and the reciprocal, P(k), the back substitution for K(k)',
-kff(k) and H(k)^-1, their stores and mu into S0. The FP32 model
-(``model/formulation_values.py``) follows the program's operation order:
-the Cholesky form, negated slacks in the update, the eight-input sum as one
-rounding, and each addend in the PE that holds it.
+``model/test_iss2.py``) and a first program: the prologue
+(``model/program2_prologue.py``), the terminal stage and the factor sweep
+with the update of every bounded element, the Cholesky factor of each H(k)
+with the square root and the reciprocal, P(k), the back substitution for
+K(k)', kff(k) and H(k)^-1, their stores and mu (``model/program2.py``),
+the predictor with centring and the corrector sweeps with the step length
+(``model/program2_vectors.py``), and the whole solve with ITSTART, CHECK,
+ITER and HALT (``model/program2_solve.py``, 572 instructions). The costate
+pass is not written. The FP32 model (``model/formulation_values.py``)
+follows the program's operation order: the Cholesky form, negated slacks
+in the update, the eight-input sum as one rounding, and each addend in the
+PE that holds it.
 
-``model/test_program2.py`` stops the FP32 model where a factor sweep
-begins, loads the simulator with the words that the sweep reads, runs the
-program's part to HALT and compares every word it writes. Its self-test
-changes one operand and must see words wrong (8 of them). Both run in
-``make model-test``.
+Each part's test stops the FP32 model where the part begins, loads the
+simulator with the words that it reads, runs the part to HALT and compares
+every word it writes; ``model/test_program2_solve.py`` loads the image of
+six problems, solves to HALT and compares the status, the iteration count
+and the final iterate. Every test has a self-test that must see words
+wrong, and all run in ``make model-test``.
 
 2. Figures
 ==========
@@ -59,6 +64,25 @@ captures in flight.
 The element schedule of attempt 10 takes 391 cycles a stage, with about
 366 issue slots, and its stage loops 4,222 cycles for the sweep (record
 iteration_attempt_10_loops).
+
+The whole solves at commit 080da96 gave the figures below, every word
+equal to the model.
+
+==========  =====  ==========  ================  ======================
+Problem     TOL    Iterations  Longest           From the reference
+                               iteration
+==========  =====  ==========  ================  ======================
+8,4,10 /10  1e-7   8           17,433 cycles     1.3e-5
+5,3,7 /5    1e-7   8           12,315            1.4e-7
+2,1,3 /2    1e-7   8           5,491             5.9e-7
+3,2,3 /3    1e-7   7           5,491             1.6e-7
+1,1,1 /1    1e-7   7           2,079             2.0e-6
+8,3,10 /9   1e-7   8           17,433            3.3e-2 (DR-69)
+==========  =====  ==========  ================  ======================
+
+At full size the iteration splits into the factor sweep (6,967 cycles),
+the predictor with centring (4,050), the corrector backward sweep (1,856)
+and the corrector forward sweep with the step length (4,503).
 
 Splitting the update's loads into one element a tile let 11 of them ride
 on single commands and saved 130 cycles, at 32 instructions more. The

@@ -24,19 +24,19 @@ an iteration. It has an instruction set of its own (program chapter,
 section 7.9, on the datapath of section 3.9 of the datapath chapter),
 reviewed as DR-55 to DR-68 with their fixes in the specification, a
 cycle-exact instruction-set simulator with 49 feature tests
-(`model/iss2.py`, `model/test_iss2.py`) and the first part of its program
-(`model/program2.py`, `model/program2_prologue.py`): the prologue and the
-whole factor sweep, with the Cholesky factor of each stage taken with the
-square root, run in the simulator and equal to the FP32 model word for word
-at four sizes (`model/test_program2.py`, record
-`runs/correction_program_1.rst`). That sweep takes 6,967 cycles at full size
-as the program stands, one stage at a time, against 3,971 in the element
-schedule. Scheduled as stage loops, the element schedule takes 6,826 cycles
-an iteration, 6,868 with the square root (`model/modulo_probe.py`, record
-`runs/iteration_attempt_10_loops.rst`). The vector phases, the costate
-pass, the iteration figure (attempt 11), the new RTL and its trial layout
-are still to come, so no figure of the bench has changed and the iteration
-stays listed in `signoff/pending`.
+(`model/iss2.py`, `model/test_iss2.py`) and a first program
+(`model/program2_solve.py` and the parts it puts together, 572
+instructions) that runs whole solves in the simulator from the load image
+to HALT. Every word of every solve equals the FP32 model of the same
+operation order (`model/test_program2_solve.py`, record
+`runs/correction_program_1.rst`). Its loops run one stage at a time, so
+its longest iteration takes 17,433 cycles at full size, against 6,369 for
+the element schedule and 6,868 for the element schedule as stage loops
+with the square root in the pivot chain (`model/modulo_probe.py`, record
+`runs/iteration_attempt_10_loops.rst`). The iteration figure of a program
+with stages in flight (attempt 11), the costate pass, the new RTL and its
+trial layout are still to come, so no figure of the bench has changed and
+the iteration stays listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -82,8 +82,8 @@ generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-68, with DR-19, DR-25 to DR-28, DR-30 to DR-54, DR-65 and DR-66
-open), a
+DR-1 to DR-71, with DR-19, DR-25 to DR-28, DR-30 to DR-54, DR-65, DR-66
+and DR-69 to DR-71 open), a
 bit-exact reference model and instruction-set simulator, the full RTL, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built, routed and merged to GDS, the whole sign-off of both
@@ -99,18 +99,19 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. Attempts 8 to 10 are element schedules.
-  Attempt 10 as stage loops takes 6,826 cycles (6,868 with the square
-  root), which leaves 132 cycles for packing, phase changes and centring
-  against the budget of program section 7.9.6. Its program exists for the
-  prologue and the factor sweep, not yet for the vector phases, and takes
-  6,967 cycles in the factor sweep alone. DR-25 to DR-28 and DR-30 to
-  DR-54 stay open with the formulation, and DR-65 and DR-66 with the
-  program.
+  with the bench run `targets`. Attempt 10 as stage loops takes 6,826
+  cycles (6,868 with the square root), which leaves 132 cycles for
+  packing, phase changes and centring against the budget of program
+  section 7.9.6. Its first program takes 17,433 cycles an iteration with
+  one stage in flight. DR-25 to DR-28 and DR-30 to DR-54 stay open with
+  the formulation, DR-65, DR-66, DR-70 and DR-71 with the program.
+- DR-69: with the program's operation order, 8,3,10 at TOL 1e-7 ends
+  converged 3.3e-2 from the reference solve, where release 1.1 stops
+  with a pivot error (program chapter, section 7.9.7).
 - The top's own logic with the new datapath and a program table of 450
   instructions would exceed the size check's ceiling of 48,000 cells by
   about 3,000 (datapath chapter, section 3.9.5), so the program has a size
-  budget of 300 instructions. The factor sweep alone takes 270 today.
+  budget of 300 instructions. The first program takes 572 (DR-71).
 - Clock gating throughout: the released RTL gates only the register-file
   words. A trial that gates every held register group (record
   `runs/clock_gating_1.rst`, with its patch) keeps the function and passes
