@@ -1103,3 +1103,24 @@ four pivots), with zero words beyond the size. The extra terms add signed
 zeros, which change a result only where the exact sum is itself zero, so
 a problem with a zero column of B or A can give a zero of the other sign.
 No such problem has been run.
+
+7.9.10 Load and store streams
+-----------------------------
+
+The first program shows where the instruction set falls short of the
+element schedule. In the element schedule a load or a store takes no issue
+slot of its own: it rides on whatever element runs in a free cycle. In this
+instruction set a load or a store is a field of an instruction and steps
+with that instruction's indices, so it can ride only on a host instruction
+of its own counts, and in a factor stage 124 elements of loads and stores
+still run alone. The change proposed next, and not yet specified, moves the
+read and write channels' address generators out of the instruction into a
+few stream registers, each with its macro, address, strides and count and,
+for a load, the capture address and PEs. A setup step at the start of a
+loop body fills them, and any element can then carry the next word of a
+load stream and of a store stream with a few bits. A load needs only the
+capture port and the broadcast word of its PE in that cycle, and a store
+only the B port of its passing PE, so most elements can carry one of each.
+This would also narrow the instruction by most of its 168 bits of SRAM
+address generators, which the size budget of section 7.9.5 needs as much
+as the cycles do.
