@@ -4,6 +4,7 @@
 # ============================================================================
 
 import asm2
+import iss2
 from asm2 import rf, read, write
 from program2 import (ALL, LANE0, LANE1, RF_DISTANCE, LOAD_DISTANCE, LANE_CAPTURE, EIGHT_CAPTURE,
                       PIVOT_CAPTURE, COUNT,
@@ -12,11 +13,9 @@ import program2
 
 VECTOR_BANKS = (3, 32)
 
-# a read of an element after the last write of a lane sum on the same port
-PORT_FREE = LANE_CAPTURE + 2
 # a phase's first element after the last element of the phase before, whose
 # stores and scalar write are then done
-PHASE_CHANGE = PORT_FREE
+PHASE_CHANGE = LANE_CAPTURE + 2
 STAGES, STATE_STAGES, FIRST = asm2.RANGE_STAGES, asm2.RANGE_STATE_STAGES, asm2.RANGE_FIRST
 
 # scalar sources
@@ -61,6 +60,224 @@ DW = 61                         # dw(k - 1)(s) in PE s
 # centring, in PE 0 after the loop
 (C_RECIP, C_ALPHA, C_TOTAL, C_SCALED, C_COUNTED, C_KEEP, C_MU_AFF, C_RECIP_MU, C_RATIO,
  C_SQUARE) = range(32, 42)
+
+
+# ---------------------------------------------------------------- loop bodies
+
+FULL_STAGES = 10
+SRAM_TAIL = program2.TAIL
+
+
+def counts(record):
+    def count(select, constant):
+        return {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(select, constant + 1)
+    return count(record['ni_sel'], record['ni']), count(record['no_sel'], record['no'])
+
+
+def capture_distances(record):
+    """Register-file offset and distance of each result that the capture
+    field writes."""
+    kind = record['ksrc']
+    pivot = PIVOT_CAPTURE + (1 if record['psrc'] == asm2.PSRC_EIGHT else 0)
+    if kind in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
+        return [(0, LANE_CAPTURE)]
+    if kind == asm2.KSRC_EIGHT:
+        return [(0, EIGHT_CAPTURE)]
+    if kind == asm2.KSRC_RECIP:
+        return [(0, pivot + (1 if record['pop'] == asm2.POP_BOTH else 0))]
+    if kind == asm2.KSRC_SQRT:
+        return [(0, pivot)]
+    if kind == asm2.KSRC_BOTH:
+        return [(0, pivot), (1, pivot + 1)]
+    return []
+
+
+def word_accesses(record, down, in_flight=1, iterations=None, banks=VECTOR_BANKS, stages=FULL_STAGES):
+    """Words read and written in each loop iteration at full size, as
+    {i: (reads, {word: distance})}. Size bounds are ignored, so that a
+    problem of any size touches no more words."""
+    count, stride = banks
+    inner_count, outer_count = counts(record)
+    direction = -1 if down else 1
+    if iterations is None:
+        iterations = range(stages - 1, -in_flight, -1) if down else range(stages + in_flight - 1)
+    out = {}
+    for i in iterations:
+        reads, writes = set(), {}
+
+        def group(offset, code):
+            k = i - direction * offset
+            return k, iss2.in_range(code, k, stages)
+
+        def rf_word(pe, address, code, k):
+            if code != asm2.STAGE_NONE:
+                stage = {asm2.STAGE_OWN: k, asm2.STAGE_BEFORE: k - direction, asm2.STAGE_AFTER: k + direction}[code]
+                address += stride * (stage % count)
+            return ('rf', pe, address % iss2.RF_WORDS)
+
+        def sram_word(channel, outer, inner, k):
+            address = (record[channel + '_base'] + inner * record[channel + '_inner'] +
+                       outer * record[channel + '_outer'] + k * record[channel + '_stage'])
+            return ('sram', record[channel + '_mem'], address % iss2.SRAM_WORDS)
+
+        def write(word, distance):
+            writes[word] = max(writes.get(word, 0), distance)
+
+        command_k, command = group(record['cs'], record['cr'])
+        pass_k, passes = group(record['ps_s'], record['pr'])
+        load_k, load = group(record['ls'], record['lr'])
+        route_k, route = (pass_k, passes) if record['pass_en'] else (command_k, command)
+        for element in range(inner_count * outer_count):
+            outer, inner = divmod(element, inner_count)
+
+            def address(prefix):
+                return (record[prefix + '_base'] + inner * record[prefix + '_inner'] +
+                        outer * record[prefix + '_outer'])
+
+            if command:
+                mask = program2.index_mask(record['mask'], record['mmode'], outer, inner, record['moff'])
+                addend = (record['add_pe'] + (inner if record['add_step'] else 0)) % 8
+                for pe in range(8):
+                    enabled = mask >> pe & 1
+                    if enabled and record['op'] != asm2.PE_MIN and not record['asel']:
+                        reads.add(rf_word(pe, address('a'), record['a_stage'], command_k))
+                    if enabled and not record['bsel']:
+                        reads.add(rf_word(pe, address('b'), record['b_stage'], command_k))
+                    if enabled and record['csel'] == asm2.CSEL_RF or record['csel'] == asm2.CSEL_ADDEND and \
+                            pe == addend and (enabled or record['ps']):
+                        reads.add(rf_word(pe, address('c'), record['c_stage'], command_k))
+                    if enabled and record['wr']:
+                        write(rf_word(pe, address('d'), record['d_stage'], command_k), RF_DISTANCE)
+            if passes:
+                for lane in range(2):
+                    if record['pass_en'] >> lane & 1:
+                        tile = (record['pass_tile%d' % lane] + (inner if record['pass_step'] else 0)) % 4
+                        reads.add(rf_word(4 * lane + tile, address('b'), record['b_stage'], pass_k))
+            if load:
+                for channel in ('r0', 'r1', 'r2', 'r3'):
+                    if record[channel + '_mem']:
+                        reads.add(sram_word(channel, outer, inner, load_k))
+                lmask = program2.index_mask(record['lmask'], record['lmode'], outer, inner, record['moff'])
+                for pe in range(8):
+                    if lmask >> pe & 1:
+                        write(rf_word(pe, address('laddr'), record['laddr_stage'], load_k), LOAD_DISTANCE)
+            if route:
+                for channel in ('w0', 'w1'):
+                    if record[channel + '_mem']:
+                        write(sram_word(channel, outer, inner, route_k), SRAM_TAIL)
+                if record['sen']:
+                    write(('scalar', record['sidx']), SRAM_TAIL)
+                kmask = program2.index_mask(record['kmask'], record['kmode'], outer, inner, record['moff'])
+                index = record['kx'] + (inner if record['kx_step'] else 0)
+                for offset, distance in capture_distances(record):
+                    for pe in range(8):
+                        if kmask >> pe & 1:
+                            target = address('kaddr') + offset + (index - pe if record['kmirror'] else 0)
+                            write(rf_word(pe, target, record['kaddr_stage'], route_k), distance)
+        if reads or writes:
+            out[i] = (reads, writes)
+    return out
+
+
+def hazard(earlier, later, shift=0):
+    """Distance from an earlier step to a later one, `shift` iterations on,
+    or None where they share no word."""
+    distance = None
+    for i, (reads, writes) in earlier.items():
+        if i + shift not in later:
+            continue
+        later_reads, later_writes = later[i + shift]
+        for word in later_reads:
+            if word in writes:
+                distance = max(distance or 0, writes[word])
+        for word in later_writes:
+            if word in writes:
+                distance = max(distance or 0, writes[word])
+            elif word in reads:
+                distance = max(distance or 0, 0)
+    return distance
+
+
+class Loop(program2.Body):
+    """Body whose steps also need every earlier step that shares a word
+    with them: a read after a write at the write's distance, a write after
+    a write the same, and a write after a read at 0."""
+
+    def __init__(self, down, in_flight=1):
+        super().__init__()
+        self.down = down
+        self.in_flight = in_flight
+        self.words = []
+        self.placed = {}
+
+    def op(self, note, needs=(), **fields):
+        words = word_accesses(asm2.instruction(**fields), self.down, self.in_flight)
+        found = []
+        for earlier, other in enumerate(self.words):
+            distance = hazard(other, words)
+            if distance is not None:
+                found.append((earlier, distance))
+        self.words.append(words)
+        return super().op(note, list(needs) + found, **fields)
+
+    def earliest(self, index, placed, now):
+        self.placed = placed
+        return super().earliest(index, placed, now)
+
+    def end(self, step, distance):
+        start, length = self.placed[step]
+        return start + length - 1 + distance
+
+    def close(self, code, entry=()):
+        """Place the body with KSET on its first instruction and KLOOP on its
+        last, and return the index of the last. `entry` gives instructions
+        before the loop and the counter each ran with (None outside a loop)."""
+        body = program2.Code()
+        book = {}
+        self.place(body, book)
+        length = body.cycle
+        direction = -1 if self.down else 1
+        first_iteration = FULL_STAGES - 1 if self.down else 0
+
+        # the next stage's words and bookings
+        tail = 0
+        for producer, words in enumerate(self.words):
+            for consumer, later in enumerate(self.words):
+                distance = hazard(words, later, direction)
+                if distance is not None:
+                    tail = max(tail, self.end(producer, distance) - length - self.placed[consumer][0])
+        while any((cycle - length - tail, key) in book for cycle, key in book if cycle >= length + tail):
+            tail += 1
+
+        lead = 0
+        for index, counter in entry:
+            counter = first_iteration if counter is None else counter
+            words = word_accesses(code.records[index], self.down, self.in_flight, [counter])
+            words = {first_iteration: words[counter]} if words else {}
+            for step, later in enumerate(self.words):
+                distance = hazard(words, later)
+                if distance is not None:
+                    lead = max(lead, code.last(index) + distance - code.cycle - self.placed[step][0])
+        for record in asm2.wait(lead):
+            code.emit(record, 'wait')
+
+        first = len(code.records)
+        self.start = code.cycle
+        for record, note in zip(body.records, body.notes):
+            code.emit(record, note)
+        for record in asm2.wait(tail):
+            code.emit(record, 'wait for the next stage')
+        code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
+                                   arg=asm2.loop_arg(self.down, self.in_flight, asm2.START_FIRST, *VECTOR_BANKS))
+        code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
+        return len(code.records) - 1
+
+    def leave(self, code, needs):
+        """Wait after the loop until the steps that `needs` names, with their
+        distances, are done in the last iteration."""
+        cycles = max(self.end(step, distance) for step, distance in needs) - (code.cycle - self.start)
+        for record in asm2.wait(cycles):
+            code.emit(record, 'wait')
 
 
 def side_word(side, name):
@@ -130,9 +347,8 @@ def gain_loads(code, target):
 def forward_dynamics(code, feed_forward):
     """u(k) = -(K(k) x(k) + kff(k)) and x(k+1) = A x + B u + c of stage k,
     with the feed-forward term at ctg1 `feed_forward` + 4k."""
-    first = code.op('PART = -0', ctl='KSET', loop=(False, 1, asm2.START_FIRST) + VECTOR_BANKS, inner=8,
-                    mask=ALL, cr=STAGES, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO,
-                    d=own(PART, inner=1), wr=1)
+    first = code.op('PART = -0', inner=8, mask=ALL, cr=STAGES, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO,
+                    csel=asm2.CSEL_ZERO, d=own(PART, inner=1), wr=1)
 
     # x(0), then the gains and the columns of [B A]
     start = loads(code, 'x(0) at stage 0', before(X), (ITR0, 0, 1, 0, 0), (ITR0, 4, 1, 0, 0), load_range=FIRST)
@@ -153,7 +369,8 @@ def forward_dynamics(code, feed_forward):
                    a=own(K_ROW, inner=1), b=before(X), csel=asm2.CSEL_OTHER, bc=kff_word, r0=kff_read, **capture)
     alone = code.op('kff alone at stage 0', inner=4, mask=1, cr=FIRST, lr=FIRST, asel=1, bsel=1,
                     csel=asm2.CSEL_OTHER, bc=kff_word, r0=kff_read, **capture)
-    negate = code.op('u = -(K x + kff)', [(alone, EIGHT_CAPTURE)], mask=LANE1, size=asm2.SIZE_INPUT_LANE1,
+    captured = [(sums, EIGHT_CAPTURE), (alone, EIGHT_CAPTURE)]
+    negate = code.op('u = -(K x + kff)', captured, mask=LANE1, size=asm2.SIZE_INPUT_LANE1,
                      cr=STAGES, neg=1, asel=1, b=own(S - 4), csel=asm2.CSEL_ZERO, d=own(U), wr=1)
 
     # x(k+1) = A x + c, then + B u in PE j, then the sum
@@ -162,7 +379,7 @@ def forward_dynamics(code, feed_forward):
                        inner=8, mask=ALL, size=asm2.SIZE_STATE, cr=STAGES, lr=STAGES,
                        a=own(A_COLUMN, inner=1), b=before(X), csel=asm2.CSEL_OTHER, bc=c_word,
                        r0=read(ITR0, 248, inner=1, stage=8), d=own(PART, inner=1), wr=1)
-    inputs = code.op('+ B u', [(products, RF_DISTANCE), (alone, EIGHT_CAPTURE)] +
+    inputs = code.op('+ B u', [(products, RF_DISTANCE)] + captured +
                      [(index, LOAD_DISTANCE) for index in b_columns],
                      inner=8, mask=LANE0, size=asm2.SIZE_INPUT_LANE0, cr=STAGES, neg=1,
                      a=own(B_COLUMN, inner=1), b=own(S), c=own(PART, inner=1), d=own(PART, inner=1), wr=1)
@@ -172,24 +389,26 @@ def forward_dynamics(code, feed_forward):
     return {'u': negate, 'x': states}
 
 
-def ratio_round(code, kind, corrector, ready, chains):
+def ratio_round(code, kind, corrector, new, chains):
     """Ratio terms of one round of slot k: in the predictor also ds dlambda
-    into SUM, a and v, in the corrector the dual steps. `chains` gives the
-    last updates of LEAST and SUM before the round."""
+    into SUM, a and v, in the corrector the dual steps. `new` gives the step
+    that forms the round's new point, and `chains` the last updates of
+    LEAST and SUM before the round, or None."""
     r = Slot(kind)
 
     def load(note, memory, base, stride, target, needs=()):
         return loads(code, note, target, (memory, base, 1, 0, stride) if 0 in r.lanes else None,
                      (memory, base + 4, 1, 0, stride), needs=needs)
 
-    words = [load('load z', ITR0, r.point, 12, Z, ready),
+    words = [load('load z', ITR0, r.point, 12, Z),
              load('load lambda_l', ITR1, r.offset, 24, LAMBDA_L),
              load('load lambda_u', ITR1, 12 + r.offset, 24, LAMBDA_U),
              load('load 1 / (s_l lambda_l)', ITR1, 240 + r.offset, 24, RECIP_L),
              load('load 1 / (s_u lambda_u)', ITR1, 252 + r.offset, 24, RECIP_U)]
     if corrector:
         words.append(load('load the affine point', ITR0, 120 + r.point, 12, AFFINE))
-    loaded = [(index, LOAD_DISTANCE) for index in words] + ready
+    loaded = [(index, LOAD_DISTANCE) for index in words]
+    point = loaded[:1] + [new]
 
     one_down = dict(csel=asm2.CSEL_OTHER, bc=asm2.BC_SCALAR, sx=SX_ONE_DOWN)
     lambdas, recips = (LAMBDA_L, LAMBDA_U), (RECIP_L, RECIP_U)
@@ -204,14 +423,14 @@ def ratio_round(code, kind, corrector, ready, chains):
     moves, n = [], []
     for side in range(2):
         b, c = (Z, r.new) if side == 0 else (r.new, Z)
-        moves.append(fma('ds_%d' % side, loaded, neg=1, asel=1, b=own(b), c=own(c), d=word(side, MOVE)))
-        n.append(fma('n_%d = lambda / (s lambda)' % side, loaded, a=own(lambdas[side]), b=own(recips[side]),
-                     csel=asm2.CSEL_ZERO, d=word(side, N)))
+        moves.append(fma('ds_%d' % side, point, neg=1, asel=1, b=own(b), c=own(c), d=word(side, MOVE)))
+        n.append(fma('n_%d = lambda / (s lambda)' % side, [loaded[1 + side], loaded[3 + side]],
+                     a=own(lambdas[side]), b=own(recips[side]), csel=asm2.CSEL_ZERO, d=word(side, N)))
     affine = []
     if corrector:
         for side in range(2):
             b, c = (Z, AFFINE) if side == 0 else (AFFINE, Z)
-            affine.append(fma('ds_aff_%d' % side, loaded, neg=1, asel=1, b=own(b), c=own(c),
+            affine.append(fma('ds_aff_%d' % side, [loaded[0], loaded[5]], neg=1, asel=1, b=own(b), c=own(c),
                               d=word(side, AFFINE_MOVE)))
 
     # t - 1 = -ds n - 1 and the term ds n of the ratio minimum
@@ -277,32 +496,32 @@ def ratio_round(code, kind, corrector, ready, chains):
         last = [(a_term, RF_DISTANCE), (v_term, RF_DISTANCE)]
         stores += pass_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last)
         stores += pass_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last)
-    stores += pass_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES)
+    stores += pass_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES,
+                          [new])
     return {'least': least, 'stores': stores, 'sum': chains['sum'] if corrector else total}
 
 
 def forward_start(code, floor, needs):
     """LEAST = the floor of the ratio minimum in every PE, and in the
     predictor SUM = -0."""
+    out = []
     if floor == SX_ONE_DOWN:
-        code.op('SUM = -0', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO, d=rf(SUM),
-                wr=1)
+        out.append(code.op('SUM = -0', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_NEG_ZERO, csel=asm2.CSEL_ZERO,
+                           d=rf(SUM), wr=1))
         needs = ()
-    return code.op('LEAST = floor', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor, csel=asm2.CSEL_ZERO,
-                   d=rf(LEAST), wr=1)
+    return out + [code.op('LEAST = floor', needs, mask=ALL, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=floor,
+                          csel=asm2.CSEL_ZERO, d=rf(LEAST), wr=1)]
 
 
 def forward_stage(code, corrector, start):
-    """Stage k of a forward sweep, for a loop up from 0 to N - 1, after the
-    accumulators are set by instruction `start`."""
-    dynamics = forward_dynamics(code, 200 if corrector else 0)
-    ready = [(dynamics['u'], RF_DISTANCE), (dynamics['x'], EIGHT_CAPTURE)]
-    inputs = ratio_round(code, 'u', corrector, ready, {'least': start, 'sum': start})
-    # The state round's loads take port 0 of the macros that the input round's stores write.
-    states = ratio_round(code, 'x', corrector, ready + [(inputs['stores'][-1], PORT_FREE)], inputs)
-    last = len(code.records) - 1
-    code.records[last]['ctl'] = asm2.CTL_KLOOP
-    return {'u': inputs, 'x': states}
+    """Stage k of a forward sweep, a loop up from 0 to N - 1, after the
+    accumulators are set by the instructions `start` names."""
+    body = Loop(down=False)
+    dynamics = forward_dynamics(body, 200 if corrector else 0)
+    inputs = ratio_round(body, 'u', corrector, (dynamics['u'], RF_DISTANCE), {'least': None, 'sum': None})
+    states = ratio_round(body, 'x', corrector, (dynamics['x'], EIGHT_CAPTURE), inputs)
+    body.close(code, [(index, None) for index in start])
+    return {'u': inputs, 'x': states, 'body': body}
 
 
 def step_length(code, floor, needs, **scalar):
@@ -345,13 +564,15 @@ def predictor(code, needs=()):
     """Predictor forward sweep, affine step length and centring, after the
     instructions that `needs` names."""
     stage = forward_stage(code, False, forward_start(code, SX_ONE_DOWN, needs))
-    return centring(code, [(stage['x']['least'], RF_DISTANCE), (stage['x']['sum'], RF_DISTANCE)])
+    stage['body'].leave(code, [(stage['x']['least'], RF_DISTANCE), (stage['x']['sum'], RF_DISTANCE)])
+    return centring(code, ())
 
 
 def corrector_forward(code, needs=()):
     """Corrector forward sweep with the dual steps, then the step length into S1."""
     stage = forward_stage(code, True, forward_start(code, SX_ETA, needs))
-    return step_length(code, SX_ETA, [(stage['x']['least'], RF_DISTANCE)], sen=1, ssrc=asm2.SRC_LANE0, sidx=1)
+    stage['body'].leave(code, [(stage['x']['least'], RF_DISTANCE)])
+    return step_length(code, SX_ETA, (), sen=1, ssrc=asm2.SRC_LANE0, sidx=1)
 
 
 # ---------------------------------------------------------------- corrector backward sweep
@@ -378,48 +599,48 @@ def gradient_round(code, kind, slot, load_range, note, target=None):
 def backward_start(code, needs):
     """dw(N - 1) = dg of x(N) in the bank of stage N."""
     code.op('i = N', needs, ctl='KSET', loop=(True, 1, asm2.START_N) + VECTOR_BANKS, inner=1)
-    return gradient_round(code, 'x', -1, asm2.RANGE_ALWAYS, 'x(N)', DW)
+    first = len(code.records)
+    gradient_round(code, 'x', -1, asm2.RANGE_ALWAYS, 'x(N)', DW)
+    return range(first, len(code.records))
 
 
-def backward_stage(code):
-    """Stage k of the corrector backward sweep, for a loop down from N - 1 to 0."""
-    first = loads(code, '[B A] rows', ROW, (DYN0, 0, 12, 1, 48), (DYN1, 0, 12, 1, 48), outer=12, target_outer=1,
-                  ctl='KSET', loop=(True, 1, asm2.START_FIRST) + VECTOR_BANKS)
-    gains = gain_loads(code, GAIN)
-    inverse = loads(code, 'H^-1 by columns', H_INVERSE, (CTG1, 40, 1, 4, 16), outer=4, target_outer=1, lmode=1,
+def backward_stage(code, start):
+    """Stage k of the corrector backward sweep, a loop down from N - 1 to 0,
+    after the instructions that `start` names have formed dw(N - 1)."""
+    body = Loop(down=True)
+    first = loads(body, '[B A] rows', ROW, (DYN0, 0, 12, 1, 48), (DYN1, 0, 12, 1, 48), outer=12, target_outer=1)
+    gains = gain_loads(body, GAIN)
+    inverse = loads(body, 'H^-1 by columns', H_INVERSE, (CTG1, 40, 1, 4, 16), outer=4, target_outer=1, lmode=1,
                     lmask=0)
-    dg_x = gradient_round(code, 'x', -1, STATE_STAGES, 'x(k)')
-    dg_u = gradient_round(code, 'u', 0, STAGES, 'u(k)')
+    dg_x = gradient_round(body, 'x', -1, STATE_STAGES, 'x(k)')
+    dg_u = gradient_round(body, 'u', 0, STAGES, 'u(k)')
 
     # dh = dg_u + B' dw, once into PE j for H^-1 dh and once into every PE
     dh = dict(inner=4, mask=ALL, size=asm2.SIZE_STATE, cr=STAGES, a=own(ROW, inner=1), b=before(DW),
               csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1, c=own(A_U), ps=1, ksrc=asm2.KSRC_EIGHT)
     needs = [(first, LOAD_DISTANCE), (dg_u, RF_DISTANCE)]
-    own_dh = code.op('dh into PE j', needs, kmask=0, kmode=1, kaddr=own(DH_OWN), **dh)
-    all_dh = code.op('dh into every PE', kmask=ALL, kaddr=own(DH, inner=1), **dh)
+    own_dh = body.op('dh into PE j', needs, kmask=0, kmode=1, kaddr=own(DH_OWN), **dh)
+    all_dh = body.op('dh into every PE', needs, kmask=ALL, kaddr=own(DH, inner=1), **dh)
 
     # kff' = kff + H^-1 dh, one lane sum a word, kff as C of PE 0
     # It waits for every dh capture, because PE 4's broadcast word carries kff.
     kff_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
-    code.op("kff'", [(all_dh, EIGHT_CAPTURE), (inverse, LOAD_DISTANCE)], inner=4, mask=LANE0,
+    body.op("kff'", [(own_dh, EIGHT_CAPTURE), (all_dh, EIGHT_CAPTURE), (inverse, LOAD_DISTANCE)], inner=4, mask=LANE0,
             size=asm2.SIZE_INPUT_LANE0, cr=STAGES, lr=STAGES, a=own(H_INVERSE, inner=1), b=own(DH_OWN),
             csel=asm2.CSEL_OTHER, bc=kff_word, r0=read(CTG1, 0, inner=1, stage=4), ps=1,
             w0=write(CTG1, asm2.SRC_LANE0, 200, inner=1, stage=4))
 
     # dw(k - 1) = dg_x + A' dw, then - K dh a step at a time
-    total = code.op("dg_x + A' dw", [(dg_x, RF_DISTANCE)], inner=8, mask=ALL, size=asm2.SIZE_STATE,
+    total = body.op("dg_x + A' dw", [(dg_x, RF_DISTANCE)], inner=8, mask=ALL, size=asm2.SIZE_STATE,
                     cr=STATE_STAGES, a=own(ROW + 4, inner=1), b=before(DW), csel=asm2.CSEL_ADDEND, add_pe=0,
                     add_step=1, c=own(A_X), ps=1, ksrc=asm2.KSRC_EIGHT, kmask=0, kmode=1, kaddr=own(DW))
     previous = [(total, EIGHT_CAPTURE), (all_dh, EIGHT_CAPTURE)] + gains
     for j in range(4):
-        step = code.op('dw -= K(s, %d) dh(%d)' % (j, j), previous, mask=ALL, size=asm2.SIZE_STATE,
+        step = body.op('dw -= K(s, %d) dh(%d)' % (j, j), previous, mask=ALL, size=asm2.SIZE_STATE,
                        cr=STATE_STAGES, neg=1, a=own(GAIN + j), b=own(DH + j), c=own(DW), d=own(DW), wr=1)
         previous = [(step, RF_DISTANCE)]
-    code.records[step]['ctl'] = asm2.CTL_KLOOP
-    return step
+    return body.close(code, [(index, FULL_STAGES) for index in start])
 
 
 def corrector_backward(code, needs=()):
-    start = backward_start(code, needs)
-    code.after(start, RF_DISTANCE)
-    return backward_stage(code)
+    return backward_stage(code, backward_start(code, needs))
