@@ -40,7 +40,9 @@ X = 60                          # x(k+1)(g) in PE g
 U = 61                          # u(k)(j) in PE 4 + j
 S = 63                          # K x + kff in PE j, at S - 4 in PE 4 + j
 
-# ratio terms of one round, over the dynamics words once the sums are taken
+# ratio terms of one round: the state round's over the dynamics words once
+# the sums are taken, the input round's at the same addresses in the bank
+# before, where only X is live
 Z, LAMBDA_L, LAMBDA_U, RECIP_L, RECIP_U, AFFINE = range(32, 38)
 SIDE, SIDE_WORDS = 38, 11       # words of side 0 (lower), then of side 1 (upper)
 MOVE, N, T_LESS, TERM = range(4)
@@ -237,7 +239,8 @@ class Loop(program2.Body):
         self.place(body, book)
         length = body.cycle
         direction = -1 if self.down else 1
-        first_iteration = FULL_STAGES - 1 if self.down else 0
+        iterations = list(range(FULL_STAGES - 1, -self.in_flight, -1) if self.down else
+                          range(FULL_STAGES + self.in_flight - 1))
 
         # the next stage's words and bookings
         tail = 0
@@ -251,13 +254,15 @@ class Loop(program2.Body):
 
         lead = 0
         for index, counter in entry:
-            counter = first_iteration if counter is None else counter
+            counter = iterations[0] if counter is None else counter
             words = word_accesses(code.records[index], self.down, self.in_flight, [counter])
-            words = {first_iteration: words[counter]} if words else {}
-            for step, later in enumerate(self.words):
-                distance = hazard(words, later)
-                if distance is not None:
-                    lead = max(lead, code.last(index) + distance - code.cycle - self.placed[step][0])
+            for passed, i in enumerate(iterations):
+                earlier = {i: words[counter]} if words else {}
+                for step, later in enumerate(self.words):
+                    distance = hazard(earlier, later)
+                    if distance is not None:
+                        start = passed * (length + tail) + self.placed[step][0]
+                        lead = max(lead, code.last(index) + distance - code.cycle - start)
         for record in asm2.wait(lead):
             code.emit(record, 'wait')
 
@@ -389,15 +394,15 @@ def forward_dynamics(code, feed_forward):
     return {'u': negate, 'x': states}
 
 
-def ratio_round(code, kind, corrector, new, chains):
+def ratio_round(code, kind, corrector, new, chains, bank=own):
     """Ratio terms of one round of slot k: in the predictor also ds dlambda
     into SUM, a and v, in the corrector the dual steps. `new` gives the step
-    that forms the round's new point, and `chains` the last updates of
-    LEAST and SUM before the round, or None."""
+    that forms the round's new point, `chains` the last updates of LEAST
+    and SUM before the round, or None, and `bank` the stage of its words."""
     r = Slot(kind)
 
     def load(note, memory, base, stride, target, needs=()):
-        return loads(code, note, target, (memory, base, 1, 0, stride) if 0 in r.lanes else None,
+        return loads(code, note, bank(target), (memory, base, 1, 0, stride) if 0 in r.lanes else None,
                      (memory, base + 4, 1, 0, stride), needs=needs)
 
     words = [load('load z', ITR0, r.point, 12, Z),
@@ -414,7 +419,7 @@ def ratio_round(code, kind, corrector, new, chains):
     lambdas, recips = (LAMBDA_L, LAMBDA_U), (RECIP_L, RECIP_U)
 
     def word(side, name):
-        return own(side_word(side, name))
+        return bank(side_word(side, name))
 
     def fma(note, needs=(), **fields):
         return code.op(note, needs, **r.command(wr=1, **fields))
@@ -422,15 +427,15 @@ def ratio_round(code, kind, corrector, new, chains):
     # moves from z: new - z for the lower slack, z - new for the upper
     moves, n = [], []
     for side in range(2):
-        b, c = (Z, r.new) if side == 0 else (r.new, Z)
-        moves.append(fma('ds_%d' % side, point, neg=1, asel=1, b=own(b), c=own(c), d=word(side, MOVE)))
+        b, c = (bank(Z), own(r.new)) if side == 0 else (own(r.new), bank(Z))
+        moves.append(fma('ds_%d' % side, point, neg=1, asel=1, b=b, c=c, d=word(side, MOVE)))
         n.append(fma('n_%d = lambda / (s lambda)' % side, [loaded[1 + side], loaded[3 + side]],
-                     a=own(lambdas[side]), b=own(recips[side]), csel=asm2.CSEL_ZERO, d=word(side, N)))
+                     a=bank(lambdas[side]), b=bank(recips[side]), csel=asm2.CSEL_ZERO, d=word(side, N)))
     affine = []
     if corrector:
         for side in range(2):
             b, c = (Z, AFFINE) if side == 0 else (AFFINE, Z)
-            affine.append(fma('ds_aff_%d' % side, [loaded[0], loaded[5]], neg=1, asel=1, b=own(b), c=own(c),
+            affine.append(fma('ds_aff_%d' % side, [loaded[0], loaded[5]], neg=1, asel=1, b=bank(b), c=bank(c),
                               d=word(side, AFFINE_MOVE)))
 
     # t - 1 = -ds n - 1 and the term ds n of the ratio minimum
@@ -450,7 +455,7 @@ def ratio_round(code, kind, corrector, new, chains):
         for side in range(2):
             t_aff = fma('t_aff_%d - 1' % side, [(affine[side], RF_DISTANCE), (n[side], RF_DISTANCE)], neg=1,
                         a=word(side, AFFINE_MOVE), b=word(side, N), d=word(side, AFFINE_T), **one_down)
-            dual = fma('dlambda_aff_%d' % side, [(t_aff, RF_DISTANCE)], a=own(lambdas[side]),
+            dual = fma('dlambda_aff_%d' % side, [(t_aff, RF_DISTANCE)], a=bank(lambdas[side]),
                        b=word(side, AFFINE_T), csel=asm2.CSEL_ZERO, d=word(side, AFFINE_DUAL))
             product = fma('ds_aff_%d dlambda_aff_%d' % (side, side), [(dual, RF_DISTANCE)],
                           a=word(side, AFFINE_MOVE), b=word(side, AFFINE_DUAL), csel=asm2.CSEL_ZERO,
@@ -458,8 +463,8 @@ def ratio_round(code, kind, corrector, new, chains):
             e = fma('e_%d' % side, [(product, RF_DISTANCE)], neg=1, asel=1, b=word(side, AFFINE_PRODUCT),
                     d=word(side, E), **sigma_mu)
             ratio.append(fma('ratio_%d' % side, [(e, RF_DISTANCE), (t_less[side], RF_DISTANCE)],
-                             a=word(side, E), b=own(recips[side]), c=word(side, T_LESS), d=word(side, RATIO)))
-        steps = [fma('dlambda_%d' % side, [(ratio[side], RF_DISTANCE)], a=own(lambdas[side]),
+                             a=word(side, E), b=bank(recips[side]), c=word(side, T_LESS), d=word(side, RATIO)))
+        steps = [fma('dlambda_%d' % side, [(ratio[side], RF_DISTANCE)], a=bank(lambdas[side]),
                      b=word(side, RATIO), csel=asm2.CSEL_ZERO, d=word(side, STEP)) for side in range(2)]
 
     # least ratio term
@@ -475,10 +480,10 @@ def ratio_round(code, kind, corrector, new, chains):
         last = [(index, RF_DISTANCE) for index in steps]
         for side in range(2):
             stores += pass_stores(code, 'store dlambda_%d' % side, side_word(side, STEP), ITR1,
-                                  240 + 12 * side + r.offset, 24, r.lanes, r.size, STAGES, last)
+                                  240 + 12 * side + r.offset, 24, r.lanes, r.size, STAGES, last, bank)
     else:
         # dlambda_aff, ds dlambda_aff into SUM, then a = p_l n_l - p_u n_u and v = n_u - n_l
-        duals = [fma('dlambda_aff_%d' % side, [(t_less[side], RF_DISTANCE)], a=own(lambdas[side]),
+        duals = [fma('dlambda_aff_%d' % side, [(t_less[side], RF_DISTANCE)], a=bank(lambdas[side]),
                      b=word(side, T_LESS), csel=asm2.CSEL_ZERO, d=word(side, DUAL)) for side in range(2)]
         total = chains['sum']
         products = []
@@ -489,13 +494,15 @@ def ratio_round(code, kind, corrector, new, chains):
             products.append(fma('p_%d' % side, [(duals[side], RF_DISTANCE)], a=word(side, MOVE),
                                 b=word(side, DUAL), csel=asm2.CSEL_ZERO, d=word(side, PRODUCT)))
         upper = fma('-p_1 n_1', [(products[1], RF_DISTANCE)], neg=1, a=word(1, PRODUCT), b=word(1, N),
-                    csel=asm2.CSEL_ZERO, d=own(NEG_PN_U))
+                    csel=asm2.CSEL_ZERO, d=bank(NEG_PN_U))
         a_term = fma('a', [(upper, RF_DISTANCE), (products[0], RF_DISTANCE)], a=word(0, PRODUCT), b=word(0, N),
-                     c=own(NEG_PN_U), d=own(A_TERM))
-        v_term = fma('v', [(n[1], RF_DISTANCE)], neg=1, asel=1, b=word(0, N), c=word(1, N), d=own(V_TERM))
+                     c=bank(NEG_PN_U), d=bank(A_TERM))
+        v_term = fma('v', [(n[1], RF_DISTANCE)], neg=1, asel=1, b=word(0, N), c=word(1, N), d=bank(V_TERM))
         last = [(a_term, RF_DISTANCE), (v_term, RF_DISTANCE)]
-        stores += pass_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last)
-        stores += pass_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last)
+        stores += pass_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last,
+                              bank)
+        stores += pass_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last,
+                              bank)
     stores += pass_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES,
                           [new])
     return {'least': least, 'stores': stores, 'sum': chains['sum'] if corrector else total}
@@ -518,7 +525,8 @@ def forward_stage(code, corrector, start):
     accumulators are set by the instructions `start` names."""
     body = Loop(down=False)
     dynamics = forward_dynamics(body, 200 if corrector else 0)
-    inputs = ratio_round(body, 'u', corrector, (dynamics['u'], RF_DISTANCE), {'least': None, 'sum': None})
+    inputs = ratio_round(body, 'u', corrector, (dynamics['u'], RF_DISTANCE), {'least': None, 'sum': None},
+                         before)
     states = ratio_round(body, 'x', corrector, (dynamics['x'], EIGHT_CAPTURE), inputs)
     body.close(code, [(index, None) for index in start])
     return {'u': inputs, 'x': states, 'body': body}
