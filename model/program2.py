@@ -315,6 +315,9 @@ def footprint(record):
                 keys.append((5, ('capture', pe)))
             if (lmask >> pe & 1) or (mask >> pe & 1 and record['bsel']):
                 keys.append((5, ('broadcast', pe)))
+            # C from the other lane takes the partner PE's broadcast word
+            if mask >> pe & 1 and record['csel'] == asm2.CSEL_OTHER:
+                keys.append((5, ('broadcast', pe ^ 4)))
         if record['ksrc']:
             kmask = index_mask(record['kmask'], record['kmode'], outer, inner, record['moff'])
             kinds = {asm2.KSRC_EIGHT: [16], asm2.KSRC_RECIP: [pivot.get(asm2.SRC_RECIP)],
