@@ -851,9 +851,9 @@ DR-70  low       The program's chains run over the full size  The model follows 
                  inputs). The extra terms add signed zeros,
                  so a result whose exact sum is zero can
                  differ in sign.
-DR-71  medium    The first program takes 572 instructions     Loads, passes and stores that ride on       The instruction count of
+DR-71  medium    The first program takes 512 instructions     Loads, passes and stores that ride on       The instruction count of
                  against the size budget of 300 (program      other elements without a host of their      model/program2_solve.py, printed by
-                 section 7.9.5), with which the top's logic   shape (load and store streams), and loop    model/test_program2_solve.py (572). Open.
+                 section 7.9.5), with which the top's logic   shape (load and store streams), and loop    model/test_program2_solve.py (512). Open.
                  fits its ceiling of 48,000 cells. Most of    bodies with more elements an instruction.
                  its instructions carry one to eight
                  elements.

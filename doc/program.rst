@@ -1051,7 +1051,7 @@ simulator: the prologue (``model/program2_prologue.py``), the factor sweep
 with the update of every element (``model/program2.py``), the predictor
 with centring and the corrector sweeps with the step length
 (``model/program2_vectors.py``), put together with ITSTART, CHECK, ITER and
-HALT in ``model/program2_solve.py``, 572 instructions. The costate pass is
+HALT in ``model/program2_solve.py``, 512 instructions. The costate pass is
 not written yet. ``model/test_program2.py``,
 ``model/test_program2_prologue.py`` and ``model/test_program2_vectors.py``
 set the simulator up from the FP32 model at the start of each part and
@@ -1066,17 +1066,17 @@ by a list scheduler that books SRAM ports, captures, broadcast words and
 the pivot unit, and with a step that has no command riding on a host
 instruction of its shape. Its phases at full size are listed below beside
 the element schedule of section 7.8 and its stage loops (section 7.9.9's
-first paragraph), at commit 080da96.
+first paragraph), at commit 0fd3d63.
 
 ==========================================  ==========  ======  =======  ============
 Phase                                       Element     Stage   Program  Instructions
                                             schedule    loops
 ==========================================  ==========  ======  =======  ============
 factor sweep with the update and mu              3,971   4,264    6,967           270
-predictor forward sweep, step, centring            784     827    4,050           128
-corrector backward sweep                           574     574    1,856            30
-corrector forward sweep and step length          1,040   1,203    4,503           124
-longest iteration                                6,369   6,868   17,433           555
+predictor forward sweep, step, centring            784     827    2,565            98
+corrector backward sweep                           574     574    1,511            27
+corrector forward sweep and step length          1,040   1,203    2,858            97
+longest iteration                                6,369   6,868   13,958           495
 ==========================================  ==========  ======  =======  ============
 
 The formulation of section 7.8 keeps two or three stages in flight and
@@ -1094,7 +1094,10 @@ such hosts run. A body with two stages in flight also needs words: the
 word map gives a factor stage its own bank of 48 words and most of the
 bank before it, so the second stage's words must come from words
 allocated by lifetime, as the model's count of 102 live words at the peak
-assumes. The size budget of section 7.9.5 is exceeded as well, by 272
+assumes. The vector phases' stages are nearly bound by the elements they
+issue (1 to 12 cycles of waits a stage), and loads take about 60% of them,
+because a loaded word reaches at most two PEs a cycle with the present mask
+modes. The size budget of section 7.9.5 is exceeded as well, by 212
 instructions, since most instructions carry few elements.
 
 The program's chains run over the full size where the model's run over

@@ -20,7 +20,7 @@ with the square root and the reciprocal, P(k), the back substitution for
 K(k)', kff(k) and H(k)^-1, their stores and mu (``model/program2.py``),
 the predictor with centring and the corrector sweeps with the step length
 (``model/program2_vectors.py``), and the whole solve with ITSTART, CHECK,
-ITER and HALT (``model/program2_solve.py``, 572 instructions). The costate
+ITER and HALT (``model/program2_solve.py``, 512 instructions). The costate
 pass is not written. The FP32 model (``model/formulation_values.py``)
 follows the program's operation order: the Cholesky form, negated slacks
 in the update, the eight-input sum as one rounding, and each addend in the
@@ -65,24 +65,33 @@ The element schedule of attempt 10 takes 391 cycles a stage, with about
 366 issue slots, and its stage loops 4,222 cycles for the sweep (record
 iteration_attempt_10_loops).
 
-The whole solves at commit 080da96 gave the figures below, every word
-equal to the model.
+The whole solves gave the figures below, every word equal to the model.
+The longest iteration is given at commit 080da96, with the vector phases
+emitted in order, and at commit 0fd3d63, with their stage bodies placed by
+the list scheduler (which cut the predictor from 4,050 to 2,565 cycles,
+the corrector backward sweep from 1,856 to 1,511 and the corrector forward
+sweep from 4,503 to 2,858).
 
-==========  =====  ==========  ================  ======================
-Problem     TOL    Iterations  Longest           From the reference
-                               iteration
-==========  =====  ==========  ================  ======================
-8,4,10 /10  1e-7   8           17,433 cycles     1.3e-5
-5,3,7 /5    1e-7   8           12,315            1.4e-7
-2,1,3 /2    1e-7   8           5,491             5.9e-7
-3,2,3 /3    1e-7   7           5,491             1.6e-7
-1,1,1 /1    1e-7   7           2,079             2.0e-6
-8,3,10 /9   1e-7   8           17,433            3.3e-2 (DR-69)
-==========  =====  ==========  ================  ======================
+==========  =====  ==========  ============  ============  ===================
+Problem     TOL    Iterations  Longest,      Longest,      From the reference
+                               080da96       0fd3d63
+==========  =====  ==========  ============  ============  ===================
+8,4,10 /10  1e-7   8           17,433        13,958        1.3e-5
+5,3,7 /5    1e-7   8           12,315        9,884         1.4e-7
+2,1,3 /2    1e-7   8           5,491         4,452         5.9e-7
+3,2,3 /3    1e-7   7           5,491         4,452         1.6e-7
+1,1,1 /1    1e-7   7           2,079         1,736         2.0e-6
+8,3,10 /9   1e-7   8           17,433        13,958        3.3e-2 (DR-69)
+==========  =====  ==========  ============  ============  ===================
 
-At full size the iteration splits into the factor sweep (6,967 cycles),
-the predictor with centring (4,050), the corrector backward sweep (1,856)
-and the corrector forward sweep with the step length (4,503).
+At full size and commit 0fd3d63 the iteration splits into the factor
+sweep (6,967 cycles), the predictor with centring (2,565), the corrector
+backward sweep (1,511) and the corrector forward sweep with the step
+length (2,858). A body of the vector phases with two stages in flight was
+tried: the predictor took 2,945 cycles, slower, and the corrector forward
+sweep met a capture into a broadcast word in use, which the scheduler did
+not book; that booking is fixed in commit 0fd3d63, and the trial was not
+kept.
 
 Splitting the update's loads into one element a tile let 11 of them ride
 on single commands and saved 130 cycles, at 32 instructions more. The

@@ -25,12 +25,12 @@ section 7.9, on the datapath of section 3.9 of the datapath chapter),
 reviewed as DR-55 to DR-68 with their fixes in the specification, a
 cycle-exact instruction-set simulator with 49 feature tests
 (`model/iss2.py`, `model/test_iss2.py`) and a first program
-(`model/program2_solve.py` and the parts it puts together, 572
+(`model/program2_solve.py` and the parts it puts together, 512
 instructions) that runs whole solves in the simulator from the load image
 to HALT. Every word of every solve equals the FP32 model of the same
 operation order (`model/test_program2_solve.py`, record
 `runs/correction_program_1.rst`). Its loops run one stage at a time, so
-its longest iteration takes 17,433 cycles at full size, against 6,369 for
+its longest iteration takes 13,958 cycles at full size, against 6,369 for
 the element schedule and 6,868 for the element schedule as stage loops
 with the square root in the pivot chain (`model/modulo_probe.py`, record
 `runs/iteration_attempt_10_loops.rst`). The iteration figure of a program
@@ -102,7 +102,7 @@ Open:
   with the bench run `targets`. Attempt 10 as stage loops takes 6,826
   cycles (6,868 with the square root), which leaves 132 cycles for
   packing, phase changes and centring against the budget of program
-  section 7.9.6. Its first program takes 17,433 cycles an iteration with
+  section 7.9.6. Its first program takes 13,958 cycles an iteration with
   one stage in flight. DR-25 to DR-28 and DR-30 to DR-54 stay open with
   the formulation, DR-65, DR-66, DR-70 and DR-71 with the program.
 - DR-69: with the program's operation order, 8,3,10 at TOL 1e-7 ends
@@ -111,7 +111,7 @@ Open:
 - The top's own logic with the new datapath and a program table of 450
   instructions would exceed the size check's ceiling of 48,000 cells by
   about 3,000 (datapath chapter, section 3.9.5), so the program has a size
-  budget of 300 instructions. The first program takes 572 (DR-71).
+  budget of 300 instructions. The first program takes 512 (DR-71).
 - Clock gating throughout: the released RTL gates only the register-file
   words. A trial that gates every held register group (record
   `runs/clock_gating_1.rst`, with its patch) keeps the function and passes
