@@ -18,14 +18,19 @@ def build():
     sweep, CHECK, the predictor, the corrector sweeps and ITER, then HALT.
     The costate pass is not part of it yet."""
     code = program2.Code()
+    code.phases = [('prologue', 0)]
     program2_prologue.prologue(code)
+    code.phases.append(('factor sweep', len(code.records)))
     start = code.op('iteration start', ctl='ITSTART')
     mu = program2.factor_sweep(code)
     code.op('flag = mu < TOL', [(mu, SCALAR_DISTANCE)], ctl='CHECK',
             compare=(asm2.SX_SCALAR, asm2.SX_TOL))
     last = mu
-    for phase in (vectors.predictor, vectors.corrector_backward, vectors.corrector_forward):
+    for name, phase in (('predictor', vectors.predictor), ('corrector backward', vectors.corrector_backward),
+                        ('corrector forward', vectors.corrector_forward)):
+        code.phases.append((name, len(code.records)))
         last = phase(code, [(last, vectors.PHASE_CHANGE)])
+    code.phases.append(('iteration end', len(code.records)))
     code.op('next iteration', [(last, SCALAR_DISTANCE)], ctl='ITER', target=start)
     code.op('end of solve', ctl='HALT')
     return code
