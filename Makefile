@@ -368,6 +368,7 @@ model-test:
 	python3 model/test_program2_vectors.py --self-test
 	python3 model/test_program2_solve.py
 	python3 model/test_program2_solve.py --self-test
+	python3 model/iteration_causes.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def
