@@ -5,16 +5,16 @@
 
 import asm
 
-WIDTH = 455
-INDEXED_WIDTH = 323
+WIDTH = 459
+INDEXED_WIDTH = 327
 TABLE_ENTRIES = 64
 DESCRIPTOR_WIDTH = 28
 
 # ---------------------------------------------------------------- field codes
 CNT_CONST, CNT_NX, CNT_NU = asm.CNT_CONST, asm.CNT_NX, asm.CNT_NU
 
-CTL_NONE, CTL_KSET, CTL_KLOOP, CTL_ITSTART, CTL_ITER, CTL_CHECK, CTL_JUMP, CTL_HALT = range(8)
-CTL_NAMES = ['none', 'KSET', 'KLOOP', 'ITSTART', 'ITER', 'CHECK', 'JUMP', 'HALT']
+CTL_NONE, CTL_KSET, CTL_KLOOP, CTL_ITSTART, CTL_ITER, CTL_CHECK, CTL_JUMP, CTL_HALT, CTL_SSET = range(9)
+CTL_NAMES = ['none', 'KSET', 'KLOOP', 'ITSTART', 'ITER', 'CHECK', 'JUMP', 'HALT', 'SSET']
 
 START_FIRST, START_N, START_ZERO = range(3)
 
@@ -34,6 +34,13 @@ BC_LANE0, BC_LANE1, BC_OWN_LANE, BC_EIGHT, BC_RECIP, BC_SQRT = range(7, 13)
 
 KSRC_NONE, KSRC_LANE0, KSRC_LANE1, KSRC_OWN_LANE, KSRC_EIGHT, KSRC_RECIP, KSRC_SQRT, KSRC_BOTH = range(8)
 SRC_LANE0, SRC_LANE1, SRC_EIGHT, SRC_RECIP, SRC_SQRT = range(5)
+SRC_PASS = 5                    # store streams only: a pass of the stream's own
+
+# ---------------------------------------------------------------- streams
+LOAD_STREAMS = STORE_STREAMS = 2
+LOAD_STREAM_CHANNELS = ['r0', 'r2']     # load stream n reads through this channel
+STORE_STREAM_CHANNELS = ['w0', 'w1']
+STREAM_COUNT_NX, STREAM_COUNT_NU = 16, 17
 
 MEM_NAMES = asm.MEM_NAMES
 MEMORY_CODES = {name: code for code, name in enumerate(MEM_NAMES)}
@@ -59,7 +66,8 @@ def fields(indexed=False):
     def address(prefix):
         return [(prefix + '_index', 6, False)] if indexed else sram_generator(prefix)
 
-    table = [('ni_sel', 2, False), ('ni', 4, False), ('no_sel', 2, False), ('no', 4, False),
+    table = [('lstep', 2, False), ('sstep', 2, False),
+             ('ni_sel', 2, False), ('ni', 4, False), ('no_sel', 2, False), ('no', 4, False),
              ('ctl', 4, False), ('target', 10, False), ('arg', 10, False),
              ('cs', 2, False), ('cr', 2, False), ('ps_s', 2, False), ('pr', 2, False),
              ('ls', 2, False), ('lr', 2, False),
@@ -104,6 +112,12 @@ DEFAULTS = {name: 0 for name, _, _ in FIELDS}
 READ_CHANNELS = ['r%d' % channel for channel in range(4)]
 WRITE_CHANNELS = ['w%d' % channel for channel in range(2)]
 GENERATOR_PARTS = ['base', 'inner', 'outer', 'stage']
+
+# fields that an SSET takes into a stream register and does not execute itself
+LOAD_SETUP_FIELDS = ['r0_mem'] + ['r0_' + part for part in GENERATOR_PARTS] + \
+    ['lmask', 'lmode'] + [name for name, _, _ in rf_generator('laddr')]
+STORE_SETUP_FIELDS = ['w0_mem', 'w0_src'] + ['w0_' + part for part in GENERATOR_PARTS]
+STORE_PASS_FIELDS = ['pass_en', 'pass_tile0', 'pass_tile1', 'pass_step']
 
 
 # ---------------------------------------------------------------- packing
@@ -177,7 +191,7 @@ def decode_descriptor(word):
 
 
 def encode_indexed(records):
-    """Returns the 304-bit words and the read and write descriptor tables."""
+    """Returns the indexed words and the read and write descriptor tables."""
     tables = {'read': [], 'write': []}
 
     def intern(kind, generator):
@@ -258,6 +272,39 @@ def loop_arg(down, stages, start=START_FIRST, banks=3, stride=32):
     return ((1 if down else 0) << 9) | (stages << 7) | (start << 5) | ((banks - 2) << 4) | (stride // 4)
 
 
+def stream_count(count):
+    """Count of a stream as SSET's target holds it: 0 to 15 for 1 to 16,
+    then nx and nu."""
+    if count == 'nx':
+        return STREAM_COUNT_NX
+    if count == 'nu':
+        return STREAM_COUNT_NU
+    if not isinstance(count, int) or not 1 <= count <= 16:
+        raise ValueError('stream count %r is neither nx, nu nor 1 to 16' % (count,))
+    return count - 1
+
+
+def stream_arg(load=None, store=None, moff=0):
+    """SSET argument: load setup in bit 9 with its stream in bit 8, store
+    setup in bit 7 with its stream in bit 6, and the load capture's mask
+    offset in bits 5 to 3."""
+    if load is None and store is None:
+        raise ValueError('SSET sets up no stream')
+    if load not in (None, 0, 1) or store not in (None, 0, 1) or not 0 <= moff <= 7:
+        raise ValueError('SSET of load stream %r, store stream %r, offset %r' % (load, store, moff))
+    arg = moff << 3
+    if load is not None:
+        arg |= (2 | load) << 8
+    if store is not None:
+        arg |= (2 | store) << 6
+    return arg
+
+
+def stream_target(inner, outer=1):
+    """SSET target: inner count in bits 9 to 5, outer count in 4 to 0."""
+    return (stream_count(inner) << 5) | stream_count(outer)
+
+
 def compare_arg(x, y):
     """CHECK argument: x in bits 9 to 5, y in bits 4 to 0."""
     return (x << 5) | y
@@ -269,8 +316,9 @@ def instruction(**options):
     Besides the fields themselves it takes inner and outer (counts: 1 to
     16, 'nx' or 'nu'), a, b, c, d, laddr and kaddr from rf(), r0 to r3 from
     read(), w0 and w1 from write(), bc as one code or eight codes by PE,
-    pass_tile as a pair, ctl by name, loop=(down, S, start) and
-    compare=(x, y).
+    pass_tile as a pair, ctl by name, loop=(down, S, start),
+    compare=(x, y) and stream=dict(load=, store=, inner=, outer=, moff=)
+    for SSET.
     """
     record = dict(DEFAULTS)
     for name, value in options.items():
@@ -296,6 +344,12 @@ def instruction(**options):
             record['arg'] = loop_arg(*value)
         elif name == 'compare':
             record['arg'] = compare_arg(*value)
+        elif name == 'stream':
+            setup = dict(value)
+            counts = (setup.pop('inner', 1), setup.pop('outer', 1))
+            record['ctl'] = CTL_SSET
+            record['arg'] = stream_arg(**setup)
+            record['target'] = stream_target(*counts)
         elif name in DEFAULTS:
             record[name] = value
         else:

@@ -53,6 +53,11 @@ RULE_AFTER_HALT = 'error after HALT'
 RULE_IN_FLIGHT = 'read of a word whose write is in flight'
 RULE_PASS_SUM = 'pass on an element that sends a command sum'
 RULE_OFFSET = 'stage offset of S or more in an open loop'
+RULE_STREAM_SETUP = 'stream used before its setup'
+RULE_STREAM_COUNT = 'stream stepped past its count'
+RULE_STREAM_CHANNEL = 'stream step on a channel that the element uses'
+RULE_STREAM_BROADCAST = 'stream capture into a broadcast word in use'
+RULE_STREAM_LANE = 'stream pass in a lane or B port in use'
 
 
 class ProgramError(iss.ProgramError):
@@ -148,6 +153,11 @@ class Element:
         self.pivot_words = {}
         self.captures = []
         self.load_captures = []
+        self.stream_reads = [Undefined(RULE_UNDEFINED, 'load stream %d reads nothing' % n)
+                             for n in range(asm2.LOAD_STREAMS)]
+        self.stream_bc = {}
+        self.stream_passes = {}
+        self.stream_writes = []
 
     def name(self):
         return 'element of address %d expanded in %d' % (self.pc, self.cycle)
@@ -218,6 +228,8 @@ class Machine:
         self.flag = False
         self.iter_start = None
         self.longest = 0
+        self.load_streams = [None] * asm2.LOAD_STREAMS
+        self.store_streams = [None] * asm2.STORE_STREAMS
 
         # pipeline
         self.events = {}
@@ -322,6 +334,7 @@ class Machine:
                 raise ProgramError(cycle, RULE_END, 'no instruction at address %d' % self.pc)
             instr = self.program[self.pc]
             self.current = instr
+            self.executed = self.executed_view(instr)
             self.outer_count = self.count(instr['no_sel'], instr['no'])
             self.inner_count = self.count(instr['ni_sel'], instr['ni'])
             self.outer = self.inner = 0
@@ -329,7 +342,7 @@ class Machine:
         first = self.outer == 0 and self.inner == 0
         last = self.outer == self.outer_count - 1 and self.inner == self.inner_count - 1
         ctl = instr['ctl']
-        if ctl > asm2.CTL_HALT:
+        if ctl > asm2.CTL_SSET:
             raise ProgramError(cycle, RULE_CODE, 'control action %d at address %d' % (ctl, self.pc))
 
         # actions of the first element
@@ -340,9 +353,11 @@ class Machine:
                 self.open_loop(cycle, instr['arg'])
             elif ctl == asm2.CTL_ITSTART:
                 self.iter_start = cycle
+            elif ctl == asm2.CTL_SSET:
+                self.setup_streams(cycle, instr)
             self.reentry = False
 
-        self.expand(cycle, instr, self.outer, self.inner)
+        self.expand(cycle, self.executed, self.outer, self.inner)
 
         self.inner += 1
         if self.inner == self.inner_count:
@@ -362,6 +377,7 @@ class Machine:
                 self.i += step
                 next_pc = self.loop['start']
                 self.reentry = True
+                self.restart_streams()
             else:
                 self.loop = None
         elif ctl == asm2.CTL_ITER:
@@ -392,6 +408,7 @@ class Machine:
             raise ProgramError(cycle, RULE_LOOP, 'KSET with S = %d and start %d' % (in_flight, start))
         self.down = bool(down)
         self.in_flight = in_flight
+        self.restart_streams()
         if start == asm2.START_FIRST:
             self.i = self.stages - 1 if down else 0
         elif start == asm2.START_N:
@@ -416,6 +433,175 @@ class Machine:
             return self.fixed[index]
         return POS_ZERO
 
+    # ---------------------------------------------------------------- streams
+    @staticmethod
+    def executed_view(instr):
+        """The instruction as its elements execute it: an SSET's fields that
+        fill a stream register act as zero."""
+        if instr['ctl'] != asm2.CTL_SSET:
+            return instr
+        view = dict(instr)
+        arg = instr['arg']
+        names = []
+        if arg >> 9 & 1:
+            names += asm2.LOAD_SETUP_FIELDS
+        if arg >> 7 & 1:
+            names += asm2.STORE_SETUP_FIELDS
+            if instr['w0_src'] == asm2.SRC_PASS:
+                names += asm2.STORE_PASS_FIELDS
+        for name in names:
+            view[name] = 0
+        return view
+
+    def setup_streams(self, cycle, instr):
+        arg, target = instr['arg'], instr['target']
+        where = 'SSET at address %d' % self.pc
+        if arg & 7 or not arg & (1 << 9 | 1 << 7):
+            raise ProgramError(cycle, RULE_CODE, '%s with argument %03x' % (where, arg))
+        counts = (target >> 5, target & 31)
+        if max(counts) > asm2.STREAM_COUNT_NU:
+            raise ProgramError(cycle, RULE_CODE, '%s with count codes %d and %d' % (where, counts[0], counts[1]))
+        common = {'counts': counts, 'position': (0, 0), 'set_at': cycle,
+                  'generator': None, 'memory': None}
+
+        if arg >> 9 & 1:
+            n = arg >> 8 & 1
+            if not 1 <= instr['r0_mem'] <= MEMORIES:
+                raise ProgramError(cycle, RULE_CODE, '%s gives load stream %d SRAM code %d'
+                                   % (where, n, instr['r0_mem']))
+            stream = dict(common, kind='load', n=n, memory=instr['r0_mem'] - 1,
+                          generator=asm2.generator_of(instr, 'r0'),
+                          lmask=instr['lmask'], lmode=instr['lmode'], moff=arg >> 3 & 7,
+                          laddr=[instr['laddr_' + part] for part in ('base', 'stage', 'inner', 'outer')])
+            self.load_streams[n] = stream
+
+        if arg >> 7 & 1:
+            n = arg >> 6 & 1
+            source = instr['w0_src']
+            if not 1 <= instr['w0_mem'] <= MEMORIES or source > asm2.SRC_PASS:
+                raise ProgramError(cycle, RULE_CODE, '%s gives store stream %d SRAM code %d and source %d'
+                                   % (where, n, instr['w0_mem'], source))
+            stream = dict(common, kind='store', n=n, memory=instr['w0_mem'] - 1, source=source,
+                          generator=asm2.generator_of(instr, 'w0'))
+            if source == asm2.SRC_PASS:
+                if instr['pass_en'] not in (1, 2):
+                    raise ProgramError(cycle, RULE_CODE, '%s gives store stream %d a pass in lanes %d'
+                                       % (where, n, instr['pass_en']))
+                lane = instr['pass_en'] >> 1
+                stream.update(lane=lane, tile=instr['pass_tile%d' % lane], tile_step=instr['pass_step'],
+                              size=instr['size'],
+                              b=[instr['b_' + part] for part in ('base', 'stage', 'inner', 'outer')])
+            self.store_streams[n] = stream
+
+    def restart_streams(self):
+        for stream in self.load_streams + self.store_streams:
+            if stream is not None:
+                stream['position'] = (0, 0)
+
+    def stream_count(self, code):
+        if code == asm2.STREAM_COUNT_NX:
+            return self.nx
+        if code == asm2.STREAM_COUNT_NU:
+            return self.nu
+        return code + 1
+
+    def advance(self, cycle, streams, n, el):
+        """Indices of a stream's next word, and the step to the one after."""
+        stream = streams[n]
+        kind = 'load' if streams is self.load_streams else 'store'
+        if stream is None or stream['set_at'] == cycle:
+            raise ProgramError(cycle, RULE_STREAM_SETUP, '%s steps %s stream %d' % (el.name(), kind, n))
+        inner_count, outer_count = (self.stream_count(code) for code in stream['counts'])
+        outer, inner = stream['position']
+        if outer >= outer_count:
+            raise ProgramError(cycle, RULE_STREAM_COUNT, '%s steps %s stream %d past its %d words'
+                               % (el.name(), kind, n, inner_count * outer_count))
+        stream['position'] = (outer + 1, 0) if inner + 1 == inner_count else (outer, inner + 1)
+        return stream, outer, inner
+
+    @staticmethod
+    def stream_rf_address(generator, outer, inner):
+        base, _, inner_stride, outer_stride = generator
+        return base + inner * inner_stride + outer * outer_stride
+
+    def broadcast_used(self, el, pe):
+        instr = el.instr
+        return el.command.acts and ((el.enable[pe] and instr['bsel']) or
+                                    (el.enable[partner(pe)] and instr['csel'] == asm2.CSEL_OTHER))
+
+    def step_load(self, cycle, el, n):
+        stream, outer, inner = self.advance(cycle, self.load_streams, n, el)
+        channel = asm2.LOAD_STREAM_CHANNELS[n]
+        what = 'load stream %d of the %s' % (n, el.name())
+        if el.instr[channel + '_mem']:
+            raise ProgramError(cycle, RULE_STREAM_CHANNEL, '%s, and read channel %s' % (what, channel[1]))
+        load = el.load
+        if not load.acts:
+            return
+        when = cycle + READ
+        memory, address = self.generator_address(cycle, stream['memory'], stream['generator'], outer, inner,
+                                                 load.k, 'load stream %d' % n)
+        self.book_port(when, memory, 1 if n == 0 else 0, what)
+        self.check_read_write(when, memory, address, what)
+        self.sram_reads[(when, memory, address)] = what
+        self.later(self.events, when, lambda now, memory=memory, address=address:
+                   self.sram_read(now, el, n, memory, address, what, el.stream_reads))
+        lmask = index_mask(stream['lmask'], stream['lmode'], outer, inner, stream['moff'])
+        raw = self.stream_rf_address(stream['laddr'], outer, inner)
+        for pe in range(PES):
+            if not lmask >> pe & 1:
+                continue
+            if self.broadcast_used(el, pe):
+                raise ProgramError(cycle, RULE_STREAM_BROADCAST, '%s captures into PE %d, whose broadcast '
+                                   'word the command uses' % (what, pe))
+            word_address = load.word(raw, stream['laddr'][1])
+            self.book_capture(el.launch + OPERANDS, pe, word_address, what)
+            el.load_captures.append((pe, word_address))
+            el.stream_bc[pe] = n
+
+    def step_store(self, cycle, el, n):
+        stream, outer, inner = self.advance(cycle, self.store_streams, n, el)
+        instr = el.instr
+        channel = asm2.STORE_STREAM_CHANNELS[n]
+        what = 'store stream %d of the %s' % (n, el.name())
+        if instr[channel + '_mem']:
+            raise ProgramError(cycle, RULE_STREAM_CHANNEL, '%s, and write channel %s' % (what, channel[1]))
+        passes = el.passes
+        if not passes.acts:
+            return
+        source = stream['source']
+        lane = None
+        if source == asm2.SRC_PASS:
+            lane = stream['lane']
+            pe = lane * TILES + (stream['tile'] + (inner if stream['tile_step'] else 0)) % TILES
+            minimum = instr['op'] in (asm2.PE_MIN, asm2.PE_CMIN)
+            if instr['ps'] or instr['pass_en'] >> lane & 1 or lane in el.stream_passes:
+                busy = 'its partial sum'
+            elif el.command.acts and el.enable[pe] and not instr['bsel']:
+                busy = 'the B port of PE %d' % pe
+            elif minimum != (instr['rmode'] == asm2.RMODE_MIN):
+                busy = 'a reduction whose identity is not that of its mode'
+            else:
+                busy = None
+            if busy:
+                raise ProgramError(cycle, RULE_STREAM_LANE, '%s passes in lane %d, and the element takes %s'
+                                   % (what, lane, busy))
+            address = passes.word(self.stream_rf_address(stream['b'], outer, inner), stream['b'][1])
+            el.stream_passes[lane] = (pe, address if self.size_allows(stream['size'], pe) else None)
+            when = el.launch + LANE_SUM
+        else:
+            if source in (asm2.SRC_RECIP, asm2.SRC_SQRT) and not self.pivot_acts(el):
+                return
+            when = self.source_cycle(el, source, cycle)
+        memory, address = self.generator_address(when, stream['memory'], stream['generator'], outer, inner,
+                                                 passes.k, 'store stream %d' % n)
+        macros = [instr[name + '_mem'] - 1 for name in asm2.WRITE_CHANNELS if instr[name + '_mem']]
+        if memory in macros + [write[1] for write in el.stream_writes]:
+            raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s, which another write channel of the '
+                               'element names' % (what, MEMORY_NAMES[memory]))
+        self.book_write(cycle, when, memory, address, what)
+        el.stream_writes.append((when, memory, address, source, lane))
+
     # ---------------------------------------------------------------- element expansion
     def stage(self, cycle, offset, code):
         if self.loop is not None and offset >= self.in_flight:
@@ -433,9 +619,12 @@ class Machine:
         return True
 
     def sram_address(self, cycle, instr, channel, outer, inner, k, what):
-        memory = instr[channel + '_mem'] - 1
-        address = (instr[channel + '_base'] + inner * instr[channel + '_inner']
-                   + outer * instr[channel + '_outer'] + k * instr[channel + '_stage']) % SRAM_WORDS
+        return self.generator_address(cycle, instr[channel + '_mem'] - 1, asm2.generator_of(instr, channel),
+                                      outer, inner, k, what)
+
+    def generator_address(self, cycle, memory, generator, outer, inner, k, what):
+        base, inner_stride, outer_stride, stage_stride = generator
+        address = (base + inner * inner_stride + outer * outer_stride + k * stage_stride) % SRAM_WORDS
         if not 0 <= address < self.macro_words[memory]:
             raise ProgramError(cycle, RULE_OUTSIDE, '%s of %s word %d, which holds %d words'
                                % (what, MEMORY_NAMES[memory], address, self.macro_words[memory]))
@@ -453,6 +642,19 @@ class Machine:
     def book_port(self, cycle, memory, port, text):
         self.book(self.ports, (cycle, memory, port), cycle, RULE_PORT,
                   'port %d of %s: %s' % (port, MEMORY_NAMES[memory], text))
+
+    def check_read_write(self, when, memory, address, text):
+        if (when, memory, address) in self.sram_writes:
+            raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
+                               % (MEMORY_NAMES[memory], address, text, self.sram_writes[(when, memory, address)]))
+
+    def book_write(self, cycle, when, memory, address, text):
+        self.book_port(when, memory, 0, text)
+        if (when, memory, address) in self.sram_reads:
+            raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
+                               % (MEMORY_NAMES[memory], address, text, self.sram_reads[(when, memory, address)]))
+        self.sram_writes[(when, memory, address)] = text
+        self.sram_pending[(memory, address)] = (cycle + READ, when + 1, text)
 
     def book_rf_write(self, edge, pe, address, text):
         self.book(self.rf_writes, (edge, pe, address), edge, RULE_RF_WRITE,
@@ -542,10 +744,7 @@ class Machine:
                                                     'read channel %d' % n)
                 text = 'read channel %d of the %s' % (n, el.name())
                 self.book_port(when, memory, 1 if n < 2 else 0, text)
-                if (when, memory, address) in self.sram_writes:
-                    raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
-                                       % (MEMORY_NAMES[memory], address, text,
-                                          self.sram_writes[(when, memory, address)]))
+                self.check_read_write(when, memory, address, text)
                 self.sram_reads[(when, memory, address)] = text
                 self.later(self.events, when, lambda now, el=el, n=n, memory=memory, address=address, text=text:
                            self.sram_read(now, el, n, memory, address, text))
@@ -562,10 +761,18 @@ class Machine:
         if route.acts:
             self.expand_routing(cycle, el, outer, inner)
 
+        # stream steps, loads in the load group and stores in the pass group
+        for n in range(asm2.LOAD_STREAMS):
+            if instr['lstep'] >> n & 1:
+                self.step_load(cycle, el, n)
+        for n in range(asm2.STORE_STREAMS):
+            if instr['sstep'] >> n & 1:
+                self.step_store(cycle, el, n)
+
         self.later(self.events, T, lambda now, el=el: self.launch_broadcast(now, el))
         self.later(self.events, T + OPERANDS, lambda now, el=el: self.execute(now, el))
 
-    def sram_read(self, cycle, el, n, memory, address, text):
+    def sram_read(self, cycle, el, n, memory, address, text, into=None):
         pending = self.sram_pending.get((memory, address))
         if pending and pending[0] < cycle < pending[1]:
             raise ProgramError(cycle, RULE_IN_FLIGHT, '%s reads %s word %d, written by %s'
@@ -573,20 +780,23 @@ class Machine:
         word = self.sram[memory][address]
         if word is None:
             raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads %s word %d' % (text, MEMORY_NAMES[memory], address))
-        el.reads[n] = word
+        (el.reads if into is None else into)[n] = word
+
+    # Passes that the size bound all disables take no pivot operation,
+    # and nothing is routed from a pivot result.
+    def pivot_acts(self, el):
+        instr = el.instr
+        if not instr['pass_en']:
+            return True
+        lanes = [lane for lane in range(LANES) if instr['pass_en'] >> lane & 1]
+        return any(self.size_allows(instr['size'], lane * TILES + el.pass_tiles[lane]) for lane in lanes)
 
     def expand_routing(self, cycle, el, outer, inner):
         instr = el.instr
         route = el.route
         T = el.launch
 
-        # Passes that the size bound all disables take no pivot operation,
-        # and nothing is routed from a pivot result.
-        if instr['pass_en']:
-            lanes = [lane for lane in range(LANES) if instr['pass_en'] >> lane & 1]
-            pivot_acts = any(self.size_allows(instr['size'], lane * TILES + el.pass_tiles[lane]) for lane in lanes)
-        else:
-            pivot_acts = True
+        pivot_acts = self.pivot_acts(el)
         pivot_sources = (asm2.SRC_RECIP, asm2.SRC_SQRT)
         pivot_captures = (asm2.KSRC_RECIP, asm2.KSRC_SQRT, asm2.KSRC_BOTH)
 
@@ -616,13 +826,7 @@ class Machine:
             memory, address = self.sram_address(when, instr, channel, outer, inner, route.k,
                                                  'write channel %s' % channel[1])
             text = 'write channel %s of the %s' % (channel[1], el.name())
-            self.book_port(when, memory, 0, text)
-            if (when, memory, address) in self.sram_reads:
-                raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
-                                   % (MEMORY_NAMES[memory], address, text,
-                                      self.sram_reads[(when, memory, address)]))
-            self.sram_writes[(when, memory, address)] = text
-            self.sram_pending[(memory, address)] = (cycle + READ, when + 1, text)
+            self.book_write(cycle, when, memory, address, text)
             el.writes.append((when, memory, address, source))
 
         if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources):
@@ -690,6 +894,8 @@ class Machine:
             else:
                 word = POS_ZERO
             el.own_bc[pe] = word
+        for pe, n in el.stream_bc.items():
+            el.own_bc[pe] = el.stream_reads[n]
 
     # ---------------------------------------------------------------- operands and results, in T+2
     def use(self, cycle, word, what):
@@ -835,6 +1041,22 @@ class Machine:
 
         for when, memory, address, code in el.writes:
             word = source(code, when, 'write of %s word %d' % (MEMORY_NAMES[memory], address))
+            self.later(self.sram_updates, when + 1, (memory, address, word))
+
+        # store streams: a pass of their own, or the element's routing source
+        stream_sums = {}
+        for lane, (pe, address) in el.stream_passes.items():
+            partial = [identity] * TILES
+            if address is not None:
+                partial[pe % TILES] = self.rf_read(cycle, pe, address, 'store stream pass')
+            word, error = reduce(partial)
+            if error:
+                self.arrive(T + LANE_SUM, T, ERR_REDUCTION)
+            self.lane_sum[lane][T + LANE_SUM] = word
+            stream_sums[lane] = word
+        for when, memory, address, code, lane in el.stream_writes:
+            what = 'store stream write of %s word %d' % (MEMORY_NAMES[memory], address)
+            word = stream_sums[lane] if code == asm2.SRC_PASS else source(code, when, what)
             self.later(self.sram_updates, when + 1, (memory, address, word))
         if el.scalar_write is not None:
             when, index, code = el.scalar_write

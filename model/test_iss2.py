@@ -131,12 +131,12 @@ def sums_of(words):
 
 @test
 def test_field_widths():
-    expect(asm2.check_width(asm2.FIELDS, 455) == 455, 'instruction width')
-    expect(asm2.check_width(asm2.INDEXED_FIELDS, 323) == 323, 'indexed width')
+    expect(asm2.check_width(asm2.FIELDS, 459) == 459, 'instruction width')
+    expect(asm2.check_width(asm2.INDEXED_FIELDS, 327) == 327, 'indexed width')
     try:
-        asm2.check_width(asm2.FIELDS[:-1], 455)
+        asm2.check_width(asm2.FIELDS[:-1], 459)
     except ValueError as error:
-        return '455 and 323 bits; a table without sidx: %s' % error
+        return '459 and 327 bits; a table without sidx: %s' % error
     raise Miss('a short field table passed the width check')
 
 
@@ -168,7 +168,7 @@ def test_round_trip():
     for _ in range(500):
         record = random_record(generator)
         word = asm2.encode(record)
-        expect(word < 1 << 455, 'word wider than 455 bits')
+        expect(word < 1 << 459, 'word wider than 459 bits')
         expect(asm2.decode(word) == record, 'decode(encode(r)) differs from r')
 
     # a program whose generators come from a pool of 60 of each kind
@@ -189,7 +189,7 @@ def test_round_trip():
     words, read_table, write_table = asm2.encode_indexed(program)
     expect(len(read_table) <= 64 and len(write_table) <= 64, 'descriptor tables over 64 entries')
     for word, record in zip(words, program):
-        expect(word < 1 << 323, 'indexed word wider than 323 bits')
+        expect(word < 1 << 327, 'indexed word wider than 327 bits')
         expect(asm2.decode_indexed(word, read_table, write_table) == record, 'indexed round trip differs')
     return '500 random records, and 300 in the indexed form with %d read and %d write descriptors' % (
         len(read_table), len(write_table))
@@ -1042,6 +1042,294 @@ def test_eight_sum_rounding():
     same(machine.sram[ITR0][60], 0x3F800001, 'one rounding of 1 + 2^-24 + 2^-24')
     same(machine.sram[ITR1][60], ONE, 'lane 0 alone rounds 1 + 2^-24 to 1.0')
     return '0x3F800001 from eight inputs, where two lane sums would give 0x3F800000'
+
+
+# ---------------------------------------------------------------- load and store streams
+
+def load_setup(stream, memory, base, laddr, lmask, lmode=3, inner=4, outer=1, stage=0, moff=0, **fields):
+    """An SSET that gives load stream `stream` its read and capture."""
+    return instruction(stream=dict(load=stream, inner=inner, outer=outer, moff=moff),
+                       r0=read(memory, base, inner=1, stage=stage), lmask=lmask, lmode=lmode, laddr=laddr, **fields)
+
+
+def store_setup(stream, memory, base, lane=None, b=None, source=asm2.SRC_PASS, inner=4, stage=0, **fields):
+    """An SSET that gives store stream `stream` its write and, for a pass,
+    the passing PE of tile i in `lane` and its B address."""
+    options = dict(stream=dict(store=stream, inner=inner), w0=write(memory, source, base, inner=1, stage=stage))
+    if source == asm2.SRC_PASS:
+        options.update(pass_en=1 << lane, pass_tile=(0, 0), pass_step=1, b=b)
+    options.update(fields)
+    return instruction(**options)
+
+
+def both_setups(stream, lane, stage=0):
+    """Load stream and store stream `stream` for lane `lane`, as one SSET."""
+    return instruction(stream=dict(load=stream, store=stream, inner=4),
+                       r0=read('itr0', 4 * lane, inner=1, stage=stage), lmask=0x0F << 4 * lane, lmode=3,
+                       laddr=rf(20, stage=asm2.STAGE_OWN),
+                       w0=write(('ctg0', 'ctg1')[lane], asm2.SRC_PASS, 4 * lane, inner=1, stage=stage),
+                       pass_en=1 << lane, pass_tile=(0, 0), pass_step=1, b=rf(20, stage=asm2.STAGE_OWN))
+
+
+PRODUCT = dict(inner=4, mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, d=rf(21, stage=asm2.STAGE_OWN), wr=1,
+               cr=asm2.RANGE_STAGES)
+SCALED = dict(inner=4, mask=0xFF, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO,
+              d=rf(22, stage=asm2.STAGE_OWN), wr=1, cr=asm2.RANGE_STAGES)
+
+
+def channel_sweep(down):
+    """Tile loads of itr0 and pass stores to ctg0 and ctg1 in the read and
+    write channels."""
+    return [instruction(ctl='KSET', loop=(down, 1, asm2.START_FIRST), inner=4, lr=asm2.RANGE_STAGES,
+                        r0=read('itr0', 0, inner=1, stage=8), r2=read('itr0', 4, inner=1, stage=8),
+                        bc=[asm2.BC_READ] * 4 + [asm2.BC_READ + 2] * 4, lmask=0xFF, lmode=3,
+                        laddr=rf(20, stage=asm2.STAGE_OWN)),
+            instruction(**PRODUCT),
+            instruction(**SCALED)] + [
+            instruction(inner=4, bsel=1, pr=asm2.RANGE_STAGES, pass_en=1 << lane, pass_tile=(0, 0), pass_step=1,
+                        b=rf(20, stage=asm2.STAGE_OWN),
+                        w0=write(('ctg0', 'ctg1')[lane], asm2.SRC_LANE0 + lane, 4 * lane, inner=1, stage=8),
+                        ctl='KLOOP' if lane else 'none')
+            for lane in (0, 1)] + [HALT]
+
+
+def stream_sweep(down):
+    """The same words with the loads riding on one command and the stores
+    on the next."""
+    return [both_setups(0, 0, stage=8), both_setups(1, 1, stage=8),
+            instruction(ctl='KSET', loop=(down, 1, asm2.START_FIRST), lstep=3, lr=asm2.RANGE_STAGES, **PRODUCT),
+            instruction(ctl='KLOOP', sstep=3, pr=asm2.RANGE_STAGES, **SCALED), HALT]
+
+
+def sweep_words(machine):
+    for k in range(10):
+        for word in range(8):
+            machine.host_write(ITR0, 8 * k + word, F(0.25 * (8 * k + word) - 3.0))
+    fill(machine, 1, A_WORDS)
+    fill(machine, 2, B_WORDS)
+
+
+@test
+def test_stream_fields():
+    same(asm2.encode(instruction(lstep=1)), 1 << 457, 'lstep above ni_sel')
+    same(asm2.encode(instruction(sstep=2)), 1 << 456, 'sstep')
+    record = instruction(stream=dict(load=1, store=0, inner='nx', outer=3, moff=5))
+    expect(record['ctl'] == asm2.CTL_SSET == 8, 'SSET is control code 8')
+    same(record['arg'], 0b1110101000, 'SSET argument')
+    same(record['target'], (16 << 5) | 2, 'SSET counts')
+    bad = [dict(), dict(load=2), dict(load=0, inner=17), dict(store=0, outer=0), dict(load=0, moff=8)]
+    for setup in bad:
+        try:
+            instruction(stream=setup)
+        except ValueError:
+            continue
+        raise Miss('SSET %r built without an error' % setup)
+    return 'lstep and sstep in bits 458 to 455, SSET argument and counts, %d bad setups raise' % len(bad)
+
+
+@test
+def test_stream_same_words():
+    checked = []
+    for down in (False, True):
+        for stages in (1, 3, 10):
+            runs = [run(build(down), setup=sweep_words, constants=[F(1.5)], stages=stages)
+                    for build in (channel_sweep, stream_sweep)]
+            (channels, channel_result), (streams, stream_result) = runs
+            where = '%s N=%d' % ('backward' if down else 'forward', stages)
+            expect(channels.rf == streams.rf, '%s: register files differ' % where)
+            expect(channels.sram == streams.sram, '%s: SRAM differs' % where)
+            written = [word for memory in (CTG0, CTG1) for word in streams.sram[memory] if word is not None]
+            expect(len(written) == 8 * stages, '%s: %d words stored' % (where, len(written)))
+            expect(all(streams.rf[pe][20 + 32 * (k % 3)] is not None for pe in range(8) for k in range(stages)),
+                   '%s: a capture is missing' % where)
+            checked.append('%s %d against %d cycles' % (where, stream_result.solve_cycles,
+                                                        channel_result.solve_cycles))
+    return 'every word equal; ' + ', '.join(checked)
+
+
+@test
+def test_stream_position():
+    """A stream of 3 x 2 words stepped by instructions of 1, 4 and 1
+    elements, then again from its first word after a KSET."""
+    setup = load_setup(0, 'itr0', 0, rf(40, inner=1, outer=4), lmask=0, lmode=1, inner=2, outer=3,
+                       moff=2, **{'r0_outer': 2})
+    steps = [instruction(lstep=1), instruction(inner=4, lstep=1), instruction(lstep=1)]
+    program = [setup] + steps + [instruction(ctl='KSET', loop=(0, 1, asm2.START_ZERO), lstep=1), HALT]
+    machine, _ = run(program, setup=preload_itr0)
+    for outer in range(3):
+        for inner in range(2):
+            same(machine.rf[inner + 2][40 + inner + 4 * outer], F(float(2 * outer + inner)),
+                 'word (%d, %d) in PE %d' % (outer, inner, inner + 2))
+    same(machine.rf[2][40], F(0.0), 'first word again after KSET')
+    expect_error(iss2.RULE_STREAM_COUNT, 7, [setup] + steps + [instruction(lstep=1), HALT], setup=preload_itr0)
+    return 'position kept across three instructions, restarted by KSET, a seventh step fails'
+
+
+@test
+def test_stream_stage_restart():
+    """A two-word store stream stepped twice a stage: KLOOP restarts it and
+    the stage stride moves it; a stage outside the range code steps it
+    without a write."""
+    program = [store_setup(0, 'itr1', 100, source=asm2.SRC_LANE0, inner=2, stage=4),
+               instruction(ctl='KSET', loop=(0, 1, asm2.START_FIRST), inner=2, mask=1, asel=1, bsel=1,
+                           bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1, sstep=1,
+                           pr=asm2.RANGE_STATE_STAGES),
+               instruction(ctl='KLOOP'), HALT]
+    machine, _ = run(program, stages=3)
+    for k in range(4):
+        for word in range(2):
+            same(machine.sram[ITR1][100 + 4 * k + word], F(3.0) if 1 <= k <= 2 else None,
+                 'stage %d word %d' % (k, word))
+    return 'stages 1 and 2 store both words at 100 + 4 k, stage 0 steps without a write'
+
+
+@test
+def test_stream_setup_view():
+    """An SSET's own read channel 0, load capture, write channel 0 and
+    pass do not act, and its other fields do."""
+    program = [instruction(stream=dict(load=0, store=1, inner=1), r0=read('itr0', 3), lmask=0xFF, laddr=rf(9),
+                           w0=write('itr0', asm2.SRC_PASS, 5), pass_en=1, b=rf(1),
+                           r2=read('itr0', 2), bc=asm2.BC_READ + 2, mask=1, asel=1, bsel=1,
+                           csel=asm2.CSEL_ZERO, d=rf(10), wr=1), HALT]
+
+    def setup(machine):
+        machine.host_write(ITR0, 2, F(7.0))
+        machine.rf_write(0, 1, F(2.0))
+
+    machine, _ = run(program, setup=setup)
+    same(machine.rf[0][10], copied(F(7.0)), 'command on read channel 2')
+    same(machine.rf[0][9], None, 'no load capture')
+    same(machine.sram[ITR0][5], None, 'no write')
+    return 'itr0 word 3 is never written and not read; the command runs on channel 2'
+
+
+@test
+def test_stream_host_source():
+    """A store stream that writes the lane-1 sum of the host's command, as
+    write channel 0 would."""
+    command = dict(inner=2, mask=0xF0, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)
+    channel = [instruction(w0=write('ctg1', asm2.SRC_LANE1, 30, inner=1), **command), HALT]
+    streamed = [store_setup(1, 'ctg1', 30, source=asm2.SRC_LANE1, inner=2), instruction(sstep=2, **command), HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+
+    first, _ = run(channel, setup=setup)
+    second, _ = run(streamed, setup=setup)
+    same(second.sram[CTG1][30], sums_of(products(A_WORDS, B_WORDS))[1], 'lane 1 sum')
+    expect(first.sram == second.sram, 'SRAM differs from write channel 0')
+    return 'store stream 1 on ctg1 gives the words of write channel 0'
+
+
+@test
+def test_error_stream_setup():
+    setup = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0, inner=2)
+    run([setup, instruction(lstep=1), HALT], setup=preload_itr0)
+    expect_error(iss2.RULE_STREAM_SETUP, 0, [instruction(lstep=1), HALT], setup=preload_itr0)
+    expect_error(iss2.RULE_STREAM_SETUP, 1, [setup, instruction(sstep=1), HALT], setup=preload_itr0)
+    own = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0, inner=2, ni=1, lstep=1)
+    return expect_error(iss2.RULE_STREAM_SETUP, 0, [own, HALT], setup=preload_itr0)
+
+
+@test
+def test_error_stream_port():
+    setup = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0)
+    run([setup, instruction(lstep=1, r2=read('itr0', 9)), HALT], setup=preload_itr0)
+    run([load_setup(1, 'itr0', 0, rf(40), lmask=1, lmode=0), instruction(lstep=2, r1=read('itr0', 9)), HALT],
+        setup=preload_itr0)
+    expect_error(iss2.RULE_PORT, 2, [setup, instruction(lstep=1, r1=read('itr0', 9)), HALT], setup=preload_itr0)
+    stores = [store_setup(0, 'itr1', 0, source=asm2.SRC_LANE0), store_setup(1, 'itr1', 8, source=asm2.SRC_LANE1)]
+    return expect_error(iss2.RULE_WRITE_MACRO, 2, stores + [instruction(ps=1, sstep=3), HALT])
+
+
+@test
+def test_error_stream_channel():
+    setup = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0)
+    expect_error(iss2.RULE_STREAM_CHANNEL, 1, [setup, instruction(lstep=1, r0=read('itr0', 9)), HALT],
+                 setup=preload_itr0)
+    store = store_setup(1, 'itr1', 0, source=asm2.SRC_LANE0)
+    run([store, instruction(ps=1, sstep=2, w0=write('ctg0', asm2.SRC_LANE1, 0)), HALT])
+    return expect_error(iss2.RULE_STREAM_CHANNEL, 1, [store, instruction(ps=1, sstep=2,
+                                                                         w1=write('ctg0', asm2.SRC_LANE1, 0)), HALT])
+
+
+@test
+def test_error_stream_read_write():
+    store = store_setup(0, 'itr0', 7, source=asm2.SRC_LANE0, inner=1)
+    reader_of = load_setup(0, 'itr0', 7, rf(40), lmask=1, lmode=0, inner=1)
+    good = [store, reader_of, instruction(ps=1, sstep=1)] + wait(14) + [instruction(lstep=1), HALT]
+    machine, _ = run(good, setup=preload_itr0)
+    same(machine.rf[0][40], NZ, 'stored identity read back')
+    bad = [store, reader_of, instruction(ps=1, sstep=1)] + wait(13) + [instruction(lstep=1), HALT]
+    expect_error(iss2.RULE_IN_FLIGHT, 16, [store, reader_of, instruction(ps=1, sstep=1)] + wait(12)
+                 + [instruction(lstep=1), HALT], setup=preload_itr0)
+    return expect_error(iss2.RULE_READ_WRITE, 17, bad, setup=preload_itr0)
+
+
+@test
+def test_error_stream_captures():
+    def program(lmask):
+        return [load_setup(0, 'itr0', 0, rf(40), lmask=0x01, lmode=0),
+                load_setup(1, 'itr0', 4, rf(41), lmask=lmask, lmode=0), instruction(lstep=3), HALT]
+
+    machine, _ = run(program(0x02), setup=preload_itr0)
+    same(machine.rf[0][40], F(0.0), 'PE 0 from load stream 0')
+    same(machine.rf[1][41], F(4.0), 'PE 1 from load stream 1')
+    expect_error(iss2.RULE_CAPTURE, 7, program(0x01), setup=preload_itr0)
+    return expect_error(iss2.RULE_CAPTURE, 6, [program(0)[0], instruction(lstep=1, bc=asm2.BC_POS_ZERO, lmask=1,
+                                                                        laddr=rf(42)), HALT], setup=preload_itr0)
+
+
+@test
+def test_error_stream_broadcast():
+    setup = load_setup(0, 'itr0', 0, rf(40), lmask=0x01, lmode=0, inner=1)
+    command = dict(asel=1, bsel=1, bc=asm2.BC_POS_ZERO, csel=asm2.CSEL_ZERO, d=rf(41), wr=1, lstep=1)
+    machine, _ = run([setup, instruction(mask=0x02, **command), HALT], setup=preload_itr0)
+    same(machine.rf[1][41], copied(F(0.0)), 'PE 1 on its own word')
+    expect_error(iss2.RULE_STREAM_BROADCAST, 1, [setup, instruction(mask=0x01, **command), HALT],
+                 setup=preload_itr0)
+    other = dict(command, bsel=0, b=rf(1), csel=asm2.CSEL_OTHER)
+    return expect_error(iss2.RULE_STREAM_BROADCAST, 1, [setup, instruction(mask=0x10, **other), HALT],
+                        setup=preload_itr0)
+
+
+@test
+def test_error_stream_lane():
+    setup = store_setup(0, 'ctg0', 0, lane=1, b=rf(7), inner=1)
+
+    def fill_b(machine):
+        fill(machine, 7, [F(-1.0 - pe) for pe in range(8)])
+
+    machine, _ = run([setup, instruction(mask=0x0F, a=rf(7), b=rf(7), csel=asm2.CSEL_ZERO, sstep=1,
+                                         pass_en=0, bsel=0), HALT], setup=fill_b)
+    same(machine.sram[CTG0][0], F(-5.0), 'pass of PE 4 beside a command in lane 0')
+    misses = []
+    for what, fields in (('command sum', dict(ps=1)),
+                         ('pass in lane 1', dict(bsel=1, pass_en=2, b=rf(7))),
+                         ('B port of PE 4', dict(mask=0x10, a=rf(7), b=rf(7), csel=asm2.CSEL_ZERO)),
+                         ('MIN identity under SUM', dict(op=asm2.PE_MIN, bsel=1))):
+        misses.append(expect_error(iss2.RULE_STREAM_LANE, 1, [setup, instruction(sstep=1, **fields), HALT],
+                                   setup=fill_b))
+    two = store_setup(1, 'ctg1', 0, lane=1, b=rf(7), inner=1)
+    expect_error(iss2.RULE_STREAM_LANE, 2, [setup, two, instruction(sstep=3), HALT], setup=fill_b)
+    return '%d bad hosts fail, and two store streams in one lane' % len(misses)
+
+
+@test
+def test_error_stream_codes():
+    setup = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0)
+    for bad in (dict(ctl=9), dict(arg=setup['arg'] | 1), dict(target=18 << 5), dict(r0_mem=0),
+                dict(r0_mem=7)):
+        record = dict(setup)
+        record.update(bad)
+        expect_error(iss2.RULE_CODE, 0, [record, HALT], setup=preload_itr0)
+    store = store_setup(0, 'ctg0', 0, lane=0, b=rf(7))
+    for bad in (dict(pass_en=3), dict(pass_en=0), dict(w0_src=6)):
+        record = dict(store)
+        record.update(bad)
+        expect_error(iss2.RULE_CODE, 0, [record, HALT])
+    return expect_error(iss2.RULE_CODE, 0, [instruction(ctl='SSET'), HALT])
 
 
 # ---------------------------------------------------------------- runner
