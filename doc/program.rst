@@ -733,10 +733,13 @@ stride of 7 bits. Strides are signed, in two's complement.
 ==================  =====  ====================================================
 Field               Bits   Meaning
 ==================  =====  ====================================================
+``lstep``           2      load streams stepped, bit n for load stream n
+                           (section 7.9.10)
+``sstep``           2      store streams stepped, bit n for store stream n
 ``ni_sel``, ``ni``  2, 4   inner count, as sequencer section 4.3
 ``no_sel``, ``no``  2, 4   outer count, as sequencer section 4.3
 ``ctl``             4      control action (section 7.9.3)
-``target``          10     jump target
+``target``          10     jump target, or the stream counts of SSET
 ``arg``             10     control argument
 ``cs``, ``cr``      2, 2   command group: stage offset, range code
 ``ps_s``, ``pr``    2, 2   pass group: stage offset, range code
@@ -801,7 +804,7 @@ the inner and outer index and an index out of range adds no PE. A mask
 therefore follows a row or column of a matrix, or a tile of one or both
 lanes, within one instruction. Register-file addresses wrap modulo 128 and
 SRAM addresses modulo 512, as in sequencer section 4.3. An instruction is
-455 bits wide. Read channels 0 and 1 use port 1 of their macro, and
+459 bits wide. Read channels 0 and 1 use port 1 of their macro, and
 channels 2 and 3 and both write channels use port 0. Two
 accesses to one port in one cycle, and a read and a write of one word of a
 macro in one cycle, are program errors, as in sequencer section 4.6. So
@@ -854,12 +857,15 @@ Code  Action    Effect
                 y in bits 4 to 0 of ``arg``
 6     JUMP      last: jump to ``target``
 7     HALT      last: end of solve, converged = flag
+8     SSET      first: fills a load stream, a store stream or one of each from
+                the instruction's own fields, which then do not act in its
+                elements (section 7.9.10)
 ====  ========  ===============================================================
 
 An instruction that enables nothing and has an inner count of n waits n
 cycles, so WAIT needs no code of its own. START sets i = 0, the forward
 direction, S = 1, three banks of 32 words and no open loop. Control codes
-8 to 15, start code 3 and S = 0 are reserved. Errors stop the program as in
+9 to 15, start code 3 and S = 0 are reserved. Errors stop the program as in
 sequencer section 4.7, with the cycles of datapath section 3.9.3.
 
 7.9.4 Broadcast sources
@@ -1110,20 +1116,211 @@ No such problem has been run.
 7.9.10 Load and store streams
 -----------------------------
 
-The first program shows where the instruction set falls short of the
-element schedule. In the element schedule a load or a store takes no issue
-slot of its own: it rides on whatever element runs in a free cycle. In this
-instruction set a load or a store is a field of an instruction and steps
-with that instruction's indices, so it can ride only on a host instruction
-of its own counts, and in a factor stage 124 elements of loads and stores
-still run alone. The change proposed next, and not yet specified, moves the
-read and write channels' address generators out of the instruction into a
-few stream registers, each with its macro, address, strides and count and,
-for a load, the capture address and PEs. A setup step at the start of a
-loop body fills them, and any element can then carry the next word of a
-load stream and of a store stream with a few bits. A load needs only the
-capture port and the broadcast word of its PE in that cycle, and a store
-only the B port of its passing PE, so most elements can carry one of each.
-This would also narrow the instruction by most of its 168 bits of SRAM
-address generators, which the size budget of section 7.9.5 needs as much
-as the cycles do.
+In the element schedule of section 7.8 a load or a store takes no issue
+slot of its own. In the first program a load or a store steps with the
+indices of the instruction that carries it, so it rides only on a host of
+its own counts, and 124 elements of loads and stores a factor stage issue
+alone (section 7.9.9). Streams remove that tie. A stream register holds a
+macro, an SRAM address generator with counts of its own and, for a load,
+the capture or, for a store, the data source. An SSET fills it, and any
+element then takes the stream's next word with one bit of ``lstep`` or
+``sstep``. There are two load streams and two store streams, because a
+load of one word a PE, as the update's loads are, takes one read a lane
+in each element, and a store of one word a PE takes one write a lane.
+
+The load stream registers hold the fields below, each filled from the
+SSET field that is named.
+
+====================  =====  ================================================
+Field                 Bits   From
+====================  =====  ================================================
+macro                 3      ``r0_mem``, 1 to 6
+SRAM address          28     ``r0``: base, inner, outer and stage stride
+inner, outer count    5, 5   ``target``
+capture mask, mode    8, 2   ``lmask``, ``lmode``
+mask offset           3      ``arg`` bits 5 to 3
+capture address       17     ``laddr``
+position              4, 4   inner and outer index, cleared
+====================  =====  ================================================
+
+The store stream registers hold the fields below. A store stream writes
+either a routing source of the element that steps it or a pass of its own.
+
+====================  =====  ================================================
+Field                 Bits   From
+====================  =====  ================================================
+macro                 3      ``w0_mem``, 1 to 6
+data source           3      ``w0_src``: 0 to 4 as the write channels, 5 a
+                             pass of its own
+SRAM address          28     ``w0``: base, inner, outer and stage stride
+inner, outer count    5, 5   ``target``
+pass lane             1      ``pass_en``, which names one lane
+pass tile, step       2, 1   ``pass_tile`` of that lane, ``pass_step``
+pass address          17     ``b``
+size bound            2      ``size``
+position              4, 4   inner and outer index, cleared
+====================  =====  ================================================
+
+A load stream register is 79 bits and a store stream register 75, so the
+four take 308 flops.
+
+7.9.10.1 Setup
+~~~~~~~~~~~~~~
+
+SSET (control code 8) fills one load stream, one store stream or one of
+each, as its argument and target give below. A count code of 0 to 15
+stands for a count of 1 to 16, 16 for nx and 17 for nu. Both streams of
+one SSET take the same counts.
+
+========  ==========  ========================================================
+Field     Bits        Meaning
+========  ==========  ========================================================
+``arg``   9           fill a load stream
+          8           the load stream's number
+          7           fill a store stream
+          6           the store stream's number
+          5 to 3      mask offset of the load stream's capture
+          2 to 0      reserved, 0
+target    9 to 5      inner count code
+          4 to 0      outer count code
+========  ==========  ========================================================
+
+The fields that a setup takes into a register act as zero in its own
+instruction's elements. These are read channel 0 and the load capture for
+a load stream, and write channel 0 for a store stream, with ``pass_en``,
+both pass tiles and ``pass_step`` when its source is a pass. The pass
+address and the size bound are copied and still act for the instruction's
+own command. Everything else acts as usual, so a setup rides on any
+instruction that has no other control action and leaves those fields
+free, and it takes no cycle of its own. SSET is a first action. Its
+instruction's first element must not step a stream that it fills, and the
+new contents apply from the second element on. START leaves every stream
+without a setup, and a stream keeps its setup until an SSET fills it again.
+
+7.9.10.2 Steps
+~~~~~~~~~~~~~~
+
+An element with bit n of ``lstep`` set takes word (o, i) of load stream
+n, where (o, i) is the stream's position, and the position then moves on
+by one word, inner index first. The step acts for the stage k of the
+element's load group. Its SRAM address is base + i x inner + o x outer +
+k x stage stride, read through read channel 0 on port 1 for load stream 0
+and through read channel 2 on port 0 for load stream 1, at the macro in
+E + 1. The PEs that the capture mask selects, with the stream's indices
+and offset in the mask modes of section 7.9.2, take the word as their
+broadcast word and capture it at the capture address. That address takes
+the stream's indices and its stage code counts from the load group's
+stage. The capture is written at the edge that ends T+2, as a load capture
+is, so a command can read it at distance 1.
+
+A store step acts for the stage k of the element's pass group, which
+gives the stage term of its SRAM address. With a source of 0 to 4 the
+stream writes that routing source of its element through write channel n,
+in the cycle of the source, as the write channel would. With source 5 it
+makes a pass of its own. The passing PE is tile t of the stream's lane,
+or tile (t + i) mod 4 with the tile step, and it sends the word that its
+B port reads in T+2 at the pass address (stream indices, stage code from
+the pass group's stage). The lane's sum then holds that word in T+12,
+where the write takes it. A passing PE that the size bound disables sends
+the identity, which is written. A later element can take the lane's sum
+as its broadcast word, but the stepping element's own routing, pivot
+operand and eight-input sum cannot use that lane.
+
+A step in an element whose group does not act moves the position on and
+reads, captures and writes nothing, so that every stage of a loop body
+steps its streams alike. A stream keeps its position from one instruction
+to the next. It returns to the first word at its setup, at a KSET and
+after the last element of a KLOOP that steps i. In each
+stage of a loop a stream therefore takes the same words, moved by k times
+its stage stride as the channels' addresses are.
+
+A step takes the resources below in its element, besides those of the
+element's own fields.
+
+===========================  ================================================
+Step                         Resources
+===========================  ================================================
+load stream 0                read channel 0 and port 1 of its macro in E + 1,
+                             and the broadcast word and port K of each
+                             capturing PE in T+2
+load stream 1                read channel 2 and port 0 of its macro in
+                             E + 1, and as load stream 0
+store stream n, source 0     write channel n and port 0 of its macro in the
+to 4                         source's cycle
+store stream n, pass         write channel n and port 0 of its macro in
+                             T+12, the B port of the passing PE in T+2, and
+                             the partial sum and sum of its lane
+===========================  ================================================
+
+7.9.10.3 Errors
+~~~~~~~~~~~~~~~
+
+A stream's reads, writes and captures obey the rules of section 7.9.2 as
+a channel's do. Two accesses to one port in one cycle, a read and a write
+of one word, a read of a word in flight, two captures into one PE, two
+writes of one register-file word and an access outside a macro are
+therefore program errors. The following are program errors as well:
+
+* a step of a stream that has no setup, or a step in the first element of
+  the SSET that fills it
+* a step of a stream that has taken all its words since it last returned
+  to the first word
+* a load stream step in an element that uses the stream's read channel,
+  or a store stream step in one that uses the stream's write channel
+* a store stream on the macro of another write of its element, the other
+  store stream's included
+* a load stream capture into a PE whose broadcast word the element's
+  command uses, with B as the broadcast in that PE or C from the other
+  lane in its partner
+* a store stream pass in a lane that sends a command sum, a pass of the
+  element's own or the other store stream's pass, or from a PE whose
+  command reads B from its register file
+* a store stream pass in an element whose operation's identity is not
+  that of its reduction mode (an FMA with MIN, or MIN or CMIN with SUM),
+  because the lane sum would then differ from the passed word
+* an SSET with bits 2 to 0 of its argument set or with neither stream, a
+  count code above 17, a macro code of 0 or 7, a store source of 6 or 7,
+  or a pass in no lane or both lanes
+
+``model/iss2.py`` stops with each of these, and ``model/test_iss2.py`` sees
+each fire on a bad program at commit d8c8ecf.
+
+7.9.10.4 Results and width
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the stream test of ``model/test_iss2.py`` at commit d8c8ecf, a loop
+loads one word a PE from itr0, runs two commands and stores the loaded
+word of every PE to ctg0 and ctg1. With the loads riding on the first
+command and the stores on the second it writes the same register-file and
+SRAM words as with the loads and stores in the channels, forward and
+backward, in 83 cycles against 201 for ten stages. The first program does
+not use streams yet, so no phase of it has been measured with them.
+
+Once every load and store of a program is a stream step, the read
+channels (4 x 31 bits), the load capture (27 bits) and the write channels
+(2 x 34 bits) can leave the instruction, which is then 240 bits wide. SSET
+would then take its fields from a setup table that its argument indexes,
+as the descriptor tables of section 7.9.5 are indexed. A command that
+takes a read word as its broadcast operand, as 23 instructions of the
+first program do, would need the word captured first (distance 1) or a
+broadcast code that names a load stream's word. Neither is specified yet.
+
+The table below estimates the program table at the density of section
+7.9.5, about 0.069 cells a bit. The size budget of section 7.9.5 is 300
+instructions in about 6,700 cells.
+
+=====================================  =====  ================  ================
+Instruction                            Bits   300 instructions  512 instructions
+=====================================  =====  ================  ================
+with the stream fields                 459    9,500             16,200
+indexed form of section 7.9.5          327    6,800             11,600
+loads and stores in streams only       240    5,000             8,500
+=====================================  =====  ================  ================
+
+At 240 bits the budget's cells hold about 400 instructions. The first
+program has 512, of which 67 carry only loads and 31 only pass stores
+(counted in the records that ``model/program2_solve.py`` builds at commit
+4329679). If every one of them rode on another instruction, 414 would
+remain, about 6,900 cells at 240 bits. That is about 200 cells over the
+budget's cells and 114 instructions over its count, before the setup
+table and the stream registers of datapath section 3.9.5 are added.
