@@ -206,6 +206,10 @@ broadcast          one word for each tile and lane, each with its own source
 SRAM reads         four read channels: channels 0 and 1 on port 1 and
                    channels 2 and 3 on port 0 of any macro
 SRAM writes        two write channels, each on port 0 of its own macro
+streams            two load and two store stream registers, which give read
+                   channels 0 and 2 and write channels 0 and 1 their
+                   addresses, captures and passes in place of the
+                   instruction's fields (program section 7.9.10)
 pivot unit         operand from either lane's four-input sum or from the
                    eight-input sum, and reciprocal, square root or both of
                    one operand, with a result register for each
@@ -370,10 +374,24 @@ four read and two write channels           +1,400      sequencer address path, +
                                                        today, open
 pivot operand select, both operations      +400        one multiplexer level before the
                                                        pivot's first stage, +0.5 ns
+four stream registers with their address   +1,600      sequencer address path, one
+paths                                                  multiplexer level more into the
+                                                       channels, open
 =========================================  ==========  ==================================
+
+The streams' figure is an estimate from their 308 flops with the
+multiplexers that load them (about 600 cells), an address path a stream
+for its SRAM and register-file addresses and its count (about 200 cells
+each) and the select of each channel's address (about 200 cells). No
+stream has been synthesized.
 
 By these estimates the tile comes to about 44,600 cells against its
 ceiling of 52,500. The top's own logic comes to about 51,000 cells against
 its ceiling of 48,000 with a program table of 450 instructions in the
 indexed form of program section 7.9.5, and to about 47,700 with 300
 instructions, so the size of the program decides whether the top fits.
+The stream registers add about 1,600 cells to both figures. With every
+load and store in a stream, the instruction of program section 7.9.10.4
+is 240 bits wide, and 300 instructions take about 1,800 cells less than
+in the indexed form, so the top would come to about 47,500 before the
+setup table of that section is added.
