@@ -1223,6 +1223,65 @@ def test_stream_host_source():
 
 
 @test
+def test_stream_lane_sum():
+    """A store stream's pass fills its lane's sum register for a later
+    element, but its own element's routing cannot use that lane."""
+    setup = store_setup(0, 'ctg0', 0, lane=1, b=rf(7), inner=1)
+
+    def fill_b(machine):
+        fill(machine, 7, [F(-1.0 - pe) for pe in range(8)])
+
+    machine, _ = run([setup, instruction(sstep=1)] + wait(11) + [broadcast_reader(30, asm2.BC_LANE1), HALT],
+                     setup=fill_b)
+    same(machine.rf[0][30], copied(F(-5.0)), 'lane 1 sum at distance 12')
+    expect_error(iss2.RULE_UNDEFINED, 16, [setup, instruction(sstep=1, w1=write('itr0', asm2.SRC_LANE1, 3)), HALT],
+                 setup=fill_b)
+    return expect_error(iss2.RULE_UNDEFINED, 17,
+                        [setup, instruction(sstep=1, bsel=1, pass_en=1, b=rf(7), w1=write('itr0', asm2.SRC_EIGHT, 3)),
+                         HALT], setup=fill_b)
+
+
+@test
+def test_stream_groups():
+    """With two stages in flight, loads step in the load group (k = i - 1,
+    from stage 1 in the first element) and stores in the pass group (k = i),
+    and a step whose group does not act still moves the position on."""
+    host = dict(mask=0x10, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1,
+                ls=1, lstep=1, ps_s=0, pr=asm2.RANGE_STAGES, sstep=1)
+    program = [load_setup(0, 'itr0', 0, rf(50, stage=asm2.STAGE_OWN), lmask=0, lmode=1, inner=2, stage=8),
+               store_setup(0, 'itr1', 100, source=asm2.SRC_LANE1, inner=2, stage=4),
+               instruction(ctl='KSET', loop=(0, 2, asm2.START_FIRST), lr=asm2.RANGE_STATE_STAGES, **host),
+               instruction(ctl='KLOOP', lr=asm2.RANGE_STAGES, **host), HALT]
+
+    def setup(machine):
+        for address in range(32):
+            machine.host_write(ITR0, address, F(float(address)))
+
+    machine, _ = run(program, setup=setup, stages=3)
+    for k in range(3):
+        same(machine.rf[0][50 + 32 * k], F(8.0 * k) if k else None, 'word 0 of stage %d in PE 0' % k)
+        same(machine.rf[1][50 + 32 * k], F(8.0 * k + 1), 'word 1 of stage %d in PE 1' % k)
+    for k in range(4):
+        for word in range(2):
+            same(machine.sram[ITR1][100 + 4 * k + word], F(3.0) if k < 3 else None, 'store %d of stage %d' % (word, k))
+    return 'stage 0 skips word 0 and still loads word 1, stores for stages 0 to 2'
+
+
+@test
+def test_stream_pass_size():
+    program = [store_setup(0, 'itr0', 50, lane=0, b=rf(7), size=asm2.SIZE_STATE), instruction(inner=4, sstep=1),
+               HALT]
+
+    def setup(machine):
+        fill(machine, 7, [F(1.0 + pe) for pe in range(8)])
+
+    machine, _ = run(program, setup=setup, nx=2)
+    for tile in range(4):
+        same(machine.sram[ITR0][50 + tile], F(1.0 + tile) if tile < 2 else NZ, 'pass of PE %d with nx = 2' % tile)
+    return 'a store stream pass of PEs 2 and 3 beyond nx stores -0.0'
+
+
+@test
 def test_error_stream_setup():
     setup = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0, inner=2)
     run([setup, instruction(lstep=1), HALT], setup=preload_itr0)
