@@ -911,7 +911,12 @@ be over its ceiling of 48,000 by about 3,000 cells (datapath section
 about as many as release 1.1's table. The program of release 1.1 uses 79
 distinct read and 43 distinct write address generators, so tables of 64
 entries may be too few. The count of the first program decides their
-size, and their cells join the estimate before the budget is fixed.
+size, and their cells join the estimate before the budget is fixed. The
+first program (section 7.9.9, commit 4329679) uses 87 distinct read and 37 distinct write
+generators, so it does not fit tables of 64 entries (design review,
+DR-66). The streams of section 7.9.10 add 4 bits, which makes the
+instruction 459 bits wide and 327 in the indexed form. These figures are
+from the width of the assembler's field table.
 
 7.9.6 Cycle budget
 ------------------
