@@ -1077,28 +1077,37 @@ SCALED = dict(inner=4, mask=0xFF, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=
               d=rf(22, stage=asm2.STAGE_OWN), wr=1, cr=asm2.RANGE_STAGES)
 
 
-def channel_sweep(down):
+def sweep_offsets(in_flight):
+    """Loads of stage i, commands of the stage in the middle and passes of
+    the oldest stage in flight."""
+    return dict(ls=0), dict(cs=(in_flight - 1) // 2), dict(ps_s=in_flight - 1)
+
+
+def channel_sweep(down, in_flight=1):
     """Tile loads of itr0 and pass stores to ctg0 and ctg1 in the read and
     write channels."""
-    return [instruction(ctl='KSET', loop=(down, 1, asm2.START_FIRST), inner=4, lr=asm2.RANGE_STAGES,
+    load, command, passes = sweep_offsets(in_flight)
+    return [instruction(ctl='KSET', loop=(down, in_flight, asm2.START_FIRST), inner=4, lr=asm2.RANGE_STAGES,
                         r0=read('itr0', 0, inner=1, stage=8), r2=read('itr0', 4, inner=1, stage=8),
                         bc=[asm2.BC_READ] * 4 + [asm2.BC_READ + 2] * 4, lmask=0xFF, lmode=3,
-                        laddr=rf(20, stage=asm2.STAGE_OWN)),
-            instruction(**PRODUCT),
-            instruction(**SCALED)] + [
+                        laddr=rf(20, stage=asm2.STAGE_OWN), **load),
+            instruction(**dict(PRODUCT, **command)),
+            instruction(**dict(SCALED, **command))] + [
             instruction(inner=4, bsel=1, pr=asm2.RANGE_STAGES, pass_en=1 << lane, pass_tile=(0, 0), pass_step=1,
                         b=rf(20, stage=asm2.STAGE_OWN),
                         w0=write(('ctg0', 'ctg1')[lane], asm2.SRC_LANE0 + lane, 4 * lane, inner=1, stage=8),
-                        ctl='KLOOP' if lane else 'none')
+                        ctl='KLOOP' if lane else 'none', **passes)
             for lane in (0, 1)] + [HALT]
 
 
-def stream_sweep(down):
+def stream_sweep(down, in_flight=1):
     """The same words with the loads riding on one command and the stores
     on the next."""
+    load, command, passes = sweep_offsets(in_flight)
     return [both_setups(0, 0, stage=8), both_setups(1, 1, stage=8),
-            instruction(ctl='KSET', loop=(down, 1, asm2.START_FIRST), lstep=3, lr=asm2.RANGE_STAGES, **PRODUCT),
-            instruction(ctl='KLOOP', sstep=3, pr=asm2.RANGE_STAGES, **SCALED), HALT]
+            instruction(ctl='KSET', loop=(down, in_flight, asm2.START_FIRST), lstep=3, lr=asm2.RANGE_STAGES,
+                        **dict(PRODUCT, **command, **load)),
+            instruction(ctl='KLOOP', sstep=3, pr=asm2.RANGE_STAGES, **dict(SCALED, **command, **passes)), HALT]
 
 
 def sweep_words(machine):
@@ -1389,6 +1398,217 @@ def test_error_stream_codes():
         record.update(bad)
         expect_error(iss2.RULE_CODE, 0, [record, HALT])
     return expect_error(iss2.RULE_CODE, 0, [instruction(ctl='SSET'), HALT])
+
+
+# ---------------------------------------------------------------- stream review cases
+
+@test
+def test_stream_three_stages():
+    checked = []
+    for down in (False, True):
+        for stages in (1, 2, 4, 10):
+            runs = [run(build(down, 3), setup=sweep_words, constants=[F(1.5)], stages=stages)
+                    for build in (channel_sweep, stream_sweep)]
+            (channels, channel_result), (streams, stream_result) = runs
+            where = '%s N=%d' % ('backward' if down else 'forward', stages)
+            expect(channels.sram == streams.sram, '%s: SRAM differs' % where)
+            for pe in range(8):
+                for bank in range(3):
+                    same(streams.rf[pe][20 + 32 * bank], channels.rf[pe][20 + 32 * bank],
+                         '%s: PE %d bank %d' % (where, pe, bank))
+            written = [word for memory in (CTG0, CTG1) for word in streams.sram[memory] if word is not None]
+            expect(len(written) == 8 * stages, '%s: %d words stored' % (where, len(written)))
+            checked.append('%s %d against %d' % (where, stream_result.solve_cycles, channel_result.solve_cycles))
+    return 'S = 3, every word equal; ' + ', '.join(checked)
+
+
+@test
+def test_stream_size_counts():
+    """A load stream of nx x nu words, at (1, 1, 1) and (8, 4, 10)."""
+    setup = load_setup(0, 'itr0', 0, rf(40, outer=1), lmask=0, lmode=1, inner='nx', outer='nu', r0_outer=8)
+    steps = [setup, instruction(inner='nx', outer='nu', lstep=1)]
+
+    def words(machine):
+        for address in range(32):
+            machine.host_write(ITR0, address, F(float(address)))
+
+    for nx, nu in ((1, 1), (8, 4)):
+        machine, _ = run(steps + [HALT], setup=words, nx=nx, nu=nu, stages=10 if nx > 1 else 1)
+        for outer in range(nu):
+            for inner in range(nx):
+                same(machine.rf[inner][40 + outer], F(8.0 * outer + inner), '(%d, %d) word (%d, %d)'
+                     % (nx, nu, outer, inner))
+        expect_error(iss2.RULE_STREAM_COUNT, 1 + nx * nu, steps + [instruction(lstep=1), HALT], setup=words,
+                     nx=nx, nu=nu)
+    return 'nx x nu words at (1, 1, 1) and (8, 4, 10), and one step more fails at each'
+
+
+@test
+def test_stream_start_clears():
+    """A solve that stops with code 4 after one step, then a second solve
+    on the same machine without a load or reset."""
+    setup = load_setup(0, 'itr0', 0, rf(40, inner=1), lmask=1, lmode=0)
+    first = [setup, instruction(lstep=1), instruction(ps=1, pop=asm2.POP_RECIP)] + wait(40) + [HALT]
+    machine = iss2.Machine(first)
+    preload_itr0(machine)
+    result = machine.solve(size(), 0)
+    expect(result.code == iss2.ERR_RECIP, 'first solve ends with code %d, not 4' % result.code)
+    same(machine.rf[0][40], F(0.0), 'word 0 of the first solve')
+    machine.program = [asm2.decode(asm2.encode(record)) for record in (instruction(lstep=1), HALT)]
+    try:
+        machine.solve(size(), 0)
+        raise Miss('the second solve steps the first solve\'s stream')
+    except iss2.ProgramError as error:
+        expect(error.rule == iss2.RULE_STREAM_SETUP, 'second solve: %s' % error)
+    machine.program = [asm2.decode(asm2.encode(record)) for record in (setup, instruction(lstep=1), HALT)]
+    machine.rf_write(0, 40, F(-1.0))
+    machine.solve(size(), 0)
+    same(machine.rf[0][40], F(0.0), 'word 0 of the second solve')
+    return 'no setup survives START, and a new setup starts at word 0'
+
+
+@test
+def test_stream_position_width():
+    """A load stream of 1 x 16 words ends at outer index 16, one bit more
+    than its position field holds."""
+    setup = load_setup(0, 'itr0', 0, rf(40, outer=1), lmask=1, lmode=0, inner=1, outer=16, r0_outer=1)
+    machine, _ = run([setup, instruction(inner=16, lstep=1), HALT], setup=preload_itr0)
+    for outer in range(16):
+        same(machine.rf[0][40 + outer], F(float(outer)), 'word %d' % outer)
+    position = machine.load_streams[0]['position']
+    expect(position == (16, 0), 'position (%d, %d) after the last word' % position)
+    expect_error(iss2.RULE_STREAM_COUNT, 17, [setup, instruction(inner=16, lstep=1), instruction(lstep=1), HALT],
+                 setup=preload_itr0)
+    return 'position (16, 0) after 16 words needs 5 outer bits, and the seventeenth step fails'
+
+
+def staged_store(streamed, source, pop=asm2.POP_NONE):
+    """Two stages in flight, the command on stage i and the pass group on
+    stage i - 1, and the command's result stored by write channel 0 or by
+    store stream 0."""
+    command = dict(mask=1, a=rf(1, stage=asm2.STAGE_OWN), bsel=1, bc=asm2.BC_SCALAR, sx=0, csel=asm2.CSEL_ZERO,
+                   ps=1, pop=pop, cr=asm2.RANGE_STAGES, ps_s=1, pr=asm2.RANGE_STAGES)
+    target = write('itr1', source, 100, stage=4)
+    setups = []
+    if streamed:
+        setups = [instruction(stream=dict(store=0, inner=1), w0=target)]
+        command['sstep'] = 1
+    else:
+        command['w0'] = target
+    return setups + [instruction(ctl='KSET', loop=(0, 2, asm2.START_FIRST), **command), instruction(ctl='KLOOP'),
+                     HALT]
+
+
+@test
+def test_stream_store_stage():
+    """A store stream with a routing source against the write channel that
+    it replaces, with the command and pass groups one stage apart."""
+    def setup(machine):
+        for bank in range(3):
+            machine.rf_write(0, 1 + 32 * bank, F(2.0 + bank))
+
+    misses = []
+    for name, source, pop in (('lane 0 sum', asm2.SRC_LANE0, asm2.POP_NONE),
+                              ('reciprocal', asm2.SRC_RECIP, asm2.POP_RECIP)):
+        channel, _ = run(staged_store(False, source, pop), constants=[ONE], setup=setup, stages=3)
+        try:
+            streamed, _ = run(staged_store(True, source, pop), constants=[ONE], setup=setup, stages=3)
+        except iss2.ProgramError as error:
+            misses.append('%s: %s' % (name, error))
+            continue
+        for k in range(3):
+            got, want = streamed.sram[ITR1][100 + 4 * k], channel.sram[ITR1][100 + 4 * k]
+            if got != want:
+                misses.append('%s of stage %d: %s, write channel %s' % (name, k, show(got), show(want)))
+    expect(not misses, '; '.join(misses))
+    return 'the stream stores what write channel 0 stores'
+
+
+@test
+def test_stream_write_channel_cycle():
+    """Store stream 0 writes through write channel 0 in cycle 17, where the
+    element before it writes its eight-input sum through write channel 0."""
+    sums = dict(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)
+    program = [store_setup(0, 'ctg1', 30, source=asm2.SRC_LANE0, inner=1),
+               instruction(w0=write('ctg0', asm2.SRC_EIGHT, 30), **sums), instruction(sstep=1, **sums), HALT]
+
+    def setup(machine):
+        fill(machine, 1, A_WORDS)
+        fill(machine, 2, B_WORDS)
+
+    try:
+        machine, _ = run(program, setup=setup)
+    except iss2.ProgramError as error:
+        return str(error)
+    raise Miss('write channel 0 carries two writes in cycle 17 (ctg0 word 30 %s, ctg1 word 30 %s) '
+               'without a program error' % (show(machine.sram[CTG0][30]), show(machine.sram[CTG1][30])))
+
+
+@test
+def test_stream_setup_codes():
+    """SSET argument bits that belong to a stream that the SSET does not
+    fill."""
+    load = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0)
+    store = store_setup(0, 'ctg0', 0, source=asm2.SRC_LANE0)
+    misses = []
+    for what, record, bits in (('load stream number without a load', store, 1 << 8),
+                               ('store stream number without a store', load, 1 << 6),
+                               ('capture offset without a load', store, 5 << 3)):
+        record = dict(record, arg=record['arg'] | bits)
+        try:
+            run([record, HALT], setup=preload_itr0)
+            misses.append('%s (argument %03x) accepted' % (what, record['arg']))
+        except iss2.ProgramError as error:
+            if error.rule != iss2.RULE_CODE:
+                misses.append('%s: %s' % (what, error))
+    expect(not misses, '; '.join(misses))
+    return 'each stops with a reserved code'
+
+
+@test
+def test_stream_read_code():
+    """Broadcast code 2 in a PE that load stream 0 does not fill, in the
+    element that steps the stream through read channel 0."""
+    setup = load_setup(0, 'itr0', 5, rf(40), lmask=1, lmode=0, inner=1)
+    user = instruction(lstep=1, mask=2, asel=1, bsel=1, bc=asm2.BC_READ, csel=asm2.CSEL_ZERO, d=rf(41), wr=1)
+    return expect_error(iss2.RULE_UNDEFINED, 6, [setup, user, HALT], setup=preload_itr0)
+
+
+@test
+def test_stream_kset_rewind():
+    """A KSET that opens no loop returns a store stream to its first word
+    between its second and third steps, without a program error."""
+    command = dict(inner=2, mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1,
+                   sstep=1)
+    program = [store_setup(0, 'itr1', 200, source=asm2.SRC_LANE0, inner=4), instruction(**command),
+               instruction(ctl='KSET', loop=(0, 1, asm2.START_N)), instruction(**dict(command, sx=asm2.SX_NX)),
+               HALT]
+    machine, _ = run(program, nx=2, stages=5)
+    for word, want in enumerate((F(2.0), F(2.0), None, None)):
+        same(machine.sram[ITR1][200 + word], want, 'word %d' % word)
+    return 'words 0 and 1 rewritten with nx, words 2 and 3 never written'
+
+
+@test
+def test_error_stream_rules():
+    """A store stream on its element's write channel macro, a stream capture
+    and port W on one word, stream accesses outside a macro, both identity
+    mismatches and store source 7."""
+    store = store_setup(0, 'itr1', 0, source=asm2.SRC_LANE0, inner=1)
+    expect_error(iss2.RULE_WRITE_MACRO, 1, [store, instruction(ps=1, sstep=1, w1=write('itr1', asm2.SRC_LANE1, 9)),
+                                            HALT])
+    load = load_setup(0, 'itr0', 0, rf(40), lmask=1, lmode=0, inner=1)
+    writer = instruction(mask=1, asel=1, bsel=1, bc=asm2.BC_POS_ZERO, csel=asm2.CSEL_ZERO, d=rf(40), wr=1)
+    expect_error(iss2.RULE_RF_WRITE, 11, [load, writer] + wait(4) + [instruction(lstep=1), HALT], setup=preload_itr0)
+    expect_error(iss2.RULE_OUTSIDE, 1, [load_setup(0, 'itr0', 511, rf(40), lmask=1, lmode=0, inner=1),
+                                        instruction(lstep=1), HALT], setup=preload_itr0)
+    expect_error(iss2.RULE_OUTSIDE, 16, [store_setup(0, 'itr1', 511, source=asm2.SRC_LANE0, inner=1),
+                                         instruction(ps=1, sstep=1), HALT])
+    passing = store_setup(0, 'ctg0', 0, lane=1, b=rf(7), inner=1)
+    for fields in (dict(rmode=asm2.RMODE_MIN), dict(op=asm2.PE_CMIN)):
+        expect_error(iss2.RULE_STREAM_LANE, 1, [passing, instruction(sstep=1, bsel=1, **fields), HALT],
+                     setup=lambda machine: fill(machine, 7, A_WORDS))
+    return expect_error(iss2.RULE_CODE, 0, [dict(passing, w0_src=7), HALT])
 
 
 # ---------------------------------------------------------------- runner
