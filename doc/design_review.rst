@@ -858,3 +858,142 @@ DR-71  medium    The first program takes 512 instructions     Loads, passes and 
                  its instructions carry one to eight
                  elements.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings on the load and store streams
+======================================
+
+DR-72 to DR-79 came from working cases through the load and store streams
+of program section 7.9.10, their rows in sections 7.9.2 and 7.9.3 and
+datapath section 3.9, and through the instruction-set simulator at commit
+e668cdf. No program uses streams yet and no RTL of them exists, so every
+fix below is proposed, not made, and the simulator, the assembler and the
+specification are unchanged. The cases below came out right, each run in
+``model/test_iss2.py`` unless it is said to be read or computed.
+
+* A load stream and a read channel of its element on one port stop with a
+  port error, and a store stream on the macro of its element's write
+  channel stops with the write-macro error.
+* A step in an element whose group does not act moves the position on and
+  accesses nothing. With three stages in flight the streams write the same
+  register-file and SRAM words as the channels, forward and backward, at
+  N = 1, 2, 4 and 10 (test stream three stages).
+* An SSET that steps the stream that it fills stops in its first element.
+  An SSET inside a loop body refills its stream at every pass (read).
+* A stream stepped past its count stops, also with counts nx and nu at
+  (1, 1, 1) and (8, 4, 10) (test stream size counts).
+* No setup survives START. After a solve that stops with an error in
+  mid-stream, a second solve without a reset that steps the stream stops
+  with no setup, and a new setup starts at word 0 (test stream start
+  clears). A reset of ``clk`` ends the solve, and the next START clears the
+  setups in the same way (read).
+* A load stream capture into a PE whose broadcast word its element's
+  command uses stops, for B in that PE and for C in its partner.
+* A stream's SRAM address takes the stage of its group times the stage
+  stride and wraps modulo 512 as a channel's address does (read, not run
+  at a negative stage).
+* Every field of an SSET, ``lstep`` and ``sstep`` included, round-trips
+  through the indexed form and its descriptor tables (test round trip).
+  The 240-bit width and the cell table of section 7.9.10.4 follow from
+  the field table (computed).
+
+The findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-72  medium    A store stream with a routing source (codes  A store step with a source of 0 to 4 takes  python3 model/test_iss2.py, test stream
+                 0 to 4) acts in the stage and range of the   the stage and range of the group that       store stage, which compares the stream with
+                 pass group (program section 7.9.10.2), but   routes that source (the pass group with     write channel 0. Fails (miss): stages 0 to 2
+                 the write channel that it replaces acts in   pass_en, the command group otherwise), as   get 3.0, 4.0 and -0.0 where the channel
+                 the group that formed the sum, which is the  the write channel does. Only a pass of the  writes 2.0, 3.0 and 4.0, and the reciprocal
+                 command group in an element without a pass   stream's own (source 5) takes the pass      case stops in cycle 7.
+                 (section 7.9.2, DR-64). In a forward loop    group. Section 7.9.10.2 and the simulator
+                 with S = 2 and N = 3, the command on stage   state it. Proposed, not made.
+                 i and the pass group on stage i - 1, the
+                 lane 0 sum of stage k goes to the address
+                 of stage k - 1, the sum of stage 0 is lost,
+                 and at i = 3, where the command does not
+                 act, -0.0 is written at the address of
+                 stage 2. With the reciprocal as the source,
+                 the simulator stops at i = 3 with an
+                 undefined result, because that element has
+                 no pivot operation.
+DR-73  medium    The resource table of program section        A write channel carries one write a cycle,  python3 model/test_iss2.py, test stream
+                 7.9.10.2 books write channel n for a store   and two writes of one channel in one        write channel cycle. Fails (miss): both
+                 stream in the cycle of its source, but       cycle, from its fields or from a store      writes land. A count of write channels used
+                 section 7.9.2 does not make two writes of    stream, are a program error that section    twice in one cycle in whole solves of the
+                 one channel in one cycle a program error,    7.9.2 lists and the simulator books. The    first program, by a script on the simulator
+                 and the simulator books only the macro       prologue then moves one of its two writes.  that was not kept, found addresses 7 and 8
+                 ports. Store stream 0 writing a lane 0 sum   If the datapath is to carry more than one,  in cycle 77 at (1, 1, 1) and in cycle 84 at
+                 to ctg1 in T+12 and the element before it    the resource table drops the channel        (8, 4, 10), and no other.
+                 writing its eight-input sum to ctg0 through  instead. Proposed, not made.
+                 write channel 0 in T+13 meet in cycle 17
+                 without an error. The first program does
+                 the same once, at addresses 7 and 8 of its
+                 prologue, so it already assumes a write
+                 channel that carries two writes in one
+                 cycle.
+DR-74  low       Every KSET, and every KLOOP that steps i,    A bit of the SSET argument (bit 2, now      python3 model/test_iss2.py, test stream kset
+                 returns every stream to its first word       reserved) marks a stream that KSET and      rewind, which checks the present behaviour
+                 (section 7.9.10.2), also a KSET that opens   KLOOP return to its first word. Every       and changes with the fix. Passes.
+                 no loop and a stream that the loop never     other stream returns only at its SSET, so
+                 steps. A store stream of four words that     a step past its words stops. Proposed, not
+                 takes two words before a KSET with start     made.
+                 code 1 takes words 0 and 1 again after it,
+                 and words 2 and 3 are never written,
+                 without a program error. A stream set up
+                 before a loop and continued after it is
+                 rewound in the same way.
+DR-75  low       The SSET argument of section 7.9.10.1        Each is a program error with the reserved   python3 model/test_iss2.py, test stream
+                 reserves bits 2 to 0 but does not say what   codes of section 7.9.10.3, as DR-67 made    setup codes. Fails (miss): all three are
+                 bit 8 means without bit 9, bit 6 without     the other undefined codes. Proposed, not    accepted.
+                 bit 7, or a capture offset in bits 5 to 3    made.
+                 without a load stream. The simulator
+                 accepts all three (arguments 180, 240 and
+                 0a8, in hexadecimal) and ignores those
+                 bits.
+DR-76  low       The position of a stream register is 4 + 4   The outer index takes 5 bits, so a load     python3 model/test_iss2.py, test stream
+                 bits (section 7.9.10). After the last word   stream register is 80 bits, a store stream  position width: position (16, 0) after 16
+                 of a stream with an outer count of 16 the    register 76 and the four 312 flops.         words, and the seventeenth step stops.
+                 outer index is 16, so four bits cannot tell  Proposed, not made.                         Passes, since only the text is wrong.
+                 a spent stream from a new one, and the step
+                 past its count that section 7.9.10.3 makes
+                 an error would take word (0, 0) again. The
+                 simulator keeps the index as an integer, so
+                 it stops as the text requires.
+DR-77  low       Load stream 0 reads through read channel 0   Codes 2 and 4 give the stream's word in     python3 model/test_iss2.py, test stream read
+                 and load stream 1 through read channel 2,    every PE of the stepping element, which is  code, which checks the present stop and
+                 so broadcast codes 2 and 4 of the stepping   the code that section 7.9.10.4 asks for,    changes with the fix. Passes.
+                 element would carry the stream's word.       and the simulator follows. Otherwise the
+                 Section 7.9.10 does not say what those       use is a program error of its own.
+                 codes give in a PE that the capture mask     Proposed, not made.
+                 does not select. The simulator treats the
+                 channel as idle: a command in PE 1 with
+                 code 2, beside a stream capture into PE 0,
+                 stops in cycle 6 with an undefined result
+                 (read channel 0 is idle). Section 7.9.10.4
+                 leaves a broadcast code for a load stream's
+                 word unspecified.
+DR-78  low       Program section 7.9.5 still gives the        Section 7.9.5 gives 459 and 327 bits,       python3 model/test_iss2.py, test field
+                 instruction without the streams, 455 bits    about 14,300 and 10,200 cells at 450        widths, checks 459 and 327 bits. Passes. The
+                 and 323 in the indexed form, and 6,700       instructions and 6,800 at 300, and section  text is unchanged.
+                 cells for 300 indexed instructions. Section  3.9.5 recomputes the top's figures, each
+                 7.9.2 gives 459 bits, and the table of       about 100 cells higher. Proposed, not
+                 section 7.9.10.4 gives 327 bits and 6,800    made.
+                 cells. Datapath section 3.9.5 derives the
+                 top's cells at 450 and 300 instructions,
+                 and with streams at 240 bits, from the
+                 older widths.
+DR-79  low       Sections 7.9.10.3 and 7.9.10.4 cite the      Sections 7.9.10.3 and 7.9.10.4 cite         python3 model/test_iss2.py, test error
+                 stream tests at commit d8c8ecf, which is     c48058c for the stream test, and the        stream rules, fires each of the six on a bad
+                 not in the project's history. Its            commit that adds the missing error tests    program. Passes, so the simulator was right
+                 model/iss2.py and model/test_iss2.py are     for the errors. Proposed, not made.         on each.
+                 those of commit c48058c. Section 7.9.10.3
+                 also says that every error it lists is seen
+                 to fire, but at that commit no test fired a
+                 store stream on the macro of its element's
+                 write channel, a stream capture and port W
+                 on one word, a stream access outside a
+                 macro, an FMA under MIN, CMIN under SUM or
+                 store source 7.
+=====  ========  ===========================================  ==========================================  ============================================
