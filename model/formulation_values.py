@@ -117,7 +117,7 @@ def dot8(left, right, addend=None, addend_pe=0):
 class Solver:
     order = 'cholesky'
 
-    def __init__(self, problem, broken=False):
+    def __init__(self, problem, broken=None):
         self.nx, self.nu, self.stages = problem['nx'], problem['nu'], problem['N']
         self.broken = broken
         words = lambda array: [[word(x) for x in row] for row in np.atleast_2d(array)]  # noqa: E731
@@ -418,7 +418,7 @@ class Solver:
         if not corrector:
             # corrector's gradient terms, a = p_l n_l - p_u n_u and v = n_u - n_l
             self.a[element] = fma(products[0], n[0], neg(mul(products[1], n[1])))
-            self.v[element] = fma(MINUS_ONE, n[0], n[1]) if not self.broken else fma(MINUS_ONE, n[1], n[0])
+            self.v[element] = fma(MINUS_ONE, n[0], n[1]) if self.broken != 'v' else fma(MINUS_ONE, n[1], n[0])
         return out
 
     # ------------------------------------------------------------ corrector backward sweep
@@ -453,24 +453,67 @@ class Solver:
         ratio = mul(self.mu_aff, recip(mu))
         return mul(self.mu_aff, mul(ratio, ratio))
 
-    def solve(self, tolerance, limit, snapshot_at=None):
+    def solve(self, tolerance, limit):
         self.a, self.v = {}, {}
         tol = word(tolerance)
         for iteration in range(1, limit + 1):
             self.factor_sweep()
-            if iteration == snapshot_at:
-                self.snapshot = ({key: value(bits) for key, bits in self.z.items()},
-                                 {key: value(bits) for key, bits in self.lam.items()})
-            if value(self.mu) < value(tol):
-                return 'converged', iteration
-            if iteration == limit:
-                return 'limit', iteration
+            status = 'converged' if value(self.mu) < value(tol) else 'limit' if iteration == limit else None
+
+            # The program runs the rest of the iteration after CHECK as well,
+            # so the last direction is solved but not applied.
             sigma_mu = self.centring(self.forward(False))
             self.corrector_backward(sigma_mu)
             self.forward(True, sigma_mu)
-            if iteration == snapshot_at:
-                return 'direction', iteration
+            if status:
+                self.costate_pass(sigma_mu)
+                return status, iteration
             self.alpha = self.alpha_next
+
+    # ------------------------------------------------------------ costate pass
+    def costate_terms(self, element, sigma_mu):
+        """D x+ + g of a state element, with D formed again as the update
+        formed it and g the corrected gradient."""
+        z, point = self.z[element], self.newton[element]
+        low, high = self.bound(element)
+        negated = (fma(MINUS_ONE, z, low), fma(MINUS_ONE, high, z))
+        terms = []
+        for side in range(2):
+            lam = self.lam[(element, side)]
+            floored = minimum([word(-SLACK_FLOOR), negated[side]])
+            reciprocal = recip(checked(fp32.fma(floored, lam, NEG_ZERO, 1)))
+            terms.append(mul(lam, mul(lam, reciprocal)))
+        diagonal = fma(ONE, terms[0], terms[1])
+        correction = fma(sigma_mu, self.v[element], self.a[element])
+        _, k, index = element
+        gradient = fma(ONE, fma(neg(diagonal), z, self.q[k][index]), correction)
+        return fma(diagonal, point, gradient)
+
+    def costate_pass(self, sigma_mu):
+        """costate(k) = (Q + D(k)) x+(k) + g(k) + A(k)' costate(k + 1) for k = N
+        down to 1, from (Q(N) + D(N)) x+(N) + g(N). State l's terms lie in PE l."""
+        nx, last = self.nx, self.stages
+        self.costate = {}
+        after = None
+        for k in reversed(range(1, last + 1)):
+            addends = [self.costate_terms(('x', k, g), sigma_mu) for g in range(nx)]
+            point = [self.newton[('x', k, l)] for l in range(nx)]
+            row = []
+            for g in range(nx):
+                parts = {}
+                for l in range(nx):
+                    addend = addends[g] if l == g else NEG_ZERO
+                    if k == last:
+                        parts[l] = fma(self.QN[l][g], point[l], addend)
+                        continue
+                    # Q(l, g) from the upper triangle, as the register files hold it
+                    product = fma(self.Q[min(l, g)][max(l, g)], point[l], addend)
+                    dynamics = self.A[k][l][g] if self.broken != 'costate' else neg(self.A[k][l][g])
+                    parts[l] = fma(dynamics, after[l], product)
+                row.append(sum8(parts))
+            for g in range(nx):
+                self.costate[('x', k, g)] = row[g]
+            after = row
 
     def result(self, problem):
         x = [np.array([value(self.z[('x', k, g)]) for g in range(self.nx)])
@@ -482,20 +525,22 @@ class Solver:
 # ---------------------------------------------------------------- direction check
 
 def dense_direction(problem, z, lam_l, lam_u):
-    """Corrected point and dual steps of one Mehrotra iteration, solved densely
-    in double precision (algorithm section 2.2)."""
+    """Corrected point, dual steps and costate of one Mehrotra iteration,
+    solved densely in double precision with the slack floor (algorithm
+    section 2.2)."""
     hessian, gradient, equality, rhs, lower, upper, *_ = qp_ref.dense(problem)
     width, rows = len(gradient), len(rhs)
-    s_l, s_u = z - lower, upper - z
+    s_l, s_u = np.maximum(z - lower, SLACK_FLOOR), np.maximum(upper - z, SLACK_FLOOR)
     n_l, n_u = 1 / s_l, 1 / s_u
     diagonal = lam_l * n_l + lam_u * n_u
     kkt = np.block([[hessian + np.diag(diagonal), equality.T], [equality, np.zeros((rows, rows))]])
 
     def newton_point(g):
-        return np.linalg.solve(kkt, np.concatenate([-g, rhs]))[:width]
+        solution = np.linalg.solve(kkt, np.concatenate([-g, rhs]))
+        return solution[:width], solution[width:]
 
     g_aff = gradient - diagonal * z
-    affine = newton_point(g_aff)
+    affine, _ = newton_point(g_aff)
     ds_l, ds_u = affine - z, z - affine
     t_l, t_u = -ds_l * n_l, -ds_u * n_u
     dual_l, dual_u = lam_l * (t_l - 1), lam_u * (t_u - 1)
@@ -504,48 +549,63 @@ def dense_direction(problem, z, lam_l, lam_u):
     mu_aff = (1 - alpha) * mu + alpha ** 2 * (ds_l @ dual_l + ds_u @ dual_u) / (2 * width)
     sigma_mu = mu_aff ** 3 / mu ** 2
     e_l, e_u = sigma_mu - ds_l * dual_l, sigma_mu - ds_u * dual_u
-    corrected = newton_point(g_aff - e_l * n_l + e_u * n_u)
+    corrected, costate = newton_point(g_aff - e_l * n_l + e_u * n_u)
     step_l = lam_l * (e_l / (s_l * lam_l) - (corrected - z) * n_l - 1)
     step_u = lam_u * (e_u / (s_u * lam_u) - (z - corrected) * n_u - 1)
-    return corrected, step_l, step_u
+    return corrected, step_l, step_u, costate
 
 
-def direction_error(size, seed, iteration, broken=False):
-    """Largest deviation of the FP32 corrected point and dual steps from the
-    dense solve from the same iterate."""
+def direction_error(size, seed, iteration, broken=None):
+    """Largest deviations of the FP32 corrected point and dual steps, and of
+    the costate, from the dense solve from the same iterate, with the solve
+    cut short after `iteration` iterations."""
     problem = qp_ref.well_posed_problem(seed, *size)
     solver = Solver(problem, broken)
-    status, _ = solver.solve(1e-30, iteration + 1, snapshot_at=iteration)
-    if status != 'direction':
+    status, _ = solver.solve(1e-30, iteration)
+    if status != 'limit':
         raise Stop(5, 'no direction at iteration %d' % iteration)
-    z_values, lam_values = solver.snapshot
+    return deviations(problem, solver)
+
+
+def deviations(problem, solver):
+    """Deviation of the point and dual steps, then of the costate, each
+    relative to the largest dense value, at the iterate that the solve ends
+    with, where its last direction was solved."""
+    z_values = {key: value(bits) for key, bits in solver.z.items()}
+    lam_values = {key: value(bits) for key, bits in solver.lam.items()}
     order = lambda table, side=None: qp_ref.join(  # noqa: E731
         problem, [None] + [np.array([table[(('x', k, g), side) if side is not None else ('x', k, g)]
                                      for g in range(solver.nx)]) for k in range(1, solver.stages + 1)],
         [np.array([table[(('u', k, j), side) if side is not None else ('u', k, j)] for j in range(solver.nu)])
          for k in range(solver.stages)])
     z = order(z_values)
-    corrected, step_l, step_u = dense_direction(problem, z, order(lam_values, 0), order(lam_values, 1))
+    corrected, step_l, step_u, costate = dense_direction(problem, z, order(lam_values, 0), order(lam_values, 1))
     newton = order({key: value(bits) for key, bits in solver.newton.items()})
     steps = [order({key: value(bits) for key, bits in solver.step.items()}, side) for side in range(2)]
     point = np.abs(newton - corrected).max() / max(1.0, np.abs(corrected).max())
     dual = max(np.abs(mine - theirs).max() / max(1.0, np.abs(theirs).max())
                for mine, theirs in zip(steps, (step_l, step_u)))
-    return max(point, dual)
+    mine = np.array([value(solver.costate[('x', k, g)]) for k in range(1, solver.stages + 1)
+                     for g in range(solver.nx)])
+    multiplier = np.abs(mine - costate).max() / max(1.0, np.abs(costate).max())
+    return max(point, dual), multiplier
 
 
 # ---------------------------------------------------------------- survey
 
 def run(size, seed, tolerance, limit):
+    """Status, iterations, largest error against the reference solve, and
+    the costate's deviation from the dense solve at the final iterate."""
     problem = qp_ref.well_posed_problem(seed, *size)
     reference = qp_ref.solve(problem)
     solver = Solver(problem)
     try:
         status, iterations = solver.solve(tolerance, limit)
     except Stop as stop:
-        return 'error %d' % stop.code, None, None
+        return 'error %d' % stop.code, None, None, None
     scale = max(1.0, np.abs(reference).max())
-    return status, iterations, np.abs(solver.result(problem) - reference).max() / scale
+    _, costate = deviations(problem, solver)
+    return status, iterations, np.abs(solver.result(problem) - reference).max() / scale, costate
 
 
 def print_slacks(solver):
@@ -561,12 +621,31 @@ def print_slacks(solver):
           % (value(solver.mu), slack, element[0], element[1], element[2], ('lower', 'upper')[side], lam, z))
 
 
+CHECKED = [((8, 4, 10), 10), ((5, 3, 7), 5), ((2, 1, 3), 2)]
+DIRECTIONS = (2, 3)
+LIMIT = 1e-5
+
+
+def self_test():
+    """Each check of one direction must fail on its own broken input."""
+    caught = True
+    for broken, what in (('v', 'v of the wrong sign'), ('costate', "A(k)' costate(k + 1) of the wrong sign")):
+        found = [direction_error(CHECKED[0][0], CHECKED[0][1], iteration, broken) for iteration in DIRECTIONS]
+        direction, costate = (max(column) for column in zip(*found))
+        wrong = (direction if broken == 'v' else costate) > LIMIT
+        caught &= wrong
+        print('self-test: %s, point and dual steps %.1e, costate %.1e: %s'
+              % (what, direction, costate, 'caught' if wrong else 'passed'))
+    return 0 if caught else 1
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--survey', action='store_true', help='every size and tolerance')
     parser.add_argument('--limit', type=int, default=30)
     parser.add_argument('--self-test', action='store_true',
-                        help='the direction check must fail with v of the wrong sign')
+                        help='the direction check must fail with v of the wrong sign, and the costate '
+                             "check with A' costate of the wrong sign")
     parser.add_argument('--trace', metavar='NX,NU,N,SEED',
                         help='direction against the dense solve in every iteration of one problem')
     parser.add_argument('--slacks', metavar='NX,NU,N,SEED',
@@ -574,7 +653,6 @@ def main(argv=None):
     parser.add_argument('--ldl', action='store_true',
                         help="factor H as U' diag(d) U with one reciprocal a pivot")
     args = parser.parse_args(argv)
-    broken = args.self_test
     if args.ldl:
         Solver.order = 'ldl'
     if args.slacks:
@@ -586,40 +664,48 @@ def main(argv=None):
         return 0
     if args.trace:
         nx, nu, stages, seed = map(int, args.trace.split(','))
+        problem = qp_ref.well_posed_problem(seed, nx, nu, stages)
         for iteration in range(1, args.limit + 1):
-            deviation = direction_error((nx, nu, stages), seed, iteration)
-            problem = qp_ref.well_posed_problem(seed, nx, nu, stages)
             solver = Solver(problem)
-            status, _ = solver.solve(1e-30, iteration + 1, snapshot_at=iteration)
-            print('iteration %2d  mu %.2e  deviation %.2e' % (iteration, value(solver.mu), deviation))
+            solver.solve(1e-30, iteration)
+            direction, costate = deviations(problem, solver)
+            print('iteration %2d  mu %.2e  deviation %.2e  costate %.2e'
+                  % (iteration, value(solver.mu), direction, costate))
         return 0
-
-    # directions against the dense solve from the same iterate, within 1e-5
-    worst = max(direction_error((8, 4, 10), 10, iteration, broken) for iteration in (2, 3))
-    print('corrected point and dual steps against the dense solve, 8,4,10 iterations 2 and 3: '
-          'largest deviation %.1e (limit 1e-5)' % worst)
     if args.self_test:
-        if worst <= 1e-5:
-            print('self-test: a correction with v of the wrong sign passed')
-            return 1
-        print('self-test: a correction with v of the wrong sign caught')
-        return 0
-    failed = worst > 1e-5
+        return self_test()
+
+    # one direction and its costate against the dense solve from the same
+    # iterate, within 1e-5, as algorithm section 2.7
+    failed = False
+    for size, seed in CHECKED:
+        found = [direction_error(size, seed, iteration) for iteration in DIRECTIONS]
+        direction, costate = (max(column) for column in zip(*found))
+        failed |= direction > LIMIT or costate > LIMIT
+        print('%d,%d,%d seed %d, solves cut short after iterations %s: largest deviation from the dense solve '
+              'of the corrected point and dual steps %.1e, of the costate %.1e (limit 1e-5)'
+              % (size + (seed, ' and '.join(map(str, DIRECTIONS)), direction, costate)))
 
     # whole solves: TOL 1e-7 and a largest error of 1e-3, as algorithm section 2.7
-    checks = [((8, 4, 10), 10), ((5, 3, 7), 5), ((2, 1, 3), 2)]
+    # The costate at the final iterate is listed, not checked: where a slack
+    # has come down to zero, the dense solve of that iterate is as far off
+    # as the FP32 one.
+    checks = CHECKED
     tolerances = [1e-7]
     if args.survey:
         checks = [(size, index + 1) for index, size in enumerate(SIZES)]
         tolerances = TOLERANCES
-    print('%-10s %-5s %-6s %-10s %-10s %s' % ('size', 'seed', 'TOL', 'status', 'iterations', 'largest error'))
+    print('%-10s %-5s %-6s %-10s %-10s %-14s %s'
+          % ('size', 'seed', 'TOL', 'status', 'iterations', 'largest error', 'costate'))
     for size, seed in checks:
         for tolerance in tolerances:
-            status, iterations, error = run(size, seed, tolerance, args.limit)
+            status, iterations, error, costate = run(size, seed, tolerance, args.limit)
             failed |= not args.survey and not (status == 'converged' and error <= 1e-3)
-            print('%-10s %-5d %-6.0e %-10s %-10s %s' % ('%d,%d,%d' % size, seed, tolerance, status,
-                                                     iterations if iterations else '-',
-                                                     '%.1e' % error if error is not None else '-'), flush=True)
+            print('%-10s %-5d %-6.0e %-10s %-10s %-14s %s'
+                  % ('%d,%d,%d' % size, seed, tolerance, status, iterations if iterations else '-',
+                     '%.1e' % error if error is not None else '-',
+                     '-' if costate is None else '%.1e%s' % (costate, ', over 1e-5' if costate > LIMIT else '')),
+                  flush=True)
     return 1 if failed else 0
 
 
