@@ -5,6 +5,7 @@
 
 import asm2
 import program2
+import program2_costate
 import program2_prologue
 import program2_vectors as vectors
 
@@ -15,8 +16,8 @@ CONSTANTS = vectors.CONSTANTS
 
 def build():
     """The program of section 7.9.8: prologue, then iterations of the factor
-    sweep, CHECK, the predictor, the corrector sweeps and ITER, then HALT.
-    The costate pass is not part of it yet."""
+    sweep, CHECK, the predictor, the corrector sweeps and ITER, then the
+    costate pass and HALT."""
     code = program2.Code()
     code.phases = [('prologue', 0)]
     program2_prologue.prologue(code)
@@ -32,5 +33,7 @@ def build():
         last = phase(code, [(last, vectors.PHASE_CHANGE)])
     code.phases.append(('iteration end', len(code.records)))
     code.op('next iteration', [(last, SCALAR_DISTANCE)], ctl='ITER', target=start)
+    code.phases.append(('costate pass', len(code.records)))
+    program2_costate.costate_pass(code)
     code.op('end of solve', ctl='HALT')
     return code

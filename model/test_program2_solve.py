@@ -15,12 +15,14 @@ for variable in ('OPENBLAS_NUM_THREADS', 'OMP_NUM_THREADS', 'MKL_NUM_THREADS'):
 import formulation_values as model  # noqa: E402
 import fp32  # noqa: E402
 import iss2  # noqa: E402
+import program2_costate  # noqa: E402
 import program2_solve  # noqa: E402
 import qp_ref  # noqa: E402
 import test_program2  # noqa: E402
 import test_program2_prologue  # noqa: E402
 
 ITR0 = 4
+MEMORIES = ['dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1']
 LIMIT = 30
 
 # size, seed, TOL; the first three are the self-test problems of algorithm
@@ -29,6 +31,34 @@ CASES = [((8, 4, 10), 10, 1e-7), ((5, 3, 7), 5, 1e-7), ((2, 1, 3), 2, 1e-7), ((3
          ((1, 1, 1), 1, 1e-7), ((8, 3, 10), 9, 1e-7)]
 ACCURACY = 1e-3
 BOUNDED = 3
+
+
+def costate_word(k, g):
+    """SRAM word of costate(k)(g), memory map section 5.6."""
+    memory, base = program2_costate.COSTATE_LANE0 if g < 4 else program2_costate.COSTATE_LANE1
+    return MEMORIES.index(memory), base + 4 * k + g % 4
+
+
+def costate_words(machine, solver, misses):
+    """Every costate word of the model, and zeros beyond nx. Returns the
+    count of the model's words."""
+    for k in range(1, solver.stages + 1):
+        for g in range(8):
+            memory, address = costate_word(k, g)
+            got = machine.sram[memory][address]
+            if g < solver.nx:
+                test_program2.same(got, solver.costate[('x', k, g)], 'costate(%d)_%d' % (k, g), misses)
+            elif got not in (fp32.POS_ZERO, fp32.NEG_ZERO):
+                misses.append('costate(%d)_%d beyond nx: %s, not a zero'
+                              % (k, g, 'none' if got is None else '%08x' % got))
+    return solver.stages * solver.nx
+
+
+def pass_cycles(code, machine):
+    """Cycles from the costate pass's first element to HALT."""
+    first = dict(code.phases)['costate pass']
+    start = next(entry['cycle'] for entry in machine.trace if entry['pc'] >= first)
+    return machine.trace[-1]['cycle'] - start
 
 
 def solve(code, size, seed, tolerance):
@@ -60,6 +90,8 @@ def solve(code, size, seed, tolerance):
         kind, k, index = element
         test_program2.same(machine.sram[ITR0][test_program2.element_word(kind, k, index)], solver.z[element],
                            '%s(%d)_%d' % element, misses)
+    result.costate_words = costate_words(machine, solver, misses)
+    result.costate_cycles = pass_cycles(code, machine)
     reference = qp_ref.solve(problem)
     error = abs(solver.result(problem) - reference).max() / max(1.0, abs(reference).max())
     return result, misses, '%s, %.1e from the reference' % (status, error), error
@@ -68,16 +100,24 @@ def solve(code, size, seed, tolerance):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--self-test', action='store_true',
-                        help='a solve whose CHECK compares mu with itself must be caught')
+                        help="a solve whose CHECK compares mu with itself, and one whose costate pass takes "
+                             "A' costate with the wrong sign, must be caught")
     args = parser.parse_args(argv)
     start = time.time()
-    code = program2_solve.build()
     if args.self_test:
-        test_program2.break_instruction(code, 'flag = mu < TOL', 'arg', (16 << 5) | 16)
-        _, misses, _, _ = solve(code, *CASES[3])
-        print('self-test: CHECK of mu against itself %s, %s'
-              % ('caught' if misses else 'passed', '; '.join(misses[:2]) or 'no miss'))
-        return 0 if misses else 1
+        caught = True
+        for what, note, field, value in (('CHECK of mu against itself', 'flag = mu < TOL', 'arg', (16 << 5) | 16),
+                                         ("costate pass with A(k)' costate(k + 1) of the wrong sign",
+                                          'costate(k) = sum', 'neg', 1)):
+            code = program2_solve.build()
+            index = next(index for index, text in enumerate(code.notes) if text.startswith(note))
+            code.records[index] = dict(code.records[index], **{field: value})
+            _, misses, _, _ = solve(code, *CASES[3])
+            caught &= bool(misses)
+            print('self-test: %s %s, %d misses: %s'
+                  % (what, 'caught' if misses else 'passed', len(misses), '; '.join(misses[:2]) or 'none'))
+        return 0 if caught else 1
+    code = program2_solve.build()
     failures = 0
     for number, (size, seed, tolerance) in enumerate(CASES):
         try:
@@ -86,6 +126,9 @@ def main(argv=None):
                 misses.append('not within %.0e of the reference' % ACCURACY)
             detail = ('%s, %d iterations, STATUS code %d, longest iteration %d cycles, solve %d cycles'
                       % (status, result.iterations, result.code, result.iter_cycles, result.solve_cycles))
+            if not result.code:
+                detail += ', costate pass %d cycles, %d costate words' % (result.costate_cycles,
+                                                                          result.costate_words)
             if misses:
                 detail += ': ' + '; '.join(misses[:4])
         except iss2.ProgramError as error:
