@@ -7,7 +7,6 @@ import asm2
 from asm2 import rf, write
 from program2 import (ALL, LANE0, LANE1, XMIN, XMAX, Q_ROW, QN_ROW, SX_FLOOR, DYN0, DYN1, CTG0, CTG1, ITR0,
                       ITR1, own, before)
-import program2
 import program2_vectors as vectors
 from program2_vectors import Loop, loads, SX_SIGMA_MU, FULL_STAGES, VECTOR_BANKS
 
@@ -51,8 +50,8 @@ def state_terms(body, stage_range):
 
     # x(k) lies in slot k - 1
     def load(note, memory, base, stride, target):
-        return loads(body, note, target, (memory, base % 512, 1, 0, stride), (memory, (base + 4) % 512, 1, 0, stride),
-                     load_range=stage_range)
+        return loads(body, note, target, (memory, base % 512, 1, 0, stride),
+                     (memory, (base + 4) % 512, 1, 0, stride), load_range=stage_range)
 
     load('load z', ITR0, 0, 12, Z)
     load('load the corrected point', ITR0, 120, 12, POINT)
@@ -89,10 +88,10 @@ def state_terms(body, stage_range):
     return command('D x+ + g', a=own(DIAGONAL), b=own(POINT), c=own(CORRECTION), d=own(ADDEND))
 
 
-def store(body, stage_range):
+def store(body, stage_range, offset=0):
     """costate(k) to SRAM, both lanes in one pass of each tile."""
-    return body.op('store the costate', inner=4, bsel=1, size=asm2.SIZE_STATE, pr=stage_range, pass_en=3,
-                   pass_tile=(0, 0), pass_step=1, b=own(COSTATE),
+    return body.op('store the costate', inner=4, bsel=1, size=asm2.SIZE_STATE, ps_s=offset, pr=stage_range,
+                   pass_en=3, pass_tile=(0, 0), pass_step=1, b=own(COSTATE),
                    w0=write(COSTATE_LANE0[0], asm2.SRC_LANE0, COSTATE_LANE0[1], inner=1, stage=4),
                    w1=write(COSTATE_LANE1[0], asm2.SRC_LANE1, COSTATE_LANE1[1], inner=1, stage=4))
 
@@ -110,38 +109,36 @@ def terminal_stage(code):
     body.op('costate(N)', inner=8, cr=asm2.RANGE_ALWAYS, a=rf(QN_ROW, inner=1), b=own(POINT),
             csel=asm2.CSEL_ADDEND, add_pe=0, add_step=1, c=own(ADDEND), ps=1, ksrc=asm2.KSRC_EIGHT, kmask=0,
             kmode=1, kaddr=own(COSTATE), **STATES)
-    last = store(body, asm2.RANGE_ALWAYS)
+    store(body, asm2.RANGE_ALWAYS)
     body.start = code.cycle
     first, _ = body.place(code)
     code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
                                arg=asm2.loop_arg(True, 1, asm2.START_N, *VECTOR_BANKS))
-    body.leave(code, [(last, vectors.SRAM_TAIL)])
 
 
 def costate_stage(code, entry):
     """costate(k) = (Q + D(k)) x+(k) + g(k) + A(k)' costate(k + 1), a loop
-    down from N - 1; stage 0 has no state and does nothing."""
+    down from N - 1 with two stages in flight: the terms and products of
+    stage i, and the sum and store of stage i + 1."""
     stages = asm2.RANGE_STATE_STAGES
-    body = Loop(down=True)
+    body = Loop(down=True, in_flight=2)
     loads(body, 'A rows', A_ROW, (DYN0, 4, 12, 1, 48), (DYN1, 4, 12, 1, 48), outer=8, target_outer=1,
           load_range=stages)
     state_terms(body, stages)
     body.op('Q(l, g) x+(l), with D x+ + g in PE g', inner=8, cr=stages, a=rf(Q_FULL, inner=1), b=own(POINT),
             csel=asm2.CSEL_ADDEND, add_pe=0, add_step=1, c=own(ADDEND), d=own(PRODUCT, inner=1), wr=1, **STATES)
-    body.op("costate(k) = sum of A(k)(l, g) costate(k + 1)(l) + products", inner=8, cr=stages,
+    body.op("costate(k) = sum of A(k)(l, g) costate(k + 1)(l) + products", inner=8, cs=1, cr=stages,
             a=own(A_ROW, inner=1), b=before(COSTATE), c=own(PRODUCT, inner=1), ps=1, ksrc=asm2.KSRC_EIGHT,
             kmask=0, kmode=1, kaddr=own(COSTATE), **STATES)
-    last = store(body, stages)
+    last = store(body, stages, 1)
     end = body.close(code, entry)
     body.leave(code, [(last, vectors.SRAM_TAIL)])
     return end
 
 
-def costate_pass(code, needs=()):
+def costate_pass(code):
     """The costate of the last corrected point, k = N down to 1, once after
     the last iteration."""
-    for index, distance in needs:
-        code.after(index, distance)
     first = len(code.records)
     terminal_stage(code)
     return costate_stage(code, [(index, FULL_STAGES) for index in range(first, len(code.records))])
