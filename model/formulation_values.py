@@ -6,14 +6,14 @@
 
 # The input block is factored as H = L L' with the square root, as the
 # program of the correction solve does it, or with --ldl in the earlier
-# provisional form H = U' diag(d) U. The operation order of the factor sweep
-# and the vector phases is that of the program in model/program2.py and
-# model/program2_vectors.py, and c'(0) of the prologue is formed as the
-# dynamics rows of the forward sweeps. Sums over the PEs put state row i in
-# PE i (lane 0 holds PEs 0 to 3). An addend that belongs to an element (a
-# barrier term or a gradient) is C of the product in that element's PE,
-# state g in PE g and input j in PE 4 + j, and the other addends (c, kff)
-# are C of PE 0's product.
+# provisional form H = U' diag(d) U. The operation order of the factor sweep,
+# the vector phases and the costate pass is that of the program in
+# model/program2.py, model/program2_vectors.py and model/program2_costate.py,
+# and c'(0) of the prologue is formed as the dynamics rows of the forward
+# sweeps. Sums over the PEs put state row i in PE i (lane 0 holds PEs 0 to
+# 3). An addend that belongs to an element (a barrier term or a gradient) is
+# C of the product in that element's PE, state g in PE g and input j in
+# PE 4 + j, and the other addends (c, kff) are C of PE 0's product.
 
 import argparse
 import os

@@ -11,8 +11,8 @@ import program2_vectors as vectors
 from program2_vectors import Loop, loads, SX_SIGMA_MU, FULL_STAGES, VECTOR_BANKS
 
 # ---------------------------------------------------------------- register-file map
-# Q(l, g) at 24 + g in PE l, over R, the identity and the accumulators,
-# which nothing reads after the last iteration
+# Q(l, g) at 24 + g in PE l, over the mu and ratio accumulators, the identity
+# and the count, which nothing reads after the last iteration
 Q_FULL = 24
 
 # stage k in its own bank, state g of x(k) in PE g
