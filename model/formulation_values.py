@@ -473,7 +473,7 @@ class Solver:
     # ------------------------------------------------------------ costate pass
     def costate_terms(self, element, sigma_mu):
         """D x+ + g of a state element, with D formed again as the update
-        formed it and g the corrected gradient."""
+        formed it and g the corrected gradient g_aff + sigma mu v + a."""
         z, point = self.z[element], self.newton[element]
         low, high = self.bound(element)
         negated = (fma(MINUS_ONE, z, low), fma(MINUS_ONE, high, z))
@@ -486,8 +486,10 @@ class Solver:
         diagonal = fma(ONE, terms[0], terms[1])
         correction = fma(sigma_mu, self.v[element], self.a[element])
         _, k, index = element
-        gradient = fma(ONE, fma(neg(diagonal), z, self.q[k][index]), correction)
-        return fma(diagonal, point, gradient)
+
+        # D (x+ - z) + (q + sigma mu v + a) equals D x+ + g_aff + sigma mu v + a,
+        # and it is one step after D rather than three.
+        return fma(diagonal, fma(MINUS_ONE, z, point), fma(ONE, self.q[k][index], correction))
 
     def costate_pass(self, sigma_mu):
         """costate(k) = (Q + D(k)) x+(k) + g(k) + A(k)' costate(k + 1) for k = N

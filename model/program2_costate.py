@@ -20,9 +20,9 @@ Z, POINT, LAMBDA_L, LAMBDA_U, LINEAR, A_TERM, V_TERM = range(32, 39)
 A_ROW = 39                      # A(k)(l, g) at 39 + g in PE l
 NEG_L, NEG_U = 47, 48           # negated slack, floored, then x lambda
 RECIP_L, RECIP_U = 49, 50       # 1 / (s lambda), then n, then lambda n
-DIAGONAL, CORRECTION, ADDEND = 51, 52, 53
-PRODUCT = 54                    # Q(l, g) x+(l), with D x+ + g in PE g, at 54 + g
-COSTATE = 62                    # costate(k)(g) in PE g
+DIAGONAL, CORRECTION, MOVE, ADDEND = 51, 52, 53, 54
+PRODUCT = 55                    # Q(l, g) x+(l), with D x+ + g in PE g, at 55 + g
+COSTATE = 63                    # costate(k)(g) in PE g
 
 # ---------------------------------------------------------------- SRAM map
 # costate(k)(g) at ctg0 356 + 4k + g for g < 4 and ctg1 316 + 4k + g - 4,
@@ -44,7 +44,8 @@ def full_rows(body):
 
 def state_terms(body, stage_range):
     """D x+ + g of the state elements of x(k) into ADDEND, with D formed
-    again from z, the duals and the bounds, and g = g_aff + sigma mu v + a."""
+    again from z, the duals and the bounds, and g = g_aff + sigma mu v + a,
+    as D (x+ - z) + (q + sigma mu v + a)."""
     def command(note, **fields):
         return body.op(note, **dict(STATES, cr=stage_range, wr=1, **fields))
 
@@ -80,12 +81,11 @@ def state_terms(body, stage_range):
         command('lambda_%d n_%d' % (side, side), a=own(lam), b=own(word), csel=asm2.CSEL_ZERO, d=own(word))
     command('D', asel=1, b=own(RECIP_L), c=own(RECIP_U), d=own(DIAGONAL))
 
-    # g = (q - D z) + (sigma mu v + a), then D x+ + g
     command('sigma mu v + a', a=own(V_TERM), bsel=1, bc=asm2.BC_SCALAR, sx=SX_SIGMA_MU, c=own(A_TERM),
             d=own(CORRECTION))
-    command('g_aff = q - D z', neg=1, a=own(DIAGONAL), b=own(Z), c=own(LINEAR), d=own(LINEAR))
-    command('g = g_aff + sigma mu v + a', asel=1, b=own(LINEAR), c=own(CORRECTION), d=own(CORRECTION))
-    return command('D x+ + g', a=own(DIAGONAL), b=own(POINT), c=own(CORRECTION), d=own(ADDEND))
+    command('q + sigma mu v + a', asel=1, b=own(LINEAR), c=own(CORRECTION), d=own(CORRECTION))
+    command('x+ - z', neg=1, asel=1, b=own(Z), c=own(POINT), d=own(MOVE))
+    return command('D x+ + g', a=own(DIAGONAL), b=own(MOVE), c=own(CORRECTION), d=own(ADDEND))
 
 
 def store(body, stage_range, offset=0):
@@ -122,8 +122,10 @@ def costate_stage(code, entry):
     stage i, and the sum and store of stage i + 1."""
     stages = asm2.RANGE_STATE_STAGES
     body = Loop(down=True, in_flight=2)
-    loads(body, 'A rows', A_ROW, (DYN0, 4, 12, 1, 48), (DYN1, 4, 12, 1, 48), outer=8, target_outer=1,
-          load_range=stages)
+    # a column of A an instruction, so that the loads fill the waits of the chain
+    for g in range(8):
+        loads(body, 'A column %d' % g, A_ROW + g, (DYN0, 4 + g, 12, 0, 48), (DYN1, 4 + g, 12, 0, 48),
+              load_range=stages)
     state_terms(body, stages)
     body.op('Q(l, g) x+(l), with D x+ + g in PE g', inner=8, cr=stages, a=rf(Q_FULL, inner=1), b=own(POINT),
             csel=asm2.CSEL_ADDEND, add_pe=0, add_step=1, c=own(ADDEND), d=own(PRODUCT, inner=1), wr=1, **STATES)
