@@ -25,10 +25,13 @@ ITR0 = 4
 MEMORIES = ['dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1']
 LIMIT = 30
 
-# size, seed, TOL; the first three are the self-test problems of algorithm
-# section 2.7, which must also end within 1e-3 of the reference solve
-CASES = [((8, 4, 10), 10, 1e-7), ((5, 3, 7), 5, 1e-7), ((2, 1, 3), 2, 1e-7), ((3, 2, 3), 3, 1e-7),
-         ((1, 1, 1), 1, 1e-7), ((8, 3, 10), 9, 1e-7)]
+# size, seed, TOL, iteration limit; the first three are the self-test
+# problems of algorithm section 2.7, which must also end within 1e-3 of the
+# reference solve, and the last ends at its limit, so that the costate pass
+# follows an ITER that falls through with the flag clear
+CASES = [((8, 4, 10), 10, 1e-7, LIMIT), ((5, 3, 7), 5, 1e-7, LIMIT), ((2, 1, 3), 2, 1e-7, LIMIT),
+         ((3, 2, 3), 3, 1e-7, LIMIT), ((1, 1, 1), 1, 1e-7, LIMIT), ((8, 3, 10), 9, 1e-7, LIMIT),
+         ((7, 4, 9), 7, 1e-7, 3)]
 ACCURACY = 1e-3
 BOUNDED = 3
 
@@ -61,18 +64,18 @@ def pass_cycles(code, machine):
     return machine.trace[-1]['cycle'] - start
 
 
-def solve(code, size, seed, tolerance):
+def solve(code, size, seed, tolerance, limit=LIMIT):
     problem = qp_ref.well_posed_problem(seed, *size)
     machine = iss2.Machine(code.records, program2_solve.CONSTANTS)
     for (memory, address), word in test_program2_prologue.image_words(problem).items():
         machine.host_write(memory, address, word)
-    size_word = problem['nx'] | (problem['nu'] << 8) | (problem['N'] << 16) | (LIMIT << 24)
+    size_word = problem['nx'] | (problem['nu'] << 8) | (problem['N'] << 16) | (limit << 24)
     tol = model.word(tolerance)
     result = machine.solve(size_word, tol, max_cycles=2000000)
 
     solver = model.Solver(problem)
     try:
-        status, iterations = solver.solve(tolerance, LIMIT)
+        status, iterations = solver.solve(tolerance, limit)
         code_word = 0
     except model.Stop as stop:
         status, iterations, code_word = 'error', None, stop.code
@@ -119,9 +122,9 @@ def main(argv=None):
         return 0 if caught else 1
     code = program2_solve.build()
     failures = 0
-    for number, (size, seed, tolerance) in enumerate(CASES):
+    for number, (size, seed, tolerance, limit) in enumerate(CASES):
         try:
-            result, misses, status, error = solve(code, size, seed, tolerance)
+            result, misses, status, error = solve(code, size, seed, tolerance, limit)
             if number < BOUNDED and (error is None or error > ACCURACY):
                 misses.append('not within %.0e of the reference' % ACCURACY)
             detail = ('%s, %d iterations, STATUS code %d, longest iteration %d cycles, solve %d cycles'
@@ -134,7 +137,8 @@ def main(argv=None):
         except iss2.ProgramError as error:
             misses, detail = ['program error'], 'program error: %s' % error
         failures += 1 if misses else 0
-        print('solve %-9s TOL %.0e  %s  %s' % ('%d,%d,%d' % size, tolerance, 'FAIL' if misses else 'pass', detail))
+        print('solve %-9s TOL %.0e limit %-2d  %s  %s'
+              % ('%d,%d,%d' % size, tolerance, limit, 'FAIL' if misses else 'pass', detail))
     print('%d instructions, %d failed, %.1f s' % (len(code.records), failures, time.time() - start))
     return 1 if failures else 0
 
