@@ -180,9 +180,12 @@ issue. The pass takes 899 cycles at (5, 3, 7), 507 at (2, 1, 3) and
 =========
 
 ``python3 model/test_program2_solve.py`` compares every costate word of
-six whole solves with the FP32 model, 211 words in all, and requires the
-words beyond nx to be zeros. All are equal at commits 2e2c15f, bdfdddf and
-343f28e. Its self-test changes one field of the stage's sum, so that
+whole solves with the FP32 model and requires the words beyond nx to be
+zeros. The 211 words of the six converged solves are equal at commits
+2e2c15f, bdfdddf and 343f28e. Commit dbf5a07 adds 7,4,9 stopped by an
+iteration limit of 3, so that the pass follows an ITER that falls through
+with the flag clear, and its 63 words are equal as well. The test's
+self-test changes one field of the stage's sum, so that
 A(k)' costate(k + 1) takes the wrong sign, and the 3,2,3 solve then gives
 6 words wrong (costate(1) and costate(2)), so it is caught.
 
@@ -238,6 +241,6 @@ the dense one as mu falls.
 * The loop runs N + 1 times. Iteration -1 does nothing and iteration 0
   only the sum and store of stage 1, because no range code selects k = N,
   which would let the terminal stage run inside the loop.
-* Only the six solves of the test were run on the program. No problem
+* Only the seven solves of the test were run on the program. No problem
   with a zero column of A or Q, no error stop inside the pass and no RTL
   were run.
