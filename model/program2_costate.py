@@ -18,7 +18,7 @@ Q_FULL = 24
 # stage k in its own bank, state g of x(k) in PE g
 Z, POINT, LAMBDA_L, LAMBDA_U, LINEAR, A_TERM, V_TERM = range(32, 39)
 A_ROW = 39                      # A(k)(l, g) at 39 + g in PE l
-NEG_L, NEG_U = 47, 48           # negated slack, floored, then x lambda
+NEG_L, NEG_U = 47, 48           # negated slack, floored, then s lambda
 RECIP_L, RECIP_U = 49, 50       # 1 / (s lambda), then n, then lambda n
 DIAGONAL, CORRECTION, MOVE, ADDEND = 51, 52, 53, 54
 PRODUCT = 55                    # Q(l, g) x+(l), with D x+ + g in PE g, at 55 + g
