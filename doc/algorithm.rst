@@ -149,7 +149,16 @@ costate from the corrected point, w'(k) and P(k+1), which stay in place,
 
     costate(k+1) = P(k+1) (x+(k+1) - c(k)) + w'(k),
 
-which equals P(k+1) x+(k+1) + p'(k+1).
+which equals P(k+1) x+(k+1) + p'(k+1). The correction solve of program
+section 7.9 keeps no P(k), so its costate pass runs backwards from stage
+N with the D and g of the system that x+ solves,
+
+    costate(N) = (Q(N) + D(N)) x+(N) + g(N),
+    costate(k) = (Q + D(k)) x+(k) + g(k) + A(k)' costate(k+1),
+
+forming D again from the stored iterate, duals and bounds, and D x+ + g
+as D (x+ - z) + (q + sigma mu v + a) from the words of the last iteration
+(run record costate_pass).
 
 2.5 Corrector backward sweep
 ============================

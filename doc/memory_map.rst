@@ -196,8 +196,8 @@ word, because the host's software writes it. A solve may overwrite a
 loaded word after its last read (interface specification, section 6.4), so
 the start tables become work space once the prologue has read them. The
 planned use of every macro is listed below. The first program of the
-correction solve (program specification, section 7.9.9) uses it, except
-the costate pass's words, which are not mapped yet.
+correction solve (program specification, section 7.9.9) uses it, and its
+costate pass stores the costate in spare words of the factor pair.
 
 =====  =========  ============================================  ===============
 Macro  Words      Contents                                      Source
@@ -206,13 +206,14 @@ dyn0   0..503     [B(k) A(k)] rows 0 to 3, bounds               load image
 dyn1   0..479     [B(k) A(k)] rows 4 to 7                       load image
 ctg0   0..239     K(k)' rows 0 to 5 at 24k, 4 words a row       factor sweep
 ctg0   240..359   a of slot k at 240 + 12k                      predictor
-ctg0   360..479   spare
+ctg0   360..399   costate(k)(g), g = 0 to 3, at 356 + 4k + g    costate pass
+ctg0   400..479   spare
 ctg0   480..511   Q(N) rows 0 to 3                              load image
 ctg1   0..39      kff(k) at 4k, over the start tables           factor sweep
 ctg1   40..199    H(k)^-1 at 40 + 16k, by columns               factor sweep
 ctg1   200..239   kff'(k) at 200 + 4k                           corrector
 ctg1   240..319   K(k)' rows 6 and 7 at 240 + 8k                factor sweep
-ctg1   320..359   spare
+ctg1   320..359   costate(k)(g), g = 4 to 7, at 312 + 4k + g    costate pass
 ctg1   360..511   linear costs, Q(N) rows 4 to 7                load image
 itr0   0..127     iterate                                       load image
 itr0   128..247   Newton point                                  load image
@@ -226,7 +227,7 @@ itr1   240..479   dual steps, and the reciprocals of slot k at  load image
 itr1   480        1 / (2 N (nx + nu))                           load image
 =====  =========  ============================================  ===============
 
-The factor pair holds 680 stored words and 160 spare. K(k)' is split so
+The factor pair holds 760 stored words and 80 spare. K(k)' is split so
 that 24 of the 28 store elements of a factor stage write both macros of the
 pair. The correction term a goes to the factor pair, where the image keeps
 the linear costs that it corrects, and v, a barrier term, to the iterate
