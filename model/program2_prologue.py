@@ -77,7 +77,17 @@ def prologue(code):
             size=asm2.SIZE_STATE, a=rf(A_COLUMN, inner=1), b=rf(X_WORD), csel=asm2.CSEL_ADDEND, add_pe=0,
             c=rf(C_WORDS, inner=1), ps=1, w0=write(ITR0, asm2.SRC_EIGHT, layout.C0, inner=1))
 
+    # R rows, with zeros in PEs 0 to 3
+    # R is symmetric, so R(a, a + m) is read as R(a + m, a) from column a of
+    # row a + m. Rows 4 and up are the lane 1 table, whose R columns are zero.
+    tile_load(code, 'R rows, rotated', outer=4, bc=sources(2, 0),
+              r0=read(CTG1, layout.ST0 + R_COLUMN, inner=TABLE_ROW + 1, outer=TABLE_ROW),
+              r2=read(CTG1, layout.ST1 + R_COLUMN, inner=TABLE_ROW + 1),
+              laddr=rf(R_ROW, outer=1))
+
     # Q rows, with the zero pass over A(0)
+    # The R rows go first, because the first element here would write
+    # through write channel 0 in the cycle of c'(0)'s last eight-input sum.
     # Past column 7 of Q the reads run into the identity row, whose words
     # there are zero, so every rotated row ends in zeros.
     tile_load(code, 'Q rows, rotated; A(0) = +0', outer=8, bc=sources(0, 2),
@@ -86,14 +96,6 @@ def prologue(code):
               laddr=rf(Q_ROW, outer=1),
               w0=write(DYN0, asm2.SRC_LANE0, A_WORD, inner=ROW_WORDS, outer=1),
               w1=write(DYN1, asm2.SRC_LANE0, A_WORD, inner=ROW_WORDS, outer=1), **zero_pass)
-
-    # R rows, with zeros in PEs 0 to 3
-    # R is symmetric, so R(a, a + m) is read as R(a + m, a) from column a of
-    # row a + m. Rows 4 and up are the lane 1 table, whose R columns are zero.
-    tile_load(code, 'R rows, rotated', outer=4, bc=sources(2, 0),
-              r0=read(CTG1, layout.ST0 + R_COLUMN, inner=TABLE_ROW + 1, outer=TABLE_ROW),
-              r2=read(CTG1, layout.ST1 + R_COLUMN, inner=TABLE_ROW + 1),
-              laddr=rf(R_ROW, outer=1))
 
     # Q(N) rows, 0 to 3 from ctg0 and 4 to 7 from ctg1
     tile_load(code, 'Q(N) rows', outer=8, bc=sources(0, 1),
