@@ -37,6 +37,7 @@ ERR_TILE, ERR_REDUCTION, ERR_SQRT, ERR_RECIP = 1, 2, 3, 4
 RULE_PORT = 'two accesses to one SRAM port in one cycle'
 RULE_READ_WRITE = 'read and write of one SRAM word in one cycle'
 RULE_WRITE_MACRO = 'two write channels on one macro'
+RULE_WRITE_CHANNEL = 'two writes of one write channel in one cycle'
 RULE_RF_WRITE = 'two writes of one register-file word in one cycle'
 RULE_CAPTURE = 'two captures into one PE in one cycle'
 RULE_BROADCAST = 'result capture into a bc_q in use with another source'
@@ -248,6 +249,7 @@ class Machine:
         self.ports = {}
         self.sram_reads = {}
         self.sram_writes = {}
+        self.channel_writes = {}
         self.rf_writes = {}
         self.captures = {}
         self.scalar_edges = {}
@@ -599,7 +601,7 @@ class Machine:
         if memory in macros + [write[1] for write in el.stream_writes]:
             raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s, which another write channel of the '
                                'element names' % (what, MEMORY_NAMES[memory]))
-        self.book_write(cycle, when, memory, address, what)
+        self.book_write(cycle, when, memory, address, what, n)
         el.stream_writes.append((when, memory, address, source, lane))
 
     # ---------------------------------------------------------------- element expansion
@@ -648,8 +650,10 @@ class Machine:
             raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
                                % (MEMORY_NAMES[memory], address, text, self.sram_writes[(when, memory, address)]))
 
-    def book_write(self, cycle, when, memory, address, text):
+    def book_write(self, cycle, when, memory, address, text, channel):
         self.book_port(when, memory, 0, text)
+        self.book(self.channel_writes, (when, channel), when, RULE_WRITE_CHANNEL,
+                  'write channel %d: %s' % (channel, text))
         if (when, memory, address) in self.sram_reads:
             raise ProgramError(when, RULE_READ_WRITE, '%s word %d: %s, and %s'
                                % (MEMORY_NAMES[memory], address, text, self.sram_reads[(when, memory, address)]))
@@ -816,7 +820,7 @@ class Machine:
                           '%s result of the %s' % (kind, el.name()))
             el.pivot = {'operand': operand, 'results': results}
 
-        for channel in asm2.WRITE_CHANNELS:
+        for n, channel in enumerate(asm2.WRITE_CHANNELS):
             if not instr[channel + '_mem']:
                 continue
             source = instr[channel + '_src']
@@ -826,7 +830,7 @@ class Machine:
             memory, address = self.sram_address(when, instr, channel, outer, inner, route.k,
                                                  'write channel %s' % channel[1])
             text = 'write channel %s of the %s' % (channel[1], el.name())
-            self.book_write(cycle, when, memory, address, text)
+            self.book_write(cycle, when, memory, address, text, n)
             el.writes.append((when, memory, address, source))
 
         if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources):

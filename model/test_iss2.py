@@ -595,7 +595,7 @@ def test_identity_sums():
     program = ([instruction(mask=0xFF, size=asm2.SIZE_STATE, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1,
                             w0=write('itr0', asm2.SRC_EIGHT, 20), w1=write('itr1', asm2.SRC_LANE1, 20)),
                 instruction(mask=0xFF, size=asm2.SIZE_STATE, op=asm2.PE_MIN, rmode=asm2.RMODE_MIN, b=rf(2),
-                            c=rf(1), ps=1, w0=write('ctg0', asm2.SRC_LANE1, 0), w1=write('ctg1', asm2.SRC_EIGHT, 0)),
+                            c=rf(1), ps=1, w0=write('ctg1', asm2.SRC_EIGHT, 0), w1=write('ctg0', asm2.SRC_LANE1, 0)),
                 instruction(mask=0xFF, size=asm2.SIZE_INPUT_LANE1, asel=1, bsel=1, bc=asm2.BC_POS_ZERO,
                             csel=asm2.CSEL_ZERO, d=rf(50), wr=1),
                 instruction(mask=0xFF, size=asm2.SIZE_INPUT_LANE0, asel=1, bsel=1, bc=asm2.BC_POS_ZERO,
@@ -1527,10 +1527,12 @@ def test_stream_store_stage():
 @test
 def test_stream_write_channel_cycle():
     """Store stream 0 writes through write channel 0 in cycle 17, where the
-    element before it writes its eight-input sum through write channel 0."""
+    element before it writes its eight-input sum through write channel 0,
+    and the same meeting of two elements' own write channels."""
     sums = dict(mask=0xFF, a=rf(1), b=rf(2), csel=asm2.CSEL_ZERO, ps=1)
-    program = [store_setup(0, 'ctg1', 30, source=asm2.SRC_LANE0, inner=1),
-               instruction(w0=write('ctg0', asm2.SRC_EIGHT, 30), **sums), instruction(sstep=1, **sums), HALT]
+    first = instruction(w0=write('ctg0', asm2.SRC_EIGHT, 30), **sums)
+    program = [store_setup(0, 'ctg1', 30, source=asm2.SRC_LANE0, inner=1), first, instruction(sstep=1, **sums),
+               HALT]
 
     def setup(machine):
         fill(machine, 1, A_WORDS)
@@ -1539,9 +1541,13 @@ def test_stream_write_channel_cycle():
     try:
         machine, _ = run(program, setup=setup)
     except iss2.ProgramError as error:
-        return str(error)
-    raise Miss('write channel 0 carries two writes in cycle 17 (ctg0 word 30 %s, ctg1 word 30 %s) '
-               'without a program error' % (show(machine.sram[CTG0][30]), show(machine.sram[CTG1][30])))
+        expect(error.rule == iss2.RULE_WRITE_CHANNEL and error.cycle == 17, 'stream: %s' % error)
+    else:
+        raise Miss('write channel 0 carries two writes in cycle 17 (ctg0 word 30 %s, ctg1 word 30 %s) '
+                   'without a program error' % (show(machine.sram[CTG0][30]), show(machine.sram[CTG1][30])))
+    run([first, instruction(w1=write('ctg1', asm2.SRC_LANE0, 30), **sums), HALT], setup=setup)
+    return expect_error(iss2.RULE_WRITE_CHANNEL, 16, [first, instruction(w0=write('ctg1', asm2.SRC_LANE0, 30),
+                                                                         **sums), HALT], setup=setup)
 
 
 @test
