@@ -568,10 +568,10 @@ class Machine:
         what = 'store stream %d of the %s' % (n, el.name())
         if instr[channel + '_mem']:
             raise ProgramError(cycle, RULE_STREAM_CHANNEL, '%s, and write channel %s' % (what, channel[1]))
-        passes = el.passes
-        if not passes.acts:
-            return
         source = stream['source']
+        group = el.passes if source == asm2.SRC_PASS else el.route
+        if not group.acts:
+            return
         lane = None
         if source == asm2.SRC_PASS:
             lane = stream['lane']
@@ -588,7 +588,7 @@ class Machine:
             if busy:
                 raise ProgramError(cycle, RULE_STREAM_LANE, '%s passes in lane %d, and the element takes %s'
                                    % (what, lane, busy))
-            address = passes.word(self.stream_rf_address(stream['b'], outer, inner), stream['b'][1])
+            address = group.word(self.stream_rf_address(stream['b'], outer, inner), stream['b'][1])
             el.stream_passes[lane] = (pe, address if self.size_allows(stream['size'], pe) else None)
             when = el.launch + LANE_SUM
         else:
@@ -596,7 +596,7 @@ class Machine:
                 return
             when = self.source_cycle(el, source, cycle)
         memory, address = self.generator_address(when, stream['memory'], stream['generator'], outer, inner,
-                                                 passes.k, 'store stream %d' % n)
+                                                 group.k, 'store stream %d' % n)
         macros = [instr[name + '_mem'] - 1 for name in asm2.WRITE_CHANNELS if instr[name + '_mem']]
         if memory in macros + [write[1] for write in el.stream_writes]:
             raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s, which another write channel of the '
@@ -765,7 +765,7 @@ class Machine:
         if route.acts:
             self.expand_routing(cycle, el, outer, inner)
 
-        # stream steps, loads in the load group and stores in the pass group
+        # stream steps, loads in the load group and stores in the group of their source
         for n in range(asm2.LOAD_STREAMS):
             if instr['lstep'] >> n & 1:
                 self.step_load(cycle, el, n)

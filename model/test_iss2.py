@@ -1182,7 +1182,7 @@ def test_stream_stage_restart():
     program = [store_setup(0, 'itr1', 100, source=asm2.SRC_LANE0, inner=2, stage=4),
                instruction(ctl='KSET', loop=(0, 1, asm2.START_FIRST), inner=2, mask=1, asel=1, bsel=1,
                            bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1, sstep=1,
-                           pr=asm2.RANGE_STATE_STAGES),
+                           cr=asm2.RANGE_STATE_STAGES),
                instruction(ctl='KLOOP'), HALT]
     machine, _ = run(program, stages=3)
     for k in range(4):
@@ -1253,10 +1253,11 @@ def test_stream_lane_sum():
 @test
 def test_stream_groups():
     """With two stages in flight, loads step in the load group (k = i - 1,
-    from stage 1 in the first element) and stores in the pass group (k = i),
-    and a step whose group does not act still moves the position on."""
+    from stage 1 in the first element) and stores of the lane 1 sum in the
+    command group that forms it (k = i), and a step whose group does not
+    act still moves the position on."""
     host = dict(mask=0x10, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1,
-                ls=1, lstep=1, ps_s=0, pr=asm2.RANGE_STAGES, sstep=1)
+                ls=1, lstep=1, cr=asm2.RANGE_STAGES, sstep=1)
     program = [load_setup(0, 'itr0', 0, rf(50, stage=asm2.STAGE_OWN), lmask=0, lmode=1, inner=2, stage=8),
                store_setup(0, 'itr1', 100, source=asm2.SRC_LANE1, inner=2, stage=4),
                instruction(ctl='KSET', loop=(0, 2, asm2.START_FIRST), lr=asm2.RANGE_STATE_STAGES, **host),
