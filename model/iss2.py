@@ -410,7 +410,6 @@ class Machine:
             raise ProgramError(cycle, RULE_LOOP, 'KSET with S = %d and start %d' % (in_flight, start))
         self.down = bool(down)
         self.in_flight = in_flight
-        self.restart_streams()
         if start == asm2.START_FIRST:
             self.i = self.stages - 1 if down else 0
         elif start == asm2.START_N:
@@ -422,6 +421,7 @@ class Machine:
             return
         last = 1 - in_flight if down else self.stages + in_flight - 2
         self.loop = {'start': self.pc, 'last': last}
+        self.restart_streams()
 
     def scalar_source(self, cycle, index, what):
         if index < 16:

@@ -1159,12 +1159,14 @@ def test_stream_same_words():
 @test
 def test_stream_position():
     """A stream of 3 x 2 words stepped by instructions of 1, 4 and 1
-    elements, then again from its first word after a KSET."""
+    elements, then again from its first word after a KSET that opens a
+    loop."""
     setup = load_setup(0, 'itr0', 0, rf(40, inner=1, outer=4), lmask=0, lmode=1, inner=2, outer=3,
                        moff=2, **{'r0_outer': 2})
     steps = [instruction(lstep=1), instruction(inner=4, lstep=1), instruction(lstep=1)]
-    program = [setup] + steps + [instruction(ctl='KSET', loop=(0, 1, asm2.START_ZERO), lstep=1), HALT]
-    machine, _ = run(program, setup=preload_itr0)
+    program = [setup] + steps + [instruction(ctl='KSET', loop=(0, 1, asm2.START_FIRST), lstep=1),
+                                 instruction(ctl='KLOOP'), HALT]
+    machine, _ = run(program, setup=preload_itr0, stages=1)
     for outer in range(3):
         for inner in range(2):
             same(machine.rf[inner + 2][40 + inner + 4 * outer], F(float(2 * outer + inner)),
@@ -1583,17 +1585,17 @@ def test_stream_read_code():
 
 @test
 def test_stream_kset_rewind():
-    """A KSET that opens no loop returns a store stream to its first word
-    between its second and third steps, without a program error."""
+    """A KSET that opens no loop leaves a store stream's position alone
+    between its second and third steps."""
     command = dict(inner=2, mask=1, asel=1, bsel=1, bc=asm2.BC_SCALAR, sx=asm2.SX_N, csel=asm2.CSEL_ZERO, ps=1,
                    sstep=1)
     program = [store_setup(0, 'itr1', 200, source=asm2.SRC_LANE0, inner=4), instruction(**command),
                instruction(ctl='KSET', loop=(0, 1, asm2.START_N)), instruction(**dict(command, sx=asm2.SX_NX)),
                HALT]
     machine, _ = run(program, nx=2, stages=5)
-    for word, want in enumerate((F(2.0), F(2.0), None, None)):
+    for word, want in enumerate((F(5.0), F(5.0), F(2.0), F(2.0))):
         same(machine.sram[ITR1][200 + word], want, 'word %d' % word)
-    return 'words 0 and 1 rewritten with nx, words 2 and 3 never written'
+    return 'words 0 and 1 hold N, words 2 and 3 nx'
 
 
 @test
