@@ -290,7 +290,7 @@ def stream_arg(load=None, store=None, moff=0):
     offset in bits 5 to 3."""
     if load is None and store is None:
         raise ValueError('SSET sets up no stream')
-    if load not in (None, 0, 1) or store not in (None, 0, 1) or not 0 <= moff <= 7:
+    if load not in (None, 0, 1) or store not in (None, 0, 1) or not 0 <= moff <= 7 or (moff and load is None):
         raise ValueError('SSET of load stream %r, store stream %r, offset %r' % (load, store, moff))
     arg = moff << 3
     if load is not None:

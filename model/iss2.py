@@ -458,7 +458,10 @@ class Machine:
     def setup_streams(self, cycle, instr):
         arg, target = instr['arg'], instr['target']
         where = 'SSET at address %d' % self.pc
-        if arg & 7 or not arg & (1 << 9 | 1 << 7):
+        load, store = arg >> 9 & 1, arg >> 7 & 1
+        # A stream number or capture offset without its stream is reserved.
+        stray = (not load and arg & (1 << 8 | 7 << 3)) or (not store and arg & 1 << 6)
+        if arg & 7 or not (load or store) or stray:
             raise ProgramError(cycle, RULE_CODE, '%s with argument %03x' % (where, arg))
         counts = (target >> 5, target & 31)
         if max(counts) > asm2.STREAM_COUNT_NU:

@@ -1570,8 +1570,13 @@ def test_stream_setup_codes():
         except iss2.ProgramError as error:
             if error.rule != iss2.RULE_CODE:
                 misses.append('%s: %s' % (what, error))
+    try:
+        instruction(stream=dict(store=0, moff=5))
+        misses.append('the assembler builds a capture offset without a load')
+    except ValueError:
+        pass
     expect(not misses, '; '.join(misses))
-    return 'each stops with a reserved code'
+    return 'each stops with a reserved code, and the assembler refuses the offset'
 
 
 @test
