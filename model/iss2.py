@@ -154,8 +154,6 @@ class Element:
         self.pivot_words = {}
         self.captures = []
         self.load_captures = []
-        self.stream_reads = [Undefined(RULE_UNDEFINED, 'load stream %d reads nothing' % n)
-                             for n in range(asm2.LOAD_STREAMS)]
         self.stream_bc = {}
         self.stream_passes = {}
         self.stream_writes = []
@@ -549,8 +547,11 @@ class Machine:
         self.book_port(when, memory, 1 if n == 0 else 0, what)
         self.check_read_write(when, memory, address, what)
         self.sram_reads[(when, memory, address)] = what
+        # The word travels on the stream's read channel, so broadcast code 2
+        # or 4 of any PE of the element takes it as well.
+        index = asm2.READ_CHANNELS.index(channel)
         self.later(self.events, when, lambda now, memory=memory, address=address:
-                   self.sram_read(now, el, n, memory, address, what, el.stream_reads))
+                   self.sram_read(now, el, index, memory, address, what))
         lmask = index_mask(stream['lmask'], stream['lmode'], outer, inner, stream['moff'])
         raw = self.stream_rf_address(stream['laddr'], outer, inner)
         for pe in range(PES):
@@ -562,7 +563,7 @@ class Machine:
             word_address = load.word(raw, stream['laddr'][1])
             self.book_capture(el.launch + OPERANDS, pe, word_address, what)
             el.load_captures.append((pe, word_address))
-            el.stream_bc[pe] = n
+            el.stream_bc[pe] = index
 
     def step_store(self, cycle, el, n):
         stream, outer, inner = self.advance(cycle, self.store_streams, n, el)
@@ -779,7 +780,7 @@ class Machine:
         self.later(self.events, T, lambda now, el=el: self.launch_broadcast(now, el))
         self.later(self.events, T + OPERANDS, lambda now, el=el: self.execute(now, el))
 
-    def sram_read(self, cycle, el, n, memory, address, text, into=None):
+    def sram_read(self, cycle, el, n, memory, address, text):
         pending = self.sram_pending.get((memory, address))
         if pending and pending[0] < cycle < pending[1]:
             raise ProgramError(cycle, RULE_IN_FLIGHT, '%s reads %s word %d, written by %s'
@@ -787,7 +788,7 @@ class Machine:
         word = self.sram[memory][address]
         if word is None:
             raise ProgramError(cycle, RULE_UNWRITTEN, '%s reads %s word %d' % (text, MEMORY_NAMES[memory], address))
-        (el.reads if into is None else into)[n] = word
+        el.reads[n] = word
 
     # Passes that the size bound all disables take no pivot operation,
     # and nothing is routed from a pivot result.
@@ -902,7 +903,7 @@ class Machine:
                 word = POS_ZERO
             el.own_bc[pe] = word
         for pe, n in el.stream_bc.items():
-            el.own_bc[pe] = el.stream_reads[n]
+            el.own_bc[pe] = el.reads[n]
 
     # ---------------------------------------------------------------- operands and results, in T+2
     def use(self, cycle, word, what):

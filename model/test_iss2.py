@@ -1581,11 +1581,15 @@ def test_stream_setup_codes():
 
 @test
 def test_stream_read_code():
-    """Broadcast code 2 in a PE that load stream 0 does not fill, in the
-    element that steps the stream through read channel 0."""
-    setup = load_setup(0, 'itr0', 5, rf(40), lmask=1, lmode=0, inner=1)
-    user = instruction(lstep=1, mask=2, asel=1, bsel=1, bc=asm2.BC_READ, csel=asm2.CSEL_ZERO, d=rf(41), wr=1)
-    return expect_error(iss2.RULE_UNDEFINED, 6, [setup, user, HALT], setup=preload_itr0)
+    """Broadcast codes 2 and 4 in a PE that the load stream does not fill,
+    in the element that steps the stream through read channel 0 or 2."""
+    for n, code in ((0, asm2.BC_READ), (1, asm2.BC_READ + 2)):
+        setup = load_setup(n, 'itr0', 5 + n, rf(40), lmask=1, lmode=0, inner=1)
+        user = instruction(lstep=1 << n, mask=2, asel=1, bsel=1, bc=code, csel=asm2.CSEL_ZERO, d=rf(41), wr=1)
+        machine, _ = run([setup, user, HALT], setup=preload_itr0)
+        same(machine.rf[1][41], copied(F(5.0 + n)), 'PE 1 on code %d beside load stream %d' % (code, n))
+        same(machine.rf[0][40], F(5.0 + n), 'capture of load stream %d in PE 0' % n)
+    return 'codes 2 and 4 give the word of load streams 0 and 1'
 
 
 @test
