@@ -1629,6 +1629,16 @@ def test_error_stream_rules():
     return expect_error(iss2.RULE_CODE, 0, [dict(passing, w0_src=7), HALT])
 
 
+
+@test
+def test_error_stream_store_macro():
+    """Store stream macro codes 0 and 7, which no other test fires."""
+    store = store_setup(0, 'ctg0', 0, source=asm2.SRC_LANE0)
+    run([store, instruction(ps=1, sstep=1), HALT])
+    for memory in (0, 7):
+        text = expect_error(iss2.RULE_CODE, 0, [dict(store, w0_mem=memory), HALT])
+    return text
+
 # ---------------------------------------------------------------- runner
 
 def main():
