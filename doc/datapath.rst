@@ -379,19 +379,21 @@ paths                                                  multiplexer level more in
                                                        channels, open
 =========================================  ==========  ==================================
 
-The streams' figure is an estimate from their 308 flops with the
+The streams' figure is an estimate from their 312 flops with the
 multiplexers that load them (about 600 cells), an address path a stream
 for its SRAM and register-file addresses and its count (about 200 cells
 each) and the select of each channel's address (about 200 cells). No
 stream has been synthesized.
 
 By these estimates the tile comes to about 44,600 cells against its
-ceiling of 52,500. The top's own logic comes to about 51,000 cells against
+ceiling of 52,500. The top's own logic comes to about 51,100 cells against
 its ceiling of 48,000 with a program table of 450 instructions in the
-indexed form of program section 7.9.5, and to about 47,700 with 300
+indexed form of program section 7.9.5, and to about 47,800 with 300
 instructions, so the size of the program decides whether the top fits.
+Both figures take the indexed instruction at 327 bits, the width with the
+stream steps.
 The stream registers add about 1,600 cells to both figures. With every
 load and store in a stream, the instruction of program section 7.9.10.4
 is 240 bits wide, and 300 instructions take about 1,800 cells less than
-in the indexed form, so the top would come to about 47,500 before the
+in the indexed form, so the top would come to about 47,600 before the
 setup table of that section is added.

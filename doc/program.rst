@@ -797,34 +797,35 @@ Field               Bits   Meaning
 ``sidx``            3      register
 ==================  =====  ====================================================
 
-A mask mode sets the PEs by the element's indices: 0 the mask alone, 1
-the mask and PE i + ``moff``, 2 the mask and PE o + ``moff``, 3 the PEs of
-tile i that the mask selects (PE i, PE i + 4 or both), where i and o are
-the inner and outer index and an index out of range adds no PE. A mask
+A mask mode sets the PEs by the element's indices: 0 the mask alone, 1 the
+mask and PE i + ``moff``, 2 the mask and PE o + ``moff``, 3 the PEs of tile
+i that the mask selects (PE i, PE i + 4 or both), where i and o are the
+inner and outer index and an index out of range adds no PE. A mask
 therefore follows a row or column of a matrix, or a tile of one or both
 lanes, within one instruction. Register-file addresses wrap modulo 128 and
 SRAM addresses modulo 512, as in sequencer section 4.3. An instruction is
 459 bits wide. Read channels 0 and 1 use port 1 of their macro, and
-channels 2 and 3 and both write channels use port 0. Two
-accesses to one port in one cycle, and a read and a write of one word of a
-macro in one cycle, are program errors, as in sequencer section 4.6. So
-are a register-file read of a word whose port W write is in flight, an
-SRAM read of a word whose write is in flight (from the cycle after the
-writing element's own reads until the write lands), two captures into one PE in
-one cycle, ports W and K writing one word at one edge, two writes of one
-scalar register at one edge, two pivot operands in one cycle or two results
-in one result register, a pass on an element that sends a command sum, a
-reserved code, and a group stage offset of S or more in an open loop. The
-two write channels of one element must name different macros. The routing
-fields (result capture, writes, scalar write and the pivot operation) act
-on the sums of the element's passes when ``pass_en`` is set and on the sums
-of its command otherwise, in the stage of that group (a pass reads its B
-word in the stage of the pass group), and at the cycles of
-datapath section 3.9.3: a result capture in the ``bc_q`` cycle of its
-source, a write of a sum in the cycle of its sum register and a write of a
-pivot result in the cycle of the result register. A result may go to the
-register files and to both write channels in one element, which gives it
-up to three destinations.
+channels 2 and 3 and both write channels use port 0. Two accesses to one
+port in one cycle, and a read and a write of one word of a macro in one
+cycle, are program errors, as in sequencer section 4.6. So are a
+register-file read of a word whose port W write is in flight, an SRAM read
+of a word whose write is in flight (from the cycle after the writing
+element's own reads until the write lands), two captures into one PE in one
+cycle, ports W and K writing one word at one edge, two writes through one
+write channel in one cycle (from the fields of two elements or from a store
+stream of section 7.9.10), two writes of one scalar register at one edge,
+two pivot operands in one cycle or two results in one result register, a
+pass on an element that sends a command sum, a reserved code, and a group
+stage offset of S or more in an open loop. The two write channels of one
+element must name different macros. The routing fields (result capture,
+writes, scalar write and the pivot operation) act on the sums of the
+element's passes when ``pass_en`` is set and on the sums of its command
+otherwise, in the stage of that group (a pass reads its B word in the stage
+of the pass group), and at the cycles of datapath section 3.9.3: a result
+capture in the ``bc_q`` cycle of its source, a write of a sum in the cycle
+of its sum register and a write of a pivot result in the cycle of the
+result register. A result may go to the register files and to both write
+channels in one element, which gives it up to three destinations.
 
 7.9.3 Control actions and issue
 -------------------------------
@@ -862,6 +863,9 @@ Code  Action    Effect
                 elements (section 7.9.10)
 ====  ========  ===============================================================
 
+A KSET with start code 0 and a KLOOP that continues also return every
+load and store stream to its first word (section 7.9.10.2). A KSET with
+start code 1 or 2 opens no loop and leaves the streams where they are.
 An instruction that enables nothing and has an inner count of n waits n
 cycles, so WAIT needs no code of its own. START sets i = 0, the forward
 direction, S = 1, three banks of 32 words and no open loop. Control codes
@@ -900,23 +904,23 @@ Code   Source
 
 The program table of release 1.1 holds 451 instructions of 205 bits and is
 synthesized to logic, about 6,500 cells by the breakdown of physical
-section 9.11. At the same density a table of 450 instructions of 455 bits
-would take about 14,200 cells. With the address generators of the read and
-write channels held in two tables of 64 entries, so that an instruction
-names each by a 6-bit index, the instruction is 323 bits wide and 450
-instructions take about 10,000 cells. The top's own logic would then still
-be over its ceiling of 48,000 by about 3,000 cells (datapath section
-3.9.5). The program of this instruction set therefore has a size budget of
-300 instructions, with which the indexed table takes about 6,700 cells,
-about as many as release 1.1's table. The program of release 1.1 uses 79
-distinct read and 43 distinct write address generators, so tables of 64
-entries may be too few. The count of the first program decides their
+section 9.11. At the same density a table of 450 instructions of 459 bits
+(section 7.9.2) would take about 14,300 cells. With the address generators
+of the read and write channels held in two tables of 64 entries, so that an
+instruction names each by a 6-bit index, the instruction is 327 bits wide
+and 450 instructions take about 10,200 cells. The top's own logic would
+then still be over its ceiling of 48,000 by about 3,100 cells (datapath
+section 3.9.5). The program of this instruction set therefore has a size
+budget of 300 instructions, with which the indexed table takes about 6,800
+cells, about as many as release 1.1's table. The program of release 1.1
+uses 79 distinct read and 43 distinct write address generators, so tables
+of 64 entries may be too few. The count of the first program decides their
 size, and their cells join the estimate before the budget is fixed. The
-first program (section 7.9.9, commit 4329679) uses 87 distinct read and 37 distinct write
-generators, so it does not fit tables of 64 entries (design review,
-DR-66). The streams of section 7.9.10 add 4 bits, which makes the
-instruction 459 bits wide and 327 in the indexed form. These figures are
-from the width of the assembler's field table.
+first program (section 7.9.9, commit 4329679) uses 87 distinct read and 37
+distinct write generators, so it does not fit tables of 64 entries (design
+review, DR-66). Both widths include the 4 bits of the stream steps of
+section 7.9.10 and are those of the assembler's field table, which test
+field widths of ``model/test_iss2.py`` checks.
 
 7.9.6 Cycle budget
 ------------------
@@ -1145,7 +1149,7 @@ inner, outer count    5, 5   ``target``
 capture mask, mode    8, 2   ``lmask``, ``lmode``
 mask offset           3      ``arg`` bits 5 to 3
 capture address       17     ``laddr``
-position              4, 4   inner and outer index, cleared
+position              4, 5   inner and outer index, cleared
 ====================  =====  ================================================
 
 The store stream registers hold the fields below. A store stream writes
@@ -1163,11 +1167,14 @@ pass lane             1      ``pass_en``, which names one lane
 pass tile, step       2, 1   ``pass_tile`` of that lane, ``pass_step``
 pass address          17     ``b``
 size bound            2      ``size``
-position              4, 4   inner and outer index, cleared
+position              4, 5   inner and outer index, cleared
 ====================  =====  ================================================
 
-A load stream register is 79 bits and a store stream register 75, so the
-four take 308 flops.
+The outer index takes 5 bits, because after the last word of a stream
+with an outer count of 16 it holds 16, and a further step must find the
+stream spent (section 7.9.10.3) rather than at word (0, 0). A load stream
+register is 80 bits and a store stream register 76, so the four take 312
+flops.
 
 7.9.10.1 Setup
 ~~~~~~~~~~~~~~
@@ -1181,10 +1188,11 @@ one SSET take the same counts.
 Field     Bits        Meaning
 ========  ==========  ========================================================
 ``arg``   9           fill a load stream
-          8           the load stream's number
+          8           the load stream's number, 0 without bit 9
           7           fill a store stream
-          6           the store stream's number
-          5 to 3      mask offset of the load stream's capture
+          6           the store stream's number, 0 without bit 7
+          5 to 3      mask offset of the load stream's capture, 0
+                      without bit 9
           2 to 0      reserved, 0
 target    9 to 5      inner count code
           4 to 0      outer count code
@@ -1216,28 +1224,36 @@ and offset in the mask modes of section 7.9.2, take the word as their
 broadcast word and capture it at the capture address. That address takes
 the stream's indices and its stage code counts from the load group's
 stage. The capture is written at the edge that ends T+2, as a load capture
-is, so a command can read it at distance 1.
+is, so a command can read it at distance 1. The word travels on the
+stream's read channel, so broadcast code 2 (load stream 0) or 4 (load
+stream 1) gives it to every PE of the stepping element, as a channel's
+word would, and a command can take it as its operand in that element.
 
-A store step acts for the stage k of the element's pass group, which
-gives the stage term of its SRAM address. With a source of 0 to 4 the
-stream writes that routing source of its element through write channel n,
-in the cycle of the source, as the write channel would. With source 5 it
-makes a pass of its own. The passing PE is tile t of the stream's lane,
-or tile (t + i) mod 4 with the tile step, and it sends the word that its
-B port reads in T+2 at the pass address (stream indices, stage code from
-the pass group's stage). The lane's sum then holds that word in T+12,
-where the write takes it. A passing PE that the size bound disables sends
-the identity, which is written. A later element can take the lane's sum
-as its broadcast word, but the stepping element's own routing, pivot
-operand and eight-input sum cannot use that lane.
+With a source of 0 to 4 a store stream writes that routing source of its
+element through write channel n, in the cycle of the source, and acts for
+the stage k of the group that routes the source, as the write channel that
+it replaces would. That is the pass group when ``pass_en`` is set and the
+command group otherwise (section 7.9.2). With source 5 it makes a pass of
+its own and acts for the stage k of the pass group. The group's stage gives
+the stage term of the SRAM address. The passing PE is tile t of the
+stream's lane, or tile (t + i) mod 4 with the tile step, and it sends the
+word that its B port reads in T+2 at the pass address (stream indices,
+stage code from the pass group's stage). The lane's sum then holds that
+word in T+12, where the write takes it. A passing PE that the size bound
+disables sends the identity, which is written. A later element can take the
+lane's sum as its broadcast word, but the stepping element's own routing,
+pivot operand and eight-input sum cannot use that lane.
 
 A step in an element whose group does not act moves the position on and
 reads, captures and writes nothing, so that every stage of a loop body
 steps its streams alike. A stream keeps its position from one instruction
-to the next. It returns to the first word at its setup, at a KSET and
-after the last element of a KLOOP that steps i. In each
-stage of a loop a stream therefore takes the same words, moved by k times
-its stage stride as the channels' addresses are.
+to the next. It returns to the first word at its setup, at a KSET that
+opens a loop (start code 0) and after the last element of a KLOOP that
+steps i. In each stage of a loop a stream therefore takes the same words,
+moved by k times its stage stride as the channels' addresses are. A KSET
+with start code 1 or 2 leaves every position alone. A loop returns every
+stream to its first word, also one that the loop does not step, so a
+stream cannot continue across a loop and must be set up again after it.
 
 A step takes the resources below in its element, besides those of the
 element's own fields.
@@ -1251,7 +1267,8 @@ load stream 0                read channel 0 and port 1 of its macro in E + 1,
 load stream 1                read channel 2 and port 0 of its macro in
                              E + 1, and as load stream 0
 store stream n, source 0     write channel n and port 0 of its macro in the
-to 4                         source's cycle
+to 4                         source's cycle, in the group that routes the
+                             source
 store stream n, pass         write channel n and port 0 of its macro in
                              T+12, the B port of the passing PE in T+2, and
                              the partial sum and sum of its lane
@@ -1264,7 +1281,8 @@ A stream's reads, writes and captures obey the rules of section 7.9.2 as
 a channel's do. Two accesses to one port in one cycle, a read and a write
 of one word, a read of a word in flight, two captures into one PE, two
 writes of one register-file word and an access outside a macro are
-therefore program errors. The following are program errors as well:
+therefore program errors, and so are two writes through one write
+channel in one cycle. The following are program errors as well:
 
 * a step of a stream that has no setup, or a step in the first element of
   the SSET that fills it
@@ -1283,18 +1301,27 @@ therefore program errors. The following are program errors as well:
 * a store stream pass in an element whose operation's identity is not
   that of its reduction mode (an FMA with MIN, or MIN or CMIN with SUM),
   because the lane sum would then differ from the passed word
-* an SSET with bits 2 to 0 of its argument set or with neither stream, a
-  count code above 17, a macro code of 0 or 7, a store source of 6 or 7,
-  or a pass in no lane or both lanes
+* an SSET with bits 2 to 0 of its argument set, with neither stream, or
+  with a stream number or mask offset of a stream that it does not fill,
+  a count code above 17, a macro code of 0 or 7, a store source of 6 or
+  7, or a pass in no lane or both lanes
 
-``model/iss2.py`` stops with each of these, and ``model/test_iss2.py`` sees
-each fire on a bad program at commit d8c8ecf.
+``model/iss2.py`` stops with each of these, and a test of
+``model/test_iss2.py`` fires each on a bad program. Test error stream
+rules, added at commit 41cab44, fires a store stream on the macro of its
+element's write channel, a stream capture and port W on one word, stream
+accesses outside a macro, an FMA under MIN, CMIN under SUM and store
+source 7. Tests stream write channel cycle, stream setup codes and error
+stream store macro fire two writes through one write channel in one
+cycle, the SSET argument bits of a stream that it does not fill and a
+store stream's macro code of 0 or 7. The tests of commit c48058c fire the
+others.
 
 7.9.10.4 Results and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the stream test of ``model/test_iss2.py`` at commit d8c8ecf, a loop
-loads one word a PE from itr0, runs two commands and stores the loaded
+In test stream same words of ``model/test_iss2.py`` at commit c48058c, a
+loop loads one word a PE from itr0, runs two commands and stores the loaded
 word of every PE to ctg0 and ctg1. With the loads riding on the first
 command and the stores on the second it writes the same register-file and
 SRAM words as with the loads and stores in the channels, forward and
@@ -1307,12 +1334,13 @@ channels (4 x 31 bits), the load capture (27 bits) and the write channels
 would then take its fields from a setup table that its argument indexes,
 as the descriptor tables of section 7.9.5 are indexed. A command that
 takes a read word as its broadcast operand, as 23 instructions of the
-first program do, would need the word captured first (distance 1) or a
-broadcast code that names a load stream's word. Neither is specified yet.
+first program do, can take a load stream's word through broadcast code 2
+or 4 in the element that steps the stream (section 7.9.10.2), or capture
+it first and read it at distance 1.
 
 The table below estimates the program table at the density of section
 7.9.5, about 0.069 cells a bit. The size budget of section 7.9.5 is 300
-instructions in about 6,700 cells.
+instructions in about 6,800 cells.
 
 =====================================  =====  ================  ================
 Instruction                            Bits   300 instructions  512 instructions
@@ -1326,6 +1354,6 @@ At 240 bits the budget's cells hold about 400 instructions. The first
 program has 512, of which 67 carry only loads and 31 only pass stores
 (counted in the records that ``model/program2_solve.py`` builds at commit
 4329679). If every one of them rode on another instruction, 414 would
-remain, about 6,900 cells at 240 bits. That is about 200 cells over the
+remain, about 6,900 cells at 240 bits. That is about 100 cells over the
 budget's cells and 114 instructions over its count, before the setup
 table and the stream registers of datapath section 3.9.5 are added.
