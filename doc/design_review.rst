@@ -997,3 +997,47 @@ DR-79  low       Sections 7.9.10.3 and 7.9.10.4 cite the      Sections 7.9.10.3 
                  macro, an FMA under MIN, CMIN under SUM or
                  store source 7.
 =====  ========  ===========================================  ==========================================  ============================================
+
+The fixes made to the instruction-set simulator (``model/iss2.py``), the
+assembler and the specification for DR-72 to DR-79, and the tests of
+``model/test_iss2.py`` that ran on them, are listed below. All 77 tests
+pass, and the prologue's test and the whole solves of the first program
+give the same words, cycles and iteration figures as before.
+
+=====  ===========  ==================================================================
+Id     Status       Fix made, and the test that ran
+=====  ===========  ==================================================================
+DR-72  fixed        A store step with a source of 0 to 4 takes the stage and range of
+                    the group that routes it (program section 7.9.10.2). Test stream
+                    store stage now passes. Tests stream stage restart and stream
+                    groups give their range code to the command group that forms the
+                    stored sum, and check the same words.
+DR-73  fixed        Two writes of one write channel in one cycle are a program error
+                    (program sections 7.9.2 and 7.9.10.3). The prologue loads its R
+                    rows between c'(0) and its Q rows, which write the same words 16
+                    cycles later. Test stream write channel cycle (stream in cycle
+                    17, fields in cycle 16). Test identity sums takes its second
+                    element's writes on the other channels. The old prologue stops
+                    with the new error in cycles 77 to 84, the new one runs.
+DR-74  fixed        Only a KSET that opens a loop (start code 0) and a KLOOP that
+                    continues rewind the streams (program sections 7.9.3 and
+                    7.9.10.2). This needs no argument bit, unlike the proposed fix. A
+                    loop still rewinds a stream that it does not step, which the
+                    text states. Tests stream kset rewind and stream position.
+DR-75  fixed        The SSET argument bits of a stream that it does not fill are
+                    reserved codes, and the assembler refuses a mask offset without a
+                    load stream. Test stream setup codes now passes.
+DR-76  fixed in     The position takes 4 + 5 bits, so the registers are 80 and 76
+       the text     bits and the four take 312 flops (program section 7.9.10 and
+                    datapath section 3.9.5). Test stream position width.
+DR-77  fixed        Codes 2 and 4 give the load stream's word in every PE of the
+                    stepping element (program section 7.9.10.2). Test stream read
+                    code, for load streams 0 and 1.
+DR-78  fixed in     Program section 7.9.5 gives 459 and 327 bits, 14,300 and 10,200
+       the text     cells at 450 instructions and 6,800 at 300. Datapath section
+                    3.9.5 gives the top 51,100 and 47,800 cells, and 47,600 with
+                    every load and store in a stream. Test field widths.
+DR-79  fixed in     Program sections 7.9.10.3 and 7.9.10.4 cite c48058c, and 41cab44
+       the text     for test error stream rules. Test error stream store macro fires
+                    a store stream's macro codes 0 and 7, which no test fired.
+=====  ===========  ==================================================================
