@@ -859,6 +859,38 @@ DR-71  medium    The first program takes 512 instructions     Loads, passes and 
                  elements.
 =====  ========  ===========================================  ==========================================  ============================================
 
+The costate pass (run record costate_pass) and a probe of the factor's
+loss of precision (``python3 model/pivot_ratio_probe.py``, output in
+``runs/pivot_ratio_probe.txt``) changed the status of the rows below.
+
+=====  ===========  ==================================================================
+Id     Status       Fix made, and the test that ran
+=====  ===========  ==================================================================
+DR-43  fixed        The costate pass runs backwards from stage N with D and g of the
+                    system that x+ solves (algorithm section 2.4). The model's costate
+                    check against the dense method ran on the three self-test
+                    problems after iterations 2 and 3 (1.5e-7, 3.2e-7, 7.6e-8), and
+                    model/test_program2_solve.py compares every costate word of seven
+                    solves with the model.
+DR-52  fixed        The program and the model run the whole iteration after CHECK, so
+                    the iterate, duals, a, v, sigma mu and x+ at HALT belong to the
+                    last factor sweep. The pass forms D again from them, and the
+                    factor sweep stores no D or g_aff. Same tests as DR-43.
+DR-65  fixed        No D or g_aff is stored. The costate takes ctg0 360..399 and ctg1
+                    320..359 (memory map section 5.6).
+DR-66  open         The first program uses 87 distinct read and 37 distinct write
+                    generators at commit 4329679 (program section 7.9.5), more than
+                    tables of 64 entries hold. Loads and stores in streams reduce the
+                    count.
+DR-69  open         The pivots of H do not show the loss: the smallest d(j) / H(j, j)
+                    of 8,3,10 is 0.53, above 7,4,9's 0.35. The diagonal of P(k) does:
+                    the smallest P(k)(i, i) / E(i, i), with E = A'PA + Q + D, is
+                    3.9e-6 on 8,3,10 and at least 0.16 on the nine other problems of
+                    the survey at TOL 1e-7. A test of P(k)(i, i) - 2^-10 E(i, i)
+                    through the pivot unit, which stops a non-positive operand with
+                    code 3, would stop 8,3,10 and none of the others. Not made.
+=====  ===========  ==================================================================
+
 Findings on the load and store streams
 ======================================
 
