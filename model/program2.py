@@ -65,6 +65,22 @@ KFF = 73                        # kff(k)
 UPDATE = 41
 UPDATE_INPUTS = 51
 
+
+class FactorWords:
+    """Addresses of a factor stage's working words, with the stage code of
+    the work words (H and its factor, y, the pivot results, H^-1, kff and
+    the update scratch). The other words name the stage's own bank."""
+
+    NAMES = ('T_ROW', 'PC', 'W', 'G_ROW', 'F_ROW', 'F_ALL', 'GAINS', 'D_X', 'G_X', 'D_U', 'G_U', 'H_ADDEND',
+             'E_ADDEND', 'H_WORK', 'Y', 'ROOTS', 'INVERSE_ROOT', 'INVERSE', 'KFF', 'UPDATE', 'UPDATE_INPUTS')
+
+    def __init__(self, work, shared=True, **addresses):
+        self.work = work
+        self.shared = shared
+        for name in self.NAMES:
+            setattr(self, name, addresses[name])
+
+
 # ---------------------------------------------------------------- SRAM map (memory map 5.4 and 5.6)
 DYN0, DYN1, CTG0, CTG1, ITR0, ITR1 = 'dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1'
 SLOT = 24                       # words of a slot in itr1
@@ -76,6 +92,9 @@ def own(address, **strides):
 
 def before(address, **strides):
     return rf(address, stage=BEFORE, **strides)
+
+
+FACTOR_WORDS = FactorWords(before, **{name: globals()[name] for name in FactorWords.NAMES})
 
 
 class Code:
@@ -550,10 +569,12 @@ def sum_row(code, note, needs=(), **fields):
     return code.op(note, needs, **base)
 
 
-def factor_stage(code):
-    """One stage k of the factor sweep, with the update of x(k) and u(k), as
-    a loop body that runs down from N - 1 to 0 with one stage in flight."""
-    body = Body()
+def factor_steps(body, words):
+    """The steps of one factor stage k, with the update of x(k) and u(k),
+    added to `body`, with the register-file words of `words`."""
+    (T_ROW, PC, W, G_ROW, F_ROW, F_ALL, GAINS, D_X, G_X, D_U, G_U, H_ADDEND, E_ADDEND, H_WORK, Y, ROOTS,
+     INVERSE_ROOT, INVERSE, KFF, UPDATE, UPDATE_INPUTS) = (getattr(words, name) for name in FactorWords.NAMES)
+    work = words.work
     states = asm2.RANGE_STATE_STAGES
     inputs = asm2.RANGE_STAGES
     every = dict(mask=ALL, size=asm2.SIZE_NONE, cr=inputs)
@@ -563,10 +584,12 @@ def factor_stage(code):
 
     # update of the stage's elements, with scratch in the bank of the stage
     # before, which holds nothing but P(k+1) until the sums
-    x_round = update_round(body, 'x', D_X, G_X, scratch=before, entry=[(clear_terms, RF_DISTANCE)])
-    u_round = update_round(body, 'u', D_U, G_U, scratch=before, base=UPDATE_INPUTS, mu_after=x_round['mu'],
+    x_round = update_round(body, 'x', D_X, G_X, scratch=work, base=UPDATE, entry=[(clear_terms, RF_DISTANCE)])
+    u_round = update_round(body, 'u', D_U, G_U, scratch=work, base=UPDATE_INPUTS, mu_after=x_round['mu'],
                            entry=[(clear_terms, RF_DISTANCE)])
-    updates_done = [(step, 0) for step in x_round['steps'] + u_round['steps']]
+    # the sums write words that the update's scratch shares in a map of
+    # fixed words
+    updates_done = [(step, 0) for step in x_round['steps'] + u_round['steps'] if words.shared]
     h_addend = body.op('D + R(a, a) in PE 4 + a', [(u_round['diagonal'], RF_DISTANCE)],
                        mask=LANE1, size=asm2.SIZE_INPUT_LANE1, cr=inputs, asel=1, b=own(D_U), c=rf(R_ROW),
                        d=own(H_ADDEND), wr=1)
@@ -619,16 +642,16 @@ def factor_stage(code):
     for a in range(4):
         sums.append(sum_row(body, 'H(%d, %d)' % (a, a), b_done + [(h_addend, RF_DISTANCE)], cr=inputs,
                             a=own(G_ROW + a), b=own(T_ROW + a), csel=asm2.CSEL_ADDEND, add_pe=4 + a,
-                            c=own(H_ADDEND), kmask=ALL, kaddr=before(H_WORK + 5 * a), **eight))
+                            c=own(H_ADDEND), kmask=ALL, kaddr=work(H_WORK + 5 * a), **eight))
         if a < 3:
             sums.append(sum_row(body, 'H(%d, b), b > %d' % (a, a), b_done, inner=3 - a, cr=inputs,
                                 a=own(G_ROW + a), b=own(T_ROW + a + 1, inner=1), csel=asm2.CSEL_ADDEND,
                                 add_pe=4 + a, c=rf(R_ROW + 1, inner=1), kmask=ALL,
-                                kaddr=before(H_WORK + 5 * a + 1, inner=1), **eight))
+                                kaddr=work(H_WORK + 5 * a + 1, inner=1), **eight))
     groups['H'] = list(sums)
     sums.append(sum_row(body, 'h', b_done + [(w, RF_DISTANCE), (u_round['linear'], RF_DISTANCE)], inner=4,
                         cr=inputs, a=own(G_ROW, inner=1), b=own(W), csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1,
-                        c=own(G_U), kmask=ALL, kaddr=before(Y, inner=1), **eight))
+                        c=own(G_U), kmask=ALL, kaddr=work(Y, inner=1), **eight))
     groups['h'] = sums[-1:]
     sums.append(sum_row(body, "B'PA", t_done, outer=4, inner=8, cr=states, a=own(G_ROW, outer=1),
                         b=own(T_ROW + 4, inner=1), csel=asm2.CSEL_ZERO, kmask=0, kmode=1,
@@ -651,7 +674,7 @@ def factor_stage(code):
     sums_read = [(step, 0) for step in sums]
 
     # H = L L' in every PE, with y = L^-1 h and the state rows F = (L^-1 M)'
-    roots_clear = body.op('square roots and reciprocals = +0', updates_done, inner=8, d=before(ROOTS, inner=1),
+    roots_clear = body.op('square roots and reciprocals = +0', updates_done, inner=8, d=work(ROOTS, inner=1),
                           **dict(every, **zero))
     trailing = {}
     scaled = []
@@ -661,23 +684,23 @@ def factor_stage(code):
     for j in range(4):
         needs = [(roots_clear, RF_DISTANCE)] + (captured['H'] if j == 0 else [(trailing[(j, j)], RF_DISTANCE)])
         pivot = body.op('pivot %d: square root and reciprocal' % j, needs, bsel=1, size=asm2.SIZE_INPUT_LANE0,
-                        pr=inputs, pass_en=1, pass_tile=(j, 0), b=before(H_WORK + 5 * j), pop=asm2.POP_BOTH,
-                        psrc=asm2.PSRC_LANE0, ksrc=asm2.KSRC_BOTH, kmask=ALL, kaddr=before(ROOTS + 2 * j))
+                        pr=inputs, pass_en=1, pass_tile=(j, 0), b=work(H_WORK + 5 * j), pop=asm2.POP_BOTH,
+                        psrc=asm2.PSRC_LANE0, ksrc=asm2.KSRC_BOTH, kmask=ALL, kaddr=work(ROOTS + 2 * j))
         inverse_root = body.op('1/l(%d) = sqrt(d) / d' % j, [(pivot, BOTH_CAPTURE)],
-                               a=before(ROOTS + 2 * j), b=before(ROOTS + 2 * j + 1), csel=asm2.CSEL_ZERO,
-                               d=before(INVERSE_ROOT + j), wr=1, **every)
+                               a=work(ROOTS + 2 * j), b=work(ROOTS + 2 * j + 1), csel=asm2.CSEL_ZERO,
+                               d=work(INVERSE_ROOT + j), wr=1, **every)
         scale = [(inverse_root, RF_DISTANCE)]
         row = [(trailing[(j, b)], RF_DISTANCE) for b in range(j + 1, 4) if (j, b) in trailing] + captured['H']
         u_row = None
         if j < 3:
-            u_row = body.op("row %d of L'" % j, scale + row, inner=3 - j, a=before(H_WORK + 5 * j + 1, inner=1),
-                            b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO,
-                            d=before(H_WORK + 5 * j + 1, inner=1), wr=1, **every)
+            u_row = body.op("row %d of L'" % j, scale + row, inner=3 - j, a=work(H_WORK + 5 * j + 1, inner=1),
+                            b=work(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO,
+                            d=work(H_WORK + 5 * j + 1, inner=1), wr=1, **every)
         y_needs = scale + captured['h'] + [(step, RF_DISTANCE) for step in scaled[-1:]]
-        y_scale = body.op('y(%d) / l(%d)' % (j, j), y_needs, a=before(Y + j), b=before(INVERSE_ROOT + j),
-                          csel=asm2.CSEL_ZERO, d=before(Y + j), wr=1, **every)
+        y_scale = body.op('y(%d) / l(%d)' % (j, j), y_needs, a=work(Y + j), b=work(INVERSE_ROOT + j),
+                          csel=asm2.CSEL_ZERO, d=work(Y + j), wr=1, **every)
         f_needs = scale + captured['M'] + [(step, RF_DISTANCE) for step in rows_of_f[-1:]]
-        f_scale = body.op('F(g, %d) / l(%d)' % (j, j), f_needs, a=own(F_ROW + j), b=before(INVERSE_ROOT + j),
+        f_scale = body.op('F(g, %d) / l(%d)' % (j, j), f_needs, a=own(F_ROW + j), b=work(INVERSE_ROOT + j),
                           csel=asm2.CSEL_ZERO, d=own(F_ROW + j), wr=1, **rows)
         scaled.append(y_scale)
         rows_of_f.append(f_scale)
@@ -689,15 +712,15 @@ def factor_stage(code):
                 trailing[(a, a)] = trailing[(a, j)] = body.op(
                     'trailing row %d after pivot %d' % (a, j), [(u_row, RF_DISTANCE)] + captured['H'] + earlier,
                     inner=4 - a,
-                    neg=1, a=before(H_WORK + 4 * j + a), b=before(H_WORK + 4 * j + a, inner=1),
-                    c=before(H_WORK + 5 * a, inner=1), d=before(H_WORK + 5 * a, inner=1), wr=1, **every)
+                    neg=1, a=work(H_WORK + 4 * j + a), b=work(H_WORK + 4 * j + a, inner=1),
+                    c=work(H_WORK + 5 * a, inner=1), d=work(H_WORK + 5 * a, inner=1), wr=1, **every)
                 for b in range(a, 4):
                     trailing[(a, b)] = trailing[(a, a)]
             scaled.append(body.op('y(a) after pivot %d' % j, [(u_row, RF_DISTANCE), (y_scale, RF_DISTANCE)],
-                                  inner=3 - j, neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(Y + j),
-                                  c=before(Y + j + 1, inner=1), d=before(Y + j + 1, inner=1), wr=1, **every))
+                                  inner=3 - j, neg=1, a=work(H_WORK + 5 * j + 1, inner=1), b=work(Y + j),
+                                  c=work(Y + j + 1, inner=1), d=work(Y + j + 1, inner=1), wr=1, **every))
             rows_of_f.append(body.op('F(g, jj) after pivot %d' % j, [(u_row, RF_DISTANCE), (f_scale, RF_DISTANCE)],
-                                     inner=3 - j, neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=own(F_ROW + j),
+                                     inner=3 - j, neg=1, a=work(H_WORK + 5 * j + 1, inner=1), b=own(F_ROW + j),
                                      c=own(F_ROW + j + 1, inner=1), d=own(F_ROW + j + 1, inner=1), wr=1, **rows))
     f_final = {j: [(rows_of_f[2 * j], RF_DISTANCE)] for j in range(4)}
     y_final = {j: [(scaled[2 * j], RF_DISTANCE)] for j in range(4)}
@@ -724,7 +747,7 @@ def factor_stage(code):
         p_updates.append(body.op('p(g) -= F(g, %d) y(%d)' % (j, j),
                                f_final[j] + y_final[j] + captured['E'] +
                                [(step, RF_DISTANCE) for step in p_updates[-1:]],
-                               neg=1, a=own(F_ROW + j), b=before(Y + j), c=own(P_VECTOR), d=own(P_VECTOR), wr=1,
+                               neg=1, a=own(F_ROW + j), b=work(Y + j), c=own(P_VECTOR), d=own(P_VECTOR), wr=1,
                                **rows))
     updates += p_updates
 
@@ -734,35 +757,35 @@ def factor_stage(code):
     pivots_done = [(rows_of_f[-1], RF_DISTANCE), (scaled[-1], RF_DISTANCE)]
     column = []
     for j in range(4):
-        source = rf(IDENTITY + j) if j == 0 else before(INVERSE + j)
+        source = rf(IDENTITY + j) if j == 0 else work(INVERSE + j)
         # the columns take the words of P(k+1) rows 4 to 7 once T and w have read them
         readers = [(step, 0) for step in products] + [(w, 0)]
         column.append(body.op('H^-1 column: x(%d) / l(%d)' % (j, j),
                               [(inverse_roots[j], RF_DISTANCE)] + [(step, RF_DISTANCE) for step in column[-1:]] +
                               readers,
-                              a=source, b=before(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=before(INVERSE + j),
+                              a=source, b=work(INVERSE_ROOT + j), csel=asm2.CSEL_ZERO, d=work(INVERSE + j),
                               wr=1, **lane0_rows))
         if j < 3:
             column.append(body.op('H^-1 column: x(a) after %d' % j, [(column[-1], RF_DISTANCE),
                                                                     (l_rows[j], RF_DISTANCE)], inner=3 - j,
-                                  neg=1, a=before(H_WORK + 5 * j + 1, inner=1), b=before(INVERSE + j),
-                                  c=rf(IDENTITY + j + 1, inner=1) if j == 0 else before(INVERSE + j + 1, inner=1),
-                                  d=before(INVERSE + j + 1, inner=1), wr=1, **lane0_rows))
+                                  neg=1, a=work(H_WORK + 5 * j + 1, inner=1), b=work(INVERSE + j),
+                                  c=rf(IDENTITY + j + 1, inner=1) if j == 0 else work(INVERSE + j + 1, inner=1),
+                                  d=work(INVERSE + j + 1, inner=1), wr=1, **lane0_rows))
     # gains and kff go to words of their own, so that they need not wait for
     # the updates that read F and y; H^-1 stays in place
     chains = {'gains': pivots_done + sums_read, 'kff': pivots_done, 'H^-1': [(column[-1], RF_DISTANCE)]}
-    targets = (('gains', own, F_ROW, GAINS, rows), ('kff', before, Y, KFF, every),
-               ('H^-1', before, INVERSE, INVERSE, lane0_rows))
+    targets = (('gains', own, F_ROW, GAINS, rows), ('kff', work, Y, KFF, every),
+               ('H^-1', work, INVERSE, INVERSE, lane0_rows))
     for j in reversed(range(4)):
         for name, bank, source, base, group in targets:
             for i in range(j + 1, 4):
                 first = i == j + 1
                 chains[name] = [(body.op('%s: out(%d) -= L(%d, %d) out(%d)' % (name, j, i, j, i), chains[name],
-                                         neg=1, a=before(H_WORK + 4 * j + i), b=bank(base + i),
+                                         neg=1, a=work(H_WORK + 4 * j + i), b=bank(base + i),
                                          c=bank((source if first else base) + j), d=bank(base + j), wr=1,
                                          **group), RF_DISTANCE)]
             chains[name] = [(body.op('%s: out(%d) / l(%d)' % (name, j, j), chains[name],
-                                     a=bank((source if j == 3 else base) + j), b=before(INVERSE_ROOT + j),
+                                     a=bank((source if j == 3 else base) + j), b=work(INVERSE_ROOT + j),
                                      csel=asm2.CSEL_ZERO, d=bank(base + j), wr=1, **group), RF_DISTANCE)]
 
     # stores: K(k)' rows 0 to 5 in ctg0 and 6, 7 in ctg1, kff(k), H(k)^-1 by columns
@@ -777,11 +800,19 @@ def factor_stage(code):
     body.op("store K' rows 6 and 7", gains, outer=4, inner=2, size=asm2.SIZE_STATE, pr=states, pass_en=2,
             pass_tile=(0, 2), b=own(GAINS, outer=1), w0=write(CTG1, asm2.SRC_LANE1, 240, inner=4, outer=1, stage=8),
             **stores)
-    body.op('store kff', kff, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=before(KFF, inner=1),
+    body.op('store kff', kff, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0), bsel=1, b=work(KFF, inner=1),
             w0=write(CTG1, asm2.SRC_LANE0, 0, inner=1, stage=4))
     body.op('store H^-1 by columns', inverse, outer=4, inner=4, pr=inputs, pass_en=1, pass_tile=(0, 0),
-            b=before(INVERSE, outer=1), w0=write(CTG1, asm2.SRC_LANE0, 40, inner=4, outer=1, stage=16), **stores)
+            b=work(INVERSE, outer=1), w0=write(CTG1, asm2.SRC_LANE0, 40, inner=4, outer=1, stage=16), **stores)
 
+    return body
+
+
+def factor_stage(code):
+    """One stage k of the factor sweep, with the update of x(k) and u(k), as
+    a loop body that runs down from N - 1 to 0 with one stage in flight."""
+    body = Body()
+    factor_steps(body, FACTOR_WORDS)
     first, last = body.place(code)
     code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
                                arg=asm2.loop_arg(True, 1, asm2.START_FIRST, *FACTOR_BANKS))
@@ -793,6 +824,419 @@ def factor_stage(code):
     return last
 
 
+# ---------------------------------------------------------------- two stages in flight
+
+RF_WRITE_LANDS = 11             # a port W write lands 11 after its element
+LAST_READ = 5                   # operands are read 5 after the element
+WORD_TRACKS = range(32, 80)     # stage words: address a names word a + 48 (j mod 2)
+
+# words of a stage before allocation, each group at an address of its own
+# above the register file, so that the allocator can tell them apart
+VIRTUAL = 128
+VIRTUAL_GROUPS = (('T_ROW', 12), ('PC', 1), ('W', 1), ('G_ROW', 12), ('F_ROW', 4), ('F_ALL', 8), ('GAINS', 4),
+                  ('TERMS', 6), ('H_WORK', 16), ('Y', 4), ('ROOTS', 8), ('INVERSE_ROOT', 4), ('INVERSE', 4),
+                  ('KFF', 4), ('UPDATE', 10), ('UPDATE_INPUTS', 10))
+TERMS = ('D_X', 'G_X', 'D_U', 'G_U', 'H_ADDEND', 'E_ADDEND')
+
+
+def virtual_words():
+    groups = {}
+    address = VIRTUAL
+    for name, size in VIRTUAL_GROUPS:
+        groups[name] = (address, size)
+        address += size + 8
+    addresses = {name: base for name, (base, _) in groups.items()}
+    for offset, name in enumerate(TERMS):
+        addresses[name] = groups['TERMS'][0] + offset
+    return FactorWords(own, shared=False, **addresses), groups
+
+
+def latest_action(record):
+    """Cycles after an element until its last action has landed."""
+    offsets = [offset for keys in footprint(record) for offset, _ in keys]
+    return max(offsets + [RF_WRITE_LANDS]) + 1
+
+
+class StageLoop(Body):
+    """Steps of one stage of a down sweep with two stages in flight, placed
+    as a modulo schedule. A step at time t in [0, 2 II) issues in body slot
+    t mod II with stage offset t div II, and ports, captures, broadcast
+    words and the pivot unit are booked modulo II. A step without a command
+    rides on an instruction of the same counts in its slot, whatever that
+    instruction's offset."""
+
+    def __init__(self):
+        super().__init__()
+        self.carried = []
+        self.release = {}
+
+    def carry(self, producer, consumer, distance):
+        """`consumer` in the next stage of the sweep needs `producer`."""
+        self.carried.append((producer, consumer, distance))
+
+    def schedule(self, interval):
+        """Times of the steps and the instructions of the body, or the
+        step that found no place. The most critical ready step goes first,
+        each at the earliest time where its slots are free or where it can
+        join the instruction there."""
+        count = len(self.records)
+        height = self.priorities()
+        lengths = [Code.length(record) for record in self.records]
+        prints = [sorted({(element + offset, key) for element, keys in enumerate(footprint(record))
+                          for offset, key in keys}) for record in self.records]
+        carried_in = [[] for _ in range(count)]
+        carried_out = [[] for _ in range(count)]
+        for producer, consumer, distance in self.carried:
+            carried_in[consumer].append((producer, distance))
+            carried_out[producer].append((consumer, distance))
+        slots = [None] * interval
+        hosts = []
+        book = {}
+        times = {}
+
+        def offsets(index, offset):
+            record = self.records[index]
+            loads = record['lmask'] or any(record['r%d_mem' % n] for n in range(4))
+            return dict(record, cs=offset, ps_s=offset if record['pass_en'] else 0, ls=offset if loads else 0)
+
+        def attempt(index, time, commit):
+            start, offset = time % interval, time // interval
+            length = lengths[index]
+            if start + length > interval:
+                return False
+            host = slots[start]
+            if all(slots[start + element] is None for element in range(length)):
+                host, merged = None, None
+            elif host is not None and hosts[host]['start'] == start and hosts[host]['length'] == length:
+                record, current = offsets(index, offset), hosts[host]['record']
+                merged = merge(current, record) if rider(record) else merge(record, current) if rider(current) \
+                    else None
+                if merged is None:
+                    return False
+            else:
+                return False
+            for cycle, key in prints[index]:
+                owner = book.get(((time + cycle) % interval, key))
+                if owner is not None and (host is None or owner != host or key[0] != 'broadcast'):
+                    return False
+            if not commit:
+                return True
+            if host is None:
+                host = len(hosts)
+                hosts.append({'start': start, 'length': length, 'steps': []})
+                merged = offsets(index, offset)
+                for element in range(length):
+                    slots[start + element] = host
+            hosts[host]['record'] = merged
+            hosts[host]['steps'].append(index)
+            for cycle, key in prints[index]:
+                book[((time + cycle) % interval, key)] = host
+            times[index] = time
+            return True
+
+        def window(index, now):
+            earliest = max([now, self.release.get(index, 0)] +
+                           [times[p] + lengths[p] - 1 + d for p, d in self.needs[index]] +
+                           [times[p] + lengths[p] - 1 + d - interval for p, d in carried_in[index] if p in times])
+            latest = min([2 * interval - lengths[index]] +
+                         [times[c] + interval - d - lengths[index] + 1 for c, d in carried_out[index] if c in times])
+            return earliest, latest
+
+        waiting = set(range(count))
+        while waiting:
+            ready = [index for index in waiting if all(p in times for p, _ in self.needs[index])]
+            index = max(ready, key=lambda index: (height[index], -index))
+            earliest, latest = window(index, 0)
+            if not any(attempt(index, time, True) for time in range(earliest, latest + 1)):
+                return index
+            waiting.discard(index)
+        return times, sorted(hosts, key=lambda host: host['start'])
+
+
+def rounds(record):
+    """An instruction of n outer rounds as n instructions of one round each,
+    with the outer stride folded into every base."""
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(record['ni_sel'], record['ni'] + 1)
+    outer_count = Code.length(record) // inner_count
+    if outer_count == 1 or record['no_sel'] != asm2.CNT_CONST or 2 in (record['mmode'], record['lmode'],
+                                                                        record['kmode']):
+        return [record]
+    pieces = []
+    for outer in range(outer_count):
+        piece = dict(record, no=0)
+        for prefix in RF_FIELDS + ('r0', 'r1', 'r2', 'r3', 'w0', 'w1'):
+            piece[prefix + '_base'] += outer * record[prefix + '_outer']
+            piece[prefix + '_outer'] = 0
+            if prefix[0] in 'rw' and len(prefix) == 2:
+                piece[prefix + '_base'] %= 512
+        pieces.append(piece)
+    return pieces
+
+
+def tiles(record):
+    """A load of one word a PE by tiles (mask mode 3, one round) as one
+    single-element load a tile, so that each can ride on a single command."""
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(record['ni_sel'], record['ni'] + 1)
+    if record['pass_en'] or record['lmode'] != 3 or Code.length(record) != inner_count or \
+            record['ni_sel'] != asm2.CNT_CONST:
+        return [record]
+    pieces = []
+    for inner in range(inner_count):
+        piece = dict(record, ni=0, lmode=0, lmask=index_mask(record['lmask'], 3, 0, inner))
+        for prefix in ('laddr', 'r0', 'r1', 'r2', 'r3'):
+            piece[prefix + '_base'] += inner * record[prefix + '_inner']
+            piece[prefix + '_inner'] = 0
+        pieces.append(piece)
+    return pieces
+
+
+def split_riders(body, loads=True):
+    """The body with every step without a command of several rounds split
+    into one step a round, so that it can pair with other riders, and with
+    the loads by tiles split into one step a tile."""
+    out = StageLoop()
+    pieces = {}
+    for index, (record, note, needs) in enumerate(zip(body.records, body.notes, body.needs)):
+        parts = rounds(record) if rider(record) else [record]
+        if loads and len(parts) == 1:
+            parts = tiles(record)
+        pieces[index] = []
+        for number, part in enumerate(parts):
+            out.records.append(part)
+            out.notes.append(note if len(parts) == 1 else '%s, round %d' % (note, number))
+            out.needs.append([(piece, distance) for producer, distance in needs for piece in pieces[producer]])
+            pieces[index].append(len(out.records) - 1)
+    return out
+
+
+class WordMap:
+    """Stage words allocated by lifetime on a circle of two bodies: a group
+    that names the own bank lives at its times, one that names the bank of
+    the stage before at its times plus II, and two groups may share a word
+    where these never meet."""
+
+    def __init__(self, interval):
+        self.interval = interval
+        self.period = 2 * interval
+        self.arcs = {track: [] for track in WORD_TRACKS}
+
+    def free(self, track, start, length):
+        for other, other_length in self.arcs[track]:
+            if (start - other) % self.period < other_length or (other - start) % self.period < length:
+                return False
+        return True
+
+    def take(self, base, size, start, end, code):
+        length = end - start + 1
+        shifted = (start + (self.interval if code == BEFORE else 0)) % self.period
+        for track in range(base, base + size):
+            self.arcs[track].append((shifted, length))
+
+    def place(self, size, start, end, codes=(OWN, BEFORE)):
+        """Address and stage code of a group of `size` words live from
+        `start` to `end`, or None."""
+        length = end - start + 1
+        if length > self.period:
+            return None
+        for code in codes:
+            shifted = (start + (self.interval if code == BEFORE else 0)) % self.period
+            for base in range(WORD_TRACKS[0], WORD_TRACKS[-1] + 2 - size):
+                if all(self.free(track, shifted, length) for track in range(base, base + size)):
+                    self.take(base, size, start, end, code)
+                    return base, code
+        return None
+
+
+RF_FIELDS = ('a', 'b', 'c', 'd', 'laddr', 'kaddr')
+FIELD_MARGIN = {'a': LAST_READ, 'b': LAST_READ, 'c': LAST_READ, 'd': RF_WRITE_LANDS, 'laddr': 6, 'kaddr': 36}
+
+
+def field_words(record, prefix):
+    """Every address that an address generator takes at full size."""
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(record['ni_sel'], record['ni'] + 1)
+    outer_count = Code.length(record) // inner_count
+    base = record[prefix + '_base']
+    return {base + inner * record[prefix + '_inner'] + outer * record[prefix + '_outer']
+            for outer in range(outer_count) for inner in range(inner_count)}
+
+
+def allocate(body, times, groups, interval):
+    """Addresses and stage codes of the virtual groups, P(k) at its own
+    words, or None when the words do not fit."""
+    lives = {}
+    p_words = set(range(P_ROW, P_VECTOR + 1))
+    for index, record in enumerate(body.records):
+        start = times[index]
+        end = start + Code.length(record) - 1
+        for prefix in RF_FIELDS:
+            base = record[prefix + '_base']
+            if prefix == 'kaddr' and not record['ksrc'] or prefix == 'laddr' and not record['lmask'] or \
+                    prefix == 'd' and not record['wr']:
+                continue
+            words = field_words(record, prefix)
+            if base >= VIRTUAL:
+                name = [name for name, (first, size) in groups.items() if first <= base < first + size][0]
+                first, size = groups[name]
+                if not all(first <= word < first + size for word in words):
+                    raise ValueError('%s leaves its words in %s' % (prefix, body.notes[index]))
+                key, shift = name, 0
+            elif record[prefix + '_stage'] in (OWN, BEFORE) and words & p_words:
+                key, shift = 'P', interval if record[prefix + '_stage'] == BEFORE else 0
+            else:
+                continue
+            low, high = lives.get(key, (None, None))
+            low = start + shift if low is None else min(low, start + shift)
+            high = max(high or 0, end + shift + FIELD_MARGIN[prefix])
+            lives[key] = (low, high)
+    orders = (lambda name: -groups[name][1] * (lives[name][1] - lives[name][0]),
+              lambda name: lives[name][0],
+              lambda name: -(lives[name][1] - lives[name][0]),
+              lambda name: (-groups[name][1], lives[name][0]))
+    for order in orders:
+        for codes in ((OWN, BEFORE), (BEFORE, OWN)):
+            words = WordMap(interval)
+            low, high = lives['P']
+            words.take(P_ROW, P_VECTOR + 1 - P_ROW, low, high, OWN)
+            placed = {'P': (P_ROW, OWN)}
+            for name in sorted((name for name in lives if name != 'P'), key=order):
+                spot = words.place(groups[name][1], *lives[name], codes=codes)
+                if spot is None:
+                    break
+                placed[name] = spot
+            else:
+                return placed, lives
+    return None
+
+
+def remap(record, groups, placed):
+    out = dict(record)
+    for prefix in RF_FIELDS:
+        base = record[prefix + '_base']
+        if base < VIRTUAL:
+            continue
+        name = [name for name, (first, size) in groups.items() if first <= base < first + size][0]
+        address, code = placed[name]
+        out[prefix + '_base'] = address + base - groups[name][0]
+        out[prefix + '_stage'] = code
+    return out
+
+
+# II, release of the reads of P(k+1) and loads split by tiles, as found by
+# factor_search()
+FACTOR_LOOP = (599, 140, False)
+
+
+def factor_loop(choices, loads=True):
+    """The factor stage with two stages in flight at the first of the
+    `choices` (II and release of the reads of P(k+1)) that places its steps
+    and words: the steps, their times, the body's instructions and the word
+    map, or None."""
+    words, groups = virtual_words()
+    body = StageLoop()
+    factor_steps(body, words)
+    body = split_riders(body, loads)
+
+    # P(k) and mu reach the next stage
+    p_words = set(range(P_ROW, P_VECTOR + 1))
+    writes_p, reads_p, mu = [], [], []
+    for index, record in enumerate(body.records):
+        for prefix in RF_FIELDS:
+            if record[prefix + '_base'] >= VIRTUAL or not field_words(record, prefix) & p_words:
+                continue
+            stage = record[prefix + '_stage']
+            if prefix in ('d', 'kaddr') and stage == OWN:
+                writes_p.append((index, EIGHT_CAPTURE if prefix == 'kaddr' else RF_DISTANCE))
+            elif stage == BEFORE:
+                reads_p.append(index)
+        if record['d_base'] == MU and record['d_stage'] == asm2.STAGE_NONE and record['wr']:
+            mu.append(index)
+    for producer, distance in writes_p:
+        for consumer in reads_p:
+            body.carry(producer, consumer, distance)
+    for consumer in reads_p:
+        for producer, _ in writes_p:
+            body.carry(consumer, producer, 0)
+    for producer in mu:
+        for consumer in mu:
+            body.carry(producer, consumer, RF_DISTANCE)
+
+    height = body.priorities()
+    reads_p.sort(key=lambda index: -height[index])
+
+    # the reads of P(k+1) wait for `release`, so that the chain from them
+    # to P(k) does not also hold the update
+    for interval, release in choices:
+        body.release = {index: release + height[reads_p[0]] - height[index] for index in reads_p}
+        scheduled = body.schedule(interval)
+        if isinstance(scheduled, int):
+            continue
+        times, hosts = scheduled
+        allocated = allocate(body, times, groups, interval)
+        if allocated is None:
+            continue
+        placed, lives = allocated
+        return {'interval': interval, 'release': release, 'body': body, 'times': times, 'hosts': hosts,
+                'groups': groups, 'placed': placed, 'lives': lives}
+    return None
+
+
+def factor_search(intervals, releases=range(0, 320, 20), loads=False):
+    """The loop of the least II in `intervals` that places, trying each
+    release of the reads of P(k+1) in turn."""
+    for interval in intervals:
+        loop = factor_loop([(interval, release) for release in releases], loads)
+        if loop is not None:
+            return loop
+    return None
+
+
+def word_map(loop):
+    """Rows of the stage words: group, words, address, stage code, first
+    and last cycle of the stage in which they are live."""
+    rows = []
+    for name, (address, code) in sorted(loop['placed'].items(), key=lambda item: (item[1][0], item[0])):
+        size = P_VECTOR + 1 - P_ROW if name == 'P' else loop['groups'][name][1]
+        rows.append((name, size, address, {OWN: 'OWN', BEFORE: 'BEFORE'}[code]) + loop['lives'][name])
+    return rows
+
+
+def factor_stage_in_flight(code, loop=None):
+    """The factor sweep's loop with two stages in flight: N + 1 bodies of II
+    cycles, stage i at offset 0 and stage i + 1 at offset 1."""
+    loop = loop or factor_loop([FACTOR_LOOP[:2]], FACTOR_LOOP[2])
+    interval, body, hosts = loop['interval'], loop['body'], loop['hosts']
+
+    # every action of the code before has landed before the first body
+    ready = max(start + Code.length(record) - 1 + latest_action(record)
+                for start, record in zip(code.starts, code.records))
+    for record in asm2.wait(ready - code.cycle):
+        code.emit(record, 'wait')
+
+    first = len(code.records)
+    now = 0
+    drain = 0
+    for host in hosts:
+        for record in asm2.wait(host['start'] - now):
+            code.emit(record, 'wait')
+        record = remap(host['record'], loop['groups'], loop['placed'])
+        for index in host['steps']:
+            step = remap(body.records[index], loop['groups'], loop['placed'])
+            if loop['times'][index] >= interval:
+                drain = max(drain, host['start'] + host['length'] - 1 + latest_action(step) - interval)
+        code.emit(record, '; '.join(body.notes[index] for index in host['steps']))
+        now = host['start'] + host['length']
+    for record in asm2.wait(interval - now):
+        code.emit(record, 'wait')
+    code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
+                               arg=asm2.loop_arg(True, 2, asm2.START_FIRST, *FACTOR_BANKS))
+    code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
+    last = len(code.records) - 1
+    # the last body's stores and captures land after it
+    for record in asm2.wait(drain):
+        code.emit(record, 'wait for the last stage')
+    return last
+
+
 def mu_sum(code):
     """mu = (sum of s lambda) / (2 N (nx + nu)) into S0."""
     total = code.op('sum of the mu parts', mask=ALL, asel=1, b=rf(MU), csel=asm2.CSEL_ZERO, ps=1,
@@ -801,7 +1245,10 @@ def mu_sum(code):
                    csel=asm2.CSEL_ZERO, ps=1, sen=1, ssrc=asm2.SRC_LANE0, sidx=0)
 
 
-def factor_sweep(code):
+def factor_sweep(code, in_flight=2):
     terminal_stage(code)
-    factor_stage(code)
+    if in_flight == 2:
+        factor_stage_in_flight(code)
+    else:
+        factor_stage(code)
     return mu_sum(code)
