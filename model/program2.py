@@ -3,6 +3,8 @@
 # Correction-solve program for the instruction set of 7.9
 # ============================================================================
 
+import random
+
 import asm2
 from asm2 import instruction, rf, read, write
 
@@ -874,13 +876,14 @@ class StageLoop(Body):
         """`consumer` in the next stage of the sweep needs `producer`."""
         self.carried.append((producer, consumer, distance))
 
-    def schedule(self, interval):
+    def schedule(self, interval, release=None):
         """Times of the steps and the instructions of the body, or the
         step that found no place. The most critical ready step goes first,
         each at the earliest time where its slots are free or where it can
         join the instruction there."""
         count = len(self.records)
         height = self.priorities()
+        release = self.release if release is None else release
         lengths = [Code.length(record) for record in self.records]
         prints = [sorted({(element + offset, key) for element, keys in enumerate(footprint(record))
                           for offset, key in keys}) for record in self.records]
@@ -935,7 +938,7 @@ class StageLoop(Body):
             return True
 
         def window(index, now):
-            earliest = max([now, self.release.get(index, 0)] +
+            earliest = max([now, release.get(index, 0)] +
                            [times[p] + lengths[p] - 1 + d for p, d in self.needs[index]] +
                            [times[p] + lengths[p] - 1 + d - interval for p, d in carried_in[index] if p in times])
             latest = min([2 * interval - lengths[index]] +
@@ -1060,7 +1063,7 @@ def field_words(record, prefix):
             for outer in range(outer_count) for inner in range(inner_count)}
 
 
-def allocate(body, times, groups, interval):
+def allocate(body, times, groups, interval, tries=400):
     """Addresses and stage codes of the virtual groups, P(k) at its own
     words, or None when the words do not fit."""
     lives = {}
@@ -1088,17 +1091,22 @@ def allocate(body, times, groups, interval):
             low = start + shift if low is None else min(low, start + shift)
             high = max(high or 0, end + shift + FIELD_MARGIN[prefix])
             lives[key] = (low, high)
-    orders = (lambda name: -groups[name][1] * (lives[name][1] - lives[name][0]),
-              lambda name: lives[name][0],
-              lambda name: -(lives[name][1] - lives[name][0]),
-              lambda name: (-groups[name][1], lives[name][0]))
+    names = sorted(name for name in lives if name != 'P')
+    orders = [sorted(names, key=lambda name: -groups[name][1] * (lives[name][1] - lives[name][0])),
+              sorted(names, key=lambda name: lives[name][0]),
+              sorted(names, key=lambda name: -(lives[name][1] - lives[name][0])),
+              sorted(names, key=lambda name: (-groups[name][1], lives[name][0]))]
+    # then orders drawn at random, the same at every run
+    shuffle = random.Random(interval)
+    for _ in range(tries):
+        orders.append(shuffle.sample(names, len(names)))
     for order in orders:
         for codes in ((OWN, BEFORE), (BEFORE, OWN)):
             words = WordMap(interval)
             low, high = lives['P']
             words.take(P_ROW, P_VECTOR + 1 - P_ROW, low, high, OWN)
             placed = {'P': (P_ROW, OWN)}
-            for name in sorted((name for name in lives if name != 'P'), key=order):
+            for name in order:
                 spot = words.place(groups[name][1], *lives[name], codes=codes)
                 if spot is None:
                     break
@@ -1123,7 +1131,7 @@ def remap(record, groups, placed):
 
 # II, release of the reads of P(k+1) and loads split by tiles, as found by
 # factor_search()
-FACTOR_LOOP = (599, 140, False)
+FACTOR_LOOP = (571, 100, False)
 
 
 def factor_loop(choices, loads=True):
@@ -1165,19 +1173,40 @@ def factor_loop(choices, loads=True):
 
     # the reads of P(k+1) wait for `release`, so that the chain from them
     # to P(k) does not also hold the update
+    # and a second schedule holds back each step that needs nothing (the
+    # clears) until just before its first user in the first schedule
+    sources = [index for index, needs in enumerate(body.needs) if not needs]
+    users = {index: [] for index in sources}
+    for index, needs in enumerate(body.needs):
+        for producer, distance in needs:
+            if producer in users:
+                users[producer].append((index, distance))
     for interval, release in choices:
         body.release = {index: release + height[reads_p[0]] - height[index] for index in reads_p}
-        scheduled = body.schedule(interval)
-        if isinstance(scheduled, int):
+        first = body.schedule(interval)
+        if isinstance(first, int):
             continue
-        times, hosts = scheduled
-        allocated = allocate(body, times, groups, interval)
-        if allocated is None:
-            continue
-        placed, lives = allocated
-        return {'interval': interval, 'release': release, 'body': body, 'times': times, 'hosts': hosts,
-                'groups': groups, 'placed': placed, 'lives': lives}
+        for scheduled in (first, body.schedule(interval, late(first[0], users, body))):
+            if isinstance(scheduled, int):
+                continue
+            times, hosts = scheduled
+            allocated = allocate(body, times, groups, interval)
+            if allocated is None:
+                continue
+            placed, lives = allocated
+            return {'interval': interval, 'release': release, 'body': body, 'times': times, 'hosts': hosts,
+                    'groups': groups, 'placed': placed, 'lives': lives}
     return None
+
+
+def late(times, users, body):
+    """Release times that hold each step in `users` back to just before the
+    earliest of its users in `times`."""
+    out = dict(body.release)
+    for index, needs in users.items():
+        length = Code.length(body.records[index])
+        out[index] = max(0, min(times[user] - distance for user, distance in needs) - length + 1)
+    return out
 
 
 def factor_search(intervals, releases=range(0, 320, 20), loads=False):
