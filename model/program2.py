@@ -859,6 +859,18 @@ def latest_action(record):
     return max(offsets + [RF_WRITE_LANDS]) + 1
 
 
+def channel_footprint(record):
+    """The footprint with each write channel booked in the cycle of its
+    write, since one channel takes one write a cycle."""
+    out = footprint(record)
+    channels = [n for n in range(2) if record['w%d_mem' % n]]
+    for keys in out:
+        # the writes' port keys follow the reads' (cycle 1), channel 0 first
+        writes = [offset for offset, key in keys if key[0] == 'port' and offset > 1]
+        keys += [(offset, ('write channel', n)) for offset, n in zip(writes, channels)]
+    return out
+
+
 class StageLoop(Body):
     """Steps of one stage of a down sweep with two stages in flight, placed
     as a modulo schedule. A step at time t in [0, 2 II) issues in body slot
@@ -885,7 +897,7 @@ class StageLoop(Body):
         height = self.priorities()
         release = self.release if release is None else release
         lengths = [Code.length(record) for record in self.records]
-        prints = [sorted({(element + offset, key) for element, keys in enumerate(footprint(record))
+        prints = [sorted({(element + offset, key) for element, keys in enumerate(channel_footprint(record))
                           for offset, key in keys}) for record in self.records]
         carried_in = [[] for _ in range(count)]
         carried_out = [[] for _ in range(count)]
@@ -1131,7 +1143,7 @@ def remap(record, groups, placed):
 
 # II, release of the reads of P(k+1) and loads split by tiles, as found by
 # factor_search()
-FACTOR_LOOP = (571, 100, False)
+FACTOR_LOOP = (579, 0, False)
 
 
 def factor_loop(choices, loads=True):
