@@ -3,12 +3,14 @@
 # Vector phases of the correction-solve program
 # ============================================================================
 
+import numpy as np
+
 import asm2
 import iss2
 from asm2 import rf, read, write
 from program2 import (ALL, LANE0, LANE1, RF_DISTANCE, LOAD_DISTANCE, LANE_CAPTURE, EIGHT_CAPTURE,
                       PIVOT_CAPTURE, COUNT,
-                      DYN0, DYN1, CTG0, CTG1, ITR0, ITR1, own, before, pass_stores)
+                      DYN0, DYN1, CTG0, CTG1, ITR0, ITR1, own, before)
 import program2
 
 VECTOR_BANKS = (3, 32)
@@ -200,20 +202,278 @@ def hazard(earlier, later, shift=0):
     return distance
 
 
+# ---------------------------------------------------------------- modulo schedule
+
+def has_command(record):
+    return bool(record['mask'] or record['mmode'] or record['wr'] or record['ps'] or record['ctl'])
+
+
+def has_reads(record):
+    return any(record[channel + '_mem'] for channel in asm2.READ_CHANNELS)
+
+
+def load_rider(record):
+    return not has_command(record) and not record['pass_en'] and bool(
+        record['lmask'] or record['lmode'] or has_reads(record))
+
+
+def pass_rider(record):
+    return not has_command(record) and bool(record['pass_en']) and not (
+        record['lmask'] or record['lmode'] or has_reads(record))
+
+
+def uses_offset(record):
+    return record['mmode'] in (1, 2) or record['lmode'] in (1, 2) or (record['ksrc'] and record['kmode'] in (1, 2))
+
+
+def merge_rider(host, other):
+    """The host with the loads or the passes of `other` added, or None where
+    a field, the mask offset or a broadcast word would clash. Unlike
+    program2.merge it takes loads whose PEs come from the mask mode alone."""
+    if any(host[name] != other[name] for name in program2.COUNT_FIELDS):
+        return None
+    if uses_offset(host) and uses_offset(other) and host['moff'] != other['moff']:
+        return None
+    merged = dict(host)
+    if load_rider(other):
+        if host['lmask'] or host['lmode'] or has_reads(host):
+            return None
+        for name in program2.LOAD_FIELDS:
+            merged[name] = other[name]
+    elif pass_rider(other):
+        if host['pass_en'] or host['ps'] or not host['bsel'] and host['mask'] or \
+                any(host[name] for name in program2.PASS_FIELDS if not name.startswith('b_')):
+            return None
+        if host['mask'] and host['size'] != other['size']:
+            return None
+        for name in program2.PASS_FIELDS:
+            merged[name] = other[name]
+        merged['bsel'] = 1
+        merged['size'] = other['size']
+    else:
+        return None
+    inner_count = {asm2.CNT_NX: 8, asm2.CNT_NU: 4}.get(host['ni_sel'], host['ni'] + 1)
+    used, wanted = set(), set()
+    for element in range(program2.Code.length(host)):
+        outer, inner = divmod(element, inner_count)
+        mask = program2.index_mask(host['mask'], host['mmode'], outer, inner, host['moff'])
+        for pe in range(8):
+            if mask >> pe & 1 and (host['bsel'] or host['csel'] == asm2.CSEL_OTHER):
+                used.add(pe)
+                if host['csel'] == asm2.CSEL_OTHER:
+                    used.add(pe ^ 4)
+        lmask = program2.index_mask(host['lmask'], host['lmode'], outer, inner, host['moff'])
+        used |= {pe for pe in range(8) if lmask >> pe & 1}
+        lmask = program2.index_mask(other['lmask'], other['lmode'], outer, inner, other['moff'])
+        wanted |= {pe for pe in range(8) if lmask >> pe & 1}
+    for pe in wanted:
+        if pe in used and host['bc%d' % pe] != other['bc%d' % pe]:
+            return None
+        merged['bc%d' % pe] = other['bc%d' % pe]
+    if uses_offset(other):
+        merged['moff'] = other['moff']
+    return merged
+
+
+FOOTPRINTS = {}
+
+
+def modulo_keys(record, time, period):
+    """(cycle mod II, resource) of every element of an instruction, or None
+    where the instruction meets itself."""
+    key = tuple(sorted(record.items()))
+    if key not in FOOTPRINTS:
+        FOOTPRINTS[key] = [sorted(set(keys)) for keys in program2.footprint(record)]
+    out = set()
+    for element, keys in enumerate(FOOTPRINTS[key]):
+        for offset, resource in keys:
+            entry = ((time + element + offset) % period, resource)
+            if entry in out:
+                return None
+            out.add(entry)
+    return out
+
+
+class Modulo:
+    """A stage's steps at times t: step s goes to body slot t mod II with the
+    stage offset t div II of its groups, and every resource is booked modulo
+    II. Commands are placed first by height, each as early as it fits. Loads
+    then go as late as their users allow, riding on a host of their counts
+    where one is free, and stores as early as their words allow."""
+
+    def __init__(self, loop, period):
+        self.loop = loop
+        self.period = period
+        self.times = {}
+        self.owner = [None] * period
+        self.hosts = {}
+        self.book = set()
+        self.failed = None
+
+    def length(self, step):
+        return program2.Code.length(self.loop.records[step])
+
+    def save(self):
+        return (dict(self.times), list(self.owner), set(self.book),
+                {slot: dict(host, steps=list(host['steps'])) for slot, host in self.hosts.items()})
+
+    def restore(self, saved):
+        self.times, self.owner, self.book, self.hosts = saved
+
+    def free(self, slot, length):
+        return slot + length <= self.period and all(self.owner[slot + n] is None for n in range(length))
+
+    def bounds(self, step):
+        """Earliest and latest time of a step from every placed step."""
+        loop, length = self.loop, self.length(step)
+        low, high = -10 ** 6, 10 ** 6
+        for producer, distance in loop.needs[step]:
+            if producer in self.times:
+                low = max(low, self.times[producer] + self.length(producer) - 1 + distance)
+        for user, distance in loop.users[step]:
+            if user in self.times:
+                high = min(high, self.times[user] - distance - (length - 1))
+        for producer, stages, distance in loop.before[step]:
+            if producer in self.times:
+                low = max(low, self.times[producer] + self.length(producer) - 1 + distance - stages * self.period)
+        for user, stages, distance in loop.after[step]:
+            if user in self.times:
+                high = min(high, self.times[user] + stages * self.period - distance - (length - 1))
+        return low, high
+
+    def standalone(self, step, time):
+        record = self.loop.records[step]
+        length = self.length(step)
+        slot = time % self.period
+        if not self.free(slot, length):
+            return False
+        keys = modulo_keys(record, time, self.period)
+        if keys is None or keys & self.book:
+            return False
+        self.book |= keys
+        for n in range(length):
+            self.owner[slot + n] = slot
+        self.hosts[slot] = {'record': record, 'steps': [step], 'length': length}
+        self.times[step] = time
+        return True
+
+    def ride(self, step, time):
+        slot = time % self.period
+        host = self.hosts.get(slot)
+        if host is None:
+            return False
+        merged = merge_rider(host['record'], self.loop.records[step])
+        if merged is None:
+            return False
+        old = modulo_keys(host['record'], slot, self.period)
+        keys = modulo_keys(merged, slot, self.period)
+        if keys is None or keys & (self.book - old):
+            return False
+        self.book = (self.book - old) | keys
+        host['record'] = merged
+        host['steps'].append(step)
+        self.times[step] = time
+        return True
+
+    def place(self):
+        loop = self.loop
+        steps = range(len(loop.records))
+        riders = {step for step in steps if load_rider(loop.records[step]) or pass_rider(loop.records[step])}
+        # a rider that no other step can carry is placed among the commands
+        riders = {step for step in riders
+                  if any(merge_rider(loop.records[host], loop.records[step]) for host in steps if host != step)}
+        commands = [step for step in steps if step not in riders]
+
+        def ready(step):
+            return all(producer in self.times or producer in riders and ready(producer)
+                       for producer, _ in loop.needs[step])
+
+        def ancestors(step, found):
+            for producer, _ in loop.needs[step]:
+                if producer in riders and producer not in self.times and producer not in found:
+                    found.add(producer)
+                    ancestors(producer, found)
+            return found
+
+        def rider_times(step):
+            low, high = self.bounds(step)
+            if load_rider(loop.records[step]):
+                if high >= 10 ** 6:
+                    high = max(self.times.values())
+                return range(high, max(low, high - 2 * self.period) - 1, -1)
+            low = max(low, min(self.times.values()))
+            return range(low, min(high, low + 2 * self.period) + 1)
+
+        def place_rider(step):
+            times = rider_times(step)
+            return any(self.ride(step, time) for time in times[:RIDE_WINDOW]) or \
+                any(self.ride(step, time) or self.standalone(step, time) for time in times)
+
+        # each command with the loads that it needs just before it
+        waiting = set(commands)
+        while waiting:
+            step = max((step for step in waiting if ready(step)), key=lambda step: (loop.height[step], -step))
+            loads = sorted(ancestors(step, set()), reverse=True)
+            low, high = self.bounds(step)
+            low = max(0, low)
+            for time in range(low, min(high, low + self.period - 1) + 1):
+                saved = self.save()
+                if self.standalone(step, time) and all(place_rider(load) for load in loads):
+                    break
+                self.restore(saved)
+            else:
+                self.failed = (step, low, high)
+                return False
+            waiting.discard(step)
+
+        for step in sorted(step for step in riders if step not in self.times):
+            if not place_rider(step):
+                self.failed = (step,) + self.bounds(step)
+                return False
+
+        shift = -(min(self.times.values()) // self.period) * self.period
+        self.times = {step: time + shift for step, time in self.times.items()}
+        self.span = max(time + self.length(step) for step, time in self.times.items())
+        self.in_flight = (self.span - 1) // self.period + 1
+        return self.in_flight <= 3
+
+    def body(self):
+        """The body's instructions in slot order, each with its groups'
+        stage offsets, and its note."""
+        out = []
+        for slot in sorted(self.hosts):
+            host = self.hosts[slot]
+            record = dict(host['record'])
+            offsets = {step: self.times[step] // self.period for step in host['steps']}
+            first = host['steps'][0]
+            record['cs'] = record['ps_s'] = record['ls'] = offsets[first]
+            for step in host['steps'][1:]:
+                if load_rider(self.loop.records[step]):
+                    record['ls'] = offsets[step]
+                else:
+                    record['ps_s'] = offsets[step]
+            out.append((slot, record, '; '.join(self.loop.notes[step] for step in host['steps'])))
+        return out
+
+
+# cycles beyond the latest load or the earliest store over which a host is sought
+RIDE_WINDOW = 12
+SCHEDULES = {}
+
+
 class Loop(program2.Body):
     """Body whose steps also need every earlier step that shares a word
     with them: a read after a write at the write's distance, a write after
-    a write the same, and a write after a read at 0."""
+    a write the same, and a write after a read at 0. Words shared between
+    stages give the same needs across the stage distance."""
 
-    def __init__(self, down, in_flight=1):
+    def __init__(self, down):
         super().__init__()
         self.down = down
-        self.in_flight = in_flight
         self.words = []
-        self.placed = {}
 
     def op(self, note, needs=(), **fields):
-        words = word_accesses(asm2.instruction(**fields), self.down, self.in_flight)
+        words = word_accesses(asm2.instruction(**fields), self.down)
         found = []
         for earlier, other in enumerate(self.words):
             distance = hazard(other, words)
@@ -222,64 +482,144 @@ class Loop(program2.Body):
         self.words.append(words)
         return super().op(note, list(needs) + found, **fields)
 
-    def earliest(self, index, placed, now):
-        self.placed = placed
-        return super().earliest(index, placed, now)
+    def position(self, i):
+        return FULL_STAGES - 1 - i if self.down else i
+
+    def stage_needs(self):
+        """Needs between stages, as (earlier step, later step, stages
+        apart, distance), from every word that two stages share."""
+        index = {}
+        for step, words in enumerate(self.words):
+            for i, (reads, writes) in words.items():
+                for word in reads:
+                    index.setdefault(word, []).append((self.position(i), step, None))
+                for word, distance in writes.items():
+                    index.setdefault(word, []).append((self.position(i), step, distance))
+        found = {}
+        for accesses in index.values():
+            for first, earlier, written in accesses:
+                for second, later, writes in accesses:
+                    if second <= first or written is None and writes is None:
+                        continue
+                    key = (earlier, later, second - first)
+                    found[key] = max(found.get(key, 0), written or 0)
+        return [key + (distance,) for key, distance in found.items()]
+
+    def schedule(self):
+        key = (self.down, tuple(tuple(sorted(record.items())) for record in self.records),
+               tuple(tuple(needs) for needs in self.needs))
+        if key in SCHEDULES:
+            return SCHEDULES[key]
+        self.height = self.priorities()
+        self.users = [[] for _ in self.records]
+        for step, needs in enumerate(self.needs):
+            for producer, distance in needs:
+                self.users[producer].append((step, distance))
+        self.before = [[] for _ in self.records]
+        self.after = [[] for _ in self.records]
+        for earlier, later, stages, distance in self.stage_needs():
+            self.after[earlier].append((later, stages, distance))
+            self.before[later].append((earlier, stages, distance))
+        period = sum(program2.Code.length(record) for record in self.records if has_command(record))
+        limit = sum(program2.Code.length(record) for record in self.records) + 64
+        while True:
+            plan = Modulo(self, period)
+            if plan.place():
+                break
+            if period == limit:
+                raise ValueError('no modulo schedule up to II %d: %s' % (limit, plan.failed))
+            period += 1
+        SCHEDULES[key] = plan
+        return plan
+
+    def recurrence(self):
+        """Least II at which the needs within and between stages leave a
+        timetable, resources aside."""
+        count = len(self.records)
+        lengths = np.array([program2.Code.length(record) for record in self.records])
+        edges = [(producer, step, 0, distance) for step, needs in enumerate(self.needs)
+                 for producer, distance in needs]
+        edges += [(earlier, later, stages, distance) for earlier, later, stages, distance in self.stage_needs()]
+
+        def feasible(period):
+            weight = np.full((count, count), -np.inf)
+            for producer, user, stages, distance in edges:
+                value = lengths[producer] - 1 + distance - stages * period
+                weight[producer, user] = max(weight[producer, user], value)
+            for middle in range(count):
+                weight = np.maximum(weight, weight[:, middle:middle + 1] + weight[middle:middle + 1, :])
+            return not (np.diag(weight) > 0).any()
+
+        low, high = 1, int(lengths.sum()) + 64
+        while low < high:
+            middle = (low + high) // 2
+            if feasible(middle):
+                high = middle
+            else:
+                low = middle + 1
+        return low
+
+    def census(self):
+        """Elements of one stage by kind, the longest chain through it, the
+        recurrence bound and the body that the modulo schedule gave."""
+        plan = self.schedule()
+        kinds = {'command': 0, 'load': 0, 'store': 0}
+        for record in self.records:
+            kind = 'load' if load_rider(record) else 'store' if pass_rider(record) else 'command'
+            kinds[kind] += program2.Code.length(record)
+        issued = sum(host['length'] for host in plan.hosts.values())
+        riding = sum(len(host['steps']) - 1 for host in plan.hosts.values())
+        return dict(kinds, elements=sum(kinds.values()), chain=max(self.height), recurrence=self.recurrence(),
+                    period=plan.period, in_flight=plan.in_flight, span=plan.span, issued=issued,
+                    waits=plan.period - issued, riding=riding, instructions=len(plan.hosts))
 
     def end(self, step, distance):
-        start, length = self.placed[step]
-        return start + length - 1 + distance
+        """Last cycle of a step with its distance, from the start of the
+        loop's last pass."""
+        plan = self.plan
+        return plan.times[step] - (plan.in_flight - 1) * plan.period + \
+            program2.Code.length(self.records[step]) - 1 + distance
 
     def close(self, code, entry=()):
-        """Place the body with KSET on its first instruction and KLOOP on its
-        last, and return the index of the last. `entry` gives instructions
-        before the loop and the counter each ran with (None outside a loop)."""
-        body = program2.Code()
-        book = {}
-        self.place(body, book)
-        length = body.cycle
-        direction = -1 if self.down else 1
-        iterations = list(range(FULL_STAGES - 1, -self.in_flight, -1) if self.down else
-                          range(FULL_STAGES + self.in_flight - 1))
-
-        # the next stage's words and bookings
-        tail = 0
-        for producer, words in enumerate(self.words):
-            for consumer, later in enumerate(self.words):
-                distance = hazard(words, later, direction)
-                if distance is not None:
-                    tail = max(tail, self.end(producer, distance) - length - self.placed[consumer][0])
-        while any((cycle - length - tail, key) in book for cycle, key in book if cycle >= length + tail):
-            tail += 1
+        """Emit the modulo body with KSET on its first instruction and KLOOP
+        on its last, and return the index of the last. `entry` gives
+        instructions before the loop and the counter each ran with (None
+        outside a loop)."""
+        plan = self.plan = self.schedule()
+        period = plan.period
 
         lead = 0
         for index, counter in entry:
-            counter = iterations[0] if counter is None else counter
-            words = word_accesses(code.records[index], self.down, self.in_flight, [counter])
-            for passed, i in enumerate(iterations):
-                earlier = {i: words[counter]} if words else {}
+            counter = (FULL_STAGES - 1 if self.down else 0) if counter is None else counter
+            words = word_accesses(code.records[index], self.down, iterations=[counter])
+            if not words:
+                continue
+            for i in range(FULL_STAGES):
+                earlier = {i: words[counter]}
                 for step, later in enumerate(self.words):
                     distance = hazard(earlier, later)
                     if distance is not None:
-                        start = passed * (length + tail) + self.placed[step][0]
+                        start = self.position(i) * period + plan.times[step]
                         lead = max(lead, code.last(index) + distance - code.cycle - start)
         for record in asm2.wait(lead):
             code.emit(record, 'wait')
 
         first = len(code.records)
         self.start = code.cycle
-        for record, note in zip(body.records, body.notes):
+        for slot, record, note in plan.body():
+            for wait in asm2.wait(self.start + slot - code.cycle):
+                code.emit(wait, 'wait')
             code.emit(record, note)
-        for record in asm2.wait(tail):
-            code.emit(record, 'wait for the next stage')
+        for wait in asm2.wait(self.start + period - code.cycle):
+            code.emit(wait, 'wait')
         code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
-                                   arg=asm2.loop_arg(self.down, self.in_flight, asm2.START_FIRST, *VECTOR_BANKS))
+                                   arg=asm2.loop_arg(self.down, plan.in_flight, asm2.START_FIRST, *VECTOR_BANKS))
         code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
         return len(code.records) - 1
 
     def leave(self, code, needs):
         """Wait after the loop until the steps that `needs` names, with their
-        distances, are done in the last iteration."""
+        distances, are done in the last stage."""
         cycles = max(self.end(step, distance) for step, distance in needs) - (code.cycle - self.start)
         for record in asm2.wait(cycles):
             code.emit(record, 'wait')
@@ -311,40 +651,66 @@ class Slot:
         return base
 
 
-def loads(code, note, target, lane0=None, lane1=None, inner=4, outer=1, target_outer=0, load_range=STAGES,
-          lmode=3, lmask=None, moff=0, needs=(), **fields):
-    """Words into the register files by captures of their own broadcast word,
-    a lane's read given as (memory, base, inner, outer, stage stride). Lane 0
-    reads on channel 0, and lane 1 on channel 2 where both lanes read one
-    macro, else on channel 1, so that only a read of two words of one macro
-    takes port 0, which the writes use."""
-    channels = {}
-    codes = [asm2.BC_NEG_ZERO] * 8
-    mask = 0
-    if lane0 is not None:
-        memory, base, step, outer_step, stride = lane0
-        channels['r0'] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
-        codes[:4] = [asm2.BC_READ + 0] * 4
-        mask |= LANE0
-    if lane1 is not None:
-        memory, base, step, outer_step, stride = lane1
-        channel = 2 if lane0 is not None and lane0[0] == memory else 1
-        channels['r%d' % channel] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
-        codes[4:] = [asm2.BC_READ + channel] * 4
-        mask |= LANE1
-    return code.op(note, needs, inner=inner, outer=outer, bc=codes, lmask=mask if lmask is None else lmask,
-                   lmode=lmode, moff=moff, laddr=own(target, outer=target_outer) if not isinstance(target, dict)
-                   else target, lr=load_range, **dict(channels, **fields))
+def word_loads(code, note, bank, words, load_range=STAGES, needs=()):
+    """Words into the register files, one instruction of one element for
+    each capture address. `words` lists (address, PE, memory, SRAM word,
+    stage stride). An element takes up to two words of a macro, one on each
+    port, and up to four in all, each PE capturing its own broadcast word."""
+    by_address = {}
+    for address, pe, memory, base, stride in words:
+        by_address.setdefault(address, []).append((memory, pe, base, stride))
+    out = []
+    for address in sorted(by_address):
+        pending = sorted(by_address[address])
+        while pending:
+            channels, codes, mask, taken = {}, [asm2.BC_NEG_ZERO] * 8, 0, []
+            macros = []
+            for entry in pending:
+                memory, pe, base, stride = entry
+                if memory not in macros and len(macros) == 2:
+                    continue
+                side = macros.index(memory) if memory in macros else len(macros)
+                used = [name for name in channels if channels[name]['mem'] == asm2.MEMORY_CODES[memory]]
+                if len(used) == 2:
+                    continue
+                if memory not in macros:
+                    macros.append(memory)
+                channel = 'r%d' % (side + 2 * len(used))
+                channels[channel] = read(memory, base % 512, stage=stride)
+                codes[pe] = asm2.BC_READ + int(channel[1])
+                mask |= 1 << pe
+                taken.append(entry)
+            pending = [entry for entry in pending if entry not in taken]
+            out.append(code.op(note, needs, bc=codes, lmask=mask, laddr=bank(address), lr=load_range, **channels))
+    return out
+
+
+def row_words(address, pes, memory, base, stride):
+    """Word base + p of a macro for each PE p, at one address."""
+    return [(address, pe, memory, base + pe, stride) for pe in pes]
 
 
 def gain_loads(code, target):
-    """K(k)' rows: 0 to 5 from ctg0, 6 and 7 from ctg1, a row in PE s."""
-    rows = [loads(code, "K' rows 0 to 3", target, (CTG0, 0, 4, 1, 24), outer=4, target_outer=1,
-                  load_range=STATE_STAGES)]
-    for row, memory, base, stride in ((4, CTG0, 16, 24), (6, CTG1, 240, 8)):
-        rows.append(loads(code, "K' rows %d and %d" % (row, row + 1), target, None, (memory, base, 4, 1, stride),
-                          inner=2, outer=4, target_outer=1, lmode=1, lmask=0, moff=row, load_range=STATE_STAGES))
-    return [(index, LOAD_DISTANCE) for index in rows]
+    """K(k)' rows: 0 to 5 from ctg0, 6 and 7 from ctg1, row s in PE s at
+    `target` + j."""
+    words = []
+    for j in range(4):
+        words += [(target + j, s, CTG0, 4 * s + j, 24) for s in range(6)]
+        words += [(target + j, s, CTG1, 240 + 4 * (s - 6) + j, 8) for s in (6, 7)]
+    return [(index, LOAD_DISTANCE) for index in word_loads(code, "K' rows", own, words, STATE_STAGES)]
+
+
+def word_stores(code, note, word, memory, base, stage, lanes=(0, 1), size=asm2.SIZE_STATE, pass_range=STAGES,
+                needs=(), bank=own):
+    """A word of every PE of the lanes to SRAM, one element a PE through its
+    lane sum, so that each can ride on another element."""
+    out = []
+    for lane in lanes:
+        for tile in range(4):
+            out.append(code.op('%s, PE %d' % (note, 4 * lane + tile), needs, bsel=1, size=size, pr=pass_range,
+                               pass_en=1 << lane, pass_tile=(tile, tile), b=bank(word),
+                               w0=write(memory, asm2.SRC_LANE0 + lane, base + 4 * lane + tile, stage=stage)))
+    return out
 
 
 # ---------------------------------------------------------------- forward sweeps
@@ -356,20 +722,23 @@ def forward_dynamics(code, feed_forward):
                     csel=asm2.CSEL_ZERO, d=own(PART, inner=1), wr=1)
 
     # x(0), then the gains and the columns of [B A]
-    start = loads(code, 'x(0) at stage 0', before(X), (ITR0, 0, 1, 0, 0), (ITR0, 4, 1, 0, 0), load_range=FIRST)
+    start = [(index, LOAD_DISTANCE) for index in
+             word_loads(code, 'x(0) at stage 0', before, row_words(X, range(8), ITR0, 0, 0), FIRST)]
     gains = gain_loads(code, K_ROW)
-    columns = [loads(code, 'A columns, rows %d to %d' % (4 * half, 4 * half + 3), A_COLUMN + 4 * half,
-                     (memory, 4, 1, 12, 48), (memory, 8, 1, 12, 48), outer=4, target_outer=1)
-               for half, memory in ((0, DYN0), (1, DYN1))]
-    b_columns = [loads(code, 'B columns, rows %d to %d' % (4 * half, 4 * half + 3), B_COLUMN + 4 * half,
-                       (memory, 0, 1, 12, 48), outer=4, target_outer=1)
-                 for half, memory in ((0, DYN0), (1, DYN1))]
+    # row g of [B A] lies in dyn0 for g < 4 and in dyn1 for the others
+    a_words, b_words = [], []
+    for g in range(8):
+        memory = DYN0 if g < 4 else DYN1
+        a_words += row_words(A_COLUMN + g, range(8), memory, 12 * (g % 4) + 4, 48)
+        b_words += row_words(B_COLUMN + g, range(4), memory, 12 * (g % 4), 48)
+    columns = word_loads(code, 'A columns', own, a_words)
+    b_columns = word_loads(code, 'B columns', own, b_words)
 
     # K x + kff by eight-input sums, kff as C of PE 0 from PE 4's broadcast
     capture = dict(ps=1, ksrc=asm2.KSRC_EIGHT, kmask=ALL, kmode=3, kmirror=1, kx=0, kx_step=1, kaddr=own(S))
     kff_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
     kff_read = read(CTG1, feed_forward, inner=1, stage=4)
-    sums = code.op('K x + kff', [(start, LOAD_DISTANCE)] + gains,
+    sums = code.op('K x + kff', start + gains,
                    inner=4, mask=ALL, size=asm2.SIZE_STATE, cr=STATE_STAGES, lr=STATE_STAGES,
                    a=own(K_ROW, inner=1), b=before(X), csel=asm2.CSEL_OTHER, bc=kff_word, r0=kff_read, **capture)
     alone = code.op('kff alone at stage 0', inner=4, mask=1, cr=FIRST, lr=FIRST, asel=1, bsel=1,
@@ -401,9 +770,10 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
     and SUM before the round, or None, and `bank` the stage of its words."""
     r = Slot(kind)
 
-    def load(note, memory, base, stride, target, needs=()):
-        return loads(code, note, bank(target), (memory, base, 1, 0, stride) if 0 in r.lanes else None,
-                     (memory, base + 4, 1, 0, stride), needs=needs)
+    pes = [4 * lane + tile for lane in r.lanes for tile in range(4)]
+
+    def load(note, memory, base, stride, target):
+        return word_loads(code, note, bank, row_words(target, pes, memory, base, stride))
 
     words = [load('load z', ITR0, r.point, 12, Z),
              load('load lambda_l', ITR1, r.offset, 24, LAMBDA_L),
@@ -412,8 +782,8 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
              load('load 1 / (s_u lambda_u)', ITR1, 252 + r.offset, 24, RECIP_U)]
     if corrector:
         words.append(load('load the affine point', ITR0, 120 + r.point, 12, AFFINE))
-    loaded = [(index, LOAD_DISTANCE) for index in words]
-    point = loaded[:1] + [new]
+    loaded = [[(index, LOAD_DISTANCE) for index in group] for group in words]
+    point = loaded[0] + [new]
 
     one_down = dict(csel=asm2.CSEL_OTHER, bc=asm2.BC_SCALAR, sx=SX_ONE_DOWN)
     lambdas, recips = (LAMBDA_L, LAMBDA_U), (RECIP_L, RECIP_U)
@@ -429,13 +799,13 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
     for side in range(2):
         b, c = (bank(Z), own(r.new)) if side == 0 else (own(r.new), bank(Z))
         moves.append(fma('ds_%d' % side, point, neg=1, asel=1, b=b, c=c, d=word(side, MOVE)))
-        n.append(fma('n_%d = lambda / (s lambda)' % side, [loaded[1 + side], loaded[3 + side]],
+        n.append(fma('n_%d = lambda / (s lambda)' % side, loaded[1 + side] + loaded[3 + side],
                      a=bank(lambdas[side]), b=bank(recips[side]), csel=asm2.CSEL_ZERO, d=word(side, N)))
     affine = []
     if corrector:
         for side in range(2):
             b, c = (Z, AFFINE) if side == 0 else (AFFINE, Z)
-            affine.append(fma('ds_aff_%d' % side, [loaded[0], loaded[5]], neg=1, asel=1, b=bank(b), c=bank(c),
+            affine.append(fma('ds_aff_%d' % side, loaded[0] + loaded[5], neg=1, asel=1, b=bank(b), c=bank(c),
                               d=word(side, AFFINE_MOVE)))
 
     # t - 1 = -ds n - 1 and the term ds n of the ratio minimum
@@ -479,7 +849,7 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
     if corrector:
         last = [(index, RF_DISTANCE) for index in steps]
         for side in range(2):
-            stores += pass_stores(code, 'store dlambda_%d' % side, side_word(side, STEP), ITR1,
+            stores += word_stores(code, 'store dlambda_%d' % side, side_word(side, STEP), ITR1,
                                   240 + 12 * side + r.offset, 24, r.lanes, r.size, STAGES, last, bank)
     else:
         # dlambda_aff, ds dlambda_aff into SUM, then a = p_l n_l - p_u n_u and v = n_u - n_l
@@ -499,11 +869,11 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
                      c=bank(NEG_PN_U), d=bank(A_TERM))
         v_term = fma('v', [(n[1], RF_DISTANCE)], neg=1, asel=1, b=word(0, N), c=word(1, N), d=bank(V_TERM))
         last = [(a_term, RF_DISTANCE), (v_term, RF_DISTANCE)]
-        stores += pass_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last,
+        stores += word_stores(code, 'store a', A_TERM, CTG0, 240 + r.offset, 12, r.lanes, r.size, STAGES, last,
                               bank)
-        stores += pass_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last,
+        stores += word_stores(code, 'store v', V_TERM, ITR0, 328 + r.offset, 12, r.lanes, r.size, STAGES, last,
                               bank)
-    stores += pass_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES,
+    stores += word_stores(code, 'store the Newton point', r.new, ITR0, 120 + r.point, 12, r.lanes, r.size, STAGES,
                           [new])
     return {'least': least, 'stores': stores, 'sum': chains['sum'] if corrector else total}
 
@@ -593,12 +963,13 @@ def gradient_round(code, kind, slot, load_range, note, target=None):
     offset = 0 if states else 4
     v_word, a_word = (V_X, A_X) if states else (V_U, A_U)
 
-    def load(memory, base, target):
-        return loads(code, 'load %s of %s' % ('v' if memory == ITR0 else 'a', note), target,
-                     (memory, base + offset, 1, 0, 12) if 0 in lanes else None,
-                     (memory, base + offset + 4, 1, 0, 12), load_range=load_range)
+    pes = [4 * lane + tile for lane in lanes for tile in range(4)]
 
-    words = [load(ITR0, 328 + 12 * slot, v_word), load(CTG0, 240 + 12 * slot, a_word)]
+    def load(memory, base, target):
+        return word_loads(code, 'load %s of %s' % ('v' if memory == ITR0 else 'a', note), own,
+                          row_words(target, pes, memory, base + offset, 12), load_range)
+
+    words = load(ITR0, 328 + 12 * slot, v_word) + load(CTG0, 240 + 12 * slot, a_word)
     return code.op('dg of %s' % note, [(index, LOAD_DISTANCE) for index in words],
                    mask=ALL if states else LANE1, cr=load_range, a=own(v_word), bsel=1, bc=asm2.BC_SCALAR,
                    sx=SX_SIGMA_MU, c=own(a_word), d=own(a_word if target is None else target), wr=1)
@@ -616,24 +987,28 @@ def backward_stage(code, start):
     """Stage k of the corrector backward sweep, a loop down from N - 1 to 0,
     after the instructions that `start` names have formed dw(N - 1)."""
     body = Loop(down=True)
-    first = loads(body, '[B A] rows', ROW, (DYN0, 0, 12, 1, 48), (DYN1, 0, 12, 1, 48), outer=12, target_outer=1)
+    rows = []
+    for column in range(12):
+        for pe in range(8):
+            rows.append((ROW + column, pe, DYN0 if pe < 4 else DYN1, 12 * (pe % 4) + column, 48))
+    first = [(index, LOAD_DISTANCE) for index in word_loads(body, '[B A] rows', own, rows)]
     gains = gain_loads(body, GAIN)
-    inverse = loads(body, 'H^-1 by columns', H_INVERSE, (CTG1, 40, 1, 4, 16), outer=4, target_outer=1, lmode=1,
-                    lmask=0)
+    inverse = [(index, LOAD_DISTANCE) for index in word_loads(
+        body, 'H^-1 by columns', own, [(H_INVERSE + j, l, CTG1, 40 + l + 4 * j, 16) for j in range(4) for l in range(4)])]
     dg_x = gradient_round(body, 'x', -1, STATE_STAGES, 'x(k)')
     dg_u = gradient_round(body, 'u', 0, STAGES, 'u(k)')
 
     # dh = dg_u + B' dw, once into PE j for H^-1 dh and once into every PE
     dh = dict(inner=4, mask=ALL, size=asm2.SIZE_STATE, cr=STAGES, a=own(ROW, inner=1), b=before(DW),
               csel=asm2.CSEL_ADDEND, add_pe=4, add_step=1, c=own(A_U), ps=1, ksrc=asm2.KSRC_EIGHT)
-    needs = [(first, LOAD_DISTANCE), (dg_u, RF_DISTANCE)]
+    needs = first + [(dg_u, RF_DISTANCE)]
     own_dh = body.op('dh into PE j', needs, kmask=0, kmode=1, kaddr=own(DH_OWN), **dh)
     all_dh = body.op('dh into every PE', needs, kmask=ALL, kaddr=own(DH, inner=1), **dh)
 
     # kff' = kff + H^-1 dh, one lane sum a word, kff as C of PE 0
     # It waits for every dh capture, because PE 4's broadcast word carries kff.
     kff_word = [asm2.BC_NEG_ZERO] * 4 + [asm2.BC_READ + 0] + [asm2.BC_NEG_ZERO] * 3
-    body.op("kff'", [(own_dh, EIGHT_CAPTURE), (all_dh, EIGHT_CAPTURE), (inverse, LOAD_DISTANCE)], inner=4, mask=LANE0,
+    body.op("kff'", [(own_dh, EIGHT_CAPTURE), (all_dh, EIGHT_CAPTURE)] + inverse, inner=4, mask=LANE0,
             size=asm2.SIZE_INPUT_LANE0, cr=STAGES, lr=STAGES, a=own(H_INVERSE, inner=1), b=own(DH_OWN),
             csel=asm2.CSEL_OTHER, bc=kff_word, r0=read(CTG1, 0, inner=1, stage=4), ps=1,
             w0=write(CTG1, asm2.SRC_LANE0, 200, inner=1, stage=4))
@@ -652,3 +1027,32 @@ def backward_stage(code, start):
 
 def corrector_backward(code, needs=()):
     return backward_stage(code, backward_start(code, needs))
+
+
+def main():
+    """Print each vector phase's census at full size."""
+    bodies = []
+    close = Loop.close
+
+    def keep(body, code, entry=()):
+        bodies.append(body)
+        return close(body, code, entry)
+
+    Loop.close = keep
+    print('%-20s %7s %5s %5s %8s %5s %11s %3s %3s %4s %6s %6s %5s %12s'
+          % ('phase', 'command', 'load', 'store', 'elements', 'chain', 'recurrence', 'II', 'S', 'span',
+             'issued', 'riding', 'waits', 'instructions'))
+    for name, build in (('predictor', predictor), ('corrector backward', corrector_backward),
+                        ('corrector forward', corrector_forward)):
+        code = program2.Code()
+        build(code)
+        counts = bodies[-1].census()
+        print('%-20s %7d %5d %5d %8d %5d %11d %3d %3d %4d %6d %6d %5d %12d' % (
+            name, counts['command'], counts['load'], counts['store'], counts['elements'], counts['chain'],
+            counts['recurrence'], counts['period'], counts['in_flight'], counts['span'], counts['issued'],
+            counts['riding'], counts['waits'], counts['instructions']))
+    Loop.close = close
+
+
+if __name__ == '__main__':
+    main()
