@@ -1,0 +1,190 @@
+.. ===========================================================================
+.. vector_phases_in_flight.rst
+.. Vector phases with stages in flight
+.. ===========================================================================
+
+=====================================================================
+Correction-solve program: vector phases with stages in flight
+=====================================================================
+
+1. What bounds a stage
+======================
+
+At commit 4329679 each loop of the vector phases runs one stage at a time,
+placed by the list scheduler (program section 7.9.9). Every element of a
+stage issues in a cycle of its own unless a load or a store rides on a
+host of the same counts, so a stage is bound by the elements that it
+issues. The count below is taken from the loop bodies at full size (8, 4,
+10). The chain is the longest path through one stage, with the distances
+of datapath section 3.9.3.
+
+=====================  =======  =====  =====  ========  =====  =====  ============
+Phase at 4329679       Command  Load   Store  Elements  Chain  Stage  Instructions
+                                                                      a stage
+=====================  =======  =====  =====  ========  =====  =====  ============
+predictor                   83    140     36       259    117    248            74
+corrector backward          26    112      0       138     93    150            23
+corrector forward           93    148     36       277    110    282            91
+=====================  =======  =====  =====  ========  =====  =====  ============
+
+The forward sweeps carry x(k+1) from stage k to stage k+1 through K x +
+kff, u, A x + c, + B u and the eight-input sum of x(k+1), and the LEAST
+and SUM words through their chains of MIN and FMA elements. The backward
+sweep carries dw through dg_x + A' dw, its eight-input sum and the four
+updates of dw by K dh. Taken over the needs within and between stages,
+these recurrences allow a stage every 51 cycles in the forward sweeps and
+every 45 in the backward sweep, far below the stage lengths above. Loads
+are more than half of the elements in every phase. They took one element
+for every one or two words, because the captures followed the mask modes,
+and only loads of an instruction's own counts could ride on it.
+
+2. Change
+=========
+
+Each loop body is now a modulo schedule (``model/program2_vectors.py``).
+The steps of one stage are placed at times t, a step goes to body slot t
+mod II with the stage offset t div II in its command, pass and load
+groups, and the SRAM ports, captures, broadcast words and the pivot unit
+are booked modulo II. Needs between stages come from every register-file,
+SRAM and scalar word that two stages share, at the write's distance for a
+read or write after a write and at zero for a write after a read. Commands
+are placed by height, each with the loads that it reads just before it,
+riding on a placed host of the same counts where the merge allows. Stores
+follow as early as their words allow. II starts at the stage's command
+elements and grows until every step fits with at most three stages in
+flight, and KSET gives the loop the S that the schedule needs.
+
+Loads now take one element for each capture address. In mask mode 0 each
+PE of the load mask captures its own broadcast word, so an element takes
+up to four words, two from each of two macros (one on each port), where
+the list scheduler's loads took one or two. The rows of [B A] in the
+backward sweep take four words an element from dyn0 and dyn1, and K(k)'
+takes three elements for each column (rows 0 to 5 from ctg0, rows 6 and 7
+from ctg1) in place of eight. Stores take one element a PE. Both have a
+single element, so a load can ride on a one-element command and a store
+on a load.
+
+3. Figures
+==========
+
+The figures are those of ``python3 model/test_program2_vectors.py`` at
+(8, 4, 10), seed 10, after factor sweep 2, and of ``python3
+model/program2_vectors.py``, which prints the census of each body. Every
+word that a phase writes is equal to the FP32 model in every case of the
+test.
+
+=====================  =======  ======  ============  ===  =  ====  ========  ========  ========
+Phase                  Commit   Cycles  Instructions  II   S  Span  Command   Load      Store
+                                                                    elements  elements  elements
+=====================  =======  ======  ============  ===  =  ====  ========  ========  ========
+predictor              4329679   2,565            98  248  1   248        83       140        36
+predictor              7233a8a   1,950           159  170  2   315        83        94        36
+corrector backward     4329679   1,511            27  150  1   150        26       112         0
+corrector backward     7233a8a     979            76   88  2   138        26        56         0
+corrector forward      4329679   2,858            97  282  1   282        93       148        36
+corrector forward      7233a8a   2,112           160  189  2   342        93       100        36
+=====================  =======  ======  ============  ===  =  ====  ========  ========  ========
+
+For commit 4329679 the II column gives the stage length of the loop. The
+census of commit 7233a8a gives the body's use of its II as below. A step
+that rides issues no element of its own.
+
+=====================  =====  ======  ======  =====  ============  ==========
+Phase at 7233a8a       Chain  Issued  Riding  Waits  Instructions  Recurrence
+                                      steps          a stage,      bound
+                                                     waits aside
+=====================  =====  ======  ======  =====  ============  ==========
+predictor                107     170      43      0           136          51
+corrector backward        53      79       3      9            63          45
+corrector forward        100     189      40      0           155          51
+=====================  =====  ======  ======  =====  ============  ==========
+
+``python3 model/test_program2_solve.py`` gave the results below, every
+solve equal to the model in status, iteration count and final iterate.
+
+==========  ==========  ===================  ===================  =============
+Problem     Iterations  Longest, 4329679     Longest, 7233a8a     Instructions
+==========  ==========  ===================  ===================  =============
+8,4,10 /10  8           13,958               12,065               512 to 685
+5,3,7 /5    8           9,884                8,690
+2,1,3 /2    8           4,452                4,190
+3,2,3 /3    7           4,452                4,190
+1,1,1 /1    7           1,736                1,940
+8,3,10 /9   8           13,958               12,065
+==========  ==========  ===================  ===================  =============
+
+The loops run N + S - 1 passes of II whatever nx and nu are, so the
+smallest problem takes longer than before: one more pass of each loop
+costs more there than the shorter II saves.
+
+4. What bounds II
+=================
+
+The forward sweeps are bound by issue. Their bodies have no waits, and
+170 and 189 cycles are exactly the elements that issue after 43 and 40
+steps ride. The recurrence would allow 51. Of the 94 load elements of a
+predictor stage, 12 ride on one of the 43 one-element commands (39 of
+which could carry a load) and 31 carry a store. The loads are placed just
+before the commands that read them, so a host that is placed later is
+not seen. The loads of A take 32 elements, because each row of A lies in
+one macro and the two words of an element that reach one capture address
+use both of its ports.
+
+The corrector backward sweep has 9 waits in an II of 88, with 79 elements
+issued. Its 56 load elements are all single, and only the six
+one-element commands can carry them, three of which do. The reads of dyn0
+and dyn1 take both ports of both macros in 24 cycles of every 88 for the
+rows of [B A].
+
+5. Limits of the instruction set
+================================
+
+These limits of program section 7.9 shaped the loads and stores; no
+program error of the simulator was met in the runs above.
+
+* One capture address an element. The ``laddr`` generator is shared by
+  every PE of the load mask, so the rows of A in dyn0 and dyn1, which go to
+  different addresses, cannot share an element. A capture address for
+  each of the two macros of an element (or an offset by lane) would halve
+  the loads of A and B, 48 elements of the forward stages, to 24.
+* Two reads a macro and cycle. Read channels 0 and 1 share port 1, and
+  channels 2 and 3 share port 0, which the writes use (rule "two accesses
+  to one SRAM port in one cycle"). Each row of A, B, K(k)' and the ratio
+  words lies in one macro, so no form of the present fields loads more
+  than two of its words a cycle.
+* Loads and stores ride only on a host of the same counts, as fields of
+  that instruction. Single-element loads therefore cost an instruction
+  each wherever they issue alone, and the program grows by 173
+  instructions, against the size budget of 300 (program section 7.9.5).
+* A store rides only on an element whose B operand is the broadcast (rule
+  "pass on a command that reads its B port"), which almost no command of
+  these phases is, and the two lanes of one word cannot be written to one
+  macro in one element (rule "two write channels on one macro").
+
+The load and store streams of program section 7.9.10 remove the third
+limit, and with it most of the issue bound of the forward sweeps.
+
+6. Not checked
+==============
+
+* The modulo schedule is checked by the simulator and the comparison with
+  the model only. No separate check of the placed body against the needs
+  between stages was written.
+* Only the problems of the two tests were run. No problem with a zero
+  column was run, as in record correction_program_1.
+* The program table's size budget is exceeded further, and the cells of
+  the larger table were not estimated.
+* The factor sweep, the prologue and the costate pass are unchanged.
+
+7. Reproduction
+===============
+
+::
+
+    export OPENBLAS_NUM_THREADS=1
+    python3 model/program2_vectors.py           # census of each body
+    python3 model/test_program2_vectors.py      # every word against the model
+    python3 model/test_program2_vectors.py --self-test
+    python3 model/test_program2_solve.py        # longest iteration
+    python3 model/test_program2_solve.py --self-test
+    python3 model/test_program2.py
