@@ -464,16 +464,17 @@ SCHEDULES = {}
 class Loop(program2.Body):
     """Body whose steps also need every earlier step that shares a word
     with them: a read after a write at the write's distance, a write after
-    a write the same, and a write after a read at 0. Words shared between
-    stages give the same needs across the stage distance."""
+    a write the same, and a write after a read at 0."""
 
-    def __init__(self, down):
+    def __init__(self, down, in_flight=1):
         super().__init__()
         self.down = down
+        self.in_flight = in_flight
         self.words = []
+        self.placed = {}
 
     def op(self, note, needs=(), **fields):
-        words = word_accesses(asm2.instruction(**fields), self.down)
+        words = word_accesses(asm2.instruction(**fields), self.down, self.in_flight)
         found = []
         for earlier, other in enumerate(self.words):
             distance = hazard(other, words)
@@ -481,6 +482,79 @@ class Loop(program2.Body):
                 found.append((earlier, distance))
         self.words.append(words)
         return super().op(note, list(needs) + found, **fields)
+
+    def earliest(self, index, placed, now):
+        self.placed = placed
+        return super().earliest(index, placed, now)
+
+    def end(self, step, distance):
+        start, length = self.placed[step]
+        return start + length - 1 + distance
+
+    def close(self, code, entry=()):
+        """Place the body with KSET on its first instruction and KLOOP on its
+        last, and return the index of the last. `entry` gives instructions
+        before the loop and the counter each ran with (None outside a loop)."""
+        body = program2.Code()
+        book = {}
+        self.place(body, book)
+        length = body.cycle
+        direction = -1 if self.down else 1
+        iterations = list(range(FULL_STAGES - 1, -self.in_flight, -1) if self.down else
+                          range(FULL_STAGES + self.in_flight - 1))
+
+        # the next stage's words and bookings
+        tail = 0
+        for producer, words in enumerate(self.words):
+            for consumer, later in enumerate(self.words):
+                distance = hazard(words, later, direction)
+                if distance is not None:
+                    tail = max(tail, self.end(producer, distance) - length - self.placed[consumer][0])
+        while any((cycle - length - tail, key) in book for cycle, key in book if cycle >= length + tail):
+            tail += 1
+
+        lead = 0
+        for index, counter in entry:
+            counter = iterations[0] if counter is None else counter
+            words = word_accesses(code.records[index], self.down, self.in_flight, [counter])
+            for passed, i in enumerate(iterations):
+                earlier = {i: words[counter]} if words else {}
+                for step, later in enumerate(self.words):
+                    distance = hazard(earlier, later)
+                    if distance is not None:
+                        start = passed * (length + tail) + self.placed[step][0]
+                        lead = max(lead, code.last(index) + distance - code.cycle - start)
+        for record in asm2.wait(lead):
+            code.emit(record, 'wait')
+
+        first = len(code.records)
+        self.start = code.cycle
+        for record, note in zip(body.records, body.notes):
+            code.emit(record, note)
+        for record in asm2.wait(tail):
+            code.emit(record, 'wait for the next stage')
+        return self.mark(code, first, self.in_flight)
+
+    def mark(self, code, first, in_flight):
+        """KSET on the body's first instruction and KLOOP on its last, whose
+        index is returned."""
+        code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
+                                   arg=asm2.loop_arg(self.down, in_flight, asm2.START_FIRST, *VECTOR_BANKS))
+        code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
+        return len(code.records) - 1
+
+    def leave(self, code, needs):
+        """Wait after the loop until the steps that `needs` names, with their
+        distances, are done in the last iteration."""
+        cycles = max(self.end(step, distance) for step, distance in needs) - (code.cycle - self.start)
+        for record in asm2.wait(cycles):
+            code.emit(record, 'wait')
+
+
+class ModuloLoop(Loop):
+    """Loop placed as a modulo schedule. Its steps are written for one stage
+    with offset 0, and words shared between stages give needs across the
+    stage distance as they do within a stage."""
 
     def position(self, i):
         return FULL_STAGES - 1 - i if self.down else i
@@ -612,17 +686,7 @@ class Loop(program2.Body):
             code.emit(record, note)
         for wait in asm2.wait(self.start + period - code.cycle):
             code.emit(wait, 'wait')
-        code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
-                                   arg=asm2.loop_arg(self.down, plan.in_flight, asm2.START_FIRST, *VECTOR_BANKS))
-        code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
-        return len(code.records) - 1
-
-    def leave(self, code, needs):
-        """Wait after the loop until the steps that `needs` names, with their
-        distances, are done in the last stage."""
-        cycles = max(self.end(step, distance) for step, distance in needs) - (code.cycle - self.start)
-        for record in asm2.wait(cycles):
-            code.emit(record, 'wait')
+        return self.mark(code, first, plan.in_flight)
 
 
 def side_word(side, name):
@@ -649,6 +713,32 @@ class Slot:
         base = dict(mask=self.mask, size=self.size, cr=STAGES)
         base.update(fields)
         return base
+
+
+def loads(code, note, target, lane0=None, lane1=None, inner=4, outer=1, target_outer=0, load_range=STAGES,
+          lmode=3, lmask=None, moff=0, needs=(), **fields):
+    """Words into the register files by captures of their own broadcast word,
+    a lane's read given as (memory, base, inner, outer, stage stride). Lane 0
+    reads on channel 0, and lane 1 on channel 2 where both lanes read one
+    macro, else on channel 1, so that only a read of two words of one macro
+    takes port 0, which the writes use."""
+    channels = {}
+    codes = [asm2.BC_NEG_ZERO] * 8
+    mask = 0
+    if lane0 is not None:
+        memory, base, step, outer_step, stride = lane0
+        channels['r0'] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
+        codes[:4] = [asm2.BC_READ + 0] * 4
+        mask |= LANE0
+    if lane1 is not None:
+        memory, base, step, outer_step, stride = lane1
+        channel = 2 if lane0 is not None and lane0[0] == memory else 1
+        channels['r%d' % channel] = read(memory, base % 512, inner=step, outer=outer_step, stage=stride)
+        codes[4:] = [asm2.BC_READ + channel] * 4
+        mask |= LANE1
+    return code.op(note, needs, inner=inner, outer=outer, bc=codes, lmask=mask if lmask is None else lmask,
+                   lmode=lmode, moff=moff, laddr=own(target, outer=target_outer) if not isinstance(target, dict)
+                   else target, lr=load_range, **dict(channels, **fields))
 
 
 def word_loads(code, note, bank, words, load_range=STAGES, needs=()):
@@ -893,7 +983,7 @@ def forward_start(code, floor, needs):
 def forward_stage(code, corrector, start):
     """Stage k of a forward sweep, a loop up from 0 to N - 1, after the
     accumulators are set by the instructions `start` names."""
-    body = Loop(down=False)
+    body = ModuloLoop(down=False)
     dynamics = forward_dynamics(body, 200 if corrector else 0)
     inputs = ratio_round(body, 'u', corrector, (dynamics['u'], RF_DISTANCE), {'least': None, 'sum': None},
                          before)
@@ -986,7 +1076,7 @@ def backward_start(code, needs):
 def backward_stage(code, start):
     """Stage k of the corrector backward sweep, a loop down from N - 1 to 0,
     after the instructions that `start` names have formed dw(N - 1)."""
-    body = Loop(down=True)
+    body = ModuloLoop(down=True)
     rows = []
     for column in range(12):
         for pe in range(8):
@@ -1032,13 +1122,13 @@ def corrector_backward(code, needs=()):
 def main():
     """Print each vector phase's census at full size."""
     bodies = []
-    close = Loop.close
+    close = ModuloLoop.close
 
     def keep(body, code, entry=()):
         bodies.append(body)
         return close(body, code, entry)
 
-    Loop.close = keep
+    ModuloLoop.close = keep
     print('%-20s %7s %5s %5s %8s %5s %11s %3s %3s %4s %6s %6s %5s %12s'
           % ('phase', 'command', 'load', 'store', 'elements', 'chain', 'recurrence', 'II', 'S', 'span',
              'issued', 'riding', 'waits', 'instructions'))
@@ -1051,7 +1141,7 @@ def main():
             name, counts['command'], counts['load'], counts['store'], counts['elements'], counts['chain'],
             counts['recurrence'], counts['period'], counts['in_flight'], counts['span'], counts['issued'],
             counts['riding'], counts['waits'], counts['instructions']))
-    Loop.close = close
+    ModuloLoop.close = close
 
 
 if __name__ == '__main__':
