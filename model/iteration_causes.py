@@ -42,6 +42,14 @@ def kind(instr, trace):
     return 'alone' if acting and other else 'wait'
 
 
+def alone_kind(instr):
+    if instr['pass_en']:
+        return 'pass'
+    if any(instr[channel + '_mem'] for channel in CHANNELS[:4]):
+        return 'load'
+    return 'store or other'
+
+
 def loops(code):
     """Instruction ranges from a KSET that opens a loop to its KLOOP."""
     ranges, opened = [], None
@@ -62,7 +70,9 @@ def measure(code, size=SIZE, seed=SEED, tolerance=TOL):
         expand(machine, cycle, instr, outer, inner)
         trace = machine.trace[-1]
         in_range = machine.loop is None or 0 <= machine.i < machine.stages
-        elements.append((cycle, machine.pc, machine.i, machine.iterations, kind(instr, trace), in_range))
+        what = kind(instr, trace)
+        elements.append((cycle, machine.pc, machine.i, machine.iterations,
+                         'alone ' + alone_kind(instr) if what == 'alone' else what, in_range))
 
     iss2.Machine.expand = recording
     try:
@@ -109,6 +119,9 @@ def table(code, elements, result):
             row['outside'] += 1
         elif not in_range:
             row['fill'] += 1
+        elif what.startswith('alone'):
+            row['alone'] += 1
+            row[what] += 1
         elif what != 'wait':
             row[what] += 1
         elif note.startswith('wait for the next stage'):
@@ -128,7 +141,7 @@ def report(code, result, status, elements):
     print(header)
     totals = collections.Counter()
     for phase, row in counts.items():
-        cycles = sum(row.values())
+        cycles = sum(row[column] for column in COLUMNS)
         schedule, loop = SCHEDULE.get(phase, (0, 0))
         totals.update(row)
         totals['schedule'] += schedule
@@ -136,9 +149,12 @@ def report(code, result, status, elements):
         print('%-20s %7d %7d %7d %7d' % (phase, cycles, schedule, loop, cycles - schedule)
               + ''.join(' %10d' % row[column] for column in COLUMNS))
     cycles = sum(totals[column] for column in COLUMNS)
+    split = ', '.join('%s %d' % (name[6:], totals[name]) for name in sorted(totals) if name.startswith('alone '))
     print('%-20s %7d %7d %7d %7d' % ('iteration %d' % iteration, cycles, totals['schedule'], totals['loops'],
                                     cycles - totals['schedule'])
           + ''.join(' %10d' % totals[column] for column in COLUMNS))
+    print()
+    print('elements alone, by kind: %s' % split)
     return cycles
 
 
