@@ -586,12 +586,19 @@ def factor_steps(body, words):
 
     # update of the stage's elements, with scratch in the bank of the stage
     # before, which holds nothing but P(k+1) until the sums
-    x_round = update_round(body, 'x', D_X, G_X, scratch=work, base=UPDATE, entry=[(clear_terms, RF_DISTANCE)])
+    # in a map of fixed words the loads wait for the clear, and the clear
+    # needs only to come before the first D otherwise
+    entry = [(clear_terms, RF_DISTANCE)] if words.shared else []
+    x_round = update_round(body, 'x', D_X, G_X, scratch=work, base=UPDATE, entry=entry)
     u_round = update_round(body, 'u', D_U, G_U, scratch=work, base=UPDATE_INPUTS, mu_after=x_round['mu'],
-                           entry=[(clear_terms, RF_DISTANCE)])
+                           entry=entry)
     # the sums write words that the update's scratch shares in a map of
     # fixed words
     updates_done = [(step, 0) for step in x_round['steps'] + u_round['steps'] if words.shared]
+    if not words.shared:
+        for done in (x_round, u_round):
+            for step in (done['diagonal'], done['linear']):
+                body.needs[step].append((clear_terms, RF_DISTANCE))
     h_addend = body.op('D + R(a, a) in PE 4 + a', [(u_round['diagonal'], RF_DISTANCE)],
                        mask=LANE1, size=asm2.SIZE_INPUT_LANE1, cr=inputs, asel=1, b=own(D_U), c=rf(R_ROW),
                        d=own(H_ADDEND), wr=1)
@@ -1143,7 +1150,7 @@ def remap(record, groups, placed):
 
 # II, release of the reads of P(k+1) and loads split by tiles, as found by
 # factor_search()
-FACTOR_LOOP = (579, 0, False)
+FACTOR_LOOP = (556, 80, False)
 
 
 def factor_loop(choices, loads=True):
@@ -1216,6 +1223,8 @@ def late(times, users, body):
     earliest of its users in `times`."""
     out = dict(body.release)
     for index, needs in users.items():
+        if not needs:
+            continue
         length = Code.length(body.records[index])
         out[index] = max(0, min(times[user] - distance for user, distance in needs) - length + 1)
     return out
