@@ -890,6 +890,9 @@ class StageLoop(Body):
         super().__init__()
         self.carried = []
         self.release = {}
+        self.fills = {}
+        self.spans = {}
+        self.lead = 40
 
     def carry(self, producer, consumer, distance):
         """`consumer` in the next stage of the sweep needs `producer`."""
@@ -903,6 +906,7 @@ class StageLoop(Body):
         count = len(self.records)
         height = self.priorities()
         release = self.release if release is None else release
+        self.spans = {}
         lengths = [Code.length(record) for record in self.records]
         prints = [sorted({(element + offset, key) for element, keys in enumerate(channel_footprint(record))
                           for offset, key in keys}) for record in self.records]
@@ -931,9 +935,12 @@ class StageLoop(Body):
                 host, merged = None, None
             elif host is not None and hosts[host]['start'] == start and hosts[host]['length'] == length:
                 record, current = offsets(index, offset), hosts[host]['record']
-                merged = merge(current, record) if rider(record) else merge(record, current) if rider(current) \
-                    else None
-                if merged is None:
+                if not hosts[host]['steps']:
+                    merged = record
+                else:
+                    merged = merge(current, record) if rider(record) else \
+                        merge(record, current) if rider(current) else None
+                if merged is None or not compatible(host, merged):
                     return False
             else:
                 return False
@@ -956,6 +963,113 @@ class StageLoop(Body):
             times[index] = time
             return True
 
+        def compatible(host, merged):
+            """Whether an instruction's fields leave its stream steps and
+            setup what they need."""
+            info = hosts[host]
+            loads = merged['lmask'] or any(merged['r%d_mem' % n] for n in range(4))
+            if info.get('setup') is not None and (merged['r0_mem'] or merged['lmask']):
+                return False
+            for n, group in info.get('streams', {}).items():
+                if merged[asm2.LOAD_STREAM_CHANNELS[n] + '_mem'] or loads and (merged['ls'], merged['lr']) != group:
+                    return False
+            return True
+
+        intervals = {0: [], 1: []}
+
+        def stream_free(n, first, last):
+            return all(last < start or first > end for start, end in intervals[n])
+
+        def fill(index, earliest, allow_free, deadline):
+            """Place a load of one word a PE as a load stream: an SSET on
+            an instruction before its steps, then whole instructions after
+            it whose elements take the words in turn."""
+            stream = self.fills[index]
+            words = stream['words']
+            for time in range(earliest, min(deadline, 2 * interval - 1) + 1):
+                offset, first = time // interval, time % interval
+                group = (offset, stream['lr'])
+                for n in (0, 1):
+                    port = 1 if n == 0 else 0
+                    # the setup, on the latest free instruction before the first step
+                    setup = None
+                    for slot in reversed(range(1, first)):
+                        if not stream_free(n, slot, slot):
+                            break
+                        host = slots[slot]
+                        if host is None and allow_free:
+                            setup = ('new', slot)
+                            break
+                        if host is not None and hosts[host]['start'] == slot and \
+                                hosts[host].get('setup') is None and not hosts[host].get('streams') and \
+                                not hosts[host]['record']['r0_mem'] and not hosts[host]['record']['lmask'] and \
+                                slot + hosts[host]['length'] < interval:
+                            setup = (host, slot)
+                            break
+                    if setup is None:
+                        continue
+                    taken, keys, steps = 0, [], []
+                    for slot in range(first, interval):
+                        if taken == words or not stream_free(n, setup[1], slot):
+                            break
+                        host = slots[slot]
+                        if host is None:
+                            if not allow_free:
+                                continue
+                            length, record = 1, None
+                        elif hosts[host]['start'] != slot:
+                            continue
+                        else:
+                            length, record = hosts[host]['length'], hosts[host]['record']
+                            info = hosts[host]
+                            own_loads = record['lmask'] or any(record['r%d_mem' % m] for m in range(4))
+                            if length > words - taken or n in info.get('streams', {}) or \
+                                    info.get('setup') is not None or \
+                                    record[asm2.LOAD_STREAM_CHANNELS[n] + '_mem'] or \
+                                    any(other != group for other in info.get('streams', {}).values()) or \
+                                    own_loads and (record['ls'], record['lr']) != group:
+                                continue
+                        wanted = []
+                        for element in range(length):
+                            cycle = offset * interval + slot + element
+                            pe = taken + element + stream['moff']
+                            wanted += [((cycle + 1) % interval, ('port', stream['memory'], port)),
+                                       ((cycle + 5) % interval, ('capture', pe)),
+                                       ((cycle + 5) % interval, ('broadcast', pe))]
+                        if any(key in book for key in wanted) or len(set(wanted)) != len(wanted):
+                            continue
+                        keys += [(key, host if host is not None else ('new', slot)) for key in wanted]
+                        steps.append((host if host is not None else ('new', slot), slot, length))
+                        taken += length
+                    if taken != words or offset * interval + steps[-1][1] + steps[-1][2] - 1 > deadline:
+                        continue
+                    # commit
+                    made = {}
+
+                    def instance(token):
+                        if not isinstance(token, tuple):
+                            return token
+                        slot = token[1]
+                        if slot not in made:
+                            made[slot] = len(hosts)
+                            hosts.append({'start': slot, 'length': 1, 'steps': [],
+                                          'record': dict(asm2.DEFAULTS)})
+                            slots[slot] = made[slot]
+                        return made[slot]
+                    hosts[instance(setup[0] if setup[0] != 'new' else setup)]['setup'] = (n, index)
+                    for token, slot, length in steps:
+                        hosts[instance(token)].setdefault('streams', {})[n] = group
+                    for key, token in keys:
+                        book[key] = ('stream', instance(token))
+                    last = steps[-1][1] + steps[-1][2] - 1
+                    intervals[n].append((setup[1], last))
+                    times[index] = offset * interval + steps[0][1]
+                    lengths[index] = last - steps[0][1] + 1
+                    self.spans[index] = lengths[index]
+                    stream.update(n=n, offset=offset)
+                    return True
+            return False
+
         def window(index, now):
             earliest = max([now, release.get(index, 0)] +
                            [times[p] + lengths[p] - 1 + d for p, d in self.needs[index]] +
@@ -965,13 +1079,32 @@ class StageLoop(Body):
             return earliest, latest
 
         waiting = set(range(count))
+        deferred = {}
+        streamed_words = 0
         while waiting:
             ready = [index for index in waiting if all(p in times for p, _ in self.needs[index])]
             index = max(ready, key=lambda index: (height[index], -index))
             earliest, latest = window(index, 0)
-            if not any(attempt(index, time, True) for time in range(earliest, latest + 1)):
+            if index in self.fills:
+                # a load stream waits until the hosts are placed, and its
+                # users until `lead` after its earliest time, plus its share
+                # of the words of the streams before it on two streams
+                deferred[index] = earliest
+                streamed_words += self.fills[index]['words']
+                times[index], lengths[index] = earliest + self.lead + streamed_words // 2, 1
+            elif not any(attempt(index, time, True) for time in range(earliest, latest + 1)):
                 return index
             waiting.discard(index)
+        users = {index: [] for index in deferred}
+        for index, needs in enumerate(self.needs):
+            for producer, distance in needs:
+                if producer in users:
+                    users[producer].append(times[index] - distance)
+        for index, earliest in sorted(deferred.items(), key=lambda item: min(users[item[0]])):
+            deadline = min(users[index])
+            del times[index]
+            if not fill(index, earliest, False, deadline) and not fill(index, earliest, True, deadline):
+                return index
         return times, sorted(hosts, key=lambda host: host['start'])
 
 
@@ -1029,6 +1162,22 @@ def split_riders(body, loads=True):
             out.needs.append([(piece, distance) for producer, distance in needs for piece in pieces[producer]])
             pieces[index].append(len(out.records) - 1)
     return out
+
+
+def load_stream(record):
+    """The load stream that takes the place of a load of one word a PE by
+    tiles: word j to PE j + offset, all at one capture address."""
+    lanes = [lane for lane in range(2) if record['lmask'] & (LANE0, LANE1)[lane]]
+    channel = 'r0' if lanes[0] == 0 else 'r1' if record['r1_mem'] else 'r2'
+    return {'words': 4 * len(lanes), 'moff': 4 * lanes[0], 'lr': record['lr'],
+            'memory': record[channel + '_mem'],
+            'generator': read(asm2.MEM_NAMES[record[channel + '_mem']], record[channel + '_base'], inner=1,
+                              stage=record[channel + '_stage']),
+            'laddr': {part: record['laddr_' + part] for part in ('base', 'stage', 'inner', 'outer')}}
+
+
+def streamed(record):
+    return rider(record) and record['lmode'] == 3 and not record['pass_en'] and Code.length(record) == 4
 
 
 class WordMap:
@@ -1089,7 +1238,7 @@ def allocate(body, times, groups, interval, tries=400):
     p_words = set(range(P_ROW, P_VECTOR + 1))
     for index, record in enumerate(body.records):
         start = times[index]
-        end = start + Code.length(record) - 1
+        end = start + body.spans.get(index, Code.length(record)) - 1
         for prefix in RF_FIELDS:
             base = record[prefix + '_base']
             if prefix == 'kaddr' and not record['ksrc'] or prefix == 'laddr' and not record['lmask'] or \
@@ -1148,12 +1297,16 @@ def remap(record, groups, placed):
     return out
 
 
-# II, release of the reads of P(k+1) and loads split by tiles, as found by
+# II, release of the reads of P(k+1), loads split by tiles, the update's
+# loads as load streams and the lead of the streams' users, as found by
 # factor_search()
-FACTOR_LOOP = (556, 80, False)
+FACTOR_LOOP = (556, 80, False, False, 0)
+STREAM_LOOP = (585, 40, False, True, 96)
+LOOPS = {False: FACTOR_LOOP, True: STREAM_LOOP}
+FACTOR_STREAMS = False
 
 
-def factor_loop(choices, loads=True):
+def factor_loop(choices, loads=True, streams=False, lead=40):
     """The factor stage with two stages in flight at the first of the
     `choices` (II and release of the reads of P(k+1)) that places its steps
     and words: the steps, their times, the body's instructions and the word
@@ -1162,6 +1315,9 @@ def factor_loop(choices, loads=True):
     body = StageLoop()
     factor_steps(body, words)
     body = split_riders(body, loads)
+    if streams:
+        body.fills = {index: load_stream(record) for index, record in enumerate(body.records) if streamed(record)}
+        body.lead = lead
 
     # P(k) and mu reach the next stage
     p_words = set(range(P_ROW, P_VECTOR + 1))
@@ -1230,13 +1386,14 @@ def late(times, users, body):
     return out
 
 
-def factor_search(intervals, releases=range(0, 320, 20), loads=False):
+def factor_search(intervals, releases=range(0, 320, 20), loads=False, streams=False, leads=(40,)):
     """The loop of the least II in `intervals` that places, trying each
-    release of the reads of P(k+1) in turn."""
+    release of the reads of P(k+1) and each lead in turn."""
     for interval in intervals:
-        loop = factor_loop([(interval, release) for release in releases], loads)
-        if loop is not None:
-            return loop
+        for lead in leads:
+            loop = factor_loop([(interval, release) for release in releases], loads, streams, lead)
+            if loop is not None:
+                return loop
     return None
 
 
@@ -1250,10 +1407,34 @@ def word_map(loop):
     return rows
 
 
+LOAD_CAPTURE = 7                # a load capture lands 6 after its element
+
+
+def with_streams(host, fills):
+    """A body instruction with its load stream steps and setup."""
+    record = dict(host['record'])
+    loads = record['lmask'] or any(record['r%d_mem' % n] for n in range(4))
+    for n, (offset, load_range) in host.get('streams', {}).items():
+        record['lstep'] |= 1 << n
+        if not loads:
+            record['ls'], record['lr'] = offset, load_range
+    if host.get('setup'):
+        n, index = host['setup']
+        stream = fills[index]
+        record.update(ctl=asm2.CTL_SSET, arg=asm2.stream_arg(load=n, moff=stream['moff']),
+                      target=asm2.stream_target(stream['words']), lmask=0, lmode=1)
+        for part, value in stream['generator'].items():
+            record['r0_' + part] = value
+        for part, value in stream['laddr'].items():
+            record['laddr_' + part] = value
+    return record
+
+
 def factor_stage_in_flight(code, loop=None):
     """The factor sweep's loop with two stages in flight: N + 1 bodies of II
     cycles, stage i at offset 0 and stage i + 1 at offset 1."""
-    loop = loop or factor_loop([FACTOR_LOOP[:2]], FACTOR_LOOP[2])
+    interval, release, loads, streams, lead = LOOPS[FACTOR_STREAMS]
+    loop = loop or factor_loop([(interval, release)], loads, streams, lead)
     interval, body, hosts = loop['interval'], loop['body'], loop['hosts']
 
     # every action of the code before has landed before the first body
@@ -1268,15 +1449,25 @@ def factor_stage_in_flight(code, loop=None):
     for host in hosts:
         for record in asm2.wait(host['start'] - now):
             code.emit(record, 'wait')
-        record = remap(host['record'], loop['groups'], loop['placed'])
+        record = remap(with_streams(host, body.fills), loop['groups'], loop['placed'])
         for index in host['steps']:
             step = remap(body.records[index], loop['groups'], loop['placed'])
             if loop['times'][index] >= interval:
                 drain = max(drain, host['start'] + host['length'] - 1 + latest_action(step) - interval)
-        code.emit(record, '; '.join(body.notes[index] for index in host['steps']))
+        notes = [body.notes[index] for index in host['steps']]
+        if host.get('setup'):
+            notes.append('stream setup: ' + body.notes[host['setup'][1]])
+        if host.get('streams'):
+            notes.append('load stream steps')
+        code.emit(record, '; '.join(notes))
         now = host['start'] + host['length']
     for record in asm2.wait(interval - now):
         code.emit(record, 'wait')
+    for index, stream in body.fills.items():
+        if loop['times'][index] >= interval:
+            drain = max(drain, loop['times'][index] + body.spans[index] + LOAD_CAPTURE - 2 * interval)
+    if code.records[first]['ctl'] or code.records[-1]['ctl']:
+        raise ValueError('a stream setup on the first or last instruction of the body')
     code.records[first] = dict(code.records[first], ctl=asm2.CTL_KSET,
                                arg=asm2.loop_arg(True, 2, asm2.START_FIRST, *FACTOR_BANKS))
     code.records[-1] = dict(code.records[-1], ctl=asm2.CTL_KLOOP)
