@@ -30,8 +30,10 @@ are split into one instruction a round before scheduling, so that they
 can pair with the update's loads of the other stage. P(k) reaches the
 next stage as a loop-carried need of each read of P(k + 1), and the
 running sum of mu as one of its own. The reads of P(k + 1) are held back
-by a release time, so that the chain from them
-to P(k) does not also hold the update, whose steps they do not need.
+by a release time, so that the chain from them to P(k) does not also
+hold the update, whose steps they do not need. Each write channel is
+booked in the cycle of its write, as the simulator requires since the
+merge of commit 5dfb019.
 
 Each part of a stage that had a fixed word in the map of the first
 program is now a group of words that the scheduler sees at an address of
@@ -40,7 +42,9 @@ gets an address and a stage code by its lifetime, on a circle of two
 bodies: a group that names the own bank is live at its times, and one
 that names the bank of the stage before at its times plus II. The sums
 of H and A'PA no longer wait for the whole update, since the update's
-scratch no longer shares words with H. ``Body``, ``factor_stage`` and the
+scratch no longer shares words with H, and the update's loads no longer
+wait for the clear of D, g and the addends, which needs only to come
+before the first D. ``Body``, ``factor_stage`` and the
 terminal stage are unchanged, and ``factor_sweep(code, 1)`` still builds
 the program of one stage in flight.
 
@@ -50,47 +54,63 @@ the program of one stage in flight.
 The rows below are ``python3 model/test_program2.py`` and
 ``python3 model/test_program2_solve.py`` at the commit named, with
 OPENBLAS_NUM_THREADS=1. The body figures are read from the schedule that
-``factor_loop`` returns at the same commit. At d1ee077 the reads of
-P(k + 1) are released at cycle 140 and every other step goes as early as
-it can. At c6d5c68 they are released at cycle 100, and a second schedule
-holds back each step that needs nothing (the clears of T, of the roots
-and of the terms) until just before its first user in the first
-schedule, which shortens the lives of their words. The allocator there
-also tries 400 orders of the groups drawn with a fixed seed.
+``factor_loop`` returns at the same commit. The versions are listed
+below.
 
-=========================================  ==========  ==========  ==========
-Figure                                     0fd3d63     d1ee077     c6d5c68
-=========================================  ==========  ==========  ==========
-stages in flight                           1           2           2
-body length (II), cycles                   678         599         571
-factor sweep at (8, 4, 10), cycles         6,967       6,787       6,479
-longest iteration at (8, 4, 10), cycles    13,958      13,778      13,470
-factor sweep, instructions                 270         290         285
-whole program, instructions                512         532         527
-elements a stage                           579         579         579
-waits a body, cycles                       119         76          48
-recurrence through P as placed, cycles                 464         476
-=========================================  ==========  ==========  ==========
+=======  =================================================================
+Commit   Version
+=======  =================================================================
+0fd3d63  the first program, one stage in flight
+d1ee077  two stages in flight, the reads of P(k + 1) released at cycle 140
+c6d5c68  the clears held back to their first user, 400 orders of the
+         groups tried by the allocator
+0f435cf  the main line with the costate pass and the streams, and the
+         first program's sweep, as merged in 5dfb019
+b543035  c6d5c68 merged with 0f435cf, write channels booked
+102ac60  the clear of D, g and the addends moved to the first D
+f127746  102ac60 with the update's loads as load streams (an option, not
+         the program's default)
+=======  =================================================================
 
-Every word is equal to the model in every test at both commits: the
-terminal stage, the factor sweep and the pivot errors at the sizes of
+The figures at full size are listed below. The iteration and the whole
+program include the costate pass from 0f435cf on.
+
+=========================  =======  =======  =======  =======  =======  =======  =======
+Figure                     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  f127746
+=========================  =======  =======  =======  =======  =======  =======  =======
+stages in flight           1        2        2        1        2        2        2
+II, cycles                 678      599      571      678      579      556      585
+factor sweep at 8,4,10     6,967    6,787    6,479    6,967    6,567    6,314    6,633
+longest iteration          13,958   13,778   13,470   13,958   13,558   13,305   13,624
+factor sweep instructions  270      290      285      270      284      275      303
+whole program              512      532      527      586      600      591      619
+waits a body, cycles       119      76       48       119      32       33       35
+=========================  =======  =======  =======  =======  =======  =======  =======
+
+Every word is equal to the model in every test at each of these commits:
+the terminal stage, the factor sweep and the pivot errors at the sizes of
 ``test_program2.py``, the vector phases, the prologue with the sweep and
-the six solves of ``test_program2_solve.py``. Both self-tests still see
-their bad programs.
+the solves of ``test_program2_solve.py`` (six before the merge, seven
+after it). The self-tests of ``test_program2.py`` and
+``test_program2_solve.py`` still see their bad programs. The row of
+f127746 was run with the stream option switched on for the test's
+process (``program2.FACTOR_STREAMS``), and both self-tests see their bad
+programs with it as well.
+A stage issues 579 elements in each version. Of its 214 steps, 14 ride on
+another instruction at d1ee077, c6d5c68 and 102ac60, and 8 at b543035.
 
-The solves gave the longest iterations below, against those of commit
-0fd3d63.
+The solves gave the longest iterations below.
 
-==========  ==========  ==========  ==========
-Problem     0fd3d63     d1ee077     c6d5c68
-==========  ==========  ==========  ==========
-8,4,10 /10  13,958      13,778      13,470
-5,3,7 /5    9,884       9,941       9,717
-2,1,3 /2    4,452       4,825       4,713
-3,2,3 /3    4,452       4,825       4,713
-1,1,1 /1    1,736       2,267       2,211
-8,3,10 /9   13,958      13,778      13,470
-==========  ==========  ==========  ==========
+==========  =======  =======  =======  =======  =======  =======
+Problem     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60
+==========  =======  =======  =======  =======  =======  =======
+8,4,10 /10  13,958   13,778   13,470   13,958   13,558   13,305
+5,3,7 /5    9,884    9,941    9,717    9,884    9,781    9,597
+2,1,3 /2    4,452    4,825    4,713    4,452    4,745    4,653
+3,2,3 /3    4,452    4,825    4,713    4,452    4,745    4,653
+1,1,1 /1    1,736    2,267    2,211    1,736    2,227    2,181
+8,3,10 /9   13,958   13,778   13,470   13,958   13,558   13,305
+==========  =======  =======  =======  =======  =======  =======
 
 The smaller problems gain less or lose, because the loop takes N + 1
 bodies of II cycles at every size where the first program took N stages
@@ -101,29 +121,48 @@ of about 678, and the fill and drain bodies each hold one stage only.
 
 The recurrence through P, from the first read of P(k + 1) to the last
 write of P(k) with its distance, is 305 cycles in the step graph with the
-square root and the reciprocal in the pivot chain (c6d5c68). With the
+square root and the reciprocal in the pivot chain (102ac60). With the
 reciprocal alone it would be 277 cycles. That figure is the same graph
 with the pivot distances of the reciprocal and no 1/l element, a what-if
 of the script and not a program, since the square root must stay. In the
-placed body the chain runs from cycle 100 to cycle 570 of the stage, 476
+placed body the chain runs from cycle 80 to cycle 544 of the stage, 470
 cycles, so the recurrence does not bound II.
 
-The words bound it. A stage issues 579 elements in 214 steps and 14 of
-the steps ride, so a body holds 523 busy cycles. From II 560 upwards the
-scheduler places every step at some of the release times, but the stage
-words then need up to 100 to 111 live words at the peak of two stages
-against the 96 words of the two banks, so no map is found below 571. At
-the other release times the updates of P come too late for the next
-stage's reads. Below 560 the late steps also find no free slots. Of the
-204 elements of steps without a command (the update's loads, the
-reciprocal passes, the stores and the passes of F), only those of 14
-steps ride, because a step rides only on an instruction of its own
-counts.
+The register-file words bound it. At II 556 (102ac60) the two stages in
+flight hold up to 95 live words at a time against the 96 words of the
+two banks, and a body has 523 busy cycles and 33 waits. Below 556 the
+scheduler still places every step at some release times, but no word
+map is found. At the other release times the updates of P come too late
+for the next stage's reads. The issue slots are therefore not what
+bounds II, and moving loads out of the instructions does not lower it by
+itself.
 
-4. Word map
+4. Load streams
+===============
+
+The simulator and the assembler of the main line (commits c48058c to
+dd9d996, merged in 5dfb019) add load and store streams (program section
+7.9.10). With the option of f127746 each of the update's 14 loads of one
+word a PE becomes a load stream: an SSET on an instruction that has no
+loads of its own, then whole instructions after it whose elements take
+the 8 words (4 for the inputs) in turn, in the load group and range of
+the load. Two streams take turns. A stream is placed after all other
+steps, within the cycles before the first command that reads its words,
+and that command waits a lead of 96 cycles plus half the words of the
+streams taken before it. All words stay equal to the model with it (section 2).
+
+It is not the default, because it gives a longer body. At II 585 the 14
+streams ride on 52 instructions but need 27 instructions of their own in
+free slots and longer lives of the update's scratch, so a body has 550
+busy cycles. No II below 585 was found: II 580 with leads of 96, 128
+and 160, and II 500 to 578 in steps of 6 with leads of 16 to 96.
+Stores, the reciprocal passes and the passes of F still issue as steps of
+their own, and no store stream was tried.
+
+5. Word map
 ===========
 
-The stage words at II 571 (c6d5c68) are listed below. P(k) keeps words
+The stage words at II 556 (102ac60) are listed below. P(k) keeps words
 32 to 40, where the terminal stage leaves P(N). The words 0 to 31 keep
 their persistent use. The lifetimes are cycles of the stage's own
 timeline, with the reads of P(k) by the next stage counted in it.
@@ -131,39 +170,42 @@ timeline, with the reads of P(k) by the next stage counted in it.
 ==============  =====  =======  ======  ==========
 Group           Words  Address  Stage   Live
 ==============  =====  =======  ======  ==========
-P(k), p(k)      9      32       own     321-964
-input scratch   10     32       own     11-234
-F all s         8      41       own     446-583
-H, L'           16     41       before  171-561
-P(k+1) c(k)     1      41       own     274-393
-w               1      42       own     388-441
-D, g, addends   6      43       own     0-441
-[B A] rows      12     49       own     171-448
-kff             4      49       own     484-605
-F rows          4      57       before  331-575
-state scratch   10     57       before  42-324
-H^-1            4      61       before  389-634
-roots           8      61       own     194-460
-T rows          12     67       before  89-448
-1/l             4      69       own     237-567
-gains           4      73       before  483-869
-y               4      73       own     394-543
+P(k), p(k)      9      32       own     289-917
+input scratch   10     32       own     0-230
+y               4      32       before  362-517
+1/l             4      41       before  205-541
+w               1      41       own     356-409
+roots           8      42       own     55-434
+kff             4      45       before  458-573
+D, g, addends   6      45       before  49-409
+H, L'           16     50       own     151-535
+T rows          12     51       before  27-422
+[B A] rows      12     63       before  151-422
+F all s         8      66       own     420-557
+gains           4      66       before  457-910
+state scratch   10     70       own     37-351
+H^-1            4      75       own     357-730
+P(k+1) c(k)     1      75       before  243-361
+F rows          4      76       before  299-549
 ==============  =====  =======  ======  ==========
 
 Two groups at one address and stage never meet on the circle of two
 bodies, and a group that names the stage before meets the own groups of
 the next stage half a circle later.
 
-5. Open items
+6. Open items
 =============
 
-* Splitting the update's loads into one element a tile, so that they can
-  ride on single commands, is built (``split_riders`` with loads). At
-  d1ee077 it did not give a better II: the first II found was 635,
-  because the first-fit placement fragments the slots.
+* Splitting the update's loads into one element a tile (``split_riders``
+  with loads) did not give a better II at d1ee077: the first II found was
+  635, because the first-fit placement fragments the slots.
 * The scheduler places each step at its earliest free slot in the order
-  of its height and does not move a placed step, so the stores, which
-  come last, keep the update's scratch and the gains live long.
+  of its height and never moves a placed step, and the allocator keeps a
+  group's words for one interval from its first to its last access. A
+  schedule that keeps P(k), the gains and H^-1 live for less time, or
+  groups split where their words die apart, is what could lower II.
+* Store streams were not tried, and the load streams are not placed
+  where they would shorten the scratch's lives.
 * The figures of program section 7.9.9 and the README are not updated.
 * The part runs from a loaded state, as in run record correction program
   1, and the checks of its section 4 are still not made.
