@@ -1231,7 +1231,7 @@ def field_words(record, prefix):
             for outer in range(outer_count) for inner in range(inner_count)}
 
 
-def allocate(body, times, groups, interval, tries=400):
+def allocate(body, times, groups, interval, tries=4000):
     """Addresses and stage codes of the virtual groups, P(k) at its own
     words, or None when the words do not fit."""
     lives = {}
@@ -1300,10 +1300,11 @@ def remap(record, groups, placed):
 # II, release of the reads of P(k+1), loads split by tiles, the update's
 # loads as load streams and the lead of the streams' users, as found by
 # factor_search()
-FACTOR_LOOP = (556, 80, False, False, 0)
+FACTOR_LOOP = (553, 80, False, False, 0)
 STREAM_LOOP = (585, 40, False, True, 96)
 LOOPS = {False: FACTOR_LOOP, True: STREAM_LOOP}
 FACTOR_STREAMS = False
+PLACED_LOOPS = {}
 
 
 def factor_loop(choices, loads=True, streams=False, lead=40):
@@ -1433,8 +1434,12 @@ def with_streams(host, fills):
 def factor_stage_in_flight(code, loop=None):
     """The factor sweep's loop with two stages in flight: N + 1 bodies of II
     cycles, stage i at offset 0 and stage i + 1 at offset 1."""
-    interval, release, loads, streams, lead = LOOPS[FACTOR_STREAMS]
-    loop = loop or factor_loop([(interval, release)], loads, streams, lead)
+    if loop is None:
+        setting = LOOPS[FACTOR_STREAMS]
+        if setting not in PLACED_LOOPS:
+            interval, release, loads, streams, lead = setting
+            PLACED_LOOPS[setting] = factor_loop([(interval, release)], loads, streams, lead)
+        loop = PLACED_LOOPS[setting]
     interval, body, hosts = loop['interval'], loop['body'], loop['hosts']
 
     # every action of the code before has landed before the first body
