@@ -70,22 +70,23 @@ b543035  c6d5c68 merged with 0f435cf, write channels booked
 102ac60  the clear of D, g and the addends moved to the first D
 f127746  102ac60 with the update's loads as load streams (an option, not
          the program's default)
+98d58a1  4,000 orders of the groups tried by the allocator
 =======  =================================================================
 
 The figures at full size are listed below. The iteration and the whole
 program include the costate pass from 0f435cf on.
 
-=========================  =======  =======  =======  =======  =======  =======  =======
-Figure                     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  f127746
-=========================  =======  =======  =======  =======  =======  =======  =======
-stages in flight           1        2        2        1        2        2        2
-II, cycles                 678      599      571      678      579      556      585
-factor sweep at 8,4,10     6,967    6,787    6,479    6,967    6,567    6,314    6,633
-longest iteration          13,958   13,778   13,470   13,958   13,558   13,305   13,624
-factor sweep instructions  270      290      285      270      284      275      303
-whole program              512      532      527      586      600      591      619
-waits a body, cycles       119      76       48       119      32       33       35
-=========================  =======  =======  =======  =======  =======  =======  =======
+=========================  =======  =======  =======  =======  =======  =======  =======  =======
+Figure                     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  f127746  98d58a1
+=========================  =======  =======  =======  =======  =======  =======  =======  =======
+stages in flight           1        2        2        1        2        2        2        2
+II, cycles                 678      599      571      678      579      556      585      553
+factor sweep at 8,4,10     6,967    6,787    6,479    6,967    6,567    6,314    6,633    6,281
+longest iteration          13,958   13,778   13,470   13,958   13,558   13,305   13,624   13,272
+factor sweep instructions  270      290      285      270      284      275      303      274
+whole program              512      532      527      586      600      591      619      590
+waits a body, cycles       119      76       48       119      32       33       35       30
+=========================  =======  =======  =======  =======  =======  =======  =======  =======
 
 Every word is equal to the model in every test at each of these commits:
 the terminal stage, the factor sweep and the pivot errors at the sizes of
@@ -97,22 +98,25 @@ f127746 was run with the stream option switched on for the test's
 process (``program2.FACTOR_STREAMS``), and both self-tests see their bad
 programs with it as well.
 A stage issues 579 elements in each version. Of its 214 steps, 14 ride on
-another instruction at d1ee077, c6d5c68 and 102ac60, and 8 at b543035.
+another instruction at d1ee077, c6d5c68, 102ac60 and 98d58a1, and 8 at
+b543035.
 
 The solves gave the longest iterations below.
 
-==========  =======  =======  =======  =======  =======  =======
-Problem     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60
-==========  =======  =======  =======  =======  =======  =======
-8,4,10 /10  13,958   13,778   13,470   13,958   13,558   13,305
-5,3,7 /5    9,884    9,941    9,717    9,884    9,781    9,597
-2,1,3 /2    4,452    4,825    4,713    4,452    4,745    4,653
-3,2,3 /3    4,452    4,825    4,713    4,452    4,745    4,653
-1,1,1 /1    1,736    2,267    2,211    1,736    2,227    2,181
-8,3,10 /9   13,958   13,778   13,470   13,958   13,558   13,305
-==========  =======  =======  =======  =======  =======  =======
+==========  =======  =======  =======  =======  =======  =======  =======
+Problem     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  98d58a1
+==========  =======  =======  =======  =======  =======  =======  =======
+8,4,10 /10  13,958   13,778   13,470   13,958   13,558   13,305   13,272
+5,3,7 /5    9,884    9,941    9,717    9,884    9,781    9,597    9,573
+2,1,3 /2    4,452    4,825    4,713    4,452    4,745    4,653    4,641
+3,2,3 /3    4,452    4,825    4,713    4,452    4,745    4,653    4,641
+1,1,1 /1    1,736    2,267    2,211    1,736    2,227    2,181    2,175
+8,3,10 /9   13,958   13,778   13,470   13,958   13,558   13,305   13,272
+==========  =======  =======  =======  =======  =======  =======  =======
 
-The smaller problems gain less or lose, because the loop takes N + 1
+The solve of 7,4,9 that stops at its iteration limit of 3, added on the
+main line, took 12,039 cycles in its longest iteration at 98d58a1 against
+12,600 at 0f435cf. The smaller problems gain less or lose, because the loop takes N + 1
 bodies of II cycles at every size where the first program took N stages
 of about 678, and the fill and drain bodies each hold one stage only.
 
@@ -121,18 +125,19 @@ of about 678, and the fill and drain bodies each hold one stage only.
 
 The recurrence through P, from the first read of P(k + 1) to the last
 write of P(k) with its distance, is 305 cycles in the step graph with the
-square root and the reciprocal in the pivot chain (102ac60). With the
+square root and the reciprocal in the pivot chain (98d58a1). With the
 reciprocal alone it would be 277 cycles. That figure is the same graph
 with the pivot distances of the reciprocal and no 1/l element, a what-if
 of the script and not a program, since the square root must stay. In the
 placed body the chain runs from cycle 80 to cycle 544 of the stage, 470
 cycles, so the recurrence does not bound II.
 
-The register-file words bound it. At II 556 (102ac60) the two stages in
-flight hold up to 95 live words at a time against the 96 words of the
-two banks, and a body has 523 busy cycles and 33 waits. Below 556 the
-scheduler still places every step at some release times, but no word
-map is found. At the other release times the updates of P come too late
+The register-file words bound it. At II 549, 552 and 555 the two stages
+in flight hold up to 95 live words at a time in the best schedule of each
+II, against the 96 words of the two banks, and at 546 101. At 553
+(98d58a1) a body has 523 busy cycles and 30 waits. Below 553 the
+scheduler still places every step at some release times, but the
+allocator finds no map of contiguous groups in 4,000 orders. At the other release times the updates of P come too late
 for the next stage's reads. The issue slots are therefore not what
 bounds II, and moving loads out of the instructions does not lower it by
 itself.
@@ -162,7 +167,7 @@ their own, and no store stream was tried.
 5. Word map
 ===========
 
-The stage words at II 556 (102ac60) are listed below. P(k) keeps words
+The stage words at II 553 (98d58a1) are listed below. P(k) keeps words
 32 to 40, where the terminal stage leaves P(N). The words 0 to 31 keep
 their persistent use. The lifetimes are cycles of the stage's own
 timeline, with the reads of P(k) by the next stage counted in it.
@@ -170,23 +175,23 @@ timeline, with the reads of P(k) by the next stage counted in it.
 ==============  =====  =======  ======  ==========
 Group           Words  Address  Stage   Live
 ==============  =====  =======  ======  ==========
-P(k), p(k)      9      32       own     289-917
+P(k), p(k)      9      32       own     289-914
 input scratch   10     32       own     0-230
-y               4      32       before  362-517
+H^-1            4      41       own     357-727
 1/l             4      41       before  205-541
-w               1      41       own     356-409
-roots           8      42       own     55-434
-kff             4      45       before  458-573
-D, g, addends   6      45       before  49-409
-H, L'           16     50       own     151-535
-T rows          12     51       before  27-422
-[B A] rows      12     63       before  151-422
-F all s         8      66       own     420-557
-gains           4      66       before  457-910
-state scratch   10     70       own     37-351
-H^-1            4      75       own     357-730
-P(k+1) c(k)     1      75       before  243-361
-F rows          4      76       before  299-549
+state scratch   10     42       own     37-351
+[B A] rows      12     45       before  151-422
+y               4      45       own     362-517
+w               1      49       own     356-409
+F rows          4      52       own     299-549
+H, L'           16     56       own     151-535
+T rows          12     57       before  27-422
+F all s         8      69       before  420-557
+P(k+1) c(k)     1      69       before  243-361
+D, g, addends   6      70       before  49-409
+kff             4      72       own     458-570
+roots           8      72       own     55-434
+gains           4      76       own     457-949
 ==============  =====  =======  ======  ==========
 
 Two groups at one address and stage never meet on the circle of two
