@@ -134,7 +134,7 @@ cycles, so the recurrence does not bound II.
 
 The register-file words bound it. At II 549, 552 and 555 the two stages
 in flight hold up to 95 live words at a time in the best schedule of each
-II, against the 96 words of the two banks, and at 546 101. At 553
+II, against the 96 words of the two banks, and 101 at II 546. At 553
 (98d58a1) a body has 523 busy cycles and 30 waits. Below 553 the
 scheduler still places every step at some release times, but the
 allocator finds no map of contiguous groups in 4,000 orders. At the other release times the updates of P come too late
