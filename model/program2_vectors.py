@@ -297,11 +297,14 @@ def modulo_keys(record, time, period):
 class Modulo:
     """A stage's steps at times t: step s goes to body slot t mod II with the
     stage offset t div II of its groups, and every resource is booked modulo
-    II. Commands are placed first by height, each as early as it fits. Loads
-    then go as late as their users allow, riding on a host of their counts
-    where one is free, and stores as early as their words allow."""
+    II. Commands are placed by height, each as early as it fits, with the
+    loads that it reads just before it: a segment's words on a load stream
+    where hosts of their counts and an SSET fit, else as late as their users
+    allow, riding on a host of their counts where one is free. Stores follow
+    as early as their words allow."""
 
-    def __init__(self, loop, period):
+    def __init__(self, loop, period, streams=False):
+        self.streams = streams
         self.loop = loop
         self.period = period
         self.times = {}
@@ -309,16 +312,125 @@ class Modulo:
         self.hosts = {}
         self.book = set()
         self.failed = None
+        self.first = {}
+        self.segments = []
 
     def length(self, step):
         return program2.Code.length(self.loop.records[step])
 
     def save(self):
         return (dict(self.times), list(self.owner), set(self.book),
-                {slot: dict(host, steps=list(host['steps'])) for slot, host in self.hosts.items()})
+                {slot: dict(host, steps=list(host['steps']), streams=dict(host['streams']))
+                 for slot, host in self.hosts.items()}, dict(self.first), list(self.segments))
 
     def restore(self, saved):
-        self.times, self.owner, self.book, self.hosts = saved
+        self.times, self.owner, self.book, self.hosts, self.first, self.segments = saved
+
+    # ------------------------------------------------------------ load streams
+    def load_group(self, host):
+        """Stage offset and range code of a host's load group where its own
+        fields or a stream step use it, else None."""
+        for step in host['steps']:
+            record = self.loop.records[step]
+            if record['lmask'] or record['lmode'] or has_reads(record):
+                return self.times[step] // self.period, record['lr']
+        for offset, load_range in host['streams'].values():
+            return offset, load_range
+        return None
+
+    def stream_keys(self, n, word, time):
+        pe, memory = word['pe'], word['memory']
+        keys = {((time + 1) % self.period, ('port', asm2.MEMORY_CODES[memory], 1 if n == 0 else 0)),
+                ((time + 5) % self.period, ('capture', pe)), ((time + 5) % self.period, ('broadcast', pe))}
+        return keys
+
+    def step_fits(self, n, words, time, load_range):
+        """Steps of load stream n on the instruction that starts at `time`,
+        one word each of its elements."""
+        host = self.hosts.get(time % self.period)
+        if host is None or host['length'] != len(words) or n in host['streams'] or host.get('sset') is not None:
+            return False
+        record = host['record']
+        if record[asm2.LOAD_STREAM_CHANNELS[n] + '_mem']:
+            return False
+        group = self.load_group(host)
+        if group is not None and group != (time // self.period, load_range):
+            return False
+        inner_count = counts(record)[0]
+        keys = set()
+        for element, word in enumerate(words):
+            pe = word['pe']
+            outer, inner = divmod(element, inner_count)
+            mask = program2.index_mask(record['mask'], record['mmode'], outer, inner, record['moff'])
+            if mask >> pe & 1 and record['bsel'] or mask >> (pe ^ 4) & 1 and record['csel'] == asm2.CSEL_OTHER:
+                return False
+            keys |= self.stream_keys(n, word, time + element)
+        return not keys & self.book
+
+    def setup_fits(self, slot):
+        host = self.hosts.get(slot)
+        if host is None or slot == 0 or slot + host['length'] == self.period or host.get('sset') is not None:
+            return False
+        record = host['record']
+        return not (record['ctl'] or record['r0_mem'] or record['lmask'] or record['lmode'] or host['streams'])
+
+    def place_segment(self, segment):
+        """All words of a load segment as steps of one load stream, with its
+        SSET on an earlier instruction of the same pass, or False."""
+        steps, words, load_range = segment['steps'], segment['words'], segment['range']
+        low = max(self.bounds(step)[0] for step in steps)
+        high = min(self.bounds(step)[1] for step in steps)
+        if high >= 10 ** 6:
+            return False
+        for start in range(high - len(words) + 1, max(low, high - self.period) - 1, -1):
+            for n in (0, 1):
+                if self.step_fits(n, words, start, load_range) and \
+                        self.stream_on(segment, n, [start + element for element in range(len(words))], start):
+                    return True
+        for end in range(high, max(low, high - self.period) - 1, -1):
+            window = max(end - end % self.period, end - SEGMENT_SPREAD * len(words))
+            for n in (0, 1):
+                times = []
+                time = end
+                for word in reversed(words):
+                    while time >= max(low, window) and not self.step_fits(n, [word], time, load_range):
+                        time -= 1
+                    if time < max(low, window):
+                        break
+                    times.append(time)
+                    time -= 1
+                if len(times) < len(words):
+                    continue
+                times.reverse()
+                if self.stream_on(segment, n, times, None):
+                    return True
+        return False
+
+    def stream_on(self, segment, n, times, host_start):
+        """Book the segment's words on stream n at `times`, on one host from
+        `host_start` or on the host of each time, with its SSET on an
+        earlier instruction of the same pass and no other segment of the
+        stream between, or return False."""
+        words, load_range = segment['words'], segment['range']
+        setup = next((slot for slot in range(times[0] % self.period - 1, 0, -1) if self.setup_fits(slot)), None)
+        if setup is None:
+            return False
+        interval = (setup, times[-1] % self.period)
+        if any(interval[0] <= other[1] and other[0] <= interval[1]
+               for stream, other in self.segments if stream == n):
+            return False
+        starts = [host_start] if host_start is not None else times
+        for word, time in zip(words, times):
+            self.book |= self.stream_keys(n, word, time)
+        for start in starts:
+            self.hosts[start % self.period]['streams'][n] = (start // self.period, load_range)
+            self.hosts[start % self.period].setdefault('stream_notes', []).append(segment['note'])
+        self.hosts[setup]['sset'] = (n, segment)
+        self.segments.append((n, interval))
+        for step in segment['steps']:
+            mine = [time for word, time in zip(words, times) if word['step'] == step]
+            self.times[step], self.first[step] = max(mine), min(mine)
+        return True
 
     def free(self, slot, length):
         return slot + length <= self.period and all(self.owner[slot + n] is None for n in range(length))
@@ -332,13 +444,14 @@ class Modulo:
                 low = max(low, self.times[producer] + self.length(producer) - 1 + distance)
         for user, distance in loop.users[step]:
             if user in self.times:
-                high = min(high, self.times[user] - distance - (length - 1))
+                high = min(high, self.first.get(user, self.times[user]) - distance - (length - 1))
         for producer, stages, distance in loop.before[step]:
             if producer in self.times:
                 low = max(low, self.times[producer] + self.length(producer) - 1 + distance - stages * self.period)
         for user, stages, distance in loop.after[step]:
             if user in self.times:
-                high = min(high, self.times[user] + stages * self.period - distance - (length - 1))
+                high = min(high, self.first.get(user, self.times[user]) + stages * self.period - distance -
+                           (length - 1))
         return low, high
 
     def standalone(self, step, time):
@@ -353,7 +466,7 @@ class Modulo:
         self.book |= keys
         for n in range(length):
             self.owner[slot + n] = slot
-        self.hosts[slot] = {'record': record, 'steps': [step], 'length': length}
+        self.hosts[slot] = {'record': record, 'steps': [step], 'length': length, 'streams': {}}
         self.times[step] = time
         return True
 
@@ -364,6 +477,10 @@ class Modulo:
             return False
         merged = merge_rider(host['record'], self.loop.records[step])
         if merged is None:
+            return False
+        if load_rider(self.loop.records[step]) and (host.get('sset') is not None or any(
+                merged[asm2.LOAD_STREAM_CHANNELS[n] + '_mem'] for n in host['streams']) or host['streams'] and
+                self.load_group(host) != (time // self.period, merged['lr'])):
             return False
         old = modulo_keys(host['record'], slot, self.period)
         keys = modulo_keys(merged, slot, self.period)
@@ -409,6 +526,18 @@ class Modulo:
             return any(self.ride(step, time) for time in times[:RIDE_WINDOW]) or \
                 any(self.ride(step, time) or self.standalone(step, time) for time in times)
 
+        def place_loads(loads):
+            for load in loads:
+                if load in self.times:
+                    continue
+                segment = loop.segment_of.get(load) if self.streams else None
+                if segment and not any(step in self.times for step in segment['steps']) and \
+                        self.place_segment(segment):
+                    continue
+                if not place_rider(load):
+                    return False
+            return True
+
         # each command with the loads that it needs just before it
         waiting = set(commands)
         while waiting:
@@ -418,7 +547,7 @@ class Modulo:
             low = max(0, low)
             for time in range(low, min(high, low + self.period - 1) + 1):
                 saved = self.save()
-                if self.standalone(step, time) and all(place_rider(load) for load in loads):
+                if self.standalone(step, time) and place_loads(loads):
                     break
                 self.restore(saved)
             else:
@@ -433,6 +562,10 @@ class Modulo:
 
         shift = -(min(self.times.values()) // self.period) * self.period
         self.times = {step: time + shift for step, time in self.times.items()}
+        self.first = {step: time + shift for step, time in self.first.items()}
+        for host in self.hosts.values():
+            host['streams'] = {n: (offset + shift // self.period, load_range)
+                               for n, (offset, load_range) in host['streams'].items()}
         self.span = max(time + self.length(step) for step, time in self.times.items())
         self.in_flight = (self.span - 1) // self.period + 1
         return self.in_flight <= 3
@@ -452,10 +585,29 @@ class Modulo:
                     record['ls'] = offsets[step]
                 else:
                     record['ps_s'] = offsets[step]
-            out.append((slot, record, '; '.join(self.loop.notes[step] for step in host['steps'])))
+            notes = [self.loop.notes[step] for step in host['steps']]
+            for n, (offset, load_range) in host['streams'].items():
+                record['lstep'] |= 1 << n
+                record['ls'], record['lr'] = offset, load_range
+            notes += ['stream: ' + note for note in host.get('stream_notes', [])]
+            if host.get('sset') is not None:
+                n, segment = host['sset']
+                first = segment['words'][0]
+                setup = asm2.instruction(stream=dict(load=n, inner=len(segment['words']), moff=first['pe']),
+                                         r0=read(first['memory'], first['address'] % 512, inner=1,
+                                                 stage=segment['stride']),
+                                         lmode=1, laddr=segment['target'])
+                for name in asm2.LOAD_SETUP_FIELDS + ['ctl', 'arg', 'target']:
+                    record[name] = setup[name]
+                notes.append('set up load stream %d: %s' % (n, segment['note']))
+            out.append((slot, record, '; '.join(notes)))
         return out
 
 
+# load segments may move onto load streams (program section 7.9.10)
+LOAD_STREAMS = True
+# cycles a word over which the steps of one load segment may spread
+SEGMENT_SPREAD = 3
 # cycles beyond the latest load or the earliest store over which a host is sought
 RIDE_WINDOW = 12
 SCHEDULES = {}
@@ -472,6 +624,7 @@ class Loop(program2.Body):
         self.in_flight = in_flight
         self.words = []
         self.placed = {}
+        self.segment_of = {}
 
     def op(self, note, needs=(), **fields):
         words = word_accesses(asm2.instruction(**fields), self.down, self.in_flight)
@@ -556,6 +709,8 @@ class ModuloLoop(Loop):
     with offset 0, and words shared between stages give needs across the
     stage distance as they do within a stage."""
 
+    streams = LOAD_STREAMS
+
     def position(self, i):
         return FULL_STAGES - 1 - i if self.down else i
 
@@ -580,7 +735,7 @@ class ModuloLoop(Loop):
         return [key + (distance,) for key, distance in found.items()]
 
     def schedule(self):
-        key = (self.down, tuple(tuple(sorted(record.items())) for record in self.records),
+        key = (self.down, self.streams, tuple(tuple(sorted(record.items())) for record in self.records),
                tuple(tuple(needs) for needs in self.needs))
         if key in SCHEDULES:
             return SCHEDULES[key]
@@ -597,7 +752,7 @@ class ModuloLoop(Loop):
         period = sum(program2.Code.length(record) for record in self.records if has_command(record))
         limit = sum(program2.Code.length(record) for record in self.records) + 64
         while True:
-            plan = Modulo(self, period)
+            plan = Modulo(self, period, self.streams)
             if plan.place():
                 break
             if period == limit:
@@ -643,7 +798,10 @@ class ModuloLoop(Loop):
             kinds[kind] += program2.Code.length(record)
         issued = sum(host['length'] for host in plan.hosts.values())
         riding = sum(len(host['steps']) - 1 for host in plan.hosts.values())
+        streamed = sum(len(segment['words']) for _, segment in
+                       (host['sset'] for host in plan.hosts.values() if host.get('sset') is not None))
         return dict(kinds, elements=sum(kinds.values()), chain=max(self.height), recurrence=self.recurrence(),
+                    segments=len(plan.segments), streamed=streamed,
                     period=plan.period, in_flight=plan.in_flight, span=plan.span, issued=issued,
                     waits=plan.period - issued, riding=riding, instructions=len(plan.hosts))
 
@@ -775,6 +933,20 @@ def word_loads(code, note, bank, words, load_range=STAGES, needs=()):
     return out
 
 
+def segment_loads(code, note, bank, target, pes, memory, base, stride, load_range=STAGES):
+    """Word base + p of a macro into PE p at one address, for consecutive
+    PEs. In a loop body the loads also form a segment that the modulo
+    schedule can move onto a load stream."""
+    steps = word_loads(code, note, bank, row_words(target, pes, memory, base, stride), load_range)
+    if isinstance(code, Loop):
+        words = [dict(pe=pe, memory=memory, address=base + pe,
+                      step=next(step for step in steps if code.records[step]['lmask'] >> pe & 1)) for pe in pes]
+        segment = dict(steps=steps, words=words, range=load_range, stride=stride, target=bank(target), note=note)
+        for step in steps:
+            code.segment_of[step] = segment
+    return steps
+
+
 def row_words(address, pes, memory, base, stride):
     """Word base + p of a macro for each PE p, at one address."""
     return [(address, pe, memory, base + pe, stride) for pe in pes]
@@ -863,7 +1035,7 @@ def ratio_round(code, kind, corrector, new, chains, bank=own):
     pes = [4 * lane + tile for lane in r.lanes for tile in range(4)]
 
     def load(note, memory, base, stride, target):
-        return word_loads(code, note, bank, row_words(target, pes, memory, base, stride))
+        return segment_loads(code, note, bank, target, pes, memory, base, stride)
 
     words = [load('load z', ITR0, r.point, 12, Z),
              load('load lambda_l', ITR1, r.offset, 24, LAMBDA_L),
@@ -1056,8 +1228,8 @@ def gradient_round(code, kind, slot, load_range, note, target=None):
     pes = [4 * lane + tile for lane in lanes for tile in range(4)]
 
     def load(memory, base, target):
-        return word_loads(code, 'load %s of %s' % ('v' if memory == ITR0 else 'a', note), own,
-                          row_words(target, pes, memory, base + offset, 12), load_range)
+        return segment_loads(code, 'load %s of %s' % ('v' if memory == ITR0 else 'a', note), own, target, pes,
+                             memory, base + offset, 12, load_range)
 
     words = load(ITR0, 328 + 12 * slot, v_word) + load(CTG0, 240 + 12 * slot, a_word)
     return code.op('dg of %s' % note, [(index, LOAD_DISTANCE) for index in words],
@@ -1129,18 +1301,18 @@ def main():
         return close(body, code, entry)
 
     ModuloLoop.close = keep
-    print('%-20s %7s %5s %5s %8s %5s %11s %3s %3s %4s %6s %6s %5s %12s'
+    print('%-20s %7s %5s %5s %8s %5s %11s %3s %3s %4s %6s %6s %5s %12s %8s %8s'
           % ('phase', 'command', 'load', 'store', 'elements', 'chain', 'recurrence', 'II', 'S', 'span',
-             'issued', 'riding', 'waits', 'instructions'))
+             'issued', 'riding', 'waits', 'instructions', 'segments', 'streamed'))
     for name, build in (('predictor', predictor), ('corrector backward', corrector_backward),
                         ('corrector forward', corrector_forward)):
         code = program2.Code()
         build(code)
         counts = bodies[-1].census()
-        print('%-20s %7d %5d %5d %8d %5d %11d %3d %3d %4d %6d %6d %5d %12d' % (
+        print('%-20s %7d %5d %5d %8d %5d %11d %3d %3d %4d %6d %6d %5d %12d %8d %8d' % (
             name, counts['command'], counts['load'], counts['store'], counts['elements'], counts['chain'],
             counts['recurrence'], counts['period'], counts['in_flight'], counts['span'], counts['issued'],
-            counts['riding'], counts['waits'], counts['instructions']))
+            counts['riding'], counts['waits'], counts['instructions'], counts['segments'], counts['streamed']))
     ModuloLoop.close = close
 
 
