@@ -303,8 +303,9 @@ class Modulo:
     allow, riding on a host of their counts where one is free. Stores follow
     as early as their words allow."""
 
-    def __init__(self, loop, period, streams=False):
+    def __init__(self, loop, period, streams=False, deferred=()):
         self.streams = streams
+        self.deferred = set(deferred)
         self.loop = loop
         self.period = period
         self.times = {}
@@ -505,9 +506,12 @@ class Modulo:
             return all(producer in self.times or producer in riders and ready(producer)
                        for producer, _ in loop.needs[step])
 
+        later = {step for step in riders if step in loop.segment_of and
+                 loop.segment_of[step]['steps'][0] in self.deferred}
+
         def ancestors(step, found):
             for producer, _ in loop.needs[step]:
-                if producer in riders and producer not in self.times and producer not in found:
+                if producer in riders and producer not in self.times and producer not in found | later:
                     found.add(producer)
                     ancestors(producer, found)
             return found
@@ -555,6 +559,14 @@ class Modulo:
                 return False
             waiting.discard(step)
 
+        segments = {loop.segment_of[step]['steps'][0]: loop.segment_of[step] for step in later}
+        for _, segment in sorted(segments.items()):
+            if not self.place_segment(segment):
+                for step in reversed(segment['steps']):
+                    if not place_rider(step):
+                        self.failed = (step,) + self.bounds(step)
+                        return False
+
         for step in sorted(step for step in riders if step not in self.times):
             if not place_rider(step):
                 self.failed = (step,) + self.bounds(step)
@@ -569,6 +581,31 @@ class Modulo:
         self.span = max(time + self.length(step) for step, time in self.times.items())
         self.in_flight = (self.span - 1) // self.period + 1
         return self.in_flight <= 3
+
+    def convert(self):
+        """Move every segment whose loads issue alone onto a load stream
+        where it fits, and return the first steps of those moved."""
+        moved = set()
+        for segment in {id(segment): segment for segment in self.loop.segment_of.values()}.values():
+            steps = segment['steps']
+            slots = [self.times[step] % self.period for step in steps if step in self.times]
+            if len(slots) < len(steps) or any(self.hosts.get(slot, {}).get('steps') != [step]
+                                              for slot, step in zip(slots, steps)):
+                continue
+            if any(self.hosts[slot].get('sset') is not None or self.hosts[slot]['streams'] for slot in slots):
+                continue
+            saved = self.save()
+            for slot, step in zip(slots, steps):
+                host = self.hosts.pop(slot)
+                self.book -= modulo_keys(host['record'], slot, self.period)
+                self.owner[slot] = None
+                del self.times[step]
+            if self.place_segment(segment) and min(self.first[step] for step in steps) >= 0 and \
+                    max(self.times[step] for step in steps) < self.in_flight * self.period:
+                moved.add(steps[0])
+            else:
+                self.restore(saved)
+        return moved
 
     def body(self):
         """The body's instructions in slot order, each with its groups'
@@ -751,15 +788,26 @@ class ModuloLoop(Loop):
             self.before[later].append((earlier, stages, distance))
         period = sum(program2.Code.length(record) for record in self.records if has_command(record))
         limit = sum(program2.Code.length(record) for record in self.records) + 64
+        # Segments that a finished schedule can move onto a stream are placed
+        # after the commands in the next search, which then starts again.
+        best, deferred, start = None, set(), period
         while True:
-            plan = Modulo(self, period, self.streams)
-            if plan.place():
+            period = start
+            while True:
+                plan = Modulo(self, period, self.streams, deferred)
+                if plan.place():
+                    break
+                if period == limit:
+                    raise ValueError('no modulo schedule up to II %d: %s' % (limit, plan.failed))
+                period += 1
+            moved = plan.convert() if self.streams else set()
+            if best is None or plan.period < best.period:
+                best = plan
+            if moved <= deferred:
                 break
-            if period == limit:
-                raise ValueError('no modulo schedule up to II %d: %s' % (limit, plan.failed))
-            period += 1
-        SCHEDULES[key] = plan
-        return plan
+            deferred |= moved
+        SCHEDULES[key] = best
+        return best
 
     def recurrence(self):
         """Least II at which the needs within and between stages leave a
