@@ -1036,13 +1036,11 @@ def forward_dynamics(code, feed_forward):
              word_loads(code, 'x(0) at stage 0', before, row_words(X, range(8), ITR0, 0, 0), FIRST)]
     gains = gain_loads(code, K_ROW)
     # row g of [B A] lies in dyn0 for g < 4 and in dyn1 for the others
-    a_words, b_words = [], []
+    columns, b_columns = [], []
     for g in range(8):
         memory = DYN0 if g < 4 else DYN1
-        a_words += row_words(A_COLUMN + g, range(8), memory, 12 * (g % 4) + 4, 48)
-        b_words += row_words(B_COLUMN + g, range(4), memory, 12 * (g % 4), 48)
-    columns = word_loads(code, 'A columns', own, a_words)
-    b_columns = word_loads(code, 'B columns', own, b_words)
+        columns += segment_loads(code, 'A row %d' % g, own, A_COLUMN + g, range(8), memory, 12 * (g % 4) + 4, 48)
+        b_columns += segment_loads(code, 'B row %d' % g, own, B_COLUMN + g, range(4), memory, 12 * (g % 4), 48)
 
     # K x + kff by eight-input sums, kff as C of PE 0 from PE 4's broadcast
     capture = dict(ps=1, ksrc=asm2.KSRC_EIGHT, kmask=ALL, kmode=3, kmirror=1, kx=0, kx_step=1, kaddr=own(S))

@@ -235,7 +235,9 @@ def check_size(size, seed, iteration, broken=None):
         code = program2.Code()
         build(code)
         if broken and broken[0] == name:
-            break_instruction(code, *broken[1:])
+            # the step may share its instruction with riders and stream steps
+            note = next(note for note in code.notes if broken[1] in note.split('; '))
+            break_instruction(code, note, *broken[2:])
 
         def run_and_check(misses):
             machine, result, before = run(code, solver, name)
