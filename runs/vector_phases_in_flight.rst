@@ -161,10 +161,103 @@ program error of the simulator was met in the runs above.
   these phases is, and the two lanes of one word cannot be written to one
   macro in one element (rule "two write channels on one macro").
 
-The load and store streams of program section 7.9.10 remove the third
-limit, and with it most of the issue bound of the forward sweeps.
+The load and store streams of program section 7.9.10 were meant to remove
+the third limit. Section 6 gives what they gave in this schedule.
 
-6. Not checked
+6. Load streams
+===============
+
+The simulator and the assembler took load and store streams in commit
+c48058c of the main line, merged here in commit b4bb824 with every other
+file as the main line has it. The merge adds the costate pass, which uses
+the list-scheduled ``Loop`` and ``loads()`` of this module, so commit
+80cb6dd keeps both and gives the vector phases a subclass of their own.
+The merge changed no figure of the vector phases.
+
+A segment is a load of one word a PE into consecutive PEs at one address,
+as the ratio rounds' and the gradient round's loads are. When a command is
+placed, each segment that it reads is first tried as a load stream: its
+words ride on one instruction of as many elements, or on one-element
+instructions at most three cycles a word apart, with the SSET on an
+earlier instruction of the same pass that has no loads and no control
+action of its own, and with no other segment of that stream between the
+SSET and the last word. Where that fails the segment takes its channel
+form. Once a schedule is found, segments whose loads still hold slots of
+their own are moved onto a stream where they fit, and the search runs
+again with those segments placed after the commands (commit e5070ee). The
+figures are listed below, every word equal to the model.
+
+=====================  =======  ======  ============  ===  ========  ========
+Phase                  Commit   Cycles  Instructions  II   Segments  Streamed
+                                                           streamed  words
+=====================  =======  ======  ============  ===  ========  ========
+predictor              b4bb824   1,950           159  170         0         0
+predictor              4a4018d   1,950           159  170         1         8
+predictor              e5070ee   1,950           158  170         2        12
+corrector backward     b4bb824     979            76   88         0         0
+corrector backward     4a4018d     979            76   88         0         0
+corrector backward     e5070ee     957            74   86         1         4
+corrector forward      b4bb824   2,112           160  189         0         0
+corrector forward      4a4018d   2,035           153  182         2        16
+corrector forward      e5070ee   2,035           153  182         2        16
+=====================  =======  ======  ============  ===  ========  ========
+
+The longest iteration of ``python3 model/test_program2_solve.py`` at
+(8, 4, 10) is listed below with the instructions of the solve program,
+which includes the costate pass from commit b4bb824 on.
+
+=======  =========  ============
+Commit   Longest    Instructions
+         iteration
+=======  =========  ============
+4329679     13,958           512
+7233a8a     12,065           685
+b4bb824     12,065           759
+4a4018d     11,988           752
+e5070ee     11,966           749
+=======  =========  ============
+
+Streams moved 4 to 16 words a stage, against 94 to 100 load elements a
+forward stage. The limits below kept them from more, and each is a rule
+or a field of program section 7.9.10.
+
+* Two load streams, one segment each at a time. Each segment of a pass
+  needs an SSET of its own before its first word and after the last word
+  of the segment before it on that stream ("stream used before its setup",
+  "stream stepped past its count"), so at most two segments are open at
+  once. A forward stage has 10 to 12 segments and the dynamics loads.
+* A step acts in every element of its instruction, so a segment rides
+  whole only on an instruction of as many elements, and the forward
+  stages have four of eight elements and two of four.
+* The SSET takes read channel 0 and the load capture of its instruction,
+  and no other control action may share it, so it cannot ride on the
+  loop's first and last instructions nor on an instruction with loads.
+* A stream capture may not go to a PE whose broadcast word the command
+  uses ("stream capture into a broadcast word in use"), which rules out the
+  ratio commands that take -1 or sigma mu from the broadcast.
+
+The placement adds a limit of its own: loads are placed just before their
+users, and the ratio words take the words of the dynamics, so a segment
+must fit between the last read of K(k)' or A(k) and its first user, where
+the dynamics commands hold the slots. Placing the segments after the
+commands in every search (not only the ones that a finished schedule
+could move) was tried and found no schedule up to the limit of the
+search, because the channel loads that did not fit a stream then had no
+free slot in their window. Stores were not moved onto store streams: at
+commit 7233a8a, 31 of the 36 store elements of a predictor stage and 24 of
+36 in the corrector forward sweep already ride on loads.
+
+A stream setup that an element names by an index (a few setups held at
+once, each step naming its setup) would let the segments of a stage stay
+open together without an SSET each, and a word map that gives the ratio
+words their own addresses would widen their windows. Neither was tried.
+
+While the streams were written, a stream step's stage offset was taken
+before the timetable was shifted to start at zero, and the vector test
+found the wrong words (for example "a of x(2)_0: got bddbb593, want
+bc998fbc"). The offset is now shifted with the times.
+
+7. Not checked
 ==============
 
 * The modulo schedule is checked by the simulator and the comparison with
@@ -175,8 +268,16 @@ limit, and with it most of the issue bound of the forward sweeps.
 * The program table's size budget is exceeded further, and the cells of
   the larger table were not estimated.
 * The factor sweep, the prologue and the costate pass are unchanged.
+* The windows of the placement were set by a few trials at full size: a
+  search for a host over 4, 12 or 24 cycles before a load's latest time
+  gave the same II within one cycle, and segment words spread over 1 to 3
+  cycles a word gave the same II, while 4 or more found no schedule in the
+  predictor. No other setting was tried.
+* No store stream is used, and the standalone store elements (5 a
+  predictor stage, 12 a corrector forward stage at commit 7233a8a) still
+  issue alone.
 
-7. Reproduction
+8. Reproduction
 ===============
 
 ::
