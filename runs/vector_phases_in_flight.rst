@@ -184,8 +184,11 @@ action of its own, and with no other segment of that stream between the
 SSET and the last word. Where that fails the segment takes its channel
 form. Once a schedule is found, segments whose loads still hold slots of
 their own are moved onto a stream where they fit, and the search runs
-again with those segments placed after the commands (commit e5070ee). The
-figures are listed below, every word equal to the model.
+again with those segments placed after the commands (commit e5070ee).
+Commit def9037 makes each row of A(k) and B(k) in the forward sweeps a
+segment of eight or four words, which rides whole on the stage's
+eight- and four-element commands. The figures are listed below, every
+word equal to the model.
 
 =====================  =======  ======  ============  ===  ========  ========
 Phase                  Commit   Cycles  Instructions  II   Segments  Streamed
@@ -194,12 +197,15 @@ Phase                  Commit   Cycles  Instructions  II   Segments  Streamed
 predictor              b4bb824   1,950           159  170         0         0
 predictor              4a4018d   1,950           159  170         1         8
 predictor              e5070ee   1,950           158  170         2        12
+predictor              def9037   1,642           131  142         7        48
 corrector backward     b4bb824     979            76   88         0         0
 corrector backward     4a4018d     979            76   88         0         0
 corrector backward     e5070ee     957            74   86         1         4
+corrector backward     def9037     957            74   86         1         4
 corrector forward      b4bb824   2,112           160  189         0         0
 corrector forward      4a4018d   2,035           153  182         2        16
 corrector forward      e5070ee   2,035           153  182         2        16
+corrector forward      def9037   1,727           125  154         7        52
 =====================  =======  ======  ============  ===  ========  ========
 
 The longest iteration of ``python3 model/test_program2_solve.py`` at
@@ -215,17 +221,25 @@ Commit   Longest    Instructions
 b4bb824     12,065           759
 4a4018d     11,988           752
 e5070ee     11,966           749
+def9037     11,350           694
 =======  =========  ============
 
-Streams moved 4 to 16 words a stage, against 94 to 100 load elements a
-forward stage. The limits below kept them from more, and each is a rule
-or a field of program section 7.9.10.
+At commit def9037 streams carry 48 and 52 words of a forward stage and 4
+of the backward stage. The forward sweeps are still bound by issue (no
+waits in II 142 and 154): 43 and 42 elements a stage are commands that
+carry no stream step, and the loads of K(k)', x(0), some rows of A and B
+and some ratio words still issue alone, 36 and 34 of them carrying a
+store. The corrector backward sweep has 9 waits in II 86, and its rows of
+[B A], K(k)' and H(k)^-1 still issue alone. The limits below kept the
+streams from more, and each is a rule or a field of program section
+7.9.10.
 
 * Two load streams, one segment each at a time. Each segment of a pass
   needs an SSET of its own before its first word and after the last word
   of the segment before it on that stream ("stream used before its setup",
   "stream stepped past its count"), so at most two segments are open at
-  once. A forward stage has 10 to 12 segments and the dynamics loads.
+  once. At commit def9037 a predictor stage has 26 segments and a
+  corrector forward stage 28.
 * A step acts in every element of its instruction, so a segment rides
   whole only on an instruction of as many elements, and the forward
   stages have four of eight elements and two of four.
@@ -235,6 +249,14 @@ or a field of program section 7.9.10.
 * A stream capture may not go to a PE whose broadcast word the command
   uses ("stream capture into a broadcast word in use"), which rules out the
   ratio commands that take -1 or sigma mu from the broadcast.
+
+Three further segment forms were tried on top of commit def9037 and not
+kept, because the schedule grew: the columns of K(k)' and H(k)^-1 as
+segments (predictor II 156, corrector backward 92, corrector forward
+166), the columns of [B A] in the backward sweep as two segments each
+(II 110), and x(0) as a segment (predictor II 146). Each splits a load
+whose channel form took four words an element into segments of one
+macro, which take two, wherever the stream does not fit.
 
 The placement adds a limit of its own: loads are placed just before their
 users, and the ratio words take the words of the dynamics, so a segment
