@@ -1073,3 +1073,43 @@ DR-79  fixed in     Program sections 7.9.10.3 and 7.9.10.4 cite c48058c, and 41c
        the text     for test error stream rules. Test error stream store macro fires
                     a store stream's macro codes 0 and 7, which no test fired.
 =====  ===========  ==================================================================
+
+Findings on the programs of iteration attempts 11 and 12
+=========================================================
+
+DR-80 to DR-83 came from the correction-solve program with stages in
+flight (run records iteration attempt 11 and iteration attempt 12) at
+commits a917b98 and 55430a2, and from the limits that its schedulers met.
+They are listed below. The instruction count of DR-71 is 698 at commit
+55430a2, with the costate pass.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-80  high      A pass cannot ride on an element that sends  A pass path that does not share the lane's  python3 model/iteration_causes.py at
+                 a command sum (DR-64), and a store rides     partial sum with the command, or passes     55430a2 prints "pass 2200" among the
+                 only where its passing PE's B port is free,  that take the sum of the other lane. A      elements alone. Open.
+                 so at (8, 4, 10) 2,200 pass elements an      datapath change, not made.
+                 iteration issue alone, where the element
+                 schedule carries them on carriers.
+DR-81  high      Two factor stages in flight need 101 live    More register-file words a PE, or shorter   Run record factor_sweep_in_flight: no word
+                 register-file words at II 546 against the    lives for P(k), the gains and H^-1 (their   map below II 553 in 4,000 orders. Open.
+                 96 of their two banks of 48, and at II 549   stores earlier), or word groups that can
+                 to 552 up to 95, which no map of contiguous  be split. Not made.
+                 word groups fits, so the factor sweep's II
+                 stays at 553 with 523 busy cycles. Load
+                 streams lengthen the lives of the words
+                 they fill and give II 585.
+DR-82  medium    An element has one load capture address, so  A capture address for each macro or lane,   Run record vector_phases_in_flight. Open.
+                 the dyn0 and dyn1 rows of A and B, which go  and stream setups held in a table that a
+                 to different addresses, cannot share an      step names by index. Not made.
+                 element. A stream step acts in every
+                 element of its instruction, so a segment
+                 rides whole only on an instruction of as
+                 many elements, and the two load streams
+                 need an SSET for each segment.
+DR-83  low       Every loop runs N + S - 1 bodies of the      Bodies or IIs by size, or a loop that       python3 model/test_program2_solve.py prints
+                 full-size II, so small problems take longer  skips the fill and drain of short sweeps.   2,249 cycles at (1, 1, 1) at 55430a2,
+                 than with one stage in flight: 2,249 cycles  Not made.                                   against 1,736 at 0fd3d63. Open.
+                 an iteration at (1, 1, 1) against 1,736.
+=====  ========  ===========================================  ==========================================  ============================================

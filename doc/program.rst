@@ -1066,8 +1066,8 @@ simulator: the prologue (``model/program2_prologue.py``), the factor sweep
 with the update of every element (``model/program2.py``), the predictor
 with centring and the corrector sweeps with the step length
 (``model/program2_vectors.py``), put together with ITSTART, CHECK, ITER and
-HALT in ``model/program2_solve.py``, 512 instructions. The costate pass is
-not written yet. ``model/test_program2.py``,
+HALT in ``model/program2_solve.py``, 512 instructions at commit 0fd3d63.
+The costate pass came later (section 7.9.11). ``model/test_program2.py``,
 ``model/test_program2_prologue.py`` and ``model/test_program2_vectors.py``
 set the simulator up from the FP32 model at the start of each part and
 compare every word that it writes, and ``model/test_program2_solve.py``
@@ -1357,3 +1357,55 @@ program has 512, of which 67 carry only loads and 31 only pass stores
 remain, about 6,900 cells at 240 bits. That is about 100 cells over the
 budget's cells and 114 instructions over its count, before the setup
 table and the stream registers of datapath section 3.9.5 are added.
+
+7.9.11 Stages in flight and the outcome
+---------------------------------------
+
+The program's loops were then placed as modulo schedules with two stages
+in flight, the factor sweep with its register-file words allocated by
+lifetime over two banks of 48, and the costate pass was written. The
+iteration was measured at full size as attempt 11 and, after one further
+round that cut its added cycles by cause, as attempt 12 (run records
+iteration attempt 11 and iteration attempt 12). The figures below are from
+``python3 model/iteration_causes.py`` at (8, 4, 10), every solve equal to
+the FP32 model.
+
+====================================  ========  ======  ==========  ==========
+Phase                                 Element   Stage   Attempt 11  Attempt 12
+                                      schedule  loops   a917b98     55430a2
+====================================  ========  ======  ==========  ==========
+factor sweep with the update and mu      3,971   4,264       6,583       6,297
+predictor, step and centring               784     827       1,949       1,641
+corrector backward sweep                   574     574         992         970
+corrector forward sweep and step         1,040   1,203       2,141       1,756
+longest iteration                        6,369   6,868      11,665      10,664
+instructions                                                   773         698
+====================================  ========  ======  ==========  ==========
+
+The added cycles of attempt 12 against the budget of section 7.9.6 are
+listed below.
+
+==========================================  ======  ======
+Cause                                       Budget  Cycles
+==========================================  ======  ======
+packing: elements that issue alone             150   3,435
+one timetable a stage: fill and drain          200     935
+pivot, round trips and port conflicts          121     570
+phase changes and code outside the loops       100     302
+centring                                        60      77
+==========================================  ======  ======
+
+The elements that issue alone are the cause: 2,200 passes with their
+stores, which cannot ride on an element that sends a command sum, and
+1,127 loads. The factor sweep's II of 553 is bound by its register-file
+words, not by its issue, and a stage there still issues 579 elements
+against the element schedule's 366 issue slots. The design review lists
+these limits as DR-80 to DR-83.
+
+The iteration takes 10,664 cycles, over 7,000 and over 7,700, so the
+correction solve ends at the model: the instruction set, its simulator,
+the program and its records stay, and no RTL, clock gating, trial layout
+or RTL freeze of it is made. Release 1.1 stays the released design at
+20,766 cycles an iteration. A further formulation needs a pass path of
+its own beside the command's partial sums (DR-80) and more register-file
+words a PE, or shorter word lives, in the factor sweep (DR-81).
