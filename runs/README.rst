@@ -112,6 +112,11 @@ element graph as stage loops (``model/modulo_probe.py``): 6,826 cycles an
 iteration, 6,868 with the square root in the pivot chain. Record
 correction_program_1 holds the first part of the program of that
 formulation for its new instruction set (program section 7.9), the factor
-sweep, run in the instruction-set simulator against the FP32 model. The
-iteration of a program of it, attempt 11, is not measured yet, and release
-1.1 stays the released design.
+sweep, run in the instruction-set simulator against the FP32 model.
+Records factor_sweep_in_flight, vector_phases_in_flight and costate_pass
+give its loops with two stages in flight and its costate pass. Record
+iteration_attempt_11 measures the whole program's iteration by phase and
+cause (11,665 cycles), and iteration_attempt_12 the further round (10,664
+cycles), which is over 7,700, so the correction solve ends at the model
+and release 1.1 stays the released design. The file pivot_ratio_probe.txt
+is the output of ``model/pivot_ratio_probe.py`` for design review DR-69.
