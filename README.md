@@ -18,25 +18,29 @@ the tile ends SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the
 longest iteration takes 20,766 cycles against the 7,000 that the
 requirements set.
 
-The work toward the iteration now follows attempt 10, the correction solve
+The work toward the iteration followed attempt 10, the correction solve
 (program chapter, section 7.8), whose element schedule takes 6,369 cycles
-an iteration. It has an instruction set of its own (program chapter,
-section 7.9, on the datapath of section 3.9 of the datapath chapter),
-reviewed as DR-55 to DR-68 with their fixes in the specification, a
-cycle-exact instruction-set simulator with 49 feature tests
-(`model/iss2.py`, `model/test_iss2.py`) and a first program
-(`model/program2_solve.py` and the parts it puts together, 512
-instructions) that runs whole solves in the simulator from the load image
-to HALT. Every word of every solve equals the FP32 model of the same
-operation order (`model/test_program2_solve.py`, record
-`runs/correction_program_1.rst`). Its loops run one stage at a time, so
-its longest iteration takes 13,958 cycles at full size, against 6,369 for
-the element schedule and 6,868 for the element schedule as stage loops
-with the square root in the pivot chain (`model/modulo_probe.py`, record
-`runs/iteration_attempt_10_loops.rst`). The iteration figure of a program
-with stages in flight (attempt 11), the costate pass, the new RTL and its
-trial layout are still to come, so no figure of the bench has changed and
-the iteration stays listed in `signoff/pending`.
+an iteration. It has an instruction set of its own with load and store
+streams (program chapter, sections 7.9 to 7.9.10, on the datapath of
+section 3.9 of the datapath chapter), reviewed as DR-55 to DR-68 and
+DR-72 to DR-79 with their fixes, a cycle-exact instruction-set simulator
+with 77 feature tests (`model/iss2.py`, `model/test_iss2.py`) and a
+program of 698 instructions (`model/program2_solve.py` and the parts it
+puts together) that runs whole solves in the simulator from the load
+image to HALT, costate pass included. Every word of every solve equals
+the FP32 model of the same operation order
+(`model/test_program2_solve.py`). With two stages in flight in every
+loop its longest full-size iteration takes 11,665 cycles (attempt 11,
+commit a917b98) and, after one further round that cut the added cycles
+by cause, 10,664 (attempt 12, commit 55430a2), measured by
+`model/iteration_causes.py` (records `runs/iteration_attempt_11.rst` and
+`runs/iteration_attempt_12.rst`). That is over 7,700, the figure up to
+which the new RTL would still have gone ahead, so the correction solve
+ends at the model: no RTL, clock gating, trial layout or RTL freeze of it
+was made, release 1.1 stays the released design, and the iteration stays
+listed in `signoff/pending`. The cause is recorded as DR-80 and DR-81:
+3,435 elements of loads, passes and stores an iteration still issue
+alone, and the factor sweep's loop is bound by its register-file words.
 
 ## Targets and results
 
@@ -49,8 +53,8 @@ two runs is equal. Later commits change no RTL, constraint, layout script,
 program ROM or test case of the released design. They add documents, run
 records, the element schedule model with its probes, the double-precision
 check and the FP32 model of the correction solve, its instruction set,
-simulator and first program parts, a breakdown of the cells that
-placement adds at the top, and the reset-point check of the case
+simulator and program with its iteration figures, a breakdown of the cells
+that placement adds at the top, and the reset-point check of the case
 generator.
 
 | Target | Limit | Measured | Source in release-1.1 |
@@ -82,8 +86,8 @@ generator.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-71, with DR-19, DR-25 to DR-28, DR-30 to DR-54, DR-65, DR-66
-and DR-69 to DR-71 open), a
+DR-1 to DR-83, with DR-19, DR-25 to DR-28, DR-30 to DR-42, DR-44 to
+DR-51, DR-53, DR-54, DR-66, DR-69 to DR-71 and DR-80 to DR-83 open), a
 bit-exact reference model and instruction-set simulator, the full RTL, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built, routed and merged to GDS, the whole sign-off of both
@@ -99,19 +103,23 @@ test-reset-phases`, run in CI).
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. Attempt 10 as stage loops takes 6,826
-  cycles (6,868 with the square root), which leaves 132 cycles for
-  packing, phase changes and centring against the budget of program
-  section 7.9.6. Its first program takes 13,958 cycles an iteration with
-  one stage in flight. DR-25 to DR-28 and DR-30 to DR-54 stay open with
-  the formulation, DR-65, DR-66, DR-70 and DR-71 with the program.
+  with the bench run `targets`. The correction solve's program takes
+  10,664 cycles an iteration in the simulator (attempt 12), over 7,700,
+  so it ended at the model. A further formulation needs a pass path of
+  its own beside the command's partial sums (DR-80) and more
+  register-file words or shorter word lives in the factor sweep (DR-81).
+  DR-25 to DR-28 and DR-30 to DR-54 stay open with the formulation, except
+  DR-43 and DR-52, closed by the costate pass.
 - DR-69: with the program's operation order, 8,3,10 at TOL 1e-7 ends
   converged 3.3e-2 from the reference solve, where release 1.1 stops
-  with a pivot error (program chapter, section 7.9.7).
+  with a pivot error (program chapter, section 7.9.7). Its P(k) keeps
+  3.9e-6 of a diagonal of A'PA + Q + D, against at least 0.16 on the
+  other problems of the survey (`model/pivot_ratio_probe.py`), so a test
+  of that ratio would stop it; not made.
 - The top's own logic with the new datapath and a program table of 450
   instructions would exceed the size check's ceiling of 48,000 cells by
   about 3,000 (datapath chapter, section 3.9.5), so the program has a size
-  budget of 300 instructions. The first program takes 512 (DR-71).
+  budget of 300 instructions. The program takes 698 (DR-71).
 - Clock gating throughout: the released RTL gates only the register-file
   words. A trial that gates every held register group (record
   `runs/clock_gating_1.rst`, with its patch) keeps the function and passes
@@ -155,6 +163,8 @@ OpenROAD, KLayout and Python 3 with NumPy.
     make signoff     # both levels to GDS, the whole sign-off of each, and the own checks
     make views       # the hand-off views of both levels
     make bench-targets
+    make model-test  # the models, the correction solve's simulator and program
+    python3 model/iteration_causes.py   # its longest iteration by phase and cause
 
 `build/` may be a link to a folder outside the checkout. Every result is
 rebuilt from committed files. Keep the default thread count (`THREADS=4`),
