@@ -32,11 +32,11 @@ The pass runs once, after the ITER that ends the last iteration. The
 program runs the whole iteration after CHECK, because the flag only keeps
 ITER from jumping back. At HALT the iterate, the duals, a, v, sigma mu and
 the corrected point therefore all belong to the last factor sweep, which
-is the condition that design review DR-52 asks for. Until commit 5f2400e
+is the condition that design review DR-52 asks for. Until commit 097dafd
 the FP32 model returned at the convergence check. It now runs the
 predictor and the corrector of the last iteration as well and then forms
 the costate. No iterate word changes, and the survey of algorithm section
-2.7 at commit 343f28e gives the same status, iteration count and error for
+2.7 at commit 01f6310 gives the same status, iteration count and error for
 all 30 cases as at commit 080da96.
 
 DR-52 proposed that the factor sweep store D and g_aff of the state part,
@@ -91,11 +91,11 @@ costate(k)(g), k < N            sum8 over l of fma(A(k)(l, g),
 ==============================  ===========================================
 
 D (x+ - z) + (q + dg) equals D x+ + g_aff + dg and needs one step after D,
-where g_aff, g and D x+ + g need three. Commit 5f2400e formed it as
+where g_aff, g and D x+ + g need three. Commit 097dafd formed it as
 fma(D, x+, fma(1, fma(-D, z, q), dg)). On the three self-test problems
 after iterations 2 and 3 that order gave largest costate deviations of
 1.1e-7, 3.3e-7 and 1.7e-7 from the dense solve, and the order of commit
-343f28e gives 1.5e-7, 3.2e-7 and 7.6e-8. At the final iterates both give
+01f6310 gives 1.5e-7, 3.2e-7 and 7.6e-8. At the final iterates both give
 the figures of section 5 to two digits. Neither order is the more accurate
 on these problems, so the shorter one was kept.
 
@@ -165,12 +165,12 @@ named, at (8, 4, 10).
 Version                                     Commit   Instructions  Stage   Pass
                                                                    cycles  cycles
 ==========================================  =======  ============  ======  ======
-one stage in flight                         2e2c15f  78            167     1,827
-two stages in flight                        bdfdddf  72            137     1,634
-D (x+ - z) + (q + dg), A by columns         343f28e  74            98      1,193
+one stage in flight                         6b29189  78            167     1,827
+two stages in flight                        eef5905  72            137     1,634
+D (x+ - z) + (q + dg), A by columns         01f6310  74            98      1,193
 ==========================================  =======  ============  ======  ======
 
-At commit 343f28e the terminal stage takes 115 cycles in 37 instructions
+At commit 01f6310 the terminal stage takes 115 cycles in 37 instructions
 and the loop body 98 cycles in 37 instructions, 11 times at N = 10. A
 stage issues 91 elements and waits 7 cycles, so it is nearly bound by
 issue. The pass takes 899 cycles at (5, 3, 7), 507 at (2, 1, 3) and
@@ -182,7 +182,7 @@ issue. The pass takes 899 cycles at (5, 3, 7), 507 at (2, 1, 3) and
 ``python3 model/test_program2_solve.py`` compares every costate word of
 whole solves with the FP32 model and requires the words beyond nx to be
 zeros. The 211 words of the six converged solves are equal at commits
-2e2c15f, bdfdddf and 343f28e. Commit dbf5a07 adds 7,4,9 stopped by an
+6b29189, eef5905 and 01f6310. Commit a934bc2 adds 7,4,9 stopped by an
 iteration limit of 3, so that the pass follows an ITER that falls through
 with the flag clear, and its 63 words are equal as well. The test's
 self-test changes one field of the stage's sum, so that
@@ -195,7 +195,7 @@ section 2.2, on the three self-test problems of algorithm section 2.7.
 The solves cut short after iterations 2 and 3 are checked against 1e-5,
 relative to the largest dense value. The final iterate of each solve at
 TOL 1e-7 is listed but not checked, for the reason below. The figures at
-commit 343f28e are listed below.
+commit 01f6310 are listed below.
 
 ==========  ==================  ==================  ===============
 Problem     Point and dual      Costate, after      Costate at the
@@ -217,7 +217,7 @@ On 2,1,3 the last update leaves the upper slack of u(1)_0 at exactly
 zero. The floor of 2^-40 sets its D to about 3e11, and the dense corrected
 point from that iterate differs from the FP32 one by 2e4 relative to its
 largest element, so neither solve is a reference there. The survey
-(``--survey``) at commit 343f28e lists the final costate of all 30 cases.
+(``--survey``) at commit 01f6310 lists the final costate of all 30 cases.
 It is within 4.5e-7 of the dense solve in 24 of them. The six others are 2,1,3, 4,2,6 and 7,4,9 at TOL 1e-7 (1.6e-3,
 2.2e-2 and 1.6e-4), each of which ends with the slack of an input at
 exactly zero, and 8,3,10 at all three tolerances (1.6e-1, 1.6e-1 and

@@ -32,8 +32,8 @@ next stage as a loop-carried need of each read of P(k + 1), and the
 running sum of mu as one of its own. The reads of P(k + 1) are held back
 by a release time, so that the chain from them to P(k) does not also
 hold the update, whose steps they do not need. Each write channel is
-booked in the cycle of its write, as the simulator requires since the
-merge of commit 5dfb019.
+booked in the cycle of its write, as the simulator requires since
+commit ca2574d.
 
 Each part of a stage that had a fixed word in the map of the first
 program is now a group of words that the scheduler sees at an address of
@@ -51,6 +51,14 @@ the program of one stage in flight.
 2. Figures
 ==========
 
+The commits named in this record are those of the main line. Its
+figures of the whole solve were made before the factor sweep and the
+vector phases with stages in flight were put together, each beside the
+other part as the first program had it, so at a commit where both are in
+the main line the solve takes fewer cycles than listed here. The
+iteration of the combined program is given in run records iteration
+attempt 11 and iteration attempt 12.
+
 The rows below are ``python3 model/test_program2.py`` and
 ``python3 model/test_program2_solve.py`` at the commit named, with
 OPENBLAS_NUM_THREADS=1. The body figures are read from the schedule that
@@ -61,23 +69,23 @@ below.
 Commit   Version
 =======  =================================================================
 0fd3d63  the first program, one stage in flight
-d1ee077  two stages in flight, the reads of P(k + 1) released at cycle 140
-c6d5c68  the clears held back to their first user, 400 orders of the
+898e66f  two stages in flight, the reads of P(k + 1) released at cycle 140
+612aff9  the clears held back to their first user, 400 orders of the
          groups tried by the allocator
 0f435cf  the main line with the costate pass and the streams, and the
-         first program's sweep, as merged in 5dfb019
-b543035  c6d5c68 merged with 0f435cf, write channels booked
-102ac60  the clear of D, g and the addends moved to the first D
-f127746  102ac60 with the update's loads as load streams (an option, not
+         first program's sweep, as merged from the main line
+a46fb19  612aff9 merged with 0f435cf, write channels booked
+2cbb66b  the clear of D, g and the addends moved to the first D
+505ba5a  2cbb66b with the update's loads as load streams (an option, not
          the program's default)
-98d58a1  4,000 orders of the groups tried by the allocator
+246101b  4,000 orders of the groups tried by the allocator
 =======  =================================================================
 
 The figures at full size are listed below. The iteration and the whole
 program include the costate pass from 0f435cf on.
 
 =========================  =======  =======  =======  =======  =======  =======  =======  =======
-Figure                     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  f127746  98d58a1
+Figure                     0fd3d63  898e66f  612aff9  0f435cf  a46fb19  2cbb66b  505ba5a  246101b
 =========================  =======  =======  =======  =======  =======  =======  =======  =======
 stages in flight           1        2        2        1        2        2        2        2
 II, cycles                 678      599      571      678      579      556      585      553
@@ -94,17 +102,17 @@ the terminal stage, the factor sweep and the pivot errors at the sizes of
 the solves of ``test_program2_solve.py`` (six before the merge, seven
 after it). The self-tests of ``test_program2.py`` and
 ``test_program2_solve.py`` still see their bad programs. The row of
-f127746 was run with the stream option switched on for the test's
+505ba5a was run with the stream option switched on for the test's
 process (``program2.FACTOR_STREAMS``), and both self-tests see their bad
 programs with it as well.
 A stage issues 579 elements in each version. Of its 214 steps, 14 ride on
-another instruction at d1ee077, c6d5c68, 102ac60 and 98d58a1, and 8 at
-b543035.
+another instruction at 898e66f, 612aff9, 2cbb66b and 246101b, and 8 at
+a46fb19.
 
 The solves gave the longest iterations below.
 
 ==========  =======  =======  =======  =======  =======  =======  =======
-Problem     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  98d58a1
+Problem     0fd3d63  898e66f  612aff9  0f435cf  a46fb19  2cbb66b  246101b
 ==========  =======  =======  =======  =======  =======  =======  =======
 8,4,10 /10  13,958   13,778   13,470   13,958   13,558   13,305   13,272
 5,3,7 /5    9,884    9,941    9,717    9,884    9,781    9,597    9,573
@@ -115,7 +123,7 @@ Problem     0fd3d63  d1ee077  c6d5c68  0f435cf  b543035  102ac60  98d58a1
 ==========  =======  =======  =======  =======  =======  =======  =======
 
 The solve of 7,4,9 that stops at its iteration limit of 3, added on the
-main line, took 12,039 cycles in its longest iteration at 98d58a1 against
+main line, took 12,039 cycles in its longest iteration at 246101b against
 12,600 at 0f435cf. The smaller problems gain less or lose, because the loop takes N + 1
 bodies of II cycles at every size where the first program took N stages
 of about 678, and the fill and drain bodies each hold one stage only.
@@ -125,7 +133,7 @@ of about 678, and the fill and drain bodies each hold one stage only.
 
 The recurrence through P, from the first read of P(k + 1) to the last
 write of P(k) with its distance, is 305 cycles in the step graph with the
-square root and the reciprocal in the pivot chain (98d58a1). With the
+square root and the reciprocal in the pivot chain (246101b). With the
 reciprocal alone it would be 277 cycles. That figure is the same graph
 with the pivot distances of the reciprocal and no 1/l element, a what-if
 of the script and not a program, since the square root must stay. In the
@@ -135,7 +143,7 @@ cycles, so the recurrence does not bound II.
 The register-file words bound it. At II 549, 552 and 555 the two stages
 in flight hold up to 95 live words at a time in the best schedule of each
 II, against the 96 words of the two banks, and 101 at II 546. At 553
-(98d58a1) a body has 523 busy cycles and 30 waits. Below 553 the
+(246101b) a body has 523 busy cycles and 30 waits. Below 553 the
 scheduler still places every step at some release times, but the
 allocator finds no map of contiguous groups in 4,000 orders. At the other release times the updates of P come too late
 for the next stage's reads. The issue slots are therefore not what
@@ -146,8 +154,8 @@ itself.
 ===============
 
 The simulator and the assembler of the main line (commits c48058c to
-dd9d996, merged in 5dfb019) add load and store streams (program section
-7.9.10). With the option of f127746 each of the update's 14 loads of one
+dd9d996, merged from the main line) add load and store streams (program section
+7.9.10). With the option of 505ba5a each of the update's 14 loads of one
 word a PE becomes a load stream: an SSET on an instruction that has no
 loads of its own, then whole instructions after it whose elements take
 the 8 words (4 for the inputs) in turn, in the load group and range of
@@ -167,7 +175,7 @@ their own, and no store stream was tried.
 5. Word map
 ===========
 
-The stage words at II 553 (98d58a1) are listed below. P(k) keeps words
+The stage words at II 553 (246101b) are listed below. P(k) keeps words
 32 to 40, where the terminal stage leaves P(N). The words 0 to 31 keep
 their persistent use. The lifetimes are cycles of the stage's own
 timeline, with the reads of P(k) by the next stage counted in it.
@@ -202,7 +210,7 @@ the next stage half a circle later.
 =============
 
 * Splitting the update's loads into one element a tile (``split_riders``
-  with loads) did not give a better II at d1ee077: the first II found was
+  with loads) did not give a better II at 898e66f: the first II found was
   635, because the first-fit placement fragments the slots.
 * The scheduler places each step at its earliest free slot in the order
   of its height and never moves a placed step, and the allocator keeps a

@@ -67,6 +67,14 @@ on a load.
 3. Figures
 ==========
 
+The commits named in this record are those of the main line. Its
+figures of the whole solve were made before the factor sweep and the
+vector phases with stages in flight were put together, each beside the
+other part as the first program had it, so at a commit where both are in
+the main line the solve takes fewer cycles than listed here. The
+iteration of the combined program is given in run records iteration
+attempt 11 and iteration attempt 12.
+
 The figures are those of ``python3 model/test_program2_vectors.py`` at
 (8, 4, 10), seed 10, after factor sweep 2, and of ``python3
 model/program2_vectors.py``, which prints the census of each body. Every
@@ -78,19 +86,19 @@ Phase                  Commit   Cycles  Instructions  II   S  Span  Command   Lo
                                                                     elements  elements  elements
 =====================  =======  ======  ============  ===  =  ====  ========  ========  ========
 predictor              4329679   2,565            98  248  1   248        83       140        36
-predictor              7233a8a   1,950           159  170  2   315        83        94        36
+predictor              b20bcb7   1,950           159  170  2   315        83        94        36
 corrector backward     4329679   1,511            27  150  1   150        26       112         0
-corrector backward     7233a8a     979            76   88  2   138        26        56         0
+corrector backward     b20bcb7     979            76   88  2   138        26        56         0
 corrector forward      4329679   2,858            97  282  1   282        93       148        36
-corrector forward      7233a8a   2,112           160  189  2   342        93       100        36
+corrector forward      b20bcb7   2,112           160  189  2   342        93       100        36
 =====================  =======  ======  ============  ===  =  ====  ========  ========  ========
 
 For commit 4329679 the II column gives the stage length of the loop. The
-census of commit 7233a8a gives the body's use of its II as below. A step
+census of commit b20bcb7 gives the body's use of its II as below. A step
 that rides issues no element of its own.
 
 =====================  =====  ======  ======  =====  ============  ==========
-Phase at 7233a8a       Chain  Issued  Riding  Waits  Instructions  Recurrence
+Phase at b20bcb7       Chain  Issued  Riding  Waits  Instructions  Recurrence
                                       steps          a stage,      bound
                                                      waits aside
 =====================  =====  ======  ======  =====  ============  ==========
@@ -103,7 +111,7 @@ corrector forward        100     189      40      0           155          51
 solve equal to the model in status, iteration count and final iterate.
 
 ==========  ==========  ===================  ===================  =============
-Problem     Iterations  Longest, 4329679     Longest, 7233a8a     Instructions
+Problem     Iterations  Longest, 4329679     Longest, b20bcb7     Instructions
 ==========  ==========  ===================  ===================  =============
 8,4,10 /10  8           13,958               12,065               512 to 685
 5,3,7 /5    8           9,884                8,690
@@ -168,10 +176,10 @@ the third limit. Section 6 gives what they gave in this schedule.
 ===============
 
 The simulator and the assembler took load and store streams in commit
-c48058c of the main line, merged here in commit b4bb824 with every other
+c48058c of the main line, merged here with every other
 file as the main line has it. The merge adds the costate pass, which uses
 the list-scheduled ``Loop`` and ``loads()`` of this module, so commit
-80cb6dd keeps both and gives the vector phases a subclass of their own.
+a917b98 keeps both and gives the vector phases a subclass of their own.
 The merge changed no figure of the vector phases.
 
 A segment is a load of one word a PE into consecutive PEs at one address,
@@ -184,8 +192,8 @@ action of its own, and with no other segment of that stream between the
 SSET and the last word. Where that fails the segment takes its channel
 form. Once a schedule is found, segments whose loads still hold slots of
 their own are moved onto a stream where they fit, and the search runs
-again with those segments placed after the commands (commit e5070ee).
-Commit def9037 makes each row of A(k) and B(k) in the forward sweeps a
+again with those segments placed after the commands (commit cf65e1e).
+Commit bc5a8fa makes each row of A(k) and B(k) in the forward sweeps a
 segment of eight or four words, which rides whole on the stage's
 eight- and four-element commands. The figures are listed below, every
 word equal to the model.
@@ -194,37 +202,37 @@ word equal to the model.
 Phase                  Commit   Cycles  Instructions  II   Segments  Streamed
                                                            streamed  words
 =====================  =======  ======  ============  ===  ========  ========
-predictor              b4bb824   1,950           159  170         0         0
-predictor              4a4018d   1,950           159  170         1         8
-predictor              e5070ee   1,950           158  170         2        12
-predictor              def9037   1,642           131  142         7        48
-corrector backward     b4bb824     979            76   88         0         0
-corrector backward     4a4018d     979            76   88         0         0
-corrector backward     e5070ee     957            74   86         1         4
-corrector backward     def9037     957            74   86         1         4
-corrector forward      b4bb824   2,112           160  189         0         0
-corrector forward      4a4018d   2,035           153  182         2        16
-corrector forward      e5070ee   2,035           153  182         2        16
-corrector forward      def9037   1,727           125  154         7        52
+predictor              merge     1,950           159  170         0         0
+predictor              492e015   1,950           159  170         1         8
+predictor              cf65e1e   1,950           158  170         2        12
+predictor              bc5a8fa   1,642           131  142         7        48
+corrector backward     merge       979            76   88         0         0
+corrector backward     492e015     979            76   88         0         0
+corrector backward     cf65e1e     957            74   86         1         4
+corrector backward     bc5a8fa     957            74   86         1         4
+corrector forward      merge     2,112           160  189         0         0
+corrector forward      492e015   2,035           153  182         2        16
+corrector forward      cf65e1e   2,035           153  182         2        16
+corrector forward      bc5a8fa   1,727           125  154         7        52
 =====================  =======  ======  ============  ===  ========  ========
 
 The longest iteration of ``python3 model/test_program2_solve.py`` at
 (8, 4, 10) is listed below with the instructions of the solve program,
-which includes the costate pass from commit b4bb824 on.
+which includes the costate pass from the merge on.
 
 =======  =========  ============
 Commit   Longest    Instructions
          iteration
 =======  =========  ============
 4329679     13,958           512
-7233a8a     12,065           685
-b4bb824     12,065           759
-4a4018d     11,988           752
-e5070ee     11,966           749
-def9037     11,350           694
+b20bcb7     12,065           685
+merge       12,065           759
+492e015     11,988           752
+cf65e1e     11,966           749
+bc5a8fa     11,350           694
 =======  =========  ============
 
-At commit def9037 streams carry 48 and 52 words of a forward stage and 4
+At commit bc5a8fa streams carry 48 and 52 words of a forward stage and 4
 of the backward stage. The forward sweeps are still bound by issue (no
 waits in II 142 and 154): 43 and 42 elements a stage are commands that
 carry no stream step, and the loads of K(k)', x(0), some rows of A and B
@@ -238,7 +246,7 @@ streams from more, and each is a rule or a field of program section
   needs an SSET of its own before its first word and after the last word
   of the segment before it on that stream ("stream used before its setup",
   "stream stepped past its count"), so at most two segments are open at
-  once. At commit def9037 a predictor stage has 26 segments and a
+  once. At commit bc5a8fa a predictor stage has 26 segments and a
   corrector forward stage 28.
 * A step acts in every element of its instruction, so a segment rides
   whole only on an instruction of as many elements, and the forward
@@ -250,7 +258,7 @@ streams from more, and each is a rule or a field of program section
   uses ("stream capture into a broadcast word in use"), which rules out the
   ratio commands that take -1 or sigma mu from the broadcast.
 
-Three further segment forms were tried on top of commit def9037 and not
+Three further segment forms were tried on top of commit bc5a8fa and not
 kept, because the schedule grew: the columns of K(k)' and H(k)^-1 as
 segments (predictor II 156, corrector backward 92, corrector forward
 166), the columns of [B A] in the backward sweep as two segments each
@@ -266,7 +274,7 @@ commands in every search (not only the ones that a finished schedule
 could move) was tried and found no schedule up to the limit of the
 search, because the channel loads that did not fit a stream then had no
 free slot in their window. Stores were not moved onto store streams: at
-commit 7233a8a, 31 of the 36 store elements of a predictor stage and 24 of
+commit b20bcb7, 31 of the 36 store elements of a predictor stage and 24 of
 36 in the corrector forward sweep already ride on loads.
 
 A stream setup that an element names by an index (a few setups held at
@@ -296,7 +304,7 @@ bc998fbc"). The offset is now shifted with the times.
   cycles a word gave the same II, while 4 or more found no schedule in the
   predictor. No other setting was tried.
 * No store stream is used, and the standalone store elements (5 a
-  predictor stage, 12 a corrector forward stage at commit 7233a8a) still
+  predictor stage, 12 a corrector forward stage at commit b20bcb7) still
   issue alone.
 
 8. Reproduction
