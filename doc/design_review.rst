@@ -860,8 +860,9 @@ DR-71  medium    The first program takes 512 instructions     Loads, passes and 
 =====  ========  ===========================================  ==========================================  ============================================
 
 The costate pass (run record costate_pass) and a probe of the factor's
-loss of precision (``python3 model/pivot_ratio_probe.py``, output in
-``runs/pivot_ratio_probe.txt``) changed the status of the rows below.
+loss of precision (``python3 model/pivot_ratio_probe.py --survey``,
+output in ``runs/pivot_ratio_probe.txt``) changed the status of the rows
+below.
 
 =====  ===========  ==================================================================
 Id     Status       Fix made, and the test that ran
@@ -885,10 +886,12 @@ DR-66  open         The first program uses 87 distinct read and 37 distinct writ
 DR-69  open         The pivots of H do not show the loss: the smallest d(j) / H(j, j)
                     of 8,3,10 is 0.53, above 7,4,9's 0.35. The diagonal of P(k) does:
                     the smallest P(k)(i, i) / E(i, i), with E = A'PA + Q + D, is
-                    3.9e-6 on 8,3,10 and at least 0.16 on the nine other problems of
-                    the survey at TOL 1e-7. A test of P(k)(i, i) - 2^-10 E(i, i)
-                    through the pivot unit, which stops a non-positive operand with
-                    code 3, would stop 8,3,10 and none of the others. Not made.
+                    3.9e-6 on 8,3,10 at TOL 1e-7 (4.5e-6 at 1e-5 and 1e-6) and at
+                    least 0.16 on the nine other problems of the survey at every
+                    TOL. A test of P(k)(i, i) - 2^-10 E(i, i) through the pivot unit,
+                    which stops a non-positive operand with code 3, would stop
+                    8,3,10 at every TOL, also where it now ends 9.2e-4 from the
+                    reference, and none of the others. Not made.
 =====  ===========  ==================================================================
 
 Findings on the load and store streams

@@ -35,34 +35,40 @@ def pivot_ratio(H, nu):
 
 def main():
     factor = model.Solver.factor_cholesky
-    lowest, schur = {}, {}
+    lowest = {}
+    tolerances = model.TOLERANCES if '--survey' in sys.argv[1:] else [TOL]
 
     def recording(solver, k, H, h, M, E, e, states):
-        lowest[id(solver)] = min(lowest.get(id(solver), 1.0), pivot_ratio(H, solver.nu))
+        lowest['pivot'] = min(lowest['pivot'], pivot_ratio(H, solver.nu))
         result = factor(solver, k, H, h, M, E, e, states)
         P = result[0]
         for i in range(solver.nx if P else 0):
             if model.value(E[i][i]) > 0:
-                ratio = model.value(P[i][i]) / model.value(E[i][i])
-                schur[id(solver)] = min(schur.get(id(solver), 1.0), ratio)
+                lowest['P'] = min(lowest['P'], model.value(P[i][i]) / model.value(E[i][i]))
         return result
 
     model.Solver.factor_cholesky = recording
-    print('%-10s %-5s %-10s %-10s %-14s %-12s %s' % ('size', 'seed', 'status', 'iterations', 'largest error',
-                                                     'pivot ratio', 'P ratio'))
+    print('%-10s %-5s %-6s %-10s %-10s %-14s %-12s %s' % ('size', 'seed', 'TOL', 'status', 'iterations',
+                                                          'largest error', 'pivot ratio', 'P ratio'))
     for seed, size in enumerate(model.SIZES, 1):
-        problem = qp_ref.well_posed_problem(seed, *size)
-        solver = model.Solver(problem)
-        try:
-            status, iterations = solver.solve(TOL, LIMIT)
-            reference = qp_ref.solve(problem)
-            error = '%.1e' % (abs(solver.result(problem) - reference).max() / max(1.0, abs(reference).max()))
-        except model.Stop as stop:
-            status, iterations, error = 'code %d' % stop.code, '-', '-'
-        print('%-10s %-5d %-10s %-10s %-14s %-12.2e %.2e' % ('%d,%d,%d' % size, seed, status, iterations, error,
-                                                             lowest.get(id(solver), 1.0),
-                                                             schur.get(id(solver), 1.0)), flush=True)
+        for tolerance in tolerances:
+            run(seed, size, tolerance, lowest)
     return 0
+
+
+def run(seed, size, tolerance, lowest):
+    lowest.update(pivot=1.0, P=1.0)
+    problem = qp_ref.well_posed_problem(seed, *size)
+    solver = model.Solver(problem)
+    try:
+        status, iterations = solver.solve(tolerance, LIMIT)
+        reference = qp_ref.solve(problem)
+        error = '%.1e' % (abs(solver.result(problem) - reference).max() / max(1.0, abs(reference).max()))
+    except model.Stop as stop:
+        status, iterations, error = 'code %d' % stop.code, '-', '-'
+    print('%-10s %-5d %-6.0e %-10s %-10s %-14s %-12.2e %.2e' % ('%d,%d,%d' % size, seed, tolerance, status,
+                                                                iterations, error, lowest['pivot'], lowest['P']),
+          flush=True)
 
 
 if __name__ == '__main__':

@@ -119,4 +119,5 @@ iteration_attempt_11 measures the whole program's iteration by phase and
 cause (11,665 cycles), and iteration_attempt_12 the further round (10,664
 cycles), which is over 7,700, so the correction solve ends at the model
 and release 1.1 stays the released design. The file pivot_ratio_probe.txt
-is the output of ``model/pivot_ratio_probe.py`` for design review DR-69.
+is the output of ``model/pivot_ratio_probe.py --survey`` for design review
+DR-69.
