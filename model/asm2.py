@@ -263,13 +263,18 @@ def count_fields(prefix, count):
     return {prefix + '_sel': CNT_CONST, prefix: count - 1}
 
 
+# words a unit of KSET's bank stride; 8 only in the what-if of more
+# register-file words
+STRIDE_UNIT = 4
+
+
 def loop_arg(down, stages, start=START_FIRST, banks=3, stride=32):
     """KSET argument: direction in bit 9, S in bits 8 and 7, start in 6 and
     5, three banks in bit 4 and the bank stride / 4 in bits 3 to 0."""
-    if not 1 <= stages <= 3 or not 0 <= start <= 2 or banks not in (2, 3) or stride % 4 or \
-            not 0 <= stride <= 60:
+    if not 1 <= stages <= 3 or not 0 <= start <= 2 or banks not in (2, 3) or stride % STRIDE_UNIT or \
+            not 0 <= stride <= 15 * STRIDE_UNIT:
         raise ValueError('KSET with S = %r, start %r, %r banks of stride %r' % (stages, start, banks, stride))
-    return ((1 if down else 0) << 9) | (stages << 7) | (start << 5) | ((banks - 2) << 4) | (stride // 4)
+    return ((1 if down else 0) << 9) | (stages << 7) | (start << 5) | ((banks - 2) << 4) | (stride // STRIDE_UNIT)
 
 
 def stream_count(count):

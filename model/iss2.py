@@ -13,6 +13,11 @@ PES, TILES, LANES = 8, 4, 2
 RF_WORDS, SRAM_WORDS, MEMORIES = 128, 512, 6
 SCALARS = 8
 
+# what-if options, off by default: a pass path beside the command's
+# reduction, more register-file words a PE and the unit of KSET's stride
+PASS_PATH = False
+STRIDE_UNIT = 4
+
 ONE = 0x3F800000
 NEG_ZERO = fp32.NEG_ZERO
 POS_ZERO = fp32.POS_ZERO
@@ -112,8 +117,9 @@ def index_mask(mask, mode, outer, inner, offset=0):
 
 
 class Stage:
-    def __init__(self, k, acts, down, banks, stride):
+    def __init__(self, k, acts, down, banks, stride, words=RF_WORDS):
         self.k = k
+        self.words = words
         self.acts = acts
         self.down = down
         self.banks = banks
@@ -123,10 +129,10 @@ class Stage:
     def word(self, address, code):
         """Register-file word of an address with its stage code."""
         if code == asm2.STAGE_NONE:
-            return address % RF_WORDS
+            return address % self.words
         step = 1 if self.down else -1
         stage = {asm2.STAGE_OWN: self.k, asm2.STAGE_BEFORE: self.k + step, asm2.STAGE_AFTER: self.k - step}[code]
-        return (address + self.stride * (stage % self.banks)) % RF_WORDS
+        return (address + self.stride * (stage % self.banks)) % self.words
 
 
 class Capture:
@@ -156,6 +162,7 @@ class Element:
         self.load_captures = []
         self.stream_bc = {}
         self.stream_passes = {}
+        self.pass_lanes = set()
         self.stream_writes = []
 
     def name(self):
@@ -169,7 +176,8 @@ class Machine:
     never written, so a clean machine reports any read of stale state.
     """
 
-    def __init__(self, program, constants=(), macro_words=None):
+    def __init__(self, program, constants=(), macro_words=None, pass_path=None, rf_words=None,
+                 stride_unit=None):
         self.program = [asm2.decode(entry if isinstance(entry, int) else asm2.encode(entry))
                         for entry in program]
         if len(constants) > 16:
@@ -178,7 +186,10 @@ class Machine:
         used = words_used()
         self.macro_words = list(macro_words or [used[name] for name in MEMORY_NAMES])
         self.sram = [[None] * SRAM_WORDS for _ in range(MEMORIES)]
-        self.rf = [[None] * RF_WORDS for _ in range(PES)]
+        self.pass_path = PASS_PATH if pass_path is None else pass_path
+        self.rf_words = RF_WORDS if rf_words is None else rf_words
+        self.stride_unit = STRIDE_UNIT if stride_unit is None else stride_unit
+        self.rf = [[None] * self.rf_words for _ in range(PES)]
         self.scalar = [None] * SCALARS
         self.trace = []
 
@@ -403,7 +414,7 @@ class Machine:
         in_flight = (arg >> 7) & 3
         start = (arg >> 5) & 3
         self.banks = 3 if (arg >> 4) & 1 else 2
-        self.stride = 4 * (arg & 15)
+        self.stride = self.stride_unit * (arg & 15)
         if not 1 <= in_flight <= 3 or start > asm2.START_ZERO:
             raise ProgramError(cycle, RULE_LOOP, 'KSET with S = %d and start %d' % (in_flight, start))
         self.down = bool(down)
@@ -613,7 +624,7 @@ class Machine:
         if self.loop is not None and offset >= self.in_flight:
             raise ProgramError(cycle, RULE_OFFSET, 'offset %d with S = %d' % (offset, self.in_flight))
         k = self.i + offset if self.down else self.i - offset
-        return Stage(k, in_range(code, k, self.stages), self.down, self.banks, self.stride)
+        return Stage(k, in_range(code, k, self.stages), self.down, self.banks, self.stride, self.rf_words)
 
     def size_allows(self, code, pe):
         if code == asm2.SIZE_STATE:
@@ -705,7 +716,7 @@ class Machine:
         command = self.stage(cycle, instr['cs'], instr['cr'])
         passes = self.stage(cycle, instr['ps_s'], instr['pr'])
         load = self.stage(cycle, instr['ls'], instr['lr'])
-        route = passes if instr['pass_en'] else command
+        route = passes if instr['pass_en'] and not (self.pass_path and instr['ps']) else command
         el.command, el.passes, el.load, el.route = command, passes, load, route
         T = el.launch
         self.trace.append({
@@ -717,8 +728,16 @@ class Machine:
 
         if instr['pass_en'] and not instr['bsel']:
             raise ProgramError(cycle, RULE_PASS, '%s sends a pass while B = RF[b]' % el.name())
-        if instr['pass_en'] and instr['ps']:
+        if instr['pass_en'] and instr['ps'] and not self.pass_path:
             raise ProgramError(cycle, RULE_PASS_SUM, '%s sends a pass and a command sum' % el.name())
+        # On the pass path a routing field takes the pass sum of a lane with a
+        # pass, or a pivot result of one, in the pass group's stage, and every
+        # other field takes the command's sums in the command group's stage.
+        el.pass_lanes = set()
+        if instr['pass_en'] and instr['ps']:
+            el.pass_lanes = {lane for lane in range(LANES) if instr['pass_en'] >> lane & 1}
+            if instr['ksrc'] == asm2.KSRC_OWN_LANE:
+                raise ProgramError(cycle, RULE_CODE, '%s captures its own lane sum beside a pass' % el.name())
         if instr['w0_mem'] and instr['w0_mem'] == instr['w1_mem']:
             raise ProgramError(cycle, RULE_WRITE_MACRO, '%s writes %s on both channels'
                                % (el.name(), MEMORY_NAMES[instr['w0_mem'] - 1]))
@@ -766,7 +785,7 @@ class Machine:
                         el.load_captures.append((pe, word_address))
 
         # routing of the results
-        if route.acts:
+        if route.acts or el.pass_lanes:
             self.expand_routing(cycle, el, outer, inner)
 
         # stream steps, loads in the load group and stores in the group of their source
@@ -794,21 +813,32 @@ class Machine:
     # and nothing is routed from a pivot result.
     def pivot_acts(self, el):
         instr = el.instr
-        if not instr['pass_en']:
+        if not instr['pass_en'] or el.pass_lanes and instr['psrc'] not in el.pass_lanes:
             return True
         lanes = [lane for lane in range(LANES) if instr['pass_en'] >> lane & 1]
         return any(self.size_allows(instr['size'], lane * TILES + el.pass_tiles[lane]) for lane in lanes)
 
+    def pivot_group(self, el):
+        return el.passes if el.instr['psrc'] in el.pass_lanes else el.route
+
+    def source_group(self, el, source):
+        """Group whose stage a routing source takes: the pass group for a
+        lane with a pass on the pass path, else the element's route."""
+        if source in (asm2.SRC_LANE0, asm2.SRC_LANE1) and source in el.pass_lanes:
+            return el.passes
+        if source in (asm2.SRC_RECIP, asm2.SRC_SQRT):
+            return self.pivot_group(el)
+        return el.route
+
     def expand_routing(self, cycle, el, outer, inner):
         instr = el.instr
-        route = el.route
         T = el.launch
 
         pivot_acts = self.pivot_acts(el)
         pivot_sources = (asm2.SRC_RECIP, asm2.SRC_SQRT)
         pivot_captures = (asm2.KSRC_RECIP, asm2.KSRC_SQRT, asm2.KSRC_BOTH)
 
-        if instr['pop'] and pivot_acts:
+        if instr['pop'] and pivot_acts and self.pivot_group(el).acts:
             operand = T + (EIGHT_SUM if instr['psrc'] == asm2.PSRC_EIGHT else LANE_SUM)
             self.book(self.pivot_operands, operand, operand, RULE_PIVOT,
                       'pivot operand of the %s' % el.name())
@@ -830,6 +860,9 @@ class Machine:
             source = instr[channel + '_src']
             if source in pivot_sources and not pivot_acts:
                 continue
+            route = self.source_group(el, source)
+            if not route.acts:
+                continue
             when = self.source_cycle(el, source, cycle)
             memory, address = self.sram_address(when, instr, channel, outer, inner, route.k,
                                                  'write channel %s' % channel[1])
@@ -837,7 +870,8 @@ class Machine:
             self.book_write(cycle, when, memory, address, text, n)
             el.writes.append((when, memory, address, source))
 
-        if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources):
+        if instr['sen'] and (pivot_acts or instr['ssrc'] not in pivot_sources) and \
+                self.source_group(el, instr['ssrc']).acts:
             when = self.source_cycle(el, instr['ssrc'], cycle)
             self.book(self.scalar_edges, (when, instr['sidx']), when, RULE_SCALAR,
                       'S%d from the %s' % (instr['sidx'], el.name()))
@@ -846,7 +880,10 @@ class Machine:
         ksrc = instr['ksrc']
         kmask = index_mask(instr['kmask'], instr['kmode'], outer, inner, instr['moff'])
         kx = instr['kx'] + (inner if instr['kx_step'] else 0)
-        if ksrc and kmask and (pivot_acts or ksrc not in pivot_captures):
+        capture_source = {asm2.KSRC_LANE0: asm2.SRC_LANE0, asm2.KSRC_LANE1: asm2.SRC_LANE1,
+                          asm2.KSRC_EIGHT: asm2.SRC_EIGHT, asm2.KSRC_SQRT: asm2.SRC_SQRT}.get(ksrc, asm2.SRC_RECIP)
+        route = self.source_group(el, capture_source) if ksrc != asm2.KSRC_OWN_LANE else el.route
+        if ksrc and kmask and (pivot_acts or ksrc not in pivot_captures) and route.acts:
             if ksrc in (asm2.KSRC_LANE0, asm2.KSRC_LANE1, asm2.KSRC_OWN_LANE):
                 parts = [(T + LANE_SUM, 'lane', 0)]
             elif ksrc == asm2.KSRC_EIGHT:
@@ -868,6 +905,8 @@ class Machine:
                         continue
                     lane = {asm2.KSRC_LANE0: 0, asm2.KSRC_LANE1: 1}.get(ksrc, lane_of(pe))
                     tag = ('lane', lane) if kind == 'lane' else (kind,)
+                    if kind == 'lane' and lane in el.pass_lanes:
+                        tag = ('pass', lane)
                     raw = address + offset + ((kx - pe) if instr['kmirror'] else 0)
                     word_address = route.word(raw, instr['kaddr_stage'])
                     self.book_capture(when, pe, word_address, 'result capture of the %s' % el.name())
@@ -990,7 +1029,7 @@ class Machine:
         sums = []
         partials = []
         for lane in range(LANES):
-            if instr['pass_en'] >> lane & 1:
+            if instr['pass_en'] >> lane & 1 and lane not in el.pass_lanes:
                 partial = [identity] * TILES
                 tile = el.pass_tiles[lane]
                 if el.passes.acts and self.size_allows(instr['size'], lane * TILES + tile):
@@ -1017,9 +1056,23 @@ class Machine:
                 self.arrive(T + EIGHT_SUM, T, ERR_REDUCTION)
             self.eight_sum[T + EIGHT_SUM] = eight
 
+        # the pass path: one word a lane with a pass, reduced as the lane's sum
+        # but held apart from the command's
+        pass_sums = {}
+        for lane in sorted(el.pass_lanes):
+            partial = [identity] * TILES
+            tile = el.pass_tiles[lane]
+            if el.passes.acts and self.size_allows(instr['size'], lane * TILES + tile):
+                partial[tile] = self.rf_read(cycle, lane * TILES + tile, el.b_pass, 'pass')
+            word, error = reduce(partial)
+            if error:
+                self.arrive(T + LANE_SUM, T, ERR_REDUCTION)
+            pass_sums[lane] = word
+
         # pivot unit
         if el.pivot is not None:
-            operand = eight if instr['psrc'] == asm2.PSRC_EIGHT else sums[instr['psrc']]
+            operand = eight if instr['psrc'] == asm2.PSRC_EIGHT else \
+                pass_sums.get(instr['psrc'], sums[instr['psrc']])
             operand = self.use(el.pivot['operand'], operand, 'pivot operand')
             ready = el.pivot['results']
             # The square root fails on every operand on which the reciprocal
@@ -1040,7 +1093,7 @@ class Machine:
         # routing
         def source(code, when, what):
             if code in (asm2.SRC_LANE0, asm2.SRC_LANE1):
-                word = sums[code]
+                word = pass_sums.get(code, sums[code])
             elif code == asm2.SRC_EIGHT:
                 word = eight
             else:
@@ -1071,7 +1124,7 @@ class Machine:
             self.later(self.scalar_updates, when + 1, (index, source(code, when, 'write of S%d' % index)))
         for capture in el.captures:
             kind = capture.tag[0]
-            if kind == 'lane':
+            if kind in ('lane', 'pass'):
                 code = capture.tag[1]
             else:
                 code = {'eight': asm2.SRC_EIGHT, 'recip': asm2.SRC_RECIP, 'sqrt': asm2.SRC_SQRT}[kind]

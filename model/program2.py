@@ -23,6 +23,10 @@ TAIL = 16                       # a store's write lands 15 after its element
 OWN, BEFORE, AFTER = asm2.STAGE_OWN, asm2.STAGE_BEFORE, asm2.STAGE_AFTER
 FACTOR_BANKS = (2, 48)
 
+# what-if of a pass path beside the command's reduction, off by default:
+# a pass may then ride on a command that sends a sum
+PASS_PATH = False
+
 # scalar sources
 SX_FLOOR = 0
 SX_ALPHA = asm2.SX_SCALAR + 1
@@ -245,6 +249,73 @@ def rider(record):
         not record['ctl'] and (record['lmask'] or record['pass_en'])
 
 
+# routing fields by the part of the datapath that they drive
+ROUTING = {'capture': ('ksrc', 'kmask', 'kmode', 'kmirror', 'kx', 'kx_step') + tuple(
+               name for name in asm2.DEFAULTS if name.startswith('kaddr_')),
+           'w0': tuple(name for name in asm2.DEFAULTS if name.startswith('w0_')),
+           'w1': tuple(name for name in asm2.DEFAULTS if name.startswith('w1_')),
+           'scalar': ('sen', 'ssrc', 'sidx'),
+           'pivot': ('pop', 'psrc')}
+PASS_OWN_FIELDS = ('ps_s', 'pr', 'pass_en', 'pass_tile0', 'pass_tile1', 'pass_step') + tuple(
+    name for name in asm2.DEFAULTS if name.startswith('b_'))
+
+
+def routing_lanes(record):
+    """Lanes whose four-input sum, or a pivot result of it, each routing
+    field of the record names, or None where a field names the eight-input
+    sum or the own lane's sum."""
+    lanes = {}
+    pivot = record['psrc'] if record['pop'] else None
+    if record['pop']:
+        lanes['pivot'] = pivot
+    sources = []
+    if record['ksrc']:
+        sources.append(('capture', {asm2.KSRC_LANE0: asm2.SRC_LANE0, asm2.KSRC_LANE1: asm2.SRC_LANE1,
+                                    asm2.KSRC_EIGHT: asm2.SRC_EIGHT, asm2.KSRC_OWN_LANE: None}.get(
+                                        record['ksrc'], asm2.SRC_RECIP)))
+    for n in range(2):
+        if record['w%d_mem' % n]:
+            sources.append(('w%d' % n, record['w%d_src' % n]))
+    if record['sen']:
+        sources.append(('scalar', record['ssrc']))
+    for group, source in sources:
+        if source in (asm2.SRC_LANE0, asm2.SRC_LANE1):
+            lanes[group] = source
+        elif source in (asm2.SRC_RECIP, asm2.SRC_SQRT):
+            lanes[group] = pivot
+        else:
+            lanes[group] = None
+    return lanes
+
+
+def pass_beside(host, other):
+    """Whether the rider's passes can take the pass path beside the host's
+    command sum: each routing field used by one of them, the rider's naming
+    only its own lanes and the host's none of them."""
+    if not PASS_PATH or not host['ps'] or host['pass_en']:
+        return False
+    if host['op'] != asm2.PE_FMA or host['rmode'] != asm2.RMODE_SUM or other['rmode'] != asm2.RMODE_SUM:
+        return False
+    lanes = {lane for lane in range(2) if other['pass_en'] >> lane & 1}
+    mine, theirs = routing_lanes(other), routing_lanes(host)
+    if set(mine) & set(theirs) or any(lane not in lanes for lane in mine.values()) or \
+            any(lane is None and group == 'capture' and host['ksrc'] == asm2.KSRC_OWN_LANE or lane in lanes
+                for group, lane in theirs.items()):
+        return False
+    macros = [record['w%d_mem' % n] for record in (host, other) for n in range(2) if record['w%d_mem' % n]]
+    return len(macros) == len(set(macros))
+
+
+def add_pass(merged, other):
+    """The rider's passes and the routing fields they use, beside a command
+    sum."""
+    for name in PASS_OWN_FIELDS:
+        merged[name] = other[name]
+    for group in routing_lanes(other):
+        for name in ROUTING[group]:
+            merged[name] = other[name]
+
+
 def merge(host, other):
     """The host with the rider's loads or passes added, or None when a field
     or a broadcast word would clash."""
@@ -259,13 +330,17 @@ def merge(host, other):
         for name in LOAD_FIELDS:
             merged[name] = other[name]
     if other['pass_en']:
-        if host['pass_en'] or host['ps'] or not host['bsel'] and host['mask'] or \
-                any(host[name] for name in PASS_FIELDS if not name.startswith('b_')):
+        beside = pass_beside(host, other)
+        if host['pass_en'] or host['ps'] and not beside or not host['bsel'] and host['mask'] or \
+                not beside and any(host[name] for name in PASS_FIELDS if not name.startswith('b_')):
             return None
         if host['moff'] != other['moff'] and other['kmode'] in (1, 2):
             return None
-        for name in PASS_FIELDS:
-            merged[name] = other[name]
+        if beside:
+            add_pass(merged, other)
+        else:
+            for name in PASS_FIELDS:
+                merged[name] = other[name]
         merged['bsel'] = 1
         merged['size'] = other['size'] if not host['mask'] else host['size']
         if host['mask'] and host['size'] != other['size']:

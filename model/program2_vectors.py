@@ -241,13 +241,17 @@ def merge_rider(host, other):
         for name in program2.LOAD_FIELDS:
             merged[name] = other[name]
     elif pass_rider(other):
-        if host['pass_en'] or host['ps'] or not host['bsel'] and host['mask'] or \
-                any(host[name] for name in program2.PASS_FIELDS if not name.startswith('b_')):
+        beside = program2.pass_beside(host, other)
+        if host['pass_en'] or host['ps'] and not beside or not host['bsel'] and host['mask'] or \
+                not beside and any(host[name] for name in program2.PASS_FIELDS if not name.startswith('b_')):
             return None
         if host['mask'] and host['size'] != other['size']:
             return None
-        for name in program2.PASS_FIELDS:
-            merged[name] = other[name]
+        if beside:
+            program2.add_pass(merged, other)
+        else:
+            for name in program2.PASS_FIELDS:
+                merged[name] = other[name]
         merged['bsel'] = 1
         merged['size'] = other['size']
     else:
