@@ -15,6 +15,7 @@ for variable in ('OPENBLAS_NUM_THREADS', 'OMP_NUM_THREADS', 'MKL_NUM_THREADS'):
 import iss2  # noqa: E402
 import program2_solve  # noqa: E402
 import test_program2_solve  # noqa: E402
+import what_if  # noqa: E402
 
 SIZE, SEED, TOL = (8, 4, 10), 10, 1e-7
 LIMIT = 7000
@@ -34,7 +35,9 @@ def kind(instr, trace):
     """'command', 'alone' (loads, passes, stores or a pivot operation without
     a command) or 'wait' for one element."""
     acting = any(trace[group] is not None for group in ('command', 'pass', 'load'))
-    command = trace['command'] is not None and (instr['mask'] or instr['mmode']) and not instr['pass_en']
+    # on the pass path a command keeps its column when a pass rides on it
+    command = trace['command'] is not None and (instr['mask'] or instr['mmode']) and \
+        (not instr['pass_en'] or iss2.PASS_PATH)
     if command:
         return 'command'
     other = (instr['pass_en'] or instr['pop'] or instr['sen'] or instr['ksrc'] or instr['lmask'] or instr['lmode']
@@ -162,7 +165,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--self-test', action='store_true',
                         help='a wait added to the factor sweep must show in its body waits')
+    what_if.add_options(parser)
     args = parser.parse_args(argv)
+    if args.pass_path or args.words:
+        print('what-if of the simulator: pass path %s, %d register-file words a PE'
+              % ('on' if args.pass_path else 'off', what_if.apply(args.pass_path, args.words)[1]))
     code = program2_solve.build()
     result, status, elements = measure(code)
     cycles = report(code, result, status, elements)

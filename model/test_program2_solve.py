@@ -20,6 +20,7 @@ import program2_solve  # noqa: E402
 import qp_ref  # noqa: E402
 import test_program2  # noqa: E402
 import test_program2_prologue  # noqa: E402
+import what_if  # noqa: E402
 
 ITR0 = 4
 MEMORIES = ['dyn0', 'dyn1', 'ctg0', 'ctg1', 'itr0', 'itr1']
@@ -105,7 +106,11 @@ def main(argv=None):
     parser.add_argument('--self-test', action='store_true',
                         help="a solve whose CHECK compares mu with itself, and one whose costate pass takes "
                              "A' costate with the wrong sign, must be caught")
+    what_if.add_options(parser)
     args = parser.parse_args(argv)
+    if args.pass_path or args.words:
+        print('what-if of the simulator: pass path %s, %d register-file words a PE'
+              % ('on' if args.pass_path else 'off', what_if.apply(args.pass_path, args.words)[1]))
     start = time.time()
     if args.self_test:
         caught = True
