@@ -94,6 +94,39 @@ def census():
     print('pairs by first obstacle: %s' % ', '.join('%s %d' % item for item in pairs.most_common()))
 
 
+def merges():
+    """Merges of a pass with a command sum of the same counts that the
+    schedulers try while the program is built with the pass path on, by
+    the routing fields and the host's B port."""
+    import collections
+    import program2_solve
+    import program2_vectors
+    apply(pass_path=True)
+    tried = collections.Counter()
+
+    def counted(function, scheduler):
+        def merge(host, other):
+            merged = function(host, other)
+            if host['ps'] and other['pass_en'] and all(host[name] == other[name]
+                                                       for name in program2.COUNT_FIELDS):
+                fields = 'fields free' if program2.pass_beside(host, other) else 'fields clash'
+                port = 'B port busy' if host['mask'] and not host['bsel'] else 'B port free'
+                tried[(scheduler, fields, port, 'merged' if merged else 'refused')] += 1
+            return merged
+        return merge
+
+    saved = program2.merge, program2_vectors.merge_rider
+    program2.merge = counted(saved[0], 'factor and list')
+    program2_vectors.merge_rider = counted(saved[1], 'vector')
+    try:
+        program2_solve.build()
+    finally:
+        program2.merge, program2_vectors.merge_rider = saved
+    print('merges of a pass with a command sum of its counts: %d' % sum(tried.values()))
+    for key, count in sorted(tried.items()):
+        print('  %s: %d' % (', '.join(key), count))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='least II of the factor loop under the what-ifs')
     add_options(parser)
@@ -101,9 +134,14 @@ def main(argv=None):
     parser.add_argument('--high', type=int, default=program2.FACTOR_LOOP[0])
     parser.add_argument('--census', action='store_true',
                         help='what keeps the passes off the commands that send a sum, pass path on')
+    parser.add_argument('--merges', action='store_true',
+                        help='the merges of a pass with a command sum that the schedulers try, pass path on')
     args = parser.parse_args(argv)
     if args.census:
         census()
+        return 0
+    if args.merges:
+        merges()
         return 0
     key = apply(args.pass_path, args.words)
     loop = search(args.low, args.high)
