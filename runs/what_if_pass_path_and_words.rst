@@ -191,9 +191,25 @@ field in the way.
 The counts and the B port stop most pairs. Most passes take one element
 or four, one tile an element, while the command sums take the counts of
 their rows, and all but five of the program's 55 instructions with a
-command sum read B from the register file. The 84 pairs that the fields
-allow are not taken in the placed schedules. Whether their time slots,
-their needs or a rider already on the host stop them was not traced.
+command sum read B from the register file. No scheduler tries any of
+the 84 pairs that the fields allow, and why each is not tried (its time,
+its needs, or code outside the loop bodies) was not traced.
+``python3 model/what_if.py --merges`` counts the merges of a pass with a
+command sum of its own counts that the schedulers try while the program
+is built.
+
+.. code-block:: text
+
+   merges of a pass with a command sum of its counts: 11
+     factor and list, fields clash, B port busy, refused: 3
+     factor and list, fields free, B port busy, refused: 8
+
+The vector phases' scheduler tries none. In the factor sweep and the
+code placed by the list scheduler every try meets a command that reads B
+from the register file. The B port and the counts, not the shared partial sum, therefore
+keep the passes alone, and a pass path would gain cycles only with a
+B address and read port of its own or with passes and sums of matching
+counts.
 
 5.2 Words
 ---------
@@ -218,7 +234,7 @@ and the 523 busy cycles of a body leave 23 cycles that it does not fill.
 * ``model/test_program2.py``, ``model/test_program2_vectors.py`` and
   ``model/test_program2_prologue.py`` take no switches and ran only with
   the options off, where their figures are unchanged.
-* A pass path with a B address or read port of its own, which the census
+* A pass path with a B address or read port of its own, which section 5.1
   points to, was not built.
 * The scheduler's limit below II 546 was not studied beyond the run of
   section 5.2.
