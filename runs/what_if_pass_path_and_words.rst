@@ -15,14 +15,15 @@ iteration at (8, 4, 10), with 2,200 pass elements issuing alone (design
 review, DR-80) and the factor sweep's II held at 553 by the words of its
 two banks (DR-81). Two changes to the datapath were therefore tried as
 options of the instruction-set simulator and of the program builders.
-They are what-ifs of the simulator and not the design: no RTL, datapath
+They are what-ifs of the simulator and not the design. No RTL, datapath
 section or program section describes them, and every figure below is the
 simulator's. With both options off, the program and every figure are
 those of iteration attempt 12.
 
 The options are listed below. Commit d6d60ad adds them to the simulator,
-the assembler and both schedulers, and commit c12d0b5 adds the switches of
-the scripts and the measurements of section 4.
+the assembler and both schedulers, commit c12d0b5 adds the switches of
+the scripts and the measurements of section 4, and commit 024b3b3 the
+count of merges of section 5.1.
 
 ===========  =================  ===========================================================
 Option       Switch             Effect
@@ -49,9 +50,9 @@ of the wrong PE.
 
 The passing PE's word travels on a second path beside the command's
 reduction, so an element may hold a pass and a command sum at once. The
-pass's lane then has two sums: the command's four-input sum, which also
-feeds the eight-input sum and the broadcast codes of the lane sums, and
-the pass sum, which only the element's own routing fields can take. A
+pass's lane then has two sums. The command's four-input sum also feeds
+the eight-input sum and the broadcast codes of the lane sums, and the pass
+sum can be taken only by the element's own routing fields. A
 routing field acts on one of them by its source, as the table below gives.
 An element without a command sum follows program section 7.9.2 unchanged.
 
