@@ -369,6 +369,8 @@ model-test:
 	python3 model/test_program2_solve.py
 	python3 model/test_program2_solve.py --self-test
 	python3 model/iteration_causes.py --self-test
+	python3 model/test_what_if.py
+	python3 model/test_what_if.py --self-test
 
 # ---------------------------------------------------------------- ci: top level
 TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def

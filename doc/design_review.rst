@@ -1089,19 +1089,20 @@ They are listed below. The instruction count of DR-71 is 698 at commit
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================
-DR-80  high      A pass cannot ride on an element that sends  A pass path that does not share the lane's  python3 model/iteration_causes.py at
-                 a command sum (DR-64), and a store rides     partial sum with the command, or passes     55430a2 prints "pass 2200" among the
-                 only where its passing PE's B port is free,  that take the sum of the other lane. A      elements alone. Open.
-                 so at (8, 4, 10) 2,200 pass elements an      datapath change, not made.
-                 iteration issue alone, where the element
-                 schedule carries them on carriers.
-DR-81  high      Two factor stages in flight need 101 live    More register-file words a PE, or shorter   Run record factor_sweep_in_flight: no word
-                 register-file words at II 546 against the    lives for P(k), the gains and H^-1 (their   map below II 553 in 4,000 orders. Open.
-                 96 of their two banks of 48, and at II 549   stores earlier), or word groups that can
-                 to 552 up to 95, which no map of contiguous  be split. Not made.
-                 word groups fits, so the factor sweep's II
-                 stays at 553 with 523 busy cycles. Load
-                 streams lengthen the lives of the words
+DR-80  high      A pass cannot ride on an element that sends  A pass path beside the command's sums was   python3 model/iteration_causes.py at
+                 a command sum (DR-64), and a store rides     tried as a simulator what-if (record        55430a2 prints "pass 2200" among the
+                 only where its passing PE's B port is free,  what_if_pass_path_and_words): it saves no   elements alone; with --pass-path at d11cacb
+                 so at (8, 4, 10) 2,200 pass elements an      cycle, because the passes also need the     the same. Open.
+                 iteration issue alone, where the element     B port and instruction counts of their
+                 schedule carries them on carriers.           own. A pass with its own B address and
+                                                              read port is not tried.
+DR-81  high      Two factor stages in flight need 101 live    136 words a PE, tried as a simulator        Run record factor_sweep_in_flight: no word
+                 register-file words at II 546 against the    what-if (record                             map below II 553 in 4,000 orders.
+                 96 of their two banks of 48, and at II 549   what_if_pass_path_and_words), give II 546   python3 model/iteration_causes.py --words
+                 to 552 up to 95, which no map of contiguous  and 10,587 cycles. Below 546 the steps      136 at d11cacb: 10,587 cycles. Open.
+                 word groups fits, so the factor sweep's II   do not place at any word count up to 192,
+                 stays at 553 with 523 busy cycles. Load      so the stage's 579 elements bound II more
+                 streams lengthen the lives of the words      than its words do. Not made.
                  they fill and give II 585.
 DR-82  medium    An element has one load capture address, so  A capture address for each macro or lane,   Run record vector_phases_in_flight. Open.
                  the dyn0 and dyn1 rows of A and B, which go  and stream setups held in a table that a

@@ -1406,6 +1406,9 @@ The iteration takes 10,664 cycles, over 7,000 and over 7,700, so the
 correction solve ends at the model: the instruction set, its simulator,
 the program and its records stay, and no RTL, clock gating, trial layout
 or RTL freeze of it is made. Release 1.1 stays the released design at
-20,766 cycles an iteration. A further formulation needs a pass path of
-its own beside the command's partial sums (DR-80) and more register-file
-words a PE, or shorter word lives, in the factor sweep (DR-81).
+20,766 cycles an iteration. Two datapath changes tried as what-ifs of the
+simulator, a pass path beside the command's sums and 136 register-file
+words a PE, give at best 10,587 cycles (run record
+what_if_pass_path_and_words). The program's elements themselves, 579 a
+factor stage against the element schedule's 366 issue slots, bound the
+iteration, so a further formulation must issue fewer of them.

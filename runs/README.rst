@@ -120,4 +120,5 @@ cause (11,665 cycles), and iteration_attempt_12 the further round (10,664
 cycles), which is over 7,700, so the correction solve ends at the model
 and release 1.1 stays the released design. The file pivot_ratio_probe.txt
 is the output of ``model/pivot_ratio_probe.py --survey`` for design review
-DR-69.
+DR-69. Record what_if_pass_path_and_words measures two datapath changes
+as options of the simulator, not the design: at best 10,587 cycles.

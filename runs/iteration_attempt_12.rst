@@ -110,7 +110,10 @@ Even if every element that now issues alone rode on another, the
 iteration would take about 7,200 cycles (10,664 less 3,435), and the fill
 and drain of bodies that short would still add about one body a loop. The
 instruction-set limits that keep the elements alone are recorded in the
-design review (DR-80 to DR-83).
+design review (DR-80 to DR-83). Two of the fixes they suggest, a pass
+path beside the command's sums and more register-file words, were then
+tried as what-ifs of the simulator and give at best 10,587 cycles (run
+record what_if_pass_path_and_words).
 
 5. Not checked
 ==============

@@ -20,9 +20,9 @@ section or program section describes them, and every figure below is the
 simulator's. With both options off, the program and every figure are
 those of iteration attempt 12.
 
-The options are listed below. Commit d6d60ad adds them to the simulator,
-the assembler and both schedulers, commit c12d0b5 adds the switches of
-the scripts and the measurements of section 4, and commit 024b3b3 the
+The options are listed below. Commit b4e9120 adds them to the simulator,
+the assembler and both schedulers, commit d11cacb adds the switches of
+the scripts and the measurements of section 4, and commit 6db026e the
 count of merges of section 5.1.
 
 ===========  =================  ===========================================================
@@ -135,7 +135,7 @@ a PE    factor sweep   a tile      52,500 (44,600 today)
 ==========
 
 ``python3 model/iteration_causes.py`` with the switches of the first
-column, at commit c12d0b5 and with OPENBLAS_NUM_THREADS=1, gave the
+column, at commit d11cacb and with OPENBLAS_NUM_THREADS=1, gave the
 longest iteration of the (8, 4, 10) problem of seed 10 at TOL 1e-7 below.
 ``python3 model/test_program2_solve.py`` with the same switches solved
 every problem of the test equal to the FP32 model in status, iteration

@@ -40,7 +40,10 @@ ends at the model: no RTL, clock gating, trial layout or RTL freeze of it
 was made, release 1.1 stays the released design, and the iteration stays
 listed in `signoff/pending`. The cause is recorded as DR-80 and DR-81:
 3,435 elements of loads, passes and stores an iteration still issue
-alone, and the factor sweep's loop is bound by its register-file words.
+alone, and a factor stage issues 579 elements against the element
+schedule's 366 issue slots. A pass path of its own and 136
+register-file words a PE, tried as what-ifs of the simulator, give at
+best 10,587 cycles (`runs/what_if_pass_path_and_words.rst`).
 
 ## Targets and results
 
@@ -105,9 +108,9 @@ Open:
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
   with the bench run `targets`. The correction solve's program takes
   10,664 cycles an iteration in the simulator (attempt 12), over 7,700,
-  so it ended at the model. A further formulation needs a pass path of
-  its own beside the command's partial sums (DR-80) and more
-  register-file words or shorter word lives in the factor sweep (DR-81).
+  so it ended at the model. What-ifs of a pass path and more
+  register-file words give at best 10,587 (DR-80, DR-81), so a further
+  formulation must issue fewer elements a stage.
   DR-25 to DR-28 and DR-30 to DR-54 stay open with the formulation, except
   DR-43 and DR-52, closed by the costate pass.
 - DR-69: with the program's operation order, 8,3,10 at TOL 1e-7 ends
