@@ -39,3 +39,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0                 # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.36]
+
+[[goal]]
+figure = "die_area_um2"          # the outline frozen with the RTL: 671.94 um x 715.86 um
+max = 481100                     # from 52% starting utilization; four copies sit in the top's row

@@ -63,3 +63,7 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_iter_cycles"     # FIGURE iter_cycles: longest full-size iteration, two lanes per tile
 max = 7000
+
+[[goal]]
+figure = "die_area_um2"          # the outline frozen with the RTL: 3,651.24 um x 2,440.80 um (1.50:1)
+max = 8912000                    # from 46% starting utilization; the host subsystem abuts its north edge
