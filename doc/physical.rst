@@ -265,6 +265,72 @@ design-rule repairs run, so it is buffered as an ordinary net. Its worst slew on
 routed estimates was 0.367 ns in run top-route-2 and 0.300 ns in trial
 top-trunk-1.
 
+9.9.1 Clock gating
+------------------
+
+Every register group that keeps its value through idle cycles takes its
+clock from one ``ipm_clock_gate``, a wrapper of the kit's ``sdlclkp`` cell.
+The gate's enable comes from the issue or valid pipeline that decides
+whether the group takes a value that is read: the write decode of a
+register-file word or scalar register, the valid bit of the stage ahead of
+a pipeline stage, or the load condition of a held register. Its test
+enable is ``scan_en``, so every gated register shifts. A group with a
+reset, synchronous or asynchronous, has its gate held open while that
+reset is asserted, so that the reset acts at clock edges in simulation as
+in the flops. The register files and the pipeline stages keep their gates
+open in reset as well. The other groups without a reset (the SRAM read
+captures, the sequencer's instruction and element data and the pclk copy
+of the command word) have the gate's reset input tied high, so that they
+hold through a reset as they did with a hold multiplexer.
+
+Pipeline data registers behind a gate no longer load in cycles without an
+operation, and their contents in those cycles are never read. The FMA
+result reaches the partial sum and the register file only with ``done``,
+the reduction captures and sums are read only with their valid bits, and
+the pivot result is defined only when it is valid (datapath chapter,
+section 3.7). The counts of gates and gated flops per unit are given in
+section 9.11.
+
+The registers below stay ungated, because they load every cycle or belong
+to the reset and crossing logic. They are 1,011 of the top's 5,754 flops
+and 91 of the tile's 5,690.
+
+==================  ===============================================  =========================================
+Unit                Registers                                        Reason
+==================  ===============================================  =========================================
+tile                ``rst_q``                                        reset re-timing flop
+tile                ``cmd_valid_q``, ``pipe_valid_q``, ``ps_valid``  valid pipeline, loads every cycle
+tile                ``cmd_op_q``, ``pipe_min_q``                     picks the identity that an idle lane
+                                                                     sends, read every cycle
+lane                ``ps_word``, ``ps_error``                        partial sum, a new word every cycle
+FMA                 stage valid bits, ``valid_out``, ``error``       valid pipeline and its flag
+``u_rbn``           ``capture_valid``, ``capture_error``, adder      valid pipeline and error flags
+                    valid bits and ``error``
+``u_rbn``           ``bc_q``                                         broadcast launch, takes the selected word
+                                                                     every cycle
+``u_pivot``         ``valid``, ``error`` of both units               valid pipeline and its flag
+``u_seq``           ``state``, ``drain_q``, ``done_q``, ``x_valid``  state and slot control, cleared in
+                                                                     empty slots
+``u_seq``           expansion control (``e_valid`` to ``e_ctl``),    element control, zero in empty slots
+                    ``t_ctl``
+``u_seq``           ``t_data`` and the delay lines (``u_pre_*``,     shift registers, each stage takes the
+                    ``u_mode``, ``u_late_*``, ``u_pivot_*``,         one before it every cycle
+                    ``u_read_select``)
+``u_seq``           ``code_q``, ``converged_q``, ``flag_q``          five flops written in any cycle of a
+                                                                     solve
+SRAM wrappers       ``p0_read_q``, ``p1_read_q``                     read flags, load every cycle
+``u_host``          ``start``, ``abort``, ``ld_ready``,              control flags, load every cycle
+                    ``host_we``, ``host_re``, ``read_p1``,
+                    ``read_p2``, ``held``, ``sol_valid``,
+                    ``out_status``, ``state``, ``cmd_took``
+``u_host``          ``dirty``, APB ``apb_pslverr``,                  single flags of the handshakes and the
+                    ``ctrl_issue_q``, ``judged``, ``status_took``,   APB port
+                    ``status_known``, ``irq``, handshake ``req``,
+                    ``ack``, ``taken``
+``u_host``          ``ipm_sync`` and ``ipm_reset_sync`` stages       synchronizers
+top, ``u_host``     ``ipm_reset_stage`` flops (nine)                 reset re-timing flops
+==================  ===============================================  =========================================
+
 9.10 RTL freeze and outline
 ===========================
 
@@ -316,7 +382,9 @@ to it in logic levels, looking both ways. A cell equally near on both sides
 goes to the register that it feeds. The boundary column counts the cells
 whose two sides lie in different units, or that are equally near to two
 units on one side, and so bounds how far a unit's figure can move between
-its neighbours. Areas
+its neighbours. A flop is counted as gated when its clock pin is driven by
+a clock gate, directly or through buffers and inverters, and a clock gate
+is counted with the unit that holds most of the flops it clocks. Areas
 are the kit's typical Liberty areas. Synthesis maps every register to a
 plain flop, which the layout replaces with a scan flop, so the placed area
 is higher. The tables between the two comments below are written by
@@ -328,53 +396,53 @@ the checked-in RTL, so every table names the commit that it came from.
 .. begin cell breakdown, written by scripts/cell_breakdown.py
 
 The standard cells of ``ipm_top``, synthesized from the RTL of commit
-765b698, are listed below by unit.
+f74bd2c, are listed below by unit.
 
-=================  ======  =====  ===========  ==========  =====  ========
-Unit               Cells   Flops  Clock gates  Area (um2)  Share  Boundary
-=================  ======  =====  ===========  ==========  =====  ========
-``u_pivot``        12,301  2,134  0            106,353     32.8%  155
-``u_rbn``          10,357  1,092  0            79,870      24.6%  491
-``u_seq``          8,754   1,286  0            74,572      23.0%  606
-``u_host``         2,150   582    0            26,474      8.2%   759
-``u_step``         1,740   256    0            17,111      5.3%   1,211
-``u_ram_ctg0``     333     66     0            3,483       1.1%   194
-``u_ram_ctg1``     334     66     0            3,441       1.1%   195
-``u_ram_itr0``     328     66     0            3,438       1.1%   190
-``u_ram_dyn0``     325     66     0            3,391       1.0%   187
-``u_ram_dyn1``     275     66     0            2,984       0.9%   137
-``u_ram_itr1``     248     66     0            2,840       0.9%   110
-unassigned         26      0      0            98          0.0%   0
-``u_step_reset``   3       1      0            41          0.0%   2
-``u_seq_reset``    2       1      0            36          0.0%   1
-``u_tile0_reset``  2       1      0            36          0.0%   0
-``u_tile1_reset``  2       1      0            36          0.0%   0
-``u_tile2_reset``  2       1      0            36          0.0%   0
-``u_tile3_reset``  2       1      0            36          0.0%   0
-``u_pivot_reset``  1       1      0            25          0.0%   0
-``u_rbn_reset``    1       1      0            25          0.0%   0
-total              37,186  5,754  0            324,329     100%   4,238
-=================  ======  =====  ===========  ==========  =====  ========
+=================  ======  =====  ===========  ===========  ==========  =====  ========
+Unit               Cells   Flops  Clock gates  Gated flops  Area (um2)  Share  Boundary
+=================  ======  =====  ===========  ===========  ==========  =====  ========
+``u_pivot``        12,413  2,134  32           2,101        106,219     32.5%  133
+``u_seq``          9,800   1,286  5            454          85,227      26.1%  611
+``u_rbn``          10,425  1,092  7            1,011        80,159      24.5%  473
+``u_host``         1,796   582    13           537          23,493      7.2%   765
+``u_step``         1,720   256    8            256          16,054      4.9%   1,456
+``u_ram_ctg0``     286     66     2            64           3,047       0.9%   218
+``u_ram_itr0``     257     66     2            64           2,760       0.8%   189
+``u_ram_dyn0``     250     66     2            64           2,690       0.8%   182
+``u_ram_dyn1``     238     66     2            64           2,474       0.8%   169
+``u_ram_ctg1``     196     66     2            64           2,310       0.7%   128
+``u_ram_itr1``     174     66     2            64           2,170       0.7%   106
+unassigned         26      0      0            0            98          0.0%   0
+``u_seq_reset``    3       1      0            0            39          0.0%   2
+``u_pivot_reset``  2       1      0            0            36          0.0%   1
+``u_tile0_reset``  2       1      0            0            36          0.0%   0
+``u_tile1_reset``  2       1      0            0            36          0.0%   0
+``u_tile2_reset``  2       1      0            0            36          0.0%   0
+``u_tile3_reset``  2       1      0            0            36          0.0%   0
+``u_rbn_reset``    2       1      0            0            35          0.0%   1
+``u_step_reset``   2       1      0            0            29          0.0%   1
+total              37,598  5,754  77           4,743        326,984     100%   4,435
+=================  ======  =====  ===========  ===========  ==========  =====  ========
 
 Outside the standard cells the netlist holds 4 x ``ipm_tile``, 6 x
 ``sky130_sram_2kbyte_1rw1r_32x512_8``.
 
 The standard cells of ``ipm_tile``, synthesized from the RTL of commit
-294de09, are listed below by unit.
+f74bd2c, are listed below by unit.
 
-==========================  ======  =====  ===========  ==========  =====  ========
-Unit                        Cells   Flops  Clock gates  Area (um2)  Share  Boundary
-==========================  ======  =====  ===========  ==========  =====  ========
-``g_lane[0].u_lane.u_rf``   6,116   2,048  64           71,771      30.6%  4,004
-``g_lane[1].u_lane.u_rf``   6,047   2,048  64           71,475      30.5%  3,935
-``g_lane[1].u_lane.u_fma``  4,624   683    0            41,741      17.8%  460
-``g_lane[0].u_lane.u_fma``  4,623   683    0            41,380      17.6%  476
-``ipm_tile`` itself         648     162    0            6,534       2.8%   476
-``g_lane[1].u_lane``        68      33     0            861         0.4%   35
-``g_lane[0].u_lane``        67      33     0            851         0.4%   34
-unassigned                  3       0      0            11          0.0%   0
-total                       22,196  5,690  128          234,624     100%   9,420
-==========================  ======  =====  ===========  ==========  =====  ========
+==========================  ======  =====  ===========  ===========  ==========  =====  ========
+Unit                        Cells   Flops  Clock gates  Gated flops  Area (um2)  Share  Boundary
+==========================  ======  =====  ===========  ===========  ==========  =====  ========
+``g_lane[0].u_lane.u_rf``   6,109   2,048  64           2,048        71,840      30.6%  3,997
+``g_lane[1].u_lane.u_rf``   6,044   2,048  64           2,048        71,484      30.5%  3,932
+``g_lane[0].u_lane.u_fma``  4,623   683    5            678          41,525      17.7%  465
+``g_lane[1].u_lane.u_fma``  4,578   683    5            678          41,212      17.6%  450
+``ipm_tile`` itself         687     162    6            147          6,904       2.9%   502
+``g_lane[1].u_lane``        67      33     0            0            856         0.4%   34
+``g_lane[0].u_lane``        67      33     0            0            855         0.4%   34
+unassigned                  3       0      0            0            11          0.0%   0
+total                       22,178  5,690  144          5,599        234,686     100%   9,414
+==========================  ======  =====  ===========  ===========  ==========  =====  ========
 
 .. end cell breakdown
 
@@ -396,6 +464,40 @@ capture and broadcast registers of all four tiles. The six SRAM wrappers
 hold the read-data capture registers (66 flops each). The 26 unassigned
 cells drive output bits that are constant (the zero fields of the solution
 beat and the top's scan outputs before stitching).
+
+The clock gates and gated flops of each unit are compared below for the
+RTL of commit 1c51d12 (release 1.1, gates in the register files only) and
+the RTL of commit f74bd2c (section 9.9.1). Both were synthesized by the same
+script with the same settings. The figures of commit 1c51d12 were counted by
+the breakdown script of this commit, since release 1.1's script has no
+gated-flop column.
+
+==================  ======  ===========  ===========  ===========  ===========
+Unit                Flops   Gates        Gated flops  Gates        Gated flops
+                            (1c51d12)    (1c51d12)    (f74bd2c)    (f74bd2c)
+==================  ======  ===========  ===========  ===========  ===========
+``u_pivot``         2,134   0            0            32           2,101
+``u_rbn``           1,092   0            0            7            1,011
+``u_seq``           1,286   0            0            5            454
+``u_host``          582     0            0            13           537
+``u_step``          256     0            0            8            256
+SRAM wrappers (6)   396     0            0            12           384
+reset stages (8)    8       0            0            0            0
+``ipm_top`` total   5,754   0            0            77           4,743
+register files      4,096   128          4,096        128          4,096
+FMA lanes (2)       1,366   0            0            10           1,356
+tile's own          162     0            0            6            147
+lanes' own (2)      66      0            0            0            0
+``ipm_tile`` total  5,690   128          4,096        144          5,599
+==================  ======  ===========  ===========  ===========  ===========
+
+With every tile counted, the gated flops rise from 16,384 of 28,514
+(57.5%) to 27,139 (95.2%). The synthesized area of the top's standard
+cells rises by 2,655 um2 (0.8%) and that of the tile by 62 um2. At the top
+the gates take 1,445 um2 and the hold multiplexers of the former enable
+registers are gone, which shrinks the host, the step unit and the SRAM
+wrappers by 8,164 um2, but the sequencer grows by 1,046 cells and
+10,655 um2. The cause of that growth was not traced.
 
 The placed count grows mostly at two steps, timing-driven global placement
 and the clock stage (the tree, the port buffers and the first setup and hold

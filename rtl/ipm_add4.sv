@@ -7,6 +7,8 @@ module ipm_add4
   import ipm_pkg::*;
 (
   input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0][31:0] x,
   input  logic             mode,
   input  logic             valid_in,
@@ -79,8 +81,18 @@ module ipm_add4
   logic             s1_mode;
   logic             s1_error;
   logic             s1_valid;
+  logic             s1_clk;
 
-  always_ff @(posedge clk) begin
+  // A stage's data is read only with its valid bit, so it loads only then.
+  ipm_clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (valid_in),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     for (int i = 0; i < 4; i++) begin
       s1_aligned[i] <= aligned[i];
       s1_sign[i]    <= x[i][31];
@@ -91,8 +103,9 @@ module ipm_add4
     s1_minimum   <= minimum;
     s1_mode      <= mode;
     s1_error     <= mode ? |nan : |special;
-    s1_valid     <= valid_in;
   end
+
+  always_ff @(posedge clk) s1_valid <= valid_in;
 
   // ==========================================================================
   // Stage 2: signed sum and magnitude
@@ -119,8 +132,17 @@ module ipm_add4
   logic        s2_mode;
   logic        s2_error;
   logic        s2_valid;
+  logic        s2_clk;
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s1_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_magnitude <= magnitude;
     s2_sign      <= sum[52];
     s2_largest   <= s1_largest;
@@ -129,8 +151,9 @@ module ipm_add4
     s2_minimum   <= s1_minimum;
     s2_mode      <= s1_mode;
     s2_error     <= s1_error;
-    s2_valid     <= s1_valid;
   end
+
+  always_ff @(posedge clk) s2_valid <= s1_valid;
 
   // ==========================================================================
   // Stage 3: normalize, round and select
@@ -144,6 +167,7 @@ module ipm_add4
   logic               overflow;
   logic [31:0]        next_result;
   logic               next_error;
+  logic               result_clk;
 
   ipm_fp_lzc #(
     .WIDTH (52)
@@ -184,8 +208,17 @@ module ipm_add4
     end
   end
 
+  ipm_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (s2_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) result <= next_result;
+
   always_ff @(posedge clk) begin
-    result    <= next_result;
     error     <= next_error & s2_valid;
     valid_out <= s2_valid;
   end

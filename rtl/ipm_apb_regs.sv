@@ -6,6 +6,7 @@
 module ipm_apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clk_ready,
 
   // APB3
@@ -77,6 +78,9 @@ module ipm_apb_regs (
   logic        ctrl_issue_q;
   logic        irq_set;
   logic        irq_clear;
+  logic        read_clk;
+  logic        size_clk;
+  logic        tol_clk;
 
   // An access is judged in its setup cycle, or later with PREADY low: when
   // its setup cycle fell inside the reset, and for a CTRL write until the
@@ -132,17 +136,29 @@ module ipm_apb_regs (
   // from flops. The master holds the address and data into the access cycle.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      apb_prdata   <= '0;
       apb_pslverr  <= 1'b0;
       ctrl_issue_q <= 1'b0;
       judged       <= 1'b0;
     end else begin
-      if (judge && !apb_pwrite)
-        apb_prdata <= read_value;
       apb_pslverr  <= judge & (~mapped | (apb_pwrite & (apb_paddr == ADDR_CTRL) & ctrl_error));
       ctrl_issue_q <= judge & apb_pwrite & (apb_paddr == ADDR_CTRL) & ctrl_issue;
       judged       <= judge | (judged & ~access_done);
     end
+  end
+
+  ipm_clock_gate u_read_gate (
+    .clk     (pclk),
+    .en      (judge && !apb_pwrite),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      apb_prdata <= '0;
+    else
+      apb_prdata <= read_value;
   end
 
   // ---------------------------------------------------------------- command
@@ -151,23 +167,41 @@ module ipm_apb_regs (
   assign status_clear = cmd_send & write_start;
 
   // ---------------------------------------------------------------- SIZE and TOL
-  always_ff @(posedge pclk or negedge rst_n) begin
+  ipm_clock_gate u_size_gate (
+    .clk     (pclk),
+    .en      (write_access && apb_paddr == ADDR_SIZE),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
     if (!rst_n) begin
       size_nx    <= RESET_NX;
       size_nu    <= RESET_NU;
       size_n     <= RESET_N;
       size_limit <= RESET_LIMIT;
-      tol        <= RESET_TOL;
-    end else if (write_access) begin
-      if (apb_paddr == ADDR_SIZE) begin
-        size_nx    <= apb_pwdata[3:0];
-        size_nu    <= apb_pwdata[10:8];
-        size_n     <= apb_pwdata[19:16];
-        size_limit <= apb_pwdata[31:24];
-      end
-      if (apb_paddr == ADDR_TOL)
-        tol <= apb_pwdata;
+    end else begin
+      size_nx    <= apb_pwdata[3:0];
+      size_nu    <= apb_pwdata[10:8];
+      size_n     <= apb_pwdata[19:16];
+      size_limit <= apb_pwdata[31:24];
     end
+  end
+
+  ipm_clock_gate u_tol_gate (
+    .clk     (pclk),
+    .en      (write_access && apb_paddr == ADDR_TOL),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (tol_clk)
+  );
+
+  always_ff @(posedge tol_clk or negedge rst_n) begin
+    if (!rst_n)
+      tol <= RESET_TOL;
+    else
+      tol <= apb_pwdata;
   end
 
   // ---------------------------------------------------------------- interrupt

@@ -7,6 +7,8 @@ module ipm_fma
   import ipm_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] c,
@@ -79,8 +81,20 @@ module ipm_fma
   logic [1:0]         s1_op;
   logic               s1_error;
   logic               s1_valid;
+  logic               s1_clk;
 
-  always_ff @(posedge clk) begin
+  // Each stage's data is clocked only in the cycles that its valid bit
+  // carries an operation in. The valid bits and the error flag load every
+  // cycle, and the result is read only where valid_out is set.
+  ipm_clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (valid_in),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_a_significand    <= a_zero ? 24'd0 : {1'b1, a[22:0]};
     s1_b_significand    <= b_zero ? 24'd0 : {1'b1, b[22:0]};
     s1_c_significand    <= c_zero ? 24'd0 : {1'b1, c[22:0]};
@@ -98,8 +112,9 @@ module ipm_fma
     s1_a_below          <= a[31] & !a_zero;
     s1_op               <= op;
     s1_error            <= operation_error;
-    s1_valid            <= valid_in;
   end
+
+  always_ff @(posedge clk) s1_valid <= valid_in;
 
   // ==========================================================================
   // Stage 2: partial products, C alignment, MIN
@@ -178,8 +193,17 @@ module ipm_fma
   logic               s2_min_op;
   logic               s2_error;
   logic               s2_valid;
+  logic               s2_clk;
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s1_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_product_low   <= c_dominant ? 50'(!s1_product_zero) : {13'd0, product_low, 1'b0};
     s2_product_high  <= c_dominant ? 36'd0 : product_high;
     s2_c_term        <= c_term;
@@ -191,8 +215,9 @@ module ipm_fma
     s2_minimum       <= minimum;
     s2_min_op        <= s1_op == PE_MIN || s1_op == PE_CMIN;
     s2_error         <= s1_error;
-    s2_valid         <= s1_valid;
   end
+
+  always_ff @(posedge clk) s2_valid <= s1_valid;
 
   // ==========================================================================
   // Stage 3: signed sum
@@ -211,8 +236,17 @@ module ipm_fma
   logic               s3_min_op;
   logic               s3_error;
   logic               s3_valid;
+  logic               s3_clk;
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_s3_gate (
+    .clk     (clk),
+    .en      (s2_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_sum           <= sum;
     s3_product_sign  <= s2_product_sign;
     s3_both_zero     <= s2_both_zero;
@@ -221,8 +255,9 @@ module ipm_fma
     s3_minimum       <= s2_minimum;
     s3_min_op        <= s2_min_op;
     s3_error         <= s2_error;
-    s3_valid         <= s2_valid;
   end
+
+  always_ff @(posedge clk) s3_valid <= s2_valid;
 
   // ==========================================================================
   // Stage 4: magnitude and leading zeros
@@ -253,8 +288,17 @@ module ipm_fma
   logic               s4_min_op;
   logic               s4_error;
   logic               s4_valid;
+  logic               s4_clk;
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_s4_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_magnitude     <= magnitude;
     s4_leading_zeros <= leading_zeros;
     s4_sum_zero      <= sum_zero;
@@ -265,8 +309,9 @@ module ipm_fma
     s4_minimum       <= s3_minimum;
     s4_min_op        <= s3_min_op;
     s4_error         <= s3_error;
-    s4_valid         <= s3_valid;
   end
+
+  always_ff @(posedge clk) s4_valid <= s3_valid;
 
   // ==========================================================================
   // Stage 5: normalize, round and select
@@ -278,6 +323,7 @@ module ipm_fma
   logic               overflow;
   logic [31:0]        next_result;
   logic               next_error;
+  logic               result_clk;
 
   assign normalized       = s4_magnitude << s4_leading_zeros;
   assign leading_exponent = s4_base_exponent + 12'sd75 - 12'(s4_leading_zeros);
@@ -310,8 +356,17 @@ module ipm_fma
     end
   end
 
+  ipm_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (s4_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) result <= next_result;
+
   always_ff @(posedge clk) begin
-    result    <= next_result;
     error     <= next_error & s4_valid;
     valid_out <= s4_valid;
   end

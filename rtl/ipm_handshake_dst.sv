@@ -8,6 +8,7 @@ module ipm_handshake_dst #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             req,
   input  logic [WIDTH-1:0] data,
@@ -21,6 +22,7 @@ module ipm_handshake_dst #(
 
   logic req_sync;
   logic taken;
+  logic word_clk;
 
   ipm_sync #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
@@ -46,12 +48,20 @@ module ipm_handshake_dst #(
   end
 
   // ---------------------------------------------------------------- capture
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (take || clear),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n)
       word <= '0;
     else if (take)
       word <= data;
-    else if (clear)
+    else
       word <= '0;
   end
 

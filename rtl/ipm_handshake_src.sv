@@ -8,6 +8,7 @@ module ipm_handshake_src #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             send,
   input  logic [WIDTH-1:0] send_data,
@@ -20,6 +21,7 @@ module ipm_handshake_src #(
 );
 
   logic ack_sync;
+  logic data_clk;
 
   ipm_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (clk),
@@ -40,10 +42,17 @@ module ipm_handshake_src #(
 
   // The held word has no reset. A reset in mid-handshake must not move it
   // while the other side may still be sampling it.
-  always_ff @(posedge clk) begin
-    if (send)
-      data <= send_data;
-  end
+  // The data register has no reset, so its gate stays shut in reset and
+  // the word is kept through it.
+  ipm_clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (send),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) data <= send_data;
 
   assign pending = req | ack_sync;
   assign acked   = req & ack_sync;

@@ -18,6 +18,7 @@ module ipm_host (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        pclk,
   input  logic        presetn,
 
@@ -146,6 +147,7 @@ module ipm_host (
   ipm_apb_regs u_regs (
     .pclk         (pclk),
     .rst_n        (apb_rst_n),
+    .scan_en      (scan_en),
     .clk_ready    (clk_rst_pclk_n),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
@@ -170,6 +172,7 @@ module ipm_host (
   ipm_handshake_src #(.WIDTH(53)) u_cmd_src (
     .clk       (pclk),
     .rst_n     (link_pclk_rst_n),
+    .scan_en   (scan_en),
     .send      (cmd_send),
     .send_data (cmd_word),
     .pending   (cmd_pending),
@@ -182,6 +185,7 @@ module ipm_host (
   ipm_handshake_dst #(.WIDTH(80)) u_status_dst (
     .clk         (pclk),
     .rst_n       (link_pclk_rst_n),
+    .scan_en     (scan_en),
     .req         (status_req),
     .data        (status_held),
     .ack         (status_ack),
@@ -195,6 +199,7 @@ module ipm_host (
   ipm_handshake_dst #(.WIDTH(2)) u_cmd_dst (
     .clk         (clk),
     .rst_n       (link_clk_rst_n),
+    .scan_en     (scan_en),
     .req         (cmd_req),
     .data        (cmd_held[52:51]),
     .ack         (cmd_ack),
@@ -207,6 +212,7 @@ module ipm_host (
   ipm_handshake_src #(.WIDTH(80)) u_status_src (
     .clk       (clk),
     .rst_n     (link_clk_rst_n),
+    .scan_en   (scan_en),
     .send      (status_send),
     .send_data (status_word),
     .pending   (status_pending),
@@ -220,6 +226,7 @@ module ipm_host (
     .clk                (clk),
     .rst_n              (host_rst_n),
     .link_rst_n         (link_clk_rst_n),
+    .scan_en            (scan_en),
     .cmd_take           (cmd_take),
     .cmd_code           (cmd_code),
     .cmd_config         (cmd_held[50:0]),
@@ -258,6 +265,7 @@ module ipm_host (
   ipm_host_stream u_stream (
     .clk         (clk),
     .rst_n       (host_rst_n),
+    .scan_en     (scan_en),
     .go          (stream_go),
     .cfg_nx      (cfg_nx),
     .cfg_nu      (cfg_nu),

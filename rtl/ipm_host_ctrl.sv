@@ -7,6 +7,7 @@ module ipm_host_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        scan_en,
 
   // command crossing
   input  logic        cmd_take,
@@ -78,6 +79,9 @@ module ipm_host_ctrl (
   logic [14:0] status;
   logic        solve_end;
   logic        ld_accept;
+  logic        config_clk;
+  logic        report_clk;
+  logic        load_clk;
 
   // ---------------------------------------------------------------- commands
   always_ff @(posedge clk or negedge link_rst_n) begin
@@ -99,23 +103,35 @@ module ipm_host_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start          <= 1'b0;
-      abort          <= 1'b0;
+      start <= 1'b0;
+      abort <= 1'b0;
+    end else begin
+      start <= run_start;
+      abort <= run_abort;
+    end
+  end
+
+  ipm_clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (run_start),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_nx         <= '0;
       cfg_nu         <= '0;
       cfg_n          <= '0;
       cfg_iter_limit <= '0;
       cfg_tol        <= '0;
     end else begin
-      start <= run_start;
-      abort <= run_abort;
-      if (run_start) begin
-        cfg_nx         <= cmd_config[3:0];
-        cfg_nu         <= cmd_config[6:4];
-        cfg_n          <= cmd_config[10:7];
-        cfg_iter_limit <= cmd_config[18:11];
-        cfg_tol        <= cmd_config[50:19];
-      end
+      cfg_nx         <= cmd_config[3:0];
+      cfg_nu         <= cmd_config[6:4];
+      cfg_n          <= cmd_config[10:7];
+      cfg_iter_limit <= cmd_config[18:11];
+      cfg_tol        <= cmd_config[50:19];
     end
   end
 
@@ -145,7 +161,15 @@ module ipm_host_ctrl (
                           solver_code != 3'd0, 1'b1, 1'b0};
 
   // ---------------------------------------------------------------- status fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate u_report_gate (
+    .clk     (clk),
+    .en      (run_start || solve_end || (status_acked && status_held_end)),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       done         <= 1'b0;
       code         <= '0;
@@ -170,7 +194,7 @@ module ipm_host_ctrl (
       solve_cycles <= solver_cycles;
       iter_cycles  <= solver_iter_cycles;
       report_end   <= 1'b1;
-    end else if (status_acked && status_held_end) begin
+    end else begin
       report_end   <= 1'b0;
     end
   end
@@ -199,19 +223,31 @@ module ipm_host_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ld_ready   <= 1'b0;
-      host_we    <= 1'b0;
+      ld_ready <= 1'b0;
+      host_we  <= 1'b0;
+    end else begin
+      ld_ready <= (state_next == HOST_IDLE) & ~solver_busy;
+      host_we  <= ld_accept & (ld_data[63:60] == KIND_WRITE) & (ld_data[59:56] <= LAST_MEM);
+    end
+  end
+
+  ipm_clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (ld_accept),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_mem   <= '0;
       host_waddr <= '0;
       host_wdata <= '0;
     end else begin
-      ld_ready <= (state_next == HOST_IDLE) & ~solver_busy;
-      host_we  <= ld_accept & (ld_data[63:60] == KIND_WRITE) & (ld_data[59:56] <= LAST_MEM);
-      if (ld_accept) begin
-        host_mem   <= ld_data[58:56];
-        host_waddr <= ld_data[40:32];
-        host_wdata <= ld_data[31:0];
-      end
+      host_mem   <= ld_data[58:56];
+      host_waddr <= ld_data[40:32];
+      host_wdata <= ld_data[31:0];
     end
   end
 

@@ -6,6 +6,7 @@
 module ipm_host_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        go,
   input  logic [3:0]  cfg_nx,
@@ -61,6 +62,9 @@ module ipm_host_stream (
   logic [2:0]  out_element;
   logic [31:0] out_value;
   logic [3:0]  out_kind;
+  logic        order_clk;
+  logic        read_clk;
+  logic        beat_clk;
 
   // ---------------------------------------------------------------- word address
   // u(k)[j] is word 12k+8+j and x(k)[i] is word 12k+i of itr0.
@@ -88,7 +92,15 @@ module ipm_host_stream (
                      & ~host_re & ~read_p1 & ~data_ready & out_free;
 
   // ---------------------------------------------------------------- element order
-  always_ff @(posedge clk or negedge rst_n) begin
+  ipm_clock_gate u_order_gate (
+    .clk     (clk),
+    .en      (go || issue || load_status),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase   <= GEN_IDLE;
       stage   <= '0;
@@ -111,7 +123,7 @@ module ipm_host_stream (
           phase <= GEN_STATUS;
         end
       end
-    end else if (load_status) begin
+    end else begin
       phase <= GEN_IDLE;
     end
   end
@@ -119,53 +131,80 @@ module ipm_host_stream (
   // ---------------------------------------------------------------- reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_re      <= 1'b0;
-      host_raddr   <= '0;
-      read_p1      <= 1'b0;
-      read_p2      <= 1'b0;
-      held         <= 1'b0;
-      read_state   <= 1'b0;
-      read_stage   <= '0;
-      read_element <= '0;
+      host_re <= 1'b0;
+      read_p1 <= 1'b0;
+      read_p2 <= 1'b0;
+      held    <= 1'b0;
     end else begin
       host_re <= issue;
       read_p1 <= host_re;
       read_p2 <= read_p1;
       held    <= data_ready & ~move;
-      if (issue) begin
-        host_raddr   <= address;
-        read_state   <= (phase == GEN_STATE);
-        read_stage   <= stage;
-        read_element <= element;
-      end
+    end
+  end
+
+  ipm_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (issue),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_raddr   <= '0;
+      read_state   <= 1'b0;
+      read_stage   <= '0;
+      read_element <= '0;
+    end else begin
+      host_raddr   <= address;
+      read_state   <= (phase == GEN_STATE);
+      read_stage   <= stage;
+      read_element <= element;
     end
   end
 
   // ---------------------------------------------------------------- output beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sol_valid   <= 1'b0;
-      out_status  <= 1'b0;
+      sol_valid  <= 1'b0;
+      out_status <= 1'b0;
+    end else if (move) begin
+      sol_valid  <= 1'b1;
+      out_status <= 1'b0;
+    end else if (load_status) begin
+      sol_valid  <= 1'b1;
+      out_status <= 1'b1;
+    end else if (sol_ready) begin
+      sol_valid  <= 1'b0;
+      out_status <= 1'b0;
+    end
+  end
+
+  ipm_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (move || load_status),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_state   <= 1'b0;
       out_stage   <= '0;
       out_element <= '0;
       out_value   <= '0;
     end else if (move) begin
-      sol_valid   <= 1'b1;
-      out_status  <= 1'b0;
       out_state   <= read_state;
       out_stage   <= read_stage;
       out_element <= read_element;
       out_value   <= host_rdata;
-    end else if (load_status) begin
-      sol_valid   <= 1'b1;
-      out_status  <= 1'b1;
+    end else begin
       out_stage   <= '0;
       out_element <= '0;
       out_value   <= status_beat;
-    end else if (sol_ready) begin
-      sol_valid   <= 1'b0;
-      out_status  <= 1'b0;
     end
   end
 

@@ -75,6 +75,8 @@ module ipm_lane
   // ---------------------------------------------------------------- FMA pipeline
   ipm_fma u_fma (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a         (operand_a),
     .b         (operand_b),
     .c         (operand_c),

@@ -8,6 +8,7 @@ module ipm_pivot
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  op,
   input  logic [31:0] operand,
   output logic [31:0] result,
@@ -24,6 +25,7 @@ module ipm_pivot
   ipm_recip u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .valid_in  (op == PIV_RECIP),
     .operand   (operand),
     .result    (recip_result),
@@ -34,6 +36,7 @@ module ipm_pivot
   ipm_sqrt u_sqrt (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .valid_in  (op == PIV_SQRT),
     .operand   (operand),
     .result    (sqrt_result),

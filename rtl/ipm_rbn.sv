@@ -8,6 +8,7 @@ module ipm_rbn
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic [TILES-1:0]                  ps_valid,
   input  logic [TILES-1:0][LANES*32-1:0]    ps_data,
@@ -32,6 +33,7 @@ module ipm_rbn
   logic [LANES-1:0]                  lane_error;
   logic [LANES-1:0]                  lane_valid;
   logic [LANES-1:0][31:0]            bc_q;
+  logic                              capture_clk;
 
   // ---------------------------------------------------------------- capture, T+8
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,7 +46,16 @@ module ipm_rbn
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The words and the mode are read only with capture_valid.
+  ipm_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (|ps_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_mode <= red_mode;
     capture_data <= ps_data;
   end
@@ -61,6 +72,8 @@ module ipm_rbn
 
     ipm_add4 u_add4 (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .x         (operands),
       .mode      (capture_mode),
       .valid_in  (capture_valid),

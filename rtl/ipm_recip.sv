@@ -8,6 +8,7 @@ module ipm_recip
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic [31:0] operand,
   output logic [31:0] result,
@@ -38,24 +39,54 @@ module ipm_recip
   logic               sign         [STEPS+1];
   logic               fault        [STEPS+1];
   logic [STEPS+2:0]   valid;
+  logic               entry_clk;
+  logic [23:0]        entry_divisor;
+  logic [23:0]        entry_remainder;
+  logic [DIGITS-1:0]  entry_quotient;
+  logic signed [11:0] entry_exponent_out;
+  logic               entry_sign;
+  logic               entry_fault;
+
+  // stage data clocked with its valid bit
+  ipm_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (valid_in),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (entry_clk)
+  );
 
   // the partial remainder starts at 0.5, below every divisor
-  always_ff @(posedge clk) begin
-    divisor[0]      <= {1'b1, operand[22:0]};
-    remainder[0]    <= 24'h40_0000;
-    quotient[0]     <= '0;
-    exponent_out[0] <= 12'sd253 - 12'(exponent);
-    sign[0]         <= operand[31];
-    fault[0]        <= zero | special;
+  always_ff @(posedge entry_clk) begin
+    entry_divisor      <= {1'b1, operand[22:0]};
+    entry_remainder    <= 24'h40_0000;
+    entry_quotient     <= '0;
+    entry_exponent_out <= 12'sd253 - 12'(exponent);
+    entry_sign         <= operand[31];
+    entry_fault        <= zero | special;
   end
+
+  assign divisor[0]      = entry_divisor;
+  assign remainder[0]    = entry_remainder;
+  assign quotient[0]     = entry_quotient;
+  assign exponent_out[0] = entry_exponent_out;
+  assign sign[0]         = entry_sign;
+  assign fault[0]        = entry_fault;
 
   // ==========================================================================
   // Recurrence
   // ==========================================================================
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
-    logic [23:0]       next_remainder;
-    logic [DIGITS-1:0] next_quotient;
+    logic [23:0]        next_remainder;
+    logic [DIGITS-1:0]  next_quotient;
+    logic               step_clk;
+    logic [23:0]        stage_divisor;
+    logic [23:0]        stage_remainder;
+    logic [DIGITS-1:0]  stage_quotient;
+    logic signed [11:0] stage_exponent_out;
+    logic               stage_sign;
+    logic               stage_fault;
 
     always_comb begin
       logic [24:0] doubled;
@@ -73,14 +104,29 @@ module ipm_recip
       end
     end
 
-    always_ff @(posedge clk) begin
-      divisor[step+1]      <= divisor[step];
-      remainder[step+1]    <= next_remainder;
-      quotient[step+1]     <= next_quotient;
-      exponent_out[step+1] <= exponent_out[step];
-      sign[step+1]         <= sign[step];
-      fault[step+1]        <= fault[step];
+    ipm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (valid[step]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      stage_divisor      <= divisor[step];
+      stage_remainder    <= next_remainder;
+      stage_quotient     <= next_quotient;
+      stage_exponent_out <= exponent_out[step];
+      stage_sign         <= sign[step];
+      stage_fault        <= fault[step];
     end
+
+    assign divisor[step+1]      = stage_divisor;
+    assign remainder[step+1]    = stage_remainder;
+    assign quotient[step+1]     = stage_quotient;
+    assign exponent_out[step+1] = stage_exponent_out;
+    assign sign[step+1]         = stage_sign;
+    assign fault[step+1]        = stage_fault;
   end
 
   // ==========================================================================
@@ -94,6 +140,8 @@ module ipm_recip
   logic               overflow;
   logic [31:0]        rounded_q;
   logic               fault_q;
+  logic               round_clk;
+  logic               result_clk;
 
   // the top quotient bit is set only for a divisor of exactly 1.0
   assign final_quotient   = quotient[STEPS];
@@ -111,12 +159,30 @@ module ipm_recip
     .overflow  (overflow)
   );
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_round_gate (
+    .clk     (clk),
+    .en      (valid[STEPS]),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (round_clk)
+  );
+
+  ipm_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (valid[STEPS+1]),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     rounded_q <= (fault[STEPS] | overflow) ? FP_QNAN : rounded;
     fault_q   <= fault[STEPS] | overflow;
-    result    <= rounded_q;
-    error     <= fault_q & valid[STEPS+1];
   end
+
+  always_ff @(posedge result_clk) result <= rounded_q;
+
+  always_ff @(posedge clk) error <= fault_q & valid[STEPS+1];
 
   // ==========================================================================
   // Valid

@@ -8,6 +8,7 @@ module ipm_seq
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // ---------------------------------------------------------------- host
   input  logic                        start,
@@ -252,6 +253,12 @@ module ipm_seq
   logic [31:0]         iter_span_q;
   logic [31:0]         iter_max_q;
 
+  logic                config_clk;
+  logic                instr_clk;
+  logic                counter_clk;
+  logic                element_clk;
+  logic                figure_clk;
+
   // ---------------------------------------------------------------- instruction decode
   logic [3:0]          x_opcode;
   vec_t                x_vec;
@@ -376,13 +383,21 @@ module ipm_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (start_now),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       nx_q    <= 4'd1;
       nu_q    <= 3'd1;
       n_q     <= 4'd1;
       limit_q <= 8'd1;
-    end else if (start_now) begin
+    end else begin
       nx_q    <= cfg_nx;
       nu_q    <= cfg_nu;
       n_q     <= cfg_n;
@@ -394,15 +409,40 @@ module ipm_seq
   // The instruction register runs one cycle ahead of the expansion register.
   // KSET, KLOOP and ITER update k and the count at the end of that cycle, so
   // the next slot already sees the new values.
-  always_ff @(posedge clk) begin
-    if (start_now || (x_go && slot_last)) begin
-      x_instr <= rom_instr;
-    end
-  end
+  // The instruction and element data registers have no reset, so their
+  // gates stay shut in reset and the registers hold through it.
+  ipm_clock_gate u_instr_gate (
+    .clk     (clk),
+    .en      (start_now || (x_go && slot_last)),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (instr_clk)
+  );
+
+  always_ff @(posedge instr_clk) x_instr <= rom_instr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
+    end else if (start_now) begin
+      x_valid <= 1'b1;
+    end else if (x_go && slot_last) begin
+      x_valid <= x_opcode != OP_HALT;
+    end else if (!x_go) begin
+      x_valid <= 1'b0;
+    end
+  end
+
+  ipm_clock_gate u_counter_gate (
+    .clk     (clk),
+    .en      (start_now || x_go),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (!rst_n) begin
       x_pc    <= '0;
       x_inner <= '0;
       x_outer <= '0;
@@ -410,16 +450,14 @@ module ipm_seq
       k_q     <= '0;
       iter_q  <= '0;
     end else if (start_now) begin
-      x_valid <= 1'b1;
       x_pc    <= '0;
       x_inner <= '0;
       x_outer <= '0;
       x_wait  <= '0;
       k_q     <= '0;
       iter_q  <= '0;
-    end else if (x_go) begin
+    end else begin
       if (slot_last) begin
-        x_valid <= x_opcode != OP_HALT;
         x_pc    <= next_pc;
         x_inner <= '0;
         x_outer <= '0;
@@ -455,8 +493,6 @@ module ipm_seq
         default: begin
         end
       endcase
-    end else begin
-      x_valid <= 1'b0;
     end
   end
 
@@ -535,15 +571,21 @@ module ipm_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_go) begin
-      e_check_x <= x_ctl.x;
-      e_check_y <= x_ctl.y;
-      e_ra_addr <= mem_address(x_vec.ra, x_inner, x_outer, k_q);
-      e_rb_addr <= mem_address(x_vec.rb, x_inner, x_outer, k_q);
-      e_data    <= x_elem_data;
-      e_bcast   <= x_elem_bcast;
-    end
+  ipm_clock_gate u_element_gate (
+    .clk     (clk),
+    .en      (x_go),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (element_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
+    e_check_x <= x_ctl.x;
+    e_check_y <= x_ctl.y;
+    e_ra_addr <= mem_address(x_vec.ra, x_inner, x_outer, k_q);
+    e_rb_addr <= mem_address(x_vec.rb, x_inner, x_outer, k_q);
+    e_data    <= x_elem_data;
+    e_bcast   <= x_elem_bcast;
   end
 
   // ---------------------------------------------------------------- results
@@ -552,18 +594,10 @@ module ipm_seq
       code_q      <= ERR_NONE;
       converged_q <= 1'b0;
       flag_q      <= 1'b0;
-      cycles_q    <= '0;
-      iter_open_q <= 1'b0;
-      iter_span_q <= '0;
-      iter_max_q  <= '0;
     end else if (start_now) begin
       code_q      <= ERR_NONE;
       converged_q <= 1'b0;
       flag_q      <= 1'b0;
-      cycles_q    <= '0;
-      iter_open_q <= 1'b0;
-      iter_span_q <= '0;
-      iter_max_q  <= '0;
     end else begin
       // Errors of elements still in flight after HALT are kept as well.
       if (active && code_q == ERR_NONE) begin
@@ -581,18 +615,38 @@ module ipm_seq
       if (running && e_valid && e_halt) begin
         converged_q <= flag_q;
       end
+    end
+  end
 
-      if (e_valid) begin
-        cycles_q <= cycles_q + 32'd1;
-        if (e_itstart) begin
-          iter_open_q <= 1'b1;
-          iter_span_q <= 32'd1;
-        end else begin
-          iter_span_q <= iter_span_q + 32'd1;
-        end
-        if (e_iter && iter_open_q && (iter_span_q + 32'd1) > iter_max_q) begin
-          iter_max_q <= iter_span_q + 32'd1;
-        end
+  ipm_clock_gate u_figure_gate (
+    .clk     (clk),
+    .en      (start_now || e_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (figure_clk)
+  );
+
+  always_ff @(posedge figure_clk) begin
+    if (!rst_n) begin
+      cycles_q    <= '0;
+      iter_open_q <= 1'b0;
+      iter_span_q <= '0;
+      iter_max_q  <= '0;
+    end else if (start_now) begin
+      cycles_q    <= '0;
+      iter_open_q <= 1'b0;
+      iter_span_q <= '0;
+      iter_max_q  <= '0;
+    end else begin
+      cycles_q <= cycles_q + 32'd1;
+      if (e_itstart) begin
+        iter_open_q <= 1'b1;
+        iter_span_q <= 32'd1;
+      end else begin
+        iter_span_q <= iter_span_q + 32'd1;
+      end
+      if (e_iter && iter_open_q && (iter_span_q + 32'd1) > iter_max_q) begin
+        iter_max_q <= iter_span_q + 32'd1;
       end
     end
   end

@@ -8,6 +8,7 @@ module ipm_sqrt
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic [31:0] operand,
   output logic [31:0] result,
@@ -39,15 +40,36 @@ module ipm_sqrt
   logic [7:0]         exponent_out [STEPS+1];
   logic               fault        [STEPS+1];
   logic [STEPS+2:0]   valid;
+  logic               entry_clk;
+  logic [24:0]        entry_radicand;
+  logic [26:0]        entry_remainder;
+  logic [DIGITS-1:0]  entry_root;
+  logic [7:0]         entry_exponent_out;
+  logic               entry_fault;
+
+  // stage data clocked with its valid bit
+  ipm_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (valid_in),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (entry_clk)
+  );
 
   // an even unbiased exponent takes the significand one place up
-  always_ff @(posedge clk) begin
-    radicand[0]     <= exponent[0] ? {1'b0, 1'b1, operand[22:0]} : {1'b1, operand[22:0], 1'b0};
-    remainder[0]    <= '0;
-    root[0]         <= '0;
-    exponent_out[0] <= exponent_sum[8:1];
-    fault[0]        <= zero | special | operand[31];
+  always_ff @(posedge entry_clk) begin
+    entry_radicand     <= exponent[0] ? {1'b0, 1'b1, operand[22:0]} : {1'b1, operand[22:0], 1'b0};
+    entry_remainder    <= '0;
+    entry_root         <= '0;
+    entry_exponent_out <= exponent_sum[8:1];
+    entry_fault        <= zero | special | operand[31];
   end
+
+  assign radicand[0]     = entry_radicand;
+  assign remainder[0]    = entry_remainder;
+  assign root[0]         = entry_root;
+  assign exponent_out[0] = entry_exponent_out;
+  assign fault[0]        = entry_fault;
 
   // ==========================================================================
   // Recurrence
@@ -56,6 +78,12 @@ module ipm_sqrt
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [26:0]       next_remainder;
     logic [DIGITS-1:0] next_root;
+    logic              step_clk;
+    logic [24:0]       stage_radicand;
+    logic [26:0]       stage_remainder;
+    logic [DIGITS-1:0] stage_root;
+    logic [7:0]        stage_exponent_out;
+    logic              stage_fault;
 
     always_comb begin
       logic [49:0] wide;
@@ -79,13 +107,27 @@ module ipm_sqrt
       end
     end
 
-    always_ff @(posedge clk) begin
-      radicand[step+1]     <= radicand[step];
-      remainder[step+1]    <= next_remainder;
-      root[step+1]         <= next_root;
-      exponent_out[step+1] <= exponent_out[step];
-      fault[step+1]        <= fault[step];
+    ipm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (valid[step]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      stage_radicand     <= radicand[step];
+      stage_remainder    <= next_remainder;
+      stage_root         <= next_root;
+      stage_exponent_out <= exponent_out[step];
+      stage_fault        <= fault[step];
     end
+
+    assign radicand[step+1]     = stage_radicand;
+    assign remainder[step+1]    = stage_remainder;
+    assign root[step+1]         = stage_root;
+    assign exponent_out[step+1] = stage_exponent_out;
+    assign fault[step+1]        = stage_fault;
   end
 
   // ==========================================================================
@@ -96,6 +138,8 @@ module ipm_sqrt
   logic        overflow;
   logic [31:0] rounded_q;
   logic        fault_q;
+  logic        round_clk;
+  logic        result_clk;
 
   ipm_fp_round #(
     .WIDTH (DIGITS + 1)
@@ -108,12 +152,30 @@ module ipm_sqrt
     .overflow  (overflow)
   );
 
-  always_ff @(posedge clk) begin
+  ipm_clock_gate u_round_gate (
+    .clk     (clk),
+    .en      (valid[STEPS]),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (round_clk)
+  );
+
+  ipm_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (valid[STEPS+1]),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     rounded_q <= (fault[STEPS] | overflow) ? FP_QNAN : rounded;
     fault_q   <= fault[STEPS] | overflow;
-    result    <= rounded_q;
-    error     <= fault_q & valid[STEPS+1];
   end
+
+  always_ff @(posedge result_clk) result <= rounded_q;
+
+  always_ff @(posedge clk) error <= fault_q & valid[STEPS+1];
 
   // ==========================================================================
   // Valid

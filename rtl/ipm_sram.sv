@@ -8,6 +8,7 @@ module ipm_sram #(
 ) (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -26,6 +27,8 @@ module ipm_sram #(
   logic [31:0] dout1;
   logic        p0_read_q;
   logic        p1_read_q;
+  logic        p0_capture_clk;
+  logic        p1_capture_clk;
 
   assign p0_active = p0_en & ~test_mode;
   assign p1_active = p1_en & ~test_mode;
@@ -52,9 +55,29 @@ module ipm_sram #(
   always_ff @(posedge clk) begin
     p0_read_q <= p0_active & ~p0_we;
     p1_read_q <= p1_active;
-    if (p0_read_q) p0_rdata <= dout0;
-    if (p1_read_q) p1_rdata <= dout1;
   end
+
+  // The capture registers have no reset, so their gates stay shut in reset
+  // and the last read word is kept through it.
+  ipm_clock_gate u_p0_gate (
+    .clk     (clk),
+    .en      (p0_read_q),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (p0_capture_clk)
+  );
+
+  ipm_clock_gate u_p1_gate (
+    .clk     (clk),
+    .en      (p1_read_q),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (p1_capture_clk)
+  );
+
+  always_ff @(posedge p0_capture_clk) p0_rdata <= dout0;
+
+  always_ff @(posedge p1_capture_clk) p1_rdata <= dout1;
 
   // ---------------------------------------------------------------- checks
 `ifndef SYNTHESIS

@@ -8,6 +8,7 @@ module ipm_step
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [3:0]                   size_nx,
   input  logic [2:0]                   size_nu,
@@ -68,18 +69,35 @@ module ipm_step
 
   assign red_word = red_result[sw_red_lane];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scalar_q <= '0;
-    end else begin
-      for (int index = 0; index < SCALARS; index++) begin
-        if (sw_piv_en && int'(sw_piv_idx) == index) begin
-          scalar_q[index] <= pivot_result;
-        end else if (sw_red_en && int'(sw_red_idx) == index) begin
-          scalar_q[index] <= red_word;
-        end
+  // One clock gate a register, opened by either of its two writes
+  for (genvar index = 0; index < SCALARS; index++) begin : g_scalar
+    logic        piv_write;
+    logic        red_write;
+    logic        scalar_clk;
+    logic [31:0] value;
+
+    assign piv_write = sw_piv_en && int'(sw_piv_idx) == index;
+    assign red_write = sw_red_en && int'(sw_red_idx) == index;
+
+    ipm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (piv_write || red_write),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (scalar_clk)
+    );
+
+    always_ff @(posedge scalar_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (piv_write) begin
+        value <= pivot_result;
+      end else begin
+        value <= red_word;
       end
     end
+
+    assign scalar_q[index] = value;
   end
 
   // ---------------------------------------------------------------- scalar sources

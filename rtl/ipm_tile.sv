@@ -38,8 +38,6 @@ module ipm_tile
   localparam int PIPE = FMA_STAGES;
 
   typedef struct packed {
-    logic             valid;
-    logic             min;
     logic [RF_AW-1:0] d;
     logic             wr;
     logic             ps;
@@ -47,48 +45,85 @@ module ipm_tile
   } wb_t;
 
   logic                   rst_q;
-  pe_cmd_t                cmd_q;
+  logic                   cmd_valid_q;
+  logic [1:0]             cmd_op_q;
+  logic                   cmd_neg_q;
+  logic                   cmd_asel_q;
+  logic                   cmd_bsel_q;
+  logic [1:0]             cmd_csel_q;
+  logic [RF_AW-1:0]       cmd_a_q;
+  logic [RF_AW-1:0]       cmd_b_q;
+  logic [RF_AW-1:0]       cmd_c_q;
+  wb_t                    cmd_wb_q;
+  logic                   cmd_clk;
   logic [LANES-1:0]       en_q;
   logic [LANES-1:0][31:0] bc_q;
+  logic [PIPE:1]          pipe_valid_q;
+  logic [PIPE:1]          pipe_min_q;
+  logic [PIPE:0]          pipe_valid;
+  logic [PIPE:0]          pipe_min;
   wb_t                    pipe [PIPE+1];
   wb_t                    wb;
 
   // ---------------------------------------------------------------- input registers
   always_ff @(posedge clk) rst_q <= rst_n;
 
+  // The operation code also picks the identity that an idle lane sends, so
+  // it loads every cycle with the valid bit.
   always_ff @(posedge clk) begin
-    if (!rst_q) cmd_q.valid <= 1'b0;
-    else        cmd_q.valid <= cmd_valid;
-    cmd_q.op   <= cmd_op;
-    cmd_q.neg  <= cmd_neg;
-    cmd_q.asel <= cmd_asel;
-    cmd_q.bsel <= cmd_bsel;
-    cmd_q.csel <= cmd_csel;
-    cmd_q.a    <= cmd_a;
-    cmd_q.b    <= cmd_b;
-    cmd_q.c    <= cmd_c;
-    cmd_q.d    <= cmd_d;
-    cmd_q.wr   <= cmd_wr;
-    cmd_q.ps   <= cmd_ps;
-    en_q       <= cmd_en;
+    if (!rst_q) cmd_valid_q <= 1'b0;
+    else        cmd_valid_q <= cmd_valid;
+    cmd_op_q <= cmd_op;
+  end
+
+  ipm_clock_gate u_cmd_gate (
+    .clk     (clk),
+    .en      (cmd_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_q),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_neg_q  <= cmd_neg;
+    cmd_asel_q <= cmd_asel;
+    cmd_bsel_q <= cmd_bsel;
+    cmd_csel_q <= cmd_csel;
+    cmd_a_q    <= cmd_a;
+    cmd_b_q    <= cmd_b;
+    cmd_c_q    <= cmd_c;
+    cmd_wb_q   <= '{d: cmd_d, wr: cmd_wr, ps: cmd_ps, en: cmd_en};
     bc_q       <= bc_data;
   end
 
   // ---------------------------------------------------------------- write-back pipe
-  assign pipe[0] = '{
-    valid: cmd_q.valid,
-    min:   cmd_q.op == PE_MIN || cmd_q.op == PE_CMIN,
-    d:     cmd_q.d,
-    wr:    cmd_q.wr,
-    ps:    cmd_q.ps,
-    en:    en_q
-  };
+  assign en_q       = cmd_wb_q.en;
+  assign pipe[0]    = cmd_wb_q;
+  assign pipe_valid = {pipe_valid_q, cmd_valid_q};
+  assign pipe_min   = {pipe_min_q, cmd_op_q == PE_MIN || cmd_op_q == PE_CMIN};
 
+  always_ff @(posedge clk) begin
+    if (!rst_q) pipe_valid_q <= '0;
+    else        pipe_valid_q <= pipe_valid[PIPE-1:0];
+    pipe_min_q <= pipe_min[PIPE-1:0];
+  end
+
+  // The write-back fields of a stage are read only while its valid bit is set.
   for (genvar s = 1; s <= PIPE; s++) begin : g_pipe
-    always_ff @(posedge clk) begin
-      pipe[s] <= pipe[s-1];
-      if (!rst_q) pipe[s].valid <= 1'b0;
-    end
+    logic stage_clk;
+    wb_t  stage;
+
+    ipm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pipe_valid[s-1]),
+      .scan_en (scan_en),
+      .rst_n   (rst_q),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) stage <= pipe[s-1];
+
+    assign pipe[s] = stage;
   end
 
   assign wb = pipe[PIPE];
@@ -99,21 +134,21 @@ module ipm_tile
       .clk        (clk),
       .rst_n      (rst_q),
       .scan_en    (scan_en),
-      .issue      (cmd_q.valid & en_q[l]),
-      .op         (cmd_q.op),
-      .neg        (cmd_q.neg),
-      .asel       (cmd_q.asel),
-      .bsel       (cmd_q.bsel),
-      .csel       (cmd_q.csel),
-      .addr_a     (cmd_q.a),
-      .addr_b     (cmd_q.b),
-      .addr_c     (cmd_q.c),
+      .issue      (cmd_valid_q & en_q[l]),
+      .op         (cmd_op_q),
+      .neg        (cmd_neg_q),
+      .asel       (cmd_asel_q),
+      .bsel       (cmd_bsel_q),
+      .csel       (cmd_csel_q),
+      .addr_a     (cmd_a_q),
+      .addr_b     (cmd_b_q),
+      .addr_c     (cmd_c_q),
       .bc_own     (bc_q[l]),
       .bc_other   (bc_q[LANES-1-l]),
-      .done       (wb.valid & wb.en[l]),
-      .done_write (wb.valid & wb.en[l] & wb.wr),
+      .done       (pipe_valid[PIPE] & wb.en[l]),
+      .done_write (pipe_valid[PIPE] & wb.en[l] & wb.wr),
       .done_addr  (wb.d),
-      .done_min   (wb.min),
+      .done_min   (pipe_min[PIPE]),
       .ps_word    (ps_data[32*l +: 32]),
       .ps_error   (ps_error[l])
     );
@@ -121,7 +156,7 @@ module ipm_tile
 
   always_ff @(posedge clk) begin
     if (!rst_q) ps_valid <= 1'b0;
-    else        ps_valid <= wb.valid & wb.ps;
+    else        ps_valid <= pipe_valid[PIPE] & wb.ps;
   end
 
   // ---------------------------------------------------------------- scan

@@ -81,6 +81,7 @@ module ipm_top
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .pclk               (pclk),
     .presetn            (presetn),
     .apb_psel           (apb_psel),
@@ -226,6 +227,7 @@ module ipm_top
   ipm_seq u_seq (
     .clk                (clk),
     .rst_n              (seq_rst_n),
+    .scan_en            (scan_en),
     .start              (start),
     .abort              (abort),
     .cfg_nx             (cfg_nx),
@@ -281,6 +283,7 @@ module ipm_top
   ipm_step u_step (
     .clk          (clk),
     .rst_n        (step_rst_n),
+    .scan_en      (scan_en),
     .size_nx      (size_nx),
     .size_nu      (size_nu),
     .size_n       (size_n),
@@ -419,6 +422,7 @@ module ipm_top
   ipm_rbn u_rbn (
     .clk          (clk),
     .rst_n        (rbn_rst_n),
+    .scan_en      (scan_en),
     .ps_valid     (ps_valid),
     .ps_data      (ps_data),
     .ps_error     (ps_error),
@@ -437,6 +441,7 @@ module ipm_top
   ipm_pivot u_pivot (
     .clk          (clk),
     .rst_n        (pivot_rst_n),
+    .scan_en      (scan_en),
     .op           (piv_op),
     .operand      (red_result[0]),
     .result       (pivot_result),
@@ -509,6 +514,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_DYN0)) u_ram_dyn0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[0]),
     .p0_we     (p0_we[0]),
     .p0_addr   (p0_addr[0]),
@@ -522,6 +528,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_DYN1)) u_ram_dyn1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[1]),
     .p0_we     (p0_we[1]),
     .p0_addr   (p0_addr[1]),
@@ -535,6 +542,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_CTG0)) u_ram_ctg0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[2]),
     .p0_we     (p0_we[2]),
     .p0_addr   (p0_addr[2]),
@@ -548,6 +556,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_CTG1)) u_ram_ctg1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[3]),
     .p0_we     (p0_we[3]),
     .p0_addr   (p0_addr[3]),
@@ -561,6 +570,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_ITR0)) u_ram_itr0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[4]),
     .p0_we     (p0_we[4]),
     .p0_addr   (p0_addr[4]),
@@ -574,6 +584,7 @@ module ipm_top
   ipm_sram #(.WORDS_USED(WORDS_ITR1)) u_ram_itr1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .p0_en     (p0_en[5]),
     .p0_we     (p0_we[5]),
     .p0_addr   (p0_addr[5]),

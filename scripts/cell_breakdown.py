@@ -27,6 +27,7 @@ LEVELS = [
 ]
 
 STANDARD_PREFIX = "sky130_fd_sc_hd__"
+CLOCK_PINS = ("CLK", "CLK_N")
 
 BEGIN_MARK = ".. begin cell breakdown"
 END_MARK = ".. end cell breakdown"
@@ -66,7 +67,8 @@ def read_areas(paths):
 
 # ---------------------------------------------------------------- units
 # Instances are named u_* and generate scopes g_*. Any other component of a
-# flattened name is a register or a field inside the unit.
+# flattened name is a register or a field inside the unit. A generate scope
+# that ends the path holds registers of the unit around it.
 SCOPE = re.compile(r"^[ug]_\w*(\[\d+\])?$")
 
 
@@ -76,6 +78,8 @@ def unit_of(name, depth):
         if not SCOPE.match(component) or len(scopes) == depth:
             break
         scopes.append(component)
+    while scopes and scopes[-1].startswith("g_"):
+        scopes.pop()
     return ".".join(scopes) if scopes else ""
 
 
@@ -128,6 +132,31 @@ def breakdown(module, modules, cells, areas, depth):
     if unknown:
         raise NetlistError(f"{level}: cells in no Liberty file or netlist: {', '.join(sorted(unknown)[:8])}")
 
+    # Nets that carry a gated clock, from a clock gate through buffers and
+    # inverters
+    gated_nets = {}
+    queue = deque((net, driver) for net, driver in drivers.items()
+                  if kinds[driver] != "block" and cells[module.instances[driver].cell].clock_gate)
+    while queue:
+        net, gate = queue.popleft()
+        if net in gated_nets:
+            continue
+        gated_nets[net] = gate
+        for load in loads.get(net, ()):
+            cell = cells.get(module.instances[load].cell)
+            if kinds.get(load) == "logic" and cell.pass_polarity() is not None:
+                for pin in cell.outputs():
+                    for bit in module.instances[load].pins.get(pin, ()):
+                        if bit[0] != "const":
+                            queue.append((nets.find(bit), gate))
+
+    def clock_net(index):
+        for pin in CLOCK_PINS:
+            for bit in module.instances[index].pins.get(pin, ()):
+                if bit[0] != "const":
+                    return nets.find(bit)
+        return None
+
     fanout = defaultdict(set)
     fanin = defaultdict(set)
     for net, driver in drivers.items():
@@ -138,6 +167,20 @@ def breakdown(module, modules, cells, areas, depth):
     # Registers and SRAM macros anchor their units; a hard block does not.
     anchors = {index: unit_of(module.instances[index].name, depth)
                for index, kind in kinds.items() if kind in ("register", "macro")}
+
+    # A clock gate counts with most of the registers that it clocks.
+    gated_units = defaultdict(Counter)
+    gated_flops = set()
+    for index, kind in kinds.items():
+        gate = gated_nets.get(clock_net(index)) if kind == "register" else None
+        if gate is not None and not cells[module.instances[index].cell].clock_gate:
+            gated_flops.add(index)
+            gated_units[gate][anchors[index]] += 1
+    gate_units = {}
+    for gate, units in gated_units.items():
+        gate_units[gate] = sorted(units, key=lambda unit: (-units[unit], unit))[0]
+        if gate in anchors:
+            anchors[gate] = gate_units[gate]
 
     tied = set()
 
@@ -174,7 +217,7 @@ def breakdown(module, modules, cells, areas, depth):
     launch_distance, launch_unit = nearest(fanout, fanin)
     capture_distance, capture_unit = nearest(fanin, fanout)
 
-    rows = defaultdict(lambda: {"cells": 0, "flops": 0, "gates": 0, "area": 0.0, "boundary": 0})
+    rows = defaultdict(lambda: {"cells": 0, "flops": 0, "gates": 0, "gated": 0, "area": 0.0, "boundary": 0})
     macros = Counter()
     for index, kind in kinds.items():
         instance = module.instances[index]
@@ -183,6 +226,8 @@ def breakdown(module, modules, cells, areas, depth):
             continue
         if kind == "register":
             unit = anchors[index]
+        elif index in gate_units:
+            unit = gate_units[index]
         else:
             before = launch_distance.get(index)
             after = capture_distance.get(index)
@@ -202,6 +247,8 @@ def breakdown(module, modules, cells, areas, depth):
             row["gates"] += 1
         elif kind == "register":
             row["flops"] += 1
+            if index in gated_flops:
+                row["gated"] += 1
     if not rows:
         raise NetlistError(f"{level} holds no standard cell")
     return rows, macros
@@ -239,7 +286,7 @@ def source_commit(netlist):
 
 # ---------------------------------------------------------------- tables
 def table(level, rows, macros, commit):
-    header = ["Unit", "Cells", "Flops", "Clock gates", "Area (um2)", "Share", "Boundary"]
+    header = ["Unit", "Cells", "Flops", "Clock gates", "Gated flops", "Area (um2)", "Share", "Boundary"]
     area = sum(row["area"] for row in rows.values())
     body = []
     for unit in sorted(rows, key=lambda unit: (-rows[unit]["area"], unit)):
@@ -250,11 +297,11 @@ def table(level, rows, macros, commit):
             name = unit
         else:
             name = f"``{unit}``"
-        body.append([name, f"{row['cells']:,}", f"{row['flops']:,}", f"{row['gates']:,}",
+        body.append([name, f"{row['cells']:,}", f"{row['flops']:,}", f"{row['gates']:,}", f"{row['gated']:,}",
                      f"{row['area']:,.0f}", f"{100 * row['area'] / area:.1f}%", f"{row['boundary']:,}"])
-    totals = [sum(row[key] for row in rows.values()) for key in ("cells", "flops", "gates", "boundary")]
-    body.append(["total", f"{totals[0]:,}", f"{totals[1]:,}", f"{totals[2]:,}", f"{area:,.0f}", "100%",
-                 f"{totals[3]:,}"])
+    totals = [sum(row[key] for row in rows.values()) for key in ("cells", "flops", "gates", "gated", "boundary")]
+    body.append(["total", f"{totals[0]:,}", f"{totals[1]:,}", f"{totals[2]:,}", f"{totals[3]:,}", f"{area:,.0f}",
+                 "100%", f"{totals[4]:,}"])
 
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
