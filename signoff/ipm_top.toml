@@ -32,19 +32,19 @@ sdc = ["constraints/ipm_top/shift.sdc"]
 # ============================================================================
 # The layout was made with run-time copies of the abstracts that give every
 # input pin a gate area, so that the antenna rules see the wires into them.
+# The SRAM's Liberty copy holds its address and mask pins to 0.5 ns, the SRAM
+# library's default limit, in place of 0.04 ns, the end of its tables, which
+# no cell meets. It is the only view of the macro, so it serves every corner.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "ipm_tile"
 lef = "build/ipm_top/macros/ipm_tile.lef"
 gds = "build/ipm_tile/final.gds"
 lib = { slow = "build/ipm_tile/views/ipm_tile_ss_100C_1v60.lib", typical = "build/ipm_tile/views/ipm_tile_tt_025C_1v80.lib", fast = "build/ipm_tile/views/ipm_tile_ff_n40C_1v95.lib" }
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the library meets; the SDC holds them to 0.5 ns, the library's default, over which their setup and hold tables are constant"
 
 # ============================================================================
 # Ports

@@ -128,9 +128,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 # ============================================================================
 # SRAM pin limits
 # ============================================================================
-# The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no
-# cell of the library meets. The timer takes pin limits only from Liberty, so
-# the whole design is held to 0.5 ns, the SRAM library's default limit, and
-# the SRAM pins are judged against it. Their setup and hold values are the
-# same at every slew that the Liberty lists.
-set_max_transition 0.5 [current_design]
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns, the end of
+# its tables, which no cell of the library meets. The layout and sign-off
+# read a run-time copy of that Liberty that holds those pins to 0.5 ns, the
+# SRAM library's own default limit, over which their setup and hold values
+# are constant. Every other net keeps the cell library's limits, so no
+# design-wide limit is set here.

@@ -22,8 +22,12 @@ GATE_AREA = 0.06
 LAYER_GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;")
 
 # The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
-# which stops design repair. The constraints hold those pins to 0.5 ns.
+# the end of its tables, which no cell of the library meets and which stops
+# design repair. The copy holds those pins to the SRAM library's own default
+# limit instead, so that the timer and sign-off judge them there and every
+# other net against the cell library's limits.
 SRAM_PIN_SLEW = "0.04"
+DEFAULT_SLEW = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", re.M)
 
 
 def fail(message):
@@ -79,12 +83,16 @@ def lef_with_gate_area(text):
 
 
 # ---------------------------------------------------------------- Liberty
-def liberty_without_pin_slew(text):
-    pattern = re.compile(rf"^\s*max_transition\s*:\s*{re.escape(SRAM_PIN_SLEW)}\s*;\s*\n", re.M)
-    edited, removed = pattern.subn("", text)
-    if removed == 0:
+def liberty_with_default_pin_slew(text):
+    default = DEFAULT_SLEW.search(text)
+    if not default:
+        fail("no default_max_transition found")
+    limit = default.group(1)
+    pattern = re.compile(rf"^(\s*max_transition\s*:\s*){re.escape(SRAM_PIN_SLEW)}(\s*;)", re.M)
+    edited, replaced = pattern.subn(rf"\g<1>{limit}\g<2>", text)
+    if replaced == 0:
         fail(f"no pin limit of {SRAM_PIN_SLEW} ns found")
-    return edited, removed
+    return edited, replaced, limit
 
 
 def main():
@@ -101,9 +109,9 @@ def main():
         write(arguments.output, f"# {note}\n{edited}")
         print(f"macro_views: {arguments.output}: gate area added to {added} of {inputs} input pins")
     else:
-        edited, removed = liberty_without_pin_slew(text)
+        edited, replaced, limit = liberty_with_default_pin_slew(text)
         write(arguments.output, f"/* {note} */\n{edited}")
-        print(f"macro_views: {arguments.output}: {removed} pin slew limits removed")
+        print(f"macro_views: {arguments.output}: {replaced} pin slew limits set to {limit} ns")
 
 
 if __name__ == "__main__":

@@ -214,7 +214,7 @@ set extraction_rules      $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- eco
 # The routed wires are extracted with the kit's maximum RC, as the slow
-# corner is judged, and repaired with a margin under the 0.5 ns slew limit.
+# corner is judged, and repaired with a margin under the slew limits.
 set eco_rules_max         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set eco_slew_margin       20
 set eco_cap_margin        20
