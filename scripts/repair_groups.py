@@ -66,9 +66,12 @@ GROUP_TITLES = {
     "other":             "other",
 }
 
-# The top instantiates no clock gate of its own, and the tiles' gates sit
-# inside the hardened tile, so the group must stay empty at this level.
-ABSENT = {"clock-gate enable": "no clock gate"}
+# Groups that must stay empty at this level, with the reason. The top has
+# clock gates of its own since every held register group was gated.
+ABSENT = {}
+
+
+TIE_CELL = "sky130_fd_sc_hd__conb_"
 
 
 def bus(pin):
@@ -523,9 +526,13 @@ def breakdown(reference, placed, locator):
         rows[tree_group[reference_net]][kind] += 1
         per_tree[reference_net][kind] += 1
 
-    # Cells that synthesis did not have: each must be a buffer or an inverter.
+    # Cells that synthesis did not have: each must be a buffer, an inverter or
+    # a tie cell that design repair split off an overloaded tie.
     added = [name for name in placed.instances if name not in reference.instances]
+    ties = [name for name in added if placed.instances[name].cell.startswith(TIE_CELL)]
     for name in added:
+        if name in ties:
+            continue
         polarity = placed.polarity(name)
         if polarity is None:
             raise NetlistError(f"{name} ({placed.instances[name].cell}) was added but is no buffer or inverter")
@@ -585,7 +592,7 @@ def breakdown(reference, placed, locator):
         rows[group]["trees with added cells"] = len([net for net, counts in per_tree.items()
                                                      if tree_group[net] == group
                                                      and counts["buffers"] + counts["inverters"]])
-    return rows, per_tree, tree_group, tree_span, len(added)
+    return rows, per_tree, tree_group, tree_span, len(added) - len(ties), len(ties)
 
 
 # ---------------------------------------------------------------- report
@@ -594,7 +601,7 @@ COLUMNS = [("Group", None), ("Trees", "trees"), ("Trees hit", "trees with added 
            ("Median span (um)", "median span")]
 
 
-def report(rows, added, counts, reference_path, placed_path):
+def report(rows, added, ties, counts, reference_path, placed_path):
     total_added = sum(rows[group]["buffers"] + rows[group]["inverters"] for group in GROUPS)
     if total_added != added:
         raise NetlistError(f"{added} cells were added but {total_added} were given a group")
@@ -617,7 +624,7 @@ def report(rows, added, counts, reference_path, placed_path):
 
     text = [f"reference  {reference_path} ({counts[0]:,} instances)",
             f"placed     {placed_path} ({counts[1]:,} instances)",
-            f"added      {added:,}", "",
+            f"added      {added:,} buffers and inverters, {ties:,} tie cells", "",
             rule, line(header), rule] + [line(words) for words in body] + [rule]
     return "\n".join(text) + "\n"
 
@@ -743,9 +750,10 @@ def main():
         macros = read_lef(args.lef or default_lef())
         locator = Locator(components, ports, macros)
         placed_cells, placed_area = standard_cells(components, macros)
-        rows, per_tree, tree_group, tree_span, added = breakdown(modules["reference"], modules["placed"], locator)
+        rows, per_tree, tree_group, tree_span, added, ties = breakdown(modules["reference"], modules["placed"],
+                                                                      locator)
         counts = (len(modules["reference"].instances), len(modules["placed"].instances))
-        text = report(rows, added, counts, args.reference, args.placed)
+        text = report(rows, added, ties, counts, args.reference, args.placed)
         trees = tree_listing(per_tree, tree_group, tree_span, modules["reference"], args.trees)
         units = other_by_unit(modules["reference"], per_tree, tree_group)
         links = inverter_links(modules["reference"], modules["placed"])
@@ -775,7 +783,7 @@ def main():
               f"{tree['resized']:>7} {span_text:>8}  {tree['driver']}")
     if args.json:
         table = {group: {key: value for key, value in rows[group].items()} for group in GROUPS}
-        Path(args.json).write_text(json.dumps({"groups": table, "added": added, "inverter_links": links,
+        Path(args.json).write_text(json.dumps({"groups": table, "added": added, "ties": ties, "inverter_links": links,
                                                "other_by_unit": dict(units), "trees": trees}, indent=1) + "\n")
     return 0
 

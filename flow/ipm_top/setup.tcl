@@ -126,6 +126,11 @@ set clock_gate_pattern    sky130_fd_sc_hd__sdlclkp_*
 set place_density         0.28
 set place_padding         0
 set placed_setup_target   -0.6
+# The placer's timing-driven rounds repair design rules on unfinished
+# placements, whose wires are long, and kept 18,485 buffers and inverters in
+# run top-place-1 while the worst setup slack was +7.1 ns. The top keeps
+# none of them and repairs the design rules on the finished placement.
+set place_keep_repairs_below 0
 
 # conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
 set padded_masters        {sky130_fd_sc_hd__conb_1}
