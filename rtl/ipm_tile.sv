@@ -44,26 +44,26 @@ module ipm_tile
     logic [LANES-1:0] en;
   } wb_t;
 
-  logic                   rst_q;
-  logic                   cmd_valid_q;
-  logic [1:0]             cmd_op_q;
-  logic                   cmd_neg_q;
-  logic                   cmd_asel_q;
-  logic                   cmd_bsel_q;
-  logic [1:0]             cmd_csel_q;
-  logic [RF_AW-1:0]       cmd_a_q;
-  logic [RF_AW-1:0]       cmd_b_q;
-  logic [RF_AW-1:0]       cmd_c_q;
-  wb_t                    cmd_wb_q;
-  logic                   cmd_clk;
-  logic [LANES-1:0]       en_q;
-  logic [LANES-1:0][31:0] bc_q;
-  logic [PIPE:1]          pipe_valid_q;
-  logic [PIPE:1]          pipe_min_q;
-  logic [PIPE:0]          pipe_valid;
-  logic [PIPE:0]          pipe_min;
-  wb_t                    pipe [PIPE+1];
-  wb_t                    wb;
+  logic                        rst_q;
+  logic                        cmd_valid_q;
+  logic [1:0]                  cmd_op_q;
+  logic                        cmd_neg_q;
+  logic [LANES-1:0]            cmd_asel_q;
+  logic [LANES-1:0]            cmd_bsel_q;
+  logic [LANES-1:0][1:0]       cmd_csel_q;
+  logic [LANES-1:0][RF_AW-1:0] cmd_a_q;
+  logic [LANES-1:0][RF_AW-1:0] cmd_b_q;
+  logic [LANES-1:0][RF_AW-1:0] cmd_c_q;
+  wb_t                         cmd_wb_q;
+  logic                        cmd_clk;
+  logic [LANES-1:0]            en_q;
+  logic [LANES-1:0][31:0]      bc_q;
+  logic [PIPE:1]               pipe_valid_q;
+  logic [PIPE:1]               pipe_min_q;
+  logic [PIPE:0]               pipe_valid;
+  logic [PIPE:0]               pipe_min;
+  wb_t                         pipe [PIPE+1];
+  wb_t                         wb;
 
   // ---------------------------------------------------------------- input registers
   always_ff @(posedge clk) rst_q <= rst_n;
@@ -84,14 +84,19 @@ module ipm_tile
     .gclk    (cmd_clk)
   );
 
+  // Each lane takes its read addresses and operand selects from a copy of
+  // its own, so that the read decode sits beside that lane's register file.
+  // A single copy serving both register files lay in one lane's half, which
+  // cost the other lane's read path over half a nanosecond. The copies stay
+  // apart because synthesis keeps every register.
   always_ff @(posedge cmd_clk) begin
     cmd_neg_q  <= cmd_neg;
-    cmd_asel_q <= cmd_asel;
-    cmd_bsel_q <= cmd_bsel;
-    cmd_csel_q <= cmd_csel;
-    cmd_a_q    <= cmd_a;
-    cmd_b_q    <= cmd_b;
-    cmd_c_q    <= cmd_c;
+    cmd_asel_q <= {LANES{cmd_asel}};
+    cmd_bsel_q <= {LANES{cmd_bsel}};
+    cmd_csel_q <= {LANES{cmd_csel}};
+    cmd_a_q    <= {LANES{cmd_a}};
+    cmd_b_q    <= {LANES{cmd_b}};
+    cmd_c_q    <= {LANES{cmd_c}};
     cmd_wb_q   <= '{d: cmd_d, wr: cmd_wr, ps: cmd_ps, en: cmd_en};
     bc_q       <= bc_data;
   end
@@ -137,12 +142,12 @@ module ipm_tile
       .issue      (cmd_valid_q & en_q[l]),
       .op         (cmd_op_q),
       .neg        (cmd_neg_q),
-      .asel       (cmd_asel_q),
-      .bsel       (cmd_bsel_q),
-      .csel       (cmd_csel_q),
-      .addr_a     (cmd_a_q),
-      .addr_b     (cmd_b_q),
-      .addr_c     (cmd_c_q),
+      .asel       (cmd_asel_q[l]),
+      .bsel       (cmd_bsel_q[l]),
+      .csel       (cmd_csel_q[l]),
+      .addr_a     (cmd_a_q[l]),
+      .addr_b     (cmd_b_q[l]),
+      .addr_c     (cmd_c_q[l]),
       .bc_own     (bc_q[l]),
       .bc_other   (bc_q[LANES-1-l]),
       .done       (pipe_valid[PIPE] & wb.en[l]),
