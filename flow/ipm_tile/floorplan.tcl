@@ -4,17 +4,14 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- outline
-# A tap takes one site in every two tap distances of a row. That share of
-# the core is taken off the utilization given to the cells, so that cells
-# and taps together start at the target.
-set tap_width  [flow::microns [[[ord::get_db] findMaster $tap_master] getWidth]]
-set tap_share  [expr {$tap_width / (2.0 * $tap_distance)}]
-
+# The outline was frozen with the RTL. The core keeps the margins that it
+# was planned with, and the rows fill it.
+lassign $die_outline outline_width outline_height
 initialize_floorplan \
-  -utilization  [expr {100.0 * ($utilization_target - $tap_share)}] \
-  -aspect_ratio $core_aspect \
-  -core_space   [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x] \
-  -site         $place_site
+  -die_area  [list 0 0 $outline_width $outline_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+                   [expr {$outline_width - $core_margin_x}] [expr {$outline_height - $core_margin_y}]] \
+  -site      $place_site
 source $platform_dir/make_tracks.tcl
 
 set die        [[ord::get_db_block] getDieArea]

@@ -18,11 +18,11 @@ set typical_lib   $cell_lib_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set dont_use      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_0}
 
 # ---------------------------------------------------------------- floorplan
-# The core follows the synthesized cell area at 52% starting utilization,
-# taps included, with the planned outline's height to width of 640 to 600.
+# The outline was frozen with the RTL at commit 765b698 (physical section
+# 9.10), planned for 52% starting utilization, taps included.
+set die_outline           {671.94 715.86}
 set utilization_target    0.52
 set utilization_tolerance 0.01
-set core_aspect           1.0667
 set core_margin_x         5.52
 set core_margin_y         5.44
 set place_site            unithd

@@ -13,10 +13,9 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # ---------------------------------------------------------------- outline
-# The core is sized for the target utilization over every instance and the
-# taps. A tap of width w every 2d along each row takes w / 2d of the free
-# rows, so the core area A solves
-#   U A = macros + cells + (w / 2d) (A - macros).
+# The outline was frozen with the RTL. The starting utilization that it
+# gives the present netlist counts every instance and the taps, whose share
+# w / 2d of the free rows follows from a tap of width w every 2d.
 set macro_area 0.0
 set cell_area  0.0
 foreach inst [$block getInsts] {
@@ -30,13 +29,13 @@ foreach inst [$block getInsts] {
 }
 set tap_width   [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
 set tap_share   [expr {$tap_width / (2.0 * $tap_distance)}]
-set core_area   [expr {($macro_area * (1.0 - $tap_share) + $cell_area) / ($utilization_target - $tap_share)}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 100 [format "macros %.0f um2, cells %.0f um2, taps %.2f%% of free rows: core %.2f x %.2f um, die %.2f x %.2f um" \
-  $macro_area $cell_area [expr {100 * $tap_share}] $core_width $core_height $die_width $die_height]
+lassign $die_outline die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_area   [expr {$core_width * $core_height}]
+set utilization [expr {($macro_area + $cell_area + $tap_share * ($core_area - $macro_area)) / $core_area}]
+utl::info FLW 100 [format "macros %.0f um2, cells %.0f um2, taps %.2f%% of free rows: die %.2f x %.2f um, utilization %.2f%% (target %.0f%%)" \
+  $macro_area $cell_area [expr {100 * $tap_share}] $die_width $die_height [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -44,8 +44,9 @@ foreach role {slow fast typical} {
 # ---------------------------------------------------------------- floorplan
 set utilization_target    0.46
 set utilization_tolerance 0.01
-set aspect_ratio          1.5
 set core_margin           10.0
+# Outline frozen with the RTL at commit 765b698 (physical section 9.10)
+set die_outline           {3651.24 2440.80}
 set place_site            unithd
 set tap_master            sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance          14
