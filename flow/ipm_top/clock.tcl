@@ -73,6 +73,25 @@ proc pad_ahead {buffer gap tag} {
   return $pads
 }
 
+proc net_driver {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
+}
+
+# The clock gate above a leaf net of the register trees, or none
+proc gate_behind {leaf_net} {
+  set net $leaf_net
+  while {[set driver [net_driver $net]] ne ""} {
+    if {[string match $::clock_gate_pattern [[$driver getMaster] getName]]} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Register names hold brackets, which get_pins would read as a pattern, so
 # register clock pins are looked up by their full name instead.
 proc sink_arrivals {iterms {corner ""}} {
@@ -101,6 +120,7 @@ set port_net    [$clock_bterm getNet]
 set tile_pins   {}
 set sram_pins   {}
 set flop_pins   {}
+set gate_pins   {}
 foreach iterm [$port_net getITerms] {
   set master [[$iterm getInst] getMaster]
   set pin    [[$iterm getMTerm] getName]
@@ -108,6 +128,8 @@ foreach iterm [$port_net getITerms] {
     lappend tile_pins $iterm
   } elseif {[$master getName] eq $sram_master} {
     lappend sram_pins $iterm
+  } elseif {[string match $clock_gate_pattern [$master getName]] && $pin eq "CLK"} {
+    lappend gate_pins $iterm
   } elseif {[$master isSequential] && $pin eq "CLK"} {
     lappend flop_pins $iterm
   } else {
@@ -117,7 +139,43 @@ foreach iterm [$port_net getITerms] {
 if {[llength $tile_pins] != 4 || [llength $sram_pins] != 12 || [llength $flop_pins] == 0} {
   utl::error FLW 413 "clk reaches [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins and [llength $flop_pins] registers"
 }
-foreach iterm [concat $tile_pins $sram_pins $flop_pins] { $iterm disconnect }
+foreach iterm [concat $tile_pins $sram_pins] { $iterm disconnect }
+
+# Registers behind a clock gate, found through the gate's output net
+set gated_pins {}
+set gate_sinks {}
+foreach iterm $gate_pins {
+  set net [[[$iterm getInst] findITerm GCLK] getNet]
+  foreach sink [$net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    if {![[[$sink getInst] getMaster] isSequential] || [[$sink getMTerm] getName] ne "CLK"} {
+      utl::error FLW 424 "[$net getName] reaches [[$sink getInst] getName]/[[$sink getMTerm] getName], which is no register clock pin"
+    }
+    lappend gated_pins $sink
+    dict lappend gate_sinks [[$iterm getInst] getName] $sink
+  }
+}
+utl::info FLW 425 "[llength $gate_pins] clock gates with [llength $gated_pins] registers, [llength $flop_pins] registers on clk"
+
+# ---------------------------------------------------------------- register trees
+# With the tiles and SRAMs off the port, the tree builder sees only the top's
+# registers and clock gates on clk, follows the gates and balances the gated
+# trees against the free ones. Given a list of nets instead, it would build
+# no tree behind a gate that the list leaves out, and balance none. The
+# tree's root is moved onto its branch off the trunk below.
+clock_tree_synthesis \
+  -root_buf                     $clock_root_buffer \
+  -buf_list                     $clock_buffer_list \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_sink_cluster \
+  -sink_clustering_max_diameter $clock_cluster_span \
+  -balance_levels \
+  {*}[flow::options clock_tree_synthesis]
+
+set tree_roots {}
+foreach iterm [$port_net getITerms] { lappend tree_roots $iterm }
+foreach iterm $tree_roots { $iterm disconnect }
+utl::info FLW 427 "[llength $tree_roots] register tree roots moved off the clk port net"
 
 # ---------------------------------------------------------------- trunk
 # Repeaters run at an even spacing from just under the clk pin down the
@@ -170,9 +228,9 @@ utl::info FLW 414 [format "clk trunk of %d buffers from (%.1f, %.1f) to the spli
   $segments $port_x $port_y $split_x $split_y]
 
 # ---------------------------------------------------------------- register branch
-# The top's registers hang on a branch taken off the trunk buffer nearest
-# to their mean height, which keeps the tree's own wire short.
-set flop_y [mean [lmap iterm $flop_pins { lindex [pin_xy $iterm] 1 }]]
+# The tree's root moves onto a branch taken off the trunk buffer nearest to
+# the registers' mean height, which keeps the tree's own wire short.
+set flop_y [mean [lmap iterm [concat $flop_pins $gated_pins] { lindex [pin_xy $iterm] 1 }]]
 set nearest [lindex [lsort -real -index 0 [lmap entry $trunk {
   list [expr {abs([lindex $entry 1] - $flop_y)}] {*}$entry
 }]] 0]
@@ -180,24 +238,52 @@ lassign $nearest distance tap_buffer tap_y
 set tap_net     [[$tap_buffer findITerm X] getNet]
 set branch_net  [clock_net clk_registers]
 set branch      [clock_buffer clk_branch_buffer $clock_root_buffer [expr {$port_x + 12.0}] $tap_y $tap_net $branch_net]
-foreach iterm $flop_pins { $iterm connect $branch_net }
+foreach iterm $tree_roots { $iterm connect $branch_net }
 
-# ---------------------------------------------------------------- register trees
-set pclk_net [[$block findBTerm pclk] getNet]
-clock_tree_synthesis \
-  -clk_nets                     [list [$branch_net getName] [$pclk_net getName]] \
-  -root_buf                     $clock_root_buffer \
-  -buf_list                     $clock_buffer_list \
-  -sink_clustering_enable \
-  -sink_clustering_size         $clock_sink_cluster \
-  -sink_clustering_max_diameter $clock_cluster_span \
-  -balance_levels \
-  {*}[flow::options clock_tree_synthesis]
+# ---------------------------------------------------------------- gated trees
+# The tree builder balances a gate's clock pin like a register's, so the
+# registers behind a gate that needs buffers of its own come late: the SRAM
+# read captures, 32 flops along a macro's edge, 0.3 to 1.2 ns after the free
+# registers in trial runs. Such a gate's clock pin moves up the tree, one
+# level at a time, while its registers stay later than the free ones' mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set free_mean [mean [sink_arrivals $flop_pins]]
+set hoisted {}
+foreach iterm $gate_pins {
+  set sinks [dict get $gate_sinks [[$iterm getInst] getName]]
+  set late  [expr {[mean [sink_arrivals $sinks]] - $free_mean}]
+  set moves 0
+  while {$late > $clock_gate_tolerance} {
+    set net    [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq $branch_net} break
+    $iterm disconnect
+    $iterm connect $upper
+    estimate_parasitics -placement
+    set moved [expr {[mean [sink_arrivals $sinks]] - $free_mean}]
+    if {$moved < -$clock_gate_tolerance} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set late $moved
+    incr moves
+  }
+  if {$moves} { lappend hoisted [list [[$iterm getInst] getName] $moves $late] }
+}
+utl::info FLW 428 "[llength $hoisted] of [llength $gate_pins] clock gates moved up the tree"
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM clock pin gets a buffer of its own beside the macro, driven from
-# the same net as the leaf buffer of its read-data capture registers, so the
-# macro and its capture registers are clocked at nearly the same time.
+# Each SRAM clock pin gets a buffer of its own, driven from the same net as
+# the leaf buffer of its read-data capture registers, so the macro and its
+# capture registers are clocked at nearly the same time. Where the captures
+# lie behind a clock gate, the buffer is driven from the net at the gate's
+# clock pin instead, never from behind the gate, and sits beside the gate,
+# far from the macro, so that a strong buffer drives the long wire.
 set sram_groups {}
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -208,34 +294,56 @@ foreach iterm $sram_pins {
   set port [dict get {clk0 p0_rdata clk1 p1_rdata} $pin]
   set leaves {}
   set captures {}
-  foreach flop $flop_pins {
+  foreach flop [concat $flop_pins $gated_pins] {
     if {![string match "$wrapper.$port*" [[$flop getInst] getName]]} continue
     lappend captures $flop
     dict incr leaves [[$flop getNet] getName]
   }
   if {![llength $captures]} { utl::error FLW 416 "no $port capture register found beside [$inst getName]" }
   set leaf_net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
-  set leaf_driver ""
-  foreach candidate [$leaf_net getITerms] {
-    if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
+  set gate [gate_behind $leaf_net]
+  if {$gate ne ""} {
+    set parent_net [[$gate findITerm CLK] getNet]
+    lassign [pin_xy [$gate findITerm CLK]] x y
+    set buffer_x [expr {$x + 8.0}]
+    set buffer_y $y
+    set master $clock_sram_gated_buffer
+  } else {
+    set parent_net [[[net_driver $leaf_net] findITerm A] getNet]
+    lassign [pin_xy $iterm] x y
+    set box [$inst getBBox]
+    set edges [list \
+      [list [expr {$x - [$box xMin] / double($dbu)}] -12 0] \
+      [list [expr {[$box xMax] / double($dbu) - $x}] 12 0] \
+      [list [expr {$y - [$box yMin] / double($dbu)}] 0 -12] \
+      [list [expr {[$box yMax] / double($dbu) - $y}] 0 12]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
+    set buffer_x [expr {$x + $dx}]
+    set buffer_y [expr {$y + $dy}]
+    set master $clock_sram_buffer
   }
-  set parent_net [[$leaf_driver findITerm A] getNet]
-
-  lassign [pin_xy $iterm] x y
-  set box [$inst getBBox]
-  set edges [list \
-    [list [expr {$x - [$box xMin] / double($dbu)}] -12 0] \
-    [list [expr {[$box xMax] / double($dbu) - $x}] 12 0] \
-    [list [expr {$y - [$box yMin] / double($dbu)}] 0 -12] \
-    [list [expr {[$box yMax] / double($dbu) - $y}] 0 12]]
-  lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
   set name  [string map {. _} $wrapper]_$pin
   set net   [clock_net clk_$name]
-  clock_buffer clk_${name}_buffer $clock_sram_buffer [expr {$x + $dx}] [expr {$y + $dy}] $parent_net $net
+  clock_buffer clk_${name}_buffer $master $buffer_x $buffer_y $parent_net $net
   $iterm connect $net
   lappend sram_groups [list $iterm $captures]
 }
-utl::info FLW 417 "[llength $sram_groups] SRAM clock pins on buffers beside their capture registers' leaves"
+utl::info FLW 417 "[llength $sram_groups] SRAM clock pins on buffers driven beside their capture registers' leaves"
+
+# A capture group behind a gate is clocked later than the net that feeds
+# the gate, by the gate and its own tree, so the SRAM's buffer is padded
+# until the macro is clocked with its capture registers.
+estimate_parasitics -placement
+set sram_pads {}
+foreach group $sram_groups {
+  lassign $group iterm captures
+  set buffer [net_driver [$iterm getNet]]
+  set gap [expr {[mean [sink_arrivals $captures]] - [lindex [sink_arrivals [list $iterm]] 0]}]
+  if {$gap > $clock_pad_tolerance} {
+    set tag [string map {. _ / _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    set sram_pads [concat $sram_pads [pad_ahead $buffer $gap $tag]]
+  }
+}
 
 # ---------------------------------------------------------------- tile clock pins
 # The tile pins are planned at the tile's clock budget less the allowance
@@ -269,15 +377,31 @@ if {abs($tile_arrival - $tile_target) > 2 * $clock_pad_tolerance} {
 # The branch is padded at its root until the top's registers are clocked,
 # on average, when the tiles' registers are: the mean arrival at the tile
 # pins plus the tile's own mean insertion.
-set flop_arrival [mean [sink_arrivals $flop_pins]]
+set flop_arrival [mean [sink_arrivals [concat $flop_pins $gated_pins]]]
 set target       [expr {$tile_arrival + $tile_mean}]
 set gap          [expr {$target - $flop_arrival}]
 utl::info FLW 419 [format "before padding: tile pins %.3f ns, tile registers %.3f ns, top registers %.3f ns" \
   $tile_arrival $target $flop_arrival]
+# A branch that comes late moves up the trunk, one buffer at a time, while
+# the top's registers stay later than the tiles' registers.
+set trunk_inputs [lreverse [concat [list $port_net] [lmap entry [lrange $trunk 0 end-1] {
+  [[lindex $entry 0] findITerm X] getNet
+}]]]
+set index [lsearch -exact $trunk_inputs $tap_net]
+while {$gap < -$clock_pad_tolerance && $index >= 0 && $index + 1 < [llength $trunk_inputs]} {
+  incr index
+  set earlier [lindex $trunk_inputs $index]
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $earlier
+  estimate_parasitics -placement
+  set flop_arrival [mean [sink_arrivals [concat $flop_pins $gated_pins]]]
+  set gap [expr {$target - $flop_arrival}]
+  utl::info FLW 429 [format "branch moved up the trunk to %s, top registers %.3f ns" [$earlier getName] $flop_arrival]
+}
 set branch_pads {}
-if {$gap > 0} {
+if {$gap > $clock_pad_tolerance} {
   set branch_pads [pad_ahead $branch $gap branch]
-} else {
+} elseif {$gap < -$clock_pad_tolerance} {
   utl::warn FLW 423 [format "top registers %.3f ns later than the tile registers" [expr {-$gap}]]
 }
 
@@ -285,7 +409,7 @@ if {$gap > 0} {
 set fast       [flow::corner fast]
 set tile_times [sink_arrivals $tile_pins]
 set tile_fast  [sink_arrivals $tile_pins $fast]
-set flop_times [sink_arrivals $flop_pins]
+set flop_times [sink_arrivals [concat $flop_pins $gated_pins]]
 set report [open $report_dir/clock_plan.rpt w]
 puts $report [format "%-34s %s, %s" corner $slow $fast]
 puts $report [format "%-34s %.3f ns (min %.3f, max %.3f)" "tile insertion from its summary" $tile_mean $tile_first $tile_last]
@@ -302,7 +426,10 @@ foreach group $sram_groups {
   puts $report [format "%-34s %.3f ns, capture registers %.3f ns" $name \
     [lindex [sink_arrivals [list $iterm]] 0] [mean [sink_arrivals $captures]]]
 }
-foreach pad [concat $split_pads $branch_pads] {
+foreach entry $hoisted {
+  puts $report [format "%-34s moved up %d levels, %.3f ns after the free registers" {*}$entry]
+}
+foreach pad [concat $sram_pads $split_pads $branch_pads] {
   puts $report [format "%-34s %s %.3f ns" {*}$pad]
 }
 close $report

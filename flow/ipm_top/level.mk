@@ -66,7 +66,11 @@ $(TOP_SRAM_LIB): FORCE
 # the top from its floorplan.
 TOP_TILE_VIEWS := $(BUILD)/ipm_tile/views/ipm_tile.lef \
                   $(foreach role,slow typical fast,$(BUILD)/ipm_tile/views/ipm_tile_$(call corner_name,$(role)).lib)
-ipm_top_STAGE_INPUTS := $(TOP_MACRO_VIEWS) $(TOP_TILE_VIEWS)
+# The clock stage also plans the tile pins from the routed tile's insertion.
+TOP_TILE_SUMMARY := $(BUILD)/ipm_tile/reports/routed_summary.rpt
+ipm_top_STAGE_INPUTS := $(TOP_MACRO_VIEWS) $(TOP_TILE_VIEWS) $(TOP_TILE_SUMMARY)
+
+$(TOP_TILE_SUMMARY): $(BUILD)/ipm_tile/routed.ok ;
 
 $(TOP_TILE_LEF): $(BUILD)/ipm_tile/views/ipm_tile.lef FORCE
 	$(call macro_view,lef,$(BUILD)/ipm_tile/views/ipm_tile.lef,$@)

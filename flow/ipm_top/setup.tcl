@@ -157,6 +157,7 @@ set clock_split_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_8
 set clock_split_height    15.0
 set clock_sram_buffer     sky130_fd_sc_hd__clkbuf_4
+set clock_sram_gated_buffer sky130_fd_sc_hd__clkbuf_8
 # The branch is padded with small clock buffers, not delay cells. A delay
 # cell loses about 2.9 times its delay from ss to ff, a lightly loaded
 # buffer about 1.9 times, so with a delay cell the top's registers came
@@ -164,6 +165,9 @@ set clock_sram_buffer     sky130_fd_sc_hd__clkbuf_4
 # in flat timing (trial top-trunk-3, flow parasitics).
 set clock_pad_cells       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_pad_tolerance   0.04
+# A clock gate moves up the register tree while its registers come later
+# than the free registers' mean by more than this.
+set clock_gate_tolerance  0.10
 set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_list     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_cluster    20
