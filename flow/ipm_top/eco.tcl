@@ -37,13 +37,18 @@ proc eco::changed_nets {before} {
   return [dict values $nets]
 }
 
-set eco_slow   [flow::corner slow]
-set eco_spef   $build_dir/eco/max_rc.spef
+set eco_slow     [flow::corner slow]
+set eco_fast     [flow::corner fast]
+set eco_spef     $build_dir/eco/max_rc.spef
+set eco_spef_min $build_dir/eco/min_rc.spef
 file mkdir [file dirname $eco_spef]
 
+extract_parasitics -ext_model_file $eco_rules_min
+write_spef $eco_spef_min
 extract_parasitics -ext_model_file $eco_rules_max
 write_spef $eco_spef
 read_spef -corner $eco_slow $eco_spef
+read_spef -corner $eco_fast $eco_spef_min
 
 # Sign-off holds nets under case analysis to the slew limit too, while the
 # timer and the repair skip them as long as the case is set. The scan enable
@@ -89,6 +94,23 @@ dict for {name inst} $eco_clock_drivers {
 puts "eco: $eco_clock_upsized clock tree buffers upsized"
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# ---------------------------------------------------------------- timing
+# The last setup and hold misses are repaired on the extracted wires, slow
+# at the maximum RC and fast at the minimum, in func and, for hold, in
+# shift. The extraction of run top-route-5 showed the clock tree's gated
+# branches 0.6 ns apart in places where the placement estimate had them
+# within 0.2 ns.
+flow::read_constraints func
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+flow::read_constraints shift
+repair_timing -hold -hold_margin $eco_hold_margin
+flow::read_constraints func
+foreach port $case_inputs {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement

@@ -204,10 +204,12 @@ set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 # with free tracks. The 451-word program's netlist left three to five such
 # edges in the channel between the west SRAM rows with 0.12 on met1 and
 # 0.05 on met3 (trials top-route-4a and 4b), so those two layers keep
-# fewer tracks back.
+# fewer tracks back. With every held register gated and the placement's
+# repairs made once, 0.08 on met1 and 0.10 on met2 left four edges one track
+# over at SRAM corners, three horizontal and one vertical.
 set route_adjustments {
-  met1 0.08
-  met2 0.10
+  met1 0.05
+  met2 0.05
   met3 0.00
   met4 0.05
 }
@@ -226,7 +228,11 @@ set extraction_rules      $platform_dir/rcx_patterns.rules
 # The routed wires are extracted with the kit's maximum RC, as the slow
 # corner is judged, and repaired with a margin under the slew limits.
 set eco_rules_max         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set eco_rules_min         $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 set eco_slew_margin       20
+# Hold is repaired on the extracted wires of both corners, so the ECO keeps
+# a narrow margin: 0.10 ns put 1,435 hold buffers into run top-route-6.
+set eco_hold_margin       0.02
 set eco_cap_margin        20
 set eco_clock_weak_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set eco_clock_strong_buffer sky130_fd_sc_hd__clkbuf_16

@@ -40,6 +40,27 @@ foreach mode {func shift} {
 }
 flow::read_constraints func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_limits.rpt
+
+# ---------------------------------------------------------------- clock gates
+# The enable of each clock gate against the gate's clock, in func
+proc worst_to {pins kind corner} {
+  with_output_to_variable report [list report_checks -to $pins -path_delay $kind -scenes $corner -format end -digits 3]
+  if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $report -> slack]} {
+    error "no $kind path to a clock gate enable in $corner"
+  }
+  return $slack
+}
+set gates [get_cells -filter "ref_name =~ $clock_gate_pattern" *]
+if {![llength $gates]} { error "no clock gate matches $clock_gate_pattern" }
+set enables [get_pins -of_objects $gates -filter "direction == input && name == GATE"]
+set gate_setup [worst_to $enables max $slow]
+set gate_hold  [worst_to $enables min $fast]
+report_checks -to $enables -path_delay max -scenes $slow -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report_dir/routed_gate_setup.rpt
+report_checks -to $enables -path_delay min -scenes $fast -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report_dir/routed_gate_hold.rpt
+if {$gate_setup < 0} { fail gate_setup "clock gate enables miss setup by $gate_setup ns" }
+if {$gate_hold < 0}  { fail gate_hold "clock gate enables miss hold by $gate_hold ns" }
 report_clock_skew > $report_dir/routed_skew.rpt
 
 # ---------------------------------------------------------------- areas
@@ -89,6 +110,8 @@ dict for {mode corners} $timing {
     puts $summary [format "%-26s setup %7.3f  tns %8.3f  hold %7.3f ns" "$mode $corner" $setup $tns $hold]
   }
 }
+puts $summary [format "%-26s setup %7.3f ns (%s), hold %7.3f ns (%s), %d gates" "clock gate enables" \
+  $gate_setup $slow $gate_hold $fast [llength $gates]]
 foreach corner [list $slow $fast] {
   lassign [flow::clock_insertion $clock_pin $corner] first mean last count
   puts $summary [format "%-26s min %.3f  mean %.3f  max %.3f  spread %.3f ns" \
