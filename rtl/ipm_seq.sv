@@ -222,7 +222,6 @@ module ipm_seq
   logic [7:0]          limit_q;
 
   logic                x_valid;
-  logic [INSTR_W-1:0]  x_instr;
   logic [ROM_AW-1:0]   x_pc;
   logic [3:0]          x_inner;
   logic [3:0]          x_outer;
@@ -254,12 +253,12 @@ module ipm_seq
   logic [31:0]         iter_max_q;
 
   logic                config_clk;
-  logic                instr_clk;
   logic                counter_clk;
   logic                element_clk;
   logic                figure_clk;
 
   // ---------------------------------------------------------------- instruction decode
+  logic [INSTR_W-1:0]  x_instr;
   logic [3:0]          x_opcode;
   vec_t                x_vec;
   ctl_t                x_ctl;
@@ -274,8 +273,6 @@ module ipm_seq
   logic                iter_more;
   logic                take;
   logic [ROM_AW-1:0]   next_pc;
-  logic [ROM_AW-1:0]   rom_addr;
-  logic [INSTR_W-1:0]  rom_instr;
 
   assign x_opcode  = x_instr[INSTR_W-1 -: 4];
   assign x_vec     = vec_t'(x_instr[PAYLOAD_W-1:0]);
@@ -312,12 +309,15 @@ module ipm_seq
     endcase
   end
 
-  assign next_pc  = take ? x_ctl.target : x_pc + ROM_AW'(1);
-  assign rom_addr = running ? next_pc : '0;
+  assign next_pc = take ? x_ctl.target : x_pc + ROM_AW'(1);
 
+  // The program counter addresses the ROM directly, so the word in expansion
+  // is read at the start of its cycle and no instruction register is kept.
+  // A branch decided late in the cycle, such as ITER on a CHECK just ahead,
+  // then ends at the counter instead of passing through the ROM.
   ipm_seq_rom u_rom (
-    .addr       (rom_addr),
-    .instr      (rom_instr),
+    .addr       (x_pc),
+    .instr      (x_instr),
     .const_idx  (4'd0),
     .const_word ()
   );
@@ -406,21 +406,9 @@ module ipm_seq
   end
 
   // ---------------------------------------------------------------- fetch and counters
-  // The instruction register runs one cycle ahead of the expansion register.
+  // The instruction slot runs one cycle ahead of the expansion register.
   // KSET, KLOOP and ITER update k and the count at the end of that cycle, so
   // the next slot already sees the new values.
-  // The instruction and element data registers have no reset, so their
-  // gates stay shut in reset and the registers hold through it.
-  ipm_clock_gate u_instr_gate (
-    .clk     (clk),
-    .en      (start_now || (x_go && slot_last)),
-    .scan_en (scan_en),
-    .rst_n   (1'b1),
-    .gclk    (instr_clk)
-  );
-
-  always_ff @(posedge instr_clk) x_instr <= rom_instr;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
@@ -571,6 +559,8 @@ module ipm_seq
     end
   end
 
+  // The element data registers have no reset, so their gate stays shut in
+  // reset and they hold through it.
   ipm_clock_gate u_element_gate (
     .clk     (clk),
     .en      (x_go),
