@@ -1117,3 +1117,139 @@ DR-83  low       Every loop runs N + S - 1 bodies of the      Bodies or IIs by s
                  than with one stage in flight: 2,249 cycles  Not made.                                   against 1,736 at 0fd3d63. Open.
                  an iteration at (1, 1, 1) against 1,736.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings on clock gating and the top's placement cells
+======================================================
+
+DR-84 to DR-87 came from a review of the clock gating of commit 5b39e74,
+which puts every held register group behind ``ipm_clock_gate`` (physical
+section 9.9.1), and of the top's slew limits and placement repair of
+commits f7d85a6 and 965018e. The review began at commit 965018e and was
+repeated on commit 541e795, whose tile RTL gives each lane its own copy
+of the read addresses behind the same gate. Each case was worked through
+the RTL, the constraints and the layout scripts, and then run. The
+databases named are the routed tile of commit 541e795 and the routed top
+that its layout scripts made, each read from a copy with the flow's own
+extraction. No sign-off was run. The findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-84  medium    Since commit f7d85a6 the run-time SRAM       ``flow/ipm_top/macro_views.py`` gives       A netlist of five inverters driving the
+                 Liberty holds only addr0, addr1 and wmask0   every input pin or bus of the macro that    macro's addr0, din0, csb0, web0, wmask0 and
+                 to 0.5 ns. din0, csb0, web0, csb1, clk0 and  has no limit the library's                  csb1, read with the copy into the timer and
+                 clk1 carry no max_transition of their own,   default_max_transition of 0.5 ns in the     the layout tool: only addr0[0] and wmask0[0]
+                 and the timer applies                        copy, and fails when it finds none.         show a 0.50 ns limit, din0[0], csb0, web0
+                 default_max_transition to output pins only,  Section 9.9 names the 1.5 ns and 0.5 ns     and csb1 pass at 2.06 ns. With the patched
+                 so a net into them is held to its driver's   limits. Sign-off reads the same copy at     copy all six show 0.50 ns and fail. No
+                 1.5 ns. On the routed top of this RTL (flow  every corner (``signoff/ipm_top.toml``).    layout or sign-off was run with the patched
+                 extraction, ss), 144 of the 192 din0 pins,   Proposed, not made.                         copy.
+                 5 csb0, 6 web0, 4 csb1 and 2 clk0 pins are
+                 over 0.5 ns, the worst 1.203 ns at
+                 u_ram_itr0 din0[29], 1.121 ns at u_ram_ctg1
+                 csb0 and 0.953 ns at u_ram_dyn0 clk0. The
+                 macro is characterized to 0.04 ns. Physical
+                 section 9.9 still says that every net is
+                 held to 0.5 ns.
+DR-85  medium    The unit benches of ipm_add4, ipm_fma,       Each file list adds the kit's cell models   Without the change each of the six stops
+                 ipm_pivot, ipm_sram, ipm_rbn and ipm_host    and the gate wrapper, and each bench ties   with ``no module ... named ipm_clock_gate``
+                 stop at elaboration since commit 5b39e74.    scan_en low and, where the unit had no      (seed 1). With it, at seed 1, the host bench
+                 Their file lists lack                        reset before, rst_n high. Proposed, not     gives 19 passed, tb_sram 12 checks and
+                 ``rtl/ipm_clock_gate.sv`` and the kit's      made.                                       tb_rbn 31 checks without a failure, and the
+                 cell models, and the benches leave the new                                               add4, fma and pivot benches pass 10,243,
+                 scan_en and rst_n ports open. No CI target                                               13,976 and 3,906 vectors (``gen_vectors.py``
+                 runs them, so nothing failed.                                                            seed 1, count 2,000).
+DR-86  high      At commit 965018e                            Fixed by commit 491b585, which builds the   The clock stage of 965018e on a copy of the
+                 ``flow/ipm_top/clock.tcl`` looked for each   register tree from the clk port through     placed top: status 1, FLW-0416. That of
+                 SRAM port's read-data capture registers      the gates, moves late gates up the tree,    commit 541e795 on the same copy: status 0,
+                 among the sinks of the clk port net. They    and drives each SRAM clock pin from the     top registers 5.287 to 5.475 ns at ss, each
+                 sit behind u_p0_gate and u_p1_gate, so the   net at its capture gate's clock pin,        SRAM clock pin within 0.13 ns of its capture
+                 top's clock stage stopped with FLW-0416 at   padded to the captures.                     registers (placement estimate).
+                 u_ram_itr1 on the placed top of this RTL.
+                 It also built the register tree on a list
+                 of nets and took the 72 gates' clock pins
+                 for the top's registers. With only the
+                 capture lookup mended, the registers and
+                 SRAM pins spanned 5.387 to 7.540 ns at ss
+                 (placement estimate), 1,257 of 5,519 over
+                 6.0 ns.
+DR-87  low       scan_en is held by case analysis in both     ``flow/stages/check_routed.tcl`` times      The proposed check on a copy of the routed
+                 modes, so its change from shift to capture   scan_en from its port in shift with the     tile: +19.275 ns and +0.466 ns, no failure.
+                 into the SCE pins of every scan flop and     case lifted, writes both slacks into the    With a shift SDC that puts scan_en 45 ns
+                 clock gate is never timed. The top's shift   routed summary and fails on either below    after the edge it fails, -0.725 ns. On the
+                 constraints give scan_en no input delay, so  zero or on no path. The top's shift SDC     routed top with the proposed bound: +5.610
+                 with the case lifted it has no timed path    bounds scan_en to 25 ns from the port,      ns and +0.150 ns (a timing query, not the
+                 at all there. With the case lifted on the    half the shift cycle, because it reaches    whole check).
+                 routed tile the worst setup is +19.275 ns    both domains. Proposed, not made.
+                 against the tile's 25 ns input budget and
+                 the worst hold +0.466 ns, and the top's
+                 scan_en tree takes about 13 ns from the
+                 port to its latest SCE pin at ss, so it
+                 holds now without a check.
+=====  ========  ===========================================  ==========================================  ============================================
+
+The cases below showed no fault. The gated units were compared with their
+release 1.1 RTL (commit fc4855d) cycle by cycle in the bench
+``tests/unit/gating`` (``make -C tests/unit/gating``), which drives the
+SRAM wrapper, the reduction network, the step unit and the whole host
+interface with random traffic and resets, at seeds 1, 2 and 3, in the
+simulator and in Verilator. Each run made 268,800 comparisons with no
+mismatch, and the figures below are those of the simulator's runs. Its
+self-test breaks one unit at a time (the status beat left off the output
+gate, a port 1 read captured a cycle early, scalar gates shut in reset),
+and each broken copy fails with 1,129 to 50,854 mismatches.
+
+* Clock gate enables. The kit's gate checks its enable at the rising edge
+  of its own clock pin, which sits ahead of its registers in the tree. On
+  the routed tile the 144 enables come last from the valid pipeline
+  (``pipe_valid_q``, 62 gates), the write-back stage registers (46),
+  ``rst_q`` (35) and the ``cmd_valid`` port. The worst setup slack at ss
+  is +2.882 ns, from the ``cmd_valid`` port into ``u_cmd_gate``, whose
+  clock arrives at 4.305 ns, about 1.2 ns ahead of the tile's mean
+  register clock, and the worst hold slack at ff is +0.393 ns. On the routed top the 77 enables have at least +0.984 ns of
+  setup (``u_seq.u_instr_gate``, from ``u_seq.nx_q[0]``), +1.056 ns from
+  the ``sol_ready`` port into ``u_host.u_ctrl.u_report_gate``, and
+  +0.382 ns of hold.
+* Scan. The scan-shift simulation passes on the tile's stitched netlist
+  (3 chains) and on the top's stitched netlist with the routed tile's
+  (16 chains, 2,224 cycles). With the SCE pin of
+  ``u_host.u_stream.u_beat_gate`` (a gate with a reset term) or of
+  ``u_ram_dyn0.u_p0_gate`` (one without) tied low, the top's run fails on
+  chains 13 and 14, so the shift check sees a gate that loses its test
+  enable. In capture the functional enable or the reset term decides, and
+  every enable comes from scan flops or ports, so no gated flop stays
+  unclocked where a model of the gate expects a clock. This was read, not
+  run, because the project has no capture simulation or pattern
+  generation. The four-state check (``make fourstate``) passes with the
+  gates in. It holds ``scan_en`` low and judges the control ports only.
+* SRAM read capture. Each port's gate takes the read flag registered at
+  the request edge, so the capture register loads at the next edge, as
+  before. The bench made about 6,700 port 0 reads in the cycle after a
+  write and 39,000 back-to-back port 1 reads a seed.
+* Streams. The solution stream moved 5,638 to 6,059 beats a seed, with a
+  beat held under a low ``sol_ready`` in 8,108 to 8,590 cycles, and the
+  load stream 3,179 to 3,351 words.
+* The pclk domain and the crossing. About 6,180 APB accesses a seed, with
+  commands and status words through both handshakes, gave the same
+  outputs. The pclk gates' enables have at least +9.383 ns of setup and
+  +0.606 ns of hold on the routed top. The crossing bound of
+  12 ns ignores clock latency, so a word launched behind its gate leaves
+  later than its request by the gate's delay. The word is taken at the
+  third clk edge after its request arrives, at least 24 ns after the
+  launch, so the delay of one gate needs no change.
+* Resets. Each seed pulsed ``rst_n`` two or three times during a solve and
+  ``presetn`` ten or eleven times, and reset the step unit 106 to 117
+  times for one to four cycles with writes arriving, which tests the
+  synchronous reset behind its gates.
+* Reduction and broadcast. The network's valid bits equal release 1.1's
+  in every cycle, and each sum leaves three edges after its partial sums
+  (18,679 to 18,781 sums a seed), so gating adds no stage. The tile's side
+  of the round trip was read, not run.
+
+The top's routed clock insertion and skew with the gates and its sign-off
+with the run-time SRAM Liberty were not checked. Commit 7796766, which
+came after these runs, takes out the sequencer's instruction register and
+its gate ``u_seq.u_instr_gate``, whose enable was the routed top's
+thinnest. The runs were not repeated on it. The top's output ports
+also lost their 0.5 ns limit with commit f7d85a6 (the placement log shows
+1.476 ns at ``apb_prdata[11]``). No requirement on them was found.
