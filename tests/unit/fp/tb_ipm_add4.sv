@@ -51,6 +51,8 @@ module tb_ipm_add4;
 
   ipm_add4 dut (
     .clk       (clk),
+    .rst_n     (1'b1),
+    .scan_en   (1'b0),
     .x         (x),
     .mode      (mode),
     .valid_in  (valid_in),

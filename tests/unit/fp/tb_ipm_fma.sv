@@ -54,6 +54,8 @@ module tb_ipm_fma;
 
   ipm_fma dut (
     .clk       (clk),
+    .rst_n     (1'b1),
+    .scan_en   (1'b0),
     .a         (a),
     .b         (b),
     .c         (c),

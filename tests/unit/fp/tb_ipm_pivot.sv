@@ -53,6 +53,7 @@ module tb_ipm_pivot;
   ipm_pivot dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .op           (op),
     .operand      (operand),
     .result       (result),

@@ -154,6 +154,7 @@ module tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .scan_en            (1'b0),
     .pclk               (pclk),
     .presetn            (presetn),
     .apb_psel           (apb_psel),

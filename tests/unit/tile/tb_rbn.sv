@@ -8,6 +8,7 @@ module tb;
 
   logic                             clk = 1'b0;
   logic                             rst_n = 1'b0;
+  logic                             scan_en = 1'b0;
   logic [TILES-1:0]                 ps_valid = '0;
   logic [TILES-1:0][LANES*32-1:0]   ps_data = '0;
   logic [TILES-1:0][LANES-1:0]      ps_error = '0;

@@ -7,6 +7,7 @@ module tb;
 
   logic        clk = 1'b0;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        p0_en = 1'b0;
   logic        p0_we = 1'b0;
   logic [8:0]  p0_addr = '0;
