@@ -29,6 +29,12 @@ LAYER_GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;")
 SRAM_PIN_SLEW = "0.04"
 DEFAULT_SLEW = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", re.M)
 
+# The timer applies default_max_transition to output pins only, so the data,
+# select, write and clock inputs, which carry no limit of their own, would
+# be held only to the driving cell's 1.5 ns. Each input pin or bus without
+# a limit gets the default in the copy.
+PIN_GROUP = re.compile(r"^(\s*)(pin|bus)\s*\(\s*([A-Za-z0-9_\[\]:]+)\s*\)\s*\{")
+
 
 def fail(message):
     print(f"macro_views: {message}", file=sys.stderr)
@@ -92,7 +98,39 @@ def liberty_with_default_pin_slew(text):
     edited, replaced = pattern.subn(rf"\g<1>{limit}\g<2>", text)
     if replaced == 0:
         fail(f"no pin limit of {SRAM_PIN_SLEW} ns found")
-    return edited, replaced, limit
+    edited, added = inputs_with_limit(edited, limit)
+    return edited, replaced + added, limit
+
+
+# A pin or bus directly inside the cell is an input without a limit when its
+# own attributes, ahead of any nested group, give direction input and no
+# max_transition. The limit goes after its direction line.
+def inputs_with_limit(text, limit):
+    lines = text.splitlines(keepends=True)
+    output = []
+    added = 0
+    depth = 0
+    pin = None
+    for line in lines:
+        if pin is not None and (line.count("{") or line.count("}")):
+            if pin["input"] and not pin["limited"]:
+                output.insert(pin["after"], f"{pin['indent']}max_transition : {limit};\n")
+                added += 1
+            pin = None
+        output.append(line)
+        if pin is not None:
+            if re.match(r"^\s*direction\s*:\s*input\s*;", line):
+                pin["input"] = True
+                pin["after"] = len(output)
+                pin["indent"] = line[: len(line) - len(line.lstrip())]
+            elif re.match(r"^\s*max_transition\s*:", line):
+                pin["limited"] = True
+        elif depth == 2 and PIN_GROUP.match(line):
+            pin = {"input": False, "limited": False}
+        depth += line.count("{") - line.count("}")
+    if added == 0:
+        fail("no input pin without a slew limit found")
+    return "".join(output), added
 
 
 def main():
