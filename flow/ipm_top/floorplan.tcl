@@ -176,6 +176,13 @@ foreach left $macros {
     set bottom [expr {max([$a yMin], [$b yMin])}]
     set top    [expr {min([$a yMax], [$b yMax])}]
     if {$top <= $bottom} continue
+    # The blockage reaches past the channel's mouths, where logic packed at
+    # the SRAM corners overflowed the vertical layers (run top-route-8).
+    if {[string match *sram* [[$left getMaster] getName]] && [string match *sram* [[$right getMaster] getName]]} {
+      set mouth  [expr {round($channel_mouth * $dbu)}]
+      set bottom [expr {max($bottom - $mouth, [$core yMin])}]
+      set top    [expr {min($top + $mouth, [$core yMax])}]
+    }
     set blockage [odb::dbBlockage_create $block [$a xMax] $bottom [$b xMin] $top]
     $blockage setSoft
     utl::info FLW 106 [format "soft blockage %6.1f um wide between %s and %s" \

@@ -62,6 +62,7 @@ set sram_track_period     6.9
 set sram_top_offset       0.8
 set macro_halo            7.0
 set channel_blockage_max  160.0
+set channel_mouth         40.0
 
 # ---------------------------------------------------------------- pins
 set pin_edges             {top}
@@ -206,7 +207,10 @@ set hold_cell_masters     {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 # 0.05 on met3 (trials top-route-4a and 4b), so those two layers keep
 # fewer tracks back. With every held register gated and the placement's
 # repairs made once, 0.08 on met1 and 0.10 on met2 left four edges one track
-# over at SRAM corners, three horizontal and one vertical.
+# over at SRAM corners, three horizontal and one vertical, and 0.05 on met1
+# and met2 one vertical edge at the corner of itr1 or ctg1, where logic sat
+# at the mouth of the channel between ctg1 and dyn1. The channels' soft
+# blockages therefore reach past their mouths (floorplan stage).
 set route_adjustments {
   met1 0.05
   met2 0.05
