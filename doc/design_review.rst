@@ -211,6 +211,16 @@ requirement needs (DR-19), was reviewed against the requirements, the
 specification and the testbench before any model of it existed. The
 findings are listed below. DR-19 closes only on the bench's figure.
 
+The correction solve that these findings and those of the sections below
+concern (DR-25 to DR-28, DR-30 to DR-54 and DR-55 to DR-83) was not built.
+It ends at the model (program chapter, section 7.9.11), and releases 1.1
+and 1.2 run the program of section 7. These are therefore findings of a
+formulation that ends at the model. A row that reads open is open against
+that formulation, not an open fault of the released design. Each row's
+case names the formulation's plan, model, schedule or program, and none
+names the RTL or the program of the released design. DR-29 is a finding
+on the bench and is closed.
+
 DR-30 to DR-43 came from working cases through the formulation of program
 section 7.7, the work-space map of memory map section 5.6 and the element
 schedule of model/formulation.py at commit fe75ae6. No program of the
@@ -1143,7 +1153,9 @@ DR-84  medium    Since commit f7d85a6 the run-time SRAM       ``flow/ipm_top/mac
                  default_max_transition to output pins only,  Section 9.9 names the 1.5 ns and 0.5 ns     and csb1 pass at 2.06 ns. With the patched
                  so a net into them is held to its driver's   limits. Sign-off reads the same copy at     copy all six show 0.50 ns and fail. No
                  1.5 ns. On the routed top of this RTL (flow  every corner (``signoff/ipm_top.toml``).    layout or sign-off was run with the patched
-                 extraction, ss), 144 of the 192 din0 pins,   Proposed, not made.                         copy.
+                 extraction, ss), 144 of the 192 din0 pins,   Made in commit 4cbea28.                     copy. The routed top of commit 9f0ae43 met
+                                                                                                          every limit in its ECO check at the kit's
+                                                                                                          maximum RC.
                  5 csb0, 6 web0, 4 csb1 and 2 clk0 pins are
                  over 0.5 ns, the worst 1.203 ns at
                  u_ram_itr0 din0[29], 1.121 ns at u_ram_ctg1
@@ -1154,8 +1166,8 @@ DR-84  medium    Since commit f7d85a6 the run-time SRAM       ``flow/ipm_top/mac
 DR-85  medium    The unit benches of ipm_add4, ipm_fma,       Each file list adds the kit's cell models   Without the change each of the six stops
                  ipm_pivot, ipm_sram, ipm_rbn and ipm_host    and the gate wrapper, and each bench ties   with ``no module ... named ipm_clock_gate``
                  stop at elaboration since commit 5b39e74.    scan_en low and, where the unit had no      (seed 1). With it, at seed 1, the host bench
-                 Their file lists lack                        reset before, rst_n high. Proposed, not     gives 19 passed, tb_sram 12 checks and
-                 ``rtl/ipm_clock_gate.sv`` and the kit's      made.                                       tb_rbn 31 checks without a failure, and the
+                 Their file lists lack                        reset before, rst_n high. Made in commit    gives 19 passed, tb_sram 12 checks and
+                 ``rtl/ipm_clock_gate.sv`` and the kit's      b9fd3f6.                                    tb_rbn 31 checks without a failure, and the
                  cell models, and the benches leave the new                                               add4, fma and pivot benches pass 10,243,
                  scan_en and rst_n ports open. No CI target                                               13,976 and 3,906 vectors (``gen_vectors.py``
                  runs them, so nothing failed.                                                            seed 1, count 2,000).

@@ -184,6 +184,25 @@ because the read path is half a cycle long and skew between them changes
 setup and hold together. The tile's clock-port budget is set from a trial
 tree of the top before it is frozen into the tile's port budgets.
 
+9.6.1 Clock gates in the top's tree
+-----------------------------------
+
+Since every held register group is gated (section 9.9.1), 76 gates at the
+top clock 4,538 of its 5,549 flops. The tree builder follows gates only
+from a clock's root and balances gated trees against free ones only then,
+so the top's register tree is built from the ``clk`` port while the tiles
+and SRAMs are off it, and its root is then moved onto the branch off the
+trunk. A branch that comes later than the tiles' registers moves up the
+trunk, one buffer at a time, before any padding, and a gate whose
+registers come later than the free registers by more than 0.1 ns moves up
+the tree. The read-data capture registers of each SRAM port sit behind a
+gate, so the SRAM's clock pin is fed from the net at that gate's clock pin,
+never from behind the gate, through a drive-8 buffer beside the gate and
+the SRAM's own buffer beside the macro, and padded until it meets its
+captures. The tile pins are driven by drive-16 buffers, since the gated
+tile's clock pin left drive-8 buffers at the edge of the 3.0 ns +-0.1 ns
+plan. The figures of the routed layout are given in record clock_gating_2.
+
 9.7 Tile port budgets
 =====================
 
@@ -232,7 +251,8 @@ every chain is part of the project's own tests.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
 the timer sees no transition on their trees and the ordinary repair leaves
-them alone, while sign-off holds every net to the 0.5 ns slew limit. The
+them alone, while sign-off holds every net to its slew limit (1.5 ns at
+the cell library's pins, 0.5 ns at every SRAM input pin, section 9.12). The
 layout therefore repairs their trees for slew and capacitance with the
 case lifted, at three points:
 
@@ -279,9 +299,9 @@ reset, synchronous or asynchronous, has its gate held open while that
 reset is asserted, so that the reset acts at clock edges in simulation as
 in the flops. The register files and the pipeline stages keep their gates
 open in reset as well. The other groups without a reset (the SRAM read
-captures, the sequencer's instruction and element data and the pclk copy
-of the command word) have the gate's reset input tied high, so that they
-hold through a reset as they did with a hold multiplexer.
+captures, the sequencer's element data and the pclk copy of the command
+word) have the gate's reset input tied high, so that they hold through a
+reset as they did with a hold multiplexer.
 
 Pipeline data registers behind a gate no longer load in cycles without an
 operation, and their contents in those cycles are never read. The FMA
@@ -292,44 +312,52 @@ section 3.7). The counts of gates and gated flops per unit are given in
 section 9.11.
 
 The registers below stay ungated, because they load every cycle or belong
-to the reset and crossing logic. They are 1,011 of the top's 5,754 flops
-and 91 of the tile's 5,690.
+to the reset and crossing logic. They are 1,011 of the top's 5,549 flops
+and 91 of the tile's 5,712, counted in the netlists synthesized from the
+RTL of commit 7796766: a flop is gated when its clock pin is driven by a
+gate's output.
 
-==================  ===============================================  =========================================
-Unit                Registers                                        Reason
-==================  ===============================================  =========================================
-tile                ``rst_q``                                        reset re-timing flop
-tile                ``cmd_valid_q``, ``pipe_valid_q``, ``ps_valid``  valid pipeline, loads every cycle
-tile                ``cmd_op_q``, ``pipe_min_q``                     picks the identity that an idle lane
-                                                                     sends, read every cycle
-lane                ``ps_word``, ``ps_error``                        partial sum, a new word every cycle
-FMA                 stage valid bits, ``valid_out``, ``error``       valid pipeline and its flag
-``u_rbn``           ``capture_valid``, ``capture_error``, adder      valid pipeline and error flags
-                    valid bits and ``error``
-``u_rbn``           ``bc_q``                                         broadcast launch, takes the selected word
-                                                                     every cycle
-``u_pivot``         ``valid``, ``error`` of both units               valid pipeline and its flag
-``u_seq``           ``state``, ``drain_q``, ``done_q``, ``x_valid``  state and slot control, cleared in
-                                                                     empty slots
-``u_seq``           expansion control (``e_valid`` to ``e_ctl``),    element control, zero in empty slots
-                    ``t_ctl``
-``u_seq``           ``t_data`` and the delay lines (``u_pre_*``,     shift registers, each stage takes the
-                    ``u_mode``, ``u_late_*``, ``u_pivot_*``,         one before it every cycle
-                    ``u_read_select``)
-``u_seq``           ``code_q``, ``converged_q``, ``flag_q``          five flops written in any cycle of a
-                                                                     solve
-SRAM wrappers       ``p0_read_q``, ``p1_read_q``                     read flags, load every cycle
-``u_host``          ``start``, ``abort``, ``ld_ready``,              control flags, load every cycle
-                    ``host_we``, ``host_re``, ``read_p1``,
-                    ``read_p2``, ``held``, ``sol_valid``,
-                    ``out_status``, ``state``, ``cmd_took``
-``u_host``          ``dirty``, APB ``apb_pslverr``,                  single flags of the handshakes and the
-                    ``ctrl_issue_q``, ``judged``, ``status_took``,   APB port
-                    ``status_known``, ``irq``, handshake ``req``,
-                    ``ack``, ``taken``
-``u_host``          ``ipm_sync`` and ``ipm_reset_sync`` stages       synchronizers
-top, ``u_host``     ``ipm_reset_stage`` flops (nine)                 reset re-timing flops
-==================  ===============================================  =========================================
+=============  ===============================================  =====  =========================================
+Unit           Registers                                        Flops  Reason
+=============  ===============================================  =====  =========================================
+tile           ``rst_q``                                        1      reset re-timing flop
+tile           ``cmd_valid_q``, ``pipe_valid_q``, ``ps_valid``  7      valid pipeline, loads every cycle
+tile           ``cmd_op_q``, ``pipe_min_q``                     7      picks the identity that an idle lane
+                                                                       sends, read every cycle
+lanes          ``ps_word``, ``ps_error``                        66     partial sum, a new word every cycle
+FMA lanes      stage valid bits, ``error``                      10     valid pipeline and its flag
+``u_rbn``      ``capture_valid``, ``capture_error``, adder      17     valid pipeline and error flags
+               valid bits and ``error``
+``u_rbn``      ``bc_q``                                         64     broadcast launch, takes the selected word
+                                                                       every cycle
+``u_pivot``    ``valid``, ``error`` of both units               33     valid pipeline and its flag
+``u_seq``      ``state``, ``drain_q``, ``done_q``, ``x_valid``  9      state and slot control, cleared in
+                                                                       empty slots
+``u_seq``      expansion control (``e_valid`` to ``e_ctl``,     49     element control, zero in empty slots
+               ``e_ra_mem``, ``e_rb_mem``), ``t_ctl``
+``u_seq``      ``t_data`` and the delay lines (``u_pre_*``,     769    shift registers, each stage takes the
+               ``u_mode``, ``u_late_*``, ``u_pivot_*``,                one before it every cycle
+               ``u_read_select``)
+``u_seq``      ``code_q``, ``converged_q``, ``flag_q``          5      five flops written in any cycle of a
+                                                                       solve
+SRAM wrappers  ``p0_read_q``, ``p1_read_q``                     12     read flags, load every cycle
+``u_host``     ``start``, ``abort``, ``ld_ready``,              14     control flags, load every cycle
+               ``host_we``, ``host_re``, ``read_p1``,
+               ``read_p2``, ``held``, ``sol_valid``,
+               ``out_status``, ``state``, ``cmd_took``,
+               ``dirty``
+``u_host``     APB ``apb_pslverr``, ``ctrl_issue_q``,           12     single flags of the handshakes and the
+               ``judged``, ``status_took``,                            APB port
+               ``status_known``, ``irq``, handshake ``req``,
+               ``ack``, ``taken``
+``u_host``     synchronizer stages                              8      synchronizers
+``u_host``     reset synchronizer stages                        11     reset synchronizers
+top            ``ipm_reset_stage`` flops                        8      reset re-timing flops
+=============  ===============================================  =====  =========================================
+
+The gated share by unit is given in section 9.11. Counting every tile, the
+gated flops are 27,022 of 28,397 (95.2%), against 16,384 of 28,514
+(57.5%) in release 1.1.
 
 9.10 RTL freeze and outline
 ===========================
@@ -345,6 +373,20 @@ needs a reason from a report, a review finding or a failing test, named in
 its commit. The north-edge pin order of section 9.5
 (``flow/ipm_top/pin_order.txt``, tabled in section 9.5.1) is frozen with
 it. The iteration goal is still missed (section 7.5).
+
+The freeze of commit 765b698 was lifted for two reasons: clock gating of
+every held register group, which the requirements ask for (section 9.9.1),
+and the cells that placement added at the top (section 9.12). The RTL
+gained the gates (commit 5b39e74), a copy of the tile's read addresses and
+operand selects for each lane (commit a764b26, record tile_gating_path)
+and a sequencer that reads its program ROM from the program counter
+(commit 7796766, record sequencer_gating). It is frozen again at commit
+7796766, the last change to ``rtl/``, under the same rule. The outlines
+below stay as they were frozen, and the floorplans of both levels now take
+them as given rather than sizing the core from the synthesized area
+(commit c03b46c). The starting utilization of the present netlists is
+52.64% in the tile and 45.58% at the top (floorplan checks of commit
+9f0ae43), within one point of the targets.
 
 The outlines below follow from the synthesized areas at the planned
 starting utilization, measured after the floorplan of run release-1.0. The
@@ -365,16 +407,21 @@ ipm_top    3,651.24 x 2,440.80 um  3,630.78 x 2,418.08 um  46.00% (target 46%)
 The plan took about 17,500 cells (190,000 um2) for the tile and about
 16,000 cells (190,000 um2) for the top's own logic. Those figures were
 estimates made before the RTL. The synthesized sizes below replace them as
-the planned sizes of both levels, and the cells as placed are those of the
-layouts of run release-1.0.
+the planned sizes of both levels. The cells as placed are those of the
+routed layouts of run release-1.0 and of commit 9f0ae43 (record
+top_placement_cells), without taps and fill.
 
-==========  ===================  ============================  =========================
-Level       Plan                 Synthesis (RTL of 765b698)    As placed (release-1.0)
-==========  ===================  ============================  =========================
-ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells
-ipm_top     16,000 cells         37,186 cells, 324,329 um2     61,022 cells
-whole       about 86,000 placed  125,970 cells                 162,010 cells
-==========  ===================  ============================  =========================
+==========  ===================  ============================  =============  =============
+Level       Plan                 Synthesis (RTL of 765b698)    As placed      As placed
+                                                               (release-1.0)  (9f0ae43)
+==========  ===================  ============================  =============  =============
+ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells   25,200 cells
+ipm_top     16,000 cells         37,186 cells, 324,329 um2     61,022 cells   43,878 cells
+whole       about 86,000 placed  125,970 cells                 162,010 cells  144,678 cells
+==========  ===================  ============================  =============  =============
+
+The RTL of commits 7796766 (top) and a764b26 (tile) synthesizes to 33,654
+and 22,504 cells, 123,670 for the whole design.
 
 Synthesis flattens each level and names only its registers, so the
 breakdown script gives every other cell to the unit of the register nearest
@@ -396,52 +443,52 @@ the checked-in RTL, so every table names the commit that it came from.
 .. begin cell breakdown, written by scripts/cell_breakdown.py
 
 The standard cells of ``ipm_top``, synthesized from the RTL of commit
-f74bd2c, are listed below by unit.
+7796766, are listed below by unit.
 
 =================  ======  =====  ===========  ===========  ==========  =====  ========
 Unit               Cells   Flops  Clock gates  Gated flops  Area (um2)  Share  Boundary
 =================  ======  =====  ===========  ===========  ==========  =====  ========
-``u_pivot``        12,413  2,134  32           2,101        106,219     32.5%  133
-``u_seq``          9,800   1,286  5            454          85,227      26.1%  611
-``u_rbn``          10,425  1,092  7            1,011        80,159      24.5%  473
-``u_host``         1,796   582    13           537          23,493      7.2%   765
-``u_step``         1,720   256    8            256          16,054      4.9%   1,456
-``u_ram_ctg0``     286     66     2            64           3,047       0.9%   218
-``u_ram_itr0``     257     66     2            64           2,760       0.8%   189
-``u_ram_dyn0``     250     66     2            64           2,690       0.8%   182
-``u_ram_dyn1``     238     66     2            64           2,474       0.8%   169
-``u_ram_ctg1``     196     66     2            64           2,310       0.7%   128
-``u_ram_itr1``     174     66     2            64           2,170       0.7%   106
+``u_pivot``        11,946  2,134  32           2,101        104,070     36.2%  99
+``u_rbn``          9,730   1,092  7            1,011        74,484      25.9%  387
+``u_seq``          7,446   1,081  4            249          58,789      20.5%  442
+``u_host``         1,439   582    13           537          19,848      6.9%   444
+``u_step``         1,722   256    8            256          15,042      5.2%   1,458
+``u_ram_ctg0``     277     66     2            64           2,914       1.0%   209
+``u_ram_itr0``     240     66     2            64           2,602       0.9%   172
+``u_ram_dyn0``     245     66     2            64           2,502       0.9%   177
+``u_ram_dyn1``     221     66     2            64           2,370       0.8%   153
+``u_ram_itr1``     175     66     2            64           2,076       0.7%   107
+``u_ram_ctg1``     171     66     2            64           2,041       0.7%   102
 unassigned         26      0      0            0            98          0.0%   0
-``u_seq_reset``    3       1      0            0            39          0.0%   2
-``u_pivot_reset``  2       1      0            0            36          0.0%   1
+``u_step_reset``   2       1      0            0            51          0.0%   1
 ``u_tile0_reset``  2       1      0            0            36          0.0%   0
 ``u_tile1_reset``  2       1      0            0            36          0.0%   0
 ``u_tile2_reset``  2       1      0            0            36          0.0%   0
 ``u_tile3_reset``  2       1      0            0            36          0.0%   0
+``u_seq_reset``    3       1      0            0            36          0.0%   2
 ``u_rbn_reset``    2       1      0            0            35          0.0%   1
-``u_step_reset``   2       1      0            0            29          0.0%   1
-total              37,598  5,754  77           4,743        326,984     100%   4,435
+``u_pivot_reset``  1       1      0            0            25          0.0%   0
+total              33,654  5,549  76           4,538        287,128     100%   3,754
 =================  ======  =====  ===========  ===========  ==========  =====  ========
 
 Outside the standard cells the netlist holds 4 x ``ipm_tile``, 6 x
 ``sky130_sram_2kbyte_1rw1r_32x512_8``.
 
 The standard cells of ``ipm_tile``, synthesized from the RTL of commit
-f74bd2c, are listed below by unit.
+a764b26, are listed below by unit.
 
 ==========================  ======  =====  ===========  ===========  ==========  =====  ========
 Unit                        Cells   Flops  Clock gates  Gated flops  Area (um2)  Share  Boundary
 ==========================  ======  =====  ===========  ===========  ==========  =====  ========
-``g_lane[0].u_lane.u_rf``   6,109   2,048  64           2,048        71,840      30.6%  3,997
-``g_lane[1].u_lane.u_rf``   6,044   2,048  64           2,048        71,484      30.5%  3,932
-``g_lane[0].u_lane.u_fma``  4,623   683    5            678          41,525      17.7%  465
-``g_lane[1].u_lane.u_fma``  4,578   683    5            678          41,212      17.6%  450
-``ipm_tile`` itself         687     162    6            147          6,904       2.9%   502
-``g_lane[1].u_lane``        67      33     0            0            856         0.4%   34
+``g_lane[0].u_lane.u_rf``   6,072   2,048  64           2,048        71,941      30.3%  3,960
+``g_lane[1].u_lane.u_rf``   6,011   2,048  64           2,048        71,704      30.2%  3,899
+``g_lane[0].u_lane.u_fma``  4,610   683    5            678          41,464      17.5%  433
+``g_lane[1].u_lane.u_fma``  4,576   683    5            678          41,258      17.4%  441
+``ipm_tile`` itself         1,099   184    6            169          9,215       3.9%   888
 ``g_lane[0].u_lane``        67      33     0            0            855         0.4%   34
+``g_lane[1].u_lane``        66      33     0            0            850         0.4%   33
 unassigned                  3       0      0            0            11          0.0%   0
-total                       22,178  5,690  144          5,599        234,686     100%   9,414
+total                       22,504  5,712  144          5,621        237,298     100%   9,688
 ==========================  ======  =====  ===========  ===========  ==========  =====  ========
 
 .. end cell breakdown
@@ -467,50 +514,76 @@ beat and the top's scan outputs before stitching).
 
 The clock gates and gated flops of each unit are compared below for the
 RTL of commit 1c51d12 (release 1.1, gates in the register files only) and
-the RTL of commit f74bd2c (section 9.9.1). Both were synthesized by the same
-script with the same settings. The figures of commit 1c51d12 were counted by
-the breakdown script of this commit, since release 1.1's script has no
-gated-flop column.
+the RTL of commits 7796766 (top) and a764b26 (tile), section 9.9.1. Both
+were synthesized by the same script with the same settings. The figures of
+commit 1c51d12 were counted by the breakdown script of the later commits,
+since release 1.1's script has no gated-flop column.
 
-==================  ======  ===========  ===========  ===========  ===========
-Unit                Flops   Gates        Gated flops  Gates        Gated flops
-                            (1c51d12)    (1c51d12)    (f74bd2c)    (f74bd2c)
-==================  ======  ===========  ===========  ===========  ===========
-``u_pivot``         2,134   0            0            32           2,101
-``u_rbn``           1,092   0            0            7            1,011
-``u_seq``           1,286   0            0            5            454
-``u_host``          582     0            0            13           537
-``u_step``          256     0            0            8            256
-SRAM wrappers (6)   396     0            0            12           384
-reset stages (8)    8       0            0            0            0
-``ipm_top`` total   5,754   0            0            77           4,743
-register files      4,096   128          4,096        128          4,096
-FMA lanes (2)       1,366   0            0            10           1,356
-tile's own          162     0            0            6            147
-lanes' own (2)      66      0            0            0            0
-``ipm_tile`` total  5,690   128          4,096        144          5,599
-==================  ======  ===========  ===========  ===========  ===========
+==================  ======  ===========  ===========  ======  ===========  ===========
+Unit                Flops   Gates        Gated flops  Flops   Gates        Gated flops
+                    (1.1)   (1.1)        (1.1)        (now)   (now)        (now)
+==================  ======  ===========  ===========  ======  ===========  ===========
+``u_pivot``         2,134   0            0            2,134   32           2,101
+``u_rbn``           1,092   0            0            1,092   7            1,011
+``u_seq``           1,286   0            0            1,081   4            249
+``u_host``          582     0            0            582     13           537
+``u_step``          256     0            0            256     8            256
+SRAM wrappers (6)   396     0            0            396     12           384
+reset stages (8)    8       0            0            8       0            0
+``ipm_top`` total   5,754   0            0            5,549   76           4,538
+register files      4,096   128          4,096        4,096   128          4,096
+FMA lanes (2)       1,366   0            0            1,366   10           1,356
+tile's own          162     0            0            184     6            169
+lanes' own (2)      66      0            0            66      0            0
+``ipm_tile`` total  5,690   128          4,096        5,712   144          5,621
+==================  ======  ===========  ===========  ======  ===========  ===========
 
 With every tile counted, the gated flops rise from 16,384 of 28,514
-(57.5%) to 27,139 (95.2%). The synthesized area of the top's standard
-cells rises by 2,655 um2 (0.8%) and that of the tile by 62 um2. At the top
-the gates take 1,445 um2 and the hold multiplexers of the former enable
-registers are gone, which shrinks the host, the step unit and the SRAM
-wrappers by 8,164 um2, but the sequencer grows by 1,046 cells and
-10,655 um2. The cause of that growth was not traced.
+(57.5%) to 27,022 of 28,397 (95.2%). The sequencer lost its 205-flop
+instruction register, because its program ROM is now read from the
+program counter (record sequencer_gating), and the tile gained 22 flops,
+a copy of the read addresses and operand selects for each lane (record
+tile_gating_path). The synthesized area of the top's standard cells falls
+from 324,329 um2 to 287,128 um2 and that of the tile rises from 234,624 um2
+to 237,298 um2.
 
-The placed count grows mostly at two steps, timing-driven global placement
-and the clock stage (the tree, the port buffers and the first setup and hold
-repair). The table below gives the standard cells after each stage of run
-release-1.0, without tap and filler cells, counted in its stage databases.
+The placed count grew mostly at two steps in run release-1.0,
+timing-driven global placement and the clock stage (the tree, the port
+buffers and the first setup and hold repair). The top's placement now
+keeps none of the placer's repairs and holds only the SRAM inputs to
+0.5 ns of slew (section 9.12). The table below gives the standard cells
+after each stage of run release-1.0 and of the layouts of commit 9f0ae43,
+without tap and filler cells, counted in the stage netlists.
 
-=================================  ==========  ==========
-Stage                              ipm_tile    ipm_top
-=================================  ==========  ==========
-synthesis and scan flop swap       22,196      37,186
-global placement                   24,045      54,871
-scan stitching                     24,042      54,867
-clock tree and repair              25,138      60,136
-global route and repair            25,198      60,984
-detailed route and ECO             25,247      61,022
-=================================  ==========  ==========
+=================================  ===========  ===========  ===========  ===========
+Stage                              ipm_tile     ipm_tile     ipm_top      ipm_top
+                                   release-1.0  9f0ae43      release-1.0  9f0ae43
+=================================  ===========  ===========  ===========  ===========
+synthesis and scan flop swap       22,196       22,504       37,186       33,654
+global placement                   24,045       24,118       54,871       36,163
+scan stitching                     24,042       24,115       54,867       36,159
+clock tree and repair              25,138       25,117       60,136       40,795
+global route and repair            25,198       25,151       60,984       43,507
+detailed route and ECO             25,247       25,200       61,022       43,878
+=================================  ===========  ===========  ===========  ===========
+
+9.12 Slew limits and placement repair at the top
+================================================
+
+The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
+the end of its tables, which no cell of the library meets. The top's
+layout and sign-off read a run-time copy of that Liberty
+(``flow/ipm_top/macro_views.py``) in which those pins, and every other
+input pin of the macro without a limit of its own (data, selects, write
+enable and clocks), are held to 0.5 ns, the SRAM library's own default
+limit. The setup and hold values of those pins are the same at every slew
+that the Liberty lists. Every other net keeps the cell library's limits
+(1.5 ns), and the constraints set no design-wide limit.
+
+The top's placer undoes the repairs of its timing-driven rounds, which
+were made on unfinished placements with long wires, and the design rules
+are repaired once on the finished placement. The tile keeps its placer's
+repairs, which gave it 0.4 ns more routed setup slack. With both changes
+the top's placement adds 2,485 buffers and no inverters, against 18,485
+buffers and inverters in run top-place-1. The groups, their trees and the
+limits that still force cells are given in record top_placement_cells.
