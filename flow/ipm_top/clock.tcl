@@ -278,12 +278,12 @@ foreach iterm $gate_pins {
 utl::info FLW 428 "[llength $hoisted] of [llength $gate_pins] clock gates moved up the tree"
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM clock pin gets a buffer of its own, driven from the same net as
-# the leaf buffer of its read-data capture registers, so the macro and its
-# capture registers are clocked at nearly the same time. Where the captures
-# lie behind a clock gate, the buffer is driven from the net at the gate's
-# clock pin instead, never from behind the gate, and sits beside the gate,
-# far from the macro, so that a strong buffer drives the long wire.
+# Each SRAM clock pin gets a buffer of its own beside the macro, driven from
+# the same net as the leaf buffer of its read-data capture registers, so the
+# macro and its capture registers are clocked at nearly the same time. Where
+# the captures lie behind a clock gate, the buffer is fed from the net at the
+# gate's clock pin instead, never from behind the gate, through a strong
+# buffer beside the gate that drives the wire to the macro, up to 1.4 mm.
 set sram_groups {}
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -301,30 +301,26 @@ foreach iterm $sram_pins {
   }
   if {![llength $captures]} { utl::error FLW 416 "no $port capture register found beside [$inst getName]" }
   set leaf_net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
+  lassign [pin_xy $iterm] x y
+  set box [$inst getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin] / double($dbu)}] -12 0] \
+    [list [expr {[$box xMax] / double($dbu) - $x}] 12 0] \
+    [list [expr {$y - [$box yMin] / double($dbu)}] 0 -12] \
+    [list [expr {[$box yMax] / double($dbu) - $y}] 0 12]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
+  set name [string map {. _} $wrapper]_$pin
   set gate [gate_behind $leaf_net]
   if {$gate ne ""} {
-    set parent_net [[$gate findITerm CLK] getNet]
-    lassign [pin_xy [$gate findITerm CLK]] x y
-    set buffer_x [expr {$x + 8.0}]
-    set buffer_y $y
-    set master $clock_sram_gated_buffer
+    set parent_net [clock_net clk_${name}_wire]
+    lassign [pin_xy [$gate findITerm CLK]] gate_x gate_y
+    clock_buffer clk_${name}_drive $clock_sram_gated_buffer [expr {$gate_x + 8.0}] $gate_y \
+      [[$gate findITerm CLK] getNet] $parent_net
   } else {
     set parent_net [[[net_driver $leaf_net] findITerm A] getNet]
-    lassign [pin_xy $iterm] x y
-    set box [$inst getBBox]
-    set edges [list \
-      [list [expr {$x - [$box xMin] / double($dbu)}] -12 0] \
-      [list [expr {[$box xMax] / double($dbu) - $x}] 12 0] \
-      [list [expr {$y - [$box yMin] / double($dbu)}] 0 -12] \
-      [list [expr {[$box yMax] / double($dbu) - $y}] 0 12]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
-    set buffer_x [expr {$x + $dx}]
-    set buffer_y [expr {$y + $dy}]
-    set master $clock_sram_buffer
   }
-  set name  [string map {. _} $wrapper]_$pin
-  set net   [clock_net clk_$name]
-  clock_buffer clk_${name}_buffer $master $buffer_x $buffer_y $parent_net $net
+  set net [clock_net clk_$name]
+  clock_buffer clk_${name}_buffer $clock_sram_buffer [expr {$x + $dx}] [expr {$y + $dy}] $parent_net $net
   $iterm connect $net
   lappend sram_groups [list $iterm $captures]
 }

@@ -155,7 +155,7 @@ set case_cap_margin       20
 set clock_trunk_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_spacing   340.0
 set clock_split_buffer    sky130_fd_sc_hd__clkbuf_16
-set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_8
+set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_split_height    15.0
 set clock_sram_buffer     sky130_fd_sc_hd__clkbuf_4
 set clock_sram_gated_buffer sky130_fd_sc_hd__clkbuf_8
