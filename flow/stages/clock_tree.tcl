@@ -21,6 +21,22 @@ foreach port $case_inputs {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# A level whose design rules were repaired on the finished placement can
+# have a repair buffer as an input port's only load, which buffer_ports then
+# takes for the port's buffer. The timing repair took such a buffer out
+# behind presetn in run top-route-9, so these are kept from later repairs.
+if {[info exists place_keep_repairs_below]} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match *buf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # ---------------------------------------------------------------- design rules
 estimate_parasitics -placement
 repair_design
