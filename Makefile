@@ -524,3 +524,4 @@ bench-targets: $(BENCH_DIR)/bench
 
 include tests/checks/load_words.mk
 include tests/checks/reset_phases.mk
+include tests/proofs/proofs.mk
