@@ -98,7 +98,7 @@ proof-tile-done:
 # ---------------------------------------------------------------- sequencer program counter reset value
 proof-seq-pc:
 	mkdir -p $(PROOF_DIR)/seq_pc
-	$(UNGATE) --source rtl/ipm_seq.sv --output $(PROOF_DIR)/seq_pc/seq.sv --gates 5
+	$(UNGATE) --source rtl/ipm_seq.sv --output $(PROOF_DIR)/seq_pc/seq.sv --gates 4
 	$(MUTATE) --source $(PROOF_DIR)/seq_pc/seq.sv --module ipm_seq --rename ipm_seq_mutant \
 	  --find "$($(SEQ_PC_FIND))" --replace "$($(SEQ_PC_CHANGE))" --output $(PROOF_DIR)/seq_pc/seq_mutant.sv
 	MITER_PAIR="ipm_seq ipm_seq_mutant" $(MITER) $(PROOF_DIR)/seq_pc/work seq_pc_proof $(SEQ_PROOF_RTL) \
