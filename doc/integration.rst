@@ -11,11 +11,11 @@
 hardened tile ``ipm_tile`` and six sky130_sram_2kbyte_1rw1r_32x512_8
 macros, has one supply pair, and takes two asynchronous clocks. Every
 signal pin lies on the north edge, which abuts the host subsystem. Every
-figure below comes from run release-1.1 of the run table, made from a clean
-checkout of commit 0db75f3, unless another run is named. Its layout is that
-of release-1.0 (commit 84963ca), with the same layout, timing and clock
-figures. The block is not signed off, because its iteration takes 20,766
-cycles against the 7,000 that the requirements set.
+figure below comes from run release-1.2 of the run table, made from a clean
+checkout of commit 1430466, unless another run is named. The block is not
+signed off, because its iteration takes 20,766 cycles against the 7,000
+that the requirements set and its mutant check catches 23 of 30 against
+85%.
 
 10.1 Instantiation
 ==================
@@ -40,7 +40,7 @@ Hard macros inside          ``u_tile0`` to ``u_tile3`` (``ipm_tile``),
 
 The ports are grouped below by interface, west to east. The x range is the
 pin centres' distance from the block's west edge in the layout of run
-release-1.1. Section 6.1 defines each port, and the pin order is kept in
+release-1.2. Section 6.1 defines each port, and the pin order is kept in
 ``flow/ipm_top/pin_order.txt``, frozen with the RTL.
 
 ==================  ===================================================  ======  ====================
@@ -76,7 +76,7 @@ host interface only. Both clock inputs are timed as driven by a
 sky130_fd_sc_hd__clkbuf_8.
 
 The insertion delays from the clock pins are listed below. The figures at
-ss and ff are those of the clock report of run release-1.1, which times
+ss and ff are those of the clock report of run release-1.2, which times
 both levels flat with their sign-off parasitics. The means over the port
 registers at all three corners are those of the clocks check of its whole
 sign-off of the top.
@@ -84,14 +84,14 @@ sign-off of the top.
 =========================================  ============  ============  ============
 Point                                      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========================================  ============  ============  ============
-``clk`` to each tile's clock pin           3.077 to      not measured  1.158 to
-                                           3.095 ns                    1.164 ns
-``clk`` to any register or SRAM clock pin  5.371 to      not measured  1.985 to
-                                           5.782 ns                    2.154 ns
-``clk`` to the registers, mean             5.517 ns      not measured  2.039 ns
-``clk`` to the port registers, mean        5.519 ns      3.096 ns      2.058 ns
-``pclk`` to the port registers, mean       1.292 ns      0.732 ns      0.496 ns
-skew across the ``clk`` domain             0.411 ns      not measured  0.169 ns
+``clk`` to each tile's clock pin           3.191 to      not measured  1.190 to
+                                           3.201 ns                    1.191 ns
+``clk`` to any register or SRAM clock pin  5.139 to      not measured  1.927 to
+                                           5.705 ns                    2.117 ns
+``clk`` to the registers, mean             5.494 ns      not measured  2.034 ns
+``clk`` to the port registers, mean        5.412 ns      3.022 ns      2.018 ns
+``pclk`` to the port registers, mean       1.487 ns      0.819 ns      0.544 ns
+skew across the ``clk`` domain             0.566 ns      not measured  0.190 ns
 =========================================  ============  ============  ============
 
 The limits for ``clk`` are 6.0 ns of insertion and 0.7 ns of skew, stated
@@ -99,7 +99,7 @@ at ss. The block's input and output delays are counted from the mean clock
 arrival at its own port registers, not from its clock pin. The chip's tree
 must therefore clock the host's registers on the streams and on APB at the
 block's clock pin arrival plus the mean in the table, at each corner
-(about 5.5 ns later for ``clk`` and 1.3 ns later for ``pclk`` at ss). The
+(about 5.4 ns later for ``clk`` and 1.5 ns later for ``pclk`` at ss). The
 Liberty views of section 10.8 are written from the routed layout with the
 clock tree propagated, so their arcs include these insertions. Clock
 uncertainty of 0.36 ns for setup and 50 ps for hold is assumed at the
@@ -159,22 +159,22 @@ problem unusable, so the next START must follow a full load (section 10.9).
 
 Every flop of the block is a scan flop. The block has 16 chains, listed
 below with the lengths found by the scan-shift simulation of run
-release-1.1, which shifted every chain end to end.
+release-1.2, which shifted every chain end to end.
 
 ==========  ===================  ==========  ============  ==============
 Chains      Scan ports           Clock       Flops         Contents
 ==========  ===================  ==========  ============  ==============
-0 to 11     ``scan_in[11:0]``,   ``clk``     1,896 to      tile t holds
-            ``scan_out[11:0]``               1,897 each    chains 3t to
+0 to 11     ``scan_in[11:0]``,   ``clk``     1,904 each    tile t holds
+            ``scan_out[11:0]``                             chains 3t to
                                                            3t+2
-12 to 14    ``scan_in[14:12]``,  ``clk``     1,839 to      the top's
-            ``scan_out[14:12]``              1,840 each    ``clk`` flops
+12 to 14    ``scan_in[14:12]``,  ``clk``     1,771 to      the top's
+            ``scan_out[14:12]``              1,772 each    ``clk`` flops
 15          ``scan_in[15]``,     ``pclk``    235           the top's
             ``scan_out[15]``                               ``pclk`` flops
 ==========  ===================  ==========  ============  ==============
 
-In all there are 28,514 scan flops. A full load of the longest chain takes
-1,897 shift cycles. Both clocks run at 20 MHz (50 ns) during shift.
+In all there are 28,397 scan flops. A full load of the longest chain takes
+1,904 shift cycles. Both clocks run at 20 MHz (50 ns) during shift.
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate, so every gated register shifts. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins reach the reset logic without
@@ -192,7 +192,7 @@ met1 rails, met4 straps (1.6 um wide, 109.48 um pitch) and met5 straps
 whole die, over the tiles and the SRAMs, and drop onto their met4 supply
 pins. The block is fed only at the two ends of its met5 straps, on the west
 and east edges. There are 44 ``VDD`` and 45 ``VSS`` straps, each with a pin
-at both ends (floorplan of run release-1.1), and the chip's ring must join
+at both ends (floorplan of run release-1.2), and the chip's ring must join
 every one of them on met5. No supply pin lies on the north or south edge.
 
 The static IR-drop limit of 3% of each rail is shared between the levels,
@@ -202,13 +202,14 @@ and the measured drops are listed below.
 ==============================  =========  ==============  =================
 Level                           Share      Measured        Run
 ==============================  =========  ==============  =================
-``ipm_tile``, inside the tile   1.0%       0.007%          release-1.1
-``ipm_top``, top grid           2.0%       0.685%          release-1.1
+``ipm_tile``, inside the tile   1.0%       0.008%          release-1.2
+``ipm_top``, top grid           2.0%       0.632%          release-1.2
 ==============================  =========  ==============  =================
 
 The chip's own grid up to the met5 strap ends is outside this budget. On
-the workload of the top-level testbench, run release-1.1 estimates
-194.1 mW, of which 137.4 mW is in the SRAMs. The SRAM figure rests on the
+the workload of the top-level testbench, run release-1.2 estimates
+135.5 mW, of which 116.9 mW is in the SRAMs and 10.3 mW in each tile
+(194.1 mW in release 1.1, before the clock gating). The SRAM figure rests on the
 macro's typical-only Liberty view and is an estimate.
 
 10.6 Keep-outs and routing layers
@@ -239,12 +240,12 @@ wire over the block and reaches its pins from the north.
 
 The tile is one layout, placed four times unrotated along the south edge
 (``u_tile0`` at x = 421.82 um to ``u_tile3`` at x = 2,556.68 um, all at
-y = 10.88 um). Its outline is 671.935 um x 715.86 um. Its 177 signal pins
+y = 10.88 um). Its outline is 671.94 um x 715.86 um. Its 177 signal pins
 are on met2 at its north edge, with ``clk`` at the same place in every copy,
 and its ``VDD`` and ``VSS`` pins are its met4 straps. One set of port
 budgets (section 9.7) holds in all four placements, and the top must meet
 it at each. The table below compares the budgets with each placement in
-run release-1.1. Clock figures are from its clock report, slack figures
+run release-1.2. Clock figures are from its clock report, slack figures
 from its flat timing, which times both levels with their sign-off
 parasitics, per tile: paths that end on one of the tile's registers, and
 paths that pass its pins. Setup is at ss_100C_1v60 and hold at
@@ -253,18 +254,20 @@ ff_n40C_1v95, in func.
 ===============================  ==============  ========  ========  ========  ========
 Item                             Plan or limit   u_tile0   u_tile1   u_tile2   u_tile3
 ===============================  ==============  ========  ========  ========  ========
-clock pin latency, ss            3.0 ns +-0.1    3.077     3.077     3.095     3.092
-mean register arrival, ss        5.5 ns          5.507     5.508     5.526     5.522
-setup slack, to registers        >= 0            +0.378    +0.378    +0.378    +0.378
-setup slack, through pins        >= 0            +1.902    +2.206    +2.209    +2.183
-hold slack, to registers         >= 0            +0.127    +0.127    +0.127    +0.127
-hold slack, through pins         >= 0            +0.385    +0.379    +0.380    +0.377
+clock pin latency, ss            3.0 ns +-0.1    3.191     3.192     3.201     3.199
+mean register arrival, ss        5.5 ns          5.507     5.509     5.519     5.517
+setup slack, to registers        >= 0            +0.815    +0.815    +0.815    +0.815
+setup slack, through pins        >= 0            +1.937    +2.333    +2.354    +2.188
+hold slack, to registers         >= 0            +0.100    +0.100    +0.100    +0.100
+hold slack, through pins         >= 0            +0.339    +0.369    +0.355    +0.368
 ===============================  ==============  ========  ========  ========  ========
 
-The clock pins lie within the planned band in all four placements. The
-flat run as a whole gave +0.378 ns of setup and +0.093 ns of hold in func,
-and +9.394 ns and +0.098 ns in shift. The tiles' figures in shift are the
-same as in func for hold, and at least +34.70 ns for setup through pins.
+The clock pins lie up to 0.101 ns past the planned band, later by the same
+amount in all four placements within 0.010 ns, and every slack of the
+tiles' budgets holds. The flat run as a whole gave +0.815 ns of setup and
++0.096 ns of hold in func, and +8.968 ns and +0.096 ns in shift. The
+tiles' figures in shift are the same as in func for hold, and at least
++34.73 ns for setup through pins.
 
 10.8 Hand-off views
 ===================

@@ -201,7 +201,10 @@ never from behind the gate, through a drive-8 buffer beside the gate and
 the SRAM's own buffer beside the macro, and padded until it meets its
 captures. The tile pins are driven by drive-16 buffers, since the gated
 tile's clock pin left drive-8 buffers at the edge of the 3.0 ns +-0.1 ns
-plan. The figures of the routed layout are given in record clock_gating_2.
+plan. In run release-1.2 the sign-off's extraction still puts them at
+3.191 to 3.201 ns, up to 0.101 ns past the plan, because it adds about
+0.25 ns to the clock stage's estimate where the plan allows 0.13 ns. The
+figures of the routed layout are given in record clock_gating_2.
 
 9.7 Tile port budgets
 =====================
@@ -385,8 +388,8 @@ and a sequencer that reads its program ROM from the program counter
 below stay as they were frozen, and the floorplans of both levels now take
 them as given rather than sizing the core from the synthesized area
 (commit c03b46c). The starting utilization of the present netlists is
-52.64% in the tile and 45.58% at the top (floorplan checks of commit
-9f0ae43), within one point of the targets.
+52.64% in the tile and 45.58% at the top (floorplan checks of run
+release-1.2), within one point of the targets.
 
 The outlines below follow from the synthesized areas at the planned
 starting utilization, measured after the floorplan of run release-1.0. The
@@ -408,16 +411,16 @@ The plan took about 17,500 cells (190,000 um2) for the tile and about
 16,000 cells (190,000 um2) for the top's own logic. Those figures were
 estimates made before the RTL. The synthesized sizes below replace them as
 the planned sizes of both levels. The cells as placed are those of the
-routed layouts of run release-1.0 and of commit 9f0ae43 (record
+routed layouts of runs release-1.0 and release-1.2 (record
 top_placement_cells), without taps and fill.
 
 ==========  ===================  ============================  =============  =============
 Level       Plan                 Synthesis (RTL of 765b698)    As placed      As placed
-                                                               (release-1.0)  (9f0ae43)
+                                                               (release-1.0)  (release-1.2)
 ==========  ===================  ============================  =============  =============
 ipm_tile    17,500 cells         22,196 cells, 234,624 um2     25,247 cells   25,200 cells
-ipm_top     16,000 cells         37,186 cells, 324,329 um2     61,022 cells   43,878 cells
-whole       about 86,000 placed  125,970 cells                 162,010 cells  144,678 cells
+ipm_top     16,000 cells         37,186 cells, 324,329 um2     61,022 cells   43,688 cells
+whole       about 86,000 placed  125,970 cells                 162,010 cells  144,488 cells
 ==========  ===================  ============================  =============  =============
 
 The RTL of commits 7796766 (top) and a764b26 (tile) synthesizes to 33,654
@@ -552,19 +555,19 @@ timing-driven global placement and the clock stage (the tree, the port
 buffers and the first setup and hold repair). The top's placement now
 keeps none of the placer's repairs and holds only the SRAM inputs to
 0.5 ns of slew (section 9.12). The table below gives the standard cells
-after each stage of run release-1.0 and of the layouts of commit 9f0ae43,
-without tap and filler cells, counted in the stage netlists.
+after each stage of runs release-1.0 and release-1.2, without tap and
+filler cells, counted in the stage netlists.
 
 =================================  ===========  ===========  ===========  ===========
 Stage                              ipm_tile     ipm_tile     ipm_top      ipm_top
-                                   release-1.0  9f0ae43      release-1.0  9f0ae43
+                                   release-1.0  release-1.2  release-1.0  release-1.2
 =================================  ===========  ===========  ===========  ===========
 synthesis and scan flop swap       22,196       22,504       37,186       33,654
 global placement                   24,045       24,118       54,871       36,163
 scan stitching                     24,042       24,115       54,867       36,159
-clock tree and repair              25,138       25,117       60,136       40,795
-global route and repair            25,198       25,151       60,984       43,507
-detailed route and ECO             25,247       25,200       61,022       43,878
+clock tree and repair              25,138       25,117       60,136       40,975
+global route and repair            25,198       25,151       60,984       43,321
+detailed route and ECO             25,247       25,200       61,022       43,688
 =================================  ===========  ===========  ===========  ===========
 
 9.12 Slew limits and placement repair at the top

@@ -1405,8 +1405,9 @@ these limits as DR-80 to DR-83.
 The iteration takes 10,664 cycles, over 7,000 and over 7,700, so the
 correction solve ends at the model: the instruction set, its simulator,
 the program and its records stay, and no RTL, clock gating, trial layout
-or RTL freeze of it is made. Release 1.1 stays the released design at
-20,766 cycles an iteration. Two datapath changes tried as what-ifs of the
+or RTL freeze of it is made. The released design (release 1.1, and release
+1.2, which adds clock gating on the same program) stays at 20,766 cycles
+an iteration. Two datapath changes tried as what-ifs of the
 simulator, a pass path beside the command's sums and 136 register-file
 words a PE, give at best 10,587 cycles (run record
 what_if_pass_path_and_words). The program's elements themselves, 579 a

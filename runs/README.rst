@@ -18,12 +18,13 @@ Release  Commit    Record               Verdicts
 =======  ========  ===================  ======================================
 1.0      84963ca   release_1_0          tile SIGNOFF PASS, top SIGNOFF OPEN
 1.1      0db75f3   release_1_1          tile SIGNOFF PASS, top SIGNOFF OPEN
+1.2      1430466   release_1_2          tile SIGNOFF PASS, top SIGNOFF OPEN
 =======  ========  ===================  ======================================
 
-Release 1.1 is the released design. Its record says how to build it again
-at its commit. Record clock_gating_1 keeps a trial that gates every held
-register group, with its patch; it is not applied, because the top's
-mutant check falls below its bar with it.
+Release 1.2 is the released design. Its record says how to build it again
+at its commit. Record clock_gating_1 keeps the trial that gates every held
+register group, with its patch. It was applied at commit 5b39e74, and
+record clock_gating_2 gives the gated design as laid out.
 
 Run table
 =========
@@ -55,6 +56,16 @@ release-1.1     0db75f3   tile   whole sign-off    +0.381  0      +0.116  0     
 release-1.1     0db75f3   top    whole sign-off    +0.617  0      +0.093  0         0      515778   61022
 top-place-1     1c51d12   top    global placement  +7.140  0      +0.064  n/a       n/a    471441   54867
 top-fence-1     (local)   top    global placement  +8.135  0      +0.101  n/a       n/a    470793   55223
+tile-route-4    541e795   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
+top-place-2     9f0ae43   top    global placement  +7.330  0      +0.096  n/a       n/a    339249   36159
+top-route-5     (local)   top    routed check      -0.077  -0.08  -0.004  0         n/a    n/a      48429
+top-route-6     (local)   top    ECO               n/a     n/a    n/a     0         n/a    n/a      n/a
+top-route-7     541e795   top    routed check      +0.219  0      +0.022  0         n/a    n/a      48786
+top-route-8     (local)   top    global route      n/a     n/a    n/a     1         n/a    n/a      n/a
+top-route-9     9f0ae43   top    whole sign-off    +0.855  0      +0.087  0         0      393561   43878
+top-route-10    510a63a   top    routed check      +0.715  0      +0.100  0         n/a    n/a      43698
+release-1.2     1430466   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
+release-1.2     1430466   top    whole sign-off    +0.900  0      +0.096  0         0      389779   43688
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -88,6 +99,25 @@ Notes on the rows:
   ipm_top_place_groups, patch ipm_top_place_fence). Slack from the placed
   database's reports on placement parasitics; cells and area are standard
   cells after scan stitching.
+* tile-route-4 to top-route-10: both levels with every held register
+  group gated, the SRAM inputs alone held to 0.5 ns and the top's design
+  rules repaired on the finished placement (records clock_gating_2,
+  top_placement_cells, tile_gating_path and sequencer_gating). Slack of
+  the routed checks is the flow's own extraction; cells are those of the
+  routed summary. tile-route-4 ended its whole sign-off with the record
+  check alone failed, its figures being new. top-route-5 missed setup in
+  the square root and hold by 0.004 ns, which the ECO now repairs.
+  top-route-6 repaired hold with a 0.10 ns margin, put in 1,435 hold
+  buffers and failed the ECO's slew check. top-route-8 ended global
+  routing with one congested edge at an SRAM corner (twice). top-route-9's
+  whole sign-off failed on mutants (23 of 30), on presetn meeting logic
+  with no buffer, and on the tile's record and the top's record; its clock
+  report put the tile pins at 3.084 to 3.120 ns. top-route-10 fixed the
+  last two (commits 8187992 and 510a63a) and was not signed off.
+* release-1.2: both levels from a clean checkout by ``make signoff`` and
+  ``make views`` (record release_1_2). The tile ended SIGNOFF PASS, the top
+  SIGNOFF OPEN with the iteration goal and the mutant bar open, both
+  listed, and every step of ``make signoff`` passed.
 * release-rc1 and release-1.0: both levels from a clean checkout by
   ``make signoff`` and ``make views`` (record release_1_0), the second after
   bench and check changes only, with equal figures. The tile ended SIGNOFF
@@ -118,7 +148,13 @@ give its loops with two stages in flight and its costate pass. Record
 iteration_attempt_11 measures the whole program's iteration by phase and
 cause (11,665 cycles), and iteration_attempt_12 the further round (10,664
 cycles), which is over 7,700, so the correction solve ends at the model
-and release 1.1 stays the released design. The file pivot_ratio_probe.txt
+and release 1.1 stayed the released design. The file pivot_ratio_probe.txt
 is the output of ``model/pivot_ratio_probe.py --survey`` for design review
 DR-69. Record what_if_pass_path_and_words measures two datapath changes
 as options of the simulator, not the design: at best 10,587 cycles.
+
+Records clock_gating_2, tile_gating_path, sequencer_gating and
+top_placement_cells give the clock gating of every held register group,
+the two causes that it uncovered and their fixes, and the top's placement
+cells before and after. Record release_1_2 is release 1.2, with its
+console excerpt in release_1_2_signoff.txt.

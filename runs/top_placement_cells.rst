@@ -109,30 +109,32 @@ capacitance limit.
 ===============
 
 The cells below are standard cells without taps and fill, counted in each
-stage's netlist of the layouts of commit 9f0ae43, beside those of run
+stage's netlist of the layouts of run release-1.2 (commit 1430466, whose
+placement equals that of run top-place-2), beside those of run
 release-1.0.
 
 =================================  ===========  ===========  ===========  ===========
 Stage                              ipm_tile     ipm_tile     ipm_top      ipm_top
-                                   release-1.0  9f0ae43      release-1.0  9f0ae43
+                                   release-1.0  release-1.2  release-1.0  release-1.2
 =================================  ===========  ===========  ===========  ===========
 synthesis and scan flop swap       22,196       22,504       37,186       33,654
 global placement                   24,045       24,118       54,871       36,163
 scan stitching                     24,042       24,115       54,867       36,159
-clock tree and repair              25,138       25,117       60,136       40,795
-global route and repair            25,198       25,151       60,984       43,507
-detailed route and ECO             25,247       25,200       61,022       43,878
+clock tree and repair              25,138       25,117       60,136       40,975
+global route and repair            25,198       25,151       60,984       43,321
+detailed route and ECO             25,247       25,200       61,022       43,688
 =================================  ===========  ===========  ===========  ===========
 
-With four tiles, the whole design holds 144,678 cells as placed against
-162,010 in release 1.0. The top's clock stage now adds 4,636 cells. Its
-log gives 1,467 clock tree buffers, 198 port buffers, 343 design-rule
-buffers, 2,153 buffers of the setup repair (which found 491 endpoints under
-its 0.05 ns margin once the clock was propagated, and removed 713 buffers)
-and 259 hold buffers. Global routing adds 2,712, among them 184
-design-rule buffers, 713 of the setup repair (398 removed), 842 hold
-buffers and 142 antenna diodes. The remainder of both steps was not traced,
-and neither step was broken down by group.
+With four tiles, the whole design holds 144,488 cells as placed against
+162,010 in release 1.0. The top's clock stage now adds 4,816 cells. Its
+log gives 1,467 clock tree buffers, 198 port buffers, 393 and 301
+design-rule buffers (before the tree, and on the case inputs' trees),
+2,310 buffers of the setup repair, which found 497 endpoints under its
+0.05 ns margin once the clock was propagated and removed 738 buffers, and
+254 hold buffers. Global routing adds 2,346, among them 189 design-rule
+buffers, 546 of the setup repair (382 removed), 809 hold buffers, 155
+antenna diodes and 89 antenna repeaters. The remainder of both steps was
+not traced, and neither step was broken down by group.
 
 5. Not checked
 ==============

@@ -11,140 +11,113 @@ an APB3 port on `pclk` at 40 MHz. The specification is in `doc/` (start at
 
 ![ipm_top, routed](doc/images/ipm_top_routed.png)
 
-**The design is not signed off, and release 1.1 is still the released
-design.** Release 1.1 is commit 0db75f3; the releases and their commits are
-listed in `runs/README.rst`. Built from a clean checkout with `make signoff`,
-the tile ends SIGNOFF PASS and the top SIGNOFF OPEN with one open check: the
-longest iteration takes 20,766 cycles against the 7,000 that the
-requirements set.
+**The design is not signed off.** Release 1.2 (commit 1430466) gates every
+held register group and recovers the cells that placement added at the
+top. Built from a clean checkout with `make signoff`, the tile ends SIGNOFF
+PASS and the top SIGNOFF OPEN with two open checks, both listed in
+`signoff/pending`: the longest iteration takes 20,766 cycles against the
+7,000 that the requirements set, and the top's mutant check catches 23 of
+30 against 85%. The releases and their commits are listed in
+`runs/README.rst`, and release 1.2's record is `runs/release_1_2.rst`.
 
-The work toward the iteration followed attempt 10, the correction solve
-(program chapter, section 7.8), whose element schedule takes 6,369 cycles
-an iteration. It has an instruction set of its own with load and store
-streams (program chapter, sections 7.9 to 7.9.10, on the datapath of
-section 3.9 of the datapath chapter), reviewed as DR-55 to DR-68 and
-DR-72 to DR-79 with their fixes, a cycle-exact instruction-set simulator
-with 77 feature tests (`model/iss2.py`, `model/test_iss2.py`) and a
-program of 698 instructions (`model/program2_solve.py` and the parts it
-puts together) that runs whole solves in the simulator from the load
-image to HALT, costate pass included. Every word of every solve equals
-the FP32 model of the same operation order
-(`model/test_program2_solve.py`). With two stages in flight in every
-loop its longest full-size iteration takes 11,665 cycles (attempt 11,
-commit a917b98) and, after one further round that cut the added cycles
-by cause, 10,664 (attempt 12, commit 55430a2), measured by
-`model/iteration_causes.py` (records `runs/iteration_attempt_11.rst` and
-`runs/iteration_attempt_12.rst`). That is over 7,700, the figure up to
-which the new RTL would still have gone ahead, so the correction solve
-ends at the model: no RTL, clock gating, trial layout or RTL freeze of it
-was made, release 1.1 stays the released design, and the iteration stays
-listed in `signoff/pending`. The cause is recorded as DR-80 and DR-81:
-3,435 elements of loads, passes and stores an iteration still issue
-alone, and a factor stage issues 579 elements against the element
-schedule's 366 issue slots. A pass path of its own and 136
-register-file words a PE, tried as what-ifs of the simulator, give at
-best 10,587 cycles (`runs/what_if_pass_path_and_words.rst`).
+The iteration is not worked on in release 1.2. The released program takes
+20,766 cycles. The correction solve (program chapter, sections 7.8 to
+7.9.11), a new formulation with its own instruction set, simulator and a
+program of 698 instructions that runs whole solves equal to the FP32
+model, takes 10,664 cycles an iteration in the simulator (attempt 12,
+commit 55430a2), limited by loads, passes and stores that issue alone and
+by the elements of a factor stage against its issue slots (DR-80, DR-81).
+It was not built as RTL, and its review findings are findings of a
+formulation that ends at the model.
 
 ## Targets and results
 
-Every figure below is from run release-1.1 (commit 0db75f3, record
-`runs/release_1_1.rst`), made from a clean checkout with an empty build
+Every figure below is from run release-1.2 (commit 1430466, record
+`runs/release_1_2.rst`), made from a clean checkout with an empty build
 folder: the whole sign-off of each level, then the project's own checks.
-Its layout is that of release 1.0 (commit 84963ca, record
-`runs/release_1_0.rst`), and every layout, timing and clock figure of the
-two runs is equal. Later commits change no RTL, constraint, layout script,
-program ROM or test case of the released design. They add documents, run
-records, the element schedule model with its probes, the double-precision
-check and the FP32 model of the correction solve, its instruction set,
-simulator and program with its iteration figures, a breakdown of the cells
-that placement adds at the top, and the reset-point check of the case
-generator.
+Later commits change documents and run records only.
 
-| Target | Limit | Measured | Source in release-1.1 |
+| Target | Limit | Measured | Source in release-1.2 |
 |---|---|---|---|
 | Longest full-size iteration | 7,000 cycles | 20,766 cycles (miss, listed) | bench workload, both levels |
 | Solution against the reference model | bit for bit | 12 of 12 bench runs pass | bench, top |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile sign-off |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, goals open | top sign-off |
-| Top setup slack, ss_100C_1v60 | >= 0 | +0.617 ns | top sign-off |
-| Top hold slack, ff_n40C_1v95 | >= 0 | +0.093 ns | top sign-off |
-| Tile setup and hold slack | >= 0 | +0.381 ns (ss), +0.116 ns (ff) | tile sign-off |
-| Flat setup and hold, both levels, func and shift | >= 0 | +0.378 ns setup, +0.093 ns hold; each of u_tile0 to u_tile3 +0.378 ns and +0.127 ns at its registers | flat timing |
-| Clock insertion, whole `clk` domain | <= 6.0 ns | 5.371 to 5.782 ns (ss) | clock report |
-| Clock skew, whole `clk` domain | <= 0.7 ns | 0.411 ns (ss), 0.169 ns (ff) | clock report |
-| Tile clock pins | 3.0 ns +-0.1 ns | 3.077 to 3.095 ns (ss) | clock report |
-| Starting utilization, tile and top | 52%, 46% | 52.07%, 46.00% | floorplan checks |
-| Channels between tiles | <= 40 um | 39.69 um | floorplan check, top |
-| Hold buffers | < 8% of cell area | 0.26% (tile), 0.57% (top) | hold-buffer checks |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, goals and mutants open | top sign-off |
+| Die area | 481,100 um2 (tile), 8,912,000 um2 (top) | 481,015 um2, 8,911,947 um2 (outlines frozen at 765b698) | both sign-offs |
+| Top setup slack, ss_100C_1v60 | >= 0 | +0.900 ns | top sign-off |
+| Top hold slack, ff_n40C_1v95 | >= 0 | +0.096 ns | top sign-off |
+| Tile setup and hold slack | >= 0 | +0.815 ns (ss), +0.078 ns (ff) | tile sign-off |
+| Flat setup and hold, both levels, func and shift | >= 0 | +0.815 ns setup, +0.096 ns hold; each of u_tile0 to u_tile3 +0.815 ns and +0.100 ns at its registers | flat timing |
+| Clock insertion, whole `clk` domain, gated registers included | <= 6.0 ns | 5.139 to 5.705 ns (ss) | clock report |
+| Clock skew, whole `clk` domain | <= 0.7 ns | 0.566 ns (ss), 0.190 ns (ff) | clock report |
+| Tile clock pins | 3.0 ns +-0.1 ns | 3.191 to 3.201 ns (ss) (miss) | clock report |
+| Clock-gate enables | >= 0 | +2.882 / +0.393 ns (tile), +1.770 / +0.425 ns (top), setup at ss / hold at ff | routed checks |
+| Gated flops | clock gating throughout | 27,022 of 28,397 (95.2%); every ungated group tabled | physical chapter, 9.9.1 |
+| Starting utilization, tile and top | 52%, 46% | 52.64%, 45.58% on the frozen outlines | floorplan checks |
+| Channels between tiles | <= 40 um | 39.68 um | floorplan check, top |
+| Hold buffers | < 8% of cell area | 0.17% (tile), 1.83% (top) | hold-buffer checks |
 | DRC with the density deck, LVS, antennas | clean | clean at both levels | both sign-offs |
-| rtl check | proved | 6 of 6 (tile), 7 of 7 (top), a few compare points by random cycles | both sign-offs |
-| Line and branch coverage | 90% | 98.43% and 97.59% (top), 100% and 100% (tile) | both sign-offs |
-| Mutants caught, all and control | 85%, 70% | 86.7% and 90% (top), 100% and 90% (tile; 86.7% and 85% by the top-level bench alone) | both sign-offs |
-| Full-size load words | distinct where the format allows | 1,696 free words distinct, 481 fixed words at their values, in each full-size load | targets run |
-| Static IR drop | 1.0% tile, 2.0% top | 0.007% (tile), 0.685% (top) | both sign-offs |
-| Power on the workload | - | 15.42 mW (tile), 194.1 mW (top, 137.4 mW in the SRAMs) | both sign-offs |
-| Bench runs together | under 40 s | 42 s inside the whole sign-off with other jobs on the machine (miss); 30.1 s inside a second whole sign-off of the same clone on a quiet machine, 34.0 s alone | top sign-off, bench |
-| Cells as placed | about 86,000 | 162,010 (4 x 25,247 + 61,022) (miss) | both sign-offs |
+| Slew, capacitance, fanout, port buffers | Liberty's limits, every corner | pass; SRAM inputs held to 0.5 ns, worst 0.3745 ns | both sign-offs |
+| rtl check | proved | passed at both levels | both sign-offs |
+| Line and branch coverage | 90% | 98.44% and 97.56% (top), 100% and 100% (tile) | both sign-offs |
+| Mutants caught, all and control | 85%, 70% | 76.7% (miss, listed) and 100% (top), 100% and 85% (tile; 86.7% and 85% by the top-level bench alone) | both sign-offs |
+| Static IR drop | 1.0% tile, 2.0% top | 0.008% (tile), 0.632% (top) | both sign-offs |
+| Power on the workload | - | 10.30 mW (tile, 2.75 mW clock), 135.5 mW (top, 116.9 mW in the SRAMs); release 1.1 15.42 mW and 194.1 mW | both sign-offs |
+| Cells as placed | about 86,000 | 144,488 (4 x 25,200 + 43,688) against 162,010 in release 1.0 (miss) | both sign-offs |
 
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-83, with DR-19, DR-25 to DR-28, DR-30 to DR-42, DR-44 to
-DR-51, DR-53, DR-54, DR-66, DR-69 to DR-71 and DR-80 to DR-83 open), a
-bit-exact reference model and instruction-set simulator, the full RTL, the
+DR-1 to DR-87), a bit-exact reference model and instruction-set simulator,
+the full RTL with every held register group behind a clock gate, the
 top-level testbench and the tile's own bench, both levels placed,
-clock-tree built, routed and merged to GDS, the whole sign-off of both
-levels, flat timing per tile, the clock report, the hand-off views, the
-four-state reset and reset-order check, the scan-shift simulation, the
-load-image check of the full-size loads, and the RTL freeze at commit
-765b698 (physical chapter, section 9.10). DR-20 is closed: the reset_clk
-runs start a solve again without a load after `rst_n` in mid-solve. DR-29
-is closed: the case generator checks that the testbench's two fixed clk
-reset points fall in the prologue and the factor sweep (`make
-test-reset-phases`, run in CI).
+clock-tree built through the gates, routed and merged to GDS on the
+outlines frozen with the RTL, the whole sign-off of both levels, flat
+timing per tile, the clock report, the hand-off views, the four-state
+check, the scan-shift simulation, the load-image check, and the RTL
+freeze declared again at commit 7796766 (physical chapter, section 9.10).
+The sequencer's growth under gating and the tile's placed slack fall were
+traced and fixed (records `runs/sequencer_gating.rst` and
+`runs/tile_gating_path.rst`). The top's placement cells came down from
+18,485 added to 2,485 (record `runs/top_placement_cells.rst`): the SRAM
+inputs alone are held to 0.5 ns of slew, through a run-time copy of the
+SRAM Liberty, and the top's design rules are repaired once on the finished
+placement. The review of the gating and recovery (DR-84 to DR-87) found
+four faults. DR-84 to DR-86 are fixed, DR-87 is open.
 
 Open:
 
 - The 7,000-cycle iteration (20,766 cycles, DR-19), in `signoff/pending`
-  with the bench run `targets`. The correction solve's program takes
-  10,664 cycles an iteration in the simulator (attempt 12), over 7,700,
-  so it ended at the model. What-ifs of a pass path and more
-  register-file words give at best 10,587 (DR-80, DR-81), so a further
-  formulation must issue fewer elements a stage.
-  DR-25 to DR-28 and DR-30 to DR-54 stay open with the formulation, except
-  DR-43 and DR-52, closed by the costate pass.
-- DR-69: with the program's operation order, 8,3,10 at TOL 1e-7 ends
-  converged 3.3e-2 from the reference solve, where release 1.1 stops
-  with a pivot error (program chapter, section 7.9.7). Its P(k) keeps
-  3.9e-6 of a diagonal of A'PA + Q + D, against at least 0.16 on the
-  other problems of the survey (`model/pivot_ratio_probe.py`), so a test
-  of that ratio would stop it; not made.
-- The top's own logic with the new datapath and a program table of 450
-  instructions would exceed the size check's ceiling of 48,000 cells by
-  about 3,000 (datapath chapter, section 3.9.5), so the program has a size
-  budget of 300 instructions. The program takes 698 (DR-71).
-- Clock gating throughout: the released RTL gates only the register-file
-  words. A trial that gates every held register group (record
-  `runs/clock_gating_1.rst`, with its patch) keeps the function and passes
-  the tile's checks, but the top's mutant check falls to 76.7% against
-  85%, so it is not applied.
-- The bench runs took 42 s together inside the whole sign-off of
-  release-1.1, against 40 s, while other jobs ran on the machine. A second
-  whole sign-off of the top on the same clone, on a quiet machine and
-  stopped after its bench check, gave 30.1 s and no note, so the figure
-  depends on the machine's load (verification chapter, section 8.4).
-- Cells as placed are about twice the planned 86,000. The specification's
-  planned sizes are corrected with a breakdown by unit (physical chapter,
-  section 9.11).
-- Five of the tile's mutants that only its own bench catches change
-  nothing that the program can show at the ports (verification chapter,
-  section 8.6).
+  with the bench run `targets`. The correction solve was not built (see
+  above). The findings DR-25 to DR-28, DR-30 to DR-54 and DR-55 to DR-83
+  concern only that formulation.
+- The top's mutant bar: 23 of 30 against 85%, listed in `signoff/pending`.
+  The locked bench runs fixed cases with fixed reset and ABORT points and
+  reads no new case, so the seven survivors are answered by proofs
+  (`make proofs`, `make test-proofs`) and by reading the RTL (verification
+  chapter, section 8.6), not by cases.
+- The tile clock pins lie at 3.191 to 3.201 ns against the plan of
+  3.0 ns +-0.1 ns on the sign-off's extraction, which adds about 0.25 ns to
+  the clock stage's estimate where release 1.1 showed 0.13 ns (record
+  `runs/clock_gating_2.rst`). Insertion, skew and flat timing meet their
+  limits.
+- The old and new tile were compared in simulation only. A formal
+  comparison under equal register-file words did not end.
+- DR-87: `scan_en`'s change between shift and capture is not timed, since
+  case analysis holds it in both modes. Its present slack was measured by
+  hand (+19.3 ns at the tile, +5.6 ns at the top with a 25 ns bound).
+- Cells as placed are 144,488 against the planned 86,000. The planned
+  sizes are corrected with a breakdown by unit (physical chapter, section
+  9.11).
+- The bench runs took 32.0 s together inside release-1.2's top sign-off,
+  but 45 s inside the sign-off of run top-route-9 with other jobs on the
+  machine, against a 40 s guideline, so the figure depends on the load.
 - Every path through an SRAM is timed on the macro's typical view with a
-  derate, so those figures are estimates. The kit's density deck bounds
-  each metal from above over the whole die, and has no minimum and no
-  windows.
-- Power leaves out glitches, since the activity comes from a run without
-  cell delays.
+  derate, so those figures are estimates. Power leaves out glitches, since
+  the activity comes from a run without cell delays. The trial's
+  gate-level power window was not repeated on the routed tile.
+- The unit benches under `tests/unit/` (and the gating comparison bench
+  `tests/unit/gating`) are run by hand, not by CI.
 
 ## Hand-off views
 
@@ -167,6 +140,7 @@ OpenROAD, KLayout and Python 3 with NumPy.
     make views       # the hand-off views of both levels
     make bench-targets
     make model-test  # the models, the correction solve's simulator and program
+    make proofs      # proofs of the top's mutant survivors (about 10 minutes)
     python3 model/iteration_causes.py   # its longest iteration by phase and cause
 
 `build/` may be a link to a folder outside the checkout. Every result is
