@@ -168,10 +168,12 @@ committed.
 5. Open
 =======
 
-* The die-area goal of the tile (481,100 um2) fails. The die grows to
-  486,409 um2 at a764b26, because the copied decode adds 2,612 um2 of
-  cells. Commit 5b39e74 already exceeds the goal by 40 um2. No area was
-  recovered elsewhere, and the goal was not changed.
+* The die-area goal of the tile (481,100 um2) failed here, because the
+  floorplan then sized the die from the synthesized area: 486,409 um2 at
+  a764b26, where the copied decode adds 2,612 um2 of cells, and 481,140 um2
+  at 5b39e74. Since commit c03b46c both levels take the outlines frozen at
+  765b698, and run release-1.2 gives the tile 481,015 um2 at 52.64%
+  starting utilization, within the goal.
 * A formal comparison of the old RTL against the new netlist ended
   INCONCLUSIVE twice (exit 2). Without a reset, the copies have no partner
   at power-up. With ``rst_n`` held for four cycles, the search ran out of
