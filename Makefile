@@ -377,8 +377,9 @@ TOP_PLACED_DEF := $(BUILD)/ipm_top/4_scan_stitch.def
 
 .PHONY: ci-top early-top
 # The top's placement needs the routed tile's views, so CI holds the top's
-# constraints to its limits on the synthesized netlist.
-ci-top: synth-ipm_top
+# constraints to its limits on the synthesized netlist. Sign-off reads the
+# run-time copies of the SRAM views that its configuration names.
+ci-top: synth-ipm_top $(TOP_SRAM_LIB) $(TOP_SRAM_LEF)
 	signoff run signoff/ipm_top.toml -j $(THREADS) --early $(BUILD)/synth/ipm_top/synth.v \
 	  --out $(BUILD)/ipm_top/early_synth
 
