@@ -1811,6 +1811,9 @@ module ipm_tb;
     end
 
     reset_crossing_sweep(1'b0);
+
+    // a pclk reset shorter than a clk cycle, in test mode
+    test_mode_command_drop();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1900,6 +1903,56 @@ module ipm_tb;
     apb_expect(REG_IRQ, 32'h1, "IRQ after ABORT");
     clear_irq(status);
     disarm_stream();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short pclk reset in test mode
+  // --------------------------------------------------------------------------
+
+  // In test mode every reset follows its pin, so a presetn pulse that holds
+  // no clk edge must still drop a START whose request the clk side has
+  // sampled but not yet taken. The pulse falls 2 ns after the first clk edge
+  // that sees the request and lasts 4 ns. Test mode is left three pclk edges
+  // later, once every reset synchronizer has released again, so that leaving
+  // it moves no reset. The dropped command never reached the clk side, so its
+  // load is still whole and is then solved.
+  task automatic test_mode_command_drop();
+    logic        slverr;
+    logic [31:0] status;
+    real         request_time;
+    int          irq_before;
+    string       what;
+
+    what = "START under a 4 ns pclk reset in test mode";
+    fresh_start();
+    read_case("reduction_overflow");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    irq_before = irq_rises;
+
+    force test_mode = 1'b1;
+    wait_pclk(2);
+    ctrl_write(CTRL_START, slverr);
+    request_time = pclk_rise_time;
+    if (slverr !== 1'b0) fail($sformatf("%s: START refused", what));
+    if (clk_rise_time < request_time) @(posedge clk);
+    #(clk_rise_time + 2.0 - $realtime);
+    presetn = 1'b0;
+    #(4.0);
+    presetn = 1'b1;
+    wait_pclk(3);
+    release test_mode;
+
+    apb_reset_first_access(1'b1);
+    poll_status(32'hFFFF_FFFF, 32'h0, 40, $sformatf("idle, %s", what), status);
+    expect_quiet(irq_before, 32'h0, what);
+    $display("%s: command dropped", what);
+
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    irq_before = irq_rises;
+    start_solve();
+    finish_solve(irq_before, 1'b1);
   endtask
 
   task automatic test_backpressure();
