@@ -295,7 +295,12 @@ carry no reset, as data that those control lines qualify.
 In ``test_mode`` the synchronizers and the re-timing flops are bypassed, and
 every reset follows its pin (a link reset follows the AND of both pins),
 except the tiles' reset, which follows ``rst_n`` one clk edge late through
-``rst_q``.
+``rst_q``. A reset pulse in ``test_mode`` with ``scan_en`` low therefore
+clears both halves of both crossings for as long as it lasts, even when it
+holds no clk edge. A command whose request the clk side has not yet taken
+is dropped and never runs, and after the release the clk side sends its
+status again, as after any reset.
+
 The outcome of each reset alone is listed below. SRAM contents are not
 reset.
 
