@@ -77,14 +77,14 @@ outcome that it checks. The changes are listed below.
 =======  =====================================================================
 Commit   Change
 =======  =====================================================================
-e980537  The reset_apb runs end with a step in ``test_mode``. After a clk
+7a501ea  The reset_apb runs end with a step in ``test_mode``. After a clk
          reset and a full load of ``reduction_overflow``, START is written,
          and ``presetn`` falls 2 ns after the first clk edge that samples the
          request and rises 4 ns later. ``test_mode`` is released three pclk
          edges later. The registers must read their reset values, STATUS
          zero, and no beat or interrupt may come for 400 clk cycles. The
          load is then solved and checked against its case.
-b04c944  The Interfaces section (section 6.7) states that a reset pulse in
+c8d1673  The Interfaces section (section 6.7) states that a reset pulse in
          ``test_mode`` clears both halves of both crossings however short it
          is, and that a command whose request the clk side has not yet taken
          is dropped.
@@ -101,15 +101,15 @@ those runs is unchanged and runs first.
 
 The figures below come from the sign-off's lock, design, bench, coverage
 and mutant checks of each level, run on the RTL, bench and cases of commit
-e980537, against the run of commit b1dcdd7 in the verification chapter.
+7a501ea, against the run of commit b1dcdd7 in the verification chapter.
 
 ==================  ==============  ========  ========  ==================
 Level               Run             Lines     Branches  Mutants caught
 ==================  ==============  ========  ========  ==================
 ``ipm_top``         commit b1dcdd7  98.44%    97.56%    23 of 30, 20 of 20
-``ipm_top``         commit e980537  98.44%    97.80%    24 of 30, 20 of 20
+``ipm_top``         commit 7a501ea  98.44%    97.80%    24 of 30, 20 of 20
 ``ipm_tile``        commit b1dcdd7  100%      100%      30 of 30, 17 of 20
-``ipm_tile``        commit e980537  100%      100%      30 of 30, 17 of 20
+``ipm_tile``        commit 7a501ea  100%      100%      30 of 30, 17 of 20
 ==================  ==============  ========  ========  ==================
 
 The top's check reports the first draw as below, and mutant 24 as caught
