@@ -22,8 +22,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------- test controls
-# Every flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode stays set for the whole test. scan_en falls for the capture cycle
+# and rises for the next shift, so it keeps its input delay below and is
+# timed to every SCE pin and every clock gate's test enable.
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------- drive and load

@@ -15,8 +15,6 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ============================================================================
 # Test controls
 # ============================================================================
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers and holds the SRAMs deselected.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds rst_n released while shifting, which the bypass passes to every flop.
@@ -29,7 +27,7 @@ set_case_analysis 1 [get_ports presetn]
 # ============================================================================
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X \
   [get_ports {ld_valid ld_data[*] sol_ready apb_psel apb_penable apb_pwrite apb_paddr[*]
-              apb_pwdata[*] scan_in[*]}]
+              apb_pwdata[*] scan_in[*] scan_en}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk pclk}]
 set_load 0.010 [all_outputs]
 
@@ -58,6 +56,14 @@ set_input_delay  {*}$clk_outside -min 0.0 [get_ports {ld_valid ld_data[*] sol_re
 set_output_delay {*}$clk_outside -max 4.8 [get_ports {ld_ready sol_valid sol_data[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {ld_ready sol_valid sol_data[*]}]
 
+# ---------------------------------------------------------------- scan enable
+# scan_en falls for the capture cycle and rises again for the next shift, so
+# it is timed as a tester input on both shift clocks rather than held by
+# case analysis. It reaches every scan flop's SCE pin and every clock gate's
+# test enable, in both domains, as do the tiles' own copies.
+set_input_delay  {*}$clk_outside -max 4.8 [get_ports scan_en]
+set_input_delay  {*}$clk_outside -min 0.0 [get_ports scan_en]
+
 # ============================================================================
 # pclk interfaces
 # ============================================================================
@@ -68,6 +74,10 @@ set_input_delay  {*}$pclk_outside -max 10.0 [get_ports {scan_in[15]}]
 set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {scan_in[15]}]
 set_output_delay {*}$pclk_outside -max 10.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_outside -min 0.0  [get_ports {scan_out[15]}]
+
+# ---------------------------------------------------------------- scan enable
+set_input_delay  {*}$pclk_outside -max 4.8 -add_delay [get_ports scan_en]
+set_input_delay  {*}$pclk_outside -min 0.0 -add_delay [get_ports scan_en]
 
 # ---------------------------------------------------------------- APB and interrupt
 set_input_delay  {*}$pclk_outside -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -87,6 +97,15 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks have no phase relation, so hold is not checked across them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# scan_en is launched against both shift clocks by the input delays above,
+# so each domain's flops also see its edge on the other clock, across the
+# crossing. The tester moves scan_en a whole shift cycle ahead of either
+# domain's capture edge, so every path from it is bounded by half a shift
+# period from the edge that launched it, into both domains. Hold stays
+# checked against each flop's own clock.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# As above, into the pclk domain.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # ============================================================================
 # Derates

@@ -433,9 +433,9 @@ utl::info FLW 420 [format "after padding: %d pad cells at the split and %d at th
   [llength $split_pads] [llength $branch_pads] [mean $flop_times]]
 
 # ---------------------------------------------------------------- case input trees
-# Case analysis holds the scan enable and test mode constant in both modes,
-# so repair leaves their trees alone, while sign-off holds them to the slew
-# limit. They are repaired here with the case lifted and a margin for the
+# Case analysis holds the scan enable and test mode constant in the
+# functional mode, and test mode in shift too, so repair leaves their trees
+# alone there, while sign-off holds them to the slew limit. They are repaired here with the case lifted and a margin for the
 # kit's maximum RC. The stage reads the constraints again next, which
 # restores the case for the timing repair.
 foreach port $case_inputs {
