@@ -32,9 +32,10 @@ sdc = ["constraints/ipm_top/shift.sdc"]
 # ============================================================================
 # The layout was made with run-time copies of the abstracts that give every
 # input pin a gate area, so that the antenna rules see the wires into them.
-# The SRAM's Liberty copy holds its address and mask pins to 0.5 ns, the SRAM
-# library's default limit, in place of 0.04 ns, the end of its tables, which
-# no cell meets. It is the only view of the macro, so it serves every corner.
+# The SRAM's Liberty copy holds every input pin to 0.15 ns, the slew that a
+# buf_4 or clkbuf_4 beside the pin reaches at ss, in place of 0.04 ns on the
+# address and mask pins, the end of its tables, which no cell meets at ss.
+# It is the only view of the macro, so it serves every corner.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ipm_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -123,8 +123,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 # SRAM pin limits
 # ============================================================================
 # The SRAM's Liberty limits its address and mask pins to 0.04 ns, the end of
-# its tables, which no cell of the library meets. The layout and sign-off
-# read a run-time copy of that Liberty that holds those pins to 0.5 ns, the
-# SRAM library's own default limit, over which their setup and hold values
-# are constant. Every other net keeps the cell library's limits, so no
-# design-wide limit is set here.
+# its tables, which no cell of the library meets at ss. The layout and
+# sign-off read a run-time copy of that Liberty that holds every SRAM input,
+# the clocks included, to 0.15 ns, the slew that a buf_4 or clkbuf_4 beside
+# the pin reaches at ss. Each input has such a driver at the macro's edge.
+# Every other net keeps the cell library's limits, so no design-wide limit
+# is set here.

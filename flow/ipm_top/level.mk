@@ -185,6 +185,25 @@ clock-report-ipm_top: $(foreach corner,$(CORNER_SLOW) $(CORNER_FAST),$(call top_
 	cat $(CLOCK_REPORTS)/*.rpt; \
 	exit $$status
 
+# ---------------------------------------------------------------- SRAM input slew
+# Worst slew at the SRAM inputs at every corner, on the sign-off runs'
+# parasitics of both levels. A report for the datasheet, not a check.
+CORNER_TYPICAL := $(call corner_name,typical)
+SLEW_REPORTS   := $(BUILD)/checks/sram_slew
+
+sram_slew_corner = ( $(call flat_env,$(1),$(LIB_$(2)),func,$(TOP_SIGNOFF)/parasitics/$(1).spef,$(TILE_SIGNOFF)/parasitics/$(1).spef) \
+  SLEW_SRAM=$(TOP_SRAM) SLEW_SRAM_COUNT=6 SLEW_REPORT=$(SLEW_REPORTS)/$(1).rpt \
+  $(call place_and_route,scripts/sram_pin_slew.tcl,$(SLEW_REPORTS)/$(1).log) ) || status=1;
+
+.PHONY: sram-slew-ipm_top
+sram-slew-ipm_top:
+	rm -rf $(SLEW_REPORTS)
+	mkdir -p $(SLEW_REPORTS)
+	status=0; \
+	$(call sram_slew_corner,$(CORNER_SLOW),SLOW) $(call sram_slew_corner,$(CORNER_TYPICAL),TYPICAL) \
+	$(call sram_slew_corner,$(CORNER_FAST),FAST) \
+	exit $$status
+
 # ---------------------------------------------------------------- report checks on bad inputs
 # Each check must fail, for the stated reason, on an input made bad on
 # purpose: the clock wire to one tile made 20,000 times as resistive, a

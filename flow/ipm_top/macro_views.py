@@ -22,17 +22,19 @@ GATE_AREA = 0.06
 LAYER_GATE_AREA = re.compile(r"^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;")
 
 # The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
-# the end of its tables, which no cell of the library meets and which stops
-# design repair. The copy holds those pins to the SRAM library's own default
-# limit instead, so that the timer and sign-off judge them there and every
-# other net against the cell library's limits.
+# the end of its tables, which no cell of the library meets at ss and which
+# stops design repair. The copy holds every input pin, the clocks included,
+# to the slew that a buf_4 or clkbuf_4 placed beside the pin reaches at ss
+# (physical chapter, section 9.13), and leaves the outputs on the SRAM
+# library's default limit.
 SRAM_PIN_SLEW = "0.04"
+SRAM_INPUT_SLEW = "0.15"
 DEFAULT_SLEW = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", re.M)
 
 # The timer applies default_max_transition to output pins only, so the data,
 # select, write and clock inputs, which carry no limit of their own, would
 # be held only to the driving cell's 1.5 ns. Each input pin or bus without
-# a limit gets the default in the copy.
+# a limit gets the input limit in the copy.
 PIN_GROUP = re.compile(r"^(\s*)(pin|bus)\s*\(\s*([A-Za-z0-9_\[\]:]+)\s*\)\s*\{")
 
 
@@ -89,11 +91,10 @@ def lef_with_gate_area(text):
 
 
 # ---------------------------------------------------------------- Liberty
-def liberty_with_default_pin_slew(text):
-    default = DEFAULT_SLEW.search(text)
-    if not default:
+def liberty_with_input_slew(text):
+    if not DEFAULT_SLEW.search(text):
         fail("no default_max_transition found")
-    limit = default.group(1)
+    limit = SRAM_INPUT_SLEW
     pattern = re.compile(rf"^(\s*max_transition\s*:\s*){re.escape(SRAM_PIN_SLEW)}(\s*;)", re.M)
     edited, replaced = pattern.subn(rf"\g<1>{limit}\g<2>", text)
     if replaced == 0:
@@ -147,7 +148,7 @@ def main():
         write(arguments.output, f"# {note}\n{edited}")
         print(f"macro_views: {arguments.output}: gate area added to {added} of {inputs} input pins")
     else:
-        edited, replaced, limit = liberty_with_default_pin_slew(text)
+        edited, replaced, limit = liberty_with_input_slew(text)
         write(arguments.output, f"/* {note} */\n{edited}")
         print(f"macro_views: {arguments.output}: {replaced} pin slew limits set to {limit} ns")
 

@@ -134,6 +134,14 @@ set placed_setup_target   -0.6
 # none of them and repairs the design rules on the finished placement.
 set place_keep_repairs_below 0
 
+# Every switching SRAM input gets a buf_4 just outside the macro's halo at
+# the pin, which reaches 0.134 ns at ss with 50 um of wire and a 1.5 ns
+# input slew, within the 0.15 ns that the run-time Liberty holds (physical
+# chapter, section 9.13). Inputs tied by a constant cell need none.
+set sram_driver_cell      sky130_fd_sc_hd__buf_4
+set sram_driver_offset    9.0
+set sram_driver_skip      sky130_fd_sc_hd__conb_*
+
 # conb_1 beside some cells breaks npc.2, so it is padded at every legalization.
 set padded_masters        {sky130_fd_sc_hd__conb_1}
 set port_buffer           sky130_fd_sc_hd__buf_4
