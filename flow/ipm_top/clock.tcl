@@ -208,19 +208,38 @@ set split_net   [clock_net clk_split]
 set split       [clock_buffer clk_split_buffer $clock_split_buffer $split_x $split_y $split_input $split_net]
 
 # ---------------------------------------------------------------- four-way split
-# Two branches go out to the middle of each pair of tiles and two more from
-# there to the tiles' clock pins, so every tile sees the same wire length
-# and the same cells. The last buffer of each branch sits over its pin.
+# The split buffer drives one arm buffer for each pair of tiles, and each
+# arm runs to the middle of its pair with repeaters at most one span apart.
+# There a branch buffer for each tile drives the wire to the buffer over its
+# clock pin. Every tile sees the same cells and the same wire length, and no
+# buffer drives more than one long wire.
+proc clock_wire {name cell from_x to_x y input span} {
+  set length [expr {abs($to_x - $from_x)}]
+  set pieces [expr {max(1, int(ceil($length / $span)))}]
+  for {set index 1} {$index < $pieces} {incr index} {
+    set x      [expr {$from_x + ($to_x - $from_x) * $index / double($pieces)}]
+    set output [clock_net ${name}_$index]
+    clock_buffer ${name}_repeater_$index $cell $x $y $input $output
+    set input $output
+  }
+  return $input
+}
+
 foreach side {0 1} {
-  set pair   [lrange $tile_xy [expr {2 * $side}] [expr {2 * $side + 1}]]
-  set pair_x [mean [lmap entry $pair { lindex $entry 0 }]]
-  set net    [clock_net clk_split_$side]
-  clock_buffer clk_split_buffer_$side $clock_split_buffer $pair_x $split_y $split_net $net
+  set pair    [lrange $tile_xy [expr {2 * $side}] [expr {2 * $side + 1}]]
+  set pair_x  [mean [lmap entry $pair { lindex $entry 0 }]]
+  set arm_x   [expr {$split_x + ($side ? 4.0 : -4.0)}]
+  set arm_net [clock_net clk_arm_$side]
+  clock_buffer clk_arm_buffer_$side $clock_split_buffer $arm_x $split_y $split_net $arm_net
+  set arm_end [clock_wire clk_arm_$side $clock_split_buffer $arm_x $pair_x $split_y $arm_net $clock_wire_span]
   foreach entry $pair {
     lassign $entry pin_x pin_y iterm
-    set tile     [[$iterm getInst] getName]
+    set tile       [[$iterm getInst] getName]
+    set branch_x   [expr {$pair_x + ($pin_x < $pair_x ? -4.0 : 4.0)}]
+    set branch_net [clock_net clk_${tile}_branch]
+    clock_buffer clk_${tile}_branch_buffer $clock_split_buffer $branch_x $split_y $arm_end $branch_net
     set tile_net [clock_net clk_$tile]
-    clock_buffer clk_${tile}_buffer $clock_tile_buffer $pin_x $split_y $net $tile_net
+    clock_buffer clk_${tile}_buffer $clock_tile_buffer $pin_x $split_y $branch_net $tile_net
     $iterm connect $tile_net
   }
 }

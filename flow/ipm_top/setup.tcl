@@ -160,11 +160,16 @@ set case_cap_margin       20
 # length over the tile row. The top's registers hang on a tree of their own
 # that branches off the trunk, and the SRAM clock pins join that tree beside
 # their capture registers. Limits in ns at the slow corner.
+# The trunk and the split's arms are repeated at most 500 um apart. There
+# the wire's own RC delay is about 10 ps on sign-off's extraction, against
+# about 0.3 ns for the drive-16 buffer. Release 1.2's split buffer drove
+# both 775 um arms at once and took 0.63 ns.
 set clock_trunk_buffer    sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_spacing   340.0
+set clock_trunk_spacing   500.0
 set clock_split_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_tile_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_split_height    15.0
+set clock_wire_span       500.0
 set clock_sram_buffer     sky130_fd_sc_hd__clkbuf_4
 set clock_sram_gated_buffer sky130_fd_sc_hd__clkbuf_8
 # The branch is padded with small clock buffers, not delay cells. A delay
@@ -190,13 +195,13 @@ set tile_clock_summary    $project_root/build/ipm_tile/reports/routed_summary.rp
 
 # The tile's constraints place its clk port at 3.0 ns. Sign-off reads that
 # arrival at the first cell inside the tile, behind the tile's own clk wire
-# (39 fF in run tile-route-3), and its extraction adds more to the trunk than
-# the placement estimate: 0.13 ns in all in run top-route-2. The clock
-# stage loads each tile net with that wire and plans the tile pins at the
-# budget less the allowance.
+# (39 fF in run tile-route-3), and its extraction prices the trunk and split
+# above the placement estimate: by 0.138 to 0.183 ns at the tile pins in run
+# top-route-11. The clock stage loads each tile net with that wire and plans
+# the tile pins at the budget less the allowance.
 set clock_tile_latency    3.0
 set clock_tile_pin_load   0.040
-set clock_tile_allowance  0.13
+set clock_tile_allowance  0.16
 
 # ---------------------------------------------------------------- repair
 set setup_margin          0.05
