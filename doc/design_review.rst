@@ -1185,19 +1185,20 @@ DR-86  high      At commit 965018e                            Fixed by commit 49
                  SRAM pins spanned 5.387 to 7.540 ns at ss
                  (placement estimate), 1,257 of 5,519 over
                  6.0 ns.
-DR-87  low       scan_en is held by case analysis in both     ``flow/stages/check_routed.tcl`` times      The proposed check on a copy of the routed
-                 modes, so its change from shift to capture   scan_en from its port in shift with the     tile: +19.275 ns and +0.466 ns, no failure.
-                 into the SCE pins of every scan flop and     case lifted, writes both slacks into the    With a shift SDC that puts scan_en 45 ns
-                 clock gate is never timed. The top's shift   routed summary and fails on either below    after the edge it fails, -0.725 ns. On the
-                 constraints give scan_en no input delay, so  zero or on no path. The top's shift SDC     routed top with the proposed bound: +5.610
-                 with the case lifted it has no timed path    bounds scan_en to 25 ns from the port,      ns and +0.150 ns (a timing query, not the
-                 at all there. With the case lifted on the    half the shift cycle, because it reaches    whole check).
-                 routed tile the worst setup is +19.275 ns    both domains. Proposed, not made.
-                 against the tile's 25 ns input budget and
-                 the worst hold +0.466 ns, and the top's
-                 scan_en tree takes about 13 ns from the
-                 port to its latest SCE pin at ss, so it
-                 holds now without a check.
+DR-87  low       scan_en is held by case analysis in both     Fixed by commit dfcf1c6. In shift scan_en   The proposed check on a copy of the routed
+                 modes, so its change from shift to capture   is an input with a delay of 0 ns to 4.8 ns  tile: +19.275 ns and +0.466 ns, no failure.
+                 into the SCE pins of every scan flop and     on clk and on pclk at the top (0 ns to 25   With a shift SDC that puts scan_en 45 ns
+                 clock gate is never timed. The top's shift   ns at the tile) and a 25 ns bound from the  after the edge it fails, -0.725 ns. On the
+                 constraints give scan_en no input delay, so  port into each domain, half the shift       routed top with the proposed bound: +5.610
+                 with the case lifted it has no timed path    cycle. The layout's hold repair in shift    ns and +0.150 ns (a timing query, not the
+                 at all there. With the case lifted on the    covers it.                                  whole check). Sign-off's timing checks of
+                 routed tile the worst setup is +19.275 ns                                                the routed top of run top-route-11 with the
+                 against the tile's 25 ns input budget and                                                fix pass: the worst shift setup is
+                 the worst hold +0.466 ns, and the top's                                                  scan_en's, +5.222 ns at ss into an SCE pin;
+                 scan_en tree takes about 13 ns from the                                                  the worst shift hold, +0.334 ns at ss and
+                 port to its latest SCE pin at ss, so it                                                  +0.077 ns at ff, is not on scan_en. The
+                 holds now without a check.                                                               tile's sign-off: +19.305 ns setup on
+                                                                                                          scan_en, hold +0.078 ns.
 =====  ========  ===========================================  ==========================================  ============================================
 
 The cases below showed no fault. The gated units were compared with their

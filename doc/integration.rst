@@ -179,8 +179,12 @@ In all there are 28,397 scan flops. A full load of the longest chain takes
 every clock gate, so every gated register shifts. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins reach the reset logic without
 synchronization, and it holds every SRAM deselected. During shift the
-tester holds ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` high. In
-functional operation ``scan_en`` and ``test_mode`` must be held low.
+tester holds ``rst_n``, ``presetn`` and ``test_mode`` high and drives
+``scan_en`` high for shift and low for the capture cycle. ``scan_en`` is
+timed in shift as an input with 0 ns to 4.8 ns of delay from either shift
+clock's edge, and it must change at least half a shift period (25 ns)
+ahead of the next capture edge of either clock. In functional operation
+``scan_en`` and ``test_mode`` must be held low.
 
 10.5 Power
 ==========
@@ -296,7 +300,27 @@ supplies, and the tile's views leave out the 3.0 ns source latency, which
 the top's tree supplies. The top's views are built on the tile's views of
 the same corner. The SRAM timing rests on the macro's typical view at every
 corner, with a 10% derate, so every timing figure that includes an SRAM is
-an estimate. The SDC files reference the mean clock arrival of section
+an estimate.
+
+The SRAM's Liberty limits its address and mask pins to 0.04 ns of slew,
+the end of its tables. That limit is waived. No cell of the library meets
+it at ss (the strongest buffers reach 0.042 ns to 0.046 ns into one pin
+with no wire), so the block holds every SRAM input, the clock pins
+included, to 0.15 ns, the slew of a buf_4 or clkbuf_4 placed beside the
+pin at ss, and gives each switching input such a driver at the macro's
+edge. The macro's setup and hold values do not change over its slew
+index, and the timer carries them unchanged beyond its last point, so the
+figures at slews up to 0.15 ns rest on the macro's characterization only
+as far as 0.04 ns. The worst slew measured at the SRAM inputs is given
+below (run top-route-11, sign-off's parasitics).
+
+==============  ==============  ==============
+ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+==============  ==============  ==============
+0.108 ns        0.069 ns        0.050 ns
+==============  ==============  ==============
+
+The SDC files reference the mean clock arrival of section
 10.2 through a helper procedure of the sign-off installation, which the
 chip's timer must also read.
 

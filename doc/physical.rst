@@ -93,7 +93,7 @@ CI holds the placed pins to it.
 The top's tree is a planned structure: a trunk from the ``clk`` pin down the
 centre channel to the centre of the tile row, then a four-way split of equal
 wire length to the tiles' clock pins. The trunk has a drive-16 clock buffer
-about every 340 um, five in all. The top's own registers and the twelve
+about every 500 um, four in all. The top's own registers and the twelve
 SRAM clock pins hang on a branch taken off the trunk, padded at its root to
 the tiles' register arrival. The planned latencies at ss are listed below.
 
@@ -122,9 +122,10 @@ The clock stage therefore loads each tile net with 0.040 pF. On the clock
 stage database of run top-route-2, so loaded, the estimate put the tile
 pins at 3.121 ns to 3.122 ns, 0.13 ns short of the clock report's figure,
 of which about 0.03 ns is the tile's wire up to its first cell and the
-rest sign-off's heavier extraction of the trunk. The tile pins are
-therefore planned at 3.0 ns less 0.13 ns, 2.87 ns on the stage's own
-estimate. A trunk that comes in earlier is padded ahead of the split, and
+rest sign-off's heavier extraction of the trunk. With the split of
+release 1.3 (below) the gap is 0.138 ns to 0.183 ns (run top-route-11),
+so the tile pins are planned at 3.0 ns less 0.16 ns, 2.84 ns on the
+stage's own estimate. A trunk that comes in earlier is padded ahead of the split, and
 one that comes in later is reported. The register branch is then padded
 until the top's registers meet the tile pins' arrival plus the tile's mean
 insertion.
@@ -179,6 +180,44 @@ skew, whole ``clk`` domain                0.411 ns            0.169 ns
 The tile pins lie within the 3.0 ns +-0.1 ns of the clock-port budget in
 all four placements.
 
+With the clock gates of release 1.2 the tile pins came to 3.191 ns to
+3.201 ns on sign-off's extraction (record clock_gating_2). There the split
+buffer drove both 775 um arms at once and took 0.63 ns, and each pair's
+buffer drove both of its tiles' wires. Since commit 7221348 the split
+buffer drives one arm buffer for each pair of tiles, each arm has a
+repeater at least every 500 um, and at the middle of each pair a branch
+buffer drives each tile's wire to the buffer over its pin, all drive-16.
+On a 500 um piece of the trunk or an arm the wire's own RC delay is about
+10 ps on sign-off's extraction, against about 0.3 ns for the buffer, so
+the extraction's heavier wires move the tile pins less. The comparison of
+the estimate with sign-off's extraction found no layer or via value that
+closes the rest: the platform's values that the estimate uses give via3
+and via4 0.38 ohm and 0.006 ohm where sign-off and the kit's magic rules
+give 3.41 ohm and 0.38 ohm, but the kit's values changed no arrival on the
+trunk of release 1.2, and estimating with the kit's maximum RC rules moved
+the tile pins further from sign-off's figure (2.840 ns against 2.932 ns,
+with 3.191 ns at sign-off). The rest is the difference between the layout
+tool's extraction and sign-off's of the same rules, 11% more capacitance
+on the split's arm, and the allowance keeps it. The clock report of run
+top-route-12 (commit 7221348), on sign-off's parasitics of both levels, is
+given below with release 1.2's.
+
+========================================  ==================  ==================
+Point                                     release-1.2         top-route-12
+========================================  ==================  ==================
+tile clock pins, ss_100C_1v60             3.191 to 3.201 ns   2.925 to 2.982 ns
+tile clock pins, ff_n40C_1v95             1.190 to 1.191 ns   1.110 to 1.125 ns
+clock stage estimate of the tile pins     2.939 ns            2.788 to 2.799 ns
+insertion, whole ``clk`` domain, ss       5.139 to 5.705 ns   4.993 to 5.587 ns
+skew, whole ``clk`` domain, ss            0.566 ns            0.595 ns
+skew, whole ``clk`` domain, ff            0.190 ns            0.209 ns
+SRAM clock pin against its captures, ss   -0.135 to 0.215 ns  -0.218 to 0.140 ns
+========================================  ==================  ==================
+
+At ss ``u_tile0`` comes first (2.925 ns) and ``u_tile2`` last (2.982 ns),
+0.056 ns apart and each within the budget. The figures of release 1.3 are
+in its record.
+
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes
 setup and hold together. The tile's clock-port budget is set from a trial
@@ -201,10 +240,9 @@ never from behind the gate, through a drive-8 buffer beside the gate and
 the SRAM's own buffer beside the macro, and padded until it meets its
 captures. The tile pins are driven by drive-16 buffers, since the gated
 tile's clock pin left drive-8 buffers at the edge of the 3.0 ns +-0.1 ns
-plan. In run release-1.2 the sign-off's extraction still puts them at
-3.191 to 3.201 ns, up to 0.101 ns past the plan, because it adds about
-0.25 ns to the clock stage's estimate where the plan allows 0.13 ns. The
-figures of the routed layout are given in record clock_gating_2.
+plan. In run release-1.2 the sign-off's extraction put them at 3.191 to
+3.201 ns, up to 0.101 ns past the plan (record clock_gating_2). The split
+of commit 7221348 brings them within it (section 9.6).
 
 9.7 Tile port budgets
 =====================
@@ -252,12 +290,19 @@ flops (5,536 on ``clk`` and 231 on ``pclk`` at the first synthesis) form
 chains 12 to 14 on ``clk`` and chain 15 on ``pclk``, 16 in all. A scan-shift simulation through
 every chain is part of the project's own tests.
 
-``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
-the timer sees no transition on their trees and the ordinary repair leaves
-them alone, while sign-off holds every net to its slew limit (1.5 ns at
-the cell library's pins, 0.5 ns at every SRAM input pin, section 9.12). The
-layout therefore repairs their trees for slew and capacitance with the
-case lifted, at three points:
+``test_mode`` is held by case analysis in both modes and ``scan_en`` in
+the functional mode. In shift ``scan_en`` falls for the capture cycle and
+rises for the next shift, so since commit dfcf1c6 it is an input there,
+with an input delay of 0 ns to 4.8 ns on both ``clk`` and ``pclk`` at the
+top (0 ns to 25 ns at the tile, its port budget) and a 25 ns bound from the
+port into each domain, half the 50 ns shift period. Sign-off then times it
+to every SCE pin and every clock gate's test enable, setup at ss and hold
+at every corner, and the layout's hold repair in shift covers it. Where
+case analysis holds them, the timer sees no transition on their trees and
+the ordinary repair leaves them alone, while sign-off holds every net to
+its slew limit (1.5 ns at the cell library's pins, 0.15 ns at every SRAM
+input pin, section 9.13). The layout therefore repairs their trees for
+slew and capacitance with the case lifted, at three points:
 
 * in the clock stage, after the port buffers, on the placement estimate
   with 30% of the slew limit in hand
@@ -578,10 +623,11 @@ the end of its tables, which no cell of the library meets. The top's
 layout and sign-off read a run-time copy of that Liberty
 (``flow/ipm_top/macro_views.py``) in which those pins, and every other
 input pin of the macro without a limit of its own (data, selects, write
-enable and clocks), are held to 0.5 ns, the SRAM library's own default
-limit. The setup and hold values of those pins are the same at every slew
-that the Liberty lists. Every other net keeps the cell library's limits
-(1.5 ns), and the constraints set no design-wide limit.
+enable and clocks), are held to a limit of their own. Up to release 1.2
+that limit was 0.5 ns, the SRAM library's own default; since commit
+06f2084 it is 0.15 ns, derived in section 9.13. Every other net keeps the
+cell library's limits (1.5 ns), and the constraints set no design-wide
+limit.
 
 The top's placer undoes the repairs of its timing-driven rounds, which
 were made on unfinished placements with long wires, and the design rules
@@ -590,3 +636,68 @@ repairs, which gave it 0.4 ns more routed setup slack. With both changes
 the top's placement adds 2,485 buffers and no inverters, against 18,485
 buffers and inverters in run top-place-1. The groups, their trees and the
 limits that still force cells are given in record top_placement_cells.
+
+9.13 SRAM input slew
+====================
+
+The macro's Liberty gives its address and mask pins a limit of 0.04 ns,
+the last point of its slew index, and its setup and hold values are the
+same at every point of that index. The library's strongest buffers at ss
+(sky130_fd_sc_hd, ss_100C_1v60) drive one address pin, 6.89 fF, with no
+wire and a sharp input at 0.042 ns (buf_12) to 0.046 ns (buf_16), and a
+buf_8 at 0.045 ns, so 0.04 ns cannot be met at ss. The limit
+held instead is the slew that a driver placed beside the pin reaches at
+ss. The table below gives the output slew of the library's buffers into
+one SRAM input pin plus a lumped wire of 0.25 fF/um, from the ss tables,
+at the library's largest input slew of 1.5 ns and at 0.3 ns.
+
+==========  =================  =================  =================  =================
+Driver      1.5 ns in, 20 um   1.5 ns in, 50 um   0.3 ns in, 20 um   0.3 ns in, 50 um
+==========  =================  =================  =================  =================
+buf_2       0.137 ns           0.184 ns           0.113 ns           0.167 ns
+buf_4       0.109 ns           0.134 ns           0.081 ns           0.110 ns
+buf_8       0.085 ns           0.099 ns           0.058 ns           0.075 ns
+clkbuf_4    0.121 ns           0.149 ns           0.091 ns           0.122 ns
+==========  =================  =================  =================  =================
+
+A buf_4 within 50 um of the pin, whatever its own input slew, and a
+clkbuf_4 at a clock pin stay under 0.15 ns, so the run-time Liberty holds
+every SRAM input, the clock pins included, to 0.15 ns. A buf_8 would leave
+more margin, but its larger input load moves the cost to the logic ahead
+of it, and 50 um is more wire than a driver at the pin needs.
+
+Global placement gives each switching SRAM input other than the clocks a
+buf_4 of its own (``flow/stages/global_place.tcl``). The driver is placed
+9 um outside the macro edge nearest the pin, just beyond the 7 um halo, at
+the pin's own position along that edge, which is read from the pin's shape
+in the database, and it is kept from later repairs. Inputs tied by a
+constant cell get none (``wmask0``, four a macro). The clock stage already
+drives each SRAM clock pin with a clkbuf_4 12 um outside the macro.
+
+Run top-route-11 placed 318 drivers, 57 inputs on each of the six macros
+less the 24 tied ones. The routed top has 43,714 cells against 43,688 in
+release 1.2, because the drivers take the place of repair buffers that
+the 0.5 ns limit had put on the same nets. The worst setup slack into an
+SRAM input is +2.969 ns at ss and the worst hold +1.292 ns. The design's
+worst setup slack, +0.660 ns against +0.900 ns in release 1.2, lies on a
+path inside the square root and not through an SRAM. The worst slew at
+the SRAM inputs on sign-off's parasitics (``make sram-slew-ipm_top``) is
+given below.
+
+==========  ==============  ==============  ==============
+Pins        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+==========  ==============  ==============  ==============
+din0        0.108 ns        0.069 ns        0.050 ns
+addr0       0.105 ns        0.066 ns        0.048 ns
+addr1       0.103 ns        0.062 ns        0.045 ns
+clk0, clk1  0.103 ns        0.062 ns        0.047 ns
+csb0, csb1  0.096 ns        0.059 ns        0.044 ns
+web0        0.085 ns        0.049 ns        0.035 ns
+==========  ==============  ==============  ==============
+
+The kit's 0.04 ns pin limit is therefore not met at ss or tt, and is met
+only at ff on the slowest pins not at all (0.045 ns to 0.050 ns). It is
+waived in favour of 0.15 ns, because no cell of the library can meet it at
+ss and the macro's tables end there. The SRAM's timing figures come from
+its typical view with a derate, so they stay estimates (integration
+datasheet).
