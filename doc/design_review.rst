@@ -1266,3 +1266,129 @@ its gate ``u_seq.u_instr_gate``, whose enable was the routed top's
 thinnest. The runs were not repeated on it. The top's output ports
 also lost their 0.5 ns limit with commit f7d85a6 (the placement log shows
 1.476 ns at ``apb_prdata[11]``). No requirement on them was found.
+
+Findings on the changes for release 1.3
+=======================================
+
+DR-88 to DR-90 came from a review of the changes on main after commit
+c623184: the test-mode step of the reset_apb runs and its rule in
+Interfaces section 6.7 (commits 7a501ea and c8d1673), scan_en timed in
+shift (commit dfcf1c6), the SRAM input limit and drivers (commit 06f2084)
+and the top's clock split (commit 7221348). Each case was worked through
+the RTL, the bench, the constraints and the layout scripts, and then run.
+The layout data are the routed top of run top-route-11 and its routed tile
+as the sign-off exported them, with the sign-off's parasitics, read in
+OpenROAD with the cell Liberty of the corner, the run-time SRAM Liberty and
+the tile's Liberty views. The probes are kept in ``tests/review13``. No
+sign-off was run. The findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-88  low       Sign-off times scan_en at the top in shift   Proposed, not made. Make the tile's timing  tests/review13/scan_en_paths.tcl with the
+                 through the tile's Liberty views, which are  views in a shift view without the case on   top's shift constraints on run top-route-11
+                 made with scan_en held at 0 by case          scan_en, so that its pin carries the setup  at ss. All 76 SCE pins of the top are timed
+                 analysis and carry no arc on the tile's      and hold of the tile's SCE pins and gates,  (none without a path), and the query from
+                 scan_en pin. The path from the port to the   and read that view in the top's shift       scan_en to the tile pins gives ``No paths
+                 four tiles is therefore unconstrained, and   timing. Until then the comment should name  found``. The same query without constraints
+                 the tiles' scan flops and 144 clock gates    the tiles as timed at their own level       gives 16.305 ns at u_tile3/scan_en. The
+                 are timed only by the tile's own sign-off    only.                                       scan_en pin of ipm_tile_ss_100C_1v60 has no
+                 against its 25 ns input budget. Nothing                                                  timing group, and its view constraints hold
+                 compares the top's arrival with that                                                     scan_en at 0.
+                 budget, although commit dfcf1c6 and the
+                 comment in the top's shift constraints
+                 state that every SCE pin and gate test
+                 enable is timed. On run top-route-11 at ss
+                 the latest arrival at a tile pin is 16.305
+                 ns (u_tile3) from a clk-launched edge, so
+                 the budget holds now without a check.
+DR-89  low       The SRAM input drivers of commit 06f2084     Proposed, not made. Keep each driver's      tests/review13/sram_input_drivers.tcl on run
+                 are protected as instances, not their nets.  output net from repair as well as the       top-route-11 at ss lists 354 SRAM inputs,
+                 On run top-route-11 later repairs put a      driver, or state in the constraints and in  driven by 185 placed buf_4 drivers, 12
+                 cell of their own between 133 of the 318     physical section 9.12 that repair may add   clkbuf_4 on the clocks, 24 conb_1 and 133
+                 drivers and their SRAM pins (132 rebuffers   a cell after the driver and that            repair cells, with a worst slew of 0.1080
+                 and one load_slew buffer), 31 of them inv_2  sign-off's slew check holds the 0.15 ns.    ns. ``make sram-slew-ipm_top`` on the same
+                 or clkinv_2. Those pins are not driven by                                                export gives 0.1083 ns at din0 of
+                 the buf_4 at the macro edge that the commit                                              u_ram_dyn1.
+                 and the SRAM comment of both top constraint
+                 files give. The slews still hold, the worst
+                 of those pins 0.0990 ns at ss (u_ram_itr1
+                 addr1[4], inv_2).
+DR-90  low       Physical section 9.6 still gives a trunk of  Proposed, not made. Bring sections 9.6 and  The clock buffers in the final DEF of run
+                 five buffers about 340 um apart, a 0.13 ns   9.12 to the split, spacing and allowance    top-route-11 (clk_trunk_buffer_0 to 3 at x =
+                 allowance and a 2.87 ns plan, and section    of the layout settings and to the 0.15 ns   1,820.68 um, y = 2,418.08, 1,999.20,
+                 9.12 holds the SRAM inputs to 0.5 ns.        limit, and cite the section that derives    1,580.32 and 1,161.44 um, one clk_arm
+                 Commits 06f2084 and 7221348 changed all      the 0.15 ns.                                repeater a side) and the run-time SRAM
+                 four, and their comments in                                                              Liberty of that run, whose nine input limits
+                 ``flow/ipm_top/macro_views.py`` and                                                      all read 0.15.
+                 ``flow/ipm_top/setup.tcl`` cite a physical
+                 section 9.13, which does not exist. On run
+                 top-route-11 the trunk has four buffers
+                 418.9 um apart, each arm one repeater, and
+                 the run-time SRAM Liberty holds every input
+                 to 0.15 ns.
+=====  ========  ===========================================  ==========================================  ============================================
+
+The cases below showed no fault.
+
+* Test-mode step against survivor 24. A copy of the RTL in which
+  ``u_host.u_cmd_dst.u_req_sync`` alone takes a synchronizer whose first
+  stage has no reset was built with the bench rule's Verilator command,
+  with the C++ compiled at -O0. With the bench of HEAD the reset_apb runs
+  with seeds 10 and 11 both fail, first with ``STATUS 0x00000001 after 41
+  reads, waiting for idle, START under a 4 ns pclk reset in test mode`` at
+  547,279.7 ns and 546,960.1 ns, then on ten beats of the solution that
+  the mutant runs and on ``irq_done``. The bench of c623184 passes both
+  runs on the same copy at 526 us. The bench of HEAD on the RTL of commit
+  1430466, which HEAD leaves unchanged, passes both at 558 us and prints
+  ``START under a 4 ns pclk reset in test mode: command dropped``. A copy
+  that holds the first stage during reset, rather than dropping its reset,
+  already fails the command handshake sweep of the bench of c623184
+  (``STATUS 0x00000001 after a dropped command``), so the new step is
+  needed only for the mutant as drawn.
+* Bench of HEAD against the bench of c623184. The difference adds 46
+  lines and removes none. The step is the last call of the reset_apb task,
+  which only the two reset_apb runs use. It releases ``test_mode`` and is
+  followed only by the run's end. No run, case, check, TOL value or
+  reset-phase check changed.
+* scan_en into the top's clock gates. With the top's shift constraints on
+  run top-route-11 at ss, all 76 SCE pins of the top are timed against
+  the 25 ns bound. The worst setup slack is +5.265 ns into
+  ``u_rbn.g_lane[1].u_add4.u_result_gate`` from a clk-launched scan_en
+  (arrival 19.197 ns with 5.519 ns of launch latency), and the worst hold
+  slack at ss is +2.440 ns. The bound drops the gate's own clock latency
+  and takes half the 50 ns shift period, so it is tighter than the gate's
+  next rising edge needs, also for a gate whose clock comes early.
+* Tile clock pins. ``make clock-report-ipm_top`` on the sign-off export of
+  run top-route-11 passes at both corners. At ss the pins lie at
+  2.926 ns (u_tile0), 2.934 ns (u_tile1), 2.982 ns (u_tile2) and
+  2.965 ns (u_tile3). Tiles 1 and 2 lie about 356 um from the split and
+  tiles 0 and 3 about 1,068 um, and the split gives each tile the same
+  cells and the same planned wire length.
+  The pins are 0.026 ns to 0.082 ns above the budget's lower edge of
+  2.9 ns and 0.118 ns to 0.174 ns below its upper edge. At ff they lie at
+  1.110 ns to 1.125 ns, where no budget is stated. Insertion is 4.992 ns
+  to 5.587 ns and skew 0.596 ns at ss.
+* SRAM input slew. The driver farthest from its pin on run top-route-11
+  is an inv_4 repair cell 17.02 um from ``u_ram_itr1`` addr0[0], with
+  14.98 um of routed wire and 0.0743 ns at ss. Of the 32 drivers in the
+  two 100 um channels, between ``u_ram_dyn0`` and ``u_ram_ctg0`` and
+  between ``u_ram_ctg1`` and ``u_ram_dyn1``, the farthest is a buf_4
+  repair cell 15.30 um from ``u_ram_ctg1`` addr1[5], with 13.79 um of wire
+  and 0.0897 ns, and the worst slew there is 0.1034 ns. The worst input
+  of all is 0.1080 ns, within the 0.15 ns limit.
+* One reset in the first cycle after the other's release.
+  ``tests/review13/run_reset_release_probe.sh`` adds a test to a build copy
+  of the bench that pulses ``presetn`` for 4 ns in the first clk cycle, or
+  over one pclk edge in the first pclk cycle, after ``rst_n`` rises, and
+  ``rst_n`` over two clk edges in the first clk or pclk cycle after
+  ``presetn`` rises. Each order then gets the first-access checks, an idle
+  STATUS, zero cycle counts and a START stopped by ABORT, as the outcome
+  table of Interfaces section 6.7 gives. All four orders pass at seeds 10
+  and 11. The probe fails on a copy whose SIZE register loses the reset of
+  its nx field (``SIZE after the pclk reset is 0x1e0a0400, expected
+  0x1e0a0408``). It passes on a copy whose pclk link reset follows
+  ``presetn`` alone, so it does not see a crossing half that an ``rst_n``
+  pulse leaves set. The bench's reset_clk runs with seeds 8 and 9 fail on
+  that copy (``STATUS 0x000000a6 after 13 reads, waiting for CLK_RESET
+  alone``).
