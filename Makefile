@@ -178,8 +178,8 @@ VIEW_RULES_fast    := $(KIT_RCX).min.calibre
 
 # The lines of func.sdc that a level's timing views leave out, each of
 # which must be found there. The top has no clock source latency.
-ipm_tile_VIEW_LEAVE_OUT := driver latency
-ipm_top_VIEW_LEAVE_OUT  := driver
+ipm_tile_VIEW_LEAVE_OUT := driver latency scan
+ipm_top_VIEW_LEAVE_OUT  := driver scan
 
 # The top's timing views take the tile's view of the same corner.
 ipm_top_VIEW_MACRO := ipm_tile

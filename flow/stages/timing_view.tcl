@@ -16,14 +16,19 @@ file mkdir $view_dir
 # ---------------------------------------------------------------- constraints
 # The view is written without the input drivers and, in the tile, without
 # the source latency of the top's tree. The level above supplies both, and
-# would otherwise count them twice in every arc. Commands are taken whole,
-# so a driver line continued onto the next ones goes out with them.
+# would otherwise count them twice in every arc. It is also written without
+# the functional mode's case on scan_en, so that its arcs into the SCE pins
+# and test enables stand in the view and the level above times them in
+# shift; in its functional mode the level above holds scan_en at 0 itself.
+# Commands are taken whole, so a driver line continued onto the next ones
+# goes out with them.
 set handle [open $constraints_dir/func.sdc]
 set lines  [split [string trimright [read $handle] "\n"] "\n"]
 close $handle
 set patterns {
   driver  {^\s*set_driving_cell\M}
   latency {^\s*set_clock_latency\s+-source\M}
+  scan    {^\s*set_case_analysis\s+0\s+\[get_ports\s+scan_en\]}
 }
 set kept    {}
 set dropped {}
