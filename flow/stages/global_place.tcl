@@ -26,7 +26,9 @@ global_placement \
 # A level that names an SRAM driver gives every switching SRAM input but the
 # clocks, which the clock stage drives, a buffer of its own just outside the
 # macro edge nearest the pin, so that the pin's slew stays within the
-# run-time Liberty's limit. The drivers are kept from later repairs.
+# run-time Liberty's limit. The drivers and their wires to the pins are
+# kept from later repairs, which put a cell of their own between 133 of 318
+# drivers and their pins in run top-route-11 (design review DR-89).
 if {[info exists sram_driver_cell]} {
   set block   [ord::get_db_block]
   set dbu     [$block getDbUnitsPerMicron]
@@ -59,6 +61,7 @@ if {[info exists sram_driver_cell]} {
       set driver [insert_buffer -buffer_cell $sram_driver_cell -load_pins $pin \
         -location [list $driver_x $driver_y] -buffer_name sram_driver -net_name sram_driver_net]
       set_dont_touch $driver
+      set_dont_touch [get_nets -of_objects $pin]
       incr drivers
     }
   }
