@@ -1285,14 +1285,14 @@ sign-off was run. The findings are listed below.
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================
-DR-88  low       Sign-off times scan_en at the top in shift   Proposed, not made. Make the tile's timing  tests/review13/scan_en_paths.tcl with the
-                 through the tile's Liberty views, which are  views in a shift view without the case on   top's shift constraints on run top-route-11
-                 made with scan_en held at 0 by case          scan_en, so that its pin carries the setup  at ss. All 76 SCE pins of the top are timed
-                 analysis and carry no arc on the tile's      and hold of the tile's SCE pins and gates,  (none without a path), and the query from
-                 scan_en pin. The path from the port to the   and read that view in the top's shift       scan_en to the tile pins gives ``No paths
-                 four tiles is therefore unconstrained, and   timing. Until then the comment should name  found``. The same query without constraints
-                 the tiles' scan flops and 144 clock gates    the tiles as timed at their own level       gives 16.305 ns at u_tile3/scan_en. The
-                 are timed only by the tile's own sign-off    only.                                       scan_en pin of ipm_tile_ss_100C_1v60 has no
+DR-88  low       Sign-off times scan_en at the top in shift   Fixed by commit 57b8717: the timing views   tests/review13/scan_en_paths.tcl with the
+                 through the tile's Liberty views, which are  leave out the functional case on scan_en,   top's shift constraints on run top-route-11
+                 made with scan_en held at 0 by case          so the tile's views carry scan_en setup     at ss. All 76 SCE pins of the top are timed
+                 analysis and carry no arc on the tile's      and hold arcs and the top's shift timing    (none without a path), and the query from
+                 scan_en pin. The path from the port to the   reaches every tile's SCE pins and gates     scan_en to the tile pins gives ``No paths
+                 four tiles is therefore unconstrained, and   through them. Flat timing in shift times    found``. The same query without constraints
+                 the tiles' scan flops and 144 clock gates    them through the tiles' netlists as         gives 16.305 ns at u_tile3/scan_en. The
+                 are timed only by the tile's own sign-off    before.                                     scan_en pin of ipm_tile_ss_100C_1v60 has no
                  against its 25 ns input budget. Nothing                                                  timing group, and its view constraints hold
                  compares the top's arrival with that                                                     scan_en at 0.
                  budget, although commit dfcf1c6 and the
@@ -1302,23 +1302,23 @@ DR-88  low       Sign-off times scan_en at the top in shift   Proposed, not made
                  the latest arrival at a tile pin is 16.305
                  ns (u_tile3) from a clk-launched edge, so
                  the budget holds now without a check.
-DR-89  low       The SRAM input drivers of commit 06f2084     Proposed, not made. Keep each driver's      tests/review13/sram_input_drivers.tcl on run
-                 are protected as instances, not their nets.  output net from repair as well as the       top-route-11 at ss lists 354 SRAM inputs,
-                 On run top-route-11 later repairs put a      driver, or state in the constraints and in  driven by 185 placed buf_4 drivers, 12
-                 cell of their own between 133 of the 318     physical section 9.12 that repair may add   clkbuf_4 on the clocks, 24 conb_1 and 133
-                 drivers and their SRAM pins (132 rebuffers   a cell after the driver and that            repair cells, with a worst slew of 0.1080
-                 and one load_slew buffer), 31 of them inv_2  sign-off's slew check holds the 0.15 ns.    ns. ``make sram-slew-ipm_top`` on the same
-                 or clkinv_2. Those pins are not driven by                                                export gives 0.1083 ns at din0 of
+DR-89  low       The SRAM input drivers of commit 06f2084     Fixed by commit 4583b54: each driver's      tests/review13/sram_input_drivers.tcl on run
+                 are protected as instances, not their nets.  output net is kept from repair as well as   top-route-11 at ss lists 354 SRAM inputs,
+                 On run top-route-11 later repairs put a      the driver. In the layout of that commit    driven by 185 placed buf_4 drivers, 12
+                 cell of their own between 133 of the 318     all 318 switching SRAM inputs are driven    clkbuf_4 on the clocks, 24 conb_1 and 133
+                 drivers and their SRAM pins (132 rebuffers   by their buf_4 drivers, the clock pins by   repair cells, with a worst slew of 0.1080
+                 and one load_slew buffer), 31 of them inv_2  their clkbuf_4 and the 24 tied inputs by    ns. ``make sram-slew-ipm_top`` on the same
+                 or clkinv_2. Those pins are not driven by    conb_1.                                     export gives 0.1083 ns at din0 of
                  the buf_4 at the macro edge that the commit                                              u_ram_dyn1.
                  and the SRAM comment of both top constraint
                  files give. The slews still hold, the worst
                  of those pins 0.0990 ns at ss (u_ram_itr1
                  addr1[4], inv_2).
-DR-90  low       Physical section 9.6 still gives a trunk of  Proposed, not made. Bring sections 9.6 and  The clock buffers in the final DEF of run
-                 five buffers about 340 um apart, a 0.13 ns   9.12 to the split, spacing and allowance    top-route-11 (clk_trunk_buffer_0 to 3 at x =
-                 allowance and a 2.87 ns plan, and section    of the layout settings and to the 0.15 ns   1,820.68 um, y = 2,418.08, 1,999.20,
-                 9.12 holds the SRAM inputs to 0.5 ns.        limit, and cite the section that derives    1,580.32 and 1,161.44 um, one clk_arm
-                 Commits 06f2084 and 7221348 changed all      the 0.15 ns.                                repeater a side) and the run-time SRAM
+DR-90  low       Physical section 9.6 still gives a trunk of  Fixed by commit f506948, which gives        The clock buffers in the final DEF of run
+                 five buffers about 340 um apart, a 0.13 ns   sections 9.6, 9.9 and 9.12 the layout's     top-route-11 (clk_trunk_buffer_0 to 3 at x =
+                 allowance and a 2.87 ns plan, and section    settings and adds section 9.13 with the     1,820.68 um, y = 2,418.08, 1,999.20,
+                 9.12 holds the SRAM inputs to 0.5 ns.        derivation of the 0.15 ns limit.            1,580.32 and 1,161.44 um, one clk_arm
+                 Commits 06f2084 and 7221348 changed all                                                  repeater a side) and the run-time SRAM
                  four, and their comments in                                                              Liberty of that run, whose nine input limits
                  ``flow/ipm_top/macro_views.py`` and                                                      all read 0.15.
                  ``flow/ipm_top/setup.tcl`` cite a physical
