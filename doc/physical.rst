@@ -436,6 +436,10 @@ them as given rather than sizing the core from the synthesized area
 52.64% in the tile and 45.58% at the top (floorplan checks of run
 release-1.2), within one point of the targets.
 
+Release 1.3 keeps the freeze of commit 7796766. Its new bench step and the
+review of the release's changes found no fault in the RTL, so ``rtl/`` is
+unchanged since that commit.
+
 The outlines below follow from the synthesized areas at the planned
 starting utilization, measured after the floorplan of run release-1.0. The
 top's area is its own cells (324,329 um2 after synthesis),
@@ -675,14 +679,20 @@ constant cell get none (``wmask0``, four a macro). The clock stage already
 drives each SRAM clock pin with a clkbuf_4 12 um outside the macro.
 
 Run top-route-11 placed 318 drivers, 57 inputs on each of the six macros
-less the 24 tied ones. The routed top has 43,714 cells against 43,688 in
-release 1.2, because the drivers take the place of repair buffers that
-the 0.5 ns limit had put on the same nets. The worst setup slack into an
-SRAM input is +2.969 ns at ss and the worst hold +1.292 ns. The design's
-worst setup slack, +0.660 ns against +0.900 ns in release 1.2, lies on a
-path inside the square root and not through an SRAM. The worst slew at
-the SRAM inputs on sign-off's parasitics (``make sram-slew-ipm_top``) is
-given below.
+less the 24 tied ones, and routed the top with 43,714 cells against 43,688
+in release 1.2, the drivers taking the place of repair buffers that the
+0.5 ns limit had put on the same nets. Later repairs had put a cell of
+their own between 133 drivers and their pins there (design review DR-89),
+so since commit 4583b54 the drivers' wires to the pins are kept from
+repair too. Run top-route-13 then has every switching SRAM input on its
+own buf_4, and 44,345 cells. Its worst setup slack into an SRAM input
+is +2.906 ns at ss and its worst hold +1.193 ns (a timing query on
+sign-off's parasitics); the design's worst setup slack, +0.729 ns against
++0.900 ns in release 1.2, lies inside the square root and not on an SRAM
+path. The worst slew at the SRAM inputs on sign-off's parasitics
+(``make sram-slew-ipm_top``) of run top-route-11 is given below. Run
+top-route-13 reaches 0.112 ns at ss, 0.072 ns at tt and 0.053 ns at ff,
+and release 1.3's figures are in its record.
 
 ==========  ==============  ==============  ==============
 Pins        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
