@@ -19,9 +19,10 @@ Release  Commit    Record               Verdicts
 1.0      84963ca   release_1_0          tile SIGNOFF PASS, top SIGNOFF OPEN
 1.1      0db75f3   release_1_1          tile SIGNOFF PASS, top SIGNOFF OPEN
 1.2      1430466   release_1_2          tile SIGNOFF PASS, top SIGNOFF OPEN
+1.3      dc46963   release_1_3          tile SIGNOFF PASS, top SIGNOFF OPEN
 =======  ========  ===================  ======================================
 
-Release 1.2 is the released design. Its record says how to build it again
+Release 1.3 is the released design. Its record says how to build it again
 at its commit. Record clock_gating_1 keeps the trial that gates every held
 register group, with its patch. It was applied at commit 5b39e74, and
 record clock_gating_2 gives the gated design as laid out.
@@ -66,6 +67,11 @@ top-route-9     9f0ae43   top    whole sign-off    +0.855  0      +0.087  0     
 top-route-10    510a63a   top    routed check      +0.715  0      +0.100  0         n/a    n/a      43698
 release-1.2     1430466   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
 release-1.2     1430466   top    whole sign-off    +0.900  0      +0.096  0         0      389779   43688
+top-route-11    see note  top    partial sign-off  +0.660  0      +0.077  0         n/a    n/a      43714
+top-route-12    7221348   top    whole sign-off    +0.660  0      +0.077  0         0      390970   43714
+top-route-13    4583b54   top    whole sign-off    +0.729  0      +0.085  0         0      391980   44345
+release-1.3     dc46963   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
+release-1.3     dc46963   top    whole sign-off    +0.729  0      +0.085  0         0      391981   44345
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -114,6 +120,22 @@ Notes on the rows:
   with no buffer, and on the tile's record and the top's record; its clock
   report put the tile pins at 3.084 to 3.120 ns. top-route-10 fixed the
   last two (commits 8187992 and 510a63a) and was not signed off.
+* top-route-11 to top-route-13: the top with the repeated four-way split,
+  the SRAM inputs held to 0.15 ns with a driver at each pin edge, and
+  ``scan_en`` timed in shift (record ipm_top_route_13), on the tile layout
+  of release 1.2, whose whole sign-off with the new shift constraints
+  failed only its record check. top-route-11 was made from the working
+  tree that became commits dfcf1c6 to 7221348 and signed off in part (the
+  timing checks, four times while the shift constraints were settled); its
+  layout equals top-route-12's. Slack is the sign-off's. top-route-12 and
+  top-route-13 failed only their record and levels checks, on new figures,
+  with mutants and goals open and listed. top-route-13 adds the fixes of
+  DR-88 and DR-89.
+* release-1.3: both levels from a clean checkout by ``make signoff``,
+  ``make views`` and ``make sram-slew-ipm_top`` (record release_1_3). The
+  tile ended SIGNOFF PASS, the top SIGNOFF OPEN with the iteration goal and
+  the mutant bar open, both listed, and every step of ``make signoff``
+  passed.
 * release-1.2: both levels from a clean checkout by ``make signoff`` and
   ``make views`` (record release_1_2). The tile ended SIGNOFF PASS, the top
   SIGNOFF OPEN with the iteration goal and the mutant bar open, both
