@@ -76,7 +76,7 @@ host interface only. Both clock inputs are timed as driven by a
 sky130_fd_sc_hd__clkbuf_8.
 
 The insertion delays from the clock pins are listed below. The figures at
-ss and ff are those of the clock report of run release-1.2, which times
+ss and ff are those of the clock report of run release-1.3, which times
 both levels flat with their sign-off parasitics. The means over the port
 registers at all three corners are those of the clocks check of its whole
 sign-off of the top.
@@ -84,14 +84,14 @@ sign-off of the top.
 =========================================  ============  ============  ============
 Point                                      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========================================  ============  ============  ============
-``clk`` to each tile's clock pin           3.191 to      not measured  1.190 to
-                                           3.201 ns                    1.191 ns
-``clk`` to any register or SRAM clock pin  5.139 to      not measured  1.927 to
-                                           5.705 ns                    2.117 ns
-``clk`` to the registers, mean             5.494 ns      not measured  2.034 ns
-``clk`` to the port registers, mean        5.412 ns      3.022 ns      2.018 ns
-``pclk`` to the port registers, mean       1.487 ns      0.819 ns      0.544 ns
-skew across the ``clk`` domain             0.566 ns      not measured  0.190 ns
+``clk`` to each tile's clock pin           2.922 to      not measured  1.108 to
+                                           2.968 ns                    1.121 ns
+``clk`` to any register or SRAM clock pin  5.024 to      not measured  1.887 to
+                                           5.598 ns                    2.079 ns
+``clk`` to the registers, mean             5.259 ns      not measured  1.962 ns
+``clk`` to the port registers, mean        5.264 ns      2.950 ns      1.969 ns
+``pclk`` to the port registers, mean       1.847 ns      1.013 ns      0.674 ns
+skew across the ``clk`` domain             0.574 ns      not measured  0.192 ns
 =========================================  ============  ============  ============
 
 The limits for ``clk`` are 6.0 ns of insertion and 0.7 ns of skew, stated
@@ -99,7 +99,7 @@ at ss. The block's input and output delays are counted from the mean clock
 arrival at its own port registers, not from its clock pin. The chip's tree
 must therefore clock the host's registers on the streams and on APB at the
 block's clock pin arrival plus the mean in the table, at each corner
-(about 5.4 ns later for ``clk`` and 1.5 ns later for ``pclk`` at ss). The
+(about 5.3 ns later for ``clk`` and 1.8 ns later for ``pclk`` at ss). The
 Liberty views of section 10.8 are written from the routed layout with the
 clock tree propagated, so their arcs include these insertions. Clock
 uncertainty of 0.36 ns for setup and 50 ps for hold is assumed at the
@@ -116,6 +116,7 @@ APB3 and ``irq_done``                      func, shift   10.0 ns     0 ns
 scan chains 0 to 14                        func          4.8 ns      0 ns
 scan chains 0 to 14                        shift         10.0 ns     0 ns
 scan chain 15                              func, shift   10.0 ns     0 ns
+``scan_en``                                 shift         4.8 ns      0 ns
 ``rst_n``, ``presetn`` to the first flop   func          12.0 ns     no hold
 =========================================  ============  ==========  ==========
 
@@ -312,12 +313,12 @@ edge. The macro's setup and hold values do not change over its slew
 index, and the timer carries them unchanged beyond its last point, so the
 figures at slews up to 0.15 ns rest on the macro's characterization only
 as far as 0.04 ns. The worst slew measured at the SRAM inputs is given
-below (run top-route-11, sign-off's parasitics).
+below (run release-1.3, sign-off's parasitics).
 
 ==============  ==============  ==============
 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ==============  ==============  ==============
-0.108 ns        0.069 ns        0.050 ns
+0.112 ns        0.072 ns        0.053 ns
 ==============  ==============  ==============
 
 The SDC files reference the mean clock arrival of section
