@@ -80,7 +80,6 @@ module ipm_host (
   logic        status_send;
   logic [79:0] status_word;
   logic        status_pending;
-  logic        status_acked;
   logic        status_req;
   logic [79:0] status_held;
   logic        status_ack;
@@ -123,17 +122,20 @@ module ipm_host (
     .rst_n_region (host_rst_n)
   );
 
-  // Either reset clears both halves of both crossings. Each half is cleared
-  // by the AND of the raw resets and released through a synchronizer of its
-  // own domain, because an AND of two synchronized resets can pulse when one
-  // is released in the cycle that the other is asserted.
+  // Either reset clears both halves of both crossings. The pclk half is
+  // cleared at once by either pin and released through a synchronizer. The
+  // clk half is cleared at once only by rst_n, which clears the rest of the
+  // clk domain too, and by presetn only through flops of its own clock, so
+  // no clk register that takes data from a crossing sees a clear that
+  // presetn placed inside the window of one of its edges.
   assign link_raw_n = rst_n & presetn;
 
-  ipm_reset_sync u_link_reset_clk (
-    .clk        (clk),
-    .rst_n      (link_raw_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (link_clk_rst_n)
+  ipm_reset_cross u_link_reset_clk (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .other_rst_n (presetn),
+    .test_mode   (test_mode),
+    .rst_n_sync  (link_clk_rst_n)
   );
 
   ipm_reset_sync u_link_reset_pclk (
@@ -216,7 +218,7 @@ module ipm_host (
     .send      (status_send),
     .send_data (status_word),
     .pending   (status_pending),
-    .acked     (status_acked),
+    .acked     (),
     .req       (status_req),
     .data      (status_held),
     .ack       (status_ack)
@@ -234,8 +236,6 @@ module ipm_host (
     .status_send        (status_send),
     .status_word        (status_word),
     .status_pending     (status_pending),
-    .status_acked       (status_acked),
-    .status_held_end    (status_held[79]),
     .start              (start),
     .abort              (abort),
     .cfg_nx             (cfg_nx),

@@ -19,8 +19,6 @@ module ipm_host_ctrl (
   output logic        status_send,
   output logic [79:0] status_word,
   input  logic        status_pending,
-  input  logic        status_acked,
-  input  logic        status_held_end,
 
   // solver
   output logic        start,
@@ -70,6 +68,7 @@ module ipm_host_ctrl (
   logic        run_abort;
   logic        dirty;
   logic        report_end;
+  logic        report_sent;
   logic        done;
   logic [2:0]  code;
   logic        converged;
@@ -161,9 +160,13 @@ module ipm_host_ctrl (
                           solver_code != 3'd0, 1'b1, 1'b0};
 
   // ---------------------------------------------------------------- status fields
+  // The end flag is kept until the handshake that carries it has ended, so
+  // a presetn that cuts the handshake short sends it again.
+  assign report_sent = report_end & ~status_pending & ~dirty;
+
   ipm_clock_gate u_report_gate (
     .clk     (clk),
-    .en      (run_start || solve_end || (status_acked && status_held_end)),
+    .en      (run_start || solve_end || report_sent),
     .scan_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (report_clk)

@@ -113,7 +113,7 @@ reason = "the load beat's field 55:41 is zero by the stream format and is not de
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
+reason = "asynchronous resets, each asserted at once in its own domain and released through a two-flop reset synchronizer there; presetn reaches the clk half of the crossings only through a capture flop and a two-flop synchronizer of clk, so it asserts as well as releases that reset on clk edges, and rst_n clears the pclk half at once and releases it through a pclk synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -99,9 +99,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ============================================================================
 # Asynchronous reset inputs
 # ============================================================================
-# rst_n and presetn are asserted at any time and released through two-flop
-# reset synchronizers in both domains, so only their wires to those flops are
-# bounded, by one clk period.
+# rst_n and presetn are asserted at any time and reach the other domain only
+# through capture flops or two-flop reset synchronizers, so only their wires
+# to those flops are bounded, by one clk period.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The reset inputs have no clock, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -7,6 +7,7 @@ rtl/ipm_pkg.sv
 rtl/ipm_clock_gate.sv
 rtl/ipm_sync.sv
 rtl/ipm_reset_sync.sv
+rtl/ipm_reset_cross.sv
 rtl/ipm_reset_stage.sv
 rtl/ipm_fp_lzc.sv
 rtl/ipm_fp_round.sv

@@ -5,6 +5,7 @@ ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 rtl/ipm_clock_gate.sv
 rtl/ipm_sync.sv
 rtl/ipm_reset_sync.sv
+rtl/ipm_reset_cross.sv
 rtl/ipm_reset_stage.sv
 rtl/ipm_handshake_src.sv
 rtl/ipm_handshake_dst.sv
