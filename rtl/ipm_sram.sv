@@ -3,9 +3,7 @@
 // 512 x 32 dual-port SRAM macro with read capture
 // ============================================================================
 
-module ipm_sram #(
-  parameter int WORDS_USED = 512
-) (
+module ipm_sram (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -78,15 +76,5 @@ module ipm_sram #(
   always_ff @(posedge p0_capture_clk) p0_rdata <= dout0;
 
   always_ff @(posedge p1_capture_clk) p1_rdata <= dout1;
-
-  // ---------------------------------------------------------------- checks
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (p0_active && int'(p0_addr) >= WORDS_USED)
-      $error("%m: port 0 access at word %0d, outside the %0d words in use", p0_addr, WORDS_USED);
-    if (p1_active && int'(p1_addr) >= WORDS_USED)
-      $error("%m: port 1 access at word %0d, outside the %0d words in use", p1_addr, WORDS_USED);
-  end
-`endif
 
 endmodule

@@ -36,15 +36,10 @@ module ipm_top
   output logic                   irq_done
 );
 
-  // Words in use of each macro; accesses above them are flagged in simulation.
-  localparam int WORDS_DYN0 = 504;
-  localparam int WORDS_DYN1 = 480;
-  localparam int WORDS_CTG0 = 512;
-  localparam int WORDS_CTG1 = 512;
-  localparam int WORDS_ITR0 = 504;
-  localparam int WORDS_ITR1 = 481;
-
   localparam int MEMORIES = 6;
+
+  // words in use of dyn0, dyn1, ctg0, ctg1, itr0 and itr1
+  localparam int WORDS_USED [MEMORIES] = '{504, 480, 512, 512, 504, 481};
   localparam int ITR0     = 4;
 
   // ---------------------------------------------------------------- host
@@ -504,6 +499,21 @@ module ipm_top
         p0_wdata[memory] = host_wdata;
       end
     end
+
+    // The host may write and read any word, so only the program's accesses
+    // are held to the words in use.
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (seq_read_a && int'(rda_addr) >= WORDS_USED[memory])
+        $error("%m: program read at word %0d, outside the %0d words in use", rda_addr, WORDS_USED[memory]);
+      if (seq_read_b && int'(rdb_addr) >= WORDS_USED[memory])
+        $error("%m: program read at word %0d, outside the %0d words in use", rdb_addr, WORDS_USED[memory]);
+      if (piv_write && int'(wr_piv_addr) >= WORDS_USED[memory])
+        $error("%m: program write at word %0d, outside the %0d words in use", wr_piv_addr, WORDS_USED[memory]);
+      if (red_write && !piv_write && int'(wr_red_addr) >= WORDS_USED[memory])
+        $error("%m: program write at word %0d, outside the %0d words in use", wr_red_addr, WORDS_USED[memory]);
+    end
+`endif
   end
 
   assign read_a_data = (rda_data_mem == MEM_NONE) ? '0 : p1_rdata[rda_data_mem - 3'd1];
@@ -511,7 +521,7 @@ module ipm_top
   assign host_rdata  = p1_rdata[ITR0];
 
   // ---------------------------------------------------------------- memories
-  ipm_sram #(.WORDS_USED(WORDS_DYN0)) u_ram_dyn0 (
+  ipm_sram u_ram_dyn0 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -525,7 +535,7 @@ module ipm_top
     .p1_rdata  (p1_rdata[0])
   );
 
-  ipm_sram #(.WORDS_USED(WORDS_DYN1)) u_ram_dyn1 (
+  ipm_sram u_ram_dyn1 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -539,7 +549,7 @@ module ipm_top
     .p1_rdata  (p1_rdata[1])
   );
 
-  ipm_sram #(.WORDS_USED(WORDS_CTG0)) u_ram_ctg0 (
+  ipm_sram u_ram_ctg0 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -553,7 +563,7 @@ module ipm_top
     .p1_rdata  (p1_rdata[2])
   );
 
-  ipm_sram #(.WORDS_USED(WORDS_CTG1)) u_ram_ctg1 (
+  ipm_sram u_ram_ctg1 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -567,7 +577,7 @@ module ipm_top
     .p1_rdata  (p1_rdata[3])
   );
 
-  ipm_sram #(.WORDS_USED(WORDS_ITR0)) u_ram_itr0 (
+  ipm_sram u_ram_itr0 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -581,7 +591,7 @@ module ipm_top
     .p1_rdata  (p1_rdata[4])
   );
 
-  ipm_sram #(.WORDS_USED(WORDS_ITR1)) u_ram_itr1 (
+  ipm_sram u_ram_itr1 (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),

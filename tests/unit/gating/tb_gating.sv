@@ -47,7 +47,7 @@ module tb;
   int          ram_back_to_back = 0;
   int          ram_held_cycles = 0;
 
-  ipm_sram #(.WORDS_USED(16)) u_ram (
+  ipm_sram u_ram (
     .clk       (clk),
     .test_mode (ram_test_mode),
     .scan_en   (1'b0),

@@ -19,7 +19,7 @@ module tb;
   int          failures = 0;
   int          checks = 0;
 
-  ipm_sram #(.WORDS_USED(300)) dut (.*);
+  ipm_sram dut (.*);
 
   always #6 clk = ~clk;
 
