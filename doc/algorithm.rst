@@ -119,9 +119,10 @@ slot. For stage k the program forms, in this order:
    leaves diag(d) on the left. The rows scaled by 1/d are
    [-K(k) -kff(k) H^-1] = H^-1 [M h I]. The gain rows and H(k)^-1 are
    stored.
-6. The square root of every final pivot. A pivot that is zero or negative
-   stops the solve with code 3, so an input block that is not positive
-   definite is reported without a separate test.
+6. The square root of every final pivot. A negative pivot stops the solve
+   with code 3 at its square root. A zero pivot has already stopped it with
+   code 4 at its reciprocal in step 5. An input block that is not positive
+   definite is therefore reported without a separate test.
 7. P(k) = E + D(k) - M'H^-1 M and w(k-1) = P(k) c(k-1) + p(k), with
    p(k) = g_x(k) + A'w - M'H^-1 h. P(k) is stored for k >= 1. Only
    rows 0 to 3 and the lower right block are formed, because P(k) is
@@ -187,6 +188,16 @@ reduction of one lane over the four tiles with the dropped-bits rule.
 "sum8 of p" is ((p(0) + p(4)) + (p(2) + p(6))) + ((p(1) + p(5)) + (p(3) +
 p(7))), each addition an FMA with a = 1. A product "a x b" is an FMA with
 c = -0.0.
+
+The prologue forms c'(0) = A(0) x(0) + c(0) in the order below.
+
+==============================  ===========================================
+Quantity                        Operation order
+==============================  ===========================================
+c'(0)(g)                        p(0) = fma(A(g, 0), x(0)(0), c(g)),
+                                p(l) = A(g, l) x x(0)(l) for l = 1 .. 7,
+                                then sum8 of p
+==============================  ===========================================
 
 The barrier terms of a slot use the operation order below.
 

@@ -140,8 +140,13 @@ asserted at the 4th edge. The ``pclk`` registers leave reset two ``pclk``
 edges after ``presetn`` rises. The sequencer, the step unit and the tiles
 use their reset as a synchronous reset, so ``clk`` must run while ``rst_n``
 is asserted. The top-level testbench asserts both resets together for 16
-``clk`` cycles with both clocks running and releases ``presetn`` first. No
-shorter assertion has been simulated.
+``clk`` cycles with both clocks running and releases ``presetn`` first. It
+asserts ``rst_n`` alone while idle, in a solve, in the solution stream and
+in a command handshake, each time for as long as its APB checks take, which
+is many ``clk`` cycles. The host interface's own testbench pulses ``rst_n``
+alone for 20 to 200 ns against a model of the solver. Assertions that hold
+fewer than two rising ``clk`` edges have not been simulated at the top
+level.
 
 The resets may be released in either order, and either may be asserted at
 any time relative to the other. Each half of the command and status
@@ -152,8 +157,9 @@ is asserted, STATUS reads CLK_RESET, every CTRL write gets PSLVERR, and
 cycle after the ``clk`` domain leaves reset is held with wait states until
 the ``clk`` side has sent its status. While ``presetn`` alone is asserted, a
 running solve goes on and reports its end after the release. ``rst_n``
-does not clear ``irq_done``. A reset during a solve leaves the loaded
-problem unusable, so the next START must follow a full load (section 10.9).
+does not clear ``irq_done``. The loaded problem is unusable after a solve
+and after any assertion of ``rst_n``, so the next START must follow a full
+load (section 10.9).
 
 10.4 Scan and test mode
 =======================
@@ -354,7 +360,6 @@ code 5, and the solution stream and interrupt follow as in steps 4 and 5.
 A new problem can be loaded only after the status beat of the last solve
 has been taken, because ``ld_ready`` stays low until the solver is idle.
 
-After any solve, whether it ends in HALT, an error stop or an ABORT, and
-after ``rst_n`` during a solve, the loaded problem is unusable. Running the
-same problem again, or after a reset, starts from step 2 with the whole
-load image.
+The loaded problem is unusable after a solve and after any assertion of
+``rst_n``. Running the same problem again, or after a reset, starts from
+step 2 with the whole load image.

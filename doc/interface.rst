@@ -90,14 +90,16 @@ set. ``ps_valid`` is the command's ``valid`` and ``ps`` bits together.
 =============
 
 The APB register file lies in the pclk domain. An access normally takes two
-pclk cycles with no wait state. PREADY is held low, adding wait states, in
-two cases: for an access whose setup cycle fell inside the pclk reset, which
-is then served in its first access cycle after the release, and for a CTRL
+pclk cycles with no wait state, and is decided at the pclk edge that ends
+its setup cycle. PREADY is held low, adding wait states, in two cases: for
+an access whose setup cycle fell inside the pclk reset, which is then served
+in its second access cycle after the release, completing at the 4th pclk
+edge after ``presetn`` rises, and for a CTRL
 write until the clk side has sent its status after a reset of either
 domain. Any address other than the eight offsets below is unmapped: it reads
 as zero, ignores writes and answers with PSLVERR. Writes to ID, STATUS,
 SOLVE_CYCLES and ITER_CYCLES are ignored without PSLVERR, and CTRL reads as
-zero.
+zero. Bits of SIZE outside its four fields read as zero and are ignored.
 
 ==========  ==============  ====  ==========  ==================================
 Offset      Name            Type  Reset       Function
@@ -121,7 +123,8 @@ Bits    Name        Meaning
 0       BUSY        a command is pending, or a solve or its solution stream runs
 1       DONE        the last solve has ended and its solution has been sent
 2       ERROR       the last solve stopped on an error
-3       CONVERGED   the last solve met the tolerance
+3       CONVERGED   the last solve ended at HALT after a check that met the
+                    tolerance
 6:4     CODE        error code: 1 tile FP, 2 reduction FP, 3 square root,
                     4 reciprocal, 5 aborted
 7       CLK_RESET   the clk-domain logic is in reset
@@ -137,7 +140,8 @@ code 5, and the solution stream then runs as after any other stop. ABORT
 while idle has no effect and no error. A write with both bits set gets
 PSLVERR and has no effect.
 
-A CTRL write of zero has no effect. From a START write until that solve
+A CTRL write of zero has no effect, and gets PSLVERR in the first two cases
+above. From a START write until that solve
 ends, DONE, ERROR, CONVERGED, CODE, ITERATIONS, SOLVE_CYCLES and ITER_CYCLES
 read as zero. ERROR is set whenever CODE is not zero, so an aborted solve
 reads ERROR with code 5. BUSY also reads as set after a reset of either
@@ -173,8 +177,7 @@ Every START must follow a full load of the load image of section 5.5, in
 which the host writes every listed word before each solve. A solve alters
 the loaded words, because the prologue clears A(0) and every iteration
 rewrites the iterate, the duals and the directions in place. The loaded
-problem is therefore unusable after a solve, whether it ends in HALT, an
-error stop or an ABORT, and after ``rst_n`` during a solve. A START without
+problem is unusable after a solve and after any assertion of ``rst_n``. A START without
 a new full load is not refused, and it can stop with an error or report
 convergence to a wrong solution. A partial load, such as a new x(0) alone,
 is not enough.
@@ -190,7 +193,9 @@ to the pclk domain.
 * x(k), k = 1 to N, elements 0 to nx-1, kind 3
 * the STATUS word as it will read after the solve, kind 15
 
-The stream sends at most one beat every three clk cycles.
+The sink paces the stream with ``sol_ready``, and beats can follow in
+consecutive clk cycles. The status beat has zero in its stage and element
+fields.
 
 =========  ================================================
 Bits       Field
@@ -219,6 +224,8 @@ acknowledges a command only after the status word that it caused has been
 captured in pclk. An ABORT that arrives during the solution stream has no
 effect. If ``presetn`` interrupts the handshake of the end-of-solve word after
 the word was captured, the word is sent again and ``irq_done`` is set again.
+The solve uses the SIZE and TOL of its START. Later writes apply from the
+next START.
 
 6.7 Resets
 ==========
@@ -279,7 +286,8 @@ register as a synchronous reset. ``rst_q`` has no reset and no test-mode
 bypass. The tiles therefore leave reset one clk edge after the other
 regions, at the 4th clk edge after ``rst_n`` rises, and enter it one clk
 edge after the other regions when ``rst_n`` falls. ``clk`` must therefore
-run while ``rst_n`` is asserted, or the tiles are not reset. No command
+run while ``rst_n`` is asserted, or the tiles are not reset. An assertion of
+``rst_n`` of any length, with ``clk`` running, resets the whole clk domain. No command
 reaches a tile in the cycle between the two releases, because a START is
 served only after the clk side has sent its status following the release
 (section 6.3).
@@ -302,7 +310,8 @@ is dropped and never runs, and after the release the clk side sends its
 status again, as after any reset.
 
 The outcome of each reset alone is listed below. SRAM contents are not
-reset.
+reset. The loaded problem is unusable after a solve and after any assertion
+of ``rst_n``.
 
 ==============================  ============================================
 Case                            Outcome
@@ -311,12 +320,12 @@ Case                            Outcome
                                 CTRL writes get PSLVERR; ``ld_ready`` and
                                 ``sol_valid`` are low. After release the clk
                                 side sends its idle status again.
+                                SOLVE_CYCLES and ITER_CYCLES read zero, also
+                                after the release.
 ``rst_n`` during a solve or     The solve and the stream stop without a
 the solution stream             status beat or interrupt; the pending
                                 command and status handshakes are cleared in
-                                both domains; STATUS is then as above. The
-                                loaded problem is unusable and must be
-                                loaded again in full (section 6.4).
+                                both domains; STATUS is then as above.
 ``rst_n`` during a command      The command is dropped and its CTRL write
 handshake                       has already completed; BUSY clears. The
                                 command never runs after the release.

@@ -94,8 +94,9 @@ At load, ctg1 words 0 to 199 hold the two start tables that the prologue
 reads once, before the first gain row is written. Row t of the lane 0 table
 (word 25t) holds the 25 persistent words of PE t, and row t of the lane 1
 table (word 100 + 25t) those of PE t + 4: R row t (4 words, zero in lane 1),
-Q row g (8), identity row g (8), 1.0, xmin(g), umin(t), xmax(g) and
-umax(t), where g is the PE and the input bounds are zero in lane 1.
+Q row g (8), identity row g (8, the unit row of PE g at every size), 1.0,
+xmin(g), umin(t), xmax(g) and umax(t), where g is the PE and the input
+bounds are zero in lane 1.
 
 5.4 Iterate pair
 ================
