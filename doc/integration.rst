@@ -150,8 +150,9 @@ level.
 
 The resets may be released in either order, and either may be asserted at
 any time relative to the other. Each half of the command and status
-crossings has a reset of its own, released by a synchronizer in its own
-domain that either pin clears, so neither can pulse. While ``rst_n`` alone
+crossings has a reset of its own, released by flops of its own domain, so
+neither can pulse. ``presetn`` reaches the ``clk`` half only through flops
+of ``clk``, so it also asserts that half's reset on a ``clk`` edge. While ``rst_n`` alone
 is asserted, STATUS reads CLK_RESET, every CTRL write gets PSLVERR, and
 ``ld_ready`` and ``sol_valid`` are low. A CTRL write in the first ``pclk``
 cycle after the ``clk`` domain leaves reset is held with wait states until

@@ -236,26 +236,32 @@ synchronized into the pclk domain, and the two halves of the command and
 status crossings have resets of their own. The synchronized resets of the
 host interface are listed below.
 
-=====================  =====  ================  ==============================  ======================================
-Reset                  Clock  Asserted by       Released at                     Clears
-=====================  =====  ================  ==============================  ======================================
-``clk_rst_n``          clk    ``rst_n``         2nd clk edge after ``rst_n``    the re-timing flops of the regions
-                                                rises
-``apb_rst_n``          pclk   ``presetn``       2nd pclk edge after             APB registers
-                                                ``presetn`` rises
-``clk_rst_pclk_n``     pclk   ``rst_n``         2nd pclk edge after ``rst_n``   STATUS bit CLK_RESET, the CTRL refusal
-                                                rises
-``link_clk_rst_n``     clk    either pin        2nd clk edge after both pins    clk halves of both crossings
-                                                are high
-``link_pclk_rst_n``    pclk   either pin        2nd pclk edge after both pins   pclk halves of both crossings
-                                                are high
-=====================  =====  ================  ==============================  ======================================
+=====================  =====  ==============================  ==============================  ======================================
+Reset                  Clock  Asserted by                     Released at                     Clears
+=====================  =====  ==============================  ==============================  ======================================
+``clk_rst_n``          clk    ``rst_n``                       2nd clk edge after ``rst_n``    the re-timing flops of the regions
+                                                              rises
+``apb_rst_n``          pclk   ``presetn``                     2nd pclk edge after             APB registers
+                                                              ``presetn`` rises
+``clk_rst_pclk_n``     pclk   ``rst_n``                       2nd pclk edge after ``rst_n``   STATUS bit CLK_RESET, the CTRL refusal
+                                                              rises
+``link_clk_rst_n``     clk    ``rst_n`` at once, ``presetn``  2nd clk edge after ``rst_n``    clk halves of both crossings
+                              at the 2nd clk edge after it    rises, 3rd after ``presetn``
+                              falls                           rises, whichever is later
+``link_pclk_rst_n``    pclk   either pin                      2nd pclk edge after both pins   pclk halves of both crossings
+                                                              are high
+=====================  =====  ==============================  ==============================  ======================================
 
-Each link reset is the output of its own synchronizer, which the AND of
-``rst_n`` and ``presetn`` clears. Either reset therefore clears both halves of
-both crossings, and a link reset is released only at an edge of its own
-clock, with no gate after it, so it cannot pulse when one pin is released
-as the other is asserted.
+Either reset clears both halves of both crossings. The pclk half's reset is
+the output of a synchronizer that the AND of ``rst_n`` and ``presetn``
+clears. The clk half's reset is cleared at once by ``rst_n``, together with
+the rest of the clk domain, and by ``presetn`` only through a capture flop
+and two flops of ``clk``, so for ``presetn`` it asserts and releases on clk
+edges, and no clk register that takes data from a crossing sees it change
+inside the window of an edge. The capture flop holds a ``presetn`` pulse of
+any length until the next clk edge. Each link reset is the output of a flop
+of its own clock, with no gate after it, so it cannot pulse when one pin is
+released as the other is asserted.
 
 ``clk_rst_n`` reaches the clk-domain logic through one re-timing flop in
 each region of the floorplan. Every re-timing flop takes ``clk_rst_n``, is
