@@ -88,10 +88,20 @@ An iteration factors the Newton system once and solves it twice.
        z      <- z + alpha (z+ - z)
        lambda <- lambda + alpha dlambda.
 
-The reciprocal products 1/(s lambda) of the new iterate are formed with s
-raised to at least 2^-40, because a step can leave z exactly on a bound
-after rounding. The complementarity measure is
-mu = sum(s lambda) / (2 N (nx + nu)).
+The reciprocal products 1/(s lambda) of the new iterate are formed with the
+floored slack
+
+    s_f = max(s, 2^-26 abs(b)) + 2^-126
+
+where b is the bound of the slack. Because z and b are both FP32 words, a
+nonzero slack is larger than 2^-25 abs(b), so the floor never acts on it and
+s_f equals s for every slack of 2^-101 or more, at any scale of the
+problem. A smaller nonzero slack needs a bound within about 2^-76 of zero,
+and s_f then exceeds s by at most 2^-126. A step can leave z exactly on a
+bound after rounding. s_f is then 2^-26 abs(b), about the resolution of the
+bound, so D stays finite and at the scale of the problem. The 2^-126 term
+keeps s_f normal for a bound of zero. The complementarity measure is
+mu = sum(s lambda) / (2 N (nx + nu)) with the slacks themselves.
 
 The solve has converged when mu < TOL. The iteration limit of the SIZE
 register bounds the number of iterations. The initial point is the centre
@@ -204,7 +214,8 @@ The barrier terms of a slot use the operation order below.
 ==============================  ===========================================
 Quantity                        Operation order
 ==============================  ===========================================
-n                               lambda x (1/(s lambda))
+n                               -(lambda x r), with r the stored
+                                -1/(s_f lambda) of the update pass
 D                               fma(1, lambda_l x n_l, lambda_u x n_u)
 g_aff                           fma(-D, z, q)
 ds_aff                          fma(-1, z, z_aff) lower,
@@ -263,8 +274,8 @@ ratio terms                     ds as ds_aff, -t = ds x n,
 predictor dual term             dlambda_aff / lambda = t - 1, and the sum
                                 acc = fma(ds, lambda x (t - 1), acc) for
                                 each of the four slacks of a PE
-corrector dual term             dlambda / lambda = fma(e, 1/(s lambda),
-                                t - 1), dlambda = lambda x (dlambda / lambda)
+corrector dual term             dlambda / lambda = fma(-e, r, t - 1),
+                                dlambda = lambda x (dlambda / lambda)
 step                            m = MIN over all terms and the floor (-1
                                 for the predictor, -eta for the
                                 corrector), then step = floor x (1/m)
@@ -298,9 +309,12 @@ Quantity                        Operation order
 z                               fma(fma(-1, z, z+), alpha, z)
 lambda                          fma(dlambda, alpha, lambda)
 s (new point)                   z - zmin, zmax - z
-1/(s lambda)                    recip of max(s, 2^-40) x lambda, s formed
-                                from the stored z and bound by one
-                                subtraction
+r = -1/(s_f lambda)             s formed from the stored z and bound b by
+                                one subtraction, the four terms
+                                fma(1, s, 2^-126), fma(2^-26, b, 2^-126),
+                                fma(-2^-26, b, 2^-126) and 2^-126, then the
+                                reciprocal of the MIN of -(term x lambda)
+                                over the four
 mu                              acc = fma(s, lambda, acc) over the slots for
                                 each of the four slacks of a PE, then
                                 (acc(0) + acc(2)) + (acc(1) + acc(3)),

@@ -117,9 +117,10 @@ itr0   248..327   c(k) at 248 + 8k, with c'(0) after the prologue
 itr0   328..503   stage slot k at 328 + 16k, k = 0..10 (below)
 itr1   0..239     slot k at 24k: lambda_l of the state and input parts,
                   then lambda_u of both parts
-itr1   240..479   slot k at 240 + 24k: 1/(s lambda) of the current iterate
-                  in the same order, replaced by the dual step of the
-                  corrected direction in the corrector forward sweep
+itr1   240..479   slot k at 240 + 24k: -1/(s_f lambda) of the current
+                  iterate (algorithm section 2.2) in the same order,
+                  replaced by the dual step of the corrected direction in
+                  the corrector forward sweep
 itr1   480        1 / (2 N (nx + nu))
 =====  =========  =======================================================
 

@@ -10,14 +10,15 @@
 7.1 Structure
 =============
 
-The solver program implements the method of section 2 in 451 of the 512
-instructions of ``ipm_seq_rom`` and uses three program constants. It is
+The solver program implements the method of section 2 in 454 of the 512
+instructions of ``ipm_seq_rom`` and uses four program constants. It is
 written by the program generator in ``model/`` and checked cycle by cycle by
 the reference model, which also writes the ROM and the test cases. The
 program runs as follows:
 
 1. Prologue: load the persistent register-file words, form c'(0), clear
-   A(0) and set the step length S1 to zero.
+   A(0), set the step length S1 to zero and form the floor factors of
+   section 7.2.
 2. ITSTART, then the update pass over slots 0 to N-1. It applies the step
    of the previous iteration (none in the first, where the step length is
    zero), writes the reciprocal products of the new iterate, and computes
@@ -46,9 +47,10 @@ The program constants are listed below.
 =====  ==============  ================================================
 Index  Value           Use
 =====  ==============  ================================================
-0      -2^-40          negated slack floor
-1      -1.0            t - 1, and the floor of the affine ratio minimum
-2      -0.95           -eta, floor of the corrector ratio minimum
+0      2^-26           floor factors of the bounds
+1      2^-126          least slack floor
+2      -1.0            t - 1, and the floor of the affine ratio minimum
+3      -0.95           -eta, floor of the corrector ratio minimum
 =====  ==============  ================================================
 
 The scalar registers of ``ipm_step`` hold the values below between phases.
@@ -77,9 +79,19 @@ Words      Contents
 0..3       row j of R in input PE j, zero in lane 1
 4..11      row g of Q
 12..19     row g of the 8 x 8 identity
-20         1.0
+20         floor factors 1, -2^-26, 2^-26 and 0 in tiles 0 to 3 of
+           lane 0, and 0 in lane 1, formed over the 1.0 of the start tables
 21..24     xmin(g), umin(j), xmax(g), umax(j)
 =========  ================================================================
+
+The floor factors let the four tiles of lane 0 form the terms of the
+floored slack of algorithm section 2.2 in one element. For each bounded
+element, tile 0 forms the slack and tiles 1 to 3 copy the bound, and the
+factors then give s, 2^-26 b, -2^-26 b and 0, each plus 2^-126. The
+reciprocal step multiplies each term by -lambda and takes the MIN over the
+tiles in the reduction, so the pivot unit returns -1/(s_f lambda). The
+update pass stores this negated reciprocal product, and every step that
+reads it negates its product.
 
 The register file limits the schedule more than the instruction set does.
 In the factor head, the A and B columns, F', G', the augmented rows

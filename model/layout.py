@@ -79,5 +79,5 @@ REGIONS = regions_by_memory()
 RF_R = 0                # row j of R in input PE j
 RF_Q = 4                # row g of Q
 RF_ID = 12              # row g of the identity
-RF_ONE = 20
+RF_FLOOR = 20           # slack floor factors of lane 0, over the 1.0 of the start tables
 RF_ZLX, RF_ZLU, RF_ZHX, RF_ZHU = 21, 22, 23, 24

@@ -26,7 +26,8 @@ SCALAR_LATENCY = 13     # reduction to scalar register, to a broadcast
 
 SIGMA_EXPONENT = 3
 ETA = 0.95
-SLACK_FLOOR = 2.0 ** -40
+FLOOR_SCALE = 2.0 ** -26    # below the spacing of any nonzero slack of the bound
+SLACK_FLOOR = 2.0 ** -126
 
 # scalar registers
 S_MU, S_ALPHA, S_SIGMU = 0, 1, 2
@@ -272,7 +273,7 @@ def barrier_steps(p, rf, corrector=False):
     ds, t = rf.get('ds'), rf.get('t')
 
     def step_n():
-        p.vec('n = 1/s', ni=4, a=(lam, 1), b=(n, 1), csel=asm.CSEL_ZERO, d=(n, 1), wr=1)
+        p.vec('n = 1/s', ni=4, a=(lam, 1), b=(n, 1), csel=asm.CSEL_ZERO, neg=1, d=(n, 1), wr=1)
         if corrector:
             p.vec('affine ds, lower', ni=2, asel=1, b=(z, 1), c=(rf['za'], 1), neg=1, d=(ds, 1), wr=1)
             p.vec('affine ds, upper', ni=2, asel=1, b=(rf['za'], 1), c=(z, 1), neg=1, d=(ds + 2, 1), wr=1)
@@ -757,7 +758,8 @@ def ratio_load_steps(p):
         Step(group(R_LAM, LAM, 'duals', 'input'), 0),
         Step(group(R_IC, IC, 'reciprocal products', 'state'), 0, needs=after_dynamics),
         Step(group(R_IC, IC, 'reciprocal products', 'input'), 0),
-        lambda: p.vec('n = 1/s', ni=4, a=(R_LAM, 1), b=(R_IC, 1), csel=asm.CSEL_ZERO, d=(R_N, 1), wr=1),
+        lambda: p.vec('n = 1/s', ni=4, a=(R_LAM, 1), b=(R_IC, 1), csel=asm.CSEL_ZERO, neg=1, d=(R_N, 1),
+                      wr=1),
     ]
 
 
@@ -810,7 +812,8 @@ def corrector_ratio_steps(p):
         lambda: (p.vec('-t', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_ZERO, d=(C_NT, 1), wr=1),
                  p.vec('t - 1', ni=4, a=(R_DS, 1), b=(R_N, 1), csel=asm.CSEL_OTHER, **scalar(minus_one), neg=1,
                        d=(C_X, 1), wr=1)),
-        Step(lambda: p.vec('dlambda / lambda', ni=4, a=(C_T, 1), b=(R_IC, 1), c=(C_X, 1), d=(C_X, 1), wr=1),
+        Step(lambda: p.vec('dlambda / lambda', ni=4, a=(C_T, 1), b=(R_IC, 1), c=(C_X, 1), neg=1, d=(C_X, 1),
+                           wr=1),
              name='terms'),
         lambda: p.vec('dual step', ni=4, a=(R_LAM, 1), b=(C_X, 1), csel=asm.CSEL_ZERO, d=(C_T, 1), wr=1),
         lambda: store_group(p, C_T, M_ITR1, IC, 'store dual step'),
@@ -950,27 +953,37 @@ def prologue(p):
         p.vec('clear A(0)', no=4, ni=8, rows=asm.ROWS_NONE, ps=1, w=(memory, AB + 4, 1, 12),
               w_src=asm.SRC_RED0)
     last = p.vec('no step yet', rows=asm.ROWS_NONE, ps=1, s_en=1, s_src=asm.SRC_RED0, s_idx=S_ALPHA)
+
+    # floor factors [1, -2^-26, 2^-26, 0] in lane 0 over the 1.0 of the start tables
+    scale = p.const(FLOOR_SCALE)
+    p.vec('floor factors', a=(RF_ID + 1,), bsel=1, **scalar(scale), c=(RF_ID,), neg=1, d=(RF_FLOOR,), wr=1)
+    settle(p)
+    p.vec('floor factors, tile 2', a=(RF_ID + 2,), bsel=1, **scalar(scale), c=(RF_FLOOR,), d=(RF_FLOOR,),
+          wr=1)
     p.after(last, SCALAR_LATENCY)
 
 
 # ---------------------------------------------------------------- update
 # z <- z + alpha (z+ - z), lambda <- lambda + alpha dlambda, then the new
-# reciprocal products 1/(s lambda) and mu of the new iterate.
+# reciprocal products -1/(s lambda) and mu of the new iterate.
 
 U_Z, U_ZP, U_LAM, U_DL, U_DS, U_S, U_MU = 25, 27, 29, 33, 37, 49, 53
 U_TS, U_TU = 37, 25
 
 
 def reciprocal_chains(p, needs):
-    """1 / (s lambda) of every bounded element of slot k, bounded by the sizes,
-    as four chains of -s, its floor and the reciprocal.
+    """-1 / (s lambda) of every bounded element of slot k, bounded by the sizes,
+    as four chains of the slack, its floors and the reciprocal.
 
-    A step can leave z on a bound after rounding, so s is raised to SLACK_FLOOR
-    before the product to keep the reciprocal finite. Lane 0 forms -s from
-    read channels A and B. The sides and parts use separate words, so that
-    each chain waits only on itself.
+    Tile 0 of lane 0 forms the slack s and tiles 1 and 2 form 2^-26 b and
+    -2^-26 b of its bound b, each plus SLACK_FLOOR, and the reduction's MIN
+    over the negated products with lambda takes the largest. A nonzero slack
+    of b is never below 2^-25 |b|, so the floor acts only when a step leaves
+    z on its bound, and it then stays at the scale of b. The reciprocal is
+    negative, and its readers negate their products. The sides and parts use
+    separate words, so that each chain waits only on itself.
     """
-    floor = p.const(-SLACK_FLOOR)
+    floor = p.const(SLACK_FLOOR)
     streams = (('nx', Z + 12, 0), ('nu', Z + 8, 8))
     sides = ((0, ZMIN, U_TS), (12, ZMAX, U_TU))
     chains = []
@@ -979,14 +992,17 @@ def reciprocal_chains(p, needs):
             z_read = (M_ITR0, z_base, 1, 0, 12)
             bound_read = (M_DYN0, bound + offset, 1)
 
+            # lane 0 takes z through its own broadcast and b through the other
             def slack(count=count, z_read=z_read, bound_read=bound_read, side=side, word=word, offset=offset):
-                p.vec('-slack', ni=count, ra=z_read if side == 0 else bound_read,
-                      rb=bound_read if side == 0 else z_read, bc0=READ_A, bc1=READ_B, asel=1, bsel=1,
-                      csel=asm.CSEL_OTHER, neg=1, d=(word + offset, 1), wr=1)
+                p.vec('slack and bound', ni=count, ra=z_read if side == 0 else bound_read,
+                      rb=bound_read if side == 0 else z_read, bc0=READ_A if side == 0 else READ_B,
+                      bc1=READ_B if side == 0 else READ_A, a=(RF_ID,), bsel=1, csel=asm.CSEL_OTHER, neg=1,
+                      d=(word + offset, 1), wr=1)
 
-            def clamp(count=count, word=word, offset=offset):
-                p.vec('slack floor', ni=count, op=asm.PE_MIN, b=(word + offset, 1), csel=asm.CSEL_OTHER,
-                      **scalar(floor), d=(word + offset, 1), wr=1)
+            # the lower slack comes out negated
+            def floors(count=count, side=side, word=word, offset=offset):
+                p.vec('slack floors', ni=count, a=(RF_FLOOR,), b=(word + offset, 1), csel=asm.CSEL_OTHER,
+                      **scalar(floor), neg=1 if side == 0 else 0, d=(word + offset, 1), wr=1)
 
             def reciprocal(count=count, side=side, word=word, offset=offset):
                 p.vec('reciprocal', ni=count, a=(word + offset, 1), bsel=1, **both(READ_A),
@@ -994,7 +1010,7 @@ def reciprocal_chains(p, needs):
                       rmode=asm.RMODE_MIN, piv=asm.PIV_RECIP, w=(M_ITR1, IC + side + offset, 1, 0, 24),
                       w_src=asm.SRC_PIVOT)
 
-            chains.append([Step(slack, 0, needs=needs[side]), clamp,
+            chains.append([Step(slack, 0, needs=needs[side]), floors,
                            Step(reciprocal, needs=[('store duals', SRAM_LATENCY)])])
     return chains
 

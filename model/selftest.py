@@ -200,7 +200,7 @@ def check_factor_sweep(nx, nu, stages, seed, perturb=False):
     machine = iss.Machine(words, constants, regions=REGIONS)
     machine.load_beats(image.beats(data))
 
-    # a random interior state: duals, reciprocal products and iterate
+    # a random interior state: duals, reciprocal products (stored negated) and iterate
     valid = np.concatenate([np.arange(8) < nx, np.arange(4) < nu])
     duals = np.where(valid, rng.uniform(0.2, 2.0, (10, 2, 12)), 0.0).astype(np.float32).astype(float)
     products = np.where(valid, rng.uniform(0.2, 2.0, (10, 2, 12)), 0.0).astype(np.float32).astype(float)
@@ -209,7 +209,7 @@ def check_factor_sweep(nx, nu, stages, seed, perturb=False):
         for side in range(2):
             for i in range(12):
                 machine.host_write(ITR1, LAM + 24 * k + 12 * side + i, asm.fbits(duals[k, side, i]))
-                machine.host_write(ITR1, IC + 24 * k + 12 * side + i, asm.fbits(products[k, side, i]))
+                machine.host_write(ITR1, IC + 24 * k + 12 * side + i, asm.fbits(-products[k, side, i]))
         for i in range(8):
             machine.host_write(ITR0, Z + 12 * (k + 1) + i, asm.fbits(iterate[k, i]))
         for j in range(4):
