@@ -63,6 +63,36 @@ def rounded(problem):
     return out
 
 
+def scaled(data, f):
+    """The same problem with x and u in units of 1/f: the cost, every s lambda
+    and mu are unchanged, and f a power of two keeps every word exact."""
+    out = dict(data)
+    for key in ('x0', 'xmin', 'xmax', 'umin', 'umax'):
+        out[key] = data[key] * f
+    for key in ('Q', 'QN', 'R'):
+        out[key] = data[key] / f ** 2
+    out['c'] = [vector * f for vector in data['c']]
+    out['q'] = [None if vector is None else vector / f for vector in data['q']]
+    out['r'] = [vector / f for vector in data['r']]
+    for key in ('x_start', 'u_start'):
+        if data.get(key) is not None:
+            out[key] = [None if vector is None else vector * f for vector in data[key]]
+    duals = data.get('duals')
+    out['duals'] = (np.ones((data['N'], 24)) if duals is None else duals) / f
+    return rounded(out)
+
+
+def box_problem(f):
+    """x(1) = x(0) + u(0) from x(0) = 3f into |x| <= 2f with |u| <= f."""
+    one = np.ones(1)
+    data = {'nx': 1, 'nu': 1, 'N': 1, 'A': [np.eye(1)], 'B': [np.eye(1)], 'c': [np.zeros(1)],
+            'Q': np.eye(1), 'QN': np.eye(1), 'R': 0.1 * np.eye(1), 'q': [None, np.zeros(1)],
+            'r': [np.zeros(1)], 'x0': 3 * one, 'xmin': -2 * one, 'xmax': 2 * one, 'umin': -one,
+            'umax': one, 'x_start': [None, np.zeros(1)], 'u_start': [np.zeros(1)],
+            'duals': np.ones((1, 24))}
+    return scaled(rounded(data), f)
+
+
 # ---------------------------------------------------------------- dense form
 # z = [u(0), x(1), u(1), x(2), ..., u(N-1), x(N)]
 

@@ -28,6 +28,7 @@ from layout import *  # noqa: E402,F401,F403
 CASES = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
 ACCURACY = 1e-3         # max |z - z_ref| / max(1, |z_ref|) at TOL = 1e-7
 TIGHT_TOL = 1e-7
+TOL_RESET = 0x3727C5AC
 
 results = []
 
@@ -367,6 +368,53 @@ def check_solve(nx, nu, stages, seed, perturb=False):
                                            kkt['stationarity'], result.iter_cycles))
 
 
+# ---------------------------------------------------------------- scaled boxes
+
+def check_scaled_boxes(count=12, perturb=False):
+    """Every converged solution lies inside its box at any scale, and a
+    scaled problem ends with the status of the unscaled one."""
+    p = program.build()
+    words, constants = p.rom_words()
+    rng = random.Random(11)
+
+    def solve(data):
+        machine = iss.Machine(words, constants, regions=REGIONS)
+        machine.load_beats(image.beats(data))
+        nx, nu, stages = data['nx'], data['nu'], data['N']
+        result = machine.solve(nx | (nu << 8) | (stages << 16) | (30 << 24), TOL_RESET)
+        x = [np.array([machine.sram_value(ITR0, 12 * k + i) for i in range(nx)]) for k in range(stages + 1)]
+        u = [np.array([machine.sram_value(ITR0, 12 * k + 8 + j) for j in range(nu)]) for k in range(stages)]
+        return result, qp_ref.join(data, x, u)
+
+    plan = [('box', qp_ref.box_problem(1.0), [2.0 ** -30, 2.0 ** -40])]
+    for number in range(count):
+        nx, nu = rng.randint(1, 4), rng.randint(1, 2)
+        data = qp_ref.well_posed_problem(300 + number, nx, nu, 1)
+        plan.append(('%d,%d,1 seed %d' % (nx, nu, 300 + number), data, [2.0 ** -rng.randint(30, 42)]))
+
+    misses = []
+    for name, data, scales in plan:
+        reference = None
+        for f in [1.0] + scales:
+            problem = data if f == 1.0 else qp_ref.scaled(data, f)
+            result, z = solve(problem)
+            reference = reference or result
+            *_, lower, upper, _, _ = qp_ref.dense(problem)
+            if perturb and f != 1.0:
+                upper = upper - np.abs(upper) * 2.0 ** -10
+            outside = [index for index in range(len(z)) if not lower[index] <= z[index] <= upper[index]]
+            if result.status() != reference.status():
+                misses.append('%s at 2^%d: status %08x, %08x at scale 1'
+                              % (name, round(np.log2(f)), result.status(), reference.status()))
+            if result.converged and outside:
+                index = outside[0]
+                misses.append('%s at 2^%d: element %d = %.6g f outside [%.6g f, %.6g f]'
+                              % (name, round(np.log2(f)), index, z[index] / f, lower[index] / f, upper[index] / f))
+    solves = sum(1 + len(scales) for _, _, scales in plan)
+    record('scaled boxes', not misses, '%d solves, %d misses%s' % (solves, len(misses),
+                                                                  ''.join('\n    ' + miss for miss in misses)))
+
+
 # ---------------------------------------------------------------- size sweep
 
 def check_sweep():
@@ -450,6 +498,7 @@ def main():
     check_solve(2, 1, 3, 7, args.perturb)
     if not args.quick:
         check_solve(8, 4, 10, 5, args.perturb)
+    check_scaled_boxes(perturb=args.perturb)
     check_cases(args.perturb)
     if args.sweep:
         check_sweep()
