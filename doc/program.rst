@@ -357,6 +357,7 @@ reduction_large     8, 1, 1      2      reset  00000202  5,144         2,382
 tiny_state          8, 1, 1      2      reset  00000202  5,144         2,382
 fma_corners         6, 1, 1      2      reset  00000202  5,120         2,370
 short_solve         1, 1, 1      1      reset  00000102  2,720         2,340
+scaled_box          1, 1, 1      30     reset  0000070a  16,760        2,340
 ==================  ===========  =====  =====  ========  ============  ===========
 
 restart_unloaded sends no load and starts the size of iteration_limit once
@@ -433,10 +434,18 @@ without a reset after error_tile, so it starts from the state that an error
 stop leaves. short_solve runs one iteration, so its stream carries the
 start point that the first update copies, and it serves the runs that need
 the shortest solve that ends without an error. The cases of the table
-total 336,465 solve cycles. The
-solution stream carries x and u only, so the cases do not compare the
-costate. The self-test compares it with the dense reference (section 2.7
+total 353,225 solve cycles. The solution stream carries x and u only, so
+the cases do not compare the costate. The self-test compares it with the dense reference (section 2.7
 of the algorithm specification).
+
+scaled_box holds a problem in units of f = 2^-30: x(1) = x(0) + u(0) with
+x(0) = 3f, the box -2f to 2f on x and -f to f on u, Q = Q(N) = 1/f^2,
+R = 0.1/f^2, no linear costs, the start point 0 and start duals of 1/f.
+Its solution has u(0) near -f and x(1) near 2f, so a slack of each bound
+comes down to about one unit in the last place of z. It converges in 7
+iterations with u(0) = -0.9999997 f, as the same problem does with f = 1.
+Besides comparing the beats, the sizes run of the testbench checks that
+every u and x value of the solution lies inside the bounds of its load.
 
 The reset_clk run of the testbench asserts ``rst_n`` a fixed number of clk
 cycles after START in reduction_overflow and in short_solve (verification

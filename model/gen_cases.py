@@ -199,6 +199,8 @@ def solver_plan():
         ('tiny_state', 'reset', tiny_state, 2, TOL_DEFAULT, True),
         ('fma_corners', 'reset', fma_corners, 2, TOL_DEFAULT, True),
         ('short_solve', 'reset', problem(81, 1, 1, 1), 1, TOL_DEFAULT, True),
+        # a solution on its bounds, in units of 2^30
+        ('scaled_box', 'reset', qp_ref.box_problem(2.0 ** -30), 30, TOL_DEFAULT, True),
     ]
     return plan
 
