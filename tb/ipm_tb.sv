@@ -1104,6 +1104,88 @@ module ipm_tb;
     run_case("size_8_1_10");
     fresh_start();
     run_case("fma_corners");
+    fresh_start();
+    run_boxed_case("scaled_box");
+  endtask
+
+  // -0.0 and +0.0 compare equal
+  function automatic longint fp32_order(input logic [31:0] word);
+    if (word[30:0] == 31'h0) return 0;
+    return word[31] ? -longint'(word[30:0]) : longint'(word[30:0]);
+  endfunction
+
+  // The case runs as usual, and every u and x beat of its converged solution
+  // must lie inside the bounds that its load writes to dyn0 words 480 to 503.
+  task automatic run_boxed_case(input string name);
+    logic [63:0] seen [$];
+    logic [31:0] bound [24];
+    bit   [23:0] loaded;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit          finished;
+    int          outside;
+    int          memory;
+    int          address;
+    int          element;
+    string       what;
+
+    finished = 1'b0;
+    fork
+      begin
+        run_case(name);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        @(negedge clk);
+        if (sol_valid === 1'b1 && sol_ready === 1'b1 && rst_n === 1'b1) seen.push_back(sol_data);
+      end
+    join
+
+    loaded = '0;
+    for (int i = 0; i < case_ld_count; i++) begin
+      memory  = int'(case_ld[i][58:56]);
+      address = int'(case_ld[i][40:32]);
+      if (case_ld[i][63:60] == 4'd1 && memory == 0 && address >= 480 && address < 504) begin
+        bound[address - 480]  = case_ld[i][31:0];
+        loaded[address - 480] = 1'b1;
+      end
+    end
+    if (loaded != '1) begin
+      fail($sformatf("case %s: the load writes bound words 0x%06h of dyn0 480 to 503, not all", name, loaded));
+      return;
+    end
+    if (seen.size() != case_sol_count) begin
+      fail($sformatf("case %s: the box check saw %0d of %0d beats", name, seen.size(), case_sol_count));
+      return;
+    end
+    status = seen[seen.size() - 1][31:0];
+    if (seen[seen.size() - 1][63:60] != KIND_STATUS || !status[ST_CONVERGED]) begin
+      fail($sformatf("case %s: status beat 0x%016h is not converged, so the box is not checked", name,
+                     seen[seen.size() - 1]));
+      return;
+    end
+
+    outside = 0;
+    foreach (seen[b]) begin
+      if (seen[b][63:60] == KIND_U) begin
+        element = 8 + int'(seen[b][42:40]);
+        what    = $sformatf("u(%0d)(%0d)", seen[b][51:48], seen[b][42:40]);
+      end else if (seen[b][63:60] == KIND_X) begin
+        element = int'(seen[b][42:40]);
+        what    = $sformatf("x(%0d)(%0d)", seen[b][51:48], seen[b][42:40]);
+      end else begin
+        continue;
+      end
+      value = seen[b][31:0];
+      if (fp32_order(value) < fp32_order(bound[element])
+          || fp32_order(value) > fp32_order(bound[12 + element])) begin
+        fail($sformatf("case %s: %s = 0x%08h lies outside its box [0x%08h, 0x%08h]", name, what, value,
+                       bound[element], bound[12 + element]));
+        outside++;
+      end
+    end
+    $display("case %s: %0d of %0d solution values inside their boxes", name, seen.size() - 1 - outside,
+             seen.size() - 1);
   endtask
 
   task automatic test_stale();
