@@ -360,6 +360,10 @@ short_solve         1, 1, 1      1      reset  00000102  2,720         2,340
 scaled_box          1, 1, 1      30     reset  0000070a  16,760        2,340
 ==================  ===========  =====  =====  ========  ============  ===========
 
+At every size, ITER_CYCLES = 376 + 1964 N + 6 N (nx - 1) + 11 N (nu - 1),
+and a solve that ends at HALT takes SOLVE_CYCLES = ITERATIONS x ITER_CYCLES
++ 276 + 104 N.
+
 restart_unloaded sends no load and starts the size of iteration_limit once
 more, right after it, on the words that its solve left behind (section 6.4
 of the interface specification). The solve stops with error code 3 (the
