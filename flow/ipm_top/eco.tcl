@@ -61,6 +61,14 @@ foreach port $case_inputs {
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits_before.rpt
 
 set eco_before [eco::snapshot]
+
+# This session starts from the saved database, which keeps no routing
+# settings, so the ECO's routes are held to the same adjustments as the
+# global route stage. Left at the router's own, 13 edges in the host's
+# channel stayed over in run top-route-14.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental
 
 # repair_design leaves clock nets alone. A tree buffer whose net breaks the
@@ -120,6 +128,7 @@ foreach net $eco_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+file delete -force $report_dir/congestion_eco.rpt
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 flow::check_congestion $report_dir/congestion_eco.rpt
 
