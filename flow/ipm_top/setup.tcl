@@ -104,7 +104,7 @@ set scan_chains {
 set scan_enable           scan_en
 set scan_max_length       2000
 set scan_strip_rows       2
-set scan_tail_exclude     {*u_req_sync.meta* *u_ack_sync.meta* *u_*reset*.stage*0*}
+set scan_tail_exclude     {*u_req_sync.meta* *u_ack_sync.meta* *u_*reset*.stage*0* *u_*reset*.caught*}
 set scan_twins {
   sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
   sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
