@@ -329,7 +329,7 @@ signoff-top: $(BUILD)/ipm_top/routed.ok $(BUILD)/ipm_top/merged.gds views-ipm_ti
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-ipm_top clock-report-ipm_top \
                  hold-area-ipm_tile hold-area-ipm_top check-floorplan-tile check-floorplan-top \
                  scan-shift-ipm_tile scan-shift-ipm_top fourstate register-count check-pins-routed \
-                 bench-targets
+                 bench-targets host-window
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
@@ -393,7 +393,8 @@ TILE_CHECK_OPTIONS := --level tile --lef $(TECH_LEF) --lef $(CELL_LEF) \
 
 .PHONY: ci-checks check-floorplan-tile
 ci-checks: check-floorplan-tile scan-shift-ipm_tile test-listed-run fourstate test-fourstate \
-           check-pin-table test-check-pin-table check-pins-top test-check-pins-top test-reset-phases
+           check-pin-table test-check-pin-table check-pins-top test-check-pins-top test-reset-phases \
+           host-window
 
 check-floorplan-tile: $(ipm_tile_BUILD)/placed.ok
 	python3 scripts/check_floorplan.py $(ipm_tile_BUILD)/1_floorplan.def $(TILE_CHECK_OPTIONS)
@@ -525,4 +526,5 @@ bench-targets: $(BENCH_DIR)/bench
 
 include tests/checks/load_words.mk
 include tests/checks/reset_phases.mk
+include tests/checks/host_window.mk
 include tests/proofs/proofs.mk
