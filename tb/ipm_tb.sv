@@ -1190,8 +1190,22 @@ module ipm_tb;
 
   task automatic test_stale();
     fresh_start();
+    load_spare_words();
     run_case("pair_full");
     run_case("pair_small");
+  endtask
+
+  // One beat to a spare word of each macro that has them, above its
+  // regions in the memory map (itr1 497 among them), ahead of a full load.
+  task automatic load_spare_words();
+    int spare [4][2];
+    spare         = '{'{5, 497}, '{0, 509}, '{1, 495}, '{4, 506}};
+    case_name     = "spare words";
+    case_ld_count = 4;
+    foreach (spare[i]) begin
+      case_ld[i] = {4'd1, 1'b0, 3'(spare[i][0]), 15'd0, 9'(spare[i][1]), random_word()};
+    end
+    load_problem();
   endtask
 
   task automatic test_errors();
