@@ -1782,7 +1782,9 @@ module ipm_tb;
     real         phases [10];
     bit          loaded;
 
-    // idle, with an interrupt pending and SIZE and TOL changed
+    // idle, with an interrupt pending and SIZE and TOL changed. The reset
+    // waits for the end word's handshake to end, because one that cuts it
+    // sends the word and sets irq_done again.
     ld_gap_pct = 0;
     fresh_start();
     read_case("reduction_overflow");
@@ -1794,6 +1796,7 @@ module ipm_tb;
     wait_irq(irq_before, solve_limit_pclk());
     disarm_stream();
     apb_write(REG_SIZE, 32'h0102_0304);
+    wait_pclk(20);
     apb_reset_pulse(6);
     apb_reset_first_access(1'b1);
     wait_pclk(20);
@@ -1908,8 +1911,129 @@ module ipm_tb;
 
     reset_crossing_sweep(1'b0);
 
+    end_word_reset_sweep();
+
     // a pclk reset shorter than a clk cycle, in test mode
     test_mode_command_drop();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // pclk reset in the handshake of the end-of-solve word
+  // --------------------------------------------------------------------------
+
+  // START is written at each pclk alignment in turn, so the end word meets
+  // the clocks at a new phase at every point. The case is the shortest,
+  // because a point needs only a solve that ends. The twelve alignments
+  // can reach only eleven phases, because the command and the status each
+  // cross once, so where none reached case A the alignment whose clk edge
+  // came latest before C+2 is run again with the status beat held two clk
+  // cycles, which moves C+2 1 ns later against the clk edges.
+  localparam real CASE_A_GAP_NS = 0.85;
+
+  task automatic end_word_reset_sweep();
+    real late [7];
+    real gap;
+    real widest;
+    int  widest_alignment;
+    int  case_b;
+    bit  case_a_seen;
+
+    late             = '{0.1, 0.4, 0.7, 1.1, 1.4, 1.7, 1.9};
+    case_b           = 0;
+    case_a_seen      = 1'b0;
+    widest           = 0.0;
+    widest_alignment = 0;
+    sol_ready_pct    = 100;
+    for (int alignment = 0; alignment < 12; alignment++) begin
+      end_word_reset_point(alignment, 1'b0, late[case_b % 7], gap);
+      if (gap < CASE_A_GAP_NS) case_a_seen = 1'b1;
+      else case_b = case_b + 1;
+      if (gap > widest) begin
+        widest           = gap;
+        widest_alignment = alignment;
+      end
+    end
+    if (!case_a_seen) begin
+      end_word_reset_point(widest_alignment, 1'b1, late[case_b % 7], gap);
+      if (gap >= CASE_A_GAP_NS) fail("no point of the end word sweep reached case A");
+    end
+    sol_ready_pct = 75;
+  endtask
+
+  // The pclk side captures the end word at edge C and irq_done rises at
+  // C+1. Where the last clk edge before C+2 lies less than 0.85 ns ahead of
+  // it, presetn falls 100 ps after that edge, before any pclk edge sees
+  // irq_done (case A); the midpoint is taken instead when the gap is under
+  // 0.2 ns, to keep presetn off the pclk edge. Otherwise presetn falls the
+  // given number of pclk cycles after C+2 (case B). Either way the end word
+  // must be sent again and irq_done set again after the release.
+  task automatic end_word_reset_point(input int alignment, input bit hold, input real late, output real gap);
+    real   edge_c2;
+    real   clk_before;
+    real   fall;
+    int    irq_at_reset;
+    int    waited;
+    string what;
+
+    fresh_start();
+    read_case("reduction_overflow");
+    load_problem();
+    program_size(case_cfg[0], case_cfg[1]);
+    arm_stream(case_cfg[7][0]);
+    sol_hold_status = hold;
+    align_pclk(alignment);
+    start_solve();
+    if (hold) begin
+      wait_status_pending();
+      wait_clk(1);
+      sol_hold_status = 1'b0;
+    end
+
+    waited = 0;
+    while (irq_done !== 1'b1) begin
+      @(posedge pclk);
+      #(0.01);
+      waited = waited + 1;
+      if (waited > solve_limit_pclk()) begin
+        fail($sformatf("case %s: no irq_done after START at alignment %0d", case_name, alignment));
+        finish_run();
+      end
+    end
+    edge_c2    = pclk_rise_time + 2.0 * PCLK_HALF_NS;
+    clk_before = clk_rise_time;
+    while (clk_before + clk_period_ns < edge_c2 - 0.0005) clk_before = clk_before + clk_period_ns;
+    gap  = edge_c2 - clk_before;
+    what = $sformatf("alignment %0d%s, clk edge %0.2f ns before C+2", alignment, hold ? " held" : "", gap);
+    if (gap < CASE_A_GAP_NS) begin
+      fall = (gap < 0.2) ? (clk_before + edge_c2) / 2.0 : clk_before + 0.1;
+      what = $sformatf("%s, presetn %0.2f ns before C+2 (case A)", what, edge_c2 - fall);
+    end else begin
+      fall = edge_c2 + late * 2.0 * PCLK_HALF_NS;
+      what = $sformatf("%s, presetn %0.1f pclk cycles after C+2 (case B)", what, late);
+    end
+
+    #(fall - $realtime);
+    presetn      = 1'b0;
+    irq_at_reset = irq_rises;
+    wait_pclk(2);
+    @(negedge pclk);
+    #(5.17);
+    presetn = 1'b1;
+
+    apb_reset_first_access(1'b0);
+    poll_status(32'hFFFF_FFFF, case_cfg[4], 60, $sformatf("the end word again, %s", what), last_status);
+    waited = 0;
+    while (irq_rises == irq_at_reset && waited < 40) begin
+      @(negedge pclk);
+      waited = waited + 1;
+    end
+    if (irq_rises == irq_at_reset) begin
+      fail($sformatf("%s: irq_done not set again after the pclk reset", what));
+      disarm_stream();
+      return;
+    end
+    $display("end word under a pclk reset, %s: irq_done set again", what);
+    finish_solve(irq_at_reset, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
