@@ -2003,7 +2003,9 @@ module ipm_tb;
     clk_before = clk_rise_time;
     while (clk_before + clk_period_ns < edge_c2 - 0.0005) clk_before = clk_before + clk_period_ns;
     gap  = edge_c2 - clk_before;
-    what = $sformatf("alignment %0d%s, clk edge %0.2f ns before C+2", alignment, hold ? " held" : "", gap);
+    what = $sformatf("alignment %0d", alignment);
+    if (hold) what = {what, " held"};
+    what = $sformatf("%s, clk edge %0.2f ns before C+2", what, gap);
     if (gap < CASE_A_GAP_NS) begin
       fall = (gap < 0.2) ? (clk_before + edge_c2) / 2.0 : clk_before + 0.1;
       what = $sformatf("%s, presetn %0.2f ns before C+2 (case A)", what, edge_c2 - fall);
