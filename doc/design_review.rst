@@ -1392,3 +1392,80 @@ The cases below showed no fault.
   pulse leaves set. The bench's reset_clk runs with seeds 8 and 9 fail on
   that copy (``STATUS 0x000000a6 after 13 reads, waiting for CLK_RESET
   alone``).
+
+Findings on release 1.3's RTL
+=============================
+
+DR-91 to DR-94 are faults of the RTL and program of release 1.3 (commit
+dc46963), each shown by a failing input at the ports or in the model. Each
+was mended at its cause, and each has a test that fails on release 1.3 and
+passes on main, run on both. DR-95 and DR-96 were found by reasoning while
+they were mended, and are open. The findings are listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-91  high      irq_done is lost when presetn meets the      Fixed by commit ce4519f: report_end is      The end word sweep of the reset_apb runs
+                 end-of-solve word's handshake. The report    kept until the handshake has ended          (commits e610a7a and acb9776): twelve START
+                 gate cleared report_end as soon as the clk   (status_pending low and nothing left to     alignments, presetn 100 ps after the last
+                 side saw the word acknowledged, while the    send).                                      clk edge before C+2 (reached at alignment 9
+                 four-phase handshake was still open.                                                     at both seeds) or 0.1 to 1.9 pclk cycles
+                 presetn then cleared irq and both halves of                                              after C+2. On release 1.3 both runs fail at
+                 the status crossing, and the clk side sent                                               11 of 12 points with irq_done not set again;
+                 its status again without the end flag, so                                                on main they pass.
+                 irq_done stayed low, whether or not a pclk
+                 edge had shown it (Interfaces section 6.6).
+DR-92  high      presetn cleared the clk half of both         Fixed by commit ce4519f: the clk half's     make host-window (commit 92a3f22): the host
+                 crossings through a reset synchronizer that  reset comes from ipm_reset_cross, which     in the four-state simulator with presetn 50
+                 asserted at any point of the clk cycle. Its  rst_n clears at once and presetn only       to 200 ps before the clk edge that ends a
+                 output clears cmd_took, the command word     through a capture flop and two clk flops,   START's cycle at 12 points, and a checker on
+                 and the status source, which feed start,     so for presetn it asserts and releases on   every data and enable input of the host's
+                 abort, state, the configuration gate and     clk edges (Interfaces section 6.7). The     rst_n registers in the last 0.3 ns before a
+                 the report registers that only rst_n         sign-off crossing entry says so, and the    clk edge. Release 1.3: 84 changes inside the
+                 resets. A presetn inside the window of the   capture flops end no scan chain (commit     window, every command dropped. Main: none,
+                 clk edge that ends the cycle of a START can  b5d62f0).                                   every command runs once. Sign-off crossings
+                 leave them disagreeing (a running state                                                  on run top-route-14d pass. The outcome check
+                 with no start, a start that is never                                                     also accepts a dropped command where
+                 streamed, a solve on the previous SIZE and                                               cmd_took was already high, and the checker
+                 TOL).                                                                                    watches a fixed list of nets.
+DR-93  high      The reciprocal products were formed from     Fixed by commit 1ab4266: the floored slack  The model self-test's scaled boxes (commit
+                 max(s, 2^-40), an absolute floor. In a       is max(s, 2^-26 abs(b)) + 2^-126 for a      3f9d389): 27 solves, 11 misses on release
+                 problem stated in small units the slacks of  bound b, formed by three tiles and the      1.3's program, none on main. The bench case
+                 active bounds fall below 2^-40, n            reduction's MIN, which leaves every         scaled_box in the sizes run with a box check
+                 understates 1/s and the step carries z       nonzero slack of an FP32 bound as it is.    of every converged value (commits 1c80915
+                 through its bound: the box problem of x(0)   The iteration keeps 20,766 cycles and       and c61fb35): on release 1.3's program
+                 = 3f ends at u(0) = -1.00063 f at f = 2^-30  every earlier case its output bit for bit.  u(0)(0) = 0xb080149e lies outside
+                 and -1.783 f at 2^-40, and random problems                                               [0xb0800000, 0x30800000]; on main both
+                 scaled by 2^-30 to 2^-42 end outside their                                               values lie inside.
+                 boxes in about half of the cases (Algorithm
+                 section 2.2).
+DR-94  medium    The SRAM wrapper's simulation check stopped  Fixed by commit 6922163: the check covers   The stale run (commit e47540e) writes one
+                 every port access at or above its            only the sequencer's reads and writes, in   spare word of each macro that has them
+                 WORDS_USED, so a legal load beat to a spare  the top's port logic. No netlist changes.   before a full load and a solve. Release 1.3
+                 word (itr1 word 497) ended the simulation                                                stops at the first write; main passes. The
+                 (Interfaces section 6.4, Memory map section                                              spare words cannot be read at the ports, so
+                 5.1).                                                                                    the run shows the writes accepted, not
+                                                                                                          stored.
+DR-95  low       Found by reasoning while DR-92 was mended,   Not fixed. A first mend that took rst_n     No test. The host unit bench's
+                 open. rst_n still clears the pclk half of    into the pclk half on pclk edges failed     clk_reset_in_status_handshake case failed on
+                 both crossings and the pclk copy of the clk  the host unit bench (an interrupt raised    that first mend and passes on main.
+                 reset at once, and they feed pclk registers  from an end word taken in the two pclk
+                 that only presetn resets (irq, the status    cycles before the pclk half saw the
+                 latch, the read data and the CTRL            reset), against the rst_n rows of
+                 decision). An rst_n edge inside the window   Interfaces section 6.7, and was withdrawn.
+                 of a pclk edge can therefore set those from
+                 half-cleared values, for example irq from
+                 an end word that was being taken.
+DR-96  low       Found by reasoning on the mend of DR-93,     Not fixed. It needs slacks near the least   No test.
+                 open. For a bound at or within about 2^-76   normal, where D = lambda / s of the
+                 of zero the floor is 2^-126. A z left        problem itself is near the FP32 range.
+                 exactly on such a bound (a flushed
+                 subnormal) gives s_f lambda below the least
+                 normal for lambda < 1 (a reciprocal error)
+                 or D above the FP32 range for lambda >= 4,
+                 where the 2^-40 floor stayed finite. A
+                 nonzero slack below 2^-101 is raised by up
+                 to 2^-126, so n is understated up to twice,
+                 and a step could cross the bound below
+                 about 2^-121.7.
+=====  ========  ===========================================  ==========================================  ============================================

@@ -70,7 +70,7 @@ Later commits change documents and run records only.
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-90), a bit-exact reference model and instruction-set simulator,
+DR-1 to DR-96), a bit-exact reference model and instruction-set simulator,
 the full RTL with every held register group behind a clock gate, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built through the gates, routed and merged to GDS on the
