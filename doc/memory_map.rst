@@ -25,10 +25,11 @@ columns of a problem smaller than full size are held as zero words, so a
 problem of any size uses the same map. Every region starts at a fixed word
 for every N, and a stage index k adds a fixed stride.
 
-The used words of each macro are listed below. Each ``ipm_sram`` must be
-instantiated with WORDS_USED set to the figure of its macro, and the
-reference model reports any access outside the regions of this section as a
-program error. The figures are the highest used word plus one, because the
+The used words of each macro are listed below. The top's simulation check
+holds every program read and write of a macro below its WORDS_USED figure,
+and the reference model reports any access outside the regions of this
+section as a program error. The host may load any word, spare words
+included. The figures are the highest used word plus one, because the
 regions of every macro are contiguous from word 0.
 
 =========  ==========  =====  ===========================================
