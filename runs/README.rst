@@ -72,6 +72,10 @@ top-route-12    7221348   top    whole sign-off    +0.660  0      +0.077  0     
 top-route-13    4583b54   top    whole sign-off    +0.729  0      +0.085  0         0      391980   44345
 release-1.3     dc46963   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
 release-1.3     dc46963   top    whole sign-off    +0.729  0      +0.085  0         0      391981   44345
+top-route-14a   6922163   top    finish (failed)   n/a     n/a    n/a     13 (ECO)  n/a    n/a      n/a
+top-route-14b   1ab4266   top    finish (failed)   n/a     n/a    n/a     13 (ECO)  n/a    n/a      n/a
+top-route-14c   5625e33   top    partial sign-off  +0.633  0      +0.083  0         n/a    n/a      n/a
+top-route-14d   b5d62f0   top    partial sign-off  +0.288  0      +0.081  0         n/a    n/a      n/a
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -131,6 +135,13 @@ Notes on the rows:
   top-route-13 failed only their record and levels checks, on new figures,
   with mutants and goals open and listed. top-route-13 adds the fixes of
   DR-88 and DR-89.
+* top-route-14a to top-route-14d: the top with the mended host, program
+  and SRAM check (record ipm_top_route_14), on the tile layout of release
+  1.3, whose inputs did not change. 14a and 14b stopped in the finish
+  stage's ECO with 13 gcell edges over capacity (commit 5625e33 mends the
+  ECO), 14c failed the crossing check on a chain that ended on a reset
+  capture flop (commit b5d62f0), and 14d passed the timing, electrical,
+  crossing, clock and exception checks. Slack is the sign-off's.
 * release-1.3: both levels from a clean checkout by ``make signoff``,
   ``make views`` and ``make sram-slew-ipm_top`` (record release_1_3). The
   tile ended SIGNOFF PASS, the top SIGNOFF OPEN with the iteration goal and
