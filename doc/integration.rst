@@ -11,8 +11,8 @@
 hardened tile ``ipm_tile`` and six sky130_sram_2kbyte_1rw1r_32x512_8
 macros, has one supply pair, and takes two asynchronous clocks. Every
 signal pin lies on the north edge, which abuts the host subsystem. Every
-figure below comes from run release-1.2 of the run table, made from a clean
-checkout of commit 1430466, unless another run is named. The block is not
+figure below comes from run release-1.4 of the run table, made from a clean
+checkout of commit acb9776, unless another run is named. The block is not
 signed off, because its iteration takes 20,766 cycles against the 7,000
 that the requirements set and its mutant check catches 23 of 30 against
 85%.
@@ -76,7 +76,7 @@ host interface only. Both clock inputs are timed as driven by a
 sky130_fd_sc_hd__clkbuf_8.
 
 The insertion delays from the clock pins are listed below. The figures at
-ss and ff are those of the clock report of run release-1.3, which times
+ss and ff are those of the clock report of run release-1.4, which times
 both levels flat with their sign-off parasitics. The means over the port
 registers at all three corners are those of the clocks check of its whole
 sign-off of the top.
@@ -84,14 +84,14 @@ sign-off of the top.
 =========================================  ============  ============  ============
 Point                                      ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========================================  ============  ============  ============
-``clk`` to each tile's clock pin           2.922 to      not measured  1.108 to
-                                           2.968 ns                    1.121 ns
-``clk`` to any register or SRAM clock pin  5.024 to      not measured  1.887 to
-                                           5.598 ns                    2.079 ns
-``clk`` to the registers, mean             5.259 ns      not measured  1.962 ns
-``clk`` to the port registers, mean        5.264 ns      2.950 ns      1.969 ns
-``pclk`` to the port registers, mean       1.847 ns      1.013 ns      0.674 ns
-skew across the ``clk`` domain             0.574 ns      not measured  0.192 ns
+``clk`` to each tile's clock pin           2.950 to      not measured  1.115 to
+                                           3.019 ns                    1.138 ns
+``clk`` to any register or SRAM clock pin  4.985 to      not measured  1.852 to
+                                           5.628 ns                    2.073 ns
+``clk`` to the registers, mean             5.286 ns      not measured  1.967 ns
+``clk`` to the port registers, mean        5.261 ns      2.930 ns      1.947 ns
+``pclk`` to the port registers, mean       1.601 ns      0.874 ns      0.580 ns
+skew across the ``clk`` domain             0.643 ns      not measured  0.221 ns
 =========================================  ============  ============  ============
 
 The limits for ``clk`` are 6.0 ns of insertion and 0.7 ns of skew, stated
@@ -167,7 +167,7 @@ load (section 10.9).
 
 Every flop of the block is a scan flop. The block has 16 chains, listed
 below with the lengths found by the scan-shift simulation of run
-release-1.2, which shifted every chain end to end.
+release-1.4, which shifted every chain end to end.
 
 ==========  ===================  ==========  ============  ==============
 Chains      Scan ports           Clock       Flops         Contents
@@ -181,7 +181,7 @@ Chains      Scan ports           Clock       Flops         Contents
             ``scan_out[15]``                               ``pclk`` flops
 ==========  ===================  ==========  ============  ==============
 
-In all there are 28,397 scan flops. A full load of the longest chain takes
+In all there are 28,398 scan flops. A full load of the longest chain takes
 1,904 shift cycles. Both clocks run at 20 MHz (50 ns) during shift.
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate, so every gated register shifts. ``test_mode`` bypasses the
@@ -214,13 +214,13 @@ and the measured drops are listed below.
 ==============================  =========  ==============  =================
 Level                           Share      Measured        Run
 ==============================  =========  ==============  =================
-``ipm_tile``, inside the tile   1.0%       0.008%          release-1.2
-``ipm_top``, top grid           2.0%       0.632%          release-1.2
+``ipm_tile``, inside the tile   1.0%       0.008%          release-1.4
+``ipm_top``, top grid           2.0%       0.629%          release-1.4
 ==============================  =========  ==============  =================
 
 The chip's own grid up to the met5 strap ends is outside this budget. On
-the workload of the top-level testbench, run release-1.2 estimates
-135.5 mW, of which 116.9 mW is in the SRAMs and 10.3 mW in each tile
+the workload of the top-level testbench, run release-1.4 estimates
+135.7 mW, of which 116.9 mW is in the SRAMs and 10.3 mW in each tile
 (194.1 mW in release 1.1, before the clock gating). The SRAM figure rests on the
 macro's typical-only Liberty view and is an estimate.
 
@@ -257,7 +257,7 @@ are on met2 at its north edge, with ``clk`` at the same place in every copy,
 and its ``VDD`` and ``VSS`` pins are its met4 straps. One set of port
 budgets (section 9.7) holds in all four placements, and the top must meet
 it at each. The table below compares the budgets with each placement in
-run release-1.2. Clock figures are from its clock report, slack figures
+run release-1.4. Clock figures are from its clock report, slack figures
 from its flat timing, which times both levels with their sign-off
 parasitics, per tile: paths that end on one of the tile's registers, and
 paths that pass its pins. Setup is at ss_100C_1v60 and hold at
@@ -266,20 +266,19 @@ ff_n40C_1v95, in func.
 ===============================  ==============  ========  ========  ========  ========
 Item                             Plan or limit   u_tile0   u_tile1   u_tile2   u_tile3
 ===============================  ==============  ========  ========  ========  ========
-clock pin latency, ss            3.0 ns +-0.1    3.191     3.192     3.201     3.199
-mean register arrival, ss        5.5 ns          5.507     5.509     5.519     5.517
+clock pin latency, ss            3.0 ns +-0.1    2.978     3.019     2.951     2.950
+mean register arrival, ss        5.5 ns          5.295     5.338     5.269     5.267
 setup slack, to registers        >= 0            +0.815    +0.815    +0.815    +0.815
-setup slack, through pins        >= 0            +1.937    +2.333    +2.354    +2.188
+setup slack, through pins        >= 0            +1.402    +2.404    +1.113    +2.006
 hold slack, to registers         >= 0            +0.100    +0.100    +0.100    +0.100
-hold slack, through pins         >= 0            +0.339    +0.369    +0.355    +0.368
+hold slack, through pins         >= 0            +0.405    +0.354    +0.323    +0.346
 ===============================  ==============  ========  ========  ========  ========
 
-The clock pins lie up to 0.101 ns past the planned band, later by the same
-amount in all four placements within 0.010 ns, and every slack of the
-tiles' budgets holds. The flat run as a whole gave +0.815 ns of setup and
-+0.096 ns of hold in func, and +8.968 ns and +0.096 ns in shift. The
-tiles' figures in shift are the same as in func for hold, and at least
-+34.73 ns for setup through pins.
+The clock pins lie within the planned band, 0.069 ns apart, and every
+slack of the tiles' budgets holds. The flat run as a whole gave +0.260 ns
+of setup and +0.080 ns of hold in func, and +2.190 ns and +0.092 ns in
+shift. The tiles' figures in shift are the same as in func for hold, and
+at least +5.019 ns for setup through pins.
 
 10.8 Hand-off views
 ===================
@@ -320,12 +319,12 @@ edge. The macro's setup and hold values do not change over its slew
 index, and the timer carries them unchanged beyond its last point, so the
 figures at slews up to 0.15 ns rest on the macro's characterization only
 as far as 0.04 ns. The worst slew measured at the SRAM inputs is given
-below (run release-1.3, sign-off's parasitics).
+below (run release-1.4, sign-off's parasitics).
 
 ==============  ==============  ==============
 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ==============  ==============  ==============
-0.112 ns        0.072 ns        0.053 ns
+0.112 ns        0.070 ns        0.052 ns
 ==============  ==============  ==============
 
 The SDC files reference the mean clock arrival of section

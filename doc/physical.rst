@@ -215,8 +215,8 @@ SRAM clock pin against its captures, ss   -0.135 to 0.215 ns  -0.218 to 0.140 ns
 ========================================  ==================  ==================
 
 At ss ``u_tile0`` comes first (2.925 ns) and ``u_tile2`` last (2.982 ns),
-0.056 ns apart and each within the budget. The figures of release 1.3 are
-in its record.
+0.056 ns apart and each within the budget. The figures of each later
+release are in its record.
 
 Each SRAM's clock pins are balanced against their read-data capture flops,
 because the read path is half a cycle long and skew between them changes
@@ -436,9 +436,13 @@ them as given rather than sizing the core from the synthesized area
 52.64% in the tile and 45.58% at the top (floorplan checks of run
 release-1.2), within one point of the targets.
 
-Release 1.3 keeps the freeze of commit 7796766. Its new bench step and the
-review of the release's changes found no fault in the RTL, so ``rtl/`` is
-unchanged since that commit.
+Four faults of the released RTL and program lifted the freeze once more,
+under the rule above (design review DR-91 to DR-94): the host's report
+gate and the clk half's link reset (commit ce4519f), the SRAM check of the
+simulation (commit 6922163, no netlist change) and the slack floor in the
+program ROM (commit 1ab4266). The tile's RTL is unchanged. ``rtl/`` is
+frozen again at commit 1ab4266, under the same rule, and the top's
+starting utilization is 45.59% (floorplan check of run release-1.4).
 
 The outlines below follow from the synthesized areas at the planned
 starting utilization, measured after the floorplan of run release-1.0. The
@@ -692,7 +696,7 @@ sign-off's parasitics); the design's worst setup slack, +0.729 ns against
 path. The worst slew at the SRAM inputs on sign-off's parasitics
 (``make sram-slew-ipm_top``) of run top-route-11 is given below. Run
 top-route-13 reaches 0.112 ns at ss, 0.072 ns at tt and 0.053 ns at ff,
-and release 1.3's figures are in its record.
+and each later release's figures are in its record.
 
 ==========  ==============  ==============  ==============
 Pins        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
