@@ -20,9 +20,10 @@ Release  Commit    Record               Verdicts
 1.1      0db75f3   release_1_1          tile SIGNOFF PASS, top SIGNOFF OPEN
 1.2      1430466   release_1_2          tile SIGNOFF PASS, top SIGNOFF OPEN
 1.3      dc46963   release_1_3          tile SIGNOFF PASS, top SIGNOFF OPEN
+1.4      acb9776   release_1_4          tile SIGNOFF PASS, top SIGNOFF OPEN
 =======  ========  ===================  ======================================
 
-Release 1.3 is the released design. Its record says how to build it again
+Release 1.4 is the released design. Its record says how to build it again
 at its commit. Record clock_gating_1 keeps the trial that gates every held
 register group, with its patch. It was applied at commit 5b39e74, and
 record clock_gating_2 gives the gated design as laid out.
@@ -76,6 +77,8 @@ top-route-14a   6922163   top    finish (failed)   n/a     n/a    n/a     13 (EC
 top-route-14b   1ab4266   top    finish (failed)   n/a     n/a    n/a     13 (ECO)  n/a    n/a      n/a
 top-route-14c   5625e33   top    partial sign-off  +0.633  0      +0.083  0         n/a    n/a      n/a
 top-route-14d   b5d62f0   top    partial sign-off  +0.288  0      +0.081  0         n/a    n/a      n/a
+release-1.4     acb9776   tile   whole sign-off    +0.815  0      +0.078  0         0      298616   25200
+release-1.4     acb9776   top    whole sign-off    +0.288  0      +0.081  0         0      386089   43538
 ==============  ========  =====  ================  ======  =====  ======  ========  =====  =======  ======
 
 Notes on the rows:
@@ -142,6 +145,11 @@ Notes on the rows:
   ECO), 14c failed the crossing check on a chain that ended on a reset
   capture flop (commit b5d62f0), and 14d passed the timing, electrical,
   crossing, clock and exception checks. Slack is the sign-off's.
+* release-1.4: both levels from a clean checkout by ``make signoff``,
+  ``make views`` and ``make sram-slew-ipm_top`` (record release_1_4). The
+  tile ended SIGNOFF PASS, the top SIGNOFF OPEN with the iteration goal and
+  the mutant bar open, both listed, and every step of ``make signoff``
+  passed. Its top layout equals that of top-route-14d in slack.
 * release-1.3: both levels from a clean checkout by ``make signoff``,
   ``make views`` and ``make sram-slew-ipm_top`` (record release_1_3). The
   tile ended SIGNOFF PASS, the top SIGNOFF OPEN with the iteration goal and
