@@ -275,9 +275,10 @@ module ipm_host_window_tb;
 
   // START is written after the given number of idle pclk cycles, and
   // presetn falls the given time before the clk edge that ends the cycle in
-  // which the clk side holds the command (cmd_took high). The outcome must
-  // be one of the two that the pclk reset's table allows: the command ran
-  // once on its own SIZE and TOL and reported its end, or it was dropped.
+  // which the clk side holds the command (cmd_took high). Once the clk side
+  // has taken the request (cmd_took high or the request synchronized), the
+  // command must run once on its own SIZE and TOL and report its end. Before
+  // that, it may also be dropped in both domains.
   task automatic window_point(input int point, input int idle_cycles, input real before_edge_ns);
     logic [31:0] size;
     logic [31:0] tol;
@@ -285,6 +286,7 @@ module ipm_host_window_tb;
     logic [31:0] rdata;
     logic [50:0] expected_config;
     real         fall_time;
+    bit          request_taken;
     int          starts_before;
     int          beats_expected;
     int          waited;
@@ -317,7 +319,8 @@ module ipm_host_window_tb;
     fall_time = clk_rise_time + 2.0 * CLK_HALF_NS - before_edge_ns;
     #(fall_time - $realtime);
     if (u_host.u_ctrl.cmd_took !== 1'b1) fail($sformatf("%s: cmd_took low when presetn fell", what));
-    presetn = 1'b0;
+    request_taken = (u_host.u_ctrl.cmd_took === 1'b1) || (u_host.u_cmd_dst.req_sync === 1'b1);
+    presetn       = 1'b0;
     repeat (2) @(posedge pclk);
     @(negedge pclk);
     #(5.17);
@@ -327,6 +330,7 @@ module ipm_host_window_tb;
     poll_status(32'h0000_0001, 32'h0, $sformatf("BUSY clear, %s", what), status);
     repeat (100) @(posedge clk);
     if (u_solver.starts == starts_before) begin
+      if (request_taken) fail($sformatf("%s: command dropped after the clk side took its request", what));
       apb_read(REG_STATUS, status);
       if (status !== 32'h0) fail($sformatf("%s: STATUS 0x%08h after a dropped command", what, status));
       if (irq_done !== 1'b0) fail($sformatf("%s: irq_done after a dropped command", what));
