@@ -1915,6 +1915,9 @@ module ipm_tb;
 
     // a pclk reset shorter than a clk cycle, in test mode
     test_mode_command_drop();
+
+    // a command crossing in test mode
+    test_mode_command_taken();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2175,6 +2178,55 @@ module ipm_tb;
     irq_before = irq_rises;
     start_solve();
     finish_solve(irq_before, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Command handshake in test mode
+  // --------------------------------------------------------------------------
+
+  // With both pins high in test mode the link resets are released, so a
+  // START must be taken by the clk side and stop being pending. Each CTRL
+  // write of zero is refused while it is pending. The solver then runs with
+  // the SRAMs switched off, so sol_ready is held low and rst_n stops it a
+  // few cycles after the handshake, before it can reach its stream.
+  task automatic test_mode_command_taken();
+    logic        slverr;
+    logic [31:0] status;
+    int          writes;
+    int          write_limit;
+    string       what;
+
+    what        = "START in test mode";
+    write_limit = 24;
+    sol_ready_pct = 0;
+    sol_stall_pct = 0;
+    program_size(case_cfg[0], case_cfg[1]);
+
+    force test_mode = 1'b1;
+    wait_pclk(2);
+    ctrl_write(CTRL_START, slverr);
+    if (slverr !== 1'b0) fail($sformatf("%s: START refused", what));
+
+    writes = 0;
+    do begin
+      ctrl_write(32'h0, slverr);
+      writes = writes + 1;
+    end while (slverr !== 1'b0 && writes < write_limit);
+    if (slverr !== 1'b0) begin
+      fail($sformatf("%s: still pending after %0d CTRL writes of zero", what, writes));
+    end else begin
+      $display("%s: taken by the clk side, %0d CTRL writes of zero", what, writes);
+    end
+    apb_read(REG_STATUS, status);
+    check_word($sformatf("%s: STATUS once taken", what), status, STATUS_RUNNING);
+
+    // stop the solve
+    clk_reset_on();
+    wait_clk(4);
+    release test_mode;
+    wait_clk(4);
+    clk_reset_off();
+    poll_status(STATUS_IN_RESET | STATUS_RUNNING, 32'h0, 40, $sformatf("the clk side out of reset after %s", what), status);
   endtask
 
   task automatic test_backpressure();
