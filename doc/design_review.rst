@@ -1424,10 +1424,11 @@ DR-92  high      presetn cleared the clk half of both         Fixed by commit ce
                  the report registers that only rst_n         sign-off crossing entry says so, and the    clk edge. Release 1.3: 84 changes inside the
                  resets. A presetn inside the window of the   capture flops end no scan chain (commit     window, every command dropped. Main: none,
                  clk edge that ends the cycle of a START can  b5d62f0).                                   every command runs once. Sign-off crossings
-                 leave them disagreeing (a running state                                                  on run top-route-14d pass. The outcome check
-                 with no start, a start that is never                                                     also accepts a dropped command where
-                 streamed, a solve on the previous SIZE and                                               cmd_took was already high, and the checker
-                 TOL).                                                                                    watches a fixed list of nets.
+                 leave them disagreeing (a running state                                                  on run top-route-14d pass. Since commit
+                 with no start, a start that is never                                                     cafb02c a point where the clk side had taken
+                 streamed, a solve on the previous SIZE and                                               the request must run the command (96 errors
+                 TOL).                                                                                    on release 1.3). The checker watches a fixed
+                                                                                                          list of nets.
 DR-93  high      The reciprocal products were formed from     Fixed by commit 1ab4266: the floored slack  The model self-test's scaled boxes (commit
                  max(s, 2^-40), an absolute floor. In a       is max(s, 2^-26 abs(b)) + 2^-126 for a      3f9d389): 27 solves, 11 misses on release
                  problem stated in small units the slacks of  bound b, formed by three tiles and the      1.3's program, none on main. The bench case
