@@ -126,6 +126,8 @@ against its 0.7 ns limit. The clock-gate checks of the routed checks are
 * The top's mutant check catches 23 of 30 against 85% (listed). Six
   survivors are answered by proofs and reading in the verification
   chapter (section 8.6), not by tests; the seventh is new with the RTL.
+  A later bench step (commit 496c474) catches it: 24 of 30 in the CI run
+  of commit 84d7e5d.
 * DR-95 and DR-96 are open, without tests.
 * The SRAM's 0.04 ns input limit is waived for 0.15 ns (physical section
   9.13); the macro is characterized only up to 0.04 ns.

@@ -22,7 +22,7 @@ netlist. Built from a clean checkout with `make signoff`, the tile ends
 SIGNOFF PASS and the top SIGNOFF OPEN with two open checks, both listed
 in `signoff/pending`: the longest iteration takes 20,766 cycles against
 the 7,000 that the requirements set, and the top's mutant check catches
-23 of 30 against 85%. The releases and their commits are listed in
+23 of 30 against 85% (24 of 30 with the bench of commit 496c474). The releases and their commits are listed in
 `runs/README.rst`, and release 1.4's record is `runs/release_1_4.rst`.
 
 The iteration is not worked on in releases 1.2 to 1.4. The released program takes
@@ -117,8 +117,10 @@ Open:
   stimulus at the ports produced; three are answered by proofs
   (`make proofs`, `make test-proofs`) and three by reading the RTL
   (verification chapter, section 8.6). The seventh inverts the test-mode
-  bypass of the clk half's new link reset. The design allows at most
-  twelve bench runs, so new steps ride on the existing runs.
+  bypass of the clk half's new link reset. A later bench step (commit
+  496c474), a START in test mode that the clk side must take, catches it:
+  24 of 30 (80%) in the CI run of commit 84d7e5d. The design allows at
+  most twelve bench runs, so new steps ride on the existing runs.
 - DR-95: `rst_n` still clears the pclk half of the crossings at once, into
   pclk registers that only `presetn` resets. A mend that took `rst_n` into
   pclk on pclk edges broke the `rst_n` rules of Interfaces section 6.7 and
