@@ -1431,20 +1431,39 @@ module ipm_tb;
     finish_solve(irq_before, 1'b1);
   endtask
 
-  // STATUS is read back to back until the final word of the case arrives,
-  // and every read before it must show BUSY alone.
+  // SOLVE_CYCLES, ITER_CYCLES and STATUS are read back to back, in that
+  // order, until the final STATUS of the case arrives. Every STATUS before
+  // it must show BUSY alone, and both cycle registers must read zero in
+  // every round whose STATUS still shows the solve running (interface,
+  // section 6.3). The status word carries all three at once, so a round
+  // that reads the running STATUS read its cycle registers from a word
+  // sent no later than that STATUS.
   task automatic watch_running(input string what);
     logic [31:0] status;
+    logic [31:0] solve_cycles;
+    logic [31:0] iter_cycles;
     int          reads;
     reads = 0;
+    apb_read(REG_SOLVE_CYCLES, solve_cycles);
+    apb_read(REG_ITER_CYCLES, iter_cycles);
     apb_read(REG_STATUS, status);
     while (status !== case_cfg[4]) begin
       reads = reads + 1;
-      if (status !== STATUS_RUNNING || reads > solve_limit_pclk() / 2) begin
+      if (status !== STATUS_RUNNING || reads > solve_limit_pclk() / 6) begin
         fail($sformatf("%s: STATUS 0x%08h in read %0d after START", what, status, reads));
         return;
       end
+      if (solve_cycles !== 32'h0 || iter_cycles !== 32'h0) begin
+        fail($sformatf("%s: SOLVE_CYCLES 0x%08h, ITER_CYCLES 0x%08h in read %0d after START, before the solve ended",
+                       what, solve_cycles, iter_cycles, reads));
+        return;
+      end
+      apb_read(REG_SOLVE_CYCLES, solve_cycles);
+      apb_read(REG_ITER_CYCLES, iter_cycles);
       apb_read(REG_STATUS, status);
+    end
+    if (reads < 8) begin
+      fail($sformatf("%s: only %0d reads while the solve ran", what, reads));
     end
   endtask
 
