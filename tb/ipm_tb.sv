@@ -1026,7 +1026,9 @@ module ipm_tb;
     poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
   endtask
 
-  task automatic run_case(input string name);
+  // With watch set, the registers are read back to back while the solve
+  // runs (watch_running).
+  task automatic run_case(input string name, input bit watch = 1'b0);
     int irq_before;
     read_case(name);
     load_problem();
@@ -1034,6 +1036,7 @@ module ipm_tb;
     arm_stream(case_cfg[7][0]);
     irq_before = irq_rises;
     start_solve();
+    if (watch) watch_running($sformatf("case %s", name));
     finish_solve(irq_before, 1'b1);
     $display("case %s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", name, last_status,
              last_solve_cycles, last_iter_cycles);
@@ -1192,7 +1195,8 @@ module ipm_tb;
     fresh_start();
     load_spare_words();
     run_case("pair_full");
-    run_case("pair_small");
+    // SOLVE_CYCLES and ITER_CYCLES hold pair_full's counts at this START
+    run_case("pair_small", 1'b1);
   endtask
 
   // One beat to a spare word of each macro that has them, above its
