@@ -1470,3 +1470,27 @@ DR-96  low       Found by reasoning on the mend of DR-93,     Not fixed. It need
                  and a step could cross the bound below
                  about 2^-121.7.
 =====  ========  ===========================================  ==========================================  ============================================
+
+Findings on release 1.4's bench
+===============================
+
+DR-97 is a gap in the top-level bench of release 1.4 (commit acb9776),
+shown by a one-line change of the RTL that passed every test in CI. The
+RTL is unchanged; the bench gained the test, which fails on copies of the
+RTL with the change and passes on main. It is listed below.
+
+=====  ========  ===========================================  ==========================================  ============================================
+Id     Severity  Failing case                                 Fix                                         Test or run
+=====  ========  ===========================================  ==========================================  ============================================
+DR-97  medium    No bench run read SOLVE_CYCLES or            No RTL change; the RTL meets the rule. The  The apb run reads SOLVE_CYCLES, ITER_CYCLES
+                 ITER_CYCLES between a START and the end of   bench reads the cycle registers while       and STATUS back to back after its 16 STARTs
+                 its solve, where both read zero (Interfaces  solves run (commits c5289a1 and b9840ac).   at a reset release, and the stale run does
+                 section 6.3). A START that loaded                                                        so during pair_small, which starts with
+                 ITER_CYCLES with all ones in place of zero,                                              pair_full's counts held; both registers must
+                 or that kept the last solve's count, passed                                              read zero while STATUS shows the solve
+                 every run in CI.                                                                         running. With all ones loaded at START the
+                                                                                                          apb and stale runs fail; without the clear
+                                                                                                          at START the stale run fails; the bench of
+                                                                                                          commit e9d14d9 passes both copies. Main
+                                                                                                          passes (record cycle_registers_in_solve).
+=====  ========  ===========================================  ==========================================  ============================================

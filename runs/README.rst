@@ -199,3 +199,7 @@ top_placement_cells give the clock gating of every held register group,
 the two causes that it uncovered and their fixes, and the top's placement
 cells before and after. Record release_1_2 is release 1.2, with its
 console excerpt in release_1_2_signoff.txt.
+
+Record cycle_registers_in_solve gives the bench's reads of SOLVE_CYCLES
+and ITER_CYCLES while solves run (design review DR-97), with the copies
+of the RTL that it was run on. It changed no layout.

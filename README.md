@@ -73,7 +73,7 @@ Later commits change documents, run records and the bench (section below).
 ## Closed and open
 
 Closed: the specification with its review table (`doc/design_review.rst`,
-DR-1 to DR-96), a bit-exact reference model and instruction-set simulator,
+DR-1 to DR-97), a bit-exact reference model and instruction-set simulator,
 the full RTL with every held register group behind a clock gate, the
 top-level testbench and the tile's own bench, both levels placed,
 clock-tree built through the gates, routed and merged to GDS on the
@@ -103,6 +103,14 @@ section 9.10). In release 1.4 (records `runs/ipm_top_route_14.rst` and
   was made to release 1.3's layout, so no patch of one stands in the tree.
   The finish stage's scripted ECO (`flow/ipm_top/eco.tcl`) is part of
   every top layout, and now sets the project's route adjustments.
+
+After release 1.4 the bench reads SOLVE_CYCLES and ITER_CYCLES while
+solves run, where they read zero (DR-97; commits c5289a1 and b9840ac,
+record `runs/cycle_registers_in_solve.rst`): the apb run after its STARTs
+at a reset release, and the stale run during `pair_small`, which starts
+with `pair_full`'s counts held. Copies of the RTL that load ITER_CYCLES
+with all ones at START, or keep the last solve's count, passed the bench
+of commit e9d14d9 and fail this one. The RTL and layout are unchanged.
 
 Open:
 
