@@ -1026,8 +1026,8 @@ module ipm_tb;
     poll_status(32'hFFFF_FFFF, 32'h0, 40, "idle after the clk reset", status);
   endtask
 
-  // With watch set, the registers are read back to back while the solve
-  // runs (watch_running).
+  // With watch set, STATUS and the cycle registers are read back to back
+  // while the solve runs (watch_running).
   task automatic run_case(input string name, input bit watch = 1'b0);
     int irq_before;
     read_case(name);
@@ -1036,7 +1036,7 @@ module ipm_tb;
     arm_stream(case_cfg[7][0]);
     irq_before = irq_rises;
     start_solve();
-    if (watch) watch_running($sformatf("case %s", name));
+    if (watch) watch_running($sformatf("case %s", name), 1'b1);
     finish_solve(irq_before, 1'b1);
     $display("case %s: STATUS 0x%08h, SOLVE_CYCLES %0d, ITER_CYCLES %0d", name, last_status,
              last_solve_cycles, last_iter_cycles);
@@ -1435,25 +1435,31 @@ module ipm_tb;
     finish_solve(irq_before, 1'b1);
   endtask
 
-  // SOLVE_CYCLES, ITER_CYCLES and STATUS are read back to back, in that
-  // order, until the final STATUS of the case arrives. Every STATUS before
-  // it must show BUSY alone, and both cycle registers must read zero in
-  // every round whose STATUS still shows the solve running (interface,
-  // section 6.3). The status word carries all three at once, so a round
-  // that reads the running STATUS read its cycle registers from a word
-  // sent no later than that STATUS.
-  task automatic watch_running(input string what);
+  // STATUS is read back to back until the final word of the case arrives,
+  // and every read before it must show BUSY alone. With cycle_registers
+  // set, SOLVE_CYCLES and ITER_CYCLES are read ahead of each STATUS, and
+  // both must read zero in every round whose STATUS still shows the solve
+  // running (Interfaces section 6.3). The status word carries all three at
+  // once, so such a round read its cycle registers from a word sent no
+  // later than that STATUS. STATUS then comes at every third access; a
+  // short idle STATUS after START needs the reads of STATUS alone.
+  task automatic watch_running(input string what, input bit cycle_registers = 1'b0);
     logic [31:0] status;
     logic [31:0] solve_cycles;
     logic [31:0] iter_cycles;
     int          reads;
-    reads = 0;
-    apb_read(REG_SOLVE_CYCLES, solve_cycles);
-    apb_read(REG_ITER_CYCLES, iter_cycles);
-    apb_read(REG_STATUS, status);
-    while (status !== case_cfg[4]) begin
+    reads        = 0;
+    solve_cycles = '0;
+    iter_cycles  = '0;
+    forever begin
+      if (cycle_registers) begin
+        apb_read(REG_SOLVE_CYCLES, solve_cycles);
+        apb_read(REG_ITER_CYCLES, iter_cycles);
+      end
+      apb_read(REG_STATUS, status);
+      if (status === case_cfg[4]) break;
       reads = reads + 1;
-      if (status !== STATUS_RUNNING || reads > solve_limit_pclk() / 6) begin
+      if (status !== STATUS_RUNNING || reads > solve_limit_pclk() / (cycle_registers ? 6 : 2)) begin
         fail($sformatf("%s: STATUS 0x%08h in read %0d after START", what, status, reads));
         return;
       end
@@ -1462,11 +1468,8 @@ module ipm_tb;
                        what, solve_cycles, iter_cycles, reads));
         return;
       end
-      apb_read(REG_SOLVE_CYCLES, solve_cycles);
-      apb_read(REG_ITER_CYCLES, iter_cycles);
-      apb_read(REG_STATUS, status);
     end
-    if (reads < 8) begin
+    if (cycle_registers && reads < 8) begin
       fail($sformatf("%s: only %0d reads while the solve ran", what, reads));
     end
   endtask
