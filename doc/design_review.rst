@@ -1482,15 +1482,13 @@ RTL with the change and passes on main. It is listed below.
 =====  ========  ===========================================  ==========================================  ============================================
 Id     Severity  Failing case                                 Fix                                         Test or run
 =====  ========  ===========================================  ==========================================  ============================================
-DR-97  medium    No bench run read SOLVE_CYCLES or            No RTL change; the RTL meets the rule. The  The apb run reads SOLVE_CYCLES, ITER_CYCLES
-                 ITER_CYCLES between a START and the end of   bench reads the cycle registers while       and STATUS back to back after its 16 STARTs
-                 its solve, where both read zero (Interfaces  solves run (commits c5289a1 and b9840ac).   at a reset release, and the stale run does
-                 section 6.3). A START that loaded                                                        so during pair_small, which starts with
-                 ITER_CYCLES with all ones in place of zero,                                              pair_full's counts held; both registers must
-                 or that kept the last solve's count, passed                                              read zero while STATUS shows the solve
-                 every run in CI.                                                                         running. With all ones loaded at START the
-                                                                                                          apb and stale runs fail; without the clear
-                                                                                                          at START the stale run fails; the bench of
-                                                                                                          commit e9d14d9 passes both copies. Main
-                                                                                                          passes (record cycle_registers_in_solve).
+DR-97  medium    No bench run read SOLVE_CYCLES or            No RTL change; the RTL meets the rule. The  The stale run reads SOLVE_CYCLES,
+                 ITER_CYCLES between a START and the end of   stale run reads the cycle registers while   ITER_CYCLES and STATUS back to back during
+                 its solve, where both read zero (Interfaces  pair_small runs (commits b9840ac and        pair_small, which starts with pair_full's
+                 section 6.3). A START that loaded            3e8deca).                                   counts held; both registers must read zero
+                 ITER_CYCLES with all ones in place of zero,                                              while STATUS shows the solve running. Copies
+                 or that kept the last solve's count, passed                                              of the RTL that load all ones at START or
+                 every run in CI.                                                                         keep the last count fail it; the bench of
+                                                                                                          commit e9d14d9 passes both. Main passes
+                                                                                                          (record cycle_registers_in_solve).
 =====  ========  ===========================================  ==========================================  ============================================

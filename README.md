@@ -104,13 +104,13 @@ section 9.10). In release 1.4 (records `runs/ipm_top_route_14.rst` and
   The finish stage's scripted ECO (`flow/ipm_top/eco.tcl`) is part of
   every top layout, and now sets the project's route adjustments.
 
-After release 1.4 the bench reads SOLVE_CYCLES and ITER_CYCLES while
-solves run, where they read zero (DR-97; commits c5289a1 and b9840ac,
-record `runs/cycle_registers_in_solve.rst`): the apb run after its STARTs
-at a reset release, and the stale run during `pair_small`, which starts
-with `pair_full`'s counts held. Copies of the RTL that load ITER_CYCLES
-with all ones at START, or keep the last solve's count, passed the bench
-of commit e9d14d9 and fail this one. The RTL and layout are unchanged.
+After release 1.4 the bench reads SOLVE_CYCLES and ITER_CYCLES while a
+solve runs, where they read zero (DR-97; commits b9840ac and 3e8deca,
+record `runs/cycle_registers_in_solve.rst`): the stale run, during
+`pair_small`, which starts with `pair_full`'s counts held. Copies of the
+RTL that load ITER_CYCLES with all ones at START, or keep the last
+solve's count, passed the bench of commit e9d14d9 and fail this one. The
+RTL and layout are unchanged.
 
 Open:
 
