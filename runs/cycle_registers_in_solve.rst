@@ -103,10 +103,12 @@ Commit     Result     Top mutant check
 =========  =========  ================================================================
 ffaaf33    passed     23 of 30 (76.7%, open and listed), 20 of 20 control; survivors
            2,000 s    2, 11, 16, 19, 20, 21 and 24
+74e9562    passed     24 of 30 (80%, open and listed), 20 of 20 control; survivors
+           1,997 s    2, 11, 19, 20, 21 and 24, as at commit 84d7e5d
 =========  =========  ================================================================
 
-The tile's mutant check passed in the same run (86.7% and 85% by the
-top-level bench alone).
+The tile's mutant check passed in both runs (86.7% and 85% by the
+top-level bench alone). Commit 74e9562 holds the bench of 3e8deca.
 
 5. Open and unchecked
 =====================
