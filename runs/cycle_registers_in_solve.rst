@@ -47,10 +47,11 @@ CI dry run of commit ffaaf33 (section 4) the top's mutant check then
 caught 23 of 30, against 24 at commit 84d7e5d: mutant 16 inverts
 ``release_ack`` in ``u_host.u_cmd_dst``, which acknowledges a START
 before the clk side has sent its status, so STATUS reads idle for a few
-pclk cycles after the START. The apb run catches it only with STATUS read
-at every access, so 3e8deca gives the apb run back its reads of e9d14d9
-and keeps the cycle registers to ``pair_small``, where nothing was read
-during the solve before.
+pclk cycles after the START. The apb run caught it with STATUS read at
+every access (at 84d7e5d, and on the copy of section 3) and missed it with
+STATUS at every third, so 3e8deca gives the apb run back its reads of
+e9d14d9 and keeps the cycle registers to ``pair_small``, where nothing was
+read during the solve before.
 
 3. Results
 ==========
